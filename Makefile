@@ -1,0 +1,32 @@
+# Build, test and sign-off entry points of the scatter-add update cache.
+
+SHELL       := /bin/bash
+THREADS     ?= 4
+SIGNOFF_J   ?= 8
+LEVELS      := sau_bank sau_ingress sau_top
+
+export TMPDIR := /tmp
+
+.PHONY: all lint test model ci early mutants signoff clean
+
+all: test
+
+# RTL LINT
+lint:
+	scripts/lint.sh
+
+# FUNCTION
+# The bench and mutants of every level, as sign-off runs them.
+test: lint
+	signoff run signoff/sau_top.toml -j $(SIGNOFF_J) --only lock,design,bench --out build/signoff-bench/sau_top
+
+mutants:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff-mutants/$$level || exit 1; \
+	done
+
+include flow/flow.mk
+-include model/model.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, and again later by
+reading the plan against the requirements. Each finding below was shown with a concrete failing
+case, and the plan carries its fix. The last column names the bench run, model or layout run that
+covers it. A run named ``test=NAME`` is a run of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A ready loop across two port registers let three updates arrive after a bank stalled, and
+       overran a two-entry skid.
+     - high
+     - Credit links on ``upd_*`` and ``evict_*``; a four-entry bank input buffer; two egress
+       entries per bank.
+     - ``test=starve`` (stalls each bank at every phase of the credit loop); the buffer overflow
+       assertion in the bank; ``test=workload`` (throughput)
+   * - DR2
+     - Hits to ways 0 to 3 in consecutive cycles, then a miss: the miss took the way of the update
+       in the data-read stage and its sum was lost.
+     - high
+     - The victim excludes the ways of every older update whose write lands at or after the
+       victim read.
+     - ``test=misses``; the pipeline model
+   * - DR3
+     - Two misses in consecutive cycles both found the eviction register empty.
+     - high
+     - A miss with a dirty victim reserves the register and a credit at the tag stage.
+     - ``test=misses``
+   * - DR4
+     - An update behind an FP32 wait read old data and lost the waiting update's sum.
+     - high
+     - The update in the data-read stage re-reads its row at every wait edge.
+     - ``test=fp_chain``; the pipeline model
+   * - DR5
+     - A FLUSH behind a missing IADD walked the set before the IADD's tag write.
+     - high
+     - The walk starts with the input buffer and stages 4 to 12 empty; done follows the last
+       sector; a four-phase handshake.
+     - ``test=flush``; the link model
+   * - DR6
+     - A reset with sectors outstanding restarted the credit count full.
+     - high
+     - The link is reset as a pair, ``wb_credit`` is ignored in reset, the count never exceeds
+       its reset value (assertion).
+     - ``test=reset``; the link model
+   * - DR7
+     - A REGION_WRITE reached updates that arrived before it.
+     - medium
+     - The ingress reads the region table at unpack and sends the code with each update.
+     - ``test=flush``
+   * - DR8
+     - ``in_ready`` was high in the first cycle of reset.
+     - medium
+     - Ready, valid and credit flops take reset from the partition's ``rst_n`` directly.
+     - ``test=reset``
+   * - DR9
+     - One source point a bump gave the top more drop than its share.
+     - medium
+     - Bumps modelled as points along the M9 straps; 2.4% at the top, 0.6% per partition.
+     - open: IR runs come with the routed layout
+   * - DR10
+     - No spare east-west tracks for the ECO's moved buses.
+     - medium
+     - Packed pin groups, the ingress pins midway, a 12 um north strip, bank2's bus routed along
+       the lower row, a track budget per layer.
+     - open: global-route overflow map of the top in both revisions

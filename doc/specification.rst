@@ -1,0 +1,237 @@
+Scatter-add update cache: specification
+=======================================
+
+The scatter-add update cache (SAU) sits in each accelerator tile beside the network router. It
+takes scatter updates (FP32 add, INT32 add, count) to 32-bit words, combines them in four cache
+banks, and writes partial sums back by 64-byte sector, with a word mask, to the memory-side
+atomic unit. A miss allocates a line without a fill. The unit is built in ASAP7 for 850 MHz at
+the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports is specified in *Interface of the scatter-add update cache*. The
+bank's pipeline is specified in *Bank partition*, the ingress in *Ingress partition* and the
+top's own logic in *Top level*. This document gives the structure, the clocking, the floorplan
+and the budgets that the layout is built to.
+
+Levels
+------
+
+We build three levels. The bank is hardened once and placed four times.
+
+=============== ========= ======= ============== ===============================================
+level            hardened  copies  planned cells  units
+=============== ========= ======= ============== ===============================================
+``sau_bank``     yes       4       21,000         input buffer, tag stage, replacement, forward
+                                                  match, INT32 and FP32 adders, dirty tracking,
+                                                  eviction, flush walker, 12 macros
+``sau_ingress``  yes       1       19,000         input skid, lane unpack, configuration
+                                                  decode, counters, response link, 4x4
+                                                  crossbar, four steering queues
+``sau_top``      top       1       10,000 own     writeback arbiter, sector egress buffer,
+                                                  credit counter, fence completion, reset
+                                                  synchronizer
+=============== ========= ======= ============== ===============================================
+
+Together that is about 113,000 cells and 48 macros as placed. The size parameter is
+``QUEUE_DEPTH`` of ``sau_ingress`` (entries per steering queue), planned at 8 and allowed from 6
+to 12. The top sets no parameter of a partition, so a bank does not know its own index, and the
+top adds the bank bits to each sector address.
+
+The wrappers are ``sau_data_ram`` (the 128x64 register file), ``sau_tag_ram`` (the 32x46
+register file), ``sau_clock_gate`` (the kit's ICGx1 with its test enable on ``scan_en``) and
+``sau_sync`` (a two-flop synchronizer).
+
+Storage
+-------
+
+Each bank holds 32 sets of four ways of 16 words. The data row of a line is {way, set}, so a
+data macro has 128 rows. Macro m holds words 2m and 2m+1 of every line, and a line is one row
+across all eight macros. Each way has one tag macro, indexed by set, whose 46-bit word holds:
+
+=========== =========================================
+bits         field
+=========== =========================================
+[18:0]       tag, A[29:11]
+[19]         valid
+[35:20]      dirty mask, one bit per word
+[41:36]      writeback op {region code, op}
+[45:42]      zero
+=========== =========================================
+
+A word whose dirty bit is clear reads as zero whatever the data macro holds, which is what
+lets a miss allocate without a fill.
+
+Pipeline
+--------
+
+Edge numbers count from the clock edge at which a beat is captured at the SAU's input. With
+empty queues and no stall, an update's sum is written at edge 12.
+
+======= ============================================================ ==========
+edge     stage                                                        level
+======= ============================================================ ==========
+0        input register (skid buffer)                                 ingress
+1        lane unpack, configuration decode, region code read          ingress
+2        crossbar, steering queue write                               ingress
+3        queue head to the bank port register                         ingress
+4        bank input buffer (credit link, four entries)                bank
+5        tag macros read the set                                      bank
+6        tag compare, way, victim choice, tag bypass                  bank
+7        data macros read the row, tag write (dirty bit or new tag)   bank
+8        operand: word half, forward match, zero for a clean word     bank
+9-11     adder: FP32 in three stages, INT32 in the first              bank
+12       sum written to its data macro with a 32-bit mask             bank
+======= ============================================================ ==========
+
+The hazard rules follow from the read at edge t and the write at t+5 in the data macros, and
+from the tag read at edge 5 and write at edge 7. They are given in *Bank partition*.
+
+Clocks and modes
+----------------
+
+There is one clock, on port ``clk``. The SDC names it per mode.
+
+======== ================ ========= ===================================
+mode      clock on clk     period    case analysis
+======== ================ ========= ===================================
+func      ``core_clk``     1.176 ns  ``scan_en`` = 0, ``test_mode`` = 0
+shift     ``scan_clk``     10.0 ns   ``scan_en`` = 1, ``test_mode`` = 1
+======== ================ ========= ===================================
+
+- Setup uncertainty is 35 ps and hold uncertainty 8 ps. We derate every cell and net by 5%
+  early and late, and the macros by 10%, because they have a typical timing view only. Setup is
+  met at SS, hold at SS and FF.
+- Each partition builds its own clock tree. The top drives the partitions' ``clk`` pins from a
+  root near the south edge and balances them against the insertion delay of their views. Core
+  skew across the hierarchy is at most 100 ps.
+- The SRAM clock pins are taken off the macro tree and hung on the register tree, about 60 ps
+  early, so that the macros' 50 ps hold on their inputs is met without buffer chains.
+- Clock gates sit on every register group of 32 bits or more that has an enable: queue
+  entries, egress entries, the eviction register, the region table and the counters.
+- Full scan in 16 chains of about equal length: two in each bank, four in the ingress and four
+  in the top. No chain ends on a synchronizer's first stage.
+
+Reset
+-----
+
+``rst_n`` passes ``sau_sync`` in the top, bypassed when ``test_mode`` is 1, and drives each
+partition's ``rst_n``. Each partition registers it once more and uses the registered copy as a
+synchronous reset. The flops that drive a port's ready, valid or credit take the partition's
+``rst_n`` directly, a cycle ahead of the logic behind them, so no port accepts or offers a
+transfer while the logic behind it is in reset.
+
+The minimum reset length is 8 rising edges of ``clk`` with ``rst_n`` low. The synchronizer
+takes two edges and the partition register one, so the logic of every partition sees at least
+five edges of reset after the port flops have seen six, which clears every pipeline valid bit,
+credit count and handshake. The tag walk after reset takes 32 cycles and is not part of the
+reset length: the banks return their credits only when it is over.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1 with the long edge north, about 370 x 188 um.
+
+::
+
+   north edge: [ in_* | rsp_* |            wb_* (east end)            ]
+   +----------------------------------------------------------------+
+   | north strip, 12 um: pin escape and ECO routing                 |
+   | sau_ingress  ~170 x 26          | top logic ~180 x 26 (egress) |
+   +----------------------------------------------------------------+ 12 um channel
+   | bank0  ~176 x 56                | bank1  ~176 x 56             |
+   +----------------------------------------------------------------+ 12 um channel
+   | bank2  ~176 x 56                | bank3  ~176 x 56             |
+   +----------------------------------------------------------------+ 12 um channel
+   south edge: clk, rst_n, scan_en, test_mode, scan_in, scan_out
+
+The partition sizes follow from 52% utilization, counting macros, and about 0.12 um2 a cell:
+
+=============== ============ ================ =============== ====================
+level            cells        cell area (um2)  macro area       outline at 52%
+=============== ============ ================ =============== ====================
+``sau_bank``     21,000       2,520            2,656           about 176 x 56 um
+``sau_ingress``  19,000       2,280            none            about 170 x 26 um
+=============== ============ ================ =============== ====================
+
+The macro area of a bank is eight 8.36 x 33.6 um data macros (2,247 um2) and four
+6.08 x 16.8 um tag macros (409 um2). The top's own 10,000 cells (about 1,200 um2) sit in a
+180 x 26 um region, a quarter full, which leaves room for the ECO's repeaters.
+
+Bank
+~~~~
+
+The eight data macros lie in one row along the bank's south edge, in mirrored pairs, so that
+each pair's pins face a shared channel of about 10 um. The four tag macros sit at the west end
+of the row, also in a mirrored pair of pairs. A pair of data macros with its channel is about
+27 um wide and a pair of tag macros about 22 um, so the row is about 150 um long. The datapath
+lies above the row, and the ports lie on the bank's north edge. All four copies are placed R0.
+
+Channels and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Channels between partitions are at most 12 um wide and hold only the top's repeaters and
+  clock buffers.
+- The bank routes on M1 to M5, its power included. The ingress routes on M1 to M6, and the
+  top on M1 to M7, with M8 and M9 for power. The top therefore crosses the banks on M6 and M7
+  and the ingress on M7, and the lower banks' ports reach the north band on M7 over the upper
+  banks.
+- Eviction buses: bank1's and bank3's go north over bank1 on M7. Bank0's runs east on M6 over
+  bank0 and in the north channel. Bank2's runs east along the middle channel and on M6 over
+  bank2 and bank3, then north over bank1 on M7.
+
+North edge
+~~~~~~~~~~
+
+The north edge carries 886 pins in the router's order, west to east: ingress (258), response
+(66) and writeback (562). Each group is packed at one uniform pitch of about 0.2 um on the M5
+and M7 tracks, so the three groups take about 177 um of the 370 um edge. In the base revision
+the writeback group sits at the east end. The ingress partition's ``in_*`` and ``rsp_*`` pins
+lie midway between their base and ECO positions, so each revision jogs about 55 um in the
+north strip. The egress output register stands at the west side of the top logic region, near
+the middle of the edge, so every writeback pin of either revision is within about 190 um of it.
+
+Timing budgets
+--------------
+
+======================================== ============================================
+budget                                    value
+======================================== ============================================
+period less setup uncertainty             1,176 - 35 = 1,141 ps
+ingress input (``in_*``)                  470 ps outside, so 671 ps to the first flop
+writeback and response outputs            470 ps outside
+``in_ready``, ``rsp_ready``, ``wb_credit`` 420 ps outside
+partition port path                       at most 15% of the period (176 ps) inside
+top wire between partitions               the remaining 85% (1,000 ps)
+======================================== ============================================
+
+Port budgets count from the mean clock arrival at the port registers. Each partition's input
+and output delays are therefore 1,000 ps, so a port path inside a partition has 176 ps less the
+uncertainty.
+
+The operand stage is the longest in the bank: the macro's clock to output, about 240 ps with
+its derate, then the wire across the 150 um macro row, the word-half select and the forward
+select, against 1,141 ps. The 30-bit compares against the five older addresses start from
+registers in parallel with the read, so only the final select is in series with the macro.
+
+Power
+-----
+
+- Banks: M1 and M2 rails and M5 straps, with pins on M5. Ingress: M5 and M6. Top: an M8 and
+  M9 mesh that reaches the partitions through M6 and M7.
+- The feed points are the chip's bump sites on M9, each rail's about 50 um apart. Each bump is
+  modelled as source points along the M9 straps under its pad.
+- We estimate the macros at 1.6 mW for each 128x64 and 0.5 mW for each 32x46, so 59 mW for
+  the 48 macros, in about 0.07 mm2.
+- Static IR drop is within 3% per rail, split as 2.4% at the top and 0.6% in each partition,
+  since the drops of the levels add.
+
+Late change
+-----------
+
+The ECO revision raises the ingress input delay to 610 ps, the writeback output delay to 590 ps
+and the response output delay to 530 ps, and moves the writeback group to the west end of the
+north edge, with the other groups shifted east in the router's order. We design the base
+layout to absorb it: every partition port is registered, so a partition sees only its own
+budgets move; the north strip and channels are kept sparse for repeaters; and the base routing
+leaves spare M6 tracks over the upper banks and M7 tracks over the ingress for the moved bus.
+The ECO is a script on the routed database. It adds no clock cell and no register stage, and
+changes at most 5% of each partition's instances and 20% of the top's.
