@@ -1,0 +1,105 @@
+// Four-entry input buffer of a bank on the update credit link, with its credit return.
+module sau_bank_input (
+  input  logic        clk,
+  input  logic        rst_n,          // partition port, for the credit flop
+  input  logic        reset_n,        // registered copy
+  input  logic        scan_en,
+
+  input  logic        upd_valid,
+  input  logic [27:0] upd_addr,
+  input  logic [31:0] upd_operand,
+  input  logic [5:0]  upd_op,
+  output logic        upd_credit,
+
+  input  logic        credit_init,    // return the four initial credits
+  input  logic        take,
+  output logic        head_valid,
+  output logic [65:0] head_entry,     // {op, operand, addr}
+  output logic        occupied
+);
+
+  logic [65:0] entry [4];
+  logic [3:0]  entry_valid;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [3:0]  entry_load;
+  logic [2:0]  credits_owed;
+  logic        credit_due;
+
+  // ENTRIES
+  // The port bits go straight into the entries, so the input register is the buffer itself.
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        entry_clk;
+    logic [65:0] stored;
+
+    assign entry_load[i] = upd_valid & (write_pointer == 2'(i));
+
+    sau_clock_gate u_cg (
+      .clk       (clk),
+      .enable    (entry_load[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {upd_op, upd_operand, upd_addr};
+    end
+
+    assign entry[i] = stored;
+  end
+
+  // POINTERS AND VALID BITS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid   <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      entry_valid <= (entry_valid | entry_load) & ~({3'b000, take} << read_pointer);
+      if (upd_valid) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (take) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+    end
+  end
+
+  assign head_valid = entry_valid[read_pointer];
+  assign head_entry = entry[read_pointer];
+  assign occupied   = |entry_valid;
+
+  // CREDIT RETURN
+  // One credit leaves per cycle. The four initial credits queue up in credits_owed, and a
+  // credit for an entry that leaves while some are still owed joins the queue.
+  assign credit_due = take | (credits_owed != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits_owed <= '0;
+    end else if (credit_init) begin
+      credits_owed <= 3'd4;
+    end else if (credit_due) begin
+      credits_owed <= credits_owed + {2'b00, take} - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_credit <= 1'b0;
+    end else begin
+      upd_credit <= credit_due;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(upd_valid && entry_valid[write_pointer]));
+      assert (!(take && !head_valid));
+      assert (!(upd_valid && upd_op[1]));
+      assert (!(credit_init && (credits_owed != 3'd0 || take)));
+    end
+  end
+
+endmodule

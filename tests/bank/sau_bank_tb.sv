@@ -1,0 +1,598 @@
+// Unit bench of one bank: credit-link driver, egress model, memory model and directed cases.
+`timescale 1ns/1ps
+module sau_bank_tb;
+
+  // CLOCK AND DUT
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         upd_valid;
+  logic [27:0]  upd_addr;
+  logic [31:0]  upd_operand;
+  logic [5:0]   upd_op;
+  logic         upd_credit;
+  logic         evict_valid;
+  logic [511:0] evict_data;
+  logic [15:0]  evict_mask;
+  logic [23:0]  evict_line;
+  logic [5:0]   evict_op;
+  logic         evict_credit;
+  logic         ctl_flush_req;
+  logic         ctl_flush_done;
+  logic         evt_hit;
+  logic         evt_miss;
+  logic         evt_capacity;
+  logic         evt_conflict;
+  logic         evt_flush;
+  logic [1:0]   scan_out;
+
+  always #0.588 clk = ~clk;
+
+  sau_bank dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .scan_in        (2'b00),
+    .scan_out       (scan_out),
+    .upd_valid      (upd_valid),
+    .upd_addr       (upd_addr),
+    .upd_operand    (upd_operand),
+    .upd_op         (upd_op),
+    .upd_credit     (upd_credit),
+    .evict_valid    (evict_valid),
+    .evict_data     (evict_data),
+    .evict_mask     (evict_mask),
+    .evict_line     (evict_line),
+    .evict_op       (evict_op),
+    .evict_credit   (evict_credit),
+    .ctl_flush_req  (ctl_flush_req),
+    .ctl_flush_done (ctl_flush_done),
+    .evt_hit        (evt_hit),
+    .evt_miss       (evt_miss),
+    .evt_capacity   (evt_capacity),
+    .evt_conflict   (evt_conflict),
+    .evt_flush      (evt_flush)
+  );
+
+  // STATE OF THE BENCH
+  int          errors;
+  longint      cycle;
+  int          credits;
+  int          sent;
+  int          credit_pulses;
+  int          gap_percent;
+  int          egress_delay_max;
+  int          hits;
+  int          misses;
+  int          capacities;
+  int          conflicts;
+  int          flushes;
+  int          sectors;
+  longint      last_hit_cycle;
+  logic [69:0] queue [$];
+  longint      credit_due [$];
+  logic [31:0] expected_int [int];
+  real         expected_real [int];
+  logic [31:0] memory_int [int];
+  real         memory_real [int];
+  logic [15:0] sector_mask [$];
+  logic [5:0]  sector_op [$];
+  logic [23:0] sector_line [$];
+
+  // FP32 HELPERS
+  function automatic logic [31:0] float_of(input int value);
+    logic [31:0] magnitude;
+    int          exponent;
+    if (value == 0) begin
+      return 32'd0;
+    end
+    magnitude = (value < 0) ? -value : value;
+    exponent = 31;
+    while (!magnitude[31]) begin
+      magnitude = magnitude << 1;
+      exponent = exponent - 1;
+    end
+    return {value < 0, 8'(exponent + 127), magnitude[30:8]};
+  endfunction
+
+  function automatic real real_of(input logic [31:0] x);
+    logic [63:0] d;
+    if (x[30:23] == 8'd0) begin
+      return 0.0;
+    end
+    d = {x[31], 11'(int'(x[30:23]) - 127 + 1023), x[22:0], 29'd0};
+    return $bitstoreal(d);
+  endfunction
+
+  function automatic void fail(input string what);
+    errors++;
+    $display("BENCH ERROR at cycle %0d: %s", cycle, what);
+  endfunction
+
+  // INGRESS MODEL
+  // Holds a credit count like the ingress and sends one update per cycle while it has one.
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      credits       <= 0;
+      upd_valid     <= 1'b0;
+      credit_pulses <= 0;
+    end else begin
+      automatic int next_credits = credits + (upd_credit ? 1 : 0);
+      if (upd_credit) begin
+        credit_pulses <= credit_pulses + 1;
+      end
+      upd_valid <= 1'b0;
+      if (next_credits > 0 && queue.size() != 0 && ($urandom_range(99) >= gap_percent)) begin
+        automatic logic [69:0] item = queue.pop_front();
+        upd_valid    <= 1'b1;
+        upd_addr     <= item[27:0];
+        upd_operand  <= item[59:28];
+        upd_op       <= item[65:60];
+        next_credits = next_credits - 1;
+        sent         <= sent + 1;
+      end
+      credits <= next_credits;
+      if (next_credits > 4) begin
+        fail("more than four update credits");
+      end
+    end
+  end
+
+  // EGRESS MODEL
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      evict_credit <= 1'b0;
+      credit_due.delete();
+    end else begin
+      evict_credit <= 1'b0;
+      if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+        void'(credit_due.pop_front());
+        evict_credit <= 1'b1;
+      end
+      if (evict_valid) begin
+        credit_due.push_back(cycle + longint'($urandom_range(egress_delay_max, 1)));
+        if (credit_due.size() > 2) begin
+          fail("more than two sectors held in the egress");
+        end
+        take_sector();
+      end
+    end
+  end
+
+  task automatic take_sector();
+    sectors++;
+    sector_mask.push_back(evict_mask);
+    sector_op.push_back(evict_op);
+    sector_line.push_back(evict_line);
+    for (int i = 0; i < 16; i++) begin
+      automatic int    key  = int'({evict_line, 4'(i)});
+      automatic logic [31:0] data = evict_data[32*i +: 32];
+      if (!evict_mask[i]) begin
+        if (data != 32'd0) begin
+          fail($sformatf("word %0d of line %h is not zero outside the mask", i, evict_line));
+        end
+      end else if (evict_op[1:0] == 2'd0) begin
+        if (!memory_real.exists(key)) begin
+          memory_real[key] = 0.0;
+        end
+        memory_real[key] = memory_real[key] + real_of(data);
+      end else begin
+        if (!memory_int.exists(key)) begin
+          memory_int[key] = 32'd0;
+        end
+        memory_int[key] = memory_int[key] + data;
+      end
+    end
+  endtask
+
+  // EVENTS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (evt_hit) begin
+        hits++;
+        last_hit_cycle = cycle;
+      end
+      if (evt_miss) begin
+        misses++;
+      end
+      if (evt_capacity) begin
+        capacities++;
+      end
+      if (evt_conflict) begin
+        conflicts++;
+      end
+      if (evt_flush) begin
+        flushes++;
+      end
+    end
+  end
+
+  // STIMULUS HELPERS
+  function automatic logic [27:0] address(input int tag, input int set, input int word);
+    return {19'(tag), 5'(set), 4'(word)};
+  endfunction
+
+  // Op of a word: lines of kind 0 take IADD, kind 1 FADD, kind 2 both, by word.
+  function automatic logic [1:0] op_of(input logic [27:0] addr);
+    case (addr[10:9] ^ addr[5:4])
+      2'd0:    return 2'd1;
+      2'd1:    return 2'd0;
+      default: return {1'b0, addr[0]};
+    endcase
+  endfunction
+
+  task automatic send(input logic [27:0] addr, input int value, input logic [3:0] region);
+    automatic logic [1:0]  op = op_of(addr);
+    automatic logic [31:0] operand;
+    automatic int          key = int'(addr);
+    if (op == 2'd0) begin
+      operand = float_of(value);
+      if (!expected_real.exists(key)) begin
+        expected_real[key] = 0.0;
+      end
+      expected_real[key] = expected_real[key] + real'(value);
+    end else begin
+      operand = 32'(value);
+      if (!expected_int.exists(key)) begin
+        expected_int[key] = 32'd0;
+      end
+      expected_int[key] = expected_int[key] + operand;
+    end
+    queue.push_back({4'd0, region, op, operand, addr});
+  endtask
+
+  task automatic drain();
+    automatic int guard = 0;
+    while (queue.size() != 0 || hits + misses != sent) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 100000) begin
+        fail("updates do not drain");
+        break;
+      end
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic flush();
+    automatic int guard = 0;
+    drain();
+    ctl_flush_req <= 1'b1;
+    while (!ctl_flush_done) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 20000) begin
+        fail("flush does not complete");
+        break;
+      end
+    end
+    if (credit_due.size() != 0) begin
+      fail("done raised with a sector still held");
+    end
+    repeat ($urandom_range(3)) @(posedge clk);
+    ctl_flush_req <= 1'b0;
+    while (ctl_flush_done) begin
+      @(posedge clk);
+    end
+    repeat (3) @(posedge clk);
+  endtask
+
+  // Raises the request in the cycle after the last update is sent, as the ingress may.
+  task automatic flush_behind();
+    automatic int guard = 0;
+    while (queue.size() != 0) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    ctl_flush_req <= 1'b1;
+    while (!ctl_flush_done) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 20000) begin
+        fail("flush does not complete");
+        break;
+      end
+    end
+    if (credit_due.size() != 0) begin
+      fail("done raised with a sector still held");
+    end
+    if (hits + misses != sent) begin
+      fail("done raised before every update reached the tag stage");
+    end
+    ctl_flush_req <= 1'b0;
+    while (ctl_flush_done) begin
+      @(posedge clk);
+    end
+    repeat (3) @(posedge clk);
+  endtask
+
+  task automatic expect_victim(input int tag, input int set);
+    automatic int first = sectors;
+    drain();
+    if (sectors != first + 1 || sector_line[first] != {19'(tag), 5'(set)}) begin
+      fail($sformatf("miss in set %0d did not evict tag %0d", set, tag));
+    end
+  endtask
+
+  task automatic check_memory(input string label);
+    automatic int checked = 0;
+    foreach (expected_int[key]) begin
+      automatic logic [31:0] got = memory_int.exists(key) ? memory_int[key] : 32'd0;
+      checked++;
+      if (got !== expected_int[key]) begin
+        fail($sformatf("%s: word %h holds %h, expected %h", label, key, got, expected_int[key]));
+      end
+    end
+    foreach (expected_real[key]) begin
+      automatic real got = memory_real.exists(key) ? memory_real[key] : 0.0;
+      checked++;
+      if (got != expected_real[key]) begin
+        fail($sformatf("%s: word %h holds %f, expected %f", label, key, got, expected_real[key]));
+      end
+    end
+    if (hits + misses != sent) begin
+      fail($sformatf("%s: %0d hits and %0d misses for %0d updates", label, hits, misses, sent));
+    end
+    if (capacities + conflicts + flushes != sectors) begin
+      fail($sformatf("%s: %0d sectors for %0d evictions", label, sectors,
+                     capacities + conflicts + flushes));
+    end
+    $display("%s: %0d words, %0d updates, %0d hits, %0d misses, %0d capacity, %0d conflict, %0d flush",
+             label, checked, sent, hits, misses, capacities, conflicts, flushes);
+  endtask
+
+  task automatic clear_model();
+    expected_int.delete();
+    expected_real.delete();
+    memory_int.delete();
+    memory_real.delete();
+    sector_mask.delete();
+    sector_op.delete();
+    sector_line.delete();
+    queue.delete();
+    sent = 0;
+    hits = 0;
+    misses = 0;
+    capacities = 0;
+    conflicts = 0;
+    flushes = 0;
+    sectors = 0;
+  endtask
+
+  task automatic reset_bank(input int length);
+    rst_n <= 1'b0;
+    repeat (length) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    clear_model();
+  endtask
+
+  task automatic wait_credits();
+    automatic int guard = 0;
+    while (credits != 4) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 200) begin
+        fail("initial credits do not arrive");
+        break;
+      end
+    end
+  endtask
+
+  // TESTS
+  task automatic test_random(input int count);
+    for (int n = 0; n < count; n++) begin
+      automatic int tag    = $urandom_range(5);
+      automatic int set    = $urandom_range(2);
+      automatic int word   = ($urandom_range(3) == 0) ? $urandom_range(15) : $urandom_range(2);
+      automatic int value  = $urandom_range(16) - 8;
+      automatic logic [3:0] region = ($urandom_range(19) == 0) ? 4'd1 : 4'd0;
+      if (tag == 5) begin
+        tag = 19'h7ffff;
+      end
+      if (op_of(address(tag, set, word)) != 2'd0) begin
+        value = int'($urandom);
+      end
+      send(address(tag, set, word), value, region);
+      if ($urandom_range(199) == 0) begin
+        flush();
+      end
+    end
+    flush();
+    check_memory("random");
+  endtask
+
+  task automatic test_stream();
+    automatic longint first;
+    automatic int     base_hits;
+    // back-to-back IADD to one word
+    send(address(0, 4, 3), 1, 4'd0);
+    drain();
+    base_hits = hits;
+    for (int n = 0; n < 200; n++) begin
+      send(address(0, 4, 3), n, 4'd0);
+    end
+    first = cycle;
+    drain();
+    $display("FIGURE iadd_one_word_cycles %0d", last_hit_cycle - first);
+    if (hits - base_hits != 200 || last_hit_cycle - first > 210) begin
+      fail("back-to-back IADD to one word does not run at one a cycle");
+    end
+    // IADD to two words of one line, alternating
+    base_hits = hits;
+    for (int n = 0; n < 200; n++) begin
+      send(address(0, 4, n % 2), n, 4'd0);
+    end
+    first = cycle;
+    drain();
+    $display("FIGURE iadd_two_words_cycles %0d", last_hit_cycle - first);
+    if (hits - base_hits != 200 || last_hit_cycle - first > 210) begin
+      fail("IADD to two words of one line does not run at one a cycle");
+    end
+    // FADD and IADD words of one line take turns, so every update is a conflict
+    for (int n = 0; n < 20; n++) begin
+      send(address(2, 4, n % 2), n, 4'd0);
+    end
+    drain();
+    // FP32 chain to one word: at most two bubbles each
+    send(address(1, 4, 1), 1, 4'd0);
+    drain();
+    for (int n = 0; n < 60; n++) begin
+      send(address(1, 4, 1), n % 7, 4'd0);
+    end
+    first = cycle;
+    drain();
+    $display("FIGURE fadd_one_word_cycles %0d", last_hit_cycle - first);
+    if (last_hit_cycle - first > 3 * 60 + 10) begin
+      fail("FP32 chain to one word is slower than three cycles an update");
+    end
+    // FP32 chains to two words interleaved with a third
+    for (int n = 0; n < 90; n++) begin
+      send(address(1, 4, (n % 3 == 2) ? 9 : n % 3), n % 5, 4'd0);
+    end
+    drain();
+    flush();
+    check_memory("stream");
+  endtask
+
+  task automatic test_directed();
+    automatic int first_sector;
+    // Four ways hit in consecutive cycles, then a miss to the same set.
+    for (int w = 0; w < 4; w++) begin
+      send(address(w, 7, 0), w + 1, 4'd0);
+    end
+    drain();
+    for (int w = 0; w < 4; w++) begin
+      send(address(w, 7, 0), 10 + w, 4'd0);
+    end
+    send(address(9, 7, 0), 3, 4'd0);
+    send(address(8, 7, 1), 4, 4'd0);
+    drain();
+    // Update waiting at the tag stage: line with word 0 dirty, FADD to word 5, IADD to the line.
+    send(address(2, 8, 0), 2, 4'd0);
+    drain();
+    first_sector = sectors;
+    send(address(2, 8, 4), 3, 4'd0);
+    send(address(2, 8, 4), 4, 4'd0);
+    send(address(2, 8, 7), 5, 4'd0);
+    drain();
+    if (sectors != first_sector + 1) begin
+      fail("the conflict did not evict the line once");
+    end else if (sector_mask[first_sector] != 16'h0011 || sector_op[first_sector] != 6'd0) begin
+      fail($sformatf("conflict eviction has mask %h op %h, expected 0011 and 00",
+                     sector_mask[first_sector], sector_op[first_sector]));
+    end
+    // Region change on a hot line: a conflict per update, same arithmetic.
+    for (int n = 0; n < 12; n++) begin
+      send(address(3, 9, 2), n, 4'(n % 2));
+    end
+    drain();
+    // Dirty misses back to back in one set, with slow credits.
+    egress_delay_max = 30;
+    for (int n = 0; n < 24; n++) begin
+      send(address(20 + n, 10, n % 16), n, 4'd0);
+    end
+    drain();
+    egress_delay_max = 4;
+    // Pseudo-LRU order: fill ways 0 to 3, touch way 1, then two misses.
+    for (int w = 0; w < 4; w++) begin
+      send(address(w, 12, 0), 1, 4'd0);
+      drain();
+    end
+    send(address(1, 12, 3), 1, 4'd0);
+    drain();
+    send(address(4, 12, 0), 1, 4'd0);
+    expect_victim(2, 12);
+    send(address(5, 12, 0), 1, 4'd0);
+    expect_victim(0, 12);
+    // Misses right ahead of a flush with slow credits, then a second flush at once.
+    egress_delay_max = 40;
+    for (int n = 0; n < 8; n++) begin
+      send(address(30 + n, 11, n), n, 4'd0);
+      send(address(40 + n, 31, 0), n, 4'd0);
+    end
+    flush_behind();
+    flush();
+    egress_delay_max = 4;
+    check_memory("directed");
+  endtask
+
+  task automatic test_reset();
+    automatic int pulses;
+    automatic longint released;
+    for (int n = 0; n < 40; n++) begin
+      send(address(n % 6, n % 3, n % 4), n, 4'd0);
+    end
+    repeat (25) @(posedge clk);
+    reset_bank(8);
+    released = cycle;
+    pulses = credit_pulses;
+    while (!upd_credit) begin
+      @(posedge clk);
+    end
+    $display("FIGURE credit_after_reset_cycles %0d", cycle - released);
+    wait_credits();
+    if (cycle - released < 32) begin
+      fail("credits returned before the tag walk could finish");
+    end
+    if (credit_pulses - pulses != 4) begin
+      fail($sformatf("%0d initial credits", credit_pulses - pulses));
+    end
+    send(address(0, 0, 0), 5, 4'd0);
+    test_random(400);
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    errors = 0;
+    cycle = 0;
+    gap_percent = 0;
+    egress_delay_max = 4;
+    rst_n = 1'b0;
+    upd_valid = 1'b0;
+    ctl_flush_req = 1'b0;
+    evict_credit = 1'b0;
+    clear_model();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "random";
+    end
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    wait_credits();
+    case (test)
+      "random": begin
+        gap_percent = 20;
+        egress_delay_max = 8;
+        test_random(3000);
+      end
+      "stream": begin
+        test_stream();
+      end
+      "directed": begin
+        test_directed();
+      end
+      "reset": begin
+        test_reset();
+      end
+      default: begin
+        fail({"unknown test ", test});
+      end
+    endcase
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #200000;
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
