@@ -126,6 +126,22 @@ bits         use
 Responses leave in the order of their packets. A packet that needs a response waits in its
 lane while an earlier response has not been taken, and the lanes behind it wait too.
 
+``rsp_ready`` enters a register before the unit can act on it, so ``rsp_valid`` is high for one
+cycle at a time. A response is taken in a cycle with ``rsp_valid`` and ``rsp_ready`` both high.
+If it is not taken, ``rsp_valid`` is low in the next cycle and high again in the cycle after,
+with the same ``rsp_data``. The link therefore carries at most one response every two cycles,
+and the receiver must not count a response twice: each cycle with both high is one response.
+``rsp_data`` keeps its last value while ``rsp_valid`` is low.
+
+Lanes of one beat
+-----------------
+
+Update lanes and REGION_WRITE of one beat can be taken in one cycle. FLUSH, FENCE,
+COUNTER_READ and COUNTER_CLEAR are taken only when no lane before them in the beat is still
+waiting, and the lanes after them are taken no earlier than the next cycle. ``in_ready`` is a
+register output: it may be low for a cycle after a cycle without ``in_valid`` while the unit is
+stalled, and it is first high at the first edge at which the unit is out of reset.
+
 Counters
 --------
 
@@ -144,11 +160,13 @@ index    name                  counts
 7        stall cycles          cycles with ``in_valid`` high and ``in_ready`` low
 ======= ===================== ===========================================================
 
-A COUNTER_READ returns ``accepted`` with every update lane ahead of it counted. The other
-counters are updated a few cycles after their events, so a read sees in-flight events or not.
-After a FLUSH or FENCE response, every counter includes every event of the updates ahead of
-the packet. A COUNTER_CLEAR makes the counter zero at the end of its cycle, and an event
-that is counted in that same cycle is lost.
+A COUNTER_READ returns ``accepted`` with every update lane ahead of it counted, and none
+behind it. A COUNTER_CLEAR of ``accepted`` is exact in lane order too: lanes before the packet
+are cleared and lanes after it are counted. The other counters are updated a few cycles after
+their events, so a read sees in-flight events or not. After a FLUSH or FENCE response, every
+counter includes every event of the updates ahead of the packet. A COUNTER_CLEAR of counters 1
+to 7 makes the counter zero at the end of its cycle, and an event that is counted in that same
+cycle is lost. A stall cycle is counted only while the unit is out of reset.
 
 Region codes and the writeback op
 ---------------------------------
@@ -184,7 +202,10 @@ A sector is sent as one cycle of ``wb_valid`` with ``wb_data``, ``wb_mask``, ``w
 ``WB_CREDITS`` after reset, takes one for each sector and gets one back for each cycle of
 ``wb_credit``. It sends only while the count is above zero, so the count never exceeds
 ``WB_CREDITS``. Sectors of one bank leave in the order in which that bank wrote them back.
-Sectors of different banks leave in a round-robin order over the banks.
+Sectors of different banks leave in a round-robin order over the banks: the arbiter serves the
+first bank with a sector waiting after the bank that sent last, in the order 0, 1, 2, 3, and
+bank 0 first after reset. While ``wb_valid`` is 0, ``wb_data``, ``wb_mask``, ``wb_addr`` and
+``wb_op`` hold the last sector, and they are undefined after reset until the first sector.
 
 The atomic unit must apply a sector's words with its op: FP32 add for op 0, integer add for
 op 1. It must return one credit for each sector taken, at any later cycle.
@@ -198,7 +219,11 @@ least 8 rising edges of ``clk``, with ``clk`` running. A shorter pulse is not al
 
 - While the unit is in reset, ``in_ready``, ``rsp_valid`` and ``wb_valid`` are 0.
 - ``in_ready`` can rise a few cycles after ``rst_n`` rises. Updates taken then wait in the
-  steering queues until each bank has cleared its tags (32 cycles) and returned its credits.
+  steering queues until each bank has cleared its tags (32 cycles) and returned its four
+  credits, about 40 cycles after ``rst_n`` rises.
+- ``wb_credit`` is counted from the fourth rising edge after ``rst_n`` rises (the second in
+  ``test_mode``). A credit returned while the count is ``WB_CREDITS`` is an error of the atomic
+  unit.
 - The writeback link is reset as a pair: the atomic unit takes the same reset, returns no
   credit for a sector taken before the reset, and keeps ``wb_credit`` low while ``rst_n`` is
   low. The unit ignores ``wb_credit`` while it is in reset. A reset discards every update and
