@@ -1,0 +1,77 @@
+set_units -time ps -capacitance fF
+
+# CORE CLOCK
+create_clock -name core_clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# The flow reads this file again once the tree is built, with ::clock_tree_built set to 1.
+# The port delays below then count from the registers' mean clock arrival.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# REGISTER FILE MACROS
+# The macros have a typical Liberty view only, so they carry 10% instead of 5% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# TEST CONTROL
+# Function runs with shift off and every clock gate under its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+# Timing views are written with ::timing_view set to 1 and no driver on clk, because the view
+# would count the driver into every arc.
+if {[info exists ::timing_view] && $::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# A port path takes at most 15% of the period inside the bank (176 ps). The other 85% (1000 ps)
+# is left to the top-level wire and the register at its far end.
+
+# UPDATE LINK
+set_input_delay {*}$outside -max 1000 [get_ports {upd_valid upd_addr[*] upd_operand[*] upd_op[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {upd_valid upd_addr[*] upd_operand[*] upd_op[*]}]
+set_output_delay {*}$outside -max 1000 [get_ports upd_credit]
+set_output_delay {*}$outside -min 0 [get_ports upd_credit]
+
+# EVICTION LINK
+set_output_delay {*}$outside -max 1000 [get_ports {evict_valid evict_data[*] evict_mask[*] evict_line[*] evict_op[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {evict_valid evict_data[*] evict_mask[*] evict_line[*] evict_op[*]}]
+set_input_delay {*}$outside -max 1000 [get_ports evict_credit]
+set_input_delay {*}$outside -min 0 [get_ports evict_credit]
+
+# FLUSH HANDSHAKE
+set_input_delay {*}$outside -max 1000 [get_ports ctl_flush_req]
+set_input_delay {*}$outside -min 0 [get_ports ctl_flush_req]
+set_output_delay {*}$outside -max 1000 [get_ports ctl_flush_done]
+set_output_delay {*}$outside -min 0 [get_ports ctl_flush_done]
+
+# EVENTS
+set_output_delay {*}$outside -max 1000 [get_ports {evt_hit evt_miss evt_capacity evt_conflict evt_flush}]
+set_output_delay {*}$outside -min 0 [get_ports {evt_hit evt_miss evt_capacity evt_conflict evt_flush}]
+
+# SCAN
+# The chains' ends are ordinary register paths in function too.
+set_input_delay {*}$outside -max 1000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 1000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# RESET
+# rst_n comes from the top's synchronizer, so it is an ordinary input on core_clk here.
+set_input_delay {*}$outside -max 1000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]

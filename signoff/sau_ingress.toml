@@ -1,0 +1,38 @@
+include = "signoff/sau_ingress.limits.toml"
+design = "designs/sau_ingress.json"
+
+[files]
+synth = "build/flow/sau_ingress/1_synth.v"
+odb = "build/flow/sau_ingress/final.odb"
+gds = "build/flow/sau_ingress/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sau_ingress.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sau_ingress.shift.sdc"]
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout; the RTL declares the ports and ties scan_out low"
+
+# A port path takes at most 15% of the period inside the ingress, and the outside the other 85%.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
