@@ -18,21 +18,45 @@ module sau_bank_input (
   output logic        occupied
 );
 
+  logic        port_valid;
+  logic [65:0] port_entry;
   logic [65:0] entry [4];
   logic [3:0]  entry_valid;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
+  logic        buffer_valid;
+  logic        from_port;
+  logic        buffer_load;
   logic [3:0]  entry_load;
   logic [2:0]  credits_owed;
   logic        credit_due;
 
+  // PORT REGISTER
+  // The pins end in a plain register with no enable, so the port path is a wire to a D pin.
+  // It is a staging slot, not an entry: its update is taken from it directly or moved into the
+  // buffer at the next edge, and the four credits bound the two together to four updates.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= upd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_entry <= {upd_op, upd_operand, upd_addr};
+  end
+
   // ENTRIES
-  // The port bits go straight into the entries, so the input register is the buffer itself.
+  assign buffer_valid = |entry_valid;
+  assign from_port    = ~buffer_valid;
+  assign buffer_load  = port_valid & ~(take & from_port);
+
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic        entry_clk;
     logic [65:0] stored;
 
-    assign entry_load[i] = upd_valid & (write_pointer == 2'(i));
+    assign entry_load[i] = buffer_load & (write_pointer == 2'(i));
 
     sau_clock_gate u_cg (
       .clk       (clk),
@@ -42,7 +66,7 @@ module sau_bank_input (
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= {upd_op, upd_operand, upd_addr};
+      stored <= port_entry;
     end
 
     assign entry[i] = stored;
@@ -55,19 +79,20 @@ module sau_bank_input (
       write_pointer <= '0;
       read_pointer  <= '0;
     end else begin
-      entry_valid <= (entry_valid | entry_load) & ~({3'b000, take} << read_pointer);
-      if (upd_valid) begin
+      entry_valid <= (entry_valid | entry_load) & ~({3'b000, take & buffer_valid} << read_pointer);
+      if (buffer_load) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      if (take) begin
+      if (take & buffer_valid) begin
         read_pointer <= read_pointer + 2'd1;
       end
     end
   end
 
-  assign head_valid = entry_valid[read_pointer];
-  assign head_entry = entry[read_pointer];
-  assign occupied   = |entry_valid;
+  // The buffer's oldest entry goes first; with the buffer empty the port register is the head.
+  assign head_valid = buffer_valid | port_valid;
+  assign head_entry = from_port ? port_entry : entry[read_pointer];
+  assign occupied   = head_valid;
 
   // CREDIT RETURN
   // One credit leaves per cycle. The four initial credits queue up in credits_owed, and a
@@ -95,9 +120,9 @@ module sau_bank_input (
   // CHECKS
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(upd_valid && entry_valid[write_pointer]));
+      assert (!(buffer_load && entry_valid[write_pointer]));
       assert (!(take && !head_valid));
-      assert (!(upd_valid && upd_op[1]));
+      assert (!(port_valid && port_entry[65]));
       assert (!(credit_init && (credits_owed != 3'd0 || take)));
     end
   end
