@@ -122,7 +122,7 @@ module sau_bank_input (
     if (reset_n) begin
       assert (!(buffer_load && entry_valid[write_pointer]));
       assert (!(take && !head_valid));
-      assert (!(port_valid && port_entry[65]));
+      assert (!(port_valid && port_entry[61]));
       assert (!(credit_init && (credits_owed != 3'd0 || take)));
     end
   end
