@@ -158,11 +158,11 @@ index    counter            increment
 Response link
 -------------
 
-One response register drives ``rsp_valid`` and ``rsp_data``. ``rsp_ready`` enters a register,
-so the ingress learns of a transfer one cycle after it. ``rsp_valid`` is therefore high for one
-cycle at a time. If the response was not taken in that cycle, ``rsp_valid`` is low in the next
-cycle and high again in the cycle after, with the same data. The register is free again in the
-cycle after the transfer, so the link carries one response every two cycles at most.
+One response register drives ``rsp_valid`` and ``rsp_data``. ``rsp_valid`` holds until a cycle
+with ``rsp_ready`` high. So that it can, ``rsp_ready`` reaches the ``rsp_valid`` flop through one
+gate instead of a bare register: a registered ready would tell the ingress of a transfer only a
+cycle later, and the same response would be offered twice. It goes nowhere else. A response is
+loaded only into an empty register, so the link carries one response every two cycles at most.
 ``rsp_data`` holds the last response while ``rsp_valid`` is low.
 
 Responses leave in the order of their packets, because a packet that responds goes only as the
@@ -181,8 +181,7 @@ edge at which ``rst_n`` is low, one edge before the logic behind it.
 - The ``upd<i>_credit`` input registers and the credit counters. A credit pulse during reset is
   dropped, and the counters start at zero.
 
-Input registers that only capture (``in_valid`` for the stall counter, ``evt_*``, ``ctl_done``,
-``rsp_ready``) have no reset, and nothing uses them before they have captured a value in reset.
+Input registers that only capture (``in_valid`` for the stall counter, ``evt_*``, ``ctl_done``) have no reset, and nothing uses them before they have captured a value in reset.
 Queue slots, skid entries and data registers have no reset either. The region table and the
 counters are cleared by the registered reset through their clock gates.
 
@@ -214,8 +213,7 @@ The RTL carries immediate assertions, active out of reset.
 - A queue never takes more entries than it has room for, is never popped empty, its pointers stay
   one-hot, and no slot is chosen by two lanes.
 - A credit counter never exceeds 4, never receives a credit when at 4, and is never used at zero.
-- The response register is loaded only when free, and ``rsp_valid`` is never high in two
-  consecutive cycles.
+- The response register is loaded only when empty.
 - ``ctl_done`` is never high while the FLUSH and FENCE sequence is idle or draining.
 
 Unit bench

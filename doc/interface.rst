@@ -126,12 +126,11 @@ bits         use
 Responses leave in the order of their packets. A packet that needs a response waits in its
 lane while an earlier response has not been taken, and the lanes behind it wait too.
 
-``rsp_ready`` enters a register before the unit can act on it, so ``rsp_valid`` is high for one
-cycle at a time. A response is taken in a cycle with ``rsp_valid`` and ``rsp_ready`` both high.
-If it is not taken, ``rsp_valid`` is low in the next cycle and high again in the cycle after,
-with the same ``rsp_data``. The link therefore carries at most one response every two cycles,
-and the receiver must not count a response twice: each cycle with both high is one response.
-``rsp_data`` keeps its last value while ``rsp_valid`` is low.
+Once ``rsp_valid`` is high, it and ``rsp_data`` hold until a cycle with ``rsp_ready`` high,
+in which the response is taken. ``rsp_valid`` never depends on ``rsp_ready`` in the same cycle,
+and the receiver may wait for ``rsp_valid`` before it raises ``rsp_ready``. A new response is
+offered no earlier than the cycle after one is taken. ``rsp_data`` keeps its last value while
+``rsp_valid`` is low.
 
 Lanes of one beat
 -----------------

@@ -14,44 +14,22 @@ module sau_ingress_response (
   input  logic        rsp_ready
 );
 
-  logic ready_in;
-  logic offered;          // rsp_valid was high in the previous cycle
-  logic full;
-  logic taken;
   logic data_clk;
 
   // HANDSHAKE
-  // rsp_ready enters a register, so a transfer is known only a cycle later. rsp_valid is
-  // therefore high for one cycle at a time, and a response that was not taken is offered
-  // again after one low cycle.
-  always_ff @(posedge clk) begin
-    ready_in <= rsp_ready;
-  end
-
-  assign taken = offered & ready_in;
-  assign free = !full || taken;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      offered <= 1'b0;
-      full    <= 1'b0;
-    end else begin
-      offered <= rsp_valid;
-      if (load) begin
-        full <= 1'b1;
-      end else if (taken) begin
-        full <= 1'b0;
-      end
-    end
-  end
-
+  // rsp_valid holds until a cycle with rsp_ready high, as a receiver of a valid-ready link
+  // expects. rsp_ready therefore reaches the rsp_valid flop through one gate, the only port path
+  // of the ingress that is not a bare wire to a register. A new response is loaded only into an
+  // empty register, so rsp_ready goes no further.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
     end else begin
-      rsp_valid <= load || (full && offered && !ready_in);
+      rsp_valid <= load | (rsp_valid & ~rsp_ready);
     end
   end
+
+  assign free = ~rsp_valid;
 
   sau_clock_gate u_cg (
     .clk       (clk),
@@ -67,9 +45,7 @@ module sau_ingress_response (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n_q) begin
-      assert (!(load && !free));
-      assert (!(rsp_valid && offered));
-      assert (!(rsp_valid && !full));
+      assert (!(load && rsp_valid));
     end
   end
 

@@ -1,0 +1,1466 @@
+module sau_tb;
+  import sau_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CLOCK
+  real  period_ns;
+  logic clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // UNIT UNDER TEST
+  logic         rst_n;
+  logic         in_valid;
+  logic [255:0] in_data;
+  logic         in_ready;
+  logic         rsp_valid;
+  logic [63:0]  rsp_data;
+  logic         rsp_ready;
+  logic         wb_valid;
+  logic [511:0] wb_data;
+  logic [15:0]  wb_mask;
+  logic [25:0]  wb_addr;
+  logic [5:0]   wb_op;
+  logic         wb_credit;
+  logic [15:0]  scan_out;
+
+  sau_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (16'd0),
+    .scan_out  (scan_out),
+    .in_valid  (in_valid),
+    .in_data   (in_data),
+    .in_ready  (in_ready),
+    .rsp_valid (rsp_valid),
+    .rsp_data  (rsp_data),
+    .rsp_ready (rsp_ready),
+    .wb_valid  (wb_valid),
+    .wb_data   (wb_data),
+    .wb_mask   (wb_mask),
+    .wb_addr   (wb_addr),
+    .wb_op     (wb_op),
+    .wb_credit (wb_credit)
+  );
+
+  // RANDOM SOURCE
+  // A bench-owned xorshift generator, so that a seed gives the same stimulus on every simulator.
+  class random_source;
+    logic [63:0] state;
+
+    function new(longint seed);
+      state = 64'(seed) ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) state = 64'd1;
+      repeat (8) void'(next());
+    endfunction
+
+    function logic [63:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(next() % 64'(limit));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function logic [31:0] word32();
+      logic [63:0] value = next();
+      return value[40:9];
+    endfunction
+  endclass
+
+  // BENCH STATE
+  localparam int RESET_SETTLE = 4;      // edges from rst_n low until the ports must be idle
+  localparam int MAX_ERRORS = 20;
+
+  sau_model     model;
+  random_source rng;
+  string        test_name;
+  int           seed;
+  longint       cycle = 0;
+  longint       cycle_limit = 200000;
+  int           errors = 0;
+  longint       trace_from = -1;    // cycles whose port activity is printed
+  longint       trace_to = -1;
+
+  // input link
+  logic [255:0] in_queue[$];
+  logic [63:0]  lane_buffer[$];
+  bit           in_taken = 1'b0;
+  int           in_gap_percent = 0;
+  bit           config_junk = 1'b0;
+  bit           drive_in_reset = 1'b0;
+  longint       beats_taken = 0;
+  longint       updates_taken = 0;
+  longint       stall_cycles = 0;
+
+  // response link
+  int           rsp_ready_percent = 100;
+  bit           rsp_hold = 1'b0;
+  bit           rsp_seen = 1'b0;
+  bit           rsp_withdrawn = 1'b0;
+  longint       withdrawals = 0;
+  logic [63:0]  rsp_first = '0;
+  longint       rsp_first_cycle = 0;
+  longint       responses_taken = 0;
+  logic [31:0]  counter_expect[logic [7:0]];
+  logic [7:0]   next_tag = 8'd0;
+
+  // writeback link and atomic unit
+  longint       credit_release[$];
+  int           credit_delay_min = 1;
+  int           credit_delay_max = 6;
+  bit           credit_hold = 1'b0;
+  longint       sectors_seen = 0;
+  longint       first_sector_cycle = -1;
+  bit           forbid_sectors = 1'b0;
+  logic [25:0]  sector_log[$];     // addresses of the sectors seen, in order
+  logic [31:0]  word_expect[logic [29:0]];
+
+  // reset
+  int           reset_request = 0;
+  int           reset_left = 0;
+  longint       reset_fall = 0;
+  longint       reset_rise = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint       resets_done = 0;
+  bit           scan_reported = 1'b0;
+
+  function automatic void error(string text);
+    errors++;
+    $display("[%0d] ERROR %s", cycle, text);
+  endfunction
+
+  // PORT ACTIVITY
+  // Every input is driven at the falling edge, and every output is read there, so a transfer
+  // is known in the cycle before the rising edge that completes it.
+  initial begin
+    rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    rsp_ready = 1'b0;
+    wb_credit = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+    drive_reset();
+    check_idle_in_reset();
+    check_scan_out();
+    drive_input();
+    watch_responses();
+    watch_writeback();
+    return_credits();
+    if (rst_n) model.tick(in_valid && !in_ready);
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      $display("[%0d] trace rst_n %b in %b/%b rsp %b/%b %016h wb %b %07h %04h op %02h credit %b held %0d", cycle,
+               rst_n, in_valid, in_ready, rsp_valid, rsp_ready, rsp_data, wb_valid, wb_addr, wb_mask, wb_op,
+               wb_credit, credit_release.size());
+    end
+    if (errors + model.errors >= MAX_ERRORS) finish_run();
+    if (cycle >= cycle_limit) begin
+      error($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  function automatic void drive_reset();
+    if (reset_request > 0 && rst_n) begin
+      rst_n = 1'b0;
+      reset_left = reset_request;
+      reset_request = 0;
+      reset_fall = cycle;
+      reset_rise = 64'h7FFF_FFFF_FFFF_FFFF;
+      model.reset();
+      credit_release.delete();
+      counter_expect.delete();
+      rsp_seen = 1'b0;
+      rsp_withdrawn = 1'b0;
+      if (!drive_in_reset) begin
+        in_queue.delete();
+        in_valid = 1'b0;
+        in_taken = 1'b0;
+      end
+    end else if (!rst_n && reset_left > 0) begin
+      reset_left--;
+      if (reset_left == 0) begin
+        rst_n = 1'b1;
+        reset_rise = cycle;
+        resets_done++;
+      end
+    end
+  endfunction
+
+  function automatic void check_scan_out();
+    if (scan_out != 16'd0 && !scan_reported) begin
+      scan_reported = 1'b1;
+      error($sformatf("scan_out is %04h with scan_en low", scan_out));
+    end
+  endfunction
+
+  function automatic void check_idle_in_reset();
+    if (cycle < reset_fall + longint'(RESET_SETTLE) || cycle > reset_rise + 1) return;
+    if (in_ready) error("in_ready high while the unit is in reset");
+    if (rsp_valid) error("rsp_valid high while the unit is in reset");
+    if (wb_valid) error("wb_valid high while the unit is in reset");
+  endfunction
+
+  function automatic void drive_input();
+    if (in_taken) begin
+      in_valid = 1'b0;
+      in_taken = 1'b0;
+    end
+    if (!in_valid && in_queue.size() > 0 && (rst_n || drive_in_reset)) begin
+      if (in_gap_percent == 0 || !rng.chance(in_gap_percent)) begin
+        in_valid = 1'b1;
+        in_data = in_queue.pop_front();
+      end
+    end
+    if (rst_n && in_valid && !in_ready) stall_cycles++;
+    if (in_valid && in_ready) begin
+      in_taken = 1'b1;
+      if (rst_n) begin
+        model.take_beat(in_data, cycle);
+        beats_taken++;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (in_data[64*lane + 62 +: 2] != OP_CONFIG) updates_taken++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void watch_responses();
+    rsp_ready = rst_n && !rsp_hold && (rsp_ready_percent >= 100 || rng.chance(rsp_ready_percent));
+    if (!rst_n) return;
+    if (rsp_valid) begin
+      if (!rsp_seen) begin
+        rsp_seen = 1'b1;
+        rsp_first = rsp_data;
+        rsp_first_cycle = cycle;
+        model.response_offered(credit_release.size() == 0);
+      end else if (rsp_data != rsp_first) begin
+        error($sformatf("rsp_data changed from %016h to %016h while offered", rsp_first, rsp_data));
+      end
+      rsp_withdrawn = 1'b0;
+      if (rsp_ready) begin
+        model.response_taken(rsp_data, credit_release.size() == 0);
+        responses_taken++;
+        rsp_seen = 1'b0;
+        if (rsp_data[63:60] == RSP_COUNTER) begin
+          if (counter_expect.exists(rsp_data[59:52])) begin
+            if (rsp_data[31:0] != counter_expect[rsp_data[59:52]]) begin
+              error($sformatf("counter %0d (tag %02h) = %0d, expected %0d", rsp_data[34:32],
+                              rsp_data[59:52], rsp_data[31:0], counter_expect[rsp_data[59:52]]));
+            end
+            counter_expect.delete(rsp_data[59:52]);
+          end
+        end
+      end
+    end else if (rsp_seen && !rsp_withdrawn) begin
+      // The same response must come back, so the offer stays open. Only the first such
+      // withdrawal is printed, and the rest are counted, so that the run goes on checking.
+      rsp_withdrawn = 1'b1;
+      withdrawals++;
+      if (withdrawals == 1) error($sformatf("rsp_valid fell with response %016h not taken", rsp_first));
+    end
+  endfunction
+
+  function automatic void watch_writeback();
+    if (!wb_valid || !rst_n) return;
+    if (credit_release.size() >= WB_CREDITS) begin
+      error($sformatf("sector %07h sent with no credit: the atomic unit holds %0d", wb_addr,
+                      credit_release.size()));
+    end
+    if (forbid_sectors) error($sformatf("sector %07h written back where none may be", wb_addr));
+    credit_release.push_back(cycle + longint'(credit_delay_min) + longint'(rng.below(credit_delay_max - credit_delay_min + 1)));
+    sectors_seen++;
+    sector_log.push_back(wb_addr);
+    if (sector_log.size() > 4096) void'(sector_log.pop_front());
+    if (first_sector_cycle < 0) first_sector_cycle = cycle;
+    void'(model.take_sector(wb_addr, wb_mask, wb_data, wb_op));
+    for (int w = 0; w < 16; w++) begin
+      logic [29:0] address = {wb_addr, 4'(w)};
+      if (wb_mask[w] && word_expect.exists(address)) begin
+        if (wb_data[32*w +: 32] != word_expect[address]) begin
+          error($sformatf("word %08h written back as %08h, expected %08h", address, wb_data[32*w +: 32],
+                          word_expect[address]));
+        end
+        word_expect.delete(address);
+      end
+    end
+  endfunction
+
+  function automatic void return_credits();
+    wb_credit = 1'b0;
+    if (!rst_n || credit_hold || credit_release.size() == 0) return;
+    if (credit_release[0] <= cycle) begin
+      wb_credit = 1'b1;
+      void'(credit_release.pop_front());
+    end
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d beats, %0d updates, %0d sectors, %0d responses, %0d resets", test_name,
+             beats_taken, updates_taken, sectors_seen, responses_taken, resets_done);
+    if (withdrawals > 0) $display("rsp_valid fell %0d times with a response not taken", withdrawals);
+    if (errors == 0 && model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d bench errors, %0d model errors)", errors, model.errors);
+    end
+    $finish;
+  endfunction
+
+  // STIMULUS HELPERS
+  task automatic step(int cycles = 1);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  function automatic void push_lane(logic [63:0] lane);
+    lane_buffer.push_back(lane);
+    if (lane_buffer.size() == 4) end_beat();
+  endfunction
+
+  // NOP lanes fill the rest of the beat
+  function automatic void end_beat();
+    logic [255:0] beat;
+    if (lane_buffer.size() == 0) return;
+    while (lane_buffer.size() < 4) lane_buffer.push_back(config_lane(CFG_NOP, 8'd0, 18'd0, 32'd0));
+    for (int lane = 0; lane < 4; lane++) beat[64*lane +: 64] = lane_buffer[lane];
+    lane_buffer.delete();
+    in_queue.push_back(beat);
+  endfunction
+
+  function automatic void update(logic [1:0] op, logic [29:0] address, logic [31:0] operand);
+    push_lane(update_lane(op, address, operand));
+  endfunction
+
+  function automatic logic [7:0] take_tag();
+    next_tag++;
+    return next_tag;
+  endfunction
+
+  // Bits of a packet that its kind does not use, random when config_junk is set.
+  function automatic logic [49:0] junk(int arg_bits, int data_bits);
+    logic [17:0] arg = 18'd0;
+    logic [31:0] data = 32'd0;
+    if (config_junk) begin
+      arg = 18'(rng.below(1 << 18)) & ~18'((1 << arg_bits) - 1);
+      data = rng.word32() & ~32'((64'd1 << data_bits) - 1);
+    end
+    return {arg, data};
+  endfunction
+
+  function automatic void flush_lane(bit fence);
+    logic [49:0] unused = junk(0, 0);
+    push_lane(config_lane(fence ? CFG_FENCE : CFG_FLUSH, take_tag(), unused[49:32], unused[31:0]));
+  endfunction
+
+  function automatic void region_write(int region, logic [3:0] code);
+    logic [49:0] unused = junk(2, 4);
+    push_lane(config_lane(CFG_REGION_WRITE, take_tag(), unused[49:32] | 18'(region), unused[31:0] | 32'(code)));
+  endfunction
+
+  function automatic void counter_read(int index, longint expect_value = -1);
+    logic [7:0]  tag = take_tag();
+    logic [49:0] unused = junk(3, 0);
+    push_lane(config_lane(CFG_COUNTER_READ, tag, unused[49:32] | 18'(index), unused[31:0]));
+    if (expect_value >= 0) counter_expect[tag] = 32'(expect_value);
+  endfunction
+
+  function automatic void counter_clear(int index, bit all = 1'b0);
+    logic [49:0] unused = junk(4, 0);
+    push_lane(config_lane(CFG_COUNTER_CLEAR, take_tag(), unused[49:32] | {14'd0, all, 3'(index)}, unused[31:0]));
+  endfunction
+
+  // Waits until every queued beat is taken and every response has come back.
+  task automatic drain(int limit = 20000);
+    longint start = cycle;
+    end_beat();
+    while (in_queue.size() > 0 || in_valid || model.responses.size() > 0) begin
+      if (cycle - start > longint'(limit)) begin
+        error($sformatf("drain: not done after %0d cycles (%0d beats queued, %0d responses due)", limit,
+                        in_queue.size(), model.responses.size()));
+        finish_run();
+      end
+      step();
+    end
+    step(2);
+  endtask
+
+  task automatic fence(bit fence_kind = 1'b1);
+    end_beat();
+    flush_lane(fence_kind);
+    drain();
+    if (model.pending_updates() != 0) error($sformatf("%0d updates pending after a fence", model.pending_updates()));
+  endtask
+
+  // A quiet point: FENCE, then every counter read with nothing in between, so that hits and
+  // misses sum to the updates and the evictions to the sectors.
+  task automatic fence_and_read_counters(longint expect_hits = -1, longint expect_misses = -1,
+                                         longint expect_capacity = -1, longint expect_conflict = -1,
+                                         longint expect_flush = -1);
+    end_beat();
+    flush_lane(1'b1);
+    counter_read(CNT_ACCEPTED);
+    counter_read(CNT_HITS, expect_hits);
+    counter_read(CNT_MISSES, expect_misses);
+    counter_read(CNT_CAPACITY, expect_capacity);
+    counter_read(CNT_CONFLICT, expect_conflict);
+    counter_read(CNT_FLUSH, expect_flush);
+    counter_read(CNT_SECTORS);
+    counter_read(CNT_STALLS);
+    drain();
+    if (model.pending_updates() != 0) error($sformatf("%0d updates pending after a fence", model.pending_updates()));
+  endtask
+
+  // Clears every counter at a quiet point, with the input idle around it.
+  task automatic quiet_clear();
+    end_beat();
+    flush_lane(1'b1);
+    counter_clear(0, 1'b1);
+    drain();
+    step(4);
+  endtask
+
+  // The access beat is queued while rst_n is low, so that it is offered in the first cycle
+  // after the reset ends.
+  function automatic void first_access();
+    for (int bank = 0; bank < 4; bank++) update(OP_IADD, address_of(bank, 1, 1900, bank), 32'(bank + 1));
+    end_beat();
+  endfunction
+
+  task automatic reset_unit(int cycles, bit access = 1'b1);
+    end_beat();
+    reset_request = cycles;
+    while (rst_n) step();
+    if (access) first_access();
+    while (!rst_n) step();
+  endtask
+
+  // Steps until the falling edge before the given one has passed, so that a knob set now acts
+  // at that edge.
+  task automatic run_until(longint target);
+    while (cycle < target - 1) step();
+  endtask
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // ADDRESSES AND OPERANDS
+  function automatic logic [29:0] address_of(int bank, int set, int tag, int word);
+    return word_address(bank, set, tag, word);
+  endfunction
+
+  // Normal FP32 operands in a narrow range, so that no update of a random stream vanishes
+  // in a partial sum.
+  function automatic logic [31:0] fp_operand();
+    logic [31:0] bits = rng.word32();
+    return {bits[31], 8'(124 + rng.below(8)), bits[22:0]};
+  endfunction
+
+  function automatic logic [31:0] int_operand();
+    logic [31:0] value = rng.word32();
+    return (value == 0) ? 32'd1 : value;
+  endfunction
+
+  function automatic logic [31:0] operand_for(logic [1:0] op);
+    if (op == OP_FADD) return fp_operand();
+    if (op == OP_COUNT) return rng.word32();
+    return int_operand();
+  endfunction
+
+  function automatic logic [1:0] int_op();
+    return rng.chance(60) ? OP_IADD : OP_COUNT;
+  endfunction
+
+  // Updates taken per cycle over the beats taken between two marks.
+  task automatic measure_rate(longint from_beat, longint to_beat, output real rate);
+    longint start_cycle;
+    longint start_updates;
+    while (beats_taken < from_beat) step();
+    start_cycle = cycle;
+    start_updates = updates_taken;
+    while (beats_taken < to_beat) step();
+    rate = real'(updates_taken - start_updates) / real'(cycle - start_cycle);
+  endtask
+
+  // Figures are printed rounded down, so that a rate just short of a goal never reads as met.
+  function automatic string two_places(real value);
+    longint hundredths = longint'($floor(value * 100.0));
+    return $sformatf("%0d.%02d", hundredths / 100, hundredths % 100);
+  endfunction
+
+  typedef struct {
+    int         bank;
+    int         set;
+    int         tag;
+    logic [1:0] op;
+  } line_t;
+
+  // TEST: WORKLOAD
+  // Bank-balanced stream over 128 lines per bank, four to a set, so that after the warm-up
+  // every update hits and no line is evicted before the final fence.
+  task automatic test_workload();
+    line_t lines[4][$];
+    int    order[4];
+    real   rate;
+    longint stream_start;
+
+    note("workload: sustained bank-balanced stream that hits (DR1 throughput, power activity)");
+    for (int region = 0; region < 4; region++) region_write(region, 4'(3 * region + 1));
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 32; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          line_t line;
+          line.bank = bank;
+          line.set = set;
+          line.tag = (rng.below(1 << 17) << 2) | way;
+          line.op = rng.chance(50) ? OP_FADD : OP_IADD;
+          lines[bank].push_back(line);
+        end
+      end
+    end
+    end_beat();
+    quiet_clear();
+
+    // warm-up
+    for (int index = 0; index < 128; index++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        line_t line = lines[bank][index];
+        update(line.op, address_of(bank, line.set, line.tag, rng.below(16)), operand_for(line.op));
+      end
+    end
+
+    // stream
+    stream_start = beats_taken + longint'(in_queue.size());
+    for (int beat = 0; beat < 3000; beat++) begin
+      for (int i = 0; i < 4; i++) order[i] = i;
+      for (int i = 3; i > 0; i--) begin
+        int j = rng.below(i + 1);
+        int swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        line_t      line = lines[order[lane]][rng.below(128)];
+        logic [1:0] op = (line.op == OP_FADD) ? OP_FADD : int_op();
+        update(op, address_of(line.bank, line.set, line.tag, rng.below(16)), operand_for(op));
+      end
+    end
+    measure_rate(stream_start + 300, stream_start + 2700, rate);
+    $display("FIGURE updates_per_cycle %s", two_places(rate));
+    drain();
+    fence_and_read_counters(12000, 512, 0, 0, 512);
+  endtask
+
+  // TEST: INTEGER AND COUNT
+  task automatic test_int_count();
+    real    rate;
+    longint start;
+
+    note("int_count: alternating IADD and COUNT to one word per bank (issue case 3)");
+    quiet_clear();
+    forbid_sectors = 1'b1;
+    start = beats_taken + longint'(in_queue.size());
+    for (int beat = 0; beat < 600; beat++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [1:0] op = beat[0] ? OP_COUNT : OP_IADD;
+        update(op, address_of(bank, 7, 100 + bank, 5), operand_for(op));
+      end
+    end
+    measure_rate(start + 100, start + 500, rate);
+    $display("int_count: four banks, %0.2f updates per cycle", rate);
+    if (rate < 3.95) error($sformatf("IADD and COUNT to one word per bank ran at %0.2f updates per cycle, not 4", rate));
+    drain();
+    if (sectors_seen != 0) error("a sector was written back before the flush");
+    forbid_sectors = 1'b0;
+    fence_and_read_counters(2396, 4, 0, 0, 4);
+
+    note("int_count: alternating IADD and COUNT, all four lanes to one word of bank 2");
+    quiet_clear();
+    forbid_sectors = 1'b1;
+    start = beats_taken + longint'(in_queue.size());
+    for (int index = 0; index < 1200; index++) begin
+      logic [1:0] op = index[0] ? OP_COUNT : OP_IADD;
+      update(op, address_of(2, 19, 77, 11), operand_for(op));
+    end
+    measure_rate(start + 40, start + 280, rate);
+    $display("int_count: one bank, %0.2f updates per cycle", rate);
+    if (rate < 0.98) error($sformatf("IADD and COUNT to one word ran at %0.2f updates per cycle in one bank, not 1", rate));
+    drain();
+    forbid_sectors = 1'b0;
+    fence_and_read_counters(1199, 1, 0, 0, 1);
+
+    note("int_count: COUNT then IADD across words of one line and across beats");
+    quiet_clear();
+    forbid_sectors = 1'b1;
+    for (int index = 0; index < 400; index++) begin
+      logic [1:0] op = (rng.below(3) == 0) ? OP_IADD : OP_COUNT;
+      update(op, address_of(1, 3, 9, rng.below(3)), operand_for(op));
+      if (rng.chance(10)) end_beat();
+    end
+    drain();
+    forbid_sectors = 1'b0;
+    fence_and_read_counters(399, 1, 0, 0, 1);
+  endtask
+
+  // TEST: FP32
+  task automatic fp_chain(string pattern, int repeats);
+    logic [29:0] words[5];
+    words[0] = address_of(0, 4, 21, 3);   // A
+    words[1] = address_of(0, 4, 21, 9);   // B, same line
+    words[2] = address_of(0, 4, 22, 3);   // C, same set, another line
+    words[3] = address_of(0, 9, 23, 0);   // D, integer line
+    words[4] = address_of(0, 11, 24, 15); // E, FP line of another set
+    for (int r = 0; r < repeats; r++) begin
+      for (int i = 0; i < pattern.len(); i++) begin
+        int index = int'(pattern[i]) - 65;
+        logic [1:0] op = (index == 3) ? OP_IADD : OP_FADD;
+        update(op, words[index], operand_for(op));
+      end
+    end
+    end_beat();
+  endtask
+
+  logic [31:0] fp_cases[0:4*256];
+
+  task automatic test_fp();
+    int          count;
+    real         rate;
+    longint      start;
+
+    note("fp: FP32 chains to one word interleaved with a second word (DR4)");
+    quiet_clear();
+    start = beats_taken + longint'(in_queue.size());
+    fp_chain("AAAA", 60);
+    measure_rate(start + 5, start + 55, rate);
+    $display("fp: back-to-back FP32 to one word, %0.2f updates per cycle", rate);
+    if (rate < 0.33) error($sformatf("FP32 chain to one word ran at %0.2f updates per cycle, below one in three", rate));
+    fp_chain("ABAB", 30);
+    fp_chain("AAB", 30);
+    fp_chain("ABBA", 30);
+    fp_chain("ACAC", 30);
+    fp_chain("AADA", 30);
+    fp_chain("ADAD", 30);
+    fp_chain("ABCE", 30);
+    fp_chain("AEAE", 30);
+    fp_chain("AAAE", 30);
+    for (int i = 0; i < 400; i++) begin
+      fp_chain(rng.chance(50) ? "A" : (rng.chance(50) ? "B" : (rng.chance(50) ? "C" : "D")), 1);
+      if (rng.chance(20)) in_queue.push_back({4{config_lane(CFG_NOP, 8'd0, 18'd0, 32'd0)}});
+    end
+    fence();
+
+    note("fp: directed FP32 corner cases, back to back in one bank and spread out");
+    $readmemh("tests/cases/fp32_corner_cases.hex", fp_cases);
+    count = int'(fp_cases[0]);
+    if (count <= 0 || count > 256) begin
+      error("fp: tests/cases/fp32_corner_cases.hex was not read");
+      return;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < count; i++) begin
+        logic [29:0] address = address_of(i % 4, 2 + i / 64, 40 + pass, (i / 4) % 16);
+        word_expect[address] = fp_cases[4 + 4*i];
+        if (pass == 0) begin
+          update(OP_FADD, address, fp_cases[1 + 4*i]);
+          update(OP_FADD, address, fp_cases[2 + 4*i]);
+        end
+      end
+      if (pass == 1) begin
+        for (int i = 0; i < count; i++) update(OP_FADD, address_of(i % 4, 2 + i / 64, 41, (i / 4) % 16), fp_cases[1 + 4*i]);
+        for (int i = 0; i < count; i++) update(OP_FADD, address_of(i % 4, 2 + i / 64, 41, (i / 4) % 16), fp_cases[2 + 4*i]);
+      end
+      fence();
+      if (word_expect.size() != 0) error($sformatf("fp: %0d corner-case words never written back", word_expect.size()));
+      word_expect.delete();
+    end
+    $display("fp: %0d corner cases checked twice", count);
+    fence_and_read_counters();
+  endtask
+
+  // TEST: EVICTIONS
+  task automatic fill_set(int bank, int set, int first_tag, logic [1:0] op);
+    for (int way = 0; way < 4; way++) update(op, address_of(bank, set, first_tag + way, way), operand_for(op));
+    end_beat();
+  endtask
+
+  // Pseudo-LRU state of one set, as the victim choice rule defines it: each node points away
+  // from the way last accessed below it.
+  typedef struct {
+    bit pair;    // 0 replaces ways 0 and 1 next, 1 ways 2 and 3
+    bit left;    // 0 replaces way 0, 1 way 1
+    bit right;   // 0 replaces way 2, 1 way 3
+  } lru_t;
+
+  function automatic void lru_access(ref lru_t lru, input int way);
+    if (way < 2) begin
+      lru.pair = 1'b1;
+      lru.left = (way == 0);
+    end else begin
+      lru.pair = 1'b0;
+      lru.right = (way == 2);
+    end
+  endfunction
+
+  function automatic int lru_victim(lru_t lru);
+    if (lru.pair == 1'b0) return lru.left ? 1 : 0;
+    return lru.right ? 3 : 2;
+  endfunction
+
+  // Quiet accesses to one set, each after the last has written, so that no way is excluded
+  // and every capacity victim follows from the pseudo-LRU bits alone.
+  task automatic victim_sequence(int bank, int set, int steps);
+    lru_t lru;
+    int   way_tag[4];
+    int   new_tag = 2400;
+
+    quiet_clear();
+    for (int way = 0; way < 4; way++) begin
+      way_tag[way] = new_tag++;
+      update(OP_IADD, address_of(bank, set, way_tag[way], way), int_operand());
+      end_beat();
+      step(25);
+      lru_access(lru, way);
+    end
+    for (int index = 0; index < steps; index++) begin
+      if (rng.chance(50)) begin
+        int way = rng.below(4);
+        update(OP_IADD, address_of(bank, set, way_tag[way], rng.below(16)), int_operand());
+        end_beat();
+        step(25);
+        lru_access(lru, way);
+      end else begin
+        int          way = lru_victim(lru);
+        logic [25:0] victim = {address_of(bank, set, way_tag[way], 0)}[29:4];
+        longint      seen = sectors_seen;
+        way_tag[way] = new_tag++;
+        update(OP_IADD, address_of(bank, set, way_tag[way], rng.below(16)), int_operand());
+        end_beat();
+        step(25);
+        if (sectors_seen != seen + 1 || sector_log[sector_log.size() - 1] != victim) begin
+          error($sformatf("bank %0d set %0d: a miss evicted %07h (%0d sectors), expected way %0d, line %07h",
+                          bank, set, sector_log[sector_log.size() - 1], sectors_seen - seen, way, victim));
+        end
+        lru_access(lru, way);
+      end
+    end
+    fence_and_read_counters();
+  endtask
+
+  task automatic test_evict();
+    note("evict: capacity misses, eight lines cycling through one set of each bank");
+    quiet_clear();
+    for (int i = 0; i < 600; i++) begin
+      int         bank = rng.below(4);
+      int         tag = 200 + rng.below(8);
+      logic [1:0] op = tag[0] ? OP_FADD : int_op();
+      update(op, address_of(bank, 13, tag, rng.below(16)), operand_for(op));
+    end
+    fence_and_read_counters();
+
+    note("evict: victim choice by tree pseudo-LRU, with every older update landed");
+    for (int bank = 0; bank < 4; bank += 3) victim_sequence(bank, 27, 40);
+
+    note("evict: misses into invalid ways after a fence");
+    quiet_clear();
+    for (int bank = 0; bank < 4; bank++) fill_set(bank, 6, 300, OP_IADD);
+    fence_and_read_counters(0, 16, 0, 0, 16);
+
+    note("evict: DR2, hits to ways 0 to 3 in consecutive cycles, then a miss to that set");
+    for (int round = 0; round < 6; round++) begin
+      logic [1:0] op = (round % 2 == 0) ? OP_IADD : OP_FADD;
+      quiet_clear();
+      for (int bank = 0; bank < 4; bank++) fill_set(bank, 17, 400 + 8 * round, op);
+      step(30);
+      if (round < 3) begin
+        for (int way = 0; way < 4; way++) update(op, address_of(round, 17, 400 + 8 * round + way, way + 4), operand_for(op));
+        update(op, address_of(round, 17, 404 + 8 * round, 1), operand_for(op));
+      end else begin
+        for (int way = 0; way < 4; way++) begin
+          for (int bank = 0; bank < 4; bank++) update(op, address_of(bank, 17, 400 + 8 * round + way, way + 4), operand_for(op));
+        end
+        for (int bank = 0; bank < 4; bank++) update(op, address_of(bank, 17, 404 + 8 * round, 1), operand_for(op));
+        for (int bank = 0; bank < 4; bank++) update(op, address_of(bank, 17, 405 + 8 * round, 2), operand_for(op));
+      end
+      end_beat();
+      fence_and_read_counters();
+    end
+
+    note("evict: DR3, back-to-back dirty misses in one bank while the other banks evict");
+    for (int round = 0; round < 4; round++) begin
+      quiet_clear();
+      credit_delay_min = 1 + 10 * round;
+      credit_delay_max = 4 + 20 * round;
+      for (int bank = 0; bank < 4; bank++) fill_set(bank, 25, 500, (bank == round) ? OP_FADD : OP_IADD);
+      step(30);
+      for (int i = 0; i < 4; i++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          logic [1:0] op = (bank == round) ? OP_FADD : OP_IADD;
+          if (bank == round) update(op, address_of(bank, 25, 510 + i, i), operand_for(op));
+          else update(op, address_of(bank, 25, 520 + i + 4 * rng.below(2), i), operand_for(op));
+        end
+      end
+      for (int i = 0; i < 8; i++) update(OP_FADD, address_of(round, 25, 530 + i, 15 - i), fp_operand());
+      end_beat();
+      fence_and_read_counters(-1, -1, -1, 0, -1);
+    end
+    credit_delay_min = 1;
+    credit_delay_max = 6;
+
+    note("evict: conflicts, one line whose op alternates, eight updates back to back");
+    quiet_clear();
+    for (int i = 0; i < 8; i++) begin
+      logic [1:0] op = i[0] ? OP_IADD : OP_FADD;
+      update(op, address_of(3, 30, 600, i), operand_for(op));
+    end
+    fence_and_read_counters(0, 8, 0, 7, 1);
+
+    note("evict: conflicts by region code, one line under two codes of its region");
+    quiet_clear();
+    update(OP_IADD, address_of(1, 8, 601 | (2 << 17), 0), 32'd5);
+    region_write(2, 4'd9);
+    update(OP_IADD, address_of(1, 8, 601 | (2 << 17), 1), 32'd6);
+    update(OP_IADD, address_of(1, 8, 601 | (2 << 17), 2), 32'd7);
+    region_write(2, 4'd0);
+    fence_and_read_counters(1, 2, 0, 1, 1);
+
+    note("evict: issue case 1, an IADD one cycle behind an FADD to a new word of a dirty FADD line");
+    for (int gap = 0; gap < 6; gap++) begin
+      quiet_clear();
+      update(OP_FADD, address_of(2, 12, 700 + gap, 0), 32'h3FC0_0000);
+      end_beat();
+      step(30);
+      update(OP_FADD, address_of(2, 12, 700 + gap, 5), 32'h4020_0000);
+      end_beat();
+      for (int i = 0; i < gap; i++) in_queue.push_back({4{config_lane(CFG_NOP, 8'd0, 18'd0, 32'd0)}});
+      update(OP_IADD, address_of(2, 12, 700 + gap, 7), 32'd3);
+      fence_and_read_counters(1, 2, 0, 1, 1);
+    end
+    for (int gap = 0; gap < 3; gap++) begin
+      quiet_clear();
+      update(OP_IADD, address_of(0, 12, 710 + gap, 0), 32'd1);
+      update(OP_IADD, address_of(0, 12, 710 + gap, 1), 32'd2);
+      end_beat();
+      step(30);
+      update(OP_IADD, address_of(0, 12, 710 + gap, 5), 32'd3);
+      for (int i = 0; i < gap; i++) update(OP_IADD, address_of(0, 3, 720, i), 32'd4);
+      update(OP_FADD, address_of(0, 12, 710 + gap, 9), 32'h3F80_0000);
+      update(OP_COUNT, address_of(0, 12, 710 + gap, 5), 32'd0);
+      fence_and_read_counters();
+    end
+  endtask
+
+  // TEST: FLUSH, FENCE, REGION WRITE AND COUNTERS
+  task automatic misses_ahead(int count);
+    for (int i = 0; i < count; i++) begin
+      logic [1:0] op = rng.chance(50) ? OP_FADD : int_op();
+      update(op, address_of(rng.below(4), rng.below(3), 800 + rng.below(12), rng.below(16)), operand_for(op));
+    end
+  endtask
+
+  task automatic test_flush();
+    logic [7:0] tag;
+
+    note("flush: DR5, FLUSH and FENCE in every lane with misses ahead and updates behind");
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int position = 0; position < 4; position++) begin
+        misses_ahead(24 + 4 * position);
+        end_beat();
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane == position) flush_lane(kind == 1);
+          else update(OP_IADD, address_of(lane, 1, 800 + lane, lane), int_operand());
+        end
+        misses_ahead(16);
+        drain();
+      end
+    end
+    fence_and_read_counters();
+
+    note("flush: DR5, FLUSH in lane 1 behind an IADD that misses in lane 0");
+    for (int bank = 0; bank < 4; bank++) begin
+      update(OP_IADD, address_of(bank, 20, 900, 3), 32'd11);
+      flush_lane(1'b0);
+      update(OP_IADD, address_of(bank, 20, 900, 3), 32'd12);
+      update(OP_IADD, address_of(bank, 20, 901, 3), 32'd13);
+      drain();
+    end
+    fence_and_read_counters();
+
+    note("flush: back-to-back FLUSH then FENCE, in one beat and in consecutive beats");
+    misses_ahead(20);
+    flush_lane(1'b0);
+    flush_lane(1'b1);
+    misses_ahead(2);
+    end_beat();
+    misses_ahead(20);
+    end_beat();
+    flush_lane(1'b0);
+    end_beat();
+    flush_lane(1'b1);
+    end_beat();
+    flush_lane(1'b1);
+    flush_lane(1'b1);
+    flush_lane(1'b0);
+    flush_lane(1'b0);
+    drain();
+    fence_and_read_counters();
+
+    note("flush: FLUSH completes with credits still out, FENCE waits for them");
+    quiet_clear();
+    credit_hold = 1'b1;
+    for (int bank = 0; bank < 3; bank++) update(OP_IADD, address_of(bank, 21, 950, bank), 32'd1);
+    flush_lane(1'b0);
+    end_beat();
+    begin
+      longint start = cycle;
+      while (model.responses.size() > 0 && cycle - start < 600) step();
+      if (model.responses.size() > 0) error("a FLUSH did not complete while three sectors waited for credits");
+      update(OP_IADD, address_of(3, 21, 951, 3), 32'd1);
+      flush_lane(1'b1);
+      end_beat();
+      step(400);
+      if (model.responses.size() != 1) error("a FENCE completed, or vanished, with writeback credits outstanding");
+      credit_hold = 1'b0;
+      drain();
+    end
+    fence_and_read_counters(0, 4, 0, 0, 4);
+
+    note("flush: DR7, REGION_WRITE after misses in the same beat");
+    for (int position = 1; position < 4; position++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane == position) region_write(1, 4'(position + 4));
+        else update(OP_IADD, address_of(lane % 2, 22, (1 << 17) | (1000 + position), lane), int_operand());
+      end
+      update(OP_IADD, address_of(0, 22, (1 << 17) | (1000 + position), 9), int_operand());
+      update(OP_IADD, address_of(1, 22, (1 << 17) | (1000 + position), 9), int_operand());
+      end_beat();
+      fence_and_read_counters();
+    end
+
+    note("flush: DR7, REGION_WRITE behind full steering queues");
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 48; i++) begin
+        logic [1:0] op = (i % 3 == 0) ? OP_FADD : OP_IADD;
+        update(op, address_of(round, 5, (2 << 17) | (1100 + (i % 7)), i % 16), operand_for(op));
+      end
+      region_write(2, 4'(round + 1));
+      for (int i = 0; i < 12; i++) update(OP_IADD, address_of(round, 5, (2 << 17) | (1100 + (i % 7)), i % 16), int_operand());
+      region_write(2, 4'd0);
+      update(OP_IADD, address_of(round, 5, (2 << 17) | 1100, 0), int_operand());
+      drain();
+      fence_and_read_counters();
+    end
+
+    note("flush: COUNTER_READ of accepted between updates of one beat");
+    quiet_clear();
+    update(OP_IADD, address_of(0, 0, 1200, 0), 32'd1);
+    counter_read(CNT_ACCEPTED, 1);
+    update(OP_IADD, address_of(1, 0, 1200, 0), 32'd1);
+    counter_read(CNT_ACCEPTED, 2);
+    counter_read(CNT_ACCEPTED, 2);
+    update(OP_COUNT, address_of(2, 0, 1200, 0), 32'd0);
+    update(OP_FADD, address_of(3, 0, 1200, 0), 32'h3F80_0000);
+    counter_read(CNT_ACCEPTED, 4);
+    fence_and_read_counters(0, 4, 0, 0, 4);
+
+    note("flush: COUNTER_CLEAR of one counter, then of all");
+    counter_clear(CNT_HITS);
+    counter_read(CNT_HITS, 0);
+    counter_read(CNT_MISSES, 4);
+    counter_clear(CNT_ACCEPTED);
+    counter_read(CNT_ACCEPTED, 0);
+    counter_read(CNT_SECTORS, 4);
+    counter_clear(0, 1'b1);
+    for (int index = 0; index < 7; index++) counter_read(index, 0);
+    drain();
+
+    note("flush: stall cycles counted exactly with the input idle around the read");
+    quiet_clear();
+    begin
+      longint stalls_before = stall_cycles;
+      for (int i = 0; i < 160; i++) update(OP_IADD, address_of(3, 2, 1300 + (i % 9), i % 16), int_operand());
+      drain();
+      step(40);
+      $display("flush: %0d stall cycles seen", stall_cycles - stalls_before);
+      if (stall_cycles == stalls_before) error("flush: the stall test made no stall");
+      flush_lane(1'b1);
+      counter_read(CNT_STALLS, stall_cycles - stalls_before);
+      drain();
+    end
+
+    note("flush: packets with their unused argument and data bits set");
+    config_junk = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      misses_ahead(6);
+      region_write(i % 4, 4'(i));
+      counter_read(i);
+      if (i % 3 == 0) flush_lane(i % 2 == 1);
+    end
+    fence_and_read_counters();
+    quiet_clear();
+    misses_ahead(8);
+    counter_clear(CNT_ACCEPTED);
+    counter_read(CNT_ACCEPTED, 0);
+    config_junk = 1'b0;
+    drain();
+    for (int region = 0; region < 4; region++) region_write(region, 4'd0);
+
+    note("flush: NOP codes 0 and 6 to 15 have no effect");
+    for (int code = 6; code < 16; code++) begin
+      push_lane(config_lane(4'(code), take_tag(), 18'(rng.below(1 << 18)), rng.word32()));
+      update(OP_IADD, address_of(code % 4, 9, 1400, code), 32'(code));
+    end
+    push_lane(config_lane(CFG_NOP, take_tag(), 18'h3FFFF, 32'hFFFF_FFFF));
+    fence_and_read_counters();
+  endtask
+
+  // TEST: CREDITS AND BACK-PRESSURE
+  // Two lines per bank with alternating ops, so that every update after the first two is a
+  // conflict and the eviction order of each bank is known. Credits are withheld until every
+  // bank has its egress entries full.
+  task automatic egress_order();
+    logic [25:0] line_of[4][2];
+    int          first;
+    int          count[4];
+    quiet_clear();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int k = 0; k < 2; k++) line_of[bank][k] = {address_of(bank, 14, 2500 + k, 0)}[29:4];
+    end
+    credit_hold = 1'b1;
+    first = sector_log.size();
+    for (int round = 0; round < 4; round++) begin
+      logic [1:0] op = round[0] ? OP_FADD : OP_IADD;
+      for (int k = 0; k < 2; k++) begin
+        for (int bank = 0; bank < 4; bank++) update(op, address_of(bank, 14, 2500 + k, round), operand_for(op));
+      end
+    end
+    end_beat();
+    drain();
+    step(100);
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    credit_hold = 1'b0;
+    step(100);
+    credit_delay_max = 6;
+    if (sector_log.size() - first != 24) begin
+      error($sformatf("egress order: %0d conflict sectors, expected 24", sector_log.size() - first));
+    end else begin
+      foreach (count[bank]) count[bank] = 0;
+      for (int i = first; i < first + 24; i++) begin
+        int bank = int'(sector_log[i][1:0]);
+        if (sector_log[i] != line_of[bank][count[bank] % 2]) begin
+          error($sformatf("egress order: sector %0d of bank %0d is line %07h, expected %07h", count[bank], bank,
+                          sector_log[i], line_of[bank][count[bank] % 2]));
+        end
+        count[bank]++;
+      end
+      for (int i = first + WB_CREDITS + 1; i < first + WB_CREDITS + 4; i++) begin
+        if (sector_log[i][1:0] != sector_log[i - 1][1:0] + 2'd1) begin
+          error($sformatf("egress order: bank %0d followed bank %0d with every bank waiting", sector_log[i][1:0],
+                          sector_log[i - 1][1:0]));
+        end
+      end
+    end
+    fence_and_read_counters(0, 32, 0, 24, 8);
+  endtask
+
+  task automatic test_credit();
+    note("credit: DR1, a bank stalled at every phase of its credit loop while wb_credit is withheld");
+    for (int phase = 0; phase < 12; phase++) begin
+      int bank = phase % 4;
+      fill_set(bank, 15, 1500, OP_IADD);
+      update(OP_FADD, address_of(bank, 16, 1510, 0), 32'h3F80_0000);
+      drain();
+      credit_hold = 1'b1;
+      for (int i = 0; i < phase; i++) update(OP_IADD, address_of(bank, 15, 1500 + (i % 4), i % 16), int_operand());
+      for (int i = 0; i < 10; i++) begin
+        logic [1:0] op = i[0] ? OP_IADD : OP_FADD;
+        update(op, address_of(bank, 16, 1510, i), operand_for(op));
+        update(OP_IADD, address_of(bank, 15, 1500 + (i % 4), (i + 3) % 16), int_operand());
+        if (phase >= 8) update(OP_IADD, address_of((bank + 1) % 4, 15, 1520 + i, 0), int_operand());
+      end
+      for (int i = 0; i < 16; i++) update(OP_IADD, address_of(bank, 15, 1500 + (i % 4), i), int_operand());
+      end_beat();
+      step(30 + 7 * phase);
+      credit_hold = 1'b0;
+      fence_and_read_counters();
+    end
+
+    note("credit: long credit starvation under random traffic");
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 120; i++) begin
+        logic [1:0] op = rng.chance(40) ? OP_FADD : int_op();
+        update(op, address_of(rng.below(4), rng.below(2), 1600 + rng.below(10), rng.below(16)), operand_for(op));
+      end
+      end_beat();
+      credit_hold = 1'b1;
+      step(100 + rng.below(200));
+      credit_hold = 1'b0;
+      step(rng.below(30));
+    end
+    drain();
+    fence_and_read_counters();
+
+    note("credit: rsp_ready back-pressure with responses queued behind each other");
+    rsp_ready_percent = 15;
+    for (int i = 0; i < 60; i++) begin
+      misses_ahead(3);
+      counter_read(rng.below(8));
+      if (rng.chance(10)) flush_lane(rng.chance(50));
+    end
+    drain();
+    rsp_hold = 1'b1;
+    counter_read(CNT_ACCEPTED);
+    flush_lane(1'b0);
+    misses_ahead(6);
+    counter_read(CNT_ACCEPTED);
+    flush_lane(1'b1);
+    misses_ahead(6);
+    end_beat();
+    step(300);
+    rsp_hold = 1'b0;
+    drain();
+    rsp_ready_percent = 100;
+    fence_and_read_counters();
+
+    note("credit: sectors of one bank leave in eviction order, banks in round-robin order");
+    egress_order();
+
+    note("credit: issue case 2, FADD then IADD partials of one sector held in the egress");
+    for (int ahead = 0; ahead < 3; ahead++) begin
+      logic [29:0] word = address_of(0, 10, 1700 + ahead, 6);
+      quiet_clear();
+      model.memory[word] = 32'h3F80_0000;
+      credit_hold = 1'b1;
+      for (int bank = 1; bank < 4; bank++) begin
+        update(OP_IADD, address_of(bank, 10, 1710, 0), 32'd1);
+        update(OP_FADD, address_of(bank, 10, 1710, 0), 32'h3F80_0000);
+        update(OP_IADD, address_of(bank, 10, 1710, 0), 32'd1);
+      end
+      for (int i = 0; i < ahead; i++) begin
+        update(OP_IADD, address_of(0, 10, 1720 + i, 0), 32'd1);
+        update(OP_FADD, address_of(0, 10, 1720 + i, 0), 32'h3F80_0000);
+      end
+      end_beat();
+      step(40);
+      update(OP_FADD, word, 32'h3F80_0000);
+      end_beat();
+      step(20);
+      update(OP_IADD, word, 32'd1);
+      end_beat();
+      step(20);
+      flush_lane(1'b0);
+      end_beat();
+      step(60);
+      credit_hold = 1'b0;
+      drain();
+      if (model.read_memory(word) != 32'h4000_0001) begin
+        error($sformatf("issue case 2: memory word %08h holds %08h, expected 40000001", word, model.read_memory(word)));
+      end else begin
+        $display("issue case 2: memory word %08h holds 40000001 (%0d earlier sectors of bank 0)", word, ahead);
+      end
+      fence_and_read_counters();
+    end
+  endtask
+
+  // TEST: SKEWED STREAM
+  task automatic test_skewed();
+    real    rate;
+    longint start;
+
+    note("skewed: most updates to bank 0");
+    quiet_clear();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 8; set++) fill_set(bank, set, 1800, (set % 2 == 0) ? OP_FADD : OP_IADD);
+    end
+    drain();
+    start = beats_taken + longint'(in_queue.size());
+    for (int i = 0; i < 6000; i++) begin
+      int bank = rng.chance(70) ? 0 : 1 + rng.below(3);
+      int set = rng.below(8);
+      logic [1:0] op = (set % 2 == 0) ? OP_FADD : int_op();
+      update(op, address_of(bank, set, 1800 + rng.below(4), rng.below(16)), operand_for(op));
+    end
+    measure_rate(start + 100, start + 1400, rate);
+    $display("FIGURE skewed_updates_per_cycle %s", two_places(rate));
+    drain();
+    fence_and_read_counters(-1, 128, 0, 0, 128);
+  endtask
+
+  // TEST: RESET
+  // After a reset the access beat of the first cycle must be combined, the counters must
+  // restart from zero and the writeback credit count must be back at exactly WB_CREDITS.
+  task automatic after_reset(string label, bit exact = 1'b1);
+    longint seen;
+    drain();
+    if (exact) fence_and_read_counters(0, 4, 0, 0, 4);
+    else fence_and_read_counters();
+
+    credit_hold = 1'b1;
+    seen = sectors_seen;
+    for (int bank = 0; bank < 4; bank++) begin
+      update(OP_IADD, address_of(bank, 2, 1901, 0), 32'd1);
+      update(OP_FADD, address_of(bank, 2, 1901, 0), 32'h3F80_0000);
+      update(OP_IADD, address_of(bank, 2, 1901, 0), 32'd1);
+    end
+    end_beat();
+    drain();
+    step(80);
+    if (sectors_seen - seen != longint'(WB_CREDITS)) begin
+      error($sformatf("%s: %0d sectors sent with credits withheld after reset, expected %0d", label,
+                      sectors_seen - seen, WB_CREDITS));
+    end
+    credit_hold = 1'b0;
+    fence_and_read_counters();
+  endtask
+
+  task automatic random_traffic(int beats);
+    for (int i = 0; i < beats * 4; i++) begin
+      int choice = rng.below(100);
+      if (choice < 88) begin
+        logic [1:0] op = rng.chance(40) ? OP_FADD : int_op();
+        update(op, address_of(rng.below(4), rng.below(3), 2000 + rng.below(8), rng.below(16)), operand_for(op));
+      end else if (choice < 92) begin
+        counter_read(rng.below(8));
+      end else if (choice < 94) begin
+        flush_lane(rng.chance(50));
+      end else begin
+        push_lane(config_lane(CFG_NOP, 8'd0, 18'd0, 32'd0));
+      end
+    end
+    end_beat();
+  endtask
+
+  // Replayed from reset with the same stimulus, so that its transfers fall at the same cycles.
+  task automatic reset_scenario();
+    for (int bank = 0; bank < 4; bank++) begin
+      update(OP_IADD, address_of(bank, 3, 1950, 0), 32'd1);
+      update(OP_FADD, address_of(bank, 3, 1950, 1), 32'h4000_0000);
+      update(OP_IADD, address_of(bank, 3, 1950, 2), 32'd3);
+    end
+    counter_read(CNT_ACCEPTED);
+    end_beat();
+    for (int i = 0; i < 40; i++) update(OP_IADD, address_of(0, 4, 1960 + (i % 6), i % 16), int_operand());
+    end_beat();
+  endtask
+
+  task automatic test_reset();
+    longint mark;
+    longint offset_sector;
+    longint offset_response;
+
+    note("reset: the run starts with a reset of the minimum length, 8 cycles, and an access in its first cycle");
+    after_reset("first reset");
+
+    note("reset: reset in mid-traffic, then an access in the first cycle after it");
+    for (int round = 0; round < 3; round++) begin
+      rsp_ready_percent = 70;
+      credit_delay_max = 12;
+      random_traffic(30 + 20 * round);
+      step(40 + 23 * round);
+      rsp_ready_percent = 100;
+      credit_delay_max = 6;
+      reset_unit(10);
+      after_reset("mid-traffic reset");
+    end
+
+    note("reset: resets of the minimum length from random states");
+    for (int round = 0; round < 4; round++) begin
+      rsp_ready_percent = 60;
+      credit_hold = rng.chance(50);
+      random_traffic(10 + rng.below(60));
+      step(rng.below(120));
+      rsp_ready_percent = 100;
+      reset_unit(8);
+      credit_hold = 1'b0;
+      after_reset("minimum reset");
+    end
+
+    // the cycles of a sector and of a response in the scenario, counted from the reset
+    reset_unit(8);
+    mark = cycle;
+    first_sector_cycle = -1;
+    rsp_hold = 1'b1;
+    credit_hold = 1'b1;
+    reset_scenario();
+    while (!rsp_seen) step();
+    offset_response = rsp_first_cycle - mark;
+    while (first_sector_cycle < 0) step();
+    offset_sector = first_sector_cycle - mark;
+    rsp_hold = 1'b0;
+    credit_hold = 1'b0;
+    drain();
+    fence_and_read_counters();
+    $display("reset: response offered %0d and first sector %0d cycles after the reset", offset_response, offset_sector);
+
+    note("reset: DR6, reset at each cycle around a sector send, with the atomic unit holding sectors");
+    for (int offset = -2; offset <= 4; offset++) begin
+      reset_unit(8);
+      mark = cycle;
+      credit_hold = 1'b1;
+      rsp_hold = 1'b1;
+      reset_scenario();
+      run_until(mark + offset_sector + longint'(offset));
+      reset_unit(8);
+      credit_hold = 1'b0;
+      rsp_hold = 1'b0;
+      after_reset($sformatf("reset at sector %0d", offset));
+    end
+
+    note("reset: DR8, reset at each cycle around a response held and taken on rsp_*");
+    for (int offset = -1; offset <= 4; offset++) begin
+      reset_unit(8);
+      mark = cycle;
+      credit_hold = 1'b1;
+      rsp_hold = 1'b1;
+      reset_scenario();
+      if (offset >= 2) begin
+        run_until(mark + offset_response + 2);
+        rsp_hold = 1'b0;
+      end
+      run_until(mark + offset_response + longint'(offset));
+      reset_unit(8);
+      credit_hold = 1'b0;
+      rsp_hold = 1'b0;
+      after_reset($sformatf("reset at response %0d", offset));
+    end
+
+    note("reset: DR8, reset at each cycle of a stream of beats on in_*, offered through the reset");
+    for (int offset = 0; offset < 8; offset++) begin
+      longint taken;
+      reset_unit(8);
+      drain();
+      credit_hold = offset[0];
+      drive_in_reset = 1'b1;
+      taken = beats_taken;
+      reset_scenario();
+      random_traffic(8);
+      while (beats_taken == taken) step();
+      step(offset);
+      reset_unit(8);
+      drive_in_reset = 1'b0;
+      credit_hold = 1'b0;
+      after_reset($sformatf("reset at beat %0d", offset), 1'b0);
+    end
+  endtask
+
+  // TEST: RANDOM MIX
+  task automatic test_random();
+    int sets;
+    int tags;
+    int fp_percent;
+    int conflict_percent;
+    int config_percent;
+    int skew_bank;
+    int skew_percent;
+    int beats;
+    logic [1:0] line_op[int];
+
+    sets = 1 + rng.below(4);
+    tags = 3 + rng.below(6);
+    fp_percent = rng.below(70);
+    conflict_percent = rng.below(8);
+    config_percent = 3 + rng.below(10);
+    skew_bank = rng.below(4);
+    skew_percent = rng.below(60);
+    in_gap_percent = rng.below(30);
+    rsp_ready_percent = 30 + rng.below(71);
+    credit_delay_min = 1 + rng.below(3);
+    credit_delay_max = credit_delay_min + rng.below(40);
+    beats = 3000;
+    config_junk = rng.chance(50);
+    $display("random: seed %0d, %0d sets, %0d tags, %0d%% FP, %0d%% conflicts, %0d%% config (unused bits %0d), bank %0d skew %0d%%, gap %0d%%, rsp_ready %0d%%, credit delay %0d to %0d",
+             seed, sets, tags, fp_percent, conflict_percent, config_percent, config_junk, skew_bank, skew_percent,
+             in_gap_percent, rsp_ready_percent, credit_delay_min, credit_delay_max);
+
+    for (int i = 0; i < beats * 4; i++) begin
+      int choice = rng.below(100);
+      if (choice >= config_percent) begin
+        int bank = rng.chance(skew_percent) ? skew_bank : rng.below(4);
+        int set = 8 + rng.below(sets);
+        int tag = 2100 + rng.below(tags) + ((i / 2000) << 17);
+        int key = (bank << 20) | (set << 14) | tag;
+        logic [1:0] op;
+        if (!line_op.exists(key)) line_op[key] = rng.chance(fp_percent) ? OP_FADD : OP_IADD;
+        op = line_op[key];
+        if (rng.chance(conflict_percent)) op = (op == OP_FADD) ? OP_IADD : OP_FADD;
+        if (op == OP_IADD) op = int_op();
+        update(op, address_of(bank, set, tag, rng.below(16)), operand_for(op));
+      end else begin
+        int kind = rng.below(100);
+        if (kind < 35) counter_read(rng.below(8));
+        else if (kind < 50) region_write(rng.below(4), 4'(rng.below(16)));
+        else if (kind < 60) flush_lane(1'b0);
+        else if (kind < 70) flush_lane(1'b1);
+        else if (kind < 73) counter_clear(rng.below(8), rng.chance(30));
+        else if (kind < 80) push_lane(config_lane(4'(6 + rng.below(10)), take_tag(), 18'(rng.below(1 << 18)), rng.word32()));
+        else push_lane(config_lane(CFG_NOP, 8'd0, 18'd0, 32'd0));
+      end
+      if (rng.chance(2)) end_beat();
+      if (i % 800 == 799) begin
+        end_beat();
+        if (rng.chance(50)) begin
+          credit_hold = 1'b1;
+          step(rng.below(150));
+          credit_hold = 1'b0;
+        end
+        if (rng.chance(30)) quiet_clear();
+        else if (rng.chance(50)) fence_and_read_counters();
+      end
+      if (in_queue.size() > 64) step(32);
+    end
+    drain();
+    rsp_ready_percent = 100;
+    fence_and_read_counters();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
+    model = new();
+    rng = new(longint'(seed));
+
+    // first reset, of the minimum length in the reset run
+    reset_left = (test_name == "reset") ? 8 : 12;
+    if (test_name == "reset") first_access();
+    step(1);
+    while (!rst_n) step();
+
+    case (test_name)
+      "workload":  test_workload();
+      "int_count": test_int_count();
+      "fp":        test_fp();
+      "evict":     test_evict();
+      "flush":     test_flush();
+      "credit":    test_credit();
+      "skewed":    test_skewed();
+      "reset":     test_reset();
+      "random":    test_random();
+      default:     error($sformatf("unknown test %s", test_name));
+    endcase
+    step(20);
+    if (in_queue.size() != 0 || model.responses.size() != 0) error("the run ended with work outstanding");
+    finish_run();
+  end
+
+endmodule
