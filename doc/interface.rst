@@ -326,7 +326,8 @@ A four-phase handshake between the ingress, the four banks and the top.
 
 1. The ingress takes no lane after the packet. Once its queues are empty and its last update
    has left its port register, it raises ``ctl_flush_req`` (and ``ctl_fence`` for a FENCE).
-2. A bank starts its walk once its input buffer and its pipeline are empty. It walks the 32
+2. A bank starts its walk once its input buffer and its pipeline are empty and its reset tag
+   clear is over, so a FLUSH in the first cycle after reset waits for the clear. It walks the 32
    sets, writes back every valid line that has a dirty word, and invalidates every line. It
    raises ``ctl_flush_done`` when the walk is over and both of its egress credits are back.
 3. The top raises ``ctl_done`` once all four ``ctl_flush_done`` are high, its egress entries
