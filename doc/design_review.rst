@@ -24,37 +24,37 @@ First review
      - high
      - Credit links on ``upd_*`` and ``evict_*``; a four-entry bank input buffer; two egress
        entries per bank.
-     - ``test=starve`` (stalls each bank at every phase of the credit loop); the buffer overflow
-       assertion in the bank; ``test=workload`` (throughput)
+     - ``test=credit`` (stalls each bank at every phase of the credit loop); the buffer overflow
+       assertion in the bank; ``test=workload`` (4.00 updates a cycle)
    * - DR2
      - Hits to ways 0 to 3 in consecutive cycles, then a miss: the miss took the way of the update
        in the data-read stage and its sum was lost.
      - high
      - The victim excludes the ways of every older update whose write lands at or after the
        victim read.
-     - ``test=misses``; the pipeline model
+     - ``test=evict``, ``test=model``; the pipeline model
    * - DR3
      - Two misses in consecutive cycles both found the eviction register empty.
      - high
      - A miss with a dirty victim reserves the register and a credit at the tag stage.
-     - ``test=misses``
+     - ``test=evict``, ``test=model``; the pipeline model
    * - DR4
      - An update behind an FP32 wait read old data and lost the waiting update's sum.
      - high
      - The update in the data-read stage re-reads its row at every wait edge.
-     - ``test=fp_chain``; the pipeline model
+     - ``test=fp``, ``test=model``; the pipeline model
    * - DR5
      - A FLUSH behind a missing IADD walked the set before the IADD's tag write.
      - high
      - The walk starts with the input buffer and stages 4 to 12 empty; done follows the last
        sector; a four-phase handshake.
-     - ``test=flush``; the link model
+     - ``test=flush``, ``test=model``; the pipeline and link models
    * - DR6
      - A reset with sectors outstanding restarted the credit count full.
      - high
      - The link is reset as a pair, ``wb_credit`` is ignored in reset, the count never exceeds
        its reset value (assertion).
-     - ``test=reset``; the link model
+     - ``test=reset``, ``test=model``; the link model
    * - DR7
      - A REGION_WRITE reached updates that arrived before it.
      - medium
@@ -76,3 +76,46 @@ First review
      - Packed pin groups, the ingress pins midway, a 12 um north strip, bank2's bus routed along
        the lower row, a track budget per layer.
      - open: global-route overflow map of the top in both revisions
+
+Second review
+-------------
+
+These cases were found by reading the plan against the requirements, with nothing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2.1
+     - An update waiting at the tag stage keeps the tags it read before the wait. A conflict
+       behind an FP32 update to another word of the line then evicts with a dirty mask that lacks
+       that word, and its sum is lost.
+     - high
+     - While the tag stage waits it reads its set again at every edge from a saved address, and
+       bypasses every tag write that lands at or after its last read.
+     - ``test=evict``, ``test=model``; the pipeline model found the case on the plan as written
+   * - R2.2
+     - With the egress arbiter round-robin over all eight entries, two sectors of one line in one
+       bank's entries can leave in reverse order, and the memory sum of an FADD and an IADD
+       partial differs.
+     - medium
+     - Each bank's two entries form a FIFO, and the arbiter chooses among banks.
+     - ``test=credit``, ``test=model``
+   * - R2.3
+     - IADD and COUNT have different op codes, so alternating them to one word is a conflict on
+       every update and the bank retires one in six cycles.
+     - medium
+     - The ingress turns COUNT into IADD with operand 1, so the two are one op in the bank and on
+       the writeback link.
+     - ``test=int_count`` (one update a cycle a bank, no writeback before the flush)
+   * - M1
+     - Found by the link model: a FLUSH in the first cycle after reset reached banks that were
+       still clearing their tags.
+     - medium
+     - A bank starts its walk only after its reset tag clear.
+     - ``test=model``; the link model
