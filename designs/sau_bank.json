@@ -67,7 +67,8 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=model"
     ],
     "timescale": "1ns/1ps"
   },

@@ -16,6 +16,7 @@ RUNS=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
+  "+test=model"
 )
 # arguments, if any, replace the list: tb/run.sh "+test=fp" "+test=random +seed=4"
 if [ $# -gt 0 ]; then

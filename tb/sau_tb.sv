@@ -131,6 +131,23 @@ module sau_tb;
   logic [25:0]  sector_log[$];     // addresses of the sectors seen, in order
   logic [31:0]  word_expect[logic [29:0]];
 
+  // port events of a directed part, checked against an expected order
+  typedef struct {
+    bit           response;
+    int           group;       // expected events of a lower group come first
+    longint       cycle;
+    logic [3:0]   kind;        // response kind
+    logic [25:0]  line;
+    logic [5:0]   op;
+    logic [15:0]  mask;
+    logic [511:0] data;
+  } port_event_t;
+
+  bit           part_open = 1'b0;
+  port_event_t  part_seen[$];
+  port_event_t  part_expect[$];
+  longint       last_credit_cycle = -1;
+
   // reset
   int           reset_request = 0;
   int           reset_left = 0;
@@ -251,6 +268,7 @@ module sau_tb;
         rsp_first = rsp_data;
         rsp_first_cycle = cycle;
         model.response_offered(credit_release.size() == 0);
+        if (part_open) log_response(rsp_data[63:60]);
       end else if (rsp_data != rsp_first) begin
         error($sformatf("rsp_data changed from %016h to %016h while offered", rsp_first, rsp_data));
       end
@@ -291,6 +309,7 @@ module sau_tb;
     if (sector_log.size() > 4096) void'(sector_log.pop_front());
     if (first_sector_cycle < 0) first_sector_cycle = cycle;
     void'(model.take_sector(wb_addr, wb_mask, wb_data, wb_op));
+    if (part_open) log_sector();
     for (int w = 0; w < 16; w++) begin
       logic [29:0] address = {wb_addr, 4'(w)};
       if (wb_mask[w] && word_expect.exists(address)) begin
@@ -308,8 +327,36 @@ module sau_tb;
     if (!rst_n || credit_hold || credit_release.size() == 0) return;
     if (credit_release[0] <= cycle) begin
       wb_credit = 1'b1;
+      last_credit_cycle = cycle;
       void'(credit_release.pop_front());
     end
+  endfunction
+
+  // PART EVENTS
+  function automatic void log_sector();
+    port_event_t seen;
+    seen.response = 1'b0;
+    seen.group = 0;
+    seen.cycle = cycle;
+    seen.kind = 4'd0;
+    seen.line = wb_addr;
+    seen.op = wb_op;
+    seen.mask = wb_mask;
+    seen.data = wb_data;
+    part_seen.push_back(seen);
+  endfunction
+
+  function automatic void log_response(logic [3:0] kind);
+    port_event_t seen;
+    seen.response = 1'b1;
+    seen.group = 0;
+    seen.cycle = cycle;
+    seen.kind = kind;
+    seen.line = '0;
+    seen.op = '0;
+    seen.mask = '0;
+    seen.data = '0;
+    part_seen.push_back(seen);
   endfunction
 
   function automatic void finish_run();
@@ -1431,6 +1478,478 @@ module sau_tb;
     fence_and_read_counters();
   endtask
 
+  // TEST: MODEL COUNTEREXAMPLES
+  // Each part replays one counterexample of the protocol or pipeline model in bank 0, set 0,
+  // where line k starts at word address k * 0x800, and names every sector and response it
+  // expects. Events of one group may come in any order, and groups come in order.
+  localparam logic [31:0] FP_ONE   = 32'h3F80_0000;
+  localparam logic [31:0] FP_TWO   = 32'h4000_0000;
+  localparam logic [31:0] FP_THREE = 32'h4040_0000;
+  localparam logic [31:0] FP_FOUR  = 32'h4080_0000;
+  localparam logic [31:0] FP_FIVE  = 32'h40A0_0000;
+  localparam logic [31:0] FP_SIX   = 32'h40C0_0000;
+  localparam logic [31:0] FP_SEVEN = 32'h40E0_0000;
+
+  string part_name;
+  int    part_errors;
+
+  function automatic string event_text(port_event_t item);
+    if (item.response) begin
+      if (item.kind == RSP_FLUSH) return "FLUSH response";
+      if (item.kind == RSP_FENCE) return "FENCE response";
+      return $sformatf("response of kind %0d", item.kind);
+    end
+    return $sformatf("sector %07h op %02h mask %04h:%s", item.line, item.op, item.mask, hex_words(item.data, item.mask));
+  endfunction
+
+  function automatic bit same_event(port_event_t expected, port_event_t seen);
+    if (expected.response != seen.response) return 1'b0;
+    if (expected.response) return expected.kind == seen.kind;
+    return expected.line == seen.line && expected.op == seen.op && expected.mask == seen.mask &&
+           expected.data == seen.data;
+  endfunction
+
+  // The words are given in the order of the mask bits, lowest first.
+  function automatic void expect_sector(int group, logic [29:0] address, logic [1:0] op, logic [15:0] mask,
+                                        logic [31:0] first, logic [31:0] second = 32'd0);
+    port_event_t item;
+    int          placed = 0;
+    item.response = 1'b0;
+    item.group = group;
+    item.cycle = 0;
+    item.kind = 4'd0;
+    item.line = address[29:4];
+    item.op = {4'd0, op};
+    item.mask = mask;
+    item.data = '0;
+    for (int w = 0; w < 16; w++) begin
+      if (mask[w]) begin
+        item.data[32*w +: 32] = (placed == 0) ? first : second;
+        placed++;
+      end
+    end
+    part_expect.push_back(item);
+  endfunction
+
+  function automatic void expect_response(int group, logic [3:0] kind);
+    port_event_t item;
+    item.response = 1'b1;
+    item.group = group;
+    item.cycle = 0;
+    item.kind = kind;
+    item.line = '0;
+    item.op = '0;
+    item.mask = '0;
+    item.data = '0;
+    part_expect.push_back(item);
+  endfunction
+
+  function automatic void start_log(string name);
+    part_name = name;
+    part_errors = errors + model.errors;
+    part_seen.delete();
+    part_expect.delete();
+    part_open = 1'b1;
+  endfunction
+
+  // Starts a part from a quiet unit, with every counter clear and an empty memory image.
+  task automatic open_part(string name);
+    quiet_clear();
+    model.memory.delete();
+    start_log(name);
+  endtask
+
+  // Matches the events seen against the expected ones. An event must match one of the lowest
+  // group that still has an event outstanding.
+  function automatic void close_part();
+    bit matched[$];
+    part_open = 1'b0;
+    foreach (part_expect[i]) matched.push_back(1'b0);
+    foreach (part_seen[s]) begin
+      int lowest = -1;
+      int found = -1;
+      foreach (part_expect[i]) begin
+        if (!matched[i] && (lowest < 0 || part_expect[i].group < lowest)) lowest = part_expect[i].group;
+      end
+      foreach (part_expect[i]) begin
+        if (found < 0 && !matched[i] && part_expect[i].group == lowest && same_event(part_expect[i], part_seen[s])) found = i;
+      end
+      foreach (part_expect[i]) begin
+        if (found < 0 && !matched[i] && same_event(part_expect[i], part_seen[s])) found = i;
+      end
+      if (found < 0) begin
+        error($sformatf("%s: unexpected %s at cycle %0d", part_name, event_text(part_seen[s]), part_seen[s].cycle));
+      end else begin
+        matched[found] = 1'b1;
+        if (part_expect[found].group != lowest) begin
+          foreach (part_expect[i]) begin
+            if (!matched[i] && part_expect[i].group == lowest) begin
+              error($sformatf("%s: %s at cycle %0d came before %s", part_name, event_text(part_seen[s]),
+                              part_seen[s].cycle, event_text(part_expect[i])));
+              break;
+            end
+          end
+        end
+      end
+    end
+    foreach (part_expect[i]) begin
+      if (!matched[i]) error($sformatf("%s: no %s seen", part_name, event_text(part_expect[i])));
+    end
+    if (errors + model.errors == part_errors) begin
+      $display("[%0d] %s: %0d sectors and responses as expected", cycle, part_name, part_seen.size());
+    end
+  endfunction
+
+  function automatic longint response_cycle(int nth);
+    int count = 0;
+    foreach (part_seen[s]) begin
+      if (part_seen[s].response) begin
+        if (count == nth) return part_seen[s].cycle;
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_memory(logic [29:0] address, logic [31:0] value);
+    if (model.read_memory(address) != value) begin
+      error($sformatf("%s: memory word %08h holds %08h, expected %08h", part_name, address,
+                      model.read_memory(address), value));
+    end
+  endfunction
+
+  // Closes the beat and keeps in_valid low for the given number of cycles once it is taken.
+  task automatic gap_after(int cycles);
+    end_beat();
+    if (cycles == 0) return;
+    while (in_queue.size() > 0 || in_valid) step();
+    step(cycles - 1);
+  endtask
+
+  task automatic flush_beat(bit fence_kind = 1'b0);
+    end_beat();
+    flush_lane(fence_kind);
+    end_beat();
+  endtask
+
+  // Dirty lines are left in the first and last sets over the reset, so that a walk on tags
+  // that the reset has not cleared yet would send them.
+  task automatic flush_after_reset(bit fence_kind);
+    longint taken_cycle;
+    longint delay;
+    string  name = fence_kind ? "FENCE" : "FLUSH";
+
+    quiet_clear();
+    for (int bank = 0; bank < 4; bank++) begin
+      update(OP_FADD, address_of(bank, 0, 0, 0), FP_ONE);
+      update(OP_IADD, address_of(bank, 31, 3, 7), 32'd9);
+    end
+    end_beat();
+    drain();
+    step(30);
+
+    reset_request = 8;
+    while (rst_n) step();
+    flush_lane(fence_kind);
+    end_beat();
+    start_log($sformatf("%s after reset", name));
+    forbid_sectors = 1'b1;
+    expect_response(0, fence_kind ? RSP_FENCE : RSP_FLUSH);
+    while (!rst_n) step();
+    while (!in_taken) step();
+    taken_cycle = cycle;
+    drain();
+    forbid_sectors = 1'b0;
+    close_part();
+    delay = response_cycle(0) - reset_rise;
+    $display("%s after reset: taken %0d and answered %0d cycles after rst_n rose", name, taken_cycle - reset_rise,
+             delay);
+    if (response_cycle(0) >= 0 && delay <= 32) begin
+      error($sformatf("%s after reset answered %0d cycles after rst_n rose, within the 32-cycle tag clear", name, delay));
+    end
+    fence_and_read_counters(0, 0, 0, 0, 0);
+  endtask
+
+  task automatic test_model();
+    longint seen;
+
+    note("model: issue case 1, IADD behind an FADD to a new word of a dirty FADD line (tag stage without second read, line cached)");
+    for (int gap = 15; gap <= 40; gap += 25) begin
+      open_part($sformatf("issue case 1, gap %0d", gap));
+      update(OP_FADD, 30'h0000, FP_ONE);
+      gap_after(gap);
+      update(OP_FADD, 30'h0001, FP_TWO);
+      update(OP_IADD, 30'h0001, 32'd5);
+      flush_beat();
+      expect_sector(0, 30'h0000, OP_FADD, 16'b0011, FP_ONE, FP_TWO);
+      expect_sector(1, 30'h0000, OP_IADD, 16'b0010, 32'd5);
+      expect_response(2, RSP_FLUSH);
+      drain();
+      close_part();
+      check_memory(30'h0000, FP_ONE);
+      check_memory(30'h0001, combine(OP_IADD, FP_TWO, 32'd5));
+      fence_and_read_counters(1, 2, 0, 1, 1);
+    end
+
+    note("model: issue case 1 from a cold line, IADD 0x1001 then FADD 0x1000 (tag stage without second read)");
+    open_part("cold line conflict");
+    update(OP_IADD, 30'h1001, 32'd1);
+    update(OP_FADD, 30'h1000, FP_ONE);
+    flush_beat();
+    expect_sector(0, 30'h1000, OP_IADD, 16'b0010, 32'd1);
+    expect_sector(1, 30'h1000, OP_FADD, 16'b0001, FP_ONE);
+    expect_response(2, RSP_FLUSH);
+    drain();
+    close_part();
+    fence_and_read_counters(0, 2, 0, 1, 1);
+
+    note("model: FLUSH and FENCE in the first cycle after reset wait for the tag clear (walk during the tag clear)");
+    flush_after_reset(1'b0);
+    flush_after_reset(1'b1);
+
+    note("model: DR2, four ways filled in one beat, then a fifth line (victim rule without the data-read stage)");
+    for (int gap = 0; gap <= 4; gap++) begin
+      open_part($sformatf("DR2, gap %0d", gap));
+      update(OP_FADD, 30'h0000, FP_ONE);
+      update(OP_FADD, 30'h0800, FP_TWO);
+      update(OP_FADD, 30'h1000, FP_THREE);
+      update(OP_FADD, 30'h1800, FP_FOUR);
+      gap_after(gap);
+      update(OP_FADD, 30'h2000, FP_FIVE);
+      flush_beat();
+      expect_sector(0, 30'h0000, OP_FADD, 16'b0001, FP_ONE);
+      expect_sector(1, 30'h0800, OP_FADD, 16'b0001, FP_TWO);
+      expect_sector(1, 30'h1000, OP_FADD, 16'b0001, FP_THREE);
+      expect_sector(1, 30'h1800, OP_FADD, 16'b0001, FP_FOUR);
+      expect_sector(1, 30'h2000, OP_FADD, 16'b0001, FP_FIVE);
+      expect_response(2, RSP_FLUSH);
+      drain();
+      close_part();
+      check_memory(30'h0000, FP_ONE);
+      check_memory(30'h2000, FP_FIVE);
+      fence_and_read_counters(0, 5, 1, 0, 4);
+    end
+
+    note("model: DR2 in the model's form, FADD then IADD to one word, then FADD after an idle gap");
+    open_part("DR2 model form");
+    update(OP_FADD, 30'h0000, FP_ONE);
+    update(OP_IADD, 30'h0000, 32'd5);
+    flush_beat();
+    expect_sector(0, 30'h0000, OP_FADD, 16'b0001, FP_ONE);
+    expect_sector(1, 30'h0000, OP_IADD, 16'b0001, 32'd5);
+    expect_response(2, RSP_FLUSH);
+    drain();
+    close_part();
+    check_memory(30'h0000, combine(OP_IADD, FP_ONE, 32'd5));
+    fence_and_read_counters(0, 2, 0, 1, 1);
+    for (int gap = 0; gap <= 3; gap++) begin
+      open_part($sformatf("DR2 model form, gap %0d", gap));
+      update(OP_FADD, 30'h0000, FP_ONE);
+      update(OP_IADD, 30'h0000, 32'd5);
+      gap_after(gap);
+      update(OP_FADD, 30'h0000, FP_TWO);
+      flush_beat();
+      expect_sector(0, 30'h0000, OP_FADD, 16'b0001, FP_ONE);
+      expect_sector(1, 30'h0000, OP_IADD, 16'b0001, 32'd5);
+      expect_sector(2, 30'h0000, OP_FADD, 16'b0001, FP_TWO);
+      expect_response(3, RSP_FLUSH);
+      drain();
+      close_part();
+      fence_and_read_counters(0, 3, 0, 2, 1);
+    end
+
+    note("model: DR3, two conflicts leave the tag stage one cycle apart (eviction register checked only for a load)");
+    open_part("DR3");
+    update(OP_IADD, 30'h0000, 32'd1);
+    update(OP_FADD, 30'h0800, FP_ONE);
+    update(OP_FADD, 30'h0000, FP_TWO);
+    update(OP_IADD, 30'h0800, 32'd3);
+    flush_beat(1'b1);
+    expect_sector(0, 30'h0000, OP_IADD, 16'b0001, 32'd1);
+    expect_sector(1, 30'h0800, OP_FADD, 16'b0001, FP_ONE);
+    expect_sector(2, 30'h0000, OP_FADD, 16'b0001, FP_TWO);
+    expect_sector(2, 30'h0800, OP_IADD, 16'b0001, 32'd3);
+    expect_response(3, RSP_FENCE);
+    drain();
+    close_part();
+    check_memory(30'h0000, FP_TWO);
+    check_memory(30'h0800, combine(OP_IADD, FP_ONE, 32'd3));
+    fence_and_read_counters(0, 4, 0, 2, 2);
+
+    note("model: DR4, FP32 chain to a second line behind a wait, gap 0 to 10 (data-read stage without second read)");
+    for (int gap = 0; gap <= 10; gap++) begin
+      open_part($sformatf("DR4, gap %0d", gap));
+      update(OP_FADD, 30'h0000, FP_ONE);
+      gap_after(gap);
+      update(OP_FADD, 30'h0800, FP_ONE);
+      update(OP_FADD, 30'h0800, FP_TWO);
+      update(OP_FADD, 30'h0000, FP_FOUR);
+      flush_beat(1'b1);
+      expect_sector(0, 30'h0000, OP_FADD, 16'b0001, FP_FIVE);
+      expect_sector(0, 30'h0800, OP_FADD, 16'b0001, FP_THREE);
+      expect_response(1, RSP_FENCE);
+      drain();
+      close_part();
+      check_memory(30'h0000, FP_FIVE);
+      check_memory(30'h0800, FP_THREE);
+      fence_and_read_counters(2, 2, 0, 0, 2);
+    end
+
+    note("model: DR5, FLUSH in the cycle after an FP32 chain behind a miss (walk starts on an empty input buffer)");
+    open_part("DR5");
+    update(OP_FADD, 30'h0000, FP_ONE);
+    update(OP_IADD, 30'h1001, 32'd1);
+    update(OP_FADD, 30'h0000, FP_TWO);
+    update(OP_FADD, 30'h0000, FP_FOUR);
+    flush_beat();
+    expect_sector(0, 30'h0000, OP_FADD, 16'b0001, FP_SEVEN);
+    expect_sector(0, 30'h1000, OP_IADD, 16'b0010, 32'd1);
+    expect_response(1, RSP_FLUSH);
+    drain();
+    close_part();
+    check_memory(30'h0000, FP_SEVEN);
+    check_memory(30'h1001, 32'd1);
+    fence_and_read_counters(2, 2, 0, 0, 2);
+
+    note("model: FP32 wait, a conflict behind an FADD that waits for its older sum (no FP32 wait)");
+    open_part("FP32 wait");
+    update(OP_FADD, 30'h0000, FP_ONE);
+    update(OP_IADD, 30'h1001, 32'd1);
+    update(OP_FADD, 30'h0000, FP_TWO);
+    update(OP_IADD, 30'h0000, 32'd5);
+    flush_beat();
+    expect_sector(0, 30'h0000, OP_FADD, 16'b0001, FP_THREE);
+    expect_sector(1, 30'h0000, OP_IADD, 16'b0001, 32'd5);
+    expect_sector(1, 30'h1000, OP_IADD, 16'b0010, 32'd1);
+    expect_response(2, RSP_FLUSH);
+    drain();
+    close_part();
+    check_memory(30'h0000, combine(OP_IADD, FP_THREE, 32'd5));
+    fence_and_read_counters(1, 3, 0, 1, 2);
+
+    note("model: conflict wait, two conflicts on one line in consecutive cycles (no conflict wait)");
+    open_part("conflict wait");
+    update(OP_FADD, 30'h0001, FP_ONE);
+    update(OP_IADD, 30'h0000, 32'd5);
+    update(OP_FADD, 30'h0000, FP_TWO);
+    update(OP_FADD, 30'h0000, FP_FOUR);
+    flush_beat();
+    expect_sector(0, 30'h0000, OP_FADD, 16'b0010, FP_ONE);
+    expect_sector(1, 30'h0000, OP_IADD, 16'b0001, 32'd5);
+    expect_sector(2, 30'h0000, OP_FADD, 16'b0001, FP_SIX);
+    expect_response(3, RSP_FLUSH);
+    drain();
+    close_part();
+    check_memory(30'h0000, combine(OP_FADD, 32'd5, FP_SIX));
+    check_memory(30'h0001, FP_ONE);
+    fence_and_read_counters(1, 3, 0, 2, 1);
+
+    note("model: history register, a sum that leaves the forward window while a conflict waits, both gaps 0 to 4");
+    for (int first_gap = 0; first_gap <= 4; first_gap++) begin
+      for (int second_gap = 0; second_gap <= 4; second_gap++) begin
+        open_part($sformatf("history register, gaps %0d and %0d", first_gap, second_gap));
+        update(OP_IADD, 30'h0000, 32'd1);
+        update(OP_FADD, 30'h0000, FP_TWO);
+        gap_after(first_gap);
+        update(OP_FADD, 30'h0001, FP_THREE);
+        gap_after(second_gap);
+        update(OP_FADD, 30'h0000, FP_FOUR);
+        flush_beat();
+        expect_sector(0, 30'h0000, OP_IADD, 16'b0001, 32'd1);
+        expect_sector(1, 30'h0000, OP_FADD, 16'b0011, FP_SIX, FP_THREE);
+        expect_response(2, RSP_FLUSH);
+        drain();
+        close_part();
+        check_memory(30'h0000, FP_SIX);
+        check_memory(30'h0001, FP_THREE);
+        fence_and_read_counters(2, 2, 0, 1, 1);
+      end
+    end
+
+    // The memory word starts at -4.0, where the two orders of the first two sectors give
+    // different images.
+    note("model: issue case 2, FADD then IADD partials of one sector held in bank 0's egress (egress taken newest first)");
+    open_part("issue case 2");
+    credit_hold = 1'b1;
+    for (int line = 1; line <= 4; line++) update(OP_IADD, 30'(line * 32'h800), 32'd1);
+    flush_beat();
+    drain();
+    if (credit_release.size() != WB_CREDITS) begin
+      error($sformatf("%s: the atomic unit holds %0d sectors, expected %0d", part_name, credit_release.size(), WB_CREDITS));
+    end
+    model.memory[30'h0000] = 32'hC080_0000;
+    update(OP_FADD, 30'h0000, FP_ONE);
+    update(OP_IADD, 30'h0000, 32'd1);
+    update(OP_FADD, 30'h0000, FP_TWO);
+    end_beat();
+    step(40);
+    flush_beat();
+    step(60);
+    credit_hold = 1'b0;
+    for (int line = 1; line <= 4; line++) expect_sector(0, 30'(line * 32'h800), OP_IADD, 16'b0001, 32'd1);
+    expect_response(1, RSP_FLUSH);
+    expect_sector(2, 30'h0000, OP_FADD, 16'b0001, FP_ONE);
+    expect_sector(3, 30'h0000, OP_IADD, 16'b0001, 32'd1);
+    expect_sector(4, 30'h0000, OP_FADD, 16'b0001, FP_TWO);
+    expect_response(5, RSP_FLUSH);
+    drain();
+    close_part();
+    check_memory(30'h0000, combine(OP_FADD, combine(OP_IADD, combine(OP_FADD, 32'hC080_0000, FP_ONE), 32'd1), FP_TWO));
+    fence_and_read_counters(0, 7, 0, 2, 5);
+
+    note("model: DR6, reset with a sector held by the atomic unit (atomic unit keeps its sectors over reset)");
+    for (int offset = 0; offset < 4; offset++) begin
+      quiet_clear();
+      credit_hold = 1'b1;
+      seen = sectors_seen;
+      update(OP_FADD, 30'h0000, FP_ONE);
+      update(OP_IADD, 30'h0000, 32'd5);
+      end_beat();
+      while (sectors_seen == seen) step();
+      step(offset);
+      reset_unit(8);
+      credit_hold = 1'b0;
+      after_reset($sformatf("DR6, reset %0d cycles after the sector", offset));
+    end
+
+    note("model: four-phase done, FLUSH after a FENCE whose done is still high (done taken as a level)");
+    open_part("four-phase done");
+    update(OP_FADD, 30'h0000, FP_ONE);
+    update(OP_IADD, 30'h0010, 32'd1);
+    flush_lane(1'b1);
+    update(OP_FADD, 30'h0000, FP_TWO);
+    flush_beat();
+    expect_sector(0, 30'h0000, OP_FADD, 16'b0001, FP_ONE);
+    expect_sector(0, 30'h0010, OP_IADD, 16'b0001, 32'd1);
+    expect_response(1, RSP_FENCE);
+    expect_sector(2, 30'h0000, OP_FADD, 16'b0001, FP_TWO);
+    expect_response(3, RSP_FLUSH);
+    drain();
+    close_part();
+    check_memory(30'h0000, FP_THREE);
+    fence_and_read_counters(0, 3, 0, 0, 3);
+
+    note("model: FENCE with its sector's credit withheld (FENCE without the credit)");
+    open_part("FENCE waits for credits");
+    credit_hold = 1'b1;
+    seen = responses_taken;
+    update(OP_FADD, 30'h0000, FP_ONE);
+    flush_lane(1'b1);
+    end_beat();
+    step(200);
+    if (responses_taken != seen) error($sformatf("%s: FENCE answered with a writeback credit outstanding", part_name));
+    credit_hold = 1'b0;
+    expect_sector(0, 30'h0000, OP_FADD, 16'b0001, FP_ONE);
+    expect_response(1, RSP_FENCE);
+    drain();
+    close_part();
+    if (response_cycle(0) >= 0 && response_cycle(0) <= last_credit_cycle) begin
+      error($sformatf("%s: FENCE answered at cycle %0d, before its credit returned at %0d", part_name,
+                      response_cycle(0), last_credit_cycle));
+    end
+    fence_and_read_counters(0, 1, 0, 0, 1);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1456,6 +1975,7 @@ module sau_tb;
       "skewed":    test_skewed();
       "reset":     test_reset();
       "random":    test_random();
+      "model":     test_model();
       default:     error($sformatf("unknown test %s", test_name));
     endcase
     step(20);

@@ -1,0 +1,66 @@
+# Scatter-add update cache (SAU)
+
+The SAU sits in each tile of a graph-analytics accelerator beside the network router. It takes
+scatter updates (FP32 add, INT32 add, count) to 32-bit words, combines them in four cache banks
+and writes the partial sums back by 64-byte sector, with a word mask, to the memory-side atomic
+unit. A miss allocates a line without a fill. It is built in ASAP7 for 850 MHz at the slow
+corner, in three levels: `sau_bank` (hardened once, placed four times, 12 register-file macros
+each), `sau_ingress` and `sau_top`.
+
+![placed top level](runs/img/sau_top_place.png)
+
+## Status
+
+This is the trial netlist: the full-size RTL, its testbench and models, the constraints, and
+the flow through placement of every level. Nothing is routed yet, so the design is **not signed
+off**. Figures are from commit `FIGURES_COMMIT` and the runs named in the table; runs/ keeps
+their records.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` |
+| rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 | bench `test=skewed` |
+| core clock at SS (0.63 V, 100 C) | 1.176 ns | placed WNS: see runs | runs/place.rst |
+| setup / hold uncertainty | 35 / 8 ps | in the SDC | constraints/ |
+| utilization of bank and ingress | 52% | see runs | runs/place.rst |
+| top channels | at most 12 um | 12 um | runs/place.rst |
+| cells as placed | about 113,000 | see runs | runs/place.rst |
+| SLVT share | at most 32% | see runs | runs/place.rst |
+| core skew across the hierarchy | at most 100 ps | open: no clock tree yet | |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | open: needs routing | |
+| routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow | doc/flow.rst |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | open: not routed | |
+
+## Layout of the repository
+
+| folder | holds |
+|---|---|
+| `rtl/` | SystemVerilog of the three levels, the macro and clock-gate wrappers; `rtl/macros/` the behavioural models of the two register files |
+| `tb/`, `model/` | the top-level testbench, its reference model, and the Murphi models |
+| `tests/` | unit benches of the adders, bank, ingress and top logic; generated test vectors in `tests/cases/` |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | ORFS synthesis settings and our own OpenROAD stages |
+| `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's locked limits |
+| `scripts/` | lint, CI, and the project's own checks (floorplan, scan shift, four-state reset) |
+| `doc/` | specification, interface, partitions, models, flow, review and integration notes |
+| `runs/` | the run table, a record of each run that decided something, and layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS
+signs the design off. It also uses OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the
+asap7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3. `make model`
+needs `rumur`, which it installs through apt when it is missing.
+
+## Commands
+
+| command | does |
+|---|---|
+| `make ci` | the test command: lint, the bench and mutants of every level through `signoff`, the bank's flow through global placement, `signoff --early` on every level, and the floorplan check |
+| `make test` | lint and the bench on the RTL through `signoff` |
+| `make model` | both Murphi models (outside CI) |
+| `make flow-place` | every level through placement; `make bank-place` and so on for one level |
+| `make flow-check` | the floorplan and scan check on every placed level |
+
+Results go to `build/`, which may be a link to a cache folder. Every result is rebuilt from the
+committed files.
