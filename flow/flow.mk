@@ -1,0 +1,175 @@
+# PHYSICAL FLOW
+# Included by the top Makefile from the repository root. Results go to build/flow/<level>/.
+# A stage reruns when the content of its inputs changes: each stage has a stamp file holding the
+# hashes of its inputs and settings, and the stamp is rewritten only when that list differs.
+
+FLOW_THREADS ?= 4
+FLOW_BUILD ?= build/flow
+FLOW_OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+# The platform bars the xp and x1p cells and the scan cells. DFFHQx4 has no scan twin, so every
+# flop must map to DFFHQN, which the scan stage swaps for SDFH.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# SOURCES
+FLOW_RTL ?= $(sort $(wildcard rtl/sau_*.sv))
+FLOW_RTL_sau_bank ?= $(FLOW_RTL)
+FLOW_RTL_sau_ingress ?= $(FLOW_RTL)
+FLOW_RTL_sau_top ?= $(FLOW_RTL)
+FLOW_SDC_sau_bank ?= constraints/sau_bank.func.sdc
+FLOW_SDC_sau_ingress ?= constraints/sau_ingress.func.sdc
+FLOW_SDC_sau_top ?= constraints/sau_top.func.sdc
+
+# Pin order of the top's north edge: base or eco.
+FLOW_REVISION ?= base
+
+FLOW_SCRIPTS := flow/scripts
+FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl
+
+# STAGES
+# Stage i of a level writes <i+1>_<stage>.odb from the database of stage i-1.
+FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace repair place
+FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace repair place
+FLOW_STAGES_sau_top := floorplan macros pins pdn scan gplace repair place
+
+flow_script_floorplan = $(firstword $(wildcard flow/$(1)/floorplan.tcl) $(FLOW_SCRIPTS)/floorplan.tcl)
+flow_script_macros = flow/$(1)/macros.tcl
+flow_script_pins = flow/$(1)/pins.tcl
+flow_script_pdn = flow/$(1)/pdn.tcl
+flow_script_scan = $(FLOW_SCRIPTS)/scan_replace.tcl
+flow_script_gplace = $(FLOW_SCRIPTS)/global_place.tcl
+flow_script_repair = $(FLOW_SCRIPTS)/repair.tcl
+flow_script_place = $(FLOW_SCRIPTS)/detail_place.tcl
+
+# Extra inputs of a stage beyond its script, the previous database and the level's settings. The
+# ingress places its north pins between the top's pins of both revisions.
+FLOW_ABSTRACTS := $(foreach level,sau_bank sau_ingress,$(FLOW_BUILD)/$(level)/$(level).lef \
+  $(FLOW_BUILD)/$(level)/$(level)_slow.lib)
+flow_extra_floorplan = $(FLOW_BUILD)/$(1)/1_synth.v
+# Every stage of the top times the partitions through their views, which the databases don't hold.
+flow_views = $(if $(filter sau_top,$(1)),$(FLOW_ABSTRACTS))
+flow_extra_pins = $(if $(filter sau_top,$(1)),flow/sau_top/pin_order.$(FLOW_REVISION).txt) \
+  $(if $(filter sau_ingress,$(1)),flow/sau_top/settings.tcl flow/sau_top/pin_order.base.txt flow/sau_top/pin_order.eco.txt)
+
+FLOW_SHORT_sau_bank := bank
+FLOW_SHORT_sau_ingress := ingress
+FLOW_SHORT_sau_top := top
+
+# Rewrite a stamp only when the hash list of its inputs changes.
+define flow_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new && printf '%s\n' $(3) >> $(1).new
+	@cmp -s $(1).new $(1) || mv $(1).new $(1)
+	@rm -f $(1).new
+endef
+
+.PHONY: FORCE_FLOW
+FORCE_FLOW:
+
+# SYNTHESIS
+# ORFS runs in a folder of its own that is emptied first, so its date-based rules never reuse a
+# stale netlist.
+define flow_synth
+$(FLOW_BUILD)/$(1)/stamps/synth: FORCE_FLOW
+	$$(call flow_stamp,$$@,flow/$(1)/config.mk $$(FLOW_RTL_$(1)) $$(FLOW_SDC_$(1)) $(FLOW_SCRIPTS)/strip_block_parameters.py,$$(FLOW_THREADS) '$(FLOW_DONT_USE)')
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/stamps/synth
+	rm -rf $(FLOW_BUILD)/$(1)/orfs
+	mkdir -p $(FLOW_BUILD)/$(1)/orfs $(FLOW_BUILD)/$(1)/logs
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) \
+	  VERILOG_FILES="$$(abspath $$(FLOW_RTL_$(1)))" \
+	  SDC_FILE=$$(abspath $$(FLOW_SDC_$(1))) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  SYNTH_BLACKBOXES="$(if $(filter sau_top,$(1)),sau_bank sau_ingress)" \
+	  NUM_CORES=$(FLOW_THREADS) \
+	  $(abspath $(FLOW_BUILD)/$(1)/orfs)/results/asap7/$(1)/base/1_2_yosys.v \
+	  > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1
+	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/1_synth_stat.txt
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	$(if $(filter sau_top,$(1)),$$(PYTHON_EXE) $(FLOW_SCRIPTS)/strip_block_parameters.py $$@ sau_bank sau_ingress)
+
+$(FLOW_SHORT_$(1))-synth: $(FLOW_BUILD)/$(1)/1_synth.v
+endef
+
+# OPENROAD STAGES
+# $(1) level, $(2) stage, $(3) number, $(4) previous database or empty.
+define flow_stage
+$(FLOW_BUILD)/$(1)/stamps/$(2): $(4) $(call flow_extra_$(2),$(1)) $(call flow_views,$(1)) FORCE_FLOW
+	$$(call flow_stamp,$$@,$(call flow_script_$(2),$(1)) $(FLOW_COMMON) flow/$(1)/settings.tcl $$(FLOW_SDC_$(1)) $(4) $(sort $(call flow_extra_$(2),$(1)) $(call flow_views,$(1))),$$(FLOW_THREADS) $$(FLOW_REVISION))
+
+$(FLOW_BUILD)/$(1)/$(3)_$(2).odb: $(FLOW_BUILD)/$(1)/stamps/$(2)
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_IN=$(4) FLOW_OUT=$$@ FLOW_BUILD=$(FLOW_BUILD) \
+	  FLOW_SDC=$$(FLOW_SDC_$(1)) FLOW_THREADS=$$(FLOW_THREADS) \
+	  FLOW_NETLIST=$(FLOW_BUILD)/$(1)/1_synth.v FLOW_DIR=$(FLOW_BUILD)/$(1) \
+	  FLOW_REVISION=$$(FLOW_REVISION) FLOW_ABSTRACTS="$$(FLOW_ABSTRACTS)" \
+	  $$(FLOW_OPENROAD) -no_init -no_splash -exit $(call flow_script_$(2),$(1)) \
+	  > $(FLOW_BUILD)/$(1)/logs/$(3)_$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(3)_$(2).log; exit 1; }
+
+.PHONY: $(FLOW_SHORT_$(1))-$(2)
+$(FLOW_SHORT_$(1))-$(2): $(FLOW_BUILD)/$(1)/$(3)_$(2).odb
+endef
+
+FLOW_LEVELS := sau_bank sau_ingress sau_top
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_synth,$(level))))
+
+flow_previous = $(if $(filter 1,$(2)),,$(FLOW_BUILD)/$(1)/$(2)_$(word $(shell expr $(2) - 1),$(FLOW_STAGES_$(1))).odb)
+$(foreach level,$(FLOW_LEVELS),$(foreach i,$(shell seq 1 $(words $(FLOW_STAGES_$(level)))),$(eval $(call \
+  flow_stage,$(level),$(word $(i),$(FLOW_STAGES_$(level))),$(shell expr $(i) + 1),$(call flow_previous,$(level),$(i))))))
+
+# ABSTRACTS
+# Views of a placed partition for the top: LEF, and Liberty at the slow, typical and fast corners,
+# each written in a session of its own.
+define flow_abstract
+$(FLOW_BUILD)/$(1)/stamps/abstract: $$(FLOW_PLACED_$(1)) FORCE_FLOW
+	$$(call flow_stamp,$$@,$$(FLOW_PLACED_$(1)) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_COMMON) $$(FLOW_SDC_$(1)),$$(FLOW_THREADS))
+
+$(FLOW_BUILD)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(FLOW_BUILD)/$(1)/$(1)_$(corner).lib) &: $(FLOW_BUILD)/$(1)/stamps/abstract
+	for corner in SS TT FF; do \
+	  FLOW_LEVEL=$(1) FLOW_STAGE=abstract FLOW_IN=$$(FLOW_PLACED_$(1)) FLOW_SDC=$$(FLOW_SDC_$(1)) FLOW_CORNER=$$$$corner \
+	    FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_THREADS=$$(FLOW_THREADS) $$(FLOW_OPENROAD) -no_init -no_splash -exit \
+	    $(FLOW_SCRIPTS)/abstract.tcl > $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: $(FLOW_SHORT_$(1))-abstract
+$(FLOW_SHORT_$(1))-abstract: $(FLOW_BUILD)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(FLOW_BUILD)/$(1)/$(1)_$(corner).lib)
+endef
+
+# CHECKS AND PICTURES
+# The floorplan check reads the database of CHECK_STAGE, by default the placed one.
+CHECK_STAGE ?= place
+flow_database = $(FLOW_BUILD)/$(1)/$(shell echo $(FLOW_STAGES_$(1)) | tr ' ' '\n' | grep -nx $(2) | \
+  cut -d: -f1 | xargs -I{} expr {} + 1)_$(2).odb
+
+define flow_level
+FLOW_PLACED_$(1) := $(call flow_database,$(1),place)
+
+.PHONY: $(FLOW_SHORT_$(1))-check $(FLOW_SHORT_$(1))-image
+$(FLOW_SHORT_$(1))-check: $(call flow_database,$(1),$(CHECK_STAGE))
+	CHECK_LEVEL=$(1) CHECK_DB=$$< CHECK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(FLOW_BUILD) $$(FLOW_OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl
+
+$(FLOW_SHORT_$(1))-image: $(FLOW_BUILD)/$(1)/placement.png
+$(FLOW_BUILD)/$(1)/placement.png: $$(FLOW_PLACED_$(1)) $(FLOW_SCRIPTS)/image.tcl $(FLOW_SCRIPTS)/image.py
+	FLOW_LEVEL=$(1) FLOW_IN=$$(FLOW_PLACED_$(1)) FLOW_OUT=$(FLOW_BUILD)/$(1)/placement.boxes FLOW_THREADS=$$(FLOW_THREADS) FLOW_BUILD=$(FLOW_BUILD) \
+	  $$(FLOW_OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > $(FLOW_BUILD)/$(1)/logs/image.log 2>&1
+	$$(PYTHON_EXE) $(FLOW_SCRIPTS)/image.py $(FLOW_BUILD)/$(1)/placement.boxes $$@ >> $(FLOW_BUILD)/$(1)/logs/image.log 2>&1
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,sau_bank sau_ingress,$(eval $(call flow_abstract,$(level))))
+
+# The top's pin order files are committed. This rewrites them from their script.
+.PHONY: top-pin-order
+top-pin-order:
+	$(PYTHON_EXE) flow/sau_top/pin_order.py
+
+.PHONY: flow-place flow-check flow-image
+flow-place: bank-place ingress-place top-place
+flow-check: bank-check ingress-check top-check
+flow-image: bank-image ingress-image top-image
+

@@ -1,0 +1,36 @@
+source flow/scripts/load.tcl
+flow_open
+
+# TAPS AND ROW CUTS
+# Rows are cut around each macro by the halo, which also keeps cells off the macro pins' edge.
+set tap_master TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails on every row, M5 straps that also serve as the bank's supply pins. The top
+# reaches them from its M6 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# MACRO GRID
+# The macros' supply pins run on M4 along their full width; the M5 straps cross them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $data_macro $tag_macro] \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+flow_save

@@ -1,0 +1,32 @@
+# FLOORPLAN
+# The width is the plan's, west of the top logic in the north band. The height follows from the
+# synthesized area at the target utilization.
+set die_width 170.0
+set min_core_height 20.0
+set core_margin 0.54
+set utilization_target 52
+set utilization_window {48 60}
+
+# MACROS
+set macro_lefs {}
+set macro_libs {}
+set macro_halo 1.08
+set macro_orientations {}
+
+# PINS
+# Input and response links north, update links and control south toward the banks.
+set pin_layer M5
+set north_pins {in_* rsp_*}
+set south_pins {upd* ctl_* evt_* clk rst_n scan_en scan_in* scan_out*}
+
+# ROUTING
+set top_routing_layer M6
+set min_routing_layer M2
+
+# POWER
+set power_pin_layer M6
+
+# PLACEMENT
+set test_controls {scan_en}
+set place_density 0.65
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

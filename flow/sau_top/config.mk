@@ -1,0 +1,20 @@
+export PLATFORM = asap7
+export DESIGN_NAME = sau_top
+export DESIGN_NICKNAME = sau_top
+
+# SOURCES
+# flow.mk passes VERILOG_FILES and SDC_FILE on the command line, and names the partitions in
+# SYNTH_BLACKBOXES: they are hardened on their own and enter the top as placed views.
+export SYNTH_HDL_FRONTEND = slang
+# The macro wrappers are among the sources, so the reader needs the macros' views.
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+                         $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+
+# SYNTHESIS
+# The stock adder map and abc inside synth gave slow carry chains at this size.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
