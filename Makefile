@@ -7,7 +7,7 @@ LEVELS      := sau_bank sau_ingress sau_top
 
 export TMPDIR := /tmp
 
-.PHONY: all lint test model ci early mutants signoff clean
+.PHONY: all lint test ci mutants clean model-tools
 
 all: test
 
@@ -25,8 +25,19 @@ mutants:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff-mutants/$$level || exit 1; \
 	done
 
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
+
+# MODELS
+# rumur comes from the distribution's packages.
+model-tools:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+
+model: model-tools
+
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 
 clean:
 	rm -rf build/*

@@ -31,6 +31,19 @@ if {[llength $register_files]} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# CONSTANT PARTITION OUTPUTS
+# The ingress drives these pins with constants: op bit 1 of every update, since COUNT leaves as
+# IADD, and the response bits that the response format keeps zero. Its timing view has no arc for
+# a constant output, so the constant is stated here.
+set constant_pins {}
+foreach bank {0 1 2 3} {
+  lappend constant_pins "u_ingress/upd${bank}_op\[1\]"
+}
+foreach bit {35 36 37 38 39 40 41 42 43 44 45 46 47 48 49 50 51 62 63} {
+  lappend constant_pins "u_ingress/rsp_data\[$bit\]"
+}
+set_case_analysis 0 [get_pins $constant_pins]
+
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -29,9 +29,9 @@ FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl
 
 # STAGES
 # Stage i of a level writes <i+1>_<stage>.odb from the database of stage i-1.
-FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace repair place
-FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace repair place
-FLOW_STAGES_sau_top := floorplan macros pins pdn scan gplace repair place
+FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace stitch repair place
+FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace stitch repair place
+FLOW_STAGES_sau_top := floorplan macros pins pdn scan gplace stitch repair place
 
 flow_script_floorplan = $(firstword $(wildcard flow/$(1)/floorplan.tcl) $(FLOW_SCRIPTS)/floorplan.tcl)
 flow_script_macros = flow/$(1)/macros.tcl
@@ -39,6 +39,7 @@ flow_script_pins = flow/$(1)/pins.tcl
 flow_script_pdn = flow/$(1)/pdn.tcl
 flow_script_scan = $(FLOW_SCRIPTS)/scan_replace.tcl
 flow_script_gplace = $(FLOW_SCRIPTS)/global_place.tcl
+flow_script_stitch = $(FLOW_SCRIPTS)/scan_stitch.tcl
 flow_script_repair = $(FLOW_SCRIPTS)/repair.tcl
 flow_script_place = $(FLOW_SCRIPTS)/detail_place.tcl
 

@@ -1,6 +1,6 @@
 // Ingress: input skid, lane unpack, configuration, counters, responses and steering queues.
 module sau_ingress #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

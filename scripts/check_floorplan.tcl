@@ -287,26 +287,145 @@ result "layers used" [expr {[llength $high] == 0}] \
   "signals up to $top_layer, supplies up to $supply_layer, [llength $high] above [lsort -unique [lrange $high 0 4]]"
 
 # SCAN
-# Every flop is a scan flop with its enable connected. Chains are not stitched by this flow yet.
+# Every flop is a scan flop with its enable connected, and every latch is a chain's lockup.
 set plain {}
 set scan 0
 set loose {}
+set scan_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[regexp {^SDFH} $master]} {
     incr scan
+    dict set scan_flops [$inst getName] 0
     foreach pin {SE SI} {
       if {[[$inst findITerm $pin] getNet] eq "NULL"} {
         lappend loose "[$inst getName]/$pin"
       }
     }
+  } elseif {[regexp {^DLL} $master] && [string match scan_lockup_* [$inst getName]]} {
+    continue
   } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
     lappend plain "[$inst getName] ($master)"
   }
 }
 result "scan flops" [expr {[llength $plain] == 0 && [llength $loose] == 0 && $scan > 0}] \
   "$scan scan flops, [llength $plain] plain [lrange $plain 0 3], [llength $loose] open scan pins"
-puts "NOTE chains: not stitched yet, not checked"
+
+# The next chain element after a net: a scan flop's SI, a lockup's D or a scan_out port, found
+# through any repeaters that repair put on the net.
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        if {[string match scan_in* $pin]} {
+          lappend found [list block "[$inst getName]/$pin"]
+        }
+      } elseif {[regexp {^SDFH} [$master getName]] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+        lappend found [list lockup $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Each of the level's chains runs from its scan_in port to its scan_out port through scan flops
+# and lockups alone, and every scan flop of the level lies on exactly one chain.
+set chain_ports [dict get {sau_bank {0 1} sau_ingress {0 1 2 3} sau_top {12 13 14 15}} $level]
+set lengths {}
+set chain_faults {}
+foreach chain $chain_ports {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$chain\] unconnected"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set ended 0
+  while {!$ended} {
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $chain breaks after $length flops ([llength $next] next elements)"
+      break
+    }
+    lassign [lindex $next 0] kind thing
+    switch $kind {
+      port {
+        if {$thing ne "scan_out\[$chain\]"} {
+          lappend chain_faults "chain $chain ends at $thing"
+        }
+        set ended 1
+      }
+      block {
+        lappend chain_faults "chain $chain enters a partition at $thing"
+        set ended 1
+      }
+      flop {
+        set name [$thing getName]
+        if {[dict get $scan_flops $name]} {
+          lappend chain_faults "chain $chain passes $name twice"
+          set ended 1
+        }
+        dict set scan_flops $name 1
+        incr length
+        set net [[$thing findITerm QN] getNet]
+      }
+      lockup {
+        set net [[$thing findITerm Q] getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      lappend chain_faults "chain $chain has an open output after $length flops"
+      set ended 1
+    }
+  }
+  lappend lengths $length
+}
+set off_chain {}
+dict for {name seen} $scan_flops {
+  if {!$seen && ![string match *u_sync.* $name]} {
+    lappend off_chain $name
+  }
+}
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+result "scan chains" [expr {[llength $chain_faults] == 0 && [llength $off_chain] == 0 && $spread <= 2}] \
+  "lengths $lengths, [llength $off_chain] flops off every chain [lrange $off_chain 0 3], [lrange $chain_faults 0 3]"
+
+# At the top, chains 0 to 11 pass straight through the partitions' scan ports.
+if {$level eq "sau_top"} {
+  set through {}
+  for {set chain 0} {$chain < 12} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set next [expr {[$bterm getNet] eq "NULL" ? {} : [chain_next [$bterm getNet]]}]
+    if {[llength $next] != 1 || [lindex $next 0 0] ne "block"} {
+      lappend through "scan_in\[$chain\]"
+    }
+  }
+  result "partition chains" [expr {[llength $through] == 0}] "[llength $through] of 12 not on a partition's scan_in [lrange $through 0 3]"
+}
 
 if {$failures} {
   puts "check_floorplan $level: $failures failed"

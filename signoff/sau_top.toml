@@ -54,3 +54,8 @@ reason = "test_mode bypasses the synchronizer, and the tester drives rst_n in st
 
 [power]
 mode = "func"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock gate's registers to another's"

@@ -52,7 +52,9 @@ proc flow_restore_constraints {} {
   read_sdc $::env(FLOW_SDC)
 }
 
+# Cells that a stage adds (port buffers, lockups, repair buffers) join the supplies here.
 proc flow_save {} {
+  global_connect
   write_db $::env(FLOW_OUT)
 }
 

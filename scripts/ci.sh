@@ -1,0 +1,89 @@
+#!/bin/bash
+# The checks that run on every landing; the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+ci=build/ci
+rm -rf "$ci"
+mkdir -p "$ci"
+flow_build=$ci/flow
+passed=0
+failed=0
+failures=""
+
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: PASS $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: FAIL $name (log in $ci/$name.log)"
+    tail -15 "$ci/$name.log"
+  fi
+}
+
+run() {
+  local name=$1
+  shift
+  "$@" > "$ci/$name.log" 2>&1
+  record "$name" $?
+}
+
+# A signoff verdict other than PASS, OPEN or PARTIAL fails.
+signoff_run() {
+  local name=$1
+  shift
+  signoff run "$@" > "$ci/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && ! tail -1 "$ci/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
+    status=1
+  fi
+  record "$name" $status
+}
+
+run lint scripts/lint.sh
+
+# LAYOUT OF THE BANK, IN THE BACKGROUND
+# Synthesis of every level and the bank's flow through global placement and scan stitching run
+# beside the function checks.
+(
+  make -s bank-stitch FLOW_BUILD=$flow_build FLOW_THREADS=4 && make -s ingress-synth top-synth FLOW_BUILD=$flow_build FLOW_THREADS=4
+) > "$ci/flow.log" 2>&1 &
+flow_job=$!
+
+# FUNCTION
+# The three levels' bench and mutant runs go side by side, four cores each.
+for level in sau_top sau_bank sau_ingress; do
+  signoff run signoff/$level.toml -j 4 --only lock,design,bench,mutants --out $ci/signoff-$level \
+    > "$ci/function-$level.log" 2>&1 &
+  eval "function_job_$level=$!"
+done
+for level in sau_top sau_bank sau_ingress; do
+  job_name="function_job_$level"
+  wait "${!job_name}"
+  status=$?
+  if [ $status -eq 0 ] && ! tail -1 "$ci/function-$level.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
+    status=1
+  fi
+  record "function-$level" $status
+done
+
+wait $flow_job
+record flow $?
+
+# CONSTRAINTS AND FLOORPLAN
+signoff_run early-sau_bank signoff/sau_bank.toml --early $flow_build/sau_bank/7_gplace.odb --out $ci/early-sau_bank
+signoff_run early-sau_ingress signoff/sau_ingress.toml --early $flow_build/sau_ingress/1_synth.v --out $ci/early-sau_ingress
+signoff_run early-sau_top signoff/sau_top.toml --early $flow_build/sau_top/1_synth.v --out $ci/early-sau_top
+run flow-rules-sau_bank env CHECK_LEVEL=sau_bank CHECK_DB=$flow_build/sau_bank/7_gplace.odb \
+  openroad -no_init -no_splash -exit scripts/check_flow.tcl
+run floorplan-sau_bank make -s bank-check CHECK_STAGE=stitch FLOW_BUILD=$flow_build
+
+echo
+[ -n "$failures" ] && echo "ci: failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
