@@ -218,6 +218,24 @@ set index 0
 foreach chain $scan_chains {
   set members [lrange $order [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
   incr index
+
+  # In function the scan ports keep 15% of the period, so the chain is turned to end at its flop
+  # nearest scan_out. Its old ends become neighbours inside it, a hop that only shift times.
+  set out_box [[$block findBTerm scan_out\[$chain\]] getBBox]
+  set out_x [expr {double([$out_box xMin]) / $dbu}]
+  set out_y [expr {double([$out_box yMin]) / $dbu}]
+  set nearest 0
+  set nearest_distance Inf
+  set position 0
+  foreach inst $members {
+    set distance [expr {abs([dict get $flops $inst x] - $out_x) + abs([dict get $flops $inst y] - $out_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $position
+      set nearest_distance $distance
+    }
+    incr position
+  }
+  set members [concat [lrange $members [expr {$nearest + 1}] end] [lrange $members 0 $nearest]]
   set scan_in [port_net scan_in\[$chain\]]
   set previous_net $scan_in
   set previous ""
