@@ -31,10 +31,26 @@ level            hardened  copies  planned cells  units
                                                   synchronizer
 =============== ========= ======= ============== ===============================================
 
-Together that is about 113,000 cells and 48 macros as placed. The size parameter is
+Together that was planned as about 113,000 cells and 48 macros as placed. The size parameter is
 ``QUEUE_DEPTH`` of ``sau_ingress`` (entries per steering queue), planned at 8 and allowed from 6
 to 12. The top sets no parameter of a partition, so a bank does not know its own index, and the
 top adds the bank bits to each sector address.
+
+The first synthesis came out smaller than planned. At depth 8 the unit placed about 77,000
+standard cells without taps, so we set ``QUEUE_DEPTH`` to 12, the deepest allowed and nearest the
+plan. We neither pad nor cut function to reach the plan, and take these corrected sizes, from
+the placement run with depth 12 (see the run records):
+
+=============== ============== ============== ============================================
+level            planned        corrected      reason
+=============== ============== ============== ============================================
+``sau_bank``     21,000         11,400         the datapath is one 32-bit lane a cycle; the
+                                               storage is in the 12 macros
+``sau_ingress``  19,000         20,200         four 12-entry queues with four write ports
+``sau_top``      10,000 own     16,300 own     eight 560-bit egress entries and the output
+                                               register are 5,040 flops
+unit             113,000        82,100         4 banks, ingress and top; 95,500 with taps
+=============== ============== ============== ============================================
 
 The wrappers are ``sau_data_ram`` (the 128x64 register file), ``sau_tag_ram`` (the 32x46
 register file), ``sau_clock_gate`` (the kit's ICGx1 with its test enable on ``scan_en``) and
@@ -128,7 +144,8 @@ reset length: the banks return their credits only when it is over.
 Floorplan
 ---------
 
-The die is a rectangle of about 2:1 with the long edge north, about 370 x 188 um.
+The die is a rectangle of about 2:1 with the long edge north. The plan drew it at about
+370 x 188 um; with the partitions sized from their synthesized area it comes to 368.3 x 173.6 um.
 
 ::
 
@@ -143,14 +160,16 @@ The die is a rectangle of about 2:1 with the long edge north, about 370 x 188 um
    +----------------------------------------------------------------+ 12 um channel
    south edge: clk, rst_n, scan_en, test_mode, scan_in, scan_out
 
-The partition sizes follow from 52% utilization, counting macros, and about 0.12 um2 a cell:
+The partition sizes follow from 52% utilization, counting macros. The plan estimated them from
+about 0.12 um2 a cell; the flow sizes each partition's height from its synthesized area, scan
+flops counted, at the plan's width:
 
-=============== ============ ================ =============== ====================
-level            cells        cell area (um2)  macro area       outline at 52%
-=============== ============ ================ =============== ====================
-``sau_bank``     21,000       2,520            2,656           about 176 x 56 um
-``sau_ingress``  19,000       2,280            none            about 170 x 26 um
-=============== ============ ================ =============== ====================
+=============== ============ ================ =============== ============== ================
+level            plan cells   plan cell area   macro area       plan outline   built outline
+=============== ============ ================ =============== ============== ================
+``sau_bank``     21,000       2,520 um2        2,656 um2        176 x 56 um    176 x 46.7 um
+``sau_ingress``  19,000       2,280 um2        none             170 x 26 um    170 x 32.1 um
+=============== ============ ================ =============== ============== ================
 
 The macro area of a bank is eight 8.36 x 33.6 um data macros (2,247 um2) and four
 6.08 x 16.8 um tag macros (409 um2). The top's own 10,000 cells (about 1,200 um2) sit in a

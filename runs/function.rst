@@ -1,0 +1,49 @@
+Bench, coverage and mutants
+===========================
+
+``signoff run`` on each level's configuration with ``--only`` (commit ``e1161a0`` for the bench
+and the top's mutants, ``c4bf9a6`` with ``test=model`` for the partitions' mutants and the
+coverage). The partitions are tested where they stand, by the top's bench.
+
+Bench
+-----
+
+::
+
+    PASS  bench        14 of 14 items passed, 201 s
+    figures: bench_updates_per_cycle=4 bench_cycles=4268 bench_skewed_updates_per_cycle=1.41
+
+``test=workload`` sustains 4.00 updates a cycle on a bank-balanced stream that hits, against the
+locked goal of at least 4.0. The skewed stream (70% to bank 0) runs at 1.41 at ``QUEUE_DEPTH`` 8.
+
+Coverage
+--------
+
+::
+
+    PASS  coverage     3 of 3 items passed, 567 s
+
+Lines and branches of the RTL are above 90% over all runs. Coverage is not yet in CI.
+
+Mutants
+-------
+
+Each level passed its bar (26 of 30 over all modules, 14 of 20 in control logic). These
+survived, and each needs a better test or a reason why no test at the ports can see it:
+
+================== ================================================================== =========
+level              survivor                                                           draw
+================== ================================================================== =========
+top                ``u_egress.wb_valid`` stuck at 0 in the fence unit's output-empty   all
+                   term
+top                ``rst_n`` lost on the bank's eviction register                      control
+bank               a bit of the FP32 adder's leading-zero count inverted               all
+bank               ``!s10_valid`` stuck at 1 in the flush walk's start condition       all
+bank               the pseudo-LRU state's reset value, stuck at 1 or inverted          control
+ingress            the single-counter select of COUNTER_CLEAR, stuck at 0 or 1         control
+================== ================================================================== =========
+
+The fence's output-empty term is implied by the banks' done, which waits for both egress
+credits, and the eviction register's port reset meets the top's own reset of the egress in the
+same cycle, so neither is expected to show at the ports. The others are answered in the bench by
+the work recorded in the verification plan.
