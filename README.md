@@ -13,22 +13,28 @@ each), `sau_ingress` and `sau_top`.
 
 This is the trial netlist: the full-size RTL, its testbench and models, the constraints, and
 the flow through placement of every level. Nothing is routed yet, so the design is **not signed
-off**. Figures are from commit `FIGURES_COMMIT` and the runs named in the table; runs/ keeps
-their records.
+off**. The figures are from the runs named in the table; each run's record in runs/ gives its
+commit, and this table was last brought up to date at commit `dbaa0da`.
+
+Open: clock trees, routing, GDS and the full sign-off at every level; hold, skew and IR drop;
+the mutant survivors listed in runs/function.rst; the ECO revision.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` |
-| rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 | bench `test=skewed` |
-| core clock at SS (0.63 V, 100 C) | 1.176 ns | placed WNS: see runs | runs/place.rst |
-| setup / hold uncertainty | 35 / 8 ps | in the SDC | constraints/ |
-| utilization of bank and ingress | 52% | see runs | runs/place.rst |
-| top channels | at most 12 um | 12 um | runs/place.rst |
-| cells as placed | about 113,000 | see runs | runs/place.rst |
-| SLVT share | at most 32% | see runs | runs/place.rst |
+| sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` (runs/function.rst) |
+| rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 | bench `test=skewed` (runs/function.rst) |
+| core clock, 1.176 ns at SS (0.63 V, 100 C) | setup met | placed WNS -26 ps bank, -41 ps ingress, +189 ps top; ideal clocks, estimates | runs/place-depth12.rst |
+| hold at SS and FF | met | open: no clock tree yet | |
+| setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | constraints/ |
+| utilization of bank and ingress | 52% | 54%, 52% | runs/place-depth12.rst |
+| top channels | at most 12 um | at most 11.97 um | runs/place-depth12.rst |
+| outline | about 2:1, long edge north | 368.3 x 173.6 um (2.12:1) | runs/place-depth12.rst |
+| cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | runs/place-depth12.rst |
+| SLVT share | at most 32% | 11%, 6%, 6% of bank, ingress, top cells at the first placement | runs/place-trial.rst |
 | core skew across the hierarchy | at most 100 ps | open: no clock tree yet | |
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | open: needs routing | |
-| routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow | doc/flow.rst |
+| routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow and checked on the placed databases | doc/flow.rst |
+| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | pass at every level | runs/function.rst |
 | sign-off (`signoff run`) | SIGNOFF PASS at every level | open: not routed | |
 
 ## Layout of the repository
