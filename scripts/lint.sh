@@ -11,8 +11,8 @@ seq_lib="$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.
 verilator --lint-only -Wall -Wno-DECLFILENAME --top-module sau_top $models $files
 
 # YOSYS
-mkdir -p build
 # The kit's clock gate and the macros are black boxes here.
+mkdir -p build
 yosys -q -l build/lint.yosys.log -p "read_liberty -lib $seq_lib; read_verilog -lib $models; read_slang $files --top sau_top; hierarchy -check -top sau_top; proc" >/dev/null
 
 echo "lint: sau_top and its partitions are clean in Verilator and read by Yosys"
