@@ -1,0 +1,50 @@
+source scripts/flat_design.tcl
+
+# ALL SESSIONS
+if {![info exists ::env(FLAT_SESSION)]} {
+  set modes [expr {[info exists ::env(FLAT_MODES)] ? $::env(FLAT_MODES) : "func shift"}]
+  set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : "SS FF"}]
+  set sessions {}
+  foreach mode $modes {
+    foreach corner $corners {
+      lappend sessions [list $mode $corner]
+    }
+  }
+  set failed [flat_sessions [info script] $sessions]
+  if {$failed} {
+    puts "flat_timing: $failed of [llength $sessions] sessions failed"
+    exit 1
+  }
+  puts "flat_timing: all passed"
+  exit 0
+}
+
+# ONE MODE AT ONE CORNER
+lassign $::env(FLAT_SESSION) mode corner
+if {[catch {
+  flat_read_libraries $corner
+  flat_read_design $corner
+  flat_read_constraints $mode
+} message]} {
+  puts "FAIL $mode $corner: $message"
+  exit 1
+}
+flat_check_clocked "$mode $corner"
+
+foreach {check side} {setup max hold min} {
+  set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  set total [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
+  set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
+  if {![llength $ends] || $worst > 1e9} {
+    flat_result "$check $mode $corner" 0 "no timed path"
+    continue
+  }
+  set endpoint [get_full_name [get_property [lindex $ends 0] endpoint]]
+  flat_result "$check $mode $corner" [expr {$worst >= 0}] \
+    [format "WNS %.1f ps, TNS %.1f ps, worst at %s" $worst $total $endpoint]
+}
+
+if {$flat_failures} {
+  exit 1
+}
+exit 0
