@@ -30,13 +30,20 @@ run                          covers
 ``test=int_count``           back-to-back IADD and COUNT to one word, alternating: one
                              update a cycle a bank and no writeback before the flush
 ``test=fp``                  FP32 chains to one word interleaved with a second word (DR4),
-                             and 74 FP32 corner pairs
+                             74 FP32 corner pairs, and 3,072 random FP32 pairs, one word
+                             each, four in five of them of opposite sign and cancelling to
+                             a drawn depth, so that every normalize shift from a carry out
+                             to 24 places is reached
 ``test=evict``               misses, victims into invalid ways and dirty victims, conflicts,
                              four ways busy, the DR2 sequence, back-to-back dirty misses while
                              other banks evict (DR3), a conflict behind a waiting tag stage
 ``test=flush``               FLUSH and FENCE in every lane position with misses ahead (DR5),
+                             FLUSH in the lane or beat after a hit to a dirty line of set 0
+                             of each bank, held back by 0 to 12 updates to the next bank,
                              FLUSH then FENCE, REGION_WRITE after misses in one beat and
-                             behind full queues (DR7), counter reads and clears
+                             behind full queues (DR7), counter reads, and COUNTER_CLEAR of
+                             each index and of all with all eight counters read before and
+                             after
 ``test=credit``              writeback credit starvation at every phase of the credit loop
                              (DR1), ``rsp_ready`` back-pressure, two writebacks of one sector
                              in one bank's egress in the order case of the second review
@@ -67,6 +74,54 @@ The RTL carries immediate assertions that fail a run: no buffer, queue or egress
 credit count above its reset value or used at zero, at most one hit way, no allocation or
 eviction while an older update still targets the row, and the lane, response and handshake
 rules of each partition. They are listed in each partition's document.
+
+Mutants
+-------
+
+The sign-off command draws mutants from the RTL at each level. The table lists those that
+survived the bench and what answers each now. A new check was confirmed by building the bench
+against a scratch copy of the RTL with the mutation made by hand and seeing the run fail.
+
+======================== ========================================= ==========================
+module                    mutation                                  answer
+======================== ========================================= ==========================
+``sau_ingress_counters``  index compare of COUNTER_CLEAR stuck at   caught by ``test=flush``
+                          0 or at 1, at any of the eight indices    (clears by index)
+``sau_fp32_add``          one bit of the leading-zero count         caught by ``test=fp``
+                          inverted (``count_input[17]``)            (random pairs)
+``sau_bank``              walk start ignores stage 10               no effect at the ports
+``sau_bank_victim``       reset value of the pseudo-LRU state all   no effect at the ports
+                          ones
+``sau_top``               output-empty term of the fence unit       no effect at the ports
+                          stuck at empty
+``sau_bank``              reset of the event strobes lost           no effect at the ports
+======================== ========================================= ==========================
+
+The four without a test cannot be seen at the ports, for these reasons:
+
+- Walk start. A walk reads its first data row four edges after it leaves its idle state (tag
+  read, scan, stage 6, read), while an update in stage 10 writes its sum two edges after that
+  same point, and its tag word was written at edge 7. The walk therefore sees every effect of
+  that update. On the scratch copy the FLUSH sweep of ``test=flush`` starts a walk with the
+  hit still in stage 10 once for each bank, op and lane position, and every sector is right.
+- Pseudo-LRU reset value. A miss reads the tree only when no way of its set is both invalid
+  and usable. A way becomes valid, or targeted by an older update, only through an access
+  that writes the bits on its path, so by then every way has been accessed since the reset
+  and all three bits of the set have been written.
+- Output-empty term. A bank raises ``ctl_flush_done`` only with both egress credits back, and
+  a credit returns at the edge that loads its sector into the output register. The done
+  reaches the fence unit four edges later at the earliest, when ``wb_valid`` for that sector
+  is low again, and no other sector can be in flight while every bank is done. The term is
+  implied by the others, and on the scratch copy no run has a cycle in which all four dones
+  and empty egress entries meet ``wb_valid`` high.
+- Event strobes. Without their reset the strobes can carry the tag stage's outcome for the
+  first two cycles of a reset, before the pipeline clears. The ingress counters are held at
+  zero by their own reset for at least eight edges, so those strobes are never counted, and
+  the walker reads them only while it drains a flush walk, which the reset ends. A lost reset
+  of ``evict_valid`` is hidden the same way, because the top's egress entries are in reset
+  from the first edge at which they could take that sector. ``test=reset`` meets both cases
+  (a tag stage outcome or an eviction load in the first cycle of a reset) and passes with
+  either mutation.
 
 Unit benches
 ------------

@@ -524,6 +524,7 @@ package sau_ref_pkg;
     // every update ahead of it, and none behind it.
     function void response_offered(bit atomic_unit_empty);
       expected_response response;
+      logic [25:0]      emptied[$];
       if (responses.size() == 0) return;
       response = responses[0];
       if (response.offered) return;
@@ -551,8 +552,12 @@ package sau_ref_pkg;
         track.starts.delete();
         track.starts.push_back(ahead);
         track.trim();
-        if (track.pending.size() == 0) lines.delete(line);
+        if (track.pending.size() == 0) emptied.push_back(line);
       end
+
+      // Lines are deleted after the walk, because a delete inside the foreach ends it early
+      // in Verilator.
+      foreach (emptied[i]) lines.delete(emptied[i]);
     endfunction
 
     function string starts_text(line_track track);

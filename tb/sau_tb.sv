@@ -118,6 +118,7 @@ module sau_tb;
   longint       rsp_first_cycle = 0;
   longint       responses_taken = 0;
   logic [31:0]  counter_expect[logic [7:0]];
+  logic [31:0]  counter_seen[logic [7:0]];   // values of the counter responses, by tag
   logic [7:0]   next_tag = 8'd0;
 
   // writeback link and atomic unit
@@ -204,6 +205,7 @@ module sau_tb;
       model.reset();
       credit_release.delete();
       counter_expect.delete();
+      counter_seen.delete();
       rsp_seen = 1'b0;
       rsp_withdrawn = 1'b0;
       if (!drive_in_reset) begin
@@ -278,6 +280,7 @@ module sau_tb;
         responses_taken++;
         rsp_seen = 1'b0;
         if (rsp_data[63:60] == RSP_COUNTER) begin
+          counter_seen[rsp_data[59:52]] = rsp_data[31:0];
           if (counter_expect.exists(rsp_data[59:52])) begin
             if (rsp_data[31:0] != counter_expect[rsp_data[59:52]]) begin
               error($sformatf("counter %0d (tag %02h) = %0d, expected %0d", rsp_data[34:32],
@@ -740,6 +743,116 @@ module sau_tb;
     end
     $display("fp: %0d corner cases checked twice", count);
     fence_and_read_counters();
+
+    note("fp: random FP32 pairs to one word each, most of them cancelling to every depth");
+    random_pairs(2048, 1'b0);
+    random_pairs(1024, 1'b1);
+    fence_and_read_counters();
+  endtask
+
+  // CANCELLING FP32 PAIRS
+  // Two operands of opposite sign whose exact sum is r units in the last place of the smaller
+  // exponent, with r drawn from [2^k, 2^(k+1)). With equal exponents k runs to 22, and with
+  // exponents one apart to 24, so the sum's leading one lands at every position of the
+  // adder's normalize shift.
+  function automatic void cancelling_pair(output logic [31:0] first_operand, output logic [31:0] second_operand);
+    int          exponent = 40 + rng.below(160);
+    bit          sign = rng.chance(50);
+    bit          apart = rng.chance(55);
+    int          depth = apart ? rng.below(25) : rng.below(23);
+    int          low = 1 << depth;
+    int          r = low + rng.below((apart && depth == 24) ? (1 << 23) - 1 : low);
+    int          larger_significand;
+    int          smaller_significand;
+    logic [31:0] larger;
+    logic [31:0] smaller;
+    if (!apart) begin
+      larger_significand = (1 << 23) + r + rng.below((1 << 24) - (1 << 23) - r);
+      smaller_significand = larger_significand - r;
+      larger = {sign, 8'(exponent), 23'(larger_significand)};
+      smaller = {!sign, 8'(exponent), 23'(smaller_significand)};
+    end else begin
+      // 2 * larger - smaller = r, with both significands in [2^23, 2^24)
+      int lowest = (1 << 23);
+      int highest = ((1 << 24) - 1 + r) / 2;
+      if ((1 << 23) + r > 2 * lowest) lowest = ((1 << 23) + r + 1) / 2;
+      if (highest > (1 << 24) - 1) highest = (1 << 24) - 1;
+      larger_significand = lowest + rng.below(highest - lowest + 1);
+      smaller_significand = 2 * larger_significand - r;
+      larger = {sign, 8'(exponent), 23'(larger_significand)};
+      smaller = {!sign, 8'(exponent - 1), 23'(smaller_significand)};
+    end
+    if (rng.chance(50)) begin
+      first_operand = larger;
+      second_operand = smaller;
+    end else begin
+      first_operand = smaller;
+      second_operand = larger;
+    end
+  endfunction
+
+  // Any signs, exponents over the whole normal range and mostly close together.
+  function automatic void general_pair(output logic [31:0] first_operand, output logic [31:0] second_operand);
+    int exponent = 1 + rng.below(254);
+    int other = rng.chance(70) ? exponent - 3 + rng.below(7) : 1 + rng.below(254);
+    if (other < 1) other = 1;
+    if (other > 254) other = 254;
+    first_operand = {rng.chance(50) ? 1'b1 : 1'b0, 8'(exponent), 23'(rng.below(1 << 23))};
+    second_operand = {rng.chance(50) ? 1'b1 : 1'b0, 8'(other), 23'(rng.below(1 << 23))};
+  endfunction
+
+  // Each pair goes to a word of its own, 16 words a line and one line a set in each bank, so
+  // that no line is evicted before the fence and every sum is checked exactly. Either every
+  // first operand goes ahead of every second one, or each pair goes back to back, so that the
+  // second update waits for the first in the FP32 adder.
+  task automatic random_pairs(int pairs, bit back_to_back);
+    logic [31:0] first_operands[$];
+    logic [31:0] second_operands[$];
+    logic [29:0] words[$];
+    int          drop_count[-1:24];
+    int          missing = 0;
+    string       text = "";
+    string       order = back_to_back ? " back to back" : "";
+
+    foreach (drop_count[d]) drop_count[d] = 0;
+    for (int p = 0; p < pairs; p++) begin
+      logic [31:0] a;
+      logic [31:0] b;
+      logic [31:0] sum;
+      int          line = p / 64;
+      if (rng.chance(80)) cancelling_pair(a, b);
+      else general_pair(a, b);
+      first_operands.push_back(a);
+      second_operands.push_back(b);
+      words.push_back(address_of(p % 4, line % 32, 3000 + 2 * int'(back_to_back) + line / 32, (p / 4) % 16));
+      sum = combine(OP_FADD, combine(OP_FADD, 32'd0, a), b);
+      word_expect[words[p]] = sum;
+      if (sum[30:23] != 8'd0 && sum[30:23] != 8'hFF) begin
+        int exponent = (a[30:0] > b[30:0]) ? int'(a[30:23]) : int'(b[30:23]);
+        int drop = exponent - int'(sum[30:23]);
+        if (drop >= -1 && drop <= 24) drop_count[drop]++;
+      end
+    end
+    if (back_to_back) begin
+      for (int p = 0; p < pairs; p++) begin
+        update(OP_FADD, words[p], first_operands[p]);
+        update(OP_FADD, words[p], second_operands[p]);
+      end
+    end else begin
+      for (int p = 0; p < pairs; p++) update(OP_FADD, words[p], first_operands[p]);
+      for (int p = 0; p < pairs; p++) update(OP_FADD, words[p], second_operands[p]);
+    end
+    fence();
+    if (word_expect.size() != 0) error($sformatf("fp: %0d pair words never written back", word_expect.size()));
+    word_expect.delete();
+
+    // exponent drop of the sum below the larger operand, -1 for a carry out
+    foreach (drop_count[d]) begin
+      text = {text, $sformatf(" %0d", drop_count[d])};
+      if (drop_count[d] == 0) missing++;
+    end
+    $display("fp: %0d pairs%s, sums by exponent drop -1 to 24:%s", pairs, order, text);
+    if (missing > 0) error($sformatf("fp: %0d exponent drops from -1 to 24 never reached by the pairs", missing));
   endtask
 
   // TEST: EVICTIONS
@@ -922,6 +1035,85 @@ module sau_tb;
     end
   endtask
 
+  function automatic logic [7:0] counter_read_tag(int index);
+    logic [7:0] tag = next_tag + 8'd1;
+    counter_read(index);
+    return tag;
+  endfunction
+
+  function automatic longint seen_value(logic [7:0] tag);
+    if (!counter_seen.exists(tag)) begin
+      error($sformatf("no response to the counter read with tag %02h", tag));
+      return -1;
+    end
+    return longint'(counter_seen[tag]);
+  endfunction
+
+  // Events of every kind in one round, so that each counter is above zero at the fence that
+  // follows: four misses, a capacity eviction, a hit, a conflict, flush evictions, sectors,
+  // and stall cycles behind an FP32 chain to one word of the next bank.
+  task automatic counter_events(int round);
+    int bank = round % 4;
+    int tag = 2600 + 8 * round;
+    fill_set(bank, 18, tag, OP_IADD);
+    update(OP_IADD, address_of(bank, 18, tag + 4, 0), int_operand());
+    update(OP_IADD, address_of(bank, 18, tag + 4, 1), int_operand());
+    update(OP_FADD, address_of(bank, 18, tag + 4, 2), fp_operand());
+    for (int i = 0; i < 48; i++) update(OP_FADD, address_of((bank + 1) % 4, 19, tag, 3), fp_operand());
+    end_beat();
+  endtask
+
+  // Reads all eight counters at a quiet point, clears one of them (or all), and reads all eight
+  // again. Counters 0 to 6 cannot move at a quiet point, so a kept counter must read the same
+  // and a cleared one zero. Stall cycles go on counting while the reads wait for their
+  // responses, so counter 7 is read first after the clear and checked for order only.
+  task automatic clear_and_read(int index, bit all);
+    logic [7:0] read_before[8];
+    logic [7:0] read_after[8];
+    string      label = all ? "clear of all counters" : $sformatf("clear of counter %0d", index);
+
+    counter_seen.delete();
+    counter_events(index);
+    flush_lane(1'b1);
+    for (int j = 0; j < 8; j++) read_before[j] = counter_read_tag(j);
+    end_beat();
+    counter_clear(index, all);
+    read_after[7] = counter_read_tag(7);
+    for (int j = 0; j < 7; j++) read_after[j] = counter_read_tag(j);
+    drain();
+
+    for (int j = 0; j < 8; j++) begin
+      longint old_value = seen_value(read_before[j]);
+      longint new_value = seen_value(read_after[j]);
+      bit     cleared = all || j == index;
+      if (old_value == 0) error($sformatf("%s: counter %0d was already zero, so the clear is not seen", label, j));
+      if (j == 7) begin
+        if (cleared && new_value >= old_value) begin
+          error($sformatf("%s: counter 7 reads %0d after it, %0d before", label, new_value, old_value));
+        end
+        if (!cleared && new_value < old_value) begin
+          error($sformatf("%s: counter 7 fell from %0d to %0d", label, old_value, new_value));
+        end
+      end else if (cleared && new_value != 0) begin
+        error($sformatf("%s: counter %0d reads %0d, expected 0", label, j, new_value));
+      end else if (!cleared && new_value != old_value) begin
+        error($sformatf("%s: counter %0d changed from %0d to %0d", label, j, old_value, new_value));
+      end
+    end
+  endtask
+
+  // The updates to the next bank hold the FLUSH back while this bank's last update moves
+  // down its pipeline, so that over the sweep the request meets that update in each stage.
+  task automatic flush_behind_hit(int bank, logic [1:0] op, bit next_beat, int ahead);
+    int next = (bank + 1) % 4;
+    update(op, address_of(bank, 0, 3100, 0), operand_for(op));
+    for (int i = 0; i < ahead; i++) update(OP_IADD, address_of(next, 0, 3100, 0), int_operand());
+    update(op, address_of(bank, 0, 3100, 1 + ahead % 15), operand_for(op));
+    if (next_beat) end_beat();
+    flush_lane(1'b0);
+    drain();
+  endtask
+
   task automatic test_flush();
     logic [7:0] tag;
 
@@ -947,6 +1139,15 @@ module sau_tb;
       update(OP_IADD, address_of(bank, 20, 900, 3), 32'd12);
       update(OP_IADD, address_of(bank, 20, 901, 3), 32'd13);
       drain();
+    end
+    fence_and_read_counters();
+
+    note("flush: DR5, a hit to a dirty line of set 0 just ahead of FLUSH, behind 0 to 12 updates to the next bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        logic [1:0] op = kind[0] ? OP_FADD : OP_IADD;
+        for (int ahead = 0; ahead <= 12; ahead++) flush_behind_hit(bank, op, kind[1], ahead);
+      end
     end
     fence_and_read_counters();
 
@@ -1037,6 +1238,12 @@ module sau_tb;
     counter_clear(0, 1'b1);
     for (int index = 0; index < 7; index++) counter_read(index, 0);
     drain();
+
+    note("flush: COUNTER_CLEAR of each index in turn and of all, with every counter read before and after");
+    quiet_clear();
+    for (int index = 0; index < 8; index++) clear_and_read(index, 1'b0);
+    clear_and_read(0, 1'b1);
+    fence_and_read_counters();
 
     note("flush: stall cycles counted exactly with the input idle around the read");
     quiet_clear();
