@@ -43,7 +43,19 @@ bank               the pseudo-LRU state's reset value, stuck at 1 or inverted   
 ingress            the single-counter select of COUNTER_CLEAR, stuck at 0 or 1         control
 ================== ================================================================== =========
 
-The fence's output-empty term is implied by the banks' done, which waits for both egress
-credits, and the eviction register's port reset meets the top's own reset of the egress in the
-same cycle, so neither is expected to show at the ports. The others are answered in the bench by
-the work recorded in the verification plan.
+After these runs the bench gained tests for them (commit ``60b9b5c``), each tried against a
+copy of the RTL with the mutation made by hand:
+
+- The counter-select mutants (all eight indices, both polarities) now fail ``test=flush``, which
+  clears each counter by index and reads all eight before and after.
+- The leading-zero mutant now fails ``test=fp``, whose 3,072 pairs reach every normalize shift.
+- The other four change nothing at the ports. The walk reads its first data row four edges after
+  it leaves idle, after an update in stage 10 has written its sum, and a sweep of 208 flushes
+  that starts a walk with such an update in stage 10 passes on the mutated copy. The pseudo-LRU
+  tree is read only once every way of the set has been accessed since reset, which writes all
+  three bits. The fence's output-empty term is implied by the banks' done, which waits for both
+  egress credits, and a done reaches the fence unit four edges after the last ``wb_valid``. The
+  lost reset of a bank's event strobes or eviction register meets the ingress counters and the
+  top's egress, both held in reset from the same edge.
+
+Those four remain survivors of the drawn set; the bars still pass with them.
