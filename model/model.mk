@@ -10,13 +10,16 @@ MODEL_TIMEOUT := 300
 MODEL_DEADLOCK_sau_link := off
 MODEL_DEADLOCK_sau_pipe := stuttering
 
-.PHONY: model model-mutants
+.PHONY: model model-mutants model-force
+
+# The models are checks, so every make model runs them again.
+model-force:
 
 model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
 
-$(MODEL_NAMES:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: model/%.m
+$(MODEL_NAMES:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: model/%.m model-force
 	mkdir -p $(MODEL_DIR)
-	rumur --threads 2 --deadlock-detection $(MODEL_DEADLOCK_$*) --output $@ $<
+	rumur --threads 2 --deadlock-detection $(MODEL_DEADLOCK_$*) --output $@ model/$*.m
 
 $(MODEL_NAMES:%=$(MODEL_DIR)/%.checker): $(MODEL_DIR)/%.checker: $(MODEL_DIR)/%.c
 	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
