@@ -94,7 +94,7 @@ var
   memory: array [Bank] of array [Sector] of Ids;
   expected: array [Bank] of Sequence;
 
--- HELPERS
+-- FUNCTIONS
 
 function no_ids(): Ids;
 var v: Ids;

@@ -80,7 +80,7 @@ var
   -- MEMORY
   memory: array [Line] of array [Word] of Value;
 
--- HELPERS
+-- FUNCTIONS
 
 function same_word(a: Id; b: Id): boolean;
 begin
