@@ -129,3 +129,33 @@ Unit benches
 Each unit's author keeps a short bench under ``tests/``: the FP32 adder against generated
 vectors and a proof of the INT32 adder, the bank, the ingress and the top's own logic. They are
 for debugging and are not part of the sign-off bench.
+
+Own checks
+----------
+
+The sign-off command judges the bench, the netlists, timing and layout. These scripts cover what
+it does not measure. Each exits non-zero on a miss and was seen to fail once on a bad input.
+
+=============================== ================================================== =============================
+script                           checks                                             seen to fail on
+=============================== ================================================== =============================
+``scripts/check_flow.tcl``       a placed database: no unconstrained endpoint, no   unconnected supply pins of
+                                 SDC object list that matches nothing, legal        port buffers; an SDC naming a
+                                 macros, every supply pin on its net                port that does not exist
+``scripts/check_floorplan.tcl``  utilization, halos, macro orientation and row,     a bank copy with one macro
+                                 pin sides and layers, routing layers, scan flops   turned R180
+                                 and every chain traced from port to port
+``scripts/scan_shift_sim.py``    a pattern shifted through every chain of a         a chain with one link cut
+                                 stitched netlist arrives after the chain length
+``scripts/xcheck_reset.sh``      four-state simulation: no control output unknown   an RTL copy whose
+                                 in the 100 cycles after an 8-cycle reset           ``rsp_valid`` has no reset
+``scripts/flat_timing.tcl``      setup and hold across the hierarchy, both modes,   a SPEF with ten times the
+                                 SS and FF, from the final netlists and SPEF        capacitance; a missing corner
+``scripts/flat_skew.tcl``        core skew over every register of the unit, at      placed data without a tree
+                                 most 100 ps
+``scripts/check_targets.py``     partition utilization, channel widths, SLVT        a bank moved 2 um; made-up
+                                 share, IR drop of top and partition summed         drops summing to 3.1%
+=============================== ================================================== =============================
+
+``make ci`` runs the first two on the bank's stitched placement. ``make signoff`` runs the rest
+after the sign-off command at every level.
