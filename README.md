@@ -28,7 +28,7 @@ the mutant survivors listed in runs/function.rst; the ECO revision.
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | constraints/ |
 | utilization of bank and ingress | 52% | 54%, 52% | runs/place-depth12.rst |
 | top channels | at most 12 um | at most 11.97 um | runs/place-depth12.rst |
-| outline | about 2:1, long edge north | 368.3 x 173.6 um (2.12:1) | runs/place-depth12.rst |
+| outline | about 2:1, long edge north | 368.32 x 173.61 um (2.12:1), from the partitions at 52% and 12 um channels; proposed for the limits | runs/place-depth12.rst |
 | cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | runs/place-depth12.rst |
 | SLVT share | at most 32% | 11%, 6%, 6% of bank, ingress, top cells at the first placement | runs/place-trial.rst |
 | core skew across the hierarchy | at most 100 ps | open: no clock tree yet | |
