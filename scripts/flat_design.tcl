@@ -190,3 +190,19 @@ proc flat_check_clocked {session} {
   flat_result "clocked $session" [expr {[llength $pins] > 0 && [llength $unclocked] == 0}] \
     "[llength $pins] register clock pins, [llength $unclocked] without a rising clock edge [lrange $unclocked 0 3]"
 }
+
+# Reads the libraries, design and constraints of this session's mode and corner, and fails the
+# session on any error or on a register without a rising clock edge. Returns {mode corner}.
+proc flat_open_session {} {
+  lassign $::env(FLAT_SESSION) mode corner
+  if {[catch {
+    flat_read_libraries $corner
+    flat_read_design $corner
+    flat_read_constraints $mode
+  } message]} {
+    puts "FAIL $mode $corner: $message"
+    exit 1
+  }
+  flat_check_clocked "$mode $corner"
+  return [list $mode $corner]
+}

@@ -18,16 +18,7 @@ if {![info exists ::env(FLAT_SESSION)]} {
 }
 
 # ONE CORNER
-lassign $::env(FLAT_SESSION) mode corner
-if {[catch {
-  flat_read_libraries $corner
-  flat_read_design $corner
-  flat_read_constraints $mode
-} message]} {
-  puts "FAIL $mode $corner: $message"
-  exit 1
-}
-flat_check_clocked "$mode $corner"
+lassign [flat_open_session] mode corner
 
 # The late arrival of the rising edge at the clock pin of every flop and latch of all levels.
 # Clock gates and the macros, which are clocked early on purpose, are not sinks of this figure.

@@ -20,16 +20,7 @@ if {![info exists ::env(FLAT_SESSION)]} {
 }
 
 # ONE MODE AT ONE CORNER
-lassign $::env(FLAT_SESSION) mode corner
-if {[catch {
-  flat_read_libraries $corner
-  flat_read_design $corner
-  flat_read_constraints $mode
-} message]} {
-  puts "FAIL $mode $corner: $message"
-  exit 1
-}
-flat_check_clocked "$mode $corner"
+lassign [flat_open_session] mode corner
 
 foreach {check side} {setup max hold min} {
   set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
