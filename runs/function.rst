@@ -59,3 +59,17 @@ copy of the RTL with the mutation made by hand:
   top's egress, both held in reset from the same edge.
 
 Those four remain survivors of the drawn set; the bars still pass with them.
+
+CI at commit ``d9372d9``
+------------------------
+
+``.ci/run`` from a fresh clone with an empty build folder and an empty ``HOME``: ``10 passed,
+0 failed``, in about 30 minutes beside two layout runs. The mutant draws of the bank and the
+ingress no longer leave the FP32 leading-zero and counter-select survivors::
+
+    bank     PASS  mutants  2 of 2 items passed, 1289 s
+             survivor 13 (all): rtl/sau_bank.sv:549: '!s10_valid' stuck at 1
+             survivor 93, 98 (control): rtl/sau_bank_victim.sv:62: 'tree[s] <= '0'
+    ingress  PASS  mutants  2 of 2 items passed, 1279 s   (no survivor)
+    top      PASS  mutants  2 of 2 items passed, 1425 s
+             survivor 27 (all): fence output-empty term; survivor 104 (control): event strobe reset
