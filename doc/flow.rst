@@ -1,5 +1,5 @@
-Physical flow through placement
-===============================
+Physical flow
+=============
 
 The unit is hardened in three levels: ``sau_bank`` (placed four times), ``sau_ingress`` and
 ``sau_top``, which holds the partitions as blocks. Each level is synthesized by ORFS and then runs
@@ -21,7 +21,15 @@ scan      ``flow/scripts/scan_replace.tcl``           every DFFHQN replaced by i
 gplace    ``flow/scripts/global_place.tcl``           port buffers, timing-driven placement
 repair    ``flow/scripts/repair.tcl``                 ``repair_design``, ``repair_timing`` at SS
 place     ``flow/scripts/detail_place.tcl``           legal placement and the reports
+cts       ``flow/scripts/cts.tcl``                    clock tree, repair of setup and hold
+groute    ``flow/scripts/groute.tcl``                 global route, repair on its parasitics
+droute    ``flow/scripts/droute.tcl``                 fill, detailed route
+final     ``flow/scripts/final.tcl``                  ``final.odb``, DEF, netlist, GDS, SPEF
 ========= =========================================== =========================================
+
+A level can bring its own script for a stage from ``cts`` on as ``flow/<level>/<stage>.tcl``,
+which then replaces the one in ``flow/scripts``. ``make bank-final`` and ``make ingress-final``
+build a partition to its GDS, and ``make flow-final`` builds every level.
 
 The ingress has no macro stage, so its databases are numbered one lower (``8_place.odb``
 against ``9_place.odb``).
@@ -139,15 +147,12 @@ Partition views
 ---------------
 
 ``bank-abstract`` and ``ingress-abstract`` write a LEF with ``write_abstract_lef`` and a Liberty
-model with ``write_timing_model`` for each corner (slow, typical, fast), each corner in a session
-of its own. The model is written from a copy of the SDC without ``set_driving_cell``, because it
-would count a port's driver into that port's arcs, and the clock port's into every arc. Before the tree the model takes the clock gates' unbuffered
-loads as clock insertion (over 1 ns), which the top then subtracts from every output arc. The arcs
-themselves count from an ideal clock, so the insertion is written as zero until the views come from
-a built tree.
-
-These views rest on placement parasitics and ideal clocks. Every figure of the top that crosses
-a partition is therefore an estimate at placement.
+model with ``write_timing_model`` for each corner (slow, typical, fast) from ``final.odb`` and
+the SPEF that the final stage extracted. Each corner is written in a session of its own, because
+with several corners loaded every view gets the slow clock-to-output. The model is written from a
+copy of the SDC without ``set_driving_cell``, because it would count a port's driver into that
+port's arcs, and the clock port's into every arc. The clock is propagated, so the arcs carry the
+partition's own tree insertion, which the top balances against.
 
 Checks
 ------
@@ -170,7 +175,8 @@ floorplan and scan targets, and exits with 1 on any failure:
   between 1.8:1 and 2.2:1.
 - Every flop is a scan flop with SE and SI connected.
 
-Scan chains are not stitched by this flow yet, and the script says so rather than passing them.
+The chains are stitched after global placement, and the check traces each from its ``scan_in`` to
+its ``scan_out`` port through scan flops and lockups, and holds their lengths within two flops.
 
 Results at placement
 --------------------
@@ -199,16 +205,236 @@ Cell counts include macros, partitions and, once placed, taps and repair buffers
   writeback output register. The port paths keep 235 ps (writeback), 188 ps (ingress) and
   223 ps (response) at the base budgets.
 
+Clock tree
+----------
+
+Each partition builds its own tree in ``cts.tcl``, from the placed database, with both corners
+loaded (SS and FF, the register-file macros' typical view in both). The tree is built and timed
+with M5's wire resistance (``set_wire_rc -clock -layer M5``), since the platform's estimate of
+51 ohm/um is nearly three times that of M4 and M5, where clock nets are routed. Buffers are LVT
+BUFx4 to BUFx12, leaf clusters hold at most 20 sinks within 30 um, and the builder puts delay
+buffers at the root so that the registers behind the clock gates and the free ones arrive
+together. No dummy loads are used, because the builder picks an RVT inverter for them and then
+fails to find its master when two corners are loaded (CTS-0118).
+
+The register-file macros' ``rclk`` and ``wclk`` pins are taken off the clock net before the tree
+is built, so that the builder gives them no tree of their own. Afterwards each pin channel of a
+macro pair gets one BUFx16f (four clock pins of about 25 fF each), placed at the pins and fed
+from a net of the ungated register tree. The script tries the nets within 90 um whose driver
+arrives nearest the target, with the others connected, in two passes, and keeps the one that
+brings the pins closest to the registers' mean arrival less 60 ps at SS. Only nets reached from
+the pins' own clock net through buffers are taken, never a gated branch. In the bank the target
+was 239 ps against a mean of 299 ps, and the six channels came within 0.4 to 23 ps of it.
+
+The chains are stitched after the port buffers went in, so each ``scan_in`` pin drives the first
+flop of its chain directly, across the level. The stage puts a buffer at each of these pins, so
+that timing repair can treat the wire.
+
+Once the tree and the macro buffers are legalized, the SDC is read again with
+``::clock_tree_built`` set, so that the port delays count from the registers' mean arrival.
+Setup is then repaired at SS with a margin of 20 ps, and hold at SS and FF with 10 ps, without
+giving up setup, followed by detailed placement.
+
+Routing and fill
+----------------
+
+``groute.tcl`` routes globally on M2 to the level's top layer (M5 in the bank, M6 in the
+ingress), clock nets from M4, with 25% of each layer held back (10% in the bank). Design rules,
+setup and hold are then repaired on the routed parasitics, and the nets that the repair or the
+legalizer touched are routed again. The kit's technology LEF has no antenna rules, so
+``check_antennas`` runs and finds nothing to repair.
+
+``droute.tcl`` fills every row first, with fill and decap cells of all three Vt, because each
+gap takes the implant of its neighbours and the decap cells have M1 shapes that the router must
+see. It then routes in detail and fails on any net left unrouted.
+
+``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
+the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the
+platform's layer map and merges the kit cells' layouts. Its technology file is generated into
+the level's folder, with the LEF paths relative to the DEF, because a DEF streamed with paths
+from elsewhere loses its signal vias. The register-file macros have no layout in the kit, so
+empty ``fake*`` cells are allowed. OpenRCX then writes ``final.spef``, which the stage reads for
+both corners for its reports and which the views use. ``make bank-image`` and
+``make ingress-image`` also draw ``layout.png``, the routing layers of the final GDS.
+
+Results after the tree and routing
+----------------------------------
+
+Slack in ps, setup at SS and hold at SS and FF, from the stage reports (placement parasitics
+at ``cts``, global-route parasitics at ``groute``, OpenRCX at ``final``). DRC is the router's
+count.
+
+=========== ========= ============ ============== ============== ============== =========
+level       stage     setup SS     hold SS        hold FF        overflow       DRC
+=========== ========= ============ ============== ============== ============== =========
+bank        cts       -69.4        -29.9          -36.0
+bank        groute                                               not converged
+ingress     cts       -13.2        +2.3           -11.4
+ingress     groute    -13.2        -10.1          -15.7          0
+ingress     droute                                                              0
+ingress     final     -8.4         -12.1          -18.2                          0
+=========== ========= ============ ============== ============== ============== =========
+
+Bank
+~~~~
+
+Global routing of the bank does not converge. Its extra iterations ran for over 15 minutes in
+each of two runs (25% and 10% held back) without clearing the overflow, and a short run with five
+iterations left 978 overflowing cells of the routing grid, 720 of them over the data macros,
+where the horizontal capacity is zero. The macros block M1 to M4 over their whole height of
+33.6 um, and M5, the bank's top layer, runs north to south. A wire between two pin channels
+must therefore climb to the 12 um strip above the macro row and cross there on M2 or M4. Between
+281 and 503 nets cross each channel boundary, against about 550 horizontal tracks in the strip,
+which the cells of the strip also need for their own wiring. The floorplan has to change before
+the bank can route, for example with the read and write data of each pair kept in its channel,
+or with a strip above the row that holds the crossings.
+
+After the tree, the bank misses setup on ``scan_out[0]`` (-69 ps, the end of chain 0 sits
+mid-die, 80 um from its pin), on the enable of ``u_cg_s6`` (-17 ps) and on a few eviction outputs
+(-9 ps), and hold on the update inputs at FF (-36 ps, ``upd_addr`` into ``port_entry``).
+
+Ingress
+~~~~~~~
+
+The ingress routes globally without overflow: M2 62%, M3 52%, M4 44%, M5 11% and M6 21% of the
+held-back capacity, 261 mm of wire. Its remaining misses are port paths. Setup misses by 13 ps
+on ``rst_n`` into the flops that take it directly (``rsp_valid``, the links' credits), which lie
+at both ends of the 170 um edge. Hold misses by up to 16 ps at FF on inputs into their port
+registers (``ctl_done``, ``upd*_credit``, ``evt_*``). Hold repair inserts no buffer there,
+because each such buffer costs about 29 ps at SS for 10 ps at FF, and the setup margin of those
+paths is gone. Repairing them anyway left hold clean and setup at -83 ps.
+
+Both misses come from the tree. At SS the ingress registers arrive between 245 and 331 ps, the
+input skid (514 flops) at 245 to 256 ps and the region table at 330 ps, so port registers lie up
+to 40 ps from the mean. Their offset also changes sign between the corners, because branches
+with long leaf wires are slower against the mean at FF than at SS. The input registers
+therefore see an early capture at SS and a late one at FF.
+
+Detailed routing of the ingress (four threads) took 97 minutes and five passes: 13,397
+violations after the first, most of them on M2 (4,605 end-of-line keep-out, 1,272 shorts), then
+2,758, 2,231, 115 and none. ``check_antennas`` found nothing. On the extracted parasitics of
+``final.spef`` the routed ingress misses setup by 8.4 ps (TNS -72.5 ps) on ``rst_n`` into the
+link credits, ``rsp_valid`` and ``in_ready``, and hold by 12.1 ps at SS and 18.2 ps at FF (TNS
+-689.9 ps) on the inputs named above. 21 pins exceed the 320 ps slew limit by up to 17 ps. Cell
+area is 3,849 um2 (55% of the core), and the worst clock pin slew is 52 ps at SS.
+
+Larger leaf clusters narrow the spread, because fewer leaf buffers hang on the long nets of the
+upper levels. We built the tree alone (before timing repair) from the same placed databases:
+
+=========== ================= ====================== ====================== ===================
+level       clusters          registers at SS (ps)   setup SS before repair hold FF before repair
+=========== ================= ====================== ====================== ===================
+ingress     16 sinks, 20 um   242 to 332             -23.4                  -31.4
+ingress     20 sinks, 30 um   258 to 305             -10.7                  -35.1
+ingress     30 sinks, 40 um   247 to 305             -9.7                   -33.8
+ingress     8 sinks, 12 um    263 to 318             -11.2                  -28.9
+bank        16 sinks, 20 um   275 to 341             -109.6                 -55.4
+bank        20 sinks, 30 um   275 to 326             -99.7                  -44.4
+=========== ================= ====================== ====================== ===================
+
+The bank's settings now take 20 sinks within 30 um, since the bank must be rebuilt anyway. The
+ingress keeps 16 within 20 um, which its routed database was built with. The clock pin slew of
+the wider clusters has not been measured yet (the old tree reached 90 ps at SS in the bank and
+52 ps in the ingress).
+
+Top level after placement
+-------------------------
+
+The top runs its own versions of the backend stages, because its clock tree must meet the
+partitions' insertion, its grid reaches the partitions from above, and its GDS holds theirs.
+Each stage reads the placed database of the stage before, with the slow and fast corners and
+each partition's view of that corner.
+
+======== =============================== ==================================================
+stage    script                          result
+======== =============================== ==================================================
+cts      ``flow/sau_top/cts.tcl``        tree, partition clock buffers, setup and hold repair
+groute   ``flow/sau_top/groute.tcl``     global route on M2 to M7, repair on its parasitics
+droute   ``flow/sau_top/droute.tcl``     detailed route on M2 to M7, decap and filler cells
+final    ``flow/sau_top/final.tcl``      extraction, reports, ``final.odb``, DEF, netlist,
+                                         SDC and ``final.gds``
+======== =============================== ==================================================
+
+Clock tree
+~~~~~~~~~~
+
+The partitions' ``clk`` pins are taken off the clock net before the tree is built, so the tree
+builder sees only the top's own flops and its nine clock gates, and balances the gated branches
+against the free ones. Otherwise it puts the pins on a macro tree and delays the register tree to
+meet it.
+
+Each partition's flops see the arrival at its ``clk`` pin plus the insertion of its view, which
+is the view's ``max_clock_tree_path`` arc at the slow corner. Each pin then gets a buffer of its
+own (BUFx24), placed just outside the partition at the pin. Its input is tried on every net of
+the ungated tree, root included, and stays on the net that brings the pin's arrival plus
+insertion closest to the mean arrival of the top's flops at SS. The SDC is then read again, so
+the port delays count from that mean, and setup and hold are repaired at both corners.
+
+Note that the placement views make this balance meaningless. Their ``clk`` pin carries the
+partition's whole unbuffered clock net (815 fF in the bank) and their insertion is written as
+zero, so even a pin fed straight from the root lands 105 to 135 ps after the top's flops, and
+the hold repair then pads every path into a partition. The tree has to be rebuilt on the
+routed partitions' views, whose pins are light and whose insertion is real.
+
+Power grid
+~~~~~~~~~~
+
+The top's M8 and M9 straps are 1.6 um wide at a 25 um pitch for each rail, and they reach the
+banks through M6 and M7 straps and the ingress through M7. The chip's bumps stand 50 um apart
+for each rail, on two interleaved grids. Each bump sits over one M9 strap of its rail and is
+modelled as points every 2 um along that strap under its 16 um pad. ``flow/sau_top/bumps.tcl``
+writes these points from the grid in the database into the sign-off configuration of the top.
+The top's share of the static drop is 2.4% of the supply.
+
+Routing and GDS
+~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, and the partitions' LEF views block the layers that they use, so the
+top crosses the banks on M6 and M7 and the ingress on M7. The global route reduces M2 to half
+its tracks and M3 by a third, since the top logic's pins crowd them, and the other layers by 15
+to 20%. The final stage streams the top from its DEF and merges each partition's
+``final.gds``. The banks' register files have a LEF and no layout in the PDK, so their cells are
+allowed to stay empty. The stage fails when a partition's GDS is missing.
+
+Runs on the placement views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the stages outside ``make`` on copies of the placed top (QUEUE_DEPTH 12, stitched
+chains) and of the partitions' placement views. Figures are estimates on placement parasitics
+unless marked, and rest on those views.
+
+============================================= ===============================================
+figure                                         value
+============================================= ===============================================
+top flops' mean clock arrival, SS              380.6 ps
+partition flops against that mean              banks +68 to +106 ps, ingress -2 ps
+setup WNS after the tree, SS                   +143.2 ps
+hold WNS after repair, SS and FF               +21.1 and +4.9 ps, with 1,817 hold buffers
+global route, first pass                       776 mm, no overflow after 18 extra iterations
+design-rule repair on routed parasitics        962 buffers for 479 slew violations
+hold WNS on routed parasitics, before repair   -73.7 ps (``evict_credit`` of bank 3)
+============================================= ===============================================
+
+An earlier version of the tree stage, which balanced the partitions before the mean had been
+timed with their buffers connected, left the ingress 101 ps early. Its global route failed after
+hold repair (GRT-0116, three gcells over capacity in the egress band), which led to the
+incremental routes that may keep overflow. The hold repair on routed parasitics had not ended
+after 29 minutes, when the run was stopped, so detailed routing, extraction and the GDS of the top have not been run.
+The GDS merge was tried on the tree stage's DEF with the partitions left empty, and streamed
+without missing cells or orphans.
+
 Open items
 ----------
 
-- Clock tree, hold repair, routing and the fast corner are not in this flow yet.
-- Chains are not stitched and the check does not cover them.
-- The views and every figure at the top are estimates at placement.
-- Bank and ingress miss by 3 ps at placement, on port paths. Over the runs of this flow on
-  changing RTL the ingress ranged from -3 to -22 ps, always on ``rst_n`` and the flops behind it.
-- At the top a few repair buffers in the egress select exceed the 320 ps slew limit by up to
-  24 ps.
-- At the top, 23 endpoints have no timing: partition outputs that synthesis made constant
-  (``upd*_op[1]`` of the ingress, and ``rsp_data`` bits 35 to 51, 62 and 63) drive them, and a
-  constant output has no arc in the partition's model.
+- The bank does not route on M2 to M5 with the present floorplan (see above): the macros block
+  M1 to M4 over their height, M5 runs north-south, and every wire between two pin channels must
+  cross in the 12 um strip above the row. The floorplan has to change.
+- The views are now made from ``final.odb``. The ingress has them, the bank does not, so the
+  top's stages cannot be rebuilt until the bank routes.
+- The routed ingress misses setup by 8.4 ps and hold by 18.2 ps at FF, and 21 pins miss the
+  slew limit by up to 17 ps. Sign-off has not yet run on it.
+- Port registers are up to 40 ps from the mean clock arrival and move differently between SS
+  and FF. The tree needs their branches balanced before the port hold misses can close.
+- The top's hold repair on routed parasitics did not converge, and its tree must be rebuilt on
+  the routed partitions' views.
+- ``cts.tcl`` still passes an obsolete ``-balance_levels`` flag, which only warns.

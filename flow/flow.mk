@@ -29,9 +29,10 @@ FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl
 
 # STAGES
 # Stage i of a level writes <i+1>_<stage>.odb from the database of stage i-1.
-FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace stitch repair place
-FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace stitch repair place
-FLOW_STAGES_sau_top := floorplan macros pins pdn scan gplace stitch repair place
+FLOW_BACKEND := cts groute droute final
+FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
+FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
+FLOW_STAGES_sau_top := floorplan macros pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
 
 flow_script_floorplan = $(firstword $(wildcard flow/$(1)/floorplan.tcl) $(FLOW_SCRIPTS)/floorplan.tcl)
 flow_script_macros = flow/$(1)/macros.tcl
@@ -42,12 +43,23 @@ flow_script_gplace = $(FLOW_SCRIPTS)/global_place.tcl
 flow_script_stitch = $(FLOW_SCRIPTS)/scan_stitch.tcl
 flow_script_repair = $(FLOW_SCRIPTS)/repair.tcl
 flow_script_place = $(FLOW_SCRIPTS)/detail_place.tcl
+# A level may bring its own script for a stage after placement.
+flow_script_backend = $(firstword $(wildcard flow/$(1)/$(2).tcl) $(FLOW_SCRIPTS)/$(2).tcl)
+flow_script_cts = $(call flow_script_backend,$(1),cts)
+flow_script_groute = $(call flow_script_backend,$(1),groute)
+flow_script_droute = $(call flow_script_backend,$(1),droute)
+flow_script_final = $(call flow_script_backend,$(1),final)
 
 # Extra inputs of a stage beyond its script, the previous database and the level's settings. The
 # ingress places its north pins between the top's pins of both revisions.
 FLOW_ABSTRACTS := $(foreach level,sau_bank sau_ingress,$(FLOW_BUILD)/$(level)/$(level).lef \
   $(FLOW_BUILD)/$(level)/$(level)_slow.lib)
 flow_extra_floorplan = $(FLOW_BUILD)/$(1)/1_synth.v
+# From the tree on, every stage times both corners.
+flow_extra_cts = $(FLOW_SCRIPTS)/corners.tcl
+flow_extra_groute = $(FLOW_SCRIPTS)/corners.tcl
+flow_extra_droute = $(FLOW_SCRIPTS)/corners.tcl
+flow_extra_final = $(FLOW_SCRIPTS)/corners.tcl
 # Every stage of the top times the partitions through their views, which the databases don't hold.
 flow_views = $(if $(filter sau_top,$(1)),$(FLOW_ABSTRACTS))
 flow_extra_pins = $(if $(filter sau_top,$(1)),flow/sau_top/pin_order.$(FLOW_REVISION).txt) \
@@ -123,15 +135,15 @@ $(foreach level,$(FLOW_LEVELS),$(foreach i,$(shell seq 1 $(words $(FLOW_STAGES_$
   flow_stage,$(level),$(word $(i),$(FLOW_STAGES_$(level))),$(shell expr $(i) + 1),$(call flow_previous,$(level),$(i))))))
 
 # ABSTRACTS
-# Views of a placed partition for the top: LEF, and Liberty at the slow, typical and fast corners,
+# Views of a routed partition for the top: LEF, and Liberty at the slow, typical and fast corners,
 # each written in a session of its own.
 define flow_abstract
-$(FLOW_BUILD)/$(1)/stamps/abstract: $$(FLOW_PLACED_$(1)) FORCE_FLOW
-	$$(call flow_stamp,$$@,$$(FLOW_PLACED_$(1)) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_COMMON) $$(FLOW_SDC_$(1)),$$(FLOW_THREADS))
+$(FLOW_BUILD)/$(1)/stamps/abstract: $$(FLOW_FINAL_$(1)) FORCE_FLOW
+	$$(call flow_stamp,$$@,$$(FLOW_FINAL_$(1)) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_COMMON) $$(FLOW_SDC_$(1)),$$(FLOW_THREADS))
 
 $(FLOW_BUILD)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(FLOW_BUILD)/$(1)/$(1)_$(corner).lib) &: $(FLOW_BUILD)/$(1)/stamps/abstract
 	for corner in SS TT FF; do \
-	  FLOW_LEVEL=$(1) FLOW_STAGE=abstract FLOW_IN=$$(FLOW_PLACED_$(1)) FLOW_SDC=$$(FLOW_SDC_$(1)) FLOW_CORNER=$$$$corner \
+	  FLOW_LEVEL=$(1) FLOW_STAGE=abstract FLOW_IN=$(FLOW_BUILD)/$(1)/final.odb FLOW_SDC=$$(FLOW_SDC_$(1)) FLOW_CORNER=$$$$corner \
 	    FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_THREADS=$$(FLOW_THREADS) $$(FLOW_OPENROAD) -no_init -no_splash -exit \
 	    $(FLOW_SCRIPTS)/abstract.tcl > $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 || exit 1; \
 	done
@@ -148,17 +160,22 @@ flow_database = $(FLOW_BUILD)/$(1)/$(shell echo $(FLOW_STAGES_$(1)) | tr ' ' '\n
 
 define flow_level
 FLOW_PLACED_$(1) := $(call flow_database,$(1),place)
+FLOW_FINAL_$(1) := $(call flow_database,$(1),final)
 
 .PHONY: $(FLOW_SHORT_$(1))-check $(FLOW_SHORT_$(1))-image
 $(FLOW_SHORT_$(1))-check: $(call flow_database,$(1),$(CHECK_STAGE))
 	CHECK_LEVEL=$(1) CHECK_DB=$$< CHECK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(FLOW_BUILD) $$(FLOW_OPENROAD) -no_init -no_splash -exit \
 	  scripts/check_floorplan.tcl
 
-$(FLOW_SHORT_$(1))-image: $(FLOW_BUILD)/$(1)/placement.png
+$(FLOW_SHORT_$(1))-image: $(FLOW_BUILD)/$(1)/placement.png $(FLOW_BUILD)/$(1)/layout.png
 $(FLOW_BUILD)/$(1)/placement.png: $$(FLOW_PLACED_$(1)) $(FLOW_SCRIPTS)/image.tcl $(FLOW_SCRIPTS)/image.py
 	FLOW_LEVEL=$(1) FLOW_IN=$$(FLOW_PLACED_$(1)) FLOW_OUT=$(FLOW_BUILD)/$(1)/placement.boxes FLOW_THREADS=$$(FLOW_THREADS) FLOW_BUILD=$(FLOW_BUILD) \
 	  $$(FLOW_OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > $(FLOW_BUILD)/$(1)/logs/image.log 2>&1
 	$$(PYTHON_EXE) $(FLOW_SCRIPTS)/image.py $(FLOW_BUILD)/$(1)/placement.boxes $$@ >> $(FLOW_BUILD)/$(1)/logs/image.log 2>&1
+
+# Picture of the routed layout, streamed from the final GDS.
+$(FLOW_BUILD)/$(1)/layout.png: $$(FLOW_FINAL_$(1)) $(FLOW_SCRIPTS)/layout_image.py
+	$$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_image.py $(FLOW_BUILD)/$(1)/final.gds $$@ > $(FLOW_BUILD)/$(1)/logs/layout_image.log 2>&1
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
@@ -169,8 +186,9 @@ $(foreach level,sau_bank sau_ingress,$(eval $(call flow_abstract,$(level))))
 top-pin-order:
 	$(PYTHON_EXE) flow/sau_top/pin_order.py
 
-.PHONY: flow-place flow-check flow-image
+.PHONY: flow-place flow-final flow-check flow-image
 flow-place: bank-place ingress-place top-place
+flow-final: bank-final ingress-final top-final
 flow-check: bank-check ingress-check top-check
 flow-image: bank-image ingress-image top-image
 

@@ -36,3 +36,38 @@ set power_pin_layer M5
 set test_controls {scan_en}
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# CLOCK TREE
+# Clock pins must see under 60 ps of slew at the typical corner. Leaf clusters of 20 sinks within
+# 30 um hang fewer leaf buffers on the long upper nets than 16 within 20 um, which halved the
+# spread of the registers' arrival. The macros' clock pins hang on the register tree, one buffer
+# in each pin channel, about 60 ps ahead of the registers.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffer_distance 25
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set macro_clock_pins {rclk wclk}
+set macro_clock_lead 60
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer_delay 30
+set macro_clock_channel 12
+set macro_clock_reach 90
+set macro_clock_tries 6
+
+# TIMING REPAIR
+set port_buffer BUFx4_ASAP7_75t_L
+set setup_margin 20
+set hold_margin 10
+
+# ROUTE AND FILL
+# Over the data macros only M5 is free, so horizontal wires crowd the strip above the row. The
+# global router keeps 10% of each layer in reserve, against the platform's 25%.
+set routing_adjustment 0.10
+# Fill comes in every Vt, since a row gap takes the implant of its neighbours.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

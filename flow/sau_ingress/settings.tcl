@@ -30,3 +30,26 @@ set power_pin_layer M6
 set test_controls {scan_en}
 set place_density 0.65
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# CLOCK TREE
+# Clock pins must see under 60 ps of slew at the typical corner.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffer_distance 25
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+
+# TIMING REPAIR
+set port_buffer BUFx4_ASAP7_75t_L
+set setup_margin 20
+set hold_margin 10
+
+# ROUTE AND FILL
+set routing_adjustment 0.25
+# Fill comes in every Vt, since a row gap takes the implant of its neighbours.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
