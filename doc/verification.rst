@@ -61,11 +61,16 @@ run                          covers
                              four-phase done and the FENCE credit wait
 =========================== ===============================================================
 
-Reset from a random start state runs on netlists: the sign-off command runs every bench run,
-``test=reset`` with its 8-cycle resets included, on the synthesized and the final netlist from
-three random starts and from all ones. On the RTL the same run fails at the first edge, because
-the RTL's assertions are armed by a reset that a random start has not yet given, so it is not
-among the RTL runs.
+Reset from a random start state is meant to run on netlists: the sign-off command runs every
+bench run, ``test=reset`` with its 8-cycle resets included, on the synthesized and the final
+netlist from three random starts and from all ones. That check fails today. The RTL that stays
+around a netlist in those runs (the top and the ingress around a bank's netlist) keeps its
+assertions, which are enabled by registered copies of the reset; from a random start those
+copies can read as out of reset at the first edge, before any reset has reached them, and the
+assertions fire (``sau_egress_fifo.sv:70`` and ``sau_egress_credits.sv:46`` at 1 ns). The same
+happens to the RTL bench from a random start, so that run is not among the RTL runs. The
+assertions' enables must come from a reset that holds from time zero, an asynchronously asserted
+reset synchronizer; until then this is an open miss of the gatesim check.
 
 Assertions in the RTL
 ---------------------
