@@ -36,3 +36,8 @@ The worst path of both partitions now runs from the last flop of a scan chain to
 The stitch had cut its location-ordered list into chains without regard to the port, so the
 last flop could lie across the block. Commit ``71fbbd6`` turns each chain to end at its flop
 nearest ``scan_out``. Both misses are within the 60 ps that this stage allows.
+
+``scripts/check_targets.py`` on the same placed databases (bank ``10_place.odb``, ingress
+``9_place.odb``, top ``10_place.odb``) gives utilization 53.8% (bank) and 52.0% (ingress),
+channels of 11.968 um east-west and 11.880 um north-south, and SLVT at 10.1% of the unit's
+82,150 cells, counting each bank copy. Its IR item fails, since no level has a sign-off report.

@@ -9,33 +9,47 @@ each), `sau_ingress` and `sau_top`.
 
 ![placed top level](runs/img/sau_top_place.png)
 
+The top level at placement: two rows of banks, the ingress at the west end of the band under
+the north edge, and the top's own logic east of it.
+
 ## Status
 
-This is the trial netlist: the full-size RTL, its testbench and models, the constraints, and
-the flow through placement of every level. Nothing is routed yet, so the design is **not signed
-off**. The figures are from the runs named in the table; each run's record in runs/ gives its
-commit, and this table was last brought up to date at commit `dbaa0da`.
+The trial netlist is complete: the full-size RTL, its testbench, reference model and Murphi
+models, the constraints, and the flow through placement of every level, which `make ci` checks
+on every landing. The first full pass has begun: the ingress is routed with no router violation,
+but the bank does not route on its present floorplan, so the top cannot be routed either. The
+design is **not signed off**. The figures are from the runs named in the table; each run's
+record in runs/ gives its commit, and this table was last brought up to date at commit `36cf3a5`.
 
-Open: clock trees, routing, GDS and the full sign-off at every level; hold, skew and IR drop;
-the mutant survivors listed in runs/function.rst; the ECO revision.
+Open:
+- The bank's floorplan: its register files block M1 to M4 and its only layer above them runs
+  north-south, so the wires between pin channels overflow the strip above the row
+  (runs/route-first.rst).
+- The top's tree, routing and GDS, which wait for the bank's routed views.
+- Gate-level simulation from a random start, which trips the RTL's assertions before the reset
+  reaches them (doc/verification.rst).
+- Full sign-off, hold, skew and IR drop at every level, RTL freeze, coverage in CI, and the ECO
+  revision.
+- Four mutant survivors that no test at the ports can show (doc/verification.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` (runs/function.rst) |
-| rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 | bench `test=skewed` (runs/function.rst) |
-| core clock, 1.176 ns at SS (0.63 V, 100 C) | setup met | placed WNS -26 ps bank, -41 ps ingress, +189 ps top; ideal clocks, estimates | runs/place-depth12.rst |
-| hold at SS and FF | met | open: no clock tree yet | |
+| rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 (bound by the busy bank's one update a cycle) | bench `test=skewed` (runs/function.rst) |
+| core clock, 1.176 ns at SS (0.63 V, 100 C), placed | setup met | WNS -26 ps bank, -41 ps ingress, +189 ps top; ideal clocks, estimates | runs/place-depth12.rst |
+| core clock, routed | setup met | ingress -8.4 ps; bank not routed | runs/route-first.rst |
+| hold at SS and FF | met | ingress -12.1 ps SS, -18.2 ps FF; bank after the tree -36.0 ps FF | runs/route-first.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | constraints/ |
-| utilization of bank and ingress | 52% | 54%, 52% | runs/place-depth12.rst |
+| utilization of bank and ingress | 52% | 54%, 52% placed; ingress 55% routed | runs/place-depth12.rst |
 | top channels | at most 12 um | at most 11.97 um | runs/place-depth12.rst |
 | outline | about 2:1, long edge north | 368.32 x 173.61 um (2.12:1), from the partitions at 52% and 12 um channels; proposed for the limits | runs/place-depth12.rst |
 | cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | runs/place-depth12.rst |
-| SLVT share | at most 32% | 11%, 6%, 6% of bank, ingress, top cells at the first placement | runs/place-trial.rst |
-| core skew across the hierarchy | at most 100 ps | open: no clock tree yet | |
+| SLVT share | at most 32% | 10.1% of the unit's cells at placement | runs/place-depth12.rst |
+| core skew across the hierarchy | at most 100 ps | open: needs every level routed | |
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | open: needs routing | |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow and checked on the placed databases | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | pass at every level | runs/function.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | open: not routed | |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | FAIL: bank not routed, gatesim | runs/route-first.rst |
 
 ## Layout of the repository
 
