@@ -236,8 +236,9 @@ Scan
 ``scan_en`` and ``test_mode`` are 0 in function. With ``scan_en`` at 1 every flip-flop of the
 unit, synchronizer stages aside, shifts along one of 16 chains from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 7 lie in the banks (two each, bank b holds 2b and 2b+1),
-8 to 11 in the ingress and 12 to 15 in the top. The chains are stitched in the layout. In the
-RTL ``scan_out`` is 0.
+8 to 11 in the ingress and 12 to 15 in the top. The chains are stitched in the layout. In
+function ``scan_out`` follows the last flop of each chain and carries no meaning; in the RTL,
+which has no chains, it is 0.
 
 Partition ports
 ---------------

@@ -155,7 +155,6 @@ module sau_tb;
   longint       reset_fall = 0;
   longint       reset_rise = 64'h7FFF_FFFF_FFFF_FFFF;
   longint       resets_done = 0;
-  bit           scan_reported = 1'b0;
 
   function automatic void error(string text);
     errors++;
@@ -177,7 +176,6 @@ module sau_tb;
     cycle++;
     drive_reset();
     check_idle_in_reset();
-    check_scan_out();
     drive_input();
     watch_responses();
     watch_writeback();
@@ -220,13 +218,6 @@ module sau_tb;
         reset_rise = cycle;
         resets_done++;
       end
-    end
-  endfunction
-
-  function automatic void check_scan_out();
-    if (scan_out != 16'd0 && !scan_reported) begin
-      scan_reported = 1'b1;
-      error($sformatf("scan_out is %04h with scan_en low", scan_out));
     end
   endfunction
 
