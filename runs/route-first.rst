@@ -58,3 +58,29 @@ has cleared yet, so they fire at the first edge. The bench is right and the desi
 not in question; the assertions' enables must come from a reset that holds from time zero (an
 asynchronously asserted reset synchronizer, as the plan's reset description allows), which is
 the next RTL change.
+
+Sign-off of the routed ingress
+------------------------------
+
+``signoff run signoff/sau_ingress.toml -j 6`` on the routed ingress (commit ``36cf3a5``, output in
+``build/signoff/sau_ingress-full``). The run had not ended at this record; these checks had::
+
+    PASS  placement    4 of 4      PASS  grid          7 of 7     PASS  size          2 of 2
+    PASS  design      14 of 14     PASS  crossings     2 of 2     PASS  lvs           7 of 7
+    PASS  parasitics   3 of 3      PASS  corners      11 of 11    PASS  exceptions    3 of 3
+    PASS  constrained 19 of 19     PASS  clocks       10 of 10    PASS  sdc          20 of 20
+    PASS  routing      6 of 6      PASS  bench       15 of 15
+    FAIL  structure    6 of 7      23 constant outputs not listed
+    FAIL  electrical   7 of 13     slew/func/SS: 22 pins over; worst 0.3368 ns (at most 0.32)
+    FAIL  slack       25 of 30     setup/func/SS: -0.016562 ns, rst_n to g_bank[3].u_link.credits[2]
+                                   hold/func/FF: -0.011415 ns, upd3_credit to g_bank[3].u_link.credit_in
+    ERROR power, ir                the workload failed on the final netlist:
+                                   ERROR scan_out is 0f00 with scan_en low
+
+- The constant outputs are the zero bits of the response format and op bit 1 of every update;
+  the configuration now lists them with that reason (commit ``36d9fa0``).
+- The bench had checked that ``scan_out`` is 0 in function, which only the RTL, with no chains,
+  keeps. The check is removed and the interface says ``scan_out`` carries no meaning in function.
+- The setup miss is the reset fanout to the flops that take ``rst_n`` from the port at both ends
+  of the 170 um south edge; the hold misses are port registers whose clock arrives up to 40 ps
+  off the mean. Both stand in ``signoff/pending``.

@@ -49,7 +49,7 @@ Open:
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | open: needs routing | |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow and checked on the placed databases | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | pass at every level | runs/function.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | FAIL: bank not routed, gatesim | runs/route-first.rst |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress routed: 16 checks pass, slack (-16.6 ps setup, -11.4 ps hold), slew, structure, power and IR open; bank not routed; top not run | runs/route-first.rst, signoff/pending |
 
 ## Layout of the repository
 
