@@ -63,7 +63,8 @@ Sign-off of the routed ingress
 ------------------------------
 
 ``signoff run signoff/sau_ingress.toml -j 6`` on the routed ingress (commit ``36cf3a5``, output in
-``build/signoff/sau_ingress-full``). The run had not ended at this record; these checks had::
+``build/signoff/sau_ingress-full``), 44 minutes: SIGNOFF FAIL, 20 checks passed, among them
+drc, lvs, equiv, rtl, routing, coverage and mutants::
 
     PASS  placement    4 of 4      PASS  grid          7 of 7     PASS  size          2 of 2
     PASS  design      14 of 14     PASS  crossings     2 of 2     PASS  lvs           7 of 7
@@ -76,6 +77,9 @@ Sign-off of the routed ingress
                                    hold/func/FF: -0.011415 ns, upd3_credit to g_bank[3].u_link.credit_in
     ERROR power, ir                the workload failed on the final netlist:
                                    ERROR scan_out is 0f00 with scan_en low
+    FAIL  gatesim      0 of 24     sau_bank.sv:625: Assertion failed, from every start
+    ERROR record                   runs/signoff.csv has no row for sau_ingress
+    PASS  drc 3 of 3, equiv 5 of 5, rtl 5 of 5, coverage 3 of 3, mutants 2 of 2
 
 - The constant outputs are the zero bits of the response format and op bit 1 of every update;
   the configuration now lists them with that reason (commit ``36d9fa0``).
