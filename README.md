@@ -19,7 +19,7 @@ models, the constraints, and the flow through placement of every level, which `m
 on every landing. The first full pass has begun: the ingress is routed with no router violation,
 but the bank does not route on its present floorplan, so the top cannot be routed either. The
 design is **not signed off**. The figures are from the runs named in the table; each run's
-record in runs/ gives its commit, and this table was last brought up to date at commit `36cf3a5`.
+record in runs/ gives its commit, and this table was last brought up to date at commit `df61c08`.
 
 Open:
 - The bank's floorplan: its register files block M1 to M4 and its only layer above them runs
