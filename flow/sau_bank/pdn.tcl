@@ -3,9 +3,13 @@ flow_open
 
 # TAPS AND ROW CUTS
 # Rows are cut around each macro by the halo, which also keeps cells off the macro pins' edge.
+# Beside the macros the cut is half a pin channel wide, so the channels hold no rows. A cell in one
+# channel that is joined to the next is routed across a macro, which blocks every horizontal
+# layer of the bank, or up and around through the strip above the row. The channels carry only
+# wires, and the buffers of the wide write nets stand in the strip at the channels' mouths.
 set tap_master TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x [expr {$macro_channel / 2}] -halo_width_y $macro_halo
 
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -6,6 +6,10 @@ set min_core_height 44.0
 set core_margin 0.54
 set utilization_target 52
 set utilization_window {48 60}
+# The routed bank is sized at the target. Its cell area grew by a fifth from the scan netlist
+# through the tree and hold repair (route-first), and the strip above the macro row carries every
+# horizontal wire of the bank.
+set cell_growth 1.20
 
 # MACROS
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_32x46.lef]
@@ -24,6 +28,8 @@ set east_macro $data_macro
 set pin_layer M5
 set north_pins {upd_* ctl_* evt_* evict_*}
 set south_pins {clk rst_n scan_en scan_in* scan_out*}
+# Scan ports move below the ends of the chains once these are stitched.
+set scan_pins_follow_chains 1
 
 # ROUTING
 set top_routing_layer M5

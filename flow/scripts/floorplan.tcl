@@ -29,9 +29,14 @@ foreach inst [$block getInsts] {
 
 # DIE AND CORE
 # The width is the plan's. The height gives the target utilization, cells and macros over the
-# core, in whole rows, and never less than the macro row needs.
+# core, in whole rows, and never less than the macro row needs. A level can allow for the growth
+# of its cell area from the scan netlist to the routed design.
 set row_height 0.27
 set core_width [expr {$die_width - 2 * $core_margin}]
+if {![info exists cell_growth]} {
+  set cell_growth 1.0
+}
+set cell_area [expr {$cell_area * $cell_growth}]
 set rows [expr {int(ceil(($cell_area + $macro_area) / ($utilization_target / 100.0) / $core_width / $row_height))}]
 set rows [expr {max($rows, int(ceil($min_core_height / $row_height)))}]
 set core_height [expr {$rows * $row_height}]

@@ -213,6 +213,50 @@ foreach inst $skipped {
 }
 set count [llength $scan_chains]
 set total [llength $order]
+
+# SCAN PINS AT THE CHAINS' ENDS
+# Where the chains follow one another along the south edge, each scan port is moved below the
+# flop at its end of the chain, so that its port path in function stays short. Pins closer than
+# half a micron are pushed apart to the east.
+if {[info exists scan_pins_follow_chains] && $scan_pins_follow_chains} {
+  set wanted {}
+  set index 0
+  foreach chain $scan_chains {
+    set first [lindex $order [expr {$index * $total / $count}]]
+    set last [lindex $order [expr {($index + 1) * $total / $count - 1}]]
+    lappend wanted [list scan_in\[$chain\] [dict get $flops $first x]] \
+      [list scan_out\[$chain\] [dict get $flops $last x]]
+    incr index
+  }
+  set east_limit [expr {double([[$block getDieArea] xMax]) / $dbu - 1.0}]
+  set previous_x -Inf
+  foreach entry [lsort -real -index 1 $wanted] {
+    lassign $entry name x
+    set x [expr {min(max($x, $previous_x + 0.5), $east_limit)}]
+    flow_place_pins [list $name] south $x [expr {$x + 0.5}] $pin_layer
+    set previous_x $x
+    puts [format "scan stitch: %s at x = %.1f um" $name $x]
+  }
+
+  # The port buffers follow to the flop at the chain's end, and legalization finds them a site.
+  set index 0
+  foreach chain $scan_chains {
+    set first [lindex $order [expr {$index * $total / $count}]]
+    set last [lindex $order [expr {($index + 1) * $total / $count - 1}]]
+    foreach port [list scan_in\[$chain\] scan_out\[$chain\]] flop [list $first $last] {
+      set net [[$block findBTerm $port] getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          $inst setLocation {*}[$flop getLocation]
+        }
+      }
+    }
+    incr index
+  }
+}
+
 set lockups 0
 set index 0
 foreach chain $scan_chains {
