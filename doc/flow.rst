@@ -80,17 +80,27 @@ Bank
 The twelve macros stand in one row along the south edge. The four tag macros are at the west
 end, then the eight data macros in the order of the words that they hold. All macro pins sit on
 the LEF's west edge, so each pair is mirrored (MY, then R0) and the two macros' pins face a
-shared 10 um channel, where the address, data and hold logic of both is placed. Pairs stand back
-to back 2.2 um apart. The halo is 1.08 um. The rows are cut there, and a placement blockage over
-each macro and its halo keeps cells out. The macros sit at a y on the 48 nm M4 pitch, so their
-pins meet the M4 tracks.
+shared 10 um channel. Pairs stand back to back 2.2 um apart. The halo is 1.08 um, and a
+placement blockage over each macro and its halo keeps cells out. The macros sit at a y on the
+48 nm M4 pitch, so their pins meet the M4 tracks.
+
+The macros block M1 to M4 over their height, and M5, the bank's top layer, runs north to south.
+A wire between two pin channels therefore has no horizontal track below the top of the row. So
+that no such wire is needed, the rows are cut half a channel wide beside every macro, which
+leaves the channels without rows: they carry only wires, and every cell stands in the strip
+above the row or west of the data macros. The die is sized for the routed cell area at the
+target utilization, which is the scan netlist's area and a fifth more for the tree, repair and
+hold buffers (measured in ``route-first``). That makes the bank 176 x 49.95 um, and the strip
+above the data macros about 14 um high. ``runs/route-bank.rst`` has the diagnosis.
 
 The bank's ports are on the north edge on M5. The update link takes the west end (x = 4 to
-40 um), below the ingress, then flush and events. The eviction bus takes x = 50 to 172 um at
-0.192 um in bit order, so each data macro's 64 bits leave above it. The credit and eviction
-valid pins stand at the west end of their groups, because their flops take ``rst_n`` straight
-from the port. Clock and reset sit on the south edge in the pin channel of the first data pair,
-under those flops, and scan pins east of the macro row.
+40 um), below the ingress, then ``rst_n``, flush and events. The eviction bus takes x = 50 to
+172 um at 0.192 um in bit order, so each data macro's 64 bits leave above it. The credit and
+eviction valid pins stand at the west end of their groups, because their flops take ``rst_n``
+straight from the port, which enters among them. After global placement every port register is
+moved to its pin with the buffers and inverters between them, and legalized there. The clock
+sits on the south edge in the pin channel of the first data pair. The stitch stage moves each
+scan port on the south edge below the flop at its end of the chain.
 
 Ingress
 ~~~~~~~

@@ -56,9 +56,12 @@ run lint scripts/lint.sh
 flow_job=$!
 
 # FUNCTION
-# The three levels' bench and mutant runs go side by side, four cores each.
+# The three levels' bench and mutant runs go side by side, four cores each. Coverage runs at the
+# top, whose bench drives the RTL of every level.
 for level in sau_top sau_bank sau_ingress; do
-  signoff run signoff/$level.toml -j 4 --only lock,design,bench,mutants --out $ci/signoff-$level \
+  checks=lock,design,bench,mutants
+  [ $level = sau_top ] && checks=$checks,coverage
+  signoff run signoff/$level.toml -j 4 --only $checks --out $ci/signoff-$level \
     > "$ci/function-$level.log" 2>&1 &
   eval "function_job_$level=$!"
 done

@@ -26,8 +26,8 @@ set east_macro $data_macro
 
 # PINS
 set pin_layer M5
-set north_pins {upd_* ctl_* evt_* evict_*}
-set south_pins {clk rst_n scan_en scan_in* scan_out*}
+set north_pins {upd_* ctl_* evt_* evict_* rst_n}
+set south_pins {clk scan_en scan_in* scan_out*}
 # Scan ports move below the ends of the chains once these are stitched.
 set scan_pins_follow_chains 1
 
@@ -41,6 +41,7 @@ set power_pin_layer M5
 # PLACEMENT
 set test_controls {scan_en}
 set place_density 0.60
+set port_registers_at_pins 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # CLOCK TREE

@@ -61,7 +61,12 @@ foreach entry $partition_pins {
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  $buffer setLocation $x [expr {[[$inst getBBox] yMin] - round(1.5 * $dbu)}]
+  set box [$inst getBBox]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    $buffer setLocation $x [expr {[$box yMin] - round(1.5 * $dbu)}]
+  } else {
+    $buffer setLocation $x [expr {[$box yMax] + round(0.5 * $dbu)}]
+  }
   $buffer setPlacementStatus PLACED
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]

@@ -59,6 +59,64 @@ if {[info exists output_register]} {
   puts "output register: $members flops moved within $output_register_width um of the band's west side"
 }
 
+# PORT REGISTERS
+# Every port's register stands at its pin. After global placement, each register that takes an
+# input, or drives an output, through buffers and inverters alone is moved to its pin with those
+# cells, and detailed placement legalizes them there. The placer alone left eviction registers up
+# to 79 um from their pins in the bank.
+proc port_chain {bterm} {
+  set net [$bterm getNet]
+  set chain {}
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        if {!$input || [[$iterm getMTerm] getName] eq "D"} {
+          lappend chain $inst
+        }
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend chain $inst
+        set other [$inst findITerm [expr {$input ? "Y" : "A"}]]
+        set next [$other getNet]
+      }
+    }
+    if {[llength [lsearch -all -regexp [lmap inst $chain {[$inst getMaster] getName}] {^(SDFH|DFF)}]]} {
+      return $chain
+    }
+    if {$next eq "NULL" || ($input && [llength [$next getITerms]] > 2)} {
+      return {}
+    }
+    set net $next
+  }
+  return {}
+}
+
+if {[info exists port_registers_at_pins] && $port_registers_at_pins} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    set chain [port_chain $bterm]
+    if {![llength $chain]} continue
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach inst $chain {
+      set master [$inst getMaster]
+      set cell_x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set cell_y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $cell_x $cell_y
+      incr moved
+    }
+  }
+  puts "port registers: $moved cells moved to their pins"
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
