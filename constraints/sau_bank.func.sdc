@@ -42,27 +42,32 @@ set outside [at_mean_arrival core_clk]
 # A port path takes at most 15% of the period inside the bank (176 ps). The other 85% (1000 ps)
 # is left to the top-level wire and the register at its far end.
 
+# Every link port has a register at its far end, whose clock-to-output and port buffer hold the
+# data for at least 30 ps at FF after the mean clock arrival. So link inputs count on that much,
+# and link outputs are held to it. The top's flat timing checks the sum across each boundary.
+set held 30
+
 # UPDATE LINK
 set_input_delay {*}$outside -max 1000 [get_ports {upd_valid upd_addr[*] upd_operand[*] upd_op[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {upd_valid upd_addr[*] upd_operand[*] upd_op[*]}]
+set_input_delay {*}$outside -min $held [get_ports {upd_valid upd_addr[*] upd_operand[*] upd_op[*]}]
 set_output_delay {*}$outside -max 1000 [get_ports upd_credit]
-set_output_delay {*}$outside -min 0 [get_ports upd_credit]
+set_output_delay {*}$outside -min -$held [get_ports upd_credit]
 
 # EVICTION LINK
 set_output_delay {*}$outside -max 1000 [get_ports {evict_valid evict_data[*] evict_mask[*] evict_line[*] evict_op[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {evict_valid evict_data[*] evict_mask[*] evict_line[*] evict_op[*]}]
+set_output_delay {*}$outside -min -$held [get_ports {evict_valid evict_data[*] evict_mask[*] evict_line[*] evict_op[*]}]
 set_input_delay {*}$outside -max 1000 [get_ports evict_credit]
-set_input_delay {*}$outside -min 0 [get_ports evict_credit]
+set_input_delay {*}$outside -min $held [get_ports evict_credit]
 
 # FLUSH HANDSHAKE
 set_input_delay {*}$outside -max 1000 [get_ports ctl_flush_req]
-set_input_delay {*}$outside -min 0 [get_ports ctl_flush_req]
+set_input_delay {*}$outside -min $held [get_ports ctl_flush_req]
 set_output_delay {*}$outside -max 1000 [get_ports ctl_flush_done]
-set_output_delay {*}$outside -min 0 [get_ports ctl_flush_done]
+set_output_delay {*}$outside -min -$held [get_ports ctl_flush_done]
 
 # EVENTS
 set_output_delay {*}$outside -max 1000 [get_ports {evt_hit evt_miss evt_capacity evt_conflict evt_flush}]
-set_output_delay {*}$outside -min 0 [get_ports {evt_hit evt_miss evt_capacity evt_conflict evt_flush}]
+set_output_delay {*}$outside -min -$held [get_ports {evt_hit evt_miss evt_capacity evt_conflict evt_flush}]
 
 # SCAN
 # The chains' ends are ordinary register paths in function too.
@@ -74,4 +79,4 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # RESET
 # rst_n comes from the top's synchronizer, so it is an ordinary input on core_clk here.
 set_input_delay {*}$outside -max 1000 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $held [get_ports rst_n]

@@ -162,13 +162,16 @@ The die is a rectangle of about 2:1 with the long edge north. The plan drew it a
 
 The partition sizes follow from 52% utilization, counting macros. The plan estimated them from
 about 0.12 um2 a cell; the flow sizes each partition's height from its synthesized area, scan
-flops counted, at the plan's width:
+flops counted, at the plan's width. The bank adds a fifth to its cell area for the tree, repair
+and hold buffers, so that its routed design sits at the target: every horizontal wire of the bank
+crosses in the strip above its macro row, and the first routing attempt at the smaller height
+did not converge (``runs/route-bank.rst``).
 
 =============== ============ ================ =============== ============== ================
 level            plan cells   plan cell area   macro area       plan outline   built outline
 =============== ============ ================ =============== ============== ================
-``sau_bank``     21,000       2,520 um2        2,656 um2        176 x 56 um    176 x 46.7 um
-``sau_ingress``  19,000       2,280 um2        none             170 x 26 um    170 x 32.1 um
+``sau_bank``     21,000       2,520 um2        2,656 um2        176 x 56 um    176 x 49.95 um
+``sau_ingress``  19,000       2,280 um2        none             170 x 26 um    170 x 42.66 um
 =============== ============ ================ =============== ============== ================
 
 The macro area of a bank is eight 8.36 x 33.6 um data macros (2,247 um2) and four
@@ -225,6 +228,14 @@ top wire between partitions               the remaining 85% (1,000 ps)
 Port budgets count from the mean clock arrival at the port registers. Each partition's input
 and output delays are therefore 1,000 ps, so a port path inside a partition has 176 ps less the
 uncertainty.
+
+For hold, every link between partitions starts at a port register, whose clock-to-output and
+port buffer keep the old data for at least 30 ps at FF after the mean clock arrival. The bank's
+link outputs are held to that (minimum output delay -30 ps) and its link inputs count on it
+(minimum input delay 30 ps). With no hold budget at all, the bank's port registers, whose clock
+paths carry more wire delay than the mean, left no window between setup at SS and hold at FF
+(``runs/route-bank.rst``). Scan ports keep a budget of zero, since they can come straight from
+the top's pins. Flat timing across the hierarchy checks each boundary as a whole.
 
 The operand stage is the longest in the bank: the macro's clock to output, about 240 ps with
 its derate, then the wire across the 150 um macro row, the word-half select and the forward

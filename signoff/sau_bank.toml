@@ -29,8 +29,18 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout; the RTL declares the ports and ties scan_out low"
 
 # A port path takes at most 15% of the period inside the bank, and the outside the other 85%.
+# Link inputs count on the 30 ps that the register at the far end holds its data; scan ports may
+# come straight from the top's pins.
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
+input_ns = [0.03, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]

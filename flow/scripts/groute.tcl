@@ -12,8 +12,9 @@ flow_report_corners [flow_report corners_before]
 
 # INCREMENTAL REPAIR
 # Design rules and timing are repaired again on the routed parasitics, and the nets that the
-# repair or the legalizer touched are routed again each time.
-repair_design
+# repair or the legalizer touched are routed again each time. Slew keeps a fifth in hand, since
+# extraction after detailed routing put 47 pins of the bank up to 23 ps over the limit.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [flow_report congestion_design]
