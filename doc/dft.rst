@@ -1,11 +1,12 @@
 Scan and reset checks
 =====================
 
-Every flop of the unit is an SDFH scan flop with its SE pin on ``scan_en``. The flops shift along
-16 chains, two in each bank, four in the ingress and four in the top logic, from ``scan_in[k]``
-to ``scan_out[k]``. The synchronizer stages of the reset are left out. The clock gates open
-while ``scan_en`` is 1, and ``test_mode`` drives the partitions' reset straight from ``rst_n``
-during test.
+Every flop of the unit but two is an SDFH scan flop with its SE pin on ``scan_en``. The flops
+shift along 16 chains, two in each bank, four in the ingress and four in the top logic, from
+``scan_in[k]`` to ``scan_out[k]``. The two stages of the reset synchronizer are cleared
+asynchronously by ``rst_n``, and the kit has no scan flop with an asynchronous set or clear, so
+they stay DFFASRHQN flops outside every chain. The clock gates open while ``scan_en`` is 1, and
+``test_mode`` drives the partitions' reset straight from ``rst_n`` during test.
 
 Chains
 ------
@@ -36,10 +37,14 @@ A chain of L flops returns the complement of its input after L edges when L is o
 
 The stage writes ``scan_chains.txt`` beside its database. It gives, for each chain, a line
 ``chain K scan_in[K] scan_out[K] FLOPS LOCKUPS``, followed by the chain's elements in shift
-order, and a ``left`` line for each flop that is in no chain. The ``scan_out`` ports, which the
-RTL ties low, are moved from the tie net to the last flop, and a tie cell left without a load
-is removed. A left-out synchronizer flop takes its own D on SI, so its first stage still feeds
-only the second.
+order. The ``scan_out`` ports, which the RTL ties low, are moved from the tie net to the last
+flop, and a tie cell left without a load is removed.
+
+The scan stage (``flow/scripts/scan_replace.tcl``) finds the flops with an asynchronous set or
+clear by asking timing for the registers' asynchronous pins (``all_registers -async_pins``), and
+keeps their master. The stitch takes scan flops only, so no chain passes a synchronizer stage or
+ends on its first stage. ``scripts/check_floorplan.tcl`` finds the same flops with the same
+query, reports them, and fails on any other flop that is not a scan flop.
 
 Chains on the placed databases of the current flow, with the lockup latches legalized
 afterwards:
@@ -52,9 +57,16 @@ sau_ingress  8-11    3,645       911 to 912            94        50
 sau_top      12-15   5,058       1,264 to 1,265        44        10
 =========== ======= =========== ===================== ========= ==================
 
-The ingress's chains are numbered 0 to 3 in its own netlist. At the top, two synchronizer flops
-are left out. The chain wire in the bank, counted from the scan_in pin from flop to flop, is 5.8 mm, and placement HPWL
-rose from 96.7 to 101.0 mm (4.5%). Legalization after the stitch moved no cell more than 0.6 um.
+The ingress's chains are numbered 0 to 3 in its own netlist. The chain wire in the bank, counted
+from the scan_in pin from flop to flop, is 5.8 mm, and placement HPWL rose from 96.7 to 101.0 mm
+(4.5%). Legalization after the stitch moved no cell more than 0.6 um.
+
+The top's row above predates the asynchronous clear, when its two synchronizer flops were scan
+flops left out of the chains by name. We ran the top's stages again from synthesis to the stitch
+with the current RTL and the partitions' placement views. Synthesis mapped the two stages to
+DFFASRHQNx1, the scan stage kept both and swapped the other 5,058 flops, and the stitch built the
+four chains of 1,264 and 1,265 flops, with 45 lockups where the table has 44. The floorplan check passes on that
+database, and fails on the earlier one with its two synchronizer scan flops off every chain.
 
 Scan shift simulation
 ---------------------

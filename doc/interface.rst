@@ -212,11 +212,13 @@ op 1. It must return one credit for each sector taken, at any later cycle.
 Reset
 -----
 
-``rst_n`` is asynchronous. It passes a two-flop synchronizer in ``sau_top`` (bypassed when
-``test_mode`` is 1) and is registered once more in each partition. It must stay low for at
+``rst_n`` is asynchronous. Its assertion acts at once, because it clears the two-flop
+synchronizer in ``sau_top`` without a clock edge. Its release passes the synchronizer (bypassed
+when ``test_mode`` is 1) and is registered once more in each partition. It must stay low for at
 least 8 rising edges of ``clk``, with ``clk`` running. A shorter pulse is not allowed.
 
-- While the unit is in reset, ``in_ready``, ``rsp_valid`` and ``wb_valid`` are 0.
+- ``in_ready``, ``rsp_valid`` and ``wb_valid`` are 0 from the first rising edge of ``clk``
+  after ``rst_n`` falls until the unit leaves reset.
 - ``in_ready`` can rise a few cycles after ``rst_n`` rises. Updates taken then wait in the
   steering queues until each bank has cleared its tags (32 cycles) and returned its four
   credits, about 40 cycles after ``rst_n`` rises.

@@ -125,9 +125,11 @@ observed while the banks keep their rule.
 Reset
 -----
 
-``rst_n`` passes ``sau_sync``. In ``test_mode`` a mux after the synchronizer takes ``rst_n``
-straight from the pin. The mux output (``partition_rst_n``) drives the ``rst_n`` port of every
-partition and is registered once more for the top logic (``logic_rst_n``).
+``rst_n`` passes ``sau_sync``, whose two flops are cleared asynchronously by ``rst_n`` and
+load 1 on each rising edge, so the reset is asserted at once and released at the second edge
+after ``rst_n`` rises. In ``test_mode`` a mux after the synchronizer takes ``rst_n`` straight
+from the pin. The mux output (``partition_rst_n``) drives the ``rst_n`` port of every partition
+and is registered once more for the top logic (``logic_rst_n``).
 
 =========================================== ===============================================
 flops                                        reset
@@ -142,11 +144,14 @@ fence input registers                        ``logic_rst_n``
 egress entries, output register data         none
 =========================================== ===============================================
 
-The strobes and handshake outputs take the earlier reset, so they are low at the first edge
-at which the partitions see reset and stay low in the edge at which the top logic leaves it.
-The synchronizer and the extra register delay the reset pulse by three edges without
-shortening it, and every top register clears in one edge, so the top adds nothing to the
+The strobes and handshake outputs take the earlier reset, so they are low from the first edge
+after ``rst_n`` falls and stay low in the edge at which the top logic leaves reset. The
+synchronizer lengthens the reset by the two edges of its release and the extra register delays
+it by one more, and every top register clears in one edge, so the top adds nothing to the
 minimum reset length of the interface specification.
+
+The assertions of the top logic are enabled by ``partition_rst_n`` and ``logic_rst_n``
+together, so they are off from the start of a simulation until a reset has passed.
 
 Scan
 ----
@@ -186,7 +191,8 @@ cycle model of the rules above checks ``wb_*``, ``evt_sector``, ``evict_credit``
 - one bank alone, so that its two entries leave back to back,
 - 40 resets in mid-traffic at random points of a send, four of them in ``test_mode``,
 - a reset while the link model drives ``wb_credit`` high until the top logic leaves reset,
-- the synchronizer delay and the ``test_mode`` bypass,
+- the synchronizer's release delay, its clear at the instant ``rst_n`` falls (checked at every
+  reset, before any clock edge), and the ``test_mode`` bypass,
 - FLUSH and FENCE with credits returned at once and held for 60 cycles (FENCE waits for
   them, FLUSH does not), and a done held by three banks only.
 

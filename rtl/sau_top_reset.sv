@@ -10,9 +10,9 @@ module sau_top_reset (
   logic synced_rst_n;
 
   sau_sync u_sync (
-    .clk      (clk),
-    .async_in (rst_n),
-    .sync_out (synced_rst_n)
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (synced_rst_n)
   );
 
   // Scan test drives the reset straight from the pin.

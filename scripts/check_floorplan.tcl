@@ -287,14 +287,29 @@ result "layers used" [expr {[llength $high] == 0}] \
   "signals up to $top_layer, supplies up to $supply_layer, [llength $high] above [lsort -unique [lrange $high 0 4]]"
 
 # SCAN
-# Every flop is a scan flop with its enable connected, and every latch is a chain's lockup.
+# Every flop is a scan flop with its enable connected, and every latch is a chain's lockup. The
+# kit has no scan flop with an asynchronous set or clear, so flops with one (the reset
+# synchronizer's stages) keep their plain master. The kit's sequential views find them.
+foreach vt {LVT RVT SLVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set asynchronous {}
+set async_pins [all_registers -async_pins]
+if {[llength $async_pins]} {
+  foreach cell [get_cells -of_objects $async_pins] {
+    dict set asynchronous [[sta::sta_to_db_inst $cell] getName] 1
+  }
+}
+
 set plain {}
 set scan 0
 set loose {}
 set scan_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[regexp {^SDFH} $master]} {
+  if {[dict exists $asynchronous [$inst getName]]} {
+    continue
+  } elseif {[regexp {^SDFH} $master]} {
     incr scan
     dict set scan_flops [$inst getName] 0
     foreach pin {SE SI} {
@@ -309,7 +324,8 @@ foreach inst $cells {
   }
 }
 result "scan flops" [expr {[llength $plain] == 0 && [llength $loose] == 0 && $scan > 0}] \
-  "$scan scan flops, [llength $plain] plain [lrange $plain 0 3], [llength $loose] open scan pins"
+  "$scan scan flops, [dict size $asynchronous] with an asynchronous set or clear [lrange [dict keys $asynchronous] 0 3],\
+  [llength $plain] plain [lrange $plain 0 3], [llength $loose] open scan pins"
 
 # The next chain element after a net: a scan flop's SI, a lockup's D or a scan_out port, found
 # through any repeaters that repair put on the net.
@@ -406,7 +422,7 @@ foreach chain $chain_ports {
 }
 set off_chain {}
 dict for {name seen} $scan_flops {
-  if {!$seen && ![string match *u_sync.* $name]} {
+  if {!$seen} {
     lappend off_chain $name
   }
 }

@@ -50,7 +50,7 @@ reason = "scan flops are swapped in and the chains stitched in the layout; the R
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer in sau_top"
+reason = "rst_n clears both flops of the reset synchronizer in sau_top asynchronously, and its release passes their two stages"
 
 [[crossing]]
 scheme = "other"

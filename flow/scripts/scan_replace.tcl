@@ -12,9 +12,24 @@ set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   utl::error FLW 4 "no scan_en net"
 }
+
+# The kit has no scan flop with an asynchronous set or clear, so a flop with one keeps its master
+# and stays off the chains. The reset synchronizer's two stages are such flops.
+set asynchronous {}
+set async_pins [all_registers -async_pins]
+if {[llength $async_pins]} {
+  foreach cell [get_cells -of_objects $async_pins] {
+    dict set asynchronous [[sta::sta_to_db_inst $cell] getName] 1
+  }
+}
+
 set swapped 0
 set left {}
 foreach inst [$block getInsts] {
+  if {[dict exists $asynchronous [$inst getName]]} {
+    puts "scan flops: [$inst getName] ([[$inst getMaster] getName]) kept, asynchronous set or clear"
+    continue
+  }
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
     if {[regexp {^(DFF|DHL|DLL)} $name]} {
@@ -44,7 +59,7 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-puts "scan flops: $swapped swapped"
+puts "scan flops: $swapped swapped, [dict size $asynchronous] kept"
 if {[llength $left]} {
   utl::error FLW 7 "flops without a scan twin: [lrange $left 0 9]"
 }

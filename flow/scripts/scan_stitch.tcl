@@ -13,11 +13,6 @@ if {![info exists scan_chains]} {
   set scan_chains [dict get {sau_bank {0 1} sau_ingress {0 1 2 3} sau_top {12 13 14 15}} $level]
 }
 
-# The reset synchronizer's stages stay out of every chain, so no chain can end on a first stage.
-if {![info exists scan_skip]} {
-  set scan_skip {*u_sync.*}
-}
-
 # Width of the stripes that order the flops from west to east (um).
 if {![info exists scan_stripe]} {
   set scan_stripe 40.0
@@ -67,9 +62,10 @@ proc clock_source {net} {
 }
 
 # FLOPS
+# Only scan flops are stitched. The reset synchronizer's stages have an asynchronous clear and keep
+# their plain master at the scan stage, so no chain passes them or ends on a first stage.
 set clock_sources {}
 set flops {}
-set skipped {}
 set enables 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -80,36 +76,15 @@ foreach inst [$block getInsts] {
     [$inst findITerm SE] connect $scan_enable
     incr enables
   }
-  set name [$inst getName]
-  set skip 0
-  foreach pattern $scan_skip {
-    if {[string match $pattern $name]} {
-      set skip 1
-    }
-  }
-  if {$skip} {
-    lappend skipped $inst
-    continue
-  }
   set box [$inst getBBox]
   dict set flops $inst [dict create \
     x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
     y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] \
     source [clock_source [[$inst findITerm CLK] getNet]]]
 }
-puts "scan stitch: [dict size $flops] flops in chains, [llength $skipped] left out, $enables enables connected"
+puts "scan stitch: [dict size $flops] flops in chains, $enables enables connected"
 if {[dict size $flops] < [llength $scan_chains]} {
   utl::error FLW 21 "[dict size $flops] flops for [llength $scan_chains] chains"
-}
-
-# A left-out flop shifts its own D, so a synchronizer stage still feeds only the next stage.
-foreach inst $skipped {
-  [$inst findITerm SI] disconnect
-  set data [[$inst findITerm D] getNet]
-  if {$data ne "NULL"} {
-    [$inst findITerm SI] connect $data
-  }
-  puts "  left out: [$inst getName]"
 }
 
 # ORDER
@@ -208,9 +183,6 @@ proc flop_output {inst} {
 set chain_file [file join [file dirname $::env(FLOW_OUT)] scan_chains.txt]
 set chain_list [open $chain_file w]
 puts $chain_list "# chain scan_in scan_out flops lockups"
-foreach inst $skipped {
-  puts $chain_list "- left [$inst getName]"
-}
 set count [llength $scan_chains]
 set total [llength $order]
 set lockups 0
