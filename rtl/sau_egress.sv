@@ -46,37 +46,40 @@ module sau_egress #(
     sau_egress_fifo #(
       .SECTOR_BITS (SECTOR_BITS)
     ) u_fifo (
-      .clk          (clk),
-      .rst_n        (logic_rst_n),
-      .scan_en      (scan_en),
-      .write_valid  (evict_valid[b]),
-      .write_sector ({evict_op[b], evict_line[b], evict_mask[b], evict_data[b]}),
-      .pop          (pop[b]),
-      .head_valid   (request[b]),
-      .head_sector  (head_sector[b]),
-      .empty        (bank_empty[b])
+      .clk             (clk),
+      .partition_rst_n (rst_n),
+      .rst_n           (logic_rst_n),
+      .scan_en         (scan_en),
+      .write_valid     (evict_valid[b]),
+      .write_sector    ({evict_op[b], evict_line[b], evict_mask[b], evict_data[b]}),
+      .pop             (pop[b]),
+      .head_valid      (request[b]),
+      .head_sector     (head_sector[b]),
+      .empty           (bank_empty[b])
     );
   end
 
   // ARBITER AND CREDITS
   sau_egress_arbiter u_arbiter (
-    .clk         (clk),
-    .rst_n       (logic_rst_n),
-    .request     (request),
-    .advance     (send),
-    .grant       (grant),
-    .grant_index (grant_index)
+    .clk             (clk),
+    .partition_rst_n (rst_n),
+    .rst_n           (logic_rst_n),
+    .request         (request),
+    .advance         (send),
+    .grant           (grant),
+    .grant_index     (grant_index)
   );
 
   sau_egress_credits #(
     .WB_CREDITS (WB_CREDITS)
   ) u_credits (
-    .clk          (clk),
-    .rst_n        (logic_rst_n),
-    .wb_credit    (wb_credit),
-    .send         (send),
-    .have_credit  (have_credit),
-    .credits_full (credits_full)
+    .clk             (clk),
+    .partition_rst_n (rst_n),
+    .rst_n           (logic_rst_n),
+    .wb_credit       (wb_credit),
+    .send            (send),
+    .have_credit     (have_credit),
+    .credits_full    (credits_full)
   );
 
   assign send = have_credit & |request;

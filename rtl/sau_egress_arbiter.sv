@@ -1,6 +1,7 @@
 // Round-robin pick of one bank among those with a sector waiting.
 module sau_egress_arbiter (
   input  logic       clk,
+  input  logic       partition_rst_n,  // for the checks
   input  logic       rst_n,
   input  logic [3:0] request,
   input  logic       advance,
@@ -40,7 +41,7 @@ module sau_egress_arbiter (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (partition_rst_n && rst_n) begin
       assert ((grant & (grant - 4'd1)) == 4'b0000);
       assert ((grant & ~request) == 4'b0000);
       assert (!(advance && grant == 4'b0000));

@@ -3,6 +3,7 @@ module sau_egress_credits #(
   parameter int WB_CREDITS = 4
 ) (
   input  logic clk,
+  input  logic partition_rst_n,  // for the checks
   input  logic rst_n,
   input  logic wb_credit,
   input  logic send,
@@ -42,7 +43,7 @@ module sau_egress_credits #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (partition_rst_n && rst_n) begin
       assert (count <= FULL_COUNT);
       assert (!(send && count == '0));
       assert (!(credit_returned && !send && count == FULL_COUNT));

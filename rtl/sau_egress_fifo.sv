@@ -3,6 +3,7 @@ module sau_egress_fifo #(
   parameter int SECTOR_BITS = 558
 ) (
   input  logic                   clk,
+  input  logic                   partition_rst_n,  // for the checks
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   write_valid,
@@ -66,7 +67,7 @@ module sau_egress_fifo #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (partition_rst_n && rst_n) begin
       assert (!(write_valid && entry_valid[write_pointer]));
       assert (!(pop && !head_valid));
     end

@@ -130,6 +130,7 @@ module sau_ingress #(
   // EDGE 1: LANE UNPACK
   sau_ingress_unpack u_unpack (
     .clk        (clk),
+    .rst_n      (rst_n),
     .rst_n_q    (rst_n_q),
     .scan_en    (scan_en),
     .head_valid (head_valid),
@@ -188,6 +189,7 @@ module sau_ingress #(
       .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_queue (
       .clk         (clk),
+      .rst_n       (rst_n),
       .rst_n_q     (rst_n_q),
       .scan_en     (scan_en),
       .lane_here   (lane_here),

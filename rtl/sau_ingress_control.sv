@@ -93,7 +93,7 @@ module sau_ingress_control (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (rst_n && rst_n_q) begin
       assert (!(flush_waiting == 1'b0 && state != IDLE));
       assert (!(done && state == IDLE));
       assert (!(done && state == DRAIN));

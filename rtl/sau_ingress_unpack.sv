@@ -1,6 +1,7 @@
 // Lane unpack, region codes and the unpack register with its mask of lanes still to take.
 module sau_ingress_unpack (
   input  logic            clk,
+  input  logic            rst_n,          // partition port, for the checks
   input  logic            rst_n_q,
   input  logic            scan_en,
 
@@ -187,7 +188,7 @@ module sau_ingress_unpack (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (rst_n && rst_n_q) begin
       assert ((take & ~pending) == 4'd0);
     end
   end

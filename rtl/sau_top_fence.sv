@@ -45,7 +45,7 @@ module sau_top_fence (
   // CHECKS
   // A bank raises its done only with both egress credits back, so its FIFO is empty by then.
   always_ff @(posedge clk) begin
-    if (logic_rst_n) begin
+    if (rst_n && logic_rst_n) begin
       assert ((done_seen & ~bank_empty) == 4'b0000);
     end
   end
