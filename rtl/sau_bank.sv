@@ -139,6 +139,7 @@ module sau_bank (
 
   sau_bank_tag u_tag (
     .clk             (clk),
+    .rst_n           (rst_n),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .head_valid      (head_valid),

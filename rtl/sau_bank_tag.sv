@@ -1,6 +1,7 @@
 // Tag stage of a bank: tag bypass, compare, victim choice and the stalls of an update.
 module sau_bank_tag (
   input  logic         clk,
+  input  logic         rst_n,          // partition port, for the checks
   input  logic         reset_n,
   input  logic         scan_en,
 
@@ -212,7 +213,7 @@ module sau_bank_tag (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n && valid) begin
+    if (rst_n && reset_n && valid) begin
       assert ((hit_ways & (hit_ways - 4'd1)) == 4'd0);
       assert (!(conflict && !way_dirty[hit_way]));
     end
