@@ -61,16 +61,48 @@ run                          covers
                              four-phase done and the FENCE credit wait
 =========================== ===============================================================
 
-Reset from a random start state is meant to run on netlists: the sign-off command runs every
-bench run, ``test=reset`` with its 8-cycle resets included, on the synthesized and the final
-netlist from three random starts and from all ones. That check fails today. The RTL that stays
-around a netlist in those runs (the top and the ingress around a bank's netlist) keeps its
-assertions, which are enabled by registered copies of the reset; from a random start those
-copies can read as out of reset at the first edge, before any reset has reached them, and the
-assertions fire (``sau_egress_fifo.sv:70`` and ``sau_egress_credits.sv:46`` at 1 ns). The same
-happens to the RTL bench from a random start, so that run is not among the RTL runs. The
-assertions' enables must come from a reset that holds from time zero, an asynchronously asserted
-reset synchronizer; until then this is an open miss of the gatesim check.
+Reset from a random start state runs on netlists: the sign-off command runs every bench run,
+``test=reset`` with its 8-cycle resets included, on the synthesized and the final netlist from
+three random starts and from all ones. The RTL that stays around a netlist in those runs keeps
+its assertions. Each is enabled by the partition's ``rst_n`` and the registered copy of it
+together. From a random start the copy can read as out of reset at the first edge, but the
+partition's ``rst_n`` is already low then, because the synchronizer is cleared asynchronously.
+
+The bench starts ``clk`` at 0 and ``rst_n`` at 1 from their declarations, so a random start of
+its variables gives no edge at time zero, and drops ``rst_n`` 100 ps later, before the first
+rising edge. Verilator applies an asynchronous clear only on an edge of its input, so without
+that fall a synchronizer that starts at 1 would hold until the first clock edge. ``tb/run.sh``
+runs the RTL from such a start with ``TB_START=ones`` or ``TB_START=random``.
+
+The bench checks the reset's assertion at the ports: ``in_ready``, ``rsp_valid`` and
+``wb_valid`` must be 0 from the first rising edge after ``rst_n`` falls until the edge after it
+rises. This check was meant to start at the fourth edge, but its upper bound added one to the
+largest longint, which ``reset_rise`` holds while ``rst_n`` is low, and the sum wrapped, so it
+ran only at the release. The bound is now written without the sum. The top's unit bench checks
+at every reset that ``partition_rst_n`` is low 100 ps after ``rst_n`` falls, with no clock edge
+in between.
+
+Runs of the reset from a random start, with the present RTL unless the row says otherwise:
+
+================================================== =========================================
+run                                                 result
+================================================== =========================================
+``tb/run.sh``, 12 runs, from zeros, all ones and    pass, 60 of 60
+random seeds 1 to 3
+the bench and RTL before the asynchronous clear,    fails at ``sau_egress_fifo.sv:70`` at 1 ns
+from all ones and a random start
+synchronizer with a synchronous clear (a scratch    ``test=reset`` fails (20 errors, first
+copy), 12 runs from zeros                           ``wb_valid`` high in reset),
+                                                    ``test=model`` fails (6), ten pass
+the same copy, top unit bench, seeds 1 and 2        fails: partition reset still high 100 ps
+                                                    after ``rst_n`` fell
+bank unit bench from all ones, tag stage check      fails at ``sau_bank_tag.sv:217`` at 1 ns;
+without the partition's ``rst_n`` (a scratch copy)  passes with it
+sign-off ``gatesim`` of the ingress: its            pass, 24 of 24 items (12 runs on each
+synthesized and final netlists, built from the RTL  netlist from three random starts and
+before the asynchronous clear, inside the present   all ones)
+RTL
+================================================== =========================================
 
 Assertions in the RTL
 ---------------------

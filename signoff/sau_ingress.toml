@@ -1,10 +1,14 @@
 include = "signoff/sau_ingress.limits.toml"
 design = "designs/sau_ingress.json"
 
+# The flow's build folder. A build of the ingress elsewhere is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/sau_ingress/1_synth.v"
-odb = "build/flow/sau_ingress/final.odb"
-gds = "build/flow/sau_ingress/final.gds"
+synth = "$flow/sau_ingress/1_synth.v"
+odb = "$flow/sau_ingress/final.odb"
+gds = "$flow/sau_ingress/final.gds"
 
 [[mode]]
 name = "func"

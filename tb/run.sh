@@ -23,6 +23,15 @@ if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
 
+# TB_START=ones or TB_START=random (with TB_SEED) starts every variable of the unit and the bench
+# from that state instead of zero, as sign-off's gate-level runs do.
+case "${TB_START:-zeros}" in
+  zeros) START=() ;;
+  ones) START=(+verilator+rand+reset+1) ;;
+  random) START=(+verilator+rand+reset+2 "+verilator+seed+${TB_SEED:-1}") ;;
+  *) echo "TB_START must be zeros, ones or random"; exit 1 ;;
+esac
+
 mkdir -p "$BUILD"
 
 # reference model self-test
@@ -57,7 +66,7 @@ for args in "${RUNS[@]}"; do
   log="$BUILD/${name//[^A-Za-z0-9_=,]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$BUILD/obj/Vsau_tb" $args "+period_ns=$PERIOD_NS" > "$log" 2>&1
+  "$BUILD/obj/Vsau_tb" $args "+period_ns=$PERIOD_NS" "${START[@]}" > "$log" 2>&1
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   total=$(echo "$total + $seconds" | bc)

@@ -5,17 +5,18 @@ module sau_tb;
   timeprecision 1ps;
 
   // CLOCK
+  // clk and rst_n start from their declared values, so that a random start of the bench's
+  // variables gives no edge at time zero.
   real  period_ns;
-  logic clk;
+  logic clk = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
-    clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   // UNIT UNDER TEST
-  logic         rst_n;
+  logic         rst_n = 1'b1;
   logic         in_valid;
   logic [255:0] in_data;
   logic         in_ready;
@@ -84,7 +85,7 @@ module sau_tb;
   endclass
 
   // BENCH STATE
-  localparam int RESET_SETTLE = 4;      // edges from rst_n low until the ports must be idle
+  localparam int RESET_SETTLE = 1;      // edges from rst_n low until the ports must be idle
   localparam int MAX_ERRORS = 20;
 
   sau_model     model;
@@ -161,17 +162,21 @@ module sau_tb;
     $display("[%0d] ERROR %s", cycle, text);
   endfunction
 
-  // PORT ACTIVITY
-  // Every input is driven at the falling edge, and every output is read there, so a transfer
-  // is known in the cycle before the rising edge that completes it.
+  // FIRST RESET
+  // rst_n falls 100 ps after the start, before the first rising edge of clk, so that the
+  // synchronizer's asynchronous clear acts from any start state of the unit.
   initial begin
-    rst_n = 1'b0;
     in_valid = 1'b0;
     in_data = '0;
     rsp_ready = 1'b0;
     wb_credit = 1'b0;
+    #0.1;
+    rst_n = 1'b0;
   end
 
+  // PORT ACTIVITY
+  // Every input is driven at the falling edge, and every output is read there, so a transfer
+  // is known in the cycle before the rising edge that completes it.
   always @(negedge clk) begin
     cycle++;
     drive_reset();
@@ -221,8 +226,10 @@ module sau_tb;
     end
   endfunction
 
+  // reset_rise holds the largest longint while rst_n is low, so the bound is written without a
+  // sum that would wrap.
   function automatic void check_idle_in_reset();
-    if (cycle < reset_fall + longint'(RESET_SETTLE) || cycle > reset_rise + 1) return;
+    if (cycle < reset_fall + longint'(RESET_SETTLE) || cycle - 1 > reset_rise) return;
     if (in_ready) error("in_ready high while the unit is in reset");
     if (rsp_valid) error("rsp_valid high while the unit is in reset");
     if (wb_valid) error("wb_valid high while the unit is in reset");

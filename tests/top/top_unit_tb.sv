@@ -349,10 +349,15 @@ module top_unit_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // The synchronizer clears at once, so the partitions' reset falls with rst_n and not at an edge.
   task automatic apply_reset(int length, bit bypass);
     @(negedge clk);
     test_mode = bypass;
     rst_n = 1'b0;
+    #0.1;
+    if (partition_rst_n !== 1'b0) begin
+      fail("partition reset still high 100 ps after rst_n fell");
+    end
     repeat (length) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
