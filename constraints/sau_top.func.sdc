@@ -77,7 +77,9 @@ set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # RESET
-# rst_n is asynchronous and reaches only the first stage of its synchronizer. Its wire there is
-# bounded to one period, and it has no hold check.
+# rst_n clears both stages of its synchronizer at once and is released through them. Its paths to
+# their clear pins, and on through the clear into the partitions, are bounded to one period and
+# have no hold or removal check. A partition can take the falling edge a cycle late, which the
+# reset's minimum length of eight cycles covers.
 set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
