@@ -150,7 +150,12 @@ Floorplan
 ---------
 
 The die is a rectangle of about 2:1 with the long edge north. The plan drew it at about
-370 x 188 um; with the partitions sized from their synthesized area it comes to 368.3 x 173.6 um.
+370 x 188 um. With the partitions at 52% utilization (the bank sized for its routed area, the
+ingress for its scan netlist) and 12 um channels, it comes to 368.32 x 190.62 um (1.93:1),
+which we propose as the outline for the limits. The top's floorplan stage computes it from the
+partitions' views: two bank columns of 176 um with a 12 um channel and 2.16 um margins, and, from
+south to north, a 12 um strip, two bank rows of 49.95 um with 12 um channels, the 42.66 um band
+of the ingress, and a 12 um north strip.
 
 ::
 
