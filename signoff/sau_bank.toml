@@ -50,6 +50,14 @@ load_ff = 4.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_ns = [0.03, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*", "rst_n"]
+modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"

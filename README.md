@@ -14,22 +14,21 @@ the north edge, and the top's own logic east of it.
 
 ## Status
 
-The trial netlist is complete: the full-size RTL, its testbench, reference model and Murphi
-models, the constraints, and the flow through placement of every level, which `make ci` checks
-on every landing. The first full pass has begun: the ingress is routed with no router violation,
-but the bank does not route on its present floorplan, so the top cannot be routed either. The
-design is **not signed off**. The figures are from the runs named in the table; each run's
-record in runs/ gives its commit, and this table was last brought up to date at commit `df61c08`.
+The RTL is frozen (commit `8efd024`, runs/index.rst). The bank now routes: its pin channels
+carry only wires and its die is sized for the routed area (176 x 49.95 um, runs/route-bank.rst).
+The bank and the ingress have been routed to GDS; the top has been placed, but its tree and
+route on the routed partitions' views have not finished. The design is **not signed off**. Each
+figure below names the run that made it; the table was last brought up to date at commit
+`ba2c9c1`.
 
 Open:
-- The bank's floorplan: its register files block M1 to M4 and its only layer above them runs
-  north-south, so the wires between pin channels overflow the strip above the row
-  (runs/route-first.rst).
-- The top's tree, routing and GDS, which wait for the bank's routed views.
-- Gate-level simulation from a random start, which trips the RTL's assertions before the reset
-  reaches them (doc/verification.rst).
-- Full sign-off, hold, skew and IR drop at every level, RTL freeze, coverage in CI, and the ECO
-  revision.
+- Sign-off of every level: the routed bank's run is listed in signoff/pending (IR drop at the
+  tag macros 1.77% against 0.6%, scan ports timed in function, one router violation at a macro
+  pin); the routed ingress misses setup, hold and slew on port paths; the top is not routed.
+- The top's clock tree, routing and GDS on the routed partitions' views, and then flat timing,
+  flat skew, the IR sum, the scan shift simulation through every chain and `make signoff`.
+- A repair stage on the routed database (a first attempt broke the routing of untouched nets).
+- The ECO revision.
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
 
 | target | specification | measured | run |
@@ -37,19 +36,19 @@ Open:
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 (bound by the busy bank's one update a cycle) | bench `test=skewed` (runs/function.rst) |
 | core clock, 1.176 ns at SS (0.63 V, 100 C), placed | setup met | WNS -26 ps bank, -41 ps ingress, +189 ps top; ideal clocks, estimates | runs/place-depth12.rst |
-| core clock, routed | setup met | ingress -8.4 ps; bank not routed | runs/route-first.rst |
-| hold at SS and FF | met | ingress -12.1 ps SS, -18.2 ps FF; bank after the tree -36.0 ps FF | runs/route-first.rst |
+| core clock, routed | setup met | bank -43.9 ps (a scan input timed in function; -10.3 ps on `rst_n`); ingress -8.4 ps | runs/route-bank.rst, runs/route-first.rst |
+| hold at SS and FF | met | bank -11.8 ps SS, -6.3 ps FF (scan inputs); ingress -12.1 ps SS, -18.2 ps FF | runs/route-bank.rst, runs/route-first.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | constraints/ |
-| utilization of bank and ingress | 52% | 54%, 52% placed; ingress 55% routed | runs/place-depth12.rst |
+| utilization of bank and ingress | 52% | bank 51% routed; ingress 55% routed | runs/route-bank.rst, runs/route-first.rst |
 | top channels | at most 12 um | at most 11.97 um | runs/place-depth12.rst |
-| outline | about 2:1, long edge north | 368.32 x 173.61 um (2.12:1), from the partitions at 52% and 12 um channels; proposed for the limits | runs/place-depth12.rst |
+| outline | about 2:1, long edge north | 368.32 x 190.62 um (1.93:1), from the partitions at 52% and 12 um channels; proposed for the limits | top floorplan at commit `ba2c9c1` (doc/specification.rst) |
 | cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | runs/place-depth12.rst |
 | SLVT share | at most 32% | 10.1% of the unit's cells at placement | runs/place-depth12.rst |
-| core skew across the hierarchy | at most 100 ps | open: needs every level routed | |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | open: needs routing | |
-| routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow and checked on the placed databases | doc/flow.rst |
-| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | pass at every level | runs/function.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress routed: 16 checks pass, slack (-16.6 ps setup, -11.4 ps hold), slew, structure, power and IR open; bank not routed; top not run | runs/route-first.rst, signoff/pending |
+| core skew across the hierarchy | at most 100 ps | open: needs the routed top | |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 1.77% VDD, 0.95% VSS (layout before the last rebuild); top open | runs/route-bank.rst |
+| routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
+| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank routed: drc, lvs, equivalence, placement, grid, crossings and structure pass, the rest in signoff/pending; ingress routed: setup, hold, slew open; top not run | runs/route-bank.rst, runs/route-first.rst, signoff/pending |
 
 ## Layout of the repository
 
@@ -76,7 +75,7 @@ needs `rumur`, which it installs through apt when it is missing.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: lint, the bench and mutants of every level through `signoff`, the bank's flow through global placement, `signoff --early` on every level, and the floorplan check |
+| `make ci` | the test command: lint, the bench and mutants of every level and coverage at the top through `signoff`, the bank's flow through global placement, `signoff --early` on every level, and the floorplan check |
 | `make test` | lint and the bench on the RTL through `signoff` |
 | `make model` | both Murphi models (outside CI) |
 | `make flow-place` | every level through placement; `make bank-place` and so on for one level |
