@@ -277,8 +277,9 @@ count.
 =========== ========= ============ ============== ============== ============== =========
 level       stage     setup SS     hold SS        hold FF        overflow       DRC
 =========== ========= ============ ============== ============== ============== =========
-bank        cts       -69.4        -29.9          -36.0
-bank        groute                                               not converged
+bank        groute    -18.3        -1.6           +0.1           0
+bank        droute                                                              1
+bank        final     -43.9        -11.8          -6.3                          1
 ingress     cts       -13.2        +2.3           -11.4
 ingress     groute    -13.2        -10.1          -15.7          0
 ingress     droute                                                              0
@@ -288,20 +289,13 @@ ingress     final     -8.4         -12.1          -18.2                         
 Bank
 ~~~~
 
-Global routing of the bank does not converge. Its extra iterations ran for over 15 minutes in
-each of two runs (25% and 10% held back) without clearing the overflow, and a short run with five
-iterations left 978 overflowing cells of the routing grid, 720 of them over the data macros,
-where the horizontal capacity is zero. The macros block M1 to M4 over their whole height of
-33.6 um, and M5, the bank's top layer, runs north to south. A wire between two pin channels
-must therefore climb to the 12 um strip above the macro row and cross there on M2 or M4. Between
-281 and 503 nets cross each channel boundary, against about 550 horizontal tracks in the strip,
-which the cells of the strip also need for their own wiring. The floorplan has to change before
-the bank can route, for example with the read and write data of each pair kept in its channel,
-or with a strip above the row that holds the crossings.
-
-After the tree, the bank misses setup on ``scan_out[0]`` (-69 ps, the end of chain 0 sits
-mid-die, 80 um from its pin), on the enable of ``u_cg_s6`` (-17 ps) and on a few eviction outputs
-(-9 ps), and hold on the update inputs at FF (-36 ps, ``upd_addr`` into ``port_entry``).
+The figures are from the rebuild at commit ``cf7516e`` (``runs/route-bank.rst``). Global routing
+ends with no overflow once the pin channels hold no rows and the die is sized for the routed
+area. Every miss left after routing is a port path. The scan inputs are timed in function with
+the links' budget into the scan input of each chain's first flop, which ``scan_en`` deselects,
+so the hold repair found no room there (setup -43.9 ps from ``scan_in[1]``, hold -6.3 ps at FF
+from ``scan_in[0]``). ``rst_n`` misses setup by 10.3 ps into ``port_valid``. The detailed router
+leaves one violation at a pin of data macro 2, beside the macro's M4 supply pins.
 
 Ingress
 ~~~~~~~
@@ -436,15 +430,16 @@ without missing cells or orphans.
 Open items
 ----------
 
-- The bank does not route on M2 to M5 with the present floorplan (see above): the macros block
-  M1 to M4 over their height, M5 runs north-south, and every wire between two pin channels must
-  cross in the 12 um strip above the row. The floorplan has to change.
-- The views are now made from ``final.odb``. The ingress has them, the bank does not, so the
-  top's stages cannot be rebuilt until the bank routes.
+- The scan ports need their own budget in function: the whole period, since ``scan_en`` holds
+  every scan input deselected, with hold repaired in shift, which the flow does not time yet.
+- The bank's static IR drop (1.77% on VDD at the tag macros, against 0.6%) needs denser M5
+  straps over the macros.
+- A repair stage on the routed database: the first attempt, an incremental global route in a new
+  session, broke the connectivity of 2,161 nets that the repair had not touched.
+- The netlist carries source-line attributes, so a change to an RTL comment rebuilds every
+  stage of the levels that read it.
 - The routed ingress misses setup by 8.4 ps and hold by 18.2 ps at FF, and 21 pins miss the
-  slew limit by up to 17 ps. Sign-off has not yet run on it.
-- Port registers are up to 40 ps from the mean clock arrival and move differently between SS
-  and FF. The tree needs their branches balanced before the port hold misses can close.
-- The top's hold repair on routed parasitics did not converge, and its tree must be rebuilt on
-  the routed partitions' views.
+  slew limit by up to 17 ps.
+- The top's tree, routing and GDS on the routed partitions' views. On the views of the bank's
+  first routed layout, its global route took 34 minutes to clear the overflow over the ingress.
 - ``cts.tcl`` still passes an obsolete ``-balance_levels`` flag, which only warns.
