@@ -55,11 +55,11 @@ flow_script_final = $(call flow_script_backend,$(1),final)
 FLOW_ABSTRACTS := $(foreach level,sau_bank sau_ingress,$(FLOW_BUILD)/$(level)/$(level).lef \
   $(FLOW_BUILD)/$(level)/$(level)_slow.lib)
 flow_extra_floorplan = $(FLOW_BUILD)/$(1)/1_synth.v
-# From the tree on, every stage times both corners.
-flow_extra_cts = $(FLOW_SCRIPTS)/corners.tcl
-flow_extra_groute = $(FLOW_SCRIPTS)/corners.tcl
-flow_extra_droute = $(FLOW_SCRIPTS)/corners.tcl
-flow_extra_final = $(FLOW_SCRIPTS)/corners.tcl
+# From the tree on, every stage times both corners. The top's stages share its backend procedures.
+flow_extra_cts = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
+flow_extra_groute = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
+flow_extra_droute = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
+flow_extra_final = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 # Every stage of the top times the partitions through their views, which the databases don't hold.
 flow_views = $(if $(filter sau_top,$(1)),$(FLOW_ABSTRACTS))
 flow_extra_pins = $(if $(filter sau_top,$(1)),flow/sau_top/pin_order.$(FLOW_REVISION).txt) \

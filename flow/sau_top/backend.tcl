@@ -40,8 +40,11 @@ proc top_view_insertion {master} {
     if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $text -> value]} {
       utl::error FLW 20 "no max_clock_tree_path arc on clk in $path"
     }
-    # Views are written in ns.
-    return [expr {$value * 1000.0}]
+    # Views carry the time unit of the SDC they were written from.
+    if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+      utl::error FLW 22 "no time unit of ps or ns in $path"
+    }
+    return [expr {$unit eq "ns" ? $value * 1000.0 : $value}]
   }
   utl::error FLW 21 "no slow view of $master among $macro_libs"
 }
