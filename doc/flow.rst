@@ -442,4 +442,10 @@ Open items
   slew limit by up to 17 ps.
 - The top's tree, routing and GDS on the routed partitions' views. On the views of the bank's
   first routed layout, its global route took 34 minutes to clear the overflow over the ingress.
+- The top's tree cannot feed the partitions early enough. Their views put the flops 245 ps
+  (bank) and 299 ps (ingress) behind the clk pin, and the top's own registers arrive at 379 ps
+  on average, so a partition's pin would need its clock by 134 ps or 80 ps. The earliest nets of
+  the tree near the pins give 159 to 228 ps, which leaves the banks' flops 25 to 77 ps and the
+  ingress's 147 ps after the top's registers (tree stage at commit ``958ab91``). The top's own
+  tree must be delayed at its root by about 150 ps, with the partitions fed ahead of that delay.
 - ``cts.tcl`` still passes an obsolete ``-balance_levels`` flag, which only warns.
