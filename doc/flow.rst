@@ -230,6 +230,35 @@ The chains are stitched after the port buffers went in, so each ``scan_in`` pin 
 flop of its chain directly, across the level. The stage puts a buffer at each of these pins, so
 that timing repair can treat the wire.
 
+Port registers
+~~~~~~~~~~~~~~
+
+Each port path is timed from the registers' mean clock arrival, with 5% derate on both clock
+paths, so a port register's own offset from the mean comes straight off its port budget. An
+input register that is late at SS loses setup, and one that is late at FF needs hold buffers
+that cost two to three times their FF delay at SS. The window between the two is 20 to 40 ps
+wide at SS on the ingress, and it closes where a register arrives later at FF than at SS. The
+builder's tree gave the ingress port registers offsets from -43 to +31 ps at SS, and its free
+registers, which it delays by five lightly loaded LVT buffers, arrived 2 ps early at SS but 2 ps
+late at FF.
+
+Where a level sets ``port_branch_balance`` (the ingress), ``cts.tcl`` adjusts the tree after
+the builder, timed at SS with placement parasitics:
+
+- The builder's delay buffers in front of the free registers' tree are replaced by RVT BUFx2 and
+  BUFx3 cells, sized to the registers' mean at SS. They lose more of their delay from SS to FF
+  than the LVT buffers, so the free registers move early at FF.
+- Every clock gate whose registers include port registers, and that arrives more than 3 ps after
+  the mean at SS, is hung on the earlier net of the ungated tree within 60 um that brings its
+  registers closest to the mean. Each of the two best guesses is timed. Early branches stay,
+  since an early input register needs fewer hold buffers and an early output register has setup
+  to spare.
+- The flops that take ``rst_n`` from the port (each link's credit count, credit input and valid,
+  ``in_ready``, ``rsp_valid``, ``ctl_flush_req`` and the partition's reset register) move to leaf
+  buffers of their own and are delayed by the same RVT cells to 20 ps after the mean. ``rst_n``
+  enters at the middle of the south edge and reaches the far flops 70 um away in about 95 ps,
+  against the 176 ps port budget less uncertainty, setup time and derate.
+
 Once the tree and the macro buffers are legalized, the SDC is read again with
 ``::clock_tree_built`` set, so that the port delays count from the registers' mean arrival.
 Setup is then repaired at SS with a margin of 20 ps, and hold at SS and FF with 10 ps, without
@@ -241,8 +270,16 @@ Routing and fill
 ``groute.tcl`` routes globally on M2 to the level's top layer (M5 in the bank, M6 in the
 ingress), clock nets from M4, with 25% of each layer held back (10% in the bank). Design rules,
 setup and hold are then repaired on the routed parasitics, and the nets that the repair or the
-legalizer touched are routed again. The kit's technology LEF has no antenna rules, so
-``check_antennas`` runs and finds nothing to repair.
+legalizer touched are routed again. Slew is repaired to 10% under the limit, because extraction
+after detailed routing put 22 pins of the ingress up to 5% over what global routing had shown.
+The kit's technology LEF has no antenna rules, so ``check_antennas`` runs and finds nothing to
+repair.
+
+The SDC picks the register nearest the mean clock arrival as the reference of every port delay
+when it is read. The global route and final stages therefore read it only once they have the
+parasitics that they time with (``flow_read_constraints``). Read before them, it picked a
+register 8 ps from the mean on the routed ingress, and the stage reports were 8 ps better on the
+port paths than sign-off.
 
 ``droute.tcl`` fills every row first, with fill and decap cells of all three Vt, because each
 gap takes the implant of its neighbours and the decap cells have M1 shapes that the router must
@@ -437,4 +474,3 @@ Open items
   and FF. The tree needs their branches balanced before the port hold misses can close.
 - The top's hold repair on routed parasitics did not converge, and its tree must be rebuilt on
   the routed partitions' views.
-- ``cts.tcl`` still passes an obsolete ``-balance_levels`` flag, which only warns.

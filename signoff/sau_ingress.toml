@@ -1,10 +1,13 @@
 include = "signoff/sau_ingress.limits.toml"
 design = "designs/sau_ingress.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/sau_ingress/1_synth.v"
-odb = "build/flow/sau_ingress/final.odb"
-gds = "build/flow/sau_ingress/final.gds"
+synth = "$flow/sau_ingress/1_synth.v"
+odb = "$flow/sau_ingress/final.odb"
+gds = "$flow/sau_ingress/final.gds"
 
 [[mode]]
 name = "func"

@@ -39,6 +39,20 @@ set clock_buffer_distance 25
 set clock_cluster_size 16
 set clock_cluster_diameter 20
 
+# The port registers' branches are adjusted after the builder (cts.tcl). The free registers' tree
+# is delayed by small RVT cells in place of the builder's LVT buffers, late branches are hung
+# earlier, and the flops that take rst_n from the port arrive 20 ps after the registers' mean,
+# since rst_n runs 70 um to the far ones at both ends of the south edge. BUFx2 and BUFx3 lose the
+# most delay from SS to FF of the RVT buffers, and the LVT sizes give the finer steps.
+set port_branch_balance 1
+set clock_branch_reach 60
+set clock_branch_tolerance 3
+set clock_delay_step 28
+set clock_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L}
+set reset_port rst_n
+set reset_clock_delay 20
+
 # TIMING REPAIR
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 20

@@ -24,9 +24,15 @@ proc flow_open_corners {} {
   global platform
   read_db $::env(FLOW_IN)
   flow_read_corners
+  source $platform/setRC.tcl
+}
+
+# The port delays count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read. It is read once the stage has the parasitics that it times with, because a
+# register picked on wires of zero length lay 8 ps from the mean on the routed ingress.
+proc flow_read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
-  source $platform/setRC.tcl
 }
 
 # Worst and total slack of setup and hold at both corners, one line a corner.

@@ -59,7 +59,7 @@ foreach term [$block getBTerms] {
 
 # TREE
 # Levels are balanced across the clock gates, so that gated and free registers arrive together.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -balance_levels \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -distance_between_buffers $clock_buffer_distance \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
@@ -198,6 +198,290 @@ if {[llength $macro_clocks]} {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     puts [format "macro clock arrival: %-50s %.1f ps" $name [clock_arrival [get_pins $name]]]
   }
+}
+
+# PORT REGISTER BRANCHES
+# Each port path is timed from the registers' mean clock arrival, with 5% of derate on both clock
+# paths. A late input register loses setup at SS and needs hold buffers at FF, and a late output
+# register loses setup at SS. Where a level sets port_branch_balance, the tree is adjusted after
+# the builder, timed at SS. The builder delays the free registers' tree by a chain of lightly
+# loaded LVT buffers, whose delay falls less from SS to FF than that of the clock gates' branches,
+# so the free registers arrive late at FF and their input ports cannot meet hold there without
+# breaking setup at SS. The chain is replaced by small RVT cells, which lose more of their delay
+# from SS to FF, sized to the same arrival at SS. Then each clock gate whose
+# registers include port registers and that arrives more than clock_branch_tolerance (ps) after
+# the mean at SS is hung on an earlier net of the ungated tree, the one that brings its registers
+# closest to the mean. Early branches stay, since an early input register meets hold with fewer
+# buffers and an early output register has setup to spare. The flops that take the reset port
+# directly get leaf buffers of their own, delayed by the same RVT cells to reset_clock_delay (ps)
+# after the mean, since the reset reaches the far ones from the middle of the edge.
+proc branch_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend found {*}[branch_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend found {*}[branch_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[$iterm isClocked]} {
+      lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $found
+}
+
+# Mean arrival at SS (late), or at FF (early) with fast set.
+proc mean_arrival {pins {fast 0}} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin [expr {$fast ? "arrival_min_rise" : "arrival_max_rise"}]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Nets of the ungated tree below a net, with each driver's place and arrival. Delay cells and the
+# reset flops' leaves are left out, since a branch hung there would move with them.
+proc tree_candidates {net} {
+  global dbu
+  set found {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^(clock_delay|reset_clkbuf)_} [[$driver getInst] getName]]} {
+    return {}
+  }
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend found [list $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [clock_arrival [iterm_pin $driver]]]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend found {*}[tree_candidates [[$inst findITerm Y] getNet]]
+  }
+  return $found
+}
+
+# Hangs a late branch on an earlier net within reach, the one that brings its registers' mean
+# closest to the target. The two best guesses are each timed, and the branch stays where it was
+# unless one of them does better.
+proc advance_branch {root_pin sinks target candidates} {
+  global clock_branch_reach dbu
+  set here [mean_arrival $sinks]
+  set insertion [expr {$here - [clock_arrival [iterm_pin $root_pin]]}]
+  lassign [[$root_pin getInst] getLocation] px py
+  set guesses {}
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival
+    set distance [expr {abs($x - double($px) / $dbu) + abs($y - double($py) / $dbu)}]
+    set guess [expr {$arrival + 0.25 * $distance + $insertion}]
+    if {$distance > $clock_branch_reach || $guess >= $here} continue
+    lappend guesses [list [expr {abs($guess - $target)}] $net]
+  }
+  set best [$root_pin getNet]
+  set best_error [expr {abs($here - $target)}]
+  foreach guess [lrange [lsort -real -index 0 $guesses] 0 1] {
+    set net [lindex $guess 1]
+    $root_pin disconnect
+    $root_pin connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $sinks] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $root_pin disconnect
+  $root_pin connect $best
+  estimate_parasitics -placement
+}
+
+# Puts a delay cell in front of a branch root, at the root's place.
+proc add_delay_cell {root_pin} {
+  global block clock_delay_cells
+  set name clock_delay_[incr ::clock_delay_count]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_delay_cells 0]] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect [$root_pin getNet]
+  $root_pin disconnect
+  $root_pin connect $net
+  [$cell findITerm Y] connect $net
+  [$cell findITerm VDD] connect [$block findNet VDD]
+  [$cell findITerm VSS] connect [$block findNet VSS]
+  lassign [[$root_pin getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# Delays each early branch to its target, one cell per clock_delay_step (ps) missing, and sizes
+# each cell in turn to the size that brings its branch closest.
+proc delay_branches {branches} {
+  global clock_delay_cells clock_delay_step
+  set chains {}
+  foreach branch $branches {
+    lassign $branch root_pin sinks target
+    set chain {}
+    set count [expr {max(0, int(round(($target - [mean_arrival $sinks]) / $clock_delay_step)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend chain [add_delay_cell $root_pin]
+    }
+    lappend chains $chain
+  }
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    foreach branch $branches chain $chains {
+      lassign $branch root_pin sinks target
+      foreach cell $chain {
+        set best [[$cell getMaster] getName]
+        set best_error [expr {abs([mean_arrival $sinks] - $target)}]
+        foreach size $clock_delay_cells {
+          replace_cell [$cell getName] $size
+          set error [expr {abs([mean_arrival $sinks] - $target)}]
+          if {$error < $best_error} {
+            set best $size
+            set best_error $error
+          }
+        }
+        replace_cell [$cell getName] $best
+      }
+    }
+  }
+  estimate_parasitics -placement
+  return [llength [concat {*}$chains]]
+}
+
+proc report_branches {branches step all_sinks} {
+  set mean_slow [mean_arrival $all_sinks]
+  set mean_fast [mean_arrival $all_sinks 1]
+  foreach branch $branches {
+    lassign $branch root_pin sinks target
+    puts [format "port branch %s: %-45s %4d registers, %6.1f ps off the target, %6.1f and %6.1f ps off the mean at SS and FF" \
+      $step [[$root_pin getInst] getName] [llength $sinks] [expr {[mean_arrival $sinks] - $target}] \
+      [expr {[mean_arrival $sinks] - $mean_slow}] [expr {[mean_arrival $sinks 1] - $mean_fast}]]
+  }
+}
+
+if {[info exists port_branch_balance] && $port_branch_balance} {
+  set clock_delay_count 0
+  set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+  set clock_root_net [[$block findBTerm $clock_port] getNet]
+  set all_sinks [branch_sinks $clock_root_net]
+  set target [mean_arrival $all_sinks]
+  puts [format "port branches: target %.1f ps at SS, the mean of %d registers" $target [llength $all_sinks]]
+
+  # FREE REGISTERS
+  # The builder names their tree's root net after the clock net.
+  set regs_root [[[$block findNet [$clock_root_net getName]_regs] getFirstOutput] getInst]
+  set removed 0
+  while {1} {
+    set driver [[[$regs_root findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+    set delay [$driver getInst]
+    set output [[$delay findITerm Y] getNet]
+    [$regs_root findITerm A] disconnect
+    [$regs_root findITerm A] connect [[$delay findITerm A] getNet]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  estimate_parasitics -placement
+  set free [list [list [$regs_root findITerm A] [branch_sinks [[$regs_root findITerm Y] getNet]] $target]]
+  report_branches $free "free, without $removed delay buffers" $all_sinks
+  set cells [delay_branches $free]
+  report_branches $free "free, after $cells delay cells" $all_sinks
+
+  # CLOCK GATES
+  set target [mean_arrival $all_sinks]
+  # Port registers are those that a functional input reaches, or that reach a functional output,
+  # through logic. The reset flops follow below, and scan ports are left out.
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name ne $reset_port && $name ni $test_controls && ![string match scan_* $name]} {
+      lappend inputs $name
+    }
+  }
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_*]
+  set port_registers {}
+  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [branch_sinks [[$inst findITerm GCLK] getNet]]
+    foreach pin $sinks {
+      if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+        lappend branches [list [$inst findITerm CLK] $sinks $target]
+        break
+      }
+    }
+  }
+  report_branches $branches start $all_sinks
+  foreach branch $branches {
+    lassign $branch root_pin sinks
+    if {[mean_arrival $sinks] - $target > $clock_branch_tolerance} {
+      advance_branch $root_pin $sinks $target [tree_candidates $clock_root_net]
+    }
+  }
+  estimate_parasitics -placement
+  report_branches $branches advanced $all_sinks
+
+  # RESET FLOPS
+  # Each leaf's reset flops move to a leaf buffer of their own, fed from the leaf's own input.
+  set reset_flops {}
+  foreach pin [get_fanout -from [get_ports $reset_port] -endpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock [$inst findITerm CLK]
+    if {![string match ICG* [[$inst getMaster] getName]] && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      dict lappend reset_flops [[$clock getNet] getName] $clock
+    }
+  }
+  set reset_target [expr {[mean_arrival $all_sinks] + $reset_clock_delay}]
+  set reset_branches {}
+  dict for {net_name clocks} $reset_flops {
+    set old_leaf [[[$block findNet $net_name] getFirstOutput] getInst]
+    set sum_x 0
+    set sum_y 0
+    foreach clock $clocks {
+      lassign [[$clock getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set index [llength $reset_branches]
+    set leaf [odb::dbInst_create $block [$old_leaf getMaster] reset_clkbuf_$index]
+    set net [odb::dbNet_create $block reset_clknet_$index]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect [[$old_leaf findITerm A] getNet]
+    [$leaf findITerm Y] connect $net
+    [$leaf findITerm VDD] connect [$block findNet VDD]
+    [$leaf findITerm VSS] connect [$block findNet VSS]
+    foreach clock $clocks {
+      $clock disconnect
+      $clock connect $net
+    }
+    $leaf setLocation [expr {$sum_x / [llength $clocks]}] [expr {$sum_y / [llength $clocks]}]
+    $leaf setPlacementStatus PLACED
+    lappend reset_branches [list [$leaf findITerm A] [lmap clock $clocks {iterm_pin $clock}] $reset_target]
+  }
+  estimate_parasitics -placement
+  report_branches $reset_branches reset $all_sinks
+  set cells [delay_branches $reset_branches]
+  report_branches $reset_branches "reset, after $cells delay cells" $all_sinks
+  report_branches $free "free, at the end" $all_sinks
+  report_branches $branches "at the end" $all_sinks
+  puts [format "port branches: registers' mean %.1f ps at SS, %.1f ps at FF (early)" \
+    [mean_arrival $all_sinks] [mean_arrival $all_sinks 1]]
 }
 
 # LEGALIZATION

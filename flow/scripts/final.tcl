@@ -39,6 +39,7 @@ write_spef $dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $dir/final.spef
 }
+flow_read_constraints
 
 # REPORTS
 flow_report_corners [flow_report corners]

@@ -8,12 +8,14 @@ set_global_routing_layer_adjustment $min_routing_layer-$top_routing_layer $routi
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file [flow_report congestion] -verbose
 estimate_parasitics -global_routing
+flow_read_constraints
 flow_report_corners [flow_report corners_before]
 
 # INCREMENTAL REPAIR
 # Design rules and timing are repaired again on the routed parasitics, and the nets that the
-# repair or the legalizer touched are routed again each time.
-repair_design
+# repair or the legalizer touched are routed again each time. Slew is repaired to 10% under the
+# limit, since the extracted wires of the routed ingress put 22 pins up to 5% over it.
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [flow_report congestion_design]
