@@ -8,12 +8,14 @@ set_global_routing_layer_adjustment $min_routing_layer-$top_routing_layer $routi
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file [flow_report congestion] -verbose
 estimate_parasitics -global_routing
+flow_read_constraints
 flow_report_corners [flow_report corners_before]
 
 # INCREMENTAL REPAIR
 # Design rules and timing are repaired again on the routed parasitics, and the nets that the
-# repair or the legalizer touched are routed again each time. Slew keeps a fifth in hand, since
-# extraction after detailed routing put 47 pins of the bank up to 23 ps over the limit.
+# repair or the legalizer touched are routed again each time. Slew and capacitance keep a fifth
+# in hand, since the extracted wires put 22 pins of the ingress and 47 of the bank up to 7% over
+# the slew limit.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
