@@ -30,6 +30,25 @@ includes its partitions. The routed bank's DRC column is the router's own count 
 64 passes). Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``,
 ``route-first.rst``, ``route-bank.rst``.
 
+Sign-off of the routed bank
+---------------------------
+
+``signoff run signoff/sau_bank.toml -j 4 --record`` on the bank of ``route-bank (final)``
+(commit ``a87ed55``, 69 minutes, output in ``build/signoff/sau_bank``; its figures are in
+``runs/signoff.csv``, which that option writes)::
+
+    SIGNOFF FAIL sau_bank (not signed off): 22 passed; failed: electrical; open: routing, ir,
+    slack, clocks
+
+drc, lvs, equivalence, rtl, gate-level simulation (24 of 24), bench, coverage, mutants,
+crossings, placement, grid, macros, power, corners, parasitics, sdc and exceptions pass.
+``electrical`` failed only on a pending row that no longer had a miss under it, which is now
+removed. The open items and their figures stand in ``signoff/pending``: slack (scan ports, and
+``rst_n`` in shift), clock pin slew at TT (63.6 ps against 60 ps on five pins), one router short
+at a macro pin, and IR drop at the tag macros (1.77% on VDD against 0.6%). ``--only slack``
+after the shift SDC gained the link budget (``build/signoff/sau_bank-slack``) gives setup -49.1
+ps and hold -7.5 ps.
+
 RTL freeze
 ----------
 
