@@ -34,7 +34,7 @@ Sign-off of the routed bank
 ---------------------------
 
 ``signoff run signoff/sau_bank.toml -j 4 --record`` on the bank of ``route-bank (final)``
-(commit ``a87ed55``, 69 minutes, output in ``build/signoff/sau_bank``; its figures are in
+(checkout of commit ``8e21164``, 69 minutes, output in ``build/signoff/sau_bank``; its figures are in
 ``runs/signoff.csv``, which that option writes)::
 
     SIGNOFF FAIL sau_bank (not signed off): 22 passed; failed: electrical; open: routing, ir,
