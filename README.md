@@ -16,17 +16,21 @@ the north edge, and the top's own logic east of it.
 
 The RTL is frozen (commit `8efd024`, runs/index.rst). The bank now routes: its pin channels
 carry only wires and its die is sized for the routed area (176 x 49.95 um, runs/route-bank.rst).
-The bank and the ingress have been routed to GDS; the top has been placed, but its tree and
-route on the routed partitions' views have not finished. The design is **not signed off**. Each
-figure below names the run that made it; the table was last brought up to date at commit
-`ba2c9c1`.
+The bank and the ingress have been routed to GDS, and the routed bank has been through the full
+`signoff run` (22 checks pass, among them drc, lvs, equivalence and gate-level simulation). The
+top has been placed and its tree built on the routed bank's views, but not routed. The design is
+**not signed off**. Each figure below names the run that made it; the table was last brought up
+to date at commit `47105e1`.
 
 Open:
-- Sign-off of every level: the routed bank's run is listed in signoff/pending (IR drop at the
-  tag macros 1.77% against 0.6%, scan ports timed in function, one router violation at a macro
-  pin); the routed ingress misses setup, hold and slew on port paths; the top is not routed.
-- The top's clock tree, routing and GDS on the routed partitions' views, and then flat timing,
-  flat skew, the IR sum, the scan shift simulation through every chain and `make signoff`.
+- Sign-off of every level, with each miss in signoff/pending: the bank's IR drop at its tag
+  macros (1.77% on VDD against 0.6%), its scan ports timed in function with the links' budget,
+  clock pin slew at TT on five pins and one router short at a macro pin; the ingress's port paths
+  and slew; the top.
+- The top's tree must be delayed at its root so that the partitions' clock pins can be fed ahead
+  of it (the ingress's flops now arrive 147 ps after the top's registers), then its routing and
+  GDS, flat timing, flat skew, the IR sum, the scan shift simulation through every chain and
+  `make signoff`.
 - A repair stage on the routed database (a first attempt broke the routing of untouched nets).
 - The ECO revision.
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
@@ -44,11 +48,11 @@ Open:
 | outline | about 2:1, long edge north | 368.32 x 190.62 um (1.93:1), from the partitions at 52% and 12 um channels; proposed for the limits | top floorplan at commit `ba2c9c1` (doc/specification.rst) |
 | cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | runs/place-depth12.rst |
 | SLVT share | at most 32% | 10.1% of the unit's cells at placement | runs/place-depth12.rst |
-| core skew across the hierarchy | at most 100 ps | open: needs the routed top | |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 1.77% VDD, 0.95% VSS (layout before the last rebuild); top open | runs/route-bank.rst |
+| core skew across the hierarchy | at most 100 ps | open: at the top's tree the ingress's flops arrive 147 ps after the top's registers (estimate from the views) | doc/flow.rst (open items) |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 1.77% VDD, 0.95% VSS at the tag macros; ingress and top open | runs/index.rst (bank sign-off) |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank routed: drc, lvs, equivalence, placement, grid, crossings and structure pass, the rest in signoff/pending; ingress routed: setup, hold, slew open; top not run | runs/route-bank.rst, runs/route-first.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank routed: SIGNOFF FAIL with 22 checks passing (drc, lvs, equivalence, gate-level simulation 24 of 24, mutants among them), open slack, clocks, routing, IR; ingress routed: setup, hold, slew open; top not run | runs/index.rst, runs/route-first.rst, signoff/pending |
 
 ## Layout of the repository
 
