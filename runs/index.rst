@@ -22,13 +22,22 @@ route-first                  f34778e   top      groute     n/a        n/a    -73
 route-bank (diagnostic)      08912c6   bank     groute     n/a        n/a    n/a        1,084 n/a   n/a
 route-bank (ports at pins)   abc6ff2   bank     groute     -16.2      -46.0  -26.0 FF   0     n/a   n/a
 route-bank (final)           cf7516e   bank     final      -43.9      -64.0  -6.3 FF    0     1     4,344, 51%
+top on routed views          8e21164   top      place      +51.5      0      n/a        n/a   n/a   n/a
+top on routed views          958ab91   top      cts        +21.7      0      +6.2 FF    n/a   n/a   n/a
+top on routed views          958ab91   top      groute     n/a        n/a    n/a        0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
-The ingress's final route has no violation by the router's own check; the full sign-off DRC has
-not run. Areas are the placed cell area that the detailed placer reports, macros included; the top's
-includes its partitions. The routed bank's DRC column is the router's own count (one left after
-64 passes). Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``,
+The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
+(``route-first``) and on the routed bank (below). Areas are the placed cell area that the detailed placer reports, macros included; the top's
+includes its partitions. The routed bank's router count is the one
+violation left after 64 passes. Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``,
 ``route-first.rst``, ``route-bank.rst``.
+
+The top's rows rest on the partitions' views (the bank routed at ``cf7516e``, the ingress of
+``route-first``), so they are estimates. Its tree left the partitions' flops late against its own
+registers (doc/flow.rst, open items). Its global route ended with no overflow (978 mm of wire), and
+the repair on those parasitics then added 2,486 buffers for 1,051 slew and 119 capacitance misses;
+the run had not ended when this record was written.
 
 Sign-off of the routed bank
 ---------------------------
