@@ -27,10 +27,10 @@ top on routed views          958ab91   top      cts        +21.7      0      +6.
 top on routed views          958ab91   top      groute     n/a        n/a    n/a        0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
-The DRC column is the router's own count; sign-off's DRC passed on the routed ingress (``route-
-first``) and on the routed bank (below). Areas are the placed cell area that the detailed placer
-reports, macros included; the top's includes its partitions. The routed bank's router count is the
-one violation left after 64 passes. Records: ``place-trial.rst``, ``place-depth12.rst``,
+The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
+(``route-first``) and on the routed bank (below). Areas are the placed cell area that the detailed
+placer reports, macros included; the top's includes its partitions. The routed bank's router count
+is the one violation left after 64 passes. Records: ``place-trial.rst``, ``place-depth12.rst``,
 ``function.rst``, ``route-first.rst``, ``route-bank.rst``.
 
 The top's rows rest on the partitions' views (the bank routed at ``cf7516e``, the ingress of
