@@ -39,6 +39,16 @@ registers (doc/flow.rst, open items). Its global route ended with no overflow (9
 the repair on those parasitics then added 2,486 buffers for 1,051 slew and 119 capacitance misses;
 the run had not ended when this record was written.
 
+Rebuilt ingress
+---------------
+
+The ingress was rebuilt with the tree's port branch balancing (commit ``e03df73``, four threads,
+flow folder of its own). Its final reports read setup -8.1 ps at SS and hold -13.9 ps at SS and
+-15.1 ps at FF. A full ``signoff run`` on it had passed placement, grid, size, design, lvs,
+parasitics, corners, crossings, constrained, exceptions, clocks (the port registers now within
+the limit) and sdc when this record was written; slack (port paths and scan inputs) and slew
+(21 pins up to 339.1 ps) stand in ``signoff/pending``, and the rest had not ended.
+
 Sign-off of the routed bank
 ---------------------------
 
