@@ -133,7 +133,7 @@ On the plan as stated, without the rules adopted since:
   it sees only through the bypass. Two edges later the IADD has left stages 6 and 7, the FADD
   still holds its first read (L absent), misses, and allocates L again in way 1. L is then
   held twice. With L already cached with FADD and word 0 dirty, FADD to word 1 then IADD to L
-  is issue case 1 exactly: the IADD evicts L with mask {0} and the sum of word 1 is lost.
+  is review case R2.1 exactly: the IADD evicts L with mask {0} and the sum of word 1 is lost.
 - **FLUSH during the tag clear after reset** (link model). A FLUSH in the first lane after
   reset finds the queues empty, so ``ctl_flush_req`` reaches the banks while they are still
   clearing their tags. The plan's start condition (buffer and pipeline empty) holds, so the
@@ -171,8 +171,7 @@ copy                        counterexample                          first check 
 tag stage without           IADD 0x1001, FADD 0x1000 (line 2 of     a line is held in one way
 second read                 the model), then FADD 0x0000             only
 tag stage without second    L cached as FADD with word 0 dirty,     sector written back without
-read, line cached           then FADD 0x0001, IADD 0x0001 (issue    an older update to its line
-                            case 1)
+read, line cached (R2.1)    then FADD 0x0001, IADD 0x0001           an older update to its line
 victim rule without stage   FADD 0x0000, IADD 0x0000, idle, FADD    sector written back without
 7 (DR2)                     0x0000: the conflict evicts while the   an older update to its line
                             FADD is in the data-read stage
@@ -191,7 +190,7 @@ no history register         IADD 0x0000, FADD 0x0000 (waits 6       update added
                             cycles), FADD 0x0001, 3 idle cycles,    op
                             FADD 0x0000
 egress taken newest first   FADD, IADD, FADD to one sector of bank  sectors of one bank applied
-(issue case 2)              0, both evictions in the egress before  out of eviction order
+(R2.2)                      0, both evictions in the egress before  out of eviction order
                             the credit is used
 atomic unit keeps its       FADD, IADD to one sector, the first     writeback credits held by
 sectors over reset (DR6)    sector sent, reset before its credit    exactly one side

@@ -55,9 +55,9 @@ run                          covers
 ``test=random``, seeds 1-3   random mixes of every op and packet
 ``test=model``               every counterexample of the two models, replayed in bank 0
                              with its exact sectors and responses, in the order that the
-                             specification fixes: issue case 1, FLUSH and FENCE in the
+                             specification fixes: review case R2.1, FLUSH and FENCE in the
                              first cycle after reset, DR2 to DR6, the FP32 wait, the
-                             conflict wait, the history register, issue case 2, the
+                             conflict wait, the history register, review case R2.2, the
                              four-phase done and the FENCE credit wait
 =========================== ===============================================================
 

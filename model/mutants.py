@@ -12,7 +12,7 @@ PIPE_TAG_NO_REREAD = ("""  if hold then
 
 PIPE_MUTANTS = {
     "tag_no_reread": [PIPE_TAG_NO_REREAD],
-    # Issue case 1 as written: line L cached with FADD and word 0 dirty, then W and X.
+    # Review case R2.1 as written: line L cached with FADD and word 0 dirty, then W and X.
     "tag_no_reread_cached_line": [
         PIPE_TAG_NO_REREAD,
         ("""    for x: Word do memory[l][x] := empty_value(); end;
