@@ -47,7 +47,7 @@ flow folder of its own). Its final reports read setup -8.1 ps at SS and hold -13
 -15.1 ps at FF. A full ``signoff run`` on it had passed placement, grid, size, design, lvs,
 parasitics, corners, crossings, constrained, exceptions, clocks (the port registers now within
 the limit) and sdc when this record was written; slack (port paths and scan inputs) and slew
-(21 pins up to 339.1 ps) stand in ``signoff/pending``, and the rest had not ended.
+(21 pins up to 339.1 ps) stand in ``signoff/pending``. The run ended SIGNOFF FAIL; structure, power (6.39 mW) and IR drop (0.20% against 0.6%) passed, drc, lvs, equivalence, bench, coverage and mutants too. Hold at FF got worse than in ``route-first`` (-16.1 ps on 505 paths against -11.4 ps on 47), so the balancing step is under review.
 
 Sign-off of the routed bank
 ---------------------------
