@@ -82,7 +82,8 @@ FORCE_FLOW:
 
 # SYNTHESIS
 # ORFS runs in a folder of its own that is emptied first, so its date-based rules never reuse a
-# stale netlist.
+# stale netlist. The source-line attributes are dropped from the netlist, since they hold the
+# checkout's path and line numbers and would make every later stage rerun after a comment change.
 define flow_synth
 $(FLOW_BUILD)/$(1)/stamps/synth: FORCE_FLOW
 	$$(call flow_stamp,$$@,flow/$(1)/config.mk $$(FLOW_RTL_$(1)) $$(FLOW_SDC_$(1)) $(FLOW_SCRIPTS)/strip_block_parameters.py,$$(FLOW_THREADS) '$(FLOW_DONT_USE)')
@@ -102,6 +103,7 @@ $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/stamps/synth
 	  > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1
 	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/1_synth_stat.txt
 	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	sed -i -E '/^\s*\(\* src = ".*" \*\)$$$$/d' $$@
 	$(if $(filter sau_top,$(1)),$$(PYTHON_EXE) $(FLOW_SCRIPTS)/strip_block_parameters.py $$@ sau_bank sau_ingress)
 
 $(FLOW_SHORT_$(1))-synth: $(FLOW_BUILD)/$(1)/1_synth.v
