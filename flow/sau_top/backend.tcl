@@ -2,7 +2,15 @@
 # Kept here rather than in settings.tcl, which every stage through placement depends on.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set partition_clock_buffer BUFx24_ASAP7_75t_L
+set partition_clock_buffer BUFx12_ASAP7_75t_L
+set clock_feed_buffer BUFx12_ASAP7_75t_L
+set clock_feed_buffer_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L}
+set clock_feed_spacing 60.0  ;# um
+set clock_chain_cell BUFx4_ASAP7_75t_L
+set clock_chain_length 16
+set free_register_delay_cell BUFx2_ASAP7_75t_L
+set free_register_delay_step 25.0  ;# ps
 set hold_margin 10  ;# ps, for the flat timing inside the partitions
 set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -80,7 +88,7 @@ proc top_partition_clocks {} {
 }
 
 proc top_report_partition_clocks {file target} {
-  set out [open $file a]
+  set out [open $file w]
   puts $out [format "%-22s %10s %10s %10s %10s" partition "pin (ps)" "view (ps)" "flops (ps)" "off (ps)"]
   foreach entry [top_partition_clocks] {
     lassign $entry name pin master arrival insertion

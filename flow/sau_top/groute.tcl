@@ -14,12 +14,13 @@ foreach {layer adjustment} $route_adjustments {
 pin_access
 global_route -congestion_report_file [flow_report congestion] -verbose
 estimate_parasitics -global_routing
+top_report_timing timing_before_repair
 
 # REPAIR ON ROUTED PARASITICS
 # The incremental routes after repair may keep some overflow, which the detailed router then
-# resolves or reports. On the partitions' placement views the hold repair pads every path into a
+# resolves or reports. Slew and capacitance keep a fifth in hand, as in the partitions. On the partitions' placement views the hold repair pads every path into a
 # bank (about 1,800 buffers), and those routes overflowed (GRT-0116).
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [flow_report congestion_design]
