@@ -400,22 +400,27 @@ Clock tree
 ~~~~~~~~~~
 
 The partitions' ``clk`` pins are taken off the clock net before the tree is built, so the tree
-builder sees only the top's own flops and its nine clock gates, and balances the gated branches
-against the free ones. Otherwise it puts the pins on a macro tree and delays the register tree to
-meet it.
+builder sees only the top's own flops and its nine clock gates. Otherwise it puts the pins on a
+macro tree and delays the register tree to meet it.
 
-Each partition's flops see the arrival at its ``clk`` pin plus the insertion of its view, which
-is the view's ``max_clock_tree_path`` arc at the slow corner. Each pin then gets a buffer of its
-own (BUFx24), placed just outside the partition at the pin. Its input is tried on every net of
-the ungated tree, root included, and stays on the net that brings the pin's arrival plus
-insertion closest to the mean arrival of the top's flops at SS. The SDC is then read again, so
-the port delays count from that mean, and setup and hold are repaired at both corners.
+The builder treats each clock gate as one sink, and it left the 36 free registers 30 to 190 ps
+ahead of the 4,800 gated ones. Several of them drive links into the banks, whose hold budget
+counts from the mean, so each leaf of the ungated tree that drives registers gets BUFx2 delay
+cells in front of its buffer until its registers lie within half a cell's delay of the mean.
 
-Note that the placement views make this balance meaningless. Their ``clk`` pin carries the
-partition's whole unbuffered clock net (815 fF in the bank) and their insertion is written as
-zero, so even a pin fed straight from the root lands 105 to 135 ps after the top's flops, and
-the hold repair then pads every path into a partition. The tree has to be rebuilt on the
-routed partitions' views, whose pins are light and whose insertion is real.
+The partitions need their clock well ahead of the top's registers. Their views put the flops
+245 ps (bank) and 302 ps (ingress) behind the ``clk`` pin, and the ingress's pin lies 226 um of
+channel away from the clock port. On the builder's tree alone the ingress's flops arrived 147 ps
+after the top's registers. So a chain of BUFx4 cells stands at the clock port, about 26 ps a
+cell at SS, and the register tree hangs on one tap of it through a repeater. Each partition has
+a feed of its own: BUFx12 repeaters every 60 um up the channel between the bank columns and
+along the channel below the partition, and one at its pin. The register tree takes the first tap
+that leaves no partition more than half a step late. Each feed then walks along the chain,
+timed at each tap, while that brings its flops (pin arrival plus the view's
+``max_clock_tree_path`` at SS) closer to the registers' mean, and its repeaters are sized
+together, from BUFx6f to BUFx16f, for the rest. Chain cells past the last tap in use are removed.
+The SDC is then read again, so the port delays count from the mean, and setup and hold are
+repaired at both corners.
 
 Power grid
 ~~~~~~~~~~
@@ -432,8 +437,8 @@ Routing and GDS
 
 Signals route on M2 to M7, and the partitions' LEF views block the layers that they use, so the
 top crosses the banks on M6 and M7 and the ingress on M7. The global route reduces M2 to half
-its tracks and M3 by a third, since the top logic's pins crowd them, and the other layers by 15
-to 20%. The final stage streams the top from its DEF and merges each partition's
+its tracks and M3 by a third, since the top logic's pins crowd them, M4 and M5 by 20%, and M6
+and M7 by 5% only, since they alone carry the eviction buses over the banks. The final stage streams the top from its DEF and merges each partition's
 ``final.gds``. The banks' register files have a LEF and no layout in the PDK, so their cells are
 allowed to stay empty. The stage fails when a partition's GDS is missing.
 

@@ -218,8 +218,10 @@ The north edge carries 886 pins in the router's order, west to east: ingress (25
 and M7 tracks, so the three groups take about 177 um of the 370 um edge. In the base revision
 the writeback group sits at the east end. The ingress partition's ``in_*`` and ``rsp_*`` pins
 lie midway between their base and ECO positions, so each revision jogs about 55 um in the
-north strip. The egress output register stands at the west side of the top logic region, near
-the middle of the edge, so every writeback pin of either revision is within about 190 um of it.
+north strip. The egress output register stands in the west half of the top logic region, within
+90 um of its west side and near the middle of the edge, so every writeback pin of either revision
+is within about 270 um of it. Packed into 30 um there, it drew the muxes of all eight entries
+into one corner, whose first global route overflowed by up to 3,000 tracks a gcell column.
 
 Timing budgets
 --------------

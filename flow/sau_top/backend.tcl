@@ -17,7 +17,7 @@ set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L D
 
 # Global route adjustments by layer. Over the partitions only M6 and M7 are free, and the
 # eviction buses fill them.
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.05 M7 0.05}
 
 # OPENING A STAGE
 # Both corners with the partitions' views of each, as the generic stages read them. Once the tree

@@ -39,9 +39,9 @@ set top_supply_layer M9
 
 # PLACEMENT
 set test_controls {scan_en test_mode}
-# Own logic in the band east of the ingress, as dense as the band allows.
+# Own logic in the band east of the ingress, spread over the whole band.
 set logic_beside $ingress_macro
 set output_register {u_egress.wb_*}
-set output_register_width 30.0
-set place_density 0.60
+set output_register_width 90.0
+set place_density 0.50
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

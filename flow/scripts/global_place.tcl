@@ -34,8 +34,8 @@ foreach blockage $blockages {
 }
 
 # OUTPUT REGISTER
-# The writeback output register stands at the west side of the band, near the middle of the north
-# edge, so that the writeback pins of either revision lie within about 190 um of it. The placer
+# The writeback output register stands in the west part of the band, near the middle of the north
+# edge, so that the writeback pins of either revision lie within about 270 um of it. The placer
 # pulls it toward the base revision's pins at the east end, so its flops are moved after global
 # placement, their x scaled from the band into its west part, and detailed placement legalizes
 # them there. A fence region did not serve: the placer diverged with it.
