@@ -1,0 +1,79 @@
+Routing the top
+===============
+
+The top was built through ``make`` at four threads on the routed bank's views (commit
+``cf7516e``) and the views of the ingress rebuilt with the port branch balancing (commit
+``e03df73``), each view written in a session of its own. Figures are the flow's own, at SS for
+setup and at SS and FF for hold.
+
+Clock tree
+----------
+
+On the builder's tree the partitions' flops arrived 25 to 147 ps after the top's registers
+(commit ``958ab91``). The tree stage now feeds each partition from a delay chain at the clock
+port (doc/flow.rst). Its log, at commit ``c5a9ea7``::
+
+    clock chain: registers' mean 373.3 ps on the port's net, register tree at tap 5 (137.5 ps)
+    partition clock: g_bank\[0\].u_bank     repeaters BUFx12_ASAP7_75t_L      +2.8 ps off the top's mean
+    partition clock: g_bank\[1\].u_bank     repeaters BUFx12_ASAP7_75t_L      -2.9 ps off the top's mean
+    partition clock: g_bank\[2\].u_bank     repeaters BUFx8_ASAP7_75t_L       -0.3 ps off the top's mean
+    partition clock: g_bank\[3\].u_bank     repeaters BUFx8_ASAP7_75t_L       -7.3 ps off the top's mean
+    partition clock: u_ingress              repeaters BUFx8_ASAP7_75t_L       +6.1 ps off the top's mean
+
+After setup and hold repair (696 hold buffers) and legalization, ``cts_partition_clocks.rpt``::
+
+    partition                pin (ps)  view (ps) flops (ps)   off (ps)
+    g_bank\[0\].u_bank          260.9      244.6      505.5       +6.1
+    g_bank\[1\].u_bank          256.2      244.6      500.8       +1.3
+    g_bank\[2\].u_bank          258.3      244.6      503.0       +3.5
+    g_bank\[3\].u_bank          251.4      244.6      496.0       -3.5
+    u_ingress                   208.3      301.7      509.9      +10.4
+    top registers (mean)                                         499.5
+
+A first version hung the register tree's long root wire directly on a tap of the chain. That
+tap then stepped 55 ps instead of 26, and bank 3 could get no closer than 27 ps. The tree now
+reaches that wire through a repeater of its own.
+
+Congestion in the band
+----------------------
+
+The first global route on the new tree took 21 minutes of extra passes and 977 mm of wire, and
+timing before repair read -1,027 ps: an OA211 leg of the writeback mux drove 83 fF to an OR4
+93 um away, which sent its output back to a writeback flop beside the first cell. A global
+route without its extra passes (``-congestion_iterations 0 -allow_congestion``) gave the
+overflow by 24 um column and 12 um row. The band's rows, with x from 0 at the die's west edge:
+
+=========== =============== =============== =============== ===============
+row (um)    x 144 to 168    x 192 to 216    x 216 to 240    x 240 to 264
+=========== =============== =============== =============== ===============
+168 to 180  0               774             2,716           1,951
+156 to 168  11              715             3,062           2,373
+144 to 156  385             322             928             1,072
+=========== =============== =============== =============== ===============
+
+5,429 of the 6,286 nets in the hot columns were egress logic. The 512 writeback flops, packed
+within 30 um of the band's west side, drew the muxes of all eight egress entries into that
+corner. With the register over 90 um and the placement density at 0.50 (was 0.60), the same
+probe on the new placement left at most 29 in any of the band's columns. What remains is where
+bank 0's eviction bus turns north beside the ingress (x 144 to 168 um, rows 120 to 144 um: 1,372
+horizontal and 686 vertical).
+
+=================================== =============== ===============
+figure                              before          after
+=================================== =============== ===============
+setup WNS after placement repair   +85.6 ps        +165.0 ps
+global route                        21 min, 977 mm  7 min, 750 mm
+setup WNS before routed repair      -1,027 ps       -14.3 ps
+hold WNS before routed repair       -44.2 ps        -17.2 ps
+=================================== =============== ===============
+
+Global route
+------------
+
+The routed repair then added 1,352 buffers for 717 slew misses and 232 hold buffers, and found
+no setup miss. ``groute_corners.rpt`` at commit ``c5a9ea7``::
+
+    slow  setup WNS     42.4 TNS        0.0  hold WNS     11.6 TNS        0.0
+    fast  setup WNS    307.4 TNS        0.0  hold WNS     10.0 TNS        0.0
+
+Three pins stay over the 320 ps slew limit, the worst at 340.3 ps. No overflow remains.
