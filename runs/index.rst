@@ -25,19 +25,26 @@ route-bank (final)           cf7516e   bank     final      -43.9      -64.0  -6.
 top on routed views          8e21164   top      place      +51.5      0      n/a        n/a   n/a   n/a
 top on routed views          958ab91   top      cts        +21.7      0      +6.2 FF    n/a   n/a   n/a
 top on routed views          958ab91   top      groute     n/a        n/a    n/a        0     n/a   n/a
+route-top (chain, band)      c5a9ea7   top      place      +167.0     0      n/a        n/a   n/a   45,343, n/a
+route-top (chain, band)      c5a9ea7   top      cts        +99.5      0      +8.0 FF    n/a   n/a   n/a
+route-top (chain, band)      c5a9ea7   top      groute     +42.4      0      +10.0 FF   0     n/a   n/a
+route-top (chain, band)      63cb163   top      droute     n/a        n/a    n/a        n/a   9,043 n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
 (``route-first``) and on the routed bank (below). Areas are the placed cell area that the detailed
 placer reports, macros included; the top's includes its partitions. The routed bank's router count
-is the one violation left after 64 passes. Records: ``place-trial.rst``, ``place-depth12.rst``,
-``function.rst``, ``route-first.rst``, ``route-bank.rst``.
+is the one violation left after 64 passes; the top's is the count after the router's first pass.
+Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
+``route-bank.rst``, ``route-top.rst``.
 
-The top's rows rest on the partitions' views (the bank routed at ``cf7516e``, the ingress of
-``route-first``), so they are estimates. Its tree left the partitions' flops late against its own
-registers (doc/flow.rst, open items). Its global route ended with no overflow (978 mm of wire), and
-the repair on those parasitics then added 2,486 buffers for 1,051 slew and 119 capacitance misses;
-the run had not ended when this record was written.
+The top's rows rest on the partitions' views, so they are estimates: the ``top on routed views``
+rows on the bank routed at ``cf7516e`` and the ingress of ``route-first``, the ``route-top`` rows
+on the same bank and the ingress rebuilt at ``e03df73``. On the first, the tree left the
+partitions' flops late against the top's registers, and the repair after global route (978 mm)
+added 2,486 buffers for 1,051 slew and 119 capacitance misses; that run was stopped.
+``route-top`` feeds the partitions from a delay chain at the clock port and spreads the band's
+logic (``route-top.rst``).
 
 Rebuilt ingress
 ---------------

@@ -77,3 +77,24 @@ no setup miss. ``groute_corners.rpt`` at commit ``c5a9ea7``::
     fast  setup WNS    307.4 TNS        0.0  hold WNS     10.0 TNS        0.0
 
 Three pins stay over the 320 ps slew limit, the worst at 340.3 ps. No overflow remains.
+
+Detailed route
+--------------
+
+The first detailed route (``make top-final`` at four threads) was stopped by the kernel's
+out-of-memory killer at 15.7 GB, beside the partitions' own runs, as was a second try at two
+threads. The third, at four threads, ran with the machine's other jobs and paused itself
+whenever less than 2 GB was free. Its first pass took 51 minutes and peaked at 19.2 GB::
+
+    [INFO DRT-0199]   Number of violations = 9043.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    144      0    106      0     85      0    158      0
+    EOL                  0    251      0     59      0     78      0     21      0      4      0      1
+    Metal Spacing        0    139      0    353      0    265      0     49      0     64      0     58
+    Recheck             10   1287      0    981      0    461      0    286      0    130      0     42
+    Short                0    512     21    138      2    368     10     99     16    234      8    169
+    eolKeepOut           0   1608      0    193      0    459      0    141      0     22      0     11
+    Total wire length = 680634 um.
+
+Its second pass ran at about the same pace, 10% in four and a half minutes, so the route had not
+ended when this record was written, and the top has no GDS from this pass.
