@@ -37,6 +37,14 @@ set outside [at_mean_arrival core_clk]
 # A port path takes at most 15% of the period inside the ingress (176 ps). The other 85% (1000 ps)
 # is left to the top-level wire and the register at its far end.
 
+# Every port toward the banks has a register at its far end: a bank's port register, or for
+# ctl_done and evt_sector a register of the top's fence and egress logic. Its clock-to-output and
+# port buffer hold the data for at least 30 ps at FF after the mean clock arrival, so these inputs
+# count on that much, and our outputs toward the banks are held to it, as the bank's are. The
+# input and response links go straight to the top's pins and keep a budget of zero. The top's
+# flat timing checks the sum across each boundary.
+set held 30
+
 # INPUT LINK
 set_input_delay {*}$outside -max 1000 [get_ports {in_valid in_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_data[*]}]
@@ -51,19 +59,19 @@ set_input_delay {*}$outside -min 0 [get_ports rsp_ready]
 
 # UPDATE LINKS
 set_output_delay {*}$outside -max 1000 [get_ports {upd*_valid upd*_addr[*] upd*_operand[*] upd*_op[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {upd*_valid upd*_addr[*] upd*_operand[*] upd*_op[*]}]
+set_output_delay {*}$outside -min -$held [get_ports {upd*_valid upd*_addr[*] upd*_operand[*] upd*_op[*]}]
 set_input_delay {*}$outside -max 1000 [get_ports {upd*_credit}]
-set_input_delay {*}$outside -min 0 [get_ports {upd*_credit}]
+set_input_delay {*}$outside -min $held [get_ports {upd*_credit}]
 
 # FLUSH AND FENCE
 set_output_delay {*}$outside -max 1000 [get_ports {ctl_flush_req ctl_fence}]
-set_output_delay {*}$outside -min 0 [get_ports {ctl_flush_req ctl_fence}]
+set_output_delay {*}$outside -min -$held [get_ports {ctl_flush_req ctl_fence}]
 set_input_delay {*}$outside -max 1000 [get_ports ctl_done]
-set_input_delay {*}$outside -min 0 [get_ports ctl_done]
+set_input_delay {*}$outside -min $held [get_ports ctl_done]
 
 # EVENTS
 set_input_delay {*}$outside -max 1000 [get_ports {evt_hit[*] evt_miss[*] evt_capacity[*] evt_conflict[*] evt_flush[*] evt_sector}]
-set_input_delay {*}$outside -min 0 [get_ports {evt_hit[*] evt_miss[*] evt_capacity[*] evt_conflict[*] evt_flush[*] evt_sector}]
+set_input_delay {*}$outside -min $held [get_ports {evt_hit[*] evt_miss[*] evt_capacity[*] evt_conflict[*] evt_flush[*] evt_sector}]
 
 # SCAN
 # The chains' ends are ordinary register paths in function too.

@@ -41,7 +41,13 @@ set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # LINKS, TEST PIN AND RESET
+# The ports toward the banks start or end at a register that holds its data for 30 ps in shift
+# too, as in function. The test pin, the reset and the input and response links come from the
+# top's pins and keep zero.
+set held 30
 set_input_delay {*}$outside -max 2000 [get_ports {scan_en rst_n in_valid in_data[*] rsp_ready upd*_credit ctl_done evt_*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en rst_n in_valid in_data[*] rsp_ready upd*_credit ctl_done evt_*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en rst_n in_valid in_data[*] rsp_ready}]
+set_input_delay {*}$outside -min $held [get_ports {upd*_credit ctl_done evt_*}]
 set_output_delay {*}$outside -max 2000 [get_ports {in_ready rsp_valid rsp_data[*] upd*_valid upd*_addr[*] upd*_operand[*] upd*_op[*] ctl_flush_req ctl_fence}]
-set_output_delay {*}$outside -min 0 [get_ports {in_ready rsp_valid rsp_data[*] upd*_valid upd*_addr[*] upd*_operand[*] upd*_op[*] ctl_flush_req ctl_fence}]
+set_output_delay {*}$outside -min 0 [get_ports {in_ready rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -min -$held [get_ports {upd*_valid upd*_addr[*] upd*_operand[*] upd*_op[*] ctl_flush_req ctl_fence}]
