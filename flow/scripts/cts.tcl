@@ -245,13 +245,13 @@ proc iterm_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# Nets of the ungated tree below a net, with each driver's place and arrival. Delay cells and the
-# reset flops' leaves are left out, since a branch hung there would move with them.
-proc tree_candidates {net} {
+# Nets of the ungated tree below a net, with each driver's place and arrival. By default delay
+# cells and the reset flops' leaves are left out, since a branch hung there would move with them.
+proc tree_candidates {net {skip {^(clock_delay|reset_clkbuf)_}}} {
   global dbu
   set found {}
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^(clock_delay|reset_clkbuf)_} [[$driver getInst] getName]]} {
+  if {$driver ne "NULL" && [regexp $skip [[$driver getInst] getName]]} {
     return {}
   }
   if {$driver ne "NULL"} {
@@ -262,7 +262,7 @@ proc tree_candidates {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    lappend found {*}[tree_candidates [[$inst findITerm Y] getNet]]
+    lappend found {*}[tree_candidates [[$inst findITerm Y] getNet] $skip]
   }
   return $found
 }
@@ -299,6 +299,52 @@ proc advance_branch {root_pin sinks target candidates} {
   $root_pin disconnect
   $root_pin connect $best
   estimate_parasitics -placement
+}
+
+# Hangs a reset leaf on the net of its own clock domain that brings its registers closest to the
+# target, earlier or later. The three best guesses are each timed, and the leaf stays where it
+# was unless one of them does better.
+proc hang_branch {root_pin sinks target candidates} {
+  global clock_branch_reach dbu
+  set here [mean_arrival $sinks]
+  set insertion [expr {$here - [clock_arrival [iterm_pin $root_pin]]}]
+  lassign [[$root_pin getInst] getLocation] px py
+  set guesses {}
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival
+    set distance [expr {abs($x - double($px) / $dbu) + abs($y - double($py) / $dbu)}]
+    if {$distance > $clock_branch_reach} continue
+    set guess [expr {$arrival + 0.25 * $distance + $insertion}]
+    lappend guesses [list [expr {abs($guess - $target)}] $net]
+  }
+  set best [$root_pin getNet]
+  set best_error [expr {abs($here - $target)}]
+  foreach guess [lrange [lsort -real -index 0 $guesses] 0 2] {
+    set net [lindex $guess 1]
+    if {$net eq $best} continue
+    $root_pin disconnect
+    $root_pin connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $sinks] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $root_pin disconnect
+  $root_pin connect $best
+  estimate_parasitics -placement
+}
+
+# The net at the top of a clock net's domain: the clock port's net or a clock gate's output.
+proc domain_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
 }
 
 # Puts a delay cell in front of a branch root, at the root's place.
@@ -476,6 +522,17 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   }
   estimate_parasitics -placement
   report_branches $reset_branches reset $all_sinks
+
+  # A delay cell moves a leaf by about 30 ps at SS, too coarse for the reset leaves. Each is first
+  # hung on the net of its own domain whose arrival brings it nearest the target, the free
+  # registers' tree behind its delay cells included, and only a leaf still short of the target by
+  # half a step or more gets delay cells.
+  foreach branch $reset_branches {
+    lassign $branch root_pin sinks target
+    hang_branch $root_pin $sinks $target \
+      [tree_candidates [domain_root [$root_pin getNet]] {^reset_clkbuf_}]
+  }
+  report_branches $reset_branches "reset, hung" $all_sinks
   set cells [delay_branches $reset_branches]
   report_branches $reset_branches "reset, after $cells delay cells" $all_sinks
   report_branches $free "free, at the end" $all_sinks
