@@ -28,10 +28,11 @@ FLOW_SCRIPTS := flow/scripts
 FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl
 
 # STAGES
-# Stage i of a level writes <i+1>_<stage>.odb from the database of stage i-1.
+# Stage i of a level writes <i+1>_<stage>.odb from the database of stage i-1. The partitions
+# repair the routed layout on its extracted parasitics (eco) before the final stage.
 FLOW_BACKEND := cts groute droute final
-FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
-FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
+FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace stitch repair place cts groute droute eco final
+FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace stitch repair place cts groute droute eco final
 FLOW_STAGES_sau_top := floorplan macros pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
 
 flow_script_floorplan = $(firstword $(wildcard flow/$(1)/floorplan.tcl) $(FLOW_SCRIPTS)/floorplan.tcl)
@@ -49,6 +50,7 @@ flow_script_cts = $(call flow_script_backend,$(1),cts)
 flow_script_groute = $(call flow_script_backend,$(1),groute)
 flow_script_droute = $(call flow_script_backend,$(1),droute)
 flow_script_final = $(call flow_script_backend,$(1),final)
+flow_script_eco = $(call flow_script_backend,$(1),eco)
 
 # Extra inputs of a stage beyond its script, the previous database and the level's settings. The
 # ingress places its north pins between the top's pins of both revisions.
@@ -60,6 +62,7 @@ flow_extra_cts = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_groute = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_droute = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_final = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
+flow_extra_eco = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 # Every stage of the top times the partitions through their views, which the databases don't hold.
 flow_views = $(if $(filter sau_top,$(1)),$(FLOW_ABSTRACTS))
 flow_extra_pins = $(if $(filter sau_top,$(1)),flow/sau_top/pin_order.$(FLOW_REVISION).txt) \

@@ -1,0 +1,268 @@
+source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
+
+# EXTRACTION
+# Extraction rewrites every routed wire in the database and drops the router's patches, so it
+# runs on the routed database in a session of its own, and this session only reads its SPEF.
+set spef $::env(FLOW_DIR)/eco_before.spef
+if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
+  read_db $::env(FLOW_IN)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+exec env FLOW_ECO_EXTRACT=1 openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
+
+flow_open_corners
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$top_routing_layer $routing_adjustment
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+flow_read_constraints
+flow_report_corners [flow_report corners_before]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_report drv_before]
+
+# STATE BEFORE REPAIR
+set block [ord::get_db_block]
+set before_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# ROUTING GUIDES
+# The database keeps the global route's guides of every net, and the detailed router reroutes
+# every net that has guides, on top of its existing wires. A new session's incremental global
+# route then leaves all of them in place, which broke the wiring of untouched nets. The guides
+# are cleared, so only the nets that the incremental route below gives new guides are rerouted.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+remove_fillers
+global_route -start_incremental
+
+# REPAIR
+# Timed on the extracted wires of the routed layout. New nets have no parasitics until they are
+# routed, so slew and timing keep a small margin.
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 4 -setup_margin 0
+
+# The repair leaves hold misses at FF behind the input port buffers, on inputs that still have
+# setup to spare at SS, such as the skid's. Each net that drives such misses gets a BUFx2 in front
+# of those loads, when every one of them has hold_setup_room (ps) of setup slack at SS for it.
+# The buffer is put in by hand, since insert_buffer stops on a net with one load.
+set hold_cell BUFx2_ASAP7_75t_SL
+set hold_setup_room 24
+set hold_count 0
+proc insert_hold_buffer {iterms} {
+  global block hold_cell hold_count
+  set net [[lindex $iterms 0] getNet]
+  set name eco_hold_[incr hold_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+}
+
+foreach pass {1 2 3} {
+  # A timing query in between invalidates the paths, so their endpoints are taken first.
+  set ends [lmap path [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
+    -slack_max 0] {get_property $path endpoint}]
+  set short {}
+  foreach pin $ends {
+    if {[$pin is_top_level_port] || [get_property $pin slack_max] < $hold_setup_room} continue
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+    dict lappend short [[$iterm getNet] getName] $iterm
+  }
+  if {![dict size $short]} break
+  dict for {net_name iterms} $short {
+    insert_hold_buffer [lsort -unique $iterms]
+  }
+  puts "hold pass $pass: [dict size $short] nets buffered in front of their late loads"
+}
+
+report_checks -path_delay min -scenes fast -group_path_count 50 -format end -digits 1 \
+  > [flow_report hold_repaired]
+report_checks -path_delay max -scenes slow -group_path_count 50 -format end -digits 1 \
+  > [flow_report setup_repaired]
+
+# LEGALIZATION
+# Only new and resized cells may move. Every other cell is locked while the legalizer runs and
+# gets its own status back afterwards. A cell swapped to another Vt keeps its footprint and pins,
+# so it stays where it is with its wires.
+proc cell_type {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} type
+  return $type
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} continue
+  if {[cell_type [lindex [dict get $before_cells $name] 0]] ne [cell_type [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus [lindex [dict get $before_cells [$inst getName]] 2]
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net is rerouted when one of its pins was added, removed, resized or moved. Its old wires are
+# destroyed, and the incremental global route gives it new guides.
+set added 0
+set resized 0
+set swapped 0
+set moved 0
+set removed 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    incr added
+  } else {
+    lassign [dict get $before_cells $name] master location
+    set now [[$inst getMaster] getName]
+    if {[cell_type $master] ne [cell_type $now]} {
+      incr resized
+    } elseif {$location ne [$inst getLocation]} {
+      incr moved
+    } else {
+      if {$master ne $now} {
+        incr swapped
+      }
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+dict for {name pins} $before_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set changed_nets $name 1
+  }
+}
+
+# The incremental route takes the nets that it was told of, and a net changed only by the
+# repair's own edits is not always among them. So one pin of each changed net is connected again.
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file [flow_report congestion]
+
+# The incremental route leaves a net without guides when all its pins lie in one or two routing
+# cells. Such a net gets guides on M1 to M3 over its pins' cells, so the detailed router takes it.
+proc guide_locally {net} {
+  global block
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set rect [odb::Rect]
+  $rect init [expr {$x0 / $step_x * $step_x}] [expr {$y0 / $step_y * $step_y}] \
+    [expr {($x1 / $step_x + 1) * $step_x}] [expr {($y1 / $step_y + 1) * $step_y}]
+  set tech [ord::get_db_tech]
+  foreach {layer via} {M1 M2 M2 M1 M2 M3 M3 M2 M2 M2 M3 M3} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
+  }
+}
+
+set local 0
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    guide_locally $net
+    incr local
+  }
+}
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+set cells [expr {[dict size $before_cells]}]
+set out [open [flow_report changes] w]
+puts $out [format "cells before     %6d" $cells]
+puts $out [format "added            %6d" $added]
+puts $out [format "resized          %6d" $resized]
+puts $out [format "swapped Vt       %6d" $swapped]
+puts $out [format "moved            %6d" $moved]
+puts $out [format "removed          %6d" $removed]
+puts $out [format "changed share    %6.2f%%" [expr {100.0 * ($added + $resized + $swapped + $moved + $removed) / $cells}]]
+puts $out [format "nets rerouted    %6d" [dict size $changed_nets]]
+puts $out [format "nets with guides %6d" $guided]
+puts $out [format "guided locally   %6d" $local]
+close $out
+puts [exec cat [flow_report changes]]
+
+# FILL AND DETAILED ROUTE
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+detailed_route -output_drc [flow_report drc] -drc_report_iter_step 10 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 41 "nets left unrouted"
+}
+report_design_area > [flow_report area]
+
+flow_save
