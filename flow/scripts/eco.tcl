@@ -50,6 +50,15 @@ foreach net [$block getNets] {
 foreach net [$block getNets] {
   $net clearGuides
 }
+# The fill comes out so that new cells find room. Its places are kept, because the decap cells'
+# M1 shapes were there when the router ran, and fill put back elsewhere breaks its spacing.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+      {*}[$inst getLocation]]
+  }
+}
 remove_fillers
 global_route -start_incremental
 
@@ -256,10 +265,116 @@ close $out
 puts [exec cat [flow_report changes]]
 
 # FILL AND DETAILED ROUTE
-filler_placement $fill_cells
+# The old fill goes back wherever no new or resized cell now stands. The holes that those cells
+# leave in it are filled with the fill cells of the Vt of the cell on their left, since a gap
+# takes the implant of its neighbours. filler_placement is not used, because it fills over any
+# fill that is already placed.
+proc vt_of {master} {
+  set vt L
+  regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt
+  return $vt
+}
+set changed {}
+set row_cells {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set span [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
+  dict lappend row_cells [$box yMin] $span
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} {
+    lassign [dict get $before_cells $name] master location
+    if {[[$inst getMaster] getName] eq $master && $location eq [$inst getLocation]} continue
+  }
+  dict lappend changed [$box yMin] $span
+}
+proc overlaps {spans x0 x1} {
+  foreach span $spans {
+    if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} {
+      return 1
+    }
+  }
+  return 0
+}
+set restored 0
+set open_spans {}
+set row_orient {}
+foreach entry $fill {
+  lassign $entry name master_name orient x y
+  set master [[ord::get_db] findMaster $master_name]
+  set x_end [expr {$x + [$master getWidth]}]
+  dict set row_orient $y $orient
+  if {[dict exists $changed $y] && [overlaps [dict get $changed $y] $x $x_end]} {
+    dict lappend open_spans $y [list $x $x_end]
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+
+set fill_masters {}
+foreach vt {L R SL} {
+  set masters {}
+  foreach type {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    set master [[ord::get_db] findMaster ${type}_ASAP7_75t_$vt]
+    lappend masters [list $master [$master getWidth]]
+  }
+  dict set fill_masters $vt $masters
+}
+set added_fill 0
+dict for {y spans} $open_spans {
+  set cells [dict get $row_cells $y]
+  foreach span $spans {
+    lassign $span x0 x1
+    # Walk the old fill's span and fill every stretch that no cell covers.
+    set x $x0
+    while {$x < $x1} {
+      set blocker ""
+      foreach cell $cells {
+        if {[lindex $cell 0] <= $x && [lindex $cell 1] > $x} {
+          set blocker $cell
+          break
+        }
+      }
+      if {$blocker ne ""} {
+        set x [lindex $blocker 1]
+        continue
+      }
+      set end $x1
+      foreach cell $cells {
+        if {[lindex $cell 0] > $x && [lindex $cell 0] < $end} {
+          set end [lindex $cell 0]
+        }
+      }
+      set vt L
+      foreach cell $cells {
+        if {[lindex $cell 1] == $x} {
+          set vt [vt_of [lindex $cell 2]]
+        }
+      }
+      foreach candidate [dict get $fill_masters $vt] {
+        lassign $candidate master width
+        if {$width <= $end - $x} break
+      }
+      set inst [odb::dbInst_create $block $master eco_fill_[incr added_fill]]
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend cells [list $x [expr {$x + $width}] [$master getName]]
+      set x [expr {$x + $width}]
+    }
+  }
+}
+puts "fill: $restored cells back in place, $added_fill added in the holes"
 check_placement -verbose
 global_connect
-detailed_route -output_drc [flow_report drc] -drc_report_iter_step 10 -verbose 1
+# Read back in a new session, the routed ingress shows the router about 560 spacing violations on
+# M1 and M2 that it did not report when it routed it, and that no pass of its own removes. Each
+# pass visits the whole die (about 16 minutes on the ingress), so the router stops after three,
+# and the DRC and LVS decks judge the result.
+detailed_route -output_drc [flow_report drc] -droute_end_iter 3 -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 41 "nets left unrouted"
 }
