@@ -43,13 +43,10 @@ foreach net [$block getNets] {
 }
 
 # ROUTING GUIDES
-# The database keeps the global route's guides of every net, and the detailed router reroutes
-# every net that has guides, on top of its existing wires. A new session's incremental global
-# route then leaves all of them in place, which broke the wiring of untouched nets. The guides
-# are cleared, so only the nets that the incremental route below gives new guides are rerouted.
-foreach net [$block getNets] {
-  $net clearGuides
-}
+# Every net keeps the guides that the global route left in the database. The detailed router
+# needs them to reroute an untouched net that a changed one runs into: with them cleared, it left
+# such nets with violations, or without wires, on the bank.
+
 # The fill comes out so that new cells find room. Its places are kept, because the decap cells'
 # M1 shapes were there when the router ran, and fill put back elsewhere breaks its spacing.
 set fill {}
@@ -148,8 +145,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-# A net is rerouted when one of its pins was added, removed, resized or moved. Its old wires are
-# destroyed, and the incremental global route gives it new guides.
+# A net is rerouted when one of its pins was added, removed, resized or moved. Its old wires and
+# guides are destroyed, and the incremental global route gives it new guides.
 set added 0
 set resized 0
 set swapped 0
@@ -203,6 +200,7 @@ foreach name [dict keys $changed_nets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  $net clearGuides
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {
     $iterm disconnect
@@ -370,13 +368,17 @@ dict for {y spans} $open_spans {
 puts "fill: $restored cells back in place, $added_fill added in the holes"
 check_placement -verbose
 global_connect
-# Read back in a new session, the routed ingress shows the router about 560 spacing violations on
-# M1 and M2 that it did not report when it routed it, and that no pass of its own removes. Each
-# pass visits the whole die (about 16 minutes on the ingress), so the router stops after three,
-# and the DRC and LVS decks judge the result.
-detailed_route -output_drc [flow_report drc] -droute_end_iter 3 -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 41 "nets left unrouted"
+# Each pass of the router visits the whole die (about 16 minutes on the ingress), so it stops
+# after five, and any violation left is in its report.
+detailed_route -output_drc [flow_report drc] -droute_end_iter 5 -verbose 1
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] || ![design_is_routed]} {
+  utl::error FLW 41 "nets left unrouted ([llength $unrouted] without wires): [lrange $unrouted 0 19]"
 }
 report_design_area > [flow_report area]
 
