@@ -24,6 +24,7 @@ place     ``flow/scripts/detail_place.tcl``           legal placement and the re
 cts       ``flow/scripts/cts.tcl``                    clock tree, repair of setup and hold
 groute    ``flow/scripts/groute.tcl``                 global route, repair on its parasitics
 droute    ``flow/scripts/droute.tcl``                 fill, detailed route
+eco       ``flow/scripts/eco.tcl``                    repair on extracted parasitics (partitions)
 final     ``flow/scripts/final.tcl``                  ``final.odb``, DEF, netlist, GDS, SPEF
 ========= =========================================== =========================================
 
@@ -32,7 +33,7 @@ which then replaces the one in ``flow/scripts``. ``make bank-final`` and ``make 
 build a partition to its GDS, and ``make flow-final`` builds every level.
 
 The ingress has no macro stage, so its databases are numbered one lower (``8_place.odb``
-against ``9_place.odb``).
+against ``9_place.odb``). The top has no ``eco`` stage yet.
 
 Synthesis runs at the slow corner with LVT first and RVT and SLVT allowed, no adder map and
 ``-noabc`` inside ``synth``, so that ABC maps the whole datapath for delay. DFFHQx4 is added to
@@ -265,9 +266,12 @@ the builder, timed at SS with placement parasitics:
   to spare.
 - The flops that take ``rst_n`` from the port (each link's credit count, credit input and valid,
   ``in_ready``, ``rsp_valid``, ``ctl_flush_req`` and the partition's reset register) move to leaf
-  buffers of their own and are delayed by the same RVT cells to 20 ps after the mean. ``rst_n``
-  enters at the middle of the south edge and reaches the far flops 70 um away in about 95 ps,
-  against the 176 ps port budget less uncertainty, setup time and derate.
+  buffers of their own, which should arrive 20 ps after the mean. ``rst_n`` enters at the middle
+  of the south edge and reaches the far flops 70 um away in 95 to 120 ps, against the 176 ps port
+  budget less uncertainty, setup time and derate. Each leaf is hung on the net of its own clock
+  domain, the free registers' tree behind its delay cells included, that brings it nearest that
+  target, and only a leaf still short by half a step gets the RVT delay cells. A delay cell alone
+  moved a leaf by 30 to 50 ps and left the leaves up to 49 ps late.
 
 Once the tree and the macro buffers are legalized, the SDC is read again with
 ``::clock_tree_built`` set, so that the port delays count from the registers' mean arrival.
@@ -280,9 +284,12 @@ Routing and fill
 ``groute.tcl`` routes globally on M2 to the level's top layer (M5 in the bank, M6 in the
 ingress), clock nets from M4, with 25% of each layer held back (10% in the bank). Design rules,
 setup and hold are then repaired on the routed parasitics, and the nets that the repair or the
-legalizer touched are routed again. Slew is repaired to 10% under the limit, because extraction
-after detailed routing put 22 pins of the ingress up to 5% over what global routing had shown.
-The kit's technology LEF has no antenna rules, so ``check_antennas`` runs and finds nothing to
+legalizer touched are routed again. Slew is repaired to a fifth under the limit. No margin at
+this stage is safe, though: on the routed ingress, extraction read the slew at the far loads of
+long nets up to 38% above the global-route estimate (median 6% over the pins above 150 ps), with
+the same driver slew and nearly the same capacitance, so the difference lies in the resistance
+of the wires as routed. A fifth would still have missed 7 of the 20 pins over the limit. The
+slew is therefore repaired again on the extracted parasitics in the ``eco`` stage. The kit's technology LEF has no antenna rules, so ``check_antennas`` runs and finds nothing to
 repair.
 
 The SDC picks the register nearest the mean clock arrival as the reference of every port delay
@@ -294,6 +301,34 @@ port paths than sign-off.
 ``droute.tcl`` fills every row first, with fill and decap cells of all three Vt, because each
 gap takes the implant of its neighbours and the decap cells have M1 shapes that the router must
 see. It then routes in detail and fails on any net left unrouted.
+
+Repair on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions run ``eco.tcl`` between ``droute`` and ``final``. It extracts the routed layout
+with OpenRCX in a session of its own, because extraction rewrites every routed wire in the
+database and drops the router's patches (52,618 patch shapes on 14,556 nets of the ingress),
+and reads that SPEF for both corners. Design rules are then repaired with 5% in hand, setup at
+SS with 5 ps, and hold at SS and FF with 4 ps without giving up setup. Where hold misses at FF
+remain on loads that have at least 24 ps of setup slack at SS, which are mainly the skid's
+inputs, a BUFx2 is put in front of those loads. The repair times new nets without wires, so its
+own figures are slightly optimistic until ``final`` extracts again.
+
+Only new and resized cells move. Every other cell is locked while the legalizer runs, and a cell
+that only changed its Vt keeps its place and its wires. The wires of every net whose pins were
+added, removed, resized or moved are destroyed, and an incremental global route gives those nets
+new guides. A net whose pins all lie in one or two routing cells gets no guide from it, so it
+gets guides on M1 to M3 over its pins. The fill is put back and the detailed router routes.
+
+The routed database keeps the global route's guides of every net, and the detailed router
+reroutes every net that has guides, on top of its existing wires. A first repair stage called
+``global_route -start_incremental`` and ``-end_incremental`` in a new session, which left those
+guides in place: the router took all 12,874 nets of the bank, reported 183,375 violations part
+way through its first pass and then broken connectivity on 2,161 nets that the repair had not
+touched. The stage therefore clears every guide before the incremental route, so the router
+takes only the changed nets (3,412 guides against 284,105 on the ingress). Its first pass still
+visits the whole die and takes about 15 minutes on the ingress. ``runs/repair-stage.rst`` has
+the runs.
 
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the

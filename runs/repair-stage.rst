@@ -1,0 +1,106 @@
+A repair stage on the routed partitions
+======================================
+
+The partitions gain a stage ``eco`` between ``droute`` and ``final`` (``flow/scripts/eco.tcl``).
+It repairs slew, capacitance, setup and hold at SS and FF on the extracted parasitics of the
+routed layout, legalizes only the cells that it added or resized, and reroutes only the nets
+whose pins changed. We ran it outside ``make`` on copies of two routed databases, four threads a
+run: the ingress of commit ``e03df73`` (``12_droute.odb``) and the routed bank
+(``13_droute.odb``).
+
+Why the first attempt broke untouched nets
+------------------------------------------
+
+The first attempt, on the bank, read the routed database in a new session, extracted it there,
+repaired, and called ``global_route -start_incremental`` and ``-end_incremental`` around the
+legalizer before ``detailed_route``. The router then read 123,067 guides, assigned tracks to
+55,959 vertical wires, counted 183,375 violations part way through its first pass, and ended
+with broken connectivity on 2,161 nets::
+
+    Error: checkConnectivity break, net net65
+    Objs not visited:
+    frPathSeg: begin (27513 47709 ) end ( 27657 47709 ) layerNum 6
+
+We repeated the steps on a copy of the routed ingress, changing one thing at a time, and read
+the router's count at 30% of its first pass:
+
+============================================================ =========== ===================
+detailed route in a new session, on the routed ingress        guides      violations at 30%
+============================================================ =========== ===================
+unchanged database                                            284,105     247
+unchanged database, extracted in the same session             284,105     488,629
+two nets changed, every other net's guides cleared            168         309
+first attempt, on the bank (extracted in the same session)    123,067     183,375
+============================================================ =========== ===================
+
+OpenRCX rewrites every routed wire of the database as it extracts. On the ingress the wires and
+vias came back identical, but all 52,618 patch shapes of 14,556 nets were gone. The router then
+saw a layout full of violations that it had not left, ripped up and rerouted nets all over the
+die, and that broke the untouched ones. So the stage extracts in a session of its own (it calls
+OpenROAD again on its own script) and only reads the SPEF.
+
+The database also keeps the global route's guides of every net, and the router takes every net
+that has guides, so each pass visits the whole die whatever changed: about 16 minutes a pass on
+the ingress and 6 on the bank, under the machine's load. Clearing the guides of untouched nets
+does not shorten a pass, and it is harmful. Read back in a new session, a routed layout shows
+the router a few hundred violations that it did not report when it routed it (247 on the
+unchanged ingress above), and to clear them it must move untouched nets. Without guides it
+cannot: on the bank it went from 242 to 118 violations and left nets without wires. With the
+guides kept it went 291, 134, 125, 5. The stage therefore keeps every guide, destroys the wires
+and guides of the changed nets only, and lets the incremental global route give those new ones.
+A changed net whose pins all lie in one or two routing cells gets no guide from it, such as a
+hold buffer between two flops of a scan chain, and gets guides on M1 to M3 over its pins. A Vt
+swap keeps a cell's footprint and pins, so such a cell is neither legalized nor rerouted.
+
+The fill is taken out for the legalizer and put back where it stood, except where a new or
+resized cell now stands. The holes beside those cells are filled with fill of the Vt of the cell
+on their left. ``filler_placement`` would fill over fill that is already placed.
+
+The stage
+---------
+
+1. In a session of its own: read the routed database, extract it, write the SPEF.
+2. Read the routed database, both corners and the SPEF, then the SDC of the functional mode.
+3. Record every cell's master and place and every net's pins. Take out the fill, keeping its
+   places, and start the incremental global route.
+4. ``repair_design`` with 5% in hand, ``repair_timing -setup`` with 5 ps and ``repair_timing
+   -hold`` with 4 ps at SS and FF without giving up setup.
+5. Where hold misses at FF remain on loads with at least 24 ps of setup slack at SS, put a
+   BUFx2 (SLVT) in front of those loads, in up to three passes.
+6. Lock every cell that is neither new nor resized, legalize, and give the locked cells their
+   status back.
+7. Destroy the wires and guides of every net whose pins changed, end the incremental global
+   route, and give local guides to the changed nets that it left without any.
+8. Put the fill back, fill the holes, and route in detail, for at most five passes.
+
+The shift mode is not timed by the stage, so its hold misses stay as they were.
+
+Bank
+----
+
+The routed bank of commit ``cf7516e`` (``/var/cache/sau-build/flow/sau_bank/13_droute.odb``),
+then ``final.tcl`` on the result and ``signoff run signoff/sau_bank.toml -j 4 --only`` lvs,
+timing and drc, each into its own folder (``build/signoff/eco-bank-lvs`` and so on).
+
+================================ ================= ===================
+figure                           routed bank       after the stage
+================================ ================= ===================
+setup SS (flow, extracted)       -49.2 ps          -49.3 ps
+hold SS (flow, extracted)        -5.7 ps           +23.0 ps
+hold FF (flow, extracted)        -0.9 ps           +7.3 ps
+cells added / resized / Vt       .                 4 / 3 / 41 (0.37%)
+nets rerouted                    .                 17, and 169 untouched nets moved by the
+                                                   router
+router violations                1                 5
+sign-off lvs                     pass              pass (7 of 7)
+sign-off drc                     pass              pass (3 of 3), 5 minutes
+sign-off hold, function          -5.8 ps SS        met at SS, TT and FF
+sign-off setup, function         -49.1 ps SS       -49.3 ps SS (``scan_in[1]``)
+================================ ================= ===================
+
+The setup miss is the scan input timed in function with the links' budget, which no repair can
+reach, and the shift mode keeps its hold misses from ``rst_n`` (-7.3 ps at FF), since the stage
+times only the functional mode. The clock pin slew at TT (63.7 ps on 5 pins) is the tree's and
+unchanged. Of the five router violations, one is the short at data macro 4 that the routed bank
+already had; the others are a second short at a pin of data macro 5 and three spacing
+violations of the clock net ``delaynet_4_core_clk`` near (87.6, 35.7) um.
