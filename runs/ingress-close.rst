@@ -1,23 +1,18 @@
 Closing the ingress
 ===================
 
-The ingress rebuilt from synthesis at commit ``81fcad3`` and later (the netlist without its
-source-line attributes), with the fixes below, in ``/var/cache/sau-build/h-ingress2``. Every run
-used four threads.
+The ingress rebuilt from synthesis on this branch (the netlist without its source-line
+attributes, commit ``81fcad3``), with the fixes below, in ``/var/cache/sau-build/h-ingress2``.
+Every run used four threads.
 
 Changes
 -------
 
-========================================= ==================================================
-change                                    reason
-========================================= ==================================================
-30 ps hold budget on the ports toward     the banks' link ports already count on it; the
-the banks, both modes (SDC)               ingress now gives and takes the same
-reset leaves hung on the tree net nearest a delay cell moved a reset leaf by 30 to 50 ps
-their target (``cts.tcl``)                
-repair stage ``eco`` after ``droute``     slew, hold and setup on extracted parasitics
-port branch step kept                     figures below
-========================================= ==================================================
+- The SDC gives and takes a 30 ps hold budget on the ports toward the banks, in both modes.
+- ``cts.tcl`` hangs each reset leaf on the tree net that brings it nearest its target, before
+  any delay cell.
+- The flow gains the repair stage ``eco`` after ``droute`` (``runs/repair-stage.rst``).
+- The port branch step stays, on the figures below.
 
 Link hold budget
 ~~~~~~~~~~~~~~~~
@@ -43,13 +38,13 @@ The routed ingress of commit ``e03df73`` had 21 pins over the 320 ps limit at SS
 ``g_bank[0].u_queue.tail[11]`` with eight loads and two placement buffers with 33 and 45 loads.
 Global routing had repaired slew to 10% under the limit. We timed the routed netlist three ways:
 
-================================ =========== ============= =============
-pin                              placement   global route  extracted
-================================ =========== ============= =============
-``place3130/A`` (tail pointer)   258.5       292.9         339.1
-``_32610_/A1`` (BUFx6f, 33 loads) 157.4      248.8         328.6
-``_27850_/B1`` (BUFx5, 45 loads) 153.1       262.8         322.5
-================================ =========== ============= =============
+================================== =========== ============= =============
+pin                                placement   global route  extracted
+================================== =========== ============= =============
+``place3130/A`` (tail pointer)     258.5       292.9         339.1
+``_32610_/A1`` (BUFx6f, 33 loads)  157.4       248.8         328.6
+``_27850_/B1`` (BUFx5, 45 loads)   153.1       262.8         322.5
+================================== =========== ============= =============
 
 The driver's own slew and the net's capacitance agree within 10% between the estimate and the
 extraction (``net2964``: 120 ps and 43 against 46 fF), so the difference lies in the resistance
@@ -80,3 +75,77 @@ At global route the step is better on every figure, by 2.2 ps and 107 ps of setu
 and 489 ps of hold at FF. Of its earlier loss at sign-off (hold at FF from -11.4 ps on 47 paths
 in ``route-first`` to -16.1 ps on 505), 481 paths were skid inputs with about 25 ps of setup to
 spare, which the repair stage now mends. The step stays.
+
+Reset paths
+~~~~~~~~~~~
+
+The flops that take ``rst_n`` from the port both receive it across 70 um of the south edge and,
+for ``in_ready``, ``rsp_valid``, ``ctl_flush_req`` and the update valids, drive an output. Late
+leaves help the first and cost the second. With a delay cell as its only step, the tree put the
+leaves 7 to 49 ps after the mean at SS on the layout of commit ``e03df73``, which gave -9.2 ps on
+``rst_n`` into bank 3's credit flops (7 ps late) and -6.7 ps on the outputs (37 to 49 ps late).
+Hung on the nearest tree net, the leaves of the rebuild came within -10 to +19 ps of their
+20 ps target. That cured the spread but not the misses, because the rebuilt placement made the
+reset path itself longer: at the final stage ``rst_n`` reaches ``g_bank[0].u_link.credits[2]``
+through three SLVT buffers and an AND4 in 131 ps, 56 ps of it in the AND4 behind a long wire,
+against 91 ps before. We also tried a later target (40 ps) for the reset flops that drive no output, on the
+tree stage: the credit flops gained, but a delay cell then overshot two output leaves by 46 ps
+and setup fell from -25.6 to -36.4 ps, so it was dropped. The reset misses stay open. The reset
+net needs buffering by its length toward both ends of the edge, or the credit flops need their
+own later leaves with a step finer than a delay cell.
+
+Rebuild
+-------
+
+``make ingress-final FLOW_THREADS=4`` from synthesis. Figures in ps, setup at SS, hold at SS and
+FF, worst and total, from the stage reports.
+
+========== ================ ============== ================ ===========================
+stage      setup SS         hold SS        hold FF          notes
+========== ================ ============== ================ ===========================
+place      -13.4 / -123     .              .                ideal clocks
+cts        -25.6 / -377     -13.2 / -22    -12.6 / -109     clock pin slew 41.5 ps
+groute     -27.5 / -341     -7.1 / -155    -10.3 / -1,679   no overflow, 267 mm, 55%
+droute     .                .              .                103 min, six passes, 0 left
+final      -25.4 / -380     -11.7 / -323   -9.8 / -1,764    no slew or capacitance miss
+========== ================ ============== ================ ===========================
+
+The router passes went 13,990, 2,912, 2,529, 119, 5, 0. The placement was already 28 ps worse
+than that of commit ``e03df73`` (+14.9 ps), on the same RTL: the rebuilt reset net is longer,
+and the skid's valid input (``in_valid`` into ``entry_valid``, -19.8 ps) joined the misses.
+
+Slew at the final stage is within the limit everywhere, since global routing now keeps a fifth
+in hand. That is luck of this layout, not a cure (see Slew above).
+
+The repair stage failed on the rebuild. It added 258 cells (1.2%), 1 slew buffer, 36 hold
+buffers and 221 BUFx2 in front of late loads, rerouted 526 nets, and its router went 776 and 552
+violations in two passes. In the third it stopped::
+
+    [ERROR DRT-1231] Pin g_bank\[3\].u_queue.g_slot\[5\].slot_bits\[24\]$_DFF_P_/D does not have access point
+
+The flop is not one that the stage changed. The kit's closing notes give the same error on an
+ECO's detailed route, on untouched nets, and its cure: destroy those nets' wires as well and
+route again. The stage does not do that yet. To reach sign-off in the time left, we ran
+``final.tcl`` by hand on ``12_droute.odb``, so ``final.odb`` and the views are the layout
+without the repair, and ``make ingress-abstract`` and ``make ingress-image``, whose rules would
+have run the repair stage again, were replaced by their own commands. The figures of the final
+row are that layout's.
+
+Sign-off
+--------
+
+``signoff run signoff/sau_ingress.toml -j 4 --out build/signoff/sau_ingress`` was started at
+21:04 on that layout and had not ended when this record was written. Its folder is
+``/var/cache/sau-build/h-ingress2/signoff/sau_ingress``.
+
+Open
+----
+
+- The repair stage must survive DRT-1231: take the pin from the error, destroy its net's wires
+  and route again. Until then its routing is proven on the bank only.
+- The detailed router of the stage visits the whole die on every pass and, on the ingress, kept
+  about 520 spacing violations on M1 and M2 that it had not reported when it first routed. The
+  bank's were cleared, and its DRC deck passed.
+- ``rst_n`` into the link credit flops (-25.4 ps) and the skid's valid input (-19.8 ps).
+- Hold at FF on the skid's inputs and the three scan chains' first flops waits for the repair
+  stage.

@@ -1,5 +1,5 @@
 A repair stage on the routed partitions
-======================================
+=======================================
 
 The partitions gain a stage ``eco`` between ``droute`` and ``final`` (``flow/scripts/eco.tcl``).
 It repairs slew, capacitance, setup and hold at SS and FF on the extracted parasitics of the
@@ -104,3 +104,35 @@ times only the functional mode. The clock pin slew at TT (63.7 ps on 5 pins) is 
 unchanged. Of the five router violations, one is the short at data macro 4 that the routed bank
 already had; the others are a second short at a pin of data macro 5 and three spacing
 violations of the clock net ``delaynet_4_core_clk`` near (87.6, 35.7) um.
+
+Ingress
+-------
+
+The routed ingress of commit ``e03df73`` (``/var/cache/sau-build/h-ingress``), timed with the
+link hold budget of this branch. The stage's own figures, from its extraction before the repair
+and its timing after it, before the reroute:
+
+================================ ===================== =====================
+figure                           routed ingress        after the repair
+================================ ===================== =====================
+setup SS                         -8.1 ps, TNS -44.6    -8.1 ps (``in_ready``)
+hold SS                          -13.9 ps, TNS -71.1   .
+hold FF                          -15.1 ps, TNS -1,960  -7.3 ps (``scan_in[3]``)
+slew over 320 ps                 21 pins on 3 nets     0 (4 buffers)
+in_* inputs short of hold at FF  419                   0
+cells added / Vt                 .                     541 / 1 (2.47%)
+nets rerouted                    .                     1,040 (37 with local guides)
+================================ ===================== =====================
+
+The 541 cells are 4 slew buffers, 266 hold buffers from ``repair_timing`` and 271 BUFx2 in front
+of late loads (238 nets, then 32). ``repair_timing`` left every skid input where it was, 2 to 6
+ps short, although each had 25 to 31 ps of setup at SS. The rebuffering of setup failed on every
+path (RSZ-0075), since the new nets have no parasitics, so setup is repaired by sizing only and
+the four reset flops' outputs (``in_ready``, ``ctl_flush_req``, ``rsp_valid``, ``upd3_valid``)
+keep their -7 to -8 ps.
+
+This run's detailed route counted 941 violations after its first pass and 621 after its second.
+We stopped it there, so that the rebuilt ingress could use the machine, and judged the stage's
+routing on the rebuild instead (``runs/ingress-close.rst``). Earlier runs of the same copy, with
+every guide cleared, stayed at 210 spacing violations on M1 and about 355 on M2 through their
+passes.
