@@ -315,20 +315,21 @@ inputs, a BUFx2 is put in front of those loads. The repair times new nets withou
 own figures are slightly optimistic until ``final`` extracts again.
 
 Only new and resized cells move. Every other cell is locked while the legalizer runs, and a cell
-that only changed its Vt keeps its place and its wires. The wires of every net whose pins were
-added, removed, resized or moved are destroyed, and an incremental global route gives those nets
-new guides. A net whose pins all lie in one or two routing cells gets no guide from it, so it
-gets guides on M1 to M3 over its pins. The fill is put back and the detailed router routes.
+that only changed its Vt keeps its place and its wires. The wires and guides of every net whose
+pins were added, removed, resized or moved are destroyed, and an incremental global route gives
+those nets new guides. A net whose pins all lie in one or two routing cells gets no guide from
+it, so it gets guides on M1 to M3 over its pins. The fill goes back where it stood, the holes
+beside new cells are filled with fill of their left neighbour's Vt, and the detailed router
+routes for at most five passes.
 
-The routed database keeps the global route's guides of every net, and the detailed router
-reroutes every net that has guides, on top of its existing wires. A first repair stage called
-``global_route -start_incremental`` and ``-end_incremental`` in a new session, which left those
-guides in place: the router took all 12,874 nets of the bank, reported 183,375 violations part
-way through its first pass and then broken connectivity on 2,161 nets that the repair had not
-touched. The stage therefore clears every guide before the incremental route, so the router
-takes only the changed nets (3,412 guides against 284,105 on the ingress). Its first pass still
-visits the whole die and takes about 15 minutes on the ingress. ``runs/repair-stage.rst`` has
-the runs.
+Every other net keeps its guides, because the router must sometimes move an untouched net and
+cannot reroute one without guides. So the router takes every net, and each pass visits the whole
+die (16 minutes on the ingress, 6 on the bank). A first repair stage extracted in the same
+session as the repair: its router then counted 183,375 violations part way through the first
+pass on the bank and ended with broken connectivity on 2,161 untouched nets. On an unchanged
+ingress the same router counted 247 violations at that point without the extraction and 488,629
+with it. ``runs/repair-stage.rst`` has the runs. The stage's router still stops with DRT-1231
+on some pins that it did not touch (open items).
 
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the
@@ -346,17 +347,21 @@ Slack in ps, setup at SS and hold at SS and FF, from the stage reports (placemen
 at ``cts``, global-route parasitics at ``groute``, OpenRCX at ``final``). DRC is the router's
 count.
 
-=========== ========= ============ ============== ============== ============== =========
-level       stage     setup SS     hold SS        hold FF        overflow       DRC
-=========== ========= ============ ============== ============== ============== =========
-bank        groute    -18.3        -1.6           +0.1           0
-bank        droute                                                              1
-bank        final     -43.9        -11.8          -6.3                          1
-ingress     cts       -13.2        +2.3           -11.4
-ingress     groute    -13.2        -10.1          -15.7          0
-ingress     droute                                                              0
-ingress     final     -8.4         -12.1          -18.2                          0
-=========== ========= ============ ============== ============== ============== =========
+================ ========= ============ ============== ============== ============== =========
+level            stage     setup SS     hold SS        hold FF        overflow       DRC
+================ ========= ============ ============== ============== ============== =========
+bank             groute    -18.3        -1.6           +0.1           0
+bank             droute                                                              1
+bank             final     -43.9        -11.8          -6.3                          1
+ingress          cts       -13.2        +2.3           -11.4
+ingress          groute    -13.2        -10.1          -15.7          0
+ingress          droute                                                              0
+ingress          final     -8.4         -12.1          -18.2                         0
+ingress, rebuilt cts       -25.6        -13.2          -12.6
+ingress, rebuilt groute    -27.5        -7.1           -10.3          0
+ingress, rebuilt droute                                                              0
+ingress, rebuilt final     -25.4        -11.7          -9.8                          0
+================ ========= ============ ============== ============== ============== =========
 
 Bank
 ~~~~
@@ -506,13 +511,15 @@ Open items
   every scan input deselected, with hold repaired in shift, which the flow does not time yet.
 - The bank's static IR drop (1.77% on VDD at the tag macros, against 0.6%) needs denser M5
   straps over the macros.
-- A repair stage on the routed database: the first attempt, an incremental global route in a new
-  session, broke the connectivity of 2,161 nets that the repair had not touched.
+- The repair stage stops when the detailed router finds a pin without an access point
+  (DRT-1231, seen on the rebuilt ingress on a flop that the stage had not touched). It should
+  destroy that net's wires and route again. On the ingress its router also keeps about 520
+  spacing violations on M1 and M2 that it did not report when it first routed the layout.
 - The netlist carries source-line attributes, so a change to an RTL comment rebuilds every
   stage of the levels that read it.
-- The routed ingress misses setup by 8.4 ps and hold by 18.2 ps at FF, and 21 pins miss the
-  slew limit by up to 17 ps (``route-first``). The tree now balances the ingress's port register
-  branches after the builder (above); the ingress has not been signed off with it.
+- The rebuilt ingress (``runs/ingress-close.rst``) misses setup by 25.4 ps on ``rst_n`` into
+  the link credit flops, whose path got longer in the new placement, and by 19.8 ps on
+  ``in_valid`` into the skid. Its hold misses at FF (-9.8 ps) wait for the repair stage.
 - The top's tree, routing and GDS on the routed partitions' views. On the views of the bank's
   first routed layout, its global route took 34 minutes to clear the overflow over the ingress.
 - The top's tree cannot feed the partitions early enough. Their views put the flops 245 ps

@@ -136,3 +136,25 @@ We stopped it there, so that the rebuilt ingress could use the machine, and judg
 routing on the rebuild instead (``runs/ingress-close.rst``). Earlier runs of the same copy, with
 every guide cleared, stayed at 210 spacing violations on M1 and about 355 on M2 through their
 passes.
+
+The rebuilt ingress
+-------------------
+
+In ``make ingress-final`` on the rebuilt ingress (``runs/ingress-close.rst``) the stage added
+258 cells (1.2%), rerouted 526 nets and counted 776 and 552 router violations in two passes, most
+of them the same spacing violations on M1 (175) and M2 (348). In the third pass the router
+stopped with DRT-1231 on the D pin of ``g_bank[3].u_queue.g_slot[5].slot_bits[24]``, a flop that
+the stage had not touched, so the stage wrote no database. The cure that the kit's notes give
+(destroy that net's wires too and route again) is not in the stage yet.
+
+Summary
+-------
+
+- The first attempt broke untouched nets because it extracted in the repair session. The stage
+  extracts in a session of its own.
+- On the bank the stage closed hold in function at every corner, kept LVS and the DRC deck
+  clean, and left 5 router violations against 1.
+- On the ingress the repair itself works (no slew miss, every skid input met, hold at FF from
+  -15.1 to -7.3 ps on the copy), but its routing has not yet ended on the ingress: DRT-1231 on
+  the rebuild, and about 520 router spacing violations on M1 and M2 that it does not clear.
+- Each router pass visits the whole die, 6 minutes on the bank and 16 on the ingress here.
