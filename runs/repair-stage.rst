@@ -35,8 +35,9 @@ first attempt, on the bank (extracted in the same session)    123,067     183,37
 
 OpenRCX rewrites every routed wire of the database as it extracts. On the ingress the wires and
 vias came back identical, but all 52,618 patch shapes of 14,556 nets were gone. The router then
-saw a layout full of violations that it had not left, ripped up and rerouted nets all over the
-die, and that broke the untouched ones. So the stage extracts in a session of its own (it calls
+saw a layout full of violations that it had not left and ripped up nets all over the die. The
+first attempt's count is of that kind, and we take this as the cause of its broken nets. So the
+stage extracts in a session of its own (it calls
 OpenROAD again on its own script) and only reads the SPEF.
 
 The database also keeps the global route's guides of every net, and the router takes every net
