@@ -27,8 +27,9 @@ to the top's pins and keep zero, as do the scan ports, ``scan_en`` and ``rst_n``
 
 On the routed ingress of commit ``e03df73``, timed with its own extraction, the budget removes
 every hold miss on the credit, done and event inputs (``upd1_credit`` was -15.5 ps at FF) and
-adds 130 misses on the update outputs, down to -14.7 ps at FF, which the repair stage mends
-with a buffer at the port.
+adds 130 misses on the update outputs, down to -14.7 ps at FF. The hold repair of the tree and
+global route stages mends those with a buffer at the port: the rebuilt ingress meets hold on
+every output in sign-off, and every link input meets its budget.
 
 Slew
 ~~~~
@@ -50,7 +51,7 @@ The driver's own slew and the net's capacitance agree within 10% between the est
 extraction (``net2964``: 120 ps and 43 against 46 fF), so the difference lies in the resistance
 of the wires as routed between the driver and its far loads. Over every pin above 150 ps,
 extraction read a median 6%, a 90th percentile 14% and at most 38% above a global route of the
-same netlist. The 20 pins over the limit had 245 to 293 ps in that estimate, so the fifth in hand
+same netlist. The 20 pins over the limit in that extraction had 245 to 293 ps in the estimate, so the fifth in hand
 that ``groute.tcl`` now keeps would still miss 7 of them. No margin at global route is safe, and
 the slew is repaired again on the extracted parasitics in the repair stage, which found the
 three nets and buffered them (four buffers).
@@ -74,7 +75,8 @@ groute, without     -29.7 / -448     -7.9 / -408    -17.3 / -2,168
 At global route the step is better on every figure, by 2.2 ps and 107 ps of setup and 7.0 ps
 and 489 ps of hold at FF. Of its earlier loss at sign-off (hold at FF from -11.4 ps on 47 paths
 in ``route-first`` to -16.1 ps on 505), 481 paths were skid inputs with about 25 ps of setup to
-spare, which the repair stage now mends. The step stays.
+spare, and the repair stage met hold on all of them on that layout (before its reroute). The
+step stays.
 
 Reset paths
 ~~~~~~~~~~~
@@ -88,9 +90,9 @@ Hung on the nearest tree net, the leaves of the rebuild came within -10 to +19 p
 20 ps target. That cured the spread but not the misses, because the rebuilt placement made the
 reset path itself longer: at the final stage ``rst_n`` reaches ``g_bank[0].u_link.credits[2]``
 through three SLVT buffers and an AND4 in 131 ps, 56 ps of it in the AND4 behind a long wire,
-against 91 ps before. We also tried a later target (40 ps) for the reset flops that drive no output, on the
-tree stage: the credit flops gained, but a delay cell then overshot two output leaves by 46 ps
-and setup fell from -25.6 to -36.4 ps, so it was dropped. The reset misses stay open. The reset
+against 91 ps before. We also tried a later target (40 ps) for the reset flops that drive no
+output, on the tree stage: the credit flops gained, but a delay cell then overshot two output
+leaves by 46 ps and setup fell from -25.6 to -36.4 ps, so it was dropped. The reset misses stay open. The reset
 net needs buffering by its length toward both ends of the edge, or the credit flops need their
 own later leaves with a step finer than a delay cell.
 
@@ -115,7 +117,7 @@ than that of commit ``e03df73`` (+14.9 ps), on the same RTL: the rebuilt reset n
 and the skid's valid input (``in_valid`` into ``entry_valid``, -19.8 ps) joined the misses.
 
 Slew at the final stage is within the limit everywhere, since global routing now keeps a fifth
-in hand. That is luck of this layout, not a cure (see Slew above).
+in hand. That holds for this layout only (see Slew above).
 
 The repair stage failed on the rebuild. It added 258 cells (1.2%), 1 slew buffer, 36 hold
 buffers and 221 BUFx2 in front of late loads, rerouted 526 nets, and its router went 776 and 552
@@ -136,7 +138,20 @@ Sign-off
 
 ``signoff run signoff/sau_ingress.toml -j 4 --out build/signoff/sau_ingress`` was started at
 21:04 on that layout and had not ended when this record was written. Its folder is
-``/var/cache/sau-build/h-ingress2/signoff/sau_ingress``.
+``/var/cache/sau-build/h-ingress2/signoff/sau_ingress``. By then lock, placement, grid, size,
+structure, design, lvs and crossings had passed, and its timing reports gave:
+
+=================== ========================= =========================================
+check               figure                    where
+=================== ========================= =========================================
+setup, SS           -25.4 ps, 25 endpoints    ``rst_n`` (20), ``in_valid``, ``in_data``
+output setup, SS    -4.2 ps, 2 endpoints      ``rsp_valid``
+hold, SS / TT / FF  -11.8 / -11.0 / -9.8 ps   500 at FF: 496 skid inputs, 3 scan inputs,
+                                              ``rsp_ready``
+output hold         met                       every output, the links at -30 ps
+slew, capacitance   met at SS, TT and FF      .
+=================== ========================= =========================================
+
 
 Open
 ----
