@@ -42,11 +42,7 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# ROUTING GUIDES
-# Every net keeps the guides that the global route left in the database. The detailed router
-# needs them to reroute an untouched net that a changed one runs into: with them cleared, it left
-# such nets with violations, or without wires, on the bank.
-
+# FILL AND GUIDES
 # The fill comes out so that new cells find room. Its places are kept, because the decap cells'
 # M1 shapes were there when the router ran, and fill put back elsewhere breaks its spacing.
 set fill {}
@@ -57,6 +53,10 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+
+# Every net keeps the guides that the global route left in the database. The detailed router
+# needs them to reroute an untouched net that a changed one runs into: with them cleared, it left
+# such nets with violations, or without wires, on the bank.
 global_route -start_incremental
 
 # REPAIR
