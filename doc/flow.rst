@@ -24,6 +24,7 @@ place     ``flow/scripts/detail_place.tcl``           legal placement and the re
 cts       ``flow/scripts/cts.tcl``                    clock tree, repair of setup and hold
 groute    ``flow/scripts/groute.tcl``                 global route, repair on its parasitics
 droute    ``flow/scripts/droute.tcl``                 fill, detailed route
+eco       ``flow/scripts/eco.tcl``                    repair on extracted parasitics (partitions)
 final     ``flow/scripts/final.tcl``                  ``final.odb``, DEF, netlist, GDS, SPEF
 ========= =========================================== =========================================
 
@@ -32,7 +33,7 @@ which then replaces the one in ``flow/scripts``. ``make bank-final`` and ``make 
 build a partition to its GDS, and ``make flow-final`` builds every level.
 
 The ingress has no macro stage, so its databases are numbered one lower (``8_place.odb``
-against ``9_place.odb``).
+against ``9_place.odb``). The top has no ``eco`` stage yet.
 
 Synthesis runs at the slow corner with LVT first and RVT and SLVT allowed, no adder map and
 ``-noabc`` inside ``synth``, so that ABC maps the whole datapath for delay. DFFHQx4 is added to
@@ -265,9 +266,12 @@ the builder, timed at SS with placement parasitics:
   to spare.
 - The flops that take ``rst_n`` from the port (each link's credit count, credit input and valid,
   ``in_ready``, ``rsp_valid``, ``ctl_flush_req`` and the partition's reset register) move to leaf
-  buffers of their own and are delayed by the same RVT cells to 20 ps after the mean. ``rst_n``
-  enters at the middle of the south edge and reaches the far flops 70 um away in about 95 ps,
-  against the 176 ps port budget less uncertainty, setup time and derate.
+  buffers of their own, which should arrive 20 ps after the mean. ``rst_n`` enters at the middle
+  of the south edge and reaches the far flops 70 um away in 95 to 120 ps, against the 176 ps port
+  budget less uncertainty, setup time and derate. Each leaf is hung on the net of its own clock
+  domain, the free registers' tree behind its delay cells included, that brings it nearest that
+  target, and only a leaf still short by half a step gets the RVT delay cells. A delay cell alone
+  moved a leaf by 30 to 50 ps and left the leaves up to 49 ps late.
 
 Once the tree and the macro buffers are legalized, the SDC is read again with
 ``::clock_tree_built`` set, so that the port delays count from the registers' mean arrival.
@@ -280,9 +284,12 @@ Routing and fill
 ``groute.tcl`` routes globally on M2 to the level's top layer (M5 in the bank, M6 in the
 ingress), clock nets from M4, with 25% of each layer held back (10% in the bank). Design rules,
 setup and hold are then repaired on the routed parasitics, and the nets that the repair or the
-legalizer touched are routed again. Slew is repaired to 10% under the limit, because extraction
-after detailed routing put 22 pins of the ingress up to 5% over what global routing had shown.
-The kit's technology LEF has no antenna rules, so ``check_antennas`` runs and finds nothing to
+legalizer touched are routed again. Slew is repaired to a fifth under the limit. No margin at
+this stage is safe, though: on the routed ingress, extraction read the slew at the far loads of
+long nets up to 38% above the global-route estimate (median 6% over the pins above 150 ps), with
+the same driver slew and nearly the same capacitance, so the difference lies in the resistance
+of the wires as routed. A fifth would still have missed 7 of the 20 pins over the limit. The
+slew is therefore repaired again on the extracted parasitics in the ``eco`` stage. The kit's technology LEF has no antenna rules, so ``check_antennas`` runs and finds nothing to
 repair.
 
 The SDC picks the register nearest the mean clock arrival as the reference of every port delay
@@ -294,6 +301,35 @@ port paths than sign-off.
 ``droute.tcl`` fills every row first, with fill and decap cells of all three Vt, because each
 gap takes the implant of its neighbours and the decap cells have M1 shapes that the router must
 see. It then routes in detail and fails on any net left unrouted.
+
+Repair on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions run ``eco.tcl`` between ``droute`` and ``final``. It extracts the routed layout
+with OpenRCX in a session of its own, because extraction rewrites every routed wire in the
+database and drops the router's patches (52,618 patch shapes on 14,556 nets of the ingress),
+and reads that SPEF for both corners. Design rules are then repaired with 5% in hand, setup at
+SS with 5 ps, and hold at SS and FF with 4 ps without giving up setup. Where hold misses at FF
+remain on loads that have at least 24 ps of setup slack at SS, which are mainly the skid's
+inputs, a BUFx2 is put in front of those loads. The repair times new nets without wires, so its
+own figures are slightly optimistic until ``final`` extracts again.
+
+Only new and resized cells move. Every other cell is locked while the legalizer runs, and a cell
+that only changed its Vt keeps its place and its wires. The wires and guides of every net whose
+pins were added, removed, resized or moved are destroyed, and an incremental global route gives
+those nets new guides. A net whose pins all lie in one or two routing cells gets no guide from
+it, so it gets guides on M1 to M3 over its pins. The fill goes back where it stood, the holes
+beside new cells are filled with fill of their left neighbour's Vt, and the detailed router
+routes for at most five passes.
+
+Every other net keeps its guides, because the router must sometimes move an untouched net and
+cannot reroute one without guides. So the router takes every net, and each pass visits the whole
+die (16 minutes on the ingress, 6 on the bank). A first repair stage extracted in the same
+session as the repair: its router then counted 183,375 violations part way through the first
+pass on the bank and ended with broken connectivity on 2,161 untouched nets. On an unchanged
+ingress the same router counted 247 violations at that point without the extraction and 488,629
+with it. ``runs/repair-stage.rst`` has the runs. The stage's router still stops with DRT-1231
+on some pins that it did not touch (open items).
 
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the
@@ -311,17 +347,21 @@ Slack in ps, setup at SS and hold at SS and FF, from the stage reports (placemen
 at ``cts``, global-route parasitics at ``groute``, OpenRCX at ``final``). DRC is the router's
 count.
 
-=========== ========= ============ ============== ============== ============== =========
-level       stage     setup SS     hold SS        hold FF        overflow       DRC
-=========== ========= ============ ============== ============== ============== =========
-bank        groute    -18.3        -1.6           +0.1           0
-bank        droute                                                              1
-bank        final     -43.9        -11.8          -6.3                          1
-ingress     cts       -13.2        +2.3           -11.4
-ingress     groute    -13.2        -10.1          -15.7          0
-ingress     droute                                                              0
-ingress     final     -8.4         -12.1          -18.2                          0
-=========== ========= ============ ============== ============== ============== =========
+================ ========= ============ ============== ============== ============== =========
+level            stage     setup SS     hold SS        hold FF        overflow       DRC
+================ ========= ============ ============== ============== ============== =========
+bank             groute    -18.3        -1.6           +0.1           0
+bank             droute                                                              1
+bank             final     -43.9        -11.8          -6.3                          1
+ingress          cts       -13.2        +2.3           -11.4
+ingress          groute    -13.2        -10.1          -15.7          0
+ingress          droute                                                              0
+ingress          final     -8.4         -12.1          -18.2                         0
+ingress, rebuilt cts       -25.6        -13.2          -12.6
+ingress, rebuilt groute    -27.5        -7.1           -10.3          0
+ingress, rebuilt droute                                                              0
+ingress, rebuilt final     -25.4        -11.7          -9.8                          0
+================ ========= ============ ============== ============== ============== =========
 
 Bank
 ~~~~
@@ -476,13 +516,15 @@ Open items
   every scan input deselected, with hold repaired in shift, which the flow does not time yet.
 - The bank's static IR drop (1.77% on VDD at the tag macros, against 0.6%) needs denser M5
   straps over the macros.
-- A repair stage on the routed database: the first attempt, an incremental global route in a new
-  session, broke the connectivity of 2,161 nets that the repair had not touched.
+- The repair stage stops when the detailed router finds a pin without an access point
+  (DRT-1231, seen on the rebuilt ingress on a flop that the stage had not touched). It should
+  destroy that net's wires and route again. On the ingress its router also keeps about 520
+  spacing violations on M1 and M2 that it did not report when it first routed the layout.
 - The netlist carries source-line attributes, so a change to an RTL comment rebuilds every
   stage of the levels that read it.
-- The routed ingress misses setup by 8.4 ps and hold by 18.2 ps at FF, and 21 pins miss the
-  slew limit by up to 17 ps (``route-first``). The tree now balances the ingress's port register
-  branches after the builder (above); the ingress has not been signed off with it.
+- The rebuilt ingress (``runs/ingress-close.rst``) misses setup by 25.4 ps on ``rst_n`` into
+  the link credit flops, whose path got longer in the new placement, and by 19.8 ps on
+  ``in_valid`` into the skid. Its hold misses at FF (-9.8 ps) wait for the repair stage.
 - The top's tree, routing and GDS on the routed partitions' views. On the views of the bank's
   first routed layout, its global route took 34 minutes to clear the overflow over the ingress.
 - The top's tree cannot feed the partitions early enough. Their views put the flops 245 ps
