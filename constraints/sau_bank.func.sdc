@@ -70,10 +70,14 @@ set_output_delay {*}$outside -max 1000 [get_ports {evt_hit evt_miss evt_capacity
 set_output_delay {*}$outside -min -$held [get_ports {evt_hit evt_miss evt_capacity evt_conflict evt_flush}]
 
 # SCAN
-# The chains' ends are ordinary register paths in function too.
-set_input_delay {*}$outside -max 1000 [get_ports {scan_en scan_in[*]}]
+# With scan_en at 0 every scan flop selects D, so scan_in reaches only the deselected scan input of
+# its chain's first flop and scan_out carries no function. These ports leave the outside only the
+# top's 470 ps budget at its own scan pins and about 130 ps for its wire to the bank, and take
+# the rest of the period inside, instead of the links' 15%. That times the wire to the far end of
+# a chain without an exception. Hold keeps no budget, as in shift, where the chains move.
+set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 1000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # RESET

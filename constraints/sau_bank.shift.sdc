@@ -47,10 +47,16 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # LINKS, TEST PIN AND RESET
 # A link starts at a port register in shift too, which holds its data for 30 ps, as in function.
-# The test pin and the reset come from the top's pins.
+# The test pin comes from the top's pin.
 set held 30
 set_input_delay {*}$outside -max 2000 [get_ports {scan_en rst_n upd_valid upd_addr[*] upd_operand[*] upd_op[*] evict_credit ctl_flush_req}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -min $held [get_ports {upd_valid upd_addr[*] upd_operand[*] upd_op[*] evict_credit ctl_flush_req}]
+
+# In shift the tester drives rst_n from the top's pin through the synchronizer's bypass. The top
+# holds it for 30 ps after the mean clock arrival, as in function, and pads that path, which
+# carries no function and has the whole shift period for setup. Padding it here would cost the
+# function's setup, since the flops that take rst_n lie on the same paths in both modes.
+set_input_delay {*}$outside -min $held [get_ports rst_n]
 set_output_delay {*}$outside -max 2000 [get_ports {upd_credit evict_valid evict_data[*] evict_mask[*] evict_line[*] evict_op[*] ctl_flush_done evt_hit evt_miss evt_capacity evt_conflict evt_flush}]
 set_output_delay {*}$outside -min -$held [get_ports {upd_credit evict_valid evict_data[*] evict_mask[*] evict_line[*] evict_op[*] ctl_flush_done evt_hit evt_miss evt_capacity evt_conflict evt_flush}]

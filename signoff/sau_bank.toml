@@ -29,20 +29,21 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout; the RTL declares the ports and ties scan_out low"
 
 # A port path takes at most 15% of the period inside the bank, and the outside the other 85%.
-# Link inputs count on the 30 ps that the register at the far end holds its data; scan ports may
-# come straight from the top's pins.
+# Link inputs and rst_n count on the 30 ps that the top holds them. Scan ports may come straight
+# from the top's pins. In function scan_en holds every scan input deselected, so the scan ports
+# leave the outside only the top's pin budget and its wire, and take the rest of the period.
 [[timing.port]]
-name = ["*"]
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.03, 1.0]
-output_ns = [0.0, 1.0]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["scan_en", "scan_in*", "scan_out*"]
+name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [0.03, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
@@ -56,7 +57,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["scan_en", "scan_in*", "scan_out*", "rst_n"]
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]

@@ -61,13 +61,24 @@ set macro_clock_buffer_delay 30
 set macro_clock_channel 12
 set macro_clock_reach 90
 set macro_clock_tries 6
+# Leaves of the free registers span up to 80 um, and a BUFx8 there gave 64 ps at a flop's clock
+# pin at the typical corner. Leaves are upsized until their pins see under 60 ps at SS.
+set clock_leaf_slew 40
+set clock_leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                      BUFx24_ASAP7_75t_L}
 
 # TIMING REPAIR
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 20
 set hold_margin 10
+# Detailed routing took 8 to 30 ps from the port paths after global route, and hold buffers had
+# spent all the setup slack of rst_n there.
+set hold_setup_margin 10
 
 # ROUTE AND FILL
+# Setup repair on the routed parasitics left a write net from the sum register to the data macros
+# at 341 ps of slew, so design rules are repaired once more after it.
+set drv_after_timing 1
 # Over the data macros only M5 is free, so horizontal wires crowd the strip above the row. The
 # global router keeps 10% of each layer in reserve, against the platform's 25%.
 set routing_adjustment 0.10

@@ -65,6 +65,42 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF SLEW
+# The builder sizes its buffers to the Liberty slew limit, while sign-off holds every clock pin
+# to 60 ps at the typical corner. Where a level sets clock_leaf_slew (ps at SS), each buffer
+# whose flops or clock gates see more is upsized through clock_leaf_sizes until they see less.
+if {[info exists clock_leaf_slew]} {
+  set resized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    set size [lsearch -exact $clock_leaf_sizes [[$leaf getMaster] getName]]
+    if {$size < 0} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm isClocked]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {![llength $pins]} continue
+    set before [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set worst $before
+    while {$worst > $clock_leaf_slew && $size < [llength $clock_leaf_sizes] - 1} {
+      replace_cell [$leaf getName] [lindex $clock_leaf_sizes [incr size]]
+      estimate_parasitics -placement
+      set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    }
+    if {$worst != $before} {
+      puts [format "leaf slew: %s now %s, %.1f ps to %.1f ps at SS over %d pins" [$leaf getName] \
+        [lindex $clock_leaf_sizes $size] $before $worst [llength $pins]]
+      incr resized
+    }
+  }
+  puts "leaf slew: $resized buffers upsized"
+}
+
 # MACRO CLOCK BUFFERS
 # The clock pins of each macro pair face one channel. Each channel gets one buffer, fed from the
 # net of the ungated register tree that brings its pins closest to the registers' mean arrival
@@ -501,7 +537,9 @@ flow_report_corners [flow_report corners_before]
 # TIMING REPAIR
 # Setup at SS, hold at SS and FF, then legalization of the new cells.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+# A level may keep setup slack through hold repair (hold_setup_margin, ps) for routing to use.
+repair_timing -hold -hold_margin $hold_margin \
+  -setup_margin [expr {[info exists hold_setup_margin] ? $hold_setup_margin : 0}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

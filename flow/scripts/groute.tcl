@@ -23,10 +23,22 @@ global_route -end_incremental -congestion_report_file [flow_report congestion_de
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+# A level may keep setup slack through hold repair (hold_setup_margin, ps) for routing to use.
+repair_timing -hold -hold_margin $hold_margin \
+  -setup_margin [expr {[info exists hold_setup_margin] ? $hold_setup_margin : 0}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [flow_report congestion_timing]
+
+# A level may repair design rules once more after timing repair (drv_after_timing), since setup
+# repair moved loads on the bank's long write nets and left a slew miss there.
+if {[info exists drv_after_timing] && $drv_after_timing} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [flow_report congestion_drv]
+}
 check_placement -verbose
 
 # ANTENNAS
