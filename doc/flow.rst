@@ -134,7 +134,8 @@ Every level has M1 and M2 rails on its rows.
 ======== ============================================================= ===========
 level    straps                                                        supply pins
 ======== ============================================================= ===========
-bank     M5 of 0.12 um at 5.4 um, and a macro grid to the macros' M4   M5
+bank     M5 of 0.12 um at 5.4 um and at 1.08 um over the tag macros,   M5
+         and a macro grid to the macros' M4
 ingress  M5 and M6 at 5.4 um                                           M6
 top      M5 in channels and band, M6 and M7 at 10.8 um, M8 and M9 of   M9
          1.6 um at 25 um
@@ -227,14 +228,23 @@ buffers at the root so that the registers behind the clock gates and the free on
 together. No dummy loads are used, because the builder picks an RVT inverter for them and then
 fails to find its master when two corners are loaded (CTS-0118).
 
+The builder sizes its buffers to the Liberty slew limit, while sign-off holds every clock pin to
+60 ps at the typical corner. Where a level sets ``clock_leaf_slew`` (the bank, 40 ps), each
+buffer whose flops or clock gates see more at SS on placement parasitics is upsized through
+``clock_leaf_sizes``, up to BUFx24. In the bank's layout of ``route-bank`` one BUFx8 leaf of 20
+flops spread over 80 um reached 64 ps at the typical corner after routing, where placement
+parasitics had shown 66 ps at SS. The step runs before the macro buffers are hung, so a leaf that
+also feeds one of them is sized without that load.
+
 The register-file macros' ``rclk`` and ``wclk`` pins are taken off the clock net before the tree
 is built, so that the builder gives them no tree of their own. Afterwards each pin channel of a
 macro pair gets one BUFx16f (four clock pins of about 25 fF each), placed at the pins and fed
 from a net of the ungated register tree. The script tries the nets within 90 um whose driver
 arrives nearest the target, with the others connected, in two passes, and keeps the one that
 brings the pins closest to the registers' mean arrival less 60 ps at SS. Only nets reached from
-the pins' own clock net through buffers are taken, never a gated branch. In the bank the target
-was 239 ps against a mean of 299 ps, and the six channels came within 0.4 to 23 ps of it.
+the pins' own clock net through buffers are taken, never a gated branch. In the bank's rebuild
+of ``bank-close`` the target was 196 ps against a mean of 256 ps, and the six channels came
+within 7 to 24 ps of it.
 
 The chains are stitched after the port buffers went in, so each ``scan_in`` pin drives the first
 flop of its chain directly, across the level. The stage puts a buffer at each of these pins, so
@@ -272,7 +282,9 @@ the builder, timed at SS with placement parasitics:
 Once the tree and the macro buffers are legalized, the SDC is read again with
 ``::clock_tree_built`` set, so that the port delays count from the registers' mean arrival.
 Setup is then repaired at SS with a margin of 20 ps, and hold at SS and FF with 10 ps, without
-giving up setup, followed by detailed placement.
+giving up setup, followed by detailed placement. The bank keeps 10 ps of setup slack through
+each hold repair (``hold_setup_margin``). In ``route-bank`` the hold buffers there had spent the
+setup slack of ``rst_n`` into the port flops, and routing then took 8 ps more.
 
 Routing and fill
 ----------------
@@ -282,8 +294,10 @@ ingress), clock nets from M4, with 25% of each layer held back (10% in the bank)
 setup and hold are then repaired on the routed parasitics, and the nets that the repair or the
 legalizer touched are routed again. Slew is repaired to 10% under the limit, because extraction
 after detailed routing put 22 pins of the ingress up to 5% over what global routing had shown.
-The kit's technology LEF has no antenna rules, so ``check_antennas`` runs and finds nothing to
-repair.
+Where a level sets ``drv_after_timing`` (the bank), design rules are repaired once more after
+the timing repair, since setup repair had moved loads on a write net from the sum register to
+the data macros and left it at 341 ps of slew. The kit's technology LEF has no antenna rules, so
+``check_antennas`` runs and finds nothing to repair.
 
 The SDC picks the register nearest the mean clock arrival as the reference of every port delay
 when it is read. The global route and final stages therefore read it only once they have the
@@ -467,10 +481,6 @@ without missing cells or orphans.
 Open items
 ----------
 
-- The scan ports need their own budget in function: the whole period, since ``scan_en`` holds
-  every scan input deselected, with hold repaired in shift, which the flow does not time yet.
-- The bank's static IR drop (1.77% on VDD at the tag macros, against 0.6%) needs denser M5
-  straps over the macros.
 - A repair stage on the routed database: the first attempt, an incremental global route in a new
   session, broke the connectivity of 2,161 nets that the repair had not touched.
 - The netlist carries source-line attributes, so a change to an RTL comment rebuilds every

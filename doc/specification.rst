@@ -233,6 +233,8 @@ writeback and response outputs            470 ps outside
 ``in_ready``, ``rsp_ready``, ``wb_credit`` 420 ps outside
 partition port path                       at most 15% of the period (176 ps) inside
 top wire between partitions               the remaining 85% (1,000 ps)
+bank scan ports in function               600 ps outside, the rest of the period inside
+hold at partition links, bank ``rst_n``   30 ps held after the mean clock arrival
 ======================================== ============================================
 
 Port budgets count from the mean clock arrival at the port registers. Each partition's input
@@ -244,8 +246,23 @@ port buffer keep the old data for at least 30 ps at FF after the mean clock arri
 link outputs are held to that (minimum output delay -30 ps) and its link inputs count on it
 (minimum input delay 30 ps). With no hold budget at all, the bank's port registers, whose clock
 paths carry more wire delay than the mean, left no window between setup at SS and hold at FF
-(``runs/route-bank.rst``). Scan ports keep a budget of zero, since they can come straight from
-the top's pins. Flat timing across the hierarchy checks each boundary as a whole.
+(``runs/route-bank.rst``). Flat timing across the hierarchy checks each boundary as a whole.
+
+The bank's ``rst_n`` counts on the same 30 ps in both modes. In function it leaves the top's
+synchronizer, a register. In shift the tester drives it through the synchronizer's bypass, and
+the top holds it by delaying that path, which carries no function and has the whole 10 ns period
+for setup. The bank's flops that take ``rst_n`` lie on the same paths in both modes, and their
+setup in function is short, so padding them for shift would cost the function
+(``runs/bank-close.rst``).
+
+Scan ports keep a hold budget of zero, since they can come straight from the top's pins. In
+function ``scan_en`` holds every scan flop on its D input, so ``scan_in`` reaches only the
+deselected scan input of its chain's first flop and ``scan_out`` carries no function. We still
+time them, with a budget instead of an exception. The outside takes 600 ps, which is the top's
+470 ps at its own scan pins and about 130 ps for its wire to the bank, and the bank takes the
+rest of the period. The links' 176 ps did not cover the wire from a scan pin on the south edge
+to the first flop of a chain, which may stand anywhere in the bank. In shift the scan ports have
+2 ns outside and 8 ns inside.
 
 The operand stage is the longest in the bank: the macro's clock to output, about 240 ps with
 its derate, then the wire across the 150 um macro row, the word-half select and the forward
@@ -255,8 +272,9 @@ registers in parallel with the read, so only the final select is in series with 
 Power
 -----
 
-- Banks: M1 and M2 rails and M5 straps, with pins on M5. Ingress: M5 and M6. Top: an M8 and
-  M9 mesh that reaches the partitions through M6 and M7.
+- Banks: M1 and M2 rails and M5 straps, with pins on M5. The straps stand every 5.4 um, and
+  every 1.08 um over the tag macros, which feed each supply through eleven thin M4 rails.
+  Ingress: M5 and M6. Top: an M8 and M9 mesh that reaches the partitions through M6 and M7.
 - The feed points are the chip's bump sites on M9, each rail's about 50 um apart. Each bump is
   modelled as source points along the M9 straps under its pad.
 - We estimate the macros at 1.6 mW for each 128x64 and 0.5 mW for each 32x46, so 59 mW for
