@@ -61,8 +61,9 @@ set macro_clock_buffer_delay 30
 set macro_clock_channel 12
 set macro_clock_reach 90
 set macro_clock_tries 6
-# Leaves of the free registers span up to 80 um, and a BUFx8 there gave 64 ps at a flop's clock
-# pin at the typical corner. Leaves are upsized until their pins see under 60 ps at SS.
+# Leaves of the free registers span up to 80 um. One BUFx8 leaf gave 64 ps at a flop's clock pin
+# at the typical corner once routed, where placement parasitics had shown 66 ps at SS. Leaves are
+# upsized until their pins see under 40 ps at SS on placement parasitics.
 set clock_leaf_slew 40
 set clock_leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
                       BUFx24_ASAP7_75t_L}
