@@ -328,9 +328,10 @@ count.
 =========== ========= ============ ============== ============== ============== =========
 level       stage     setup SS     hold SS        hold FF        overflow       DRC
 =========== ========= ============ ============== ============== ============== =========
-bank        groute    -18.3        -1.6           +0.1           0
-bank        droute                                                              1
-bank        final     -43.9        -11.8          -6.3                          1
+bank        cts       +6.6         +15.4          +8.6
+bank        groute    +1.3         +18.5          +9.3           0
+bank        droute                                                              0
+bank        final     -6.3         +28.1          +8.5                          0
 ingress     cts       -13.2        +2.3           -11.4
 ingress     groute    -13.2        -10.1          -15.7          0
 ingress     droute                                                              0
@@ -340,13 +341,14 @@ ingress     final     -8.4         -12.1          -18.2                         
 Bank
 ~~~~
 
-The figures are from the rebuild at commit ``cf7516e`` (``runs/route-bank.rst``). Global routing
-ends with no overflow once the pin channels hold no rows and the die is sized for the routed
-area. Every miss left after routing is a port path. The scan inputs are timed in function with
-the links' budget into the scan input of each chain's first flop, which ``scan_en`` deselects,
-so the hold repair found no room there (setup -43.9 ps from ``scan_in[1]``, hold -6.3 ps at FF
-from ``scan_in[0]``). ``rst_n`` misses setup by 10.3 ps into ``port_valid``. The detailed router
-leaves one violation at a pin of data macro 2, beside the macro's M4 supply pins.
+The figures are from the rebuild at commit ``8850a86`` (``runs/bank-close.rst``). The layout
+before it (commit ``cf7516e``, ``runs/route-bank.rst``) missed setup by 43.9 ps at SS from
+``scan_in[1]``, which the function SDC then timed with the links' budget, and hold by 6.3 ps at
+FF. With the scan ports' own budget, the leaves that arrived late upsized and 10 ps of setup kept
+through hold repair, hold is met at both corners and global routing ends with no overflow. The
+misses left are port paths at SS: ``rst_n`` into ``evt_conflict`` (-6.3 ps in the final report,
+-5.4 ps at sign-off) and two eviction outputs at sign-off (-0.6 and -0.3 ps). The detailed router
+ended with no violation after 64 passes, which took 2 h 36 min, an hour of it in the 60th pass.
 
 Ingress
 ~~~~~~~
@@ -388,9 +390,10 @@ bank        20 sinks, 30 um   275 to 326             -99.7                  -44.
 =========== ================= ====================== ====================== ===================
 
 The bank's settings now take 20 sinks within 30 um, since the bank must be rebuilt anyway. The
-ingress keeps 16 within 20 um, which its routed database was built with. The clock pin slew of
-the wider clusters has not been measured yet (the old tree reached 90 ps at SS in the bank and
-52 ps in the ingress).
+ingress keeps 16 within 20 um, which its routed database was built with. The routed bank of
+``route-bank`` reached 63.6 ps at the typical corner on five flops of one wide leaf. With the leaf
+sizing the rebuild's flops see at most 43.9 ps there at sign-off. The macros' clock pins, which
+that check does not count, see up to 68 ps (70 ps before). The ingress reached 52 ps at SS.
 
 Top level after placement
 -------------------------
