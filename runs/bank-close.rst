@@ -159,7 +159,7 @@ router violations                   1                       0
 cell area with macros, util.        4,344 um2, 51%          4,341 um2, 51%
 static IR drop, VDD and VSS, placed not solved              0.33%, 0.34%
 sign-off setup at SS, function      -49.1 ps                -5.4 ps
-sign-off hold, worst mode, corner   -11.6 ps (shift, FF)    +8.5 ps (function, FF)
+sign-off hold, worst mode, corner   -11.6 ps (shift, FF)    met, +8.5 ps at FF
 sign-off IR drop, VDD and VSS       1.77%, 0.95%            not yet read
 flop clock pin slew at TT           63.6 ps, 5 pins over    43.9 ps
 sign-off routing                    1 short on M4           passed
@@ -190,12 +190,13 @@ Not done
 --------
 
 - The full ``signoff run`` of the rebuild (output in ``build/signoff/sau_bank``) was still
-  running when this was written. Lock, placement, grid, size, structure, design, crossings and
-  lvs had passed, and routing found no violation (it failed only on the stale pending row,
-  which is now removed). Its timing reports at SS, TT and FF of both modes were written,
-  except hold in shift at FF. The figures above marked sign-off come from those
-  reports. Its verdict, the IR drop, power, bench, gate-level simulation, mutants and drc were
-  not yet read.
+  running when this was written. Lock, placement, grid, size, structure, design, crossings,
+  lvs, macros, parasitics, electrical and corners had passed, and routing found no violation
+  (it failed only on the stale pending row, which is now removed). Slack passed 34 of its 36
+  items: every hold check of both modes is met, and setup at SS in function misses on
+  ``rst_n`` into ``evt_conflict`` (-5.4 ps) and on two eviction outputs (-0.6 ps in all). Its
+  verdict, clocks, the IR drop, power, bench, gate-level simulation, mutants and drc were not yet
+  read.
 - The sign-off was run without ``--record``, so ``runs/signoff.csv`` holds no row of it.
 - A grid with straps at 2.7 um, which the drop after the tree asks for, has not been placed,
   routed or signed off.
