@@ -160,7 +160,7 @@ cell area with macros, util.        4,344 um2, 51%          4,341 um2, 51%
 static IR drop, VDD and VSS, placed not solved              0.33%, 0.34%
 sign-off setup at SS, function      -49.1 ps                -5.4 ps
 sign-off hold, worst mode, corner   -11.6 ps (shift, FF)    met, +8.5 ps at FF
-sign-off IR drop, VDD and VSS       1.77%, 0.95%            not yet read
+sign-off IR drop, VDD and VSS       1.77%, 0.95%            0.49%, 0.62%
 flop clock pin slew at TT           63.6 ps, 5 pins over    43.9 ps
 sign-off routing                    1 short on M4           passed
 =================================== ======================= =======================
@@ -183,7 +183,8 @@ instance power matched by name, gave 0.55% and 0.49% on VDD and 0.68% and 0.65% 
 spot is the macro clock buffer of the first data pair (``macro_clkbuf_2``, a BUFx16f that drives
 four macro clock pins, about 50 uW) at (63.0, 35.6) um, in the first row above the channel,
 between two straps 5.4 um apart. The earlier layout had 0.54% there, below its tag macros'
-1.77%. With the tree stage's grid rebuilt in a trial session, straps at 2.7 um (and 1.08 um over
+1.77%. The rebuild's sign-off then read 0.49% on VDD and 0.62% on VSS there, against 0.6%.
+With the tree stage's grid rebuilt in a trial session, straps at 2.7 um (and 1.08 um over
 the tag macros) gave 0.25% and 0.29%. That grid has not been placed or routed.
 
 Not done
@@ -191,12 +192,12 @@ Not done
 
 - The full ``signoff run`` of the rebuild (output in ``build/signoff/sau_bank``) was still
   running when this was written. Lock, placement, grid, size, structure, design, crossings,
-  lvs, macros, parasitics, electrical and corners had passed, and routing found no violation
+  lvs, macros, parasitics, electrical, corners, equiv, power and rtl had passed, and routing found no violation
   (it failed only on the stale pending row, which is now removed). Slack passed 34 of its 36
   items: every hold check of both modes is met, and setup at SS in function misses on
   ``rst_n`` into ``evt_conflict`` (-5.4 ps) and on two eviction outputs (-0.6 ps in all). Its
-  verdict, clocks, the IR drop, power, bench, gate-level simulation, mutants and drc were not yet
-  read.
+  IR drop misses on VSS (0.62%). Its verdict, clocks, bench, gate-level simulation, mutants and
+  drc were not yet read.
 - The sign-off was run without ``--record``, so ``runs/signoff.csv`` holds no row of it.
 - A grid with straps at 2.7 um, which the drop after the tree asks for, has not been placed,
   routed or signed off.
