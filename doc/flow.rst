@@ -135,7 +135,8 @@ Every level has M1 and M2 rails on its rows.
 ======== ============================================================= ===========
 level    straps                                                        supply pins
 ======== ============================================================= ===========
-bank     M5 of 0.12 um at 5.4 um, and a macro grid to the macros' M4   M5
+bank     M5 of 0.12 um at 5.4 um and at 1.08 um over the tag macros,   M5
+         and a macro grid to the macros' M4
 ingress  M5 and M6 at 5.4 um                                           M6
 top      M5 in channels and band, M6 and M7 at 10.8 um, M8 and M9 of   M9
          1.6 um at 25 um
@@ -228,14 +229,23 @@ buffers at the root so that the registers behind the clock gates and the free on
 together. No dummy loads are used, because the builder picks an RVT inverter for them and then
 fails to find its master when two corners are loaded (CTS-0118).
 
+The builder sizes its buffers to the Liberty slew limit, while sign-off holds every clock pin to
+60 ps at the typical corner. Where a level sets ``clock_leaf_slew`` (the bank, 40 ps), each
+buffer whose flops or clock gates see more at SS on placement parasitics is upsized through
+``clock_leaf_sizes``, up to BUFx24. In the bank's layout of ``route-bank`` one BUFx8 leaf of 20
+flops spread over 80 um reached 64 ps at the typical corner after routing, where placement
+parasitics had shown 66 ps at SS. The step runs before the macro buffers are hung, so a leaf that
+also feeds one of them is sized without that load.
+
 The register-file macros' ``rclk`` and ``wclk`` pins are taken off the clock net before the tree
 is built, so that the builder gives them no tree of their own. Afterwards each pin channel of a
 macro pair gets one BUFx16f (four clock pins of about 25 fF each), placed at the pins and fed
 from a net of the ungated register tree. The script tries the nets within 90 um whose driver
 arrives nearest the target, with the others connected, in two passes, and keeps the one that
 brings the pins closest to the registers' mean arrival less 60 ps at SS. Only nets reached from
-the pins' own clock net through buffers are taken, never a gated branch. In the bank the target
-was 239 ps against a mean of 299 ps, and the six channels came within 0.4 to 23 ps of it.
+the pins' own clock net through buffers are taken, never a gated branch. In the bank's rebuild
+of ``bank-close`` the target was 196 ps against a mean of 256 ps, and the six channels came
+within 7 to 24 ps of it.
 
 The chains are stitched after the port buffers went in, so each ``scan_in`` pin drives the first
 flop of its chain directly, across the level. The stage puts a buffer at each of these pins, so
@@ -276,7 +286,9 @@ the builder, timed at SS with placement parasitics:
 Once the tree and the macro buffers are legalized, the SDC is read again with
 ``::clock_tree_built`` set, so that the port delays count from the registers' mean arrival.
 Setup is then repaired at SS with a margin of 20 ps, and hold at SS and FF with 10 ps, without
-giving up setup, followed by detailed placement.
+giving up setup, followed by detailed placement. The bank keeps 10 ps of setup slack through
+each hold repair (``hold_setup_margin``). In ``route-bank`` the hold buffers there had spent the
+setup slack of ``rst_n`` into the port flops, and routing then took 8 ps more.
 
 Routing and fill
 ----------------
@@ -289,8 +301,11 @@ this stage is safe, though: on the routed ingress, extraction read the slew at t
 long nets up to 38% above the global-route estimate (median 6% over the pins above 150 ps), with
 the same driver slew and nearly the same capacitance, so the difference lies in the resistance
 of the wires as routed. A fifth would still have missed 7 of the 20 pins over the limit. The
-slew is therefore repaired again on the extracted parasitics in the ``eco`` stage. The kit's technology LEF has no antenna rules, so ``check_antennas`` runs and finds nothing to
-repair.
+slew is therefore repaired again on the extracted parasitics in the ``eco`` stage. Where a level
+sets ``drv_after_timing`` (the bank), design rules are repaired once more after the timing
+repair, since setup repair had moved loads on a write net from the sum register to the data
+macros and left it at 341 ps of slew. The kit's technology LEF has no antenna rules, so
+``check_antennas`` runs and finds nothing to repair.
 
 The SDC picks the register nearest the mean clock arrival as the reference of every port delay
 when it is read. The global route and final stages therefore read it only once they have the
@@ -353,6 +368,10 @@ level            stage     setup SS     hold SS        hold FF        overflow  
 bank             groute    -18.3        -1.6           +0.1           0
 bank             droute                                                              1
 bank             final     -43.9        -11.8          -6.3                          1
+bank, rebuilt    cts       +6.6         +15.4          +8.6
+bank, rebuilt    groute    +1.3         +18.5          +9.3           0
+bank, rebuilt    droute                                                              0
+bank, rebuilt    final     -6.3         +28.1          +8.5                          0
 ingress          cts       -13.2        +2.3           -11.4
 ingress          groute    -13.2        -10.1          -15.7          0
 ingress          droute                                                              0
@@ -366,13 +385,14 @@ ingress, rebuilt final     -25.4        -11.7          -9.8                     
 Bank
 ~~~~
 
-The figures are from the rebuild at commit ``cf7516e`` (``runs/route-bank.rst``). Global routing
-ends with no overflow once the pin channels hold no rows and the die is sized for the routed
-area. Every miss left after routing is a port path. The scan inputs are timed in function with
-the links' budget into the scan input of each chain's first flop, which ``scan_en`` deselects,
-so the hold repair found no room there (setup -43.9 ps from ``scan_in[1]``, hold -6.3 ps at FF
-from ``scan_in[0]``). ``rst_n`` misses setup by 10.3 ps into ``port_valid``. The detailed router
-leaves one violation at a pin of data macro 2, beside the macro's M4 supply pins.
+The figures are from the rebuild at commit ``8850a86`` (``runs/bank-close.rst``). The layout
+before it (commit ``cf7516e``, ``runs/route-bank.rst``) missed setup by 43.9 ps at SS from
+``scan_in[1]``, which the function SDC then timed with the links' budget, and hold by 6.3 ps at
+FF. With the scan ports' own budget, the leaves that arrived late upsized and 10 ps of setup kept
+through hold repair, hold is met at both corners and global routing ends with no overflow. The
+misses left are port paths at SS: ``rst_n`` into ``evt_conflict`` (-6.3 ps in the final report,
+-5.4 ps at sign-off) and two eviction outputs at sign-off (-0.6 and -0.3 ps). The detailed router
+ended with no violation after 64 passes, which took 2 h 36 min, an hour of it in the 60th pass.
 
 Ingress
 ~~~~~~~
@@ -414,9 +434,10 @@ bank        20 sinks, 30 um   275 to 326             -99.7                  -44.
 =========== ================= ====================== ====================== ===================
 
 The bank's settings now take 20 sinks within 30 um, since the bank must be rebuilt anyway. The
-ingress keeps 16 within 20 um, which its routed database was built with. The clock pin slew of
-the wider clusters has not been measured yet (the old tree reached 90 ps at SS in the bank and
-52 ps in the ingress).
+ingress keeps 16 within 20 um, which its routed database was built with. The routed bank of
+``route-bank`` reached 63.6 ps at the typical corner on five flops of one wide leaf. With the leaf
+sizing the rebuild's flops see at most 43.9 ps there at sign-off. The macros' clock pins, which
+that check does not count, see up to 68 ps (70 ps before). The ingress reached 52 ps at SS.
 
 Top level after placement
 -------------------------
@@ -512,25 +533,24 @@ without missing cells or orphans.
 Open items
 ----------
 
-- The scan ports need their own budget in function: the whole period, since ``scan_en`` holds
-  every scan input deselected, with hold repaired in shift, which the flow does not time yet.
-- The bank's static IR drop (1.77% on VDD at the tag macros, against 0.6%) needs denser M5
-  straps over the macros.
+- The top's detailed route needs about 19 GB and 51 minutes a pass at four threads, and its
+  first pass left 9,043 violations (``runs/route-top.rst``). The partitions' LEF views carry
+  15,000 (bank) and 27,000 (ingress) obstruction shapes on M1 to M6; views with one obstruction a
+  layer (``write_abstract_lef -bloat_occupied_layers``) may cut both, but move every top stage.
+  GDS, flat timing, flat skew, the IR sum, the scan shift simulation and ``make signoff`` wait
+  for the routed top.
 - The repair stage stops when the detailed router finds a pin without an access point
   (DRT-1231, seen on the rebuilt ingress on a flop that the stage had not touched). It should
-  destroy that net's wires and route again. On the ingress its router also keeps about 520
-  spacing violations on M1 and M2 that it did not report when it first routed the layout.
-- The netlist carries source-line attributes, so a change to an RTL comment rebuilds every
-  stage of the levels that read it.
+  destroy that net's wires and route again. Until it does, ``make ingress-final`` stops there.
+  On the ingress its router also keeps about 520 spacing violations on M1 and M2 that it did not
+  report when it first routed the layout.
 - The rebuilt ingress (``runs/ingress-close.rst``) misses setup by 25.4 ps on ``rst_n`` into
   the link credit flops, whose path got longer in the new placement, and by 19.8 ps on
   ``in_valid`` into the skid. Its hold misses at FF (-9.8 ps) wait for the repair stage.
-- The top's tree, routing and GDS on the routed partitions' views. On the views of the bank's
-  first routed layout, its global route took 34 minutes to clear the overflow over the ingress.
-- The top's tree cannot feed the partitions early enough. Their views put the flops 245 ps
-  (bank) and 299 ps (ingress) behind the clk pin, and the top's own registers arrive at 379 ps
-  on average, so a partition's pin would need its clock by 134 ps or 80 ps. The earliest nets of
-  the tree near the pins give 159 to 228 ps, which leaves the banks' flops 25 to 77 ps and the
-  ingress's 147 ps after the top's registers (tree stage at commit ``958ab91``). The top's own
-  tree must be delayed at its root by about 150 ps, with the partitions fed ahead of that delay.
-- ``cts.tcl`` still passes an obsolete ``-balance_levels`` flag, which only warns.
+- The rebuilt bank (``runs/bank-close.rst``) misses setup by 5.4 ps from ``rst_n`` and IR drop
+  on VSS by 0.02 points at a macro clock buffer. Its ``rst_n`` now counts on the top holding the
+  reset 30 ps past the clock in shift, which the top's SDC does not give yet.
+- The top ran on the bank of ``route-bank`` and the ingress of ``e03df73``, not on the rebuilt
+  ones.
+- The top's ``backend.tcl`` keeps a fill list that only the old detailed-route stage used; it
+  goes with the next change that rebuilds the top's backend stages anyway.
