@@ -14,24 +14,19 @@ the north edge, and the top's own logic east of it.
 
 ## Status
 
-The RTL is frozen (commit `8efd024`, runs/index.rst). The bank now routes: its pin channels
-carry only wires and its die is sized for the routed area (176 x 49.95 um, runs/route-bank.rst).
-The bank and the ingress have been routed to GDS, and the routed bank has been through the full
-`signoff run` (22 checks pass, among them drc, lvs, equivalence and gate-level simulation). The
-top has been placed and its tree built on the routed bank's views, but not routed. The design is
-**not signed off**. Each figure below names the run that made it; the table was last brought up
-to date at commit `47105e1`.
+The RTL is frozen (commit `8efd024`, runs/index.rst). The bank and the ingress have been routed
+to GDS and through the full `signoff run`; neither passes yet. The top now feeds each partition
+from a delay chain at its clock port, so the partitions' flops arrive within 10.4 ps of the top's
+registers, and its global route ends with no overflow and no timing miss (runs/route-top.rst).
+Its detailed route needs about 19 GB and 51 minutes a pass at four threads and had not ended
+when this was written, so the top has no GDS and no sign-off run yet. The design is **not
+signed off**. Each figure below names the run that made it; the table was last brought up to
+date at commit `9923746`.
 
 Open:
-- Sign-off of every level, with each miss in signoff/pending: the bank's IR drop at its tag
-  macros (1.77% on VDD against 0.6%), its scan ports timed in function with the links' budget,
-  clock pin slew at TT on five pins and one router short at a macro pin; the ingress's port paths
-  and slew; the top.
-- The top's tree must be delayed at its root so that the partitions' clock pins can be fed ahead
-  of it (the ingress's flops now arrive 147 ps after the top's registers), then its routing and
-  GDS, flat timing, flat skew, the IR sum, the scan shift simulation through every chain and
-  `make signoff`.
-- A repair stage on the routed database (a first attempt broke the routing of untouched nets).
+- The top's detailed route, GDS and full sign-off; then flat timing, flat skew, the IR sum, the
+  scan shift simulation through every chain and `make signoff`, which need the routed top.
+- Sign-off of the partitions, with each miss in signoff/pending.
 - The ECO revision.
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
 
@@ -40,16 +35,16 @@ Open:
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 (bound by the busy bank's one update a cycle) | bench `test=skewed` (runs/function.rst) |
 | core clock, 1.176 ns at SS (0.63 V, 100 C), placed | setup met | WNS -26 ps bank, -41 ps ingress, +189 ps top; ideal clocks, estimates | runs/place-depth12.rst |
-| core clock, routed | setup met | bank -43.9 ps (a scan input timed in function; -10.3 ps on `rst_n`); ingress -8.4 ps | runs/route-bank.rst, runs/route-first.rst |
-| hold at SS and FF | met | bank -11.8 ps SS, -6.3 ps FF (scan inputs); ingress -12.1 ps SS, -18.2 ps FF | runs/route-bank.rst, runs/route-first.rst |
+| core clock, routed | setup met | bank -6.3 ps at the final stage, -5.4 ps in sign-off (`rst_n`); ingress -25.4 ps (`rst_n` into the link credits); top +42.4 ps at global route, not yet detail-routed | runs/bank-close.rst, runs/ingress-close.rst, runs/route-top.rst |
+| hold at SS and FF | met | bank +28.1 ps SS, +8.5 ps FF; ingress -11.7 ps SS, -9.8 ps FF (skid inputs); top +11.6 ps SS, +10.0 ps FF at global route | runs/bank-close.rst, runs/ingress-close.rst, runs/route-top.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | constraints/ |
-| utilization of bank and ingress | 52% | bank 51% routed; ingress 55% routed | runs/route-bank.rst, runs/route-first.rst |
+| utilization of bank and ingress | 52% | bank 51% routed; ingress 55% routed | runs/bank-close.rst, runs/route-first.rst |
 | top channels | at most 12 um | at most 11.97 um | runs/place-depth12.rst |
 | outline | about 2:1, long edge north | 368.32 x 190.62 um (1.93:1), from the partitions at 52% and 12 um channels; proposed for the limits | top floorplan at commit `ba2c9c1` (doc/specification.rst) |
 | cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | runs/place-depth12.rst |
 | SLVT share | at most 32% | 10.1% of the unit's cells at placement | runs/place-depth12.rst |
-| core skew across the hierarchy | at most 100 ps | open: at the top's tree the ingress's flops arrive 147 ps after the top's registers (estimate from the views) | doc/flow.rst (open items) |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 1.77% VDD, 0.95% VSS at the tag macros; ingress and top open | runs/index.rst (bank sign-off) |
+| core skew across the hierarchy | at most 100 ps | open: the partitions' flops arrive -3.5 to +10.4 ps from the top's registers' mean (tree stage, estimate from the views); flat skew waits for the routed top | runs/route-top.rst |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.62% VSS at a macro clock buffer; ingress 0.20% (layout of `e03df73`); top open | runs/bank-close.rst, runs/index.rst |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
 | sign-off (`signoff run`) | SIGNOFF PASS at every level | bank routed: SIGNOFF FAIL with 22 checks passing (drc, lvs, equivalence, gate-level simulation 24 of 24, mutants among them), open slack, clocks, routing, IR; ingress routed: setup, hold, slew open; top not run | runs/index.rst, runs/route-first.rst, signoff/pending |
@@ -84,6 +79,9 @@ needs `rumur`, which it installs through apt when it is missing.
 | `make model` | both Murphi models (outside CI) |
 | `make flow-place` | every level through placement; `make bank-place` and so on for one level |
 | `make flow-check` | the floorplan and scan check on every placed level |
+| `make flow-final` | every level to its routed database and GDS; `make bank-final` and so on for one level |
+| `make bank-abstract ingress-abstract` | the partitions' views for the top (LEF, and Liberty at each corner in a session of its own) |
+| `make signoff` | every level to GDS from the committed files, `signoff run` on each, and the project's own checks (flat timing and skew, targets and IR sum, scan shift simulation, four-state reset) |
 
 Results go to `build/`, which may be a link to a cache folder. Every result is rebuilt from the
 committed files.
