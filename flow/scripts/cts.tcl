@@ -303,10 +303,11 @@ proc tree_candidates {net {skip {^(clock_delay|reset_clkbuf)_}}} {
   return $found
 }
 
-# Hangs a late branch on an earlier net within reach, the one that brings its registers' mean
-# closest to the target. The two best guesses are each timed, and the branch stays where it was
-# unless one of them does better.
-proc advance_branch {root_pin sinks target candidates} {
+# Hangs a branch on the net within reach that brings its registers' mean closest to the target:
+# a late branch only on an earlier net (tries 2), a reset leaf on any net of its own domain
+# (tries 3). The best guesses are each timed, and the branch stays where it was unless one of
+# them does better.
+proc move_branch {root_pin sinks target candidates tries earlier_only} {
   global clock_branch_reach dbu
   set here [mean_arrival $sinks]
   set insertion [expr {$here - [clock_arrival [iterm_pin $root_pin]]}]
@@ -316,46 +317,12 @@ proc advance_branch {root_pin sinks target candidates} {
     lassign $candidate net x y arrival
     set distance [expr {abs($x - double($px) / $dbu) + abs($y - double($py) / $dbu)}]
     set guess [expr {$arrival + 0.25 * $distance + $insertion}]
-    if {$distance > $clock_branch_reach || $guess >= $here} continue
+    if {$distance > $clock_branch_reach || ($earlier_only && $guess >= $here)} continue
     lappend guesses [list [expr {abs($guess - $target)}] $net]
   }
   set best [$root_pin getNet]
   set best_error [expr {abs($here - $target)}]
-  foreach guess [lrange [lsort -real -index 0 $guesses] 0 1] {
-    set net [lindex $guess 1]
-    $root_pin disconnect
-    $root_pin connect $net
-    estimate_parasitics -placement
-    set error [expr {abs([mean_arrival $sinks] - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  $root_pin disconnect
-  $root_pin connect $best
-  estimate_parasitics -placement
-}
-
-# Hangs a reset leaf on the net of its own clock domain that brings its registers closest to the
-# target, earlier or later. The three best guesses are each timed, and the leaf stays where it
-# was unless one of them does better.
-proc hang_branch {root_pin sinks target candidates} {
-  global clock_branch_reach dbu
-  set here [mean_arrival $sinks]
-  set insertion [expr {$here - [clock_arrival [iterm_pin $root_pin]]}]
-  lassign [[$root_pin getInst] getLocation] px py
-  set guesses {}
-  foreach candidate $candidates {
-    lassign $candidate net x y arrival
-    set distance [expr {abs($x - double($px) / $dbu) + abs($y - double($py) / $dbu)}]
-    if {$distance > $clock_branch_reach} continue
-    set guess [expr {$arrival + 0.25 * $distance + $insertion}]
-    lappend guesses [list [expr {abs($guess - $target)}] $net]
-  }
-  set best [$root_pin getNet]
-  set best_error [expr {abs($here - $target)}]
-  foreach guess [lrange [lsort -real -index 0 $guesses] 0 2] {
+  foreach guess [lrange [lsort -real -index 0 $guesses] 0 [expr {$tries - 1}]] {
     set net [lindex $guess 1]
     if {$net eq $best} continue
     $root_pin disconnect
@@ -513,7 +480,7 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   foreach branch $branches {
     lassign $branch root_pin sinks
     if {[mean_arrival $sinks] - $target > $clock_branch_tolerance} {
-      advance_branch $root_pin $sinks $target [tree_candidates $clock_root_net]
+      move_branch $root_pin $sinks $target [tree_candidates $clock_root_net] 2 1
     }
   }
   estimate_parasitics -placement
@@ -565,8 +532,8 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   # half a step or more gets delay cells.
   foreach branch $reset_branches {
     lassign $branch root_pin sinks target
-    hang_branch $root_pin $sinks $target \
-      [tree_candidates [domain_root [$root_pin getNet]] {^reset_clkbuf_}]
+    move_branch $root_pin $sinks $target \
+      [tree_candidates [domain_root [$root_pin getNet]] {^reset_clkbuf_}] 3 0
   }
   report_branches $reset_branches "reset, hung" $all_sinks
   set cells [delay_branches $reset_branches]
