@@ -25,6 +25,12 @@ route-bank (final)           cf7516e   bank     final      -43.9      -64.0  -6.
 top on routed views          8e21164   top      place      +51.5      0      n/a        n/a   n/a   n/a
 top on routed views          958ab91   top      cts        +21.7      0      +6.2 FF    n/a   n/a   n/a
 top on routed views          958ab91   top      groute     n/a        n/a    n/a        0     n/a   n/a
+bank-close                   8850a86   bank     cts        +6.6       n/a    +8.6 FF    n/a   n/a   n/a
+bank-close                   8850a86   bank     groute     +1.3       n/a    +9.3 FF    0     n/a   n/a
+bank-close                   8850a86   bank     final      -6.3       n/a    +8.5 FF    0     0     4,341, 51%
+ingress-close                6ec9123   ingress  cts        -25.6      -377   -12.6 FF   n/a   n/a   n/a
+ingress-close                6ec9123   ingress  groute     -27.5      -341   -10.3 FF   0     n/a   n/a, 55%
+ingress-close                6ec9123   ingress  final      -25.4      -380   -9.8 FF    0     0     n/a
 route-top (chain, band)      c5a9ea7   top      place      +167.0     0      n/a        n/a   n/a   45,343, n/a
 route-top (chain, band)      c5a9ea7   top      cts        +99.5      0      +8.0 FF    n/a   n/a   n/a
 route-top (chain, band)      c5a9ea7   top      groute     +42.4      0      +10.0 FF   0     n/a   n/a
@@ -36,7 +42,9 @@ The DRC column is the router's own count; sign-off's DRC passed on the routed in
 placer reports, macros included; the top's includes its partitions. The routed bank's router count
 is the one violation left after 64 passes; the top's is the count after the router's first pass.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
-``route-bank.rst``, ``route-top.rst``.
+``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
+``repair-stage.rst``, ``route-top.rst``. The ``ingress-close`` final row is the layout without
+the repair stage, which stopped on that layout (DRT-1231).
 
 The top's rows rest on the partitions' views, so they are estimates: the ``top on routed views``
 rows on the bank routed at ``cf7516e`` and the ingress of ``route-first``, the ``route-top`` rows

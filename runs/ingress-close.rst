@@ -1,8 +1,8 @@
 Closing the ingress
 ===================
 
-The ingress rebuilt from synthesis on this branch (the netlist without its source-line
-attributes, commit ``81fcad3``), with the fixes below, in ``/var/cache/sau-build/h-ingress2``.
+The ingress rebuilt from synthesis at commit ``6ec9123`` (the netlist without its source-line
+attributes, commit ``81fcad3``), with the fixes below, in a build folder of its own.
 Every run used four threads.
 
 Changes
@@ -137,8 +137,7 @@ Sign-off
 --------
 
 ``signoff run signoff/sau_ingress.toml -j 4 --out build/signoff/sau_ingress`` was started at
-21:04 on that layout and had not ended when this record was written. Its folder is
-``/var/cache/sau-build/h-ingress2/signoff/sau_ingress``. By 21:42 lock, placement, grid, size,
+21:04 on that layout, in the rebuild's own build folder, and stopped unfinished. By 21:42 lock, placement, grid, size,
 structure, design, lvs, crossings, routing, parasitics and corners had passed. Electrical passed
 every item of its own and failed only because ``signoff/pending`` still held a row for it, which
 is now removed. Slack is open with the figures below, and the rest was still running:

@@ -79,7 +79,7 @@ The shift mode is not timed by the stage, so its hold misses stay as they were.
 Bank
 ----
 
-The routed bank of commit ``cf7516e`` (``/var/cache/sau-build/flow/sau_bank/13_droute.odb``),
+The routed bank of commit ``cf7516e`` (a copy of its ``13_droute.odb``),
 then ``final.tcl`` on the result and ``signoff run signoff/sau_bank.toml -j 4 --only`` lvs,
 timing and drc, each into its own folder (``build/signoff/eco-bank-lvs`` and so on).
 
@@ -109,8 +109,8 @@ violations of the clock net ``delaynet_4_core_clk`` near (87.6, 35.7) um.
 Ingress
 -------
 
-The routed ingress of commit ``e03df73`` (``/var/cache/sau-build/h-ingress``), timed with the
-link hold budget of this branch. The stage's own figures, from its extraction before the repair
+The routed ingress of commit ``e03df73`` (a copy of its build folder), timed with the
+link hold budget of commit ``8c9e92e``. The stage's own figures, from its extraction before the repair
 and its timing after it, before the reroute:
 
 ================================ ===================== =====================
