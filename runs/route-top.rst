@@ -96,5 +96,20 @@ whenever less than 2 GB was free. Its first pass took 51 minutes and peaked at 1
     eolKeepOut           0   1608      0    193      0    459      0    141      0     22      0     11
     Total wire length = 680634 um.
 
-Its second pass ran at about the same pace, 10% in four and a half minutes, so the route had not
-ended when this record was written, and the top has no GDS from this pass.
+The passes then went::
+
+    pass   violations   elapsed
+    0      9,043        51 min
+    1      1,080        about 45 min
+    2      658          about 35 min
+    3      86           5 min
+    4      80           2 min
+    5      80           under 1 min
+    6      79           12 min (stubborn tiles)
+    7      79           under 1 min
+
+With a 12 minute pass every other pass and no progress, the 64 passes that the stage allowed
+would have taken about five more hours, so the run was stopped after pass 8 had begun, and
+nothing of it was saved. The stage now ends after five passes (commit ``4f16a76``) and was
+started again from the global route's database at four threads; it had not ended when this
+record was written, so the top still has no GDS and no sign-off run.
