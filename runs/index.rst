@@ -34,13 +34,14 @@ ingress-close                6ec9123   ingress  final      -25.4      -380   -9.
 route-top (chain, band)      c5a9ea7   top      place      +167.0     0      n/a        n/a   n/a   45,343, n/a
 route-top (chain, band)      c5a9ea7   top      cts        +99.5      0      +8.0 FF    n/a   n/a   n/a
 route-top (chain, band)      c5a9ea7   top      groute     +42.4      0      +10.0 FF   0     n/a   n/a
-route-top (chain, band)      63cb163   top      droute     n/a        n/a    n/a        n/a   9,043 n/a
+route-top (chain, band)      63cb163   top      droute     n/a        n/a    n/a        n/a   79    n/a, stopped
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
 (``route-first``) and on the routed bank (below). Areas are the placed cell area that the detailed
 placer reports, macros included; the top's includes its partitions. The routed bank's router count
-is the one violation left after 64 passes; the top's is the count after the router's first pass.
+is the one violation left after 64 passes; the top's is the count when its router was stopped
+after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
 ``repair-stage.rst``, ``route-top.rst``. The ``ingress-close`` final row is the layout without
