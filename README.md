@@ -18,10 +18,12 @@ The RTL is frozen (commit `8efd024`, runs/index.rst). The bank and the ingress h
 to GDS and through the full `signoff run`; neither passes yet. The top now feeds each partition
 from a delay chain at its clock port, so the partitions' flops arrive within 10.4 ps of the top's
 registers, and its global route ends with no overflow and no timing miss (runs/route-top.rst).
-Its detailed route needs about 19 GB and 51 minutes a pass at four threads and had not ended
-when this was written, so the top has no GDS and no sign-off run yet. The design is **not
-signed off**. Each figure below names the run that made it; the table was last brought up to
-date at commit `9923746`.
+Its detailed route needs about 19 GB and up to 51 minutes a pass at four threads. The first full
+run went from 9,043 to 79 violations in eight passes and then stopped making progress, so it
+was stopped. The stage now ends after five passes, and its rerun had not ended when this was
+written, so the top has no GDS and no sign-off run yet. The rebuilt partitions' full sign-off
+runs had not ended either. The design is **not signed off**. Each figure below names the run
+that made it; the table was last brought up to date at commit `bd4a355`.
 
 Open:
 - The top's detailed route, GDS and full sign-off; then flat timing, flat skew, the IR sum, the
