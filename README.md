@@ -28,7 +28,12 @@ that made it; the table was last brought up to date at commit `bd4a355`.
 Open:
 - The top's detailed route, GDS and full sign-off; then flat timing, flat skew, the IR sum, the
   scan shift simulation through every chain and `make signoff`, which need the routed top.
-- Sign-off of the partitions, with each miss in signoff/pending.
+- Sign-off of the partitions, with each miss in signoff/pending: the rebuilt bank misses setup
+  by 5.4 ps and VSS IR drop by 0.02 points, the rebuilt ingress setup by 25.4 ps and hold by
+  9.8 ps at FF (runs/bank-close.rst, runs/ingress-close.rst).
+- The repair stage on the routed layout (runs/repair-stage.rst) stops on the rebuilt ingress
+  when the router meets a pin without an access point (DRT-1231), so `make ingress-final` stops
+  there; the ingress's final database was made from its detailed route by hand.
 - The ECO revision.
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
 
