@@ -25,6 +25,24 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout; the RTL declares the ports and ties scan_out low"
 
 # A port path takes at most 15% of the period inside the ingress, and the outside the other 85%.
+# Inputs from the banks' link registers and the top's own count on the 30 ps that those hold
+# their data, as the bank's link inputs do.
+[[timing.port]]
+name = ["upd*_credit", "ctl_done", "evt_*"]
+modes = ["func"]
+input_ns = [0.03, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["upd*_credit", "ctl_done", "evt_*"]
+modes = ["shift"]
+input_ns = [0.03, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
