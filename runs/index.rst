@@ -84,6 +84,28 @@ at a macro pin, and IR drop at the tag macros (1.77% on VDD against 0.6%). ``--o
 after the shift SDC gained the link budget (``build/signoff/sau_bank-slack``) gives setup -49.1
 ps and hold -7.5 ps.
 
+Sign-off of the rebuilt partitions
+----------------------------------
+
+The first full runs on the rebuilt bank (``bank-close``) and ingress (``ingress-close``) stopped
+unfinished. Both were started again at three jobs each, the bank from the checkout of commit
+``5fa0acd`` and the ingress from that of ``c85fb0a``, on the same layouts. Neither had ended when
+this record was written. What had passed by then:
+
+========= ======================================================= ==============================
+level     passed                                                  open so far
+========= ======================================================= ==============================
+bank      lock, placement, grid, size, structure, design, lvs,    slack: setup -5.4 ps (``rst_n``
+          parasitics, electrical, corners, crossings, power,      into ``evt_conflict``), output
+          routing, equivalence, macros                            setup -0.6 ps (``evict_mask``)
+ingress   lock, placement, size, structure, design, crossings,    slack (``runs/ingress-close.rst``)
+          lvs, grid, routing, parasitics, electrical, corners,
+          power
+========= ======================================================= ==============================
+
+The ingress's run read the sign-off configuration from before commit ``52d5a63``, so its sdc
+check will fail the 26 link inputs whose 30 ps budget that commit declares.
+
 RTL freeze
 ----------
 
