@@ -89,7 +89,7 @@ Sign-off of the rebuilt partitions
 
 The first full runs on the rebuilt bank (``bank-close``) and ingress (``ingress-close``) stopped
 unfinished. Both were started again at three jobs each, the bank from the checkout of commit
-``5fa0acd`` and the ingress from that of ``c85fb0a``, on the same layouts. Neither had ended when
+``efd9540`` and the ingress from that of ``4154675``, on the same layouts. Neither had ended when
 this record was written. What had passed by then:
 
 ========= ======================================================= ==============================
