@@ -97,7 +97,8 @@ level     passed                                                  open so far
 ========= ======================================================= ==============================
 bank      lock, placement, grid, size, structure, design, lvs,    slack: setup -5.4 ps (``rst_n``
           parasitics, electrical, corners, crossings, power,      into ``evt_conflict``), output
-          routing, equivalence, macros                            setup -0.6 ps (``evict_mask``)
+          routing, equivalence, macros                            setup -0.6 ps (``evict_mask``);
+                                                                  IR drop, one rail of two
 ingress   lock, placement, size, structure, design, crossings,    slack (``runs/ingress-close.rst``)
           lvs, grid, routing, parasitics, electrical, corners,
           power
