@@ -88,24 +88,27 @@ Sign-off of the rebuilt partitions
 ----------------------------------
 
 The first full runs on the rebuilt bank (``bank-close``) and ingress (``ingress-close``) stopped
-unfinished. Both were started again at three jobs each, the bank from the checkout of commit
-``efd9540`` and the ingress from that of ``4154675``, on the same layouts. Neither had ended when
-this record was written. What had passed by then:
+unfinished. Both were run again at three jobs each, the bank from the checkout of commit
+``efd9540`` and the ingress from that of ``4154675``, on the same layouts (about 75 minutes
+each)::
 
-========= ======================================================= ==============================
-level     passed                                                  open so far
-========= ======================================================= ==============================
-bank      lock, placement, grid, size, structure, design, lvs,    slack: setup -5.4 ps (``rst_n``
-          parasitics, electrical, corners, crossings, power,      into ``evt_conflict``), output
-          routing, equivalence, macros                            setup -0.6 ps (``evict_mask``);
-                                                                  IR drop, one rail of two
-ingress   lock, placement, size, structure, design, crossings,    slack (``runs/ingress-close.rst``)
-          lvs, grid, routing, parasitics, electrical, corners,
-          power
-========= ======================================================= ==============================
+    SIGNOFF FAIL sau_bank (not signed off): 25 passed; failed: record; open: ir, slack
+    SIGNOFF FAIL sau_ingress (not signed off): 24 passed; failed: sdc; open: slack, record
 
-The ingress's run read the sign-off configuration from before commit ``52d5a63``, so its sdc
-check will fail the 26 link inputs whose 30 ps budget that commit declares.
+========= ============================================================================
+level     misses
+========= ============================================================================
+bank      setup -5.4 ps at SS (``rst_n`` into ``evt_conflict``), output setup -0.6 ps
+          (``evict_mask[4]``); IR drop on VSS 0.616% against 0.6% at ``macro_clkbuf_2``;
+          ``record``: ``runs/signoff.csv`` still holds the run of ``cf7516e`` (setup
+          -49.1 ps), since this run was not recorded
+ingress   slack (``runs/ingress-close.rst``); ``sdc``: the 26 link inputs with their 30 ps
+          budget, which the configuration declares only from commit ``52d5a63`` on, after
+          this run had read it
+========= ============================================================================
+
+Every other check passed, drc, lvs, equivalence, gate-level simulation, bench, coverage,
+mutants and clocks among them, and on the ingress IR drop too.
 
 RTL freeze
 ----------

@@ -22,7 +22,7 @@ Its detailed route needs about 19 GB and up to 51 minutes a pass at four threads
 run went from 9,043 to 79 violations in eight passes and then stopped making progress, so it
 was stopped. The stage now ends after five passes, and its rerun had not ended when this was
 written, so the top has no GDS and no sign-off run yet. The rebuilt partitions' full sign-off
-runs had not ended either. The design is **not signed off**. Each figure below names the run
+runs end SIGNOFF FAIL with slack open (runs/index.rst). The design is **not signed off**. Each figure below names the run
 that made it; the table was last brought up to date at commit `bd4a355`.
 
 Open:
@@ -54,7 +54,7 @@ Open:
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.62% VSS at a macro clock buffer; ingress 0.20% (layout of `e03df73`); top open | runs/bank-close.rst, runs/index.rst |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | full runs: bank of `cf7516e` SIGNOFF FAIL with 22 checks passing (drc, lvs, equivalence, gate-level simulation 24 of 24, mutants among them); ingress of `e03df73` SIGNOFF FAIL (slack and slew open; drc, lvs, equivalence, IR, power, bench, coverage, mutants pass). The rebuilt bank and ingress: runs not ended when this was written. Top: not run | runs/index.rst, runs/bank-close.rst, runs/ingress-close.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | full runs: bank of `cf7516e` SIGNOFF FAIL with 22 checks passing (drc, lvs, equivalence, gate-level simulation 24 of 24, mutants among them); ingress of `e03df73` SIGNOFF FAIL (slack and slew open; drc, lvs, equivalence, IR, power, bench, coverage, mutants pass). Rebuilt bank SIGNOFF FAIL with 25 checks passing (open: setup -5.4 ps, VSS IR 0.616%, and its unrecorded figures); rebuilt ingress SIGNOFF FAIL with 24 passing (open: slack; sdc on the 26 link inputs, declared after the run). Top: not run | runs/index.rst, runs/bank-close.rst, runs/ingress-close.rst, signoff/pending |
 
 ## Layout of the repository
 
