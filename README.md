@@ -22,8 +22,9 @@ Its detailed route needs about 19 GB and up to 51 minutes a pass at four threads
 run went from 9,043 to 79 violations in eight passes and then stopped making progress, so it
 was stopped. The stage now ends after five passes, and its rerun had not ended when this was
 written, so the top has no GDS and no sign-off run yet. The rebuilt partitions' full sign-off
-runs end SIGNOFF FAIL with slack open (runs/index.rst). The design is **not signed off**. Each figure below names the run
-that made it; the table was last brought up to date at commit `bd4a355`.
+runs end SIGNOFF FAIL with slack open (runs/index.rst). The design is **not signed off**. Each
+figure below names the run that made it; the table was last brought up to date at commit
+`d72cbaa`.
 
 Open:
 - The top's detailed route, GDS and full sign-off; then flat timing, flat skew, the IR sum, the
