@@ -12,8 +12,6 @@ set clock_chain_length 16
 set free_register_delay_cell BUFx2_ASAP7_75t_L
 set free_register_delay_step 25.0  ;# ps
 set hold_margin 10  ;# ps, for the flat timing inside the partitions
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Global route adjustments by layer. Over the partitions only M6 and M7 are free, and the
 # eviction buses fill them.

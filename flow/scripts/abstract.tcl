@@ -25,6 +25,10 @@ write_timing_model -library_name $::env(FLOW_LEVEL)_$name -cell_name $::env(FLOW
   $::env(FLOW_DIR)/$::env(FLOW_LEVEL)_$name.lib
 
 # LAYOUT VIEW
+# Each layer that the partition uses is one obstruction over the whole block, so that the top's
+# router reads a few shapes a layer in place of every wire (the bank's view held 15,000
+# obstruction rectangles and the ingress's 27,000), and the top routes over it only on higher
+# layers. The pins stay as they are.
 if {$corner eq "SS"} {
-  write_abstract_lef $::env(FLOW_DIR)/$::env(FLOW_LEVEL).lef
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_DIR)/$::env(FLOW_LEVEL).lef
 }
