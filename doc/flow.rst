@@ -61,8 +61,9 @@ A stage reruns when the content of one of its inputs changes: its script, the sh
 the level's settings, the SDC, the previous database, and at the top the partitions' views. Each
 stage keeps the hash list of these in ``build/flow/<level>/stamps/`` and rewrites it only when the
 list differs. Synthesis empties its ORFS folder before each run, so no date-based rule inside
-ORFS can reuse an old netlist. Every OpenROAD and Yosys run uses ``FLOW_THREADS`` threads
-(default 4), because results repeat exactly only at a fixed count. ``FLOW_REVISION`` (``base``
+ORFS can reuse an old netlist. Every OpenROAD and Yosys run of a partition uses ``FLOW_THREADS``
+threads (default 4), and the top's OpenROAD stages use ``FLOW_THREADS_sau_top`` (default 8),
+because results repeat exactly only at a fixed count. The count is part of each stamp. ``FLOW_REVISION`` (``base``
 or ``eco``) selects the top's pin order.
 
 Floorplans
@@ -158,13 +159,18 @@ clock gates come from the RTL with their test enable on ``scan_en``.
 Partition views
 ---------------
 
-``bank-abstract`` and ``ingress-abstract`` write a LEF with ``write_abstract_lef`` and a Liberty
+``bank-abstract`` and ``ingress-abstract`` write a LEF with ``write_abstract_lef
+-bloat_occupied_layers`` and a Liberty
 model with ``write_timing_model`` for each corner (slow, typical, fast) from ``final.odb`` and
 the SPEF that the final stage extracted. Each corner is written in a session of its own, because
 with several corners loaded every view gets the slow clock-to-output. The model is written from a
 copy of the SDC without ``set_driving_cell``, because it would count a port's driver into that
 port's arcs, and the clock port's into every arc. The clock is propagated, so the arcs carry the
 partition's own tree insertion, which the top balances against.
+
+In the LEF each layer that the partition uses is one obstruction over the whole block, with the
+pins left as they are. The views with every wire as an obstruction (15,000 rectangles in the bank,
+27,000 in the ingress) held the top's detailed router at about 19 GB and 51 minutes a pass.
 
 Checks
 ------

@@ -111,5 +111,61 @@ The passes then went::
 With a 12 minute pass every other pass and no progress, the 64 passes that the stage allowed
 would have taken about five more hours, so the run was stopped after pass 8 had begun, and
 nothing of it was saved. The stage now ends after five passes (commit ``4f16a76``) and was
-started again from the global route's database at four threads; it had not ended when this
-record was written, so the top still has no GDS and no sign-off run.
+started again from the global route's database at four threads. The session ended before its
+first pass did, and that run left nothing.
+
+On the rebuilt partitions' views
+--------------------------------
+
+Commit ``b4aa977`` writes each partition's LEF with one obstruction a layer
+(``write_abstract_lef -bloat_occupied_layers``) and runs the top's stages at a fixed eight
+threads. The top was built again from its floorplan (``make top-final``) on the views of the
+rebuilt bank (commit ``8850a86``) and the rebuilt ingress (commit ``6ec9123``), each written by
+``make bank-abstract`` and ``make ingress-abstract`` at commit ``b4aa977``. The partitions'
+routed databases are those of their branches, whose stage stamps differ from this checkout only
+in comments.
+
+Its tree stage fed the partitions at -5.4 to +5.8 ps from the top registers' mean (471.6 ps).
+Pin access found an access point on every partition pin. The first global route needed 20 extra
+passes, since the whole block is now closed on the layers that a partition uses, and ended with no
+overflow. The stage took 16.5 minutes and 804 mm. Its routed repair added 1,788 buffers on 882
+nets for slew and 51 hold buffers.
+
+=============================== =============== =============== ===============
+figure (``*_corners.rpt``)      tree            global route    final
+=============================== =============== =============== ===============
+setup WNS, SS                   +140.2 ps       +24.2 ps        +84.3 ps
+hold WNS, SS                    +30.0 ps        +30.7 ps        +14.7 ps
+hold WNS, FF                    +9.2 ps         +10.0 ps        +4.6 ps
+=============================== =============== =============== ===============
+
+The detailed route ended clean in five passes and 31 minutes, with a peak of 22.9 GB::
+
+    pass   violations   elapsed
+    0      9,258        10.5 min
+    1      1,183        13.5 min
+    2      775          4.7 min
+    3      14           2.2 min
+    4      0            0.3 min
+
+    Total wire length = 718678 um.
+    Total number of vias = 298788.
+    [INFO ANT-0002] Found 0 net violations.
+
+The final stage's ``final_partition_clocks.rpt``, on the extracted layout::
+
+    partition                pin (ps)  view (ps) flops (ps)   off (ps)
+    g_bank\[0\].u_bank          241.2      241.0      482.2      +15.7
+    g_bank\[1\].u_bank          227.3      241.0      468.4       +1.9
+    g_bank\[2\].u_bank          233.7      241.0      474.7       +8.2
+    g_bank\[3\].u_bank          214.1      241.0      455.1      -11.4
+    u_ingress                   241.2      276.5      517.7      +51.3
+    top registers (mean)                                         466.5
+
+The ingress's feed came out 46 ps later than the tree stage had timed it (195.4 ps at its pin).
+Traced through its four repeaters, the global route's estimate already gives 234.9 ps: the leg
+from the repeater at (181.2, 116.1) um to the one at (138.2, 129.9) um adds 24 ps of wire where
+the tree stage's placement estimate saw far less, and each BUFx12 takes 36 to 44 ps. The tree
+stage balances on placement parasitics and sizes the feeds there. The spread of -11.4 to
++51.3 ps stays inside the 100 ps of core skew, and timing through the views is met, so the
+feed was left as routed.

@@ -7,10 +7,12 @@ unit. A miss allocates a line without a fill. It is built in ASAP7 for 850 MHz a
 corner, in three levels: `sau_bank` (hardened once, placed four times, 12 register-file macros
 each), `sau_ingress` and `sau_top`.
 
-![placed top level](runs/img/sau_top_place.png)
+![routed top level](runs/img/sau_top_layout.png)
 
-The top level at placement: two rows of banks, the ingress at the west end of the band under
-the north edge, and the top's own logic east of it.
+The routed top level (commit `b4aa977`): two rows of banks, the ingress at the west end of the
+band under the north edge, and the top's own logic east of it. The partitions are drawn as their
+outlines and the M8 and M9 supply straps over them. The placement is in
+runs/img/sau_top_place.png.
 
 ## Status
 
