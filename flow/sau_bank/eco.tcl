@@ -1,0 +1,389 @@
+source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
+
+# EXTRACTION
+# Extraction rewrites every routed wire and drops the router's patches, so it runs on the routed
+# database in a session of its own, and this session only reads its SPEF.
+set spef $::env(FLOW_DIR)/eco_before.spef
+if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
+  read_db $::env(FLOW_IN)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+exec env FLOW_ECO_EXTRACT=1 openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
+
+flow_open_corners
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$top_routing_layer $routing_adjustment
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+flow_read_constraints
+flow_report_corners [flow_report corners_before]
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 \
+  > [flow_report setup_before]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved {}
+global_route -start_incremental
+
+# MACRO CLOCK BUFFERS ONTO THE STRAPS
+# Each macro clock buffer draws about 50 uW, ten times a repair buffer, through the M1 and M2
+# rails of the first row above the macros. Between straps 5.4 um apart that gave the sign-off's
+# worst drop (4.31 mV on VSS at macro_clkbuf_2). A buffer farther than a quarter of that pitch
+# from a strap trades places with the nearest cell of the same width in its row that spans a
+# VDD and a VSS strap. Its partner is fill or a signal cell, never a clock cell.
+set strap_reach 1.35
+set partner_reach 8.0
+set straps {}
+foreach supply {VDD VSS} {
+  set centres {}
+  foreach bpin [[$block findBTerm $supply] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  dict set straps $supply [lsort -integer $centres]
+}
+
+proc spans_strap {box supply} {
+  global straps
+  foreach x [dict get $straps $supply] {
+    if {$x > [$box xMin] && $x < [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A cell on a net with a non-default rule stays, because the incremental route may drop the
+# rule (GRT-0273 on the register tree's trunk in a trial).
+proc has_rule {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set macro_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $macro_clock_pins {
+    set net [[$inst findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set macro_buffers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+}
+
+foreach name [dict keys $macro_buffers] {
+  set buffer [$block findInst $name]
+  set box [$buffer getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set distance [tcl::mathfunc::min {*}[lmap x [dict get $straps VSS] {expr {abs($x - $centre)}}]]
+  if {$distance <= $strap_reach * $dbu || [has_rule $buffer]} continue
+  set partner ""
+  set best [expr {$partner_reach * $dbu}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $buffer || [$other_box yMin] != [$box yMin]} continue
+    if {[$other_box getDX] != [$box getDX] || [$other getOrient] ne [$buffer getOrient]} continue
+    if {[$other isFixed] || [is_clock_cell $other] || [has_rule $other]} continue
+    if {![spans_strap $other_box VDD] || ![spans_strap $other_box VSS]} continue
+    set offset [expr {abs([$other_box xMin] - [$box xMin])}]
+    if {$offset < $best} {
+      set best $offset
+      set partner $other
+    }
+  }
+  if {$partner eq ""} {
+    puts "supply: $name is [expr {double($distance) / $dbu}] um from a strap and has no partner"
+    continue
+  }
+  set here [$buffer getLocation]
+  $buffer setLocation {*}[$partner getLocation]
+  $partner setLocation {*}$here
+  lappend moved $buffer $partner
+  puts "supply: $name to [expr {double([lindex [$buffer getLocation] 0]) / $dbu}] um, [$partner getName] takes its place"
+}
+
+# PORT REGISTERS IN SLVT
+# Port paths take at most 15% of the period inside the bank, and the three that were left short
+# start or end at a port register on a leaf that arrives 15 to 35 ps away from the reference
+# register. A port register on a path with less than setup_room (ps) of slack at SS takes its
+# SLVT twin, which keeps its footprint and wires. The twin is faster at FF too, so the swap is
+# undone where a path into or out of the register keeps less than hold_room (ps) at FF.
+set setup_room 5.0
+set hold_room 2.0
+set registers {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -slack_max $setup_room] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} {
+    dict set registers [get_full_name [$start instance]] 1
+  } elseif {[$start is_top_level_port]} {
+    dict set registers [get_full_name [$end instance]] 1
+  }
+}
+set swapped {}
+foreach name [dict keys $registers] {
+  set master [get_property [get_cells $name] ref_name]
+  regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin
+  if {$twin ne $master} {
+    replace_cell [get_cells $name] $twin
+    dict set swapped $name $master
+  }
+}
+foreach name [dict keys $swapped] {
+  set hold 1e9
+  foreach direction {-from -to} {
+    set path [lindex [find_timing_paths $direction [get_cells $name] -path_delay min -scenes fast] 0]
+    if {$path ne ""} {
+      set hold [expr {min($hold, [get_property $path slack])}]
+    }
+  }
+  if {$hold < $hold_room} {
+    replace_cell [get_cells $name] [dict get $swapped $name]
+    dict unset swapped $name
+    puts [format "slvt: %s stays, hold %.1f ps at FF with the twin" $name $hold]
+  } else {
+    puts [format "slvt: %s from %s, hold %.1f ps at FF" $name [dict get $swapped $name] $hold]
+  }
+}
+
+# GATES AWAY FROM THEIR REGISTER
+# A register input still short after the swap, driven over a long wire by a gate of one load,
+# gets that gate moved beside it into the fill, when the gate's other inputs have other_room
+# (ps) of slack for the longer wires that they then drive. rst_n reaches evt_conflict through
+# an AND4 that stood 30 um from the register.
+set gate_reach 10.0
+set other_room 50.0
+set fill_by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    set box [$inst getBBox]
+    dict lappend fill_by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+
+proc vt_of {master_name} {
+  set vt L
+  regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> vt
+  return $vt
+}
+
+proc fill_span {x0 x1 y orient vt} {
+  global block fill_cells fill_count
+  set masters {}
+  foreach name $fill_cells {
+    if {[vt_of $name] eq $vt} {
+      set master [[ord::get_db] findMaster $name]
+      lappend masters [list $master [$master getWidth]]
+    }
+  }
+  set masters [lsort -integer -decreasing -index 1 $masters]
+  set x $x0
+  while {$x < $x1} {
+    foreach candidate $masters {
+      lassign $candidate master width
+      if {$width <= $x1 - $x} break
+    }
+    set inst [odb::dbInst_create $block $master eco_fill_[incr fill_count]]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + $width}]
+  }
+}
+
+proc left_vt {x y} {
+  global block
+  set vt L
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] == $y && [$box xMax] == $x} {
+      set vt [vt_of [[$inst getMaster] getName]]
+    }
+  }
+  return $vt
+}
+
+set fill_count 0
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -slack_max $setup_room] {
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $end] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set gate [$driver instance]
+  set inst [sta::sta_to_db_inst $gate]
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [llength [[[$inst findITerm [get_property $driver lib_pin_name]] getNet] getITerms]] != 2} continue
+  set load [[sta::sta_to_db_inst [$end instance]] findITerm [get_property $end lib_pin_name]]
+  lassign [$load getAvgXY] found load_x load_y
+  set box [$inst getBBox]
+  set span [expr {abs(([$box xMin] + [$box xMax]) / 2 - $load_x) + abs(([$box yMin] + [$box yMax]) / 2 - $load_y)}]
+  if {$span <= $gate_reach * $dbu} continue
+  set tight 0
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    set slack [get_property $pin slack_max]
+    if {$slack < $other_room && $slack > [get_property $end slack_max] + 1.0} {
+      set tight 1
+    }
+  }
+  if {$tight} continue
+
+  # Nearest run of whole fill cells that holds the gate.
+  set width [$box getDX]
+  set best ""
+  dict for {y cells} $fill_by_row {
+    set cells [lsort -integer -index 0 $cells]
+    for {set i 0} {$i < [llength $cells]} {incr i} {
+      set x0 [lindex $cells $i 0]
+      set x1 $x0
+      set run {}
+      for {set j $i} {$j < [llength $cells] && $x1 - $x0 < $width} {incr j} {
+        if {[lindex $cells $j 0] != $x1} break
+        set x1 [lindex $cells $j 1]
+        lappend run [lindex $cells $j 2]
+      }
+      if {$x1 - $x0 < $width} continue
+      set cost [expr {abs($x0 + $width / 2 - $load_x) + abs($y - $load_y)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $x0 $x1 $y $run]
+      }
+    }
+  }
+  if {$best eq ""} continue
+  lassign $best cost x0 x1 y run
+  set orient [[lindex $run 0] getOrient]
+  foreach cell $run {
+    odb::dbInst_destroy $cell
+  }
+  dict set fill_by_row $y [lmap cell [dict get $fill_by_row $y] {
+    expr {[lindex $cell 2] in $run ? [continue] : $cell}
+  }]
+  set old_x [$box xMin]
+  set old_y [$box yMin]
+  set old_orient [$inst getOrient]
+  $inst setOrient $orient
+  $inst setLocation $x0 $y
+  fill_span [expr {$x0 + $width}] $x1 $y $orient [vt_of [[$inst getMaster] getName]]
+  fill_span $old_x [expr {$old_x + $width}] $old_y $old_orient [left_vt $old_x $old_y]
+  lappend moved $inst
+  puts [format "move: %s %.1f um from %s, to (%.2f, %.2f)" [$inst getName] [expr {double($span) / $dbu}] \
+    [get_full_name $end] [expr {double($x0) / $dbu}] [expr {double($y) / $dbu}]]
+}
+check_placement -verbose
+
+# CHANGED NETS
+# Every net of a moved cell loses its wires and guides and gets new guides from the incremental
+# global route. One pin of each is connected again, so that the route is told of it.
+set changed {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
+global_route -end_incremental -congestion_report_file [flow_report congestion]
+
+# A net whose pins lie in one or two routing cells gets no guide from the incremental route.
+# It gets guides on M1 to M3 over its pins' cells.
+set grid [$block getGCellGrid]
+set step_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set step_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+set tech [ord::get_db_tech]
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]]} continue
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set rect [odb::Rect]
+  $rect init [expr {$x0 / $step_x * $step_x}] [expr {$y0 / $step_y * $step_y}] \
+    [expr {($x1 / $step_x + 1) * $step_x}] [expr {($y1 / $step_y + 1) * $step_y}]
+  foreach {layer via} {M1 M2 M2 M1 M2 M3 M3 M2 M2 M2 M3 M3} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
+  }
+  puts "guides: $name over its pins"
+}
+
+set out [open [flow_report changes] w]
+puts $out [format "cells moved      %6d" [llength $moved]]
+puts $out [format "cells to SLVT    %6d" [dict size $swapped]]
+puts $out [format "fill added       %6d" $fill_count]
+puts $out [format "nets rerouted    %6d" [dict size $changed]]
+puts $out "moved: [lmap inst $moved {$inst getName}]"
+puts $out "slvt: [dict keys $swapped]"
+puts $out "nets: [dict keys $changed]"
+close $out
+puts [exec cat [flow_report changes]]
+
+# DETAILED ROUTE
+# Each pass visits the whole die (about 6 minutes), so the router stops after route_passes.
+# It can stop with DRT-1231 on a pin that has no access point, also on a net that was not
+# touched here. That net's wires are then destroyed too, keeping its guides, and the route
+# starts again.
+set route_passes 10
+global_connect
+set route_log [flow_report route_log]
+for {set attempt 1} {[catch {tee -file $route_log {detailed_route -output_drc [flow_report drc] \
+    -droute_end_iter $route_passes -verbose 1}} message]} {incr attempt} {
+  set file [open $route_log]
+  set log [read $file]
+  close $file
+  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin]} {
+    utl::error FLW 52 "detailed route stopped: $message"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "route: no access point at $inst_name/$pin, [$net getName] is routed again"
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] || ![design_is_routed]} {
+  utl::error FLW 51 "nets left unrouted ([llength $unrouted] without wires): [lrange $unrouted 0 19]"
+}
+report_design_area > [flow_report area]
+
+flow_save
