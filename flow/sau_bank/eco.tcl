@@ -360,8 +360,8 @@ puts [exec cat [flow_report changes]]
 set route_passes 10
 global_connect
 set route_log [flow_report route_log]
-for {set attempt 1} {[catch {tee -file $route_log {detailed_route -output_drc [flow_report drc] \
-    -droute_end_iter $route_passes -verbose 1}} message]} {incr attempt} {
+set route [list detailed_route -output_drc [flow_report drc] -droute_end_iter $route_passes -verbose 1]
+for {set attempt 1} {[catch {tee -file $route_log $route} message]} {incr attempt} {
   set file [open $route_log]
   set log [read $file]
   close $file
