@@ -355,6 +355,30 @@ empty ``fake*`` cells are allowed. OpenRCX then writes ``final.spef``, which the
 both corners for its reports and which the views use. ``make bank-image`` and
 ``make ingress-image`` also draw ``layout.png``, the routing layers of the final GDS.
 
+Repair of the routed bank
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank brings its own ``eco`` stage, ``flow/sau_bank/eco.tcl``, in place of the shared one.
+On the routed bank of ``8850a86`` the shared stage's router stopped with DRT-1231 in its first
+pass, and its repair could not reach the bank's last misses. The bank's stage extracts in a
+session of its own as the shared one does, and then makes three kinds of change, each found by
+query:
+
+- A macro clock buffer more than 1.35 um from a VSS strap trades places with a cell of the same
+  width in its row that spans a VDD and a VSS strap. The buffer draws about 50 uW, and through
+  the thin M1 and M2 rails it set the bank's worst static drop. A buffer whose nets carry a
+  non-default rule stays, because the incremental global route may drop the rule.
+- A port register on a path with less than 5 ps of setup slack at SS takes its SLVT twin, unless
+  a path into or out of it then keeps less than 2 ps of hold at FF.
+- A gate of one load that drives such a register over more than 10 um moves into the fill beside
+  it, when its other inputs keep 50 ps of slack.
+
+The nets of moved cells are routed again as in the shared stage. When the router stops with
+DRT-1231 on a pin, the stage destroys that pin's net's wires and starts the router again, up to
+three times. It stops after ten passes. The bank's LEF view does not change, since its
+obstructions cover each layer whole and the pins do not move. The record *Closing the routed
+bank by ECO* has the runs.
+
 Results after the tree and routing
 ----------------------------------
 
@@ -372,6 +396,8 @@ bank, rebuilt    cts       +6.6         +15.4          +8.6
 bank, rebuilt    groute    +1.3         +18.5          +9.3           0
 bank, rebuilt    droute                                                              0
 bank, rebuilt    final     -6.3         +28.1          +8.5                          0
+bank, ECO        eco                                                                 0
+bank, ECO        final     +2.7         +22.0          +4.4                          0
 ingress          cts       -13.2        +2.3           -11.4
 ingress          groute    -13.2        -10.1          -15.7          0
 ingress          droute                                                              0
@@ -393,6 +419,12 @@ through hold repair, hold is met at both corners and global routing ends with no
 misses left are port paths at SS: ``rst_n`` into ``evt_conflict`` (-6.3 ps in the final report,
 -5.4 ps at sign-off) and two eviction outputs at sign-off (-0.6 and -0.3 ps). The detailed router
 ended with no violation after 64 passes, which took 2 h 36 min, an hour of it in the 60th pass.
+
+The bank's repair stage then closed those misses on the routed database. It moved one macro
+clock buffer and its partner, swapped nine port registers to SLVT and moved the AND4 of
+``rst_n`` next to ``evt_conflict``. The router needed five passes and one restart. Setup is now
++2.7 ps at SS on ``rst_n`` into ``evt_capacity``, and hold at FF fell from 8.5 to 4.4 ps on the
+paths into data macro 0, whose clock buffer now stands 2.9 um further from its pins.
 
 Ingress
 ~~~~~~~
@@ -547,9 +579,10 @@ Open items
 - The rebuilt ingress (``runs/ingress-close.rst``) misses setup by 25.4 ps on ``rst_n`` into
   the link credit flops, whose path got longer in the new placement, and by 19.8 ps on
   ``in_valid`` into the skid. Its hold misses at FF (-9.8 ps) wait for the repair stage.
-- The rebuilt bank (``runs/bank-close.rst``) misses setup by 5.4 ps from ``rst_n`` and IR drop
-  on VSS by 0.02 points at a macro clock buffer. Its ``rst_n`` now counts on the top holding the
-  reset 30 ps past the clock in shift, which the top's SDC does not give yet.
+- The bank's ``rst_n`` counts on the top holding the reset 30 ps past the clock in shift, which
+  the top's SDC does not give yet.
+- The bank's own ``eco`` stage does not run the shared stage's design-rule and hold repair, and
+  its stamp does not list the shared script, so a change there does not rerun the bank's stage.
 - The top ran on the bank of ``route-bank`` and the ingress of ``e03df73``, not on the rebuilt
   ones.
 - The top's ``backend.tcl`` keeps a fill list that only the old detailed-route stage used; it
