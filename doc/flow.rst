@@ -385,6 +385,31 @@ three times. It stops after ten passes. The bank's LEF view does not change, sin
 obstructions cover each layer whole and the pins do not move. The record *Closing the routed
 bank by ECO* has the runs.
 
+Repair of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``eco`` stage, ``flow/sau_top/eco.tcl``, extracts the routed top in a session of its
+own, as the partitions' stages do, and times it on that SPEF with the partitions' views. It then
+makes three changes:
+
+- The repeaters of the ingress's clock feed take their SLVT twins, which keep footprint and
+  wires. The tree stage sizes the feeds on placement estimates, and one leg of the ingress's
+  feed detoured over 120 um through the band once routed, so the ingress's flops stood 51 ps
+  after the top's registers. That cost hold on the links into the ingress and put the flat core
+  skew over its limit (``runs/route-top.rst``).
+- Two delay cells (HB4xp67, about 70 ps at SS and 35 ps at FF each) go in front of the reset
+  synchronizer's reset pins. In shift the tester releases rst_n in step with scan_clk, which
+  broke their removal check by up to 50.7 ps. The flow times function only, where that path has
+  no hold check, so the cells are put in by the script rather than by the hold repair. The kit's
+  delay cells are barred from the repair commands, not from this insertion.
+- Design rules with a fifth in hand, setup at SS with 10 ps and hold with the stage's
+  ``hold_margin``, as after global route.
+
+The fill is taken out for the repair and placed again. Cells that moved, changed footprint or
+are new have their nets' wires destroyed and are routed again through the incremental global
+route. The detailed router then works on the whole die for at most ten passes, and a net whose
+pin has no access point (DRT-1231) loses its wires and the route starts again.
+
 Results after the tree and routing
 ----------------------------------
 

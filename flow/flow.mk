@@ -33,11 +33,11 @@ FLOW_SCRIPTS := flow/scripts
 FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl
 
 # STAGES
-# Stage i of a level writes <i+1>_<stage>.odb from the database of stage i-1. The partitions
-# repair the routed layout on its extracted parasitics (eco) before the final stage.
-FLOW_BACKEND := cts groute droute final
-FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace stitch repair place cts groute droute eco final
-FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace stitch repair place cts groute droute eco final
+# Stage i of a level writes <i+1>_<stage>.odb from the database of stage i-1. Every level
+# repairs the routed layout on its extracted parasitics (eco) before the final stage.
+FLOW_BACKEND := cts groute droute eco final
+FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
+FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
 FLOW_STAGES_sau_top := floorplan macros pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
 
 flow_script_floorplan = $(firstword $(wildcard flow/$(1)/floorplan.tcl) $(FLOW_SCRIPTS)/floorplan.tcl)
