@@ -69,6 +69,64 @@ foreach index {0 1} {
 }
 puts "reset: [llength $reset_pins] synchronizer pins behind two $reset_delay_cell"
 
+# LEAVES OF THE REGISTER TREE
+# The free registers' four leaf nets reach flops spread over the band, and on the routed top 37
+# of their clock pins had up to 159 ps of slew at SS and 158 ps at TT, where sign-off allows 60.
+# Each sink of such a net joins a group of sinks within group_span (um) of the group's first,
+# and every group gets a repeater of its own at its centre. The repeater adds about 20 ps, and
+# the hold and setup repair below take the new arrivals into account.
+set leaf_slew_limit 65.0  ;# ps at SS, about 55 ps at TT
+set group_span 20.0
+set leaf_repeater BUFx8_ASAP7_75t_SL
+set dbu [$block getDbUnitsPerMicron]
+set leaf_groups 0
+foreach net [get_nets clknet_*__leaf_clk_regs] {
+  set sinks [get_pins -of_objects $net -filter "direction == input"]
+  set worst 0.0
+  foreach sink $sinks {
+    set worst [expr {max($worst, [get_property $sink slew_max])}]
+  }
+  if {$worst <= $leaf_slew_limit} continue
+  set placed {}
+  foreach sink $sinks {
+    set iterm [sta::sta_to_db_pin $sink]
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $x $y $sink]
+  }
+  set groups {}
+  foreach entry [lsort -integer -index 0 $placed] {
+    lassign $entry x y sink
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i 0] x0 y0
+      if {abs($x - $x0) <= $group_span * $dbu && abs($y - $y0) <= $group_span * $dbu} {
+        lset groups $i end+1 $entry
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $entry]
+    }
+  }
+  foreach group $groups {
+    set xs [lmap entry $group {lindex $entry 0}]
+    set ys [lmap entry $group {lindex $entry 1}]
+    set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]
+    set repeater [insert_buffer -buffer_cell $leaf_repeater -load_pins [lmap entry $group {lindex $entry 2}] \
+      -location [list $x $y] -buffer_name free_leaf_repeater -net_name free_leaf_net]
+    foreach iterm [[sta::sta_to_db_inst $repeater] getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    incr leaf_groups
+  }
+  puts [format "leaf: %s, %d sinks up to %.0f ps, %d repeaters" [get_full_name $net] [llength $sinks] \
+    $worst [llength $groups]]
+}
+
 # REPAIR
 # New nets get estimates, the rest keep their extracted parasitics.
 repair_design -slew_margin 20 -cap_margin 20
