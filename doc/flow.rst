@@ -390,7 +390,7 @@ Repair of the routed top
 
 The top's ``eco`` stage, ``flow/sau_top/eco.tcl``, extracts the routed top in a session of its
 own, as the partitions' stages do, and times it on that SPEF with the partitions' views. It then
-makes three changes:
+makes these changes:
 
 - The repeaters of the ingress's clock feed take their SLVT twins, which keep footprint and
   wires. The tree stage sizes the feeds on placement estimates, and one leg of the ingress's
@@ -402,6 +402,9 @@ makes three changes:
   broke their removal check by up to 50.7 ps. The flow times function only, where that path has
   no hold check, so the cells are put in by the script rather than by the hold repair. The kit's
   delay cells are barred from the repair commands, not from this insertion.
+- The free registers' four leaf nets reach flops spread across the band and along the south
+  edge, and 37 of their clock pins had up to 158 ps of slew at TT, where sign-off allows 60. Each
+  group of sinks within 20 um of its first gets a BUFx8 at its centre (seven on the routed top).
 - Design rules with a fifth in hand, setup at SS with 10 ps and hold with the stage's
   ``hold_margin``, as after global route.
 

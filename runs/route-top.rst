@@ -169,3 +169,65 @@ the tree stage's placement estimate saw far less, and each BUFx12 takes 36 to 44
 stage balances on placement parasitics and sizes the feeds there. The spread of -11.4 to
 +51.3 ps stays inside the 100 ps of core skew, and timing through the views is met, so the
 feed was left as routed.
+
+First sign-off of the routed top
+--------------------------------
+
+``signoff run signoff/sau_top.toml -j 4`` on that layout (commit ``b4aa977``, before the repair
+stage), with the bank of ``8850a86`` and the ingress of ``6ec9123`` in the GDS, took 99
+minutes::
+
+    PASS  drc          3 of 3 items passed, 5918 s
+            note: the deck ran on 148 of the die's 740 windows; --seed draws others
+            note: 76229 markers lie in 21 rules that stock blocks break too, and are not judged
+    PASS  lvs          7 of 7 items passed, 468 s
+    PASS  gatesim      24 of 24 items passed, 4426 s
+    PASS  mutants      2 of 2 items passed, 5302 s
+    FAIL  electrical   7 of 13 items passed, 3474 s
+            fail slew/func/SS: 40 pins over; worst u_egress.g_bank[2].u_fifo.g_entry[0].sector[513]$_DFF_P_/D 0.399 ns (at most 0.32)
+    FAIL  slack        30 of 39 items passed, 3476 s
+            fail hold/func/FF: -0.009993 ns (at least 0), rsp_ready to u_ingress/rsp_ready; 208 of 10742 endpoints miss
+            fail removal/shift/SS: -0.050681 ns (at least 0), rst_n to u_reset.u_sync.first_stage$_DFF_PN0_/RESETN
+    FAIL  clocks       8 of 10 items passed, 4223 s
+            fail slew/func/TT: 158.07 ps (at most 60), u_fence.done_seen[0]$_SDFF_PN0_/CLK; 37 of 5103 pins over
+    FAIL  ir           0 of 2 items passed, 4275 s
+            fail drop/VDD: 10.508 % (at most 2.4), 73.6 mV at g_bank[0].u_bank (57.287, 98.962)
+            fail drop/VSS: 14.229 % (at most 2.4), 99.6 mV at g_bank[2].u_bank (57.095, 37.124)
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail sau_ingress: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL sau_top (not signed off): 24 passed; failed: ir, slack, clocks, electrical, levels, record
+
+Setup passed at every corner and in both modes. The misses and their causes:
+
+- Hold on the links into the ingress (in_data, rsp_ready) at every corner: the ingress's flops
+  stand 51 ps after the top's registers, since its feed detoured once routed (above). The flow's
+  own report had +4.6 ps at FF on the same layout.
+- Removal at the reset synchronizer in shift only. In function rst_n has no hold check, and the
+  flow times function only.
+- Clock slew at TT on the four leaf nets of the free registers' tree, whose 37 flops lie apart
+  across the band and by the south edge. The tree is built to the slow corner's limit.
+- Slew on 40 data pins at SS, in the egress FIFOs' wide sector nets, where the global route's
+  repair had left 3.
+- Static IR drop. The analysis puts each partition's whole power (76.94 mW a bank) on one node
+  of its supply pins (the partitions appear as one terminal each in ``ir/VDD.voltage.csv``), so
+  the worst figure lies on those nodes. Away from them the top's own cells still read up to
+  5.4% on VDD and 11.7% on VSS. The VSS figures are worst along the south edge, which has no VSS
+  bump row (the first lies at y = 34 um), and M8 and M9 carry 1.6 um straps every 25 um, at
+  0.4 ohm a square in the sign-off's rules. The grid needs wider and denser M8 and M9 straps
+  over the banks and a VSS bump row by the south edge, which moves every stage of the top.
+- levels: the ingress's sign-off run in the build was not made on this ingress GDS.
+- record: runs/signoff.csv has no row of the top yet.
+
+The DRC ran on a sample of windows, as the note says. Our own checks on the same layout
+(``make signoff-<check>``):
+
+- scan_shift_sim: PASS, 16 chains of ``sau_top``, 1,465 shift cycles.
+- xcheck_reset: PASS.
+- flat_timing: FAIL. Setup in function at SS -15.7 ps (scan_in[9] into a queue flop's SI in the
+  ingress, through the ingress's hold buffer on its scan input, 420 ps with the top's wire),
+  hold in function -13.7 ps at SS and -19.1 ps at FF (rsp_ready and in_data into the ingress),
+  hold in shift -37.4 ps at SS and -32.4 ps at FF (the synchronizer's removal and the same
+  links).
+- flat_skew: FAIL at SS, 106.9 ps over 17,575 registers (limit 100), earliest the reset
+  synchronizer at 430.1 ps, latest an ingress link flop at 537.0 ps. TT 88.7 ps and FF 83.6 ps
+  pass.
