@@ -208,10 +208,10 @@ Setup passed at every corner and in both modes. The misses and their causes:
   across the band and by the south edge. The tree is built to the slow corner's limit.
 - Slew on 40 data pins at SS, in the egress FIFOs' wide sector nets, where the global route's
   repair had left 3.
-- Static IR drop. The analysis puts each partition's whole power (76.94 mW a bank) on one node
-  of its supply pins (the partitions appear as one terminal each in ``ir/VDD.voltage.csv``), so
-  the worst figure lies on those nodes. Away from them the top's own cells still read up to
-  5.4% on VDD and 11.7% on VSS. The VSS figures are worst along the south edge, which has no VSS
+- Static IR drop. Each partition counts with the power of its own run (76.94 mW a bank) and
+  appears as one terminal in ``ir/VDD.voltage.csv``, where the worst figures lie. We did not
+  examine how the solver spreads a partition's power over its supply pins. Away from the
+  partitions the top's own cells still read up to 5.4% on VDD and 11.7% on VSS. The VSS figures are worst along the south edge, which has no VSS
   bump row (the first lies at y = 34 um), and M8 and M9 carry 1.6 um straps every 25 um, at
   0.4 ohm a square in the sign-off's rules. The grid needs wider and denser M8 and M9 straps
   over the banks and a VSS bump row by the south edge, which moves every stage of the top.
