@@ -329,6 +329,14 @@ remain on loads that have at least 24 ps of setup slack at SS, which are mainly 
 inputs, a BUFx2 is put in front of those loads. The repair times new nets without wires, so its
 own figures are slightly optimistic until ``final`` extracts again.
 
+The ingress asks for three more steps in its settings. Before the repair, the reset's fan-out
+loses every buffer that feeds only other buffers. The earlier repairs had left four such buffers
+there, three of them beside the ``rst_n`` pin, each a stage of 16 to 23 ps at SS in front of the
+long wires to both ends of the south edge. The registers of outputs that still miss setup, which
+are ``rsp_valid`` and ``in_ready`` on the reset's late leaves, turn SLVT in place. The BUFx2 in
+front of the skid's late loads is put in from 20 ps of setup slack on, because the misses left
+there after ``repair_timing`` are under 3 ps.
+
 Only new and resized cells move. Every other cell is locked while the legalizer runs, and a cell
 that only changed its Vt keeps its place and its wires. The wires and guides of every net whose
 pins were added, removed, resized or moved are destroyed, and an incremental global route gives
@@ -343,8 +351,13 @@ die (16 minutes on the ingress, 6 on the bank). A first repair stage extracted i
 session as the repair: its router then counted 183,375 violations part way through the first
 pass on the bank and ended with broken connectivity on 2,161 untouched nets. On an unchanged
 ingress the same router counted 247 violations at that point without the extraction and 488,629
-with it. ``runs/repair-stage.rst`` has the runs. The stage's router still stops with DRT-1231
-on some pins that it did not touch (open items).
+with it. ``runs/repair-stage.rst`` has the runs.
+
+The router runs in a session of its own on the database that the repair wrote. On the rebuilt
+ingress it stopped in its third pass with DRT-1231, a pin without an access point, on a flop
+that the stage had not touched. The stage now reads the pins from the error, destroys the wires
+of their nets (their guides stay), and routes again from the same database, for at most three
+rounds. It fails if the router still stops, or stops with any other error.
 
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the

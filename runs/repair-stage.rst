@@ -64,15 +64,21 @@ The stage
 2. Read the routed database, both corners and the SPEF, then the SDC of the functional mode.
 3. Record every cell's master and place and every net's pins. Take out the fill, keeping its
    places, and start the incremental global route.
-4. ``repair_design`` with 5% in hand, ``repair_timing -setup`` with 5 ps and ``repair_timing
+4. Where the level asks for it (the ingress), take out the reset's buffers that feed only other
+   buffers, and turn the registers of outputs that miss setup to SLVT.
+5. ``repair_design`` with 5% in hand, ``repair_timing -setup`` with 5 ps and ``repair_timing
    -hold`` with 4 ps at SS and FF without giving up setup.
-5. Where hold misses at FF remain on loads with at least 24 ps of setup slack at SS, put a
-   BUFx2 (SLVT) in front of those loads, in up to three passes.
-6. Lock every cell that is neither new nor resized, legalize, and give the locked cells their
+6. Where hold misses at FF remain on loads with at least 24 ps of setup slack at SS (20 ps on
+   the ingress), put a BUFx2 (SLVT) in front of those loads, in up to three passes.
+7. Lock every cell that is neither new nor resized, legalize, and give the locked cells their
    status back.
-7. Destroy the wires and guides of every net whose pins changed, end the incremental global
+8. Destroy the wires and guides of every net whose pins changed, end the incremental global
    route, and give local guides to the changed nets that it left without any.
-8. Put the fill back, fill the holes, and route in detail, for at most five passes.
+9. Put the fill back, fill the holes, and write the database.
+10. Route it in detail in a session of its own, for at most five passes. When the router stops
+    with DRT-1231, the nets of the pins that it names lose their wires as well, and the route
+    starts again from the same database, for at most three rounds. The stage fails if the
+    router still stops, or stops with any other error.
 
 The shift mode is not timed by the stage, so its hold misses stay as they were.
 

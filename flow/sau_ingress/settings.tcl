@@ -58,6 +58,20 @@ set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 20
 set hold_margin 10
 
+# REPAIR ON THE ROUTED LAYOUT
+# The reset loses the buffers that feed only buffers. rsp_valid and in_ready leave registers on
+# the reset's late leaves, which turn SLVT when their outputs miss setup. The skid's inputs that
+# still miss hold at FF take a BUFx2 when they have 20 ps of setup at SS, since the misses left
+# there after the repair are under 3 ps.
+set eco_reset_fanout 1
+set eco_output_flop_vt SL
+set eco_hold_setup_room 20
+# The router's count on the ingress stays at about 550 from its second pass on, nearly all of them
+# the spacing violations on M1 and M2 that it also reports on the untouched layout. Its third pass
+# stopped with DRT-1231 on a pin of an untouched net in each of two rounds, a different pin each
+# time, so the ingress routes two passes.
+set eco_route_passes 2
+
 # ROUTE AND FILL
 set routing_adjustment 0.25
 # Fill comes in every Vt, since a row gap takes the implant of its neighbours.

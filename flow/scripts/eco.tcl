@@ -1,6 +1,40 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 
+# DETAILED ROUTE SESSION
+# The repaired database is routed in a session of its own, so that a route that stops can be run
+# again from the same database. The nets named in the rip-up list lose their wires first.
+if {[info exists ::env(FLOW_ECO_ROUTE)]} {
+  read_db $::env(FLOW_ECO_ROUTE)
+  set block [ord::get_db_block]
+  set ripup_file [open $::env(FLOW_ECO_RIPUP)]
+  foreach name [split [string trim [read $ripup_file]] \n] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  close $ripup_file
+
+  # Each pass visits the whole die (about 16 minutes on the ingress), so the router stops after
+  # five, or after eco_route_passes where a level sets it, and any violation left is in its report.
+  set passes [expr {[info exists eco_route_passes] ? $eco_route_passes : 5}]
+  set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
+  detailed_route -output_drc [flow_report drc] -droute_end_iter $passes -verbose 1
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] || ![design_is_routed]} {
+    utl::error FLW 41 "nets left unrouted ([llength $unrouted] without wires): [lrange $unrouted 0 19]"
+  }
+  report_design_area > [flow_report area]
+  flow_save
+  exit
+}
+
 # EXTRACTION
 # Extraction rewrites every routed wire in the database and drops the router's patches, so it
 # runs on the routed database in a session of its own, and this session only reads its SPEF.
@@ -59,6 +93,75 @@ remove_fillers
 # such nets with violations, or without wires, on the bank.
 global_route -start_incremental
 
+# RESET FAN-OUT
+# The earlier repairs built the reset's fan-out with buffers that drive nothing but other buffers,
+# most of them beside the pin, where each adds a stage in front of the long wires to both ends of
+# the south edge. Where a level sets eco_reset_fanout, every such buffer behind the port buffer is
+# taken out and its loads join its driver's net, until none is left.
+set removed_spans {}
+proc reset_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^BUFx} [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[reset_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+if {[info exists eco_reset_fanout]} {
+  set port_buffer [[lindex [[[$block findBTerm $reset_port] getNet] getITerms] 0] getInst]
+  set removed_buffers 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [reset_buffers [[$port_buffer findITerm Y] getNet]] {
+      set output [[$inst findITerm Y] getNet]
+      set loads {}
+      set only_buffers 1
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads $iterm
+        if {![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+          set only_buffers 0
+        }
+      }
+      if {!$only_buffers || [llength [$output getBTerms]]} continue
+
+      set input [[$inst findITerm A] getNet]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      set box [$inst getBBox]
+      dict lappend removed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed_buffers
+      set found 1
+      break
+    }
+  }
+  puts "reset: $removed_buffers buffers that fed only buffers removed"
+}
+
+# Output ports that still miss setup are driven by port registers on late leaves, since those
+# also take the reset. Where a level names eco_output_flop_vt, such a register changes to that Vt,
+# which keeps its footprint and its wires.
+if {[info exists eco_output_flop_vt]} {
+  foreach path [find_timing_paths -path_delay max -scenes slow -to [all_outputs] -group_path_count 100 \
+      -slack_max 0] {
+    set start [get_property $path startpoint]
+    if {[$start is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$start instance]]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_$eco_output_flop_vt faster]} {
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      puts "output register [$inst getName]: $master to $faster"
+    }
+  }
+}
+
 # REPAIR
 # Timed on the extracted wires of the routed layout. New nets have no parasitics until they are
 # routed, so slew and timing keep a small margin.
@@ -71,7 +174,7 @@ repair_timing -hold -hold_margin 4 -setup_margin 0
 # of those loads, when every one of them has hold_setup_room (ps) of setup slack at SS for it.
 # The buffer is put in by hand, since insert_buffer stops on a net with one load.
 set hold_cell BUFx2_ASAP7_75t_SL
-set hold_setup_room 24
+set hold_setup_room [expr {[info exists eco_hold_setup_room] ? $eco_hold_setup_room : 24}]
 set hold_count 0
 proc insert_hold_buffer {iterms} {
   global block hold_cell hold_count
@@ -294,7 +397,7 @@ proc overlaps {spans x0 x1} {
   return 0
 }
 set restored 0
-set open_spans {}
+set open_spans $removed_spans
 set row_orient {}
 foreach entry $fill {
   lassign $entry name master_name orient x y
@@ -368,18 +471,41 @@ dict for {y spans} $open_spans {
 puts "fill: $restored cells back in place, $added_fill added in the holes"
 check_placement -verbose
 global_connect
-# Each pass of the router visits the whole die (about 16 minutes on the ingress), so it stops
-# after five, and any violation left is in its report.
-detailed_route -output_drc [flow_report drc] -droute_end_iter 5 -verbose 1
-set unrouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin that has no access point, on a net that the stage
+# did not touch. That net's wires are then destroyed as well, and the route starts again from the
+# repaired database, for at most three rounds.
+set repaired $::env(FLOW_DIR)/eco_repaired.odb
+write_db $repaired
+set ripup {}
+set ripup_list $::env(FLOW_DIR)/eco_ripup.txt
+set route_log $::env(FLOW_DIR)/logs/eco_route.log
+foreach round {1 2 3} {
+  set out [open $ripup_list w]
+  puts $out [join $ripup \n]
+  close $out
+  set failed [catch {exec env FLOW_ECO_ROUTE=$repaired FLOW_ECO_RIPUP=$ripup_list \
+    openroad -no_init -no_splash -exit [info script] |& tee $route_log >@ stdout 2>@ stderr} message]
+  if {!$failed} break
+
+  set log [open $route_log]
+  set pins [regexp -all -inline -- {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {![llength $pins]} {
+    utl::error FLW 42 "detailed route failed in round $round: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 45 "DRT-1231 names $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    lappend ripup [$net getName]
+    puts "round $round: DRT-1231 on $pin, net [$net getName] loses its wires"
+  }
+  if {$round == 3} {
+    utl::error FLW 43 "detailed route stops with DRT-1231 after three rounds, on [lsort -unique $ripup]"
   }
 }
-if {[llength $unrouted] || ![design_is_routed]} {
-  utl::error FLW 41 "nets left unrouted ([llength $unrouted] without wires): [lrange $unrouted 0 19]"
-}
-report_design_area > [flow_report area]
-
-flow_save
