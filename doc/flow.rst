@@ -331,11 +331,11 @@ own figures are slightly optimistic until ``final`` extracts again.
 
 The ingress asks for three more steps in its settings. Before the repair, the reset's fan-out
 loses every buffer that feeds only other buffers. The earlier repairs had left four such buffers
-there, three of them beside the ``rst_n`` pin, each a stage of 16 to 23 ps at SS in front of the
+there, three of them beside the ``rst_n`` pin, each a stage of 17 to 23 ps at SS in front of the
 long wires to both ends of the south edge. The registers of outputs that still miss setup, which
 are ``rsp_valid`` and ``in_ready`` on the reset's late leaves, turn SLVT in place. The BUFx2 in
 front of the skid's late loads is put in from 20 ps of setup slack on, because the misses left
-there after ``repair_timing`` are under 3 ps.
+there with a room of 24 ps were under 3 ps.
 
 Only new and resized cells move. Every other cell is locked while the legalizer runs, and a cell
 that only changed its Vt keeps its place and its wires. The wires and guides of every net whose
@@ -357,7 +357,9 @@ The router runs in a session of its own on the database that the repair wrote. O
 ingress it stopped in its third pass with DRT-1231, a pin without an access point, on a flop
 that the stage had not touched. The stage now reads the pins from the error, destroys the wires
 of their nets (their guides stay), and routes again from the same database, for at most three
-rounds. It fails if the router still stops, or stops with any other error.
+rounds. It fails if the router still stops, or stops with any other error. On the ingress each
+round's third pass met a new pin (``runs/ingress-eco.rst``), while the count stayed near 550
+from the second pass on, so the ingress routes two passes (``eco_route_passes``).
 
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the

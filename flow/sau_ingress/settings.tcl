@@ -61,8 +61,8 @@ set hold_margin 10
 # REPAIR ON THE ROUTED LAYOUT
 # The reset loses the buffers that feed only buffers. rsp_valid and in_ready leave registers on
 # the reset's late leaves, which turn SLVT when their outputs miss setup. The skid's inputs that
-# still miss hold at FF take a BUFx2 when they have 20 ps of setup at SS, since the misses left
-# there after the repair are under 3 ps.
+# still miss hold at FF take a BUFx2 when they have 20 ps of setup at SS, since the misses that a
+# room of 24 ps left there were under 3 ps.
 set eco_reset_fanout 1
 set eco_output_flop_vt SL
 set eco_hold_setup_room 20

@@ -17,10 +17,11 @@ if {[info exists ::env(FLOW_ECO_ROUTE)]} {
   close $ripup_file
 
   # Each pass visits the whole die (about 16 minutes on the ingress), so the router stops after
-  # five, or after eco_route_passes where a level sets it, and any violation left is in its report.
-  set passes [expr {[info exists eco_route_passes] ? $eco_route_passes : 5}]
+  # its iteration 5, or after eco_route_passes passes where a level sets it, and any violation
+  # left is in its report. The router counts its iterations from 0.
+  set last_iteration [expr {[info exists eco_route_passes] ? $eco_route_passes - 1 : 5}]
   set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
-  detailed_route -output_drc [flow_report drc] -droute_end_iter $passes -verbose 1
+  detailed_route -output_drc [flow_report drc] -droute_end_iter $last_iteration -verbose 1
   set unrouted {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
