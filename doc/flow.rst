@@ -554,14 +554,14 @@ Open items
   layer (``write_abstract_lef -bloat_occupied_layers``) may cut both, but move every top stage.
   GDS, flat timing, flat skew, the IR sum, the scan shift simulation and ``make signoff`` wait
   for the routed top.
-- The repair stage stops when the detailed router finds a pin without an access point
-  (DRT-1231, seen on the rebuilt ingress on a flop that the stage had not touched). It should
-  destroy that net's wires and route again. Until it does, ``make ingress-final`` stops there.
-  On the ingress its router also keeps about 520 spacing violations on M1 and M2 that it did not
-  report when it first routed the layout.
-- The rebuilt ingress (``runs/ingress-close.rst``) misses setup by 25.4 ps on ``rst_n`` into
-  the link credit flops, whose path got longer in the new placement, and by 19.8 ps on
-  ``in_valid`` into the skid. Its hold misses at FF (-9.8 ps) wait for the repair stage.
+- The repair stage's router stops with DRT-1231 in its third pass on the rebuilt ingress, on a
+  new pin of an untouched net in each round, so the ingress routes two passes. Its count stays
+  at 554, nearly all of them spacing violations on M1 and M2 that it also reports on the
+  untouched layout (``runs/ingress-eco.rst``).
+- After the repair stage the rebuilt ingress misses setup by 43.5 ps from ``rst_n``. The stage
+  times the changed reset nets without wires, so its hold repair put buffers into the reset's
+  fan-out and in front of 13 reset flops. Hold at FF is down to -4.9 ps on five endpoints
+  (``rsp_ready``, ``in_data[101]``).
 - The rebuilt bank (``runs/bank-close.rst``) misses setup by 5.4 ps from ``rst_n`` and IR drop
   on VSS by 0.02 points at a macro clock buffer. Its ``rst_n`` now counts on the top holding the
   reset 30 ps past the clock in shift, which the top's SDC does not give yet.
