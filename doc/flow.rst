@@ -358,8 +358,8 @@ ingress it stopped in its third pass with DRT-1231, a pin without an access poin
 that the stage had not touched. The stage now reads the pins from the error, destroys the wires
 of their nets (their guides stay), and routes again from the same database, for at most three
 rounds. It fails if the router still stops, or stops with any other error. On the ingress each
-round's third pass met a new pin (``runs/ingress-eco.rst``), while the count stayed near 550
-from the second pass on, so the ingress routes two passes (``eco_route_passes``).
+round's third pass met a new pin (``runs/ingress-eco.rst``), so the ingress routes two passes
+(``eco_route_passes``), which left 23 shorts.
 
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the
@@ -555,9 +555,9 @@ Open items
   GDS, flat timing, flat skew, the IR sum, the scan shift simulation and ``make signoff`` wait
   for the routed top.
 - The repair stage's router stops with DRT-1231 in its third pass on the rebuilt ingress, on a
-  new pin of an untouched net in each round, so the ingress routes two passes. Its count stays
-  at 554, nearly all of them spacing violations on M1 and M2 that it also reports on the
-  untouched layout (``runs/ingress-eco.rst``).
+  new pin of an untouched net in each round, so the ingress routes two passes. These leave 554
+  router violations, among them 23 shorts that sign-off's LVS found, so the repaired ingress
+  cannot be used (``runs/ingress-eco.rst``).
 - After the repair stage the rebuilt ingress misses setup by 43.5 ps from ``rst_n``. The stage
   times the changed reset nets without wires, so its hold repair put buffers into the reset's
   fan-out and in front of 13 reset flops. Hold at FF is down to -4.9 ps on five endpoints

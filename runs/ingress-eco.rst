@@ -107,7 +107,26 @@ clock pin slew    47.7 at SS                       47.7 at SS
 LEF view          .                                byte for byte the same
 ================= ================================ ================================
 
-SIGNOFF
+``signoff run signoff/sau_ingress.toml -j 4 --only timing`` on this layout (6 minutes) read::
+
+    OPEN  slack        23 of 30 items passed, 98 s
+          fail setup/func/SS: -0.041186 ns (at least 0), rst_n to g_bank[3].u_link.credit_in$_SDFF_PN0_/D; 26 of 9614 endpoints miss
+          fail hold/func/FF: -0.00487 ns (at least 0), rsp_ready to u_response.rsp_valid$_SDFF_PN0_/D; 5 of 9614 endpoints miss
+    SIGNOFF PARTIAL sau_ingress (not signed off): 7 passed; open: slack
+
+=================== ================================== ==================================
+sign-off figure     rebuilt ingress (``ingress-close``) after the repair stage
+=================== ================================== ==================================
+setup, SS           -25.4 ps, 25 endpoints             -41.2 ps, 26 endpoints (23 from
+                                                       ``rst_n``, 3 skid inputs to -7.2)
+output setup, SS    -4.2 ps (``rsp_valid``)            +2.4 ps
+hold, SS / TT / FF  -11.8 / -11.0 / -9.8 ps            -6.0 / -7.9 / -4.9 ps
+hold endpoints, FF  500                                5
+hold, shift SS      -11.6 ps                           -8.3 ps (``rsp_ready``)
+parasitics, corners pass                               pass
+electrical, clocks  pass                               pass
+sdc                 fail (link inputs, declared later) pass
+=================== ================================== ==================================
 
 Hold is nearly closed: at FF only ``rsp_ready`` into ``rsp_valid`` (-4.9 ps), ``in_data[101]``
 into both skid entries (-3.9 and -3.4 ps) and two inputs at -0.1 ps are left. Setup on the reset
@@ -130,20 +149,31 @@ is worse than before, for two reasons that the final extraction shows:
   it replaced. ``input281`` and ``place3233`` now take 73.1 ps, where ``input281``, ``place3235``
   and ``place3233`` took 66.6 ps, so the east credit flops lost the stage's gain.
 
-The repair stage's layout is the one delivered (``final.odb``, ``final.gds``, views), because
-the top routes against this view and the hold misses at FF are mostly gone. Its setup on
-``rst_n`` is the main miss left.
+``signoff run signoff/sau_ingress.toml -j 4 --only drc,lvs`` then failed LVS::
+
+    FAIL  lvs          6 of 7 items passed, 40 s
+          fail shorts: 23 shorts: VDD to _05296_ to net281, eco_hold_204_net to net2242 to net4082,
+          net2808 to net4124, clknet_leaf_10_u_skid.g_entry[1].entry_clk to eco_hold_174_net, ...
+
+So the router's count after two passes holds real shorts, several on nets of the stage's own
+buffers, and not only the spacing violations that it reports on the untouched layout. Two passes
+are not enough, and three stop with DRT-1231. The repaired layout in the build folder
+(``final.odb``, ``final.gds`` and the Liberty views) must not be used. Its LEF is the same as
+before, and copies of the views written before the repair were kept in the build folder.
 
 Open
 ----
 
-- Setup from ``rst_n`` (-43.5 ps at SS in the final report). The hold repair and the BUFx2 pass
+- Setup from ``rst_n`` (-41.2 ps at SS in sign-off). The hold repair and the BUFx2 pass
   must leave the paths from ``rst_n`` alone while their nets have no parasitics, or time them on
   an estimate of their wires, and the long branch to the east end should keep its buffer at the
   pin. Neither was run again, since a run takes about 80 minutes.
-- Hold at FF on ``rsp_ready`` and ``in_data[101]``.
-- The router stops with DRT-1231 in its third pass on the ingress. Two passes avoid it here, but
-  leave its count at 554, nearly all the spacing violations on M1 and M2 that it also reports on
-  the untouched layout. The DRC deck judges the layout.
+- Hold at FF on ``rsp_ready`` and ``in_data[101]``, and setup on three skid inputs
+  (``in_data[124]`` into both entries, -7.2 ps, and ``in_data[59]``, -0.7 ps, which took a BUFx2
+  with the 20 ps room).
+- The router stops with DRT-1231 in its third pass on the ingress, on a new untouched pin in each
+  round, and two passes leave 23 shorts. The stage needs a cure that finds every such pin at
+  once, or a router schedule that passes the third iteration, before the ingress can be
+  repaired.
 - The full sign-off with ``--record`` was not run on this layout, so ``runs/signoff.csv`` still
   has no row for the ingress.

@@ -151,8 +151,13 @@ In ``make ingress-final`` on the rebuilt ingress (``runs/ingress-close.rst``) th
 258 cells (1.2%), rerouted 526 nets and counted 776 and 552 router violations in two passes, most
 of them the same spacing violations on M1 (175) and M2 (348). In the third pass the router
 stopped with DRT-1231 on the D pin of ``g_bank[3].u_queue.g_slot[5].slot_bits[24]``, a flop that
-the stage had not touched, so the stage wrote no database. The cure that the kit's notes give
-(destroy that net's wires too and route again) is not in the stage yet.
+the stage had not touched, so the stage wrote no database.
+
+The stage now takes the pin from the error, destroys its net's wires and routes again from the
+repaired database, for at most three rounds (``runs/ingress-eco.rst``). On the rebuilt ingress
+each round got past the pin of the round before, and each third pass met a new one, so the
+ingress routes two passes. The stage then ended: 1.31% of the cells changed, 561 nets rerouted,
+803 and 554 router violations, and sign-off's LVS found 23 shorts among them.
 
 Summary
 -------
@@ -161,7 +166,8 @@ Summary
   extracts in a session of its own.
 - On the bank the stage closed hold in function at every corner, kept LVS and the DRC deck
   clean, and left 5 router violations against 1.
-- On the ingress the repair itself works (no slew miss, every skid input met, hold at FF from
-  -15.1 to -7.3 ps on the copy), but its routing has not yet ended on the ingress: DRT-1231 on
-  the rebuild, and about 520 router spacing violations on M1 and M2 that it does not clear.
+- On the ingress the repair nearly closes hold (at FF from -9.8 ps on 500 endpoints to -4.9 ps
+  on five on the rebuild), but its routing does not finish: a third pass stops with DRT-1231 on
+  untouched pins, and two passes leave 23 shorts. Setup from ``rst_n`` fell to -41.2 ps at
+  sign-off, because the hold repair buffered reset paths that it timed without wires.
 - Each router pass visits the whole die, 6 minutes on the bank and 16 on the ingress here.

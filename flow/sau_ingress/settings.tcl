@@ -66,10 +66,9 @@ set hold_margin 10
 set eco_reset_fanout 1
 set eco_output_flop_vt SL
 set eco_hold_setup_room 20
-# The router's count on the ingress stays at about 550 from its second pass on, nearly all of them
-# the spacing violations on M1 and M2 that it also reports on the untouched layout. Its third pass
-# stopped with DRT-1231 on a pin of an untouched net in each of two rounds, a different pin each
-# time, so the ingress routes two passes.
+# The router's third pass stopped with DRT-1231 on a pin of an untouched net in each of two
+# rounds, a different pin each time, so the ingress routes two passes. These left 23 shorts,
+# which sign-off's LVS found.
 set eco_route_passes 2
 
 # ROUTE AND FILL
