@@ -155,6 +155,9 @@ is worse than before, for two reasons that the final extraction shows:
           fail shorts: 23 shorts: VDD to _05296_ to net281, eco_hold_204_net to net2242 to net4082,
           net2808 to net4124, clknet_leaf_10_u_skid.g_entry[1].entry_clk to eco_hold_174_net, ...
 
+The DRC deck, on 36 of the die's 85 windows, failed one rule that stock blocks do not break
+(M4.AUX.3, ``M4 may not bend``, two markers at (130.6, 13.8) um).
+
 So the router's count after two passes holds real shorts, several on nets of the stage's own
 buffers, and not only the spacing violations that it reports on the untouched layout. Two passes
 are not enough, and three stop with DRT-1231. The repaired layout in the build folder
