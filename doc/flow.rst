@@ -335,6 +335,14 @@ remain on loads that have at least 24 ps of setup slack at SS, which are mainly 
 inputs, a BUFx2 is put in front of those loads. The repair times new nets without wires, so its
 own figures are slightly optimistic until ``final`` extracts again.
 
+The ingress asks for three more steps in its settings. Before the repair, the reset's fan-out
+loses every buffer that feeds only other buffers. The earlier repairs had left four such buffers
+there, three of them beside the ``rst_n`` pin, each a stage of 17 to 23 ps at SS in front of the
+long wires to both ends of the south edge. The registers of outputs that still miss setup, which
+are ``rsp_valid`` and ``in_ready`` on the reset's late leaves, turn SLVT in place. The BUFx2 in
+front of the skid's late loads is put in from 20 ps of setup slack on, because the misses left
+there with a room of 24 ps were under 3 ps.
+
 Only new and resized cells move. Every other cell is locked while the legalizer runs, and a cell
 that only changed its Vt keeps its place and its wires. The wires and guides of every net whose
 pins were added, removed, resized or moved are destroyed, and an incremental global route gives
@@ -349,8 +357,15 @@ die (16 minutes on the ingress, 6 on the bank). A first repair stage extracted i
 session as the repair: its router then counted 183,375 violations part way through the first
 pass on the bank and ended with broken connectivity on 2,161 untouched nets. On an unchanged
 ingress the same router counted 247 violations at that point without the extraction and 488,629
-with it. ``runs/repair-stage.rst`` has the runs. The stage's router still stops with DRT-1231
-on some pins that it did not touch (open items).
+with it. ``runs/repair-stage.rst`` has the runs.
+
+The router runs in a session of its own on the database that the repair wrote. On the rebuilt
+ingress it stopped in its third pass with DRT-1231, a pin without an access point, on a flop
+that the stage had not touched. The stage now reads the pins from the error, destroys the wires
+of their nets (their guides stay), and routes again from the same database, for at most three
+rounds. It fails if the router still stops, or stops with any other error. On the ingress each
+round's third pass met a new pin (``runs/ingress-eco.rst``), so the ingress routes two passes
+(``eco_route_passes``), which left 23 shorts.
 
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the
@@ -605,16 +620,16 @@ Open items
   layer (``write_abstract_lef -bloat_occupied_layers``) may cut both, but move every top stage.
   GDS, flat timing, flat skew, the IR sum, the scan shift simulation and ``make signoff`` wait
   for the routed top.
-- The repair stage stops when the detailed router finds a pin without an access point
-  (DRT-1231, seen on the rebuilt ingress on a flop that the stage had not touched). It should
-  destroy that net's wires and route again. Until it does, ``make ingress-final`` stops there.
-  On the ingress its router also keeps about 520 spacing violations on M1 and M2 that it did not
-  report when it first routed the layout.
-- The rebuilt ingress (``runs/ingress-close.rst``) misses setup by 25.4 ps on ``rst_n`` into
-  the link credit flops, whose path got longer in the new placement, and by 19.8 ps on
-  ``in_valid`` into the skid. Its hold misses at FF (-9.8 ps) wait for the repair stage.
-- The bank's ``rst_n`` counts on the top holding the reset 30 ps past the clock in shift, which
-  the top's SDC does not give yet.
+- The repair stage's router stops with DRT-1231 in its third pass on the rebuilt ingress, on a
+  new pin of an untouched net in each round, so the ingress routes two passes. These leave 554
+  router violations, among them 23 shorts that sign-off's LVS found, so the repaired ingress
+  cannot be used (``runs/ingress-eco.rst``), and ``make ingress-final`` gives that layout. The
+  ingress in the top's GDS is the final database made from the detailed route of ``6ec9123``
+  without the repair stage, which ``make`` does not rebuild.
+- After the repair stage the rebuilt ingress missed setup by 43.5 ps from ``rst_n``. The stage
+  times the changed reset nets without wires, so its hold repair put buffers into the reset's
+  fan-out and in front of 13 reset flops. Hold at FF was down to -4.9 ps on five endpoints
+  (``rsp_ready``, ``in_data[101]``).
 - The bank's own ``eco`` stage does not run the shared stage's design-rule and hold repair, and
   its stamp does not list the shared script, so a change there does not rerun the bank's stage.
 - The top ran on the bank of ``route-bank`` and the ingress of ``e03df73``, not on the rebuilt
