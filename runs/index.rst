@@ -35,6 +35,12 @@ route-top (chain, band)      c5a9ea7   top      place      +167.0     0      n/a
 route-top (chain, band)      c5a9ea7   top      cts        +99.5      0      +8.0 FF    n/a   n/a   n/a
 route-top (chain, band)      c5a9ea7   top      groute     +42.4      0      +10.0 FF   0     n/a   n/a
 route-top (chain, band)      63cb163   top      droute     n/a        n/a    n/a        n/a   79    n/a, stopped
+bank-eco                     10f92f2   bank     final      +2.7       0      +4.4 FF    0     0     n/a
+route-top (one-layer views)  b4aa977   top      place      +198.4     0      n/a        n/a   n/a   45,307, n/a
+route-top (one-layer views)  b4aa977   top      cts        +140.2     0      +9.2 FF    n/a   n/a   n/a
+route-top (one-layer views)  b4aa977   top      groute     +24.2      0      +10.0 FF   0     n/a   n/a
+route-top (one-layer views)  b4aa977   top      final      +84.3      0      +4.6 FF    0     0     n/a
+route-top (repair stage)     2d8b212   top      final      +52.0      0      +6.5 FF    0     0     n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -44,7 +50,10 @@ is the one violation left after 64 passes; the top's is the count when its route
 after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
-``repair-stage.rst``, ``route-top.rst``. The ``ingress-close`` final row is the layout without
+``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``. The
+``route-top`` rows from ``b4aa977`` on rest on the views of the bank of ``8850a86`` (after its
+ECO from the repair stage on) and the ingress of ``6ec9123``. The repaired ingress of
+``ingress-eco.rst`` has no row: its router left 23 shorts, and its layout is not used. The ``ingress-close`` final row is the layout without
 the repair stage, which stopped on that layout (DRT-1231).
 
 The top's rows rest on the partitions' views, so they are estimates: the ``top on routed views``
@@ -109,6 +118,13 @@ ingress   slack (``runs/ingress-close.rst``); ``sdc``: the 26 link inputs with t
 
 Every other check passed, drc, lvs, equivalence, gate-level simulation, bench, coverage,
 mutants and clocks among them, and on the ingress IR drop too.
+
+The bank after its ECO (``bank-eco.rst``), run with ``--record`` at four jobs from the checkout
+of its branch (69 minutes)::
+
+    SIGNOFF PASS sau_bank: 27 passed
+
+That run's figures are the bank's row in ``runs/signoff.csv``. The bank is signed off on its own.
 
 RTL freeze
 ----------
