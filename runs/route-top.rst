@@ -231,3 +231,28 @@ The DRC ran on a sample of windows, as the note says. Our own checks on the same
 - flat_skew: FAIL at SS, 106.9 ps over 17,575 registers (limit 100), earliest the reset
   synchronizer at 430.1 ps, latest an ingress link flop at 537.0 ps. TT 88.7 ps and FF 83.6 ps
   pass.
+
+An IR model of our own
+~~~~~~~~~~~~~~~~~~~~~~
+
+To see what the top's straps contribute, we ran OpenROAD's ``analyze_power_grid`` on the
+final database of the repair stage (commit ``2d8b212``) with a model of our own, which is not
+the sign-off's: the kit's layer resistances, 0.4 ohm a square on M8 and M9, activity 0.2 from the
+SS libraries, 77 mW set on each bank instance, and the solver's own bump array (50 um pitch,
+16 um pads). It drew 0.320 W in all:
+
+================================== =============== ===============
+figure (mV, at SS)                 straps as built M8 and M9 4x wider
+================================== =============== ===============
+VDD, worst bank node               39.3            35.9
+VSS, worst bank node               40.7            37.2
+VDD, worst standard cell           4.9             4.5
+VSS, worst standard cell           4.5             4.1
+================================== =============== ===============
+
+In this model each bank is again one node, and its figure hardly moves with the top's straps, so
+it is set by how the solver brings a partition's power onto the grid rather than by the M8 and M9
+mesh. We did not examine that further. The sign-off's own figures for the top's cells (5.4% on
+VDD, 11.7% on VSS) rest on its resistances, which this model does not use, so the next step is
+to learn which layers carry the drop in the sign-off's own voltage map before the grid is
+changed.
