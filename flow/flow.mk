@@ -67,7 +67,7 @@ flow_extra_cts = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_groute = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_droute = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_final = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
-flow_extra_eco = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
+flow_extra_eco = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(wildcard flow/$(1)/backend.tcl)
 # Every stage of the top times the partitions through their views, which the databases don't hold.
 flow_views = $(if $(filter sau_top,$(1)),$(FLOW_ABSTRACTS))
 flow_extra_pins = $(if $(filter sau_top,$(1)),flow/sau_top/pin_order.$(FLOW_REVISION).txt) \

@@ -6,14 +6,7 @@ source flow/sau_top/backend.tcl
 # Extraction rewrites every routed wire and drops the router's patches, so it runs on the routed
 # database in a session of its own, and this session only reads its SPEF.
 set spef $::env(FLOW_DIR)/eco_before.spef
-if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
-  read_db $::env(FLOW_IN)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  exit
-}
-exec env FLOW_ECO_EXTRACT=1 openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
+exec env FLOW_SPEF=$spef openroad -no_init -no_splash -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
 
 top_open 1
 foreach corner {slow fast} {

@@ -40,14 +40,7 @@ if {[info exists ::env(FLOW_ECO_ROUTE)]} {
 # Extraction rewrites every routed wire in the database and drops the router's patches, so it
 # runs on the routed database in a session of its own, and this session only reads its SPEF.
 set spef $::env(FLOW_DIR)/eco_before.spef
-if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
-  read_db $::env(FLOW_IN)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  exit
-}
-exec env FLOW_ECO_EXTRACT=1 openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
+exec env FLOW_SPEF=$spef openroad -no_init -no_splash -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
 
 flow_open_corners
 set_dont_use $dont_use_cells
