@@ -614,12 +614,11 @@ without missing cells or orphans.
 Open items
 ----------
 
-- The top's detailed route needs about 19 GB and 51 minutes a pass at four threads, and its
-  first pass left 9,043 violations (``runs/route-top.rst``). The partitions' LEF views carry
-  15,000 (bank) and 27,000 (ingress) obstruction shapes on M1 to M6; views with one obstruction a
-  layer (``write_abstract_lef -bloat_occupied_layers``) may cut both, but move every top stage.
-  GDS, flat timing, flat skew, the IR sum, the scan shift simulation and ``make signoff`` wait
-  for the routed top.
+- The top's static IR drop (10.5% on VDD, 14.2% on VSS against 2.4%) and slew on 10 data pins
+  from a bank's eviction outputs (``runs/route-top.rst``). Both need changes to the top's grid or
+  its repair that were not made.
+- The repair stages of the bank and the top carry their own copies of the router's DRT-1231
+  retry, which the shared stage now does in a session of its own.
 - The repair stage's router stops with DRT-1231 in its third pass on the rebuilt ingress, on a
   new pin of an untouched net in each round, so the ingress routes two passes. These leave 554
   router violations, among them 23 shorts that sign-off's LVS found, so the repaired ingress
@@ -632,7 +631,7 @@ Open items
   (``rsp_ready``, ``in_data[101]``).
 - The bank's own ``eco`` stage does not run the shared stage's design-rule and hold repair, and
   its stamp does not list the shared script, so a change there does not rerun the bank's stage.
-- The top ran on the bank of ``route-bank`` and the ingress of ``e03df73``, not on the rebuilt
-  ones.
-- The top's ``backend.tcl`` keeps a fill list that only the old detailed-route stage used; it
-  goes with the next change that rebuilds the top's backend stages anyway.
+- The partitions in the build were copied from their branches' build folders, whose stage
+  stamps differ from this checkout in comments, and the top's stages after the detailed route
+  were run with ``make -o`` on the partitions' views. ``make signoff`` from a clean checkout has
+  not been run.

@@ -16,27 +16,29 @@ runs/img/sau_top_place.png.
 
 ## Status
 
-The RTL is frozen (commit `8efd024`, runs/index.rst). The bank and the ingress have been routed
-to GDS and through the full `signoff run`; neither passes yet. The top now feeds each partition
-from a delay chain at its clock port, so the partitions' flops arrive within 10.4 ps of the top's
-registers, and its global route ends with no overflow and no timing miss (runs/route-top.rst).
-Its detailed route needs about 19 GB and up to 51 minutes a pass at four threads. The first full
-run went from 9,043 to 79 violations in eight passes and then stopped making progress, so it
-was stopped. The stage now ends after five passes, and its rerun had not ended when this was
-written, so the top has no GDS and no sign-off run yet. The rebuilt partitions' full sign-off
-runs end SIGNOFF FAIL with slack open (runs/index.rst). The design is **not signed off**. Each
+The RTL is frozen (commit `8efd024`, runs/index.rst). Every level is routed to GDS. The bank,
+after an ECO on its routed database, passes its full `signoff run` (SIGNOFF PASS, record
+*Closing the routed bank by ECO*). The top was routed on partition views with one obstruction a
+layer, clean in five router passes, and then repaired on its routed database (ingress clock feed,
+reset release in shift, clock and data slew, hold). Its first full sign-off, on the layout
+before that repair, ended SIGNOFF FAIL with drc and lvs passing (runs/route-top.rst). The
+ingress in the top's GDS is the detailed route of commit `6ec9123` without the repair stage,
+whose own attempt left shorts (runs/ingress-eco.rst). The design is **not signed off**. Each
 figure below names the run that made it; the table was last brought up to date at commit
-`d72cbaa`.
+`TOPCOMMIT`.
 
 Open:
-- The top's detailed route, GDS and full sign-off; then flat timing, flat skew, the IR sum, the
-  scan shift simulation through every chain and `make signoff`, which need the routed top.
-- Sign-off of the partitions, with each miss in signoff/pending: the rebuilt bank misses setup
-  by 5.4 ps and VSS IR drop by 0.02 points, the rebuilt ingress setup by 25.4 ps and hold by
-  9.8 ps at FF (runs/bank-close.rst, runs/ingress-close.rst).
-- The repair stage on the routed layout (runs/repair-stage.rst) stops on the rebuilt ingress
-  when the router meets a pin without an access point (DRT-1231), so `make ingress-final` stops
-  there; the ingress's final database was made from its detailed route by hand.
+- The top's static IR drop: 10.5% on VDD and 14.2% on VSS against 2.4% in its first sign-off,
+  worst at the partitions' supply nodes, with the top's own cells up to 5.4% and 11.7%
+  (runs/route-top.rst).
+- The top's slew: 10 data pins at SS up to 399 ps against 320, on nets from a bank's eviction
+  outputs to the egress FIFO with no repeater (signoff/pending).
+- The ingress: setup and hold in its own sign-off (signoff/pending), and `make ingress-final`,
+  whose repair stage either stops on DRT-1231 or, at two router passes, leaves 23 shorts, so the
+  delivered ingress layout is not rebuilt by `make`.
+- Flat timing across the hierarchy: hold -12.2 ps at FF from `rsp_ready` into the ingress, and
+  setup -24.2 ps at SS from `scan_in[9]` into an ingress scan input in function.
+- `make signoff` from a clean checkout has not been run.
 - The ECO revision.
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
 
@@ -45,19 +47,19 @@ Open:
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 (bound by the busy bank's one update a cycle) | bench `test=skewed` (runs/function.rst) |
 | core clock, 1.176 ns at SS (0.63 V, 100 C), placed | setup met | WNS -26 ps bank, -41 ps ingress, +189 ps top; ideal clocks, estimates | runs/place-depth12.rst |
-| core clock, routed | setup met | bank -6.3 ps at the final stage, -5.4 ps in sign-off (`rst_n`); ingress -25.4 ps (`rst_n` into the link credits); top +42.4 ps at global route, not yet detail-routed | runs/bank-close.rst, runs/ingress-close.rst, runs/route-top.rst |
-| hold at SS and FF | met | bank +28.1 ps SS, +8.5 ps FF; ingress -11.7 ps SS, -9.8 ps FF (skid inputs); top +11.6 ps SS, +10.0 ps FF at global route | runs/bank-close.rst, runs/ingress-close.rst, runs/route-top.rst |
+| core clock, routed | setup met | bank +2.4 ps in its sign-off after the ECO; ingress -25.4 ps in its sign-off (`rst_n` into the link credits, layout of `6ec9123`); top met at every corner and mode in its sign-off (through the partitions' views), +52.0 ps at its final stage | runs/bank-eco.rst, runs/ingress-close.rst, runs/route-top.rst |
+| hold at SS and FF | met | bank +4.4 ps FF; ingress -11.8 ps SS, -9.8 ps FF (skid inputs); top met in its sign-off (+1.4 ps at FF); flat across the hierarchy -12.2 ps at FF (`rsp_ready` into the ingress) | runs/bank-eco.rst, runs/route-top.rst, signoff/pending |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | constraints/ |
 | utilization of bank and ingress | 52% | bank 51% routed; ingress 55% routed | runs/bank-close.rst, runs/route-first.rst |
 | top channels | at most 12 um | at most 11.97 um | runs/place-depth12.rst |
 | outline | about 2:1, long edge north | 368.32 x 190.62 um (1.93:1), from the partitions at 52% and 12 um channels; proposed for the limits | top floorplan at commit `ba2c9c1` (doc/specification.rst) |
 | cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | runs/place-depth12.rst |
 | SLVT share | at most 32% | 10.1% of the unit's cells at placement | runs/place-depth12.rst |
-| core skew across the hierarchy | at most 100 ps | open: the partitions' flops arrive -3.5 to +10.4 ps from the top's registers' mean (tree stage, estimate from the views); flat skew waits for the routed top | runs/route-top.rst |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.62% VSS at a macro clock buffer; ingress 0.20% (layout of `e03df73`); top open | runs/bank-close.rst, runs/index.rst |
+| core skew across the hierarchy | at most 100 ps | 72.4 ps SS, 69.0 ps TT, 72.5 ps FF over 17,575 registers (flat, after the top's repair stage; 106.9 ps at SS before it) | runs/route-top.rst |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.54% VSS after its ECO; top 10.5% VDD, 14.2% VSS (open) | runs/bank-eco.rst, runs/route-top.rst |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | full runs: bank of `cf7516e` SIGNOFF FAIL with 22 checks passing (drc, lvs, equivalence, gate-level simulation 24 of 24, mutants among them); ingress of `e03df73` SIGNOFF FAIL (slack and slew open; drc, lvs, equivalence, IR, power, bench, coverage, mutants pass). Rebuilt bank SIGNOFF FAIL with 25 checks passing (open: setup -5.4 ps, VSS IR 0.616%, and its unrecorded figures); rebuilt ingress SIGNOFF FAIL with 24 passing (open: slack; sdc on the 26 link inputs, declared after the run). Top: not run | runs/index.rst, runs/bank-close.rst, runs/ingress-close.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks). Ingress of `6ec9123`: SIGNOFFINGRESS. Top after its repair stage: SIGNOFFTOP | runs/index.rst, runs/bank-eco.rst, runs/route-top.rst, signoff/pending |
 
 ## Layout of the repository
 
