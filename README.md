@@ -25,7 +25,7 @@ before that repair, ended SIGNOFF FAIL with drc and lvs passing (runs/route-top.
 ingress in the top's GDS is the detailed route of commit `6ec9123` without the repair stage,
 whose own attempt left shorts (runs/ingress-eco.rst). The design is **not signed off**. Each
 figure below names the run that made it; the table was last brought up to date at commit
-`TOPCOMMIT`.
+`0d8ac05`.
 
 Open:
 - The top's static IR drop: 10.5% on VDD and 14.2% on VSS against 2.4% in its first sign-off,
@@ -59,7 +59,7 @@ Open:
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.54% VSS after its ECO; top 10.5% VDD, 14.2% VSS (open) | runs/bank-eco.rst, runs/route-top.rst |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks). Ingress of `6ec9123`: SIGNOFFINGRESS. Top after its repair stage: SIGNOFFTOP | runs/index.rst, runs/bank-eco.rst, runs/route-top.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks). Ingress of `6ec9123`: slack fails (its run had not ended when this was written). Top after its repair stage: slack and clocks pass, ir and electrical fail (its run had not ended when this was written) | runs/index.rst, runs/bank-eco.rst, runs/route-top.rst, signoff/pending |
 
 ## Layout of the repository
 
