@@ -123,6 +123,32 @@ foreach net [get_nets clknet_*__leaf_clk_regs] {
 # REPAIR
 # New nets get estimates, the rest keep their extracted parasitics.
 repair_design -slew_margin 20 -cap_margin 20
+
+# PARTITION OUTPUTS
+# The design-rule repair leaves nets that a partition's output pin drives, and some of those run
+# from a bank's eviction outputs across the array to the egress FIFO (399 ps of slew at SS in
+# sign-off, against 320). Such a net gets a repeater beside the pin when a load's slew at SS
+# exceeds output_slew_limit (ps).
+set output_slew_limit 256.0
+set output_repeater BUFx4_ASAP7_75t_SL
+set output_repeaters 0
+foreach cell [get_cells -filter "ref_name =~ sau_*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} continue
+    set worst [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]]
+    if {$worst <= $output_slew_limit} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $output_repeater -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name partition_output_repeater -net_name partition_output_net
+    puts [format "output: %s, %d loads up to %.0f ps" [get_full_name $pin] [llength $loads] $worst]
+    incr output_repeaters
+  }
+}
+puts "outputs: $output_repeaters partition output nets get a repeater beside the pin"
 repair_timing -setup -setup_margin 10 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0} message]} {
   utl::warn FLW 53 "hold repair stopped: $message"

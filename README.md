@@ -59,7 +59,7 @@ Open:
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.54% VSS after its ECO; top 10.5% VDD, 14.2% VSS (open) | runs/bank-eco.rst, runs/route-top.rst |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks). Ingress of `6ec9123`: slack fails (its run had not ended when this was written). Top after its repair stage: slack and clocks pass, ir and electrical fail (its run had not ended when this was written) | runs/index.rst, runs/bank-eco.rst, runs/route-top.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks). Ingress of `6ec9123` (the layout in the top): SIGNOFF FAIL with 25 checks passing, slack open (setup -25.4 ps, hold -11.8 ps SS and -9.8 ps FF). Top after its repair stage: slack and clocks pass, ir and electrical fail (its run had not ended when this was written) | runs/index.rst, runs/bank-eco.rst, runs/route-top.rst, signoff/pending |
 
 ## Layout of the repository
 
