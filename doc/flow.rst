@@ -614,7 +614,7 @@ without missing cells or orphans.
 Open items
 ----------
 
-- The top's static IR drop (10.5% on VDD, 14.2% on VSS against 2.4%) and slew on 10 data pins
+- The top's static IR drop (10.5% on VDD, 14.2% on VSS against 2.4%) and slew on 9 data pins
   from a bank's eviction outputs (``runs/route-top.rst``). Both need changes to the top's grid or
   its repair that were not made.
 - The repair stages of the bank and the top carry their own copies of the router's DRT-1231

@@ -31,7 +31,7 @@ Open:
 - The top's static IR drop: 10.5% on VDD and 14.2% on VSS against 2.4% in its first sign-off,
   worst at the partitions' supply nodes, with the top's own cells up to 5.4% and 11.7%
   (runs/route-top.rst).
-- The top's slew: 10 data pins at SS up to 399 ps against 320, on nets from a bank's eviction
+- The top's slew: 9 data pins at SS up to 399 ps against 320, on nets from a bank's eviction
   outputs to the egress FIFO with no repeater (signoff/pending).
 - The ingress: setup and hold in its own sign-off (signoff/pending), and `make ingress-final`,
   whose repair stage either stops on DRT-1231 or, at two router passes, leaves 23 shorts, so the
