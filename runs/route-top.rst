@@ -256,3 +256,53 @@ mesh. We did not examine that further. The sign-off's own figures for the top's 
 VDD, 11.7% on VSS) rest on its resistances, which this model does not use, so the next step is
 to learn which layers carry the drop in the sign-off's own voltage map before the grid is
 changed.
+
+Sign-off after the repair stage
+-------------------------------
+
+``signoff run signoff/sau_top.toml -j 4 --record`` on the final database of the repair stage
+(commit ``2d8b212``), with the bank after its ECO and the ingress of ``6ec9123`` in the GDS,
+took 110 minutes beside the ingress's own run::
+
+    PASS  slack        39 of 39 items passed, 3704 s
+    PASS  clocks       10 of 10 items passed, 3845 s
+    PASS  drc          3 of 3 items passed, 6574 s
+    PASS  lvs          7 of 7 items passed, 513 s
+    FAIL  electrical   ...
+            fail slew/func/SS: 9 pins over; worst u_egress.g_bank[2].u_fifo.g_entry[0].sector[513]$_DFF_P_/D 0.399 ns (at most 0.32)
+    FAIL  ir           0 of 2 items passed, 3714 s
+            fail drop/VDD: 10.508 % (at most 2.4), 73.6 mV at g_bank[0].u_bank (57.287, 98.962)
+            fail drop/VSS: 14.229 % (at most 2.4), 99.6 mV at g_bank[2].u_bank (57.095, 37.124)
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail sau_ingress: no run of its own has judged this GDS; see 'signoff help levels'
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL sau_top (not signed off): 26 passed; failed: ir, electrical, levels
+
+Hold into the ingress, the synchronizer's removal in shift and the clock slew now pass. Hold at
+FF is thin (+1.4 ps in the sign-off's hold report). The IR figures did not move at all. The
+slew misses are the nets from a bank's eviction outputs (``evict_mask[33]`` of bank 2 and
+others) straight to the egress FIFO's flops: the driver pin gives 56 ps, the far loads 399 ps.
+The ingress's own run on this GDS ended SIGNOFF FAIL (slack, and a pending row that nothing fell
+under any more), and levels takes that as no judgement.
+
+A trial of a repeater beside each partition output pin whose loads saw more than 256 ps at SS
+(123 nets, BUFx4, put in after the design-rule repair) routed clean in five passes but made the
+slew far worse (1,047 ps at a FIFO flop), since the repeaters then drive the long wires with no
+repair after them. It was not kept. The repeater has to go in before the design-rule repair, or
+at the far end of the net.
+
+Our own checks on this layout:
+
+========================= =========================================================================
+check                     result
+========================= =========================================================================
+flat_skew                 PASS: 72.4 ps SS, 69.0 ps TT, 72.5 ps FF over 17,575 registers
+flat_timing               FAIL: hold -12.2 ps at FF in both modes (``rsp_ready`` into the
+                          ingress's ``rsp_valid``), setup -24.2 ps at SS in function
+                          (``scan_in[9]`` into an ingress queue flop's SI); hold at SS +12.5 ps
+scan_shift_sim            PASS: 16 chains of ``sau_top``
+xcheck_reset              PASS
+check_targets             FAIL: IR sum 11% on VDD, 14.8% on VSS against 3%; utilization (bank
+                          50.8%, ingress 55.1%), channels (11.968 um) and SLVT (13.6% of 89,349
+                          cells) pass
+========================= =========================================================================
