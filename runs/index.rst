@@ -126,6 +126,15 @@ of its branch (69 minutes)::
 
 That run's figures are the bank's row in ``runs/signoff.csv``. The bank is signed off on its own.
 
+The ingress in the top's GDS (``6ec9123``) and the top after its repair stage, run with
+``--record`` (records ``ingress-close.rst`` and ``route-top.rst``)::
+
+    SIGNOFF FAIL sau_ingress (not signed off): 25 passed; failed: record; open: slack
+    SIGNOFF FAIL sau_top (not signed off): 26 passed; failed: ir, electrical, levels
+
+The ingress's record check failed only on its pending row, which nothing fell under once the
+figures were written, and which is removed.
+
 RTL freeze
 ----------
 

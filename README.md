@@ -20,12 +20,13 @@ The RTL is frozen (commit `8efd024`, runs/index.rst). Every level is routed to G
 after an ECO on its routed database, passes its full `signoff run` (SIGNOFF PASS, record
 *Closing the routed bank by ECO*). The top was routed on partition views with one obstruction a
 layer, clean in five router passes, and then repaired on its routed database (ingress clock feed,
-reset release in shift, clock and data slew, hold). Its first full sign-off, on the layout
-before that repair, ended SIGNOFF FAIL with drc and lvs passing (runs/route-top.rst). The
+reset release in shift, clock and data slew, hold). Its full sign-off after that repair ends
+SIGNOFF FAIL with 26 checks passing, setup, hold, clocks, drc and lvs among them, and the IR
+drop, 9 slew pins and the levels check open (runs/route-top.rst). The
 ingress in the top's GDS is the detailed route of commit `6ec9123` without the repair stage,
 whose own attempt left shorts (runs/ingress-eco.rst). The design is **not signed off**. Each
 figure below names the run that made it; the table was last brought up to date at commit
-`0d8ac05`.
+`aa9869e`.
 
 Open:
 - The top's static IR drop: 10.5% on VDD and 14.2% on VSS against 2.4% in its first sign-off,
@@ -59,7 +60,7 @@ Open:
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.54% VSS after its ECO; top 10.5% VDD, 14.2% VSS (open) | runs/bank-eco.rst, runs/route-top.rst |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks). Ingress of `6ec9123` (the layout in the top): SIGNOFF FAIL with 25 checks passing, slack open (setup -25.4 ps, hold -11.8 ps SS and -9.8 ps FF). Top after its repair stage: slack and clocks pass, ir and electrical fail (its run had not ended when this was written) | runs/index.rst, runs/bank-eco.rst, runs/route-top.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks). Ingress of `6ec9123` (the layout in the top): SIGNOFF FAIL with 25 checks passing, slack open (setup -25.4 ps, hold -11.8 ps SS and -9.8 ps FF). Top after its repair stage: SIGNOFF FAIL with 26 checks passing, slack, clocks, drc and lvs among them; ir, electrical (slew) and levels open | runs/index.rst, runs/bank-eco.rst, runs/route-top.rst, signoff/pending |
 
 ## Layout of the repository
 
