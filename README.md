@@ -9,10 +9,10 @@ each), `sau_ingress` and `sau_top`.
 
 ![routed top level](runs/img/sau_top_layout.png)
 
-The routed top level after its repair stage (commit `2d8b212`): two rows of banks, the ingress at the west end of the
-band under the north edge, and the top's own logic east of it. The partitions are drawn as their
-outlines and the M8 and M9 supply straps over them. The placement is in
-runs/img/sau_top_place.png.
+The routed top level after its repair stage (commit `2d8b212`): two rows of banks, the ingress
+at the west end of the band under the north edge, and the top's own logic east of it. The
+partitions are drawn as their outlines and the M8 and M9 supply straps over them. The placement
+is in runs/img/sau_top_place.png.
 
 ## Status
 
