@@ -140,7 +140,7 @@ bank     M5 of 0.12 um at 5.4 um and at 1.08 um over the tag macros,   M5
          and a macro grid to the macros' M4
 ingress  M5 and M6 at 5.4 um                                           M6
 top      M5 in channels and band, M6 and M7 at 10.8 um, M8 and M9 of   M9
-         1.6 um at 25 um
+         1.6 um at 25 um from pdngen, at 6.25 um after the repair stage
 ======== ============================================================= ===========
 
 Over a bank the top's M6 straps cross the bank's M5 pins, and over the ingress its M7 straps
@@ -573,6 +573,14 @@ for each rail, on two interleaved grids. Each bump sits over one M9 strap of its
 modelled as points every 2 um along that strap under its 16 um pad. ``flow/sau_top/bumps.tcl``
 writes these points from the grid in the database into the sign-off configuration of the top.
 The top's share of the static drop is 2.4% of the supply.
+
+At 25 um the drop on the M8 and M9 straps was most of the top's share, with M9 carrying each
+bump's current away from its pad. The repair stage therefore adds three straps of each rail
+between every two of the grid's, on both layers, as copies of pdngen's straps and via arrays,
+which makes the pitch 6.25 um (runs/ir-top.rst). M8 and M9 hold no signal wires and the new
+vias between M7 and M8 stand inside the M7 straps, so the routing does not change. The grid
+stage still builds the 25 um pitch: moving the finer pitch into it means rebuilding the top from
+that stage, which we have not run.
 
 Routing and GDS
 ~~~~~~~~~~~~~~~

@@ -125,12 +125,14 @@ foreach net [get_nets clknet_*__leaf_clk_regs] {
 repair_design -slew_margin 20 -cap_margin 20
 
 # PARTITION OUTPUTS
-# The design-rule repair leaves nets that a partition's output pin drives, and some of those run
-# from a bank's eviction outputs across the array to the egress FIFO (399 ps of slew at SS in
-# sign-off, against 320). Such a net gets a repeater beside the pin when a load's slew at SS
-# exceeds output_slew_limit (ps).
-set output_slew_limit 256.0
-set output_repeater BUFx4_ASAP7_75t_SL
+# A bank's output buffers are sized for the 4 fF of its own constraints, and some eviction
+# outputs drive up to 56 fF of wire from the lower row across the upper banks to the egress FIFO
+# (399 ps of slew at SS in sign-off, against 320). The design-rule repair leaves a few such nets,
+# and those whose loads still see more than output_slew_limit (ps) at SS get a strong repeater
+# beside the pin. A BUFx4 there made it 1,047 ps, and repeaters on every net over 256 ps before
+# the repair (133) left the router 652 violations over the banks.
+set output_slew_limit 300.0
+set output_repeater BUFx12f_ASAP7_75t_L
 set output_repeaters 0
 foreach cell [get_cells -filter "ref_name =~ sau_*" *] {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -224,27 +226,152 @@ puts [exec cat [flow_report changes]]
 # DETAILED ROUTE
 # The router can stop with DRT-1231 on a pin without an access point, also on a net that was not
 # touched here. That net loses its wires too, and the route starts again.
+proc eco_route {block} {
+  set route_log [flow_report route_log]
+  set route [list detailed_route -output_drc [flow_report drc] -droute_end_iter 10 -verbose 1]
+  for {set attempt 1} {[catch {tee -file $route_log $route} message]} {incr attempt} {
+    set file [open $route_log]
+    set log [read $file]
+    close $file
+    if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin]} {
+      utl::error FLW 54 "detailed route stopped: $message"
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "route: no access point at $inst_name/$pin, [$net getName] is routed again"
+  }
+  set file [open [flow_report drc]]
+  set violations [regexp -all {violation type:} [read $file]]
+  close $file
+  return $violations
+}
+# The incremental route stalled at 652 violations over the banks and in the band through its last
+# eight passes, and in two runs stopped with DRT-1231 on the same egress flop. So every signal
+# net loses its wires and the top is routed again on the global route's guides, as in the
+# detailed route stage, which ended clean in five passes.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
 global_connect
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
-set route_log [flow_report route_log]
-set route [list detailed_route -output_drc [flow_report drc] -droute_end_iter 10 -verbose 1]
-for {set attempt 1} {[catch {tee -file $route_log $route} message]} {incr attempt} {
-  set file [open $route_log]
-  set log [read $file]
-  close $file
-  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin]} {
-    utl::error FLW 54 "detailed route stopped: $message"
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "route: no access point at $inst_name/$pin, [$net getName] is routed again"
+set violations [eco_route $block]
+if {$violations > 0} {
+  utl::error FLW 56 "detailed route left $violations violations"
 }
 check_antennas -report_file [flow_report antennas]
 if {![design_is_routed]} {
   utl::error FLW 55 "nets left unrouted"
 }
+
+# UPPER MESH
+# At the specification's power the drop on the M8 and M9 straps of 25 um pitch is most of the
+# top's share, and M9 carries the bumps' current. Three more straps of each rail go between
+# every two, on both layers, as copies of the grid's own straps and vias. M8 and M9 hold no
+# signal wires, and the new M7 to M8 vias stand inside the M7 straps, so routing is unchanged.
+set mesh_divisions 4
+set core [$block getCoreArea]
+proc mesh_boxes {net layer_name} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+proc mesh_via {net bottom_layer dx dy} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getDX] != $dx || [$box getDY] != $dy} continue
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [[$via getBottomLayer] getName] eq $bottom_layer} {
+        return $via
+      }
+    }
+  }
+  utl::error FLW 60 "no $bottom_layer via of [expr {$dx}] x [expr {$dy}] on [$net getName]"
+}
+proc mesh_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
+}
+set mesh_added {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set m7 [mesh_boxes $net M7]
+  set m8 [mesh_boxes $net M8]
+  set m9 [mesh_boxes $net M9]
+  set pitch8 [expr {([lindex [lsort -integer -unique [lmap box $m8 {lindex $box 1}]] 1] - [lindex [lsort -integer -unique [lmap box $m8 {lindex $box 1}]] 0]) / $mesh_divisions}]
+  set pitch9 [expr {([lindex [lsort -integer -unique [lmap box $m9 {lindex $box 0}]] 1] - [lindex [lsort -integer -unique [lmap box $m9 {lindex $box 0}]] 0]) / $mesh_divisions}]
+
+  # New straps, kept inside the core
+  set new8 {}
+  foreach box $m8 {
+    lassign $box x0 y0 x1 y1
+    for {set step 1} {$step < $mesh_divisions} {incr step} {
+      set shift [expr {$step * $pitch8}]
+      if {$y1 + $shift > [$core yMax]} continue
+      lappend new8 [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+    }
+  }
+  set new9 {}
+  foreach box $m9 {
+    lassign $box x0 y0 x1 y1
+    for {set step 1} {$step < $mesh_divisions} {incr step} {
+      set shift [expr {$step * $pitch9}]
+      if {$x1 + $shift > [$core xMax]} continue
+      lappend new9 [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]
+    }
+  }
+  foreach box $new8 {
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] {*}$box STRIPE
+  }
+  foreach box $new9 {
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M9] {*}$box STRIPE
+  }
+
+  # Vias where a new strap crosses its rail's straps
+  set width8 [expr {[lindex $m8 0 3] - [lindex $m8 0 1]}]
+  set width9 [expr {[lindex $m9 0 2] - [lindex $m9 0 0]}]
+  set via89 [mesh_via $net M8 $width9 $width8]
+  set vias89 0
+  foreach strap9 [concat $m9 $new9] new_m9 [concat [lmap box $m9 {expr 0}] [lmap box $new9 {expr 1}]] {
+    foreach strap8 [concat $m8 $new8] new_m8 [concat [lmap box $m8 {expr 0}] [lmap box $new8 {expr 1}]] {
+      if {!$new_m9 && !$new_m8} continue
+      lassign [mesh_overlap $strap9 $strap8] x0 y0 x1 y1
+      if {$x1 - $x0 != $width9 || $y1 - $y0 != $width8} continue
+      odb::dbSBox_create $swire $via89 [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+      incr vias89
+    }
+  }
+  set vias78 0
+  set placed {}
+  foreach strap8 $new8 {
+    foreach strap7 $m7 {
+      lassign $strap7 sx0 sy0 sx1 sy1
+      lassign [mesh_overlap $strap7 $strap8] x0 y0 x1 y1
+      if {$x1 - $x0 != $sx1 - $sx0 || $y1 - $y0 != $width8 || $sx1 - $sx0 < $width8 / 4} continue
+      set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      if {[dict exists $placed $centre]} continue
+      dict set placed $centre 1
+      odb::dbSBox_create $swire [mesh_via $net M7 [expr {$x1 - $x0}] $width8] {*}$centre STRIPE
+      incr vias78
+    }
+  }
+  lappend mesh_added "$net_name: [llength $new8] M8 and [llength $new9] M9 straps, $vias78 M7-M8 and $vias89 M8-M9 vias"
+}
+foreach line $mesh_added {
+  puts "mesh: $line"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 flow_save
