@@ -269,12 +269,18 @@ if {![design_is_routed]} {
 
 # UPPER MESH
 # At the specification's power the drop on the M8 and M9 straps of 25 um pitch is most of the
-# top's share, and M9 carries the bumps' current. Three more straps of each rail go between
-# every two, on both layers, as copies of the grid's own straps and vias. M8 and M9 hold no
-# signal wires, and the new M7 to M8 vias stand inside the M7 straps, so routing is unchanged.
+# top's share, and M9 carries the bumps' current. So each rail gets straps on M8 and M9 at a
+# quarter of the grid's pitch, of the grid's width, with the grid's via arrays where they cross
+# their rail's M7, M8 and M9 straps. M8 and M9 hold no signal wires, and the new M7 to M8 vias
+# stand inside the M7 straps, so routing is unchanged. pdngen set a few straps off its pitch,
+# so a new strap is left out where it would come closer than mesh_spacing to a strap of either
+# rail.
 set mesh_divisions 4
-set core [$block getCoreArea]
-proc mesh_boxes {net layer_name} {
+set mesh_spacing [expr {round(0.4 * $dbu)}]
+set core [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] \
+  [[$block getCoreArea] yMax]]
+
+proc mesh_straps {net layer_name} {
   set boxes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -285,6 +291,13 @@ proc mesh_boxes {net layer_name} {
   }
   return $boxes
 }
+
+proc mesh_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
+}
+
 proc mesh_via {net bottom_layer dx dy} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -295,48 +308,59 @@ proc mesh_via {net bottom_layer dx dy} {
       }
     }
   }
-  utl::error FLW 60 "no $bottom_layer via of [expr {$dx}] x [expr {$dy}] on [$net getName]"
+  utl::error FLW 60 "no $bottom_layer via of $dx by $dy on [$net getName]"
 }
-proc mesh_overlap {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
-}
-set mesh_added {}
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set m7 [mesh_boxes $net M7]
-  set m8 [mesh_boxes $net M8]
-  set m9 [mesh_boxes $net M9]
-  set pitch8 [expr {([lindex [lsort -integer -unique [lmap box $m8 {lindex $box 1}]] 1] - [lindex [lsort -integer -unique [lmap box $m8 {lindex $box 1}]] 0]) / $mesh_divisions}]
-  set pitch9 [expr {([lindex [lsort -integer -unique [lmap box $m9 {lindex $box 0}]] 1] - [lindex [lsort -integer -unique [lmap box $m9 {lindex $box 0}]] 0]) / $mesh_divisions}]
 
-  # New straps, kept inside the core
-  set new8 {}
-  foreach box $m8 {
-    lassign $box x0 y0 x1 y1
-    for {set step 1} {$step < $mesh_divisions} {incr step} {
-      set shift [expr {$step * $pitch8}]
-      if {$y1 + $shift > [$core yMax]} continue
-      lappend new8 [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+# Straps of one rail on one layer at a quarter of the grid's most common pitch, across the core.
+# Index 0 places vertical straps by x, index 1 horizontal ones by y.
+proc mesh_add_straps {swire layer straps others index core divisions spacing} {
+  set positions [lsort -integer -unique [lmap box $straps {lindex $box $index}]]
+  set gaps {}
+  foreach low [lrange $positions 0 end-1] high [lrange $positions 1 end] {
+    dict incr gaps [expr {$high - $low}]
+  }
+  set pitch [lindex [lsort -stride 2 -index 1 -integer -decreasing $gaps] 0]
+  set step [expr {$pitch / $divisions}]
+  set template [lindex [lsort -index $index -integer $straps] 0]
+  set width [expr {[lindex $template [expr {$index + 2}]] - [lindex $template $index]}]
+  set first [expr {[lindex $template $index] - (([lindex $template $index] - [lindex $core $index]) / $step) * $step}]
+  set added {}
+  for {set position $first} {$position + $width <= [lindex $core [expr {$index + 2}]]} {incr position $step} {
+    set box $template
+    lset box $index $position
+    lset box [expr {$index + 2}] [expr {$position + $width}]
+    set keep_out [list [expr {[lindex $box 0] - $spacing + 1}] [expr {[lindex $box 1] - $spacing + 1}] \
+      [expr {[lindex $box 2] + $spacing - 1}] [expr {[lindex $box 3] + $spacing - 1}]]
+    set free 1
+    foreach other [concat $straps $others] {
+      lassign [mesh_overlap $keep_out $other] x0 y0 x1 y1
+      if {$x0 < $x1 && $y0 < $y1} {
+        set free 0
+        break
+      }
     }
+    if {!$free} continue
+    odb::dbSBox_create $swire $layer {*}$box STRIPE
+    lappend added $box
   }
-  set new9 {}
-  foreach box $m9 {
-    lassign $box x0 y0 x1 y1
-    for {set step 1} {$step < $mesh_divisions} {incr step} {
-      set shift [expr {$step * $pitch9}]
-      if {$x1 + $shift > [$core xMax]} continue
-      lappend new9 [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]
-    }
-  }
-  foreach box $new8 {
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] {*}$box STRIPE
-  }
-  foreach box $new9 {
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M9] {*}$box STRIPE
-  }
+  return $added
+}
+
+set mesh_new {M8 {} M9 {}}
+set mesh_added {}
+foreach net_name {VDD VSS} other_name {VSS VDD} {
+  set net [$block findNet $net_name]
+  set other [$block findNet $other_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set m7 [mesh_straps $net M7]
+  set m8 [mesh_straps $net M8]
+  set m9 [mesh_straps $net M9]
+  set new8 [mesh_add_straps $swire [[ord::get_db_tech] findLayer M8] $m8 \
+    [concat [mesh_straps $other M8] [dict get $mesh_new M8]] 1 $core $mesh_divisions $mesh_spacing]
+  set new9 [mesh_add_straps $swire [[ord::get_db_tech] findLayer M9] $m9 \
+    [concat [mesh_straps $other M9] [dict get $mesh_new M9]] 0 $core $mesh_divisions $mesh_spacing]
+  dict lappend mesh_new M8 {*}$new8
+  dict lappend mesh_new M9 {*}$new9
 
   # Vias where a new strap crosses its rail's straps
   set width8 [expr {[lindex $m8 0 3] - [lindex $m8 0 1]}]
