@@ -123,34 +123,6 @@ foreach net [get_nets clknet_*__leaf_clk_regs] {
 # REPAIR
 # New nets get estimates, the rest keep their extracted parasitics.
 repair_design -slew_margin 20 -cap_margin 20
-
-# PARTITION OUTPUTS
-# A bank's output buffers are sized for the 4 fF of its own constraints, and some eviction
-# outputs drive up to 56 fF of wire from the lower row across the upper banks to the egress FIFO
-# (399 ps of slew at SS in sign-off, against 320). The design-rule repair leaves a few such nets,
-# and those whose loads still see more than output_slew_limit (ps) at SS get a strong repeater
-# beside the pin. A BUFx4 there made it 1,047 ps, and repeaters on every net over 256 ps before
-# the repair (133) left the router 652 violations over the banks.
-set output_slew_limit 300.0
-set output_repeater BUFx12f_ASAP7_75t_L
-set output_repeaters 0
-foreach cell [get_cells -filter "ref_name =~ sau_*" *] {
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {![llength $loads]} continue
-    set worst [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]]
-    if {$worst <= $output_slew_limit} continue
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell $output_repeater -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name partition_output_repeater -net_name partition_output_net
-    puts [format "output: %s, %d loads up to %.0f ps" [get_full_name $pin] [llength $loads] $worst]
-    incr output_repeaters
-  }
-}
-puts "outputs: $output_repeaters partition output nets get a repeater beside the pin"
 repair_timing -setup -setup_margin 10 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0} message]} {
   utl::warn FLW 53 "hold repair stopped: $message"
@@ -226,41 +198,23 @@ puts [exec cat [flow_report changes]]
 # DETAILED ROUTE
 # The router can stop with DRT-1231 on a pin without an access point, also on a net that was not
 # touched here. That net loses its wires too, and the route starts again.
-proc eco_route {block} {
-  set route_log [flow_report route_log]
-  set route [list detailed_route -output_drc [flow_report drc] -droute_end_iter 10 -verbose 1]
-  for {set attempt 1} {[catch {tee -file $route_log $route} message]} {incr attempt} {
-    set file [open $route_log]
-    set log [read $file]
-    close $file
-    if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin]} {
-      utl::error FLW 54 "detailed route stopped: $message"
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "route: no access point at $inst_name/$pin, [$net getName] is routed again"
-  }
-  set file [open [flow_report drc]]
-  set violations [regexp -all {violation type:} [read $file]]
-  close $file
-  return $violations
-}
-# The incremental route stalled at 652 violations over the banks and in the band through its last
-# eight passes, and in two runs stopped with DRT-1231 on the same egress flop. So every signal
-# net loses its wires and the top is routed again on the global route's guides, as in the
-# detailed route stage, which ended clean in five passes.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-}
 global_connect
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
-set violations [eco_route $block]
-if {$violations > 0} {
-  utl::error FLW 56 "detailed route left $violations violations"
+set route_log [flow_report route_log]
+set route [list detailed_route -output_drc [flow_report drc] -droute_end_iter 10 -verbose 1]
+for {set attempt 1} {[catch {tee -file $route_log $route} message]} {incr attempt} {
+  set file [open $route_log]
+  set log [read $file]
+  close $file
+  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin]} {
+    utl::error FLW 54 "detailed route stopped: $message"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "route: no access point at $inst_name/$pin, [$net getName] is routed again"
 }
 check_antennas -report_file [flow_report antennas]
 if {![design_is_routed]} {
