@@ -575,9 +575,10 @@ writes these points from the grid in the database into the sign-off configuratio
 The top's share of the static drop is 2.4% of the supply.
 
 At 25 um the drop on the M8 and M9 straps was most of the top's share, with M9 carrying each
-bump's current away from its pad. The repair stage therefore adds three straps of each rail
-between every two of the grid's, on both layers, as copies of pdngen's straps and via arrays,
-which makes the pitch 6.25 um (runs/ir-top.rst). M8 and M9 hold no signal wires and the new
+bump's current away from its pad. The repair stage therefore adds straps of each rail at a
+quarter of the grid's pitch on both layers, 6.25 um, with pdngen's width and via arrays, and
+leaves out a strap that would come within 0.4 um of either rail's straps, since pdngen set a few
+of its own off the pitch (runs/ir-top.rst). M8 and M9 hold no signal wires and the new
 vias between M7 and M8 stand inside the M7 straps, so the routing does not change. The grid
 stage still builds the 25 um pitch: moving the finer pitch into it means rebuilding the top from
 that stage, which we have not run.

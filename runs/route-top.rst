@@ -306,3 +306,55 @@ check_targets             FAIL: IR sum 11% on VDD, 14.8% on VSS against 3%; util
                           50.8%, ingress 55.1%), channels (11.968 um) and SLVT (13.6% of 89,349
                           cells) pass
 ========================= =========================================================================
+
+Repair stage, second round
+--------------------------
+
+We ran the repair stage again on the routed top of ``b4aa977`` (``make -o`` on ``13_droute.odb``
+and on the partitions' views, eight threads) to take out the slew misses and to add a finer M8
+and M9 mesh (runs/ir-top.rst). The slew part failed and was taken out again. What stands is the
+database of the first round (commit ``2d8b212``) with the mesh added.
+
+Partition outputs. A BUFx12f beside each partition output pin whose loads saw more than 256 ps
+at SS before the design-rule repair (133 nets) left the incremental route at 16,766 and 652
+violations, then DRT-1231 on ``u_egress.g_bank[2].u_fifo.g_entry[1].sector[46]``; after that
+net lost its wires the route went 17,425, 1,305, 915 and stayed at 652 through its last eight
+passes, 304 of them cut spacing on V6 over the banks, most on the repeaters' and the eviction
+nets. With the repeaters after the design-rule repair, on nets over 300 ps (90 nets), the route
+stopped with DRT-1231 on the same flop again. A route of the whole top on the guides after the
+edits then ended clean (10,113, 1,356, 815, 10, 1, 1 and 0 violations in seven passes, 32
+minutes), but our own timing of that layout on its final SPEF showed 30 pins over the slew
+limit at SS, up to 606 ps, against 11 on the first round's layout.
+
+The reason is in the routes. The slow nets run from a bank's north edge to the egress FIFO in
+the channel between the bank columns, and the router takes most of that distance on M3 in the
+channel, since M6 and M7 over the banks are full: ``evict_mask[33]`` of bank 2 after the
+repeater had 153.8 um on M3 and 55.9 um on M7, ``evict_data[345]`` of bank 0 81.4 um on M3 and
+47.4 um on M4. On M3 the wire's resistance sets the far end's slew, so a stronger driver at the
+pin does not help (the driver pin of ``evict_mask[33]`` shows 56 ps, its loads 399 ps), and a
+new route of the whole block moved more of the eviction nets into the channel. A repeater has to
+stand part way along the channel, or the nets have to keep to M6 and M7; neither was tried.
+
+Mesh. The first mesh took its pitch from each rail's first two M8 straps and also copied the two
+straps that pdngen had set off its pitch, so copies of VDD overlapped VSS straps on M8; the
+sign-off's lvs found the short (``fail shorts: 1 shorts: VDD to VSS``) and that run was stopped.
+The corrected section places straps at a quarter of each rail's most common pitch and leaves out
+any that would come within 0.4 um of a strap of either rail: 21 M8 and 43 M9 straps a rail, 492
+and 562 vias between M7 and M8, 1,603 between M8 and M9. A check of all supply shapes on M6 to
+M9 found no overlap between the rails.
+
+The stage's script is now the first round's with the mesh at its end (commit ``c7133d6``). The
+mesh runs after the route, so we added it to the first round's database by hand, with the section
+read from the committed script, and ran the final stage; ``make`` would run the whole stage.
+
+Final stage (OpenRCX, the partitions' views at each corner):
+
+========================= ============================= ==================================
+figure                    first round, ingress of       first round with the mesh, ingress
+                          ``6ec9123``                   after its new repair stage
+========================= ============================= ==================================
+setup WNS, SS             +52.0 ps                      +47.2 ps
+hold WNS, SS / FF         +27.7 / +6.5 ps               +27.9 / +6.6 ps
+ingress flops vs mean     +18.4 ps                      +25.0 ps
+slew over 320 ps at SS    9 pins (sign-off)             11 pins, up to 398 ps (own timing)
+========================= ============================= ==================================
