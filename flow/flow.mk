@@ -9,6 +9,8 @@ FLOW_THREADS ?= 4
 FLOW_THREADS_sau_bank ?= $(FLOW_THREADS)
 FLOW_THREADS_sau_ingress ?= $(FLOW_THREADS)
 FLOW_THREADS_sau_top ?= 8
+# A stage may have its own count. The ingress's repair stage routes the whole block again.
+FLOW_THREADS_sau_ingress_eco ?= 8
 FLOW_BUILD ?= build/flow
 FLOW_OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -121,12 +123,12 @@ endef
 # $(1) level, $(2) stage, $(3) number, $(4) previous database or empty.
 define flow_stage
 $(FLOW_BUILD)/$(1)/stamps/$(2): $(4) $(call flow_extra_$(2),$(1)) $(call flow_views,$(1)) FORCE_FLOW
-	$$(call flow_stamp,$$@,$(call flow_script_$(2),$(1)) $(FLOW_COMMON) flow/$(1)/settings.tcl $$(FLOW_SDC_$(1)) $(4) $(sort $(call flow_extra_$(2),$(1)) $(call flow_views,$(1))),$$(FLOW_THREADS_$(1)) $$(FLOW_REVISION))
+	$$(call flow_stamp,$$@,$(call flow_script_$(2),$(1)) $(FLOW_COMMON) flow/$(1)/settings.tcl $$(FLOW_SDC_$(1)) $(4) $(sort $(call flow_extra_$(2),$(1)) $(call flow_views,$(1))),$$(or $$(FLOW_THREADS_$(1)_$(2)),$$(FLOW_THREADS_$(1))) $$(FLOW_REVISION))
 
 $(FLOW_BUILD)/$(1)/$(3)_$(2).odb: $(FLOW_BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
 	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_IN=$(4) FLOW_OUT=$$@ FLOW_BUILD=$(FLOW_BUILD) \
-	  FLOW_SDC=$$(FLOW_SDC_$(1)) FLOW_THREADS=$$(FLOW_THREADS_$(1)) \
+	  FLOW_SDC=$$(FLOW_SDC_$(1)) FLOW_THREADS=$$(or $$(FLOW_THREADS_$(1)_$(2)),$$(FLOW_THREADS_$(1))) \
 	  FLOW_NETLIST=$(FLOW_BUILD)/$(1)/1_synth.v FLOW_DIR=$(FLOW_BUILD)/$(1) \
 	  FLOW_REVISION=$$(FLOW_REVISION) FLOW_ABSTRACTS="$$(FLOW_ABSTRACTS)" \
 	  $$(FLOW_OPENROAD) -no_init -no_splash -exit $(call flow_script_$(2),$(1)) \

@@ -59,17 +59,23 @@ set setup_margin 20
 set hold_margin 10
 
 # REPAIR ON THE ROUTED LAYOUT
-# The reset loses the buffers that feed only buffers. rsp_valid and in_ready leave registers on
-# the reset's late leaves, which turn SLVT when their outputs miss setup. The skid's inputs that
-# still miss hold at FF take a BUFx2 when they have 20 ps of setup at SS, since the misses that a
-# room of 24 ps left there were under 3 ps.
+# The reset loses the buffers that feed only buffers, and every buffer below the first row of its
+# tree. rsp_valid and in_ready leave registers on the reset's late leaves, which turn SLVT when
+# their outputs miss setup. The reset's buffer tree is kept from the hold repair, which slowed it
+# at SS. Loads that still miss hold take a BUFx2 when they have 20 ps of setup at SS, in one pass,
+# since the new nets have no wires until the second round, with every load of the same net that
+# has less than 10 ps of hold.
+# The incremental route stopped with DRT-1231 in its third pass on a new untouched pin in each
+# round, and two passes left 23 shorts, so every signal net is routed again from a new global
+# route, and the repair runs a second round on that route's estimates.
 set eco_reset_fanout 1
+set eco_reset_flat_branches 1
 set eco_output_flop_vt SL
+set eco_hold_skips_reset 1
 set eco_hold_setup_room 20
-# The router's third pass stopped with DRT-1231 on a pin of an untouched net in each of two
-# rounds, a different pin each time, so the ingress routes two passes. These left 23 shorts,
-# which sign-off's LVS found.
-set eco_route_passes 2
+set eco_hold_passes 1
+set eco_hold_near 10
+set eco_route_all 1
 
 # ROUTE AND FILL
 set routing_adjustment 0.25

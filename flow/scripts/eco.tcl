@@ -16,12 +16,17 @@ if {[info exists ::env(FLOW_ECO_ROUTE)]} {
   }
   close $ripup_file
 
-  # Each pass visits the whole die (about 16 minutes on the ingress), so the router stops after
-  # its iteration 5, or after eco_route_passes passes where a level sets it, and any violation
-  # left is in its report. The router counts its iterations from 0.
-  set last_iteration [expr {[info exists eco_route_passes] ? $eco_route_passes - 1 : 5}]
+  # A block routed again as a whole runs the router to its own end, as the routing stage does.
+  # Otherwise each pass visits the whole die (about 16 minutes on the ingress), so the router
+  # stops after its iteration 5, or after eco_route_passes passes where a level sets it, and any
+  # violation left is in its report. The router counts its iterations from 0.
   set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
-  detailed_route -output_drc [flow_report drc] -droute_end_iter $last_iteration -verbose 1
+  if {[info exists eco_route_all]} {
+    detailed_route -output_drc [flow_report drc] -drc_report_iter_step 10 -verbose 1
+  } else {
+    set last_iteration [expr {[info exists eco_route_passes] ? $eco_route_passes - 1 : 5}]
+    detailed_route -output_drc [flow_report drc] -droute_end_iter $last_iteration -verbose 1
+  }
   set unrouted {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -55,20 +60,30 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_rep
 
 # STATE BEFORE REPAIR
 set block [ord::get_db_block]
-set before_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getPlacementStatus]]
+proc cell_state {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getPlacementStatus]]
+  }
+  return $cells
 }
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 }
-set before_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before_nets [$net getName] [net_pins $net]
+proc net_state {} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return $nets
 }
+set before_cells [cell_state]
+set before_nets [net_state]
 
 # FILL AND GUIDES
 # The fill comes out so that new cells find room. Its places are kept, because the decap cells'
@@ -85,7 +100,21 @@ remove_fillers
 # Every net keeps the guides that the global route left in the database. The detailed router
 # needs them to reroute an untouched net that a changed one runs into: with them cleared, it left
 # such nets with violations, or without wires, on the bank.
-global_route -start_incremental
+# A level that sets eco_route_all is routed again as a whole instead, since on the ingress the
+# incremental route stopped with DRT-1231 on untouched pins. Every signal wire goes here, and the
+# global route below gives every net new guides. Clearing the guides by hand first stopped the
+# parasitics estimate with EST-0104.
+if {[info exists eco_route_all]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+} else {
+  global_route -start_incremental
+}
 
 # RESET FAN-OUT
 # The earlier repairs built the reset's fan-out with buffers that drive nothing but other buffers,
@@ -137,6 +166,38 @@ if {[info exists eco_reset_fanout]} {
     }
   }
   puts "reset: $removed_buffers buffers that fed only buffers removed"
+
+  # Where a level also sets eco_reset_flat_branches, every buffer below the port buffer's own
+  # loads goes as well, so that each branch reaches its gates through one buffer. On the ingress
+  # the east branch had a second row of buffers, 23 ps each at SS, within 15 um of its first.
+  if {[info exists eco_reset_flat_branches]} {
+    set trunk [[$port_buffer findITerm Y] getNet]
+    set removed_buffers 0
+    set found 1
+    while {$found} {
+      set found 0
+      foreach inst [reset_buffers $trunk] {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$input eq $trunk || [llength [$output getBTerms]]} continue
+
+        foreach iterm [$output getITerms] {
+          if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        set box [$inst getBBox]
+        dict lappend removed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed_buffers
+        set found 1
+        break
+      }
+    }
+    puts "reset: $removed_buffers buffers below the branches removed"
+  }
 }
 
 # Output ports that still miss setup are driven by port registers on late leaves, since those
@@ -156,17 +217,51 @@ if {[info exists eco_output_flop_vt]} {
   }
 }
 
+# ESTIMATES
+# A block that is routed again as a whole is timed from here on a global route of the edited
+# layout, so that the repair sees wires on the nets that it and the reset edit changed. The SDC is
+# read again on these parasitics, since it picks the reference register by them. The Vt swap above
+# is made before, since a master swapped through the database after the estimate stopped the
+# repair with EST-0104.
+if {[info exists eco_route_all]} {
+  global_route -congestion_iterations 100 -congestion_report_file [flow_report congestion_edits]
+  estimate_parasitics -global_routing
+  flow_read_constraints
+  flow_report_corners [flow_report corners_estimated]
+  report_checks -path_delay max -scenes slow -from [get_ports $reset_port] -group_path_count 30 \
+    -format end -digits 1 > [flow_report reset_estimated]
+  global_route -start_incremental
+}
+
 # REPAIR
-# Timed on the extracted wires of the routed layout. New nets have no parasitics until they are
-# routed, so slew and timing keep a small margin.
+# Timed on the extracted wires of the routed layout, or on the global route where the block is
+# routed again as a whole. New nets have no parasitics until they are routed, so slew and timing
+# keep a small margin.
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 4 -setup_margin 0
 
-# The repair leaves hold misses at FF behind the input port buffers, on inputs that still have
-# setup to spare at SS, such as the skid's. Each net that drives such misses gets a BUFx2 in front
-# of those loads, when every one of them has hold_setup_room (ps) of setup slack at SS for it.
-# The buffer is put in by hand, since insert_buffer stops on a net with one load.
+# The reset's paths miss setup at SS and pass hold at FF by a few ps only. Where a level sets
+# eco_hold_skips_reset, the reset's buffer tree is kept from the hold repair, which put a buffer
+# there on the ingress that slowed every flop behind it. A gate's net into a single flop stays
+# free, since a buffer there is timed against that flop's own setup.
+set reset_nets {}
+if {[info exists eco_hold_skips_reset]} {
+  set port_net [[$block findBTerm $reset_port] getNet]
+  set reset_nets [list $port_net {*}[lmap inst [reset_buffers $port_net] {[$inst findITerm Y] getNet}]]
+  foreach net $reset_nets {
+    $net setDoNotTouch 1
+  }
+  puts "reset: [llength $reset_nets] nets of the buffer tree kept from the hold repair"
+}
+repair_timing -hold -hold_margin 4 -setup_margin 0
+foreach net $reset_nets {
+  $net setDoNotTouch 0
+}
+
+# The repair leaves hold misses at SS and FF behind the input port buffers, on inputs that still
+# have setup to spare at SS, such as the skid's. Each net that drives such misses gets a BUFx2 in
+# front of those loads, when every one of them has hold_setup_room (ps) of setup slack at SS for
+# it. The buffer is put in by hand, since insert_buffer stops on a net with one load.
 set hold_cell BUFx2_ASAP7_75t_SL
 set hold_setup_room [expr {[info exists eco_hold_setup_room] ? $eco_hold_setup_room : 24}]
 set hold_count 0
@@ -193,22 +288,55 @@ proc insert_hold_buffer {iterms} {
   $buffer setPlacementStatus PLACED
 }
 
-foreach pass {1 2 3} {
-  # A timing query in between invalidates the paths, so their endpoints are taken first.
-  set ends [lmap path [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
-    -slack_max 0] {get_property $path endpoint}]
-  set short {}
-  foreach pin $ends {
-    if {[$pin is_top_level_port] || [get_property $pin slack_max] < $hold_setup_room} continue
-    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-    dict lappend short [[$iterm getNet] getName] $iterm
+# New nets have no parasitics until the route, so a load that one buffer mends still looks short
+# in a later pass. Where a level sets eco_hold_passes, the passes stop there. A load split off
+# a net leaves the others on it faster, so where a level sets eco_hold_near (ps), the loads of
+# such a net with less hold slack than that go behind the buffer too.
+set hold_passes [expr {[info exists eco_hold_passes] ? $eco_hold_passes : 3}]
+set hold_near [expr {[info exists eco_hold_near] ? $eco_hold_near : 0}]
+proc buffer_late_loads {} {
+  global block hold_setup_room hold_passes hold_near
+  for {set pass 1} {$pass <= $hold_passes} {incr pass} {
+    # A timing query in between invalidates the paths, so their endpoints and pins are taken
+    # first. Where a late load has no room, the buffer goes in front of the last gate input on
+    # its path that has, such as a port's branch into a flop that the reset also reaches.
+    set ends [lmap path [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 5000 \
+      -slack_max $hold_near] {list [get_property $path endpoint] [get_property $path slack] \
+      [lmap point [get_property $path points] {get_property $point pin}]}]
+    set loads {}
+    set late {}
+    foreach end $ends {
+      lassign $end pin slack pins
+      if {[$pin is_top_level_port]} continue
+      if {[get_property $pin slack_max] < $hold_setup_room} {
+        if {$slack >= 0} continue
+        set pin ""
+        foreach point [lreverse [lrange $pins 1 end-1]] {
+          if {[$point is_top_level_port] || [get_property $point direction] ne "input"} continue
+          if {[get_property $point slack_max] >= $hold_setup_room} {
+            set pin $point
+            break
+          }
+        }
+        if {$pin eq ""} continue
+      }
+      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+      set net_name [[$iterm getNet] getName]
+      dict lappend loads $net_name $iterm
+      if {$slack < 0} {
+        dict set late $net_name 1
+      }
+    }
+    set short [dict filter $loads script {net_name iterms} {dict exists $late $net_name}]
+    if {![dict size $short]} break
+    dict for {net_name iterms} $short {
+      insert_hold_buffer [lsort -unique $iterms]
+    }
+    puts "hold pass $pass: [dict size $short] nets buffered in front of their late loads"
   }
-  if {![dict size $short]} break
-  dict for {net_name iterms} $short {
-    insert_hold_buffer [lsort -unique $iterms]
-  }
-  puts "hold pass $pass: [dict size $short] nets buffered in front of their late loads"
 }
+buffer_late_loads
 
 report_checks -path_delay min -scenes fast -group_path_count 50 -format end -digits 1 \
   > [flow_report hold_repaired]
@@ -223,88 +351,109 @@ proc cell_type {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} type
   return $type
 }
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name]} continue
-  if {[cell_type [lindex [dict get $before_cells $name] 0]] ne [cell_type [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus [lindex [dict get $before_cells [$inst getName]] 2]
-}
-check_placement -verbose
-
-# CHANGED NETS
-# A net is rerouted when one of its pins was added, removed, resized or moved. Its old wires and
-# guides are destroyed, and the incremental global route gives it new guides.
-set added 0
-set resized 0
-set swapped 0
-set moved 0
-set removed 0
-set changed_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  set name [$inst getName]
-  if {![dict exists $before_cells $name]} {
-    incr added
-  } else {
-    lassign [dict get $before_cells $name] master location
-    set now [[$inst getMaster] getName]
-    if {[cell_type $master] ne [cell_type $now]} {
-      incr resized
-    } elseif {$location ne [$inst getLocation]} {
-      incr moved
-    } else {
-      if {$master ne $now} {
-        incr swapped
-      }
+proc legalize_changes {} {
+  global block before_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} continue
+    if {[cell_type [lindex [dict get $before_cells $name] 0]] ne [cell_type [[$inst getMaster] getName]]} {
       continue
     }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] 1
+    if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name pins} $before_cells {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus [lindex [dict get $before_cells [$inst getName]] 2]
   }
+  check_placement -verbose
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    dict set changed_nets $name 1
+legalize_changes
+
+# CHANGED NETS
+# A net is rerouted when one of its pins was added, removed, resized or moved since the given
+# state. Its old wires and guides are destroyed, and the incremental global route gives it new
+# guides.
+proc changed_since {cells nets} {
+  global block
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    if {[dict exists $cells $name]} {
+      lassign [dict get $cells $name] master location
+      if {[cell_type $master] eq [cell_type [[$inst getMaster] getName]] && $location eq [$inst getLocation]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
   }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
 }
 
 # The incremental route takes the nets that it was told of, and a net changed only by the
 # repair's own edits is not always among them. So one pin of each changed net is connected again.
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc route_changes {report cells nets} {
+  global block
+  foreach name [dict keys [changed_since $cells $nets]] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
-  $net clearGuides
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  global_route -end_incremental -congestion_report_file [flow_report $report]
 }
-global_route -end_incremental -congestion_report_file [flow_report congestion]
+route_changes congestion $before_cells $before_nets
+
+# SECOND REPAIR
+# A block routed again as a whole is timed once more on these guides, where every changed net has
+# wires, and setup and the late loads are repaired a second time. On the ingress the first round
+# left the skid's hold buffers of the tree stage 6 ps short of setup, and loads split off a net
+# left the others on it short of hold. The hold repair is not run again, since it made no change.
+if {[info exists eco_route_all]} {
+  estimate_parasitics -global_routing
+  flow_read_constraints
+  flow_report_corners [flow_report corners_first]
+  set first_cells [cell_state]
+  set first_nets [net_state]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+  buffer_late_loads
+  legalize_changes
+  route_changes congestion_second $first_cells $first_nets
+  estimate_parasitics -global_routing
+  flow_read_constraints
+  flow_report_corners [flow_report corners_routed]
+  report_checks -path_delay max -scenes slow -group_path_count 50 -format end -digits 1 \
+    > [flow_report setup_routed]
+  report_checks -path_delay min -scenes fast -group_path_count 50 -format end -digits 1 \
+    > [flow_report hold_routed]
+  report_checks -path_delay max -scenes slow -from [get_ports $reset_port] -group_path_count 30 \
+    -format end -digits 1 > [flow_report reset_routed]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_report drv_routed]
+}
 
 # The incremental route leaves a net without guides when all its pins lie in one or two routing
 # cells. Such a net gets guides on M1 to M3 over its pins' cells, so the detailed router takes it.
@@ -329,6 +478,35 @@ proc guide_locally {net} {
     odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
   }
 }
+
+set added 0
+set resized 0
+set swapped 0
+set moved 0
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $before_cells $name] master location
+  set now [[$inst getMaster] getName]
+  if {[cell_type $master] ne [cell_type $now]} {
+    incr resized
+  } elseif {$location ne [$inst getLocation]} {
+    incr moved
+  } elseif {$master ne $now} {
+    incr swapped
+  }
+}
+dict for {name state} $before_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set changed_nets [changed_since $before_cells $before_nets]
 
 set local 0
 foreach name [dict keys $changed_nets] {
@@ -475,7 +653,9 @@ write_db $repaired
 set ripup {}
 set ripup_list $::env(FLOW_DIR)/eco_ripup.txt
 set route_log $::env(FLOW_DIR)/logs/eco_route.log
-foreach round {1 2 3} {
+# A block routed as a whole has no wires left to destroy, so it gets one round.
+set rounds [expr {[info exists eco_route_all] ? 1 : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
   set out [open $ripup_list w]
   puts $out [join $ripup \n]
   close $out
@@ -499,7 +679,7 @@ foreach round {1 2 3} {
     lappend ripup [$net getName]
     puts "round $round: DRT-1231 on $pin, net [$net getName] loses its wires"
   }
-  if {$round == 3} {
-    utl::error FLW 43 "detailed route stops with DRT-1231 after three rounds, on [lsort -unique $ripup]"
+  if {$round == $rounds} {
+    utl::error FLW 43 "detailed route stops with DRT-1231 after $rounds rounds, on [lsort -unique $ripup]"
   }
 }
