@@ -67,7 +67,8 @@ set hold_margin 10
 # has less than 10 ps of hold.
 # The incremental route stopped with DRT-1231 in its third pass on a new untouched pin in each
 # round, and two passes left 23 shorts, so every signal net is routed again from a new global
-# route, and the repair runs a second round on that route's estimates.
+# route, and the repair runs a second round on that route's estimates. The tie cells are split
+# first, since a new route of the constant outputs' tie net broke the slew limit.
 set eco_reset_fanout 1
 set eco_reset_flat_branches 1
 set eco_output_flop_vt SL
@@ -76,6 +77,7 @@ set eco_hold_setup_room 20
 set eco_hold_passes 1
 set eco_hold_near 10
 set eco_route_all 1
+set eco_split_ties 1
 
 # ROUTE AND FILL
 set routing_adjustment 0.25

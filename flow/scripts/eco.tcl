@@ -200,6 +200,23 @@ if {[info exists eco_reset_fanout]} {
   }
 }
 
+# TIE CELLS
+# Where a level sets eco_split_ties, each tie cell with several loads gives way to one beside each
+# load. Routed again as a whole, the ingress's TIELO net to the port buffers of its constant
+# outputs ran 115 um along the die and put 355 ps of slew on 19 of them, against 320.
+if {[info exists eco_split_ties]} {
+  set tie_ports {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^TIE(LO|HI)} [[$inst getMaster] getName] -> kind]} {
+      dict set tie_ports [[$inst getMaster] getName] [expr {$kind eq "LO" ? "L" : "H"}]
+    }
+  }
+  dict for {cell port} $tie_ports {
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+  }
+}
+
 # Output ports that still miss setup are driven by port registers on late leaves, since those
 # also take the reset. Where a level names eco_output_flop_vt, such a register changes to that Vt,
 # which keeps its footprint and its wires.
