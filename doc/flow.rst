@@ -328,20 +328,26 @@ Repair on the routed layout
 
 The partitions run ``eco.tcl`` between ``droute`` and ``final``. It extracts the routed layout
 with OpenRCX in a session of its own, because extraction rewrites every routed wire in the
-database and drops the router's patches (52,618 patch shapes on 14,556 nets of the ingress),
-and reads that SPEF for both corners. Design rules are then repaired with 5% in hand, setup at
-SS with 5 ps, and hold at SS and FF with 4 ps without giving up setup. Where hold misses at FF
-remain on loads that have at least 24 ps of setup slack at SS, which are mainly the skid's
-inputs, a BUFx2 is put in front of those loads. The repair times new nets without wires, so its
-own figures are slightly optimistic until ``final`` extracts again.
+database and drops the router's patches (52,618 patch shapes on 14,556 nets of the ingress), and
+reads that SPEF for both corners. Design rules are then repaired with 5% in hand, setup at SS with
+5 ps, and hold at SS and FF with 4 ps without giving up setup. Where hold misses at SS or FF
+remain on loads that have at least 24 ps of setup slack at SS (20 on the ingress), which are
+mainly the skid's inputs, a BUFx2 is put in front of those loads. The repair times new nets
+without wires, so its own figures are slightly optimistic until ``final`` extracts again.
 
-The ingress asks for three more steps in its settings. Before the repair, the reset's fan-out
-loses every buffer that feeds only other buffers. The earlier repairs had left four such buffers
-there, three of them beside the ``rst_n`` pin, each a stage of 17 to 23 ps at SS in front of the
-long wires to both ends of the south edge. The registers of outputs that still miss setup, which
-are ``rsp_valid`` and ``in_ready`` on the reset's late leaves, turn SLVT in place. The BUFx2 in
-front of the skid's late loads is put in from 20 ps of setup slack on, because the misses left
-there with a room of 24 ps were under 3 ps.
+The ingress asks for more steps in its settings. Before the repair, the reset's fan-out loses
+every buffer that feeds only other buffers, and then every buffer below the first row of its
+tree, so that each branch reaches its gates through one buffer. The earlier repairs had left four
+buffers beside the ``rst_n`` pin that fed only buffers and a second row of five on the east
+branch, each a stage of 17 to 23 ps at SS. The credit flops of banks 1 and 3 see their clock
+25 ps before the reference register at SS and 35 ps after it at FF, so their reset path must be
+short at SS and yet not short at FF, and on the global-route estimate only a few ps lie between
+the two. The reset's buffer tree is therefore kept from ``repair_timing -hold``, which put a
+buffer into it in an earlier run. The registers of outputs that still miss setup, which are
+``rsp_valid`` and ``in_ready`` on the reset's late leaves, turn SLVT in place. Each tie cell is
+split into one beside each of its loads (``repair_tie_fanout``), since the TIELO net to the
+constant outputs' port buffers, routed anew, ran 115 um along the die and put 355 ps of slew on
+19 of them.
 
 Only new and resized cells move. Every other cell is locked while the legalizer runs, and a cell
 that only changed its Vt keeps its place and its wires. The wires and guides of every net whose
@@ -361,11 +367,25 @@ with it. ``runs/repair-stage.rst`` has the runs.
 
 The router runs in a session of its own on the database that the repair wrote. On the rebuilt
 ingress it stopped in its third pass with DRT-1231, a pin without an access point, on a flop
-that the stage had not touched. The stage now reads the pins from the error, destroys the wires
-of their nets (their guides stay), and routes again from the same database, for at most three
+that the stage had not touched. The stage reads the pins from the error, destroys the wires of
+their nets (their guides stay), and routes again from the same database, for at most three
 rounds. It fails if the router still stops, or stops with any other error. On the ingress each
-round's third pass met a new pin (``runs/ingress-eco.rst``), so the ingress routes two passes
-(``eco_route_passes``), which left 23 shorts.
+round's third pass met a new pin, and two passes left 23 shorts (``runs/ingress-eco.rst``).
+
+The ingress is therefore routed again as a whole (``eco_route_all``). After the fill comes out,
+every signal wire is destroyed, and a global route of the edited layout gives every net new
+guides. The repair is timed on that route's estimates, so that the nets that it changes have
+wires, and runs in two rounds: design rules, setup, hold and the BUFx2 pass first, then, after an
+incremental global route of the changed nets, setup and the BUFx2 pass again on the new
+estimates. On the ingress the BUFx2 pass makes one pass at SS and FF, because a later pass sees
+the new nets without wires and stacked a second buffer on the skid's inputs. It takes along every
+load of the same net with less than 10 ps of hold, since a load split off leaves the others
+faster, and where a late load has no setup room, it buffers the last gate input on its path that
+has. The detailed router then routes the whole block at eight threads to its own end, as the
+routing stage does. Clearing the guides by hand before the global route, or swapping a master
+through the database after the estimate, stopped the repair with EST-0104, and an incremental
+route of every net changed since the start in the second round overflowed (GRT-0116), so the
+second round routes only its own changes.
 
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the
@@ -520,6 +540,11 @@ ingress keeps 16 within 20 um, which its routed database was built with. The rou
 sizing the rebuild's flops see at most 43.9 ps there at sign-off. The macros' clock pins, which
 that check does not count, see up to 68 ps (70 ps before). The ingress reached 52 ps at SS.
 
+The repair stage then routes the rebuilt ingress again as a whole (``runs/ingress-eco.rst``).
+Its router took seven passes in 57 minutes at eight threads, from 13,566 violations to none. On
+the extracted layout the ingress meets setup but for 0.8 ps on one path and misses hold by
+11.9 ps at SS and 7.8 ps at FF, against -25.4, -11.7 and -9.8 ps before the stage.
+
 Top level after placement
 -------------------------
 
@@ -619,16 +644,13 @@ Open items
   its repair that were not made.
 - The repair stages of the bank and the top carry their own copies of the router's DRT-1231
   retry, which the shared stage now does in a session of its own.
-- The repair stage's router stops with DRT-1231 in its third pass on the rebuilt ingress, on a
-  new pin of an untouched net in each round, so the ingress routes two passes. These leave 554
-  router violations, among them 23 shorts that sign-off's LVS found, so the repaired ingress
-  cannot be used (``runs/ingress-eco.rst``), and ``make ingress-final`` gives that layout. The
-  ingress in the top's GDS is the final database made from the detailed route of ``6ec9123``
-  without the repair stage, which ``make`` does not rebuild.
-- After the repair stage the rebuilt ingress missed setup by 43.5 ps from ``rst_n``. The stage
-  times the changed reset nets without wires, so its hold repair put buffers into the reset's
-  fan-out and in front of 13 reset flops. Hold at FF was down to -4.9 ps on five endpoints
-  (``rsp_ready``, ``in_data[101]``).
+- The ingress after its repair stage, which routes it again as a whole, misses hold by up to
+  11.9 ps at SS and 7.7 ps at FF on 16 endpoints in sign-off (``rsp_ready`` into ``rsp_valid``
+  and skid inputs) and setup by 1 ps on one scan input in function (``runs/ingress-eco.rst``).
+  Its LEF view is not the one that the top was routed against: the obstructions' west edge moved
+  72 nm east with the new route, and the pins are the same. The top was not rerun with it, so
+  the ingress in the top's GDS is still the detailed route of ``6ec9123`` without the repair
+  stage.
 - The bank's own ``eco`` stage does not run the shared stage's design-rule and hold repair, and
   its stamp does not list the shared script, so a change there does not rerun the bank's stage.
 - The partitions in the build were copied from their branches' build folders, whose stage

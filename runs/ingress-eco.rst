@@ -114,19 +114,19 @@ LEF view          .                                byte for byte the same
           fail hold/func/FF: -0.00487 ns (at least 0), rsp_ready to u_response.rsp_valid$_SDFF_PN0_/D; 5 of 9614 endpoints miss
     SIGNOFF PARTIAL sau_ingress (not signed off): 7 passed; open: slack
 
-=================== ================================== ==================================
-sign-off figure     rebuilt ingress (``ingress-close``) after the repair stage
-=================== ================================== ==================================
-setup, SS           -25.4 ps, 25 endpoints             -41.2 ps, 26 endpoints (23 from
-                                                       ``rst_n``, 3 skid inputs to -7.2)
-output setup, SS    -4.2 ps (``rsp_valid``)            +2.4 ps
-hold, SS / TT / FF  -11.8 / -11.0 / -9.8 ps            -6.0 / -7.9 / -4.9 ps
-hold endpoints, FF  500                                5
-hold, shift SS      -11.6 ps                           -8.3 ps (``rsp_ready``)
-parasitics, corners pass                               pass
-electrical, clocks  pass                               pass
-sdc                 fail (link inputs, declared later) pass
-=================== ================================== ==================================
+=================== ==================================== ==================================
+sign-off figure     rebuilt ingress (``ingress-close``)   after the repair stage
+=================== ==================================== ==================================
+setup, SS           -25.4 ps, 25 endpoints               -41.2 ps, 26 endpoints (23 from
+                                                         ``rst_n``, 3 skid inputs to -7.2)
+output setup, SS    -4.2 ps (``rsp_valid``)              +2.4 ps
+hold, SS / TT / FF  -11.8 / -11.0 / -9.8 ps              -6.0 / -7.9 / -4.9 ps
+hold endpoints, FF  500                                  5
+hold, shift SS      -11.6 ps                             -8.3 ps (``rsp_ready``)
+parasitics, corners pass                                 pass
+electrical, clocks  pass                                 pass
+sdc                 fail (link inputs, declared later)   pass
+=================== ==================================== ==================================
 
 Hold is nearly closed: at FF only ``rsp_ready`` into ``rsp_valid`` (-4.9 ps), ``in_data[101]``
 into both skid entries (-3.9 and -3.4 ps) and two inputs at -0.1 ps are left. Setup on the reset
@@ -164,8 +164,8 @@ are not enough, and three stop with DRT-1231. The repaired layout in the build f
 (``final.odb``, ``final.gds`` and the Liberty views) must not be used. Its LEF is the same as
 before, and copies of the views written before the repair were kept in the build folder.
 
-Open
-----
+Left open by the first round
+----------------------------
 
 - Setup from ``rst_n`` (-41.2 ps at SS in sign-off). The hold repair and the BUFx2 pass
   must leave the paths from ``rst_n`` alone while their nets have no parasitics, or time them on
@@ -180,3 +180,168 @@ Open
   repaired.
 - The full sign-off with ``--record`` was not run on this layout, so ``runs/signoff.csv`` still
   has no row for the ingress.
+
+Routing the whole block again
+-----------------------------
+
+The second round changes the stage for the ingress in five ways, each under a setting of the
+ingress in ``flow/sau_ingress/settings.tcl``:
+
+- After the fill comes out, every signal wire is destroyed, and a global route of the edited
+  layout gives every net new guides (``eco_route_all``). The repair is timed on that route's
+  estimates and runs in two rounds, the second on the estimates of the incremental route that
+  ends the first. The detailed router then routes the whole block at eight threads and runs to
+  its own end, as the routing stage does.
+- The reset's tree also loses every buffer below its first row (``eco_reset_flat_branches``).
+- The reset's buffer tree is kept from ``repair_timing -hold`` (``eco_hold_skips_reset``).
+- The BUFx2 pass runs once, at SS and FF, takes along the loads of the same net with less than
+  10 ps of hold, and buffers the last gate input with setup room on the path of a late load that
+  has none itself (``eco_hold_passes``, ``eco_hold_near``).
+- The tie cells are split, one beside each load (``eco_split_ties``).
+
+We judged the repair on copies outside ``make``, each run up to the database before the detailed
+route (about two minutes at eight threads). ``make -o build/flow/sau_ingress/12_droute.odb
+ingress-final`` ran six times: two stopped on EST-0104 within two minutes, we stopped one in its
+detailed route and one at its start (to amend comments in the committed files), and two ran to
+the end.
+
+Reset paths on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the global route the reset's paths read much as in sign-off. The credit flops of banks 1 and
+3 see their clock 25 ps before the reference register at SS (260.0 against 284.7 ps) and 35 ps
+after it at FF (179.1 against 143.7 ps), so a faster reset path gains setup at SS and loses hold
+at FF on the same flops. The east branch ran through ``input281``, ``place3233`` and a second
+row of five buffers within 15 um of it (``place3231``, ``place3232``, ``rebuffer3419``,
+``rebuffer3424``, ``rebuffer3969``), each 23 ps at SS. Figures in ps on the reset's 24 flops
+after ``repair_timing -setup``:
+
+=============================================== ============ ============== ================
+reset tree                                      worst setup  endpoints < 0  its hold at FF
+=============================================== ============ ============== ================
+buffers that feed only buffers removed          -11.9        9              +7.5
+and every buffer below the first row            -6.5         4              +8.5
+and the second round of the repair              -1.7         2              +3.6
+=============================================== ============ ============== ================
+
+After the repair the tree holds the port buffer and six buffers, five of them on the port
+buffer's net. The reset's hold dropped below zero on ``rsp_valid``, ``rst_n_q`` and bank 2's
+``credit_in`` and ``upd_valid`` (down to -4.7 ps at SS) once the branches were flat, and the blanket protection of the first version (every net
+from the port to the flops) kept the hold repair from them. The protection now covers only the
+buffer tree, and a gate's net into one flop is buffered when that flop has the room.
+
+What the tools did
+~~~~~~~~~~~~~~~~~~
+
+- Clearing every net's guides by hand before the global route left the estimate unusable, and a
+  master swapped through the database after the estimate stopped the next repair command::
+
+      [ERROR EST-0104] inconsistent parasitics state
+
+  The stage keeps the guides (the global route replaces them) and swaps the output registers'
+  Vt before the estimate.
+- ``repair_timing -hold`` made no change. It found 529 endpoints and ended at the one it started
+  on (``u_counters.valid_in``, -14.8 ps at SS, RSZ-0064). The BUFx2 pass did
+  the hold repair: 260 nets in the first round and 5 in the second.
+- In the run that we stopped in its detailed route the BUFx2 pass ran three times. The later passes time the new nets
+  without wires, saw the buffered skid inputs still short and put a second BUFx2 behind the
+  first, so ``in_data[101]`` reached its entry through ``input25``, ``eco_hold_257`` and
+  ``eco_hold_266`` (33.3, 23.5 and 17.2 ps at SS) and missed setup by 15.4 ps on the estimate.
+  We stopped that run in its detailed route. The pass now runs once.
+- With one pass, the unbuffered entry of ``in_data[60]``, whose port buffer drives both skid
+  entries, read -8.0 ps at FF on the last global route. We let the pass take along the loads of
+  the same net with under 10 ps of hold, which changed nothing on that copy, and the second
+  round's pass mended that load.
+- A second round whose incremental route took every net changed since the start, including
+  the first round's, stopped with GRT-0116 (congestion). The second round now reroutes only
+  what it changed itself.
+- In the first ``make`` run to the end (commit ``99ec312``) the whole block routed clean (13,307
+  to 0 violations in eight passes, 58 minutes) and its final stage read setup +1.7 ps and hold
+  -8.5 ps at SS and -4.9 ps at FF on extracted parasitics, but the TIELO cell that drives the port
+  buffers of the constant outputs (25 loads from x = 34 to 149 um) was routed anew into a net with
+  355.7 ps of slew at 19 of those buffers at SS, against 320. The global route had already read
+  458 ps there, and the repair left the net as it was. The next run splits the tie cells first.
+
+Results
+~~~~~~~
+
+The second run to the end (commit ``f111401``) took 62 minutes, 57 of them in the detailed route at eight
+threads. The stage changed 1.46% of the cells: 292 added (among them 265 BUFx2 of the pass and 24 tie
+cells), 15 resized, 6 turned to another Vt and 12 removed (9 of them the reset's buffers). The global routes ended without overflow (the
+stage fails on GRT-0116). The router counted 13,566, 2,705, 2,281, 65, 2, 2 and 0 violations in
+seven passes, against 13,990 to 0 in six when the routing stage first routed this placement.
+Figures in ps, setup at SS, hold at SS and FF, worst and total, from the stage reports:
+
+=============================================== ================ ============== ================
+point in the stage                              setup SS         hold SS        hold FF
+=============================================== ================ ============== ================
+routed database, extracted (before)             -25.4 / -380     -11.7 / -323   -9.8 / -1,764
+global route of the edited layout               -22.3 / -117     -13.9 / -244   -10.0 / -2,005
+after the first round                           -2.8 / -6.4      -6.2 / -9.9    -4.6 / -26.7
+after the second round                          -1.9 / -3.6      -6.2 / -6.4    -3.9 / -10.1
+final stage, extracted                          -0.8 / -0.8      -11.9 / -80.3  -7.8 / -60.1
+=============================================== ================ ============== ================
+
+Extraction read setup about 1 ps better than the last estimate and hold 4 to 6 ps worse, on the
+same paths. The slew limit and the clock pins hold (47.1 ps at SS).
+
+``signoff run signoff/sau_ingress.toml -j 4 --only timing`` (4 minutes) and ``--only
+drc,lvs,routing`` (7 minutes) on this layout read::
+
+    PASS  electrical   13 of 13 items passed, 108 s
+    OPEN  slack        23 of 30 items passed, 108 s
+          fail setup/func/SS: -0.001 ns (at least 0), scan_in[3] to g_bank[1].u_link.upd_operand[24]$_DFF_P_/SI; 1 of 9614 endpoints miss
+          fail hold/func/SS: -0.011947 ns (at least 0), rsp_ready to u_response.rsp_valid$_SDFF_PN0_/D; 14 of 9614 endpoints miss
+          fail hold/func/FF: -0.007696 ns (at least 0), in_data[124] to u_skid.g_entry[1].entry_bits[124]$_DFF_P_/D; 16 of 9614 endpoints miss
+    PASS  lvs          7 of 7 items passed, 49 s
+    PASS  routing      6 of 6 items passed, 138 s
+    PASS  drc          3 of 3 items passed, 410 s
+
+=================== ==================================== ==================================
+sign-off figure     rebuilt ingress (``ingress-close``)   after the repair stage
+=================== ==================================== ==================================
+setup, SS           -25.4 ps, 25 endpoints               -1 ps, 1 endpoint (``scan_in[3]``
+                                                         in function)
+output setup, SS    -4.2 ps (``rsp_valid``)              met
+hold, SS / TT / FF  -11.8 / -11.0 / -9.8 ps              -11.9 / -10.5 / -7.7 ps
+hold endpoints, FF  500                                  16
+electrical, clocks  pass                                 pass
+lvs, routing, drc   pass                                 pass
+=================== ==================================== ==================================
+
+The 16 hold misses are ``rsp_ready`` into ``rsp_valid``, whose D also takes the reset and so has
+no setup room for a buffer at the flop nor on the ``rsp_ready`` branch, ``u_counters.valid_in``,
+and skid inputs (``in_data[123]``, ``[124]``, ``[59]``, ``[188]`` and a few more) whose setup
+slack at SS lay under the pass's 20 ps on the estimate. The single setup miss is the scan input
+timed in function with the link budget, as on the bank.
+
+The LEF that ``ingress-abstract`` wrote is not byte for byte the one before. The pins are the
+same, and the twelve obstruction rectangles (one a layer, M1 to M6 and the Vt layers) now start
+at x = 0.493 um instead of 0.421 um, because the obstruction covers the bounding box of the
+block's shapes and the new route's westmost shape lies 72 nm further east. The new view is
+smaller by that strip along the west edge, so the top's wires, routed against the old view,
+stay outside it. We did not rerun the top.
+
+``signoff run signoff/sau_ingress.toml -j 4 --record --out build/signoff/sau_ingress`` on this
+layout took 73 minutes::
+
+    SIGNOFF OPEN sau_ingress (not signed off): 25 passed; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Every check but slack passed, among them electrical, clocks (port skew 42.8 ps at SS, clock pin
+slew 32.9 ps at TT), ir (0.20% on VDD, 0.21% on VSS), lvs, routing, drc, bench, equiv and
+gatesim. Slack is open with the figures of the timing run above, in both modes, under the
+pending row ``sau_ingress:slack``. The run recorded its figures in ``runs/signoff.csv`` (setup
+-0.001 ns, hold -0.011947 ns, against -0.025425 and -0.01175 before).
+
+Open
+----
+
+- Hold at SS and FF on 16 endpoints (down to -11.9 ps, ``rsp_ready`` into ``rsp_valid``). The
+  stage's estimate read them 4 to 6 ps better than extraction, so a hold margin in the BUFx2
+  pass, or a pass on the extracted layout after the route, would be the next step, and
+  ``rsp_valid`` needs a delay on ``rsp_ready`` ahead of the gate that it shares with the reset.
+- Setup of 1 ps on ``scan_in[3]`` into a link register's scan input in function.
+- The LEF's obstructions moved by 72 nm (above). Byte for byte equality of the view needs a
+  route that keeps the west edge's shapes, or a view that does not follow the route.
+- ``repair_timing -hold`` makes no change on the ingress (RSZ-0064 on ``u_counters.valid_in``),
+  and the BUFx2 pass does its work.
