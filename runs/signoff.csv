@@ -17,18 +17,18 @@ sau_bank,wire_length_um,124206
 sau_ingress,bench_cycles,4268
 sau_ingress,bench_skewed_updates_per_cycle,1.41
 sau_ingress,bench_updates_per_cycle,4
-sau_ingress,cell_area_um2,3824.48
+sau_ingress,cell_area_um2,3844.44
 sau_ingress,core_area_um2,6977.75
 sau_ingress,die_area_um2,7206.3
 sau_ingress,excepted_endpoints,0
 sau_ingress,exceptions,2
-sau_ingress,hold_slack_ns,-0.01175
+sau_ingress,hold_slack_ns,-0.011947
 sau_ingress,period_ns,1.176
-sau_ingress,power_mw,6.62156
-sau_ingress,setup_slack_ns,-0.025425
+sau_ingress,power_mw,6.69555
+sau_ingress,setup_slack_ns,-0.001
 sau_ingress,synth_cells,21291
 sau_ingress,timed_endpoints,19862
-sau_ingress,wire_length_um,218219
+sau_ingress,wire_length_um,218604
 sau_top,bench_cycles,4268
 sau_top,bench_skewed_updates_per_cycle,1.41
 sau_top,bench_updates_per_cycle,4
