@@ -224,11 +224,12 @@ and every buffer below the first row            -6.5         4              +8.5
 and the second round of the repair              -1.7         2              +3.6
 =============================================== ============ ============== ================
 
-After the repair the tree holds the port buffer and six buffers, five of them on the port
-buffer's net. The reset's hold dropped below zero on ``rsp_valid``, ``rst_n_q`` and bank 2's
-``credit_in`` and ``upd_valid`` (down to -4.7 ps at SS) once the branches were flat, and the blanket protection of the first version (every net
-from the port to the flops) kept the hold repair from them. The protection now covers only the
-buffer tree, and a gate's net into one flop is buffered when that flop has the room.
+After the repair the tree holds the port buffer and six buffers, five of them on the port buffer's
+net. The reset's hold dropped below zero on ``rsp_valid``, ``rst_n_q`` and bank 2's ``credit_in``
+and ``upd_valid`` (down to -4.7 ps at SS) once the branches were flat, and the blanket protection
+of the first version (every net from the port to the flops) kept the hold repair from them. The
+protection now covers only the buffer tree, and a gate's net into one flop is buffered when that
+flop has the room.
 
 What the tools did
 ~~~~~~~~~~~~~~~~~~
@@ -243,11 +244,11 @@ What the tools did
 - ``repair_timing -hold`` made no change. It found 529 endpoints and ended at the one it started
   on (``u_counters.valid_in``, -14.8 ps at SS, RSZ-0064). The BUFx2 pass did
   the hold repair: 260 nets in the first round and 5 in the second.
-- In the run that we stopped in its detailed route the BUFx2 pass ran three times. The later passes time the new nets
-  without wires, saw the buffered skid inputs still short and put a second BUFx2 behind the
-  first, so ``in_data[101]`` reached its entry through ``input25``, ``eco_hold_257`` and
-  ``eco_hold_266`` (33.3, 23.5 and 17.2 ps at SS) and missed setup by 15.4 ps on the estimate.
-  We stopped that run in its detailed route. The pass now runs once.
+- In the run that we stopped in its detailed route the BUFx2 pass ran three times. The later
+  passes time the new nets without wires, saw the buffered skid inputs still short and put a
+  second BUFx2 behind the first, so ``in_data[101]`` reached its entry through ``input25``,
+  ``eco_hold_257`` and ``eco_hold_266`` (33.3, 23.5 and 17.2 ps at SS) and missed setup by 15.4 ps
+  on the estimate. We stopped that run in its detailed route. The pass now runs once.
 - With one pass, the unbuffered entry of ``in_data[60]``, whose port buffer drives both skid
   entries, read -8.0 ps at FF on the last global route. We let the pass take along the loads of
   the same net with under 10 ps of hold, which changed nothing on that copy, and the second
@@ -265,12 +266,13 @@ What the tools did
 Results
 ~~~~~~~
 
-The second run to the end (commit ``f111401``) took 62 minutes, 57 of them in the detailed route at eight
-threads. The stage changed 1.46% of the cells: 292 added (among them 265 BUFx2 of the pass and 24 tie
-cells), 15 resized, 6 turned to another Vt and 12 removed (9 of them the reset's buffers). The global routes ended without overflow (the
-stage fails on GRT-0116). The router counted 13,566, 2,705, 2,281, 65, 2, 2 and 0 violations in
-seven passes, against 13,990 to 0 in six when the routing stage first routed this placement.
-Figures in ps, setup at SS, hold at SS and FF, worst and total, from the stage reports:
+The second run to the end (commit ``f111401``) took 62 minutes, 57 of them in the detailed route
+at eight threads. The stage changed 1.46% of the cells: 292 added (among them 265 BUFx2 of the
+pass and 24 tie cells), 15 resized, 6 turned to another Vt and 12 removed (9 of them the reset's
+buffers). The global routes ended without overflow (the stage fails on GRT-0116). The router
+counted 13,566, 2,705, 2,281, 65, 2, 2 and 0 violations in seven passes, against 13,990 to 0 in
+six when the routing stage first routed this placement. Figures in ps, setup at SS, hold at SS and
+FF, worst and total, from the stage reports:
 
 =============================================== ================ ============== ================
 point in the stage                              setup SS         hold SS        hold FF
