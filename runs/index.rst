@@ -41,6 +41,9 @@ route-top (one-layer views)  b4aa977   top      cts        +140.2     0      +9.
 route-top (one-layer views)  b4aa977   top      groute     +24.2      0      +10.0 FF   0     n/a   n/a
 route-top (one-layer views)  b4aa977   top      final      +84.3      0      +4.6 FF    0     0     n/a
 route-top (repair stage)     2d8b212   top      final      +52.0      0      +6.5 FF    0     0     n/a
+ingress-eco (whole reroute)  f111401   ingress  final      -0.8       n/a    -7.8 FF    0     0     n/a
+route-top (whole reroute)    0503d38   top      final      +56.3      0      +4.5 FF    0     0     n/a, not kept
+route-top (mesh)             c7133d6   top      final      +47.2      0      +6.6 FF    0     0     n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -50,11 +53,15 @@ is the one violation left after 64 passes; the top's is the count when its route
 after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
-``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``. The
+``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``. The
 ``route-top`` rows from ``b4aa977`` on rest on the views of the bank of ``8850a86`` (after its
-ECO from the repair stage on) and the ingress of ``6ec9123``. The repaired ingress of
-``ingress-eco.rst`` has no row: its router left 23 shorts, and its layout is not used. The ``ingress-close`` final row is the layout without
-the repair stage, which stopped on that layout (DRT-1231).
+ECO from the repair stage on) and the ingress of ``6ec9123``, except the ``mesh`` row, which
+rests on the ingress of ``f111401``. The first repaired ingress of ``ingress-eco.rst`` has no row:
+its router left 23 shorts. The ``ingress-close`` final row is the layout without the repair
+stage, which stopped on that layout (DRT-1231); the ``ingress-eco`` row is the repair stage that
+routes the whole block again, whose layout is now in the top. The ``whole reroute`` row of the
+top was not kept, since its slew was worse (``route-top.rst``); the ``mesh`` row is the repair
+stage of ``2d8b212`` with the finer M8 and M9 mesh added.
 
 The top's rows rest on the partitions' views, so they are estimates: the ``top on routed views``
 rows on the bank routed at ``cf7516e`` and the ingress of ``route-first``, the ``route-top`` rows

@@ -79,3 +79,35 @@ power                                                  VDD         VSS
 as the sign-off counts it (309.6 mW)                   4.67        4.47
 banks at the specification's estimates                 1.24        1.18
 ====================================================== =========== ===========
+
+Sign-off with the finer mesh
+----------------------------
+
+The final database of the repair stage of ``2d8b212`` with the corrected mesh (commit
+``c7133d6``), with the ingress of ``f111401`` in its GDS, went through ``signoff run
+signoff/sau_top.toml -j 4 --record``::
+
+    OPEN  ir           0 of 2 items passed, 4787 s
+            fail drop/VDD: 4.8696 % (at most 2.4), 34.1 mV at g_bank[0].u_bank (57.287, 98.962)
+            fail drop/VSS: 4.4997 % (at most 2.4), 31.5 mV at g_bank[2].u_bank (57.095, 37.124)
+            note: static, with ideal supplies: VDD at the 288 points of power.sources; VSS at the 189 points of power.sources
+
+Its power step counted each bank at its own run's 76.94 mW and noted that the ingress's power
+is only what its Liberty view and ``macro_mw`` state, which is nothing, so the ingress's 6.7 mW
+(its own run) are left out. Its IR step, rerun by hand with the banks at the specification's
+estimates (20.36 mW each) and the ingress at 6.7 mW, read 1.30% on VDD and 1.19% on VSS.
+
+========================================= =============== ===============
+layout, power                             VDD             VSS
+========================================= =============== ===============
+25 um mesh, as counted                    10.51%          14.23%
+finer mesh, as counted                    4.87%           4.50%
+finer mesh, the specification's estimates 1.30%           1.19%
+========================================= =============== ===============
+
+With the bank's own drop (0.49% and 0.54%, runs/bank-eco.rst) the sum at the specification's
+estimates is 1.8% on VDD and 1.7% on VSS, within the 3% per rail; as counted it is 5.4% and 5.0%.
+The check stays open. At the power that it counts, 2.4% would need less clock energy in the
+macros, by gating each macro's clocks on its enables, which the sustained workload would still
+keep busy on most cycles, and more grid over the banks, where M6 and M7 also carry the eviction
+buses. Neither was tried.

@@ -330,9 +330,9 @@ The reason is in the routes. The slow nets run from a bank's north edge to the e
 the channel between the bank columns, and the router takes most of that distance on M3 in the
 channel, since M6 and M7 over the banks are full: ``evict_mask[33]`` of bank 2 after the
 repeater had 153.8 um on M3 and 55.9 um on M7, ``evict_data[345]`` of bank 0 81.4 um on M3 and
-47.4 um on M4. On M3 the wire's resistance sets the far end's slew, so a stronger driver at the
-pin does not help (the driver pin of ``evict_mask[33]`` shows 56 ps, its loads 399 ps), and a
-new route of the whole block moved more of the eviction nets into the channel. A repeater has to
+47.4 um on M4. On M3 the wire's resistance sets the far end's slew: the driver pin of
+``evict_mask[33]`` shows 56 ps and its loads 399 ps, and with the BUFx12f its loads still read
+359.6 ps. The new route of the whole block moved more of the eviction nets into the channel. A repeater has to
 stand part way along the channel, or the nets have to keep to M6 and M7; neither was tried.
 
 Mesh. The first mesh took its pitch from each rail's first two M8 straps and also copied the two
