@@ -358,3 +358,50 @@ hold WNS, SS / FF         +27.7 / +6.5 ps               +27.9 / +6.6 ps
 ingress flops vs mean     +18.4 ps                      +25.0 ps
 slew over 320 ps at SS    9 pins (sign-off)             11 pins, up to 398 ps (own timing)
 ========================= ============================= ==================================
+
+Sign-off of the top with the finer mesh
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sau_top.toml -j 4 --record`` on that layout, with the bank after its ECO
+and the ingress of ``f111401`` in the GDS, took 110 minutes::
+
+    FAIL  macros       10 of 11 items passed, 3092 s
+            fail lef/sau_ingress: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    OPEN  electrical   7 of 13 items passed, 3134 s
+            fail slew/func/SS: 11 pins over; worst u_egress.g_bank[2].u_fifo.g_entry[0].sector[513]$_DFF_P_/D 0.3984 ns (at most 0.32)
+    PASS  slack        39 of 39 items passed, 3134 s
+    PASS  clocks       10 of 10 items passed, 3957 s
+    OPEN  ir           0 of 2 items passed, 4787 s
+            fail drop/VDD: 4.8696 % (at most 2.4), 34.1 mV at g_bank[0].u_bank (57.287, 98.962)
+            fail drop/VSS: 4.4997 % (at most 2.4), 31.5 mV at g_bank[2].u_bank (57.095, 37.124)
+    PASS  lvs          7 of 7 items passed, 490 s
+    PASS  drc          3 of 3 items passed, 6579 s
+    OPEN  levels       1 of 2 items passed, 0 s
+    SIGNOFF FAIL sau_top (not signed off): 25 passed; failed: macros; open: ir, electrical, levels
+
+Setup slack is +53.6 ps at SS and hold +15.8 ps at SS and +0.3 ps at FF, in both modes; the
+recorded figures are in runs/signoff.csv. The macros check compares the ingress's LEF in the
+build (``f111401``) with the one in the top's database (``6ec9123``): the pins are the same and
+each layer's obstruction now starts at x = 0.493 um instead of 0.421 um. The levels check read
+the ingress's earlier run, which was still in the build when the top's run began; ``signoff run
+signoff/sau_top.toml --only levels`` after the ingress's run of ``f111401`` had been put in its
+place read ``build/signoff/sau_ingress/report.json says OPEN``.
+
+Our own checks on this layout, with the ingress's and the bank's sign-off output folders:
+
+========================= =========================================================================
+check                     result
+========================= =========================================================================
+flat_skew                 PASS: 79.1 ps SS, 74.4 ps TT, 73.0 ps FF over 17,575 registers
+flat_timing               FAIL: setup -45.5 ps at SS in function (a top scan input into
+                          ``g_bank[2].u_queue.g_slot[0].slot_bits[11]``'s SI in the ingress),
+                          hold -13.1 ps at FF in both modes (``rsp_ready`` into the ingress's
+                          ``rsp_valid``); hold at SS +1.8 ps
+scan_shift_sim            PASS: 16 chains of ``sau_top``, 1,465 shift cycles
+check_targets             FAIL: IR sum 5.36% on VDD, 5.04% on VSS against 3%; utilization (bank
+                          50.8%, ingress 55.4%), channels (11.968 um) and SLVT (13.9% of 89,629
+                          cells) pass
+========================= =========================================================================
+
+check_targets took an IR check that the sign-off reports as open (a miss in signoff/pending) for
+one that had not run; it now reads the figures of an open check as of a failed one.

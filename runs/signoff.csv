@@ -37,11 +37,11 @@ sau_top,core_area_um2,69499.9
 sau_top,die_area_um2,70109.7
 sau_top,excepted_endpoints,6
 sau_top,exceptions,8
-sau_top,hold_slack_ns,0.001403
+sau_top,hold_slack_ns,0.000298
 sau_top,max_delays_ns,1.176
 sau_top,period_ns,1.176
-sau_top,power_mw,309.58
-sau_top,setup_slack_ns,0.052001
+sau_top,power_mw,309.582
+sau_top,setup_slack_ns,0.053627
 sau_top,synth_cells,13799
 sau_top,timed_endpoints,22737
 sau_top,wire_length_um,721755

@@ -168,7 +168,8 @@ def rail_drops(level):
     check = data.get("checks", {}).get("ir")
     if check is None:
         raise RuntimeError(f"{path} has no ir check")
-    if check.get("status") not in ("pass", "fail"):
+    # A miss listed in signoff/pending reads "open": the check ran and its figures stand.
+    if check.get("status") not in ("pass", "fail", "open"):
         raise RuntimeError(f"the ir check of {level} did not run ({check.get('status')})")
     figure = data.get("figures", {}).get("ir_drop_pct")
     if not isinstance(figure, (int, float)):

@@ -65,7 +65,7 @@ Open:
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.54% VSS after its ECO; ingress 0.20%, 0.21%; top 4.87% VDD, 4.50% VSS as the sign-off counts power (open), 1.30% and 1.19% with the specification's macro estimates | runs/bank-eco.rst, runs/ingress-eco.rst, runs/ir-top.rst |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks). Ingress of `6ec9123` (the layout in the top): SIGNOFF FAIL with 25 checks passing, slack open (setup -25.4 ps, hold -11.8 ps SS and -9.8 ps FF). Top after its repair stage: SIGNOFF FAIL with 26 checks passing, slack, clocks, drc and lvs among them; ir, electrical (slew) and levels open | runs/index.rst, runs/bank-eco.rst, runs/route-top.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks). Ingress of `f111401` (the layout in the top): SIGNOFF OPEN with 25 checks passing, slack open (setup -1 ps, hold -11.9 ps SS and -7.7 ps FF). Top with the finer mesh: SIGNOFF FAIL with 25 checks passing, slack, clocks, drc and lvs among them; macros failed (the ingress view changed since the top was laid out); ir, electrical (slew) and levels open | runs/index.rst, runs/bank-eco.rst, runs/ingress-eco.rst, runs/route-top.rst, signoff/pending |
 
 ## Layout of the repository
 
