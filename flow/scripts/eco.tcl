@@ -1,6 +1,13 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 
+# HOLD PASS
+# A block routed again as a whole was repaired on global-route estimates, and its extracted route
+# reads up to 6 ps worse in hold. The routed database then goes through a second session of this
+# script, which only changes the Vt of cells on the paths that still miss hold, so that no wire
+# moves.
+set hold_pass [info exists ::env(FLOW_ECO_HOLD_PASS)]
+
 # DETAILED ROUTE SESSION
 # The repaired database is routed in a session of its own, so that a route that stops can be run
 # again from the same database. The nets named in the rip-up list lose their wires first.
@@ -44,7 +51,7 @@ if {[info exists ::env(FLOW_ECO_ROUTE)]} {
 # EXTRACTION
 # Extraction rewrites every routed wire in the database and drops the router's patches, so it
 # runs on the routed database in a session of its own, and this session only reads its SPEF.
-set spef $::env(FLOW_DIR)/eco_before.spef
+set spef $::env(FLOW_DIR)/$::env(FLOW_STAGE)_before.spef
 exec env FLOW_SPEF=$spef openroad -no_init -no_splash -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
 
 flow_open_corners
@@ -57,6 +64,65 @@ foreach corner {slow fast} {
 flow_read_constraints
 flow_report_corners [flow_report corners_before]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_report drv_before]
+
+if {$hold_pass} {
+  # VT SWAPS FOR HOLD
+  # A path with less than hold_target (ps) of hold slows down: a cell on it takes the next slower Vt
+  # (SLVT, LVT, RVT), which keeps its footprint and its wires. A swap stays only where the cell's
+  # output keeps swap_setup_margin (ps) of setup and the endpoint's hold grows.
+  set hold_target 2.0
+  set swap_setup_margin 3.0
+  proc slower_vt {master} {
+    foreach {from to} {_SL _L _L _R} {
+      if {[regsub "_ASAP7_75t${from}\$" $master "_ASAP7_75t${to}" slower]} {
+        return $slower
+      }
+    }
+    return ""
+  }
+  proc swap_for_hold {} {
+    global hold_target swap_setup_margin
+    set swaps 0
+    for {set round 1} {$round <= 8} {incr round} {
+      set ends [lmap path [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 200 \
+        -slack_max $hold_target] {list [get_property $path endpoint] [get_property $path slack] \
+        [lmap point [get_property $path points] {get_property $point pin}]}]
+      set swapped 0
+      foreach end $ends {
+        lassign $end endpoint slack pins
+        if {[$endpoint is_top_level_port] || [get_property $endpoint slack_min] >= $hold_target} continue
+        foreach pin [lrange $pins 1 end-1] {
+          if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          set master [[$inst getMaster] getName]
+          set slower [slower_vt $master]
+          if {$slower eq "" || [get_property $pin slack_max] < $swap_setup_margin} continue
+          set before [get_property $endpoint slack_min]
+          $inst swapMaster [[ord::get_db] findMaster $slower]
+          if {[get_property $pin slack_max] < $swap_setup_margin ||
+              [get_property $endpoint slack_min] <= $before} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            continue
+          }
+          puts [format "hold swap: %s %s to %s, %s %+.1f to %+.1f ps" [$inst getName] $master $slower \
+            [get_full_name $endpoint] $before [get_property $endpoint slack_min]]
+          incr swaps
+          incr swapped
+          break
+        }
+      }
+      if {!$swapped} break
+    }
+    puts "hold swap: $swaps cells to a slower Vt"
+  }
+
+  swap_for_hold
+  flow_report_corners [flow_report corners_swapped]
+  report_checks -path_delay min -scenes {slow fast} -group_path_count 30 -format end -digits 1 \
+    > [flow_report hold_swapped]
+  flow_save
+  exit
+}
 
 # STATE BEFORE REPAIR
 set block [ord::get_db_block]
@@ -698,5 +764,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   if {$round == $rounds} {
     utl::error FLW 43 "detailed route stops with DRT-1231 after $rounds rounds, on [lsort -unique $ripup]"
+  }
+}
+
+# The hold pass reads the routed database. Where it fails, the route stands as it is.
+if {[info exists eco_route_all] && !$hold_pass} {
+  set routed $::env(FLOW_DIR)/eco_routed.odb
+  file copy -force $::env(FLOW_OUT) $routed
+  if {[catch {exec env FLOW_ECO_HOLD_PASS=1 FLOW_STAGE=eco_hold FLOW_IN=$routed \
+      openroad -no_init -no_splash -exit [info script] |& tee $::env(FLOW_DIR)/logs/eco_hold.log \
+      >@ stdout 2>@ stderr} message]} {
+    file copy -force $routed $::env(FLOW_OUT)
+    utl::warn FLW 46 "the hold pass failed and the route stands as it is: $message"
   }
 }
