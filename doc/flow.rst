@@ -387,6 +387,17 @@ through the database after the estimate, stopped the repair with EST-0104, and a
 route of every net changed since the start in the second round overflowed (GRT-0116), so the
 second round routes only its own changes.
 
+The whole-block route is repaired on global-route estimates, and its extracted wires read up to
+6 ps worse in hold on the ingress's port paths. So the stage then runs a hold pass in a session
+of its own on the routed database. It extracts again, and for each path with less than 2 ps of
+hold at SS or FF it moves one cell of the data path to the next slower Vt (SLVT to LVT to RVT),
+keeping the swap only where the cell's output keeps 3 ps of setup at SS and the endpoint gains
+hold, for up to eight rounds. A Vt swap keeps the footprint and every wire, so no route follows.
+Where the pass fails, the route stands as it was. A version that also put in BUFx2 cells and
+routed their nets again had 705 violations after the router's first pass and was still in its
+second after 40 minutes, so it was dropped. The ``rsp_valid`` register is a reset register on a
+late leaf, whose window between setup and hold is too small for any swap to close it.
+
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the
 platform's layer map and merges the kit cells' layouts. Its technology file is generated into

@@ -335,13 +335,34 @@ gatesim. Slack is open with the figures of the timing run above, in both modes, 
 pending row ``sau_ingress:slack``. The run recorded its figures in ``runs/signoff.csv`` (setup
 -0.001 ns, hold -0.011947 ns, against -0.025425 and -0.01175 before).
 
+Hold pass after the route
+-------------------------
+
+The stage's estimate read the last hold misses 4 to 6 ps better than extraction, so the stage
+now ends with a hold pass on the extracted route (``doc/flow.rst``, commit ``a82f116``). We ran
+the pass by hand on this layout's ``13_eco.odb`` (``FLOW_ECO_HOLD_PASS=1 FLOW_STAGE=eco_hold``,
+two threads, 2 minutes). Its own extraction read the sign-off's figures, and 90 swaps to a slower
+Vt left::
+
+    before  slow  setup WNS     -0.8 TNS       -0.8  hold WNS    -11.9 TNS      -80.3
+    before  fast  setup WNS     50.3 TNS        0.0  hold WNS     -7.8 TNS      -60.1
+    after   slow  setup WNS     -0.8 TNS       -0.8  hold WNS     -4.0 TNS       -6.3
+    after   fast  setup WNS     50.3 TNS        0.0  hold WNS     -3.9 TNS      -24.2
+
+Twelve endpoints stay short of hold: ``rsp_valid`` (-4.0 ps at SS), eight skid inputs whose
+input buffer is already RVT (down to -3.9 ps at FF), two credit registers and ``valid_in``. The
+``rsp_ready`` path into ``rsp_valid`` had 19.1 ps of setup and -11.9 ps of hold at SS, because
+``rsp_valid`` is a reset register on the reset's late leaf, and the swaps stop at 3 ps of setup.
+A first version of the pass that put in BUFx2 cells before the swaps had 705 router violations
+after the first pass of its incremental route and was still in the second after 40 minutes at
+four threads, so it was dropped before it finished.
+
 Open
 ----
 
-- Hold at SS and FF on 16 endpoints (down to -11.9 ps, ``rsp_ready`` into ``rsp_valid``). The
-  stage's estimate read them 4 to 6 ps better than extraction, so a hold margin in the BUFx2
-  pass, or a pass on the extracted layout after the route, would be the next step, and
-  ``rsp_valid`` needs a delay on ``rsp_ready`` ahead of the gate that it shares with the reset.
+- Hold at SS and FF on 12 endpoints after the hold pass (above), down to -4.0 ps. ``rsp_valid``
+  needs its clock off the reset's late leaf, or a delay on ``rsp_ready`` ahead of the gate that
+  it shares with the reset, and the skid inputs need a buffer, which means a route.
 - Setup of 1 ps on ``scan_in[3]`` into a link register's scan input in function.
 - The LEF's obstructions moved by 72 nm (above). Byte for byte equality of the view needs a
   route that keeps the west edge's shapes, or a view that does not follow the route.
