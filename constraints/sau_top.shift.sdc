@@ -48,6 +48,12 @@ set_case_analysis 0 [get_pins $constant_pins]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# PARTITION PINS
+# The partitions' timing views carry no slew limit on their pins, so the kit's limit is set on
+# the whole design. The top's nets into the partitions are then held to it as well: without it,
+# flat timing read up to 933 ps at the partitions' first cells while the top read no miss.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
