@@ -187,7 +187,9 @@ script                           checks                                         
 ``scripts/xcheck_reset.sh``      four-state simulation: no control output unknown   an RTL copy whose
                                  in the 100 cycles after an 8-cycle reset           ``rsp_valid`` has no reset
 ``scripts/flat_timing.tcl``      setup and hold across the hierarchy, both modes,   a SPEF with ten times the
-                                 SS and FF, from the final netlists and SPEF        capacitance; a missing corner
+                                 SS and FF, from the final netlists and SPEF, and   capacitance; a missing corner;
+                                 the slew limit at every pin, partitions' first     the top of ``c7133d6``, 744
+                                 cells included                                     pins over the limit at SS
 ``scripts/flat_skew.tcl``        core skew over every register of the unit, at      placed data without a tree
                                  most 100 ps
 ``scripts/check_targets.py``     partition utilization, channel widths, SLVT        a bank moved 2 um; made-up

@@ -35,6 +35,23 @@ foreach {check side} {setup max hold min} {
     [format "WNS %.1f ps, TNS %.1f ps, worst at %s" $worst $total $endpoint]
 }
 
+# SLEW
+# The partitions' views carry no slew limit on their pins, so only the flat design shows the slew
+# that the top's wires put on the partitions' first cells.
+set slew_report $flat_work/flat_slew_${mode}_$corner.rpt
+report_check_types -max_slew -violators -digits 1 > $slew_report
+set file [open $slew_report]
+set lines [lsearch -all -inline [split [read $file] \n] {*(VIOLATED)}]
+close $file
+if {[llength $lines] != [sta::max_slew_violation_count]} {
+  flat_result "slew $mode $corner" 0 "the report and the count of slew misses differ ($slew_report)"
+} elseif {[llength $lines]} {
+  flat_result "slew $mode $corner" 0 [format "%d pins over the limit, worst %s with slack %s ps (%s)" \
+    [llength $lines] [lindex [lindex $lines 0] 0] [lindex [lindex $lines 0] 3] $slew_report]
+} else {
+  flat_result "slew $mode $corner" 1 "no pin over the limit"
+}
+
 if {$flat_failures} {
   exit 1
 }
