@@ -405,3 +405,28 @@ check_targets             FAIL: IR sum 5.36% on VDD, 5.04% on VSS against 3%; ut
 
 check_targets took an IR check that the sign-off reports as open (a miss in signoff/pending) for
 one that had not run; it now reads the figures of an open check as of a failed one.
+
+Slew at the partitions' pins
+----------------------------
+
+The partitions' timing views carry no slew limit on their pins, so neither the top's flow nor
+its sign-off checked the slew that the top's wires put on them. Flat timing of the layout above
+(the top of ``c7133d6``, the bank after its ECO, the ingress of ``f111401``), with a slew check
+added to ``scripts/flat_timing.tcl``, reads 744 pins over 320 ps at SS in function, all of them
+inside the partitions behind their input pins. The worst is 983.8 ps at the SE pins behind bank
+1's ``scan_en``. The top's net from ``wire1453`` (BUFx12f) to ``u_ingress/scan_in[1]`` has
+9.7 kOhm and 65.3 fF in the sign-off's SPEF, 307 ps of wire delay and 923 ps of slew at the
+ingress's first cell, and it is the path of the flat setup miss of -45.5 ps.
+
+Timed at the top alone with the sign-off's SPEF and ``set_max_transition 320 [current_design]``,
+the slew misses at SS go from 11 to 124 pins::
+
+    u_ingress/scan_in[1]                  320.0  933.1 -613.1 (VIOLATED)
+    g_bank[1].u_bank/scan_en              320.0  923.5 -603.5 (VIOLATED)
+    g_bank[3].u_bank/scan_en              320.0  861.8 -541.8 (VIOLATED)
+    u_ingress/scan_in[0]                  320.0  798.6 -478.6 (VIOLATED)
+    u_ingress/evt_hit[3]                  320.0  792.1 -472.1 (VIOLATED)
+    g_bank[3].u_bank/upd_addr[26]         320.0  766.9 -446.9 (VIOLATED)
+
+So the top's SDCs now set the kit's limit on the whole design (commit ``12aafc3``), which holds
+the top's repair and its sign-off to it at the partitions' pins. The layouts above predate it.
