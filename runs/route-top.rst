@@ -430,3 +430,43 @@ the slew misses at SS go from 11 to 124 pins::
 
 So the top's SDCs now set the kit's limit on the whole design (commit ``12aafc3``), which holds
 the top's repair and its sign-off to it at the partitions' pins. The layouts above predate it.
+
+Design-rule repair on fitted layer values
+-----------------------------------------
+
+The eviction nets' slew misses come from how the extraction places coupling capacitance, not
+from the amount of it. ``evict_mask[33]`` runs 237 um (154 um of M5 in the channel at
+x = 182.7 um, 50 um of M7, 31 um of M4). The global-route estimate gave it 41.1 fF and
+4.61 kOhm, the sign-off's extraction 50.6 fF and 4.41 kOhm. A fit over 12,860 nets of the
+signed-off layout gives extracted capacitance at 0.89 to 1.21 times the platform's per micron
+and resistance at 0.64 to 0.96 times. But on the 9,981 wire pieces over 300 ohm, 42,490 fF of
+coupling sits on the node away from the driver and 1,082 fF on the near one, so a long straight
+piece has about twice the delay of the estimate's pi model: 155 ps of wire delay against 89 ps,
+and 398 ps of far-end slew against 243 ps.
+
+The groute stage's design-rule repair now runs on layer values fitted to those extracted slews
+(resistance 0.87 to 1.8 times the platform's on M2 to M7, capacitance 1.15 times on M6), and the
+platform's values come back before the timing repair (commit ``8448a8d``). On 1,488 loads over
+150 ps the spread between estimate and extraction falls from 18% to 13% rms and the bias from
++10% to +1%. Runs at four threads from ``11_cts.odb`` of this layout with the current views:
+
+=========================================== =================== ===================
+figure                                      unchanged stage     fitted values
+=========================================== =================== ===================
+slew misses found by the repair             865                 1,039
+buffers on nets                             1,751 on 862        2,137 on 1,034
+overflow                                    0                   0
+setup at SS                                 +8.2 ps             +7.9 ps
+hold at SS / FF                             +31.4 / +10.1 ps    +27.0 / +10.0 ps
+partition-output loads over 320 ps          8 (up to 348 ps)    0 (worst 255 ps)
+=========================================== =================== ===================
+
+The repeaters stand part way along the channel, ``evict_mask[33]``'s BUFx16f at (187.7, 31.6)
+um. The detailed route of that database (57 minutes, 21.3 GB, six passes: 8,390, 1,299, 764,
+27, 1, 1) ended with one M3 spacing violation, and the flow's extraction read setup +34.1 ps at
+SS, hold +23.0 ps at SS and +3.0 ps at FF, and 7 pins over 320 ps, up to 360 ps, all on the
+writeback register's QN nets in the band, where the repair stage buffered them before. No
+partition-output net read over 316.8 ps. The repair stage, the final stage and the sign-off were
+not run on that layout. The table is fitted on one layout and stands for a property of the
+extraction, so it must be fitted again if the extraction rules or the routing change. The fit's
+scripts were not kept.
