@@ -44,6 +44,8 @@ route-top (repair stage)     2d8b212   top      final      +52.0      0      +6.
 ingress-eco (whole reroute)  f111401   ingress  final      -0.8       n/a    -7.8 FF    0     0     n/a
 route-top (whole reroute)    0503d38   top      final      +56.3      0      +4.5 FF    0     0     n/a, not kept
 route-top (mesh)             c7133d6   top      final      +47.2      0      +6.6 FF    0     0     n/a
+clean-build                  a82f116   ingress  final      -0.8       -0.8   -4.0 SS    0     0     n/a, 51%
+clean-build                  7a44e15   top      groute     +32.9      0      +10.1 FF   0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -53,7 +55,8 @@ is the one violation left after 64 passes; the top's is the count when its route
 after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
-``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``. The
+``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
+``clean-build.rst``. The
 ``route-top`` rows from ``b4aa977`` on rest on the views of the bank of ``8850a86`` (after its
 ECO from the repair stage on) and the ingress of ``6ec9123``, except the ``mesh`` row, which
 rests on the ingress of ``f111401``. The first repaired ingress of ``ingress-eco.rst`` has no row:

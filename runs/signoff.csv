@@ -22,9 +22,9 @@ sau_ingress,core_area_um2,6977.75
 sau_ingress,die_area_um2,7206.3
 sau_ingress,excepted_endpoints,0
 sau_ingress,exceptions,2
-sau_ingress,hold_slack_ns,-0.011947
+sau_ingress,hold_slack_ns,-0.004405
 sau_ingress,period_ns,1.176
-sau_ingress,power_mw,6.69555
+sau_ingress,power_mw,6.6916
 sau_ingress,setup_slack_ns,-0.001
 sau_ingress,synth_cells,21291
 sau_ingress,timed_endpoints,19862

@@ -1,0 +1,66 @@
+Building from an empty folder
+=============================
+
+``make -j3 signoff`` ran in a fresh clone of commit ``9ef1532`` with ``build`` linked to an
+empty folder. The layouts step builds the three levels through ``make``, the bank and the
+ingress side by side, each stage at its fixed thread count (bank 4, ingress 4 and 8 for its
+repair stage, top 8). Three changes landed while it ran and were pulled into the clone before
+the stages that read them started, so each stage's stamp holds the content it ran with:
+
+============ ================================================== ====================================
+commit       change                                             first stage that read it
+============ ================================================== ====================================
+``a82f116``  ingress repair stage: hold pass on the extracted   ingress ``eco``
+             route (``ingress-eco.rst``)
+``12aafc3``  top SDC: the kit's slew limit on the whole design  top ``floorplan`` (the top's
+             (``route-top.rst``)                                synthesis ran before it)
+``8448a8d``  top groute stage: design-rule repair on fitted     top ``groute``
+             layer values (``route-top.rst``)
+============ ================================================== ====================================
+
+The top's synthesis stamp holds the SDC as it was before ``12aafc3``, so the next ``make`` runs
+the top's synthesis again. Its netlist does not depend on the slew limit, and the floorplan's
+stamp holds the netlist's hash, so the later stages rerun only if the netlist differs.
+
+Repeatability
+-------------
+
+The rebuilt databases match the earlier builds byte for byte where their inputs did: the bank's
+``13_droute.odb``, ``14_eco.odb``, ``final.v``, LEF and Liberty views, and the ingress's
+``12_droute.odb``, its first repair round (``eco_routed.odb`` against the ``13_eco.odb`` of
+``f111401``) and its LEF view. The GDS files differ only where they hold the time they were
+written. The bank's layout is therefore the one that passed its sign-off (``bank-eco.rst``).
+The bank's detailed route took 2 h 37 min at four threads and converged in its 60th pass, as
+before.
+
+Ingress
+-------
+
+The hold pass made 90 swaps to a slower Vt, as in its trial, and the final stage read setup
+-0.8 ps at SS, hold -4.0 ps at SS and -3.9 ps at FF. ``signoff run signoff/sau_ingress.toml -j 4
+--record`` on this build (74 minutes, outside ``make signoff``, in a folder of its own)::
+
+    SIGNOFF OPEN sau_ingress (not signed off): 25 passed; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+    fail setup/func/SS: -0.001 ns (at least 0), scan_in[3] to g_bank[1].u_link.upd_operand[24]$_DFF_P_/SI; 1 of 9614 endpoints miss
+    fail hold/func/SS: -0.004034 ns (at least 0), rst_n to u_response.rsp_valid$_SDFF_PN0_/D; 2 of 9614 endpoints miss
+    fail hold/func/TT: -0.004405 ns (at least 0), rsp_ready to u_response.rsp_valid$_SDFF_PN0_/D; 8 of 9614 endpoints miss
+    fail hold/func/FF: -0.003788 ns (at least 0), in_data[124] to u_skid.g_entry[1].entry_bits[124]$_DFF_P_/D; 12 of 9614 endpoints miss
+
+The shift mode reads the same hold figures. Every other check passed, electrical, clocks, ir,
+lvs, drc, equiv, bench, coverage and mutants among them. The run wrote its figures to
+``runs/signoff.csv`` (hold -0.004405 ns, from -0.011947).
+
+Top
+---
+
+The top's global route stage, with the slew limit on the partitions' pins and the fitted repair,
+found 1,127 slew misses (1,039 without the limit in the trial of ``route-top.rst``) and put in
+2,338 buffers on 1,126 nets, with no overflow. ``groute_corners.rpt``::
+
+    slow  setup WNS     32.9 TNS        0.0  hold WNS     25.4 TNS        0.0
+    fast  setup WNS    243.1 TNS        0.0  hold WNS     10.1 TNS        0.0
+
+On the platform's estimates five pins stay over 320 ps: ``g_bank[3].u_bank/upd_op[1]`` at
+537 ps, on a net that the functional SDC holds constant, which the repair does not touch, two
+cells in the band at 377 and 361 ps, and the writeback register's QN nets at 328 ps.
