@@ -17,18 +17,20 @@ placement is in runs/img/sau_top_place.png.
 
 ## Status
 
-The RTL is frozen (commit `8efd024`, runs/index.rst). Every level is routed to GDS and has had a
-full `signoff run`. The bank, after an ECO on its routed database, passes (SIGNOFF PASS, record
-*Closing the routed bank by ECO*). The ingress's repair stage now routes the whole block again
-after its repairs and is rebuilt by `make` (commit `f111401`); its sign-off ends SIGNOFF OPEN
-with 25 checks passing and slack alone open, setup -1 ps on one scan input and hold -11.9 ps at
-SS and -7.7 ps at FF on 14 and 16 endpoints (runs/ingress-eco.rst). The top, repaired on its
-routed database and given a finer M8 and M9 mesh (commit `c7133d6`), with that ingress in its
-GDS, ends SIGNOFF FAIL: slack, clocks, lvs and routing pass, the IR drop and the slew are open
-with their causes, and the check of the ingress's LEF fails, since the top was laid out on the
-ingress's earlier view (runs/route-top.rst, runs/ir-top.rst). The design is **not signed off**.
-Each figure below names the run that made it; the table was last brought up to date with the
-runs of commits `c7133d6` (top) and `f111401` (ingress).
+The RTL is frozen (commit `8efd024`, runs/index.rst). Every level has been routed to GDS and has
+had a full `signoff run`. The design is **not signed off**.
+
+`make signoff` was started in a fresh clone with an empty build folder (runs/clean-build.rst).
+The bank and the ingress were rebuilt through `make`. The bank came out byte for byte as before,
+so its sign-off stands: SIGNOFF PASS after its ECO (runs/bank-eco.rst). The ingress now ends its
+repair stage with a hold pass on the extracted route (commit `a82f116`), and its own sign-off on
+this build ends SIGNOFF OPEN with 25 checks passing and slack alone open: setup -1 ps on one scan
+input, hold -4.0 ps at SS and -3.8 ps at FF on 2 and 12 endpoints, from -11.9 and -7.7 ps. The
+top is being rebuilt on these views, with the kit's slew limit now set at the partitions' pins
+(commit `12aafc3`) and a design-rule repair on layer values fitted to the extraction (commit
+`8448a8d`). STAGE_NOTE The top's figures below are from its earlier layout (commit `c7133d6`,
+SIGNOFF FAIL, runs/route-top.rst, runs/ir-top.rst), which predates both changes. The table was
+last brought up to date with the runs of commits `a82f116` (ingress) and `c7133d6` (top).
 
 Open:
 - The top's static IR drop: 4.87% on VDD and 4.50% on VSS against 2.4% (10.5% and 14.2% before
@@ -36,15 +38,20 @@ Open:
   macro power instead of using them in its place, so it counts 286 mW for the 48 register files
   where the specification's estimates give 59 mW; with the estimates the same layout reads 1.30%
   and 1.19% (runs/ir-top.rst).
-- The top's slew: 11 data pins at SS up to 398 ps against 320, on eviction nets that run on M3
-  in the channel between the bank columns (runs/route-top.rst).
-- The top was laid out on the ingress view of `6ec9123`; the view of `f111401` has the same pins
-  and smaller obstructions, and the sign-off's macros check fails on the difference until the top
-  is rebuilt on it.
-- The ingress's hold at the skid inputs and `rsp_ready` (signoff/pending).
-- Flat timing across the hierarchy: hold -13.1 ps at FF from `rsp_ready` into the ingress, and
-  setup -45.5 ps at SS from a top scan input into an ingress scan input in function.
-- `make signoff` from a clean checkout has not been run.
+- The top's slew. The earlier layout had 11 data pins at SS up to 398 ps against 320 on eviction
+  nets in the channel between the bank columns, and 113 more at the partitions' pins, up to
+  933 ps, which neither the flow nor the sign-off checked until the limit was set on the whole
+  design. The rebuilt top's global route leaves five pins over the limit on the estimates, one of
+  them on a net that the functional SDC holds constant (runs/clean-build.rst).
+- The top's layout on the ingress view of `f111401` (the sign-off's macros check) waits for the
+  rebuilt top.
+- The ingress's hold at the skid inputs and `rsp_valid`, and setup of 1 ps on one scan input in
+  function (signoff/pending).
+- Flat timing across the hierarchy on the earlier layouts: hold -13.1 ps at FF from `rsp_ready`
+  into the ingress, setup -45.5 ps at SS from a top scan input into an ingress scan input in
+  function, and, with the new slew check, 744 pins over the limit at SS inside the partitions.
+- `make signoff` from a clean checkout has not finished: the top's stages, the sign-off command
+  on each level and the own checks on the rebuilt set remain.
 - The ECO revision.
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
 
@@ -53,8 +60,8 @@ Open:
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 (bound by the busy bank's one update a cycle) | bench `test=skewed` (runs/function.rst) |
 | core clock, 1.176 ns at SS (0.63 V, 100 C), placed | setup met | WNS -26 ps bank, -41 ps ingress, +189 ps top; ideal clocks, estimates | runs/place-depth12.rst |
-| core clock, routed | setup met | bank +2.4 ps in its sign-off after the ECO; ingress -1 ps on one scan input in its sign-off (layout of `f111401`); top met at every corner and mode in its sign-off (through the partitions' views), +47.2 ps at its final stage | runs/bank-eco.rst, runs/ingress-eco.rst, runs/route-top.rst |
-| hold at SS and FF | met | bank +4.4 ps FF; ingress -11.9 ps SS, -7.7 ps FF (skid inputs, `rsp_ready`); top met in its sign-off (+0.3 ps at FF); flat across the hierarchy -13.1 ps at FF (`rsp_ready` into the ingress) | runs/bank-eco.rst, runs/ingress-eco.rst, runs/route-top.rst, signoff/pending |
+| core clock, routed | setup met | bank +2.4 ps in its sign-off after the ECO; ingress -1 ps on one scan input in its sign-off (layouts of `f111401` and `a82f116`); top met at every corner and mode in its sign-off (through the partitions' views), +47.2 ps at its final stage | runs/bank-eco.rst, runs/ingress-eco.rst, runs/route-top.rst |
+| hold at SS and FF | met | bank +4.4 ps FF; ingress -4.0 ps SS, -4.4 ps TT, -3.8 ps FF in its sign-off (layout of `a82f116`, skid inputs, `rsp_valid`); top met in its sign-off (+0.3 ps at FF, layout of `c7133d6`); flat across the hierarchy -13.1 ps at FF (`rsp_ready` into the ingress of `f111401`) | runs/bank-eco.rst, runs/clean-build.rst, runs/route-top.rst, signoff/pending |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | constraints/ |
 | utilization of bank and ingress | 52% | bank 51% routed; ingress 55% routed | runs/bank-close.rst, runs/route-first.rst |
 | top channels | at most 12 um | at most 11.97 um | runs/place-depth12.rst |
@@ -65,7 +72,7 @@ Open:
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.54% VSS after its ECO; ingress 0.20%, 0.21%; top 4.87% VDD, 4.50% VSS as the sign-off counts power (open), 1.30% and 1.19% with the specification's macro estimates | runs/bank-eco.rst, runs/ingress-eco.rst, runs/ir-top.rst |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks). Ingress of `f111401` (the layout in the top): SIGNOFF OPEN with 25 checks passing, slack open (setup -1 ps, hold -11.9 ps SS and -7.7 ps FF). Top with the finer mesh: SIGNOFF FAIL with 25 checks passing, slack, clocks, drc and lvs among them; macros failed (the ingress view changed since the top was laid out); ir, electrical (slew) and levels open | runs/index.rst, runs/bank-eco.rst, runs/ingress-eco.rst, runs/route-top.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks), rebuilt unchanged. Ingress of `a82f116` (rebuilt from an empty folder): SIGNOFF OPEN with 25 checks passing, slack open (setup -1 ps, hold -4.0 ps SS and -3.8 ps FF). Top with the finer mesh: SIGNOFF FAIL with 25 checks passing, slack, clocks, drc and lvs among them; macros failed (the ingress view changed since the top was laid out); ir, electrical (slew) and levels open | runs/index.rst, runs/bank-eco.rst, runs/clean-build.rst, runs/route-top.rst, signoff/pending |
 
 ## Layout of the repository
 
