@@ -64,3 +64,30 @@ found 1,127 slew misses (1,039 without the limit in the trial of ``route-top.rst
 On the platform's estimates five pins stay over 320 ps: ``g_bank[3].u_bank/upd_op[1]`` at
 537 ps, on a net that the functional SDC holds constant, which the repair does not touch, two
 cells in the band at 377 and 361 ps, and the writeback register's QN nets at 328 ps.
+
+The detailed route took 36 minutes at eight threads and five passes (9,105, 1,253, 673, 6, 0
+violations), peak 22.7 GB. The repair stage then read, on its own extraction, setup +36.6 ps
+at SS and hold +12.7 ps at SS and +5.8 ps at FF, found 127 slew misses against the limit less a
+fifth, and put in 120 buffers and 31 hold buffers (161 cells added, 420 nets routed again). Its
+incremental route went 3,693, 116 and 0 violations. ``final_corners.rpt``::
+
+    slow  setup WNS     55.6 TNS        0.0  hold WNS     29.5 TNS        0.0
+    fast  setup WNS    281.3 TNS        0.0  hold WNS      8.4 TNS        0.0
+
+The final stage's own timing (``final_timing.rpt``, its extraction) has six pins over 320 ps at
+SS, against 11 in the earlier layout's and 124 once its partitions' pins are counted::
+
+    g_bank[3].u_bank/upd_op[1]            320.00  470.64 -150.64 (VIOLATED)
+    place4669/A                           320.00  356.15  -36.15 (VIOLATED)
+    place4613/A                           320.00  355.12  -35.12 (VIOLATED)
+    place4679/A                           320.00  348.81  -28.81 (VIOLATED)
+    place4607/A                           320.00  345.22  -25.22 (VIOLATED)
+    place4626/A                           320.00  339.11  -19.11 (VIOLATED)
+
+The first is the constant net above. The other five are inputs of buffers that the placement
+stage's repair put in, which we have not traced yet. The partitions' flops reach the top's
+register mean +12.1 to +37.7 ps late (``final_partition_clocks.rpt``).
+
+``make signoff`` then went on to the sign-off command at each level. The session ended before
+it had signed off the levels, so the sign-off of the rebuilt top and the own checks on the
+rebuilt set have not been run.

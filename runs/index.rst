@@ -46,6 +46,7 @@ route-top (whole reroute)    0503d38   top      final      +56.3      0      +4.
 route-top (mesh)             c7133d6   top      final      +47.2      0      +6.6 FF    0     0     n/a
 clean-build                  a82f116   ingress  final      -0.8       -0.8   -4.0 SS    0     0     n/a, 51%
 clean-build                  7a44e15   top      groute     +32.9      0      +10.1 FF   0     n/a   n/a
+clean-build                  7a44e15   top      final      +55.6      0      +8.4 FF    0     0     n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress

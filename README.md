@@ -28,8 +28,11 @@ this build ends SIGNOFF OPEN with 25 checks passing and slack alone open: setup 
 input, hold -4.0 ps at SS and -3.8 ps at FF on 2 and 12 endpoints, from -11.9 and -7.7 ps. The
 top is being rebuilt on these views, with the kit's slew limit now set at the partitions' pins
 (commit `12aafc3`) and a design-rule repair on layer values fitted to the extraction (commit
-`8448a8d`). STAGE_NOTE The top's figures below are from its earlier layout (commit `c7133d6`,
-SIGNOFF FAIL, runs/route-top.rst, runs/ir-top.rst), which predates both changes. The table was
+`8448a8d`). The rebuilt top routes clean and its final stage reads setup +55.6 ps at SS and hold
++8.4 ps at FF, with six pins over the slew limit at SS (runs/clean-build.rst), but the sign-off
+command has not yet run on it. The top's sign-off figures below are from its earlier layout
+(commit `c7133d6`, SIGNOFF FAIL, runs/route-top.rst, runs/ir-top.rst), which predates both
+changes. The table was
 last brought up to date with the runs of commits `a82f116` (ingress) and `c7133d6` (top).
 
 Open:
@@ -41,16 +44,17 @@ Open:
 - The top's slew. The earlier layout had 11 data pins at SS up to 398 ps against 320 on eviction
   nets in the channel between the bank columns, and 113 more at the partitions' pins, up to
   933 ps, which neither the flow nor the sign-off checked until the limit was set on the whole
-  design. The rebuilt top's global route leaves five pins over the limit on the estimates, one of
-  them on a net that the functional SDC holds constant (runs/clean-build.rst).
-- The top's layout on the ingress view of `f111401` (the sign-off's macros check) waits for the
-  rebuilt top.
+  design. The rebuilt top's final stage reads six pins over the limit at SS, up to 471 ps on a
+  net that the functional SDC holds constant and up to 356 ps at five placement buffers
+  (runs/clean-build.rst).
+- The sign-off of the rebuilt top, which is laid out on the ingress view that the sign-off's
+  macros check failed on before.
 - The ingress's hold at the skid inputs and `rsp_valid`, and setup of 1 ps on one scan input in
   function (signoff/pending).
 - Flat timing across the hierarchy on the earlier layouts: hold -13.1 ps at FF from `rsp_ready`
   into the ingress, setup -45.5 ps at SS from a top scan input into an ingress scan input in
   function, and, with the new slew check, 744 pins over the limit at SS inside the partitions.
-- `make signoff` from a clean checkout has not finished: the top's stages, the sign-off command
+- `make signoff` from a clean checkout has built every level's layout, but the sign-off command
   on each level and the own checks on the rebuilt set remain.
 - The ECO revision.
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
@@ -60,7 +64,7 @@ Open:
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 (bound by the busy bank's one update a cycle) | bench `test=skewed` (runs/function.rst) |
 | core clock, 1.176 ns at SS (0.63 V, 100 C), placed | setup met | WNS -26 ps bank, -41 ps ingress, +189 ps top; ideal clocks, estimates | runs/place-depth12.rst |
-| core clock, routed | setup met | bank +2.4 ps in its sign-off after the ECO; ingress -1 ps on one scan input in its sign-off (layouts of `f111401` and `a82f116`); top met at every corner and mode in its sign-off (through the partitions' views), +47.2 ps at its final stage | runs/bank-eco.rst, runs/ingress-eco.rst, runs/route-top.rst |
+| core clock, routed | setup met | bank +2.4 ps in its sign-off after the ECO; ingress -1 ps on one scan input in its sign-off (layouts of `f111401` and `a82f116`); top met at every corner and mode in its sign-off (through the partitions' views), +47.2 ps at its final stage (layout of `c7133d6`); rebuilt top +55.6 ps at its final stage (runs/clean-build.rst) | runs/bank-eco.rst, runs/ingress-eco.rst, runs/route-top.rst |
 | hold at SS and FF | met | bank +4.4 ps FF; ingress -4.0 ps SS, -4.4 ps TT, -3.8 ps FF in its sign-off (layout of `a82f116`, skid inputs, `rsp_valid`); top met in its sign-off (+0.3 ps at FF, layout of `c7133d6`); flat across the hierarchy -13.1 ps at FF (`rsp_ready` into the ingress of `f111401`) | runs/bank-eco.rst, runs/clean-build.rst, runs/route-top.rst, signoff/pending |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | constraints/ |
 | utilization of bank and ingress | 52% | bank 51% routed; ingress 55% routed | runs/bank-close.rst, runs/route-first.rst |
