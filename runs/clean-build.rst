@@ -84,8 +84,12 @@ SS, against 11 in the earlier layout's and 124 once its partitions' pins are cou
     place4607/A                           320.00  345.22  -25.22 (VIOLATED)
     place4626/A                           320.00  339.11  -19.11 (VIOLATED)
 
-The first is the constant net above. The other five are inputs of buffers that the placement
-stage's repair put in, which we have not traced yet. The partitions' flops reach the top's
+The first is the constant net above. The other five are BUFx3 repeaters that the placement
+stage's repair put at x = 179.4 um in the channel, on bank 2's ``evict_data`` outputs: each net
+runs from the bank's north pin (x = 132 to 141 um, y = 62 um) to its repeater 40 to 50 um away,
+with about 48 fF of wire, and the repair stage left them alone though its estimate counts
+a fifth in hand. The three that we looked at (``place4669``, ``place4613``, ``place4607``) are
+all of this kind; the other two were not looked at. The partitions' flops reach the top's
 register mean +12.1 to +37.7 ps late (``final_partition_clocks.rpt``).
 
 ``make signoff`` then went on to the sign-off command at each level. The session ended before
