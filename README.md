@@ -9,8 +9,8 @@ each), `sau_ingress` and `sau_top`.
 
 ![routed top level](runs/img/sau_top_layout.png)
 
-The routed top level after its repair stage with the finer M8 and M9 mesh (commit `c7133d6`):
-two rows of banks, the ingress at the west end of the band under the north edge, the top's own
+The routed top level, rebuilt from an empty folder with the flow of commit `8448a8d`
+(runs/clean-build.rst): two rows of banks, the ingress at the west end of the band under the north edge, the top's own
 logic east of it, and the eviction buses in the channel between the bank columns. The picture
 draws M2 to M7; the partitions show as their outlines with the top's M6 and M7 over them. The
 placement is in runs/img/sau_top_place.png.
