@@ -92,6 +92,10 @@ a fifth in hand. The three that we looked at (``place4669``, ``place4613``, ``pl
 all of this kind; the other two were not looked at. The partitions' flops reach the top's
 register mean +12.1 to +37.7 ps late (``final_partition_clocks.rpt``).
 
-``make signoff`` then went on to the sign-off command at each level. The session ended before
-it had signed off the levels, so the sign-off of the rebuilt top and the own checks on the
-rebuilt set have not been run.
+``make signoff`` then ran the sign-off command on the rebuilt bank (-j 8, 33 minutes)::
+
+    SIGNOFF PASS sau_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The run was stopped at the start of the ingress's sign-off, so the sign-off of the rebuilt top,
+the levels check and the own checks on the rebuilt set have not been run. The ingress's figures
+above come from its own run outside ``make signoff`` on the same layout.

@@ -22,7 +22,7 @@ had a full `signoff run`. The design is **not signed off**.
 
 `make signoff` was started in a fresh clone with an empty build folder (runs/clean-build.rst).
 The bank and the ingress were rebuilt through `make`. The bank came out byte for byte as before,
-so its sign-off stands: SIGNOFF PASS after its ECO (runs/bank-eco.rst). The ingress now ends its
+and `make signoff` signed it off again: SIGNOFF PASS with 28 checks (runs/clean-build.rst). The ingress now ends its
 repair stage with a hold pass on the extracted route (commit `a82f116`), and its own sign-off on
 this build ends SIGNOFF OPEN with 25 checks passing and slack alone open: setup -1 ps on one scan
 input, hold -4.0 ps at SS and -3.8 ps at FF on 2 and 12 endpoints, from -11.9 and -7.7 ps. The
@@ -54,8 +54,9 @@ Open:
 - Flat timing across the hierarchy on the earlier layouts: hold -13.1 ps at FF from `rsp_ready`
   into the ingress, setup -45.5 ps at SS from a top scan input into an ingress scan input in
   function, and, with the new slew check, 744 pins over the limit at SS inside the partitions.
-- `make signoff` from a clean checkout has built every level's layout, but the sign-off command
-  on each level and the own checks on the rebuilt set remain.
+- `make signoff` from a clean checkout has built every level's layout and signed off the bank,
+  but the sign-off command on the ingress and the top and the own checks on the rebuilt set
+  remain.
 - The ECO revision.
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
 
@@ -76,7 +77,7 @@ Open:
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.54% VSS after its ECO; ingress 0.20%, 0.21%; top 4.87% VDD, 4.50% VSS as the sign-off counts power (open), 1.30% and 1.19% with the specification's macro estimates | runs/bank-eco.rst, runs/ingress-eco.rst, runs/ir-top.rst |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (27 checks), rebuilt unchanged. Ingress of `a82f116` (rebuilt from an empty folder): SIGNOFF OPEN with 25 checks passing, slack open (setup -1 ps, hold -4.0 ps SS and -3.8 ps FF). Top with the finer mesh: SIGNOFF FAIL with 25 checks passing, slack, clocks, drc and lvs among them; macros failed (the ingress view changed since the top was laid out); ir, electrical (slew) and levels open | runs/index.rst, runs/bank-eco.rst, runs/clean-build.rst, runs/route-top.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (28 checks on the rebuild from an empty folder). Ingress of `a82f116` (rebuilt from an empty folder): SIGNOFF OPEN with 25 checks passing, slack open (setup -1 ps, hold -4.0 ps SS and -3.8 ps FF). Top with the finer mesh: SIGNOFF FAIL with 25 checks passing, slack, clocks, drc and lvs among them; macros failed (the ingress view changed since the top was laid out); ir, electrical (slew) and levels open | runs/index.rst, runs/bank-eco.rst, runs/clean-build.rst, runs/route-top.rst, signoff/pending |
 
 ## Layout of the repository
 
