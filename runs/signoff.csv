@@ -32,7 +32,7 @@ sau_ingress,wire_length_um,218604
 sau_top,bench_cycles,4268
 sau_top,bench_skewed_updates_per_cycle,1.41
 sau_top,bench_updates_per_cycle,4
-sau_top,cell_area_um2,3442.66
+sau_top,cell_area_um2,3550.16
 sau_top,core_area_um2,69499.9
 sau_top,die_area_um2,70109.7
 sau_top,excepted_endpoints,6
