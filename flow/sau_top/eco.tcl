@@ -121,33 +121,22 @@ foreach net [get_nets clknet_*__leaf_clk_regs] {
 }
 
 # REPAIR
-# New nets get estimates, the rest keep their extracted parasitics. The SDC holds some partition
-# outputs at a constant, and the resizer skips a net whose driver is constant, though its wire
-# still puts slew on the loads (470 ps at a bank's upd_op[1] on the routed top). Those constants
-# are lifted for the design-rule repair and set again after it.
-set partitions [get_cells -filter "ref_name == $bank_macro || ref_name == $ingress_macro" *]
-set partition_outputs [get_pins -of_objects $partitions -filter "direction == output"]
-set constant_outputs {}
-foreach pin $partition_outputs {
-  set value [sta::pin_case_logic_value $pin]
-  if {$value in {0 1}} {
-    lappend constant_outputs $pin $value
-    unset_case_analysis $pin
-  }
-}
-puts "constants: [expr {[llength $constant_outputs] / 2}] partition outputs freed for the repair"
+# New nets get estimates, the rest keep their extracted parasitics.
 repair_design -slew_margin 20 -cap_margin 20
 
 # PARTITION OUTPUTS
 # A bank's eviction output gives about 5 ps of slew a femtofarad in its view, 276 ps into the
 # 48 fF of a wire up the channel. The resizer finds such a net over the limit on its extracted
 # wire, but plans buffers on its own estimate of the wire and against the full limit, 244 ps at the
-# far end where the extraction gives 354 ps, and so leaves it. Each partition output whose loads
-# still read over the limit less a fifth therefore gets a buffer beside its pin.
+# far end where the extraction gives 354 ps, and so leaves it. It skips a net whose driver the SDC
+# holds constant, though the wire still puts its slew on the loads (470 ps at bank 3's upd_op[1]).
+# Each partition output whose loads still read over the limit less a fifth therefore gets a
+# buffer beside its pin.
 set output_slew_target 256.0  ;# ps, the SDC's limit less a fifth
-set output_buffer BUFx6f_ASAP7_75t_L
+set output_buffer BUFx12f_ASAP7_75t_L
 set output_step [expr {round(1.0 * $dbu)}]
-foreach pin $partition_outputs {
+set partitions [get_cells -filter "ref_name == $bank_macro || ref_name == $ingress_macro" *]
+foreach pin [get_pins -of_objects $partitions -filter "direction == output"] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || [get_ports -quiet -of_objects $net] ne ""} continue
   set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -173,9 +162,6 @@ foreach pin $partition_outputs {
     [expr {double($y) / $dbu}]] -buffer_name partition_output_buffer -net_name partition_output_net
   puts [format "output: %s, loads up to %.0f ps, buffer at (%.2f, %.2f)" [get_full_name $pin] $worst \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-foreach {pin value} $constant_outputs {
-  set_case_analysis $value $pin
 }
 
 # TIMING
