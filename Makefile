@@ -37,6 +37,7 @@ model-tools:
 model: model-tools
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/signoff.mk
 include model/model.mk
 

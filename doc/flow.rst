@@ -459,6 +459,37 @@ are new have their nets' wires destroyed and are routed again through the increm
 route. The detailed router then works on the whole die for at most ten passes, and a net whose
 pin has no access point (DRT-1231) loses its wires and the route starts again.
 
+ECO revision
+------------
+
+The ECO revision is ``eco/sau_top.tcl``, a script on the base top's final database
+(``build/flow/sau_top/final.odb``). ``make top-eco`` runs it into ``build/eco/sau_top/``, and
+``make top-eco-final`` runs the base flow's final stage there with the ECO revision's SDC,
+``constraints/sau_top.eco.func.sdc``, which reads the base SDC and raises the three budgets. The
+partitions do not change: every partition port is registered, and the ingress's own SDC already
+holds its input and response links to 15% of the period. The script:
+
+- freezes the clock tree: every clock net and the cells that drive one are marked don't-touch,
+  and are neither moved nor resized;
+- places the north edge's 886 pins at the positions of ``pin_order.eco.txt`` (writeback from
+  the west end, ingress and response after it);
+- moves each writeback port buffer from the east end into the north strip under its new pin, so
+  that the long way west lies on the net behind it;
+- marks every net and cell that is not on a moved pin's net, or on a net of a cell there,
+  don't-touch, so that the repairs leave the rest of the signed-off base alone;
+- repairs design rules with a fifth in hand, then setup and hold, on Steiner estimates with the
+  M6 value that the top's global route stage fits to the extraction. On global-route estimates
+  every repeater made the router reroute its dirty nets through the crowded north strip, which
+  took minutes a repeater;
+- legalizes the new, moved and resized cells with every other cell locked, refills, destroys the
+  wires of every changed net and routes them through the incremental global route and the
+  detailed router, as the top's repair stage does.
+
+The sign-off configuration ``signoff/sau_top_eco.toml`` shares everything but its files, modes
+and budgets with the base top's (``signoff/sau_top.common.toml``), and its ``[frozen]`` table
+holds ports, logic, clock tree and outline to the base database. The run record *ECO revision
+of the top* has the figures.
+
 Results after the tree and routing
 ----------------------------------
 

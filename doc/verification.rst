@@ -193,8 +193,12 @@ script                           checks                                         
 ``scripts/flat_skew.tcl``        core skew over every register of the unit, at      placed data without a tree
                                  most 100 ps
 ``scripts/check_targets.py``     partition utilization, channel widths, SLVT        a bank moved 2 um; made-up
-                                 share, IR drop of top and partition summed         drops summing to 3.1%
+                                 share, IR drop of top and partition summed; with   drops summing to 3.1%; an ECO
+                                 ``--eco``, the ECO revision's added, resized and   report with 4,000 cells added
+                                 moved cells at most 20% of the top's logic cells   (26.3%)
 =============================== ================================================== =============================
 
 ``make ci`` runs the first two on the bank's stitched placement. ``make signoff`` runs the rest
-after the sign-off command at every level.
+after the sign-off command at every level. Flat timing and skew run twice there, on the base top
+and on the ECO revision's top (its sign-off folder and functional SDC), each time over the same
+partitions.

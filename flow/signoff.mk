@@ -2,10 +2,10 @@
 # Every step runs even when an earlier one failed, so that one run lists all the misses.
 
 SIGNOFF_J ?= 8
-SIGNOFF_LEVELS := sau_bank sau_ingress sau_top
-SIGNOFF_LAYOUTS := bank-final ingress-final top-final
+SIGNOFF_LEVELS := sau_bank sau_ingress sau_top sau_top_eco
+SIGNOFF_LAYOUTS := bank-final ingress-final top-final top-eco-final
 SIGNOFF_OWN := build/ownchecks/signoff
-SIGNOFF_CHECKS := flat_timing flat_skew check_targets scan_shift_sim xcheck_reset
+SIGNOFF_CHECKS := flat_timing flat_skew flat_timing_eco flat_skew_eco check_targets scan_shift_sim xcheck_reset
 SIGNOFF_STEPS := layouts $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)
 SIGNOFF_PENDING ?= signoff/pending
 SIGNOFF_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -43,11 +43,22 @@ signoff-flat_timing:
 
 signoff-flat_skew:
 	@mkdir -p $(SIGNOFF_OWN)
-	@$(call signoff_step,flat_skew,FLAT_WORK=$(SIGNOFF_OWN)/flat sta -no_splash -exit scripts/flat_skew.tcl)
+	@$(call signoff_step,flat_skew,FLAT_WORK=$(SIGNOFF_OWN)/flat_skew sta -no_splash -exit scripts/flat_skew.tcl)
+
+# The ECO revision's top over the same partitions.
+SIGNOFF_ECO_FLAT := FLAT_TOP=build/signoff/sau_top_eco FLAT_SDC_func=constraints/sau_top.eco.func.sdc
+
+signoff-flat_timing_eco:
+	@mkdir -p $(SIGNOFF_OWN)
+	@$(call signoff_step,flat_timing_eco,$(SIGNOFF_ECO_FLAT) FLAT_WORK=$(SIGNOFF_OWN)/flat_eco sta -no_splash -exit scripts/flat_timing.tcl)
+
+signoff-flat_skew_eco:
+	@mkdir -p $(SIGNOFF_OWN)
+	@$(call signoff_step,flat_skew_eco,$(SIGNOFF_ECO_FLAT) FLAT_WORK=$(SIGNOFF_OWN)/flat_skew_eco sta -no_splash -exit scripts/flat_skew.tcl)
 
 signoff-check_targets:
 	@mkdir -p $(SIGNOFF_OWN)
-	@$(call signoff_step,check_targets,openroad -python -exit -no_splash scripts/check_targets.py)
+	@$(call signoff_step,check_targets,openroad -python -exit -no_splash scripts/check_targets.py --eco)
 
 signoff-scan_shift_sim:
 	@mkdir -p $(SIGNOFF_OWN)

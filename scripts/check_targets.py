@@ -30,6 +30,7 @@ for level in ["sau_top"] + PARTITIONS:
     short = level.replace("sau_", "")
     parser.add_argument(f"--{short}", default=f"build/flow/{level}/final.odb", help=f"database of {level}")
 parser.add_argument("--reports", default="build/signoff", help="folder of the levels' sign-off output folders")
+parser.add_argument("--eco", action="store_true", help="also count the ECO revision's changes to the top")
 arguments = parser.parse_args(sys.argv[1:])
 
 
@@ -211,6 +212,36 @@ if len(levels) == 3:
     extra = sorted(set().union(*(levels[level][0] for level in PARTITIONS)) - set(top_drops))
     if extra:
         result("ir rails", False, f"partition rails {extra} have no drop at the top")
+
+# ECO DISTURBANCE
+# The ECO revision may add, resize or move at most a fifth of the top's instances, and a twentieth
+# of each partition's. Its sign-off's frozen check counts the top's changes against the base
+# database, and the share is taken of the base top's logic cells. The partitions are the base
+# revision's own databases, which the ECO does not open.
+ECO_TOP_MAX = 20.0  # % of the top's instances
+if arguments.eco:
+    path = os.path.join(arguments.reports, "sau_top_eco", "report.json")
+    try:
+        if not os.path.isfile(path):
+            raise RuntimeError(f"no {path}")
+        with open(path) as report:
+            data = json.load(report)
+        if data.get("checks", {}).get("frozen", {}).get("status") not in ("pass", "fail", "open"):
+            raise RuntimeError("the frozen check of sau_top_eco did not run")
+        figures = data.get("figures", {})
+        counted = {key: figures.get(key) for key in ("cells_added", "cells_resized", "cells_moved")}
+        if not all(isinstance(value, (int, float)) for value in counted.values()):
+            raise RuntimeError(f"{path} lacks a figure of {counted}")
+        if "sau_top" not in blocks:
+            raise RuntimeError("needs the base top's database")
+        base = sum(1 for inst in blocks["sau_top"].getInsts() if is_logic(inst.getMaster()))
+        changed = sum(counted.values())
+        share = 100.0 * changed / base
+        result("eco sau_top", share <= ECO_TOP_MAX,
+               f"{share:.1f}% of {base} cells ({counted['cells_added']} added, {counted['cells_resized']} resized, "
+               f"{counted['cells_moved']} moved; limit {ECO_TOP_MAX:g}%)")
+    except (RuntimeError, ValueError, json.JSONDecodeError) as error:
+        result("eco sau_top", False, str(error))
 
 if failures:
     print(f"check_targets: {failures} failed")

@@ -155,7 +155,12 @@ proc flat_read_design {corner} {
 # database without a tree. Such a run is an estimate, and its lines say so.
 proc flat_read_constraints {mode} {
   set ::clock_tree_built [expr {!([info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) eq "ideal")}]
-  read_sdc constraints/sau_top.$mode.sdc
+  # The ECO revision times the top with its own functional SDC (FLAT_SDC_func).
+  set sdc constraints/sau_top.$mode.sdc
+  if {[info exists ::env(FLAT_SDC_$mode)]} {
+    set sdc $::env(FLAT_SDC_$mode)
+  }
+  read_sdc $sdc
   if {!$::clock_tree_built} {
     puts "NOTE $mode: ideal clocks, an estimate before the clock tree"
   }

@@ -1,4 +1,5 @@
-# Writes the [power] feed points of signoff/sau_top.toml from the top's M9 straps.
+# Writes the [power] feed points of signoff/sau_top.common.toml, which both revisions of the top
+# share, from the top's M9 straps.
 #   FLOW_IN=<database with the grid> FLOW_OUT=points.toml openroad -no_init -exit flow/sau_top/bumps.tcl
 # Each rail's bumps stand on a 50 um grid, the VSS grid offset by half a pitch in both
 # directions. A bump sits over one of its rail's M9 straps and is fed at points every 2 um along
