@@ -453,6 +453,13 @@ makes these changes:
   group of sinks within 20 um of its first gets a BUFx8 at its centre (seven on the routed top).
 - Design rules with a fifth in hand, setup at SS with 10 ps and hold with the stage's
   ``hold_margin``, as after global route.
+- A BUFx12f one micron outside the partition's edge, beside each partition output whose loads
+  still read over the slew limit less a fifth on the extraction. A bank's eviction output drives
+  about 5 ps a femtofarad in its view, and the design-rule repair, which plans on its own wire
+  estimate and against the full limit, left five such nets up the channel at 339 to 356 ps. It
+  also skips a net whose driver the SDC holds constant, such as bank 3's ``upd_op[1]`` (470 ps
+  at its load). The rebuilt top got 17 of them, and its own timing then read no pin over the
+  limit at SS, TT or FF in either mode (worst 279.3 ps at SS).
 
 The fill is taken out for the repair and placed again. Cells that moved, changed footprint or
 are new have their nets' wires destroyed and are routed again through the incremental global

@@ -96,6 +96,65 @@ register mean +12.1 to +37.7 ps late (``final_partition_clocks.rpt``).
 
     SIGNOFF PASS sau_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The run was stopped at the start of the ingress's sign-off, so the sign-off of the rebuilt top,
-the levels check and the own checks on the rebuilt set have not been run. The ingress's figures
-above come from its own run outside ``make signoff`` on the same layout.
+That run was stopped at the start of the ingress's sign-off. In the next session the clone was
+brought to ``ed4098a`` (README, runs and pending rows only) and the remaining steps of ``make
+signoff`` ran as their own targets in the same build folder: ``make signoff-layouts`` found every
+stage up to date (the top's synthesis had run again before the stop and given the same netlist),
+then ``make signoff-sau_ingress`` (-j 4) and ``make signoff-sau_top`` (-j 8) side by side, and the
+own checks. ``make signoff-summary`` then read::
+
+    layouts        built
+    sau_bank       SIGNOFF PASS sau_bank: 28 passed
+    sau_ingress    SIGNOFF OPEN sau_ingress (not signed off): 26 passed; open: slack
+    sau_top        FAIL (SIGNOFF FAIL sau_top: 25 passed; failed: macros, record; open: ir, electrical, levels)
+    flat_timing    OPEN, pending: 4 misses, first slew func SS: 572 pins over the limit
+    flat_skew      PASS
+    check_targets  OPEN, pending: 2 misses, first ir VDD: 5.36% = top 4.87% + sau_bank 0.489% (limit 3%)
+    scan_shift_sim PASS
+    xcheck_reset   PASS
+    make signoff: FAIL
+
+The top's two failures were bookkeeping. The macros check passed on the rebuilt top and failed
+only on its stale pending row, which was removed. The record check failed on the cell area
+(3,550.2 against 3,442.7 um2 recorded from the earlier layout), which ``signoff run
+signoff/sau_top.toml --only placement --record`` renewed. Every other figure of the top was within
+2% of the record. The top's sign-off step then ran again in the same folder (see below).
+
+Top sign-off
+------------
+
+Slack, clocks, drc and lvs passed on the rebuilt top: setup +55.6 ps and hold +4.2 ps over all
+corners and modes. The electrical check reads six pins over 320 ps at SS and one at TT and FF,
+in both modes, the same pins as the final stage's own timing::
+
+    fail slew/func/SS: 6 pins over; worst g_bank[3].u_bank/upd_op[1] 0.4696 ns (at most 0.32), place4669/A 0.3562 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst g_bank[3].u_bank/upd_op[1] 0.47 ns (at most 0.32)
+
+The static IR drop is 4.87% on VDD and 4.50% on VSS, as on the earlier layout with the same grid
+(``ir-top.rst``), and the levels check stays open on the ingress's slack.
+
+Own checks
+----------
+
+Flat timing (both netlists of each partition and the top, their sign-off SPEF) meets setup and
+hold in both modes at SS and FF for the first time::
+
+    PASS setup func SS: WNS 18.3 ps, TNS 0.0 ps, worst at g_bank[0].u_bank/u_cg_s6.u_icg/ENA
+    PASS hold func SS: WNS 25.3 ps, TNS 0.0 ps, worst at g_bank[0].u_bank/u_input.port_entry[47]$_DFF_P_/SI
+    PASS setup func FF: WNS 250.2 ps, TNS 0.0 ps
+    PASS hold func FF: WNS 4.0 ps, TNS 0.0 ps, worst at u_ingress/u_response.rsp_valid$_SDFF_PN0_/D
+    FAIL slew func SS: 572 pins over the limit, worst g_bank[0].u_bank/g_tag[3].u_tag_ram.u_macro/wmask_in[0] with slack -474.3 ps
+
+Of the 572 slew pins, 564 are the write-mask inputs of one tag macro in each bank, which one
+TIEHIx1 holds high over the bank's macro row (794 ps on a constant net). The bank's own sign-off
+does not limit them, since neither its SDC nor the macro's view sets a slew limit there. The
+others are ``hold2902/A`` of bank 3 behind the top's ``upd_op[1]`` net (695 ps), one cell of the
+ingress at 410.5 ps, the five channel repeaters above and one top buffer at 320.5 ps. The first
+run of flat timing shared its work folder with flat skew, started at the same time, and failed
+on a Liberty file that the other was still writing. It was run again alone, and the figures
+above are from that run. Flat skew passed (91.0 ps at SS, 60.3 ps at TT and 52.2 ps at FF over 17,574
+registers), as did the scan shift simulation (16 chains, 1,465 shift cycles) and the four-state
+reset simulation. The targets check fails on the IR sum alone (5.36% on VDD, 5.04% on VSS
+against 3%).
+
+Not run: the ECO revision, which ``make signoff`` does not yet build.

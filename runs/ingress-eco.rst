@@ -357,10 +357,39 @@ A first version of the pass that put in BUFx2 cells before the swaps had 705 rou
 after the first pass of its incremental route and was still in the second after 40 minutes at
 four threads, so it was dropped before it finished.
 
+Delay cells with held wires (trial, not kept)
+---------------------------------------------
+
+A later trial of the hold pass, on a branch of its own, ran on the rebuilt ingress's
+``eco_routed.odb`` at four threads. It chose each cell's Vt by its worst slack over SS, TT and
+FF, put 12 BUFx2 SLVT cells on the port side of the short input branches (the skid inputs such as
+``in_data[124]``, ``valid_in`` and the ``rsp_ready`` branch into ``rsp_valid``), removed one hold
+buffer on ``scan_in[3]`` that its own hold did not need, and routed only the new nets. Every
+other net was held for that route as fixed wiring (a special copy of its wires), which took the
+route from about 18 minutes a pass over the whole die to about a minute. A second pass then
+searched the Vt of the cells round each tight endpoint together. The sign-off's timing checks on
+that layout (``--only timing``) passed every slack item:
+
+============ ========== ========== ==========
+slack (ps)   SS         TT         FF
+============ ========== ========== ==========
+setup, func  +1.05      +32.4      +51.1
+hold, func   +2.50      +1.68      +1.16
+hold, shift  +2.42      +1.53      +1.16
+============ ========== ========== ==========
+
+The sign-off's routing and DRC checks then failed on four corner-spacing markers (M2.S.6 and
+M3.S.6) between the new wires and held ones, which the router does not check against fixed
+wiring. Rerouting the marked nets for up to six rounds moved the markers to other nets, and
+routing the new nets against ordinary wires either did not converge or stopped with DRT-1231. The
+change was therefore not merged. Its Vt swaps made after the incremental global route started
+also had their nets rerouted (43 nets instead of about 33), which was not mended.
+
 Open
 ----
 
-- Hold at SS and FF on 12 endpoints after the hold pass (above), down to -4.0 ps. ``rsp_valid``
+- Hold at SS and FF on 12 endpoints after the hold pass (above), down to -4.0 ps. The delay-cell
+  trial above closes it, but its route breaks corner spacing against the held wires. ``rsp_valid``
   needs its clock off the reset's late leaf, or a delay on ``rsp_ready`` ahead of the gate that
   it shares with the reset, and the skid inputs need a buffer, which means a route.
 - Setup of 1 ps on ``scan_in[3]`` into a link register's scan input in function.

@@ -40,7 +40,7 @@ sau_top,exceptions,8
 sau_top,hold_slack_ns,0.000298
 sau_top,max_delays_ns,1.176
 sau_top,period_ns,1.176
-sau_top,power_mw,309.582
+sau_top,power_mw,316.657
 sau_top,setup_slack_ns,0.053627
 sau_top,synth_cells,13799
 sau_top,timed_endpoints,22737
