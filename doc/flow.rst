@@ -24,7 +24,7 @@ place     ``flow/scripts/detail_place.tcl``           legal placement and the re
 cts       ``flow/scripts/cts.tcl``                    clock tree, repair of setup and hold
 groute    ``flow/scripts/groute.tcl``                 global route, repair on its parasitics
 droute    ``flow/scripts/droute.tcl``                 fill, detailed route
-eco       ``flow/scripts/eco.tcl``                    repair on extracted parasitics (partitions)
+eco       ``flow/scripts/eco.tcl``                    repair on extracted parasitics
 final     ``flow/scripts/final.tcl``                  ``final.odb``, DEF, netlist, GDS, SPEF
 ========= =========================================== =========================================
 
@@ -33,7 +33,8 @@ which then replaces the one in ``flow/scripts``. ``make bank-final`` and ``make 
 build a partition to its GDS, and ``make flow-final`` builds every level.
 
 The ingress has no macro stage, so its databases are numbered one lower (``8_place.odb``
-against ``9_place.odb``). The top has no ``eco`` stage yet.
+against ``9_place.odb``). The bank and the top bring their own ``eco`` stage. The ECO
+revision is a script on the top's final database (below), not a stage.
 
 Synthesis runs at the slow corner with LVT first and RVT and SLVT allowed, no adder map and
 ``-noabc`` inside ``synth``, so that ABC maps the whole datapath for delay. DFFHQx4 is added to
@@ -56,6 +57,8 @@ Each stage has a target ``<short>-<stage>`` with the short names ``bank``, ``ing
 - ``<short>-check`` runs ``scripts/check_floorplan.tcl`` on the placed database.
 - ``<short>-image`` writes ``build/flow/<level>/placement.png``.
 - ``bank-abstract`` and ``ingress-abstract`` write the views that the top reads.
+- ``top-eco`` and ``top-eco-final`` build the ECO revision of the top in ``build/eco/sau_top``
+  from the base top's final database, and ``top-eco-image`` draws it.
 
 A stage reruns when the content of one of its inputs changes: its script, the shared loader,
 the level's settings, the SDC, the previous database, and at the top the partitions' views. Each
@@ -697,21 +700,19 @@ without missing cells or orphans.
 Open items
 ----------
 
-- The top's static IR drop (10.5% on VDD, 14.2% on VSS against 2.4%) and slew on 9 data pins
-  from a bank's eviction outputs (``runs/route-top.rst``). Both need changes to the top's grid or
-  its repair that were not made.
-- The repair stages of the bank and the top carry their own copies of the router's DRT-1231
-  retry, which the shared stage now does in a session of its own.
-- The ingress after its repair stage, which routes it again as a whole, misses hold by up to
-  11.9 ps at SS and 7.7 ps at FF on 16 endpoints in sign-off (``rsp_ready`` into ``rsp_valid``
-  and skid inputs) and setup by 1 ps on one scan input in function (``runs/ingress-eco.rst``).
-  Its LEF view is not the one that the top was routed against: the obstructions' west edge moved
-  72 nm east with the new route, and the pins are the same. The top was not rerun with it, so
-  the ingress in the top's GDS is still the detailed route of ``6ec9123`` without the repair
-  stage.
+- The top's static IR drop (4.87% on VDD, 4.50% on VSS against 2.4%), with the macros' power
+  counted as the sign-off counts it (``runs/ir-top.rst``).
+- The repair stages of the bank and the top, and the ECO script, carry their own copies of the
+  router's DRT-1231 retry. The ECO keeps the base's scripts as they are, so its copy stays.
+- The ingress misses hold by up to 4.4 ps at TT and 3.8 ps at FF on skid inputs and
+  ``rsp_valid``, and setup by 1 ps on one scan input in function (``runs/ingress-eco.rst``). A
+  trial with delay cells routed against held wires closed every slack item but broke corner
+  spacing.
+- The global router gives M7 no room over the ingress while M7 is the top of its range, so no
+  top signal crosses the ingress. The ECO script routes globally up to M8 at no capacity, which
+  frees a third of M7's tracks there; the ECO's global route still ends congested over the
+  ingress and in the north strip (``runs/eco-top.rst``).
 - The bank's own ``eco`` stage does not run the shared stage's design-rule and hold repair, and
   its stamp does not list the shared script, so a change there does not rerun the bank's stage.
-- The partitions in the build were copied from their branches' build folders, whose stage
-  stamps differ from this checkout in comments, and the top's stages after the detailed route
-  were run with ``make -o`` on the partitions' views. ``make signoff`` from a clean checkout has
-  not been run.
+- The banks' tag macros take their write mask from one tie cell each, over the macro row, which
+  flat timing reads at 794 ps (``runs/clean-build.rst``).

@@ -118,7 +118,10 @@ The top's two failures were bookkeeping. The macros check passed on the rebuilt 
 only on its stale pending row, which was removed. The record check failed on the cell area
 (3,550.2 against 3,442.7 um2 recorded from the earlier layout), which ``signoff run
 signoff/sau_top.toml --only placement --record`` renewed. Every other figure of the top was within
-2% of the record. The top's sign-off step then ran again in the same folder (see below).
+2% of the record. The top's sign-off then ran again on the same layout, once the ingress's own
+run was in place: its power read 316.66 mW instead of 309.97, since it now took the ingress's
+6.69 mW from that run where the first had only the Liberty view's, and ``--only power --record``
+wrote that figure. The top was then rebuilt with its partition output buffers (below).
 
 Top sign-off
 ------------
@@ -157,4 +160,28 @@ registers), as did the scan shift simulation (16 chains, 1,465 shift cycles) and
 reset simulation. The targets check fails on the IR sum alone (5.36% on VDD, 5.04% on VSS
 against 3%).
 
-Not run: the ECO revision, which ``make signoff`` does not yet build.
+Top with partition output buffers
+---------------------------------
+
+The top's repair stage then gained a BUFx12f beside each partition output whose loads still
+read over the slew limit less a fifth (commit ``aa7052c``, ``doc/flow.rst``). ``make top-final``
+in the same folder reran the top's repair and final stages, 178 cells added, incremental route
+to 0 violations. The first attempt was killed by the out-of-memory killer at 22.4 GB beside
+other routes, and ran again alone. ``final_corners.rpt``::
+
+    slow  setup WNS     55.6 TNS        0.0  hold WNS     29.4 TNS        0.0
+    fast  setup WNS    272.4 TNS        0.0  hold WNS      8.3 TNS        0.0
+
+``make signoff-sau_top`` on it::
+
+    SIGNOFF FAIL sau_top (not signed off): 27 passed; failed: electrical; open: ir, levels
+    fail pending/*: nothing fails under the pending row sau_top:electrical: remove the row
+
+Every slew item passes at every corner in both modes, so the electrical row was removed and the
+top stands OPEN on its IR drop and on the ingress's slack. Setup is +55.6 ps and hold +4.2 ps;
+the record check passes. This top was laid out on the ingress views of ``a82f116``, which
+``make`` still builds. Flat timing on it meets setup and hold as before (+18.3 ps at SS, +4.0 ps
+at FF), and its slew misses are the 564 tag write-mask pins alone. Flat skew reads 91.2, 60.5 and 52.1 ps
+at SS, TT and FF, and the IR sum 5.37% on VDD (top 4.88%) and 5.04% on VSS.
+
+Not run: the ECO revision, which ``make signoff`` did not yet build at these commits.

@@ -75,7 +75,9 @@ M7 at its 64 nm pitch holds about eight beside the supply straps, so the 562 wri
 which cross the ingress at the pitch of their pins (5.2 a micron), fill it exactly and overflow
 wherever they bunch. The rest lie in the north strip (y 170 to 190 um), where the ingress and
 response links jog east to their new pins. The database of that global route is saved
-(``eco_groute.odb``). Its detailed route was started and stopped at the session's end.
+(``eco_groute.odb``). Its detailed route left 46,373 violations after the first pass, against
+9,105 for the whole base top, so that global route is not one to finish from. The run was
+stopped.
 
 Open
 ----

@@ -9,75 +9,67 @@ each), `sau_ingress` and `sau_top`.
 
 ![routed top level](runs/img/sau_top_layout.png)
 
-The routed top level, rebuilt from an empty folder with the flow of commit `8448a8d`
-(runs/clean-build.rst): two rows of banks, the ingress at the west end of the band under the north edge, the top's own
-logic east of it, and the eviction buses in the channel between the bank columns. The picture
-draws M2 to M7; the partitions show as their outlines with the top's M6 and M7 over them. The
-placement is in runs/img/sau_top_place.png.
+The routed top level, rebuilt from an empty folder with the flow of commit `aa7052c`
+(runs/clean-build.rst): two rows of banks, the ingress at the west end of the band under the
+north edge, the top's own logic east of it, and the eviction buses in the channel between the
+bank columns. The picture draws M2 to M7; the partitions show as their outlines with the top's
+M6 and M7 over them. No signal crosses the ingress, since the global router leaves M7 there no
+room (runs/eco-top.rst). The placement is in runs/img/sau_top_place.png.
 
 ## Status
 
 The RTL is frozen (commit `8efd024`, runs/index.rst). Every level has been routed to GDS and has
 had a full `signoff run`. The design is **not signed off**.
 
-`make signoff` was started in a fresh clone with an empty build folder (runs/clean-build.rst).
-The bank and the ingress were rebuilt through `make`. The bank came out byte for byte as before,
-and `make signoff` signed it off again: SIGNOFF PASS with 28 checks (runs/clean-build.rst). The ingress now ends its
-repair stage with a hold pass on the extracted route (commit `a82f116`), and its own sign-off on
-this build ends SIGNOFF OPEN with 25 checks passing and slack alone open: setup -1 ps on one scan
-input, hold -4.0 ps at SS and -3.8 ps at FF on 2 and 12 endpoints, from -11.9 and -7.7 ps. The
-top is being rebuilt on these views, with the kit's slew limit now set at the partitions' pins
-(commit `12aafc3`) and a design-rule repair on layer values fitted to the extraction (commit
-`8448a8d`). The rebuilt top routes clean and its final stage reads setup +55.6 ps at SS and hold
-+8.4 ps at FF, with six pins over the slew limit at SS (runs/clean-build.rst), but the sign-off
-command has not yet run on it. The top's sign-off figures below are from its earlier layout
-(commit `c7133d6`, SIGNOFF FAIL, runs/route-top.rst, runs/ir-top.rst), which predates both
-changes. The table was
-last brought up to date with the runs of commits `a82f116` (ingress) and `c7133d6` (top).
+`make signoff` has run through every step in a fresh clone with an empty build folder
+(runs/clean-build.rst): the bank SIGNOFF PASS with 28 checks, the ingress SIGNOFF OPEN with 26
+checks passing and slack alone open (setup -1 ps on one scan input, hold -4.4 ps at TT), flat
+skew, the scan shift simulation and the four-state reset simulation pass, and flat timing meets
+setup and hold across the hierarchy at SS and FF in both modes. The top, rebuilt with a buffer
+beside each partition output left over the slew limit (commit `aa7052c`), passes 27 checks of its
+sign-off, slack, electrical, clocks, drc and lvs among them. That run failed only on the pending
+row of the slew misses that it closed, which is now removed, so the top stands open on its IR
+drop and on the ingress's slack (levels).
 
 Open:
-- The top's static IR drop: 4.87% on VDD and 4.50% on VSS against 2.4% (10.5% and 14.2% before
-  the finer mesh). The analysis adds the specification's macro estimates to the kit view's own
-  macro power instead of using them in its place, so it counts 286 mW for the 48 register files
-  where the specification's estimates give 59 mW; with the estimates the same layout reads 1.30%
-  and 1.19% (runs/ir-top.rst).
-- The top's slew. The earlier layout had 11 data pins at SS up to 398 ps against 320 on eviction
-  nets in the channel between the bank columns, and 113 more at the partitions' pins, up to
-  933 ps, which neither the flow nor the sign-off checked until the limit was set on the whole
-  design. The rebuilt top's final stage reads six pins over the limit at SS, up to 471 ps on a
-  net that the functional SDC holds constant and up to 356 ps at five placement buffers
-  (runs/clean-build.rst).
-- The sign-off of the rebuilt top, which is laid out on the ingress view that the sign-off's
-  macros check failed on before.
-- The ingress's hold at the skid inputs and `rsp_valid`, and setup of 1 ps on one scan input in
-  function (signoff/pending).
-- Flat timing across the hierarchy on the earlier layouts: hold -13.1 ps at FF from `rsp_ready`
-  into the ingress, setup -45.5 ps at SS from a top scan input into an ingress scan input in
-  function, and, with the new slew check, 744 pins over the limit at SS inside the partitions.
-- `make signoff` from a clean checkout has built every level's layout and signed off the bank,
-  but the sign-off command on the ingress and the top and the own checks on the rebuilt set
-  remain.
-- The ECO revision.
+- The top's static IR drop: 4.88% on VDD and 4.50% on VSS against 2.4%. The specification gives
+  1.6 and 0.5 mW as the macros' power, the locked limits state them as `macro_mw`, and the
+  sign-off adds that to the kit view's own macro power (4.58 mW a macro from its clocks) instead
+  of using it in its place, so the check runs at 286 mW for the 48 register files where the
+  specification gives 59 mW. With the specification's figures the same grid reads 1.30% and
+  1.19% (runs/ir-top.rst). We take this as a limit that misstates the specification.
+- The ingress's hold: -4.4 ps at TT and -3.8 ps at FF on skid inputs and `rsp_valid`, and setup
+  of 1 ps on one scan input in function. A trial with delay cells closed every slack item but
+  broke corner spacing in its route, and was not kept (runs/ingress-eco.rst).
+- Flat slew: 564 pins over the limit, all of them the write-mask inputs of one tag macro in each
+  bank, held high by a single tie cell over the macro row (794 ps on a constant net). Splitting
+  the tie needs a bank rebuild.
+- The ECO revision. Its script, SDC, sign-off configuration and `make` targets are in place, and
+  `make signoff` now builds and judges it, but no ECO database has been finished: its global
+  route stays congested over the ingress and in the north strip (runs/eco-top.rst).
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
+
+The figures below are from the `make signoff` run of runs/clean-build.rst (commits `a82f116` for
+the ingress, `aa7052c` for the top) unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 (bound by the busy bank's one update a cycle) | bench `test=skewed` (runs/function.rst) |
 | core clock, 1.176 ns at SS (0.63 V, 100 C), placed | setup met | WNS -26 ps bank, -41 ps ingress, +189 ps top; ideal clocks, estimates | runs/place-depth12.rst |
-| core clock, routed | setup met | bank +2.4 ps in its sign-off after the ECO; ingress -1 ps on one scan input in its sign-off (layouts of `f111401` and `a82f116`); top met at every corner and mode in its sign-off (through the partitions' views), +47.2 ps at its final stage (layout of `c7133d6`); rebuilt top +55.6 ps at its final stage (runs/clean-build.rst) | runs/bank-eco.rst, runs/ingress-eco.rst, runs/route-top.rst |
-| hold at SS and FF | met | bank +4.4 ps FF; ingress -4.0 ps SS, -4.4 ps TT, -3.8 ps FF in its sign-off (layout of `a82f116`, skid inputs, `rsp_valid`); top met in its sign-off (+0.3 ps at FF, layout of `c7133d6`); flat across the hierarchy -13.1 ps at FF (`rsp_ready` into the ingress of `f111401`) | runs/bank-eco.rst, runs/clean-build.rst, runs/route-top.rst, signoff/pending |
+| core clock, routed | setup met | bank +2.4 ps in its sign-off; ingress -1 ps on one scan input in function; top +55.6 ps at SS in its sign-off (through the partitions' views); flat across the hierarchy +18.3 ps at SS | runs/bank-eco.rst, runs/clean-build.rst |
+| hold at SS and FF | met | bank +4.4 ps FF; ingress -4.0 ps SS, -4.4 ps TT, -3.8 ps FF (skid inputs, `rsp_valid`); top +4.2 ps in its sign-off; flat across the hierarchy +25.3 ps SS, +4.0 ps FF | runs/bank-eco.rst, runs/clean-build.rst, signoff/pending |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | constraints/ |
 | utilization of bank and ingress | 52% | bank 51% routed; ingress 55% routed | runs/bank-close.rst, runs/route-first.rst |
 | top channels | at most 12 um | at most 11.97 um | runs/place-depth12.rst |
 | outline | about 2:1, long edge north | 368.32 x 190.62 um (1.93:1), from the partitions at 52% and 12 um channels; proposed for the limits | top floorplan at commit `ba2c9c1` (doc/specification.rst) |
 | cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | runs/place-depth12.rst |
-| SLVT share | at most 32% | 10.1% of the unit's cells at placement | runs/place-depth12.rst |
-| core skew across the hierarchy | at most 100 ps | 79.1 ps SS, 74.4 ps TT, 73.0 ps FF over 17,575 registers (flat, top with the finer mesh, ingress of `f111401`) | runs/route-top.rst |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.54% VSS after its ECO; ingress 0.20%, 0.21%; top 4.87% VDD, 4.50% VSS as the sign-off counts power (open), 1.30% and 1.19% with the specification's macro estimates | runs/bank-eco.rst, runs/ingress-eco.rst, runs/ir-top.rst |
+| SLVT share | at most 32% | 13.7% of the unit's 89,872 logic cells, routed | runs/clean-build.rst |
+| core skew across the hierarchy | at most 100 ps | 91.2 ps SS, 60.5 ps TT, 52.1 ps FF over 17,574 registers (flat) | runs/clean-build.rst |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.54% VSS; ingress 0.20%, 0.21%; top 4.88% VDD, 4.50% VSS as the sign-off counts power (open), 1.30% and 1.19% with the specification's macro estimates on the earlier layout | runs/bank-eco.rst, runs/clean-build.rst, runs/ir-top.rst |
 | routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank after its ECO: SIGNOFF PASS (28 checks on the rebuild from an empty folder). Ingress of `a82f116` (rebuilt from an empty folder): SIGNOFF OPEN with 25 checks passing, slack open (setup -1 ps, hold -4.0 ps SS and -3.8 ps FF). Top with the finer mesh: SIGNOFF FAIL with 25 checks passing, slack, clocks, drc and lvs among them; macros failed (the ingress view changed since the top was laid out); ir, electrical (slew) and levels open | runs/index.rst, runs/bank-eco.rst, runs/clean-build.rst, runs/route-top.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF PASS (28 checks). Ingress: SIGNOFF OPEN with 26 checks passing, slack open. Top (`aa7052c`): 27 checks passing, ir and levels open; its verdict read FAIL on the stale electrical row, now removed. ECO revision: not run | runs/clean-build.rst, runs/eco-top.rst, signoff/pending |
 
 ## Layout of the repository
 
