@@ -170,15 +170,15 @@ low for two edges. The interface's minimum of eight covers that.
 Events
 ------
 
-=============== ============================================================================
+================ ============================================================================
 strobe           raised in the cycle after
-=============== ============================================================================
+================ ============================================================================
 ``evt_hit``      an update leaves the tag stage on a hit with the same op
 ``evt_miss``     an update leaves the tag stage on a miss or a conflict
 ``evt_capacity`` a miss leaves the tag stage with a valid dirty victim
 ``evt_conflict`` a conflict leaves the tag stage
 ``evt_flush``    the walker issues an eviction
-=============== ============================================================================
+================ ============================================================================
 
 At most one update leaves the tag stage per cycle, so each strobe stands for one event.
 

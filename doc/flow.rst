@@ -143,7 +143,8 @@ bank     M5 of 0.12 um at 5.4 um and at 1.08 um over the tag macros,   M5
          and a macro grid to the macros' M4
 ingress  M5 and M6 at 5.4 um                                           M6
 top      M5 in channels and band, M6 and M7 at 10.8 um, M8 and M9 of   M9
-         1.6 um at 25 um from pdngen, at 6.25 um after the repair stage
+         1.6 um at 25 um from pdngen, at 6.25 um after the repair
+         stage
 ======== ============================================================= ===========
 
 Over a bank the top's M6 straps cross the bank's M5 pins, and over the ingress its M7 straps

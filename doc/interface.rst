@@ -18,24 +18,24 @@ that no update has touched since the line was allocated holds zero.
 
 Addresses are 30-bit word addresses (A).
 
-=============== ======== ==================================================
+================ ======== ==================================================
 field            bits     use
-=============== ======== ==================================================
+================ ======== ==================================================
 word             A[3:0]   word in the 16-word sector (line)
 bank             A[5:4]   bank that holds the line
 set              A[10:6]  one of 32 sets in the bank
 tag              A[29:11] 19 bits, kept in the tag macro
 region           A[29:28] selects one of four region codes
-=============== ======== ==================================================
+================ ======== ==================================================
 
 Each bank has 32 sets of four ways, so 128 lines and 2,048 words.
 
 Top-level ports
 ---------------
 
-=============== ===== ===== ============================================================
+=============== ===== ====== ============================================================
 port             dir   width description
-=============== ===== ===== ============================================================
+=============== ===== ====== ============================================================
 ``clk``          in    1     core clock, 850 MHz in function, 100 MHz in scan shift
 ``rst_n``        in    1     reset, active low, asynchronous to ``clk``
 ``scan_en``      in    1     scan shift enable; also opens every clock gate
@@ -54,7 +54,7 @@ port             dir   width description
 ``wb_addr``      out   26    sector address, A[29:4]
 ``wb_op``        out   6     {region code[3:0], op[1:0]} of the sector
 ``wb_credit``    in    1     one writeback credit returned in this cycle
-=============== ===== ===== ============================================================
+=============== ===== ====== ============================================================
 
 ``sau_top`` has one parameter, ``WB_CREDITS`` (default 4): the number of sectors that the
 atomic unit can take before it returns a credit, and the credit count after reset.
@@ -64,13 +64,13 @@ Update lanes
 
 Each lane of a beat is 64 bits, and lanes are taken in order, lane 0 first.
 
-=========== ======= ===================================================
+=========== ======== ===================================================
 bits         name    use
-=========== ======= ===================================================
+=========== ======== ===================================================
 [63:62]      op      0 FADD, 1 IADD, 2 COUNT, 3 CONFIG
 [61:32]      addr    word address A[29:0] (update lanes)
 [31:0]       operand operand (update lanes)
-=========== ======= ===================================================
+=========== ======== ===================================================
 
 =========== =============================================================================
 op           action on the addressed word

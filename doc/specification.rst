@@ -226,18 +226,18 @@ into one corner, whose first global route overflowed by up to 3,000 tracks a gce
 Timing budgets
 --------------
 
-======================================== ============================================
-budget                                    value
-======================================== ============================================
-period less setup uncertainty             1,176 - 35 = 1,141 ps
-ingress input (``in_*``)                  470 ps outside, so 671 ps to the first flop
-writeback and response outputs            470 ps outside
+========================================== =============================================
+budget                                     value
+========================================== =============================================
+period less setup uncertainty              1,176 - 35 = 1,141 ps
+ingress input (``in_*``)                   470 ps outside, so 671 ps to the first flop
+writeback and response outputs             470 ps outside
 ``in_ready``, ``rsp_ready``, ``wb_credit`` 420 ps outside
-partition port path                       at most 15% of the period (176 ps) inside
-top wire between partitions               the remaining 85% (1,000 ps)
-bank scan ports in function               600 ps outside, the rest of the period inside
-hold at partition links, bank ``rst_n``   30 ps held after the mean clock arrival
-======================================== ============================================
+partition port path                        at most 15% of the period (176 ps) inside
+top wire between partitions                the remaining 85% (1,000 ps)
+bank scan ports in function                600 ps outside, the rest of the period inside
+hold at partition links, bank ``rst_n``    30 ps held after the mean clock arrival
+========================================== =============================================
 
 Port budgets count from the mean clock arrival at the port registers. Each partition's input
 and output delays are therefore 1,000 ps, so a port path inside a partition has 176 ps less the

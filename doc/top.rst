@@ -6,15 +6,15 @@ and a small amount of logic of its own: the writeback egress, the writeback cred
 the fence unit and the reset synchronizer. The top logic is about 5,100 flip-flops, almost
 all of them in the eight egress entries and the output register.
 
-=================== ======================= ================================================
+==================== ======================= ================================================
 instance             module                  contents
-=================== ======================= ================================================
+==================== ======================= ================================================
 ``u_reset``          ``sau_top_reset``       synchronizer, test bypass, top logic reset
 ``u_ingress``        ``sau_ingress``         hardened partition
 ``g_bank[b].u_bank`` ``sau_bank``            hardened partition, b = 0 to 3
 ``u_egress``         ``sau_egress``          bank FIFOs, arbiter, credits, output register
 ``u_fence``          ``sau_top_fence``       FLUSH and FENCE completion
-=================== ======================= ================================================
+==================== ======================= ================================================
 
 ``sau_egress`` contains one ``sau_egress_fifo`` per bank, the ``sau_egress_arbiter`` and the
 ``sau_egress_credits`` counter. Partitions are instantiated with no parameter override.

@@ -30,15 +30,15 @@ the M5 supply pins as sources, its layer and via resistances, and each instance'
 earlier sign-off run. Trials on the grid stage's database (macros placed, cells not yet), where
 the old grid gave the sign-off's figures exactly:
 
-=================================================== ============ ============
-grid                                                VDD          VSS
-=================================================== ============ ============
-M5 at 5.4 um (as built)                             1.77%        0.95%
-M5 at 2.7 um everywhere                             0.50%        0.36%
-M5 at 5.4 um, and at 2.16 um over the tag macros    0.50%        0.44%
-M5 at 5.4 um, and at 1.08 um over the tag macros    0.33%        0.34%
-a macro grid of M5 at 1.08 um over every macro      not connected
-=================================================== ============ ============
+================================================ ============= =====
+grid                                             VDD           VSS
+================================================ ============= =====
+M5 at 5.4 um (as built)                          1.77%         0.95%
+M5 at 2.7 um everywhere                          0.50%         0.36%
+M5 at 5.4 um, and at 2.16 um over the tag macros 0.50%         0.44%
+M5 at 5.4 um, and at 1.08 um over the tag macros 0.33%         0.34%
+a macro grid of M5 at 1.08 um over every macro   not connected
+================================================ ============= =====
 
 A macro grid's straps stop at the macro's halo, where pdngen cuts the core straps, so they reach
 the supply pins only through the macros' own M4 rails, and the solver stopped on unconnected

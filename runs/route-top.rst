@@ -58,14 +58,14 @@ probe on the new placement left at most 29 in any of the band's columns. What re
 bank 0's eviction bus turns north beside the ingress (x 144 to 168 um, rows 120 to 144 um: 1,372
 horizontal and 686 vertical).
 
-=================================== =============== ===============
-figure                              before          after
-=================================== =============== ===============
-setup WNS after placement repair   +85.6 ps        +165.0 ps
-global route                        21 min, 977 mm  7 min, 750 mm
-setup WNS before routed repair      -1,027 ps       -14.3 ps
-hold WNS before routed repair       -44.2 ps        -17.2 ps
-=================================== =============== ===============
+================================ ============== =============
+figure                           before         after
+================================ ============== =============
+setup WNS after placement repair +85.6 ps       +165.0 ps
+global route                     21 min, 977 mm 7 min, 750 mm
+setup WNS before routed repair   -1,027 ps      -14.3 ps
+hold WNS before routed repair    -44.2 ps       -17.2 ps
+================================ ============== =============
 
 Global route
 ------------
