@@ -50,7 +50,9 @@ Open:
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
 
 The figures below are from the `make signoff` run of runs/clean-build.rst (commits `a82f116` for
-the ingress, `aa7052c` for the top) unless a row names another run.
+the ingress, `aa7052c` for the top) unless a row names another run. `.ci/run` from a fresh clone
+with an empty HOME passed at commit `9d21b4f` ("10 passed, 0 failed"); the later commits change
+only documents, runs and pending rows.
 
 | target | specification | measured | run |
 |---|---|---|---|
