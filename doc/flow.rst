@@ -711,8 +711,8 @@ Open items
   spacing.
 - The global router gives M7 no room over the ingress while M7 is the top of its range, so no
   top signal crosses the ingress. The ECO script routes globally up to M8 at no capacity, which
-  frees a third of M7's tracks there; the ECO's global route still ends congested over the
-  ingress and in the north strip (``runs/eco-top.rst``).
+  frees M7 there; the ECO's global route still ends congested over the ingress and in the north
+  strip, for reasons not yet settled (``runs/eco-top.rst``).
 - The bank's own ``eco`` stage does not run the shared stage's design-rule and hold repair, and
   its stamp does not list the shared script, so a change there does not rerun the bank's stage.
 - The banks' tag macros take their write mask from one tie cell each, over the macro row, which

@@ -70,11 +70,14 @@ With M8 in the range, the global route of the repaired ECO (50 minutes, single-t
     Horizontal congestion    top 180 um           480
     Vertical congestion      over u_ingress      2899
 
-Over the ingress the router still counts only three vertical tracks a routing cell (0.57 um), where
-M7 at its 64 nm pitch holds about eight beside the supply straps, so the 562 writeback nets,
-which cross the ingress at the pitch of their pins (5.2 a micron), fill it exactly and overflow
-wherever they bunch. The rest lie in the north strip (y 170 to 190 um), where the ingress and
-response links jog east to their new pins. The database of that global route is saved
+The vertical markers over the ingress give a capacity of three tracks a routing cell (0.57 um),
+where M7 at its 64 nm pitch holds about eight beside the supply straps. Yet 40, 80 and 160 test
+nets from the channel to the strip, 216, 108 and 54 nm apart, all crossed the ingress on M7
+without a marker in the same setting, so the ingress's M7 is not short of tracks for a bus of
+the writeback's density (5.2 nets a micron). What the markers' capacity counts, and where the
+writeback nets really collide, is not settled; the horizontal markers lie in the north strip
+(y 170 to 190 um), where the ingress and response links jog east to their new pins and the
+writeback port buffers stand. The database of that global route is saved
 (``eco_groute.odb``). Its detailed route left 46,373 violations after the first pass, against
 9,105 for the whole base top, so that global route is not one to finish from. The run was
 stopped.
@@ -82,9 +85,9 @@ stopped.
 Open
 ----
 
-- Why the router derates M7 over the ingress to a third, and whether the crossings can spread
-  over the ingress's whole width (170 um) instead of their pins' 108 um; with about 900 tracks
-  there, the writeback bus would fit with room.
+- The congestion of the ECO's global route: its map read net by net, the writeback port buffers
+  placed outside the strip's pin rows, and the crossings spread over the ingress's whole width
+  (170 um) instead of their pins' 108 um.
 - The detailed route, the final stage and the sign-off of the ECO revision, and its flat timing
   and skew, which ``make signoff`` now runs.
 - The trials ran on the top before its partition output buffers; ``make`` runs the script on
