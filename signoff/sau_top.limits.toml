@@ -69,3 +69,14 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: the partitions at 52% utilization with 12 um channels give 368.32 x 190.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 70900
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.8
+max = 2.2
