@@ -2,6 +2,7 @@
   "top": "sau_bank",
   "files": [
     "rtl/sau_clock_gate.sv",
+    "rtl/sau_macro_clock_gate.sv",
     "rtl/sau_data_ram.sv",
     "rtl/sau_tag_ram.sv",
     "rtl/sau_int_add.sv",

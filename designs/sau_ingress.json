@@ -28,6 +28,7 @@
   "bench": {
     "top": "sau_tb",
     "files": [
+      "rtl/sau_macro_clock_gate.sv",
       "rtl/sau_data_ram.sv",
       "rtl/sau_tag_ram.sv",
       "rtl/sau_int_add.sv",

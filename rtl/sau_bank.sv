@@ -79,6 +79,7 @@ module sau_bank (
   for (genvar w = 0; w < 4; w++) begin : g_tag
     sau_tag_ram u_tag_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (tag_read_enable),
       .read_row     (tag_read_row),
       .read_data    (tag_read_data[46*w +: 46]),
@@ -322,6 +323,7 @@ module sau_bank (
   for (genvar m = 0; m < 8; m++) begin : g_data
     sau_data_ram u_data_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (read_enable[m]),
       .read_row     (read_row),
       .read_data    (read_data[64*m +: 64]),

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-models="rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_L.v"
+models="rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_L.v sim/ICGx8DC_ASAP7_75t_L.v"
 seq_lib="$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
 
 # VERILATOR

@@ -10,7 +10,7 @@ mkdir -p "$build"
 # Icarus cannot index the RTL's nested packed arrays with loop variables, so Yosys elaborates
 # the RTL and writes it back after proc only. Each if and case becomes a mux whose unknown
 # select gives an unknown result, which is stricter than event-driven RTL semantics.
-models="rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_L.v"
+models="rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_L.v sim/ICGx8DC_ASAP7_75t_L.v"
 if ! yosys -q -l "$build/yosys.log" -p "read_verilog -lib $models; read_slang $(echo "$rtl"/sau_*.sv) --top sau_top;
     hierarchy -check -top sau_top; proc; bwmuxmap; write_verilog -noattr $build/sau_top.proc.v" > /dev/null; then
   echo "xcheck_reset: FAIL, Yosys stopped (see $build/yosys.log)"

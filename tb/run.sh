@@ -50,7 +50,7 @@ fi
 build_start=$(date +%s.%N)
 if ! verilator --binary --timing -j "${TB_JOBS:-4}" --threads 1 --timescale 1ns/1ps -Wno-fatal \
     --top-module sau_tb -Mdir "$BUILD/obj" -o Vsau_tb \
-    rtl/*.sv rtl/macros/*.v sim/ICGx1_ASAP7_75t_L.v model/sau_ref_pkg.sv tb/*.sv \
+    rtl/*.sv rtl/macros/*.v sim/ICGx1_ASAP7_75t_L.v sim/ICGx8DC_ASAP7_75t_L.v model/sau_ref_pkg.sv tb/*.sv \
     > "$BUILD/build.log" 2>&1; then
   tail -40 "$BUILD/build.log"
   echo "build failed, see $BUILD/build.log"

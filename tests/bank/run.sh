@@ -10,8 +10,8 @@ fi
 
 verilator --binary --timing --assert -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   --top-module sau_bank_tb --Mdir "$build" -o sau_bank_tb \
-  sim/ICGx1_ASAP7_75t_L.v rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_32x46.v \
-  rtl/sau_clock_gate.sv rtl/sau_data_ram.sv rtl/sau_tag_ram.sv rtl/sau_int_add.sv "$fp32" \
+  sim/ICGx1_ASAP7_75t_L.v sim/ICGx8DC_ASAP7_75t_L.v rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_32x46.v \
+  rtl/sau_clock_gate.sv rtl/sau_macro_clock_gate.sv rtl/sau_data_ram.sv rtl/sau_tag_ram.sv rtl/sau_int_add.sv "$fp32" \
   rtl/sau_bank_input.sv rtl/sau_bank_victim.sv rtl/sau_bank_tag.sv rtl/sau_bank_forward.sv \
   rtl/sau_bank_evict.sv rtl/sau_bank_walker.sv rtl/sau_bank.sv \
   tests/bank/sau_bank_tb.sv > "$build.log" 2>&1 || { tail -30 "$build.log"; exit 1; }
