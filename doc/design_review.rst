@@ -119,3 +119,52 @@ These cases were found by reading the plan against the requirements, with nothin
      - medium
      - A bank starts its walk only after its reset tag clear.
      - ``test=model``; the link model
+
+Third review: gated register-file clocks
+----------------------------------------
+
+The first full layout drew 286 of the top's 310 mW in the 48 register files, because their view
+charges 1.345 pJ on every edge of each clock pin and the macro clocks ran free (runs/ir-top.rst).
+The plan now gates each macro clock. These cases were found by reading that change against the
+requirements, the plan, the built bank and the kit's timing views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR11
+     - A gate enabled from the stage before the access leaves the macro unclocked at the data
+       stage's re-reads on FP32 wait edges, the tag stage's re-reads at its wait edges and the
+       walker's tag reads and clears, so an older sum that lands during a wait is lost.
+     - high
+     - Each gate takes exactly its macro's ``ren_in`` or ``wen_in`` net.
+     - open: bench cases for both waits and the flush walk on the gated wrappers, and the
+       gate-level run
+   * - DR12
+     - The bank's tree step groups the macro clock pins by channel behind one buffer fed from the
+       first pin's net. With gates in the wrappers that net is one gate's output, so one macro's
+       read gate would clock its neighbour.
+     - high
+     - The tree hangs each gate's clock pin, one gate per macro pin. After the tree the flow
+       checks that every macro clock net has one load, driven by the gate in its own wrapper.
+     - open: the flow's check after the tree, and equivalence at the bank
+   * - DR13
+     - An ICGx1 into a 23 fF macro clock pin gives 268 ps of slew and 131 ps of delay at SS, over
+       the 60 ps clock pin slew and the view's 227 ps limit, and it takes away the planned 60 ps
+       lead.
+     - high
+     - An ICGx8DC behind a wrapper of its own, with its delay counted in the lead target.
+     - open: the bank's ``clocks`` and ``electrical`` checks and the macro hold at the gated pins
+   * - DR14
+     - With gated clocks a bank's macros still draw about 33 mW at one update a cycle, which puts
+       the top's drop near 2.2 to 2.4% against 2.4%.
+     - medium
+     - The top's grid is strengthened where the drop peaks, over bank 0's feed, with the
+       eviction buses' track budget checked again.
+     - open: the ``ir`` check at the bank and the top, and the IR sum of ``check_targets``
+

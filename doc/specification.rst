@@ -53,8 +53,9 @@ unit             113,000        82,100         4 banks, ingress and top; 95,500 
 =============== ============== ============== ============================================
 
 The wrappers are ``sau_data_ram`` (the 128x64 register file), ``sau_tag_ram`` (the 32x46
-register file), ``sau_clock_gate`` (the kit's ICGx1 with its test enable on ``scan_en``) and
-``sau_sync`` (a two-flop reset synchronizer).
+register file), ``sau_clock_gate`` (the kit's ICGx1 with its test enable on ``scan_en``),
+``sau_macro_clock_gate`` (the kit's ICGx8DC, for one register-file clock pin, also with its test
+enable on ``scan_en``) and ``sau_sync`` (a two-flop reset synchronizer).
 
 Storage
 -------
@@ -121,6 +122,14 @@ shift     ``scan_clk``     10.0 ns   ``scan_en`` = 1, ``test_mode`` = 1
   skew across the hierarchy is at most 100 ps.
 - The SRAM clock pins are taken off the macro tree and hung on the register tree, about 60 ps
   early, so that the macros' 50 ps hold on their inputs is met without buffer chains.
+- Each register file's ``rclk`` and ``wclk`` pass through a clock gate of their own inside the
+  wrapper, enabled by exactly the net that drives that macro's ``ren_in`` or ``wen_in``. Every
+  access kind therefore clocks the macro: reads and writes of updates, the re-reads at wait
+  edges, eviction reads, and the flush walker's reads and clears. The kit's register-file view
+  charges its access energy on every clock edge whether the port is enabled or not, so free
+  macro clocks would cost 4.6 mW a macro. The gate is an ICGx8DC, because an ICGx1 into a 25 fF
+  clock pin gives about 270 ps of slew at SS. The tree hangs each gate's clock pin, one gate per
+  macro pin, with the 60 ps lead measured at the macro pin.
 - Clock gates sit on every register group of 32 bits or more that has an enable: queue
   entries, egress entries, the eviction register, the region table and the counters.
 - Full scan in 16 chains of about equal length: two in each bank, four in the ingress and four
