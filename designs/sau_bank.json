@@ -29,47 +29,18 @@
     "sync": true
   },
   "bench": {
-    "top": "sau_tb",
+    "top": "sau_bank_tb",
     "files": [
-      "rtl/sau_ingress_control.sv",
-      "rtl/sau_ingress_counters.sv",
-      "rtl/sau_ingress_link.sv",
-      "rtl/sau_ingress_queue.sv",
-      "rtl/sau_ingress_response.sv",
-      "rtl/sau_ingress_select.sv",
-      "rtl/sau_ingress_skid.sv",
-      "rtl/sau_ingress_unpack.sv",
-      "rtl/sau_ingress.sv",
-      "rtl/sau_sync.sv",
-      "rtl/sau_top_reset.sv",
-      "rtl/sau_egress.sv",
-      "rtl/sau_egress_arbiter.sv",
-      "rtl/sau_egress_credits.sv",
-      "rtl/sau_egress_fifo.sv",
-      "rtl/sau_top_fence.sv",
-      "rtl/sau_top.sv",
-      "model/sau_ref_pkg.sv",
-      "tb/sau_tb.sv"
+      "tests/bank/sau_bank_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/fp32_corner_cases.hex"
-    ],
-    "seconds": 40,
-    "instance": "dut.g_bank[0].u_bank",
+    "data": [],
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=int_count",
-      "+test=fp",
-      "+test=evict",
-      "+test=flush",
-      "+test=credit",
-      "+test=skewed",
-      "+test=reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=model"
+      "+test=random",
+      "+test=stream",
+      "+test=directed",
+      "+test=reset"
     ],
     "timescale": "1ns/1ps"
   },

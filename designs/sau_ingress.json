@@ -26,50 +26,22 @@
     "sync": true
   },
   "bench": {
-    "top": "sau_tb",
+    "top": "ingress_tb",
     "files": [
-      "rtl/sau_macro_clock_gate.sv",
-      "rtl/sau_data_ram.sv",
-      "rtl/sau_tag_ram.sv",
-      "rtl/sau_int_add.sv",
-      "rtl/sau_fp32_add.sv",
-      "rtl/sau_bank_evict.sv",
-      "rtl/sau_bank_forward.sv",
-      "rtl/sau_bank_input.sv",
-      "rtl/sau_bank_tag.sv",
-      "rtl/sau_bank_victim.sv",
-      "rtl/sau_bank_walker.sv",
-      "rtl/sau_bank.sv",
-      "rtl/sau_sync.sv",
-      "rtl/sau_top_reset.sv",
-      "rtl/sau_egress.sv",
-      "rtl/sau_egress_arbiter.sv",
-      "rtl/sau_egress_credits.sv",
-      "rtl/sau_egress_fifo.sv",
-      "rtl/sau_top_fence.sv",
-      "rtl/sau_top.sv",
-      "model/sau_ref_pkg.sv",
-      "tb/sau_tb.sv"
+      "tests/ingress/ingress_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/fp32_corner_cases.hex"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_ingress",
+    "data": [],
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=int_count",
-      "+test=fp",
-      "+test=evict",
-      "+test=flush",
-      "+test=credit",
-      "+test=skewed",
-      "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=model"
+      "+test=balanced +seed=1",
+      "+test=skewed +seed=1",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=counters +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,9 +3,10 @@ Verification plan
 
 The unit is verified at its top ports by a self-checking testbench written from the interface
 specification, against a reference model written from the same document. The models of the
-protocol and of the bank pipeline are described in *Models*. The sign-off command runs the
-bench on the RTL, on the synthesized netlist and on the final netlist, and draws mutants from
-the RTL.
+protocol and of the bank pipeline are described in *Models*. The sign-off command runs each
+level's bench on the RTL, on the synthesized netlist and on the final netlist, and draws mutants
+from the RTL. The top runs the top-level bench, and the bank and the ingress run their unit
+benches (*Unit benches*).
 
 Reference model
 ---------------
@@ -163,9 +164,14 @@ The four without a test cannot be seen at the ports, for these reasons:
 Unit benches
 ------------
 
-Each unit's author keeps a short bench under ``tests/``: the FP32 adder against generated
-vectors and a proof of the INT32 adder, the bank, the ingress and the top's own logic. They are
-for debugging and are not part of the sign-off bench.
+Short benches under ``tests/`` cover the FP32 adder against generated vectors, the INT32 adder
+by proof, the bank, the ingress and the top's own logic. The bank's bench (``sau_bank_tb``,
+runs ``random``, ``stream``, ``directed`` and ``reset``) and the ingress's bench (``ingress_tb``,
+three random seeds, ``balanced``, ``skewed``, two reset seeds and ``counters``) are the sign-off
+benches of those two levels, so their mutants, netlist runs and gate-level runs use them. They
+build in seconds, where the top-level bench, which drives every level's RTL, takes about ten
+minutes to build. The top-level bench stays the sign-off bench of ``sau_top`` and the source of
+the coverage figure.
 
 Own checks
 ----------

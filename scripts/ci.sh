@@ -51,40 +51,47 @@ run lint scripts/lint.sh
 # Synthesis of every level and the bank's flow through global placement and scan stitching run
 # beside the function checks.
 (
-  make -s bank-stitch FLOW_BUILD=$flow_build FLOW_THREADS=4 && make -s ingress-synth top-synth FLOW_BUILD=$flow_build FLOW_THREADS=4
+  make -s bank-stitch FLOW_BUILD=$flow_build FLOW_THREADS=3 && make -s ingress-synth top-synth FLOW_BUILD=$flow_build FLOW_THREADS=3
 ) > "$ci/flow.log" 2>&1 &
 flow_job=$!
 
 # FUNCTION
-# The three levels' bench and mutant runs go side by side, four cores each. Coverage runs at the
-# top, whose bench drives the RTL of every level.
+# The partitions run their own unit benches, which build in seconds, on two cores each. The top's
+# bench drives the RTL of every level and takes about ten minutes to build, once for the bench,
+# once for coverage and once for the mutants, so it gets eight cores.
+declare -A function_jobs
 for level in sau_top sau_bank sau_ingress; do
   checks=lock,design,bench,mutants
-  [ $level = sau_top ] && checks=$checks,coverage
-  signoff run signoff/$level.toml -j 4 --only $checks --out $ci/signoff-$level \
-    > "$ci/function-$level.log" 2>&1 &
-  eval "function_job_$level=$!"
-done
-for level in sau_top sau_bank sau_ingress; do
-  job_name="function_job_$level"
-  wait "${!job_name}"
-  status=$?
-  if [ $status -eq 0 ] && ! tail -1 "$ci/function-$level.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
-    status=1
+  jobs=2
+  if [ $level = sau_top ]; then
+    checks=$checks,coverage
+    jobs=8
   fi
-  record "function-$level" $status
+  signoff run signoff/$level.toml -j $jobs --only $checks --out $ci/signoff-$level \
+    > "$ci/function-$level.log" 2>&1 &
+  function_jobs[$level]=$!
 done
-
 wait $flow_job
 record flow $?
 
 # CONSTRAINTS AND FLOORPLAN
+# These run while the top's function checks go on.
 signoff_run early-sau_bank signoff/sau_bank.toml --early $flow_build/sau_bank/7_gplace.odb --out $ci/early-sau_bank
 signoff_run early-sau_ingress signoff/sau_ingress.toml --early $flow_build/sau_ingress/1_synth.v --out $ci/early-sau_ingress
 signoff_run early-sau_top signoff/sau_top.toml --early $flow_build/sau_top/1_synth.v --out $ci/early-sau_top
 run flow-rules-sau_bank env CHECK_LEVEL=sau_bank CHECK_DB=$flow_build/sau_bank/7_gplace.odb \
   openroad -no_init -no_splash -exit scripts/check_flow.tcl
 run floorplan-sau_bank make -s bank-check CHECK_STAGE=stitch FLOW_BUILD=$flow_build
+
+# The function checks end last.
+for level in sau_top sau_bank sau_ingress; do
+  wait "${function_jobs[$level]}"
+  status=$?
+  if [ $status -eq 0 ] && ! tail -1 "$ci/function-$level.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
+    status=1
+  fi
+  record "function-$level" $status
+done
 
 echo
 [ -n "$failures" ] && echo "ci: failed:$failures"

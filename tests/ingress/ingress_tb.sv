@@ -103,7 +103,6 @@ module ingress_tb;
   int          seen_flush;
   int          seen_read;
   int          seen_region;
-  int          seen_partial;   // cycles with a beat partly taken
   longint      cycle;
   int          beats_sent;
   longint      updates_sent;
@@ -444,9 +443,6 @@ module ingress_tb;
   // PORT CHECKS IN RESET
   always @(posedge clk) begin
     cycle++;
-    if (dut.take != 4'd0 && (dut.pending & ~dut.take) != 4'd0) begin
-      seen_partial++;
-    end
     if (reset_seen) begin
       if (in_ready || rsp_valid || upd_valid != 4'd0 || ctl_flush_req) begin
         fail("a port offers or accepts a transfer in reset");
@@ -585,8 +581,8 @@ module ingress_tb;
       end
     endcase
 
-    $display("beats %0d, updates %0d, cycles %0d, flushes %0d, reads %0d, region writes %0d, partial takes %0d",
-             beats_sent, updates_sent, cycle, seen_flush, seen_read, seen_region, seen_partial);
+    $display("beats %0d, updates %0d, cycles %0d, flushes %0d, reads %0d, region writes %0d",
+             beats_sent, updates_sent, cycle, seen_flush, seen_read, seen_region);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
