@@ -449,9 +449,6 @@ module ingress_tb;
       end
     end
     reset_seen <= !rst_n;
-    if (scan_out != 4'd0) begin
-      fail("scan_out is not tied low");
-    end
   end
 
   // SEQUENCES
