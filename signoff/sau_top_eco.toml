@@ -1,4 +1,4 @@
-include = ["signoff/sau_top.limits.toml", "signoff/sau_top.common.toml"]
+include = ["signoff/sau_top_eco.limits.toml", "signoff/sau_top.limits.toml", "signoff/sau_top.common.toml"]
 
 # The ECO revision of the top: the base top's routed database with the router's new pin order and
 # budgets. The partitions are the base revision's.
@@ -25,18 +25,3 @@ sdc = ["constraints/sau_top.shift.sdc"]
 start = "$flow/sau_top/final.odb"
 keep = ["ports", "logic", "clock_tree", "outline"]
 
-# BUDGETS OF THE ECO REVISION
-[[timing.port]]
-name = ["in_valid", "in_data"]
-modes = ["func"]
-input_ns = [0.0, 0.610]
-
-[[timing.port]]
-name = ["rsp_valid", "rsp_data"]
-modes = ["func"]
-output_ns = [0.0, 0.530]
-
-[[timing.port]]
-name = ["wb_valid", "wb_data", "wb_mask", "wb_addr", "wb_op"]
-modes = ["func"]
-output_ns = [0.0, 0.590]
