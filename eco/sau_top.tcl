@@ -4,18 +4,10 @@ source flow/sau_top/backend.tcl
 
 top_open 1
 set_dont_use $dont_use_cells
-
-# GLOBAL ROUTING LAYERS
-# The global router gives the top routing layer no room over a partition whose obstructions reach
-# the layer below it: a net from the channel under the ingress to the north strip went round the
-# ingress on M7 at the die's edge, and went straight over it once M8 was in the range. So the
-# global route here reaches M8 with its capacity adjusted to nothing, which leaves M7 over the
-# ingress to the moved writeback bus, and the detailed route stops at M7.
-set_routing_layers -signal $min_routing_layer-M8 -clock M4-M8
+set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_global_routing_layer_adjustment M8 1.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -40,8 +32,6 @@ foreach net [$block getNets] {
 }
 puts "frozen: $clock_cells clock cells"
 
-global_route -start_incremental
-
 # NORTH EDGE
 # Every pin at the layer and x of the ECO revision's pin order file, as the pins stage places them.
 set die [$block getDieArea]
@@ -63,10 +53,17 @@ foreach line [split [read [open flow/sau_top/pin_order.eco.txt]] "\n"] {
 puts "pins: [llength $moved_ports] north pins moved"
 
 # WRITEBACK PORT BUFFERS
-# Each port buffer of the writeback group moves from the east end to the north strip beside its
-# new pin, so the port's own net stays short, and the long way west lies on the net behind it,
-# where the design-rule repair puts repeaters.
-set strip_y [expr {$top - $north_strip / 2}]
+# Each port buffer of the writeback group moves under its new pin into the channel south of the
+# ingress. The port's own net then runs straight north over the ingress on M7, and the long way
+# west lies in the channel on the net behind it, where the design-rule repair puts repeaters. The
+# strip's rows under the pins stay free for the ingress and response links, which jog east there.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $ingress_macro} {
+    set ingress_box [$inst getBBox]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffer_y [expr {[$ingress_box yMin] - round($macro_halo * $dbu) - 2 * $row_height}]
 set moved_buffers 0
 foreach term $moved_ports {
   if {![string match wb_* [$term getName]]} continue
@@ -75,12 +72,11 @@ foreach term $moved_ports {
     utl::error FLW 70 "[$term getName] has [llength $iterms] cells on its net, not one port buffer"
   }
   set inst [[lindex $iterms 0] getInst]
-  set x [expr {double([[$term getBBox] xMin]) / $dbu}]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($strip_y * $dbu)}]
+  $inst setLocation [[$term getBBox] xMin] $buffer_y
   $inst setPlacementStatus PLACED
   incr moved_buffers
 }
-puts "buffers: $moved_buffers writeback port buffers moved"
+puts "buffers: $moved_buffers writeback port buffers moved to y = [expr {double($buffer_y) / $dbu}] um"
 
 # NETS OPEN TO REPAIR
 # The nets of the moved pins and of every cell on them. Every other net and cell keeps out of the
@@ -164,6 +160,12 @@ place_new_cells $before
 check_placement -verbose
 flow_report_corners [flow_report corners]
 top_report_timing timing
+
+# WRITEBACK PATHS
+# The longest writeback paths, register to pin, on the same estimates, against their 590 ps budget.
+report_checks -scenes slow -path_delay max -to [get_ports {wb_valid wb_data[*] wb_mask[*] wb_addr[*] wb_op[*]}] \
+  -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 -format full_clock_expanded \
+  > [flow_report writeback]
 source $platform/setRC.tcl
 
 # FILL
@@ -223,67 +225,6 @@ puts $out [format "instances moved       %6d" $moved]
 puts $out [format "nets routed again     %6d" [dict size $changed]]
 close $out
 puts [exec cat [flow_report changes]]
-
-# GLOBAL ROUTE
-# The router's congestion markers are counted by region into a report, and the database is saved
-# before the detailed route.
-global_route -end_incremental -allow_congestion -congestion_report_file [flow_report congestion]
-set regions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend regions [list [$inst getName] [$inst getBBox]]
-  }
-}
-set out [open [flow_report congestion_regions] w]
-foreach category [$block getMarkerCategories] {
-  foreach kind [$category getMarkerCategories] {
-    set counts {}
-    foreach marker [$kind getMarkers] {
-      set box [$marker getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set where "top [expr {int($y / $dbu / 10) * 10}] um"
-      foreach region $regions {
-        lassign $region name bbox
-        if {$x >= [$bbox xMin] && $x <= [$bbox xMax] && $y >= [$bbox yMin] && $y <= [$bbox yMax]} {
-          set where "over $name"
-        }
-      }
-      dict incr counts $where
-    }
-    dict for {where count} $counts {
-      puts $out [format "%-24s %-36s %6d" [$kind getName] $where $count]
-    }
-  }
-}
-close $out
-write_db $::env(FLOW_DIR)/eco_groute.odb
-
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin without an access point, also on a net that was not
-# touched here. That net loses its wires too, and the route starts again.
-global_connect
-set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
-set route_log [flow_report route_log]
-set route [list detailed_route -output_drc [flow_report drc] -droute_end_iter 10 -verbose 1]
-for {set attempt 1} {[catch {tee -file $route_log $route} message]} {incr attempt} {
-  set file [open $route_log]
-  set log [read $file]
-  close $file
-  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin]} {
-    utl::error FLW 72 "detailed route stopped: $message"
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "route: no access point at $inst_name/$pin, [$net getName] is routed again"
-}
-check_antennas -report_file [flow_report antennas]
-if {![design_is_routed]} {
-  utl::error FLW 73 "nets left unrouted"
-}
 
 # The flags served this session only.
 foreach net [$block getNets] {

@@ -1,39 +1,83 @@
 # ECO REVISION
-# The ECO revision of the top is a script on the base top's final database. It writes
-# build/eco/sau_top/, whose final stage is the base flow's, with the ECO revision's SDC. The
-# partitions are the base revision's.
+# The ECO revision of the top is a script on the base top's final database, in four steps: the
+# ECO's edits and repairs, its global route, its detailed route, and the base flow's final stage
+# with the ECO revision's SDC. It writes build/eco/sau_top/. The partitions are the base
+# revision's.
 ECO_BUILD ?= build/eco
 ECO_DIR := $(ECO_BUILD)/sau_top
 ECO_SDC := constraints/sau_top.eco.func.sdc
 ECO_START := $(FLOW_BUILD)/sau_top/final.odb
-ECO_THREADS := $(FLOW_THREADS_sau_top)
+ECO_THREADS ?= $(FLOW_THREADS_sau_top)
+# The base top's final database and the partitions' views, which make builds first. A trial on a
+# top built elsewhere links that top's final.odb and views into build/flow and sets this empty.
+ECO_BASE ?= $(FLOW_FINAL_sau_top) $(FLOW_ABSTRACTS)
+ECO_RUN = FLOW_LEVEL=sau_top FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(ECO_SDC) FLOW_THREADS=$(ECO_THREADS) \
+  FLOW_DIR=$(ECO_DIR) FLOW_REVISION=eco
 
-$(ECO_DIR)/stamps/eco: $(FLOW_FINAL_sau_top) $(FLOW_ABSTRACTS) FORCE_FLOW
-	$(call flow_stamp,$@,eco/sau_top.tcl $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl flow/sau_top/settings.tcl \
-	  flow/sau_top/backend.tcl flow/sau_top/pin_order.eco.txt $(ECO_SDC) $(FLOW_SDC_sau_top) $(ECO_START) \
-	  $(FLOW_ABSTRACTS),$(ECO_THREADS))
+$(ECO_DIR)/stamps/eco: $(ECO_BASE) FORCE_FLOW
+	$(call flow_stamp,$@,eco/sau_top.tcl eco/route_views.tcl $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl \
+	  flow/sau_top/settings.tcl flow/sau_top/backend.tcl flow/sau_top/pin_order.eco.txt $(ECO_SDC) \
+	  $(FLOW_SDC_sau_top) $(ECO_START) $(FLOW_ABSTRACTS),$(ECO_THREADS))
 
 $(ECO_DIR)/1_eco.odb: $(ECO_DIR)/stamps/eco
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	FLOW_LEVEL=sau_top FLOW_STAGE=eco FLOW_IN=$(ECO_START) FLOW_OUT=$@ FLOW_BUILD=$(FLOW_BUILD) \
-	  FLOW_SDC=$(ECO_SDC) FLOW_THREADS=$(ECO_THREADS) FLOW_DIR=$(ECO_DIR) FLOW_REVISION=eco \
+	$(ECO_RUN) FLOW_STAGE=eco FLOW_IN=$(ECO_START) FLOW_OUT=$@ \
 	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/sau_top.tcl \
 	  > $(ECO_DIR)/logs/1_eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/1_eco.log; exit 1; }
 
-$(ECO_DIR)/stamps/final: $(ECO_DIR)/1_eco.odb FORCE_FLOW
+$(ECO_DIR)/stamps/groute: $(ECO_DIR)/1_eco.odb FORCE_FLOW
+	$(call flow_stamp,$@,eco/sau_top_groute.tcl eco/route_views.tcl $(FLOW_COMMON) flow/sau_top/settings.tcl \
+	  flow/sau_top/backend.tcl $(ECO_DIR)/1_eco.odb,$(ECO_THREADS))
+
+$(ECO_DIR)/2_groute.odb: $(ECO_DIR)/stamps/groute
+	$(ECO_RUN) FLOW_STAGE=groute FLOW_IN=$(ECO_DIR)/1_eco.odb FLOW_OUT=$@ \
+	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/sau_top_groute.tcl \
+	  > $(ECO_DIR)/logs/2_groute.log 2>&1 || { tail -20 $(ECO_DIR)/logs/2_groute.log; exit 1; }
+
+$(ECO_DIR)/stamps/route: $(ECO_DIR)/2_groute.odb FORCE_FLOW
+	$(call flow_stamp,$@,eco/sau_top_route.tcl $(FLOW_COMMON) flow/sau_top/settings.tcl flow/sau_top/backend.tcl \
+	  $(ECO_DIR)/2_groute.odb,$(ECO_THREADS))
+
+$(ECO_DIR)/3_route.odb: $(ECO_DIR)/stamps/route
+	$(ECO_RUN) FLOW_STAGE=route FLOW_IN=$(ECO_DIR)/2_groute.odb FLOW_OUT=$@ \
+	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/sau_top_route.tcl \
+	  > $(ECO_DIR)/logs/3_route.log 2>&1 || { tail -20 $(ECO_DIR)/logs/3_route.log; exit 1; }
+
+$(ECO_DIR)/stamps/final: $(ECO_DIR)/3_route.odb FORCE_FLOW
 	$(call flow_stamp,$@,flow/sau_top/final.tcl $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl flow/sau_top/settings.tcl \
-	  flow/sau_top/backend.tcl $(ECO_SDC) $(FLOW_SDC_sau_top) $(ECO_DIR)/1_eco.odb $(FLOW_ABSTRACTS),$(ECO_THREADS))
+	  flow/sau_top/backend.tcl $(ECO_SDC) $(FLOW_SDC_sau_top) $(ECO_DIR)/3_route.odb $(FLOW_ABSTRACTS),$(ECO_THREADS))
 
-$(ECO_DIR)/2_final.odb: $(ECO_DIR)/stamps/final
-	FLOW_LEVEL=sau_top FLOW_STAGE=final FLOW_IN=$(ECO_DIR)/1_eco.odb FLOW_OUT=$@ FLOW_BUILD=$(FLOW_BUILD) \
-	  FLOW_SDC=$(ECO_SDC) FLOW_THREADS=$(ECO_THREADS) FLOW_DIR=$(ECO_DIR) FLOW_REVISION=eco \
+$(ECO_DIR)/4_final.odb: $(ECO_DIR)/stamps/final
+	$(ECO_RUN) FLOW_STAGE=final FLOW_IN=$(ECO_DIR)/3_route.odb FLOW_OUT=$@ \
 	  $(FLOW_OPENROAD) -no_init -no_splash -exit flow/sau_top/final.tcl \
-	  > $(ECO_DIR)/logs/2_final.log 2>&1 || { tail -20 $(ECO_DIR)/logs/2_final.log; exit 1; }
+	  > $(ECO_DIR)/logs/4_final.log 2>&1 || { tail -20 $(ECO_DIR)/logs/4_final.log; exit 1; }
 
-$(ECO_DIR)/layout.png: $(ECO_DIR)/2_final.odb $(FLOW_SCRIPTS)/layout_image.py
+$(ECO_DIR)/layout.png: $(ECO_DIR)/4_final.odb $(FLOW_SCRIPTS)/layout_image.py
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_image.py $(ECO_DIR)/final.gds $@ > $(ECO_DIR)/logs/layout_image.log 2>&1
 
-.PHONY: top-eco top-eco-final top-eco-image
-top-eco: $(ECO_DIR)/1_eco.odb
-top-eco-final: $(ECO_DIR)/2_final.odb
-top-eco-image: $(ECO_DIR)/layout.png
+# CONGESTION AND TRACK BUDGET
+# The global router's congestion markers of the ECO's global route, drawn over the floorplan.
+$(ECO_DIR)/congestion.png: $(ECO_DIR)/2_groute.odb flow/scripts/congestion_dump.tcl flow/scripts/congestion_image.py
+	FLOW_LEVEL=sau_top FLOW_IN=$< FLOW_OUT=$(ECO_DIR)/congestion.boxes FLOW_THREADS=$(ECO_THREADS) FLOW_BUILD=$(FLOW_BUILD) \
+	  $(FLOW_OPENROAD) -no_init -no_splash -exit flow/scripts/congestion_dump.tcl > $(ECO_DIR)/logs/congestion.log 2>&1
+	$(PYTHON_EXE) flow/scripts/congestion_image.py $(ECO_DIR)/congestion.boxes $@ >> $(ECO_DIR)/logs/congestion.log 2>&1
+
+# Tracks and crossings at the named cuts of the north band for the ECO's pin order, on the base
+# top, and the global router's capacity there with the partitions' views and with the route views.
+$(ECO_DIR)/reports/track_budget.rpt: $(ECO_BASE) flow/sau_top/track_budget.py flow/sau_top/pin_order.eco.txt
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	$(FLOW_OPENROAD) -python -no_splash -exit flow/sau_top/track_budget.py --odb $(ECO_START) \
+	  --order flow/sau_top/pin_order.eco.txt > $@
+$(ECO_DIR)/reports/route_capacity.rpt: $(ECO_BASE) eco/route_capacity.tcl eco/route_views.tcl
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	$(ECO_RUN) FLOW_STAGE=capacity FLOW_IN=$(ECO_START) FLOW_OUT=$@ \
+	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/route_capacity.tcl > $(ECO_DIR)/logs/route_capacity.log 2>&1
+
+.PHONY: eco-edit eco-groute eco-route eco-final eco-image eco-congestion eco-budget
+eco-edit: $(ECO_DIR)/1_eco.odb
+eco-groute: $(ECO_DIR)/2_groute.odb
+eco-route: $(ECO_DIR)/3_route.odb
+eco-final: $(ECO_DIR)/4_final.odb
+eco-image: $(ECO_DIR)/layout.png
+eco-congestion: $(ECO_DIR)/congestion.png
+eco-budget: $(ECO_DIR)/reports/track_budget.rpt $(ECO_DIR)/reports/route_capacity.rpt

@@ -3,7 +3,7 @@
 
 SIGNOFF_J ?= 8
 SIGNOFF_LEVELS := sau_bank sau_ingress sau_top sau_top_eco
-SIGNOFF_LAYOUTS := bank-final ingress-final top-final top-eco-final
+SIGNOFF_LAYOUTS := bank-final ingress-final top-final eco-final
 SIGNOFF_OWN := build/ownchecks/signoff
 SIGNOFF_CHECKS := flat_timing flat_skew flat_timing_eco flat_skew_eco check_targets scan_shift_sim xcheck_reset
 SIGNOFF_STEPS := layouts $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)
