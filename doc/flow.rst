@@ -57,8 +57,9 @@ Each stage has a target ``<short>-<stage>`` with the short names ``bank``, ``ing
 - ``<short>-check`` runs ``scripts/check_floorplan.tcl`` on the placed database.
 - ``<short>-image`` writes ``build/flow/<level>/placement.png``.
 - ``bank-abstract`` and ``ingress-abstract`` write the views that the top reads.
-- ``top-eco`` and ``top-eco-final`` build the ECO revision of the top in ``build/eco/sau_top``
-  from the base top's final database, and ``top-eco-image`` draws it.
+- ``eco-edit``, ``eco-groute``, ``eco-route`` and ``eco-final`` build the ECO revision of the
+  top in ``build/eco/sau_top`` from the base top's final database, ``eco-image`` draws it, and
+  ``eco-budget`` and ``eco-congestion`` report its track budget and global-route congestion.
 
 A stage reruns when the content of one of its inputs changes: its script, the shared loader,
 the level's settings, the SDC, the previous database, and at the top the partitions' views. Each
@@ -473,33 +474,76 @@ pin has no access point (DRT-1231) loses its wires and the route starts again.
 ECO revision
 ------------
 
-The ECO revision is ``eco/sau_top.tcl``, a script on the base top's final database
-(``build/flow/sau_top/final.odb``). ``make top-eco`` runs it into ``build/eco/sau_top/``, and
-``make top-eco-final`` runs the base flow's final stage there with the ECO revision's SDC,
-``constraints/sau_top.eco.func.sdc``, which reads the base SDC and raises the three budgets. The
-partitions do not change: every partition port is registered, and the ingress's own SDC already
-holds its input and response links to 15% of the period. The script:
+The ECO revision is a script on the base top's final database (``build/flow/sau_top/final.odb``),
+in four stages that write ``build/eco/sau_top/``. The partitions do not change: every partition
+port is registered, and the ingress's own SDC already holds its input and response links to 15%
+of the period.
+
+=========== ============================== ===============================================
+target      script                         result
+=========== ============================== ===============================================
+eco-edit    ``eco/sau_top.tcl``            pins, port buffers, repairs, fill: ``1_eco.odb``
+eco-groute  ``eco/sau_top_groute.tcl``     global route of the changed nets: ``2_groute.odb``
+eco-route   ``eco/sau_top_route.tcl``      detailed route: ``3_route.odb``
+eco-final   ``flow/sau_top/final.tcl``     ``final.odb``, GDS and SPEF with the ECO's SDC
+=========== ============================== ===============================================
+
+The final stage times with ``constraints/sau_top.eco.func.sdc``, which reads the base SDC and
+raises the three budgets. The targets are not named ``top-eco``, which is the base top's own
+repair stage. Each stage depends on the base top's final database and the partitions' views,
+which ``make`` builds first. A trial on a top built elsewhere links that top's ``final.odb`` and
+views into ``build/flow`` and sets ``ECO_BASE`` empty. ``ECO_THREADS`` defaults to the top's
+count.
+
+The edit stage:
 
 - freezes the clock tree: every clock net and the cells that drive one are marked don't-touch,
   and are neither moved nor resized;
 - places the north edge's 886 pins at the positions of ``pin_order.eco.txt`` (writeback from
   the west end, ingress and response after it);
-- moves each writeback port buffer from the east end into the north strip under its new pin, so
-  that the long way west lies on the net behind it;
+- moves each writeback port buffer from the east end into the channel under the ingress, two
+  rows below the ingress's halo and under its new pin, so that the port net runs straight north
+  over the ingress on M7 and the long way west lies on the net behind it. The earlier trials put
+  them in the north strip beside their pins, where the ingress and response links jog east;
 - marks every net and cell that is not on a moved pin's net, or on a net of a cell there,
   don't-touch, so that the repairs leave the rest of the signed-off base alone;
 - repairs design rules with a fifth in hand, then setup and hold, on Steiner estimates with the
   M6 value that the top's global route stage fits to the extraction. On global-route estimates
   every repeater made the router reroute its dirty nets through the crowded north strip, which
-  took minutes a repeater;
-- legalizes the new, moved and resized cells with every other cell locked, refills, destroys the
-  wires of every changed net and routes them through the incremental global route and the
-  detailed router, as the top's repair stage does.
+  took minutes a repeater. The longest writeback paths, register to pin, are reported on the
+  same estimates against their 590 ps budget (``eco_writeback.rpt``);
+- legalizes the new, moved and resized cells with every other cell locked, refills, and destroys
+  the wires of every changed net.
+
+The global route stage routes the nets without wires; every other net keeps its wires, which the
+router counts as blockages. The global router takes five of the nine tracks a routing cell of the
+layer just above a partition's highest obstruction, and all nine where that layer tops the
+routing range. So it saw no M7 over the ingress (obstructed to M6, with the top routing to M7)
+and four M6 tracks a cell over the banks (obstructed to M5), where the detailed router may use
+all of them. The partitions' power pins, the supply straps, the layer adjustments and a range
+up to M8 did not cause it: a top-level routing blockage of the same box in place of the view's
+obstruction gave the tracks back (``eco/route_capacity.tcl``). The stage therefore writes a copy
+of each partition's view without its highest obstruction layer, swaps the instances to it, puts a
+routing blockage of that box on the layer in the block, routes, and swaps back
+(``eco/route_views.tcl``). The copies carry no timing view, and the timer cannot take an
+instance into a master without one, so the stage loads no Liberty. Its router then finds no
+clock nets, which keep their wires anyway. The congestion markers stay in the database and are
+counted by region (``groute_congestion_regions.rpt``).
+
+The route stage runs the detailed router on the guides with the retry on DRT-1231 of the top's
+repair stage. The final stage is the base flow's.
+
+``make eco-budget`` writes the track budget of the north band for the ECO's pin order
+(``flow/sau_top/track_budget.py``) and the global router's capacity along the same cuts with the
+partitions' views and with the route views (``eco/route_capacity.tcl``, on the top without its
+cells, in that session only). ``make eco-congestion`` draws the global route's congestion
+markers over the floorplan (``congestion.png``).
 
 The sign-off configuration ``signoff/sau_top_eco.toml`` shares everything but its files, modes
 and budgets with the base top's (``signoff/sau_top.common.toml``), and its ``[frozen]`` table
-holds ports, logic, clock tree and outline to the base database. The run record *ECO revision
-of the top* has the figures.
+holds ports, logic, clock tree and outline to the base database. Its port budgets stand in
+``signoff/sau_top_eco.limits.toml``, included ahead of the base limits, because the sign-off binds
+the first entry that names a port. The run record *ECO revision of the top* has the figures.
 
 Results after the tree and routing
 ----------------------------------
@@ -709,10 +753,8 @@ Open items
   ``rsp_valid``, and setup by 1 ps on one scan input in function (``runs/ingress-eco.rst``). A
   trial with delay cells routed against held wires closed every slack item but broke corner
   spacing.
-- The global router gives M7 no room over the ingress while M7 is the top of its range, so no
-  top signal crosses the ingress. The ECO script routes globally up to M8 at no capacity, which
-  frees M7 there; the ECO's global route still ends congested over the ingress and in the north
-  strip, for reasons not yet settled (``runs/eco-top.rst``).
+- The ECO revision has been routed globally without overflow, but its detailed route, final stage
+  and sign-off have not run (*ECO revision of the top*).
 - The bank's own ``eco`` stage does not run the shared stage's design-rule and hold repair, and
   its stamp does not list the shared script, so a change there does not rerun the bank's stage.
 - The banks' tag macros take their write mask from one tie cell each, over the macro row, which

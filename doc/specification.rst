@@ -223,6 +223,73 @@ north strip. The egress output register stands in the west half of the top logic
 is within about 270 um of it. Packed into 30 um there, it drew the muxes of all eight entries
 into one corner, whose first global route overflowed by up to 3,000 tracks a gcell column.
 
+Track budget of the north band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision the 562 writeback pins stand at x = 2 to 110 um, over the ingress, while the
+egress output register stays in the band east of it (x above 172 um). Every writeback bit
+therefore crosses each vertical cut between its pin and the ingress's east edge. The 324 ingress
+and response links jog about 54 um east in the north strip, from the ingress's pins to their
+own. Over the ingress the top may route on M7 only, since the ingress's view obstructs M1 to M6,
+and over bank 0 on M6 and M7. M1 holds only cell pins, since the top's signal layers are M2 to
+M7.
+
+We count, at named cuts, the tracks of each layer that crosses the cut, less those under a
+supply strap (with the layer's spacing on each side), those inside a partition's obstruction,
+and those taken by the wires of the base layout that the ECO keeps. The figures come from
+``make eco-budget`` on the base top of the rebuild from an empty folder (run record *Building
+from an empty folder*), with the ECO's pin order. A vertical cut spans the north strip
+(12.15 um), the band of the ingress (no track free), the channel under the ingress (11.88 um)
+and bank 0, where only M6 is free.
+
+================================== ================================ ======= ======= =======
+vertical cut                       links that must cross            strip   channel bank 0
+================================== ================================ ======= ======= =======
+x = 56 um, middle of writeback     writeback 281                    661     584     720
+x = 110 um, writeback to ingress   writeback 562, ingress 258,      661     353     716
+                                   response 23
+x = 135 um, middle of ingress      writeback 562, ingress 129,      661     317     713
+                                   response 66
+x = 160 um, ingress to response    writeback 562, response 66       660     266     674
+x = 171 um, east edge of ingress   writeback 562, response 5        660     262     665
+================================== ================================ ======= ======= =======
+
+Free tracks in the strip are M2, M4 and M6 together (234, 252 and 175 at x = 56 um), and in the
+channel the same layers less the base's own wires there, mostly bank 0's eviction bus, which
+runs east in the channel on M4 and M6 (338 of 741 tracks taken at x = 110 um, 429 at 171 um).
+Over bank 0 the base uses M6 hardly at all.
+
+The horizontal cut through the middle of the ingress (y = 157 um) has M7 alone:
+
+========================= ======= ============ ======= ==============================
+segment                   tracks  under straps free    writeback bits under their pins
+========================= ======= ============ ======= ==============================
+x = 2 to 110 um           1,684   200          1,482   562
+x = 110 to 160 um         774     100          674     none
+x = 160 to 172 um         198     20           177     none
+========================= ======= ============ ======= ==============================
+
+The budget sets the ECO's routes:
+
+- The north strip is left to the ingress and response links and to the pins' escapes. At most
+  281 links cross a cut there, against 660 free tracks.
+- The writeback bus runs west on M6 over bank 0 (665 to 720 free tracks) and in what the channel
+  has left (262 to 584), then north on M7 under its own pins across the ingress (562 of 1,482
+  free tracks). Had it also taken the strip, 843 links would cross x = 110 um there against 661
+  tracks.
+- Each writeback port buffer stands in the channel's upper rows under its pin, so that the port
+  net is a straight M7 wire over the ingress and the strip's rows under the pins keep no cell.
+- The ECO's repeaters add no crossing. They stand in the band east of the ingress and in the
+  channel's rows.
+
+In the base revision the ingress and response links jog west in the strip (258 at x = 52 um,
+against 660 free tracks), and the writeback group leaves the egress straight north at the east
+end, so no cut of the band carries it.
+
+The global router counts the layer above a partition's highest obstruction short (M7 over the
+ingress, M6 over the banks), so the ECO's global route sees the partitions through views that
+leave those layers to their tracks (*Physical flow*, section ECO revision).
+
 Timing budgets
 --------------
 

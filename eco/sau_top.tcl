@@ -130,8 +130,8 @@ proc place_new_cells {before} {
 }
 
 # REPAIR ON PLACEMENT ESTIMATES
-# The moved nets lose their wires, and one pin of each is connected again so that the incremental
-# global route takes it up. The repairs time them on Steiner estimates: on global-route estimates
+# The moved nets lose their wires, and one pin of each is connected again, so that the global
+# route stage takes them up. The repairs time them on Steiner estimates: on global-route estimates
 # every repeater made the router reroute its dirty nets through the crowded north strip, which took
 # minutes a repeater. The wires are estimated on M6, where the long ones run, with the layer value
 # that the top's global route stage fits to the extraction.

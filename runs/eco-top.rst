@@ -3,13 +3,15 @@ ECO revision of the top
 
 The ECO revision moves the top's 886 north pins to the ECO pin order (writeback at the west end,
 ingress and response after it) and raises three port budgets, on the base top's final database.
-The trials below ran ``eco/sau_top.tcl`` by hand at four threads on the top rebuilt from an
-empty folder (``clean-build.rst``), before the top's repair stage gained its partition output
-buffers (commit ``aa7052c``). The last one reached the detailed route with the global route
-still congested. No ECO database has been finished, and no sign-off has run on the ECO revision.
+The first trials below ran ``eco/sau_top.tcl`` by hand at four threads on the top rebuilt from
+an empty folder (*Building from an empty folder*), before the top's repair stage gained its
+partition output buffers (commit ``aa7052c``), and their global route stayed congested. The
+later run put the writeback bus where the track budget of the north band says, with the
+partitions seen through route views, and its global route ends without overflow. No ECO database
+has been routed in detail, and no sign-off has run on the ECO revision.
 
-Pins and repair
----------------
+First trials: pins and repair
+-----------------------------
 
 Every north pin moved. The 562 writeback port buffers moved from the east end into the north
 strip under their new pins, so the nets behind them, from the writeback registers in the band to
@@ -32,8 +34,8 @@ those estimates count every net, the clock tree's too, on Steiner trees, where t
 extracted, and the repair could change none of them. Hold is judged on the extraction of the
 final stage.
 
-The global router and the ingress
----------------------------------
+First trials: the global router and the ingress
+-----------------------------------------------
 
 The first incremental global route of the moved nets ended with congestion after 37 minutes.
 Its markers (13,893, 9,086 of them vertical) lay over the ingress, where the router had put the
@@ -82,13 +84,176 @@ writeback port buffers stand. The database of that global route is saved
 9,105 for the whole base top, so that global route is not one to finish from. The run was
 stopped.
 
+Why the router counted three M7 tracks
+--------------------------------------
+
+The markers' capacity of three tracks a routing cell (0.57 um) over the ingress had to come from
+the layer adjustment, the view's obstructions, pin blockages, the supply straps on M7 or the
+size of the routing cell. We read the router's own capacity, routing cell by routing cell, from
+the database after a global route of the top with every cell and signal net taken out, so that
+the usage left is blockage alone. Over the ingress (y = 157 um, 97 cells of x = 5 to 60 um):
+
+================================================ =============================================
+setting                                          M7 tracks blocked of 9, typical cell
+================================================ =============================================
+ECO script: M2 to M8, M8 at no capacity          6 (5% adjustment, and 5 more)
+same, no supply wires                            5
+same, no adjustments                             5
+same, the view's power pins removed              5
+same, the view's M6 obstruction removed          0
+view's M6 obstruction as a top-level blockage    0, also with M7 as the top layer
+base flow: M2 to M7                              9
+================================================ =============================================
+
+Over bank 0, whose view obstructs M1 to M5, M6 loses the same five tracks and M7 none. So the
+router takes five of nine tracks of the layer just above a partition's highest obstruction, and
+all of them where that layer tops the routing range. The straps cost only the cells under them
+(two 0.544 um straps every 10.8 um), the adjustment one track, and the routing cell and the
+pins nothing. The detailed router sees only the view's obstructions and may use every M7 track
+over the ingress. The global route stage of the ECO therefore routes with a copy of each view
+without its highest obstruction layer, under a routing blockage of the same box
+(``eco/route_views.tcl``), on M2 to M7 like the base.
+
+``make eco-budget`` sums the router's free capacity along the cuts of the track budget, with
+the flow's adjustments, once with the partitions' views and once with the route views
+(``route_capacity.rpt``)::
+
+    Partitions' views
+      x = 110.0 (between wb and in)          north strip                     126    187    156    469
+      x = 110.0 (between wb and in)          channel under the ingress       121    177    149    447
+      x = 110.0 (between wb and in)          over bank 0                       3      4    241    248
+      y = 157.0 (ingress)                    x 2.2-110.0                       1      0      0      1
+    Route views
+      x = 110.0 (between wb and in)          over bank 0                       3      4    644    651
+      y = 157.0 (ingress)                    x 2.2-110.0                       1      0   1323   1324
+
+Track budget and the bus's route
+--------------------------------
+
+The track budget of the north band (specification, *Track budget of the north band*) counts
+the tracks that the top may use at named cuts, less straps, obstructions and the base's own
+wires, on the base top of the rebuild from an empty folder with the ECO's pin order
+(``track_budget.rpt``). At x = 110 um, between the writeback and the ingress pins, 843 links
+must cross: 562 writeback, 258 ingress and 23 response. The strip has 661 free tracks, the
+channel under the ingress 353 (bank 0's eviction bus takes 338 of its 741), and M6 over bank 0
+716. Over the ingress M7 has 1,482 free tracks under the writeback pins, and nothing else must
+cross there. The earlier trials sent the writeback bus west through the strip together with the
+ingress links' jog, and north over the ingress where the router saw three tracks a cell.
+
+So the writeback bus goes west on M6 over bank 0 and in what the channel has left, and north on
+M7 under its own pins. Each writeback port buffer now stands in the channel two rows below the
+ingress's halo, under its pin (y = 131.8 to 134.5 um after legalization), instead of in the
+strip's rows beside the pins, so that the port net is a straight M7 wire over the ingress.
+
+Global route with the route views
+---------------------------------
+
+``make eco-groute eco-congestion eco-budget ECO_BASE= ECO_THREADS=2`` at commit ``819cbe1``, on
+the base top of the rebuild from an empty folder (commit ``aa7052c``, its ``final.odb`` linked
+into the build folder). The edit stage took about a minute, the global route 6 min 43 s. The
+router routes the 3,770 nets without wires and counts the wires of the others as blockages::
+
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              393292         87795           22.32%             0 /  0 /  0
+    M3              699000         71182           10.18%             0 /  0 /  0
+    M4              537389        107790           20.06%             0 /  0 /  0
+    M5              617034         60860            9.86%             0 /  0 /  0
+    M6             1218457        163982           13.46%             0 /  0 /  0
+    M7             1291420        155540           12.04%             0 /  0 /  0
+    Total          4756592        647149           13.61%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 399329 um
+    [INFO GRT-0014] Routed nets: 3770
+
+It needed 16 extra iterations and left no congestion marker. Its guides cross x = 110 um with
+348 on M6 over bank 0, 163 in the channel, 373 in the strip (the 281 ingress and response
+links and some writeback bits) and 36 in the channel between the bank rows; 932 guide boxes
+cross the middle of the ingress on M7.
+
+====================================== ======================= =======================
+figure                                 trial (``2ff6aa2``)     route views (``819cbe1``)
+====================================== ======================= =======================
+global routing layers                  M2 to M8, M8 at 0       M2 to M7
+writeback port buffers                 north strip             channel under the ingress
+instances added, resized, moved        1,220, 560, 638         1,152, 560, 615
+nets routed again                      3,227                   3,159
+congestion markers                     4,476                   0
+over the ingress, vertical             2,899                   0
+over the ingress, horizontal           982                     0
+north strip (y 170 to 190 um)          584                     0
+global route time                      50 min, one thread      6 min 43 s, two threads
+setup at SS, Steiner estimates         +56.1 ps                +14.0 ps
+hold at FF, Steiner estimates          -53.2 ps                -53.2 ps
+====================================== ======================= =======================
+
+The changes are 11.8% of the base top's 19,768 logic cells, under the 20% that the specification
+allows, by the script's own count. Hold is judged on the extraction, as before: on Steiner
+estimates every net, the clock tree's too, reads worse than extracted, and the paths that miss
+are all held don't-touch.
+
+.. image:: img/sau_top_eco_congestion_before.png
+
+.. image:: img/sau_top_eco_congestion.png
+
+The congestion markers of the trial (first picture: red vertical, blue horizontal) and of this
+run (second, none), drawn by ``make eco-congestion`` over the cells; the second shows the port
+buffers in a band along the ingress's south edge. The first was drawn by the same script from
+that trial's saved database.
+
+Writeback paths
+---------------
+
+The longest writeback paths, on Steiner estimates with the M6 value fitted to the extraction,
+at SS, after the repairs (``eco_writeback.rpt``), against the 590 ps output budget:
+
+======================== =========== ==========================================================
+path                     slack (ps)  cells
+======================== =========== ==========================================================
+``wb_data[86]``          +14.0       SDFHx1 164.6, INVx4 116.3, BUFx16f 97.5, BUFx16f 74.8,
+                                     BUFx2 port buffer 83.5, wire to the pin 11.4 ps
+``wb_data[101]``         +14.5
+``wb_data[446]``         +16.4
+======================== =========== ==========================================================
+
+``wb_data[86]``'s register is clocked at 541.3 ps and the reference register at 552.5 ps, so
+the path has 1,176 + 552.5 - 35 - 590 - 541.3 = 562.2 ps and takes 548.2 ps, from the register
+in the band east of the ingress to the pin at x = 18.9 um. The register's QN drives the base's
+inverter at 258 ps of slew, and both are held don't-touch.
+
+Port budgets in the sign-off
+----------------------------
+
+The ECO's budgets now stand in ``signoff/sau_top_eco.limits.toml``, included ahead of the base
+limits. To see them bind, the sdc check ran once on a copy of the ECO configuration outside the
+repository with the base SDC in place of the ECO's, on the base's final database
+(``-D eco=build/flow``, since no ECO database exists)::
+
+    FAIL  sdc          18 of 20 items passed, 305 s
+          fail input_delay/func: in_data[0], in_data[100], in_data[101] and 254 more: [0, 0.47] ns
+            against the mean clock arrival at SS (min at most 0, max at least 0.61)
+          fail output_delay/func: rsp_data[0], rsp_data[10], rsp_data[11] and 43 more: [0, 0.47] ns
+            against the mean clock arrival at SS (min at most 0, max at least 0.53); wb_addr[0],
+            wb_addr[10], wb_addr[11] and 558 more: [0, 0.47] ns against the mean clock arrival
+            at SS (min at most 0, max at least 0.59)
+
+The ECO configuration itself, with the ECO's SDC, on the same database and with the same
+option, passes::
+
+    PASS  sdc          20 of 20 items passed, 310 s
+          note: the design's flow.sdc names constraints/sau_top.func.sdc, which the main [[mode]]
+            does not list
+    SIGNOFF PARTIAL sau_top_eco (not signed off): 1 passed; not run: lock, design, ...
+
+The note is expected: the design's flow SDC is the base revision's.
+
 Open
 ----
 
-- The congestion of the ECO's global route: its map read net by net, the writeback port buffers
-  placed outside the strip's pin rows, and the crossings spread over the ingress's whole width
-  (170 um) instead of their pins' 108 um.
-- The detailed route, the final stage and the sign-off of the ECO revision, and its flat timing
-  and skew, which ``make signoff`` now runs.
-- The trials ran on the top before its partition output buffers; ``make`` runs the script on
-  the base top that it builds.
+- The detailed route (``make eco-route``), the final stage and the sign-off of the ECO revision,
+  and its flat timing and skew, which ``make signoff`` runs. A detailed route of the top needs
+  about 22 GB. The route stage follows the guides of this global route; the untouched nets keep
+  the guides of the base's own global route.
+- The global route stage loads no Liberty, so its router knows no clock nets. The clock nets
+  keep their wires, and no clock net is among those routed.
+- This run rests on the base top of the rebuild from an empty folder. The record run must be made
+  by ``make`` on the base that it rebuilds.

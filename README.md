@@ -13,8 +13,8 @@ The routed top level, rebuilt from an empty folder with the flow of commit `aa70
 (runs/clean-build.rst): two rows of banks, the ingress at the west end of the band under the
 north edge, the top's own logic east of it, and the eviction buses in the channel between the
 bank columns. The picture draws M2 to M7; the partitions show as their outlines with the top's
-M6 and M7 over them. No signal crosses the ingress, since the global router leaves M7 there no
-room (runs/eco-top.rst). The placement is in runs/img/sau_top_place.png.
+M6 and M7 over them. No signal crosses the ingress, since the global router counts no M7 track
+over a partition obstructed to M6 while M7 tops its range (runs/eco-top.rst). The placement is in runs/img/sau_top_place.png.
 
 ## Status
 
@@ -45,8 +45,10 @@ Open:
   bank, held high by a single tie cell over the macro row (794 ps on a constant net). Splitting
   the tie needs a bank rebuild.
 - The ECO revision. Its script, SDC, sign-off configuration and `make` targets are in place, and
-  `make signoff` now builds and judges it, but no ECO database has been finished: its global
-  route stays congested over the ingress and in the north strip (runs/eco-top.rst).
+  `make signoff` now builds and judges it, but no ECO database has been finished. Its global
+  route now ends without overflow, with the writeback bus on M6 over bank 0 and on M7 over the
+  ingress under its pins; the detailed route, final stage and sign-off have not run
+  (runs/eco-top.rst).
 - Four mutant survivors that no test at the ports can show (doc/verification.rst).
 
 The figures below are from the `make signoff` run of runs/clean-build.rst (commits `a82f116` for
