@@ -152,7 +152,10 @@ estimate_parasitics -placement
 top_report_timing timing_before_repair
 repair_design -slew_margin 20 -cap_margin 20
 place_new_cells $before
-repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Setup keeps 30 ps in hand. The writeback bits that run west in the channel may take M4 there,
+# whose fitted value put the worst writeback path 16 ps behind its M6 estimate.
+repair_timing -setup -setup_margin 30 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0} message]} {
   utl::warn FLW 71 "hold repair stopped: $message"
 }
