@@ -507,8 +507,10 @@ The edit stage:
   them in the north strip beside their pins, where the ingress and response links jog east;
 - marks every net and cell that is not on a moved pin's net, or on a net of a cell there,
   don't-touch, so that the repairs leave the rest of the signed-off base alone;
-- repairs design rules with a fifth in hand, then setup and hold, on Steiner estimates with the
-  M6 value that the top's global route stage fits to the extraction. On global-route estimates
+- repairs design rules with a fifth in hand, then setup with 30 ps in hand and hold, on Steiner
+  estimates with the M6 value that the top's global route stage fits to the extraction. The
+  writeback bits that run west in the channel may take M4, whose fitted value put the worst
+  writeback path 16 ps behind its M6 estimate, hence the margin. On global-route estimates
   every repeater made the router reroute its dirty nets through the crowded north strip, which
   took minutes a repeater. The longest writeback paths, register to pin, are reported on the
   same estimates against their 590 ps budget (``eco_writeback.rpt``);

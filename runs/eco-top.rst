@@ -151,6 +151,9 @@ Global route with the route views
 ``make eco-groute eco-congestion eco-budget ECO_BASE= ECO_THREADS=2`` at commit ``819cbe1``, on
 the base top of the rebuild from an empty folder (commit ``aa7052c``, its ``final.odb`` linked
 into the build folder). The edit stage took about a minute, the global route 6 min 43 s. The
+run was repeated with ``make eco-groute eco-congestion`` at commit ``ff18c65``, whose edit stage
+repairs setup with 30 ps in hand (below). Its 14 extra changes are Vt swaps, which keep every
+footprint, so the global route's report is the same line for line (6 min 20 s). The
 router routes the 3,770 nets without wires and counts the wires of the others as blockages::
 
     [INFO GRT-0096] Final congestion report:
@@ -171,18 +174,18 @@ links and some writeback bits) and 36 in the channel between the bank rows; 932 
 cross the middle of the ingress on M7.
 
 ====================================== ======================= =======================
-figure                                 trial (``2ff6aa2``)     route views (``819cbe1``)
+figure                                 trial (``2ff6aa2``)     route views (``ff18c65``)
 ====================================== ======================= =======================
 global routing layers                  M2 to M8, M8 at 0       M2 to M7
 writeback port buffers                 north strip             channel under the ingress
-instances added, resized, moved        1,220, 560, 638         1,152, 560, 615
+instances added, resized, moved        1,220, 560, 638         1,152, 561, 615
 nets routed again                      3,227                   3,159
 congestion markers                     4,476                   0
 over the ingress, vertical             2,899                   0
 over the ingress, horizontal           982                     0
 north strip (y 170 to 190 um)          584                     0
-global route time                      50 min, one thread      6 min 43 s, two threads
-setup at SS, Steiner estimates         +56.1 ps                +14.0 ps
+global route time                      50 min, one thread      6 min 20 s, two threads
+setup at SS, Steiner estimates         +56.1 ps                +30.5 ps
 hold at FF, Steiner estimates          -53.2 ps                -53.2 ps
 ====================================== ======================= =======================
 
@@ -204,21 +207,30 @@ Writeback paths
 ---------------
 
 The longest writeback paths, on Steiner estimates with the M6 value fitted to the extraction,
-at SS, after the repairs (``eco_writeback.rpt``), against the 590 ps output budget:
+at SS, after the repairs (``eco_writeback.rpt``), against the 590 ps output budget. At
+``819cbe1`` the edit stage repaired setup with 10 ps in hand and left ``wb_data[86]`` at
++14.0 ps: the SDFHx1 register 164.6 ps, the base's INVx4 116.3 ps, two BUFx16f repeaters 97.5
+and 74.8 ps, the BUFx2 port buffer 83.5 ps and 11.4 ps of wire up to the pin at x = 18.9 um.
+Timed by hand on that database with each layer's fitted value for every signal wire, the worst
+writeback path read +11.8 ps with M6's, -4.6 ps with M4's and +101.9 ps with M7's. The bits
+that run west in the channel may take M4 there, so the edit stage now keeps 30 ps in hand, which
+took 14 Vt swaps:
 
 ======================== =========== ==========================================================
 path                     slack (ps)  cells
 ======================== =========== ==========================================================
-``wb_data[86]``          +14.0       SDFHx1 164.6, INVx4 116.3, BUFx16f 97.5, BUFx16f 74.8,
-                                     BUFx2 port buffer 83.5, wire to the pin 11.4 ps
-``wb_data[101]``         +14.5
-``wb_data[446]``         +16.4
+``wb_data[167]``         +30.5       SDFHx1 155.6, INVx4 107.9, BUFx16f 96.3, BUFx16f 74.6,
+                                     BUFx2 port buffer 83.4, wire to the pin 11.3 ps
+``wb_data[209]``         +33.7
+``wb_data[160]``         +34.8
 ======================== =========== ==========================================================
 
-``wb_data[86]``'s register is clocked at 541.3 ps and the reference register at 552.5 ps, so
-the path has 1,176 + 552.5 - 35 - 590 - 541.3 = 562.2 ps and takes 548.2 ps, from the register
-in the band east of the ingress to the pin at x = 18.9 um. The register's QN drives the base's
-inverter at 258 ps of slew, and both are held don't-touch.
+``wb_data[167]``'s register is clocked at 543.8 ps and the reference register at 552.5 ps, so
+the path has 1,176 + 552.5 - 35 - 590 - 543.8 = 559.7 ps and takes 529.2 ps, from the register
+in the band east of the ingress to the pin at x = 34.4 um. By hand on the same database the
+worst writeback path reads +26.9 ps with M6's fitted value for every wire, +8.1 ps with M4's and
++113.1 ps with M7's. The register's QN drives the base's inverter at about 230 ps of slew, and
+both are held don't-touch.
 
 Port budgets in the sign-off
 ----------------------------

@@ -50,7 +50,7 @@ clean-build                  7a44e15   top      final      +55.6      0      +8.
 clean-build (output bufs)    aa7052c   top      final      +55.6      0      +8.3 FF    0     0     n/a
 ingress-hold (trial)         a82f116+  ingress  final      +1.1       0      +1.0 FF    0     4     n/a, not kept
 eco-top (trial)              2ff6aa2   top      groute     +56.1 est  0      n/a        4,476 n/a   n/a, stopped
-eco-top (route views)        819cbe1   top      groute     +14.0 est  0      n/a        0     n/a   n/a
+eco-top (route views)        ff18c65   top      groute     +30.5 est  0      n/a        0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
