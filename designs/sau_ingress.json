@@ -41,7 +41,8 @@
       "+test=skewed +seed=1",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=counters +seed=1"
+      "+test=counters +seed=1",
+      "+test=stall +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

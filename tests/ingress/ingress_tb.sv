@@ -114,6 +114,8 @@ module ingress_tb;
   int          bank_fill [4];
   int          credit_owed [4];
   int          tag_walk [4];
+  int          bank_hold [4];   // cycles left without a drain
+  int          stall_bank;
 
   // top side
   int          done_delay;
@@ -132,6 +134,7 @@ module ingress_tb;
       bank_fill[b]   = 0;
       credit_owed[b] = 0;
       tag_walk[b]    = 12 + b;
+      bank_hold[b]   = 0;
       region[b]      = 4'd0;
     end
     expected_rsp.delete();
@@ -201,6 +204,12 @@ module ingress_tb;
       "skewed": begin
         for (int j = 0; j < 4; j++) begin
           beat[64*j +: 64] = update_lane(2'($urandom_range(0, 2)), 2'd0);
+        end
+      end
+      "stall": begin
+        for (int j = 0; j < 4; j++) begin
+          beat[64*j +: 64] = update_lane(2'($urandom_range(0, 2)),
+                                         $urandom_range(0, 3) != 0 ? 2'(stall_bank) : 2'($urandom));
         end
       end
       default: begin
@@ -334,6 +343,8 @@ module ingress_tb;
         if (tag_walk[b] == 0) begin
           credit_owed[b] = 4;
         end
+      end else if (bank_hold[b] > 0) begin
+        bank_hold[b]--;
       end else if (bank_fill[b] > 0 && $urandom_range(0, 99) < drain_percent) begin
         bank_fill[b]--;
         credit_owed[b]++;
@@ -342,6 +353,16 @@ module ingress_tb;
         credit_owed[b]--;
         upd_credit[b] <= 1'b1;
       end
+    end
+  end
+
+  // BANK STALLS
+  // Most lanes go to the held bank, so its queue fills while no credit returns and the
+  // beats behind find it full in every lane position.
+  always @(posedge clk) begin
+    if (rst_n && test == "stall" && cycle % 64 == 0) begin
+      stall_bank = $urandom_range(0, 3);
+      bank_hold[stall_bank] = $urandom_range(30, 50);
     end
   end
 
@@ -487,6 +508,22 @@ module ingress_tb;
     while (expected_rsp.size() != 0 || flushes.size() != 0) @(posedge clk);
   endtask
 
+  // Random traffic with bank events until count more beats are in, then a quiet spell.
+  task automatic traffic(input int count);
+    beats = beats_sent + count;
+    source_on = 1;
+    wait (beats_sent >= beats);
+    source_on = 0;
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic read_counters(input logic [7:0] tag);
+    send_packets({config_lane(4'd4, tag, 18'd3, 32'd0), config_lane(4'd4, tag, 18'd2, 32'd0),
+                  config_lane(4'd4, tag, 18'd1, 32'd0), config_lane(4'd4, tag, 18'd0, 32'd0)});
+    send_packets({config_lane(4'd4, tag, 18'd7, 32'd0), config_lane(4'd4, tag, 18'd6, 32'd0),
+                  config_lane(4'd4, tag, 18'd5, 32'd0), config_lane(4'd4, tag, 18'd4, 32'd0)});
+  endtask
+
   initial begin
     longint start_cycle;
     longint start_updates;
@@ -504,6 +541,10 @@ module ingress_tb;
       valid_percent = 100;
       ready_percent = 100;
       drain_percent = 100;
+    end
+    if (test == "stall") begin
+      beats = 1500;
+      valid_percent = 100;
     end
     errors = 0;
     cycle = 0;
@@ -551,22 +592,48 @@ module ingress_tb;
         wait_idle(8000);
       end
       "counters": begin
-        source_on = 1;
-        beats = 300;
-        wait (beats_sent >= beats);
-        source_on = 0;
-        repeat (20) @(posedge clk);
+        traffic(300);
         for (int i = 0; i < 8; i += 2) begin
           send_packets({config_lane(4'd4, 8'(i + 1), 18'(i + 1), 32'd0),
                         config_lane(4'd4, 8'(i), 18'(i), 32'd0),
                         update_lane(2'd1, 2'(i / 2)),
                         config_lane(4'd4, 8'(i), 18'd0, 32'd0)});
         end
+
+        // clear by index
+        // Each clear sits between two updates, so accepted is never zero when another
+        // index is cleared, and every counter is read after every clear.
+        for (int i = 0; i < 8; i++) begin
+          send_packets({config_lane(4'd4, 8'h10, 18'(i), 32'd0), update_lane(2'd1, 2'(i)),
+                        config_lane(4'd5, 8'h10, 18'(i), 32'd0), update_lane(2'd2, 2'(i))});
+          read_counters(8'(8'h10 + i));
+        end
+
+        // clear all
+        traffic(100);
         send_packets({config_lane(4'd4, 8'h77, 18'd7, 32'd0), config_lane(4'd4, 8'h70, 18'd0, 32'd0),
                       config_lane(4'd5, 8'h00, 18'h8, 32'd0), config_lane(4'd3, 8'h55, 18'd0, 32'd0)});
         send_packets({config_lane(4'd4, 8'h66, 18'd6, 32'd0), config_lane(4'd4, 8'h61, 18'd1, 32'd0),
                       update_lane(2'd2, 2'd3), config_lane(4'd4, 8'h60, 18'd0, 32'd0)});
+
+        // reset of idle counters
+        // No event or lane is counted during this reset, so only the reset itself can clear them.
+        traffic(100);
         wait_idle(4000);
+        if (model_accepted == 0) fail("accepted is zero before the reset");
+        for (int i = 1; i < 8; i++) begin
+          if (model_events[i] == 0) fail($sformatf("counter %0d is zero before the reset", i));
+        end
+        read_counters(8'h20);
+        apply_reset(8);
+        read_counters(8'h30);
+        wait_idle(4000);
+      end
+      "stall": begin
+        source_on = 1;
+        wait (beats_sent >= beats);
+        source_on = 0;
+        wait_idle(20000);
       end
       default: begin
         source_on = 1;

@@ -13,7 +13,8 @@ verilator --binary --timing --assert -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-
 
 status=0
 for run in "test=random seed=1" "test=random seed=2" "test=random seed=3" "test=balanced seed=1" \
-           "test=skewed seed=1" "test=reset seed=1" "test=reset seed=2" "test=counters seed=1"; do
+           "test=skewed seed=1" "test=reset seed=1" "test=reset seed=2" "test=counters seed=1" \
+           "test=stall seed=1"; do
   name=$(echo "$run" | tr ' =' '_-')
   args=$(for a in $run; do printf '+%s ' "$a"; done)
   "$build/obj/ingress_tb" $args > "$build/$name.log" 2>&1 || true
