@@ -219,7 +219,7 @@ The RTL carries immediate assertions, active out of reset.
 Unit bench
 ----------
 
-``tests/ingress/run.sh`` builds the unit bench with Verilator and runs eight short tests. The
+``tests/ingress/run.sh`` builds the unit bench with Verilator and runs nine short tests. The
 bench models the banks (a four-entry buffer that drains at random and returns one credit for
 each entry), the top's FLUSH and FENCE completion and a response sink with random ready. It
 checks every update against a reference model that takes the lanes in order when a beat is
@@ -234,5 +234,10 @@ random            random mix of updates, REGION_WRITE, NOP, COUNTER_READ, COUNTE
 balanced          one update per bank in every beat, all links free; measures updates per cycle
 skewed            every update to bank 0; measures updates per cycle
 reset             random traffic with six resets in mid-traffic, of 8 to 13 cycles
-counters          random bank events and traffic, then every counter read and cleared
+counters          random bank events and traffic, then every counter read; each index cleared
+                  alone, between two updates, with all eight read after it; all cleared; and an
+                  8-cycle reset of idle counters, with all eight read before and after it
+stall             updates only, about three lanes in four to one bank, drawn again every 64
+                  cycles and returning no credit for 30 to 50 of them, so that its queue fills
+                  and later beats find it full in every lane position
 ================ =================================================================================

@@ -116,26 +116,84 @@ rules of each partition. They are listed in each partition's document.
 Mutants
 -------
 
-The sign-off command draws mutants from the RTL at each level. The table lists those that
-survived the bench and what answers each now. A new check was confirmed by building the bench
-against a scratch copy of the RTL with the mutation made by hand and seeing the run fail.
+The sign-off command draws mutants from the RTL at each level and runs each against that level's
+sign-off bench: the unit bench for the bank and for the ingress, and the top-level bench for the
+top. The tables list the mutants that survived a draw and what answers each now. A new test was
+first seen to fail on a scratch copy of the RTL with the mutation made by hand, and then caught
+the mutant in the level's own mutants run.
 
-======================== ========================================= ==========================
-module                    mutation                                  answer
-======================== ========================================= ==========================
-``sau_ingress_counters``  index compare of COUNTER_CLEAR stuck at   caught by ``test=flush``
-                          0 or at 1, at any of the eight indices    (clears by index)
-``sau_fp32_add``          one bit of the leading-zero count         caught by ``test=fp``
-                          inverted (``count_input[17]``)            (random pairs)
-``sau_bank``              walk start ignores stage 10               no effect at the ports
-``sau_bank_victim``       reset value of the pseudo-LRU state all   no effect at the ports
-                          ones
-``sau_top``               output-empty term of the fence unit       no effect at the ports
+Ingress
+~~~~~~~
+
+``signoff run signoff/sau_ingress.toml -j 2 --only lock,design,bench,mutants`` on commit
+``053e773`` catches all 50 drawn mutants (30 over all modules, 20 in control logic). Before that
+commit the same draw left four survivors:
+
+======================== =========================================== ==========================
+module                    mutation                                    answer
+======================== =========================================== ==========================
+``sau_ingress_select``    room of a lane 0 update to bank 0 always    caught by ``test=stall``:
+                          set (bit 1 of ``rank[j] & queue_free[b]``   lane 0 is written over the
+                          stuck at 1)                                 oldest entry of the full
+                                                                      queue
+``sau_ingress_counters``  index compare of COUNTER_CLEAR stuck at     caught by ``test=counters``
+                          0 (counter 4) or at 1 (counter 7)           (each index cleared alone)
+``sau_ingress_counters``  reset term of counter 1's load enable       caught by ``test=counters``
+                          inverted, so that the count outlasts a      (reset of idle counters)
+                          reset in which no event is counted
+======================== =========================================== ==========================
+
+The room mutant needs a full queue whose bank returns no credit in that cycle. With credits
+flowing, the slot that lane 0 overwrites is the head, popped at the same edge, so the random,
+balanced and skewed runs cannot show it.
+
+Bank
+~~~~
+
+``signoff run signoff/sau_bank.toml -j 2 --only lock,design,bench,mutants`` on commit
+``053e773`` passes both bars with seven survivors:
+
+======================== =========================================== ==========================
+module                    mutation                                    answer
+======================== =========================================== ==========================
+``sau_fp32_add``          one bit of the leading-zero count           survives the bank bench,
+                          inverted (``count_input[17]``)              which has no FP32 case
+                                                                      with a known result;
+                                                                      caught by the top-level
+                                                                      bench's ``test=fp``
+``sau_fp32_add``          NaN test of the running sum inverted        survives the bank bench,
+                          (``a_nan``)                                 which sends no NaN or
+                                                                      infinity
+``sau_fp32_add``          tie term of the rounding after a carry      survives the bank bench,
+                          stuck at 1 (``round_up``)                   which sends no exact tie
+``sau_bank``              walk start ignores stage 7                  survives the bank bench,
+                                                                      with an effect at the
+                                                                      ports (below)
+``sau_bank``              walk start ignores stage 10                 no effect at the ports
+``sau_bank_victim``       reset value of the pseudo-LRU state all     no effect at the ports
+                          ones (stuck at 1, and inverted)
+======================== =========================================== ==========================
+
+The stage 7 mutant loses an update. On a scratch copy, a flush requested in the cycle after a hit
+to a dirty word of set 0 starts the walk with that hit in stage 7. The walk reads the row before
+the sum is written and sends the word without the hit (3 where 4 is due). The bank bench has no
+flush that close behind a hit to the first set that the walk visits.
+
+Top
+~~~
+
+The top's draw on the top-level bench, not run again for this table, leaves two survivors:
+
+======================== =========================================== ==========================
+module                    mutation                                    answer
+======================== =========================================== ==========================
+``sau_top``               output-empty term of the fence unit         no effect at the ports
                           stuck at empty
-``sau_bank``              reset of the event strobes lost           no effect at the ports
-======================== ========================================= ==========================
+``sau_bank``              reset of the event strobes lost             no effect at the ports
+======================== =========================================== ==========================
 
-The four without a test cannot be seen at the ports, for these reasons:
+Mutants without an effect at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Walk start. A walk reads its first data row four edges after it leaves its idle state (tag
   read, scan, stage 6, read), while an update in stage 10 writes its sum two edges after that
@@ -167,7 +225,7 @@ Unit benches
 Short benches under ``tests/`` cover the FP32 adder against generated vectors, the INT32 adder
 by proof, the bank, the ingress and the top's own logic. The bank's bench (``sau_bank_tb``,
 runs ``random``, ``stream``, ``directed`` and ``reset``) and the ingress's bench (``ingress_tb``,
-three random seeds, ``balanced``, ``skewed``, two reset seeds and ``counters``) are the sign-off
+three random seeds, ``balanced``, ``skewed``, two reset seeds, ``counters`` and ``stall``) are the sign-off
 benches of those two levels, so their mutants, netlist runs and gate-level runs use them. They
 build in seconds, where the top-level bench, which drives every level's RTL, takes about ten
 minutes to build. The top-level bench stays the sign-off bench of ``sau_top`` and the source of

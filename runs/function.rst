@@ -73,3 +73,38 @@ ingress no longer leave the FP32 leading-zero and counter-select survivors::
     ingress  PASS  mutants  2 of 2 items passed, 1279 s   (no survivor)
     top      PASS  mutants  2 of 2 items passed, 1425 s
              survivor 27 (all): fence output-empty term; survivor 104 (control): event strobe reset
+
+Mutants of the unit benches
+---------------------------
+
+Since the bank and the ingress are judged on their own unit benches, their mutants run against
+those benches. We ran ``signoff run signoff/<level>.toml -j 2 --only lock,design,bench,mutants``
+on each partition, first on main as merged (commit ``57e737f``) and then on commit ``053e773``,
+which adds the ingress cases. The draw is the same in both runs::
+
+    ingress, 57e737f  PASS  mutants  2 of 2 items passed, 108 s
+        survivor 12 (all): rtl/sau_ingress_select.sv:59: bit 1 of 'rank[j] & queue_free[b]' stuck at 1
+        survivor 95 (control): rtl/sau_ingress_counters.sv:78: 'clear_argument[2:0] == 3'(i)' stuck at 0
+        survivor 97 (control): rtl/sau_ingress_counters.sv:78: 'clear_argument[2:0] == 3'(i)' stuck at 1
+        survivor 106 (control): rtl/sau_ingress_counters.sv:88: '!rst_n_q' inverted in '!rst_n_q || clear_one[i]'
+    ingress, 053e773  PASS  mutants  2 of 2 items passed, 80 s   (no survivor)
+    bank, 053e773     PASS  mutants  2 of 2 items passed, 140 s
+        survivors 13, 14, 18, 27 (all) and 93, 98, 107 (control)
+
+The room mutant (12) hits only lane 0 of bank 0, and shows only when that queue is full and its
+bank returns no credit in the cycle. With credits flowing, the slot that lane 0 overwrites is the
+head, which leaves at the same edge. The new ``test=stall`` run holds each bank's credits in turn
+while most lanes go to it. The clear-select mutants (95, 97) hit counters 4 and 7, which the
+ingress bench read only after clearing all eight, and mutant 106 keeps counter 1 through a reset
+in which nothing is counted. ``test=counters`` now clears each index alone between two updates,
+reads all eight after each clear, and reads all eight before and after a reset of idle counters.
+
+========= ======================= ==================
+level     survivors before        survivors after
+========= ======================= ==================
+ingress   4 (1 all, 3 control)    0
+bank      7 (4 all, 3 control)    7, unchanged
+========= ======================= ==================
+
+The ingress bench now has nine runs, which take under half a second together once built. The bank's bench was
+not changed here. The top's mutants were not run again.
