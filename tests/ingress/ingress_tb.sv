@@ -604,6 +604,7 @@ module ingress_tb;
         // Each clear sits between two updates, so accepted is never zero when another
         // index is cleared, and every counter is read after every clear.
         for (int i = 0; i < 8; i++) begin
+          if (i > 0 && model_events[i] == 0) fail($sformatf("counter %0d is zero before its clear", i));
           send_packets({config_lane(4'd4, 8'h10, 18'(i), 32'd0), update_lane(2'd1, 2'(i)),
                         config_lane(4'd5, 8'h10, 18'(i), 32'd0), update_lane(2'd2, 2'(i))});
           read_counters(8'(8'h10 + i));
@@ -634,6 +635,8 @@ module ingress_tb;
         wait (beats_sent >= beats);
         source_on = 0;
         wait_idle(20000);
+        $display("stall cycles %0d", model_events[7]);
+        if (model_events[7] < 1000) fail("the input stalled too little for full queues");
       end
       default: begin
         source_on = 1;
