@@ -126,7 +126,7 @@ Ingress
 ~~~~~~~
 
 ``signoff run signoff/sau_ingress.toml -j 2 --only lock,design,bench,mutants`` on commit
-``053e773`` catches all 50 drawn mutants (30 over all modules, 20 in control logic). Before that
+``f594f3f`` catches all 50 drawn mutants (30 over all modules, 20 in control logic). Before that
 commit the same draw left four survivors:
 
 ======================== =========================================== ==========================

@@ -88,6 +88,7 @@ which adds the ingress cases. The draw is the same in both runs::
         survivor 97 (control): rtl/sau_ingress_counters.sv:78: 'clear_argument[2:0] == 3'(i)' stuck at 1
         survivor 106 (control): rtl/sau_ingress_counters.sv:88: '!rst_n_q' inverted in '!rst_n_q || clear_one[i]'
     ingress, 053e773  PASS  mutants  2 of 2 items passed, 80 s   (no survivor)
+    ingress, f594f3f  PASS  mutants  2 of 2 items passed, 89 s   (no survivor)
     bank, 053e773     PASS  mutants  2 of 2 items passed, 140 s
         survivors 13, 14, 18, 27 (all) and 93, 98, 107 (control)
 
@@ -105,6 +106,13 @@ level     survivors before        survivors after
 ingress   4 (1 all, 3 control)    0
 bank      7 (4 all, 3 control)    7, unchanged
 ========= ======================= ==================
+
+Commit ``f594f3f`` adds two checks on the bench's own stimulus and nothing else: ``test=counters``
+fails when a counter is zero before its clear or before the reset, and ``test=stall`` when the
+input stalls for fewer than 1,000 cycles. Each was seen to fail once, on a copy of the bench with
+``evt_miss`` held at 0 and with the stall run's input at 10% of cycles. The same commit passes
+``--only gatesim`` (18 of 18: the nine runs on the synthesized and on the final netlist of the
+last full build of the ingress, named with ``-D flow``).
 
 The ingress bench now has nine runs, which take under half a second together once built. The bank's bench was
 not changed here. The top's mutants were not run again.
