@@ -157,10 +157,10 @@ Bank
 module                    mutation                                    answer
 ======================== =========================================== ==========================
 ``sau_fp32_add``          one bit of the leading-zero count           survives the bank bench,
-                          inverted (``count_input[17]``)              which has no FP32 case
-                                                                      with a known result;
-                                                                      caught by the top-level
-                                                                      bench's ``test=fp``
+                          inverted (``count_input[17]``)              whose FP32 operands are
+                                                                      small integers; caught by
+                                                                      the top-level bench's
+                                                                      ``test=fp``
 ``sau_fp32_add``          NaN test of the running sum inverted        survives the bank bench,
                           (``a_nan``)                                 which sends no NaN or
                                                                       infinity
@@ -224,10 +224,10 @@ Unit benches
 
 Short benches under ``tests/`` cover the FP32 adder against generated vectors, the INT32 adder
 by proof, the bank, the ingress and the top's own logic. The bank's bench (``sau_bank_tb``,
-runs ``random``, ``stream``, ``directed`` and ``reset``) and the ingress's bench (``ingress_tb``,
-three random seeds, ``balanced``, ``skewed``, two reset seeds, ``counters`` and ``stall``) are the sign-off
-benches of those two levels, so their mutants, netlist runs and gate-level runs use them. They
-build in seconds, where the top-level bench, which drives every level's RTL, takes about ten
+runs ``random``, ``stream``, ``directed`` and ``reset``) and the ingress's bench
+(``ingress_tb``, three random seeds, ``balanced``, ``skewed``, two reset seeds, ``counters`` and
+``stall``) are the sign-off benches of those two levels, so their mutants, netlist runs and
+gate-level runs use them. They build in seconds, where the top-level bench, which drives every level's RTL, takes about ten
 minutes to build. The top-level bench stays the sign-off bench of ``sau_top`` and the source of
 the coverage figure.
 
