@@ -222,12 +222,12 @@ Mutants without an effect at the ports
 Unit benches
 ------------
 
-Short benches under ``tests/`` cover the FP32 adder against generated vectors, the INT32 adder
-by proof, the bank, the ingress and the top's own logic. The bank's bench (``sau_bank_tb``,
-runs ``random``, ``stream``, ``directed`` and ``reset``) and the ingress's bench
-(``ingress_tb``, three random seeds, ``balanced``, ``skewed``, two reset seeds, ``counters`` and
-``stall``) are the sign-off benches of those two levels, so their mutants, netlist runs and
-gate-level runs use them. They build in seconds, where the top-level bench, which drives every level's RTL, takes about ten
+Short benches under ``tests/`` cover the FP32 adder against generated vectors, the INT32 adder by
+proof, the bank, the ingress and the top's own logic. The bank's bench (``sau_bank_tb``, runs
+``random``, ``stream``, ``directed`` and ``reset``) and the ingress's bench (``ingress_tb``, three
+random seeds, ``balanced``, ``skewed``, two reset seeds, ``counters`` and ``stall``) are the
+sign-off benches of those two levels, so their mutants, netlist runs and gate-level runs use them.
+They build in seconds, where the top-level bench, which drives every level's RTL, takes about ten
 minutes to build. The top-level bench stays the sign-off bench of ``sau_top`` and the source of
 the coverage figure.
 
