@@ -47,7 +47,10 @@ Open:
 - The ECO revision. Its script, SDC, sign-off configuration and `make` targets are in place, and
   `make signoff` now builds and judges it, but no ECO database has been finished: its global
   route stays congested over the ingress and in the north strip (runs/eco-top.rst).
-- Four mutant survivors that no test at the ports can show (doc/verification.rst).
+- Mutant survivors (doc/verification.rst). The ingress's unit bench catches all 50 of its draw.
+  The bank's unit bench leaves seven: three that no test at the ports can show, and four with an
+  effect at the ports that it has no case for (three in the FP32 adder, one in the flush walk's
+  start). The top's bench leaves two that no test at the ports can show.
 
 The figures below are from the `make signoff` run of runs/clean-build.rst (commits `a82f116` for
 the ingress, `aa7052c` for the top) unless a row names another run. `.ci/run` from a fresh clone
