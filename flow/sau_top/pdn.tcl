@@ -35,8 +35,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # PARTITION GRIDS
 # Over a bank the top's M6 straps cross the bank's M5 pins. Over the ingress the M7 straps cross
 # its M6 pins.
+# A bank takes its whole current through its thin M5 pins, so its M6 straps stand at the bank's
+# own M5 pitch (5.4 um), twice the core grid's density. The routed top leaves M6 over the banks
+# nearly empty.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_macro -grid_over_boundary
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
