@@ -142,9 +142,9 @@ level    straps                                                        supply pi
 bank     M5 of 0.12 um at 5.4 um and at 1.08 um over the tag macros,   M5
          and a macro grid to the macros' M4
 ingress  M5 and M6 at 5.4 um                                           M6
-top      M5 in channels and band, M6 and M7 at 10.8 um, M8 and M9 of   M9
-         1.6 um at 25 um from pdngen, at 6.25 um after the repair
-         stage
+top      M5 in channels and band, M6 at 5.4 um over the banks and      M9
+         10.8 um elsewhere, M7 at 10.8 um, M8 and M9 of 1.6 um at
+         25 um from pdngen, at 6.25 um after the repair stage
 ======== ============================================================= ===========
 
 Over a bank the top's M6 straps cross the bank's M5 pins, and over the ingress its M7 straps
@@ -661,6 +661,14 @@ vias between M7 and M8 stand inside the M7 straps, so the routing does not chang
 stage still builds the 25 um pitch: moving the finer pitch into it means rebuilding the top from
 that stage, which we have not run.
 
+The sign-off's IR step draws a bank's current from its M5 pins along the row through their
+centre, so the bank's 0.12 um M5 pins between the top's M6 straps and that row are part of the
+top's network. On the routed top with 10.8 um M6 straps these pins lost more of the drop than
+any layer of the top, about 45% (the run record *The top's supply grid over the banks*). Over the
+banks the M6 straps therefore stand at 5.4 um, the bank's own M5 pitch, which halves those
+pieces. The global route uses only a few M6 tracks over the banks, since every eviction bus
+leaves its bank through the north edge and the lower banks' buses cross the upper banks on M7.
+
 Routing and GDS
 ~~~~~~~~~~~~~~~
 
@@ -702,7 +710,10 @@ Open items
 ----------
 
 - The top's static IR drop (4.87% on VDD, 4.50% on VSS against 2.4%), with the macros' power
-  counted as the sign-off counts it (``runs/ir-top.rst``).
+  counted as the sign-off counts it (``runs/ir-top.rst``). With the macro clocks gated (a bank
+  estimated at 36.8 mW) and the M6 straps at 5.4 um over the banks, the IR step rerun by hand
+  reads 1.93% and 1.70%. No top with the new grid has been routed or signed off yet (run
+  record *The top's supply grid over the banks*).
 - The repair stages of the bank and the top, and the ECO script, carry their own copies of the
   router's DRT-1231 retry. The ECO keeps the base's scripts as they are, so its copy stays.
 - The ingress misses hold by up to 4.4 ps at TT and 3.8 ps at FF on skid inputs and

@@ -50,6 +50,8 @@ clean-build                  7a44e15   top      final      +55.6      0      +8.
 clean-build (output bufs)    aa7052c   top      final      +55.6      0      +8.3 FF    0     0     n/a
 ingress-hold (trial)         a82f116+  ingress  final      +1.1       0      +1.0 FF    0     4     n/a, not kept
 eco-top (trial)              2ff6aa2   top      groute     +56.1 est  0      n/a        4,476 n/a   n/a, stopped
+ir-top-grid (old grid)       1912f16   top      groute     +32.9      0      +10.1 FF   0     n/a   n/a
+ir-top-grid (M6 at 5.4 um)   f68f88d   top      groute     +35.4      0      +10.0 FF   0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -60,10 +62,12 @@ after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
-``clean-build.rst``, ``eco-top.rst``. The ``ingress-hold`` trial ran a changed repair stage on
+``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``. The ``ingress-hold`` trial ran a changed repair stage on
 the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
 sign-off's routing and DRC checks found (``ingress-eco.rst``). The ``eco-top`` row's overflow
 column counts the global router's congestion markers, and its setup is on Steiner estimates.
+The ``ir-top-grid`` rows rebuild the top from its grid stage on the partition views of
+``clean-build`` at four threads; the old grid gives that build's global route exactly.
 The
 ``route-top`` rows from ``b4aa977`` on rest on the views of the bank of ``8850a86`` (after its
 ECO from the repair stage on) and the ingress of ``6ec9123``, except the ``mesh`` row, which
