@@ -97,8 +97,8 @@ The change
 Since the top cannot change the bank's pins, it can only shorten them by landing more often. We
 rebuilt the grid of the routed top in a copy of its final database with ``pdngen -ripup`` and the
 grid sections of ``flow/sau_top/pdn.tcl`` and of the repair stage's upper mesh, unchanged or in
-a variant, and ran the IR step on each. Rebuilt unchanged, the grid has the same shapes and reads
-the same 2.35% and 2.16%.
+a variant, and ran the IR step on each. Rebuilt unchanged, the grid has the same straps and vias
+over the banks and the same mesh, and reads the same 2.35% and 2.16%.
 
 =============================================== ========= ========= ============================
 grid over the banks (36.9 mW a bank)            VDD       VSS       M6 tracks free over a bank
@@ -185,8 +185,8 @@ The solver's figure depends on how far the nearest M6 straps lie from each bank'
 With the straps 1 um further north (offset 2.0 um instead of 1.0 um) it read 1.79% and 1.56%.
 That says more about the model than about the grid, so we kept the grid's own offset. With this
 offset and pitch the top strap over each bank is an unpaired VSS strap 0.11 um below the bank's
-north-edge pins, on M6 above their M5. Pin access in the global-route stage found every pin, but
-the detailed route has not run on it.
+north-edge pins, on M6 above their M5. The global-route stage's pin access step reported no
+failure, but no detailed route has run on it.
 
 Before and after
 ----------------
