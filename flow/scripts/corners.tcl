@@ -1,12 +1,18 @@
-# SLOW AND FAST CORNERS
-# From the clock tree on, setup is timed at SS and hold at SS and FF in one session. The macros
-# have a typical view only, which the SDC derates, so the same view goes into both corners. A
-# hardened partition brings its own view of each corner.
+# TIMING CORNERS
+# From the clock tree on, setup is timed at SS and hold at SS and FF in one session. A level that
+# also misses hold at the typical corner in sign-off names it in flow_corners, so that every
+# repair sees it. The macros have a typical view only, which the SDC derates, so the same view
+# goes into every corner. A hardened partition brings its own view of each corner.
+proc flow_corners {} {
+  expr {[info exists ::flow_corners] ? $::flow_corners : {slow fast}}
+}
+
 proc flow_read_corners {} {
   global platform macro_libs
   source $platform/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach corner {slow fast} library {SS FF} {
+  define_corners {*}[flow_corners]
+  foreach corner [flow_corners] {
+    set library [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT RVT SLVT} {
       foreach group {AO_${vt}_${library}_nldm_211120.lib.gz INVBUF_${vt}_${library}_nldm_220122.lib.gz
                      OA_${vt}_${library}_nldm_211120.lib.gz SEQ_${vt}_${library}_nldm_220123.lib
@@ -27,6 +33,13 @@ proc flow_open_corners {} {
   source $platform/setRC.tcl
 }
 
+# The extraction serves every corner, since the kit has one set of rules.
+proc flow_read_spef {spef} {
+  foreach corner [flow_corners] {
+    read_spef -corner $corner $spef
+  }
+}
+
 # The port delays count from the register nearest the mean clock arrival, which the SDC picks
 # when it is read. It is read once the stage has the parasitics that it times with, because a
 # register picked on wires of zero length lay 8 ps from the mean on the routed ingress.
@@ -35,17 +48,17 @@ proc flow_read_constraints {} {
   read_sdc $::env(FLOW_SDC)
 }
 
-# Worst and total slack of setup and hold at both corners, one line a corner.
+# Worst and total slack of setup and hold at each corner, one line a corner.
 proc flow_report_corners {file} {
   set out [open $file w]
-  foreach corner {slow fast} {
+  foreach corner [flow_corners] {
     set scene [sta::find_scene $corner]
     set figures {}
     foreach check {max min} {
       lappend figures [sta::format_time [sta::worst_slack_scene $scene $check] 1] \
         [sta::format_time [sta::total_negative_slack_scene_cmd $scene $check] 1]
     }
-    puts $out [format "%-5s setup WNS %8s TNS %10s  hold WNS %8s TNS %10s" $corner {*}$figures]
+    puts $out [format "%-7s setup WNS %8s TNS %10s  hold WNS %8s TNS %10s" $corner {*}$figures]
   }
   close $out
 }

@@ -58,18 +58,16 @@ flow_open_corners
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$top_routing_layer $routing_adjustment
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+flow_read_spef $spef
 flow_read_constraints
 flow_report_corners [flow_report corners_before]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_report drv_before]
 
 if {$hold_pass} {
   # VT SWAPS FOR HOLD
-  # A path with less than hold_target (ps) of hold slows down: a cell on it takes the next slower Vt
-  # (SLVT, LVT, RVT), which keeps its footprint and its wires. A swap stays only where the cell's
-  # output keeps swap_setup_margin (ps) of setup and the endpoint's hold grows.
+  # A path with less than hold_target (ps) of hold at any corner slows down: a cell on it takes
+  # the next slower Vt (SLVT, LVT, RVT), which keeps its footprint and its wires. A swap stays only
+  # where the cell's output keeps swap_setup_margin (ps) of setup and the endpoint's hold grows.
   set hold_target 2.0
   set swap_setup_margin 3.0
   proc slower_vt {master} {
@@ -84,7 +82,7 @@ if {$hold_pass} {
     global hold_target swap_setup_margin
     set swaps 0
     for {set round 1} {$round <= 8} {incr round} {
-      set ends [lmap path [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 200 \
+      set ends [lmap path [find_timing_paths -path_delay min -scenes [flow_corners] -group_path_count 200 \
         -slack_max $hold_target] {list [get_property $path endpoint] [get_property $path slack] \
         [lmap point [get_property $path points] {get_property $point pin}]}]
       set swapped 0
@@ -118,7 +116,7 @@ if {$hold_pass} {
 
   swap_for_hold
   flow_report_corners [flow_report corners_swapped]
-  report_checks -path_delay min -scenes {slow fast} -group_path_count 30 -format end -digits 1 \
+  report_checks -path_delay min -scenes [flow_corners] -group_path_count 30 -format end -digits 1 \
     > [flow_report hold_swapped]
   flow_save
   exit
@@ -383,7 +381,7 @@ proc buffer_late_loads {} {
     # A timing query in between invalidates the paths, so their endpoints and pins are taken
     # first. Where a late load has no room, the buffer goes in front of the last gate input on
     # its path that has, such as a port's branch into a flop that the reset also reaches.
-    set ends [lmap path [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 5000 \
+    set ends [lmap path [find_timing_paths -path_delay min -scenes [flow_corners] -group_path_count 5000 \
       -slack_max $hold_near] {list [get_property $path endpoint] [get_property $path slack] \
       [lmap point [get_property $path points] {get_property $point pin}]}]
     set loads {}

@@ -36,9 +36,7 @@ exec klayout -zz -rd design_name=$level -rd in_def=$dir/final.def -rd in_files=[
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $dir/final.spef
-}
+flow_read_spef $dir/final.spef
 flow_read_constraints
 
 # REPORTS
@@ -47,7 +45,7 @@ report_clock_skew > [flow_report skew]
 report_clock_latency > [flow_report latency]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > [flow_report setup]
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay min -scenes [flow_corners] -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > [flow_report hold]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_report drv]
 report_design_area > [flow_report area]
