@@ -5,8 +5,9 @@ source flow/scripts/corners.tcl
 # A block routed again as a whole was repaired on global-route estimates, and its extracted route
 # reads up to 6 ps worse in hold. The routed database then goes through a second session of this
 # script, which only changes the Vt of cells on the paths that still miss hold, so that no wire
-# moves.
-set hold_pass [info exists ::env(FLOW_ECO_HOLD_PASS)]
+# moves. A level that repairs hold before the detailed route with a margin for it sets
+# eco_swaps_only, and its repair stage is this pass alone.
+set hold_pass [expr {[info exists ::env(FLOW_ECO_HOLD_PASS)] || [info exists eco_swaps_only]}]
 
 # DETAILED ROUTE SESSION
 # The repaired database is routed in a session of its own, so that a route that stops can be run
@@ -181,104 +182,17 @@ if {[info exists eco_route_all]} {
 }
 
 # RESET FAN-OUT
-# The earlier repairs built the reset's fan-out with buffers that drive nothing but other buffers,
-# most of them beside the pin, where each adds a stage in front of the long wires to both ends of
-# the south edge. Where a level sets eco_reset_fanout, every such buffer behind the port buffer is
-# taken out and its loads join its driver's net, until none is left.
+# Where a level sets eco_reset_fanout, the reset's buffers that feed only buffers go, and with
+# eco_reset_flat_branches every buffer below the first row as well (flow_flatten_reset).
 set removed_spans {}
-proc reset_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [regexp {^BUFx} [[$inst getMaster] getName]]} {
-      lappend found $inst {*}[reset_buffers [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
 if {[info exists eco_reset_fanout]} {
-  set port_buffer [[lindex [[[$block findBTerm $reset_port] getNet] getITerms] 0] getInst]
-  set removed_buffers 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [reset_buffers [[$port_buffer findITerm Y] getNet]] {
-      set output [[$inst findITerm Y] getNet]
-      set loads {}
-      set only_buffers 1
-      foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lappend loads $iterm
-        if {![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
-          set only_buffers 0
-        }
-      }
-      if {!$only_buffers || [llength [$output getBTerms]]} continue
-
-      set input [[$inst findITerm A] getNet]
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-      }
-      set box [$inst getBBox]
-      dict lappend removed_spans [$box yMin] [list [$box xMin] [$box xMax]]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr removed_buffers
-      set found 1
-      break
-    }
-  }
-  puts "reset: $removed_buffers buffers that fed only buffers removed"
-
-  # Where a level also sets eco_reset_flat_branches, every buffer below the port buffer's own
-  # loads goes as well, so that each branch reaches its gates through one buffer. On the ingress
-  # the east branch had a second row of buffers, 23 ps each at SS, within 15 um of its first.
-  if {[info exists eco_reset_flat_branches]} {
-    set trunk [[$port_buffer findITerm Y] getNet]
-    set removed_buffers 0
-    set found 1
-    while {$found} {
-      set found 0
-      foreach inst [reset_buffers $trunk] {
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        if {$input eq $trunk || [llength [$output getBTerms]]} continue
-
-        foreach iterm [$output getITerms] {
-          if {![$iterm isOutputSignal]} {
-            $iterm disconnect
-            $iterm connect $input
-          }
-        }
-        set box [$inst getBBox]
-        dict lappend removed_spans [$box yMin] [list [$box xMin] [$box xMax]]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed_buffers
-        set found 1
-        break
-      }
-    }
-    puts "reset: $removed_buffers buffers below the branches removed"
-  }
+  set removed_spans [flow_flatten_reset $reset_port [info exists eco_reset_flat_branches]]
 }
 
 # TIE CELLS
-# Where a level sets eco_split_ties, each tie cell with several loads gives way to one beside each
-# load. Routed again as a whole, the ingress's TIELO net to the port buffers of its constant
-# outputs ran 115 um along the die and put 355 ps of slew on 19 of them, against 320.
+# Where a level sets eco_split_ties, each tie cell is split into one beside each load.
 if {[info exists eco_split_ties]} {
-  set tie_ports {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^TIE(LO|HI)} [[$inst getMaster] getName] -> kind]} {
-      dict set tie_ports [[$inst getMaster] getName] [expr {$kind eq "LO" ? "L" : "H"}]
-    }
-  }
-  dict for {cell port} $tie_ports {
-    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-    repair_tie_fanout -separation 0.5 $library/$cell/$port
-  }
+  flow_split_ties
 }
 
 # Output ports that still miss setup are driven by port registers on late leaves, since those
@@ -327,8 +241,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # free, since a buffer there is timed against that flop's own setup.
 set reset_nets {}
 if {[info exists eco_hold_skips_reset]} {
-  set port_net [[$block findBTerm $reset_port] getNet]
-  set reset_nets [list $port_net {*}[lmap inst [reset_buffers $port_net] {[$inst findITerm Y] getNet}]]
+  set reset_nets [flow_reset_tree_nets $reset_port]
   foreach net $reset_nets {
     $net setDoNotTouch 1
   }
@@ -339,83 +252,15 @@ foreach net $reset_nets {
   $net setDoNotTouch 0
 }
 
-# The repair leaves hold misses at SS and FF behind the input port buffers, on inputs that still
-# have setup to spare at SS, such as the skid's. Each net that drives such misses gets a BUFx2 in
-# front of those loads, when every one of them has hold_setup_room (ps) of setup slack at SS for
-# it. The buffer is put in by hand, since insert_buffer stops on a net with one load.
-set hold_cell BUFx2_ASAP7_75t_SL
+# The loads that the repair leaves short of hold get a BUFx2 in front of them where they have
+# eco_hold_setup_room (ps) of setup at SS (flow_buffer_late_loads), in eco_hold_passes passes, with
+# the loads of the same net within eco_hold_near (ps).
 set hold_setup_room [expr {[info exists eco_hold_setup_room] ? $eco_hold_setup_room : 24}]
-set hold_count 0
-proc insert_hold_buffer {iterms} {
-  global block hold_cell hold_count
-  set net [[lindex $iterms 0] getNet]
-  set name eco_hold_[incr hold_count]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_cell] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found px py
-    incr x $px
-    incr y $py
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-}
-
-# New nets have no parasitics until the route, so a load that one buffer mends still looks short
-# in a later pass. Where a level sets eco_hold_passes, the passes stop there. A load split off
-# a net leaves the others on it faster, so where a level sets eco_hold_near (ps), the loads of
-# such a net with less hold slack than that go behind the buffer too.
 set hold_passes [expr {[info exists eco_hold_passes] ? $eco_hold_passes : 3}]
 set hold_near [expr {[info exists eco_hold_near] ? $eco_hold_near : 0}]
 proc buffer_late_loads {} {
-  global block hold_setup_room hold_passes hold_near
-  for {set pass 1} {$pass <= $hold_passes} {incr pass} {
-    # A timing query in between invalidates the paths, so their endpoints and pins are taken
-    # first. Where a late load has no room, the buffer goes in front of the last gate input on
-    # its path that has, such as a port's branch into a flop that the reset also reaches.
-    set ends [lmap path [find_timing_paths -path_delay min -scenes [flow_corners] -group_path_count 5000 \
-      -slack_max $hold_near] {list [get_property $path endpoint] [get_property $path slack] \
-      [lmap point [get_property $path points] {get_property $point pin}]}]
-    set loads {}
-    set late {}
-    foreach end $ends {
-      lassign $end pin slack pins
-      if {[$pin is_top_level_port]} continue
-      if {[get_property $pin slack_max] < $hold_setup_room} {
-        if {$slack >= 0} continue
-        set pin ""
-        foreach point [lreverse [lrange $pins 1 end-1]] {
-          if {[$point is_top_level_port] || [get_property $point direction] ne "input"} continue
-          if {[get_property $point slack_max] >= $hold_setup_room} {
-            set pin $point
-            break
-          }
-        }
-        if {$pin eq ""} continue
-      }
-      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-      if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
-      set net_name [[$iterm getNet] getName]
-      dict lappend loads $net_name $iterm
-      if {$slack < 0} {
-        dict set late $net_name 1
-      }
-    }
-    set short [dict filter $loads script {net_name iterms} {dict exists $late $net_name}]
-    if {![dict size $short]} break
-    dict for {net_name iterms} $short {
-      insert_hold_buffer [lsort -unique $iterms]
-    }
-    puts "hold pass $pass: [dict size $short] nets buffered in front of their late loads"
-  }
+  global hold_setup_room hold_passes hold_near
+  flow_buffer_late_loads eco_hold 0 $hold_setup_room $hold_passes $hold_near
 }
 buffer_late_loads
 

@@ -5,6 +5,41 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$top_routing_layer $routing_adjustment
 
+# RESET FAN-OUT AND TIE CELLS
+# Where a level sets groute_reset_fanout, the reset's buffers that feed only buffers go before the
+# route, and with groute_reset_flat_branches every buffer below the first row as well
+# (flow_flatten_reset). Where it sets groute_split_ties, each tie cell is split into one beside
+# each load. The new tie cells are legalized before the route.
+if {[info exists groute_reset_fanout]} {
+  flow_flatten_reset $reset_port [info exists groute_reset_flat_branches]
+}
+if {[info exists groute_split_ties]} {
+  flow_split_ties
+  detailed_placement
+}
+
+# OUTPUT REGISTERS
+# Output ports that miss setup are driven by port registers on the reset's late leaves. Where a
+# level names groute_output_flop_vt, such a register takes that Vt, which keeps its footprint.
+# They are found on placement estimates with 5 ps in hand, and the estimate is taken again after
+# the swaps: a master swapped under an older estimate stopped the next repair with EST-0104.
+if {[info exists groute_output_flop_vt]} {
+  estimate_parasitics -placement
+  flow_read_constraints
+  foreach path [find_timing_paths -path_delay max -scenes slow -to [all_outputs] -group_path_count 100 \
+      -slack_max 5] {
+    set start [get_property $path startpoint]
+    if {[$start is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$start instance]]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_$groute_output_flop_vt faster]} {
+      replace_cell [$inst getName] $faster
+      puts "output register [$inst getName]: $master to $faster"
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file [flow_report congestion] -verbose
 estimate_parasitics -global_routing
@@ -23,12 +58,47 @@ global_route -end_incremental -congestion_report_file [flow_report congestion_de
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# A level may keep setup slack through hold repair (hold_setup_margin, ps) for routing to use.
-repair_timing -hold -hold_margin $hold_margin \
+
+# HOLD
+# Hold is repaired at every corner of the level with groute_hold_margin (ps) in hand where a level
+# sets it, and with the tree stage's margin otherwise. The margin covers what the detailed route
+# does to hold against these estimates, so that the hold buffers are routed with every other net
+# and the routed layout needs none. A level may keep setup slack through hold repair
+# (hold_setup_margin, ps) for routing to use. Where it sets groute_hold_skips_reset, the reset's
+# buffer tree is kept from the hold repair, which put a buffer there on the ingress that slowed
+# every flop behind it.
+set hold_target [expr {[info exists groute_hold_margin] ? $groute_hold_margin : $hold_margin}]
+set reset_nets [expr {[info exists groute_hold_skips_reset] ? [flow_reset_tree_nets $reset_port] : {}}]
+foreach net $reset_nets {
+  $net setDoNotTouch 1
+}
+repair_timing -hold -hold_margin $hold_target \
   -setup_margin [expr {[info exists hold_setup_margin] ? $hold_setup_margin : 0}]
+foreach net $reset_nets {
+  $net setDoNotTouch 0
+}
 global_route -start_incremental
+
+# Where a level sets groute_hold_room (ps), the loads that the repair leaves short of the margin get
+# a BUFx2 in front of them when they have that much setup slack at SS (flow_buffer_late_loads),
+# with the loads of the same net within groute_hold_near (ps).
+set hold_buffers {}
+if {[info exists groute_hold_room]} {
+  set hold_buffers [flow_buffer_late_loads groute_hold $hold_target $groute_hold_room 1 $groute_hold_near]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [flow_report congestion_timing]
+
+# The hold buffers take setup from their loads, and the first setup repair ran before them, so
+# setup is repaired once more on the estimates with their nets routed, with 5 ps in hand as on
+# the routed layout, and no buffer removed. The changed nets are routed again.
+if {[llength $hold_buffers]} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [flow_report congestion_setup]
+}
 
 # A level may repair design rules once more after timing repair (drv_after_timing), since setup
 # repair moved loads on the bank's long write nets and left a slew miss there.
@@ -38,6 +108,13 @@ if {[info exists drv_after_timing] && $drv_after_timing} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file [flow_report congestion_drv]
+}
+
+# Once their nets are routed, the hold buffers take the slowest Vt that keeps their loads' setup
+# at SS (flow_fit_hold_buffers). This comes last, because a repair command after a swap under
+# these estimates stops with EST-0104, and a Vt swap needs no new route.
+if {[llength $hold_buffers]} {
+  flow_fit_hold_buffers $hold_buffers 0
 }
 check_placement -verbose
 
@@ -52,7 +129,7 @@ flow_report_corners [flow_report corners]
 report_clock_skew > [flow_report skew]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > [flow_report setup]
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay min -scenes [flow_corners] -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > [flow_report hold]
 report_design_area > [flow_report area]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_report drv]
