@@ -488,17 +488,28 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
 
   # RESET FLOPS
   # Each leaf's reset flops move to a leaf buffer of their own, fed from the leaf's own input.
+  # A reset flop that an input named in reset_balanced_inputs also reaches gets a leaf of its own
+  # aimed at the registers' mean instead, since a late leaf costs that input its hold at every
+  # corner, and a delay on the input costs its setup.
+  set balanced {}
+  if {[info exists reset_balanced_inputs]} {
+    foreach pin [get_fanout -from [get_ports $reset_balanced_inputs] -endpoints_only -flat] {
+      dict set balanced [get_full_name [$pin instance]] 1
+    }
+  }
   set reset_flops {}
   foreach pin [get_fanout -from [get_ports $reset_port] -endpoints_only -flat] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set clock [$inst findITerm CLK]
     if {![string match ICG* [[$inst getMaster] getName]] && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
-      dict lappend reset_flops [[$clock getNet] getName] $clock
+      dict lappend reset_flops [list [[$clock getNet] getName] \
+        [dict exists $balanced [get_full_name [$pin instance]]]] $clock
     }
   }
-  set reset_target [expr {[mean_arrival $all_sinks] + $reset_clock_delay}]
+  set mean [mean_arrival $all_sinks]
   set reset_branches {}
-  dict for {net_name clocks} $reset_flops {
+  dict for {key clocks} $reset_flops {
+    lassign $key net_name at_mean
     set old_leaf [[[$block findNet $net_name] getFirstOutput] getInst]
     set sum_x 0
     set sum_y 0
@@ -521,7 +532,8 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
     }
     $leaf setLocation [expr {$sum_x / [llength $clocks]}] [expr {$sum_y / [llength $clocks]}]
     $leaf setPlacementStatus PLACED
-    lappend reset_branches [list [$leaf findITerm A] [lmap clock $clocks {iterm_pin $clock}] $reset_target]
+    lappend reset_branches [list [$leaf findITerm A] [lmap clock $clocks {iterm_pin $clock}] \
+      [expr {$at_mean ? $mean : $mean + $reset_clock_delay}] $at_mean]
   }
   estimate_parasitics -placement
   report_branches $reset_branches reset $all_sinks
@@ -529,14 +541,16 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   # A delay cell moves a leaf by about 30 ps at SS, too coarse for the reset leaves. Each is first
   # hung on the net of its own domain whose arrival brings it nearest the target, the free
   # registers' tree behind its delay cells included, and only a leaf still short of the target by
-  # half a step or more gets delay cells.
+  # half a step or more gets delay cells. A leaf aimed at the mean gets none, since early only
+  # helps its input's hold and its output's setup. A delay cell put rsp_valid's leaf 17 ps late at
+  # SS instead of 11 ps early, and the hold repair then padded rsp_ready with 53 ps of buffers.
   foreach branch $reset_branches {
     lassign $branch root_pin sinks target
     move_branch $root_pin $sinks $target \
       [tree_candidates [domain_root [$root_pin getNet]] {^reset_clkbuf_}] 3 0
   }
   report_branches $reset_branches "reset, hung" $all_sinks
-  set cells [delay_branches $reset_branches]
+  set cells [delay_branches [lsearch -all -inline -index 3 -exact $reset_branches 0]]
   report_branches $reset_branches "reset, after $cells delay cells" $all_sinks
   report_branches $free "free, at the end" $all_sinks
   report_branches $branches "at the end" $all_sinks
@@ -575,7 +589,7 @@ report_clock_skew > [flow_report skew]
 report_clock_latency > [flow_report latency]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > [flow_report setup]
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay min -scenes [flow_corners] -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > [flow_report hold]
 report_design_area > [flow_report area]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_report drv]
