@@ -74,9 +74,15 @@ set_input_delay {*}$outside -max 1000 [get_ports {evt_hit[*] evt_miss[*] evt_cap
 set_input_delay {*}$outside -min $held [get_ports {evt_hit[*] evt_miss[*] evt_capacity[*] evt_conflict[*] evt_flush[*] evt_sector}]
 
 # SCAN
-# The chains' ends are ordinary register paths in function too.
-set_input_delay {*}$outside -max 1000 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+# The chains' ends are ordinary register paths in function too. The scan inputs come from the
+# top's scan_in ports on the south edge, which have 470 ps of the period, and cross the top's
+# channels and band to our south edge through its repeaters. In the routed top they reach our
+# pins at most 866 ps after our registers' mean at SS, so they take 900 ps here rather than the
+# links' 1000 ps.
+set_input_delay {*}$outside -max 1000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 900 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 1000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -43,6 +43,16 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# The scan inputs cross the top from its south edge after the top's own 470 ps, and reach the
+# ingress's pins at most 866 ps after its registers' mean at SS in the routed top, so function
+# mode gives them 900 ps.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.9]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

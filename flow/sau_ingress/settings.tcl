@@ -5,7 +5,7 @@ set die_width 170.0
 set min_core_height 20.0
 set core_margin 0.54
 set utilization_target 52
-set utilization_window {48 60}
+set utilization_window {50 54}
 
 # MACROS
 set macro_lefs {}
@@ -52,32 +52,38 @@ set clock_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUF
   BUFx4_ASAP7_75t_L}
 set reset_port rst_n
 set reset_clock_delay 20
+# rsp_ready reaches rsp_valid through one gate and has no hold budget at the top's pin, so that
+# reset flop keeps to the registers' mean rather than the reset's late leaves.
+set reset_balanced_inputs {rsp_ready}
 
 # TIMING REPAIR
+# Sign-off also misses hold at the typical corner here, so every repair from the tree on sees it.
+set flow_corners {slow typical fast}
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin 20
 set hold_margin 10
 
+# REPAIR AFTER GLOBAL ROUTE
+# Before the route the reset loses the buffers that feed only buffers, and every buffer below the
+# first row of its tree, and each tie cell is split into one beside each load, since a route of
+# the constant outputs' tie net broke the slew limit. Output registers on the reset's late leaves
+# that miss setup turn SLVT. Hold is repaired at every corner with a margin for the detailed
+# route, which moved hold on the skid inputs and the reset's paths by up to 10 ps from these
+# estimates, and the reset's buffer tree is kept from the hold repair. The loads left short get a
+# BUFx2 where they have 20 ps of setup at SS, in one pass, since the new nets have no wires yet.
+set groute_reset_fanout 1
+set groute_reset_flat_branches 1
+set groute_split_ties 1
+set groute_output_flop_vt SL
+set groute_hold_skips_reset 1
+set groute_hold_margin 10
+set groute_hold_room 20
+set groute_hold_near 10
+
 # REPAIR ON THE ROUTED LAYOUT
-# The reset loses the buffers that feed only buffers, and every buffer below the first row of its
-# tree. rsp_valid and in_ready leave registers on the reset's late leaves, which turn SLVT when
-# their outputs miss setup. The reset's buffer tree is kept from the hold repair, which slowed it
-# at SS. Loads that still miss hold take a BUFx2 when they have 20 ps of setup at SS, in one pass,
-# since the new nets have no wires until the second round, with every load of the same net that
-# has less than 10 ps of hold.
-# The incremental route stopped with DRT-1231 in its third pass on a new untouched pin in each
-# round, and two passes left 23 shorts, so every signal net is routed again from a new global
-# route, and the repair runs a second round on that route's estimates. The tie cells are split
-# first, since a new route of the constant outputs' tie net broke the slew limit.
-set eco_reset_fanout 1
-set eco_reset_flat_branches 1
-set eco_output_flop_vt SL
-set eco_hold_skips_reset 1
-set eco_hold_setup_room 20
-set eco_hold_passes 1
-set eco_hold_near 10
-set eco_route_all 1
-set eco_split_ties 1
+# The routed layout is only timed on its extraction, and cells on paths that still miss hold
+# move to a slower Vt, which keeps every wire.
+set eco_swaps_only 1
 
 # ROUTE AND FILL
 set routing_adjustment 0.25
