@@ -487,10 +487,11 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   report_branches $branches advanced $all_sinks
 
   # RESET FLOPS
-  # Each leaf's reset flops move to a leaf buffer of their own, fed from the leaf's own input.
-  # A reset flop that an input named in reset_balanced_inputs also reaches gets a leaf of its own
-  # aimed at the registers' mean instead, since a late leaf costs that input its hold at every
-  # corner, and a delay on the input costs its setup.
+  # Each leaf's reset flops move to a leaf buffer of their own, fed from the leaf's own input. A
+  # reset flop that an input named in reset_balanced_inputs also reaches stays on the builder's
+  # leaf, which is balanced with the registers' mean, since a late leaf costs that input its hold
+  # at every corner and a delay on the input costs its setup. A leaf of its own aimed at the mean
+  # landed 13 ps early or, with a delay cell, 17 ps late at SS.
   set balanced {}
   if {[info exists reset_balanced_inputs]} {
     foreach pin [get_fanout -from [get_ports $reset_balanced_inputs] -endpoints_only -flat] {
@@ -501,15 +502,14 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   foreach pin [get_fanout -from [get_ports $reset_port] -endpoints_only -flat] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set clock [$inst findITerm CLK]
+    if {[dict exists $balanced [get_full_name [$pin instance]]]} continue
     if {![string match ICG* [[$inst getMaster] getName]] && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
-      dict lappend reset_flops [list [[$clock getNet] getName] \
-        [dict exists $balanced [get_full_name [$pin instance]]]] $clock
+      dict lappend reset_flops [[$clock getNet] getName] $clock
     }
   }
-  set mean [mean_arrival $all_sinks]
+  set reset_target [expr {[mean_arrival $all_sinks] + $reset_clock_delay}]
   set reset_branches {}
-  dict for {key clocks} $reset_flops {
-    lassign $key net_name at_mean
+  dict for {net_name clocks} $reset_flops {
     set old_leaf [[[$block findNet $net_name] getFirstOutput] getInst]
     set sum_x 0
     set sum_y 0
@@ -532,8 +532,7 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
     }
     $leaf setLocation [expr {$sum_x / [llength $clocks]}] [expr {$sum_y / [llength $clocks]}]
     $leaf setPlacementStatus PLACED
-    lappend reset_branches [list [$leaf findITerm A] [lmap clock $clocks {iterm_pin $clock}] \
-      [expr {$at_mean ? $mean : $mean + $reset_clock_delay}] $at_mean]
+    lappend reset_branches [list [$leaf findITerm A] [lmap clock $clocks {iterm_pin $clock}] $reset_target]
   }
   estimate_parasitics -placement
   report_branches $reset_branches reset $all_sinks
@@ -541,16 +540,14 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   # A delay cell moves a leaf by about 30 ps at SS, too coarse for the reset leaves. Each is first
   # hung on the net of its own domain whose arrival brings it nearest the target, the free
   # registers' tree behind its delay cells included, and only a leaf still short of the target by
-  # half a step or more gets delay cells. A leaf aimed at the mean gets none, since early only
-  # helps its input's hold and its output's setup. A delay cell put rsp_valid's leaf 17 ps late at
-  # SS instead of 11 ps early, and the hold repair then padded rsp_ready with 53 ps of buffers.
+  # half a step or more gets delay cells.
   foreach branch $reset_branches {
     lassign $branch root_pin sinks target
     move_branch $root_pin $sinks $target \
       [tree_candidates [domain_root [$root_pin getNet]] {^reset_clkbuf_}] 3 0
   }
   report_branches $reset_branches "reset, hung" $all_sinks
-  set cells [delay_branches [lsearch -all -inline -index 3 -exact $reset_branches 0]]
+  set cells [delay_branches $reset_branches]
   report_branches $reset_branches "reset, after $cells delay cells" $all_sinks
   report_branches $free "free, at the end" $all_sinks
   report_branches $branches "at the end" $all_sinks
