@@ -171,6 +171,25 @@ proc flow_split_ties {} {
   }
 }
 
+# OUTPUT REGISTERS
+# Output ports that miss setup are driven by port registers on the reset's late leaves. Returns
+# each register that drives an output within slack (ps) of missing setup at SS, with its twin of
+# the given Vt, which keeps its footprint and its wires.
+proc flow_late_output_registers {vt slack} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -to [all_outputs] -group_path_count 100 \
+      -slack_max $slack] {
+    set start [get_property $path startpoint]
+    if {[$start is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$start instance]]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_$vt faster]} {
+      dict set found [$inst getName] $faster
+    }
+  }
+  return $found
+}
+
 # HOLD BUFFERS
 # repair_timing -hold leaves hold misses behind the input port buffers, on inputs that still have
 # setup to spare at SS, such as the skid's, and on the ingress it stops on endpoints that it

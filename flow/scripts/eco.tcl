@@ -65,6 +65,16 @@ flow_report_corners [flow_report corners_before]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_report drv_before]
 
 if {$hold_pass} {
+  # A level that sets eco_swaps_only and names eco_output_flop_vt has its output registers that
+  # miss setup on the extraction swapped here too, since that keeps every wire as well.
+  if {[info exists eco_swaps_only] && [info exists eco_output_flop_vt]} {
+    set block [ord::get_db_block]
+    dict for {name master} [flow_late_output_registers $eco_output_flop_vt 0] {
+      puts "output register $name: [[[$block findInst $name] getMaster] getName] to $master"
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+
   # VT SWAPS FOR HOLD
   # A path with less than hold_target (ps) of hold at any corner slows down: a cell on it takes
   # the next slower Vt (SLVT, LVT, RVT), which keeps its footprint and its wires. A swap stays only
@@ -196,19 +206,12 @@ if {[info exists eco_split_ties]} {
 }
 
 # Output ports that still miss setup are driven by port registers on late leaves, since those
-# also take the reset. Where a level names eco_output_flop_vt, such a register changes to that Vt,
-# which keeps its footprint and its wires.
+# also take the reset. Where a level names eco_output_flop_vt, such a register changes to that Vt
+# (flow_late_output_registers).
 if {[info exists eco_output_flop_vt]} {
-  foreach path [find_timing_paths -path_delay max -scenes slow -to [all_outputs] -group_path_count 100 \
-      -slack_max 0] {
-    set start [get_property $path startpoint]
-    if {[$start is_top_level_port]} continue
-    set inst [sta::sta_to_db_inst [$start instance]]
-    set master [[$inst getMaster] getName]
-    if {[regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_$eco_output_flop_vt faster]} {
-      $inst swapMaster [[ord::get_db] findMaster $faster]
-      puts "output register [$inst getName]: $master to $faster"
-    }
+  dict for {name master} [flow_late_output_registers $eco_output_flop_vt 0] {
+    puts "output register $name: [[[$block findInst $name] getMaster] getName] to $master"
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
 }
 

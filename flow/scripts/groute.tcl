@@ -19,23 +19,15 @@ if {[info exists groute_split_ties]} {
 }
 
 # OUTPUT REGISTERS
-# Output ports that miss setup are driven by port registers on the reset's late leaves. Where a
-# level names groute_output_flop_vt, such a register takes that Vt, which keeps its footprint.
-# They are found on placement estimates with 5 ps in hand, and the estimate is taken again after
-# the swaps: a master swapped under an older estimate stopped the next repair with EST-0104.
+# Where a level names groute_output_flop_vt, the registers of outputs within 5 ps of missing setup
+# on placement estimates take that Vt (flow_late_output_registers). The estimate is taken again
+# after the swaps: a master swapped under an older estimate stopped the next repair with EST-0104.
 if {[info exists groute_output_flop_vt]} {
   estimate_parasitics -placement
   flow_read_constraints
-  foreach path [find_timing_paths -path_delay max -scenes slow -to [all_outputs] -group_path_count 100 \
-      -slack_max 5] {
-    set start [get_property $path startpoint]
-    if {[$start is_top_level_port]} continue
-    set inst [sta::sta_to_db_inst [$start instance]]
-    set master [[$inst getMaster] getName]
-    if {[regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_$groute_output_flop_vt faster]} {
-      replace_cell [$inst getName] $faster
-      puts "output register [$inst getName]: $master to $faster"
-    }
+  dict for {name master} [flow_late_output_registers $groute_output_flop_vt 5] {
+    puts "output register $name: [[[[ord::get_db_block] findInst $name] getMaster] getName] to $master"
+    replace_cell $name $master
   }
   estimate_parasitics -placement
 }
