@@ -81,9 +81,10 @@ set groute_hold_room 20
 set groute_hold_near 10
 
 # REPAIR ON THE ROUTED LAYOUT
-# The routed layout is only timed on its extraction, and cells on paths that still miss hold
-# move to a slower Vt, which keeps every wire.
+# The routed layout is only timed on its extraction. Output registers that miss setup turn SLVT,
+# and cells on paths that still miss hold move to a slower Vt, which keeps every wire.
 set eco_swaps_only 1
+set eco_output_flop_vt SL
 
 # ROUTE AND FILL
 set routing_adjustment 0.25
