@@ -43,7 +43,10 @@ are synthesized flat. At the top they are black boxes.
 
 Placement is timed at SS (0.63 V, 100 C) only, with the constraints of the functional mode. The
 SDC carries the uncertainty, the 5% derates and the 10% on the register-file macros, whose
-Liberty view is typical only. Hold and the second corner wait for the clock tree. The SDC holds
+Liberty view is typical only. Hold and the second corner wait for the clock tree. A level may
+also name the typical corner (``flow_corners`` in its settings), and every stage from the tree
+on then times and repairs hold there too. The ingress does, since its sign-off missed hold at TT
+on paths that met it at SS and FF. The SDC holds
 ``scan_en`` (and ``test_mode`` at the top) by case analysis, which keeps the resizer off those
 nets. They are freed for port buffering and design-rule repair, so that the scan enable gets its
 buffer tree, and the SDC is read again before timing repair.
@@ -292,6 +295,12 @@ the builder, timed at SS with placement parasitics:
   domain, the free registers' tree behind its delay cells included, that brings it nearest that
   target, and only a leaf still short by half a step gets the RVT delay cells. A delay cell alone
   moved a leaf by 30 to 50 ps and left the leaves up to 49 ps late.
+- A reset flop that an input named in ``reset_balanced_inputs`` also reaches stays on the
+  builder's leaf, which is balanced with the registers' mean. On the ingress that is
+  ``rsp_valid``, which ``rsp_ready`` reaches through one gate with no hold budget. On the reset's
+  late leaf it stood 33 ps after the mean at SS, and its hold from ``rsp_ready`` could not be met
+  without breaking that input's setup. A leaf of its own aimed at the mean landed 13 ps early, or
+  17 ps late with a delay cell (run record *Ingress hold before the detailed route*).
 
 Once the tree and the macro buffers are legalized, the SDC is read again with
 ``::clock_tree_built`` set, so that the port delays count from the registers' mean arrival.
@@ -317,6 +326,30 @@ repair, since setup repair had moved loads on a write net from the sum register 
 macros and left it at 341 ps of slew. The kit's technology LEF has no antenna rules, so
 ``check_antennas`` runs and finds nothing to repair.
 
+A level may ask for more before the detailed route, so that the router routes every cell that
+the repair adds with the rest. The ingress does all of it:
+
+- ``groute_reset_fanout``: before the route, the reset's fan-out loses every buffer that feeds
+  only other buffers, and with ``groute_reset_flat_branches`` every buffer below the first row of
+  its tree, so that each branch reaches its gates through one buffer (``flow_flatten_reset``).
+  The earlier repairs had left four buffers beside the ``rst_n`` pin that fed only buffers and a
+  second row of five on the east branch, each a stage of 17 to 23 ps at SS.
+- ``groute_split_ties``: each tie cell is split into one beside each of its loads, since a new
+  route of the TIELO net to the constant outputs' port buffers ran 115 um along the die and put
+  355 ps of slew on 19 of them.
+- ``groute_output_flop_vt``: registers of outputs within 5 ps of missing setup on placement
+  estimates, which lie on the reset's late leaves, take that Vt in place.
+- ``groute_hold_margin``: hold is repaired at every corner with this margin instead of the tree
+  stage's. ``groute_hold_skips_reset`` keeps the reset's buffer tree from the hold repair.
+- ``groute_hold_room``: loads still short of the margin get a BUFx2 in front of them where they
+  have this much setup at SS (``flow_buffer_late_loads``), and once their nets are routed each
+  buffer takes the slowest Vt that keeps its loads' setup (``flow_fit_hold_buffers``).
+
+A master swapped under global-route estimates leaves its nets without wires until the estimate
+is taken again, which read setup up to 7 ps off, and a repair command after such a swap stops
+with EST-0104. The Vt of the hold buffers is therefore chosen last, in three steps with an
+estimate after each.
+
 The SDC picks the register nearest the mean clock arrival as the reference of every port delay
 when it is read. The global route and final stages therefore read it only once they have the
 parasitics that they time with (``flow_read_constraints``). Read before them, it picked a
@@ -333,25 +366,22 @@ Repair on the routed layout
 The partitions run ``eco.tcl`` between ``droute`` and ``final``. It extracts the routed layout
 with OpenRCX in a session of its own, because extraction rewrites every routed wire in the
 database and drops the router's patches (52,618 patch shapes on 14,556 nets of the ingress), and
-reads that SPEF for both corners. Design rules are then repaired with 5% in hand, setup at SS with
+reads that SPEF for every corner. Design rules are then repaired with 5% in hand, setup at SS with
 5 ps, and hold at SS and FF with 4 ps without giving up setup. Where hold misses at SS or FF
 remain on loads that have at least 24 ps of setup slack at SS (20 on the ingress), which are
 mainly the skid's inputs, a BUFx2 is put in front of those loads. The repair times new nets
 without wires, so its own figures are slightly optimistic until ``final`` extracts again.
 
-The ingress asks for more steps in its settings. Before the repair, the reset's fan-out loses
-every buffer that feeds only other buffers, and then every buffer below the first row of its
-tree, so that each branch reaches its gates through one buffer. The earlier repairs had left four
-buffers beside the ``rst_n`` pin that fed only buffers and a second row of five on the east
-branch, each a stage of 17 to 23 ps at SS. The credit flops of banks 1 and 3 see their clock
-25 ps before the reference register at SS and 35 ps after it at FF, so their reset path must be
-short at SS and yet not short at FF, and on the global-route estimate only a few ps lie between
-the two. The reset's buffer tree is therefore kept from ``repair_timing -hold``, which put a
-buffer into it in an earlier run. The registers of outputs that still miss setup, which are
-``rsp_valid`` and ``in_ready`` on the reset's late leaves, turn SLVT in place. Each tie cell is
-split into one beside each of its loads (``repair_tie_fanout``), since the TIELO net to the
-constant outputs' port buffers, routed anew, ran 115 um along the die and put 355 ps of slew on
-19 of them.
+A level may ask for the steps of the global route stage here too (``eco_reset_fanout``,
+``eco_reset_flat_branches``, ``eco_split_ties``, ``eco_output_flop_vt``, ``eco_hold_skips_reset``),
+with the same procedures. The credit flops of banks 1 and 3 see their clock 25 ps before the
+reference register at SS and 35 ps after it at FF, so their reset path must be short at SS and
+yet not short at FF, and on the global-route estimate only a few ps lie between the two.
+
+The ingress ran all of these steps here until its hold moved to the global route stage. Its
+repair stage now sets ``eco_swaps_only`` and makes Vt swaps alone, so that no cell is added after
+the detailed route: output registers that miss setup on the extraction take their SLVT twins,
+and then the hold pass below runs (run record *Ingress hold before the detailed route*).
 
 Only new and resized cells move. Every other cell is locked while the legalizer runs, and a cell
 that only changed its Vt keeps its place and its wires. The wires and guides of every net whose
@@ -376,7 +406,7 @@ their nets (their guides stay), and routes again from the same database, for at 
 rounds. It fails if the router still stops, or stops with any other error. On the ingress each
 round's third pass met a new pin, and two passes left 23 shorts (``runs/ingress-eco.rst``).
 
-The ingress is therefore routed again as a whole (``eco_route_all``). After the fill comes out,
+A level may therefore be routed again as a whole (``eco_route_all``), as the ingress was. After the fill comes out,
 every signal wire is destroyed, and a global route of the edited layout gives every net new
 guides. The repair is timed on that route's estimates, so that the nets that it changes have
 wires, and runs in two rounds: design rules, setup, hold and the BUFx2 pass first, then, after an
@@ -394,13 +424,12 @@ second round routes only its own changes.
 The whole-block route is repaired on global-route estimates, and its extracted wires read up to
 6 ps worse in hold on the ingress's port paths. So the stage then runs a hold pass in a session
 of its own on the routed database. It extracts again, and for each path with less than 2 ps of
-hold at SS or FF it moves one cell of the data path to the next slower Vt (SLVT to LVT to RVT),
+hold at any of the level's corners it moves one cell of the data path to the next slower Vt (SLVT to LVT to RVT),
 keeping the swap only where the cell's output keeps 3 ps of setup at SS and the endpoint gains
 hold, for up to eight rounds. A Vt swap keeps the footprint and every wire, so no route follows.
 Where the pass fails, the route stands as it was. A version that also put in BUFx2 cells and
 routed their nets again had 705 violations after the router's first pass and was still in its
-second after 40 minutes, so it was dropped. The ``rsp_valid`` register is a reset register on a
-late leaf, whose window between setup and hold is too small for any swap to close it.
+second after 40 minutes, so it was dropped.
 
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the
@@ -408,7 +437,7 @@ platform's layer map and merges the kit cells' layouts. Its technology file is g
 the level's folder, with the LEF paths relative to the DEF, because a DEF streamed with paths
 from elsewhere loses its signal vias. The register-file macros have no layout in the kit, so
 empty ``fake*`` cells are allowed. OpenRCX then writes ``final.spef``, which the stage reads for
-both corners for its reports and which the views use. ``make bank-image`` and
+every corner for its reports and which the views use. ``make bank-image`` and
 ``make ingress-image`` also draw ``layout.png``, the routing layers of the final GDS.
 
 Repair of the routed bank
@@ -706,9 +735,11 @@ Open items
 - The repair stages of the bank and the top, and the ECO script, carry their own copies of the
   router's DRT-1231 retry. The ECO keeps the base's scripts as they are, so its copy stays.
 - The ingress misses hold by up to 4.4 ps at TT and 3.8 ps at FF on skid inputs and
-  ``rsp_valid``, and setup by 1 ps on one scan input in function (``runs/ingress-eco.rst``). A
-  trial with delay cells routed against held wires closed every slack item but broke corner
-  spacing.
+  ``rsp_valid``, and setup by 1 ps on one scan input in function, in its last sign-off. Its hold
+  is now repaired at the global route with a margin, but the rebuild stopped there with hold
+  -21.1 ps at SS on two reset flops whose leaf the tree stage hung 52 ps late, -12.5 ps at TT on
+  ``valid_in`` and -6.7 ps at FF on ``rsp_valid`` (run record *Ingress hold before the detailed
+  route*). It has not been routed.
 - The global router gives M7 no room over the ingress while M7 is the top of its range, so no
   top signal crosses the ingress. The ECO script routes globally up to M8 at no capacity, which
   frees M7 there; the ECO's global route still ends congested over the ingress and in the north

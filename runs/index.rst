@@ -50,6 +50,9 @@ clean-build                  7a44e15   top      final      +55.6      0      +8.
 clean-build (output bufs)    aa7052c   top      final      +55.6      0      +8.3 FF    0     0     n/a
 ingress-hold (trial)         a82f116+  ingress  final      +1.1       0      +1.0 FF    0     4     n/a, not kept
 eco-top (trial)              2ff6aa2   top      groute     +56.1 est  0      n/a        4,476 n/a   n/a, stopped
+ingress-hold (groute)        471f0a7   ingress  place      -3.8       -3.8   n/a        n/a   n/a   3,654, 52.4%
+ingress-hold (groute)        471f0a7   ingress  cts        -12.1      -14.2  -29.4 SS   n/a   n/a   n/a
+ingress-hold (groute)        471f0a7   ingress  groute     -11.6      -12.9  -21.1 SS   0     n/a   n/a, 55%
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -60,8 +63,9 @@ after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
-``clean-build.rst``, ``eco-top.rst``. The ``ingress-hold`` trial ran a changed repair stage on
-the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
+``clean-build.rst``, ``eco-top.rst``, ``ingress-hold.rst``. The ``ingress-hold (groute)`` rows
+time hold at TT as well, and give the worst of the three corners. The ``ingress-hold`` trial ran
+a changed repair stage on the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
 sign-off's routing and DRC checks found (``ingress-eco.rst``). The ``eco-top`` row's overflow
 column counts the global router's congestion markers, and its setup is on Steiner estimates.
 The
