@@ -87,6 +87,10 @@ set_output_delay {*}$outside -max 1000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # RESET
-# rst_n comes from the top's synchronizer, so it is an ordinary input on core_clk here.
-set_input_delay {*}$outside -max 1000 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# rst_n comes from the top's synchronizer, so it is an ordinary input on core_clk here. The
+# synchronizer stands at the top's south edge and its output crosses the channels through the
+# top's repeaters. In the routed top it reaches our pin between 207 ps (FF) and 622 ps (SS) after
+# our registers, so the reset takes 100 ps to 800 ps rather than the links' 0 to 1000 ps. That
+# lets the flops that take rst_n directly stay at the registers' mean.
+set_input_delay {*}$outside -max 800 [get_ports rst_n]
+set_input_delay {*}$outside -min 100 [get_ports rst_n]

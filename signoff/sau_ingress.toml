@@ -53,6 +53,16 @@ input_ns = [0.0, 0.9]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# The reset leaves the top's synchronizer at the south edge and reaches the ingress's pin 207 ps
+# (FF) to 622 ps (SS) after its registers in the routed top, so function mode gives it 100 ps to
+# 800 ps.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.1, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
