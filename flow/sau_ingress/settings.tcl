@@ -40,21 +40,26 @@ set clock_cluster_size 16
 set clock_cluster_diameter 20
 
 # The port registers' branches are adjusted after the builder (cts.tcl). The free registers' tree
-# is delayed by small RVT cells in place of the builder's LVT buffers, late branches are hung
-# earlier, and the flops that take rst_n from the port arrive 20 ps after the registers' mean,
-# since rst_n runs 70 um to the far ones at both ends of the south edge. BUFx2 and BUFx3 lose the
-# most delay from SS to FF of the RVT buffers, and the LVT sizes give the finer steps.
+# is delayed by small RVT cells in place of the builder's LVT buffers, and late branches are hung
+# earlier. BUFx2 and BUFx3 lose the most delay from SS to FF of the RVT buffers, and the LVT sizes
+# give the finer steps.
 set port_branch_balance 1
 set clock_branch_reach 60
 set clock_branch_tolerance 3
 set clock_delay_step 28
 set clock_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
   BUFx4_ASAP7_75t_L}
+# The flops that take rst_n from the port, and the registers that in_valid and rsp_ready reach,
+# get leaves of their own, placed by their slack at every corner. The reset has its own
+# budget from the top, so these leaves aim at the registers' mean. The leaf sizes step the
+# arrival by a few ps, where a delay cell moved it by 30 to 50.
 set reset_port rst_n
-set reset_clock_delay 20
-# rsp_ready reaches rsp_valid through one gate and has no hold budget at the top's pin, so that
-# reset flop keeps to the registers' mean rather than the reset's late leaves.
-set reset_balanced_inputs {rsp_ready}
+set reset_clock_delay 0
+set port_leaf_inputs {in_valid rsp_ready}
+set clock_leaf_steps {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_leaf_tries 4
+set clock_leaf_reach 25
 
 # TIMING REPAIR
 # Sign-off also misses hold at the typical corner here, so every repair from the tree on sees it.

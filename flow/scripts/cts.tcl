@@ -249,8 +249,7 @@ if {[llength $macro_clocks]} {
 # the mean at SS is hung on an earlier net of the ungated tree, the one that brings its registers
 # closest to the mean. Early branches stay, since an early input register meets hold with fewer
 # buffers and an early output register has setup to spare. The flops that take the reset port
-# directly get leaf buffers of their own, delayed by the same RVT cells to reset_clock_delay (ps)
-# after the mean, since the reset reaches the far ones from the middle of the edge.
+# directly, and the free registers of named inputs, get leaf buffers of their own (below).
 proc branch_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -303,10 +302,9 @@ proc tree_candidates {net {skip {^(clock_delay|reset_clkbuf)_}}} {
   return $found
 }
 
-# Hangs a branch on the net within reach that brings its registers' mean closest to the target:
-# a late branch only on an earlier net (tries 2), a reset leaf on any net of its own domain
-# (tries 3). The best guesses are each timed, and the branch stays where it was unless one of
-# them does better.
+# Hangs a branch on the net within reach that brings its registers' mean closest to the target,
+# with earlier_only on an earlier net alone. The best guesses are each timed, and the branch stays
+# where it was unless one of them does better.
 proc move_branch {root_pin sinks target candidates tries earlier_only} {
   global clock_branch_reach dbu
   set here [mean_arrival $sinks]
@@ -417,6 +415,84 @@ proc report_branches {branches step all_sinks} {
   }
 }
 
+# How far a leaf's registers fall short of setup_margin at SS and of hold_margin at every corner,
+# through their data inputs and outputs (ps, zero or less).
+proc leaf_shortfall {sinks} {
+  global setup_margin hold_margin
+  set worst 0.0
+  foreach pin $sinks {
+    set inst [get_full_name [$pin instance]]
+    foreach name {D QN} {
+      set data [get_pins -quiet $inst/$name]
+      if {$data ne ""} {
+        set worst [expr {min($worst, [get_property $data slack_max] - $setup_margin)}]
+      }
+    }
+    set data [get_pins -quiet $inst/D]
+    if {$data eq ""} continue
+    foreach path [find_timing_paths -path_delay min -scenes [flow_corners] -to $data] {
+      set worst [expr {min($worst, [get_property $path slack] - $hold_margin)}]
+    }
+  }
+  return $worst
+}
+
+# Hangs a leaf on one of the clock_leaf_tries nets of its domain nearest the target at SS, at
+# each size of clock_leaf_steps, and keeps the pair with the least shortfall, then the least
+# distance from the targets at SS and FF. A pair that puts the leaf more than clock_leaf_reach
+# (ps) from the registers' mean at either corner is not taken.
+proc hang_leaf {root_pin sinks mean_slow mean_fast} {
+  global clock_branch_reach clock_leaf_steps clock_leaf_tries clock_leaf_reach reset_clock_delay dbu
+  set leaf [$root_pin getInst]
+  set target_slow [expr {$mean_slow + $reset_clock_delay}]
+  set target_fast [expr {$mean_fast + $reset_clock_delay * $mean_fast / $mean_slow}]
+  set insertion [expr {[mean_arrival $sinks] - [clock_arrival [iterm_pin $root_pin]]}]
+  lassign [$leaf getLocation] px py
+  set guesses {}
+  foreach candidate [tree_candidates [domain_root [$root_pin getNet]] {^reset_clkbuf_}] {
+    lassign $candidate net x y arrival
+    set distance [expr {abs($x - double($px) / $dbu) + abs($y - double($py) / $dbu)}]
+    if {$distance > $clock_branch_reach} continue
+    lappend guesses [list [expr {abs($arrival + 0.25 * $distance + $insertion - $target_slow)}] $net]
+  }
+  set nets [list [$root_pin getNet]]
+  foreach guess [lsort -real -index 0 $guesses] {
+    if {[llength $nets] > $clock_leaf_tries} break
+    if {[lindex $guess 1] ni $nets} {
+      lappend nets [lindex $guess 1]
+    }
+  }
+  set best {}
+  foreach net $nets {
+    $root_pin disconnect
+    $root_pin connect $net
+    estimate_parasitics -placement
+    foreach size $clock_leaf_steps {
+      replace_cell [$leaf getName] $size
+      set slow [mean_arrival $sinks]
+      set fast [mean_arrival $sinks 1]
+      if {abs($slow - $mean_slow) > $clock_leaf_reach || abs($fast - $mean_fast) > $clock_leaf_reach} continue
+      set shortfall [leaf_shortfall $sinks]
+      set distance [expr {max(abs($slow - $target_slow), abs($fast - $target_fast))}]
+      if {![llength $best] || $shortfall > [lindex $best 0] + 0.1 ||
+          (abs($shortfall - [lindex $best 0]) <= 0.1 && $distance < [lindex $best 1])} {
+        set best [list $shortfall $distance $net $size]
+      }
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 31 "no net within reach hangs [$leaf getName] within $clock_leaf_reach ps of the mean"
+  }
+  lassign $best shortfall distance net size
+  $root_pin disconnect
+  $root_pin connect $net
+  replace_cell [$leaf getName] $size
+  estimate_parasitics -placement
+  puts [format "port leaf %s: %s on %s, %.1f ps short, %.1f ps from the targets at SS and FF (%s)" \
+    [$leaf getName] $size [$net getName] $shortfall $distance \
+    [join [lmap pin $sinks {get_full_name [$pin instance]}]]]
+}
+
 if {[info exists port_branch_balance] && $port_branch_balance} {
   set clock_delay_count 0
   set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
@@ -486,30 +562,38 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   estimate_parasitics -placement
   report_branches $branches advanced $all_sinks
 
-  # RESET FLOPS
-  # Each leaf's reset flops move to a leaf buffer of their own, fed from the leaf's own input. A
-  # reset flop that an input named in reset_balanced_inputs also reaches stays on the builder's
-  # leaf, which is balanced with the registers' mean, since a late leaf costs that input its hold
-  # at every corner and a delay on the input costs its setup. A leaf of its own aimed at the mean
-  # landed 13 ps early or, with a delay cell, 17 ps late at SS.
-  set balanced {}
-  if {[info exists reset_balanced_inputs]} {
-    foreach pin [get_fanout -from [get_ports $reset_balanced_inputs] -endpoints_only -flat] {
-      dict set balanced [get_full_name [$pin instance]] 1
-    }
-  }
-  set reset_flops {}
+  # PORT LEAVES
+  # The flops that take the reset port directly, and the registers that an input named in
+  # port_leaf_inputs reaches, move to leaf buffers of their own, one for each of the builder's
+  # leaves that holds them, fed from that leaf's own input. The port delays are read
+  # from the registers' mean first, so that each leaf can be judged on the slack of its registers.
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set leaf_flops {}
   foreach pin [get_fanout -from [get_ports $reset_port] -endpoints_only -flat] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    set clock [$inst findITerm CLK]
-    if {[dict exists $balanced [get_full_name [$pin instance]]]} continue
-    if {![string match ICG* [[$inst getMaster] getName]] && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
-      dict lappend reset_flops [[$clock getNet] getName] $clock
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      dict set leaf_flops [$inst getName] $inst
     }
   }
-  set reset_target [expr {[mean_arrival $all_sinks] + $reset_clock_delay}]
-  set reset_branches {}
-  dict for {net_name clocks} $reset_flops {
+  if {[info exists port_leaf_inputs]} {
+    foreach pin [get_fanout -from [get_ports $port_leaf_inputs] -endpoints_only -flat] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        dict set leaf_flops [$inst getName] $inst
+      }
+    }
+  }
+  set by_leaf {}
+  dict for {name inst} $leaf_flops {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      dict lappend by_leaf [[$clock getNet] getName] $clock
+    }
+  }
+  set leaf_target [expr {[mean_arrival $all_sinks] + $reset_clock_delay}]
+  set leaf_branches {}
+  dict for {net_name clocks} $by_leaf {
     set old_leaf [[[$block findNet $net_name] getFirstOutput] getInst]
     set sum_x 0
     set sum_y 0
@@ -518,7 +602,7 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
       incr sum_x $x
       incr sum_y $y
     }
-    set index [llength $reset_branches]
+    set index [llength $leaf_branches]
     set leaf [odb::dbInst_create $block [$old_leaf getMaster] reset_clkbuf_$index]
     set net [odb::dbNet_create $block reset_clknet_$index]
     $net setSigType CLOCK
@@ -532,23 +616,25 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
     }
     $leaf setLocation [expr {$sum_x / [llength $clocks]}] [expr {$sum_y / [llength $clocks]}]
     $leaf setPlacementStatus PLACED
-    lappend reset_branches [list [$leaf findITerm A] [lmap clock $clocks {iterm_pin $clock}] $reset_target]
+    lappend leaf_branches [list [$leaf findITerm A] [lmap clock $clocks {iterm_pin $clock}] $leaf_target]
   }
   estimate_parasitics -placement
-  report_branches $reset_branches reset $all_sinks
+  report_branches $leaf_branches "leaf" $all_sinks
 
-  # A delay cell moves a leaf by about 30 ps at SS, too coarse for the reset leaves. Each is first
-  # hung on the net of its own domain whose arrival brings it nearest the target, the free
-  # registers' tree behind its delay cells included, and only a leaf still short of the target by
-  # half a step or more gets delay cells.
-  foreach branch $reset_branches {
+  # A delay cell moves a leaf by 30 to 50 ps at SS, and a leaf aimed at SS alone came out late at
+  # FF, so each leaf is placed by its slack at every corner instead. It is tried on the nets of
+  # its own domain nearest the target, each with every buffer size in clock_leaf_steps. It takes
+  # the one that leaves its registers the least short of setup_margin at SS and of hold_margin at
+  # every corner, and among those without a shortfall the one nearest the registers' mean (plus
+  # reset_clock_delay) at both SS and FF. No trial may move a leaf more than clock_leaf_reach (ps)
+  # from the mean at either corner, since sign-off holds port registers to 30 ps of it.
+  set mean_slow [mean_arrival $all_sinks]
+  set mean_fast [mean_arrival $all_sinks 1]
+  foreach branch $leaf_branches {
     lassign $branch root_pin sinks target
-    move_branch $root_pin $sinks $target \
-      [tree_candidates [domain_root [$root_pin getNet]] {^reset_clkbuf_}] 3 0
+    hang_leaf $root_pin $sinks $mean_slow $mean_fast
   }
-  report_branches $reset_branches "reset, hung" $all_sinks
-  set cells [delay_branches $reset_branches]
-  report_branches $reset_branches "reset, after $cells delay cells" $all_sinks
+  report_branches $leaf_branches "leaf, hung" $all_sinks
   report_branches $free "free, at the end" $all_sinks
   report_branches $branches "at the end" $all_sinks
   puts [format "port branches: registers' mean %.1f ps at SS, %.1f ps at FF (early)" \
