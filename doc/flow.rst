@@ -289,19 +289,21 @@ the builder, timed at SS with placement parasitics:
   since an early input register needs fewer hold buffers and an early output register has setup
   to spare.
 - The flops that take ``rst_n`` from the port (each link's credit count, credit input and valid,
-  ``in_ready``, ``rsp_valid``, ``ctl_flush_req`` and the partition's reset register) move to leaf
-  buffers of their own, which should arrive 20 ps after the mean. ``rst_n`` enters at the middle
-  of the south edge and reaches the far flops 70 um away in 95 to 120 ps, against the 176 ps port
-  budget less uncertainty, setup time and derate. Each leaf is hung on the net of its own clock
-  domain, the free registers' tree behind its delay cells included, that brings it nearest that
-  target, and only a leaf still short by half a step gets the RVT delay cells. A delay cell alone
-  moved a leaf by 30 to 50 ps and left the leaves up to 49 ps late.
-- A reset flop that an input named in ``reset_balanced_inputs`` also reaches stays on the
-  builder's leaf, which is balanced with the registers' mean. On the ingress that is
-  ``rsp_valid``, which ``rsp_ready`` reaches through one gate with no hold budget. On the reset's
-  late leaf it stood 33 ps after the mean at SS, and its hold from ``rsp_ready`` could not be met
-  without breaking that input's setup. A leaf of its own aimed at the mean landed 13 ps early, or
-  17 ps late with a delay cell (run record *Ingress hold before the detailed route*).
+  ``in_ready``, ``rsp_valid``, ``ctl_flush_req`` and the partition's reset register), and the
+  registers that an input named in ``port_leaf_inputs`` reaches (on the ingress ``in_valid`` and
+  ``rsp_ready``, which have no hold budget), move to leaf buffers of their own, one for each
+  builder's leaf that holds them. The SDC is read with the tree first, so that each leaf is
+  judged on its registers' slack. Each leaf is tried on the five nets of its own domain nearest
+  the target at SS, at each size of ``clock_leaf_steps`` (RVT BUFx2 and BUFx3, LVT BUFx2 to
+  BUFx12), and keeps the pair that leaves its registers least short of the setup margin at SS and
+  the hold margin at every corner, and among those without a shortfall the one nearest the
+  registers' mean at both SS and FF. No pair may put a leaf more than 25 ps from the mean at
+  either corner. The sizes step the arrival by a few ps, where a delay cell moved a leaf by 30 to
+  50 ps, and left one 52 ps late at SS (run record *Ingress hold before the detailed route*).
+- The ingress's ``rst_n`` has a budget of its own, 100 to 800 ps, derived from the top's routed
+  path (``constraints/sau_ingress.func.sdc``), so its leaves aim at the mean
+  (``reset_clock_delay`` 0). With the links' 0 to 1000 ps they had to stand 20 ps late for the
+  reset to reach the far flops, and their hold then missed by up to 21 ps.
 
 Once the tree and the macro buffers are legalized, the SDC is read again with
 ``::clock_tree_built`` set, so that the port delays count from the registers' mean arrival.
