@@ -210,3 +210,92 @@ Open, and next
 - ``u_counters.valid_in`` needs its BUFx2 with 19 ps of room, or its own branch of ``in_valid``.
 - ``rst_n`` comes from the top's synchronizer through the top's wires. A hold budget derived from
   that path, as for ``scan_in``'s setup, would remove most of the reset's hold misses.
+
+Reset budget and leaves placed by slack
+---------------------------------------
+
+The second round took up those three items, rebuilt the ingress from the floorplan and judged it
+at the global route, at four threads in our own build folder.
+
+The reset's budget came first, since it decides where the reset leaves may stand. The top drives
+the ingress's ``rst_n`` from its synchronizer at the south edge through four repeaters and about
+250 um of channel. We timed that path on the routed top of *Building from an empty folder*
+(``final.spef``, function SDC, all three corners) against the ingress's registers as its views give
+them (``clk`` pin plus ``min_clock_tree_path`` or ``max_clock_tree_path``):
+
+======== ============= ============== ====================================================
+corner   pin arrival   ``clk`` pin    after the ingress's registers (ps)
+======== ============= ============== ====================================================
+SS, max  1009.8        187.3 (early)  622 after the earliest (200.9 ps view insertion)
+SS, min  881.8         210.2          389 after the latest (282.3 ps)
+TT, min  664.6         171.2          285 after the latest (208.9 ps)
+FF, min  524.1         149.4          207 after the latest (167.5 ps)
+======== ============= ============== ====================================================
+
+The function SDC now gives ``rst_n`` 100 ps to 800 ps instead of the links' 0 to 1000 ps, which
+leaves the top 107 ps at FF and 178 ps at SS. The sign-off configuration names the same budget,
+and the top still times the sum through the ingress's view (its slack on the reset was 459.6 ps
+at SS and 259.5 ps at FF on that layout). With 200 ps more setup on the reset, its flops no
+longer need late leaves (``reset_clock_delay`` is now 0).
+
+The tree stage no longer hangs these leaves by their arrival at SS with delay cells behind them.
+Each reset leaf, and now also a leaf for the registers that ``in_valid`` and ``rsp_ready`` reach
+(``valid_in``, ``in_ready``, ``rsp_valid`` and both skid ``entry_valid`` flops), is tried on the
+five nets of its domain nearest the target, each with six buffer sizes (RVT BUFx2 and BUFx3, LVT
+BUFx2 to BUFx12). The SDC is read with the tree first, and the pair that leaves the registers
+least short of 20 ps of setup at SS and 10 ps of hold at SS, TT and FF is kept. Among pairs
+without a shortfall, the one nearest the registers' mean at both SS and FF wins, and no pair may
+put a leaf more than 25 ps from the mean at either corner. The step takes about 70 s a leaf, and
+``reset_balanced_inputs`` is gone, since ``rsp_valid`` is now judged on ``rsp_ready``'s hold.
+
+The first rebuild gave these leaves to the ungated tree's registers alone. Its global route met
+hold (+6.4 ps SS, +6.2 ps TT, +4.1 ps FF) but missed setup by 12.8 ps on ``in_valid`` into both
+skid ``entry_valid`` flops. The timing-driven placement had put them and their input buffer at
+x = 119 um, 65 um east of the ``in_valid`` pin, and the builder hung their gated branches 35 ps
+before the mean at SS. The second rebuild gives every register that the named inputs reach a
+leaf, gated ones too, and their leaves moved from about 40 ps early to within 5 ps of the mean.
+
+What the leaves became (``10_cts.log``), off the registers' mean at SS and FF:
+
+====================== ========= ================================= ============== ==============
+leaf                   registers hung on, size                       SS (ps)        FF (ps)
+====================== ========= ================================= ============== ==============
+``reset_clkbuf_0``     7         leaf 13 of the free tree, BUFx12  +2.0           +2.0
+``reset_clkbuf_1``     11        the root's delay net 1, BUFx8     -3.9           +2.2
+``reset_clkbuf_2``     3         the root's delay net 0, BUFx8     -2.3           +0.2
+``reset_clkbuf_3``     1         leaf 10 of the free tree, BUFx4   +25.0          +10.9
+``reset_clkbuf_4``     3         leaf 10 of the free tree, RVT x2  +27.6          +8.0
+``reset_clkbuf_5``, 6  1 each    skid entry trees, BUFx4           +5.1, -0.1     +2.8, -0.5
+====================== ========= ================================= ============== ==============
+
+Leaf 3 holds ``rst_n_q`` and leaf 4 ``rsp_valid``, ``in_ready`` and ``valid_in``. Both stand late
+at SS because their hold needed it, and the RVT leaf behind leaf 10 puts leaf 4 only 8 ps late at
+FF. The previous round had four of these leaves 30 to 52 ps late at SS.
+
+Results, worst and total in ps, on the stage reports (estimates):
+
+==================================== ============== ============== ============== ==============
+stage                                setup SS       hold SS        hold TT        hold FF
+==================================== ============== ============== ============== ==============
+first round, groute (``471f0a7``)    -11.6 / -13    -21.1 / -46    -13.8 / -34    -11.6 / -39
+placed (ideal clocks)                +7.4 / 0       .              .              .
+first rebuild, cts                   -13.3 / -24    +1.0 / 0       -2.6 / -58     -3.1 / -399
+first rebuild, groute                -12.8 / -31    +6.4 / 0       +6.2 / 0       +4.1 / 0
+second rebuild, cts                  -13.3 / -24    -5.4 / -5      -3.9 / -89     -5.0 / -457
+second rebuild, groute               -2.2 / -3      +5.7 / 0       +2.3 / 0       +1.2 / 0
+==================================== ============== ============== ============== ==============
+
+The placement, and so the tree builder's result, is the same in both rebuilds (the same
+netlist as the clean build, WNS +7.35 ps on ideal clocks against -3.8 ps in the first round, since
+the reset's setup no longer pulls on it). The global route ended without overflow (270 mm, M2 at
+63%). The tree stage put in 227 hold buffers before it stopped (RSZ-0064), and the global route
+stage 244 BUFx2 cells (239 of them LVT). The worst clock pin sees 57.8 ps at SS, on a scan
+lock-up latch.
+
+On the estimate every flop that takes ``rst_n`` keeps at least 32 ps of hold at every corner, and
+the reset's paths at least 68 ps of setup. The misses left are setup on ``rsp_valid``'s output (-2.2 ps), whose register is LVT and
+which the repair stage turns SLVT on the extraction, and skid inputs within 0.2 ps of zero. Hold
+keeps 1.2 ps at FF on the skid inputs, short of the 10 ps margin: their setup is at zero, so the
+BUFx2 pass could not give more. By the comparison above the detailed route costs the skid inputs a
+median of 0 to 1.5 ps of hold and gives about 4 ps of setup, so we started the detailed route.
+
