@@ -56,6 +56,9 @@ ir-top-grid (M6 at 5.4 um)   f68f88d   top      groute     +35.4      0      +10
 ingress-hold (groute)        471f0a7   ingress  place      -3.8       -3.8   n/a        n/a   n/a   3,654, 52.4%
 ingress-hold (groute)        471f0a7   ingress  cts        -12.1      -14.2  -29.4 SS   n/a   n/a   n/a
 ingress-hold (groute)        471f0a7   ingress  groute     -11.6      -12.9  -21.1 SS   0     n/a   n/a, 55%
+ingress-hold (reset budget)  1e81b73   ingress  place      +7.4       0      n/a        n/a   n/a   3,650, 52%
+ingress-hold (reset budget)  1e81b73   ingress  cts        -13.3      -24.1  -5.4 SS    n/a   n/a   n/a
+ingress-hold (reset budget)  1e81b73   ingress  groute     -2.2       -2.6   +1.2 FF    0     n/a   3,849, 55%
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -67,7 +70,8 @@ Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-f
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
 ``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst``. The
-``ingress-hold (groute)`` rows time hold at TT as well, and give the worst of the three corners.
+``ingress-hold (groute)`` and ``ingress-hold (reset budget)`` rows time hold at TT as well, and
+give the worst of the three corners.
 The ``ingress-hold`` trial ran a changed repair stage on
 the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
 sign-off's routing and DRC checks found (``ingress-eco.rst``). The ``eco-top`` rows' overflow
