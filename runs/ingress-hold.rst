@@ -218,8 +218,8 @@ The second round took up those three items, rebuilt the ingress from the floorpl
 at the global route, at four threads in our own build folder.
 
 The reset's budget came first, since it decides where the reset leaves may stand. The top drives
-the ingress's ``rst_n`` from its synchronizer at the south edge through four repeaters and about
-250 um of channel. We timed that path on the routed top of *Building from an empty folder*
+the ingress's ``rst_n`` from its synchronizer at the south edge through the test-mode bypass and
+six buffers across the channels. We timed that path on the routed top of *Building from an empty folder*
 (``final.spef``, function SDC, all three corners) against the ingress's registers as its views give
 them (``clk`` pin plus ``min_clock_tree_path`` or ``max_clock_tree_path``):
 
