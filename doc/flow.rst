@@ -795,10 +795,11 @@ Open items
   router's DRT-1231 retry. The ECO keeps the base's scripts as they are, so its copy stays.
 - The ingress misses hold by up to 4.4 ps at TT and 3.8 ps at FF on skid inputs and
   ``rsp_valid``, and setup by 1 ps on one scan input in function, in its last sign-off. Its hold
-  is now repaired at the global route with a margin, but the rebuild stopped there with hold
-  -21.1 ps at SS on two reset flops whose leaf the tree stage hung 52 ps late, -12.5 ps at TT on
-  ``valid_in`` and -6.7 ps at FF on ``rsp_valid`` (run record *Ingress hold before the detailed
-  route*). It has not been routed.
+  is now repaired at the global route with a margin. With the reset's own budget and the leaves
+  placed by slack, the rebuild meets hold there at every corner (+5.7 ps SS, +2.3 ps TT, +1.2 ps
+  FF) and misses setup by 2.2 ps on ``rsp_valid``'s LVT output register, which the repair stage
+  turns SLVT (run record *Ingress hold before the detailed route*). Its detailed route has not
+  finished, and it has not been signed off.
 - The ECO revision has been routed globally without overflow, but its detailed route, final stage
   and sign-off have not run (*ECO revision of the top*).
 - The bank's own ``eco`` stage does not run the shared stage's design-rule and hold repair, and

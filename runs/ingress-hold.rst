@@ -299,3 +299,47 @@ keeps 1.2 ps at FF on the skid inputs, short of the 10 ps margin: their setup is
 BUFx2 pass could not give more. By the comparison above the detailed route costs the skid inputs a
 median of 0 to 1.5 ps of hold and gives about 4 ps of setup, so we started the detailed route.
 
+Detailed route
+~~~~~~~~~~~~~~
+
+``make ingress-final FLOW_THREADS=4`` started the detailed route at 04:35 on the global route of
+commit ``1e81b73`` (log ``build/flow/sau_ingress/logs/12_droute.log`` in our build folder). It
+took 27 minutes a pass, against about 20 in the earlier builds, with up to 10.3 GB:
+
+====== ===========
+pass   violations
+====== ===========
+0      13,624
+1      2,803
+2      2,463
+====== ===========
+
+The third pass started at 06:21, and this record was written during it. The earlier builds needed
+five passes (13,397, 2,758, 2,231, 115, then none). The make run was stopped by its process id,
+so that the repair stage would not start unattended, and the router was left to finish.
+
+Not run
+~~~~~~~
+
+The repair stage, the final stage, the abstracts and the ingress's sign-off did not run on this
+layout, so there is no figure on extracted parasitics yet. The estimate above says that the skid
+inputs should keep hold within about 1.5 ps of their 1.2 ps at FF, and that ``rsp_valid``'s output
+needs its SLVT twin from the repair stage. Neither is measured.
+
+Only ``flow/scripts/cts.tcl`` among the shared scripts changed. Every new step in it runs inside
+the ingress's ``port_branch_balance`` block, and the new procedures are not called elsewhere, so
+the bank, which sets none of these settings, builds as before (its cts stamp changes, so the stage
+reruns). The top has its own tree stage. Neither was rebuilt.
+
+Next
+~~~~
+
+- Let the route end, then run ``make ingress-final ingress-abstract`` and the sign-off, and
+  compare the extraction with the estimates in the tables above.
+- If the skid inputs lose more hold than the Vt pass can give back, the skid's gated branches,
+  which the builder hung 33 to 36 ps before the mean at SS, are the next lever: a later branch
+  gives their setup room that the BUFx2 pass can spend.
+- The top should be rebuilt on the new views, and its flat timing checked against the reset's
+  new budget (the top's slack on ``rst_n`` through the old view was 459.6 ps at SS and 259.5 ps
+  at FF).
+

@@ -40,7 +40,10 @@ Open:
   1.19% (runs/ir-top.rst). We take this as a limit that misstates the specification.
 - The ingress's hold: -4.4 ps at TT and -3.8 ps at FF on skid inputs and `rsp_valid`, and setup
   of 1 ps on one scan input in function. A trial with delay cells closed every slack item but
-  broke corner spacing in its route, and was not kept (runs/ingress-eco.rst).
+  broke corner spacing in its route, and was not kept (runs/ingress-eco.rst). A rebuild with the
+  reset's own budget from the top and its leaves placed by slack meets hold at every corner on
+  global-route estimates (+1.2 ps at FF) and misses setup by 2.2 ps on `rsp_valid`'s output
+  (runs/ingress-hold.rst). It has not been routed to the end or signed off.
 - Flat slew: 564 pins over the limit, all of them the write-mask inputs of one tag macro in each
   bank, held high by a single tie cell over the macro row (794 ps on a constant net). Splitting
   the tie needs a bank rebuild.
