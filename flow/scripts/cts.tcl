@@ -567,8 +567,10 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   # port_leaf_inputs reaches, move to leaf buffers of their own, one for each of the builder's
   # leaves that holds them, fed from that leaf's own input. The port delays are read
   # from the registers' mean first, so that each leaf can be judged on the slack of its registers.
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
+  if {[info exists clock_leaf_steps]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+  }
   set leaf_flops {}
   foreach pin [get_fanout -from [get_ports $reset_port] -endpoints_only -flat] {
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -628,13 +630,26 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   # every corner, and among those without a shortfall the one nearest the registers' mean (plus
   # reset_clock_delay) at both SS and FF. No trial may move a leaf more than clock_leaf_reach (ps)
   # from the mean at either corner, since sign-off holds port registers to 30 ps of it.
-  set mean_slow [mean_arrival $all_sinks]
-  set mean_fast [mean_arrival $all_sinks 1]
-  foreach branch $leaf_branches {
-    lassign $branch root_pin sinks target
-    hang_leaf $root_pin $sinks $mean_slow $mean_fast
+  # A level without clock_leaf_steps keeps the earlier step: each leaf is hung on the net of its
+  # domain nearest the target at SS, and a leaf still short by half a step gets delay cells.
+  if {[info exists clock_leaf_steps]} {
+    set mean_slow [mean_arrival $all_sinks]
+    set mean_fast [mean_arrival $all_sinks 1]
+    foreach branch $leaf_branches {
+      lassign $branch root_pin sinks target
+      hang_leaf $root_pin $sinks $mean_slow $mean_fast
+    }
+    report_branches $leaf_branches "leaf, hung" $all_sinks
+  } else {
+    foreach branch $leaf_branches {
+      lassign $branch root_pin sinks target
+      move_branch $root_pin $sinks $target \
+        [tree_candidates [domain_root [$root_pin getNet]] {^reset_clkbuf_}] 3 0
+    }
+    report_branches $leaf_branches "reset, hung" $all_sinks
+    set cells [delay_branches $leaf_branches]
+    report_branches $leaf_branches "reset, after $cells delay cells" $all_sinks
   }
-  report_branches $leaf_branches "leaf, hung" $all_sinks
   report_branches $free "free, at the end" $all_sinks
   report_branches $branches "at the end" $all_sinks
   puts [format "port branches: registers' mean %.1f ps at SS, %.1f ps at FF (early)" \
