@@ -61,6 +61,7 @@ module sau_bank_tb;
   int          credit_pulses;
   int          gap_percent;
   int          egress_delay_max;
+  bit          egress_hold;
   int          hits;
   int          misses;
   int          capacities;
@@ -122,7 +123,9 @@ module sau_bank_tb;
         credit_pulses <= credit_pulses + 1;
       end
       upd_valid <= 1'b0;
-      if (next_credits > 0 && queue.size() != 0 && ($urandom_range(99) >= gap_percent)) begin
+      if (queue.size() != 0 && queue[0][69]) begin
+        void'(queue.pop_front());
+      end else if (next_credits > 0 && queue.size() != 0 && ($urandom_range(99) >= gap_percent)) begin
         automatic logic [69:0] item = queue.pop_front();
         upd_valid    <= 1'b1;
         upd_addr     <= item[27:0];
@@ -145,7 +148,7 @@ module sau_bank_tb;
       credit_due.delete();
     end else begin
       evict_credit <= 1'b0;
-      if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+      if (!egress_hold && credit_due.size() != 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
         evict_credit <= 1'b1;
       end
@@ -239,6 +242,11 @@ module sau_bank_tb;
       expected_int[key] = expected_int[key] + operand;
     end
     queue.push_back({4'd0, region, op, operand, addr});
+  endtask
+
+  // An idle cycle of the link, for the cases that need exact spacing.
+  task automatic idle();
+    queue.push_back({1'b1, 69'd0});
   endtask
 
   task automatic drain();
@@ -542,6 +550,128 @@ module sau_bank_tb;
     test_random(400);
   endtask
 
+  // GATED MACRO CLOCKS
+  // Each register-file clock runs only in cycles that use its port. These cases put a data
+  // re-read, a tag re-read, or a walker read or clear, at the edge where a missed clock loses an
+  // update. A pattern sends one update a cycle, and a dot is an idle cycle. Line kinds follow
+  // op_of: kind 0 takes IADD, kind 1 FADD, kind 2 FADD on even words and IADD on odd ones.
+  function automatic logic [27:0] line_word(input int set, input int first_tag, input int line,
+                                            input int kind, input int word);
+    return address(4 * (first_tag + line) + (kind ^ (set % 4)), set, word);
+  endfunction
+
+  task automatic send_pattern(input string pattern, input bit tag_kind, input int set, input int first_tag);
+    for (int i = 0; i < pattern.len(); i++) begin
+      automatic logic [27:0] addr;
+      if (pattern[i] == ".") begin
+        idle();
+        continue;
+      end
+      if (!tag_kind) begin
+        // A and B: FADD to line 0; X and Y: IADD to line 1, each pair in two data macros
+        case (pattern[i])
+          "A": addr = line_word(set, first_tag, 0, 1, 3);
+          "B": addr = line_word(set, first_tag, 0, 1, 10);
+          "X": addr = line_word(set, first_tag, 1, 0, 6);
+          "Y": addr = line_word(set, first_tag, 1, 0, 13);
+          default: fail($sformatf("no update for letter %s", pattern[i]));
+        endcase
+      end else begin
+        // O, P, R and Q: FADD to line 0; C: IADD to line 0, a conflict; A: FADD to line 1;
+        // Z: IADD to line 2
+        case (pattern[i])
+          "O": addr = line_word(set, first_tag, 0, 2, 0);
+          "P": addr = line_word(set, first_tag, 0, 2, 6);
+          "R": addr = line_word(set, first_tag, 0, 2, 10);
+          "Q": addr = line_word(set, first_tag, 0, 2, 14);
+          "C": addr = line_word(set, first_tag, 0, 2, 13);
+          "A": addr = line_word(set, first_tag, 1, 1, 2);
+          "Z": addr = line_word(set, first_tag, 2, 0, 7);
+          default: fail($sformatf("no update for letter %s", pattern[i]));
+        endcase
+      end
+      send(addr, (op_of(addr) == 2'd0) ? $urandom_range(9, 1) : int'($urandom), 4'd0);
+    end
+    drain();
+  endtask
+
+  task automatic test_gating();
+    automatic string data_patterns[$] = '{"X.AAX", "X..AAX", "XAAX", "X...AAX", "X.AAXY", "X..AAXY",
+                                          "X.AAXX", "X..AAXX", "XX.AAX", "X.AABX", "X.AAAX", "X.A.AX"};
+    automatic string tag_patterns[$] = '{"O.....AAPZQ", "O.....AAP.Q", "O.....AAPRZQ", "O.....AAZPZQ",
+                                         "O.....PRC", "O.....PR.C", "O.....P.RC", "O.....PC",
+                                         "O.....AAPC", "O.....AAP.C", "O.....PRQ.C"};
+    automatic int lines = 0;
+
+    // FP32 waits with an older IADD to the word that the update behind them re-reads
+    foreach (data_patterns[i]) begin
+      send_pattern(data_patterns[i], 1'b0, 4 + i, 800 + 4 * i);
+    end
+    flush();
+    check_memory("gating, data re-read");
+
+    // tag stage waits behind an FP32 wait and on a conflict while tag words of its set land
+    foreach (tag_patterns[i]) begin
+      send_pattern(tag_patterns[i], 1'b1, 4 + i, 900 + 4 * i);
+    end
+    flush();
+    check_memory("gating, tag re-read");
+
+    // Ways 0 to 2 of set 30 hold lines. With the bank's two evict credits in the egress, an
+    // allocation fills way 3 and the miss behind it waits for a credit, long after that tag
+    // write has landed. Conflicts on a line of set 29 take the credits, one to three of them.
+    clear_model();
+    for (int flood = 1; flood <= 3; flood++) begin
+      for (int way = 0; way < 3; way++) begin
+        send(line_word(30, 1000 + 8 * flood, way, 0, way), way + 1, 4'd0);
+      end
+      drain();
+      egress_hold = 1'b1;
+      for (int i = 0; i <= flood; i++) begin
+        send(line_word(29, 1000 + 8 * flood, 4, 2, i), i + 1, 4'd0);
+      end
+      repeat (40) @(posedge clk);
+      send(line_word(30, 1000 + 8 * flood, 5, 0, 4), 7, 4'd0);
+      send(line_word(30, 1000 + 8 * flood, 6, 0, 5), 8, 4'd0);
+      repeat (60) @(posedge clk);
+      egress_hold = 1'b0;
+      drain();
+      if (capacities != 1) begin
+        fail($sformatf("gating, victim wait: %0d capacity evictions, expected 1", capacities));
+      end
+      flush();
+      check_memory($sformatf("gating, victim wait behind %0d evictions", flood));
+      clear_model();
+    end
+
+    // A flush over every set, where set s holds s % 5 lines with runs of dirty words, then
+    // updates to a dirty and a clean word of every flushed line, each of which must miss.
+    for (int set = 0; set < 32; set++) begin
+      for (int line = 0; line < set % 5; line++) begin
+        automatic int count = 1 + ((4 * set + line) * 7) % 16;
+        lines++;
+        for (int j = 0; j < count; j++) begin
+          send(line_word(set, 1100, line, line % 2, (set + line + j) % 16), j + 1, 4'd0);
+        end
+      end
+    end
+    flush();
+    if (misses != lines || flushes != lines) begin
+      fail($sformatf("gating, flush walk: %0d misses and %0d flush evictions for %0d lines", misses, flushes, lines));
+    end
+    for (int set = 0; set < 32; set++) begin
+      for (int line = 0; line < set % 5; line++) begin
+        send(line_word(set, 1100, line, line % 2, (set + line) % 16), 3, 4'd0);
+        send(line_word(set, 1100, line, line % 2, (set + line + 15) % 16), 5, 4'd0);
+      end
+    end
+    flush();
+    if (misses != 2 * lines || flushes != 2 * lines) begin
+      fail($sformatf("gating, flush walk: %0d misses and %0d flush evictions for twice %0d lines", misses, flushes, lines));
+    end
+    check_memory("gating, flush walk");
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -549,6 +679,7 @@ module sau_bank_tb;
     cycle = 0;
     gap_percent = 0;
     egress_delay_max = 4;
+    egress_hold = 1'b0;
     rst_n = 1'b0;
     upd_valid = 1'b0;
     ctl_flush_req = 1'b0;
@@ -575,6 +706,9 @@ module sau_bank_tb;
       end
       "reset": begin
         test_reset();
+      end
+      "gating": begin
+        test_gating();
       end
       default: begin
         fail({"unknown test ", test});
