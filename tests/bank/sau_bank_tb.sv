@@ -609,6 +609,7 @@ module sau_bank_tb;
     end
     flush();
     check_memory("gating, data re-read");
+    clear_model();
 
     // tag stage waits behind an FP32 wait and on a conflict while tag words of its set land
     foreach (tag_patterns[i]) begin
@@ -616,28 +617,33 @@ module sau_bank_tb;
     end
     flush();
     check_memory("gating, tag re-read");
+    clear_model();
 
     // Ways 0 to 2 of set 30 hold lines. With the bank's two evict credits in the egress, an
     // allocation fills way 3 and the miss behind it waits for a credit, long after that tag
-    // write has landed. Conflicts on a line of set 29 take the credits, one to three of them.
-    clear_model();
+    // write has landed. Capacity misses to the full set 29, spaced so that none of them waits at
+    // the tag stage, take one to three credits.
     for (int flood = 1; flood <= 3; flood++) begin
       for (int way = 0; way < 3; way++) begin
-        send(line_word(30, 1000 + 8 * flood, way, 0, way), way + 1, 4'd0);
+        send(line_word(30, 1000 + 16 * flood, way, 0, way), way + 1, 4'd0);
+      end
+      for (int way = 0; way < 4; way++) begin
+        send(line_word(29, 1000 + 16 * flood, 4 + way, 0, way), way + 1, 4'd0);
       end
       drain();
       egress_hold = 1'b1;
-      for (int i = 0; i <= flood; i++) begin
-        send(line_word(29, 1000 + 8 * flood, 4, 2, i), i + 1, 4'd0);
+      for (int i = 0; i < flood; i++) begin
+        send(line_word(29, 1000 + 16 * flood, 8 + i, 0, i), i + 1, 4'd0);
+        repeat (6) idle();
       end
-      repeat (40) @(posedge clk);
-      send(line_word(30, 1000 + 8 * flood, 5, 0, 4), 7, 4'd0);
-      send(line_word(30, 1000 + 8 * flood, 6, 0, 5), 8, 4'd0);
+      repeat (20 + 7 * flood) @(posedge clk);
+      send(line_word(30, 1000 + 16 * flood, 12, 0, 4), 7, 4'd0);
+      send(line_word(30, 1000 + 16 * flood, 13, 0, 5), 8, 4'd0);
       repeat (60) @(posedge clk);
       egress_hold = 1'b0;
       drain();
-      if (capacities != 1) begin
-        fail($sformatf("gating, victim wait: %0d capacity evictions, expected 1", capacities));
+      if (capacities != flood + 1) begin
+        fail($sformatf("gating, victim wait: %0d capacity evictions, expected %0d", capacities, flood + 1));
       end
       flush();
       check_memory($sformatf("gating, victim wait behind %0d evictions", flood));
