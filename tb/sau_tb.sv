@@ -668,6 +668,221 @@ module sau_tb;
     fence_and_read_counters(399, 1, 0, 0, 1);
   endtask
 
+  // TEST: GATED MACRO CLOCKS
+  // Each register-file clock runs only in cycles that use its port, so these cases put a data
+  // re-read, a tag re-read, or a walker read or clear, at the edge where a missed clock loses
+  // an update. A pattern sends one beat per letter, with the same update in every lane for its
+  // own bank, and a dot is an empty beat. The lines of a pattern share one set.
+  typedef struct {
+    logic [1:0] op;
+    int         line;
+    int         word;
+  } letter_t;
+
+  // Letters of the FP32 wait patterns: A and B are FADD to two words of line 0, X and Y are IADD
+  // to two words of line 1, each pair in two different data macros.
+  function automatic letter_t wait_letter(byte letter);
+    letter_t item;
+    case (letter)
+      "A": item = '{OP_FADD, 0, 3};
+      "B": item = '{OP_FADD, 0, 10};
+      "X": item = '{OP_IADD, 1, 6};
+      "Y": item = '{OP_IADD, 1, 13};
+      default: error($sformatf("no update for letter %s", letter));
+    endcase
+    return item;
+  endfunction
+
+  // Letters of the tag wait patterns: O, P, R and Q are FADD to four words of line 0, C is an
+  // IADD to line 0 and so a conflict, A is FADD to line 1 and Z an IADD to line 2.
+  function automatic letter_t tag_letter(byte letter);
+    letter_t item;
+    case (letter)
+      "O": item = '{OP_FADD, 0, 0};
+      "P": item = '{OP_FADD, 0, 5};
+      "R": item = '{OP_FADD, 0, 9};
+      "Q": item = '{OP_FADD, 0, 14};
+      "C": item = '{OP_IADD, 0, 12};
+      "A": item = '{OP_FADD, 1, 2};
+      "Z": item = '{OP_IADD, 2, 7};
+      default: error($sformatf("no update for letter %s", letter));
+    endcase
+    return item;
+  endfunction
+
+  // Event counts of the patterns sent since the last quiet point.
+  longint pattern_hits;
+  longint pattern_misses;
+  longint pattern_conflicts;
+  longint pattern_lines;
+
+  // Queues the pattern and sets the expected value of every word it writes. A conflict closes
+  // the line's words, so a pattern must not write one word under two ops.
+  task automatic run_pattern(string pattern, bit tag_kind, int set, int first_tag);
+    logic [1:0]  line_op[4][3];
+    bit          line_live[4][3];
+    logic [31:0] partial[logic [29:0]];
+    logic [1:0]  word_op[logic [29:0]];
+
+    foreach (line_live[bank, line]) line_live[bank][line] = 1'b0;
+    end_beat();
+    for (int i = 0; i < pattern.len(); i++) begin
+      letter_t item;
+      if (pattern[i] == ".") begin
+        in_queue.push_back({4{config_lane(CFG_NOP, 8'd0, 18'd0, 32'd0)}});
+        continue;
+      end
+      item = tag_kind ? tag_letter(pattern[i]) : wait_letter(pattern[i]);
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [29:0] address = address_of(bank, set, first_tag + item.line, item.word);
+        logic [31:0] operand = operand_for(item.op);
+        if (!line_live[bank][item.line]) begin
+          pattern_misses++;
+          pattern_lines++;
+        end else if (line_op[bank][item.line] != item.op) begin
+          pattern_misses++;
+          pattern_conflicts++;
+        end else begin
+          pattern_hits++;
+        end
+        line_live[bank][item.line] = 1'b1;
+        line_op[bank][item.line] = item.op;
+        if (word_op.exists(address) && word_op[address] != item.op) begin
+          error($sformatf("pattern %s writes word %08h under two ops", pattern, address));
+        end
+        if (!partial.exists(address)) partial[address] = 32'd0;
+        partial[address] = combine(item.op, partial[address], operand);
+        word_op[address] = item.op;
+        push_lane(update_lane(item.op, address, operand));
+      end
+    end
+    end_beat();
+    foreach (partial[address]) word_expect[address] = partial[address];
+  endtask
+
+  task automatic run_patterns(string patterns[$], bit tag_kind, int first_set, int first_tag);
+    pattern_hits = 0;
+    pattern_misses = 0;
+    pattern_conflicts = 0;
+    pattern_lines = 0;
+    quiet_clear();
+    foreach (patterns[i]) begin
+      run_pattern(patterns[i], tag_kind, first_set + i, first_tag + 4 * i);
+      in_queue.push_back({4{config_lane(CFG_NOP, 8'd0, 18'd0, 32'd0)}});
+      in_queue.push_back({4{config_lane(CFG_NOP, 8'd0, 18'd0, 32'd0)}});
+      drain();
+      step(12);
+    end
+    fence();
+    if (word_expect.size() != 0) error($sformatf("gated: %0d pattern words never written back", word_expect.size()));
+    word_expect.delete();
+    fence_and_read_counters(pattern_hits, pattern_misses, 0, pattern_conflicts, pattern_lines);
+  endtask
+
+  // The FADD pair waits at the operand stage for two edges. The IADD behind it reads its row
+  // again at both, while the older IADD to the same word writes one or two edges into the wait
+  // and leaves the forward window before the waiting update moves on.
+  task automatic gated_data_wait();
+    string patterns[$] = '{"X.AAX", "X..AAX", "XAAX", "X...AAX", "X.AAXY", "X..AAXY", "X.AAXX",
+                           "X..AAXX", "XX.AAX", "X.AABX", "X.AAAX", "Y.X.AAX", "X.A.AX", "X.AAYX"};
+    note("gated: FP32 waits with an older IADD landing at the wait edges, read by the update behind (DR4, DR11)");
+    run_patterns(patterns, 1'b0, 4, 3200);
+  endtask
+
+  // The update at the tag stage waits while older tag words of its set land: behind an FP32
+  // wait of the operand stage, and as a conflict that waits for older updates to its line.
+  // Without a read at every wait edge its tags lose a dirty bit or a line.
+  task automatic gated_tag_wait();
+    string patterns[$] = '{"O.....AAPZQ", "O.....AAP.Q", "O.....AAPRZQ", "O.....AAPQ", "O.....AAZPZQ",
+                           "O.....PRC", "O.....PR.C", "O.....P.RC", "O.....PC", "O.....AAPC",
+                           "O.....AAP.C", "O.....PRQ.C"};
+    note("gated: tag stage waits behind an FP32 wait and on a conflict while older tag words of its set land (DR11, R2.1)");
+    run_patterns(patterns, 1'b1, 8, 3300);
+  endtask
+
+  // Set 30 holds lines in ways 0 to 2. With every evict credit of the bank held, an allocation
+  // fills way 3 and the miss right behind it waits for a credit well after that tag write has
+  // landed, so tags read before the wait still show way 3 invalid. The credits are taken by
+  // capacity misses to the full set 29, spaced so that none of them waits at the tag stage, and
+  // their number is set around the six sectors that fill the atomic unit's credits and the
+  // bank's two egress entries.
+  task automatic gated_victim_wait(int bank, int flood);
+    quiet_clear();
+    for (int way = 0; way < 3; way++) update(OP_IADD, address_of(bank, 30, 3400 + way, way), int_operand());
+    for (int way = 0; way < 4; way++) update(OP_IADD, address_of(bank, 29, 3410 + way, way), int_operand());
+    end_beat();
+    drain();
+    step(20);
+    credit_hold = 1'b1;
+    for (int i = 0; i < flood; i++) begin
+      update(OP_IADD, address_of(bank, 29, 3420 + i, i), int_operand());
+      end_beat();
+      repeat (6) in_queue.push_back({4{config_lane(CFG_NOP, 8'd0, 18'd0, 32'd0)}});
+    end
+    drain();
+    step(20);
+    update(OP_IADD, address_of(bank, 30, 3403, 4), int_operand());
+    update(OP_IADD, address_of(bank, 30, 3404, 5), int_operand());
+    end_beat();
+    drain();
+    step(60);
+    credit_hold = 1'b0;
+    fence_and_read_counters(0, 9 + flood, 1 + flood, 0, 8);
+  endtask
+
+  // Every bank's set s holds s % 5 lines in the lowest ways, each with its own run of dirty words
+  // over the eight data macros, and the rest of the set is invalid. After the FLUSH every line
+  // takes updates again, to a word that was dirty and one that was not, and each must miss and
+  // start from zero.
+  task automatic gated_flush_walk();
+    longint lines = 0;
+    longint updates = 0;
+
+    note("gated: flush walk over every set and way, then updates to the flushed lines (DR11)");
+    quiet_clear();
+    for (int set = 0; set < 32; set++) begin
+      for (int line = 0; line < set % 5; line++) begin
+        int         count = 1 + ((4 * set + line) * 7) % 16;
+        logic [1:0] op = line[0] ? OP_FADD : OP_IADD;
+        lines += 4;
+        for (int j = 0; j < count; j++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            logic [29:0] address = address_of(bank, set, 3500 + line, (set + line + j) % 16);
+            logic [31:0] operand = operand_for(op);
+            word_expect[address] = operand;
+            update(op, address, operand);
+            updates++;
+          end
+        end
+      end
+    end
+    flush_lane(1'b0);
+    drain();
+    if (word_expect.size() != 0) error($sformatf("gated: %0d words not written back by the flush", word_expect.size()));
+    word_expect.delete();
+
+    for (int set = 0; set < 32; set++) begin
+      for (int line = 0; line < set % 5; line++) begin
+        logic [1:0] op = line[0] ? OP_FADD : OP_IADD;
+        for (int bank = 0; bank < 4; bank++) begin
+          logic [29:0] dirty_word = address_of(bank, set, 3500 + line, (set + line) % 16);
+          logic [29:0] clean_word = address_of(bank, set, 3500 + line, (set + line + 15) % 16);
+          logic [31:0] first_operand = operand_for(op);
+          logic [31:0] second_operand = operand_for(op);
+          word_expect[dirty_word] = first_operand;
+          update(op, dirty_word, first_operand);
+          word_expect[clean_word] = second_operand;
+          update(op, clean_word, second_operand);
+          updates += 2;
+        end
+      end
+    end
+    fence();
+    if (word_expect.size() != 0) error($sformatf("gated: %0d words not written back after the flush", word_expect.size()));
+    word_expect.delete();
+    fence_and_read_counters(updates - 2 * lines, 2 * lines, 0, 0, 2 * lines);
+  endtask
+
   // TEST: FP32
   task automatic fp_chain(string pattern, int repeats);
     logic [29:0] words[5];
@@ -692,6 +907,8 @@ module sau_tb;
     int          count;
     real         rate;
     longint      start;
+
+    gated_data_wait();
 
     note("fp: FP32 chains to one word interleaved with a second word (DR4)");
     quiet_clear();
@@ -923,6 +1140,12 @@ module sau_tb;
   endtask
 
   task automatic test_evict();
+    gated_tag_wait();
+    note("gated: a miss waits for an evict credit after the allocation ahead of it filled the last invalid way (DR11)");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int flood = 5; flood <= 7; flood++) gated_victim_wait(bank, flood);
+    end
+
     note("evict: capacity misses, eight lines cycling through one set of each bank");
     quiet_clear();
     for (int i = 0; i < 600; i++) begin
@@ -1114,6 +1337,8 @@ module sau_tb;
 
   task automatic test_flush();
     logic [7:0] tag;
+
+    gated_flush_walk();
 
     note("flush: DR5, FLUSH and FENCE in every lane with misses ahead and updates behind");
     for (int kind = 0; kind < 2; kind++) begin
