@@ -223,7 +223,7 @@ The RTL carries immediate assertions, checked while the registered reset is high
 Unit bench
 ----------
 
-``tests/bank/run.sh`` builds ``tests/bank/sau_bank_tb.sv`` with Verilator and runs four tests.
+``tests/bank/run.sh`` builds ``tests/bank/sau_bank_tb.sv`` with Verilator and runs five tests.
 The bench keeps the ingress's credit count and the egress's two entries per bank with random
 credit delays, applies every sector to a memory model, and compares it after the final flush
 with every update applied in order. FP32 operands are small integers, so every partial sum is
@@ -238,6 +238,10 @@ directed     four ways hit then a miss in one set, an update waiting at the tag 
              an FP32 update to its line, region conflicts, dirty misses with slow credits,
              pseudo-LRU order, misses right ahead of a flush, two flushes in a row
 reset        reset in mid-traffic, credit timing after the tag walk, then random traffic
+gating       FP32 waits with an older IADD to the word that the update behind them re-reads,
+             tag-stage waits behind an FP32 wait and on conflicts, a miss that waits for an
+             evict credit after an allocation filled the last invalid way, and a flush over
+             every set followed by updates to the flushed lines
 =========== =====================================================================================
 
 The bench is for the bank's own debugging. The top-level testbench is written separately from

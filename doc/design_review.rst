@@ -119,3 +119,32 @@ These cases were found by reading the plan against the requirements, with nothin
      - medium
      - A bank starts its walk only after its reset tag clear.
      - ``test=model``; the link model
+
+Review of the gated register-file clocks
+----------------------------------------
+
+Each register file's read and write clock was later put behind a clock gate of its own, and the
+change was read against the requirements, the plan and the built bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR11
+     - A gate enabled from the stage before the access gives no clock to the data-read stage's
+       re-reads at FP32 wait edges. An IADD there that re-reads its row at two wait edges while
+       an older IADD to its word lands leaves with the row read before the wait, and the older
+       sum is lost. The tag stage's re-reads at its wait edges and the walker's tag reads and
+       clears fail the same way.
+     - high
+     - Each gate takes exactly the net that drives its macro's read or write enable.
+     - The DR11 cases of ``test=fp``, ``test=evict`` and ``test=flush`` and the bank unit
+       bench's ``gating`` test, each seen to fail on copies of the RTL with a gate on a wrong
+       enable; the bank's ``gatesim`` on its synthesized netlist. Open: ``gatesim`` on the final
+       netlist, which waits for the rebuilt bank (run record *Bench cases for the gated
+       register-file clocks*)

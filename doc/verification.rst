@@ -29,15 +29,23 @@ run                          covers
                              over a steady window; the activity for power
 ``test=int_count``           back-to-back IADD and COUNT to one word, alternating: one
                              update a cycle a bank and no writeback before the flush
-``test=fp``                  FP32 chains to one word interleaved with a second word (DR4),
-                             74 FP32 corner pairs, and 3,072 random FP32 pairs, one word
-                             each, four in five of them of opposite sign and cancelling to
-                             a drawn depth, so that every normalize shift from a carry out
-                             to 24 places is reached
-``test=evict``               misses, victims into invalid ways and dirty victims, conflicts,
-                             four ways busy, the DR2 sequence, back-to-back dirty misses while
-                             other banks evict (DR3), a conflict behind a waiting tag stage
-``test=flush``               FLUSH and FENCE in every lane position with misses ahead (DR5),
+``test=fp``                  FP32 waits whose older IADD to a word lands at the wait edges
+                             and is read by the IADD behind them (DR11), FP32 chains to one
+                             word interleaved with a second word (DR4), 74 FP32 corner
+                             pairs, and 3,072 random FP32 pairs, one word each, four in five
+                             of them of opposite sign and cancelling to a drawn depth, so
+                             that every normalize shift from a carry out to 24 places is
+                             reached
+``test=evict``               tag-stage waits behind an FP32 wait and on conflicts while
+                             older tag words of the set land, a miss that waits for an evict
+                             credit after the allocation ahead of it filled the last invalid
+                             way (DR11), misses, victims into invalid ways and dirty
+                             victims, conflicts, four ways busy, the DR2 sequence,
+                             back-to-back dirty misses while other banks evict (DR3), a
+                             conflict behind a waiting tag stage
+``test=flush``               a flush walk over every set and way of every bank, then updates
+                             to a dirty and a clean word of each flushed line (DR11), FLUSH
+                             and FENCE in every lane position with misses ahead (DR5),
                              FLUSH in the lane or beat after a hit to a dirty line of set 0
                              of each bank, held back by 0 to 12 updates to the next bank,
                              FLUSH then FENCE, REGION_WRITE after misses in one beat and
@@ -60,6 +68,12 @@ run                          covers
                              conflict wait, the history register, review case R2.2, the
                              four-phase done and the FENCE credit wait
 =========================== ===============================================================
+
+Each register file's read and write clock passes through a clock gate that opens only in
+cycles that use its port. The DR11 cases put a re-read at an FP32 wait edge, a tag re-read at a
+wait edge of the tag stage, and the walker's tag reads and clears where a clock that is missing
+loses an update. Each was run against copies of the RTL in which one of those gates takes a
+wrong enable, and fails there (run record *Bench cases for the gated register-file clocks*).
 
 Reset from a random start state runs on netlists: the sign-off command runs every bench run,
 ``test=reset`` with its 8-cycle resets included, on the synthesized and the final netlist from

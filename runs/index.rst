@@ -60,7 +60,8 @@ after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
-``clean-build.rst``, ``eco-top.rst``. The ``ingress-hold`` trial ran a changed repair stage on
+``clean-build.rst``, ``eco-top.rst``, ``bank-gating-bench.rst`` (bench cases for the gated
+register-file clocks, no layout run). The ``ingress-hold`` trial ran a changed repair stage on
 the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
 sign-off's routing and DRC checks found (``ingress-eco.rst``). The ``eco-top`` row's overflow
 column counts the global router's congestion markers, and its setup is on Steiner estimates.
