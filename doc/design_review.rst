@@ -138,13 +138,18 @@ requirements, the plan, the built bank and the kit's timing views.
      - fix
      - covered by
    * - DR11
-     - A gate enabled from the stage before the access leaves the macro unclocked at the data
-       stage's re-reads on FP32 wait edges, the tag stage's re-reads at its wait edges and the
-       walker's tag reads and clears, so an older sum that lands during a wait is lost.
+     - A gate enabled from the stage before the access gives no clock to the data-read stage's
+       re-reads at FP32 wait edges. An IADD there that re-reads its row at two wait edges while
+       an older IADD to its word lands leaves with the row read before the wait, and the older
+       sum is lost. The tag stage's re-reads at its wait edges and the walker's tag reads and
+       clears fail the same way.
      - high
-     - Each gate takes exactly its macro's ``ren_in`` or ``wen_in`` net.
-     - open: bench cases for both waits and the flush walk on the gated wrappers, and the
-       gate-level run
+     - Each gate takes exactly the net that drives its macro's read or write enable.
+     - The DR11 cases of ``test=fp``, ``test=evict`` and ``test=flush`` and the bank unit
+       bench's ``gating`` test, each seen to fail on copies of the RTL with a gate on a wrong
+       enable; the bank's ``gatesim`` on its synthesized netlist. Open: ``gatesim`` on the final
+       netlist, which waits for the rebuilt bank (run record *Bench cases for the gated
+       register-file clocks*)
    * - DR12
      - The bank's tree step groups the macro clock pins by channel behind one buffer fed from the
        first pin's net. With gates in the wrappers that net is one gate's output, so one macro's
