@@ -34,13 +34,18 @@
       "tests/bank/sau_bank_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/fp32_corner_cases.hex"
+    ],
     "seconds": 10,
     "plusargs": [
       "+test=random",
       "+test=stream",
       "+test=directed",
-      "+test=reset"
+      "+test=reset",
+      "+test=gating",
+      "+test=fp",
+      "+test=walk"
     ],
     "timescale": "1ns/1ps"
   },

@@ -223,11 +223,11 @@ The RTL carries immediate assertions, checked while the registered reset is high
 Unit bench
 ----------
 
-``tests/bank/run.sh`` builds ``tests/bank/sau_bank_tb.sv`` with Verilator and runs five tests.
+``tests/bank/run.sh`` builds ``tests/bank/sau_bank_tb.sv`` with Verilator and runs seven tests.
 The bench keeps the ingress's credit count and the egress's two entries per bank with random
 credit delays, applies every sector to a memory model, and compares it after the final flush
 with every update applied in order. FP32 operands are small integers, so every partial sum is
-exact.
+exact, except in ``test=fp``, which compares the bits of each written-back word.
 
 =========== =====================================================================================
 test         content
@@ -242,7 +242,11 @@ gating       FP32 waits with an older IADD to the word that the update behind th
              tag-stage waits behind an FP32 wait and on conflicts, a miss that waits for an
              evict credit after an allocation filled the last invalid way, and a flush over
              every set followed by updates to the flushed lines
+fp           two FADD to one word of a line of its own: the corner cases of
+             ``tests/cases/fp32_corner_cases.hex``, ties and sticky bits after a carry, with no
+             shift and with a one-place shift, and 1 - (1 + 2^-k) for k = 1 to 23 in both signs
+walk         a flush requested 0 to 11 cycles behind a hit to a dirty IADD or FADD word of set 0
 =========== =====================================================================================
 
-The bench is for the bank's own debugging. The top-level testbench is written separately from
-the specification.
+The bench is the bank's sign-off bench (*Verification plan*, *Unit benches*). The top-level
+testbench is written separately from the specification.

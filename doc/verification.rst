@@ -164,34 +164,30 @@ balanced and skewed runs cannot show it.
 Bank
 ~~~~
 
-``signoff run signoff/sau_bank.toml -j 2 --only lock,design,bench,mutants`` on commit
-``053e773`` passes both bars with seven survivors:
+``signoff run signoff/sau_bank.toml -j 2 --only lock,design,bench,mutants`` with the runs
+``test=fp`` and ``test=walk`` passes both bars with three survivors, all without an effect at
+the ports. Before those runs the same draw left seven:
 
 ======================== =========================================== ==========================
 module                    mutation                                    answer
 ======================== =========================================== ==========================
-``sau_fp32_add``          one bit of the leading-zero count           survives the bank bench,
-                          inverted (``count_input[17]``)              whose FP32 operands are
-                                                                      small integers; caught by
-                                                                      the top-level bench's
-                                                                      ``test=fp``
-``sau_fp32_add``          NaN test of the running sum inverted        survives the bank bench,
-                          (``a_nan``)                                 which sends no NaN or
-                                                                      infinity
-``sau_fp32_add``          tie term of the rounding after a carry      survives the bank bench,
-                          stuck at 1 (``round_up``)                   which sends no exact tie
-``sau_bank``              walk start ignores stage 7                  survives the bank bench,
-                                                                      with an effect at the
-                                                                      ports (below)
+``sau_fp32_add``          one bit of the leading-zero count           caught by ``test=fp``
+                          inverted (``count_input[17]``)              (cancellations)
+``sau_fp32_add``          NaN test of the running sum inverted        caught by ``test=fp``
+                          (``a_nan``)                                 (corner cases)
+``sau_fp32_add``          tie term of the rounding after a carry      caught by ``test=fp``
+                          stuck at 1 (``round_up``)                   (ties)
+``sau_bank``              walk start ignores stage 7                  caught by ``test=walk``
 ``sau_bank``              walk start ignores stage 10                 no effect at the ports
 ``sau_bank_victim``       reset value of the pseudo-LRU state all     no effect at the ports
                           ones (stuck at 1, and inverted)
 ======================== =========================================== ==========================
 
-The stage 7 mutant loses an update. On a scratch copy, a flush requested in the cycle after a hit
-to a dirty word of set 0 starts the walk with that hit in stage 7. The walk reads the row before
-the sum is written and sends the word without the hit (3 where 4 is due). The bank bench has no
-flush that close behind a hit to the first set that the walk visits.
+The stage 7 mutant loses an update. A flush requested in the cycle after a hit to a dirty word of
+set 0 starts the walk with that hit in stage 7, and the walk reads the row before the sum is
+written and sends the word without the hit. ``test=walk`` requests a flush 0 to 11 cycles
+behind such a hit. On a scratch copy with the stage 10 mutant the same run starts 12 walks with
+the hit in stage 10, and passes.
 
 Top
 ~~~
@@ -238,12 +234,12 @@ Unit benches
 
 Short benches under ``tests/`` cover the FP32 adder against generated vectors, the INT32 adder by
 proof, the bank, the ingress and the top's own logic. The bank's bench (``sau_bank_tb``, runs
-``random``, ``stream``, ``directed`` and ``reset``) and the ingress's bench (``ingress_tb``, three
-random seeds, ``balanced``, ``skewed``, two reset seeds, ``counters`` and ``stall``) are the
-sign-off benches of those two levels, so their mutants, netlist runs and gate-level runs use them.
-They build in seconds, where the top-level bench, which drives every level's RTL, takes about ten
-minutes to build. The top-level bench stays the sign-off bench of ``sau_top`` and the source of
-the coverage figure.
+``random``, ``stream``, ``directed``, ``reset``, ``gating``, ``fp`` and ``walk``) and the
+ingress's bench (``ingress_tb``, three random seeds, ``balanced``, ``skewed``, two reset seeds, ``counters`` and
+``stall``) are the sign-off benches of those two levels, so their mutants, netlist runs and
+gate-level runs use them. They build in seconds, where the top-level bench, which drives every
+level's RTL, takes about ten minutes to build. The top-level bench stays the sign-off bench of
+``sau_top`` and the source of the coverage figure.
 
 Own checks
 ----------

@@ -78,6 +78,7 @@ module sau_bank_tb;
   logic [15:0] sector_mask [$];
   logic [5:0]  sector_op [$];
   logic [23:0] sector_line [$];
+  logic [31:0] word_bits [int];    // last value written back, by word
 
   // FP32 HELPERS
   function automatic logic [31:0] float_of(input int value);
@@ -170,6 +171,9 @@ module sau_bank_tb;
     for (int i = 0; i < 16; i++) begin
       automatic int    key  = int'({evict_line, 4'(i)});
       automatic logic [31:0] data = evict_data[32*i +: 32];
+      if (evict_mask[i]) begin
+        word_bits[key] = data;
+      end
       if (!evict_mask[i]) begin
         if (data != 32'd0) begin
           fail($sformatf("word %0d of line %h is not zero outside the mask", i, evict_line));
@@ -285,13 +289,14 @@ module sau_bank_tb;
     repeat (3) @(posedge clk);
   endtask
 
-  // Raises the request in the cycle after the last update is sent, as the ingress may.
-  task automatic flush_behind();
+  // Raises the request in the cycle after the last update is sent, as the ingress may, or gap
+  // cycles later.
+  task automatic flush_behind(input int gap = 0);
     automatic int guard = 0;
     while (queue.size() != 0) begin
       @(posedge clk);
     end
-    @(posedge clk);
+    repeat (1 + gap) @(posedge clk);
     ctl_flush_req <= 1'b1;
     while (!ctl_flush_done) begin
       @(posedge clk);
@@ -357,6 +362,7 @@ module sau_bank_tb;
     sector_mask.delete();
     sector_op.delete();
     sector_line.delete();
+    word_bits.delete();
     queue.delete();
     sent = 0;
     hits = 0;
@@ -678,6 +684,105 @@ module sau_bank_tb;
     check_memory("gating, flush walk");
   endtask
 
+  // FP32 SUMS BY BITS
+  // Each case is two FADD updates to word 0 of a line of its own, back to back, and the word
+  // that the flush writes back must hold (+0 + first) + second exactly. The corner cases of
+  // the unit's FP32 rules come from the generated file, followed by ties and sticky bits at
+  // each normalize shift of one place or less, and a cancellation for every longer shift.
+  task automatic test_fp();
+    logic [31:0] corner_words [0:1023];
+    logic [31:0] first [$];
+    logic [31:0] second [$];
+    logic [31:0] expected [$];
+    logic [31:0] typed [$];
+    automatic int checked = 0;
+
+    corner_words[0] = 32'd0;
+    $readmemh("tests/cases/fp32_corner_cases.hex", corner_words);
+    if (corner_words[0] == 32'd0 || corner_words[0] > 255) begin
+      fail("tests/cases/fp32_corner_cases.hex was not read");
+    end
+    for (int n = 0; n < int'(corner_words[0]); n++) begin
+      first.push_back(corner_words[1 + 4 * n]);
+      second.push_back(corner_words[2 + 4 * n]);
+      expected.push_back(corner_words[4 + 4 * n]);
+    end
+
+    // ties and sticky bits: first, second, sum
+    typed = '{32'h3F800001, 32'h3F800000, 32'h40000000,    // carry, tie to even, down
+              32'h3F800003, 32'h3F800000, 32'h40000002,    // carry, tie to even, up
+              32'hBF800001, 32'hBF800000, 32'hC0000000,
+              32'h3F800001, 32'h3F800002, 32'h40000002,    // carry, above the tie
+              32'h3F800000, 32'h33800000, 32'h3F800000,    // no shift, tie to even, down
+              32'h3F800001, 32'h33800000, 32'h3F800002,    // no shift, tie to even, up
+              32'hBF800000, 32'hB3800000, 32'hBF800000,
+              32'h3F800000, 32'h33800001, 32'h3F800001,    // no shift, sticky above the tie
+              32'h3F800000, 32'h33000001, 32'h3F800000,    // no shift, sticky below the tie
+              32'h3F800000, 32'hB3C00000, 32'h3F7FFFFE,    // one place, tie to even, down
+              32'h3F800000, 32'hB3400000, 32'h3F7FFFFF,    // one place, tie to even, up
+              32'hBF800000, 32'h33C00000, 32'hBF7FFFFE,
+              32'h3F800000, 32'hB3800001, 32'h3F7FFFFF,    // one place, sticky
+              32'h7F7FFFFF, 32'h73000000, 32'h7F800000,    // tie at the largest value
+              32'h7F800000, 32'h3F800000, 32'h7F800000,    // infinity in the running sum
+              32'hFF800000, 32'h3F800000, 32'hFF800000,
+              32'h7F800001, 32'h3F800000, 32'h7FC00000,    // NaN in the running sum
+              32'h7FC00000, 32'h7F800000, 32'h7FC00000,
+              32'h3F800000, 32'h7FBFFFFF, 32'h7FC00000};
+    for (int n = 0; n < typed.size(); n += 3) begin
+      first.push_back(typed[n]);
+      second.push_back(typed[n + 1]);
+      expected.push_back(typed[n + 2]);
+    end
+
+    // 1 - (1 + 2^-k) = -2^-k, and back with the signs exchanged
+    for (int k = 1; k <= 23; k++) begin
+      first.push_back(32'h3F800000);
+      second.push_back({1'b1, 8'd127, 23'(1 << (23 - k))});
+      expected.push_back({1'b1, 8'(127 - k), 23'd0});
+      first.push_back(32'hBF800000);
+      second.push_back({1'b0, 8'd127, 23'(1 << (23 - k))});
+      expected.push_back({1'b0, 8'(127 - k), 23'd0});
+    end
+
+    // At most four lines a set between flushes, so no case is evicted early.
+    for (int n = 0; n < first.size(); n++) begin
+      automatic logic [27:0] addr = address(600 + n / 32, n % 32, 0);
+      queue.push_back({4'd0, 4'd0, 2'd0, first[n], addr});
+      queue.push_back({4'd0, 4'd0, 2'd0, second[n], addr});
+      if (n % 128 == 127 || n == first.size() - 1) begin
+        flush();
+      end
+    end
+    for (int n = 0; n < first.size(); n++) begin
+      automatic int key = int'(address(600 + n / 32, n % 32, 0));
+      if (!word_bits.exists(key)) begin
+        fail($sformatf("fp: case %0d (%h, %h) was not written back", n, first[n], second[n]));
+      end else if (word_bits[key] !== expected[n]) begin
+        fail($sformatf("fp: case %0d (+0 + %h) + %h gave %h, expected %h", n, first[n], second[n],
+                       word_bits[key], expected[n]));
+      end
+      checked++;
+    end
+    $display("fp: %0d cases checked", checked);
+    check_memory("fp");
+  endtask
+
+  // WALK START
+  // A flush requested right behind a hit to a dirty line of set 0, which the walk reads first,
+  // at each gap from the update to the request, so that the update is in each stage when the
+  // request arrives. The walk must not read the line before the sum has landed.
+  task automatic test_walk();
+    for (int gap = 0; gap < 12; gap++) begin
+      for (int tag = 0; tag < 2; tag++) begin
+        send(address(tag, 0, gap), 3, 4'd0);
+        drain();
+        send(address(tag, 0, gap), gap + 1, 4'd0);
+        flush_behind(gap);
+      end
+    end
+    check_memory("walk");
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -715,6 +820,12 @@ module sau_bank_tb;
       end
       "gating": begin
         test_gating();
+      end
+      "fp": begin
+        test_fp();
+      end
+      "walk": begin
+        test_walk();
       end
       default: begin
         fail({"unknown test ", test});

@@ -50,9 +50,8 @@ Open:
   ingress under its pins; the detailed route, final stage and sign-off have not run
   (runs/eco-top.rst).
 - Mutant survivors (doc/verification.rst). The ingress's unit bench catches all 50 of its draw.
-  The bank's unit bench leaves seven: three that no test at the ports can show, and four with an
-  effect at the ports that it has no case for (three in the FP32 adder, one in the flush walk's
-  start). The top's bench leaves two that no test at the ports can show.
+  The bank's unit bench leaves three and the top's bench two, none of which a test at the ports
+  can show.
 
 The figures below are from the `make signoff` run of runs/clean-build.rst (commits `a82f116` for
 the ingress, `aa7052c` for the top) unless a row names another run. `.ci/run` from a fresh clone
