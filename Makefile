@@ -38,6 +38,7 @@ model: model-tools
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/handoff.mk
 include flow/signoff.mk
 include model/model.mk
 

@@ -1,0 +1,55 @@
+# HAND-OFF
+# The views that chip integration takes, for both revisions, copied from the final databases that
+# make builds into build/handoff/<revision>/<level>/. The partitions are the same in both
+# revisions. The kit's extraction rules hold one RC model, so the SPEF of each corner is the same
+# extraction under that corner's name.
+HANDOFF ?= build/handoff
+HANDOFF_CORNERS := slow typical fast
+
+.PHONY: handoff handoff-base handoff-eco
+
+handoff: handoff-base handoff-eco
+
+# TOP VIEWS
+# LEF and Liberty of the top itself, one corner a session as for the partitions, from the final
+# database and the SDC of its revision.
+define handoff_top_views
+$(1)/stamps/handoff: $(2) FORCE_FLOW
+	$$(call flow_stamp,$$@,$(2) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_COMMON) $(3) $(FLOW_ABSTRACTS),$$(FLOW_THREADS))
+
+$(1)/sau_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/sau_top_$(corner).lib) &: $(1)/stamps/handoff
+	for corner in SS TT FF; do \
+	  FLOW_LEVEL=sau_top FLOW_STAGE=abstract FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_CORNER=$$$$corner \
+	    FLOW_BUILD=$(FLOW_BUILD) FLOW_DIR=$(1) FLOW_THREADS=$$(FLOW_THREADS) $$(FLOW_OPENROAD) -no_init -no_splash \
+	    -exit $(FLOW_SCRIPTS)/abstract.tcl > $(1)/logs/abstract_$$$$corner.log 2>&1 || exit 1; \
+	done
+endef
+
+$(eval $(call handoff_top_views,$(FLOW_BUILD)/sau_top,$(FLOW_FINAL_sau_top),$(FLOW_SDC_sau_top)))
+$(eval $(call handoff_top_views,$(ECO_DIR),$(ECO_DIR)/4_final.odb,$(ECO_SDC)))
+
+# COPIES
+# $(1) target folder, $(2) level, $(3) build folder of the level, $(4) function SDC.
+handoff_copy = mkdir -p $(1) && \
+  cp $(3)/final.odb $(3)/final.gds $(3)/final.v $(3)/$(2).lef $(1)/ && \
+  for corner in $(HANDOFF_CORNERS); do \
+    cp $(3)/$(2)_$$corner.lib $(1)/ && cp $(3)/final.spef $(1)/$(2)_$$corner.spef || exit 1; \
+  done && \
+  cp $(4) $(1)/$(2).func.sdc && cp constraints/$(2).shift.sdc $(1)/$(2).shift.sdc
+
+HANDOFF_PARTITION_VIEWS := $(foreach level,sau_bank sau_ingress,$(FLOW_FINAL_$(level)) \
+  $(FLOW_BUILD)/$(level)/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/$(level)/$(level)_$(corner).lib))
+
+handoff-base: $(HANDOFF_PARTITION_VIEWS) $(FLOW_FINAL_sau_top) $(FLOW_BUILD)/sau_top/sau_top.lef
+	rm -rf $(HANDOFF)/base
+	$(call handoff_copy,$(HANDOFF)/base/sau_bank,sau_bank,$(FLOW_BUILD)/sau_bank,$(FLOW_SDC_sau_bank))
+	$(call handoff_copy,$(HANDOFF)/base/sau_ingress,sau_ingress,$(FLOW_BUILD)/sau_ingress,$(FLOW_SDC_sau_ingress))
+	$(call handoff_copy,$(HANDOFF)/base/sau_top,sau_top,$(FLOW_BUILD)/sau_top,$(FLOW_SDC_sau_top))
+	cp flow/sau_top/pin_order.base.txt $(HANDOFF)/base/sau_top/pin_order.txt
+
+handoff-eco: $(HANDOFF_PARTITION_VIEWS) $(ECO_DIR)/4_final.odb $(ECO_DIR)/sau_top.lef
+	rm -rf $(HANDOFF)/eco
+	$(call handoff_copy,$(HANDOFF)/eco/sau_bank,sau_bank,$(FLOW_BUILD)/sau_bank,$(FLOW_SDC_sau_bank))
+	$(call handoff_copy,$(HANDOFF)/eco/sau_ingress,sau_ingress,$(FLOW_BUILD)/sau_ingress,$(FLOW_SDC_sau_ingress))
+	$(call handoff_copy,$(HANDOFF)/eco/sau_top,sau_top,$(ECO_DIR),$(ECO_SDC))
+	cp flow/sau_top/pin_order.eco.txt $(HANDOFF)/eco/sau_top/pin_order.txt
