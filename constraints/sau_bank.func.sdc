@@ -36,6 +36,12 @@ if {[info exists ::timing_view] && $::timing_view} {
 }
 set_load 4 [all_outputs]
 
+# SLEW LIMIT
+# The register-file view sets no slew limit on its input pins, so the kit's limit is set on the
+# whole design. Without it the constant write-mask nets of the tag macros, one tie cell for the
+# whole macro row, reached 794 ps with no check failing.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
