@@ -1,4 +1,5 @@
 import argparse
+import glob
 import json
 import os
 import re
@@ -29,6 +30,11 @@ parser = argparse.ArgumentParser(prog="check_targets.py")
 for level in ["sau_top"] + PARTITIONS:
     short = level.replace("sau_", "")
     parser.add_argument(f"--{short}", default=f"build/flow/{level}/final.odb", help=f"database of {level}")
+for level in PARTITIONS:
+    short = level.replace("sau_", "")
+    placed = sorted(glob.glob(f"build/flow/{level}/*_place.odb"))
+    parser.add_argument(f"--{short}-placed", default=placed[0] if len(placed) == 1 else f"build/flow/{level}/N_place.odb",
+                        help=f"placed database of {level}, before the clock tree")
 parser.add_argument("--reports", default="build/signoff", help="folder of the levels' sign-off output folders")
 parser.add_argument("--eco", action="store_true", help="also count the ECO revision's changes to the top")
 arguments = parser.parse_args(sys.argv[1:])
@@ -67,12 +73,21 @@ def is_logic(master):
 
 
 # UTILIZATION
-# Cells, taps and macros over the core, with decaps and fillers left out, judged against the band
-# and target in the level's flow settings.
+# Cells, taps and macros over the core, with decaps and fillers left out. The target and its band
+# in the level's flow settings hold for the placed, scan-inserted database before the clock tree.
+# The routed figure is printed beside it.
+def utilization(block):
+    used = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() == "CORE_SPACER":
+            continue
+        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    core = block.getCoreArea()
+    return 100.0 * used / (microns(block, core.dx()) * microns(block, core.dy()))
+
+
 for level in PARTITIONS:
-    if level not in blocks:
-        continue
-    block = blocks[level]
     with open(f"flow/{level}/settings.tcl") as settings:
         text = settings.read()
     window = re.search(r"^set utilization_window \{(\S+) (\S+)\}", text, re.M)
@@ -81,16 +96,18 @@ for level in PARTITIONS:
         result(f"utilization {level}", False, f"no utilization_window or utilization_target in flow/{level}/settings.tcl")
         continue
     low, high = float(window.group(1)), float(window.group(2))
-    used = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.getType() == "CORE_SPACER":
-            continue
-        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    core = block.getCoreArea()
-    share = 100.0 * used / (microns(block, core.dx()) * microns(block, core.dy()))
+    path = getattr(arguments, level.replace("sau_", "") + "_placed")
+    try:
+        placed = read_block(path)
+        if placed.getName() != level:
+            raise RuntimeError(f"{path} holds {placed.getName()}")
+    except RuntimeError as error:
+        result(f"utilization {level}", False, str(error))
+        continue
+    share = utilization(placed)
+    routed = f"{utilization(blocks[level]):.1f}%" if level in blocks else "not read"
     result(f"utilization {level}", low <= share <= high,
-           f"{share:.1f}% (target {target.group(1)}%, allowed {low:g} to {high:g}%)")
+           f"placed {share:.1f}% (target {target.group(1)}%, allowed {low:g} to {high:g}%), routed {routed}")
 
 
 # CHANNELS

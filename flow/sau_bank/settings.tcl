@@ -4,12 +4,14 @@
 set die_width 176.0
 set min_core_height 44.0
 set core_margin 0.54
+# The target holds for the placed bank before the tree, within two points. The die is still sized
+# for the routed cell area, 13.5% over the scan netlist in clean-build, since every horizontal
+# wire of the bank crosses in the strip above the macro row. Sized for the placed area instead,
+# the strip lost 1.9 um and the global route after repair did not converge. The placed bank then
+# sits near 50.4%.
 set utilization_target 52
-set utilization_window {48 60}
-# The routed bank is sized at the target. Its cell area grew by a fifth from the scan netlist
-# through the tree and hold repair (route-first), and the strip above the macro row carries every
-# horizontal wire of the bank.
-set cell_growth 1.20
+set utilization_window {50 54}
+set cell_growth 1.135
 
 # MACROS
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_32x46.lef]
