@@ -14,6 +14,131 @@ set tap_master TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x [expr {$macro_channel / 2}] -halo_width_y $macro_halo
 
+# CELLS AT THE MACRO PINS
+# The channels hold no rows, so a cell that serves one macro pin stands in the first rows above
+# that macro's halo, at the free site nearest the pin. It is fixed there before global placement,
+# and neither the placer nor the legalizer moves it.
+set occupied {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc place_beside {inst x macro first_row} {
+  global block dbu macro_halo occupied
+  set floor [expr {[[$macro getBBox] yMax] + round($macro_halo * $dbu)}]
+  set width [[$inst getMaster] getWidth]
+  set levels {}
+  foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y >= $floor} {
+      dict lappend levels $y $row
+    }
+  }
+  foreach y [lrange [lsort -integer [dict keys $levels]] $first_row end] {
+    set spans [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    for {set i 0} {$i < 200} {incr i} {
+      foreach direction {1 -1} {
+        foreach row [dict get $levels $y] {
+          set row_x [lindex [$row getOrigin] 0]
+          set site [$row getSpacing]
+          set cell_x [expr {$row_x + (int(round(double($x - $width / 2 - $row_x) / $site)) + $direction * $i) * $site}]
+          set box [$row getBBox]
+          if {$cell_x < [$box xMin] || $cell_x + $width > [$box xMax]} continue
+          set free 1
+          foreach span $spans {
+            if {$cell_x < [lindex $span 1] && $cell_x + $width > [lindex $span 0]} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} continue
+          $inst setOrient [$row getOrient]
+          $inst setLocation $cell_x $y
+          $inst setPlacementStatus FIRM
+          dict lappend occupied $y [list $cell_x [expr {$cell_x + $width}]]
+          return
+        }
+      }
+    }
+  }
+  utl::error FLW 40 "no free site above [$macro getName] for [$inst getName]"
+}
+
+proc gated_net_length {gate pin} {
+  global dbu
+  lassign [[$gate findITerm GCLK] getAvgXY] found gx gy
+  lassign [$pin getAvgXY] found px py
+  return [expr {double(abs($gx - $px) + abs($gy - $py)) / $dbu}]
+}
+
+# MACRO CLOCK GATES
+# Each register-file clock pin is driven by a gate of its own in the macro's wrapper. The read
+# gate stands in the first row above the macro and the write gate in the second, centred on the
+# pin, so that the gated net runs a few um down the channel.
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach macro $macros {
+  set index 0
+  foreach pin_name $macro_clock_pins {
+    set pin [$macro findITerm $pin_name]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 41 "[$macro getName]/$pin_name is driven by [$gate getName], not a clock gate"
+    }
+    lassign [$pin getAvgXY] found x y
+    place_beside $gate $x $macro $index
+    puts [format "macro clock gate: %-45s at %7.3f %7.3f um, %.1f um from %s" [$gate getName] \
+      [expr {double([lindex [$gate getLocation] 0]) / $dbu}] [expr {double([lindex [$gate getLocation] 1]) / $dbu}] \
+      [gated_net_length $gate $pin] $pin_name]
+    incr index
+  }
+}
+
+# TIE CELLS
+# Synthesis gives each constant one tie cell for the whole bank, and the tag macros' write masks
+# hung on one TIEHIx1 across the macro row at 794 ps of slew. Each macro's constant pins get a
+# tie cell of their own above its pin channel, beside the clock gates. A tie that also drives
+# other loads keeps them, and the placer puts it beside them.
+set ties [lmap inst [$block getInsts] {expr {[string match TIE* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set count 0
+foreach tie $ties {
+  set master [$tie getMaster]
+  set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  set groups {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend groups [$iterm getInst] $iterm
+    } else {
+      incr others
+    }
+  }
+  dict for {macro loads} $groups {
+    if {!$others && $macro eq [lindex [dict keys $groups] 0]} {
+      set cell $tie
+    } else {
+      set cell [odb::dbInst_create $block $master macro_tie_$count]
+      set cell_net [odb::dbNet_create $block macro_tie_${count}_net]
+      [$cell findITerm [[$output getMTerm] getName]] connect $cell_net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $cell_net
+      }
+      incr count
+    }
+    set total 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      incr total $x
+    }
+    place_beside $cell [expr {$total / [llength $loads]}] $macro 2
+    puts [format "tie: %-14s %s drives %2d pins of %s" [$cell getName] [$master getName] [llength $loads] [$macro getName]]
+  }
+}
+
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
