@@ -25,11 +25,12 @@ set moved {}
 global_route -start_incremental
 
 # MACRO CLOCK BUFFERS ONTO THE STRAPS
-# Each macro clock buffer draws about 50 uW, ten times a repair buffer, through the M1 and M2
-# rails of the first row above the macros. Between straps 5.4 um apart that gave the sign-off's
-# worst drop (4.31 mV on VSS at macro_clkbuf_2). A buffer farther than a quarter of that pitch
-# from a strap trades places with the nearest cell of the same width in its row that spans a
-# VDD and a VSS strap. Its partner is fill or a signal cell, never a clock cell.
+# Each pin channel's macro clock buffer switches on every edge through the M1 and M2 rails of the
+# first row above the macros. As a BUFx16f on four macro clock pins it drew about 50 uW, and
+# between straps 5.4 um apart it gave the sign-off's worst drop (4.31 mV on VSS at
+# macro_clkbuf_2). A buffer farther than a quarter of that pitch from a strap trades places with
+# the nearest cell of the same width in its row that spans a VDD and a VSS strap. Its partner is
+# fill or a signal cell, never a clock cell. The macro clock gates stay fixed beside their pins.
 set strap_reach 1.35
 set partner_reach 8.0
 set straps {}
@@ -79,12 +80,9 @@ set macro_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin $macro_clock_pins {
-    set net [[$inst findITerm $pin] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set macro_buffers [[$iterm getInst] getName] 1
-      }
-    }
+    set gate [[[$inst findITerm $pin] getNet] getFirstOutput]
+    set buffer [[[[$gate getInst] findITerm CLK] getNet] getFirstOutput]
+    dict set macro_buffers [[$buffer getInst] getName] 1
   }
 }
 

@@ -49,17 +49,23 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # CLOCK TREE
 # Clock pins must see under 60 ps of slew at the typical corner. Leaf clusters of 20 sinks within
 # 30 um hang fewer leaf buffers on the long upper nets than 16 within 20 um, which halved the
-# spread of the registers' arrival. The macros' clock pins hang on the register tree, one buffer
-# in each pin channel, about 60 ps ahead of the registers.
+# spread of the registers' arrival. Each macro clock pin has its own gate, opened by that port's
+# enable. The gates hang on the register tree, one buffer in each pin channel, so that the macro
+# pins see their clock about 60 ps ahead of the registers.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffer_distance 25
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set macro_clock_pins {rclk wclk}
+set macro_clock_enables {ren_in wen_in}
 set macro_clock_lead 60
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
-set macro_clock_buffer_delay 30
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                              BUFx16f_ASAP7_75t_L}
+set macro_clock_trunk_buffer BUFx12_ASAP7_75t_L
+# Trunk, channel buffer and gate together at SS, to rank the nets that may feed the trunk (ps).
+set macro_clock_path_delay 125
 set macro_clock_channel 12
 set macro_clock_reach 90
 set macro_clock_tries 6

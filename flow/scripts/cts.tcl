@@ -12,10 +12,11 @@ set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_
 # so the tree is built and timed with M5's figures.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The tree builder would give the register-file macros a tree of their own and clock them well
-# before the registers. Their clock pins are taken off the net here and hung on the register tree
-# once it is built.
+# MACRO CLOCK GATES
+# Every register-file clock pin has a clock gate of its own beside it. The tree builder would give
+# the gates a tree of their own and clock the macros well before the registers. The gates' clock
+# pins are taken off the net here and hung on the register tree once it is built, while each
+# macro pin stays on its own gate's output.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_clocks {}
@@ -25,12 +26,18 @@ if {[info exists macro_clock_pins]} {
     foreach pin $macro_clock_pins {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-      $iterm disconnect
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]] ||
+          [[[$driver getInst] findITerm CLK] getNet] eq "NULL"} {
+        utl::error FLW 31 "[$inst getName]/$pin is not driven by a clock gate on the clock net"
+      }
+      set clock [[$driver getInst] findITerm CLK]
+      lappend macro_clocks [list $clock [[$clock getNet] getName] $iterm]
+      $clock disconnect
     }
   }
 }
-puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+puts "macro clock gates taken off the tree: [llength $macro_clocks]"
 
 # SCAN INPUTS
 # The chains are stitched after the port buffers went in, so a scan_in pin drives the first flop
@@ -102,13 +109,21 @@ if {[info exists clock_leaf_slew]} {
 }
 
 # MACRO CLOCK BUFFERS
-# The clock pins of each macro pair face one channel. Each channel gets one buffer, fed from the
-# net of the ungated register tree that brings its pins closest to the registers' mean arrival
-# less macro_clock_lead (ps) at SS. The early clock covers the macros' 50 ps input hold without
-# delay chains, and gives the read path the same time back. Only nets reached from the pins'
-# own clock net through buffers are taken, never a gated branch.
+# The gates of each pin channel share one buffer, and one trunk buffer feeds the six channel
+# buffers from a single net of the ungated register tree. The macro pins should see their clock
+# macro_clock_lead (ps) before the registers' mean arrival at SS. The lead is taken at the macro
+# pin, so the gate's own delay counts in it. The early clock covers the macros' 50 ps input hold
+# without delay chains, and gives the read path the same time back. With a tap of its own for
+# each channel, the taps' wires slowed the nets that they hung on and moved those registers against
+# the others, on the trunk above the clock gates the registers' mean that the port budgets count
+# from. The trunk takes only nets reached from the gates' clock net through buffers with no
+# register group's clock gate below them.
 proc clock_arrival {pin} {
   return [get_property $pin arrival_max_rise]
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 proc tree_nets {net} {
@@ -125,6 +140,41 @@ proc tree_nets {net} {
   return $nets
 }
 
+proc feeds_clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {[string match BUF* $master] && [feeds_clock_gate [[[$iterm getInst] findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc mean_macro_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival [get_pins [iterm_name [lindex $pin 4]]]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc place_buffer {master name x y} {
+  global block dbu
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 if {[llength $macro_clocks]} {
   set total 0.0
   set count 0
@@ -137,12 +187,12 @@ if {[llength $macro_clocks]} {
   puts [format "registers' mean clock arrival %.1f ps over %d flops, macro target %.1f ps" \
     [expr {$total / $count}] $count $target]
 
-  # Pins by channel, west to east.
+  # Gates by channel, west to east.
   set pins {}
   foreach entry $macro_clocks {
-    lassign $entry iterm net_name
-    lassign [$iterm getAvgXY] found x y
-    lappend pins [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm $net_name]
+    lassign $entry clock net_name macro_pin
+    lassign [$clock getAvgXY] found x y
+    lappend pins [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock $net_name $macro_pin]
   }
   set groups {}
   set group {}
@@ -157,83 +207,138 @@ if {[llength $macro_clocks]} {
   }
   lappend groups $group
 
-  set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+  # Channel buffers at their gates' clock pins, the trunk buffer at their centre.
   set channels {}
-  set index 0
   foreach group $groups {
     set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
-    set root [$block findNet [lindex $group 0 3]]
-    set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$index]
-    set output [odb::dbNet_create $block macro_clknet_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
+    set buffer [place_buffer $macro_clock_buffer macro_clkbuf_[llength $channels] $x $y]
     foreach pin $group {
-      [lindex $pin 2] connect $output
+      [lindex $pin 2] connect [[$buffer findITerm Y] getNet]
     }
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-
-    # Candidates in reach, in the order of their driver's arrival against the target.
-    set candidates {}
-    foreach net [tree_nets $root] {
-      if {[string match macro_clknet_* [$net getName]]} continue
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq ""} continue
-      lassign [[$driver getInst] getLocation] dx dy
-      set distance [expr {abs(double($dx) / $dbu - $x) + abs(double($dy) / $dbu - $y)}]
-      if {$distance > $macro_clock_reach} continue
-      set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-      lappend candidates [list $net [expr {abs($arrival + $macro_clock_buffer_delay - $target)}]]
-    }
-    if {![llength $candidates]} {
-      utl::error FLW 30 "no net of the register tree within $macro_clock_reach um of macro channel $index"
-    }
-    set candidates [lmap candidate [lrange [lsort -real -index 1 $candidates] 0 $macro_clock_tries] {lindex $candidate 0}]
-    set probe [[[lindex $group 0 2] getInst] getName]/[[[lindex $group 0 2] getMTerm] getName]
-    lappend channels [list $buffer $candidates $probe $x [llength $group]]
-    incr index
+    lappend channels [list $buffer $group $x $y]
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap channel $channels {lindex $channel 2}]] / [llength $channels]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap channel $channels {lindex $channel 3}]] / [llength $channels]}]
+  set trunk [place_buffer $macro_clock_trunk_buffer macro_clkbuf_trunk $x $y]
+  foreach channel $channels {
+    [[lindex $channel 0] findITerm A] connect [[$trunk findITerm Y] getNet]
   }
 
-  # Each channel in turn takes the candidate that brings its pins closest to the target with the
-  # others connected. A second pass corrects for the load that later channels put on shared nets.
+  # The trunk takes, of the nets in reach ranked by their driver's arrival, the one that brings
+  # the macro pins closest to the target on average.
+  set candidates {}
+  foreach net [tree_nets [$block findNet [lindex $pins 0 3]]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match macro_clkbuf_* [[$driver getInst] getName]] || [feeds_clock_gate $net]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs(double($dx) / $dbu - $x) + abs(double($dy) / $dbu - $y)}]
+    if {$distance > $macro_clock_reach} continue
+    set arrival [clock_arrival [get_pins [iterm_name $driver]]]
+    lappend candidates [list $net [expr {abs($arrival + $macro_clock_path_delay - $target)}]]
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 30 "no net of the ungated register tree within $macro_clock_reach um of the macro clock trunk"
+  }
+  set input [$trunk findITerm A]
+  set best ""
+  set best_error 1e9
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 $macro_clock_tries] {
+    set net [lindex $candidate 0]
+    $input connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([mean_macro_arrival $pins] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    $input disconnect
+  }
+  $input connect $best
+  estimate_parasitics -placement
+  puts [format "macro clock: trunk at %.1f %.1f um fed from %s, %.1f ps off the target on average" \
+    $x $y [$best getName] $best_error]
+
+  # Each channel buffer then takes the size that brings its own pins closest to the target. A
+  # second pass corrects for the load that later channels put on the trunk.
   foreach pass {1 2} {
     foreach channel $channels {
-      lassign $channel buffer candidates probe x count
-      set input [$buffer findITerm A]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      set best ""
+      lassign $channel buffer group
+      set best [[$buffer getMaster] getName]
       set best_error 1e9
-      foreach net $candidates {
-        $input connect $net
+      foreach size $macro_clock_buffer_sizes {
+        replace_cell [$buffer getName] $size
         estimate_parasitics -placement
-        set error [expr {abs([clock_arrival [get_pins $probe]] - $target)}]
+        set error [expr {abs([mean_macro_arrival $group] - $target)}]
         if {$error < $best_error} {
-          set best $net
+          set best $size
           set best_error $error
         }
-        $input disconnect
       }
-      $input connect $best
-      puts [format "macro clock: pass %d, %s at x %.1f um, %d pins, fed from %s, %.1f ps off the target" \
-        $pass [$buffer getName] $x $count [$best getName] $best_error]
+      replace_cell [$buffer getName] $best
+      estimate_parasitics -placement
+      puts [format "macro clock: pass %d, %s %s at x %.1f um, %d gates, %.1f ps off the target" \
+        $pass [$buffer getName] $best [lindex $channel 2] [llength $group] $best_error]
     }
   }
-  estimate_parasitics -placement
   foreach pin $pins {
-    set iterm [lindex $pin 2]
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    puts [format "macro clock arrival: %-50s %.1f ps" $name [clock_arrival [get_pins $name]]]
+    lassign $pin x y clock net_name macro_pin
+    set arrival [clock_arrival [get_pins [iterm_name $macro_pin]]]
+    puts [format "macro clock arrival: %-45s %6.1f ps, %+5.1f ps on the target, gate %5.1f ps" \
+      [iterm_name $macro_pin] $arrival [expr {$arrival - $target}] \
+      [expr {$arrival - [clock_arrival [get_pins [iterm_name $clock]]]}]]
   }
+}
+
+# MACRO CLOCK NETS
+# Every macro clock net must have exactly one load, the macro pin, and be driven by the gate in
+# that macro's own wrapper that the pin's own enable opens. A gate that clocked another macro
+# would drop that macro's accesses, and no timing report shows it.
+if {[info exists macro_clock_pins]} {
+  set faults {}
+  set checked 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set wrapper [regsub {\.[^.]+$} [$inst getName] {}].
+    foreach pin $macro_clock_pins enable $macro_clock_enables {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend faults "[iterm_name $iterm] is not connected"
+        continue
+      }
+      set drivers {}
+      set loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers [$other getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads != 1} {
+        lappend faults "[iterm_name $iterm] shares [$net getName] with [expr {$loads - 1}] other loads"
+      }
+      set gate [lindex $drivers 0]
+      if {[llength $drivers] != 1 || ![string match ICG* [[$gate getMaster] getName]]} {
+        lappend faults "[iterm_name $iterm] is not driven by one clock gate"
+      } elseif {![string equal -length [string length $wrapper] $wrapper [$gate getName]]} {
+        lappend faults "[iterm_name $iterm] is driven by [$gate getName], outside its own wrapper"
+      } elseif {[[$gate findITerm ENA] getNet] ne [[$inst findITerm $enable] getNet]} {
+        lappend faults "[iterm_name $iterm] is driven by [$gate getName], which $enable does not open"
+      } elseif {[[$gate findITerm CLK] getNet] eq "NULL"} {
+        lappend faults "[$gate getName] has no clock"
+      }
+      incr checked
+    }
+  }
+  foreach fault $faults {
+    puts "macro clock net: $fault"
+  }
+  if {[llength $faults]} {
+    utl::error FLW 32 "[llength $faults] of $checked macro clock pins are not alone on their own gate"
+  }
+  puts "macro clock nets: each of $checked pins alone on its own gate"
 }
 
 # PORT REGISTER BRANCHES
