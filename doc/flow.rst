@@ -43,7 +43,10 @@ are synthesized flat. At the top they are black boxes.
 
 Placement is timed at SS (0.63 V, 100 C) only, with the constraints of the functional mode. The
 SDC carries the uncertainty, the 5% derates and the 10% on the register-file macros, whose
-Liberty view is typical only. Hold and the second corner wait for the clock tree. The SDC holds
+Liberty view is typical only. Hold and the second corner wait for the clock tree. A level may
+also name the typical corner (``flow_corners`` in its settings), and every stage from the tree
+on then times and repairs hold there too. The ingress does, since its sign-off missed hold at TT
+on paths that met it at SS and FF. The SDC holds
 ``scan_en`` (and ``test_mode`` at the top) by case analysis, which keeps the resizer off those
 nets. They are freed for port buffering and design-rule repair, so that the scan enable gets its
 buffer tree, and the SDC is read again before timing repair.
@@ -57,8 +60,9 @@ Each stage has a target ``<short>-<stage>`` with the short names ``bank``, ``ing
 - ``<short>-check`` runs ``scripts/check_floorplan.tcl`` on the placed database.
 - ``<short>-image`` writes ``build/flow/<level>/placement.png``.
 - ``bank-abstract`` and ``ingress-abstract`` write the views that the top reads.
-- ``top-eco`` and ``top-eco-final`` build the ECO revision of the top in ``build/eco/sau_top``
-  from the base top's final database, and ``top-eco-image`` draws it.
+- ``eco-edit``, ``eco-groute``, ``eco-route`` and ``eco-final`` build the ECO revision of the
+  top in ``build/eco/sau_top`` from the base top's final database, ``eco-image`` draws it, and
+  ``eco-budget`` and ``eco-congestion`` report its track budget and global-route congestion.
 
 A stage reruns when the content of one of its inputs changes: its script, the shared loader,
 the level's settings, the SDC, the previous database, and at the top the partitions' views. Each
@@ -142,9 +146,9 @@ level    straps                                                        supply pi
 bank     M5 of 0.12 um at 5.4 um and at 1.08 um over the tag macros,   M5
          and a macro grid to the macros' M4
 ingress  M5 and M6 at 5.4 um                                           M6
-top      M5 in channels and band, M6 and M7 at 10.8 um, M8 and M9 of   M9
-         1.6 um at 25 um from pdngen, at 6.25 um after the repair
-         stage
+top      M5 in channels and band, M6 at 5.4 um over the banks and      M9
+         10.8 um elsewhere, M7 at 10.8 um, M8 and M9 of 1.6 um at
+         25 um from pdngen, at 6.25 um after the repair stage
 ======== ============================================================= ===========
 
 Over a bank the top's M6 straps cross the bank's M5 pins, and over the ingress its M7 straps
@@ -292,6 +296,12 @@ the builder, timed at SS with placement parasitics:
   domain, the free registers' tree behind its delay cells included, that brings it nearest that
   target, and only a leaf still short by half a step gets the RVT delay cells. A delay cell alone
   moved a leaf by 30 to 50 ps and left the leaves up to 49 ps late.
+- A reset flop that an input named in ``reset_balanced_inputs`` also reaches stays on the
+  builder's leaf, which is balanced with the registers' mean. On the ingress that is
+  ``rsp_valid``, which ``rsp_ready`` reaches through one gate with no hold budget. On the reset's
+  late leaf it stood 33 ps after the mean at SS, and its hold from ``rsp_ready`` could not be met
+  without breaking that input's setup. A leaf of its own aimed at the mean landed 13 ps early, or
+  17 ps late with a delay cell (run record *Ingress hold before the detailed route*).
 
 Once the tree and the macro buffers are legalized, the SDC is read again with
 ``::clock_tree_built`` set, so that the port delays count from the registers' mean arrival.
@@ -317,6 +327,30 @@ repair, since setup repair had moved loads on a write net from the sum register 
 macros and left it at 341 ps of slew. The kit's technology LEF has no antenna rules, so
 ``check_antennas`` runs and finds nothing to repair.
 
+A level may ask for more before the detailed route, so that the router routes every cell that
+the repair adds with the rest. The ingress does all of it:
+
+- ``groute_reset_fanout``: before the route, the reset's fan-out loses every buffer that feeds
+  only other buffers, and with ``groute_reset_flat_branches`` every buffer below the first row of
+  its tree, so that each branch reaches its gates through one buffer (``flow_flatten_reset``).
+  The earlier repairs had left four buffers beside the ``rst_n`` pin that fed only buffers and a
+  second row of five on the east branch, each a stage of 17 to 23 ps at SS.
+- ``groute_split_ties``: each tie cell is split into one beside each of its loads, since a new
+  route of the TIELO net to the constant outputs' port buffers ran 115 um along the die and put
+  355 ps of slew on 19 of them.
+- ``groute_output_flop_vt``: registers of outputs within 5 ps of missing setup on placement
+  estimates, which lie on the reset's late leaves, take that Vt in place.
+- ``groute_hold_margin``: hold is repaired at every corner with this margin instead of the tree
+  stage's. ``groute_hold_skips_reset`` keeps the reset's buffer tree from the hold repair.
+- ``groute_hold_room``: loads still short of the margin get a BUFx2 in front of them where they
+  have this much setup at SS (``flow_buffer_late_loads``), and once their nets are routed each
+  buffer takes the slowest Vt that keeps its loads' setup (``flow_fit_hold_buffers``).
+
+A master swapped under global-route estimates leaves its nets without wires until the estimate
+is taken again, which read setup up to 7 ps off, and a repair command after such a swap stops
+with EST-0104. The Vt of the hold buffers is therefore chosen last, in three steps with an
+estimate after each.
+
 The SDC picks the register nearest the mean clock arrival as the reference of every port delay
 when it is read. The global route and final stages therefore read it only once they have the
 parasitics that they time with (``flow_read_constraints``). Read before them, it picked a
@@ -333,25 +367,22 @@ Repair on the routed layout
 The partitions run ``eco.tcl`` between ``droute`` and ``final``. It extracts the routed layout
 with OpenRCX in a session of its own, because extraction rewrites every routed wire in the
 database and drops the router's patches (52,618 patch shapes on 14,556 nets of the ingress), and
-reads that SPEF for both corners. Design rules are then repaired with 5% in hand, setup at SS with
+reads that SPEF for every corner. Design rules are then repaired with 5% in hand, setup at SS with
 5 ps, and hold at SS and FF with 4 ps without giving up setup. Where hold misses at SS or FF
 remain on loads that have at least 24 ps of setup slack at SS (20 on the ingress), which are
 mainly the skid's inputs, a BUFx2 is put in front of those loads. The repair times new nets
 without wires, so its own figures are slightly optimistic until ``final`` extracts again.
 
-The ingress asks for more steps in its settings. Before the repair, the reset's fan-out loses
-every buffer that feeds only other buffers, and then every buffer below the first row of its
-tree, so that each branch reaches its gates through one buffer. The earlier repairs had left four
-buffers beside the ``rst_n`` pin that fed only buffers and a second row of five on the east
-branch, each a stage of 17 to 23 ps at SS. The credit flops of banks 1 and 3 see their clock
-25 ps before the reference register at SS and 35 ps after it at FF, so their reset path must be
-short at SS and yet not short at FF, and on the global-route estimate only a few ps lie between
-the two. The reset's buffer tree is therefore kept from ``repair_timing -hold``, which put a
-buffer into it in an earlier run. The registers of outputs that still miss setup, which are
-``rsp_valid`` and ``in_ready`` on the reset's late leaves, turn SLVT in place. Each tie cell is
-split into one beside each of its loads (``repair_tie_fanout``), since the TIELO net to the
-constant outputs' port buffers, routed anew, ran 115 um along the die and put 355 ps of slew on
-19 of them.
+A level may ask for the steps of the global route stage here too (``eco_reset_fanout``,
+``eco_reset_flat_branches``, ``eco_split_ties``, ``eco_output_flop_vt``, ``eco_hold_skips_reset``),
+with the same procedures. The credit flops of banks 1 and 3 see their clock 25 ps before the
+reference register at SS and 35 ps after it at FF, so their reset path must be short at SS and
+yet not short at FF, and on the global-route estimate only a few ps lie between the two.
+
+The ingress ran all of these steps here until its hold moved to the global route stage. Its
+repair stage now sets ``eco_swaps_only`` and makes Vt swaps alone, so that no cell is added after
+the detailed route: output registers that miss setup on the extraction take their SLVT twins,
+and then the hold pass below runs (run record *Ingress hold before the detailed route*).
 
 Only new and resized cells move. Every other cell is locked while the legalizer runs, and a cell
 that only changed its Vt keeps its place and its wires. The wires and guides of every net whose
@@ -376,7 +407,7 @@ their nets (their guides stay), and routes again from the same database, for at 
 rounds. It fails if the router still stops, or stops with any other error. On the ingress each
 round's third pass met a new pin, and two passes left 23 shorts (``runs/ingress-eco.rst``).
 
-The ingress is therefore routed again as a whole (``eco_route_all``). After the fill comes out,
+A level may therefore be routed again as a whole (``eco_route_all``), as the ingress was. After the fill comes out,
 every signal wire is destroyed, and a global route of the edited layout gives every net new
 guides. The repair is timed on that route's estimates, so that the nets that it changes have
 wires, and runs in two rounds: design rules, setup, hold and the BUFx2 pass first, then, after an
@@ -394,13 +425,12 @@ second round routes only its own changes.
 The whole-block route is repaired on global-route estimates, and its extracted wires read up to
 6 ps worse in hold on the ingress's port paths. So the stage then runs a hold pass in a session
 of its own on the routed database. It extracts again, and for each path with less than 2 ps of
-hold at SS or FF it moves one cell of the data path to the next slower Vt (SLVT to LVT to RVT),
+hold at any of the level's corners it moves one cell of the data path to the next slower Vt (SLVT to LVT to RVT),
 keeping the swap only where the cell's output keeps 3 ps of setup at SS and the endpoint gains
 hold, for up to eight rounds. A Vt swap keeps the footprint and every wire, so no route follows.
 Where the pass fails, the route stands as it was. A version that also put in BUFx2 cells and
 routed their nets again had 705 violations after the router's first pass and was still in its
-second after 40 minutes, so it was dropped. The ``rsp_valid`` register is a reset register on a
-late leaf, whose window between setup and hold is too small for any swap to close it.
+second after 40 minutes, so it was dropped.
 
 ``final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops
 the router's patches from the database. KLayout streams ``final.gds`` from the DEF with the
@@ -408,7 +438,7 @@ platform's layer map and merges the kit cells' layouts. Its technology file is g
 the level's folder, with the LEF paths relative to the DEF, because a DEF streamed with paths
 from elsewhere loses its signal vias. The register-file macros have no layout in the kit, so
 empty ``fake*`` cells are allowed. OpenRCX then writes ``final.spef``, which the stage reads for
-both corners for its reports and which the views use. ``make bank-image`` and
+every corner for its reports and which the views use. ``make bank-image`` and
 ``make ingress-image`` also draw ``layout.png``, the routing layers of the final GDS.
 
 Repair of the routed bank
@@ -473,33 +503,78 @@ pin has no access point (DRT-1231) loses its wires and the route starts again.
 ECO revision
 ------------
 
-The ECO revision is ``eco/sau_top.tcl``, a script on the base top's final database
-(``build/flow/sau_top/final.odb``). ``make top-eco`` runs it into ``build/eco/sau_top/``, and
-``make top-eco-final`` runs the base flow's final stage there with the ECO revision's SDC,
-``constraints/sau_top.eco.func.sdc``, which reads the base SDC and raises the three budgets. The
-partitions do not change: every partition port is registered, and the ingress's own SDC already
-holds its input and response links to 15% of the period. The script:
+The ECO revision is a script on the base top's final database (``build/flow/sau_top/final.odb``),
+in four stages that write ``build/eco/sau_top/``. The partitions do not change: every partition
+port is registered, and the ingress's own SDC already holds its input and response links to 15%
+of the period.
+
+=========== ============================== ===============================================
+target      script                         result
+=========== ============================== ===============================================
+eco-edit    ``eco/sau_top.tcl``            pins, port buffers, repairs, fill: ``1_eco.odb``
+eco-groute  ``eco/sau_top_groute.tcl``     global route of the changed nets: ``2_groute.odb``
+eco-route   ``eco/sau_top_route.tcl``      detailed route: ``3_route.odb``
+eco-final   ``flow/sau_top/final.tcl``     ``final.odb``, GDS and SPEF with the ECO's SDC
+=========== ============================== ===============================================
+
+The final stage times with ``constraints/sau_top.eco.func.sdc``, which reads the base SDC and
+raises the three budgets. The targets are not named ``top-eco``, which is the base top's own
+repair stage. Each stage depends on the base top's final database and the partitions' views,
+which ``make`` builds first. A trial on a top built elsewhere links that top's ``final.odb`` and
+views into ``build/flow`` and sets ``ECO_BASE`` empty. ``ECO_THREADS`` defaults to the top's
+count.
+
+The edit stage:
 
 - freezes the clock tree: every clock net and the cells that drive one are marked don't-touch,
   and are neither moved nor resized;
 - places the north edge's 886 pins at the positions of ``pin_order.eco.txt`` (writeback from
   the west end, ingress and response after it);
-- moves each writeback port buffer from the east end into the north strip under its new pin, so
-  that the long way west lies on the net behind it;
+- moves each writeback port buffer from the east end into the channel under the ingress, two
+  rows below the ingress's halo and under its new pin, so that the port net runs straight north
+  over the ingress on M7 and the long way west lies on the net behind it. The earlier trials put
+  them in the north strip beside their pins, where the ingress and response links jog east;
 - marks every net and cell that is not on a moved pin's net, or on a net of a cell there,
   don't-touch, so that the repairs leave the rest of the signed-off base alone;
-- repairs design rules with a fifth in hand, then setup and hold, on Steiner estimates with the
-  M6 value that the top's global route stage fits to the extraction. On global-route estimates
+- repairs design rules with a fifth in hand, then setup with 30 ps in hand and hold, on Steiner
+  estimates with the M6 value that the top's global route stage fits to the extraction. The
+  writeback bits that run west in the channel may take M4, whose fitted value put the worst
+  writeback path 16 ps behind its M6 estimate, hence the margin. On global-route estimates
   every repeater made the router reroute its dirty nets through the crowded north strip, which
-  took minutes a repeater;
-- legalizes the new, moved and resized cells with every other cell locked, refills, destroys the
-  wires of every changed net and routes them through the incremental global route and the
-  detailed router, as the top's repair stage does.
+  took minutes a repeater. The longest writeback paths, register to pin, are reported on the
+  same estimates against their 590 ps budget (``eco_writeback.rpt``);
+- legalizes the new, moved and resized cells with every other cell locked, refills, and destroys
+  the wires of every changed net.
+
+The global route stage routes the nets without wires; every other net keeps its wires, which the
+router counts as blockages. The global router takes five of the nine tracks a routing cell of the
+layer just above a partition's highest obstruction, and all nine where that layer tops the
+routing range. So it saw no M7 over the ingress (obstructed to M6, with the top routing to M7)
+and four M6 tracks a cell over the banks (obstructed to M5), where the detailed router may use
+all of them. The partitions' power pins, the supply straps, the layer adjustments and a range
+up to M8 did not cause it: a top-level routing blockage of the same box in place of the view's
+obstruction gave the tracks back (``eco/route_capacity.tcl``). The stage therefore writes a copy
+of each partition's view without its highest obstruction layer, swaps the instances to it, puts a
+routing blockage of that box on the layer in the block, routes, and swaps back
+(``eco/route_views.tcl``). The copies carry no timing view, and the timer cannot take an
+instance into a master without one, so the stage loads no Liberty. Its router then finds no
+clock nets, which keep their wires anyway. The congestion markers stay in the database and are
+counted by region (``groute_congestion_regions.rpt``).
+
+The route stage runs the detailed router on the guides with the retry on DRT-1231 of the top's
+repair stage. The final stage is the base flow's.
+
+``make eco-budget`` writes the track budget of the north band for the ECO's pin order
+(``flow/sau_top/track_budget.py``) and the global router's capacity along the same cuts with the
+partitions' views and with the route views (``eco/route_capacity.tcl``, on the top without its
+cells, in that session only). ``make eco-congestion`` draws the global route's congestion
+markers over the floorplan (``congestion.png``).
 
 The sign-off configuration ``signoff/sau_top_eco.toml`` shares everything but its files, modes
 and budgets with the base top's (``signoff/sau_top.common.toml``), and its ``[frozen]`` table
-holds ports, logic, clock tree and outline to the base database. The run record *ECO revision
-of the top* has the figures.
+holds ports, logic, clock tree and outline to the base database. Its port budgets stand in
+``signoff/sau_top_eco.limits.toml``, included ahead of the base limits, because the sign-off binds
+the first entry that names a port. The run record *ECO revision of the top* has the figures.
 
 Results after the tree and routing
 ----------------------------------
@@ -661,6 +736,14 @@ vias between M7 and M8 stand inside the M7 straps, so the routing does not chang
 stage still builds the 25 um pitch: moving the finer pitch into it means rebuilding the top from
 that stage, which we have not run.
 
+The sign-off's IR step draws a bank's current from its M5 pins along the row through their
+centre, so the bank's 0.12 um M5 pins between the top's M6 straps and that row are part of the
+top's network. On the routed top with 10.8 um M6 straps these pins lost more of the drop than
+any layer of the top, about 45% (the run record *The top's supply grid over the banks*). Over the
+banks the M6 straps therefore stand at 5.4 um, the bank's own M5 pitch, which halves those
+pieces. The global route uses only a few M6 tracks over the banks, since every eviction bus
+leaves its bank through the north edge and the lower banks' buses cross the upper banks on M7.
+
 Routing and GDS
 ~~~~~~~~~~~~~~~
 
@@ -702,17 +785,20 @@ Open items
 ----------
 
 - The top's static IR drop (4.87% on VDD, 4.50% on VSS against 2.4%), with the macros' power
-  counted as the sign-off counts it (``runs/ir-top.rst``).
+  counted as the sign-off counts it (``runs/ir-top.rst``). With the macro clocks gated (a bank
+  estimated at 36.8 mW) and the M6 straps at 5.4 um over the banks, the IR step rerun by hand
+  reads 1.93% and 1.70%. No top with the new grid has been routed or signed off yet (run
+  record *The top's supply grid over the banks*).
 - The repair stages of the bank and the top, and the ECO script, carry their own copies of the
   router's DRT-1231 retry. The ECO keeps the base's scripts as they are, so its copy stays.
 - The ingress misses hold by up to 4.4 ps at TT and 3.8 ps at FF on skid inputs and
-  ``rsp_valid``, and setup by 1 ps on one scan input in function (``runs/ingress-eco.rst``). A
-  trial with delay cells routed against held wires closed every slack item but broke corner
-  spacing.
-- The global router gives M7 no room over the ingress while M7 is the top of its range, so no
-  top signal crosses the ingress. The ECO script routes globally up to M8 at no capacity, which
-  frees M7 there; the ECO's global route still ends congested over the ingress and in the north
-  strip, for reasons not yet settled (``runs/eco-top.rst``).
+  ``rsp_valid``, and setup by 1 ps on one scan input in function, in its last sign-off. Its hold
+  is now repaired at the global route with a margin, but the rebuild stopped there with hold
+  -21.1 ps at SS on two reset flops whose leaf the tree stage hung 52 ps late, -12.5 ps at TT on
+  ``valid_in`` and -6.7 ps at FF on ``rsp_valid`` (run record *Ingress hold before the detailed
+  route*). It has not been routed.
+- The ECO revision has been routed globally without overflow, but its detailed route, final stage
+  and sign-off have not run (*ECO revision of the top*).
 - The bank's own ``eco`` stage does not run the shared stage's design-rule and hold repair, and
   its stamp does not list the shared script, so a change there does not rerun the bank's stage.
 - The banks' tag macros take their write mask from one tie cell each, over the macro row, which

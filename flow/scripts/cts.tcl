@@ -592,11 +592,22 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   report_branches $branches advanced $all_sinks
 
   # RESET FLOPS
-  # Each leaf's reset flops move to a leaf buffer of their own, fed from the leaf's own input.
+  # Each leaf's reset flops move to a leaf buffer of their own, fed from the leaf's own input. A
+  # reset flop that an input named in reset_balanced_inputs also reaches stays on the builder's
+  # leaf, which is balanced with the registers' mean, since a late leaf costs that input its hold
+  # at every corner and a delay on the input costs its setup. A leaf of its own aimed at the mean
+  # landed 13 ps early or, with a delay cell, 17 ps late at SS.
+  set balanced {}
+  if {[info exists reset_balanced_inputs]} {
+    foreach pin [get_fanout -from [get_ports $reset_balanced_inputs] -endpoints_only -flat] {
+      dict set balanced [get_full_name [$pin instance]] 1
+    }
+  }
   set reset_flops {}
   foreach pin [get_fanout -from [get_ports $reset_port] -endpoints_only -flat] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set clock [$inst findITerm CLK]
+    if {[dict exists $balanced [get_full_name [$pin instance]]]} continue
     if {![string match ICG* [[$inst getMaster] getName]] && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
       dict lappend reset_flops [[$clock getNet] getName] $clock
     }
@@ -680,7 +691,7 @@ report_clock_skew > [flow_report skew]
 report_clock_latency > [flow_report latency]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > [flow_report setup]
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay min -scenes [flow_corners] -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > [flow_report hold]
 report_design_area > [flow_report area]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [flow_report drv]
