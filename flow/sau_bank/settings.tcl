@@ -75,6 +75,19 @@ set macro_clock_tries 6
 set clock_leaf_slew 40
 set clock_leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
                       BUFx24_ASAP7_75t_L}
+# The builder leaves the free registers early against the mean, and with them the flops that take
+# rst_n from the port, whose paths then missed the port budget by up to 32 ps at global route. The
+# port registers' branches are adjusted as in the ingress: the free registers' tree is delayed to
+# the mean by small RVT cells, late branches with port registers are hung earlier, and the reset
+# flops get leaves of their own 20 ps after the mean.
+set port_branch_balance 1
+set clock_branch_reach 60
+set clock_branch_tolerance 3
+set clock_delay_step 28
+set clock_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L}
+set reset_port rst_n
+set reset_clock_delay 20
 
 # TIMING REPAIR
 set port_buffer BUFx4_ASAP7_75t_L
@@ -83,6 +96,10 @@ set hold_margin 10
 # Detailed routing took 8 to 30 ps from the port paths after global route, and hold buffers had
 # spent all the setup slack of rst_n there.
 set hold_setup_margin 10
+
+# Eviction outputs within 5 ps of missing setup on placement estimates take SLVT registers before
+# the global route, as the bank's repair stage did on the routed layout.
+set groute_output_flop_vt SL
 
 # ROUTE AND FILL
 # Setup repair on the routed parasitics left a write net from the sum register to the data macros

@@ -108,237 +108,10 @@ if {[info exists clock_leaf_slew]} {
   puts "leaf slew: $resized buffers upsized"
 }
 
-# MACRO CLOCK BUFFERS
-# The gates of each pin channel share one buffer, and one trunk buffer feeds the six channel
-# buffers from a single net of the ungated register tree. The macro pins should see their clock
-# macro_clock_lead (ps) before the registers' mean arrival at SS. The lead is taken at the macro
-# pin, so the gate's own delay counts in it. The early clock covers the macros' 50 ps input hold
-# without delay chains, and gives the read path the same time back. With a tap of its own for
-# each channel, the taps' wires slowed the nets that they hung on and moved those registers against
-# the others, on the trunk above the clock gates the registers' mean that the port budgets count
-# from. The trunk takes only nets reached from the gates' clock net through buffers with no
-# register group's clock gate below them.
+# CLOCK ARRIVAL
+# Latest arrival at SS, which the macro clocks and the port branches are timed by.
 proc clock_arrival {pin} {
   return [get_property $pin arrival_max_rise]
-}
-
-proc iterm_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-proc tree_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] ne "NULL"} {
-      lappend nets {*}[tree_nets [$output getNet]]
-    }
-  }
-  return $nets
-}
-
-proc feeds_clock_gate {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    if {[string match BUF* $master] && [feeds_clock_gate [[[$iterm getInst] findITerm Y] getNet]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc mean_macro_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [clock_arrival [get_pins [iterm_name [lindex $pin 4]]]]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-proc place_buffer {master name x y} {
-  global block dbu
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-if {[llength $macro_clocks]} {
-  set total 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set total [expr {$total + [clock_arrival [get_pins [$inst getName]/CLK]]}]
-    incr count
-  }
-  set target [expr {$total / $count - $macro_clock_lead}]
-  puts [format "registers' mean clock arrival %.1f ps over %d flops, macro target %.1f ps" \
-    [expr {$total / $count}] $count $target]
-
-  # Gates by channel, west to east.
-  set pins {}
-  foreach entry $macro_clocks {
-    lassign $entry clock net_name macro_pin
-    lassign [$clock getAvgXY] found x y
-    lappend pins [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock $net_name $macro_pin]
-  }
-  set groups {}
-  set group {}
-  set last_x -1e9
-  foreach pin [lsort -real -index 0 $pins] {
-    if {[lindex $pin 0] - $last_x > $macro_clock_channel && [llength $group]} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $pin
-    set last_x [lindex $pin 0]
-  }
-  lappend groups $group
-
-  # Channel buffers at their gates' clock pins, the trunk buffer at their centre.
-  set channels {}
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
-    set buffer [place_buffer $macro_clock_buffer macro_clkbuf_[llength $channels] $x $y]
-    foreach pin $group {
-      [lindex $pin 2] connect [[$buffer findITerm Y] getNet]
-    }
-    lappend channels [list $buffer $group $x $y]
-  }
-  set x [expr {[tcl::mathop::+ {*}[lmap channel $channels {lindex $channel 2}]] / [llength $channels]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap channel $channels {lindex $channel 3}]] / [llength $channels]}]
-  set trunk [place_buffer $macro_clock_trunk_buffer macro_clkbuf_trunk $x $y]
-  foreach channel $channels {
-    [[lindex $channel 0] findITerm A] connect [[$trunk findITerm Y] getNet]
-  }
-
-  # The trunk takes, of the nets in reach ranked by their driver's arrival, the one that brings
-  # the macro pins closest to the target on average.
-  set candidates {}
-  foreach net [tree_nets [$block findNet [lindex $pins 0 3]]] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match macro_clkbuf_* [[$driver getInst] getName]] || [feeds_clock_gate $net]} continue
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs(double($dx) / $dbu - $x) + abs(double($dy) / $dbu - $y)}]
-    if {$distance > $macro_clock_reach} continue
-    set arrival [clock_arrival [get_pins [iterm_name $driver]]]
-    lappend candidates [list $net [expr {abs($arrival + $macro_clock_path_delay - $target)}]]
-  }
-  if {![llength $candidates]} {
-    utl::error FLW 30 "no net of the ungated register tree within $macro_clock_reach um of the macro clock trunk"
-  }
-  set input [$trunk findITerm A]
-  set best ""
-  set best_error 1e9
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 $macro_clock_tries] {
-    set net [lindex $candidate 0]
-    $input connect $net
-    estimate_parasitics -placement
-    set error [expr {abs([mean_macro_arrival $pins] - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-    $input disconnect
-  }
-  $input connect $best
-  estimate_parasitics -placement
-  puts [format "macro clock: trunk at %.1f %.1f um fed from %s, %.1f ps off the target on average" \
-    $x $y [$best getName] $best_error]
-
-  # Each channel buffer then takes the size that brings its own pins closest to the target. A
-  # second pass corrects for the load that later channels put on the trunk.
-  foreach pass {1 2} {
-    foreach channel $channels {
-      lassign $channel buffer group
-      set best [[$buffer getMaster] getName]
-      set best_error 1e9
-      foreach size $macro_clock_buffer_sizes {
-        replace_cell [$buffer getName] $size
-        estimate_parasitics -placement
-        set error [expr {abs([mean_macro_arrival $group] - $target)}]
-        if {$error < $best_error} {
-          set best $size
-          set best_error $error
-        }
-      }
-      replace_cell [$buffer getName] $best
-      estimate_parasitics -placement
-      puts [format "macro clock: pass %d, %s %s at x %.1f um, %d gates, %.1f ps off the target" \
-        $pass [$buffer getName] $best [lindex $channel 2] [llength $group] $best_error]
-    }
-  }
-  foreach pin $pins {
-    lassign $pin x y clock net_name macro_pin
-    set arrival [clock_arrival [get_pins [iterm_name $macro_pin]]]
-    puts [format "macro clock arrival: %-45s %6.1f ps, %+5.1f ps on the target, gate %5.1f ps" \
-      [iterm_name $macro_pin] $arrival [expr {$arrival - $target}] \
-      [expr {$arrival - [clock_arrival [get_pins [iterm_name $clock]]]}]]
-  }
-}
-
-# MACRO CLOCK NETS
-# Every macro clock net must have exactly one load, the macro pin, and be driven by the gate in
-# that macro's own wrapper that the pin's own enable opens. A gate that clocked another macro
-# would drop that macro's accesses, and no timing report shows it.
-if {[info exists macro_clock_pins]} {
-  set faults {}
-  set checked 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set wrapper [regsub {\.[^.]+$} [$inst getName] {}].
-    foreach pin $macro_clock_pins enable $macro_clock_enables {
-      set iterm [$inst findITerm $pin]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        lappend faults "[iterm_name $iterm] is not connected"
-        continue
-      }
-      set drivers {}
-      set loads [llength [$net getBTerms]]
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          lappend drivers [$other getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads != 1} {
-        lappend faults "[iterm_name $iterm] shares [$net getName] with [expr {$loads - 1}] other loads"
-      }
-      set gate [lindex $drivers 0]
-      if {[llength $drivers] != 1 || ![string match ICG* [[$gate getMaster] getName]]} {
-        lappend faults "[iterm_name $iterm] is not driven by one clock gate"
-      } elseif {![string equal -length [string length $wrapper] $wrapper [$gate getName]]} {
-        lappend faults "[iterm_name $iterm] is driven by [$gate getName], outside its own wrapper"
-      } elseif {[[$gate findITerm ENA] getNet] ne [[$inst findITerm $enable] getNet]} {
-        lappend faults "[iterm_name $iterm] is driven by [$gate getName], which $enable does not open"
-      } elseif {[[$gate findITerm CLK] getNet] eq "NULL"} {
-        lappend faults "[$gate getName] has no clock"
-      }
-      incr checked
-    }
-  }
-  foreach fault $faults {
-    puts "macro clock net: $fault"
-  }
-  if {[llength $faults]} {
-    utl::error FLW 32 "[llength $faults] of $checked macro clock pins are not alone on their own gate"
-  }
-  puts "macro clock nets: each of $checked pins alone on its own gate"
 }
 
 # PORT REGISTER BRANCHES
@@ -658,6 +431,227 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
   report_branches $branches "at the end" $all_sinks
   puts [format "port branches: registers' mean %.1f ps at SS, %.1f ps at FF (early)" \
     [mean_arrival $all_sinks] [mean_arrival $all_sinks 1]]
+}
+
+# MACRO CLOCK BUFFERS
+# The gates of each pin channel share one buffer, and one trunk buffer feeds the six channel
+# buffers from a single net of the ungated register tree. The macro pins should see their clock
+# macro_clock_lead (ps) before the registers' mean arrival at SS. The lead is taken at the macro
+# pin, so the gate's own delay counts in it. The early clock covers the macros' 50 ps input hold
+# without delay chains, and gives the read path the same time back. With a tap of its own for
+# each channel, the taps' wires slowed the nets that they hung on and moved those registers against
+# the others, on the trunk above the clock gates the registers' mean that the port budgets count
+# from. The trunk takes only nets reached from the gates' clock net through buffers, never a gated
+# branch, a delay cell or a reset leaf. The macro clocks are hung after the port branches, so that
+# the target is the registers' final mean and no branch is hung on a macro clock net.
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend nets {*}[tree_nets [$output getNet]]
+    }
+  }
+  return $nets
+}
+
+proc mean_macro_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival [get_pins [iterm_name [lindex $pin 4]]]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc place_buffer {master name x y} {
+  global block dbu
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+if {[llength $macro_clocks]} {
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set total [expr {$total + [clock_arrival [get_pins [$inst getName]/CLK]]}]
+    incr count
+  }
+  set target [expr {$total / $count - $macro_clock_lead}]
+  puts [format "registers' mean clock arrival %.1f ps over %d flops, macro target %.1f ps" \
+    [expr {$total / $count}] $count $target]
+
+  # Gates by channel, west to east.
+  set pins {}
+  foreach entry $macro_clocks {
+    lassign $entry clock net_name macro_pin
+    lassign [$clock getAvgXY] found x y
+    lappend pins [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock $net_name $macro_pin]
+  }
+  set groups {}
+  set group {}
+  set last_x -1e9
+  foreach pin [lsort -real -index 0 $pins] {
+    if {[lindex $pin 0] - $last_x > $macro_clock_channel && [llength $group]} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $pin
+    set last_x [lindex $pin 0]
+  }
+  lappend groups $group
+
+  # Channel buffers at their gates' clock pins, the trunk buffer at their centre.
+  set channels {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+    set buffer [place_buffer $macro_clock_buffer macro_clkbuf_[llength $channels] $x $y]
+    foreach pin $group {
+      [lindex $pin 2] connect [[$buffer findITerm Y] getNet]
+    }
+    lappend channels [list $buffer $group $x $y]
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap channel $channels {lindex $channel 2}]] / [llength $channels]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap channel $channels {lindex $channel 3}]] / [llength $channels]}]
+  set trunk [place_buffer $macro_clock_trunk_buffer macro_clkbuf_trunk $x $y]
+  foreach channel $channels {
+    [[lindex $channel 0] findITerm A] connect [[$trunk findITerm Y] getNet]
+  }
+
+  # The trunk takes, of the nets in reach ranked by their driver's arrival, the one and the size
+  # that bring the macro pins closest to the target on average.
+  set candidates {}
+  foreach net [tree_nets [$block findNet [lindex $pins 0 3]]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^(macro_clkbuf|delaybuf|clock_delay|reset_clkbuf)_} [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs(double($dx) / $dbu - $x) + abs(double($dy) / $dbu - $y)}]
+    if {$distance > $macro_clock_reach} continue
+    set arrival [clock_arrival [get_pins [iterm_name $driver]]]
+    lappend candidates [list $net [expr {abs($arrival + $macro_clock_path_delay - $target)}]]
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 30 "no net of the ungated register tree within $macro_clock_reach um of the macro clock trunk"
+  }
+  set input [$trunk findITerm A]
+  set best ""
+  set best_error 1e9
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 $macro_clock_tries] {
+    set net [lindex $candidate 0]
+    $input connect $net
+    foreach size $macro_clock_buffer_sizes {
+      replace_cell [$trunk getName] $size
+      estimate_parasitics -placement
+      set error [expr {abs([mean_macro_arrival $pins] - $target)}]
+      if {$error < $best_error} {
+        set best [list $net $size]
+        set best_error $error
+      }
+    }
+    $input disconnect
+  }
+  lassign $best net size
+  $input connect $net
+  replace_cell [$trunk getName] $size
+  estimate_parasitics -placement
+  puts [format "macro clock: trunk %s at %.1f %.1f um fed from %s, %.1f ps off the target on average" \
+    $size $x $y [$net getName] $best_error]
+
+  # Each channel buffer then takes the size that brings its own pins closest to the target. A
+  # second pass corrects for the load that later channels put on the trunk.
+  foreach pass {1 2} {
+    foreach channel $channels {
+      lassign $channel buffer group
+      set best [[$buffer getMaster] getName]
+      set best_error 1e9
+      foreach size $macro_clock_buffer_sizes {
+        replace_cell [$buffer getName] $size
+        estimate_parasitics -placement
+        set error [expr {abs([mean_macro_arrival $group] - $target)}]
+        if {$error < $best_error} {
+          set best $size
+          set best_error $error
+        }
+      }
+      replace_cell [$buffer getName] $best
+      estimate_parasitics -placement
+      puts [format "macro clock: pass %d, %s %s at x %.1f um, %d gates, %.1f ps off the target" \
+        $pass [$buffer getName] $best [lindex $channel 2] [llength $group] $best_error]
+    }
+  }
+  foreach pin $pins {
+    lassign $pin x y clock net_name macro_pin
+    set arrival [clock_arrival [get_pins [iterm_name $macro_pin]]]
+    puts [format "macro clock arrival: %-45s %6.1f ps, %+5.1f ps on the target, gate %5.1f ps" \
+      [iterm_name $macro_pin] $arrival [expr {$arrival - $target}] \
+      [expr {$arrival - [clock_arrival [get_pins [iterm_name $clock]]]}]]
+  }
+}
+
+# MACRO CLOCK NETS
+# Every macro clock net must have exactly one load, the macro pin, and be driven by the gate in
+# that macro's own wrapper that the pin's own enable opens. A gate that clocked another macro
+# would drop that macro's accesses, and no timing report shows it.
+if {[info exists macro_clock_pins]} {
+  set faults {}
+  set checked 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set wrapper [regsub {\.[^.]+$} [$inst getName] {}].
+    foreach pin $macro_clock_pins enable $macro_clock_enables {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend faults "[iterm_name $iterm] is not connected"
+        continue
+      }
+      set drivers {}
+      set loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers [$other getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads != 1} {
+        lappend faults "[iterm_name $iterm] shares [$net getName] with [expr {$loads - 1}] other loads"
+      }
+      set gate [lindex $drivers 0]
+      if {[llength $drivers] != 1 || ![string match ICG* [[$gate getMaster] getName]]} {
+        lappend faults "[iterm_name $iterm] is not driven by one clock gate"
+      } elseif {![string equal -length [string length $wrapper] $wrapper [$gate getName]]} {
+        lappend faults "[iterm_name $iterm] is driven by [$gate getName], outside its own wrapper"
+      } elseif {[[$gate findITerm ENA] getNet] ne [[$inst findITerm $enable] getNet]} {
+        lappend faults "[iterm_name $iterm] is driven by [$gate getName], which $enable does not open"
+      } elseif {[[$gate findITerm CLK] getNet] eq "NULL"} {
+        lappend faults "[$gate getName] has no clock"
+      }
+      incr checked
+    }
+  }
+  foreach fault $faults {
+    puts "macro clock net: $fault"
+  }
+  if {[llength $faults]} {
+    utl::error FLW 32 "[llength $faults] of $checked macro clock pins are not alone on their own gate"
+  }
+  puts "macro clock nets: each of $checked pins alone on its own gate"
 }
 
 # LEGALIZATION
