@@ -16,7 +16,8 @@ synth     ORFS with ``flow/<level>/config.mk``        ``1_synth.v``, ``1_synth_s
 floorplan ``flow/scripts/floorplan.tcl`` (top: own)   die, core, rows and tracks
 macros    ``flow/<level>/macros.tcl``                 bank macro row, or the top's partitions
 pins      ``flow/<level>/pins.tcl``                   every port on its edge
-pdn       ``flow/<level>/pdn.tcl``                    taps, row cuts at the halos, supply grid
+pdn       ``flow/<level>/pdn.tcl``                    taps, row cuts at the halos, cells fixed
+                                                      at the bank's macro pins, supply grid
 scan      ``flow/scripts/scan_replace.tcl``           every DFFHQN replaced by its SDFH twin
 gplace    ``flow/scripts/global_place.tcl``           port buffers, timing-driven placement
 repair    ``flow/scripts/repair.tcl``                 ``repair_design``, ``repair_timing`` at SS
@@ -97,10 +98,23 @@ The macros block M1 to M4 over their height, and M5, the bank's top layer, runs 
 A wire between two pin channels therefore has no horizontal track below the top of the row. So
 that no such wire is needed, the rows are cut half a channel wide beside every macro, which
 leaves the channels without rows: they carry only wires, and every cell stands in the strip
-above the row or west of the data macros. The die is sized for the routed cell area at the
-target utilization, which is the scan netlist's area and a fifth more for the tree, repair and
-hold buffers (measured in ``route-first``). That makes the bank 176 x 49.95 um, and the strip
-above the data macros about 14 um high. ``runs/route-bank.rst`` has the diagnosis.
+above the row or west of the data macros. ``runs/route-bank.rst`` has the diagnosis.
+
+The target utilization holds for the placed bank before the tree, within two points. The die is
+still sized for the routed cell area, which is the scan netlist's area and 13.5% more in
+``clean-build``. That makes the bank 176 x 49.14 um, the strip above the data macros about 13 um
+high, and the placed bank 50.4%. Sized for the placed area instead (176 x 48.06 um), the strip
+lost 1.9 um, and the incremental global route after repair did not converge
+(``runs/bank-gating.rst``).
+
+Each macro clock pin has a clock gate of its own in the macro's wrapper (ICGx8DC), opened by that
+port's enable. Since the channels hold no rows, the pdn stage fixes each gate in the first rows
+above its macro's halo, at the free site nearest the pin: the read gate in the first row and the
+write gate in the second, centred on the pin. The gated nets are then 2.7 to 4.8 um long. The
+tag macros' constant inputs (the write mask high, the four unused data bits low) get a tie cell
+for each macro in the third row above its pin channel, in place of the one TIEHIx1 and one
+TIELOx1 that synthesis gives the bank. Gates and ties are fixed before global placement, so
+neither the placer nor the legalizer moves them.
 
 The bank's ports are on the north edge on M5. The update link takes the west end (x = 4 to
 40 um), below the ingress, then ``rst_n``, flush and events. The eviction bus takes x = 50 to
@@ -186,8 +200,9 @@ Checks
 ``scripts/check_floorplan.tcl`` holds a placed database and the level's settings to the
 floorplan and scan targets, and exits with 1 on any failure:
 
-- Utilization of cells, taps and macros over the core lies between 48% and 60% in the
-  partitions, which are sized at 52%.
+- Utilization of cells, taps and macros over the core lies within the level's window: 50% to
+  54% in the bank and 48% to 60% in the ingress. ``scripts/check_targets.py`` holds each
+  partition's placed database to the same window and prints the routed figure beside it.
 - Every macro is fixed inside the core, and a placement blockage covers it and its halo. Once
   the placement is legal, no cell or macro lies within the halo. ``CHECK_STAGE`` (default
   ``place``) selects the database. The place stage's must be legal, and before legalization the
@@ -251,15 +266,24 @@ flops spread over 80 um reached 64 ps at the typical corner after routing, where
 parasitics had shown 66 ps at SS. The step runs before the macro buffers are hung, so a leaf that
 also feeds one of them is sized without that load.
 
-The register-file macros' ``rclk`` and ``wclk`` pins are taken off the clock net before the tree
-is built, so that the builder gives them no tree of their own. Afterwards each pin channel of a
-macro pair gets one BUFx16f (four clock pins of about 25 fF each), placed at the pins and fed
-from a net of the ungated register tree. The script tries the nets within 90 um whose driver
-arrives nearest the target, with the others connected, in two passes, and keeps the one that
-brings the pins closest to the registers' mean arrival less 60 ps at SS. Only nets reached from
-the pins' own clock net through buffers are taken, never a gated branch. In the bank's rebuild
-of ``bank-close`` the target was 196 ps against a mean of 256 ps, and the six channels came
-within 7 to 24 ps of it.
+Each register-file clock pin (``rclk``, ``wclk``) hangs on a clock gate of its own beside it.
+The gates' clock pins are taken off the clock net before the tree is built, so that the builder
+gives them no tree of their own, and each macro pin stays on its own gate's output. Once the
+port branches below are set, the four gates of each pin channel get a channel buffer at their
+clock pins, and one trunk buffer at the channels' centre feeds the six channel buffers. The
+trunk takes the net of the register tree within 90 um and the size (BUFx4 to BUFx16f) that bring
+the macro pins closest, on average, to the registers' mean arrival less 60 ps at SS, and each
+channel buffer is then sized for its own pins, in two passes. The lead is taken at the macro
+pin, so the gate's delay (about 41 ps at SS into a 25 fF pin) counts in it. The trunk never
+hangs on a gated branch, a delay cell or a reset leaf. With a tap of its own for each channel, as
+before the gates, the taps' wires slowed the nets that they hung on by up to 10 ps: on the trunk
+above the clock gates they moved the registers' mean, from which the port budgets count, and on
+the free registers' tree they moved hold.
+
+The stage then checks every macro clock net: its one load must be the macro pin, and its driver
+the gate in the same wrapper whose enable is that port's own (``ren_in`` for ``rclk``, ``wen_in``
+for ``wclk``). Otherwise it stops with FLW-0032. A gate that clocked another macro would drop that
+macro's accesses, which no timing report shows.
 
 The chains are stitched after the port buffers went in, so each ``scan_in`` pin drives the first
 flop of its chain directly, across the level. The stage puts a buffer at each of these pins, so
@@ -277,8 +301,8 @@ builder's tree gave the ingress port registers offsets from -43 to +31 ps at SS,
 registers, which it delays by five lightly loaded LVT buffers, arrived 2 ps early at SS but 2 ps
 late at FF.
 
-Where a level sets ``port_branch_balance`` (the ingress), ``cts.tcl`` adjusts the tree after
-the builder, timed at SS with placement parasitics:
+Where a level sets ``port_branch_balance`` (the ingress and the bank), ``cts.tcl`` adjusts the
+tree after the builder, timed at SS with placement parasitics:
 
 - The builder's delay buffers in front of the free registers' tree are replaced by RVT BUFx2 and
   BUFx3 cells, sized to the registers' mean at SS. They lose more of their delay from SS to FF
@@ -802,4 +826,5 @@ Open items
 - The bank's own ``eco`` stage does not run the shared stage's design-rule and hold repair, and
   its stamp does not list the shared script, so a change there does not rerun the bank's stage.
 - The banks' tag macros take their write mask from one tie cell each, over the macro row, which
-  flat timing reads at 794 ps (``runs/clean-build.rst``).
+  flat timing reads at 794 ps (``runs/clean-build.rst``). The bank's flow now gives each tag
+  macro its own tie cells, but that bank has not yet been routed (``runs/bank-gating.rst``).

@@ -181,15 +181,17 @@ of the ingress, and a 12 um north strip.
 
 The partition sizes follow from 52% utilization, counting macros. The plan estimated them from
 about 0.12 um2 a cell; the flow sizes each partition's height from its synthesized area, scan
-flops counted, at the plan's width. The bank adds a fifth to its cell area for the tree, repair
-and hold buffers, so that its routed design sits at the target: every horizontal wire of the bank
-crosses in the strip above its macro row, and the first routing attempt at the smaller height
-did not converge (``runs/route-bank.rst``).
+flops counted, at the plan's width. The 52% holds for the placed bank within two points (50% to
+54%). The bank adds 13.5% to its cell area for the tree, repair and hold buffers, so that its
+routed design sits at the target and the placed one at 50.4%: every horizontal wire of the bank
+crosses in the strip above its macro row, and routing attempts at the smaller heights did not
+converge (``runs/route-bank.rst``, ``runs/bank-gating.rst``). With the bank at 176 x 49.14 um the
+top's floorplan stage gives 368.32 x 188.73 um (1.95:1, 69,513 um2).
 
 =============== ============ ================ =============== ============== ================
 level            plan cells   plan cell area   macro area       plan outline   built outline
 =============== ============ ================ =============== ============== ================
-``sau_bank``     21,000       2,520 um2        2,656 um2        176 x 56 um    176 x 49.95 um
+``sau_bank``     21,000       2,520 um2        2,656 um2        176 x 56 um    176 x 49.14 um
 ``sau_ingress``  19,000       2,280 um2        none             170 x 26 um    170 x 42.66 um
 =============== ============ ================ =============== ============== ================
 

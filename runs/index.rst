@@ -56,6 +56,12 @@ ir-top-grid (M6 at 5.4 um)   f68f88d   top      groute     +35.4      0      +10
 ingress-hold (groute)        471f0a7   ingress  place      -3.8       -3.8   n/a        n/a   n/a   3,654, 52.4%
 ingress-hold (groute)        471f0a7   ingress  cts        -12.1      -14.2  -29.4 SS   n/a   n/a   n/a
 ingress-hold (groute)        471f0a7   ingress  groute     -11.6      -12.9  -21.1 SS   0     n/a   n/a, 55%
+bank-gating (52% placed)     1912f16+  bank     place      +10.2      0      n/a        n/a   n/a   4,239, 51.6%
+bank-gating (52% placed)     1912f16+  bank     cts        -18.7      -84.5  +8.5 FF    n/a   n/a   n/a
+bank-gating (52% placed)     1912f16+  bank     groute     n/a        n/a    n/a        stop  n/a   n/a, stopped
+bank-gating                  19d86d3   bank     place      +9.6       0      n/a        n/a   n/a   4,239, 50.4%
+bank-gating                  19d86d3   bank     cts        -7.9       -17.7  +7.3 FF    n/a   n/a   n/a
+bank-gating                  19d86d3   bank     groute     -3.5       -4.9   +4.3 FF    0     n/a   n/a, 51.7%
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -66,7 +72,9 @@ after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
-``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst``. The
+``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst``,
+``bank-gating.rst``. The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
+placed database, whose incremental global route after repair was stopped unconverged. The
 ``ingress-hold (groute)`` rows time hold at TT as well, and give the worst of the three corners.
 The ``ingress-hold`` trial ran a changed repair stage on
 the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the

@@ -1,0 +1,158 @@
+The bank with gated register-file clocks
+========================================
+
+Each register file's ``rclk`` and ``wclk`` now pass through a clock gate of their own in the
+macro's wrapper (``sau_macro_clock_gate``, an ICGx8DC), opened by exactly that port's enable
+(commit ``1912f16``). We rebuilt the bank from synthesis through global route with the gates
+placed at their pins, a tree step that hangs the gates instead of the macro pins, the kit's slew
+limit in the bank's SDC, a tie cell for each tag macro and the utilization judged on the placed
+database. Every run used four threads and the flow folder of this branch. We stopped before the
+detailed route. The last run is commit ``19d86d3``, on main as of ``98a27c6``.
+
+Synthesis and placement
+-----------------------
+
+The bank's netlist holds 24 ICGx8DC, one for each of the twelve macros' two clock pins, named
+``g_data[i].u_data_ram.u_read_gate.u_icg`` and so on, so the four banks of the top hold 96. Each
+drives one macro pin, and its ENA is the net on that macro's ``ren_in`` or ``wen_in``. The
+platform bars ICG* from mapping, but instantiated cells stay as they are.
+
+The pin channels hold no rows, so the pdn stage fixes each gate in the first free sites above its
+macro's halo, the read gate in the first row and the write gate in the second, centred on the pin
+(FIRM, so the placer and the legalizer leave it). The gated nets are 2.7 to 4.8 um long, the
+longest where a tap cell pushed the gates of data macro 5 aside.
+
+Slew limit and tie cells
+------------------------
+
+The bank's SDC set no slew limit on the design, and the register files' view limits no input
+pin. With the kit's 320 ps set on the whole design in both modes, the bank's own electrical
+check of the clean build (``signoff run`` on a copy of ``signoff/sau_bank.toml`` outside the
+repository whose files point at ``/var/cache/sau-clean/flow/sau_bank``, ``--only electrical``,
+output in ``build/signoff-electrical-old``) fails::
+
+    FAIL  electrical   7 of 13 items passed, 42 s
+            fail slew/func/SS: 141 pins over; worst g_tag[3].u_tag_ram.u_macro/wmask_in[0] 0.7943 ns (at most 0.32), ...
+
+The same 141 pins fail in both modes at SS, TT and FF. Synthesis gives the bank one TIEHIx1 for
+the tag macros' 184 write-mask pins and one TIELOx1 for their 16 unused data bits. The pdn stage
+now gives each tag macro its own pair, fixed in the third row above its pin channel. On the global
+route of the last run the write masks read at most 75.7 ps and the data bits 11.6 ps, at every
+corner.
+
+Utilization and outline
+-----------------------
+
+The clean build's bank, sized for its routed area at 52%, placed at 49.6% and so missed the new
+window of 50% to 54% on the placed database. ``scripts/check_targets.py`` now judges the placed
+database and prints the routed figure beside it; on the clean build's placed bank it fails::
+
+    FAIL utilization sau_bank: placed 49.6% (target 52%, allowed 50 to 54%), routed 50.8%
+
+Sized for the placed area (``cell_growth`` 1.07), the bank was 176 x 48.06 um and placed at
+51.6%, but the strip above the data macros fell from 14.2 to 12.3 um. Its global route cleared
+only after 11 extra passes, and the incremental route after the design-rule repair had not
+converged after 54 minutes (the router was in ``mazeRouteMSMD`` under ``global_route
+-end_incremental`` when we stopped it). A two-pass diagnostic route of each tree stage's
+database left 445 overflowing cells, against 192 for the clean build and 196 for the outline
+below, most of them read data of data macros 4 to 7 crossing a macro.
+
+The die is therefore still sized for the routed area, with the growth that ``clean-build``
+measured (13.5%, ``cell_growth`` 1.135): 176 x 49.14 um, placed at 50.4% (50.2% after scan
+stitching, which CI checks), 51.7% at global route. With it the top's floorplan stage gives
+368.32 x 188.73 um, 69,513 um2 and 1.95:1, inside the locked goals (at most 70,900 um2, 1.8 to
+2.2), against 368.32 x 190.35 um with the old bank.
+
+Clock tree
+----------
+
+The tree stage takes the gates' clock pins off the clock net and leaves each macro pin on its own
+gate. After the tree we tried three ways of hanging the gates, each through global route:
+
+=============================================== ============== ================ ==================
+gates hung                                      off the target reset port paths hold at FF,
+                                                at the tree    at groute, ps    groute, ps
+=============================================== ============== ================ ==================
+a buffer per channel on any tree net            0.2 to 6.6 ps  -26.8            +5.0
+                                                (channels)
+a buffer per channel on the free registers'     5.8 to 13.9 ps -10.6            -9.2
+tree only                                       (channels)
+one trunk feeding six channel buffers           -0.6 to +7.8   -32.4            +6.1
+                                                ps (pins)
+trunk, with the port branches set first         -4.2 to +4.8   +0.6             +4.3
+                                                ps (pins)
+=============================================== ============== ================ ==================
+
+A channel's tap carried up to 90 um of wire. On the trunk above the register groups' clock gates
+it delayed the gated registers and with them the mean that the port budgets count from, and on
+the free registers' tree it delayed those. The trunk loads the register tree with one buffer, and
+shows the cause: the builder leaves the free registers 36 ps early at SS, and the flops that take
+``rst_n`` from the port hang on that tree. The bank now sets ``port_branch_balance`` with the
+ingress's figures. Its tree step put the free registers within 9 ps of the mean and the reset
+flops 20 to 23 ps after it::
+
+    port branch free, after 1 delay cells: clkbuf_regs_0_core_clk   408 registers, ...  -12.4 and 0.2 ps off the mean at SS and FF
+    port branch reset, after 0 delay cells: reset_clkbuf_0            8 registers, ...   20.4 and 17.5 ps off the mean at SS and FF
+
+In one run the port branch step hung the eviction register's clock gate on the macro trunk, which
+gave it 73 ps of clock slew at TT, so the macro clocks are now hung after the port branches. The
+trunk then took ``clknet_0_clk`` as a BUFx16f, and each channel buffer its size (BUFx6f to
+BUFx16f), with the macro pins 4.2 ps early to 4.8 ps late on the target of 200.7 ps at SS
+(placement parasitics). The gate adds 38 to 41 ps.
+
+After the tree the stage checks every macro clock net. On a copy of the placed database with
+the ``rclk`` pins of data macros 0 and 1 swapped between their read gates, it stopped and wrote
+no database::
+
+    macro clock net: g_data\[0\].u_data_ram.u_macro/rclk is driven by g_data\[1\].u_data_ram.u_read_gate.u_icg, outside its own wrapper
+    macro clock net: g_data\[1\].u_data_ram.u_macro/rclk is driven by g_data\[0\].u_data_ram.u_read_gate.u_icg, outside its own wrapper
+    [ERROR FLW-0032] 2 of 24 macro clock pins are not alone on their own gate
+
+Results
+-------
+
+Stage figures are the flow's reports (SS and FF in one session). The three-corner figures were
+measured on the global route stage's database in a session per corner, with a global route of
+their own.
+
+====================================== ======================= =======================
+figure                                 ``bank-close``          this run
+====================================== ======================= =======================
+outline, placed and groute utilization 176 x 49.95 um, 49.6%,  176 x 49.14 um, 50.4%,
+                                       50.8% routed            51.7%
+setup at SS, tree stage                +6.6 ps                 -7.9 ps
+setup at SS, global route              +1.3 ps                 -3.5 ps (3 endpoints)
+hold at SS and FF, global route        +18.5 ps, +9.3 ps       +6.5 ps, +4.3 ps
+per corner, SS / TT / FF               not measured            setup -6.0 / +43.3 /
+                                                               +64.3 ps, hold +5.8 /
+                                                               +5.3 / +1.2 ps
+global route overflow                  0                       0
+macro pins against the target, tree    7 to 24 ps              -4.2 to +4.8 ps
+macro lead at global route, SS         not measured            62 to 69 ps data, 39 to
+                                                               46 ps tag macros
+macro clock pin slew, SS / TT          up to 68 ps TT (routed) 37.9 / 27.1 ps
+gate clock pin slew, SS / TT           no gates                59.2 / 42.6 ps
+ENA setup at SS, hold at FF            no gates                +74.1 ps, +109.5 ps
+tag write-mask slew                    794 ps                  75.7 ps
+clock pin slew at TT, worst            not measured            55.5 ps (a register leaf)
+====================================== ======================= =======================
+
+The setup misses left at global route are eviction outputs (``evict_data[436]`` -3.5 ps,
+``[415]`` -0.9 ps, ``[429]`` -0.4 ps), which the bank's repair stage handles on the routed
+layout with SLVT registers. No slew, capacitance or fanout limit is broken at any corner. At
+global route the tag macros' lead is 14 to 21 ps under the target and the data macros' 2 to 9 ps
+over it, because the tree stage times the trunk's long wires as M5 and the router takes other
+layers. Hold at FF (+1.2 ps in a session of its own) includes every macro input.
+
+Not done
+--------
+
+- The detailed route, the repair stage and ``final``, so the bank has no routed figure, no
+  extraction and no sign-off. The repair stage's move of the macro clock buffers onto the
+  straps now takes the channel buffers and leaves the gates, and has not run.
+- ``port_branch_balance`` for the bank runs the reset part of ``cts.tcl``, which the ingress
+  branch also changes. The bank sets no ``reset_balanced_inputs``.
+- Equivalence and gate-level simulation on the gated netlist, and the bench cases for DR11.
+- The placed utilization after scan stitching is 50.2%, 0.2 points above the window that CI
+  checks at that stage.
+- The top has not been rebuilt on this bank.
