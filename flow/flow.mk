@@ -9,8 +9,10 @@ FLOW_THREADS ?= 4
 FLOW_THREADS_sau_bank ?= $(FLOW_THREADS)
 FLOW_THREADS_sau_ingress ?= $(FLOW_THREADS)
 FLOW_THREADS_sau_top ?= 8
-# A stage may have its own count. The ingress's repair stage routes the whole block again.
+# A stage may have its own count. The ingress's repair stage routes the whole block again, and the
+# bank's detailed route took 2.75 hours at four.
 FLOW_THREADS_sau_ingress_eco ?= 8
+FLOW_THREADS_sau_bank_droute ?= 8
 FLOW_BUILD ?= build/flow
 FLOW_OPENROAD ?= openroad
 PYTHON_EXE ?= python3
