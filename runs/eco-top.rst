@@ -258,11 +258,40 @@ option, passes::
 
 The note is expected: the design's flow SDC is the base revision's.
 
+Detailed route trial
+--------------------
+
+We ran the route stage (``eco/sau_top_route.tcl``) on that global route at four threads, beside
+other runs, as a trial (the stage's pinned count is eight). The router's own counts:
+
+================================ =============== ==========================================
+iteration                         violations      elapsed, memory
+================================ =============== ==========================================
+0                                 23,356          34 min, 21.2 GB (peak 23.1 GB)
+1                                 895             34 min, 22.1 GB (peak 24.2 GB)
+2                                 stopped          ``DRT-1231`` after 6 min
+0 after the retry                 24,026          37 min
+================================ =============== ==========================================
+
+The route converged fast where the earlier trial, with M8 in the range, left 46,373 after its first
+pass. In its third pass it stopped on a pin that the ECO does not touch::
+
+    [ERROR DRT-1231] Pin u_egress.g_bank\[0\].u_fifo.g_entry\[0\].sector\[278\]$_DFF_P_/SI does not have access point
+    route: no access point at u_egress.g_bank\[0\].u_fifo.g_entry\[0\].sector\[278\]$_DFF_P_/SI, _01580_ is routed again
+
+The stage's retry destroys that net's wires and calls the router again, but the router had not
+written its wires to the database when it stopped, so the second call began from the global route
+again (24,026 after its first pass). We stopped it in its second iteration to free the machine.
+An egress flop's scan input losing its access points points at a neighbour that the ECO placed:
+the port buffers now stand in the channel rows under the ingress, beside the egress entries of
+bank 0. Next: check the pin access of every cell next to a moved or added cell before the route
+(the router's pin access step alone), and move what blocks it, so that no restart is needed.
+
 Open
 ----
 
-- The detailed route (``make eco-route``), the final stage and the sign-off of the ECO revision,
-  and its flat timing and skew, which ``make signoff`` runs. A detailed route of the top needs
+- A detailed route that ends clean (see the trial above), the final stage and the sign-off of the
+  ECO revision, and its flat timing and skew, which ``make signoff`` runs. A detailed route of the top needs
   about 22 GB. The route stage follows the guides of this global route; the untouched nets keep
   the guides of the base's own global route.
 - The global route stage loads no Liberty, so its router knows no clock nets. The clock nets
