@@ -18,64 +18,81 @@ over a partition obstructed to M6 while M7 tops its range (runs/eco-top.rst). Th
 
 ## Status
 
-The RTL is frozen (commit `8efd024`, runs/index.rst). Every level has been routed to GDS and has
-had a full `signoff run`. The design is **not signed off**.
+The design is **not signed off**, in either revision.
 
-`make signoff` has run through every step in a fresh clone with an empty build folder
-(runs/clean-build.rst): the bank SIGNOFF PASS with 28 checks, the ingress SIGNOFF OPEN with 26
-checks passing and slack alone open (setup -1 ps on one scan input, hold -4.4 ps at TT), flat
-skew, the scan shift simulation and the four-state reset simulation pass, and flat timing meets
-setup and hold across the hierarchy at SS and FF in both modes. The top, rebuilt with a buffer
-beside each partition output left over the slew limit (commit `aa7052c`), passes 27 checks of its
-sign-off, slack, electrical, clocks, drc and lvs among them. That run failed only on the pending
-row of the slew misses that it closed, which is now removed, so the top stands open on its IR
-drop and on the ingress's slack (levels).
+The RTL was frozen at commit `8efd024` and changed once since, for a reason that the freeze
+allows: each register file's read and write clock is now gated on its own enable (commit
+`1912f16`, review items DR11 to DR14 in doc/design_review.rst). The kit's register-file view
+charges its access energy on every clock edge, so the free-running macro clocks drew 286 of the
+top's 310 mW and put the top's static drop at 4.88% against 2.4% (runs/ir-top.rst).
 
-Open:
-- The top's static IR drop: 4.88% on VDD and 4.50% on VSS against 2.4%. The specification gives
-  1.6 and 0.5 mW as the macros' power, the locked limits state them as `macro_mw`, and the
-  sign-off adds that to the kit view's own macro power (4.58 mW a macro from its clocks) instead
-  of using it in its place, so the check runs at 286 mW for the 48 register files where the
-  specification gives 59 mW. With the specification's figures the same grid reads 1.30% and
-  1.19% (runs/ir-top.rst). We take this as a limit that misstates the specification.
-- The ingress's hold: -4.4 ps at TT and -3.8 ps at FF on skid inputs and `rsp_valid`, and setup
-  of 1 ps on one scan input in function. A trial with delay cells closed every slack item but
-  broke corner spacing in its route, and was not kept (runs/ingress-eco.rst).
-- Flat slew: 564 pins over the limit, all of them the write-mask inputs of one tag macro in each
-  bank, held high by a single tie cell over the macro row (794 ps on a constant net). Splitting
-  the tie needs a bank rebuild.
-- The ECO revision. Its script, SDC, sign-off configuration and `make` targets are in place, and
-  `make signoff` now builds and judges it, but no ECO database has been finished. Its global
-  route now ends without overflow, with the writeback bus on M6 over bank 0 and on M7 over the
-  ingress under its pins; the detailed route, final stage and sign-off have not run
-  (runs/eco-top.rst).
-- Mutant survivors (doc/verification.rst). The ingress's unit bench catches all 50 of its draw.
-  The bank's unit bench leaves three and the top's bench two, none of which a test at the ports
-  can show.
+The layouts that have been signed off are those of the last `make signoff` from an empty folder
+(runs/clean-build.rst), built from the RTL before that change: the bank SIGNOFF PASS, the
+ingress SIGNOFF OPEN on slack alone, the top with 27 checks passing and its IR drop and levels
+open. They no longer match the RTL, so the figures of the table below that come from them are
+the last measured ones and not those of the present design.
 
-The figures below are from the `make signoff` run of runs/clean-build.rst (commits `a82f116` for
-the ingress, `aa7052c` for the top) unless a row names another run. `.ci/run` from a fresh clone
-with an empty HOME passed at commit `9d21b4f` ("10 passed, 0 failed"); the later commits change
-only documents, runs and pending rows.
+Work since then, none of it routed to the end or signed off yet:
+- The bank is rebuilt on the gated RTL through global route (runs/bank-gating.rst): each macro
+  clock gate stands beside its pin, the tree hangs the gates, and a check after the tree stops
+  the flow when a macro clock net is not alone on its own gate (seen to fail on two swapped
+  pins). A tie pair for each tag macro brings the write masks from 794 ps to 75.7 ps, and the
+  bank's SDC now limits slew on the whole design. Its detailed route was running at the time of
+  this commit.
+- The ingress repairs hold at SS, TT and FF with a margin before the detailed route, with its
+  reset leaves hung by their slack (runs/ingress-hold.rst): hold +6.4 / +6.2 / +4.1 ps at
+  global route, from -21.1 / -13.8 / -11.6 ps. Its detailed route was running at the time of
+  this commit.
+- The top's M6 straps over the banks are at 5.4 um (runs/ir-top-grid.rst). With the gated
+  banks at an estimated 36.9 mW each, the sign-off's IR step rerun by hand on the last routed
+  top reads 1.93% on VDD and 1.70% on VSS with the new grid, against 2.35% and 2.16% with the old
+  one. These are estimates until the rebuilt bank has its own power run.
+- ECO revision: its port budgets now bind (signoff/sau_top_eco.limits.toml, seen to fail with
+  the base SDC), and its global route ends with no overflow, through views of the partitions
+  that give the top all of M7 over the ingress (runs/eco-top.rst). A detailed route trial
+  converged to 895 violations in two passes, then stopped on a pin without an access point
+  beside the moved port buffers. The ECO has no routed database and no sign-off.
+- The bank and the ingress are judged on their own unit benches, which build in seconds. Every
+  drawn mutant of the ingress is caught, and the bank leaves three that no test at the ports
+  can show (doc/verification.rst).
+- `make handoff` builds the hand-off views of both revisions (doc/integration.rst).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | bench `test=workload` (runs/function.rst) |
-| rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 (bound by the busy bank's one update a cycle) | bench `test=skewed` (runs/function.rst) |
-| core clock, 1.176 ns at SS (0.63 V, 100 C), placed | setup met | WNS -26 ps bank, -41 ps ingress, +189 ps top; ideal clocks, estimates | runs/place-depth12.rst |
-| core clock, routed | setup met | bank +2.4 ps in its sign-off; ingress -1 ps on one scan input in function; top +55.6 ps at SS in its sign-off (through the partitions' views); flat across the hierarchy +18.3 ps at SS | runs/bank-eco.rst, runs/clean-build.rst |
-| hold at SS and FF | met | bank +4.4 ps FF; ingress -4.0 ps SS, -4.4 ps TT, -3.8 ps FF (skid inputs, `rsp_valid`); top +4.2 ps in its sign-off; flat across the hierarchy +25.3 ps SS, +4.0 ps FF | runs/bank-eco.rst, runs/clean-build.rst, signoff/pending |
-| setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | constraints/ |
-| utilization of bank and ingress | 52% | bank 51% routed; ingress 55% routed | runs/bank-close.rst, runs/route-first.rst |
-| top channels | at most 12 um | at most 11.97 um | runs/place-depth12.rst |
-| outline | about 2:1, long edge north | 368.32 x 190.62 um (1.93:1), from the partitions at 52% and 12 um channels; proposed for the limits | top floorplan at commit `ba2c9c1` (doc/specification.rst) |
-| cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | runs/place-depth12.rst |
-| SLVT share | at most 32% | 13.7% of the unit's 89,872 logic cells, routed | runs/clean-build.rst |
-| core skew across the hierarchy | at most 100 ps | 91.2 ps SS, 60.5 ps TT, 52.1 ps FF over 17,574 registers (flat) | runs/clean-build.rst |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | bank 0.49% VDD, 0.54% VSS; ingress 0.20%, 0.21%; top 4.88% VDD, 4.50% VSS as the sign-off counts power (open), 1.30% and 1.19% with the specification's macro estimates on the earlier layout | runs/bank-eco.rst, runs/clean-build.rst, runs/ir-top.rst |
-| routing layers | bank M5, ingress M6, top M7, power M8-M9 | set in the flow; the routed bank and ingress use no layer above their own | doc/flow.rst |
-| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% lines, 99.3% branches at the top; mutants pass at every level | runs/function.rst, runs/index.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF PASS (28 checks). Ingress: SIGNOFF OPEN with 26 checks passing, slack open. Top (`aa7052c`): 27 checks passing, ir and levels open; its verdict read FAIL on the stale electrical row, now removed. ECO revision: not run | runs/clean-build.rst, runs/eco-top.rst, signoff/pending |
+Open (signoff/pending has each row with its figure and cause):
+- The bank, the ingress and the top of the present RTL: detailed route, repair stage, sign-off,
+  then the top rebuilt on the new partition views (its outline becomes 368.32 x 188.73 um) and
+  signed off with `levels` passing.
+- The top's IR drop (row `sau_top:ir`), a miss of the design, and the IR sum of `check_targets`.
+- The ingress's slack (row `sau_ingress:slack`) until its rebuilt layout is signed off.
+- Flat slew (row `flat_timing`) until the rebuilt bank is signed off.
+- The ECO revision: a detailed route that ends clean, its sign-off, flat timing and skew, and the
+  disturbance table.
+- CI took 33.5 minutes at commit `2a555ae` with other runs loading the machine, against a
+  20-minute aim. The top's bench alone takes about 14 minutes to build, because Verilator puts
+  the top-level bench's test sequence into one 17.6 MB C++ file.
+
+The figures below are from runs/clean-build.rst (commits `a82f116` for the ingress, `aa7052c` for
+the top) unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed
+at commit `2a555ae` ("10 passed, 0 failed"); the later commits change only documents, runs,
+pending rows and the removal of stray backup files.
+
+| target | specification | base revision, measured | ECO revision | run |
+|---|---|---|---|---|
+| sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | same RTL | bench `test=workload` (runs/function.rst) |
+| rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 | same RTL | bench `test=skewed` (runs/function.rst) |
+| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +2.4 ps; ingress -1 ps on one scan input; top +55.6 ps; flat +18.3 ps | +30.5 ps on the writeback paths, estimates before the route | runs/bank-eco.rst, runs/clean-build.rst, runs/eco-top.rst |
+| hold at SS and FF (and TT) | met | bank +4.4 ps FF; ingress -4.0 ps SS, -4.4 ps TT, -3.8 ps FF; top +4.2 ps; flat +4.0 ps FF | not run | runs/bank-eco.rst, runs/clean-build.rst |
+| port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/clean-build.rst, runs/eco-top.rst |
+| setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | the same | constraints/ |
+| utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: rebuilt bank 50.4%, rebuilt ingress 52.4% | the same partitions | runs/bank-gating.rst, runs/ingress-hold.rst |
+| top channels | at most 12 um | at most 11.97 um | the same | runs/place-depth12.rst |
+| outline | about 2:1, at most 70,900 um2, aspect 1.8 to 2.2 | 368.32 x 190.62 um (1.93:1); 368.32 x 188.73 um (1.95:1) on the rebuilt bank | the same | runs/clean-build.rst, runs/bank-gating.rst |
+| cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | 1,152 added, 561 resized, 615 moved at the top (11.8% of 19,768, limit 20%), estimates before the route | runs/place-depth12.rst, runs/eco-top.rst |
+| SLVT share | at most 32% | 13.7% of 89,872 logic cells | not run | runs/clean-build.rst |
+| core skew across the hierarchy | at most 100 ps | 91.2 ps SS, 60.5 ps TT, 52.1 ps FF | not run | runs/clean-build.rst |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 4.88% VDD, 4.50% VSS with free macro clocks (open); 1.93% / 1.70% estimated with gated clocks and the new grid; bank 0.49%, ingress 0.20% | not run | runs/clean-build.rst, runs/ir-top-grid.rst |
+| global route overflow | none | none at every level | none (was 4,476 markers) | runs/clean-build.rst, runs/eco-top.rst |
+| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.3% branches; mutants pass at every level | same RTL | runs/function.rst, CI at `2a555ae` |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank PASS, ingress OPEN, top OPEN, on the RTL before the gated clocks | not run | runs/clean-build.rst, signoff/pending |
 
 ## Layout of the repository
 
@@ -102,14 +119,16 @@ needs `rumur`, which it installs through apt when it is missing.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: lint, the bench and mutants of every level and coverage at the top through `signoff`, the bank's flow through global placement, `signoff --early` on every level, and the floorplan check |
+| `make ci` | the test command: lint, the bench and mutants of every level (the partitions on their unit benches) and coverage at the top through `signoff`, the bank's flow through global placement, `signoff --early` on every level, and the floorplan check |
 | `make test` | lint and the bench on the RTL through `signoff` |
 | `make model` | both Murphi models (outside CI) |
 | `make flow-place` | every level through placement; `make bank-place` and so on for one level |
 | `make flow-check` | the floorplan and scan check on every placed level |
 | `make flow-final` | every level to its routed database and GDS; `make bank-final` and so on for one level |
 | `make bank-abstract ingress-abstract` | the partitions' views for the top (LEF, and Liberty at each corner in a session of its own) |
-| `make signoff` | every level to GDS from the committed files, `signoff run` on each, and the project's own checks (flat timing and skew, targets and IR sum, scan shift simulation, four-state reset) |
+| `make eco-groute`, `make eco-final` | the ECO revision on the base top's final database: edits, global route, detailed route and final stage |
+| `make handoff` | the hand-off views of both revisions into `build/handoff/` |
+| `make signoff` | every level of both revisions to GDS from the committed files, `signoff run` on each, and the project's own checks (flat timing and skew of both revisions, targets and IR sum, scan shift simulation, four-state reset) |
 
 Results go to `build/`, which may be a link to a cache folder. Every result is rebuilt from the
 committed files.
