@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/sau_top/backend.tcl
+source eco/access.tcl
 
 top_open 1
 set_dont_use $dont_use_cells
@@ -189,6 +190,7 @@ foreach term $moved_ports {
 set added 0
 set resized 0
 set moved 0
+set placed {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} continue
   set master [[$inst getMaster] getName]
@@ -207,6 +209,8 @@ foreach inst [$block getInsts] {
     }
     if {$same_place && $footprint eq $old_footprint} continue
   }
+  odb::dbBoolProperty_create $inst $placed_property 1
+  lappend placed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -220,12 +224,21 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy $wire
   }
 }
+
+# An untouched net whose wire crosses a placed cell on M1 or M2 loses its wire as well. The router
+# would take such a wire up to reach the cell's pins, and where the wire ends on a pin at the edge
+# of a routing window that holds none of that pin's access points, it stops with DRT-1231.
+set crossing [eco_wires_over $placed]
+dict for {name cell} $crossing {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
 set out [open [flow_report changes] w]
 puts $out [format "north pins moved      %6d" [llength $moved_ports]]
 puts $out [format "instances added       %6d" $added]
 puts $out [format "instances resized     %6d" $resized]
 puts $out [format "instances moved       %6d" $moved]
-puts $out [format "nets routed again     %6d" [dict size $changed]]
+puts $out [format "nets routed again     %6d" [expr {[dict size $changed] + [dict size $crossing]}]]
+puts $out [format "  over placed cells   %6d" [dict size $crossing]]
 close $out
 puts [exec cat [flow_report changes]]
 

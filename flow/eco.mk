@@ -15,7 +15,7 @@ ECO_RUN = FLOW_LEVEL=sau_top FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(ECO_SDC) FLOW_T
   FLOW_DIR=$(ECO_DIR) FLOW_REVISION=eco
 
 $(ECO_DIR)/stamps/eco: $(ECO_BASE) FORCE_FLOW
-	$(call flow_stamp,$@,eco/sau_top.tcl eco/route_views.tcl $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl \
+	$(call flow_stamp,$@,eco/sau_top.tcl eco/access.tcl eco/route_views.tcl $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl \
 	  flow/sau_top/settings.tcl flow/sau_top/backend.tcl flow/sau_top/pin_order.eco.txt $(ECO_SDC) \
 	  $(FLOW_SDC_sau_top) $(ECO_START) $(FLOW_ABSTRACTS),$(ECO_THREADS))
 
@@ -34,8 +34,15 @@ $(ECO_DIR)/2_groute.odb: $(ECO_DIR)/stamps/groute
 	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/sau_top_groute.tcl \
 	  > $(ECO_DIR)/logs/2_groute.log 2>&1 || { tail -20 $(ECO_DIR)/logs/2_groute.log; exit 1; }
 
+# The router's pin access step alone on the global route, which the route stage repeats before it
+# routes: every pin has an access point and no kept wire crosses a placed cell.
+$(ECO_DIR)/reports/access_pins.rpt: $(ECO_DIR)/2_groute.odb eco/sau_top_access.tcl eco/access.tcl
+	$(ECO_RUN) FLOW_STAGE=access FLOW_IN=$< FLOW_OUT=$@ \
+	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/sau_top_access.tcl \
+	  > $(ECO_DIR)/logs/access.log 2>&1 || { tail -20 $(ECO_DIR)/logs/access.log; exit 1; }
+
 $(ECO_DIR)/stamps/route: $(ECO_DIR)/2_groute.odb FORCE_FLOW
-	$(call flow_stamp,$@,eco/sau_top_route.tcl $(FLOW_COMMON) flow/sau_top/settings.tcl flow/sau_top/backend.tcl \
+	$(call flow_stamp,$@,eco/sau_top_route.tcl eco/access.tcl $(FLOW_COMMON) flow/sau_top/settings.tcl flow/sau_top/backend.tcl \
 	  $(ECO_DIR)/2_groute.odb,$(ECO_THREADS))
 
 $(ECO_DIR)/3_route.odb: $(ECO_DIR)/stamps/route
@@ -73,9 +80,10 @@ $(ECO_DIR)/reports/route_capacity.rpt: $(ECO_BASE) eco/route_capacity.tcl eco/ro
 	$(ECO_RUN) FLOW_STAGE=capacity FLOW_IN=$(ECO_START) FLOW_OUT=$@ \
 	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/route_capacity.tcl > $(ECO_DIR)/logs/route_capacity.log 2>&1
 
-.PHONY: eco-edit eco-groute eco-route eco-final eco-image eco-congestion eco-budget
+.PHONY: eco-edit eco-groute eco-access eco-route eco-final eco-image eco-congestion eco-budget
 eco-edit: $(ECO_DIR)/1_eco.odb
 eco-groute: $(ECO_DIR)/2_groute.odb
+eco-access: $(ECO_DIR)/reports/access_pins.rpt
 eco-route: $(ECO_DIR)/3_route.odb
 eco-final: $(ECO_DIR)/4_final.odb
 eco-image: $(ECO_DIR)/layout.png
