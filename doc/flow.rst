@@ -62,8 +62,9 @@ Each stage has a target ``<short>-<stage>`` with the short names ``bank``, ``ing
 - ``<short>-image`` writes ``build/flow/<level>/placement.png``.
 - ``bank-abstract`` and ``ingress-abstract`` write the views that the top reads.
 - ``eco-edit``, ``eco-groute``, ``eco-route`` and ``eco-final`` build the ECO revision of the
-  top in ``build/eco/sau_top`` from the base top's final database, ``eco-image`` draws it, and
-  ``eco-budget`` and ``eco-congestion`` report its track budget and global-route congestion.
+  top in ``build/eco/sau_top`` from the base top's final database, ``eco-image`` draws it,
+  ``eco-access`` checks its pin access before the detailed route, and ``eco-budget`` and
+  ``eco-congestion`` report its track budget and global-route congestion.
 
 A stage reruns when the content of one of its inputs changes: its script, the shared loader,
 the level's settings, the SDC, the previous database, and at the top the partitions' views. Each
@@ -537,6 +538,7 @@ target      script                         result
 =========== ============================== ===============================================
 eco-edit    ``eco/sau_top.tcl``            pins, port buffers, repairs, fill: ``1_eco.odb``
 eco-groute  ``eco/sau_top_groute.tcl``     global route of the changed nets: ``2_groute.odb``
+eco-access  ``eco/sau_top_access.tcl``     pin access check: ``access_pins.rpt``
 eco-route   ``eco/sau_top_route.tcl``      detailed route: ``3_route.odb``
 eco-final   ``flow/sau_top/final.tcl``     ``final.odb``, GDS and SPEF with the ECO's SDC
 =========== ============================== ===============================================
@@ -568,7 +570,11 @@ The edit stage:
   took minutes a repeater. The longest writeback paths, register to pin, are reported on the
   same estimates against their 590 ps budget (``eco_writeback.rpt``);
 - legalizes the new, moved and resized cells with every other cell locked, refills, and destroys
-  the wires of every changed net.
+  the wires of every changed net;
+- marks every cell that is new, moved or of another footprint with the property ``eco_placed``,
+  and destroys the wires of every untouched net that crosses such a cell on M1 or M2, or with a
+  via from either. Those wires were routed without the cell's pins, and the router would have to
+  take them up again (run record *Pin access before the detailed route*).
 
 The global route stage routes the nets without wires; every other net keeps its wires, which the
 router counts as blockages. The global router takes five of the nine tracks a routing cell of the
@@ -585,8 +591,15 @@ instance into a master without one, so the stage loads no Liberty. Its router th
 clock nets, which keep their wires anyway. The congestion markers stay in the database and are
 counted by region (``groute_congestion_regions.rpt``).
 
-The route stage runs the detailed router on the guides with the retry on DRT-1231 of the top's
-repair stage. The final stage is the base flow's.
+The route stage first runs the router's pin access step alone (``eco/access.tcl``, also
+``make eco-access``). It stops the stage when the router counts a cell or partition pin without
+an access point, when a connected cell pin has no preferred access point or a port none at all,
+when a kept wire crosses a cell marked ``eco_placed``, or when no cell is marked. The report is
+``route_pins.rpt``. The detailed router then runs in three calls of three, five and five passes.
+Each call ends with a saved database (``route_piece_1.odb`` and so on), and the next starts from
+its wires, so a stop with DRT-1231 costs one call. The pin's net then loses its wires and the call
+runs again, three times at most over the stage. The route ends early once a call leaves no
+violation. The final stage is the base flow's.
 
 ``make eco-budget`` writes the track budget of the north band for the ECO's pin order
 (``flow/sau_top/track_budget.py``) and the global router's capacity along the same cuts with the

@@ -47,8 +47,10 @@ Open:
 - The ECO revision. Its script, SDC, sign-off configuration and `make` targets are in place, and
   `make signoff` now builds and judges it, but no ECO database has been finished. Its global
   route now ends without overflow, with the writeback bus on M6 over bank 0 and on M7 over the
-  ingress under its pins; the detailed route, final stage and sign-off have not run
-  (runs/eco-top.rst).
+  ingress under its pins. A detailed route trial stopped in its third pass with DRT-1231 on an
+  untouched net whose kept wire crossed a new buffer. The edit stage now routes such nets again,
+  and the route stage checks pin access before the router and routes in pieces that save their
+  wires. The detailed route, final stage and sign-off have not run (runs/eco-top.rst).
 - Mutant survivors (doc/verification.rst). The ingress's unit bench catches all 50 of its draw.
   The bank's unit bench leaves three and the top's bench two, none of which a test at the ports
   can show.
