@@ -284,16 +284,161 @@ written its wires to the database when it stopped, so the second call began from
 again (24,026 after its first pass). We stopped it in its second iteration to free the machine.
 An egress flop's scan input losing its access points points at a neighbour that the ECO placed:
 the port buffers now stand in the channel rows under the ingress, beside the egress entries of
-bank 0. Next: check the pin access of every cell next to a moved or added cell before the route
-(the router's pin access step alone), and move what blocks it, so that no restart is needed.
+bank 0. The next section finds the cause.
+
+Pin access before the detailed route
+------------------------------------
+
+We ran the router's pin access step alone (``pin_access`` at four threads, with the stage's
+routing layers) on the global route that the trial stopped on, which is kept in the build folder
+as ``trial3/2_groute.odb``. It finds an access point for every pin, as the router's own first
+step had done in the trial::
+
+    #stdCellPinNoAp        = 0
+    #stdCellPinCnt         = 67966
+    #macroNoAp             = 0
+
+Every connected cell pin has a preferred access point. On every cell that the ECO neither moved
+nor gave another footprint, these points are the ones stored in the base top's final database
+(64,541 pins compared, and the 1,120 that differ all belong to moved cells). So the flop did not
+lose its access points. What changed beside it is a new cell under the wire of its own net:
+
+- ``wire9041``, a BUFx16f repeater from the design-rule repair, stands in the flop's row right
+  against its east edge (x = 201.420 to 202.608 um), where the base had a DECAPx10.
+- The flop's SI pin reaches M2 from x = 200.537 to 200.660 um. Its net ``_01580_``, which the
+  ECO does not touch, keeps the base's wire, a straight M2 wire from the pin's east end at
+  x = 200.640 to x = 203.598 at y = 141.903 um, over the whole of ``wire9041``.
+- The pin's preferred access point is at x = 200.565, west of the routing cell edge at
+  x = 200.640 (routing cells of 0.57 um) on which the kept wire meets the pin.
+
+The router's routing windows are seven routing cells wide and shift by 0, 2 and 5 cells in the
+first three passes, so an edge falls on x = 200.640 (cell 352) in the third pass only. We read
+the stop as follows, from the layout and the pass in which it came, since the router's source is
+not at hand. The buffer's new nets are routed from its access points, which M2 over the buffer
+must reach, and the kept wire lies there. The router takes the kept wire up again to clear the
+violation, and in the third pass the window that holds the wire's end at the pin holds none of
+that pin's access points, so it stops with DRT-1231. The earlier stops on the ingress and the
+bank were, like this one, on untouched nets that kept their wires.
+
+Over the whole layout, 1,739 untouched nets keep a wire that crosses a new, moved or reshaped
+cell on M2 or with a via from M2 (none on M1).
+
+Fix in the edit stage
+~~~~~~~~~~~~~~~~~~~~~
+
+The edit stage now marks every cell that it adds, moves or gives another footprint with the
+property ``eco_placed``, and destroys the wires of every untouched net that crosses such a cell
+on M1 or M2, or with a via from either (``eco/access.tcl``). Those nets are routed again from
+their access points through the global route, like the changed nets. No cell moves for it, so
+the change counts stay as they were::
+
+    north pins moved         886
+    instances added         1152
+    instances resized        561
+    instances moved          615
+    nets routed again       4898
+      over placed cells     1739
+
+Check before the route
+~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage now runs the pin access step alone before the router, and stops unless the
+router counts no cell or partition pin without an access point, every connected cell pin has a
+preferred access point and every port one at all, some cell is marked, and no kept wire crosses a
+marked cell (``make eco-access`` runs it alone, ``access_pins.rpt``). The trial's database
+predates the mark, so we marked a copy of it by the edit stage's own rule, comparing name,
+master, place and orientation with the base database (2,273 cells), and ran the check on it
+(2 min 32 s)::
+
+    cell pins without access point            0
+    partition pins without access point       0
+    connected pins without access point       0
+    placed cells                           2273
+    kept wires over placed cells           1739
+
+    kept wire        _01580_ over wire9041
+    [ERROR FLW-0075] pin access: 1739 faults before the detailed route, see .../access_pins.rpt
+
+The check's fault for a database without any marked cell has not been run.
+
+Global route and check after the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-edit eco-groute eco-access ECO_BASE= ECO_THREADS=4`` at commit ``3b3fca5``, on the
+same base top. The global route routed 5,509 nets, the 3,770 of before and the 1,739 that lost
+their wires, in 25 min 51 s with 30 extra iterations, and left no overflow::
+
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              414167        118707           28.66%             0 /  0 /  0
+    M3              733094        107506           14.66%             0 /  0 /  0
+    M4              571926        153855           26.90%             0 /  0 /  0
+    M5              625227         74389           11.90%             0 /  0 /  0
+    M6             1235043        201128           16.29%             0 /  0 /  0
+    M7             1294826        171274           13.23%             0 /  0 /  0
+    Total          4874283        826859           16.96%             0 /  0 /  0
+
+The pin access check then passed on it (``access_pins.rpt``)::
+
+    cell pins without access point            0
+    partition pins without access point       0
+    connected pins without access point       0
+    placed cells                           2273
+    kept wires over placed cells              0
+
+====================================== ======================= =======================
+figure                                 trial (``ff18c65``)     fix (``3b3fca5``)
+====================================== ======================= =======================
+nets routed again                      3,159                   4,898
+untouched nets over placed cells       1,739 kept              1,739 routed again
+nets in the global route               3,770                   5,509
+global route time, four threads        6 min 20 s (two)        25 min 51 s
+congestion markers, overflow           0, 0                    0, 0
+pins without access point              0                       0
+kept wires over placed cells           1,739                   0
+====================================== ======================= =======================
+
+The layout is ready for the route stage. Its detailed route has not been started: it needs about
+22 GB on this machine, and its first piece about 75 minutes at four threads, going by the trial.
+
+Routing in pieces
+~~~~~~~~~~~~~~~~~
+
+The check rules out the cause found here, but not every stop: a new net can still run into a
+kept wire away from any placed cell, and the router then takes that wire up in the same way. The
+router writes its wires into the database only when a call ends, and a call that stops leaves the
+database as it found it, which is why the trial's retry began from the global route. The route
+stage therefore runs the router in three calls of three, five and five passes
+(``-droute_end_iter`` 2, 4 and 4). Each call saves the database (``route_piece_1.odb`` and so
+on), and the next starts from those wires. A stop with DRT-1231 destroys the named net's wires
+and runs the same call again from the last saved wires, three times at most over the stage, and
+the route ends early once a call leaves no violation. The trial's first three passes took about
+75 minutes, which is now the most a stop can cost.
+
+That a new call continues from saved wires we tried on the bank, at four threads, on its global
+route database of an earlier build with its fill added (logs in the build folder under
+``diag/pieces``)::
+
+    call                            pass 0          pass 1          memory
+    one call, from global route     7,108 (8:19)    1,918 (10:52)   5.8 GB
+    new call, on its saved wires    1,855 (5:54)    1,855 (5:30)    5.6 GB
+
+The new call's first pass visits the whole die again but starts from the saved wires, so the
+count does not go back to a fresh route's. It restarts the router's schedule of window offsets
+and costs, and its second pass gained nothing, so a call should not be shorter than a few
+passes. The second call was stopped in its third pass.
 
 Open
 ----
 
-- A detailed route that ends clean (see the trial above), the final stage and the sign-off of the
-  ECO revision, and its flat timing and skew, which ``make signoff`` runs. A detailed route of the top needs
-  about 22 GB. The route stage follows the guides of this global route; the untouched nets keep
-  the guides of the base's own global route.
+- A detailed route that ends clean, the final stage and the sign-off of the ECO revision, and
+  its flat timing and skew, which ``make signoff`` runs. The route stage in pieces has not run on
+  the top: its loop was run once with a stand-in for the router that stopped twice with
+  DRT-1231 and once with another error. A detailed route of the top needs about 22 GB. The route
+  stage follows the guides of this global route; the untouched nets keep the guides of the base's
+  own global route.
+- Whether the 1,739 nets routed again change the timing of the base's paths is judged on the
+  extraction of the final stage, which has not run.
 - The global route stage loads no Liberty, so its router knows no clock nets. The clock nets
   keep their wires, and no clock net is among those routed.
 - This run rests on the base top of the rebuild from an empty folder. The record run must be made
