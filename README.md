@@ -50,8 +50,10 @@ Work since then, none of it routed to the end or signed off yet:
 - ECO revision: its port budgets now bind (signoff/sau_top_eco.limits.toml, seen to fail with
   the base SDC), and its global route ends with no overflow, through views of the partitions
   that give the top all of M7 over the ingress (runs/eco-top.rst). A detailed route trial
-  converged to 895 violations in two passes, then stopped on a pin without an access point
-  beside the moved port buffers. The ECO has no routed database and no sign-off.
+  converged to 895 violations in two passes, then stopped in its third pass (DRT-1231) on an
+  untouched net whose kept wire crossed a new buffer. The edit stage now routes such nets again,
+  and the route stage checks pin access before the router and routes in pieces that save their
+  wires. The ECO has no routed database and no sign-off.
 - The bank and the ingress are judged on their own unit benches, which build in seconds. Every
   drawn mutant of the ingress is caught, and the bank leaves three that no test at the ports
   can show (doc/verification.rst).
