@@ -144,6 +144,32 @@ global route the tag macros' lead is 14 to 21 ps under the target and the data m
 over it, because the tree stage times the trunk's long wires as M5 and the router takes other
 layers. Hold at FF (+1.2 ps in a session of its own) includes every macro input.
 
+The top on this bank
+--------------------
+
+To see the top's floorplan, grid and placement on the new outline before the bank is routed, we
+ran the top from synthesis through global route (commit ``c4d85aa``, eight threads at low
+priority) on views of this bank written from its global route stage's database with placement
+estimates in place of extracted parasitics (a copy of the view script, not committed), with the
+ingress views of ``clean-build``. Its timing is a trial only, since the bank's clock insertion in
+such a view is not the routed one. The partition figures are the tree stage's, as the flow
+reports them (bank view insertion 240.9 ps routed, 293.9 ps in the interim view).
+
+========================================== ===================== =====================
+figure                                      ``clean-build`` top   this trial
+========================================== ===================== =====================
+die                                         368.32 x 190.62 um    368.32 x 188.73 um
+partitions' flops against the top's mean    +2.6 to +9.6 ps       -1.4 to +3.4 ps
+setup at SS, tree stage                     +126.8 ps             +114.1 ps
+setup at SS, global route                   n/a                   +81.8 ps
+hold at FF, global route                    n/a                   +10.0 ps
+global route overflow                       0                     0
+========================================== ===================== =====================
+
+The top's grid of M6 straps at 5.4 um over the banks (``ir-top-grid``) is in this trial. The
+detailed route has not run on it, so the lone VSS strap 0.11 um below the bank's north-edge pins
+is still unjudged by the router.
+
 Not done
 --------
 
@@ -155,4 +181,4 @@ Not done
 - Equivalence and gate-level simulation on the gated netlist, and the bench cases for DR11.
 - The placed utilization after scan stitching is 50.2%, 0.2 points above the window that CI
   checks at that stage.
-- The top has not been rebuilt on this bank.
+- The top has been taken through global route only, on interim views of this bank.

@@ -64,6 +64,7 @@ bank-gating (52% placed)     1912f16+  bank     groute     n/a        n/a    n/a
 bank-gating                  19d86d3   bank     place      +9.6       0      n/a        n/a   n/a   4,239, 50.4%
 bank-gating                  19d86d3   bank     cts        -7.9       -17.7  +7.3 FF    n/a   n/a   n/a
 bank-gating                  19d86d3   bank     groute     -3.5       -4.9   +4.3 FF    0     n/a   n/a, 51.7%
+bank-gating (top trial)      c4d85aa   top      groute     +81.8      0      +10.0 FF   0     n/a   n/a, interim bank views
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
