@@ -89,13 +89,13 @@ The partitions serve both revisions unchanged. Every partition port leaves or en
 at the pin, and each partition's SDC gives the outside 1,000 ps of the 1,176 ps period
 (*Scatter-add update cache: specification*, port registers). The ECO moves only the top's share:
 
-============================= ================= ================= =========================
-path                           outside budget    top's share, base top's share, ECO
-============================= ================= ================= =========================
-``in_*`` to ingress register   1,000 ps          530 ps            390 ps
-ingress register to ``rsp_*``  1,000 ps          530 ps            470 ps
-egress register to ``wb_*``    the top's own     706 ps            586 ps
-============================= ================= ================= =========================
+================================ ================ ================== ==================
+path                              outside budget   top's share, base  top's share, ECO
+================================ ================ ================== ==================
+``in_*`` to ingress register      1,000 ps         530 ps             390 ps
+ingress register to ``rsp_*``     1,000 ps         530 ps             470 ps
+egress register to ``wb_*``       the top's own    706 ps             586 ps
+================================ ================ ================== ==================
 
 The top's share is what is left for its wire and repeaters once the port budget is taken, with
 the 35 ps setup uncertainty still to come out of it. So the ingress's budgets cover both
