@@ -51,6 +51,8 @@ clean-build (output bufs)    aa7052c   top      final      +55.6      0      +8.
 ingress-hold (trial)         a82f116+  ingress  final      +1.1       0      +1.0 FF    0     4     n/a, not kept
 eco-top (trial)              2ff6aa2   top      groute     +56.1 est  0      n/a        4,476 n/a   n/a, stopped
 eco-top (route views)        ff18c65   top      groute     +30.5 est  0      n/a        0     n/a   n/a
+eco-top (droute trial)       ff18c65   top      droute     n/a        n/a    n/a        0     895   n/a, stopped
+eco-top (pin access)         3b3fca5   top      groute     +30.5 est  0      n/a        0     n/a   n/a
 ir-top-grid (old grid)       1912f16   top      groute     +32.9      0      +10.1 FF   0     n/a   n/a
 ir-top-grid (M6 at 5.4 um)   f68f88d   top      groute     +35.4      0      +10.0 FF   0     n/a   n/a
 ingress-hold (groute)        471f0a7   ingress  place      -3.8       -3.8   n/a        n/a   n/a   3,654, 52.4%
@@ -59,6 +61,13 @@ ingress-hold (groute)        471f0a7   ingress  groute     -11.6      -12.9  -21
 ingress-hold (reset budget)  1e81b73   ingress  place      +7.4       0      n/a        n/a   n/a   3,650, 52%
 ingress-hold (reset budget)  1e81b73   ingress  cts        -13.3      -24.1  -5.4 SS    n/a   n/a   n/a
 ingress-hold (reset budget)  1e81b73   ingress  groute     -2.2       -2.6   +1.2 FF    0     n/a   3,849, 55%
+bank-gating (52% placed)     1912f16+  bank     place      +10.2      0      n/a        n/a   n/a   4,239, 51.6%
+bank-gating (52% placed)     1912f16+  bank     cts        -18.7      -84.5  +8.5 FF    n/a   n/a   n/a
+bank-gating (52% placed)     1912f16+  bank     groute     n/a        n/a    n/a        stop  n/a   n/a, stopped
+bank-gating                  19d86d3   bank     place      +9.6       0      n/a        n/a   n/a   4,239, 50.4%
+bank-gating                  19d86d3   bank     cts        -7.9       -17.7  +7.3 FF    n/a   n/a   n/a
+bank-gating                  19d86d3   bank     groute     -3.5       -4.9   +4.3 FF    0     n/a   n/a, 51.7%
+bank-gating (top trial)      c4d85aa   top      groute     +81.8      0      +10.0 FF   0     n/a   n/a, interim bank views
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -69,7 +78,10 @@ after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
-``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst``. The
+``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst``,
+``bank-gating-bench.rst`` (bench cases for the gated register-file clocks, no layout run),
+``bank-gating.rst``. The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
+placed database, whose incremental global route after repair was stopped unconverged. The
 ``ingress-hold (groute)`` and ``ingress-hold (reset budget)`` rows time hold at TT as well, and
 give the worst of the three corners.
 The ``ingress-hold`` trial ran a changed repair stage on

@@ -4,12 +4,14 @@
 set die_width 176.0
 set min_core_height 44.0
 set core_margin 0.54
+# The target holds for the placed bank before the tree, within two points. The die is still sized
+# for the routed cell area, 13.5% over the scan netlist in clean-build, since every horizontal
+# wire of the bank crosses in the strip above the macro row. Sized for the placed area instead,
+# the strip lost 1.9 um and the global route after repair did not converge. The placed bank then
+# sits near 50.4%.
 set utilization_target 52
-set utilization_window {48 60}
-# The routed bank is sized at the target. Its cell area grew by a fifth from the scan netlist
-# through the tree and hold repair (route-first), and the strip above the macro row carries every
-# horizontal wire of the bank.
-set cell_growth 1.20
+set utilization_window {50 54}
+set cell_growth 1.135
 
 # MACROS
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_32x46.lef]
@@ -47,17 +49,23 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # CLOCK TREE
 # Clock pins must see under 60 ps of slew at the typical corner. Leaf clusters of 20 sinks within
 # 30 um hang fewer leaf buffers on the long upper nets than 16 within 20 um, which halved the
-# spread of the registers' arrival. The macros' clock pins hang on the register tree, one buffer
-# in each pin channel, about 60 ps ahead of the registers.
+# spread of the registers' arrival. Each macro clock pin has its own gate, opened by that port's
+# enable. The gates hang on the register tree, one buffer in each pin channel, so that the macro
+# pins see their clock about 60 ps ahead of the registers.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffer_distance 25
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set macro_clock_pins {rclk wclk}
+set macro_clock_enables {ren_in wen_in}
 set macro_clock_lead 60
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
-set macro_clock_buffer_delay 30
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                              BUFx16f_ASAP7_75t_L}
+set macro_clock_trunk_buffer BUFx12_ASAP7_75t_L
+# Trunk, channel buffer and gate together at SS, to rank the nets that may feed the trunk (ps).
+set macro_clock_path_delay 125
 set macro_clock_channel 12
 set macro_clock_reach 90
 set macro_clock_tries 6
@@ -67,6 +75,19 @@ set macro_clock_tries 6
 set clock_leaf_slew 40
 set clock_leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
                       BUFx24_ASAP7_75t_L}
+# The builder leaves the free registers early against the mean, and with them the flops that take
+# rst_n from the port, whose paths then missed the port budget by up to 32 ps at global route. The
+# port registers' branches are adjusted as in the ingress: the free registers' tree is delayed to
+# the mean by small RVT cells, late branches with port registers are hung earlier, and the reset
+# flops get leaves of their own 20 ps after the mean.
+set port_branch_balance 1
+set clock_branch_reach 60
+set clock_branch_tolerance 3
+set clock_delay_step 28
+set clock_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L}
+set reset_port rst_n
+set reset_clock_delay 20
 
 # TIMING REPAIR
 set port_buffer BUFx4_ASAP7_75t_L
@@ -75,6 +96,10 @@ set hold_margin 10
 # Detailed routing took 8 to 30 ps from the port paths after global route, and hold buffers had
 # spent all the setup slack of rst_n there.
 set hold_setup_margin 10
+
+# Eviction outputs within 5 ps of missing setup on placement estimates take SLVT registers before
+# the global route, as the bank's repair stage did on the routed layout.
+set groute_output_flop_vt SL
 
 # ROUTE AND FILL
 # Setup repair on the routed parasitics left a write net from the sum register to the data macros

@@ -61,6 +61,7 @@ module sau_bank_tb;
   int          credit_pulses;
   int          gap_percent;
   int          egress_delay_max;
+  bit          egress_hold;
   int          hits;
   int          misses;
   int          capacities;
@@ -77,6 +78,7 @@ module sau_bank_tb;
   logic [15:0] sector_mask [$];
   logic [5:0]  sector_op [$];
   logic [23:0] sector_line [$];
+  logic [31:0] word_bits [int];    // last value written back, by word
 
   // FP32 HELPERS
   function automatic logic [31:0] float_of(input int value);
@@ -122,7 +124,9 @@ module sau_bank_tb;
         credit_pulses <= credit_pulses + 1;
       end
       upd_valid <= 1'b0;
-      if (next_credits > 0 && queue.size() != 0 && ($urandom_range(99) >= gap_percent)) begin
+      if (queue.size() != 0 && queue[0][69]) begin
+        void'(queue.pop_front());
+      end else if (next_credits > 0 && queue.size() != 0 && ($urandom_range(99) >= gap_percent)) begin
         automatic logic [69:0] item = queue.pop_front();
         upd_valid    <= 1'b1;
         upd_addr     <= item[27:0];
@@ -145,7 +149,7 @@ module sau_bank_tb;
       credit_due.delete();
     end else begin
       evict_credit <= 1'b0;
-      if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+      if (!egress_hold && credit_due.size() != 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
         evict_credit <= 1'b1;
       end
@@ -167,6 +171,9 @@ module sau_bank_tb;
     for (int i = 0; i < 16; i++) begin
       automatic int    key  = int'({evict_line, 4'(i)});
       automatic logic [31:0] data = evict_data[32*i +: 32];
+      if (evict_mask[i]) begin
+        word_bits[key] = data;
+      end
       if (!evict_mask[i]) begin
         if (data != 32'd0) begin
           fail($sformatf("word %0d of line %h is not zero outside the mask", i, evict_line));
@@ -241,6 +248,11 @@ module sau_bank_tb;
     queue.push_back({4'd0, region, op, operand, addr});
   endtask
 
+  // An idle cycle of the link, for the cases that need exact spacing.
+  task automatic idle();
+    queue.push_back({1'b1, 69'd0});
+  endtask
+
   task automatic drain();
     automatic int guard = 0;
     while (queue.size() != 0 || hits + misses != sent) begin
@@ -277,13 +289,14 @@ module sau_bank_tb;
     repeat (3) @(posedge clk);
   endtask
 
-  // Raises the request in the cycle after the last update is sent, as the ingress may.
-  task automatic flush_behind();
+  // Raises the request in the cycle after the last update is sent, as the ingress may, or gap
+  // cycles later.
+  task automatic flush_behind(input int gap = 0);
     automatic int guard = 0;
     while (queue.size() != 0) begin
       @(posedge clk);
     end
-    @(posedge clk);
+    repeat (1 + gap) @(posedge clk);
     ctl_flush_req <= 1'b1;
     while (!ctl_flush_done) begin
       @(posedge clk);
@@ -349,6 +362,7 @@ module sau_bank_tb;
     sector_mask.delete();
     sector_op.delete();
     sector_line.delete();
+    word_bits.delete();
     queue.delete();
     sent = 0;
     hits = 0;
@@ -542,6 +556,233 @@ module sau_bank_tb;
     test_random(400);
   endtask
 
+  // GATED MACRO CLOCKS
+  // Each register-file clock runs only in cycles that use its port. These cases put a data
+  // re-read, a tag re-read, or a walker read or clear, at the edge where a missed clock loses an
+  // update. A pattern sends one update a cycle, and a dot is an idle cycle. Line kinds follow
+  // op_of: kind 0 takes IADD, kind 1 FADD, kind 2 FADD on even words and IADD on odd ones.
+  function automatic logic [27:0] line_word(input int set, input int first_tag, input int line,
+                                            input int kind, input int word);
+    return address(4 * (first_tag + line) + (kind ^ (set % 4)), set, word);
+  endfunction
+
+  task automatic send_pattern(input string pattern, input bit tag_kind, input int set, input int first_tag);
+    for (int i = 0; i < pattern.len(); i++) begin
+      automatic logic [27:0] addr;
+      if (pattern[i] == ".") begin
+        idle();
+        continue;
+      end
+      if (!tag_kind) begin
+        // A and B: FADD to line 0; X and Y: IADD to line 1, each pair in two data macros
+        case (pattern[i])
+          "A": addr = line_word(set, first_tag, 0, 1, 3);
+          "B": addr = line_word(set, first_tag, 0, 1, 10);
+          "X": addr = line_word(set, first_tag, 1, 0, 6);
+          "Y": addr = line_word(set, first_tag, 1, 0, 13);
+          default: fail($sformatf("no update for letter %s", pattern[i]));
+        endcase
+      end else begin
+        // O, P, R and Q: FADD to line 0; C: IADD to line 0, a conflict; A: FADD to line 1;
+        // Z: IADD to line 2
+        case (pattern[i])
+          "O": addr = line_word(set, first_tag, 0, 2, 0);
+          "P": addr = line_word(set, first_tag, 0, 2, 6);
+          "R": addr = line_word(set, first_tag, 0, 2, 10);
+          "Q": addr = line_word(set, first_tag, 0, 2, 14);
+          "C": addr = line_word(set, first_tag, 0, 2, 13);
+          "A": addr = line_word(set, first_tag, 1, 1, 2);
+          "Z": addr = line_word(set, first_tag, 2, 0, 7);
+          default: fail($sformatf("no update for letter %s", pattern[i]));
+        endcase
+      end
+      send(addr, (op_of(addr) == 2'd0) ? $urandom_range(9, 1) : int'($urandom), 4'd0);
+    end
+    drain();
+  endtask
+
+  task automatic test_gating();
+    automatic string data_patterns[$] = '{"X.AAX", "X..AAX", "XAAX", "X...AAX", "X.AAXY", "X..AAXY",
+                                          "X.AAXX", "X..AAXX", "XX.AAX", "X.AABX", "X.AAAX", "X.A.AX"};
+    automatic string tag_patterns[$] = '{"O.....AAPZQ", "O.....AAP.Q", "O.....AAPRZQ", "O.....AAZPZQ",
+                                         "O.....PRC", "O.....PR.C", "O.....P.RC", "O.....PC",
+                                         "O.....AAPC", "O.....AAP.C", "O.....PRQ.C"};
+    automatic int lines = 0;
+
+    // FP32 waits with an older IADD to the word that the update behind them re-reads
+    foreach (data_patterns[i]) begin
+      send_pattern(data_patterns[i], 1'b0, 4 + i, 800 + 4 * i);
+    end
+    flush();
+    check_memory("gating, data re-read");
+    clear_model();
+
+    // tag stage waits behind an FP32 wait and on a conflict while tag words of its set land
+    foreach (tag_patterns[i]) begin
+      send_pattern(tag_patterns[i], 1'b1, 4 + i, 900 + 4 * i);
+    end
+    flush();
+    check_memory("gating, tag re-read");
+    clear_model();
+
+    // Ways 0 to 2 of set 30 hold lines. With the bank's two evict credits in the egress, an
+    // allocation fills way 3 and the miss behind it waits for a credit, long after that tag
+    // write has landed. Capacity misses to the full set 29, spaced so that none of them waits at
+    // the tag stage, take one to three credits.
+    for (int flood = 1; flood <= 3; flood++) begin
+      for (int way = 0; way < 3; way++) begin
+        send(line_word(30, 1000 + 16 * flood, way, 0, way), way + 1, 4'd0);
+      end
+      for (int way = 0; way < 4; way++) begin
+        send(line_word(29, 1000 + 16 * flood, 4 + way, 0, way), way + 1, 4'd0);
+      end
+      drain();
+      egress_hold = 1'b1;
+      for (int i = 0; i < flood; i++) begin
+        send(line_word(29, 1000 + 16 * flood, 8 + i, 0, i), i + 1, 4'd0);
+        repeat (6) idle();
+      end
+      repeat (20 + 7 * flood) @(posedge clk);
+      send(line_word(30, 1000 + 16 * flood, 12, 0, 4), 7, 4'd0);
+      send(line_word(30, 1000 + 16 * flood, 13, 0, 5), 8, 4'd0);
+      repeat (60) @(posedge clk);
+      egress_hold = 1'b0;
+      drain();
+      if (capacities != flood + 1) begin
+        fail($sformatf("gating, victim wait: %0d capacity evictions, expected %0d", capacities, flood + 1));
+      end
+      flush();
+      check_memory($sformatf("gating, victim wait behind %0d evictions", flood));
+      clear_model();
+    end
+
+    // A flush over every set, where set s holds s % 5 lines with runs of dirty words, then
+    // updates to a dirty and a clean word of every flushed line, each of which must miss.
+    for (int set = 0; set < 32; set++) begin
+      for (int line = 0; line < set % 5; line++) begin
+        automatic int count = 1 + ((4 * set + line) * 7) % 16;
+        lines++;
+        for (int j = 0; j < count; j++) begin
+          send(line_word(set, 1100, line, line % 2, (set + line + j) % 16), j + 1, 4'd0);
+        end
+      end
+    end
+    flush();
+    if (misses != lines || flushes != lines) begin
+      fail($sformatf("gating, flush walk: %0d misses and %0d flush evictions for %0d lines", misses, flushes, lines));
+    end
+    for (int set = 0; set < 32; set++) begin
+      for (int line = 0; line < set % 5; line++) begin
+        send(line_word(set, 1100, line, line % 2, (set + line) % 16), 3, 4'd0);
+        send(line_word(set, 1100, line, line % 2, (set + line + 15) % 16), 5, 4'd0);
+      end
+    end
+    flush();
+    if (misses != 2 * lines || flushes != 2 * lines) begin
+      fail($sformatf("gating, flush walk: %0d misses and %0d flush evictions for twice %0d lines", misses, flushes, lines));
+    end
+    check_memory("gating, flush walk");
+  endtask
+
+  // FP32 SUMS BY BITS
+  // Each case is two FADD updates to word 0 of a line of its own, back to back, and the word
+  // that the flush writes back must hold (+0 + first) + second exactly. The corner cases of
+  // the unit's FP32 rules come from the generated file, followed by ties and sticky bits at
+  // each normalize shift of one place or less, and a cancellation for every longer shift.
+  task automatic test_fp();
+    logic [31:0] corner_words [0:1023];
+    logic [31:0] first [$];
+    logic [31:0] second [$];
+    logic [31:0] expected [$];
+    logic [31:0] typed [$];
+    automatic int checked = 0;
+
+    corner_words[0] = 32'd0;
+    $readmemh("tests/cases/fp32_corner_cases.hex", corner_words);
+    if (corner_words[0] == 32'd0 || corner_words[0] > 255) begin
+      fail("tests/cases/fp32_corner_cases.hex was not read");
+    end
+    for (int n = 0; n < int'(corner_words[0]); n++) begin
+      first.push_back(corner_words[1 + 4 * n]);
+      second.push_back(corner_words[2 + 4 * n]);
+      expected.push_back(corner_words[4 + 4 * n]);
+    end
+
+    // ties and sticky bits: first, second, sum
+    typed = '{32'h3F800001, 32'h3F800000, 32'h40000000,    // carry, tie to even, down
+              32'h3F800003, 32'h3F800000, 32'h40000002,    // carry, tie to even, up
+              32'hBF800001, 32'hBF800000, 32'hC0000000,
+              32'h3F800001, 32'h3F800002, 32'h40000002,    // carry, above the tie
+              32'h3F800000, 32'h33800000, 32'h3F800000,    // no shift, tie to even, down
+              32'h3F800001, 32'h33800000, 32'h3F800002,    // no shift, tie to even, up
+              32'hBF800000, 32'hB3800000, 32'hBF800000,
+              32'h3F800000, 32'h33800001, 32'h3F800001,    // no shift, sticky above the tie
+              32'h3F800000, 32'h33000001, 32'h3F800000,    // no shift, sticky below the tie
+              32'h3F800000, 32'hB3C00000, 32'h3F7FFFFE,    // one place, tie to even, down
+              32'h3F800000, 32'hB3400000, 32'h3F7FFFFF,    // one place, tie to even, up
+              32'hBF800000, 32'h33C00000, 32'hBF7FFFFE,
+              32'h3F800000, 32'hB3800001, 32'h3F7FFFFF,    // one place, sticky
+              32'h7F7FFFFF, 32'h73000000, 32'h7F800000,    // tie at the largest value
+              32'h7F800000, 32'h3F800000, 32'h7F800000,    // infinity in the running sum
+              32'hFF800000, 32'h3F800000, 32'hFF800000,
+              32'h7F800001, 32'h3F800000, 32'h7FC00000,    // NaN in the running sum
+              32'h7FC00000, 32'h7F800000, 32'h7FC00000,
+              32'h3F800000, 32'h7FBFFFFF, 32'h7FC00000};
+    for (int n = 0; n < typed.size(); n += 3) begin
+      first.push_back(typed[n]);
+      second.push_back(typed[n + 1]);
+      expected.push_back(typed[n + 2]);
+    end
+
+    // 1 - (1 + 2^-k) = -2^-k, and back with the signs exchanged
+    for (int k = 1; k <= 23; k++) begin
+      first.push_back(32'h3F800000);
+      second.push_back({1'b1, 8'd127, 23'(1 << (23 - k))});
+      expected.push_back({1'b1, 8'(127 - k), 23'd0});
+      first.push_back(32'hBF800000);
+      second.push_back({1'b0, 8'd127, 23'(1 << (23 - k))});
+      expected.push_back({1'b0, 8'(127 - k), 23'd0});
+    end
+
+    // At most four lines a set between flushes, so no case is evicted early.
+    for (int n = 0; n < first.size(); n++) begin
+      automatic logic [27:0] addr = address(600 + n / 32, n % 32, 0);
+      queue.push_back({4'd0, 4'd0, 2'd0, first[n], addr});
+      queue.push_back({4'd0, 4'd0, 2'd0, second[n], addr});
+      if (n % 128 == 127 || n == first.size() - 1) begin
+        flush();
+      end
+    end
+    for (int n = 0; n < first.size(); n++) begin
+      automatic int key = int'(address(600 + n / 32, n % 32, 0));
+      if (!word_bits.exists(key)) begin
+        fail($sformatf("fp: case %0d (%h, %h) was not written back", n, first[n], second[n]));
+      end else if (word_bits[key] !== expected[n]) begin
+        fail($sformatf("fp: case %0d (+0 + %h) + %h gave %h, expected %h", n, first[n], second[n],
+                       word_bits[key], expected[n]));
+      end
+      checked++;
+    end
+    $display("fp: %0d cases checked", checked);
+    check_memory("fp");
+  endtask
+
+  // WALK START
+  // A flush requested right behind a hit to a dirty line of set 0, which the walk reads first,
+  // at each gap from the update to the request, so that the update is in each stage when the
+  // request arrives. The walk must not read the line before the sum has landed.
+  task automatic test_walk();
+    for (int gap = 0; gap < 12; gap++) begin
+      for (int tag = 0; tag < 2; tag++) begin
+        send(address(tag, 0, gap), 3, 4'd0);
+        drain();
+        send(address(tag, 0, gap), gap + 1, 4'd0);
+        flush_behind(gap);
+      end
+    end
+    check_memory("walk");
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -549,6 +790,7 @@ module sau_bank_tb;
     cycle = 0;
     gap_percent = 0;
     egress_delay_max = 4;
+    egress_hold = 1'b0;
     rst_n = 1'b0;
     upd_valid = 1'b0;
     ctl_flush_req = 1'b0;
@@ -575,6 +817,15 @@ module sau_bank_tb;
       end
       "reset": begin
         test_reset();
+      end
+      "gating": begin
+        test_gating();
+      end
+      "fp": begin
+        test_fp();
+      end
+      "walk": begin
+        test_walk();
       end
       default: begin
         fail({"unknown test ", test});
