@@ -326,10 +326,18 @@ layout, so there is no figure on extracted parasitics yet. The estimate above sa
 inputs should keep hold within about 1.5 ps of their 1.2 ps at FF, and that ``rsp_valid``'s output
 needs its SLVT twin from the repair stage. Neither is measured.
 
-Only ``flow/scripts/cts.tcl`` among the shared scripts changed. Every new step in it runs inside
-the ingress's ``port_branch_balance`` block, and the new procedures are not called elsewhere, so
-the bank, which sets none of these settings, builds as before (its cts stamp changes, so the stage
-reruns). The top has its own tree stage. Neither was rebuilt.
+Only ``flow/scripts/cts.tcl`` among the shared scripts changed. The bank now balances its port
+branches in the same block too, so the leaves are placed by slack only where a level sets
+``clock_leaf_steps``, and the SDC is read early only there. A level without it keeps the step by
+arrival and delay cells, on the same flops (the bank sets neither ``port_leaf_inputs`` nor
+``reset_balanced_inputs``), so it builds as before. Its cts stamp changes, so the stage reruns. The
+top has its own tree stage. Neither was rebuilt, and the merged script was only checked to parse.
+
+The layout above was built with the scripts of ``1e81b73``. The merged ``cts.tcl`` differs from
+them (the bank's macro clock changes and the fallback above), so ``make ingress-final`` would now
+rerun the ingress from its tree stage. To finish the running route instead,
+``make ingress-final FLOW_THREADS=4 -o build/flow/sau_ingress/stamps/cts`` keeps the tree stage as
+it is, since no other stage's stamp changes.
 
 Next
 ~~~~
