@@ -39,10 +39,11 @@ Work since then, none of it routed to the end or signed off yet:
   pins). A tie pair for each tag macro brings the write masks from 794 ps to 75.7 ps, and the
   bank's SDC now limits slew on the whole design. Its detailed route was running at the time of
   this commit.
-- The ingress repairs hold at SS, TT and FF with a margin before the detailed route, with its
-  reset leaves hung by their slack (runs/ingress-hold.rst): hold +6.4 / +6.2 / +4.1 ps at
-  global route, from -21.1 / -13.8 / -11.6 ps. Its detailed route was running at the time of
-  this commit.
+- The ingress repairs hold at SS, TT and FF with a margin before the detailed route, with the
+  reset's own budget from the top and its reset and input leaves hung by their slack
+  (runs/ingress-hold.rst): hold +5.7 / +2.3 / +1.2 ps at SS / TT / FF and setup -2.2 ps on
+  `rsp_valid`'s LVT output register at global route, from -21.1 / -13.8 / -11.6 and -11.6 ps.
+  Its detailed route was running at the time of this commit.
 - The top's M6 straps over the banks are at 5.4 um (runs/ir-top-grid.rst). With the gated
   banks at an estimated 36.9 mW each, the sign-off's IR step rerun by hand on the last routed
   top reads 1.93% on VDD and 1.70% on VSS with the new grid, against 2.35% and 2.16% with the old
