@@ -63,7 +63,9 @@ Work since then, none of it routed to the end or signed off yet:
 Open (signoff/pending has each row with its figure and cause):
 - The bank, the ingress and the top of the present RTL: detailed route, repair stage, sign-off,
   then the top rebuilt on the new partition views (its outline becomes 368.32 x 188.73 um) and
-  signed off with `levels` passing.
+  signed off with `levels` passing. The bank's rebuild in flight used the tree script from before
+  the ingress's leaf step was merged, so its tree stage runs again under the present script,
+  which has not yet run on the bank.
 - The top's IR drop (row `sau_top:ir`), a miss of the design, and the IR sum of `check_targets`.
 - The ingress's slack (row `sau_ingress:slack`) until its rebuilt layout is signed off.
 - Flat slew (row `flat_timing`) until the rebuilt bank is signed off.
