@@ -71,14 +71,14 @@ Open (signoff/pending has each row with its figure and cause):
 - Flat slew (row `flat_timing`) until the rebuilt bank is signed off.
 - The ECO revision: a detailed route that ends clean, its sign-off, flat timing and skew, and the
   disturbance table.
-- CI took 33.5 minutes at commit `2a555ae` with other runs loading the machine, against a
-  20-minute aim. The top's bench alone takes about 14 minutes to build, because Verilator puts
+- CI took 31.3 minutes at commit `574d1e5` (33.5 at `2a555ae`) with other runs loading the
+  machine, against a 20-minute aim. The top's bench alone takes about 14 minutes to build, because Verilator puts
   the top-level bench's test sequence into one 17.6 MB C++ file.
 
 The figures below are from runs/clean-build.rst (commits `a82f116` for the ingress, `aa7052c` for
 the top) unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed
-at commit `2a555ae` ("10 passed, 0 failed"); the later commits change only documents, runs,
-pending rows and the removal of stray backup files.
+at commit `574d1e5` ("10 passed, 0 failed", 31.3 minutes); the later commits change only this
+file.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
