@@ -42,7 +42,7 @@ $(ECO_DIR)/reports/access_pins.rpt: $(ECO_DIR)/2_groute.odb eco/sau_top_access.t
 	  > $(ECO_DIR)/logs/access.log 2>&1 || { tail -20 $(ECO_DIR)/logs/access.log; exit 1; }
 
 $(ECO_DIR)/stamps/route: $(ECO_DIR)/2_groute.odb FORCE_FLOW
-	$(call flow_stamp,$@,eco/sau_top_route.tcl eco/access.tcl $(FLOW_COMMON) flow/sau_top/settings.tcl flow/sau_top/backend.tcl \
+	$(call flow_stamp,$@,eco/sau_top_route.tcl eco/access.tcl $(FLOW_SCRIPTS)/route.tcl $(FLOW_COMMON) flow/sau_top/settings.tcl flow/sau_top/backend.tcl \
 	  $(ECO_DIR)/2_groute.odb,$(ECO_THREADS))
 
 $(ECO_DIR)/3_route.odb: $(ECO_DIR)/stamps/route
@@ -64,10 +64,10 @@ $(ECO_DIR)/layout.png: $(ECO_DIR)/4_final.odb $(FLOW_SCRIPTS)/layout_image.py
 
 # CONGESTION AND TRACK BUDGET
 # The global router's congestion markers of the ECO's global route, drawn over the floorplan.
-$(ECO_DIR)/congestion.png: $(ECO_DIR)/2_groute.odb flow/scripts/congestion_dump.tcl flow/scripts/congestion_image.py
-	FLOW_LEVEL=sau_top FLOW_IN=$< FLOW_OUT=$(ECO_DIR)/congestion.boxes FLOW_THREADS=$(ECO_THREADS) FLOW_BUILD=$(FLOW_BUILD) \
-	  $(FLOW_OPENROAD) -no_init -no_splash -exit flow/scripts/congestion_dump.tcl > $(ECO_DIR)/logs/congestion.log 2>&1
-	$(PYTHON_EXE) flow/scripts/congestion_image.py $(ECO_DIR)/congestion.boxes $@ >> $(ECO_DIR)/logs/congestion.log 2>&1
+$(ECO_DIR)/congestion.png: $(ECO_DIR)/2_groute.odb $(FLOW_SCRIPTS)/image.tcl $(FLOW_SCRIPTS)/image.py
+	FLOW_LEVEL=sau_top FLOW_IN=$< FLOW_OUT=$(ECO_DIR)/congestion.boxes FLOW_MARKERS=1 FLOW_THREADS=$(ECO_THREADS) FLOW_BUILD=$(FLOW_BUILD) \
+	  $(FLOW_OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > $(ECO_DIR)/logs/congestion.log 2>&1
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/image.py $(ECO_DIR)/congestion.boxes $@ congestion >> $(ECO_DIR)/logs/congestion.log 2>&1
 
 # Tracks and crossings at the named cuts of the north band for the ECO's pin order, on the base
 # top, and the global router's capacity there with the partitions' views and with the route views.

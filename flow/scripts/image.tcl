@@ -29,4 +29,21 @@ foreach term [$block getBTerms] {
     }
   }
 }
+
+# CONGESTION MARKERS
+# With FLOW_MARKERS set, the global router's congestion markers follow, by direction.
+if {[info exists ::env(FLOW_MARKERS)]} {
+  set count 0
+  foreach category [$block getMarkerCategories] {
+    foreach kind [$category getMarkerCategories] {
+      set direction [string tolower [lindex [$kind getName] 0]]
+      foreach marker [$kind getMarkers] {
+        set box [$marker getBBox]
+        puts $out "$direction [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        incr count
+      }
+    }
+  }
+  puts "congestion markers: $count"
+}
 close $out
