@@ -9,10 +9,11 @@ FLOW_THREADS ?= 4
 FLOW_THREADS_sau_bank ?= $(FLOW_THREADS)
 FLOW_THREADS_sau_ingress ?= $(FLOW_THREADS)
 FLOW_THREADS_sau_top ?= 8
-# A stage may have its own count. The ingress's repair stage routes the whole block again, and the
-# bank's detailed route took 2.75 hours at four.
+# A stage may have its own count. The bank's detailed route took 2.75 hours at four, the ingress's
+# 1.7 hours.
 FLOW_THREADS_sau_ingress_eco ?= 8
 FLOW_THREADS_sau_bank_droute ?= 8
+FLOW_THREADS_sau_ingress_droute ?= 8
 FLOW_BUILD ?= build/flow
 FLOW_OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -69,9 +70,10 @@ flow_extra_floorplan = $(FLOW_BUILD)/$(1)/1_synth.v
 # From the tree on, every stage times both corners. The top's stages share its backend procedures.
 flow_extra_cts = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_groute = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
-flow_extra_droute = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
+flow_extra_droute = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/route.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_final = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
-flow_extra_eco = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(wildcard flow/$(1)/backend.tcl)
+flow_extra_eco = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(wildcard flow/$(1)/backend.tcl) \
+  $(if $(filter sau_top,$(1)),$(FLOW_SCRIPTS)/route.tcl)
 # Every stage of the top times the partitions through their views, which the databases don't hold.
 flow_views = $(if $(filter sau_top,$(1)),$(FLOW_ABSTRACTS))
 flow_extra_pins = $(if $(filter sau_top,$(1)),flow/sau_top/pin_order.$(FLOW_REVISION).txt) \

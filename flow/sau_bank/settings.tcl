@@ -36,6 +36,13 @@ set scan_pins_follow_chains 1
 # ROUTING
 set top_routing_layer M5
 set min_routing_layer M2
+# Detailed route in pieces (route.tcl). The router's schedule runs to pass 22, where the bank's
+# gated rebuild is down to three markers at a register file's pin edge and then sat on two from
+# pass 25 to past pass 53 (runs/bank-gating.rst). The nets at up to 20 markers are then routed
+# afresh from their guides. Ripping 63 nets after pass 5 instead raised the count from 86 to
+# 846, and the second piece ended at 181.
+set droute_pieces {22 3 3}
+set droute_rip_limit 20
 
 # POWER
 set power_pin_layer M5

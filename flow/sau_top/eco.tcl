@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/sau_top/backend.tcl
+source flow/scripts/route.tcl
 
 # EXTRACTION
 # Extraction rewrites every routed wire and drops the router's patches, so it runs on the routed
@@ -238,26 +239,11 @@ close $out
 puts [exec cat [flow_report changes]]
 
 # DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin without an access point, also on a net that was not
-# touched here. That net loses its wires too, and the route starts again.
+# Ten passes in one piece (route.tcl), which retries a stop on DRT-1231 on a pin without an
+# access point, also on a net that was not touched here, after that net loses its wires.
 global_connect
 set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
-set route_log [flow_report route_log]
-set route [list detailed_route -output_drc [flow_report drc] -droute_end_iter 10 -verbose 1]
-for {set attempt 1} {[catch {tee -file $route_log $route} message]} {incr attempt} {
-  set file [open $route_log]
-  set log [read $file]
-  close $file
-  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin]} {
-    utl::error FLW 54 "detailed route stopped: $message"
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "route: no access point at $inst_name/$pin, [$net getName] is routed again"
-}
+flow_detailed_route {10} 0
 check_antennas -report_file [flow_report antennas]
 if {![design_is_routed]} {
   utl::error FLW 55 "nets left unrouted"
