@@ -192,7 +192,8 @@ the hit in stage 10, and passes.
 Top
 ~~~
 
-The top's draw on the top-level bench, not run again for this table, leaves two survivors:
+The top's draw on the top-level bench leaves two survivors, the same before and after the bench's
+tests became a class (run record *Build time of the top-level bench*):
 
 ======================== =========================================== ==========================
 module                    mutation                                    answer
@@ -237,9 +238,12 @@ proof, the bank, the ingress and the top's own logic. The bank's bench (``sau_ba
 ``random``, ``stream``, ``directed``, ``reset``, ``gating``, ``fp`` and ``walk``) and the
 ingress's bench (``ingress_tb``, three random seeds, ``balanced``, ``skewed``, two reset seeds, ``counters`` and
 ``stall``) are the sign-off benches of those two levels, so their mutants, netlist runs and
-gate-level runs use them. They build in seconds, where the top-level bench, which drives every
-level's RTL, takes about ten minutes to build. The top-level bench stays the sign-off bench of
-``sau_top`` and the source of the coverage figure.
+gate-level runs use them. They build in seconds. The top-level bench, which drives every level's
+RTL, stays the sign-off bench of ``sau_top`` and the source of the coverage figure. Its tests and
+their helpers are methods of one class, because Verilator inlines a module's tasks at every call
+and a class method stays a function of its own. Written as module tasks, the sequence became one
+C++ function that took 13 minutes to compile, and as a class the bench builds in under a minute
+(run record *Build time of the top-level bench*).
 
 Own checks
 ----------

@@ -80,7 +80,8 @@ Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-f
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
 ``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst``,
 ``bank-gating-bench.rst`` (bench cases for the gated register-file clocks, no layout run),
-``bank-gating.rst``. The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
+``bank-gating.rst``, ``ci-time.rst`` (the build time of the top-level bench and of CI, no layout
+run). The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
 placed database, whose incremental global route after repair was stopped unconverged. The
 ``ingress-hold (groute)`` and ``ingress-hold (reset budget)`` rows time hold at TT as well, and
 give the worst of the three corners.

@@ -56,16 +56,15 @@ run lint scripts/lint.sh
 flow_job=$!
 
 # FUNCTION
-# The partitions run their own unit benches, which build in seconds, on two cores each. The top's
-# bench drives the RTL of every level and takes about ten minutes to build, once for the bench,
-# once for coverage and once for the mutants, so it gets eight cores.
+# The partitions run their own unit benches on two cores each. The top's bench drives the RTL of
+# every level and also runs coverage, so it gets four.
 declare -A function_jobs
 for level in sau_top sau_bank sau_ingress; do
   checks=lock,design,bench,mutants
   jobs=2
   if [ $level = sau_top ]; then
     checks=$checks,coverage
-    jobs=8
+    jobs=4
   fi
   signoff run signoff/$level.toml -j $jobs --only $checks --out $ci/signoff-$level \
     > "$ci/function-$level.log" 2>&1 &
