@@ -80,7 +80,19 @@ result                           10 passed, 0 failed    10 passed, 0 failed
 
 The last check to end is now the floorplan check on the bank's stitched placement, after the flow
 and the three ``--early`` runs, so the top's function checks are off the critical path. CI gives
-the top four sign-off jobs instead of eight from here on, to leave cores to the layout runs.
+the top four sign-off jobs instead of eight from commit ``3573628`` on, to leave cores to the
+layout runs. ``.ci/run`` from a fresh clone of that commit, with an empty ``HOME`` and on the same
+four cores, passed in 10 min 37 s::
+
+    ci: PASS floorplan-sau_bank
+    ci: PASS function-sau_top
+    ci: PASS function-sau_bank
+    ci: PASS function-sau_ingress
+
+    10 passed, 0 failed
+
+There the top's function checks ended after 6.8 minutes (bench 102 s, coverage 108 s, mutants
+402 s), the flow after 6.3 and the floorplan check after 10.6.
 
 The top's function checks alone, ``signoff run signoff/sau_top.toml -j 4 --only
 lock,design,bench,coverage,mutants``, took 3 min 35 s (bench 44 s, coverage 61 s, mutants 213 s)::

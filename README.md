@@ -55,6 +55,9 @@ Work since then, none of it routed to the end or signed off yet:
   untouched net whose kept wire crossed a new buffer. The edit stage now routes such nets again,
   and the route stage checks pin access before the router and routes in pieces that save their
   wires. The ECO has no routed database and no sign-off.
+- The top-level bench's tests are methods of one class, which Verilator keeps as functions of
+  their own, so the bench builds in about 15 s where it took 13 minutes, and CI takes about 11
+  minutes on four cores where it took 32 (runs/ci-time.rst).
 - The bank and the ingress are judged on their own unit benches, which build in seconds. Every
   drawn mutant of the ingress is caught, and the bank leaves three that no test at the ports
   can show (doc/verification.rst).
@@ -71,14 +74,11 @@ Open (signoff/pending has each row with its figure and cause):
 - Flat slew (row `flat_timing`) until the rebuilt bank is signed off.
 - The ECO revision: a detailed route that ends clean, its sign-off, flat timing and skew, and the
   disturbance table.
-- CI took 31.3 minutes at commit `574d1e5` (33.5 at `2a555ae`) with other runs loading the
-  machine, against a 20-minute aim. The top's bench alone takes about 14 minutes to build, because Verilator puts
-  the top-level bench's test sequence into one 17.6 MB C++ file.
 
 The figures below are from runs/clean-build.rst (commits `a82f116` for the ingress, `aa7052c` for
 the top) unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed
-at commit `574d1e5` ("10 passed, 0 failed", 31.3 minutes); the later commits change only this
-file.
+at commit `3573628` ("10 passed, 0 failed", 10.6 minutes on four cores beside other runs); the
+later commits change only this file and the run records.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
@@ -96,7 +96,7 @@ file.
 | core skew across the hierarchy | at most 100 ps | 91.2 ps SS, 60.5 ps TT, 52.1 ps FF | not run | runs/clean-build.rst |
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 4.88% VDD, 4.50% VSS with free macro clocks (open); 1.93% / 1.70% estimated with gated clocks and the new grid; bank 0.49%, ingress 0.20% | not run | runs/clean-build.rst, runs/ir-top-grid.rst |
 | global route overflow | none | none at every level | none (was 4,476 markers) | runs/clean-build.rst, runs/eco-top.rst |
-| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.3% branches; mutants pass at every level | same RTL | runs/function.rst, CI at `2a555ae` |
+| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.3% branches; mutants pass at every level | same RTL | runs/function.rst, runs/ci-time.rst |
 | sign-off (`signoff run`) | SIGNOFF PASS at every level | bank PASS, ingress OPEN, top OPEN, on the RTL before the gated clocks | not run | runs/clean-build.rst, signoff/pending |
 
 ## Layout of the repository
