@@ -41,7 +41,9 @@ checks at every falling edge and ``finish_run``. The change moves code and drops
 ``automatic`` of the methods. No test, check, message or random draw changed.
 
 All twelve runs print exactly the same lines before and after, cycle counts and figures included
-(``tb/sau_tb.sv`` of ``d9f223a`` against ``ed8a033``, both built with the sign-off's flags).
+(``tb/sau_tb.sv`` of ``d9f223a`` against ``ed8a033``, both built with the sign-off's flags). They
+do so from a start of zeros, from all ones and from three random starts
+(``+verilator+rand+reset+2``, seeds 1 to 3), 60 runs of each bench, all passing.
 
 Results
 -------
