@@ -117,9 +117,23 @@ ran the mutant build of each CI run (both carry the same 50 mutants, switched by
 all-ones start that sign-off uses. All 612 pairs printed the same lines, so every mutant fails
 in the same runs with the same messages under both benches, and 28 and 104 pass all twelve.
 
+Gate-level runs
+---------------
+
+``signoff run signoff/sau_top.toml -j 4 --only gatesim -D flow=FOLDER`` on the clean build of
+``runs/clean-build.rst`` (top of ``aa7052c``). Its top logic is that of the present RTL, since
+only the bank and its macro wrappers changed after it, and the partitions are simulated as their
+present RTL. Every
+run passed on the synthesized and the final netlist, from three random starts and from all
+ones::
+
+    PASS  gatesim      24 of 24 items passed, 90 s
+
+Earlier full sign-off runs of the top, with the old bench, spent 4,426 s (layout of ``b4aa977``)
+and 4,857 s (``2d8b212``) in this check.
+
 Not run
 -------
 
-- ``gatesim`` of the top, which runs the bench on the synthesized and final netlists, needs a
-  routed top of the present RTL and was not run.
 - The build time of ``tb/run.sh`` before the change was not measured.
+- No layout run, and no full ``signoff run``, was made for this change.
