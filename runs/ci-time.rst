@@ -3,9 +3,9 @@ Build time of the top-level bench
 
 CI (``.ci/run``, which runs ``scripts/ci.sh``) took 31.3 minutes at commit ``574d1e5`` and 33.5 at
 ``2a555ae``, against an aim of 20. The partitions' function checks run on their unit benches and
-end within about five minutes, and the bank's flow through scan stitching within seven. What bounded CI
-was the top-level bench: ``bench``, ``coverage`` and ``mutants`` of ``sau_top`` each build it, and
-each build took about 13 minutes.
+end within about five minutes, and the bank's flow through scan stitching within seven. What
+bounded CI was the top-level bench: ``bench``, ``coverage`` and ``mutants`` of ``sau_top`` each
+build it, and each build took about 13 minutes.
 
 Cause
 -----
@@ -23,9 +23,10 @@ The test sequence is a tree of small helpers, so each call of ``fence_and_read_c
 in ``drain``, eight counter reads, and the ``push_lane`` and ``end_beat`` under each of them. The
 coroutine held 1,562 inlined copies of ``end_beat``, 1,053 of ``push_lane``, 637 of
 ``counter_read``, 193 of ``drain`` (each with ``finish_run``), 528 wait points and 32,579 local
-variables. The main process is a ``case`` over the test name, one statement, and the splitting
-of large functions works only at statement boundaries of a coroutine, so it could not break it up.
-The compiler spent 13 minutes on that file on one core, while the other 40 files were done after 14 s.
+variables. Verilator split the main process only between its three top-level statements
+(``__Vtiming__2__0`` to ``__2__2``), and the middle one is the ``case`` over the test name, so
+``--output-split-cfuncs`` could not break it up. The compiler spent 13 minutes on that file on one
+core, while the other 40 files were done after 14 s.
 
 ``/*verilator no_inline_task*/`` does not apply. Verilator 5.046 stops with ``%Error-IMPURE``
 on a task that reads a module variable, and every helper reads the bench's state.
@@ -123,9 +124,8 @@ Gate-level runs
 ``signoff run signoff/sau_top.toml -j 4 --only gatesim -D flow=FOLDER`` on the clean build of
 ``runs/clean-build.rst`` (top of ``aa7052c``). Its top logic is that of the present RTL, since
 only the bank and its macro wrappers changed after it, and the partitions are simulated as their
-present RTL. Every
-run passed on the synthesized and the final netlist, from three random starts and from all
-ones::
+present RTL. Every run passed on the synthesized and the final netlist, from three random starts
+and from all ones::
 
     PASS  gatesim      24 of 24 items passed, 90 s
 
