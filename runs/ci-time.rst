@@ -49,8 +49,16 @@ do so from a start of zeros, from all ones and from three random starts
 Results
 -------
 
-Build of the top-level bench alone, with the sign-off's Verilator and make command lines
-(``make -j 4``, ``-O1``), on a machine that also ran two detailed routes:
+Build of the top-level bench alone, with the sign-off's Verilator and make command lines, on a
+machine that also ran two detailed routes. The files are those of ``design.json``, the bench's
+files after them, and the sign-off's models of the macros and clock gates first::
+
+    verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir OUT/obj \
+      --cc --main --exe --prefix Vbench --top-module sau_tb -o bench --x-initial unique \
+      --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+      -Imodel -Itb -Irtl -I. OUT/models.sv FILES
+    make -s -C OUT/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
 
 =================================== ===================== =====================
 measure                             before (``d9f223a``)  after (``ed8a033``)
