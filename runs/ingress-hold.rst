@@ -351,3 +351,39 @@ Next
   new budget (the top's slack on ``rst_n`` through the old view was 459.6 ps at SS and 259.5 ps
   at FF).
 
+
+Routed and signed off
+---------------------
+
+The merged tree script gave the ingress the same tree stage database as ``1e81b73`` (its global
+route stamp did not change), so the layout above was routed on in the main build at ``a7804c0``.
+The detailed route ran at eight threads in one piece of the router's whole schedule: 13,624,
+2,803, 2,463, 95, 13, 9, 9 and 0 violations in eight passes (about 80 minutes). The repair stage
+then made its Vt swaps only (eight cells to a slower Vt for hold, and ``rsp_valid``'s output
+register to SLVT), and no wire moved.
+
+=========================== ================== ================== ==================
+figure (ps)                  SS                 TT                 FF
+=========================== ================== ================== ==================
+setup, global route          -2.2               +33.4              +46.1
+setup, extracted, before     -0.1               +38.5              +58.6
+setup, repair stage          +1.1               +38.5              +58.6
+hold, extracted, before      -8.8               -2.6               -3.5
+hold, repair stage           +5.1               +5.3               +1.3
+setup, sign-off (func)       +0.8               +39.7              +58.4
+hold, sign-off               +5.3               +6.1               +0.5
+=========================== ================== ================== ==================
+
+The sign-off (``signoff run signoff/sau_ingress.toml -j 6 --record``, commit ``f608731`` with the
+pending row removed) ends::
+
+  PASS  slack        30 of 30 items passed
+  SIGNOFF PASS sau_ingress: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The worst hold path at FF is ``in_valid`` into the skid's ``entry_valid`` (+0.45 ps), and the worst
+setup path at SS an input into a skid entry (+0.8 ps). Both margins are thin: flat timing of the
+whole unit read hold inside a partition 4 to 6 ps worse than the partition alone in earlier runs,
+so the flat check on the rebuilt top is the one that decides. The first run of this sign-off
+failed only on ``record``, since the figures of ``runs/signoff.csv`` came from the top's bench
+(finding 6 moved the ingress to its own bench), and on the pending row, which had nothing left
+under it. The recorded figures were renewed with ``--record``.

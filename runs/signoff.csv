@@ -14,21 +14,20 @@ sau_bank,setup_slack_ns,0.002363
 sau_bank,synth_cells,10664
 sau_bank,timed_endpoints,11462
 sau_bank,wire_length_um,124206
-sau_ingress,bench_cycles,4268
-sau_ingress,bench_skewed_updates_per_cycle,1.41
+sau_ingress,bench_cycles,17531
 sau_ingress,bench_updates_per_cycle,4
-sau_ingress,cell_area_um2,3844.44
+sau_ingress,cell_area_um2,3826.9
 sau_ingress,core_area_um2,6977.75
 sau_ingress,die_area_um2,7206.3
 sau_ingress,excepted_endpoints,0
 sau_ingress,exceptions,2
-sau_ingress,hold_slack_ns,-0.004405
+sau_ingress,hold_slack_ns,0.000454
 sau_ingress,period_ns,1.176
-sau_ingress,power_mw,6.6916
-sau_ingress,setup_slack_ns,-0.001
+sau_ingress,power_mw,2.15237
+sau_ingress,setup_slack_ns,0.000808
 sau_ingress,synth_cells,21291
-sau_ingress,timed_endpoints,19862
-sau_ingress,wire_length_um,218604
+sau_ingress,timed_endpoints,19860
+sau_ingress,wire_length_um,219734
 sau_top,bench_cycles,4268
 sau_top,bench_skewed_updates_per_cycle,1.41
 sau_top,bench_updates_per_cycle,4
