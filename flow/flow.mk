@@ -73,7 +73,7 @@ flow_extra_groute = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl
 flow_extra_droute = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/route.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_final = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_eco = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(wildcard flow/$(1)/backend.tcl) \
-  $(if $(filter sau_top,$(1)),$(FLOW_SCRIPTS)/route.tcl)
+  $(if $(filter sau_top sau_bank,$(1)),$(FLOW_SCRIPTS)/route.tcl)
 # Every stage of the top times the partitions through their views, which the databases don't hold.
 flow_views = $(if $(filter sau_top,$(1)),$(FLOW_ABSTRACTS))
 flow_extra_pins = $(if $(filter sau_top,$(1)),flow/sau_top/pin_order.$(FLOW_REVISION).txt) \
@@ -83,12 +83,12 @@ FLOW_SHORT_sau_bank := bank
 FLOW_SHORT_sau_ingress := ingress
 FLOW_SHORT_sau_top := top
 
-# Rewrite a stamp only when the hash list of its inputs changes.
+# Rewrite a stamp only when the hash list of its inputs changes. The list is written to a file of
+# the shell's own, since two make runs that share a level once wrote one list into each other.
 define flow_stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new && printf '%s\n' $(3) >> $(1).new
-	@cmp -s $(1).new $(1) || mv $(1).new $(1)
-	@rm -f $(1).new
+	@list=$(1).new.$$$$; sha256sum $(2) > $$list && printf '%s\n' $(3) >> $$list && \
+	  { cmp -s $$list $(1) || mv $$list $(1); }; status=$$?; rm -f $$list; exit $$status
 endef
 
 .PHONY: FORCE_FLOW

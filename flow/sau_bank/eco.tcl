@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/route.tcl
 
 # EXTRACTION
 # Extraction rewrites every routed wire and drops the router's patches, so it runs on the routed
@@ -218,10 +219,18 @@ proc left_vt {x y} {
   return $vt
 }
 
+# The endpoints are taken by name first, since a move below changes the netlist under the timer
+# and a path found before it no longer reads (an assertion in the timer's properties).
 set fill_count 0
+set late_ends {}
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -slack_max $setup_room] {
   set end [get_property $path endpoint]
-  if {[$end is_top_level_port]} continue
+  if {![$end is_top_level_port]} {
+    lappend late_ends [get_full_name $end]
+  }
+}
+foreach end_name $late_ends {
+  set end [get_pins $end_name]
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $end] -filter "direction == output"] 0]
   if {$driver eq ""} continue
   set gate [$driver instance]
@@ -343,29 +352,86 @@ puts $out "nets: [dict keys $changed]"
 close $out
 puts [exec cat [flow_report changes]]
 
-# DETAILED ROUTE
-# Each pass visits the whole die (about 6 minutes), so the router stops after route_passes.
-# It can stop with DRT-1231 on a pin that has no access point, also on a net that was not
-# touched here. That net's wires are then destroyed too, keeping its guides, and the route
-# starts again.
-set route_passes 10
-global_connect
-set route_log [flow_report route_log]
-set route [list detailed_route -output_drc [flow_report drc] -droute_end_iter $route_passes -verbose 1]
-for {set attempt 1} {[catch {tee -file $route_log $route} message]} {incr attempt} {
-  set file [open $route_log]
-  set log [read $file]
-  close $file
-  if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin]} {
-    utl::error FLW 52 "detailed route stopped: $message"
+# REGISTER FILE PIN EDGES
+# A register file's M4 obstruction stops 0.1 um short of its pin edge, so the router may run a
+# wire into that strip beside the pins. Where no pin stands there it never found room: the last
+# markers of the bank's route (up to 64 passes) sit in it, at the free ends of the edge and in the
+# gaps between pin groups, where the macro's supply rails reach into the strip. Each stretch of
+# the strip at least pin_edge_gap long with no pin within pin_edge_clearance gets a routing
+# blockage on M4, and the nets at the route's markers are routed afresh.
+set pin_edge_clearance 0.036
+set pin_edge_gap 0.2
+set m4 [[ord::get_db_tech] findLayer M4]
+set blockages 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set obs_x0 $width
+  foreach obs [$master getObstructions] {
+    if {[$obs getTechLayer] eq $m4} {
+      set obs_x0 [expr {min($obs_x0, [$obs xMin])}]
+    }
   }
-  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set pin_x1 0
+  set spans {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $m4 || [$box xMin] != 0} continue
+        set pin_x1 [expr {max($pin_x1, [$box xMax])}]
+        lappend spans [list [expr {[$box yMin] - round($pin_edge_clearance * $dbu)}] \
+          [expr {[$box yMax] + round($pin_edge_clearance * $dbu)}]]
+      }
+    }
   }
-  puts "route: no access point at $inst_name/$pin, [$net getName] is routed again"
+  if {![llength $spans] || $obs_x0 <= $pin_x1} {
+    utl::error FLW 77 "[$master getName] has no M4 pin strip on its west edge"
+  }
+  set free_y 0
+  set free {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span y0 y1
+    if {$y0 - $free_y >= round($pin_edge_gap * $dbu)} {
+      lappend free [list $free_y $y0]
+    }
+    set free_y [expr {max($free_y, $y1)}]
+  }
+  if {$height - $free_y >= round($pin_edge_gap * $dbu)} {
+    lappend free [list $free_y $height]
+  }
+  lassign [$inst getLocation] x y
+  foreach range $free {
+    lassign $range y0 y1
+    if {[$inst getOrient] eq "MY"} {
+      set bx0 [expr {$x + $width - $obs_x0}]
+      set bx1 [expr {$x + $width - $pin_x1}]
+    } elseif {[$inst getOrient] eq "R0"} {
+      set bx0 [expr {$x + $pin_x1}]
+      set bx1 [expr {$x + $obs_x0}]
+    } else {
+      utl::error FLW 78 "[$inst getName] is placed [$inst getOrient], not R0 or MY"
+    }
+    odb::dbObstruction_create $block $m4 $bx0 [expr {$y + $y0}] $bx1 [expr {$y + $y1}]
+    incr blockages
+  }
 }
+puts "pin edges: $blockages blockages on M4"
+
+set markers [flow_report markers]
+drt::check_drc -output_file $markers
+set marker_nets [flow_marker_nets $markers]
+foreach net $marker_nets {
+  flow_destroy_wires $net
+}
+puts "pin edges: [llength $marker_nets] nets at the route's markers lose their wires: [lmap net $marker_nets {$net getName}]"
+
+# DETAILED ROUTE
+# Each pass visits the whole die (about 6 minutes), so the router stops after ten (route.tcl).
+global_connect
+flow_detailed_route {9} 0
 set unrouted {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
