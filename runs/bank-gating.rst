@@ -170,6 +170,66 @@ The top's grid of M6 straps at 5.4 um over the banks (``ir-top-grid``) is in thi
 detailed route has not run on it, so the lone VSS strap 0.11 um below the bank's north-edge pins
 is still unjudged by the router.
 
+Routed under the merged tree script
+-----------------------------------
+
+We rebuilt the bank in the main build from its tree stage with the merged ``cts.tcl`` (commit
+``a7804c0`` and later), four threads except the detailed route at eight. The tree and global
+route gave the same figures as above: every macro clock pin alone on its own gate at 196.6 to
+205.5 ps against a target of 200.7 ps, the worst clock pin slew 57.0 ps at SS, global route setup
+-3.5 ps and hold +6.5 ps SS and +4.3 ps FF, no overflow.
+
+The detailed route does not end clean on its own. The first run of the router's whole schedule
+(the branch's build, same database) reached three markers after pass 22 and then sat on two
+from pass 25 to past pass 53 (over two hours), at the east pin edge of ``g_data[2]``'s register
+file. The route now runs in pieces (``flow/scripts/route.tcl``). We tried three ways to finish it:
+
+============================================== ==================== =========================
+attempt                                        markers              where
+============================================== ==================== =========================
+whole schedule, one call (branch build)        2 after pass 53      ``g_data[2]`` pin edge
+pass 5, then the nets at 86 markers ripped     846, then 181        stopped, worse
+pass 22, then the nets at 3 markers ripped     3, 6, then 9         the same three nets
+repair stage: pin-strip blockages, 115 nets    7                    ``g_data[2]``'s NE corner
+============================================== ==================== =========================
+
+Each register file's M4 obstruction stops 0.1 um short of its pin edge, and the macro's supply
+rails on M4 reach into that strip. Where no pin stands (the free end of the edge and the gaps
+between pin groups) the router ran wires into the strip and never found room. The repair stage
+now puts an M4 blockage there (52 over the twelve macros), and routes afresh the nets at the
+route's markers (115 nets: those three and the ones the stage's own moves and swaps touch).
+Ten passes left seven markers, all within 0.2 um of the north-east corner of ``g_data[2]``'s
+register file, where the read data of ``g_data[2]`` and ``g_data[3]`` turn out of the 10 um pin
+channel into the logic above. An M4 wire there sits on a track centred on the macro's top edge
+(34.176 um, a multiple of the M4 pitch), half over the macro's obstruction.
+
+The repair stage (run of ``d34ea39``) gave setup +5.9 ps and hold +5.2 ps SS and +4.6 ps FF. The
+sign-off (``make signoff-sau_bank`` at ``SIGNOFF_J=6``, commit ``d34ea39``) passes 26 checks and
+fails two::
+
+  FAIL  routing      5 of 9 items passed
+          fail rules/Short/M4: 2 ... g_data[2].u_data_ram.read_data[7] and inst:g_data[2].u_data_ram.u_macro at 86.369 34.176 um, ...
+  FAIL  record       11 of 14 items passed
+  SIGNOFF FAIL sau_bank (not signed off): 26 passed; failed: routing, record
+
+``record`` fails because the recorded figures came from the top's bench (the bank is now judged
+on its own bench) and from the bank before gating; it needs ``--record`` once ``routing``
+passes. The other figures of that run:
+
+=================================== =================== =====================
+figure                              clean build          gated bank
+=================================== =================== =====================
+power at TT, ``test=random``         76.9 mW              32.5 mW
+IR drop VDD / VSS                    0.489% / 0.536%      0.246% / 0.257%
+worst slew, whole design, SS         794 ps (unlimited)   319 ps (limit 320)
+setup / hold, func                   +2.4 / +4.4 ps       +5.1 ps SS / +5.0 ps FF
+core clock port skew, SS             n/a                  36.7 ps (limit 58.8)
+drc (deck on the GDS)                pass                 pass
+=================================== =================== =====================
+
+The register files' pin edges hold no signal shape in the GDS (the kit's register-file layout
+is empty), so the deck passes; the router's own check, which ``routing`` reads, does not.
+
 Not done
 --------
 

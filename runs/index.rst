@@ -69,6 +69,7 @@ bank-gating                  19d86d3   bank     cts        -7.9       -17.7  +7.
 bank-gating                  19d86d3   bank     groute     -3.5       -4.9   +4.3 FF    0     n/a   n/a, 51.7%
 bank-gating (top trial)      c4d85aa   top      groute     +81.8      0      +10.0 FF   0     n/a   n/a, interim bank views
 ingress-hold (routed)        a7804c0   ingress  final      +0.8 so    0      +0.5 FF so 0     0     3,827, 55%
+bank-gating (routed)         d34ea39   bank     final      +5.1 so    0      +5.0 FF so 0     7     1,666, n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -86,7 +87,9 @@ run). The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
 placed database, whose incremental global route after repair was stopped unconverged. The
 ``ingress-hold (groute)`` and ``ingress-hold (reset budget)`` rows time hold at TT as well, and
 give the worst of the three corners. The ``ingress-hold (routed)`` row gives the sign-off's slack
-(``so``), from the layout that ``SIGNOFF PASS sau_ingress`` judged at ``f608731``.
+(``so``), from the layout that ``SIGNOFF PASS sau_ingress`` judged at ``f608731``. The
+``bank-gating (routed)`` row is the bank's sign-off at ``d34ea39``, which fails ``routing`` on the
+seven router markers of its DRC column; its area is the sign-off's cell area without macros.
 The ``ingress-hold`` trial ran a changed repair stage on
 the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
 sign-off's routing and DRC checks found (``ingress-eco.rst``). The ``eco-top`` rows' overflow

@@ -1,19 +1,20 @@
 name,figure,value
-sau_bank,bench_cycles,4268
-sau_bank,bench_skewed_updates_per_cycle,1.41
-sau_bank,bench_updates_per_cycle,4
-sau_bank,cell_area_um2,1664.29
-sau_bank,core_area_um2,8547.66
-sau_bank,die_area_um2,8791.2
+sau_bank,bench_credit_after_reset_cycles,33
+sau_bank,bench_fadd_one_word_cycles,175
+sau_bank,bench_iadd_one_word_cycles,203
+sau_bank,bench_iadd_two_words_cycles,203
+sau_bank,cell_area_um2,1666.45
+sau_bank,core_area_um2,8405.98
+sau_bank,die_area_um2,8648.64
 sau_bank,excepted_endpoints,0
 sau_bank,exceptions,2
-sau_bank,hold_slack_ns,0.004409
+sau_bank,hold_slack_ns,0.004979
 sau_bank,period_ns,1.176
-sau_bank,power_mw,76.9411
-sau_bank,setup_slack_ns,0.002363
-sau_bank,synth_cells,10664
-sau_bank,timed_endpoints,11462
-sau_bank,wire_length_um,124206
+sau_bank,power_mw,32.5061
+sau_bank,setup_slack_ns,0.005122
+sau_bank,synth_cells,10580
+sau_bank,timed_endpoints,11514
+sau_bank,wire_length_um,124707
 sau_ingress,bench_cycles,17531
 sau_ingress,bench_updates_per_cycle,4
 sau_ingress,cell_area_um2,3826.9
