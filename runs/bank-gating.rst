@@ -227,6 +227,20 @@ core clock port skew, SS             n/a                  36.7 ps (limit 58.8)
 drc (deck on the GDS)                pass                 pass
 =================================== =================== =====================
 
+A fourth attempt, outside the flow on the repaired database, put blockages on the M4 track
+along each macro's top edge and on the M3 track along its pin edge, and routed the 53 nets at
+the new markers afresh in five passes: 538, 93, 74, 15 and 12 markers, at the same corner. It was
+not kept.
+
+The corner is where the pdn stage fixes the macro's clock gates. Each data macro's two ICGx8DC
+(2.6 um wide) stand in the first row above the macro, astride the pin edge: ``g_data[2]``'s from
+85.2 to 87.8 um over the edge at 86.5 um, ``g_data[4]``'s (the other marker of the first route)
+from 114.1 to 116.7 um over its edge at 115.4 um. Every wire that leaves the 10 um channel turns
+into the rows right there, and the gates' M1 pins take M2 tracks from that turn. The clean-build
+bank, without gates, routed clean after 62 passes. The fix is to set the gates back over the
+macro body, a few microns from the pin edge, so that the channel's mouth stays free. That moves
+them in the pdn stage, so the bank must be rebuilt from there.
+
 The register files' pin edges hold no signal shape in the GDS (the kit's register-file layout
 is empty), so the deck passes; the router's own check, which ``routing`` reads, does not.
 
