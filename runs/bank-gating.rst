@@ -244,6 +244,28 @@ them in the pdn stage, so the bank must be rebuilt from there.
 The register files' pin edges hold no signal shape in the GDS (the kit's register-file layout
 is empty), so the deck passes; the router's own check, which ``routing`` reads, does not.
 
+The top on the routed bank
+-------------------------
+
+The top was rebuilt from synthesis on the views of this bank and of the signed-off ingress (main
+build, eight threads). Its tree put the partitions' clock pins within -6.1 to +2.2 ps of the
+top's mean, and its global route gave setup +110.0 ps and hold +31.4 ps at SS, hold +10.0 ps at
+FF, with no overflow on 368.32 x 188.73 um. The detailed route and the repair stage were running
+when this was written.
+
+Gates set back from the channel's mouth
+---------------------------------------
+
+On a branch (commit ``978549c``), the pdn stage places each macro's two clock gates 4 um from the
+pin over the macro body (``g_data[2]``'s now from 81.2 to 83.8 um, 2.7 um clear of its edge); the
+gated net grows from about 3.5 to 7.1 um for the read gate and 7.5 um for the write gate. The
+tree's check of the macro clock nets stopped that build at first: repair had buffered
+``g_tag[2]``'s read enable, so the gate's enable net was no longer the one at the macro's
+``ren_in``. The check now traces both back through buffers. Run on that tree database, it passes,
+and with the read enables of ``g_data[2]`` and ``g_data[3]`` swapped it fails on both pins. Global
+route: setup -4.3 ps and hold +17.8 ps at SS, hold +7.3 ps at FF, no overflow, every macro clock
+pin within 4.2 ps of its target. Its detailed route was running when this was written.
+
 Not done
 --------
 

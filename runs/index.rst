@@ -70,6 +70,8 @@ bank-gating                  19d86d3   bank     groute     -3.5       -4.9   +4.
 bank-gating (top trial)      c4d85aa   top      groute     +81.8      0      +10.0 FF   0     n/a   n/a, interim bank views
 ingress-hold (routed)        a7804c0   ingress  final      +0.8 so    0      +0.5 FF so 0     0     3,827, 55%
 bank-gating (routed)         d34ea39   bank     final      +5.1 so    0      +5.0 FF so 0     7     1,666, n/a
+bank-gating (top, views)     d34ea39   top      groute     +110.0     0      +10.0 FF   0     n/a   n/a
+bank-gating (gates set back) 978549c  bank     groute     -4.3       -7.7   +7.3 FF    0     n/a   n/a, 52%
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -89,7 +91,10 @@ placed database, whose incremental global route after repair was stopped unconve
 give the worst of the three corners. The ``ingress-hold (routed)`` row gives the sign-off's slack
 (``so``), from the layout that ``SIGNOFF PASS sau_ingress`` judged at ``f608731``. The
 ``bank-gating (routed)`` row is the bank's sign-off at ``d34ea39``, which fails ``routing`` on the
-seven router markers of its DRC column; its area is the sign-off's cell area without macros.
+seven router markers of its DRC column; its area is the sign-off's cell area without macros. The
+``top, views`` row is the top rebuilt on the views of that bank and of the signed-off ingress; the
+``gates set back`` row is the bank with its macro clock gates 4 um off the pin channels' mouths,
+built on a branch from the pdn stage.
 The ``ingress-hold`` trial ran a changed repair stage on
 the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
 sign-off's routing and DRC checks found (``ingress-eco.rst``). The ``eco-top`` rows' overflow

@@ -26,66 +26,67 @@ allows: each register file's read and write clock is now gated on its own enable
 charges its access energy on every clock edge, so the free-running macro clocks drew 286 of the
 top's 310 mW and put the top's static drop at 4.88% against 2.4% (runs/ir-top.rst).
 
-The layouts that have been signed off are those of the last `make signoff` from an empty folder
-(runs/clean-build.rst), built from the RTL before that change: the bank SIGNOFF PASS, the
-ingress SIGNOFF OPEN on slack alone, the top with 27 checks passing and its IR drop and levels
-open. They no longer match the RTL, so the figures of the table below that come from them are
-the last measured ones and not those of the present design.
+Where the partitions of the present RTL stand:
+- `sau_ingress` is **SIGNOFF PASS** (commit `f608731`, runs/ingress-hold.rst). Hold is now
+  repaired at SS, TT and FF before the detailed route, the reset and input leaves hang by their
+  slack, and the repair stage only swaps Vt on the extracted layout: setup +0.8 ps at SS, hold
+  +0.5 ps at FF, both thin.
+- `sau_bank` (gated clocks, tie pair for each tag macro, the kit's slew limit on the whole
+  design) passes 26 checks and **fails `routing`** on seven router markers at the north-east
+  corner of one register file (commit `d34ea39`, runs/bank-gating.rst, row `sau_bank:routing`).
+  Its power at TT fell from 76.9 to 32.5 mW, its IR drop to 0.25%, its worst slew is 319 ps
+  against the kit's 320, setup +5.1 ps and hold +5.0 ps. The cause of the markers is found: the
+  pdn stage fixes each data macro's clock gates astride the pin channel's mouth, where the
+  channel's wires turn into the rows. With the gates set back 4 um over the macro body, the bank
+  is being rebuilt on a branch (global route: setup -4.3 ps, hold +7.3 ps FF, no overflow).
+- `sau_top` is rebuilt on these two views (outline 368.32 x 188.73 um): global route setup
+  +110.0 ps at SS, hold +10.0 ps at FF, no overflow (the bank views of `d34ea39`). Its detailed route,
+  repair stage and sign-off have not finished, so the top's figures in the table below are still
+  those of the last signed-off build (runs/clean-build.rst), on the RTL before the gated clocks.
 
-Work since then, none of it routed to the end or signed off yet:
-- The bank is rebuilt on the gated RTL through global route (runs/bank-gating.rst): each macro
-  clock gate stands beside its pin, the tree hangs the gates, and a check after the tree stops
-  the flow when a macro clock net is not alone on its own gate (seen to fail on two swapped
-  pins). A tie pair for each tag macro brings the write masks from 794 ps to 75.7 ps, and the
-  bank's SDC now limits slew on the whole design. Its detailed route was running at the time of
-  this commit.
-- The ingress repairs hold at SS, TT and FF with a margin before the detailed route, with the
-  reset's own budget from the top and its reset and input leaves hung by their slack
-  (runs/ingress-hold.rst): hold +5.7 / +2.3 / +1.2 ps at SS / TT / FF and setup -2.2 ps on
-  `rsp_valid`'s LVT output register at global route, from -21.1 / -13.8 / -11.6 and -11.6 ps.
-  Its detailed route was running at the time of this commit.
+Work since the last signed-off build:
+- The route runs in pieces from one procedure (flow/scripts/route.tcl), which the bank, the
+  top's repair stage and the ECO route share. A stage's stamp is written through a file of its
+  own, since two make runs on one level once wrote one hash list into each other.
 - The top's M6 straps over the banks are at 5.4 um (runs/ir-top-grid.rst). With the gated
   banks at an estimated 36.9 mW each, the sign-off's IR step rerun by hand on the last routed
-  top reads 1.93% on VDD and 1.70% on VSS with the new grid, against 2.35% and 2.16% with the old
-  one. These are estimates until the rebuilt bank has its own power run.
-- ECO revision: its port budgets now bind (signoff/sau_top_eco.limits.toml, seen to fail with
-  the base SDC), and its global route ends with no overflow, through views of the partitions
-  that give the top all of M7 over the ingress (runs/eco-top.rst). A detailed route trial
-  converged to 895 violations in two passes, then stopped in its third pass (DRT-1231) on an
-  untouched net whose kept wire crossed a new buffer. The edit stage now routes such nets again,
-  and the route stage checks pin access before the router and routes in pieces that save their
-  wires. The ECO has no routed database and no sign-off.
+  top read 1.93% on VDD and 1.70% on VSS. The bank's own sign-off now measures 32.5 mW.
+- ECO revision: its port budgets bind (signoff/sau_top_eco.limits.toml, seen to fail with the
+  base SDC), and its global route ends with no overflow through views of the partitions that
+  give the top all of M7 over the ingress (runs/eco-top.rst). A detailed route trial converged
+  to 895 violations in two passes, then stopped on DRT-1231. The edit stage now routes the
+  untouched nets that cross new cells again, and the route stage checks pin access first and
+  routes in pieces that save their wires. The ECO has no routed database and no sign-off.
 - The top-level bench's tests are methods of one class, which Verilator keeps as functions of
-  their own, so the bench builds in about 15 s where it took 13 minutes, and CI takes about 11
-  minutes on four cores where it took 32 (runs/ci-time.rst).
-- The bank and the ingress are judged on their own unit benches, which build in seconds. Every
-  drawn mutant of the ingress is caught, and the bank leaves three that no test at the ports
-  can show (doc/verification.rst).
-- `make handoff` builds the hand-off views of both revisions (doc/integration.rst).
+  their own, so the bench builds in about 15 s where it took 13 minutes, and CI takes 6 to 11
+  minutes where it took 32 (runs/ci-time.rst).
+- The bank and the ingress are judged on their own unit benches. Every drawn mutant of the
+  ingress is caught, and the bank leaves three that no test at the ports can show
+  (doc/verification.rst).
+- `make handoff` builds the hand-off views of both revisions (doc/integration.rst); it has not
+  run end to end.
 
 Open (signoff/pending has each row with its figure and cause):
-- The bank, the ingress and the top of the present RTL: detailed route, repair stage, sign-off,
-  then the top rebuilt on the new partition views (its outline becomes 368.32 x 188.73 um) and
-  signed off with `levels` passing. The bank's rebuild in flight used the tree script from before
-  the ingress's leaf step was merged, so its tree stage runs again under the present script,
-  which has not yet run on the bank.
-- The top's IR drop (row `sau_top:ir`), a miss of the design, and the IR sum of `check_targets`.
-- The ingress's slack (row `sau_ingress:slack`) until its rebuilt layout is signed off.
-- Flat slew (row `flat_timing`) until the rebuilt bank is signed off.
-- The ECO revision: a detailed route that ends clean, its sign-off, flat timing and skew, and the
-  disturbance table.
+- The bank's routing (row `sau_bank:routing`): the rebuild with the gates off the channel's
+  mouth, its route, repair stage and sign-off.
+- The top on the final partition views: detailed route, repair stage and sign-off with
+  `levels` passing (row `sau_top:levels`); then flat timing (row `flat_timing`), flat skew, the
+  top's IR drop (row `sau_top:ir`, a miss of the design until the top on the gated banks is
+  signed off) and the IR sum of `check_targets`.
+- The ECO revision: a detailed route that ends clean, its sign-off, flat timing and skew, and
+  the disturbance table, which will take its counts from the sign-off's `frozen` figures.
+- One `make signoff` from an empty build folder, `make handoff`, and release 1.0.
 
 The figures below are from runs/clean-build.rst (commits `a82f116` for the ingress, `aa7052c` for
 the top) unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed
-at commit `3573628` ("10 passed, 0 failed", 10.6 minutes on four cores beside other runs); the
-later commits change only this file and the run records.
+at commit `e3cde4a` ("10 passed, 0 failed", about 6.5 minutes).
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | same RTL | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 | same RTL | bench `test=skewed` (runs/function.rst) |
-| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +2.4 ps; ingress -1 ps on one scan input; top +55.6 ps; flat +18.3 ps | +30.5 ps on the writeback paths, estimates before the route | runs/bank-eco.rst, runs/clean-build.rst, runs/eco-top.rst |
-| hold at SS and FF (and TT) | met | bank +4.4 ps FF; ingress -4.0 ps SS, -4.4 ps TT, -3.8 ps FF; top +4.2 ps; flat +4.0 ps FF | not run | runs/bank-eco.rst, runs/clean-build.rst |
+| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | gated bank +5.1 ps; ingress +0.8 ps; top +55.6 ps (clean build), +110.0 ps at global route on the new views; flat +18.3 ps (clean build) | +30.5 ps on the writeback paths, estimates before the route | runs/bank-gating.rst, runs/ingress-hold.rst, runs/clean-build.rst, runs/eco-top.rst |
+| hold at SS and FF (and TT) | met | gated bank +5.0 ps FF; ingress +5.3 ps SS, +6.1 ps TT, +0.5 ps FF; top +4.2 ps (clean build); flat +4.0 ps FF (clean build) | not run | runs/bank-gating.rst, runs/ingress-hold.rst, runs/clean-build.rst |
 | port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/clean-build.rst, runs/eco-top.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | the same | constraints/ |
 | utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: rebuilt bank 50.4%, rebuilt ingress 52.4% | the same partitions | runs/bank-gating.rst, runs/ingress-hold.rst |
@@ -94,10 +95,10 @@ later commits change only this file and the run records.
 | cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | 1,152 added, 561 resized, 615 moved at the top (11.8% of 19,768, limit 20%), estimates before the route | runs/place-depth12.rst, runs/eco-top.rst |
 | SLVT share | at most 32% | 13.7% of 89,872 logic cells | not run | runs/clean-build.rst |
 | core skew across the hierarchy | at most 100 ps | 91.2 ps SS, 60.5 ps TT, 52.1 ps FF | not run | runs/clean-build.rst |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 4.88% VDD, 4.50% VSS with free macro clocks (open); 1.93% / 1.70% estimated with gated clocks and the new grid; bank 0.49%, ingress 0.20% | not run | runs/clean-build.rst, runs/ir-top-grid.rst |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 4.88% VDD, 4.50% VSS with free macro clocks (open); 1.93% / 1.70% estimated with gated clocks and the new grid; gated bank 0.246% / 0.257%; ingress 0.20% | not run | runs/clean-build.rst, runs/ir-top-grid.rst |
 | global route overflow | none | none at every level | none (was 4,476 markers) | runs/clean-build.rst, runs/eco-top.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.3% branches; mutants pass at every level | same RTL | runs/function.rst, runs/ci-time.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | bank PASS, ingress OPEN, top OPEN, on the RTL before the gated clocks | not run | runs/clean-build.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); gated bank FAIL on routing alone (`d34ea39`); top not yet run on the new views | not run | runs/ingress-hold.rst, runs/bank-gating.rst, signoff/pending |
 
 ## Layout of the repository
 
