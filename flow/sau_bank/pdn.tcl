@@ -75,8 +75,11 @@ proc gated_net_length {gate pin} {
 
 # MACRO CLOCK GATES
 # Each register-file clock pin is driven by a gate of its own in the macro's wrapper. The read
-# gate stands in the first row above the macro and the write gate in the second, centred on the
-# pin, so that the gated net runs a few um down the channel.
+# gate stands in the first row above the macro and the write gate in the second, set back from
+# the pin over the macro body. Centred on the pin, the gates stood astride the pin channel's
+# mouth, where every channel wire turns into the rows, and the bank's route kept its last
+# markers at that corner.
+set gate_setback 4.0
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 foreach macro $macros {
   set index 0
@@ -87,7 +90,9 @@ foreach macro $macros {
       utl::error FLW 41 "[$macro getName]/$pin_name is driven by [$gate getName], not a clock gate"
     }
     lassign [$pin getAvgXY] found x y
-    place_beside $gate $x $macro $index
+    set body [$macro getBBox]
+    set inward [expr {$x < ([$body xMin] + [$body xMax]) / 2 ? 1 : -1}]
+    place_beside $gate [expr {$x + $inward * round($gate_setback * $dbu)}] $macro $index
     puts [format "macro clock gate: %-45s at %7.3f %7.3f um, %.1f um from %s" [$gate getName] \
       [expr {double([lindex [$gate getLocation] 0]) / $dbu}] [expr {double([lindex [$gate getLocation] 1]) / $dbu}] \
       [gated_net_length $gate $pin] $pin_name]

@@ -708,6 +708,25 @@ if {[llength $macro_clocks]} {
 # Every macro clock net must have exactly one load, the macro pin, and be driven by the gate in
 # that macro's own wrapper that the pin's own enable opens. A gate that clocked another macro
 # would drop that macro's accesses, and no timing report shows it.
+proc enable_source {net} {
+  # Repair may buffer an enable net, so both ends are traced back through buffers.
+  for {set hops 0} {$hops < 8} {incr hops} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
 if {[info exists macro_clock_pins]} {
   set faults {}
   set checked 0
@@ -738,7 +757,7 @@ if {[info exists macro_clock_pins]} {
         lappend faults "[iterm_name $iterm] is not driven by one clock gate"
       } elseif {![string equal -length [string length $wrapper] $wrapper [$gate getName]]} {
         lappend faults "[iterm_name $iterm] is driven by [$gate getName], outside its own wrapper"
-      } elseif {[[$gate findITerm ENA] getNet] ne [[$inst findITerm $enable] getNet]} {
+      } elseif {[enable_source [[$gate findITerm ENA] getNet]] ne [enable_source [[$inst findITerm $enable] getNet]]} {
         lappend faults "[iterm_name $iterm] is driven by [$gate getName], which $enable does not open"
       } elseif {[[$gate findITerm CLK] getNet] eq "NULL"} {
         lappend faults "[$gate getName] has no clock"
