@@ -267,7 +267,10 @@ flops spread over 80 um reached 64 ps at the typical corner after routing, where
 parasitics had shown 66 ps at SS. The step runs before the macro buffers are hung, so a leaf that
 also feeds one of them is sized without that load.
 
-Each register-file clock pin (``rclk``, ``wclk``) hangs on a clock gate of its own beside it.
+Each register-file clock pin (``rclk``, ``wclk``) hangs on a clock gate of its own. The pdn
+stage fixes the two gates of a macro in the first two rows above it, set back 4 um from the pin
+over the macro body. Centred on the pin, they stood over the mouth of the pin channel, where the
+channel's wires turn into the rows, and the bank's route kept its last markers there.
 The gates' clock pins are taken off the clock net before the tree is built, so that the builder
 gives them no tree of their own, and each macro pin stays on its own gate's output. Once the
 port branches below are set, the four gates of each pin channel get a channel buffer at their
@@ -283,7 +286,8 @@ the free registers' tree they moved hold.
 
 The stage then checks every macro clock net: its one load must be the macro pin, and its driver
 the gate in the same wrapper whose enable is that port's own (``ren_in`` for ``rclk``, ``wen_in``
-for ``wclk``). Otherwise it stops with FLW-0032. A gate that clocked another macro would drop that
+for ``wclk``), both nets traced back through the buffers that repair may add. Otherwise it stops
+with FLW-0032. A gate that clocked another macro would drop that
 macro's accesses, which no timing report shows.
 
 The chains are stitched after the port buffers went in, so each ``scan_in`` pin drives the first

@@ -37,8 +37,10 @@ Where the partitions of the present RTL stand:
   Its power at TT fell from 76.9 to 32.5 mW, its IR drop to 0.25%, its worst slew is 319 ps
   against the kit's 320, setup +5.1 ps and hold +5.0 ps. The cause of the markers is found: the
   pdn stage fixes each data macro's clock gates astride the pin channel's mouth, where the
-  channel's wires turn into the rows. With the gates set back 4 um over the macro body, the bank
-  is being rebuilt on a branch (global route: setup -4.3 ps, hold +7.3 ps FF, no overflow).
+  channel's wires turn into the rows. The flow now sets the gates back 4 um over the macro body
+  (commit `978549c`); the bank rebuilt with it reached global route (setup -4.3 ps, hold +7.3 ps
+  FF, no overflow), and its detailed route had not finished at this commit. So the committed
+  flow no longer rebuilds the bank of `d34ea39` that the figures here come from.
 - `sau_top` is rebuilt on these two views (outline 368.32 x 188.73 um): global route setup
   +110.0 ps at SS, hold +10.0 ps at FF, no overflow (the bank views of `d34ea39`). Its detailed route,
   repair stage and sign-off have not finished, so the top's figures in the table below are still
