@@ -81,7 +81,9 @@ Open (signoff/pending has each row with its figure and cause):
 
 The figures below are from runs/clean-build.rst (commits `a82f116` for the ingress, `aa7052c` for
 the top) unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed
-at commit `e3cde4a` ("10 passed, 0 failed", about 6.5 minutes).
+at commit `f320264` ("10 passed, 0 failed", 10.8 minutes beside two detailed routes at eight
+threads each; 6.5 minutes at `e3cde4a` on a lighter load). Later commits change only this file and
+the run records.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
