@@ -250,8 +250,9 @@ The top on the routed bank
 The top was rebuilt from synthesis on the views of this bank and of the signed-off ingress (main
 build, eight threads). Its tree put the partitions' clock pins within -6.1 to +2.2 ps of the
 top's mean, and its global route gave setup +110.0 ps and hold +31.4 ps at SS, hold +10.0 ps at
-FF, with no overflow on 368.32 x 188.73 um. The detailed route and the repair stage were running
-when this was written.
+FF, with no overflow on 368.32 x 188.73 um. Its detailed route (eight threads, beside the bank's)
+had finished its first pass (8,276 violations) when this was written; the repair stage, the final
+stage and the sign-off have not run on it.
 
 Gates set back from the channel's mouth
 ---------------------------------------
@@ -264,7 +265,15 @@ tree's check of the macro clock nets stopped that build at first: repair had buf
 ``ren_in``. The check now traces both back through buffers. Run on that tree database, it passes,
 and with the read enables of ``g_data[2]`` and ``g_data[3]`` swapped it fails on both pins. Global
 route: setup -4.3 ps and hold +17.8 ps at SS, hold +7.3 ps at FF, no overflow, every macro clock
-pin within 4.2 ps of its target. Its detailed route was running when this was written.
+pin within 4.2 ps of its target. Its detailed route (eight threads) was at pass 5 when this was
+written, ahead of the route with the gates at the mouth on the same schedule:
+
+=================== ====== ====== ====== ===== ===== =====
+pass                0      1      2      3     4     5
+=================== ====== ====== ====== ===== ===== =====
+gates at the mouth  7,511  2,146  1,726  231   111   86
+gates set back      7,167  1,992  1,670  245   59    36
+=================== ====== ====== ====== ===== ===== =====
 
 Not done
 --------
