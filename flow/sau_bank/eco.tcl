@@ -77,6 +77,18 @@ proc is_clock_cell {inst} {
   return 0
 }
 
+# A path through the pins starts at an input or ends at an output, so that the bank's timing view
+# counts them. (Given a net in place of its driver pin, the timer crashed.)
+proc on_port_path {pins} {
+  if {[llength [find_timing_paths -from [all_inputs] -through $pins -path_delay min_max]]} {
+    return 1
+  }
+  if {[llength [find_timing_paths -through $pins -to [all_outputs] -path_delay min_max]]} {
+    return 1
+  }
+  return 0
+}
+
 set macro_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -429,7 +441,8 @@ foreach net $marker_nets {
 puts "pin edges: [llength $marker_nets] nets at the route's markers lose their wires: [lmap net $marker_nets {$net getName}]"
 
 # DETAILED ROUTE
-# Each pass visits the whole die (about 6 minutes), so the router stops after ten (route.tcl).
+# Each pass visits the whole die (about 3 minutes at four threads), so the router stops after ten
+# (route.tcl).
 global_connect
 flow_detailed_route {9} 0
 set unrouted {}
@@ -441,6 +454,66 @@ foreach net [$block getNets] {
 if {[llength $unrouted] || ![design_is_routed]} {
   utl::error FLW 51 "nets left unrouted ([llength $unrouted] without wires): [lrange $unrouted 0 19]"
 }
+
+# VT SWAP ON THE ROUTED LAYOUT
+# The route above moves wires that the repairs timed on the droute stage's extraction. On the
+# bank with its clock gates set back, the tag macros' read addresses went from +20.1 ps on that
+# extraction to -2.9 ps at SS after this stage's route (runs/bank-gating.rst). So the routed
+# layout is extracted again in a session of its own, and each cell on a path with less than
+# setup_room (ps) of slack at SS takes its SLVT twin, which keeps its footprint and wires, for
+# up to four rounds. A cell stays when a path through it starts at an input or ends at an output,
+# so that the bank's timing view for the top stays as it is, when it is a clock cell or fixed,
+# or when hold at FF through it keeps less than hold_room with the twin.
+global_connect
+set routed_db $::env(FLOW_DIR)/eco_routed.odb
+set routed_spef $::env(FLOW_DIR)/eco_routed.spef
+write_db $routed_db
+exec env FLOW_IN=$routed_db FLOW_SPEF=$routed_spef openroad -no_init -no_splash -exit \
+  flow/scripts/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $routed_spef
+}
+set late_swapped {}
+for {set round 1} {$round <= 4} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -slack_max $setup_room] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      dict set cells [get_full_name [$pin instance]] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $cells] {
+    if {[dict exists $late_swapped $name]} continue
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin
+    if {$twin eq $master || [$inst isFixed] || [is_clock_cell $inst]} continue
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {[on_port_path $outputs]} {
+      puts "vt: $name stays, on a port path"
+      continue
+    }
+    replace_cell [get_cells $name] $twin
+    set hold [get_property [lindex [find_timing_paths -through $outputs -path_delay min -scenes fast] 0] slack]
+    if {$hold ne "" && $hold < $hold_room} {
+      replace_cell [get_cells $name] $master
+      puts [format "vt: %s stays, hold %.1f ps at FF with the twin" $name $hold]
+      continue
+    }
+    dict set late_swapped $name $master
+    incr count
+  }
+  set worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+  puts [format "vt: round %d, %d cells to SLVT, worst setup %.1f ps at SS" $round $count $worst]
+  if {$count == 0 || $worst >= $setup_room} break
+}
+set out [open [flow_report changes] a]
+puts $out [format "cells to SLVT after the route %4d" [dict size $late_swapped]]
+puts $out "slvt after the route: [dict keys $late_swapped]"
+close $out
+file delete $routed_db
 report_design_area > [flow_report area]
 
 flow_save
