@@ -71,7 +71,8 @@ bank-gating (top trial)      c4d85aa   top      groute     +81.8      0      +10
 ingress-hold (routed)        a7804c0   ingress  final      +0.8 so    0      +0.5 FF so 0     0     3,827, 55%
 bank-gating (routed)         d34ea39   bank     final      +5.1 so    0      +5.0 FF so 0     7     1,666, n/a
 bank-gating (top, views)     d34ea39   top      groute     +110.0     0      +10.0 FF   0     n/a   n/a
-bank-gating (gates set back) 978549c  bank     groute     -4.3       -7.7   +7.3 FF    0     n/a   n/a, 52%
+bank-gating (gates set back) 978549c   bank     groute     -4.3       -7.7   +7.3 FF    0     n/a   n/a, 52%
+bank-gating (gates set back) 18f0249   bank     final      +5.2 so    0      +4.4 FF so 0     2     1,672, 51.7%
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
