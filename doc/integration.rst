@@ -20,10 +20,11 @@ Neighbours
 Outline
 -------
 
-The unit is a rectangle of 368.32 x 190.62 um (1.93:1), long edge north, fixed at RTL freeze
-from the partitions at 52% utilization and 12 um channels. The specification's limits hold the
-outline to at most 70,900 um2 and an aspect ratio from 1.8 to 2.2 in both revisions. The rebuilt
-bank (176 x 49.14 um) gives 368.32 x 188.73 um once the top is rebuilt on it. Inside, two rows of
+The unit is a rectangle of 368.32 x 188.73 um (69,513 um2, 1.95:1), long edge north. The
+outline fixed at RTL freeze, 368.32 x 190.62 um from the partitions at 52% utilization and 12 um
+channels, shrank with the rebuilt bank (176 x 49.14 um). The specification's limits hold the
+outline to at most 70,900 um2 and an aspect ratio from 1.8 to 2.2 in both revisions; the top's
+sign-off of the present build passes both (runs/top-gated.rst). Inside, two rows of
 two banks lie under a band that holds the ingress (west) and the top's own logic (east), with a
 12 um strip under the north edge for the pins' escape.
 

@@ -73,6 +73,8 @@ bank-gating (routed)         d34ea39   bank     final      +5.1 so    0      +5.
 bank-gating (top, views)     d34ea39   top      groute     +110.0     0      +10.0 FF   0     n/a   n/a
 bank-gating (gates set back) 978549c   bank     groute     -4.3       -7.7   +7.3 FF    0     n/a   n/a, 52%
 bank-gating (gates set back) 18f0249   bank     final      +5.2 so    0      +4.4 FF so 0     2     1,672, 51.7%
+top-gated                    ddbfd88   top      groute     +124.2     0      +10.0 FF   0     n/a   n/a
+top-gated                    ddbfd88   top      final      +75.6 so   0      +9.9 FF so 0     256   3,493, n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress

@@ -9,12 +9,11 @@ each), `sau_ingress` and `sau_top`.
 
 ![routed top level](runs/img/sau_top_layout.png)
 
-The routed top level, rebuilt from an empty folder with the flow of commit `aa7052c`
-(runs/clean-build.rst): two rows of banks, the ingress at the west end of the band under the
-north edge, the top's own logic east of it, and the eviction buses in the channel between the
-bank columns. The picture draws M2 to M7; the partitions show as their outlines with the top's
-M6 and M7 over them. No signal crosses the ingress, since the global router counts no M7 track
-over a partition obstructed to M6 while M7 tops its range (runs/eco-top.rst). The placement is in runs/img/sau_top_place.png.
+The routed top level on the gated banks (runs/top-gated.rst, the build of commit `ddbfd88`): two
+rows of banks, the ingress at the west end of the band under the north edge, the top's own logic
+east of it, and the eviction buses in the channel between the bank columns. The picture draws M2
+to M7; the partitions show as their outlines with the top's M6 and M7 straps over them. The
+placement is in runs/img/sau_top_place.png.
 
 ## Status
 
@@ -26,42 +25,38 @@ allows: each register file's read and write clock is now gated on its own enable
 charges its access energy on every clock edge, so the free-running macro clocks drew 286 of the
 top's 310 mW and put the top's static drop at 4.88% against 2.4% (runs/ir-top.rst).
 
-Where the partitions of the present RTL stand:
-- `sau_ingress` is **SIGNOFF PASS** (commit `f608731`, runs/ingress-hold.rst). Hold is now
-  repaired at SS, TT and FF before the detailed route, the reset and input leaves hang by their
-  slack, and the repair stage only swaps Vt on the extracted layout: setup +0.8 ps at SS, hold
-  +0.5 ps at FF, both thin.
-- `sau_bank` (gated clocks, tie pair for each tag macro, the kit's slew limit on the whole
-  design) passes 26 checks and **fails `routing`** on seven router markers at the north-east
-  corner of one register file (commit `d34ea39`, runs/bank-gating.rst, row `sau_bank:routing`).
-  Its power at TT fell from 76.9 to 32.5 mW, its IR drop to 0.25%, its worst slew is 319 ps
-  against the kit's 320, setup +5.1 ps and hold +5.0 ps. The cause of the markers is found: the
-  pdn stage fixes each data macro's clock gates astride the pin channel's mouth, where the
-  channel's wires turn into the rows. The flow now sets the gates back 4 um over the macro body
-  (commit `978549c`); the bank rebuilt with it reached global route (setup -4.3 ps, hold +7.3 ps
-  FF, no overflow), and its detailed route had not finished at this commit. So the committed
-  flow no longer rebuilds the bank of `d34ea39` that the figures here come from.
-- `sau_top` is rebuilt on these two views (outline 368.32 x 188.73 um): global route setup
-  +110.0 ps at SS, hold +10.0 ps at FF, no overflow (the bank views of `d34ea39`). Its detailed route,
-  repair stage and sign-off have not finished, so the top's figures in the table below are still
-  those of the last signed-off build (runs/clean-build.rst), on the RTL before the gated clocks.
+Where the levels of the present RTL stand:
+- `sau_ingress` is **SIGNOFF PASS** (commit `f608731`, runs/ingress-hold.rst): setup +0.8 ps at
+  SS, hold +0.5 ps at FF, both thin.
+- `sau_bank` (gated clocks set back 4 um from the pin channels' mouths, a tie pair for each tag
+  macro, the kit's slew limit on the whole design) passes 25 checks and **fails `lvs` and
+  `routing`** on two shorts left by the router (commit `18f0249`, runs/bank-gating.rst, rows
+  `sau_bank:routing` and `sau_bank:lvs`), down from seven before the gates moved. Setup +5.2 ps
+  at SS (its repair stage now swaps late cells to SLVT on the routed layout), hold +4.4 ps at FF,
+  power 32.5 mW at TT (76.9 mW with free-running macro clocks), IR drop 0.338%.
+- `sau_top`, rebuilt on those views (outline 368.32 x 188.73 um), passes 27 checks, IR among
+  them: 1.56% VDD and 1.49% VSS against 2.4% (4.88% and 4.50% before the gated clocks), power
+  134.4 mW, setup +75.6 ps at SS, hold +9.9 ps at FF (runs/top-gated.rst). `levels` stays open
+  while the bank fails.
+- Own checks on that build: scan shift simulation and four-state reset pass; `check_targets`
+  passes every base target and fails only for want of an ECO sign-off; flat timing misses hold at
+  FF by 1.3 ps at one bank input register and slew at SS on one bank input buffer (423 ps against
+  320 ps); flat skew reads 127.0 ps at SS against 100 ps (rows `flat_timing`, `flat_skew`).
 
 Work since the last signed-off build:
 - The route runs in pieces from one procedure (flow/scripts/route.tcl), which the bank, the
   top's repair stage and the ECO route share. A stage's stamp is written through a file of its
   own, since two make runs on one level once wrote one hash list into each other.
-- The top's M6 straps over the banks are at 5.4 um (runs/ir-top-grid.rst). With the gated
-  banks at an estimated 36.9 mW each, the sign-off's IR step rerun by hand on the last routed
-  top read 1.93% on VDD and 1.70% on VSS. The bank's own sign-off now measures 32.5 mW.
+- The top's M6 straps over the banks are at 5.4 um (runs/ir-top-grid.rst).
 - ECO revision: its port budgets bind (signoff/sau_top_eco.limits.toml, seen to fail with the
   base SDC), and its global route ends with no overflow through views of the partitions that
   give the top all of M7 over the ingress (runs/eco-top.rst). A detailed route trial converged
   to 895 violations in two passes, then stopped on DRT-1231. The edit stage now routes the
   untouched nets that cross new cells again, and the route stage checks pin access first and
-  routes in pieces that save their wires. The ECO has no routed database and no sign-off.
-- The top-level bench's tests are methods of one class, which Verilator keeps as functions of
-  their own, so the bench builds in about 15 s where it took 13 minutes, and CI takes 6 to 11
-  minutes where it took 32 (runs/ci-time.rst).
+  routes in pieces that save their wires. The ECO has not run on the present base, and has no
+  routed database and no sign-off.
+- The top-level bench's tests are methods of one class, so the bench builds in about 15 s where
+  it took 13 minutes (runs/ci-time.rst).
 - The bank and the ingress are judged on their own unit benches. Every drawn mutant of the
   ingress is caught, and the bank leaves three that no test at the ports can show
   (doc/verification.rst).
@@ -69,40 +64,41 @@ Work since the last signed-off build:
   run end to end.
 
 Open (signoff/pending has each row with its figure and cause):
-- The bank's routing (row `sau_bank:routing`): the rebuild with the gates off the channel's
-  mouth, its route, repair stage and sign-off.
-- The top on the final partition views: detailed route, repair stage and sign-off with
-  `levels` passing (row `sau_top:levels`); then flat timing (row `flat_timing`), flat skew, the
-  top's IR drop (row `sau_top:ir`, a miss of the design until the top on the gated banks is
-  signed off) and the IR sum of `check_targets`.
-- The ECO revision: a detailed route that ends clean, its sign-off, flat timing and skew, and
-  the disturbance table, which will take its counts from the sign-off's `frozen` figures.
+- The bank's two shorts (rows `sau_bank:routing`, `sau_bank:lvs`), and with them the top's
+  `levels`.
+- Flat hold and slew at two bank inputs and the flat skew at SS (rows `flat_timing`,
+  `flat_skew`).
+- The top's repair stage stops twice on DRT-1231 before its route completes on the retry, and
+  its router ends with 256 markers that the sign-off's routing check does not count
+  (runs/top-gated.rst); the cause is not found.
+- The ECO revision on this base: its edits, route, sign-off, flat timing and skew, and the
+  disturbance table, which will take its counts from the sign-off's `frozen` figures.
 - One `make signoff` from an empty build folder, `make handoff`, and release 1.0.
 
-The figures below are from runs/clean-build.rst (commits `a82f116` for the ingress, `aa7052c` for
-the top) unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed
-at commit `f320264` ("10 passed, 0 failed", 10.8 minutes beside two detailed routes at eight
-threads each; 6.5 minutes at `e3cde4a` on a lighter load). Later commits change only this file and
-the run records.
+The figures below are from the sign-off runs of the ingress at `f608731` (runs/ingress-hold.rst),
+the bank at `18f0249` (runs/bank-gating.rst) and the top at `ddbfd88` (runs/top-gated.rst),
+unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed at commit
+`ddbfd88` ("10 passed, 0 failed", 4.7 minutes). Later commits change only this file, the run
+records and the pending rows.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | same RTL | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 | same RTL | bench `test=skewed` (runs/function.rst) |
-| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | gated bank +5.1 ps; ingress +0.8 ps; top +55.6 ps (clean build), +110.0 ps at global route on the new views; flat +18.3 ps (clean build) | +30.5 ps on the writeback paths, estimates before the route | runs/bank-gating.rst, runs/ingress-hold.rst, runs/clean-build.rst, runs/eco-top.rst |
-| hold at SS and FF (and TT) | met | gated bank +5.0 ps FF; ingress +5.3 ps SS, +6.1 ps TT, +0.5 ps FF; top +4.2 ps (clean build); flat +4.0 ps FF (clean build) | not run | runs/bank-gating.rst, runs/ingress-hold.rst, runs/clean-build.rst |
-| port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/clean-build.rst, runs/eco-top.rst |
+| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.2 ps; ingress +0.8 ps; top +75.6 ps; flat +21.9 ps | +30.5 ps on the writeback paths, estimates before the route (earlier base) | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst, runs/eco-top.rst |
+| hold at SS and FF (and TT) | met | bank +4.4 ps FF; ingress +5.3 ps SS, +6.1 ps TT, +0.5 ps FF; top +29.2 ps SS, +16.7 ps TT, +9.9 ps FF; flat -1.3 ps FF at one bank input register (open) | not run | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst |
+| port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/top-gated.rst, runs/eco-top.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | the same | constraints/ |
-| utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: rebuilt bank 50.4%, rebuilt ingress 52.4% | the same partitions | runs/bank-gating.rst, runs/ingress-hold.rst |
+| utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: bank 50.4% (routed 51.7%), ingress 52.3% (routed 55.2%) | the same partitions | runs/top-gated.rst (`check_targets`) |
 | top channels | at most 12 um | at most 11.97 um | the same | runs/place-depth12.rst |
-| outline | about 2:1, at most 70,900 um2, aspect 1.8 to 2.2 | 368.32 x 190.62 um (1.93:1); 368.32 x 188.73 um (1.95:1) on the rebuilt bank | the same | runs/clean-build.rst, runs/bank-gating.rst |
+| outline | about 2:1, at most 70,900 um2, aspect 1.8 to 2.2 | 368.32 x 188.73 um, 69,513 um2, 1.95:1 (goals pass) | the same | runs/top-gated.rst |
 | cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | 1,152 added, 561 resized, 615 moved at the top (11.8% of 19,768, limit 20%), estimates before the route | runs/place-depth12.rst, runs/eco-top.rst |
-| SLVT share | at most 32% | 13.7% of 89,872 logic cells | not run | runs/clean-build.rst |
-| core skew across the hierarchy | at most 100 ps | 91.2 ps SS, 60.5 ps TT, 52.1 ps FF | not run | runs/clean-build.rst |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 4.88% VDD, 4.50% VSS with free macro clocks (open); 1.93% / 1.70% estimated with gated clocks and the new grid; gated bank 0.246% / 0.257%; ingress 0.20% | not run | runs/clean-build.rst, runs/ir-top-grid.rst |
-| global route overflow | none | none at every level | none (was 4,476 markers) | runs/clean-build.rst, runs/eco-top.rst |
+| SLVT share | at most 32% | 14.1% of 88,860 logic cells | not run | runs/top-gated.rst |
+| core skew across the hierarchy | at most 100 ps | 127.0 ps SS (open), 99.2 ps TT, 84.3 ps FF | not run | runs/top-gated.rst |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.56% VDD, 1.49% VSS; bank 0.338%; ingress 0.20%; sum 1.78% / 1.82% | not run | runs/top-gated.rst, runs/bank-gating.rst |
+| global route overflow | none | none at every level | none (was 4,476 markers) | runs/top-gated.rst, runs/eco-top.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.3% branches; mutants pass at every level | same RTL | runs/function.rst, runs/ci-time.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); gated bank FAIL on routing alone (`d34ea39`); top not yet run on the new views | not run | runs/ingress-hold.rst, runs/bank-gating.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); bank FAIL on two shorts (`18f0249`); top 28 checks pass, `levels` open on the bank (`ddbfd88`) | not run | runs/ingress-hold.rst, runs/bank-gating.rst, runs/top-gated.rst, signoff/pending |
 
 ## Layout of the repository
 
