@@ -50,8 +50,13 @@ Sign-off
   PASS  goals        4 of 4 items passed
   SIGNOFF FAIL sau_top (not signed off): 27 passed; failed: ir; open: levels
 
-``ir`` failed only on its pending row, since the drop now meets the limit; the row is removed and
-the run repeated (below).
+``ir`` failed only on its pending row, since the drop now meets the limit. With the row removed
+the same command ran again on the same layout (commit ``1761afb``, 27 minutes)::
+
+  SIGNOFF OPEN sau_top (not signed off): 28 passed; open: levels; not applicable: frozen,
+  antenna, rebuilt, faults, record
+
+Its figures are the ones recorded in ``runs/signoff.csv`` and below.
 
 =================================== ====================== ======================
 figure                              clean build (aa7052c)   gated banks (ddbfd88)
@@ -79,7 +84,9 @@ the ingress's (``f608731``):
 - ``flat_timing``: setup met in function and shift (+21.9 ps SS); hold at FF -1.3 ps, TNS
   -3.9 ps, at bank 0's input register ``u_input.port_entry[39]`` in both modes; slew at SS 423 ps
   against 320 ps on one pin, bank 3's input buffer of ``upd_op[1]`` (``input34/A``), in both
-  modes. FAIL (row ``flat_timing``).
+  modes. That pin is on the top's net ``upd_op[19]``, which joins the ingress's output straight
+  to bank 3's input with no cell of the top on it (the top's ``final.v``). FAIL (row
+  ``flat_timing``).
 - ``flat_skew``: 127.0 ps at SS against 100 ps (TT 99.2 ps, FF 84.3 ps), from the ingress's
   ``scan_lockup_1_6`` at 417.3 ps to bank 1's ``u_evict.evict_data[471]`` at 544.3 ps. FAIL
   (row ``flat_skew``). The clean build read 91.2 ps at SS.

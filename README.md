@@ -34,9 +34,9 @@ Where the levels of the present RTL stand:
   `sau_bank:routing` and `sau_bank:lvs`), down from seven before the gates moved. Setup +5.2 ps
   at SS (its repair stage now swaps late cells to SLVT on the routed layout), hold +4.4 ps at FF,
   power 32.5 mW at TT (76.9 mW with free-running macro clocks), IR drop 0.338%.
-- `sau_top`, rebuilt on those views (outline 368.32 x 188.73 um), passes 27 checks, IR among
-  them: 1.56% VDD and 1.49% VSS against 2.4% (4.88% and 4.50% before the gated clocks), power
-  134.4 mW, setup +75.6 ps at SS, hold +9.9 ps at FF (runs/top-gated.rst). `levels` stays open
+- `sau_top`, rebuilt on those views (outline 368.32 x 188.73 um), is **SIGNOFF OPEN**: 28 checks
+  pass, IR among them at 1.56% VDD and 1.49% VSS against 2.4% (4.88% and 4.50% before the
+  gated clocks), power 134.4 mW, setup +75.6 ps at SS, hold +9.9 ps at FF (runs/top-gated.rst). `levels` stays open
   while the bank fails.
 - Own checks on that build: scan shift simulation and four-state reset pass; `check_targets`
   passes every base target and fails only for want of an ECO sign-off; flat timing misses hold at
@@ -98,7 +98,7 @@ records and the pending rows.
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.56% VDD, 1.49% VSS; bank 0.338%; ingress 0.20%; sum 1.78% / 1.82% | not run | runs/top-gated.rst, runs/bank-gating.rst |
 | global route overflow | none | none at every level | none (was 4,476 markers) | runs/top-gated.rst, runs/eco-top.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.3% branches; mutants pass at every level | same RTL | runs/function.rst, runs/ci-time.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); bank FAIL on two shorts (`18f0249`); top 28 checks pass, `levels` open on the bank (`ddbfd88`) | not run | runs/ingress-hold.rst, runs/bank-gating.rst, runs/top-gated.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); bank FAIL on two shorts (`18f0249`); top SIGNOFF OPEN, 28 checks pass and `levels` is open on the bank (layout of `ddbfd88`, run at `1761afb`) | not run | runs/ingress-hold.rst, runs/bank-gating.rst, runs/top-gated.rst, signoff/pending |
 
 ## Layout of the repository
 
