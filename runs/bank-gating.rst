@@ -326,6 +326,12 @@ same two shorts came back at the same boxes, with a spacing marker at ``g_data[2
 (86.398, 14.304 um) as a third. It also moved the bank's clock port capacitance in the Liberty
 view (8.5176 to 8.5402 fF), which would have rebuilt the top. It was not kept.
 
+A sixth attempt, also on a branch, ran the repair stage's route as two pieces (ten passes, then
+five), with the nets at the markers ripped between them: ``read_data[55]``, the write gate's
+enable and ``net2023``. The second piece went 51, 5, 5, 3, 3: the same two shorts at the same
+boxes and a second short of ``net2023`` on the mask pin strip (115.286, 24.636 um). It was not
+kept.
+
 Sign-off, ``signoff run signoff/sau_bank.toml -j 4 --record`` at ``18f0249`` (the layout of
 ``make bank-abstract`` with the swap)::
 
@@ -353,5 +359,5 @@ router markers                       2
 Not done
 --------
 
-- The two shorts. Five attempts are recorded above; the one at the channel's mouth is where
+- The two shorts. Six attempts are recorded above; the one at the channel's mouth is where
   every route of the gated bank has kept its last markers.
