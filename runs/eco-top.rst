@@ -428,6 +428,46 @@ count does not go back to a fresh route's. It restarts the router's schedule of 
 and costs, and its second pass gained nothing, so a call should not be shorter than a few
 passes. The second call was stopped in its third pass.
 
+On the base of the gated banks
+------------------------------
+
+``make eco-groute eco-access eco-congestion`` at commit ``2aa2498``, at the ECO's eight threads,
+on the base top that ``make`` rebuilt on the gated bank (runs/top-gated.rst, its sign-off OPEN on
+``levels`` only). The edit stage took about a minute, the global route 17 minutes with 29 extra
+iterations. The edit stage's count (``eco_changes.rpt``)::
+
+    north pins moved         886
+    instances added         1289
+    instances resized        560
+    instances moved          618
+    nets routed again       5013
+      over placed cells     1654
+
+Against the base top's 19,688 placed cells that is 12.5% by the script's own count, under the
+20% limit. On Steiner estimates with the fitted layer values the edit stage reads setup +33.0 ps
+at SS; the longest writeback path, ``wb_data[117]`` against its 590 ps budget, is the SDFHx1
+register (171.1 ps into an INVx4 that it drives at 273 ps of slew), the base's INVx4 118.2 ps,
+two BUFx16f repeaters 91.8 and 74.6 ps, the BUFx2 port buffer 83.5 ps and 11.4 ps of wire to the
+pin, +33.0 ps (``eco_writeback.rpt``). Hold on the estimates reads -0.8 ps at SS and -47.9 ps at
+FF, on paths that the stage holds don't-touch, and is judged on the final extraction as before.
+
+The global route routed 5,561 nets without overflow::
+
+    M2              417653        117192           28.06%             0 /  0 /  0
+    M3              743906        102878           13.83%             0 /  0 /  0
+    M4              565873        150123           26.53%             0 /  0 /  0
+    M5              637372         68330           10.72%             0 /  0 /  0
+    M6             1159286        190828           16.46%             0 /  0 /  0
+    M7             1285716        167665           13.04%             0 /  0 /  0
+    Total          4809806        797016           16.57%             0 /  0 /  0
+
+The pin access check passed (``access_pins.rpt``): no pin without an access point, 2,410 placed
+cells, no kept wire over a placed cell. The congestion picture was not drawn: ``image.tcl`` read
+512 markers from the database and ``image.py`` stopped on a marker kind named ``metal``, which it
+does not know (it draws the horizontal and vertical congestion kinds only). What those markers
+are, with no overflow, was not looked at. The detailed route (about 22 GB, over an hour at eight
+threads) did not run in this session.
+
 Open
 ----
 
@@ -441,5 +481,5 @@ Open
   extraction of the final stage, which has not run.
 - The global route stage loads no Liberty, so its router knows no clock nets. The clock nets
   keep their wires, and no clock net is among those routed.
-- This run rests on the base top of the rebuild from an empty folder. The record run must be made
-  by ``make`` on the base that it rebuilds.
+- The congestion picture of the global route on the gated banks' base, whose marker kinds the
+  drawing script does not all know.

@@ -53,6 +53,7 @@ eco-top (trial)              2ff6aa2   top      groute     +56.1 est  0      n/a
 eco-top (route views)        ff18c65   top      groute     +30.5 est  0      n/a        0     n/a   n/a
 eco-top (droute trial)       ff18c65   top      droute     n/a        n/a    n/a        0     895   n/a, stopped
 eco-top (pin access)         3b3fca5   top      groute     +30.5 est  0      n/a        0     n/a   n/a
+eco-top (gated base)         2aa2498   top      groute     +33.0 est  0      -47.9 FF e 0     n/a   n/a
 ir-top-grid (old grid)       1912f16   top      groute     +32.9      0      +10.1 FF   0     n/a   n/a
 ir-top-grid (M6 at 5.4 um)   f68f88d   top      groute     +35.4      0      +10.0 FF   0     n/a   n/a
 ingress-hold (groute)        471f0a7   ingress  place      -3.8       -3.8   n/a        n/a   n/a   3,654, 52.4%

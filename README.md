@@ -53,8 +53,11 @@ Work since the last signed-off build:
   give the top all of M7 over the ingress (runs/eco-top.rst). A detailed route trial converged
   to 895 violations in two passes, then stopped on DRT-1231. The edit stage now routes the
   untouched nets that cross new cells again, and the route stage checks pin access first and
-  routes in pieces that save their wires. The ECO has not run on the present base, and has no
-  routed database and no sign-off.
+  routes in pieces that save their wires. On the present base its edit stage and global route
+  ran (commit `2aa2498`): 1,289 cells added, 560 resized, 618 moved (12.5% of the top's 19,688,
+  limit 20%), the longest writeback path +33.0 ps against its 590 ps budget on estimates, no
+  overflow, and every pin with an access point (runs/eco-top.rst). The ECO has no routed
+  database and no sign-off.
 - The top-level bench's tests are methods of one class, so the bench builds in about 15 s where
   it took 13 minutes (runs/ci-time.rst).
 - The bank and the ingress are judged on their own unit benches. Every drawn mutant of the
@@ -78,21 +81,21 @@ Open (signoff/pending has each row with its figure and cause):
 The figures below are from the sign-off runs of the ingress at `f608731` (runs/ingress-hold.rst),
 the bank at `18f0249` (runs/bank-gating.rst) and the top at `ddbfd88` (runs/top-gated.rst),
 unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed at commit
-`ddbfd88` ("10 passed, 0 failed", 4.7 minutes). Later commits change only this file, the run
+`ddbfd88` ("10 passed, 0 failed", 4.7 minutes). Later commits change only documentation, the run
 records and the pending rows.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | same RTL | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 | same RTL | bench `test=skewed` (runs/function.rst) |
-| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.2 ps; ingress +0.8 ps; top +75.6 ps; flat +21.9 ps | +30.5 ps on the writeback paths, estimates before the route (earlier base) | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst, runs/eco-top.rst |
+| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.2 ps; ingress +0.8 ps; top +75.6 ps; flat +21.9 ps | +33.0 ps on the writeback paths, estimates before the route | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst, runs/eco-top.rst |
 | hold at SS and FF (and TT) | met | bank +4.4 ps FF; ingress +5.3 ps SS, +6.1 ps TT, +0.5 ps FF; top +29.2 ps SS, +16.7 ps TT, +9.9 ps FF; flat -1.3 ps FF at one bank input register (open) | not run | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst |
 | port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/top-gated.rst, runs/eco-top.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | the same | constraints/ |
 | utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: bank 50.4% (routed 51.7%), ingress 52.3% (routed 55.2%) | the same partitions | runs/top-gated.rst (`check_targets`) |
 | top channels | at most 12 um | at most 11.97 um | the same | runs/place-depth12.rst |
 | outline | about 2:1, at most 70,900 um2, aspect 1.8 to 2.2 | 368.32 x 188.73 um, 69,513 um2, 1.95:1 (goals pass) | the same | runs/top-gated.rst |
-| cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | 1,152 added, 561 resized, 615 moved at the top (11.8% of 19,768, limit 20%), estimates before the route | runs/place-depth12.rst, runs/eco-top.rst |
+| cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | 1,289 added, 560 resized, 618 moved at the top (12.5% of 19,688, limit 20%), by the edit stage before the route | runs/place-depth12.rst, runs/eco-top.rst |
 | SLVT share | at most 32% | 14.1% of 88,860 logic cells | not run | runs/top-gated.rst |
 | core skew across the hierarchy | at most 100 ps | 127.0 ps SS (open), 99.2 ps TT, 84.3 ps FF | not run | runs/top-gated.rst |
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.56% VDD, 1.49% VSS; bank 0.338%; ingress 0.20%; sum 1.78% / 1.82% | not run | runs/top-gated.rst, runs/bank-gating.rst |
