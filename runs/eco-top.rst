@@ -466,7 +466,7 @@ cells, no kept wire over a placed cell. The congestion picture was not drawn: ``
 512 markers from the database and ``image.py`` stopped on a marker kind named ``metal``, which it
 does not know (it draws the horizontal and vertical congestion kinds only). What those markers
 are, with no overflow, was not looked at. The detailed route (about 22 GB, over an hour at eight
-threads) did not run in this session.
+threads) has not run on this base.
 
 Open
 ----
