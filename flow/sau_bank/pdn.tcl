@@ -144,6 +144,103 @@ foreach tie $ties {
   }
 }
 
+# DATA CHANNEL MOUTHS
+# Every wire of a data pin channel leaves it at the channel's north end and turns into the rows
+# there. With cells in the first rows over the mouth and over the macros' pin-side corners, those
+# turns had only the halo strip above the macros, and the bank's route kept its last shorts at
+# such a corner. A placement blockage keeps the first mouth_rows rows free of cells from
+# mouth_corner over one macro to mouth_corner over the other, so the turning wires find free M2
+# and M3 tracks there. The corners stop short of the set-back clock gates.
+set mouth_rows 4
+set mouth_corner 2.0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set data_macros [lsort -integer -index 0 [lmap macro $macros {
+  expr {[[$macro getMaster] getName] eq $data_macro ? [list [[$macro getBBox] xMin] $macro] : [continue]}
+}]]
+foreach {west east} [lmap entry $data_macros {lindex $entry 1}] {
+  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+    utl::error FLW 42 "[$west getName] and [$east getName] do not face a shared pin channel"
+  }
+  set floor [expr {max([[$west getBBox] yMax], [[$east getBBox] yMax]) + round($macro_halo * $dbu)}]
+  set first [tcl::mathfunc::min {*}[lmap row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    expr {$y >= $floor ? $y : [continue]}
+  }]]
+  set x0 [expr {[[$west getBBox] xMax] - round($mouth_corner * $dbu)}]
+  set x1 [expr {[[$east getBBox] xMin] + round($mouth_corner * $dbu)}]
+  set y1 [expr {$first + $mouth_rows * $row_height}]
+  # Tap cells stay, and the blockage is cut around them, since the legalizer fails a fixed cell
+  # inside a blockage.
+  set taps {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![$inst isFixed] || [$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $first || [$box yMin] >= $y1 ||
+        [[$inst getMaster] isBlock]} continue
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      utl::error FLW 43 "[$inst getName] is fixed in the mouth of the channel beside [$west getName]"
+    }
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  for {set y $first} {$y < $y1} {incr y $row_height} {
+    set x $x0
+    foreach span [lsort -integer -index 0 [expr {[dict exists $taps $y] ? [dict get $taps $y] : {}}]] {
+      if {[lindex $span 0] > $x} {
+        odb::dbBlockage_create $block $x $y [lindex $span 0] [expr {$y + $row_height}]
+      }
+      set x [lindex $span 1]
+    }
+    if {$x < $x1} {
+      odb::dbBlockage_create $block $x $y $x1 [expr {$y + $row_height}]
+    }
+  }
+  puts [format "channel mouth: %.3f to %.3f um, %.3f to %.3f um kept free of cells" \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($first) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
+# WRITE MASK DRIVERS
+# The two write mask bits reach all 512 mask pins of the data macros, and repair hung up to 26
+# pins of one macro's edge on one buffer placed above that edge. One such net came down M5 over the
+# edge and dropped onto its pins through a via whose M4 enclosure entered the macro's obstruction.
+# Each mask_group adjacent mask pins get a buffer of their own, fixed over the channel
+# mask_offset from the pin edge in the first row above the kept-free rows, so that each net runs
+# straight down the channel.
+set mask_group 8
+set mask_offset 2.0
+set mask_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set count 0
+foreach macro [lmap entry $data_macros {lindex $entry 1}] {
+  set pins [lsort -dictionary -index 0 [lmap iterm [$macro getITerms] {
+    set name [[$iterm getMTerm] getName]
+    expr {[string match wmask_in* $name] ? [list $name $iterm] : [continue]}
+  }]]
+  for {set first 0} {$first < [llength $pins]} {incr first $mask_group} {
+    set group [lmap entry [lrange $pins $first [expr {$first + $mask_group - 1}]] {lindex $entry 1}]
+    set net [[lindex $group 0] getNet]
+    set total 0
+    foreach iterm $group {
+      if {[$iterm getNet] ne $net} {
+        utl::error FLW 44 "[$macro getName] mask pins [lindex $pins $first 0] onwards are not on one net"
+      }
+      lassign [$iterm getAvgXY] found x y
+      incr total $x
+    }
+    set buffer [odb::dbInst_create $block $mask_master macro_mask_$count]
+    set buffer_net [odb::dbNet_create $block macro_mask_${count}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    set x [expr {$total / [llength $group]}]
+    set body [$macro getBBox]
+    set outward [expr {$x < ([$body xMin] + [$body xMax]) / 2 ? -1 : 1}]
+    place_beside $buffer [expr {$x + $outward * round($mask_offset * $dbu)}] $macro $mouth_rows
+    incr count
+  }
+}
+puts "mask drivers: $count buffers of $mask_group pins each"
+
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
