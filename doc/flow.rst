@@ -110,12 +110,20 @@ lost 1.9 um, and the incremental global route after repair did not converge
 
 Each macro clock pin has a clock gate of its own in the macro's wrapper (ICGx8DC), opened by that
 port's enable. Since the channels hold no rows, the pdn stage fixes each gate in the first rows
-above its macro's halo, at the free site nearest the pin: the read gate in the first row and the
-write gate in the second, centred on the pin. The gated nets are then 2.7 to 4.8 um long. The
-tag macros' constant inputs (the write mask high, the four unused data bits low) get a tie cell
-for each macro in the third row above its pin channel, in place of the one TIEHIx1 and one
-TIELOx1 that synthesis gives the bank. Gates and ties are fixed before global placement, so
-neither the placer nor the legalizer moves them.
+above its macro's halo: the read gate in the first row and the write gate in the second, set back
+4 um from the pin over the macro body, so that they stay off the channel's mouth. The gated nets
+are then about 7 um long. The tag macros' constant inputs (the write mask high, the four unused
+data bits low) get a tie cell for each macro in the third row above its pin channel, in place of
+the one TIEHIx1 and one TIELOx1 that synthesis gives the bank. Gates and ties are fixed before
+global placement, so neither the placer nor the legalizer moves them.
+
+Every wire of a data pin channel turns into the rows at the channel's north end. A placement
+blockage keeps the first four rows there free of cells, over the whole channel and 2 um over
+each macro's pin-side corner, so that these turns find free M2 and M3 tracks and not only the
+halo strip above the macros. The two write mask bits reach all 512 mask pins of the data macros.
+Each eight adjacent mask pins get a BUFx4 of their own, fixed over the channel 2 um from the pin
+edge in the fifth row, so that each mask net runs straight down the channel and no buffer stands
+over a pin edge.
 
 The bank's ports are on the north edge on M5. The update link takes the west end (x = 4 to
 40 um), below the ingress, then ``rst_n``, flush and events. The eviction bus takes x = 50 to
