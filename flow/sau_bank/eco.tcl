@@ -23,6 +23,53 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -format end -dig
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set moved {}
+
+# PORT REGISTERS IN SLVT
+# Port paths take at most 15% of the period inside the bank, and the three that were left short
+# start or end at a port register on a leaf that arrives 15 to 35 ps away from the reference
+# register. A port register on a path with less than setup_room (ps) of slack at SS takes its
+# SLVT twin, which keeps its footprint and wires. The twin is faster at FF too, so the swap is
+# undone where a path into or out of the register keeps less than hold_room (ps) at FF.
+# The swaps run before the incremental global route, whose end would take the wires off every
+# net of a swapped cell.
+set setup_room 5.0
+set hold_room 2.0
+set registers {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -slack_max $setup_room] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} {
+    dict set registers [get_full_name [$start instance]] 1
+  } elseif {[$start is_top_level_port]} {
+    dict set registers [get_full_name [$end instance]] 1
+  }
+}
+set swapped {}
+foreach name [dict keys $registers] {
+  set master [get_property [get_cells $name] ref_name]
+  regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin
+  if {$twin ne $master} {
+    replace_cell [get_cells $name] $twin
+    dict set swapped $name $master
+  }
+}
+foreach name [dict keys $swapped] {
+  set hold 1e9
+  foreach direction {-from -to} {
+    set path [lindex [find_timing_paths $direction [get_cells $name] -path_delay min -scenes fast] 0]
+    if {$path ne ""} {
+      set hold [expr {min($hold, [get_property $path slack])}]
+    }
+  }
+  if {$hold < $hold_room} {
+    replace_cell [get_cells $name] [dict get $swapped $name]
+    dict unset swapped $name
+    puts [format "slvt: %s stays, hold %.1f ps at FF with the twin" $name $hold]
+  } else {
+    puts [format "slvt: %s from %s, hold %.1f ps at FF" $name [dict get $swapped $name] $hold]
+  }
+}
+
 global_route -start_incremental
 
 # MACRO CLOCK BUFFERS ONTO THE STRAPS
@@ -128,50 +175,6 @@ foreach name [dict keys $macro_buffers] {
   $partner setLocation {*}$here
   lappend moved $buffer $partner
   puts "supply: $name to [expr {double([lindex [$buffer getLocation] 0]) / $dbu}] um, [$partner getName] takes its place"
-}
-
-# PORT REGISTERS IN SLVT
-# Port paths take at most 15% of the period inside the bank, and the three that were left short
-# start or end at a port register on a leaf that arrives 15 to 35 ps away from the reference
-# register. A port register on a path with less than setup_room (ps) of slack at SS takes its
-# SLVT twin, which keeps its footprint and wires. The twin is faster at FF too, so the swap is
-# undone where a path into or out of the register keeps less than hold_room (ps) at FF.
-set setup_room 5.0
-set hold_room 2.0
-set registers {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -slack_max $setup_room] {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  if {[$end is_top_level_port]} {
-    dict set registers [get_full_name [$start instance]] 1
-  } elseif {[$start is_top_level_port]} {
-    dict set registers [get_full_name [$end instance]] 1
-  }
-}
-set swapped {}
-foreach name [dict keys $registers] {
-  set master [get_property [get_cells $name] ref_name]
-  regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin
-  if {$twin ne $master} {
-    replace_cell [get_cells $name] $twin
-    dict set swapped $name $master
-  }
-}
-foreach name [dict keys $swapped] {
-  set hold 1e9
-  foreach direction {-from -to} {
-    set path [lindex [find_timing_paths $direction [get_cells $name] -path_delay min -scenes fast] 0]
-    if {$path ne ""} {
-      set hold [expr {min($hold, [get_property $path slack])}]
-    }
-  }
-  if {$hold < $hold_room} {
-    replace_cell [get_cells $name] [dict get $swapped $name]
-    dict unset swapped $name
-    puts [format "slvt: %s stays, hold %.1f ps at FF with the twin" $name $hold]
-  } else {
-    puts [format "slvt: %s from %s, hold %.1f ps at FF" $name [dict get $swapped $name] $hold]
-  }
 }
 
 # GATES AWAY FROM THEIR REGISTER
@@ -364,6 +367,20 @@ puts $out "nets: [dict keys $changed]"
 close $out
 puts [exec cat [flow_report changes]]
 
+# ROUTE AGAIN OR NOT
+# The route is left as the router ended it when no cell moved and the detailed route left no
+# marker, since the swaps keep every footprint and wire. Read back from its database, such a
+# route passes the sign-off's routing check but shows some 160 markers to a bare check_drc, and
+# two repairs of those in ten passes ended with 340 and 890 markers.
+set route_markers $::env(FLOW_DIR)/reports/droute_drc.rpt
+if {![file exists $route_markers]} {
+  utl::error FLW 79 "no marker report of the detailed route at $route_markers"
+}
+set route_again [expr {[dict size $changed] > 0 || [llength [flow_marker_nets $route_markers]] > 0}]
+if {!$route_again} {
+  puts "route: no cell moved and the detailed route left no marker, so its wires stay"
+}
+
 # REGISTER FILE PIN EDGES
 # A register file's M4 obstruction stops 0.1 um short of its pin edge, so the router may run a
 # wire into that strip beside the pins. Where no pin stands there it never found room: the last
@@ -371,80 +388,98 @@ puts [exec cat [flow_report changes]]
 # gaps between pin groups, where the macro's supply rails reach into the strip. Each stretch of
 # the strip at least pin_edge_gap long with no pin within pin_edge_clearance gets a routing
 # blockage on M4, and the nets at the route's markers are routed afresh.
-set pin_edge_clearance 0.036
-set pin_edge_gap 0.2
-set m4 [[ord::get_db_tech] findLayer M4]
-set blockages 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} continue
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set obs_x0 $width
-  foreach obs [$master getObstructions] {
-    if {[$obs getTechLayer] eq $m4} {
-      set obs_x0 [expr {min($obs_x0, [$obs xMin])}]
-    }
-  }
-  set pin_x1 0
-  set spans {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne $m4 || [$box xMin] != 0} continue
-        set pin_x1 [expr {max($pin_x1, [$box xMax])}]
-        lappend spans [list [expr {[$box yMin] - round($pin_edge_clearance * $dbu)}] \
-          [expr {[$box yMax] + round($pin_edge_clearance * $dbu)}]]
+if {$route_again} {
+  set pin_edge_clearance 0.036
+  set pin_edge_gap 0.2
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set blockages 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set obs_x0 $width
+    foreach obs [$master getObstructions] {
+      if {[$obs getTechLayer] eq $m4} {
+        set obs_x0 [expr {min($obs_x0, [$obs xMin])}]
       }
     }
-  }
-  if {![llength $spans] || $obs_x0 <= $pin_x1} {
-    utl::error FLW 77 "[$master getName] has no M4 pin strip on its west edge"
-  }
-  set free_y 0
-  set free {}
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span y0 y1
-    if {$y0 - $free_y >= round($pin_edge_gap * $dbu)} {
-      lappend free [list $free_y $y0]
+    set pin_x1 0
+    set spans {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $m4 || [$box xMin] != 0} continue
+          set pin_x1 [expr {max($pin_x1, [$box xMax])}]
+          lappend spans [list [expr {[$box yMin] - round($pin_edge_clearance * $dbu)}] \
+            [expr {[$box yMax] + round($pin_edge_clearance * $dbu)}]]
+        }
+      }
     }
-    set free_y [expr {max($free_y, $y1)}]
-  }
-  if {$height - $free_y >= round($pin_edge_gap * $dbu)} {
-    lappend free [list $free_y $height]
-  }
-  lassign [$inst getLocation] x y
-  foreach range $free {
-    lassign $range y0 y1
-    if {[$inst getOrient] eq "MY"} {
-      set bx0 [expr {$x + $width - $obs_x0}]
-      set bx1 [expr {$x + $width - $pin_x1}]
-    } elseif {[$inst getOrient] eq "R0"} {
-      set bx0 [expr {$x + $pin_x1}]
-      set bx1 [expr {$x + $obs_x0}]
-    } else {
-      utl::error FLW 78 "[$inst getName] is placed [$inst getOrient], not R0 or MY"
+    if {![llength $spans] || $obs_x0 <= $pin_x1} {
+      utl::error FLW 77 "[$master getName] has no M4 pin strip on its west edge"
     }
-    odb::dbObstruction_create $block $m4 $bx0 [expr {$y + $y0}] $bx1 [expr {$y + $y1}]
-    incr blockages
+    set free_y 0
+    set free {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y0 y1
+      if {$y0 - $free_y >= round($pin_edge_gap * $dbu)} {
+        lappend free [list $free_y $y0]
+      }
+      set free_y [expr {max($free_y, $y1)}]
+    }
+    if {$height - $free_y >= round($pin_edge_gap * $dbu)} {
+      lappend free [list $free_y $height]
+    }
+    lassign [$inst getLocation] x y
+    foreach range $free {
+      lassign $range y0 y1
+      if {[$inst getOrient] eq "MY"} {
+        set bx0 [expr {$x + $width - $obs_x0}]
+        set bx1 [expr {$x + $width - $pin_x1}]
+      } elseif {[$inst getOrient] eq "R0"} {
+        set bx0 [expr {$x + $pin_x1}]
+        set bx1 [expr {$x + $obs_x0}]
+      } else {
+        utl::error FLW 78 "[$inst getName] is placed [$inst getOrient], not R0 or MY"
+      }
+      odb::dbObstruction_create $block $m4 $bx0 [expr {$y + $y0}] $bx1 [expr {$y + $y1}]
+      incr blockages
+    }
   }
-}
-puts "pin edges: $blockages blockages on M4"
+  puts "pin edges: $blockages blockages on M4"
 
-set markers [flow_report markers]
-drt::check_drc -output_file $markers
-set marker_nets [flow_marker_nets $markers]
-foreach net $marker_nets {
-  flow_destroy_wires $net
-}
-puts "pin edges: [llength $marker_nets] nets at the route's markers lose their wires: [lmap net $marker_nets {$net getName}]"
+  # Only the nets at the detailed route's own last markers and the wires that the blockages now
+  # meet are routed afresh. The other markers of a bare check_drc are left to the route below, which
+  # repairs them in place. Ripping their nets as well (92 nets) took a clean route to 890 markers
+  # in ten passes.
+  set markers [flow_report markers]
+  drt::check_drc -output_file $markers
+  set file [open $markers]
+  set blocked {}
+  foreach marker [lrange [split [string map {"violation type:" \x01} [read $file]] \x01] 1 end] {
+    if {[regexp {srcs:[^\n]*obstruction:} $marker]} {
+      append blocked "violation type:$marker"
+    }
+  }
+  close $file
+  set blocked_markers [flow_report markers_blocked]
+  set file [open $blocked_markers w]
+  puts -nonewline $file $blocked
+  close $file
+  set marker_nets [lsort -unique [concat [flow_marker_nets $route_markers] [flow_marker_nets $blocked_markers]]]
+  foreach net $marker_nets {
+    flow_destroy_wires $net
+  }
+  puts "pin edges: [llength $marker_nets] nets at the route's markers or the blockages lose their wires: [lmap net $marker_nets {$net getName}]"
 
-# DETAILED ROUTE
-# Each pass visits the whole die (about 3 minutes at four threads), so the router stops after ten
-# (route.tcl).
-global_connect
-flow_detailed_route {9} 0
+  # DETAILED ROUTE
+  # Each pass visits the whole die (about 3 minutes at four threads), so the router stops after ten
+  # (route.tcl).
+  global_connect
+  flow_detailed_route {9} 0
+}
 set unrouted {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
