@@ -549,6 +549,25 @@ puts $out [format "cells to SLVT after the route %4d" [dict size $late_swapped]]
 puts $out "slvt after the route: [dict keys $late_swapped]"
 close $out
 file delete $routed_db
+
+# FILL IN THE CHANNEL MOUTHS
+# The placement blockages over the data channels' mouths kept the fill out as well, so the
+# n-wells of those rows broke at every mouth, and one stretch between two mouths reached no tap.
+# The blockages above the macro row go, and plain filler fills the rows. It carries only the
+# rails' M1, which the grid already draws there, so it goes in after the route.
+set macro_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMax] : [continue]}
+}]]
+set mouths 0
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMin] > $macro_top} {
+    odb::dbBlockage_destroy $blockage
+    incr mouths
+  }
+}
+filler_placement [lsearch -all -inline $fill_cells FILLER*]
+check_placement -verbose
+puts "fill: $mouths mouth blockages removed and their rows filled"
 report_design_area > [flow_report area]
 
 flow_save
