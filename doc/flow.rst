@@ -498,9 +498,18 @@ query:
 - A gate of one load that drives such a register over more than 10 um moves into the fill beside
   it, when its other inputs keep 50 ps of slack.
 
-The nets of moved cells are routed again as in the shared stage. When the router stops with
-DRT-1231 on a pin, the stage destroys that pin's net's wires and starts the router again, up to
-three times. It stops after ten passes. The bank's LEF view does not change, since its
+The port registers swap before the incremental global route opens, since its end takes the
+wires off every net of a swapped cell. The nets of moved cells are routed again as in the shared
+stage. When the router stops with DRT-1231 on a pin, the stage destroys that pin's net's wires
+and starts the router again, up to three times. It stops after ten passes. When no cell moved
+and the detailed route ended with no marker, the stage does not route at all and the wires stay
+as the router left them. A route read back from its database shows some 160 markers to a bare
+``check_drc`` that the sign-off's routing check does not count, and two repairs of those in ten
+passes took a clean route to 890 and 340 markers.
+
+The channel mouths' placement blockages are removed at the end of the stage, and plain filler
+fills their rows, so that the n-wells run through and reach their taps. The filler carries only
+the rails' M1, so it may go in after the route. The bank's LEF view does not change, since its
 obstructions cover each layer whole and the pins do not move. The record *Closing the routed
 bank by ECO* has the runs.
 

@@ -356,8 +356,145 @@ utilization                          51.7% routed
 router markers                       2
 =================================== =====================
 
+Kept-free channel mouths and mask drivers
+-----------------------------------------
+
+We read the demand at the two markers on the placed and globally routed databases of the main
+build (flow of ``18f0249``). Each data pin channel carries about 210 pins of each macro, and every
+wire leaves it at the north end. The rows start 1.2 um above the macros (the halo), so a wire
+that turns west or east over a macro has the halo strip and the first rows for it. Those rows
+held the read muxes of the two macros, the write data buffers and the write mask buffers, all
+placed by the placer right at the mouth. In a window from 2 um over one macro to 2 um over the
+other, from the macros' top to the fourth row, the main build's global route shows:
+
+============ ============== ======= ========= =================
+mouth        nets (guides)  cells   cell pins M2 / M3 guides
+============ ============== ======= ========= =================
+macros 0, 1  296            64      174       388 / 409
+macros 2, 3  307            75      200       488 / 420
+macros 4, 5  353            81      224       474 / 452
+macros 6, 7  267            58      170       350 / 325
+============ ============== ======= ========= =================
+
+The two write mask bits reach all 512 mask pins. Repair hung up to 26 pins of one macro's edge on
+one buffer, and most of these buffers stood in the first rows straight above the pin edge
+(``net2023``'s BUFx6f at 115.594, 35.505 um). Some mask nets crossed macros (``net2031`` from
+x = 66 um to ``g_data[4]``). In the final DEF, ``net2023`` comes down M5 on the track at
+x = 115.308 um, 80 nm inside the edge, from its buffer to y = 23.820 um and drops there to M4.
+That track's VIA45 reaches into the obstruction, which starts 100 nm inside the edge.
+
+The pdn stage now does two things (commit ``caec15f``):
+
+- A placement blockage keeps the first four rows over each data channel's mouth free of cells,
+  from 2 um over the west macro to 2 um over the east one. The set-back clock gates stay
+  outside it. The blockage is cut around the tap cells, because the legalizer failed on taps
+  inside it (DPL-0033, five taps).
+- Each eight adjacent mask pins get a BUFx4 of their own, fixed over the channel 2 um from the
+  pin edge in the fifth row. That makes 64 buffers, and no mask buffer stands over a pin edge.
+
+The enables of the read and write gates still climb the channel. The router has no per-net
+layer range, so we left them to the freed rows.
+
+On the same windows the new global route has 218 to 278 nets (18 to 21% fewer), no cells, and
+134 to 283 M2 guides. Figures of the stages, from the flow's reports:
+
+===================================== ======================= =======================
+figure                                gates set back          this run
+===================================== ======================= =======================
+placed utilization (check_targets)    50.4%                   50.5%
+setup / hold at the tree, SS / FF     -9.7 / +7.3 ps          +9.3 / +8.4 ps
+setup at SS, global route             -4.3 ps                 +8.1 ps
+hold at SS / FF, global route         +17.8 / +7.3 ps         +13.2 / +4.5 ps
+global route overflow                 0                       0
+hold buffers at the tree              147                     274
+===================================== ======================= =======================
+
+The detailed route ran at four threads and ended clean in its first piece, after 14 passes
+(37 minutes for the router):
+
+=========================== ====================================================================
+route                       violations after each pass
+=========================== ====================================================================
+gates set back (8 threads)  7,167, 1,992, 1,670, 245, 59, 36, 36, 3, ... 2, 1, then two pieces
+this run (4 threads)        7,083, 2,010, 1,478, 188, 95, 33, 13, 5, 5, 1, 1, 1, 1, 0
+=========================== ====================================================================
+
+The repair stage then undid it twice. It adds the M4 blockages in the pin strips, runs a bare
+``check_drc`` and rips every net at its markers. On this clean route that check found 185
+markers: 26 where the new blockages meet wires, and 159 that the same check also reports on the
+detailed route's own database (end-of-line and spacing marks, most of one net alone). The
+sign-off's routing check, run on a copy of that database (``--only routing``, configuration
+copy outside the repository), passes every item. Ripping all 92 nets at the 185 markers gave
+1,734, 885, 1,949, 1,100, 1,046, 910, 898, 898, 894, 890 in the ten passes. Ripping only the 18
+nets at the blockages gave 499, 324, 651, 476, 450, 340, 340 before we stopped it.
+
+The repair stage now leaves the route as the router ended it when no cell moved and the
+detailed route left no marker (commit ``127d7af``). Its SLVT swaps keep footprints and wires,
+but only ahead of the incremental global route. Run after ``global_route
+-start_incremental``, ``-end_incremental`` took the wires off all five nets of the swapped
+register ``u_evict.evict_mask[2]``, which the stage then found unrouted (FLW-0051). The port
+registers' swap now runs before it. Where the stage does route again, only the nets at the
+detailed route's own markers and at the new blockages lose their wires.
+
+The sign-off's trace of that layout then failed ``lvs`` on its ``wells`` item: the blockages
+had kept the fill out of the mouth rows, so their n-wells broke at every mouth, and the stretch
+between the mouths of macros 4, 5 and 6, 7 (x = 134.838 um, both n-wells of the first four
+rows) reached no tap. The repair stage now removes the mouth blockages after the route and
+fills those rows with plain filler, which carries only the rails' M1 (commit ``6b9598e``).
+
+Sign-off, ``signoff run signoff/sau_bank.toml -j 4 --out build/signoff/sau_bank`` (no
+``--record``) on that layout::
+
+  FAIL  lvs          7 of 8 items passed
+          fail pending/*: nothing fails under the pending row sau_bank:lvs: remove the row
+  FAIL  routing      6 of 7 items passed
+          fail pending/*: nothing fails under the pending row sau_bank:routing: remove the row
+  FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 71.77 ps (at most 60), s8_source[1]$_SDFF_PN0_/CLK; 3 of 1914 pins over
+          fail slew/shift/TT: 71.77 ps (at most 60), s8_source[1]$_SDFF_PN0_/CLK; 3 of 1914 pins over
+  SIGNOFF FAIL sau_bank (not signed off): 25 passed; failed: routing, lvs, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Both shorts are gone and the router's checker finds no marker (``router_violations`` 0). With the
+rows ``sau_bank:routing`` and ``sau_bank:lvs`` removed and a row for the clock pins added,
+``--only routing,lvs,clocks`` (output in ``build/signoff/sau_bank-recheck``) gives ``PASS lvs``,
+``PASS routing`` and ``OPEN clocks``. ``record`` passed too, since the figures match.
+
+=================================== ===================== =====================
+figure                              gates set back        this run
+=================================== ===================== =====================
+router markers (sign-off)           2                     0
+lvs                                 1 short               pass
+setup, func, SS                     +5.2 ps               +6.8 ps
+hold, func, FF / SS                 +4.4 / +22.4 ps       +8.0 / +19.7 ps
+power at TT                         32.5 mW               32.5 mW
+IR drop                             0.338%                0.271% (VSS, 1.9 mV)
+core clock port skew, SS            34.7 ps               24.4 ps
+clock pin slew at TT, worst         under 60 ps           71.8 ps (3 pins over)
+utilization, routed                 51.7%                 51.8%
+cell area without macros            1,672 um2             1,679 um2
+wire length                         n/a                   124,811 um
+=================================== ===================== =====================
+
+The clock pin slew is the new miss (row ``sau_bank:clocks``). Three pins hang on the free
+registers' leaf ``clkbuf_leaf_13_clk_regs``, a BUFx24 at 150.3, 44.3 um. It drives 15 flops of
+the FP32 adder's first stage within 10 um of it, and five stragglers that the builder's
+clustering left on it, up to 60 um to the west: ``s8_source[1]`` at 90.9, 38.1 um (71.8 ps),
+``scan_lockup_1_13`` and ``u_fp32_add.sum[2]`` at 114.8 um (63.6 and 63.1 ps). The tree stage's
+leaf upsizing ended at its largest size with 52.2 ps at SS on placement estimates, over its
+40 ps target, and went on without a word. Its SLVT twin, tried on the final extraction, gives
+71.4 ps, so the cure is in the tree, not the cell. That calls for a new tree and a new detailed
+route, which the time left did not allow.
+
+Not run: the bank's views were written (``make bank-abstract``, LEF and the three Liberty views
+differ from those of ``18f0249``: the scan ports follow the chains' ends, and the port
+capacitances move), but the top was not rebuilt on them, so ``sau_top:levels`` stays open.
+Every stage of this build from the pdn stage on ran at four threads from the scripts of
+``6b9598e``, in a build folder that started as a copy of the main build's bank.
+
 Not done
 --------
 
-- The two shorts. Six attempts are recorded above; the one at the channel's mouth is where
-  every route of the gated bank has kept its last markers.
+- The clock pin slew of the free registers' leaf 13 (row ``sau_bank:clocks``). The tree stage
+  should split or regroup a leaf whose largest size still misses its slew target, and the bank
+  then needs a new detailed route.
+- The top on the new bank views, and with it ``sau_top:levels``.

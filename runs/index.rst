@@ -74,6 +74,8 @@ bank-gating (routed)         d34ea39   bank     final      +5.1 so    0      +5.
 bank-gating (top, views)     d34ea39   top      groute     +110.0     0      +10.0 FF   0     n/a   n/a
 bank-gating (gates set back) 978549c   bank     groute     -4.3       -7.7   +7.3 FF    0     n/a   n/a, 52%
 bank-gating (gates set back) 18f0249   bank     final      +5.2 so    0      +4.4 FF so 0     2     1,672, 51.7%
+bank-gating (mouths)         caec15f   bank     groute     +8.1       0      +4.5 FF    0     n/a   n/a, 51.8%
+bank-gating (mouths)         6b9598e   bank     final      +6.8 so    0      +8.0 FF so 0     0     1,679, 51.8%
 top-gated                    ddbfd88   top      groute     +124.2     0      +10.0 FF   0     n/a   n/a
 top-gated                    ddbfd88   top      final      +75.6 so   0      +9.9 FF so 0     256   3,493, n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
@@ -98,7 +100,10 @@ give the worst of the three corners. The ``ingress-hold (routed)`` row gives the
 seven router markers of its DRC column; its area is the sign-off's cell area without macros. The
 ``top, views`` row is the top rebuilt on the views of that bank and of the signed-off ingress; the
 ``gates set back`` row is the bank with its macro clock gates 4 um off the pin channels' mouths,
-built on a branch from the pdn stage.
+built on a branch from the pdn stage. The ``mouths`` rows are that bank with the first rows over its data channels'
+mouths kept free of cells and a buffer of its own for each eight write mask pins, built on a
+branch from the pdn stage at four threads; its sign-off passes routing and lvs and fails only
+``clocks``, on three clock pins at 71.8 ps against 60 ps at TT.
 The ``ingress-hold`` trial ran a changed repair stage on
 the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
 sign-off's routing and DRC checks found (``ingress-eco.rst``). The ``eco-top`` rows' overflow

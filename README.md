@@ -28,13 +28,14 @@ top's 310 mW and put the top's static drop at 4.88% against 2.4% (runs/ir-top.rs
 Where the levels of the present RTL stand:
 - `sau_ingress` is **SIGNOFF PASS** (commit `f608731`, runs/ingress-hold.rst): setup +0.8 ps at
   SS, hold +0.5 ps at FF, both thin.
-- `sau_bank` (gated clocks set back 4 um from the pin channels' mouths, a tie pair for each tag
-  macro, the kit's slew limit on the whole design) passes 25 checks and **fails `lvs` and
-  `routing`** on two shorts left by the router (commit `18f0249`, runs/bank-gating.rst, rows
-  `sau_bank:routing` and `sau_bank:lvs`), down from seven before the gates moved. Setup +5.2 ps
-  at SS (its repair stage now swaps late cells to SLVT on the routed layout), hold +4.4 ps at FF,
-  power 32.5 mW at TT (76.9 mW with free-running macro clocks), IR drop 0.338%.
-- `sau_top`, rebuilt on those views (outline 368.32 x 188.73 um), is **SIGNOFF OPEN**: 28 checks
+- `sau_bank` (gated clocks set back 4 um from the pin channels' mouths, the first rows over each
+  data channel's mouth kept free of cells, a buffer for each eight write mask pins, a tie pair for
+  each tag macro, the kit's slew limit on the whole design) routes with no marker and passes
+  `routing` and `lvs`, and **fails `clocks`** on three clock pins of one register leaf at 71.8 ps
+  against 60 ps at TT (commit `6b9598e`, runs/bank-gating.rst, row `sau_bank:clocks`). Setup
+  +6.8 ps at SS, hold +8.0 ps at FF, power 32.5 mW at TT (76.9 mW with free-running macro
+  clocks), IR drop 0.271%. The top has not been rebuilt on these views.
+- `sau_top`, rebuilt on the views of the bank of `18f0249` (outline 368.32 x 188.73 um), is **SIGNOFF OPEN**: 28 checks
   pass, IR among them at 1.56% VDD and 1.49% VSS against 2.4% (4.88% and 4.50% before the
   gated clocks), power 134.4 mW, setup +75.6 ps at SS, hold +9.9 ps at FF (runs/top-gated.rst). `levels` stays open
   while the bank fails.
@@ -67,8 +68,7 @@ Work since the last signed-off build:
   run end to end.
 
 Open (signoff/pending has each row with its figure and cause):
-- The bank's two shorts (rows `sau_bank:routing`, `sau_bank:lvs`), and with them the top's
-  `levels`.
+- The bank's clock pin slew on one leaf (row `sau_bank:clocks`), and with it the top's `levels`.
 - Flat hold and slew at two bank inputs and the flat skew at SS (rows `flat_timing`,
   `flat_skew`).
 - The top's repair stage stops twice on DRT-1231 before its route completes on the retry, and
