@@ -434,7 +434,8 @@ but only ahead of the incremental global route. Run after ``global_route
 -start_incremental``, ``-end_incremental`` took the wires off all five nets of the swapped
 register ``u_evict.evict_mask[2]``, which the stage then found unrouted (FLW-0051). The port
 registers' swap now runs before it. Where the stage does route again, only the nets at the
-detailed route's own markers and at the new blockages lose their wires.
+detailed route's own markers and at the new blockages lose their wires. That narrower rip is
+untried on a layout that needs the route, and on this one it did no better than the full rip.
 
 The sign-off's trace of that layout then failed ``lvs`` on its ``wells`` item: the blockages
 had kept the fill out of the mouth rows, so their n-wells broke at every mouth, and the stretch
