@@ -275,6 +275,20 @@ flops spread over 80 um reached 64 ps at the typical corner after routing, where
 parasitics had shown 66 ps at SS. The step runs before the macro buffers are hung, so a leaf that
 also feeds one of them is sized without that load.
 
+The builder's clustering can leave a few sinks on a leaf far outside its cluster, and at the
+largest size their wire still holds the leaf over the target. Such a leaf gives up its farthest
+sinks, one at a time, until it meets the target, and is then sized again from the builder's
+size. Each group of dropped sinks within ``clock_cluster_diameter`` of each other joins the
+nearest leaf of the same clock domain within that distance that still meets the target with
+them. A neighbour must drive clock pins only, and the builder's delay buffers never qualify,
+since the port branch step removes them. Where no neighbour qualifies, the group gets a leaf of
+its own (``clkbuf_far_*``) at its centre, fed from the net that fed the old leaf. No port branch,
+reset leaf or macro trunk is hung on such a leaf, since a reset leaf hung on one 56 um away took
+68 ps at SS through its wire. Once the port branches are set, every leaf that misses the target
+is upsized again, and the stage stops with FLW-0033 if one still misses at its largest size.
+In the bank of ``runs/bank-gating.rst`` one leaf of the free registers had 15 flops within 10 um
+and five stragglers up to 60 um west, and reached 71.8 ps at the typical corner after routing.
+
 Each register-file clock pin (``rclk``, ``wclk``) hangs on a clock gate of its own. The pdn
 stage fixes the two gates of a macro in the first two rows above it, set back 4 um from the pin
 over the macro body. Centred on the pin, they stood over the mouth of the pin channel, where the

@@ -72,40 +72,222 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The net at the top of a clock net's domain: the clock port's net or a clock gate's output.
+proc domain_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 # LEAF SLEW
 # The builder sizes its buffers to the Liberty slew limit, while sign-off holds every clock pin
 # to 60 ps at the typical corner. Where a level sets clock_leaf_slew (ps at SS), each buffer
 # whose flops or clock gates see more is upsized through clock_leaf_sizes until they see less.
 if {[info exists clock_leaf_slew]} {
-  set resized 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set leaf [$driver getInst]
-    set size [lsearch -exact $clock_leaf_sizes [[$leaf getMaster] getName]]
-    if {$size < 0} continue
-    set pins {}
+  proc leaf_sinks {net} {
+    set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [$iterm isClocked]} {
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend sinks $iterm
       }
     }
-    if {![llength $pins]} continue
-    set before [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-    set worst $before
+    return $sinks
+  }
+
+  proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [leaf_sinks $net] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+  }
+
+  # Upsizes a leaf from its present size until its pins meet the target, and returns their worst
+  # slew at SS.
+  proc size_leaf {leaf} {
+    global clock_leaf_sizes clock_leaf_slew
+    set net [[$leaf findITerm Y] getNet]
+    set size [lsearch -exact $clock_leaf_sizes [[$leaf getMaster] getName]]
+    set worst [leaf_slew $net]
     while {$worst > $clock_leaf_slew && $size < [llength $clock_leaf_sizes] - 1} {
       replace_cell [$leaf getName] [lindex $clock_leaf_sizes [incr size]]
       estimate_parasitics -placement
-      set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+      set worst [leaf_slew $net]
     }
+    return $worst
+  }
+
+  proc sink_xy {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+
+  proc leaf_xy {leaf} {
+    global dbu
+    lassign [$leaf getLocation] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+
+  # Buffers of clock_leaf_sizes that drive clock pins.
+  proc clock_leaves {} {
+    global clock_leaf_sizes
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set leaf [$driver getInst]
+      if {[lsearch -exact $clock_leaf_sizes [[$leaf getMaster] getName]] < 0} continue
+      if {![llength [leaf_sinks $net]]} continue
+      lappend leaves $leaf
+    }
+    return $leaves
+  }
+
+  set leaves [clock_leaves]
+
+  set resized 0
+  set missed {}
+  set built_sizes {}
+  foreach leaf $leaves {
+    set net [[$leaf findITerm Y] getNet]
+    dict set built_sizes $leaf [[$leaf getMaster] getName]
+    set before [leaf_slew $net]
+    set worst [size_leaf $leaf]
     if {$worst != $before} {
       puts [format "leaf slew: %s now %s, %.1f ps to %.1f ps at SS over %d pins" [$leaf getName] \
-        [lindex $clock_leaf_sizes $size] $before $worst [llength $pins]]
+        [[$leaf getMaster] getName] $before $worst [llength [leaf_sinks $net]]]
       incr resized
+    }
+    if {$worst > $clock_leaf_slew} {
+      lappend missed $leaf
     }
   }
   puts "leaf slew: $resized buffers upsized"
+
+  # FAR SINKS
+  # The builder's clustering can leave a few sinks on a leaf far outside its cluster, and their
+  # wire then holds the slew over the target at the largest size. A leaf that misses there loses
+  # its farthest sinks, one at a time, until it meets the target. Each group of them within
+  # clock_cluster_diameter of each other joins the nearest leaf of the same clock domain that
+  # still meets the target with them, or else gets a leaf of its own at its centre, fed from the
+  # missing leaf's input. A neighbour must drive clock pins alone, and the builder's delay
+  # buffers never qualify, since the port branch step removes them. No branch is hung on a leaf
+  # of far sinks later, because a reset leaf 56 um away on one took 68 ps at SS.
+  set split_count 0
+  foreach leaf $missed {
+    set net [[$leaf findITerm Y] getNet]
+    lassign [leaf_xy $leaf] lx ly
+    set far {}
+    while {[leaf_slew $net] > $clock_leaf_slew && [llength [leaf_sinks $net]] > 1} {
+      set farthest ""
+      set longest -1.0
+      foreach iterm [leaf_sinks $net] {
+        lassign [sink_xy $iterm] x y
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$distance > $longest} {
+          set farthest $iterm
+          set longest $distance
+        }
+      }
+      $farthest disconnect
+      lappend far $farthest
+      estimate_parasitics -placement
+    }
+    replace_cell [$leaf getName] [dict get $built_sizes $leaf]
+    estimate_parasitics -placement
+    size_leaf $leaf
+    puts [format "leaf slew: %s drops %d far sinks, now %s, %.1f ps at SS over %d pins (%s)" \
+      [$leaf getName] [llength $far] [[$leaf getMaster] getName] [leaf_slew $net] [llength [leaf_sinks $net]] \
+      [join [lmap iterm $far {[$iterm getInst] getName}]]]
+
+    set groups {}
+    foreach iterm $far {
+      lassign [sink_xy $iterm] x y
+      set joined 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [sink_xy [lindex $groups $i 0]] gx gy
+        if {abs($x - $gx) + abs($y - $gy) <= $clock_cluster_diameter} {
+          lset groups $i [concat [lindex $groups $i] [list $iterm]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $iterm]
+      }
+    }
+
+    set root [domain_root $net]
+    foreach group $groups {
+      set cx 0.0
+      set cy 0.0
+      foreach iterm $group {
+        lassign [sink_xy $iterm] x y
+        set cx [expr {$cx + $x / [llength $group]}]
+        set cy [expr {$cy + $y / [llength $group]}]
+      }
+      set neighbours {}
+      foreach other $leaves {
+        if {$other eq $leaf || [regexp {^(delaybuf|clock_delay)_} [$other getName]]} continue
+        set other_net [[$other findITerm Y] getNet]
+        if {[domain_root $other_net] ne $root} continue
+        if {[llength [leaf_sinks $other_net]] != [llength [$other_net getITerms]] - 1} continue
+        lassign [leaf_xy $other] ox oy
+        set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
+        if {$distance <= $clock_cluster_diameter} {
+          lappend neighbours [list $distance $other]
+        }
+      }
+      set home ""
+      foreach neighbour [lsort -real -index 0 $neighbours] {
+        set other [lindex $neighbour 1]
+        set other_net [[$other findITerm Y] getNet]
+        set master [[$other getMaster] getName]
+        foreach iterm $group {
+          $iterm connect $other_net
+        }
+        estimate_parasitics -placement
+        if {[size_leaf $other] <= $clock_leaf_slew} {
+          set home $other
+          break
+        }
+        foreach iterm $group {
+          $iterm disconnect
+        }
+        replace_cell [$other getName] $master
+        estimate_parasitics -placement
+      }
+      if {$home eq ""} {
+        set home [odb::dbInst_create $block [$leaf getMaster] clkbuf_far_$split_count]
+        set home_net [odb::dbNet_create $block clknet_far_$split_count]
+        $home_net setSigType CLOCK
+        [$home findITerm A] connect [[$leaf findITerm A] getNet]
+        [$home findITerm Y] connect $home_net
+        [$home findITerm VDD] connect [$block findNet VDD]
+        [$home findITerm VSS] connect [$block findNet VSS]
+        $home setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+        $home setPlacementStatus PLACED
+        foreach iterm $group {
+          $iterm connect $home_net
+        }
+        replace_cell [$home getName] [lindex $clock_leaf_sizes 0]
+        estimate_parasitics -placement
+        size_leaf $home
+        lappend leaves $home
+        incr split_count
+      }
+      puts [format "leaf slew: %d far sinks at %.1f %.1f um now on %s (%s), %.1f ps at SS" \
+        [llength $group] $cx $cy [$home getName] [[$home getMaster] getName] \
+        [leaf_slew [[$home findITerm Y] getNet]]]
+    }
+  }
 }
 
 # CLOCK ARRIVAL
@@ -159,8 +341,9 @@ proc iterm_pin {iterm} {
 }
 
 # Nets of the ungated tree below a net, with each driver's place and arrival. By default delay
-# cells and the reset flops' leaves are left out, since a branch hung there would move with them.
-proc tree_candidates {net {skip {^(clock_delay|reset_clkbuf)_}}} {
+# cells and the reset flops' leaves are left out, since a branch hung there would move with them,
+# and so are the small leaves of far sinks, which a branch's wire would slow.
+proc tree_candidates {net {skip {^(clock_delay|reset_clkbuf|clkbuf_far)_}}} {
   global dbu
   set found {}
   set driver [$net getFirstOutput]
@@ -213,17 +396,6 @@ proc move_branch {root_pin sinks target candidates tries earlier_only} {
   $root_pin disconnect
   $root_pin connect $best
   estimate_parasitics -placement
-}
-
-# The net at the top of a clock net's domain: the clock port's net or a clock gate's output.
-proc domain_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
 }
 
 # Puts a delay cell in front of a branch root, at the root's place.
@@ -327,7 +499,7 @@ proc hang_leaf {root_pin sinks mean_slow mean_fast} {
   set insertion [expr {[mean_arrival $sinks] - [clock_arrival [iterm_pin $root_pin]]}]
   lassign [$leaf getLocation] px py
   set guesses {}
-  foreach candidate [tree_candidates [domain_root [$root_pin getNet]] {^reset_clkbuf_}] {
+  foreach candidate [tree_candidates [domain_root [$root_pin getNet]] {^(reset_clkbuf|clkbuf_far)_}] {
     lassign $candidate net x y arrival
     set distance [expr {abs($x - double($px) / $dbu) + abs($y - double($py) / $dbu)}]
     if {$distance > $clock_branch_reach} continue
@@ -522,7 +694,7 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
     foreach branch $leaf_branches {
       lassign $branch root_pin sinks target
       move_branch $root_pin $sinks $target \
-        [tree_candidates [domain_root [$root_pin getNet]] {^reset_clkbuf_}] 3 0
+        [tree_candidates [domain_root [$root_pin getNet]] {^(reset_clkbuf|clkbuf_far)_}] 3 0
     }
     report_branches $leaf_branches "reset, hung" $all_sinks
     set cells [delay_branches $leaf_branches]
@@ -534,6 +706,30 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
     [mean_arrival $all_sinks] [mean_arrival $all_sinks 1]]
 }
 
+# LEAF SLEW AFTER THE PORT BRANCHES
+# The port branch step hangs leaves of its own on nets of the tree, and a reset leaf's input at
+# the end of a long wire put a small leaf back over the target. Every leaf that misses is upsized
+# once more, before the macro clock buffers are hung and sized. The stage stops if a leaf still
+# misses, since no later stage would repair it.
+if {[info exists clock_leaf_slew]} {
+  set failed 0
+  foreach leaf [clock_leaves] {
+    set net [[$leaf findITerm Y] getNet]
+    set before [leaf_slew $net]
+    if {$before <= $clock_leaf_slew} continue
+    set worst [size_leaf $leaf]
+    puts [format "leaf slew, after the port branches: %s now %s, %.1f ps to %.1f ps at SS over %d pins" \
+      [$leaf getName] [[$leaf getMaster] getName] $before $worst [llength [leaf_sinks $net]]]
+    if {$worst > $clock_leaf_slew} {
+      incr failed
+    }
+  }
+  if {$failed} {
+    utl::error FLW 33 "$failed clock leaves miss the $clock_leaf_slew ps slew target at SS at their largest size"
+  }
+  puts "leaf slew: every leaf within $clock_leaf_slew ps at SS"
+}
+
 # MACRO CLOCK BUFFERS
 # The gates of each pin channel share one buffer, and one trunk buffer feeds the six channel
 # buffers from a single net of the ungated register tree. The macro pins should see their clock
@@ -543,8 +739,9 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
 # each channel, the taps' wires slowed the nets that they hung on and moved those registers against
 # the others, on the trunk above the clock gates the registers' mean that the port budgets count
 # from. The trunk takes only nets reached from the gates' clock net through buffers, never a gated
-# branch, a delay cell or a reset leaf. The macro clocks are hung after the port branches, so that
-# the target is the registers' final mean and no branch is hung on a macro clock net.
+# branch, a delay cell, a reset leaf or a leaf of far sinks. The macro clocks are hung after the
+# port branches, so that the target is the registers' final mean and no branch is hung on a macro
+# clock net.
 proc iterm_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
@@ -639,7 +836,7 @@ if {[llength $macro_clocks]} {
   set candidates {}
   foreach net [tree_nets [$block findNet [lindex $pins 0 3]]] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [regexp {^(macro_clkbuf|delaybuf|clock_delay|reset_clkbuf)_} [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || [regexp {^(macro_clkbuf|delaybuf|clock_delay|reset_clkbuf|clkbuf_far)_} [[$driver getInst] getName]]} continue
     lassign [[$driver getInst] getLocation] dx dy
     set distance [expr {abs(double($dx) / $dbu - $x) + abs(double($dy) / $dbu - $y)}]
     if {$distance > $macro_clock_reach} continue
