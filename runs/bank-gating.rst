@@ -492,6 +492,71 @@ capacitances move), but the top was not rebuilt on them, so ``sau_top:levels`` s
 Every stage of this build from the pdn stage on ran at four threads from the scripts of
 ``6b9598e``, in a build folder that started as a copy of the main build's bank.
 
+Far sinks of a register leaf
+----------------------------
+
+The builder's clustering (20 sinks within 30 um) left leaf 13 of the free registers with 15
+flops of the FP32 adder's first stage within 10 um of its buffer and five sinks up to 60 um
+west. The tree stage upsized it to BUFx24, its largest size, and went on over its target::
+
+  leaf slew: clkbuf_leaf_13_clk_regs now BUFx24_ASAP7_75t_L, 67.6 ps to 52.2 ps at SS over 20 pins
+
+The tree stage now treats such a leaf at its cause (commit ``cf6c761``). A leaf that still misses
+``clock_leaf_slew`` at its largest size gives up its farthest sinks, one at a time, until it
+meets the target, and is sized again from the builder's size. The sinks it gave up join the
+nearest leaf of the same clock domain within 30 um that still meets the target with them, or
+else get a leaf of their own at their centre (``clkbuf_far_*``), fed from the old leaf's input
+net. After the port branches every leaf is checked again, and the stage stops with FLW-0033 if
+one misses at its largest size. The change is in the shared tree script, inside the step that
+only a level with ``clock_leaf_slew`` runs. On this bank it gives::
+
+  leaf slew: clkbuf_leaf_13_clk_regs drops 1 far sinks, now BUFx16f_ASAP7_75t_L, 35.6 ps at SS over 19 pins (s8_source\[1\]$_SDFF_PN0_)
+  leaf slew: 1 far sinks at 91.0 38.2 um now on clkbuf_far_0 (BUFx4_ASAP7_75t_L), 14.2 ps at SS
+  leaf slew: every leaf within 40 ps at SS
+
+No leaf of the free registers stands within 30 um of ``s8_source[1]``, so it has a BUFx4 of its
+own, fed from ``clknet_1_1_0_clk_regs`` (driver at 113.0, 36.7 um). Dropping that one sink was
+enough: the two stragglers at 114.8 um stay on leaf 13. Two trials on the way were not kept:
+
+- The first took the builder's delay buffer ``delaybuf_1_core_clk`` as the neighbour. The port
+  branch step removes those buffers and destroys their output net, so a neighbour must now drive
+  clock pins only, and a delay buffer never qualifies. We stopped that run at the tree.
+- The second gave ``s8_source[1]`` its own leaf, and the port branch step then hung the reset
+  flops' leaf ``reset_clkbuf_0`` on it, 56 um away. At global route that leaf's wire took
+  68.5 ps at SS, the BUFx4 leaf saw 52.6 ps at its flop at SS, and setup fell to +2.2 ps on
+  ``evt_hit``. A leaf of far sinks is now left out of the nets that the port branches, the
+  reset leaves and the macro trunk may hang on, and ``reset_clkbuf_0`` went back to the net it
+  had before (20.1 ps after the mean at SS, 20.0 before).
+
+We read the slews in a session per corner on the tree stage's database (placement parasitics)
+and on the global route stage's database with a global route of its own, over every clock pin
+of flops, latches, clock gates and macros (scripts in ``build/analysis/bankclock``). The
+register tree below leaves out the clock pins of the macro gates, which the channel buffers drive
+and which read at most 41.5 ps at TT on the tree's database in both runs (43.7 ps at global
+route).
+
+=========================================== ===================== =====================
+figure                                      before (``6b9598e``)  this run
+=========================================== ===================== =====================
+leaf 13                                     BUFx24, 20 pins       BUFx16f, 19 pins
+register tree clock pins, tree, SS / TT     52.2 / 47.9 ps        38.8 / 29.8 ps
+register tree clock pins, groute, SS / TT   72.2 / 68.0 ps        47.7 / 41.5 ps
+``s8_source[1]`` clock pin, groute, TT      68.0 ps               9.8 ps
+setup at SS, tree / groute                  +9.3 / +8.1 ps        +8.8 / +3.0 ps
+hold at SS, tree / groute                   +16.4 / +13.2 ps      +16.1 / +7.5 ps
+hold at FF, tree / groute                   +8.4 / +4.5 ps        +8.4 / +9.0 ps
+hold buffers at the tree                    274                   273
+global route overflow                       0                     0
+=========================================== ===================== =====================
+
+The setup path at global route is the same in both runs, ``evict_mask[2]`` to its output, with
+the same data arrival (428.5 ps). Its required time fell by 5.1 ps because the SDC's reference
+register, the one nearest the registers' mean arrival, changed from ``s9_addr[24]`` to
+``s9_addr[25]``, whose clock arrives earlier on the global route's estimate.
+``s8_source[1]`` now sees its clock 41 ps before the mean at SS (236.3 against 277.1 ps at the
+tree). Its paths at the tree keep +381.5 ps of setup in and +192.1 ps out, and +90.9 ps of hold
+in and +9.9 ps out at FF (into ``u_fp32_add.sum[2]``).
+
 Not done
 --------
 

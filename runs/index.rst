@@ -76,6 +76,8 @@ bank-gating (gates set back) 978549c   bank     groute     -4.3       -7.7   +7.
 bank-gating (gates set back) 18f0249   bank     final      +5.2 so    0      +4.4 FF so 0     2     1,672, 51.7%
 bank-gating (mouths)         caec15f   bank     groute     +8.1       0      +4.5 FF    0     n/a   n/a, 51.8%
 bank-gating (mouths)         6b9598e   bank     final      +6.8 so    0      +8.0 FF so 0     0     1,679, 51.8%
+bank-gating (far sinks)      cf6c761   bank     cts        +8.8       0      +8.4 FF    n/a   n/a   n/a
+bank-gating (far sinks)      cf6c761   bank     groute     +3.0       0      +7.5 SS    0     n/a   n/a, 52%
 top-gated                    ddbfd88   top      groute     +124.2     0      +10.0 FF   0     n/a   n/a
 top-gated                    ddbfd88   top      final      +75.6 so   0      +9.9 FF so 0     256   3,493, n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
@@ -103,7 +105,9 @@ seven router markers of its DRC column; its area is the sign-off's cell area wit
 built on a branch from the pdn stage. The ``mouths`` rows are that bank with the first rows over its data channels'
 mouths kept free of cells and a buffer of its own for each eight write mask pins, built on a
 branch from the pdn stage at four threads; its sign-off passes routing and lvs and fails only
-``clocks``, on three clock pins at 71.8 ps against 60 ps at TT.
+``clocks``, on three clock pins at 71.8 ps against 60 ps at TT. The ``far sinks`` rows are the
+same bank rebuilt from the tree stage, whose leaf of the free registers over its slew target at
+the largest size gave up one sink 60 um away to a leaf of its own.
 The ``ingress-hold`` trial ran a changed repair stage on
 the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
 sign-off's routing and DRC checks found (``ingress-eco.rst``). The ``eco-top`` rows' overflow
