@@ -557,10 +557,43 @@ register, the one nearest the registers' mean arrival, changed from ``s9_addr[24
 tree). Its paths at the tree keep +381.5 ps of setup in and +192.1 ps out, and +90.9 ps of hold
 in and +9.9 ps out at FF (into ``u_fp32_add.sum[2]``).
 
+The detailed route of the new tree ran at four threads in its three pieces (22, 3 and 3
+passes, 74 minutes). It followed the last run's route closely, then kept four markers from pass
+11 on, all on ``net2565``, a write data net from its BUFx16f at 83.3, 35.9 um to ``wdata_in[13]``
+and ``wdata_in[45]`` of data macros 0 and 1::
+
+  violation type: Short
+  	srcs: inst:g_data\[1\].u_data_ram.u_macro net:net2565
+  	bbox = (67.7080, 19.0560) - (67.8110, 19.0800) on Layer M4
+  violation type: Short
+  	srcs: net:VSS net:net2565
+  	bbox = (67.6560, 19.0560) - (67.8110, 19.0800) on Layer M4
+
+Both pairs sit in the M4 strip along macro 1's west pin edge, where its supply rails reach into
+the strip, at y = 13.7 and 19.1 um. Ripping the net between the pieces gave 8 and then the same
+4 in both later pieces.
+
+========================= =====================================================================
+route                     violations after each pass
+========================= =====================================================================
+last run (``6b9598e``)    7,083, 2,010, 1,478, 188, 95, 33, 13, 5, 5, 1, 1, 1, 1, 0
+this run, first piece     7,240, 1,931, 1,737, 187, 87, 18, 18, 6, 6, 5, 5, 4, then 4 to pass 22
+this run, two more pieces 8, 8, 4, then 8, 8, 4
+========================= =====================================================================
+
+The repair stage then put 52 blockages on M4 in the pin strips and routed 18 nets afresh, those
+at the markers and those that the blockages met. Its first piece stopped once on DRT-1231 at
+``u_input.g_entry[0].stored[31]``'s scan enable and ran again, and stood at 231 violations
+halfway through its first pass when we wrote this. The stage was still running
+(``build/flow/sau_bank/logs/14_eco.log``), so the bank has no final database, views or sign-off
+on the new tree, and the clock pin slew on the routed layout is not measured.
+
 Not done
 --------
 
 - The clock pin slew of the free registers' leaf 13 (row ``sau_bank:clocks``). The tree stage
-  should split or regroup a leaf whose largest size still misses its slew target, and the bank
-  then needs a new detailed route.
+  now splits such a leaf, but the bank on the new tree has no clean route, final database or
+  sign-off yet.
+- The four markers of ``net2565`` at data macro 1's west pin strip, which the last run's route
+  did not have. The repair stage's reroute of its 18 nets had not ended.
 - The top on the new bank views, and with it ``sau_top:levels``.

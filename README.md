@@ -34,7 +34,11 @@ Where the levels of the present RTL stand:
   `routing` and `lvs`, and **fails `clocks`** on three clock pins of one register leaf at 71.8 ps
   against 60 ps at TT (commit `6b9598e`, runs/bank-gating.rst, row `sau_bank:clocks`). Setup
   +6.8 ps at SS, hold +8.0 ps at FF, power 32.5 mW at TT (76.9 mW with free-running macro
-  clocks), IR drop 0.271%. The top has not been rebuilt on these views.
+  clocks), IR drop 0.271%. The top has not been rebuilt on these views. The tree stage now hands
+  the far sinks of a leaf that misses its slew target at its largest size to a leaf near them
+  (commit `cf6c761`): at global route the worst register clock pin reads 41.5 ps at TT (68.0 ps
+  before). That bank's detailed route ended with four markers on one write data net at a macro's
+  pin edge, and its repair stage, final stage and sign-off have not finished.
 - `sau_top`, rebuilt on the views of the bank of `18f0249` (outline 368.32 x 188.73 um), is **SIGNOFF OPEN**: 28 checks
   pass, IR among them at 1.56% VDD and 1.49% VSS against 2.4% (4.88% and 4.50% before the
   gated clocks), power 134.4 mW, setup +75.6 ps at SS, hold +9.9 ps at FF (runs/top-gated.rst). `levels` stays open
@@ -68,7 +72,8 @@ Work since the last signed-off build:
   run end to end.
 
 Open (signoff/pending has each row with its figure and cause):
-- The bank's clock pin slew on one leaf (row `sau_bank:clocks`), and with it the top's `levels`.
+- The bank's clock pin slew on one leaf (row `sau_bank:clocks`), fixed in the tree but not yet
+  routed clean and signed off, and with it the top's `levels`.
 - Flat hold and slew at two bank inputs and the flat skew at SS (rows `flat_timing`,
   `flat_skew`).
 - The top's repair stage stops twice on DRT-1231 before its route completes on the retry, and
