@@ -528,6 +528,12 @@ enough: the two stragglers at 114.8 um stay on leaf 13. Two trials on the way we
   reset leaves and the macro trunk may hang on, and ``reset_clkbuf_0`` went back to the net it
   had before (20.1 ps after the mean at SS, 20.0 before).
 
+With ``clock_leaf_slew`` set to 5 ps in a copy of the bank's settings outside the repository,
+the tree stage ran on the same placed database (98 minutes, nearly all of it in the far-sink
+step), took sinks off 161 leaves, gave 178 groups of them leaves of their own and stopped without writing a database::
+
+  [ERROR FLW-0033] 343 clock leaves miss the 5 ps slew target at SS at their largest size
+
 We read the slews in a session per corner on the tree stage's database (placement parasitics)
 and on the global route stage's database with a global route of its own, over every clock pin
 of flops, latches, clock gates and macros (scripts in ``build/analysis/bankclock``). The
