@@ -529,8 +529,9 @@ enough: the two stragglers at 114.8 um stay on leaf 13. Two trials on the way we
   had before (20.1 ps after the mean at SS, 20.0 before).
 
 With ``clock_leaf_slew`` set to 5 ps in a copy of the bank's settings outside the repository,
-the tree stage ran on the same placed database (98 minutes, nearly all of it in the far-sink
-step), took sinks off 161 leaves, gave 178 groups of them leaves of their own and stopped without writing a database::
+the tree stage ran on the same placed database for 98 minutes, nearly all of them in the
+far-sink step. It took sinks off 161 leaves, gave 178 groups of them leaves of their own, and
+then stopped without writing a database::
 
   [ERROR FLW-0033] 343 clock leaves miss the 5 ps slew target at SS at their largest size
 
