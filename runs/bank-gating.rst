@@ -588,12 +588,28 @@ this run, first piece     7,240, 1,931, 1,737, 187, 87, 18, 18, 6, 6, 5, 5, 4, t
 this run, two more pieces 8, 8, 4, then 8, 8, 4
 ========================= =====================================================================
 
+The repair stage extracted the detailed route first (``eco_before.spef``): setup +4.2 ps at SS,
+hold +10.2 ps at SS and +8.3 ps at FF. We timed that layout with that extraction in a session per
+corner, as above. The same reading on the last run's final layout and extraction gives the
+sign-off's figures exactly (71.8, 63.6 and 63.1 ps at TT), so we take it as a fair measure,
+though it is not the sign-off:
+
+=========================================== ===================== =====================
+clock pin slew, routed and extracted        last run, final       this run, droute
+=========================================== ===================== =====================
+worst at TT, every clock pin                71.8 ps               41.3 ps (a macro gate)
+worst at TT, register tree                  71.8 ps               38.0 ps
+leaf 13's pins at TT                        up to 71.8 ps         up to 38.0 ps
+``s8_source[1]`` at TT                      71.8 ps               10.1 ps
+worst at SS, register tree                  n/a                   44.1 ps
+=========================================== ===================== =====================
+
 The repair stage then put 52 blockages on M4 in the pin strips and routed 18 nets afresh, those
 at the markers and those that the blockages met. Its first piece stopped once on DRT-1231 at
 ``u_input.g_entry[0].stored[31]``'s scan enable and ran again, and stood at 231 violations
-halfway through its first pass when we wrote this. The stage was still running
-(``build/flow/sau_bank/logs/14_eco.log``), so the bank has no final database, views or sign-off
-on the new tree, and the clock pin slew on the routed layout is not measured.
+halfway through its first pass. Its passes gave 382, 292 and 272 violations, and the stage was
+still running when we wrote this (``build/flow/sau_bank/logs/14_eco.log``). The bank therefore
+has no final database, views or sign-off on the new tree, and ``make bank-abstract`` did not run.
 
 Not done
 --------
