@@ -606,9 +606,8 @@ worst at SS, register tree                  n/a                   44.1 ps
 
 The repair stage then put 52 blockages on M4 in the pin strips and routed 18 nets afresh, those
 at the markers and those that the blockages met. Its first piece stopped once on DRT-1231 at
-``u_input.g_entry[0].stored[31]``'s scan enable and ran again, and stood at 231 violations
-halfway through its first pass. Its passes gave 382, 292 and 272 violations, and the stage was
-still running when we wrote this (``build/flow/sau_bank/logs/14_eco.log``). The bank therefore
+``u_input.g_entry[0].stored[31]``'s scan enable and ran again. Its passes gave 382, 292 and
+272 violations, and the stage was still running when we wrote this (``build/flow/sau_bank/logs/14_eco.log``). The bank therefore
 has no final database, views or sign-off on the new tree, and ``make bank-abstract`` did not run.
 
 Not done
