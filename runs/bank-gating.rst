@@ -606,9 +606,12 @@ worst at SS, register tree                  n/a                   44.1 ps
 
 The repair stage then put 52 blockages on M4 in the pin strips and routed 18 nets afresh, those
 at the markers and those that the blockages met. Its first piece stopped once on DRT-1231 at
-``u_input.g_entry[0].stored[31]``'s scan enable and ran again. Its passes gave 382, 292 and
-272 violations, and the stage was still running when we wrote this (``build/flow/sau_bank/logs/14_eco.log``). The bank therefore
-has no final database, views or sign-off on the new tree, and ``make bank-abstract`` did not run.
+``u_input.g_entry[0].stored[31]``'s scan enable and ran again. Its ten passes gave 382, 292,
+272, 159, 152 and then 151 five times, and the stage wrote its database with 151 violations left
+(``build/flow/sau_bank/logs/14_eco.log``, 21 minutes). Like the two reroutes of the last run (890
+and 340 markers), this narrower one did not converge. The final stage, ``make bank-abstract``
+and the sign-off did not run, so the bank has no final database, views or sign-off on the new
+tree.
 
 Not done
 --------
@@ -617,5 +620,5 @@ Not done
   now splits such a leaf, but the bank on the new tree has no clean route, final database or
   sign-off yet.
 - The four markers of ``net2565`` at data macro 1's west pin strip, which the last run's route
-  did not have. The repair stage's reroute of its 18 nets had not ended.
+  did not have, and the 151 that the repair stage's reroute of 18 nets left.
 - The top on the new bank views, and with it ``sau_top:levels``.

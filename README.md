@@ -38,8 +38,8 @@ Where the levels of the present RTL stand:
   the far sinks of a leaf that misses its slew target at its largest size to a leaf near them
   (commit `cf6c761`). On that bank's detailed route, timed on its extraction outside the sign-off,
   every clock pin sees at most 41.3 ps at TT (71.8 ps before by the same reading). That route
-  ended with four markers on one write data net at a macro's pin edge, and its repair stage,
-  final stage and sign-off have not finished.
+  ended with four markers on one write data net at a macro's pin edge, its repair stage left 151,
+  and its final stage and sign-off have not run.
 - `sau_top`, rebuilt on the views of the bank of `18f0249` (outline 368.32 x 188.73 um), is **SIGNOFF OPEN**: 28 checks
   pass, IR among them at 1.56% VDD and 1.49% VSS against 2.4% (4.88% and 4.50% before the
   gated clocks), power 134.4 mW, setup +75.6 ps at SS, hold +9.9 ps at FF (runs/top-gated.rst). `levels` stays open
