@@ -31,12 +31,18 @@ foreach term [$block getBTerms] {
 }
 
 # CONGESTION MARKERS
-# With FLOW_MARKERS set, the global router's congestion markers follow, by direction.
+# With FLOW_MARKERS set, the global router's congestion markers follow, by direction. A database
+# that was routed before also carries the detailed router's markers (category DRC); those are no
+# congestion, so they are counted in the log and not drawn.
 if {[info exists ::env(FLOW_MARKERS)]} {
   set count 0
   foreach category [$block getMarkerCategories] {
     foreach kind [$category getMarkerCategories] {
       set direction [string tolower [lindex [$kind getName] 0]]
+      if {$direction ni {horizontal vertical}} {
+        puts "not drawn: [$category getName] / [$kind getName]: [$kind getMarkerCount] markers"
+        continue
+      }
       foreach marker [$kind getMarkers] {
         set box [$marker getBBox]
         puts $out "$direction [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
