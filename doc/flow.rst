@@ -543,7 +543,7 @@ of the period.
 target      script                         result
 =========== ============================== ===============================================
 eco-edit    ``eco/sau_top.tcl``            pins, port buffers, repairs, fill: ``1_eco.odb``
-eco-groute  ``eco/sau_top_groute.tcl``     global route of the changed nets: ``2_groute.odb``
+eco-groute  ``eco/sau_top_groute.tcl``     global route of every signal net: ``2_groute.odb``
 eco-access  ``eco/sau_top_access.tcl``     pin access check: ``access_pins.rpt``
 eco-route   ``eco/sau_top_route.tcl``      detailed route: ``3_route.odb``
 eco-final   ``flow/sau_top/final.tcl``     ``final.odb``, GDS and SPEF with the ECO's SDC
@@ -582,8 +582,11 @@ The edit stage:
   via from either. Those wires were routed without the cell's pins, and the router would have to
   take them up again (run record *Pin access before the detailed route*).
 
-The global route stage routes the nets without wires; every other net keeps its wires, which the
-router counts as blockages. The global router takes five of the nine tracks a routing cell of the
+The global route stage takes the wires off every signal net and routes them all; the clock nets
+keep their wires, which the router counts as blockages. With the base's wires kept and only the
+changed nets routed, the detailed route stalled near 1,400 violations in the logic band east of
+the ingress, where most of the ECO's cells stand (run record *ECO revision of the top*). The
+global router takes five of the nine tracks a routing cell of the
 layer just above a partition's highest obstruction, and all nine where that layer tops the
 routing range. So it saw no M7 over the ingress (obstructed to M6, with the top routing to M7)
 and four M6 tracks a cell over the banks (obstructed to M5), where the detailed router may use
@@ -601,11 +604,11 @@ The route stage first runs the router's pin access step alone (``eco/access.tcl`
 ``make eco-access``). It stops the stage when the router counts a cell or partition pin without
 an access point, when a connected cell pin has no preferred access point or a port none at all,
 when a kept wire crosses a cell marked ``eco_placed``, or when no cell is marked. The report is
-``route_pins.rpt``. The detailed router then runs in three calls of three, five and five passes.
-Each call ends with a saved database (``route_piece_1.odb`` and so on), and the next starts from
-its wires, so a stop with DRT-1231 costs one call. The pin's net then loses its wires and the call
-runs again, three times at most over the stage. The route ends early once a call leaves no
-violation. The final stage is the base flow's.
+``route_pins.rpt``. The detailed router then runs in two calls, six passes and, when at most 50
+violations are left, five more after the nets at the markers lose their wires. Each call ends
+with a saved database (``route_piece_1.odb`` and so on), and the next starts from its wires, so a
+stop with DRT-1231 costs one call. The pin's net then loses its wires and the call runs again,
+three times at most over the stage. The route ends early once a call leaves no violation. The final stage is the base flow's.
 
 ``make eco-budget`` writes the track budget of the north band for the ECO's pin order
 (``flow/sau_top/track_budget.py``) and the global router's capacity along the same cuts with the

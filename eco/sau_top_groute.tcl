@@ -11,6 +11,29 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# SIGNAL WIRES
+# Every signal net is routed afresh, globally here and then in detail. With the base's wires
+# kept and only the changed nets routed, the detailed route stalled near 1,400 violations in the
+# logic band east of the ingress (x 180 to 300 um, y 140 to 180 um), where most of the ECO's cells
+# went. The clock nets keep their wires, since the tree is unchanged.
+set fresh 0
+set clocks 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clocks
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr fresh
+  }
+}
+if {!$clocks} {
+  utl::error FLW 77 "no clock net in the database, so the tree's wires cannot be kept"
+}
+puts "global route: $fresh signal nets lose their wires, $clocks clock nets keep theirs"
+
 # GLOBAL ROUTE
 # Every net is routed globally with the partitions' route views in place, so that M7 over the
 # ingress counts its tracks. The router's congestion markers stay in the database and are counted

@@ -11,9 +11,9 @@ set_routing_layers -signal $min_routing_layer-$top_routing_layer -clock M4-$top_
 eco_check_access [flow_report pins]
 
 # DETAILED ROUTE
-# In pieces of 3, 5 and 5 passes (route.tcl), each saved as route_piece_N.odb, so that a stop
-# costs one piece and never the passes before it. No net is ripped between pieces.
-flow_detailed_route {2 4 4} 0 $::env(FLOW_DIR)/route_piece
+# Six passes, as many as the base's own route needed, saved as route_piece_1.odb. If at most 50
+# violations are left, the nets at the markers lose their wires and five more passes follow.
+flow_detailed_route {5 4} 50 $::env(FLOW_DIR)/route_piece
 check_antennas -report_file [flow_report antennas]
 if {![design_is_routed]} {
   utl::error FLW 73 "nets left unrouted"
