@@ -462,24 +462,129 @@ The global route routed 5,561 nets without overflow::
     Total          4809806        797016           16.57%             0 /  0 /  0
 
 The pin access check passed (``access_pins.rpt``): no pin without an access point, 2,410 placed
-cells, no kept wire over a placed cell. The congestion picture was not drawn: ``image.tcl`` read
-512 markers from the database and ``image.py`` stopped on a marker kind named ``metal``, which it
-does not know (it draws the horizontal and vertical congestion kinds only). What those markers
-are, with no overflow, was not looked at. The detailed route (about 22 GB, over an hour at eight
-threads) has not run on this base.
+cells, no kept wire over a placed cell. The congestion picture first stopped on a marker kind
+that ``image.py`` does not know: the 512 markers in the database were the detailed router's
+(categories ``DRC`` and ``DRC - iter 10``, 256 each) from the base's own repair route, not the
+global router's. ``image.tcl`` now draws only the horizontal and vertical congestion kinds and
+counts the rest in its log (commit ``534f645``); the picture of this global route has no marker
+(``img/sau_top_eco_congestion_gated.png``).
+
+Detailed route and final stage on the gated banks' base
+-------------------------------------------------------
+
+``make eco-route`` at commit ``534f645`` (main build, eight threads) ran the route stage in pieces
+on the global route above, with every untouched net keeping the base's wires. The first call
+stopped in its third pass on ``DRT-1231`` at ``u_egress.g_bank[2]...sector[423]/SE`` (the pin of the
+earlier branch trial) and ran again after ``net5366`` lost its wires. The calls went:
+
+=============================== ==========================================================
+call                            violations after each pass
+=============================== ==========================================================
+1 (3 passes)                    31,965, 1,385, stop on DRT-1231
+1 again                         32,848, 2,264, 1,396
+2 (5 passes)                    1,877, 1,877, 1,877, 1,407, 1,399
+=============================== ==========================================================
+
+It was stopped in the third call. Of the 1,399 markers (458 end-of-line keep-out, 293 cut
+spacing, 272 shorts, 243 metal spacing) 1,037 lie in the logic band east of the ingress
+(x 180 to 320 um, y 120 to 180 um), where most of the ECO's new and moved cells stand and where the
+base's own repair route had ended with 256. The kept wires there were routed around the base's
+cells, and the router repaired around them instead of taking them up.
+
+Since commit ``9ff5be1`` the global route stage takes the wires off every signal net (17,667)
+and routes all 23,228 globally; the 812 clock nets keep theirs. That global route ended with no
+overflow after 19 extra iterations, 1,042,740 um of wire, in 15 minutes. The route stage's pin
+access check passed, and its two calls went:
+
+=============================== ==========================================================
+call                            violations after each pass
+=============================== ==========================================================
+1 (6 passes, 42 minutes)        12,656, 1,159, 674, 37, 3, 3
+2 (5 passes, 22 minutes)        12, 5, 5, 3, 3 (the three marker nets ripped first)
+=============================== ==========================================================
+
+Three markers are left, each a metal spacing between a signal wire and a VDD strap on M3 or M4
+(281.88, 139.57 um; 303.41, 144.47 um; 303.38, 144.46 um). The final stage (``make eco-final``)
+then read setup -673.2 ps at SS (TNS -22.7 ns) and hold +6.6 ps at FF. The worst path is the
+writeback register ``u_egress.wb_data[187]``: its QN net, to the INVx4 behind it and the next
+register's scan input, carries 70.8 fF in the ECO's extraction against 15.1 fF in the base's
+(974 ps of slew), and the rest of the path follows. Over the nets that both layouts hold, the
+extracted capacitance grew from 127.7 to 153.4 pF, and 1,434 nets carry at least half as much
+again as in the base and 5 fF more. The global route made the detours: the guides of
+``evict_data[277]``, whose two pins stand 51 um apart, span x 41 to 106 um and y 71 to 182 um.
+The router's 19 extra iterations, which take overflow out by moving nets, are the likely cause;
+that was not confirmed.
+
+The sign-off (``signoff run signoff/sau_top_eco.toml -j 4``, without ``--record``, 53 minutes)
+on that layout::
+
+  PASS  frozen       4 of 4 items passed
+  FAIL  electrical   1 of 13 items passed
+          fail slew/func/SS: 283 pins over; worst _21005_/A 1.214 ns (at most 0.32) ...
+          fail capacitance/func/SS: 7 pins over; worst u_egress.wb_data[187]$_DFF_P_/QN 73.49 fF (at most 46.08) ...
+  FAIL  slack        35 of 39 items passed
+          fail setup/func/SS: -0.16684 ns ... 6 of 10748 endpoints miss
+          fail output_setup/func/SS: -0.68955 ns ... wb_data[187]; 346 of 624 endpoints miss
+  PASS  routing      6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  FAIL  levels       1 of 2 items passed
+  ERROR record       0 of 1 items passed
+  SIGNOFF FAIL sau_top_eco (not signed off): 27 passed; failed: slack, electrical, levels, record
+
+The router's three markers are not among the sign-off's (``router_violations`` 0), as on the
+base. Every miss of ``slack`` and ``electrical`` is on the detoured nets. ``levels`` fails on the
+bank, as for the base, and ``record`` since the revision has no recorded row yet. IR drop reads
+1.56% and power 135.2 mW at TT.
+
+Flat timing of the ECO revision (``make signoff-flat_timing_eco``) on the sign-off outputs of
+that run misses setup by 701.6 ps at SS and 181.0 ps at FF on the writeback outputs and slew on
+286 pins at SS, the same nets; hold passes in both modes (+1.9 ps at FF)::
+
+  FAIL setup func SS: WNS -701.6 ps, TNS -32274.2 ps, worst at wb_data[187]
+  PASS hold func FF: WNS 1.9 ps, TNS 0.0 ps, worst at u_egress.g_bank[2]...sector[266]$_DFF_P_/SI
+  FAIL slew func SS: 286 pins over the limit, worst _21005_/A with slack -893.7 ps
+
+
+Flat skew of the ECO revision reads 131.8 ps at SS and 107.3 ps at TT (91.5 ps at FF), from the
+ingress's ``scan_lockup_1_6`` at 426.2 ps to the egress's ``evict_credit[2]`` at 558.0 ps; the
+ingress alone spreads over about 109 ps at SS (run record *Flat timing and skew of the top on
+the gated banks*).
+
+.. image:: img/sau_top_eco_layout.png
+
+The ECO revision's layout (``make eco-image``, M2 to M7): the detoured nets show as the vertical
+M7 wires that run down over the northern banks into the channel between the bank rows.
+
+Disturbance
+-----------
+
+From the sign-off's ``frozen`` figures of that run, against the base top's 19,688 placed cells
+(its sign-off at ``1761afb``); the partitions' counts are their sign-offs' placed cells
+(bank at ``18f0249``, ingress at ``f608731``). The partitions are the base's own databases
+and views, so nothing of theirs changed.
+
+=========== ========= ===== ======= ===== ============= ===== =============
+level       instances added resized moved changed       limit nets rerouted
+=========== ========= ===== ======= ===== ============= ===== =============
+sau_top     19,688    1,289 560     618   2,467 (12.5%) 20%   21,649
+sau_bank    11,916    0     0       0     0             5%    0
+sau_ingress 21,508    0     0       0     0             5%    0
+=========== ========= ===== ======= ===== ============= ===== =============
+
+No cell was removed. ``frozen`` passes its ``clock_tree`` item, which compares every clock cell's
+master and place, and its sinks, with the base database. The nets rerouted are nearly all of the top's, since
+the global route stage now routes every signal net afresh.
 
 Open
 ----
 
-- A detailed route that ends clean, the final stage and the sign-off of the ECO revision, and
-  its flat timing and skew, which ``make signoff`` runs. The route stage in pieces has not run on
-  the top: its loop was run once with a stand-in for the router that stopped twice with
-  DRT-1231 and once with another error. A detailed route of the top needs about 22 GB. The route
-  stage follows the guides of this global route; the untouched nets keep the guides of the base's
-  own global route.
-- Whether the 1,739 nets routed again change the timing of the base's paths is judged on the
-  extraction of the final stage, which has not run.
+- The detours of the full global route: 1,434 nets at least half as long again as in the base,
+  the writeback outputs 689.6 ps late at SS and 283 pins over the slew limit. A global route of
+  every signal net with the partitions' own views and the timer loaded, in place of the route
+  views, was started as a diagnostic and had not ended when this was written. Not tried: routing
+  afresh only the nets of the logic band and the changed nets, or holding the untouched nets'
+  guides from the base's global route.
+- The three router markers against VDD straps that the sign-off does not count.
 - The global route stage loads no Liberty, so its router knows no clock nets. The clock nets
   keep their wires, and no clock net is among those routed.
-- The congestion picture of the global route on the gated banks' base, whose marker kinds the
-  drawing script does not all know.
