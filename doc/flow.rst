@@ -110,12 +110,20 @@ lost 1.9 um, and the incremental global route after repair did not converge
 
 Each macro clock pin has a clock gate of its own in the macro's wrapper (ICGx8DC), opened by that
 port's enable. Since the channels hold no rows, the pdn stage fixes each gate in the first rows
-above its macro's halo, at the free site nearest the pin: the read gate in the first row and the
-write gate in the second, centred on the pin. The gated nets are then 2.7 to 4.8 um long. The
-tag macros' constant inputs (the write mask high, the four unused data bits low) get a tie cell
-for each macro in the third row above its pin channel, in place of the one TIEHIx1 and one
-TIELOx1 that synthesis gives the bank. Gates and ties are fixed before global placement, so
-neither the placer nor the legalizer moves them.
+above its macro's halo: the read gate in the first row and the write gate in the second, set back
+4 um from the pin over the macro body, so that they stay off the channel's mouth. The gated nets
+are then about 7 um long. The tag macros' constant inputs (the write mask high, the four unused
+data bits low) get a tie cell for each macro in the third row above its pin channel, in place of
+the one TIEHIx1 and one TIELOx1 that synthesis gives the bank. Gates and ties are fixed before
+global placement, so neither the placer nor the legalizer moves them.
+
+Every wire of a data pin channel turns into the rows at the channel's north end. A placement
+blockage keeps the first four rows there free of cells, over the whole channel and 2 um over
+each macro's pin-side corner, so that these turns find free M2 and M3 tracks and not only the
+halo strip above the macros. The two write mask bits reach all 512 mask pins of the data macros.
+Each eight adjacent mask pins get a BUFx4 of their own, fixed over the channel 2 um from the pin
+edge in the fifth row, so that each mask net runs straight down the channel and no buffer stands
+over a pin edge.
 
 The bank's ports are on the north edge on M5. The update link takes the west end (x = 4 to
 40 um), below the ingress, then ``rst_n``, flush and events. The eviction bus takes x = 50 to
@@ -490,9 +498,18 @@ query:
 - A gate of one load that drives such a register over more than 10 um moves into the fill beside
   it, when its other inputs keep 50 ps of slack.
 
-The nets of moved cells are routed again as in the shared stage. When the router stops with
-DRT-1231 on a pin, the stage destroys that pin's net's wires and starts the router again, up to
-three times. It stops after ten passes. The bank's LEF view does not change, since its
+The port registers swap before the incremental global route opens, since its end takes the
+wires off every net of a swapped cell. The nets of moved cells are routed again as in the shared
+stage. When the router stops with DRT-1231 on a pin, the stage destroys that pin's net's wires
+and starts the router again, up to three times. It stops after ten passes. When no cell moved
+and the detailed route ended with no marker, the stage does not route at all and the wires stay
+as the router left them. A route read back from its database shows some 160 markers to a bare
+``check_drc`` that the sign-off's routing check does not count, and two repairs of those in ten
+passes took a clean route to 890 and 340 markers.
+
+The channel mouths' placement blockages are removed at the end of the stage, and plain filler
+fills their rows, so that the n-wells run through and reach their taps. The filler carries only
+the rails' M1, so it may go in after the route. The bank's LEF view does not change, since its
 obstructions cover each layer whole and the pins do not move. The record *Closing the routed
 bank by ECO* has the runs.
 
