@@ -245,7 +245,7 @@ The register files' pin edges hold no signal shape in the GDS (the kit's registe
 is empty), so the deck passes; the router's own check, which ``routing`` reads, does not.
 
 The top on the routed bank
--------------------------
+--------------------------
 
 The top was rebuilt from synthesis on the views of this bank and of the signed-off ingress (main
 build, eight threads). Its tree put the partitions' clock pins within -6.1 to +2.2 ps of the

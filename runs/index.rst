@@ -78,6 +78,11 @@ bank-gating (mouths)         caec15f   bank     groute     +8.1       0      +4.
 bank-gating (mouths)         6b9598e   bank     final      +6.8 so    0      +8.0 FF so 0     0     1,679, 51.8%
 top-gated                    ddbfd88   top      groute     +124.2     0      +10.0 FF   0     n/a   n/a
 top-gated                    ddbfd88   top      final      +75.6 so   0      +9.9 FF so 0     256   3,493, n/a
+eco-top (kept wires)         534f645   top      droute     n/a        n/a    n/a        n/a   1,399 n/a, stopped
+eco-top (routed afresh)      9ff5be1   top      groute     n/a        n/a    n/a        0     n/a   n/a
+eco-top (routed afresh)      9ff5be1   top      final      -689.6 so  -27330 +6.6 FF so 0     3     n/a
+flat-top (trial)             b81651b   top      groute     +130.4     0      +15.0 FF   0     n/a   n/a
+flat-top (trial)             b81651b   top      final      +96.8      0      +14.4 FF   0     0     n/a, not kept
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -90,7 +95,7 @@ Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-f
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
 ``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst``,
 ``bank-gating-bench.rst`` (bench cases for the gated register-file clocks, no layout run),
-``bank-gating.rst``, ``ci-time.rst`` (the build time of the top-level bench and of CI, no layout
+``bank-gating.rst``, ``top-gated.rst``, ``flat-top.rst``, ``ci-time.rst`` (the build time of the top-level bench and of CI, no layout
 run). The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
 placed database, whose incremental global route after repair was stopped unconverged. The
 ``ingress-hold (groute)`` and ``ingress-hold (reset budget)`` rows time hold at TT as well, and
@@ -199,6 +204,12 @@ The ingress in the top's GDS (``6ec9123``) and the top after its repair stage, r
 
 The ingress's record check failed only on its pending row, which nothing fell under once the
 figures were written, and which is removed.
+
+The ``eco-top`` rows are the ECO revision on the gated banks' base: its detailed route with the
+base's wires kept, stopped at 1,399 violations, and the route of every signal net afresh, whose
+final row gives the ECO sign-off's slack (``so``) and its output setup total at SS. The
+``flat-top (trial)`` rows are the flow's own reports of a top with a repeater at each tied
+partition output and a 15 ps hold margin, which was not kept (``flat-top.rst``).
 
 RTL freeze
 ----------

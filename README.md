@@ -40,9 +40,17 @@ Where the levels of the present RTL stand:
   gated clocks), power 134.4 mW, setup +75.6 ps at SS, hold +9.9 ps at FF (runs/top-gated.rst). `levels` stays open
   while the bank fails.
 - Own checks on that build: scan shift simulation and four-state reset pass; `check_targets`
-  passes every base target and fails only for want of an ECO sign-off; flat timing misses hold at
+  passes every target, the ECO's share of changed cells among them; flat timing misses hold at
   FF by 1.3 ps at one bank input register and slew at SS on one bank input buffer (423 ps against
-  320 ps); flat skew reads 127.0 ps at SS against 100 ps (rows `flat_timing`, `flat_skew`).
+  320 ps); flat skew reads 127.0 ps at SS against 100 ps (rows `flat_timing`, `flat_skew`). The
+  causes are read in runs/flat-top.rst: the slew is on an output that the ingress ties low and
+  whose wire no view times, the hold gap comes from the ingress view's clock-to-output and the
+  bank's clock pin, and the ingress alone spreads its flops over 109 ps at SS.
+- `sau_top_eco` (commit `9ff5be1`, on the same base) is **SIGNOFF FAIL**: 27 checks pass,
+  `frozen` among them (1,289 cells added, 560 resized, 618 moved, 12.5% of the top's cells
+  against 20%, the clock tree unchanged), routing, lvs and drc; setup misses by 689.6 ps at SS on
+  346 of the 624 writeback outputs, 283 pins are over the slew limit, `levels` fails on the bank
+  and `record` has no row yet (runs/eco-top.rst).
 
 Work since the last signed-off build:
 - The route runs in pieces from one procedure (flow/scripts/route.tcl), which the bank, the
@@ -57,8 +65,11 @@ Work since the last signed-off build:
   routes in pieces that save their wires. On the present base its edit stage and global route
   ran (commit `2aa2498`): 1,289 cells added, 560 resized, 618 moved (12.5% of the top's 19,688,
   limit 20%), the longest writeback path +33.0 ps against its 590 ps budget on estimates, no
-  overflow, and every pin with an access point (runs/eco-top.rst). The ECO has no routed
-  database and no sign-off.
+  overflow, and every pin with an access point (runs/eco-top.rst). With the base's wires kept
+  its detailed route stalled near 1,400 violations in the logic band east of the ingress; the
+  global route stage now routes every signal net afresh (clock wires kept), and the route then
+  ends with 3 router markers and none at sign-off. That global route detours 1,434 nets, which is
+  where the ECO's timing misses come from.
 - The top-level bench's tests are methods of one class, so the bench builds in about 15 s where
   it took 13 minutes (runs/ci-time.rst).
 - The bank and the ingress are judged on their own unit benches. Every drawn mutant of the
@@ -74,13 +85,13 @@ Open (signoff/pending has each row with its figure and cause):
 - The top's repair stage stops twice on DRT-1231 before its route completes on the retry, and
   its router ends with 256 markers that the sign-off's routing check does not count
   (runs/top-gated.rst); the cause is not found.
-- The ECO revision on this base: its edits, route, sign-off, flat timing and skew, and the
-  disturbance table, which will take its counts from the sign-off's `frozen` figures.
+- The ECO revision's detours (rows `sau_top_eco:slack`, `sau_top_eco:electrical`,
+  `flat_timing_eco`, `flat_skew_eco`), and its `levels` and `record` rows.
 - One `make signoff` from an empty build folder, `make handoff`, and release 1.0.
 
 The figures below are from the sign-off runs of the ingress at `f608731` (runs/ingress-hold.rst),
-the bank at `18f0249` (runs/bank-gating.rst) and the top at `ddbfd88` (runs/top-gated.rst),
-unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed at commit
+the bank at `18f0249` (runs/bank-gating.rst), the top at `ddbfd88` (runs/top-gated.rst) and the
+ECO revision at `9ff5be1` (runs/eco-top.rst), unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed at commit
 `ddbfd88` ("10 passed, 0 failed", 4.7 minutes). Later commits change only documentation, the run
 records and the pending rows.
 
@@ -88,20 +99,20 @@ records and the pending rows.
 |---|---|---|---|---|
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | same RTL | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 | same RTL | bench `test=skewed` (runs/function.rst) |
-| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.2 ps; ingress +0.8 ps; top +75.6 ps; flat +21.9 ps | +33.0 ps on the writeback paths, estimates before the route | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst, runs/eco-top.rst |
-| hold at SS and FF (and TT) | met | bank +4.4 ps FF; ingress +5.3 ps SS, +6.1 ps TT, +0.5 ps FF; top +29.2 ps SS, +16.7 ps TT, +9.9 ps FF; flat -1.3 ps FF at one bank input register (open) | not run | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst |
+| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.2 ps; ingress +0.8 ps; top +75.6 ps; flat +21.9 ps | -689.6 ps at SS on 346 of the 624 writeback outputs and -166.8 ps at 6 inner endpoints (open, detoured nets); flat -701.6 ps (`9ff5be1`) | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst, runs/eco-top.rst |
+| hold at SS and FF (and TT) | met | bank +4.4 ps FF; ingress +5.3 ps SS, +6.1 ps TT, +0.5 ps FF; top +29.2 ps SS, +16.7 ps TT, +9.9 ps FF; flat -1.3 ps FF at one bank input register (open) | +29.4 ps SS, +16.3 ps TT, +6.6 ps FF; flat +1.9 ps FF | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst |
 | port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/top-gated.rst, runs/eco-top.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | the same | constraints/ |
 | utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: bank 50.4% (routed 51.7%), ingress 52.3% (routed 55.2%) | the same partitions | runs/top-gated.rst (`check_targets`) |
 | top channels | at most 12 um | at most 11.97 um | the same | runs/place-depth12.rst |
 | outline | about 2:1, at most 70,900 um2, aspect 1.8 to 2.2 | 368.32 x 188.73 um, 69,513 um2, 1.95:1 (goals pass) | the same | runs/top-gated.rst |
-| cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | 1,289 added, 560 resized, 618 moved at the top (12.5% of 19,688, limit 20%), by the edit stage before the route | runs/place-depth12.rst, runs/eco-top.rst |
+| cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | 1,289 added, 560 resized, 618 moved at the top (12.5% of 19,688, limit 20%), none in the partitions, clock tree unchanged (`frozen`); 21,649 nets rerouted | runs/place-depth12.rst, runs/eco-top.rst |
 | SLVT share | at most 32% | 14.1% of 88,860 logic cells | not run | runs/top-gated.rst |
-| core skew across the hierarchy | at most 100 ps | 127.0 ps SS (open), 99.2 ps TT, 84.3 ps FF | not run | runs/top-gated.rst |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.56% VDD, 1.49% VSS; bank 0.338%; ingress 0.20%; sum 1.78% / 1.82% | not run | runs/top-gated.rst, runs/bank-gating.rst |
-| global route overflow | none | none at every level | none (was 4,476 markers) | runs/top-gated.rst, runs/eco-top.rst |
+| core skew across the hierarchy | at most 100 ps | 127.0 ps SS (open), 99.2 ps TT, 84.3 ps FF | 131.8 ps SS (open), 107.3 ps TT (open), 91.5 ps FF | runs/top-gated.rst, runs/flat-top.rst, runs/eco-top.rst |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.56% VDD, 1.49% VSS; bank 0.338%; ingress 0.20%; sum 1.78% / 1.82% | top 1.56% | runs/top-gated.rst, runs/bank-gating.rst, runs/eco-top.rst |
+| global route overflow | none | none at every level | none, with every signal net routed afresh (was 4,476 markers) | runs/top-gated.rst, runs/eco-top.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.3% branches; mutants pass at every level | same RTL | runs/function.rst, runs/ci-time.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); bank FAIL on two shorts (`18f0249`); top SIGNOFF OPEN, 28 checks pass and `levels` is open on the bank (layout of `ddbfd88`, run at `1761afb`) | not run | runs/ingress-hold.rst, runs/bank-gating.rst, runs/top-gated.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); bank FAIL on two shorts (`18f0249`), and at `6b9598e` FAIL on `clocks` alone after both shorts are fixed; top SIGNOFF OPEN, 28 checks pass and `levels` is open on the bank (layout of `ddbfd88`, run at `1761afb`) | SIGNOFF FAIL, 27 checks pass; slack, electrical, levels and record fail (`9ff5be1`) | runs/ingress-hold.rst, runs/bank-gating.rst, runs/top-gated.rst, signoff/pending |
 
 ## Layout of the repository
 
