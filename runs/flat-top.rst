@@ -109,9 +109,13 @@ since the sign-off wrote no SPEF. The trial is not kept; the three misses stay o
 Open
 ----
 
-- The ingress's spread of 109 ps, which only a change of its tree can narrow. A branch brought
-  it to 65.0 ps at the tree stage and 67.7 ps at the global route, where its skid inputs then
-  missed hold by 5.5 ps at SS and 3.2 ps at FF; it was not routed.
+- The ingress's spread of 109 ps, which only a change of its tree can narrow. The builder pads
+  the 65 clock gates with delay buffers sized on a rough estimate, so the gates' registers range
+  from the skid's, 36 ps before the mean, to three of bank 2's queue slots, 59 ps after it. On a
+  branch (commit ``9048790``, not merged), each gate instead gets delay cells of its own until
+  its registers line up: 53.2 ps at the tree stage and 56.8 ps at the global route, where the
+  skid inputs and ``rsp_valid`` then missed hold by 5.2 ps at SS, 5.6 ps at TT and 4.8 ps at FF.
+  It was not routed.
 - A repeater for each constant partition output, placed clear of the partition's edge.
 - A hold margin that covers the flat gap at the partitions' pins without padding the top's own
   paths, which sit at the margin by the hundred (the egress's scan inputs).

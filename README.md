@@ -92,8 +92,8 @@ Open (signoff/pending has each row with its figure and cause):
 The figures below are from the sign-off runs of the ingress at `f608731` (runs/ingress-hold.rst),
 the bank at `18f0249` (runs/bank-gating.rst), the top at `ddbfd88` (runs/top-gated.rst) and the
 ECO revision at `9ff5be1` (runs/eco-top.rst), unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed at commit
-`ddbfd88` ("10 passed, 0 failed", 4.7 minutes). Later commits change only documentation, the run
-records and the pending rows.
+`2f03131` ("10 passed, 0 failed", 5 minutes beside layout runs). Later commits change only
+documentation, the run records and the pending rows.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
@@ -113,6 +113,16 @@ records and the pending rows.
 | global route overflow | none | none at every level | none, with every signal net routed afresh (was 4,476 markers) | runs/top-gated.rst, runs/eco-top.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.3% branches; mutants pass at every level | same RTL | runs/function.rst, runs/ci-time.rst |
 | sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); bank FAIL on two shorts (`18f0249`), and at `6b9598e` FAIL on `clocks` alone after both shorts are fixed; top SIGNOFF OPEN, 28 checks pass and `levels` is open on the bank (layout of `ddbfd88`, run at `1761afb`) | SIGNOFF FAIL, 27 checks pass; slack, electrical, levels and record fail (`9ff5be1`) | runs/ingress-hold.rst, runs/bank-gating.rst, runs/top-gated.rst, signoff/pending |
+
+The ECO revision's disturbance, from the `frozen` figures of its sign-off at `9ff5be1` against the
+base's databases (runs/eco-top.rst). The partitions serve unchanged in both revisions, and
+`frozen` compares every clock cell's master and place with the base and passes.
+
+| level | instances | added | resized | moved | changed | limit | nets rerouted |
+|---|---|---|---|---|---|---|---|
+| `sau_top` | 19,688 | 1,289 | 560 | 618 | 2,467 (12.5%) | 20% | 21,649 |
+| `sau_bank` | 11,916 | 0 | 0 | 0 | 0 | 5% | 0 |
+| `sau_ingress` | 21,508 | 0 | 0 | 0 | 0 | 5% | 0 |
 
 ## Layout of the repository
 
