@@ -492,10 +492,30 @@ capacitances move), but the top was not rebuilt on them, so ``sau_top:levels`` s
 Every stage of this build from the pdn stage on ran at four threads from the scripts of
 ``6b9598e``, in a build folder that started as a copy of the main build's bank.
 
+A leaf split at the tree stage
+------------------------------
+
+On a branch (commit ``cf6c761``, not merged), a leaf that still misses its slew target at its
+largest size gives up its farthest sinks one at a time until it meets the target; each group of
+dropped sinks joins a near leaf of its own domain that drives only clock pins and still meets
+the target with them, or gets a leaf of its own, and the stage stops with FLW-0033 if any leaf
+still misses. The new code runs only where a level sets ``clock_leaf_slew``, which the ingress
+does not. With the target set to 5 ps in a settings copy outside the repository, the stage
+stopped on 343 leaves and wrote no database.
+
+On the bank, leaf 13 gave up ``s8_source[1]`` to a BUFx4 of its own and went from a BUFx24 at
+52.2 ps to a BUFx16f at 35.6 ps at SS. At the global route setup read +3.0 ps at SS and hold
++9.0 ps at FF, with no overflow. On the detailed route's extraction, read corner by corner, the
+worst clock pin sees 41.3 ps at TT (38.0 ps on the register tree), where the same reading on the
+layout above gives the sign-off's 71.8 ps. The detailed route (74 minutes at four threads) ended
+with 4 markers, all on ``net2565``, M4 shorts against data macro 1's obstruction and VSS in its
+west pin strip, and the repair stage's reroute of 18 nets ended at 151 markers after ten passes
+(382, 292, 272, 159, 152, then 151). The final stage and the sign-off did not run.
+
 Not done
 --------
 
-- The clock pin slew of the free registers' leaf 13 (row ``sau_bank:clocks``). The tree stage
-  should split or regroup a leaf whose largest size still misses its slew target, and the bank
-  then needs a new detailed route.
+- The clock pin slew of the free registers' leaf 13 (row ``sau_bank:clocks``). The split leaf
+  above cures it on the extraction; its route must end clean, with ``net2565`` kept out of data
+  macro 1's pin strip.
 - The top on the new bank views, and with it ``sau_top:levels``.
