@@ -9,10 +9,11 @@ FLOW_THREADS ?= 4
 FLOW_THREADS_sau_bank ?= $(FLOW_THREADS)
 FLOW_THREADS_sau_ingress ?= $(FLOW_THREADS)
 FLOW_THREADS_sau_top ?= 8
-# A stage may have its own count. The bank's detailed route took 2.75 hours at four, the ingress's
-# 1.7 hours.
+# A stage may have its own count. The ingress's detailed route took 1.7 hours at four. The bank's
+# took 74 minutes at four with its channel mouths kept free, and its signed-off route was made at
+# that count.
 FLOW_THREADS_sau_ingress_eco ?= 8
-FLOW_THREADS_sau_bank_droute ?= 8
+FLOW_THREADS_sau_bank_droute ?= 4
 FLOW_THREADS_sau_ingress_droute ?= 8
 FLOW_BUILD ?= build/flow
 FLOW_OPENROAD ?= openroad

@@ -376,9 +376,25 @@ set route_markers $::env(FLOW_DIR)/reports/droute_drc.rpt
 if {![file exists $route_markers]} {
   utl::error FLW 79 "no marker report of the detailed route at $route_markers"
 }
-set route_again [expr {[dict size $changed] > 0 || [llength [flow_marker_nets $route_markers]] > 0}]
+
+# The router's count can hold markers that its wires in the database do not. On the split leaf's
+# route it ended with four shorts on net2565 at data macro 1's pin edge, where the database holds
+# no wire of that net, and a check of the database flags nothing on it. Only a marker net that the
+# database check flags too makes the stage route again.
+set database_markers [flow_report markers_database]
+drt::check_drc -output_file $database_markers
+set flagged [lmap net [flow_marker_nets $database_markers] {$net getName}]
+set held {}
+foreach net [flow_marker_nets $route_markers] {
+  if {[$net getName] in $flagged} {
+    lappend held [$net getName]
+  } else {
+    puts "route: [$net getName] has router markers that the database check does not show"
+  }
+}
+set route_again [expr {[dict size $changed] > 0 || [llength $held] > 0}]
 if {!$route_again} {
-  puts "route: no cell moved and the detailed route left no marker, so its wires stay"
+  puts "route: no cell moved and no marker of the detailed route is in the database, so its wires stay"
 }
 
 # REGISTER FILE PIN EDGES
