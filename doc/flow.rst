@@ -516,10 +516,14 @@ The port registers swap before the incremental global route opens, since its end
 wires off every net of a swapped cell. The nets of moved cells are routed again as in the shared
 stage. When the router stops with DRT-1231 on a pin, the stage destroys that pin's net's wires
 and starts the router again, up to three times. It stops after ten passes. When no cell moved
-and the detailed route ended with no marker, the stage does not route at all and the wires stay
-as the router left them. A route read back from its database shows some 160 markers to a bare
-``check_drc`` that the sign-off's routing check does not count, and two repairs of those in ten
-passes took a clean route to 890 and 340 markers.
+and no net at the detailed route's last markers is also flagged by ``check_drc`` on the route as
+read back from its database, the stage does not route at all and the wires stay as the router
+left them. A route read back from its database shows some 160 markers to a bare ``check_drc``
+that the sign-off's routing check does not count, and two repairs of those in ten passes took a
+clean route to 890 and 340 markers. The router can also end with markers that its database does
+not hold: the split leaf's route ended with four shorts on ``net2565``, whose wires in the
+database touch neither the macro nor its rails, and the sign-off's routing check passed on it.
+The 18f0249 route's short on ``net2023`` is in its database, and ``check_drc`` flags it.
 
 The channel mouths' placement blockages are removed at the end of the stage, and plain filler
 fills their rows, so that the n-wells run through and reach their taps. The filler carries only

@@ -542,13 +542,119 @@ register tree below leaves out the clock pins of the macro gates, which the chan
 and which read at most 41.5 ps at TT on the tree's database in both runs (43.7 ps at global
 route).
 
-=========================================== ===================== ==============
+=========================================== ===================== =====================
+figure                                      before (``6b9598e``)  this run
+=========================================== ===================== =====================
+leaf 13                                     BUFx24, 20 pins       BUFx16f, 19 pins
+register tree clock pins, tree, SS / TT     52.2 / 47.9 ps        38.8 / 29.8 ps
+register tree clock pins, groute, SS / TT   72.2 / 68.0 ps        47.7 / 41.5 ps
+``s8_source[1]`` clock pin, groute, TT      68.0 ps               9.8 ps
+setup at SS, tree / groute                  +9.3 / +8.1 ps        +8.8 / +3.0 ps
+hold at SS, tree / groute                   +16.4 / +13.2 ps      +16.1 / +7.5 ps
+hold at FF, tree / groute                   +8.4 / +4.5 ps        +8.4 / +9.0 ps
+hold buffers at the tree                    274                   273
+global route overflow                       0                     0
+=========================================== ===================== =====================
+
+The setup path at global route is the same in both runs, ``evict_mask[2]`` to its output, with
+the same data arrival (428.5 ps). Its required time fell by 5.1 ps because the SDC's reference
+register, the one nearest the registers' mean arrival, changed from ``s9_addr[24]`` to
+``s9_addr[25]``, whose clock arrives earlier on the global route's estimate.
+``s8_source[1]`` now sees its clock 41 ps before the mean at SS (236.3 against 277.1 ps at the
+tree). Its paths at the tree keep +381.5 ps of setup in and +192.1 ps out, and +90.9 ps of hold
+in and +9.9 ps out at FF (into ``u_fp32_add.sum[2]``).
+
+The detailed route of the new tree ran at four threads in its three pieces (22, 3 and 3
+passes, 74 minutes). It followed the last run's route closely, then kept four markers from pass
+11 on, all on ``net2565``, a write data net from its BUFx16f at 83.3, 35.9 um to ``wdata_in[13]``
+and ``wdata_in[45]`` of data macros 0 and 1::
+
+  violation type: Short
+  	srcs: inst:g_data\[1\].u_data_ram.u_macro net:net2565
+  	bbox = (67.7080, 19.0560) - (67.8110, 19.0800) on Layer M4
+  violation type: Short
+  	srcs: net:VSS net:net2565
+  	bbox = (67.6560, 19.0560) - (67.8110, 19.0800) on Layer M4
+
+Both pairs sit in the M4 strip along macro 1's west pin edge, where its supply rails reach into
+the strip, at y = 13.7 and 19.1 um. Ripping the net between the pieces gave 8 and then the same
+4 in both later pieces.
+
+========================= =====================================================================
+route                     violations after each pass
+========================= =====================================================================
+last run (``6b9598e``)    7,083, 2,010, 1,478, 188, 95, 33, 13, 5, 5, 1, 1, 1, 1, 0
+this run, first piece     7,240, 1,931, 1,737, 187, 87, 18, 18, 6, 6, 5, 5, 4, then 4 to pass 22
+this run, two more pieces 8, 8, 4, then 8, 8, 4
+========================= =====================================================================
+
+The repair stage extracted the detailed route first (``eco_before.spef``): setup +4.2 ps at SS,
+hold +10.2 ps at SS and +8.3 ps at FF. We timed that layout with that extraction in a session per
+corner, as above. The same reading on the last run's final layout and extraction gives the
+sign-off's figures exactly (71.8, 63.6 and 63.1 ps at TT), so we take it as a fair measure,
+though it is not the sign-off:
+
+=========================================== ===================== =====================
+clock pin slew, routed and extracted        last run, final       this run, droute
+=========================================== ===================== =====================
+worst at TT, every clock pin                71.8 ps               41.3 ps (a macro gate)
+worst at TT, register tree                  71.8 ps               38.0 ps
+leaf 13's pins at TT                        up to 71.8 ps         up to 38.0 ps
+``s8_source[1]`` at TT                      71.8 ps               10.1 ps
+worst at SS, register tree                  n/a                   44.1 ps
+=========================================== ===================== =====================
+
+The repair stage then put 52 blockages on M4 in the pin strips and routed 18 nets afresh, those
+at the markers and those that the blockages met. Its first piece stopped once on DRT-1231 at
+``u_input.g_entry[0].stored[31]``'s scan enable and ran again. Its ten passes gave 382, 292,
+272, 159, 152 and then 151 five times, and the stage wrote its database with 151 violations left
+(``build/flow/sau_bank/logs/14_eco.log``, 21 minutes). Like the two reroutes of the last run (890
+and 340 markers), this narrower one did not converge. The final stage, ``make bank-abstract``
+and the sign-off did not run, so the bank has no final database, views or sign-off on the new
+tree.
+
+Router markers that the database does not hold
+----------------------------------------------
+
+The four markers of the split leaf's route are not in its database. The database holds
+``net2565`` as an M5 wire at x = 67.5 um with two VIA45s and short M4 pieces to the pins at
+67.62 um, and nothing of it east of the pin edge, where the markers lie (67.656 to 67.811 um,
+on rail tracks that moved from piece to piece: 19.06, 13.68, 14.40 and 18.62 um). A bare
+``check_drc`` on ``13_droute.odb`` (52 s at four threads) gave 156 markers, the read-back kind
+of the section above, none of them on ``net2565``. On the 18f0249 route the same check flags
+``net2023``, the real short into data macro 4's obstruction that failed that bank's sign-off.
+
+So the repair stage now routes again only when a cell moved or a net at the router's last
+markers is also flagged by that check (commit ``ca02a0e``). On the split leaf's route it logged::
+
+  route: net2565 has router markers that the database check does not show
+  route: no cell moved and no marker of the detailed route is in the database, so its wires stay
+
+It swapped one port register to SLVT, and then the final stage and ``make bank-abstract`` ran.
+The stage took five minutes. The bank's detailed route is now pinned at four threads in
+``flow/flow.mk``, the count at which this route was made. The sign-off (``signoff run
+signoff/sau_bank.toml -j 4``, 6 minutes, commit ``ca02a0e`` with the row ``sau_bank:clocks``
+still listed) passed every check but ``clocks``, which failed only because nothing failed under
+that row any more. With the row removed, ``--only clocks`` passes:
+
+======================================= ========================= =========================
+figure (sign-off)                       ``6b9598e``               split leaf, ``ca02a0e``
+======================================= ========================= =========================
+worst clock pin slew at TT              71.8 ps                   38.0 ps (``u_fp32_add.sum[2]``)
+clock skew                              not read                  73.5 ps
+setup at SS                             +6.8 ps                   +7.2 ps (output), +8.6 ps
+hold at FF                              +8.0 ps                   +8.5 ps
+router markers, routing check           0, pass                   4 (not in the database), pass
+IR drop, worse rail                     0.271%                    0.257% (VSS)
+power at TT                             32.5 mW                   32.5 mW
+======================================= ========================= =========================
+
+The sign-off's mutation check passes but names two survivors of its draw: number 14,
+``!s10_valid`` stuck at 1 in ``u_walker.bank_empty``, and number 93, a victim tree update stuck
+at 1.
+
 Not done
 --------
 
-- The clock pin slew of the free registers' leaf 13 (row ``sau_bank:clocks``). The tree stage
-  now splits such a leaf, but the bank on the new tree has no clean route, final database or
-  sign-off yet.
-- The four markers of ``net2565`` at data macro 1's west pin strip, which the last run's route
-  did not have, and the 151 that the repair stage's reroute of 18 nets left.
 - The top on the new bank views, and with it ``sau_top:levels``.
+- Better tests for the two surviving mutants above.

@@ -80,6 +80,7 @@ bank-gating (far sinks)      cf6c761   bank     cts        +8.8       0      +8.
 bank-gating (far sinks)      cf6c761   bank     groute     +3.0       0      +7.5 SS    0     n/a   n/a, 52%
 bank-gating (far sinks)      cf6c761   bank     droute     n/a        n/a    n/a        n/a   4     n/a
 bank-gating (far sinks)      cf6c761   bank     eco        +7.7       n/a    n/a        n/a   151   4,357, 52%
+bank-gating (far sinks)      ca02a0e   bank     final      +7.2 so    0      +8.5 FF so 0     4     1,681, 52%
 top-gated                    ddbfd88   top      groute     +124.2     0      +10.0 FF   0     n/a   n/a
 top-gated                    ddbfd88   top      final      +75.6 so   0      +9.9 FF so 0     256   3,493, n/a
 eco-top (kept wires)         534f645   top      droute     n/a        n/a    n/a        n/a   1,399 n/a, stopped
