@@ -649,12 +649,12 @@ IR drop, worse rail                     0.271%                    0.257% (VSS)
 power at TT                             32.5 mW                   32.5 mW
 ======================================= ========================= =========================
 
-The sign-off's mutation check passes but names two survivors of its draw: number 14,
-``!s10_valid`` stuck at 1 in ``u_walker.bank_empty``, and number 93, a victim tree update stuck
-at 1.
+The sign-off's mutation check passes and names two survivors of its draw: number 14,
+``!s10_valid`` stuck at 1 in ``u_walker.bank_empty``, and number 93, the victim tree's reset
+value stuck at 1. Both are the walk start and pseudo-LRU reset mutants that the verification
+plan lists as having no effect at the ports (section *Mutants without an effect at the ports*).
 
 Not done
 --------
 
 - The top on the new bank views, and with it ``sau_top:levels``.
-- Better tests for the two surviving mutants above.
