@@ -8,6 +8,9 @@ ECO_DIR := $(ECO_BUILD)/sau_top
 ECO_SDC := constraints/sau_top.eco.func.sdc
 ECO_START := $(FLOW_BUILD)/sau_top/final.odb
 ECO_THREADS ?= $(FLOW_THREADS_sau_top)
+# The global route may run at a count of its own, since its edit stage is reused from a run at
+# another count.
+ECO_THREADS_groute ?= $(ECO_THREADS)
 # The base top's final database and the partitions' views, which make builds first. A trial on a
 # top built elsewhere links that top's final.odb and views into build/flow and sets this empty.
 ECO_BASE ?= $(FLOW_FINAL_sau_top) $(FLOW_ABSTRACTS)
@@ -26,13 +29,20 @@ $(ECO_DIR)/1_eco.odb: $(ECO_DIR)/stamps/eco
 	  > $(ECO_DIR)/logs/1_eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/1_eco.log; exit 1; }
 
 $(ECO_DIR)/stamps/groute: $(ECO_DIR)/1_eco.odb FORCE_FLOW
-	$(call flow_stamp,$@,eco/sau_top_groute.tcl eco/route_views.tcl $(FLOW_COMMON) flow/sau_top/settings.tcl \
-	  flow/sau_top/backend.tcl $(ECO_DIR)/1_eco.odb,$(ECO_THREADS))
+	$(call flow_stamp,$@,eco/sau_top_groute.tcl eco/route_views.tcl eco/groute_timing.tcl $(FLOW_COMMON) \
+	  $(FLOW_SCRIPTS)/corners.tcl flow/sau_top/settings.tcl flow/sau_top/backend.tcl $(ECO_SDC) $(FLOW_SDC_sau_top) \
+	  $(ECO_DIR)/1_eco.odb $(FLOW_ABSTRACTS),$(ECO_THREADS_groute))
 
 $(ECO_DIR)/2_groute.odb: $(ECO_DIR)/stamps/groute
-	$(ECO_RUN) FLOW_STAGE=groute FLOW_IN=$(ECO_DIR)/1_eco.odb FLOW_OUT=$@ \
+	$(ECO_RUN) FLOW_THREADS=$(ECO_THREADS_groute) FLOW_STAGE=groute FLOW_IN=$(ECO_DIR)/1_eco.odb FLOW_OUT=$@ \
 	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/sau_top_groute.tcl \
 	  > $(ECO_DIR)/logs/2_groute.log 2>&1 || { tail -20 $(ECO_DIR)/logs/2_groute.log; exit 1; }
+
+# Every net's global route length against its wire in the base top, and the nets that run over
+# half as long again.
+$(ECO_DIR)/reports/detours.rpt: $(ECO_DIR)/2_groute.odb eco/detours.py
+	$(FLOW_OPENROAD) -python -no_splash -exit eco/detours.py --odb $< --base $(ECO_START) > $@ 2> $(ECO_DIR)/logs/detours.log \
+	  || { tail -20 $(ECO_DIR)/logs/detours.log; exit 1; }
 
 # The router's pin access step alone on the global route, which the route stage repeats before it
 # routes: every pin has an access point and no kept wire crosses a placed cell.
@@ -80,9 +90,10 @@ $(ECO_DIR)/reports/route_capacity.rpt: $(ECO_BASE) eco/route_capacity.tcl eco/ro
 	$(ECO_RUN) FLOW_STAGE=capacity FLOW_IN=$(ECO_START) FLOW_OUT=$@ \
 	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/route_capacity.tcl > $(ECO_DIR)/logs/route_capacity.log 2>&1
 
-.PHONY: eco-edit eco-groute eco-access eco-route eco-final eco-image eco-congestion eco-budget
+.PHONY: eco-edit eco-groute eco-detours eco-access eco-route eco-final eco-image eco-congestion eco-budget
 eco-edit: $(ECO_DIR)/1_eco.odb
 eco-groute: $(ECO_DIR)/2_groute.odb
+eco-detours: $(ECO_DIR)/reports/detours.rpt
 eco-access: $(ECO_DIR)/reports/access_pins.rpt
 eco-route: $(ECO_DIR)/3_route.odb
 eco-final: $(ECO_DIR)/4_final.odb
