@@ -578,7 +578,7 @@ of the period.
 target      script                         result
 =========== ============================== ===============================================
 eco-edit    ``eco/sau_top.tcl``            pins, port buffers, repairs, fill: ``1_eco.odb``
-eco-groute  ``eco/sau_top_groute.tcl``     global route of every signal net: ``2_groute.odb``
+eco-groute  ``eco/sau_top_groute.tcl``     global route of the changed nets: ``2_groute.odb``
 eco-access  ``eco/sau_top_access.tcl``     pin access check: ``access_pins.rpt``
 eco-route   ``eco/sau_top_route.tcl``      detailed route: ``3_route.odb``
 eco-final   ``flow/sau_top/final.tcl``     ``final.odb``, GDS and SPEF with the ECO's SDC
@@ -617,23 +617,50 @@ The edit stage:
   via from either. Those wires were routed without the cell's pins, and the router would have to
   take them up again (run record *Pin access before the detailed route*).
 
-The global route stage takes the wires off every signal net and routes them all; the clock nets
-keep their wires, which the router counts as blockages. With the base's wires kept and only the
-changed nets routed, the detailed route stalled near 1,400 violations in the logic band east of
-the ingress, where most of the ECO's cells stand (run record *ECO revision of the top*). The
-global router takes five of the nine tracks a routing cell of the
-layer just above a partition's highest obstruction, and all nine where that layer tops the
-routing range. So it saw no M7 over the ingress (obstructed to M6, with the top routing to M7)
-and four M6 tracks a cell over the banks (obstructed to M5), where the detailed router may use
-all of them. The partitions' power pins, the supply straps, the layer adjustments and a range
-up to M8 did not cause it: a top-level routing blockage of the same box in place of the view's
-obstruction gave the tracks back (``eco/route_capacity.tcl``). The stage therefore writes a copy
-of each partition's view without its highest obstruction layer, swaps the instances to it, puts a
+The global route stage routes in three steps, with the partitions standing as route views
+(below) and the clock nets keeping their wires, which the router counts as blockages:
+
+- The changed nets, which have no wires since the edit stage, are routed once without the
+  overflow iterations against the base's wires of every other net. The routing cells where a
+  layer then overflows make up the congested region (``groute_overflow_first.rpt``, by region
+  and layer). Every untouched net with a wire on a layer through such a cell loses its wire.
+- The nets from each writeback and response output back to its register or partition pin are
+  routed first, with the overflow iterations, as critical nets and with the resistance of each
+  layer weighed in the layer assignment. Every other net without a wire is taken out of the
+  block meanwhile, except a net with a port, since connecting a port again during an incremental
+  route stops the session (ORD-2008).
+- Those nets are connected again and routed incrementally around the output paths.
+
+Routed afresh as a whole, the top overflowed by 41,111 tracks in the first iteration (M6 and M4
+over the east half of the ingress and in the channel under it, where the moved writeback bus
+runs west), and the overflow iterations detoured some 600 nets, most of them untouched, and put
+the writeback outputs 697 ps late on the estimates (run record *ECO revision of the top*,
+*Global route without detours*). With the base's wires kept everywhere, the detailed route had
+stalled near 1,400 violations in the logic band east of the ingress; whether the region's nets
+now routed afresh are enough there has not been seen in a detailed route.
+
+The global router takes five of the nine tracks a routing cell of the layer just above a
+partition's highest obstruction, and all nine where that layer tops the routing range. So it saw
+no M7 over the ingress (obstructed to M6, with the top routing to M7) and four M6 tracks a cell
+over the banks (obstructed to M5), where the detailed router may use all of them. The
+partitions' power pins, the supply straps, the layer adjustments and a range up to M8 did not
+cause it: a top-level routing blockage of the same box in place of the view's obstruction gave
+the tracks back (``eco/route_capacity.tcl``). The stage therefore writes a copy of each
+partition's view without its highest obstruction layer, swaps the instances to it, puts a
 routing blockage of that box on the layer in the block, routes, and swaps back
-(``eco/route_views.tcl``). The copies carry no timing view, and the timer cannot take an
-instance into a master without one, so the stage loads no Liberty. Its router then finds no
-clock nets, which keep their wires anyway. The congestion markers stay in the database and are
-counted by region (``groute_congestion_regions.rpt``).
+(``eco/route_views.tcl``). The timer compares the arcs of both masters when an instance changes
+master, so each copy gets the partition's Liberty view of each corner under its own name. The
+router ranks nets by slack on placement estimates with the layer values that the top's own
+global route stage fits to the extraction. The congestion markers stay in the database and are
+counted by region (``groute_congestion_regions.rpt``), and the route's segments are written
+beside the database (``2_groute.segments``).
+
+``make eco-detours`` measures every net's global route length, from its guides, against its wire
+in the base top's final database, or against its pins' half-perimeter for a net that is new or
+has a moved pin, and lists the nets over 1.5 times (``eco/detours.py``, ``detours.rpt``). It also
+times the writeback and response outputs at SS on the route's segments with the fitted layer
+values and the base's extraction of the clock nets (``eco/sau_top_groute_timing.tcl``,
+``groute_outputs.rpt``). ``ECO_THREADS_groute`` sets the global route's own thread count.
 
 The route stage first runs the router's pin access step alone (``eco/access.tcl``, also
 ``make eco-access``). It stops the stage when the router counts a cell or partition pin without

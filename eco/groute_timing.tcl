@@ -1,25 +1,53 @@
-# LAYER VALUES
-# The values (kohm and fF a micron) that the top's own global route stage fits to the extraction
-# for its design-rule repair.
-proc eco_fitted_layer_rc {} {
-  foreach {layer resistance capacitance} {
-    M2 0.0402 0.1845
-    M3 0.0418 0.1540
-    M4 0.0268 0.1894
-    M5 0.0347 0.1716
-    M6 0.0186 0.2026
-    M7 0.0171 0.1470
-  } {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+# CLOCK PARASITICS
+# The clock nets keep the base's wires and are not in the global route, so their parasitics come
+# from the base top's extraction, cut down to those nets. The tree is frozen.
+proc eco_read_clock_parasitics {spef folder} {
+  set clocks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clocks [string map {\\ {}} [$net getName]] 1
+    }
+  }
+  set source [open $spef]
+  set copy $folder/clock_nets.spef
+  set sink [open $copy w]
+  set section header
+  set names {}
+  set keep 1
+  set kept 0
+  while {[gets $source line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {[string match {\*PORTS*} $line]} {
+      set section ports
+    } elseif {[regexp {^\*D_NET \*(\d+)} $line -> index]} {
+      set section net
+      set keep [expr {[dict exists $names $index] && [dict exists $clocks [dict get $names $index]]}]
+      incr kept $keep
+    } elseif {$section eq "map" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      dict set names $index [string map {\\ {}} $name]
+    }
+    if {$section ne "net" || $keep} {
+      puts $sink $line
+    }
+  }
+  close $source
+  close $sink
+  if {$kept != [dict size $clocks]} {
+    utl::error FLW 78 "$kept of [dict size $clocks] clock nets found in $spef"
+  }
+  foreach corner [flow_corners] {
+    read_spef -corner $corner $copy
   }
 }
 
 # OUTPUT PATHS ON THE GLOBAL ROUTE
-# The writeback and response outputs at SS on the routes that the global router holds, with the
-# fitted layer values. The clock nets keep their detailed wires, which the router does not hold.
-proc eco_report_outputs {file} {
+# The writeback and response outputs at SS on the global route's segments with the fitted layer
+# values, the clock nets on the base's extraction.
+proc eco_report_outputs {file spef} {
   eco_fitted_layer_rc
   estimate_parasitics -global_routing
+  eco_read_clock_parasitics $spef [file dirname $file]
 
   set out [open $file w]
   puts $out [format "%-10s %8s %12s %10s %10s" outputs budget "worst (ps)" missing endpoints]

@@ -2,7 +2,7 @@ source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/sau_top/backend.tcl
 source eco/route_views.tcl
-source eco/groute_timing.tcl
+source eco/layer_rc.tcl
 
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
@@ -223,10 +223,8 @@ foreach entry $detached {
 }
 global_route -end_incremental -allow_congestion -verbose -resistance_aware -congestion_report_file [flow_report congestion]
 
-# OUTPUTS ON THE ESTIMATES
-# Timed before the partitions take their own views again, which the timer holds as the same arcs.
-eco_report_outputs [flow_report outputs]
-
+# The segments are kept beside the database, so that the outputs can be timed on this route.
+write_global_route_segments [file rootname $::env(FLOW_OUT)].segments
 route_view_restore $views
 set out [open [flow_report congestion_regions] w]
 foreach category [$block getMarkerCategories] {

@@ -29,7 +29,7 @@ $(ECO_DIR)/1_eco.odb: $(ECO_DIR)/stamps/eco
 	  > $(ECO_DIR)/logs/1_eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/1_eco.log; exit 1; }
 
 $(ECO_DIR)/stamps/groute: $(ECO_DIR)/1_eco.odb FORCE_FLOW
-	$(call flow_stamp,$@,eco/sau_top_groute.tcl eco/route_views.tcl eco/groute_timing.tcl $(FLOW_COMMON) \
+	$(call flow_stamp,$@,eco/sau_top_groute.tcl eco/route_views.tcl eco/layer_rc.tcl $(FLOW_COMMON) \
 	  $(FLOW_SCRIPTS)/corners.tcl flow/sau_top/settings.tcl flow/sau_top/backend.tcl $(ECO_SDC) $(FLOW_SDC_sau_top) \
 	  $(ECO_DIR)/1_eco.odb $(FLOW_ABSTRACTS),$(ECO_THREADS_groute))
 
@@ -37,6 +37,15 @@ $(ECO_DIR)/2_groute.odb: $(ECO_DIR)/stamps/groute
 	$(ECO_RUN) FLOW_THREADS=$(ECO_THREADS_groute) FLOW_STAGE=groute FLOW_IN=$(ECO_DIR)/1_eco.odb FLOW_OUT=$@ \
 	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/sau_top_groute.tcl \
 	  > $(ECO_DIR)/logs/2_groute.log 2>&1 || { tail -20 $(ECO_DIR)/logs/2_groute.log; exit 1; }
+
+# The writeback and response outputs at SS on the global route's segments, with the layer values
+# that the top's global route stage fits to the extraction and the base's extraction of the clock
+# nets.
+$(ECO_DIR)/reports/groute_outputs.rpt: $(ECO_DIR)/2_groute.odb eco/sau_top_groute_timing.tcl eco/groute_timing.tcl eco/layer_rc.tcl \
+  $(FLOW_BUILD)/sau_top/final.spef
+	$(ECO_RUN) FLOW_THREADS=$(ECO_THREADS_groute) FLOW_STAGE=groute_timing FLOW_IN=$< FLOW_OUT=$@ \
+	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/sau_top_groute_timing.tcl \
+	  > $(ECO_DIR)/logs/groute_timing.log 2>&1 || { tail -20 $(ECO_DIR)/logs/groute_timing.log; exit 1; }
 
 # Every net's global route length against its wire in the base top, and the nets that run over
 # half as long again.
@@ -93,7 +102,7 @@ $(ECO_DIR)/reports/route_capacity.rpt: $(ECO_BASE) eco/route_capacity.tcl eco/ro
 .PHONY: eco-edit eco-groute eco-detours eco-access eco-route eco-final eco-image eco-congestion eco-budget
 eco-edit: $(ECO_DIR)/1_eco.odb
 eco-groute: $(ECO_DIR)/2_groute.odb
-eco-detours: $(ECO_DIR)/reports/detours.rpt
+eco-detours: $(ECO_DIR)/reports/detours.rpt $(ECO_DIR)/reports/groute_outputs.rpt
 eco-access: $(ECO_DIR)/reports/access_pins.rpt
 eco-route: $(ECO_DIR)/3_route.odb
 eco-final: $(ECO_DIR)/4_final.odb
