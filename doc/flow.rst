@@ -633,9 +633,9 @@ The global route stage routes in three steps, with the partitions standing as ro
 
 Routed afresh as a whole, the top overflowed by 41,111 tracks in the first iteration (M6 and M4
 over the east half of the ingress and in the channel under it, where the moved writeback bus
-runs west), and the overflow iterations detoured some 600 nets, most of them untouched, and put
-the writeback outputs 697 ps late on the estimates (run record *ECO revision of the top*,
-*Global route without detours*). With the base's wires kept everywhere, the detailed route had
+runs west), and the overflow iterations detoured 617 nets, most of them untouched, and put the
+writeback outputs 652.5 ps late on the global route's estimates (run record *ECO revision of the
+top*, *Global route without detours*). With the base's wires kept everywhere, the detailed route had
 stalled near 1,400 violations in the logic band east of the ingress; whether the region's nets
 now routed afresh are enough there has not been seen in a detailed route.
 

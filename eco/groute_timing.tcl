@@ -1,44 +1,87 @@
-# CLOCK PARASITICS
-# The clock nets keep the base's wires and are not in the global route, so their parasitics come
-# from the base top's extraction, cut down to those nets. The tree is frozen.
-proc eco_read_clock_parasitics {spef folder} {
-  set clocks {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      dict set clocks [string map {\\ {}} [$net getName]] 1
-    }
-  }
-  set source [open $spef]
-  set copy $folder/clock_nets.spef
-  set sink [open $copy w]
-  set section header
+# SPEF SECTIONS
+# The header and name map of a SPEF file, and each net's section with every name index written
+# out, by net name without escapes.
+proc eco_spef_sections {path} {
+  set source [open $path]
+  set header {}
   set names {}
-  set keep 1
-  set kept 0
+  set sections {}
+  set section header
   while {[gets $source line] >= 0} {
-    if {[string match {\*NAME_MAP*} $line]} {
-      set section map
-    } elseif {[string match {\*PORTS*} $line]} {
-      set section ports
-    } elseif {[regexp {^\*D_NET \*(\d+)} $line -> index]} {
+    if {[regexp {^\*D_NET \*(\d+)} $line -> index]} {
+      set net [dict get $names $index]
       set section net
-      set keep [expr {[dict exists $names $index] && [dict exists $clocks [dict get $names $index]]}]
-      incr kept $keep
-    } elseif {$section eq "map" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-      dict set names $index [string map {\\ {}} $name]
     }
-    if {$section ne "net" || $keep} {
-      puts $sink $line
+    switch $section {
+      header {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+          dict set names $index $name
+        }
+        lappend header $line
+      }
+      net {
+        regsub -all {\*(\d+)} $line {[dict get $names \1]} line
+        dict lappend sections [string map {\\ {}} $net] [subst -nobackslashes -novariables $line]
+      }
     }
   }
   close $source
+  return [list $header $sections]
+}
+
+# CLOCK PARASITICS
+# The clock nets keep the base's wires and are not in the global route, so the estimate leaves
+# them without wire. Their sections in the estimate's SPEF are replaced by those of the base top's
+# extraction, since the tree is frozen, and the result is read back for every corner.
+proc eco_spef_unit {header kind} {
+  set scale {FF 1e-15 PF 1e-12 NF 1e-9 OHM 1.0 KOHM 1e3}
+  foreach line $header {
+    if {[regexp "^\\*${kind}_UNIT (\\S+) (\\S+)" $line -> value unit]} {
+      return [expr {$value * [dict get $scale [string toupper $unit]]}]
+    }
+  }
+  utl::error FLW 80 "no ${kind}_UNIT in a SPEF header"
+}
+
+proc eco_merge_clock_parasitics {estimate base merged} {
+  lassign [eco_spef_sections $estimate] header sections
+  lassign [eco_spef_sections $base] base_header base_sections
+  set capacitance [expr {[eco_spef_unit $base_header C] / [eco_spef_unit $header C]}]
+  set resistance [expr {[eco_spef_unit $base_header R] / [eco_spef_unit $header R]}]
+  set clocks 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [string map {\\ {}} [$net getName]]
+    if {[$net getSigType] ne "CLOCK" || ![dict exists $base_sections $name]} continue
+    set lines {}
+    set part {}
+    foreach line [dict get $base_sections $name] {
+      set factor 1.0
+      if {[regexp {^\*(D_NET|CONN|CAP|RES|END)} $line -> part]} {
+        set factor [expr {$part eq "D_NET" ? $capacitance : 1.0}]
+      } elseif {$part eq "CAP"} {
+        set factor $capacitance
+      } elseif {$part eq "RES"} {
+        set factor $resistance
+      }
+      if {$factor != 1.0 && [regexp {^(.*\s)(\S+)\s*$} $line -> head value] && [string is double -strict $value]} {
+        set line $head[expr {$value * $factor}]
+      }
+      lappend lines $line
+    }
+    dict set sections $name $lines
+    incr clocks
+  }
+  set sink [open $merged w]
+  foreach line $header {
+    if {![regexp {^\*\d+ } $line]} {
+      puts $sink $line
+    }
+  }
+  dict for {name lines} $sections {
+    puts $sink [join $lines "\n"]
+  }
   close $sink
-  if {$kept != [dict size $clocks]} {
-    utl::error FLW 78 "$kept of [dict size $clocks] clock nets found in $spef"
-  }
-  foreach corner [flow_corners] {
-    read_spef -corner $corner $copy
-  }
+  return $clocks
 }
 
 # OUTPUT PATHS ON THE GLOBAL ROUTE
@@ -46,8 +89,19 @@ proc eco_read_clock_parasitics {spef folder} {
 # values, the clock nets on the base's extraction.
 proc eco_report_outputs {file spef} {
   eco_fitted_layer_rc
-  estimate_parasitics -global_routing
-  eco_read_clock_parasitics $spef [file dirname $file]
+  set folder [file dirname $file]
+  file delete {*}[glob -nocomplain $folder/estimate*.spef $folder/merged_*.spef]
+  estimate_parasitics -global_routing -spef_file $folder/estimate.spef
+  set estimates [glob $folder/estimate*.spef]
+  foreach corner [flow_corners] {
+    set estimate [lindex [concat [lsearch -all -inline $estimates *$corner*] $estimates] 0]
+    set merged $folder/merged_[file rootname [file tail $estimate]].spef
+    if {![file exists $merged]} {
+      set clocks [eco_merge_clock_parasitics $estimate $spef $merged]
+      utl::info FLW 79 "$clocks clock nets on the base's extraction in [file tail $merged]"
+    }
+    read_spef -corner $corner $merged
+  }
 
   set out [open $file w]
   puts $out [format "%-10s %8s %12s %10s %10s" outputs budget "worst (ps)" missing endpoints]

@@ -576,15 +576,179 @@ No cell was removed. ``frozen`` passes its ``clock_tree`` item, which compares e
 master and place, and its sinks, with the base database. The nets rerouted are nearly all of the top's, since
 the global route stage now routes every signal net afresh.
 
+Global route without detours
+----------------------------
+
+The full global route of ``9ff5be1`` needed its overflow iterations, and they made the detours.
+To see where its first iteration overflows, we ran it again without them
+(``-congestion_iterations 0``, same script, two threads), and did the same for the base top's
+own cells (its final database, every signal net afresh, the partitions' own views as its own
+global route stage had them). These were diagnostic sessions outside the flow. Their figures are
+the router's usage over capacity in each routing cell, summed by region:
+
+======================================= ================================ ===========================
+overflow in tracks                      ECO                              base top's cells
+======================================= ================================ ===========================
+over the ingress                        17,174 M6, 4,069 M4              1,318 M3, 51 M6, 17 M4
+channels, mostly under the ingress      5,245 M6, 5,046 M4, 3,255 M2     363 M6, 151 M4, 105 M2
+band east of the ingress                2,055 M2, 1,346 M4, 232 M6       85 M4, 57 M2, 19 M6
+over bank 0                             1,786 M6, 196 M7                 57 M6
+north strip                             274                              364
+router's total                          41,111                           2,700
+======================================= ================================ ===========================
+
+Almost all of the ECO's overflow lies between x = 80 and 180 um, in the channel under the
+ingress and over the ingress's east half, with a second patch in the band at x = 220 to 280 um.
+Along the cut x = 140 um (tracks used of tracks present, blockages counted as used) the channel
+carries M2 321 of 307, M4 274 of 250 and M6 217 of 187, and the ingress, which obstructs every
+horizontal layer of the top, is given 131 M6 and 32 M4 tracks that it does not have. M6 over
+bank 0, just south of the channel, uses 432 of its 766.
+
+The cause is the moved writeback bus. Each bit leaves its register in the band east of the
+ingress, passes the base's inverter near the old east-end pins (x = 250 to 360 um), a BUFx16f
+repeater in the band (x = 173 to 290 um), a second one in the channel and the port buffer in the
+channel (y = 131 to 134 um). The last two nets of every bit lie inside the channel or between the
+band and the channel, so their first routes stay inside those boxes, in a channel that the base's
+own nets (bank 0's eviction bus among them) already fill, and across the ingress, which has no
+horizontal layer for the top. M6 over bank 0 lies outside every such box. The base's cells have
+no westward bus, and their first iteration overflows mostly on M3 over the west end of the
+ingress, which a few iterations move. The layer adjustments are the same in both, and the route
+views give the ECO more M6 over the banks than the base's own route had (1,358,790 against
+891,581 after adjustment), so neither explains the overflow. The overflow iterations then rerouted
+every net through an overflowing cell, untouched ones included, until it was gone. By the
+measure below, 617 nets ended over 1.5 times their reference, 289 of them untouched:
+``evict_data[277]``, whose base wire is 55.9 um, got 294.1 um of guides up to the north strip,
+and the QN net of the register of ``wb_data[187]`` 360.8 um against 84.7 um.
+
+Change
+~~~~~~
+
+The global route stage now routes in three steps (``eco/sau_top_groute.tcl``):
+
+- The changed nets alone are routed once without overflow iterations against the base's wires.
+  The routing cells where a layer overflows (24,933 cell layers, ``groute_overflow_first.rpt``)
+  make up the congested region, and each untouched net with a wire on a layer through one of
+  them loses it: 5,190 nets. The other 12,477 keep the base's wires, the 812 clock nets theirs.
+- The 3,890 nets from each writeback and response output back to its register or partition pin
+  are routed first, with the overflow iterations, as critical nets (the timer loaded, placement
+  estimates with the fitted layer values) and with resistance-aware layer assignment. The other
+  6,629 nets without a wire are taken out of the block meanwhile.
+- They are connected again and routed incrementally around the output paths.
+
+The timer needs a Liberty view for the partitions' route views, so the stage writes a copy of
+each partition's views under the route view's name. Nets with a port stay in the first route,
+since connecting a port again during an incremental route stops OpenROAD with ORD-2008.
+
+``make eco-detours`` measures every net's global route length (its guides) against its wire in
+the base top's final database, or against its pins' half-perimeter where the net is new or a pin
+of it moved, and lists those over 1.5 times and 5 um longer (``detours.rpt``). It also times the
+writeback and response outputs at SS on the route's segments, with the layer values that the
+top's own global route stage fits to the extraction, and with the base's extraction of the clock
+nets, whose wires the ECO keeps (``groute_outputs.rpt``).
+
+Trials
+~~~~~~
+
+Each trial ran a copy of the stage's script with one change, at two threads beside other runs
+(the last through make at four), from the same edit stage database. The outputs were timed in
+the route's own session, where the clock nets had no parasitics (launch at 420 ps, reference
+register at 385 ps, against 523 and 527 ps on the base's extraction), so that column only ranks
+the trials:
+
+===================================================== ========== ========= ========= =========
+global route                                          untouched  changed,  writeback writeback
+                                                      detoured   new       nets      worst (ps)
+===================================================== ========== ========= ========= =========
+every signal net afresh (``9ff5be1``)                 289        71, 257   340       -697.0
+region plus the whole band east of the ingress        338        92, 255   369       -1,362.8
+region only, one route                                307        85, 266   362       -743.2
+changed nets first, region after                      90         2, 29     30        -141.6
+writeback and response chains first, no timer         0          0, 3      3         -98.2
+chains first on M3 to M7 only                         1          0, 170    170       -142.6
+chains first as critical nets (this change)           0          0, 2      2         -20.7
+===================================================== ========== ========= ========= =========
+
+Routed first without the timer, the chains kept their length but the layer assignment put their
+long runs on M2 (``wb_data[59]``: 87.8 um of M2 in the channel). On M3 to M7 alone they took M4
+and M6, but 562 bits did not fit the channel's two layers and detoured over bank 0. As critical
+nets with the timer they run on M6 and M7 at their half-perimeter.
+
+Result
+~~~~~~
+
+``make eco-groute eco-detours ECO_BASE= ECO_THREADS=8 ECO_THREADS_groute=4`` at commit
+``fc6e992``, on the edit stage database of the gated banks' base above (its stamp kept, so the
+edit stage did not run again), in a build folder holding copies of the base top of ``ddbfd88``,
+the bank of ``18f0249`` and the ingress views. The stage took about 6 minutes, the global route
+of the output paths 1 min 52 s with 5 overflow iterations::
+
+    congested region: 24933 routing cells overflow by layer
+    global route: 5190 nets of the congested region lose their wires, 12477 keep the base's, 812 clock nets keep theirs
+    global route: 3890 nets on output paths first, 6629 after them
+    [INFO GRT-0018] Total wirelength: 287557 um
+    [INFO GRT-0014] Routed nets: 4122
+    [INFO GRT-0009] rerouting 6629 nets.
+    [INFO GRT-0018] Total wirelength: 602525 um
+    [INFO GRT-0014] Routed nets: 10751
+    Total          5226833        515256            9.86%             0 /  0 /  0
+
+The route of ``9ff5be1`` was timed the same way on its own segments, from a run of its script
+that gave its congestion report line for line:
+
+======================================================= ======================= =======================
+figure                                                  every net afresh        this change
+                                                        (``9ff5be1``)           (``fc6e992``)
+======================================================= ======================= =======================
+nets in the global route                                23,228                  4,122, then 6,629
+signal nets keeping the base's wires                    0                       12,477
+overflow iterations                                     19                      5
+overflow at the end                                     0                       0
+untouched nets over 1.5 times their base wire           289                     0
+changed and new nets over 1.5 times the half-perimeter  71, 257                 0, 2
+writeback path nets over 1.5 times (of 3,680)           340                     2
+response path nets over 1.5 times (of 210)              1                       0
+QN net of the register of ``wb_data[187]`` (base 84.7)  360.8 um                84.4 um
+``evict_data[277]`` (base 55.9 um)                      294.1 um                55.9 um
+writeback outputs at SS, 590 ps budget                  -652.5 ps, 340 miss     +18.3 ps, none miss
+response outputs at SS, 530 ps budget                   +400.0 ps               +405.6 ps
+worst setup slack of the top, TNS                       -652.5 ps, -31.5 ns     +18.3 ps, 0
+pins over the slew limit, over the capacitance limit    325, 7                  0, 0
+======================================================= ======================= =======================
+
+The timing is on the global route's segments with the fitted layer values, the clock nets on the
+base's extraction (812 nets), at SS (``groute_outputs.rpt``). For ``9ff5be1`` it reads 652.5 ps
+late where its sign-off read 689.6 ps. The worst writeback path is now ``wb_data[431]``: the
+register's QN at 268.5 ps of slew into the base's INVx4 169.1 ps, the inverter 111.8 ps, two
+BUFx16f repeaters 84.6 and 74.6 ps, the port buffer 87.3 ps and 9.5 ps of wire to the pin, with
+every net on M6 and M7 at its half-perimeter. Its register sits at x = 248 um and the inverter at
+x = 337 um, so the bit runs 90 um east before it turns west. The two writeback nets left over 1.5
+times are repeater nets (``net8841``, 184.1 um against 114.5 um, and ``net9447``, 171.0 against
+113.8 um) that found no track in the channel and go over the ingress on M7, east in the north
+strip and back down. The half-perimeter is a lower bound for a new net, so they count against it.
+
+The route stage's pin access check (``eco/sau_top_access.tcl`` in make's environment, run by
+hand at four threads, since make runs it at the edit stage's count) passes on this database::
+
+    cell pins without access point            0
+    partition pins without access point       0
+    connected pins without access point       0
+    placed cells                           2410
+    kept wires over placed cells              0
+
+The layout is ready for the route stage. What was not run: the route stage (about 22 GB), the
+final stage and the sign-off on this global route, so none of these figures has been seen on an
+extraction. The edit stage was not changed, and its counts stand (1,289 cells added, 560 resized,
+618 moved).
+
+
 Open
 ----
 
-- The detours of the full global route: 1,434 nets at least half as long again as in the base,
-  the writeback outputs 689.6 ps late at SS and 283 pins over the slew limit. A global route of
-  every signal net with the partitions' own views and the timer loaded, in place of the route
-  views, was started as a diagnostic and had not ended when this was written. Not tried: routing
-  afresh only the nets of the logic band and the changed nets, or holding the untouched nets'
-  guides from the base's global route.
+- The layout of this global route has not been routed in detail: the route stage needs about
+  22 GB. With the base's wires kept in the band east of the ingress, the detailed route once
+  stalled near 1,400 violations there. This route takes up the wires of every net through a cell
+  that overflowed, many of them in that band, but not all of the band's.
+- The detours of the full global route of ``9ff5be1`` stand in its sign-off: 1,434 nets at least
+  half as long again as in the base, the writeback outputs 689.6 ps late at SS and 283 pins over
+  the slew limit.
 - The three router markers against VDD straps that the sign-off does not count.
-- The global route stage loads no Liberty, so its router knows no clock nets. The clock nets
-  keep their wires, and no clock net is among those routed.
