@@ -98,7 +98,7 @@ proc eco_report_outputs {file spef} {
     set merged $folder/merged_[file rootname [file tail $estimate]].spef
     if {![file exists $merged]} {
       set clocks [eco_merge_clock_parasitics $estimate $spef $merged]
-      utl::info FLW 79 "$clocks clock nets on the base's extraction in [file tail $merged]"
+      utl::info FLW 81 "$clocks clock nets on the base's extraction in [file tail $merged]"
     }
     read_spef -corner $corner $merged
   }

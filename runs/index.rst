@@ -215,11 +215,13 @@ figures were written, and which is removed.
 
 The ``eco-top`` rows are the ECO revision on the gated banks' base: its detailed route with the
 base's wires kept, stopped at 1,399 violations, and the route of every signal net afresh, whose
-final row gives the ECO sign-off's slack (``so``) and its output setup total at SS. The ``eco-top (paths first)`` row is its global route with the writeback and response paths
-routed first and the untouched nets outside the congested region on the base's wires; its
-setup (``gr``) is timed on the global route's segments with the fitted layer values and the
-clock nets on the base's extraction. Two repeater nets of the writeback paths run 1.50 and 1.61
-times their half-perimeter, and no other net is over 1.5 times its reference (``eco-top.rst``). The
+final row gives the ECO sign-off's slack (``so``) and its output setup total at SS. The
+``eco-top (paths first)`` row is its global route with the writeback and response paths routed
+first and the untouched nets outside the congested region on the base's wires. Its setup
+(``gr``) is timed on the global route's segments with the fitted layer values and the clock nets
+on the base's extraction. Two repeater nets of the writeback paths run 1.50 and 1.61 times their
+half-perimeter, and no other net is over 1.5 times its reference (run record *ECO revision of the
+top*, *Global route without detours*). The
 ``flat-top (trial)`` rows are the flow's own reports of a top with a repeater at each tied
 partition output and a 15 ps hold margin, which was not kept (``flat-top.rst``).
 
