@@ -616,9 +616,15 @@ ingress, which a few iterations move. The layer adjustments are the same in both
 views give the ECO more M6 over the banks than the base's own route had (1,358,790 against
 891,581 after adjustment), so neither explains the overflow. The overflow iterations then rerouted
 every net through an overflowing cell, untouched ones included, until it was gone. By the
-measure below, 617 nets ended over 1.5 times their reference, 289 of them untouched:
-``evict_data[277]``, whose base wire is 55.9 um, got 294.1 um of guides up to the north strip,
-and the QN net of the register of ``wb_data[187]`` 360.8 um against 84.7 um.
+measure below, 617 nets ended over 1.5 times their reference, 289 of them untouched. By bus
+(``detours.rpt`` of that route): 383 nets driven by repair buffers, most on the eviction and
+writeback paths, 89 nets of unnamed logic, 80 bits of ``evict_data``, 43 outputs of the
+writeback registers (``u_egress.wb_data``), 7 of ``u_egress.chosen_sector`` and a few others.
+Of the 3,680 nets of the writeback paths 340 were over, of the 210 of the response paths one.
+The worst was the QN net of the register of ``wb_data[185]``, 359.7 um against a half-perimeter
+of 60.0 um (5.99 times). ``evict_data[277]``, whose base wire is 55.9 um, got 294.1 um of guides
+up to the north strip, and the QN net of the register of ``wb_data[187]`` 360.8 um against
+84.7 um.
 
 Change
 ~~~~~~
@@ -676,8 +682,8 @@ nets with the timer they run on M6 and M7 at their half-perimeter.
 Result
 ~~~~~~
 
-``make eco-groute eco-detours ECO_BASE= ECO_THREADS=8 ECO_THREADS_groute=4`` at commit
-``fc6e992``, on the edit stage database of the gated banks' base above (its stamp kept, so the
+``make eco-groute eco-detours ECO_BASE= ECO_THREADS=8 ECO_THREADS_groute=4``, the global route
+at commit ``fc6e992`` and its timing at ``c7ae474``, on the edit stage database of the gated banks' base above (its stamp kept, so the
 edit stage did not run again), in a build folder holding copies of the base top of ``ddbfd88``,
 the bank of ``18f0249`` and the ingress views. The stage took about 6 minutes, the global route
 of the output paths 1 min 52 s with 5 overflow iterations::
@@ -701,14 +707,14 @@ figure                                                  every net afresh        
 ======================================================= ======================= =======================
 nets in the global route                                23,228                  4,122, then 6,629
 signal nets keeping the base's wires                    0                       12,477
-overflow iterations                                     19                      5
+overflow iterations                                     19                      5 (output paths)
 overflow at the end                                     0                       0
 untouched nets over 1.5 times their base wire           289                     0
 changed and new nets over 1.5 times the half-perimeter  71, 257                 0, 2
 writeback path nets over 1.5 times (of 3,680)           340                     2
 response path nets over 1.5 times (of 210)              1                       0
-QN net of the register of ``wb_data[187]`` (base 84.7)  360.8 um                84.4 um
-``evict_data[277]`` (base 55.9 um)                      294.1 um                55.9 um
+QN net of the register of ``wb_data[187]`` (84.7 um)    360.8 um                84.4 um
+``evict_data[277]`` (55.9 um in the base)               294.1 um                55.9 um
 writeback outputs at SS, 590 ps budget                  -652.5 ps, 340 miss     +18.3 ps, none miss
 response outputs at SS, 530 ps budget                   +400.0 ps               +405.6 ps
 worst setup slack of the top, TNS                       -652.5 ps, -31.5 ns     +18.3 ps, 0
@@ -723,8 +729,8 @@ BUFx16f repeaters 84.6 and 74.6 ps, the port buffer 87.3 ps and 9.5 ps of wire t
 every net on M6 and M7 at its half-perimeter. Its register sits at x = 248 um and the inverter at
 x = 337 um, so the bit runs 90 um east before it turns west. The two writeback nets left over 1.5
 times are repeater nets (``net8841``, 184.1 um against 114.5 um, and ``net9447``, 171.0 against
-113.8 um) that found no track in the channel and go over the ingress on M7, east in the north
-strip and back down. The half-perimeter is a lower bound for a new net, so they count against it.
+113.8 um) from the band east of the ingress to the channel. Their routes go up over the ingress
+on M7, east in the north strip and back down. Hold was not timed on these estimates.
 
 The route stage's pin access check (``eco/sau_top_access.tcl`` in make's environment, run by
 hand at four threads, since make runs it at the edit stage's count) passes on this database::
