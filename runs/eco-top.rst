@@ -683,7 +683,7 @@ Result
 ~~~~~~
 
 ``make eco-groute eco-detours ECO_BASE= ECO_THREADS=8 ECO_THREADS_groute=4``, the global route
-at commit ``fc6e992`` and its timing at ``c7ae474``, on the edit stage database of the gated banks' base above (its stamp kept, so the
+at commit ``fc6e992`` and its timing at ``cdcf8d8``, on the edit stage database of the gated banks' base above (its stamp kept, so the
 edit stage did not run again), in a build folder holding copies of the base top of ``ddbfd88``,
 the bank of ``18f0249`` and the ingress views. The stage took about 6 minutes, the global route
 of the output paths 1 min 52 s with 5 overflow iterations::
@@ -752,8 +752,10 @@ Open
 
 - The layout of this global route has not been routed in detail: the route stage needs about
   22 GB. With the base's wires kept in the band east of the ingress, the detailed route once
-  stalled near 1,400 violations there. This route takes up the wires of every net through a cell
-  that overflowed, many of them in that band, but not all of the band's.
+  stalled near 1,400 violations there. Of the nets with a pin in that band (x 180 to 320 um,
+  y 120 to 180 um) this route takes up 7,237 and keeps the base's wires of 8,291, so the stall
+  may come back. Every one of the 10,751 signal nets without a wire has guides, and every clock
+  net keeps its wires.
 - The detours of the full global route of ``9ff5be1`` stand in its sign-off: 1,434 nets at least
   half as long again as in the base, the writeback outputs 689.6 ps late at SS and 283 pins over
   the slew limit.
