@@ -120,10 +120,13 @@ foreach category [$block getMarkerCategories] {
 
 # NETS OF THE REGION
 # An untouched net that keeps a wire on a layer through an overflowing cell of that layer loses
-# it. With every net routed afresh, the overflow iterations detoured 1,434 nets, most of which
-# the ECO does not touch, and the writeback outputs came out 689.6 ps late at SS.
+# it, and so does every net with a wire in the band east of the ingress and the channel under it,
+# where the detailed route stalled near 1,400 violations around the base's wires. With every net
+# routed afresh in one route, the overflow iterations detoured 1,434 nets, most of which the ECO
+# does not touch, and the writeback outputs came out 689.6 ps late at SS.
 proc crosses_region {net} {
-  global overflowing columns rows
+  global overflowing columns rows band
+  lassign $band band_x0 band_y0 band_x1 band_y1
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
@@ -132,6 +135,9 @@ proc crosses_region {net} {
     while {[$paths getNextShape $shape]} {
       set box [$shape cget -shape]
       if {[$box isVia]} continue
+      if {[$box xMin] < $band_x1 && $band_x0 < [$box xMax] && [$box yMin] < $band_y1 && $band_y0 < [$box yMax]} {
+        return 1
+      }
       set level [[$box getTechLayer] getRoutingLevel]
       for {set column [expr {max(0, [lsearch -integer -sorted -bisect $columns [$box xMin]])}]} \
           {$column < [llength $columns] && [lindex $columns $column] < [$box xMax]} {incr column} {
@@ -147,6 +153,13 @@ proc crosses_region {net} {
   return 0
 }
 
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[string match ${bank_macro}* [[$inst getMaster] getName]] && (![info exists bank_top] || [$box yMax] > $bank_top)} {
+    set bank_top [$box yMax]
+  }
+}
+set band [list [$ingress xMax] $bank_top [[$block getDieArea] xMax] [$ingress yMax]]
 set freed 0
 set kept 0
 set clocks 0
