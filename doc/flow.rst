@@ -623,7 +623,8 @@ The global route stage routes in three steps, with the partitions standing as ro
 - The changed nets, which have no wires since the edit stage, are routed once without the
   overflow iterations against the base's wires of every other net. The routing cells where a
   layer then overflows make up the congested region (``groute_overflow_first.rpt``, by region
-  and layer). Every untouched net with a wire on a layer through such a cell loses its wire.
+  and layer). Every untouched net with a wire on a layer through such a cell loses its wire, and
+  so does every net with a wire in the band east of the ingress or the channel under it.
 - The nets from each writeback and response output back to its register or partition pin are
   routed first, with the overflow iterations, as critical nets and with the resistance of each
   layer weighed in the layer assignment. Every other net without a wire is taken out of the
@@ -636,8 +637,8 @@ over the east half of the ingress and in the channel under it, where the moved w
 runs west), and the overflow iterations detoured 617 nets, most of them untouched, and put the
 writeback outputs 652.5 ps late on the global route's estimates (run record *ECO revision of the
 top*, *Global route without detours*). With the base's wires kept everywhere, the detailed route had
-stalled near 1,400 violations in the logic band east of the ingress; whether the region's nets
-now routed afresh are enough there has not been seen in a detailed route.
+stalled near 1,400 violations in the logic band east of the ingress, which is why that band's
+nets are routed afresh. The stage's layout has not been routed in detail.
 
 The global router takes five of the nine tracks a routing cell of the layer just above a
 partition's highest obstruction, and all nine where that layer tops the routing range. So it saw

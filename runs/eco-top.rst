@@ -634,11 +634,13 @@ The global route stage now routes in three steps (``eco/sau_top_groute.tcl``):
 - The changed nets alone are routed once without overflow iterations against the base's wires.
   The routing cells where a layer overflows (24,933 cell layers, ``groute_overflow_first.rpt``)
   make up the congested region, and each untouched net with a wire on a layer through one of
-  them loses it: 5,190 nets. The other 12,477 keep the base's wires, the 812 clock nets theirs.
+  them loses it (5,190 nets). So does each net with a wire in the band east of the ingress or the
+  channel under it, where the detailed route stalled around the base's wires: 16,187 in all. The
+  other 1,480 keep the base's wires, the 812 clock nets theirs.
 - The 3,890 nets from each writeback and response output back to its register or partition pin
   are routed first, with the overflow iterations, as critical nets (the timer loaded, placement
   estimates with the fitted layer values) and with resistance-aware layer assignment. The other
-  6,629 nets without a wire are taken out of the block meanwhile.
+  17,480 nets without a wire are taken out of the block meanwhile.
 - They are connected again and routed incrementally around the output paths.
 
 The timer needs a Liberty view for the partitions' route views, so the stage writes a copy of
@@ -671,66 +673,72 @@ region only, one route                                307        85, 266   362  
 changed nets first, region after                      90         2, 29     30        -141.6
 writeback and response chains first, no timer         0          0, 3      3         -98.2
 chains first on M3 to M7 only                         1          0, 170    170       -142.6
-chains first as critical nets (this change)           0          0, 2      2         -20.7
+chains first as critical nets, region only            0          0, 2      2         -20.7
 ===================================================== ========== ========= ========= =========
+
+With the band east of the ingress routed afresh as well (this change) no net is over 1.5 times
+its reference. That run was timed only on the base's clock extraction, below.
 
 Routed first without the timer, the chains kept their length but the layer assignment put their
 long runs on M2 (``wb_data[59]``: 87.8 um of M2 in the channel). On M3 to M7 alone they took M4
 and M6, but 562 bits did not fit the channel's two layers and detoured over bank 0. As critical
-nets with the timer they run on M6 and M7 at their half-perimeter.
+nets with the timer they run on M6 and M7 at their half-perimeter. With the region only, two
+repeater nets of the writeback paths (``net8841``, 184.1 um against a half-perimeter of
+114.5 um, and ``net9447``, 171.0 against 113.8 um) went up over the ingress on M7, east in the
+north strip and back down, and the writeback outputs read +18.3 ps on the base's clock
+extraction.
 
 Result
 ~~~~~~
 
-``make eco-groute eco-detours ECO_BASE= ECO_THREADS=8 ECO_THREADS_groute=4``, the global route
-at commit ``fc6e992`` and its timing at ``cdcf8d8``, on the edit stage database of the gated banks' base above (its stamp kept, so the
+``make eco-groute eco-detours ECO_BASE= ECO_THREADS=8 ECO_THREADS_groute=4`` at commit
+``f3d4726``, on the edit stage database of the gated banks' base above (its stamp kept, so the
 edit stage did not run again), in a build folder holding copies of the base top of ``ddbfd88``,
-the bank of ``18f0249`` and the ingress views. The stage took about 6 minutes, the global route
-of the output paths 1 min 52 s with 5 overflow iterations::
+the bank of ``18f0249`` and the ingress views. The stage took about 8 minutes, the global route
+of the output paths 2 min 23 s with 7 overflow iterations::
 
     congested region: 24933 routing cells overflow by layer
-    global route: 5190 nets of the congested region lose their wires, 12477 keep the base's, 812 clock nets keep theirs
-    global route: 3890 nets on output paths first, 6629 after them
-    [INFO GRT-0018] Total wirelength: 287557 um
-    [INFO GRT-0014] Routed nets: 4122
-    [INFO GRT-0009] rerouting 6629 nets.
-    [INFO GRT-0018] Total wirelength: 602525 um
-    [INFO GRT-0014] Routed nets: 10751
-    Total          5226833        515256            9.86%             0 /  0 /  0
+    global route: 16187 nets of the congested region lose their wires, 1480 keep the base's, 812 clock nets keep theirs
+    global route: 3890 nets on output paths first, 17480 after them
+    [INFO GRT-0018] Total wirelength: 292012 um
+    [INFO GRT-0014] Routed nets: 4268
+    [INFO GRT-0009] rerouting 17480 nets.
+    [INFO GRT-0018] Total wirelength: 807701 um
+    [INFO GRT-0014] Routed nets: 21748
+    Total          5540264        832170           15.02%             0 /  0 /  0
 
 The route of ``9ff5be1`` was timed the same way on its own segments, from a run of its script
 that gave its congestion report line for line:
 
 ======================================================= ======================= =======================
 figure                                                  every net afresh        this change
-                                                        (``9ff5be1``)           (``fc6e992``)
+                                                        (``9ff5be1``)           (``f3d4726``)
 ======================================================= ======================= =======================
-nets in the global route                                23,228                  4,122, then 6,629
-signal nets keeping the base's wires                    0                       12,477
-overflow iterations                                     19                      5 (output paths)
+nets in the global route                                23,228                  4,268, then 17,480
+signal nets keeping the base's wires                    0                       1,480
+overflow iterations                                     19                      7 (output paths)
 overflow at the end                                     0                       0
+global route wire length                                1,042,740 um            807,701 um
 untouched nets over 1.5 times their base wire           289                     0
-changed and new nets over 1.5 times the half-perimeter  71, 257                 0, 2
-writeback path nets over 1.5 times (of 3,680)           340                     2
+changed and new nets over 1.5 times the half-perimeter  71, 257                 0, 0
+writeback path nets over 1.5 times (of 3,680)           340                     0
 response path nets over 1.5 times (of 210)              1                       0
 QN net of the register of ``wb_data[187]`` (84.7 um)    360.8 um                84.4 um
 ``evict_data[277]`` (55.9 um in the base)               294.1 um                55.9 um
-writeback outputs at SS, 590 ps budget                  -652.5 ps, 340 miss     +18.3 ps, none miss
-response outputs at SS, 530 ps budget                   +400.0 ps               +405.6 ps
-worst setup slack of the top, TNS                       -652.5 ps, -31.5 ns     +18.3 ps, 0
+writeback outputs at SS, 590 ps budget                  -652.5 ps, 340 miss     +13.9 ps, none miss
+response outputs at SS, 530 ps budget                   +400.0 ps               +405.4 ps
+worst setup slack of the top, TNS                       -652.5 ps, -31.5 ns     +13.9 ps, 0
 pins over the slew limit, over the capacitance limit    325, 7                  0, 0
 ======================================================= ======================= =======================
 
 The timing is on the global route's segments with the fitted layer values, the clock nets on the
 base's extraction (812 nets), at SS (``groute_outputs.rpt``). For ``9ff5be1`` it reads 652.5 ps
-late where its sign-off read 689.6 ps. The worst writeback path is now ``wb_data[431]``: the
-register's QN at 268.5 ps of slew into the base's INVx4 169.1 ps, the inverter 111.8 ps, two
-BUFx16f repeaters 84.6 and 74.6 ps, the port buffer 87.3 ps and 9.5 ps of wire to the pin, with
-every net on M6 and M7 at its half-perimeter. Its register sits at x = 248 um and the inverter at
-x = 337 um, so the bit runs 90 um east before it turns west. The two writeback nets left over 1.5
-times are repeater nets (``net8841``, 184.1 um against 114.5 um, and ``net9447``, 171.0 against
-113.8 um) from the band east of the ingress to the channel. Their routes go up over the ingress
-on M7, east in the north strip and back down. Hold was not timed on these estimates.
+late where its sign-off read 689.6 ps. The worst writeback path is now ``wb_mask[3]``: the
+register 98.2 ps, two BUFx4f 46.2 and 41.6 ps, the base's INVx4 41.2 ps, two BUFx16f repeaters
+92.6 and 85.8 ps, the port buffer 120.3 ps (with the 125 um repeater net before it, 93 um of it
+on M2) and 11.0 ps of wire to the pin. Every net of the path is within 18 um of its
+half-perimeter. The register sits at x = 256 um and the inverter at x = 354 um, so the bit runs
+98 um east before it turns west. Hold was not timed on these estimates.
 
 The route stage's pin access check (``eco/sau_top_access.tcl`` in make's environment, run by
 hand at four threads, since make runs it at the edit stage's count) passes on this database::
@@ -741,21 +749,19 @@ hand at four threads, since make runs it at the edit stage's count) passes on th
     placed cells                           2410
     kept wires over placed cells              0
 
-The layout is ready for the route stage. What was not run: the route stage (about 22 GB), the
-final stage and the sign-off on this global route, so none of these figures has been seen on an
-extraction. The edit stage was not changed, and its counts stand (1,289 cells added, 560 resized,
-618 moved).
-
+Every one of the 21,748 signal nets without a wire has guides, and every clock net keeps its
+wires. Of the nets with a pin in the band where the kept-wire detailed route stalled (x 180 to
+320 um, y 120 to 180 um), 15,501 are routed afresh and 27 keep the base's wires. The layout is
+ready for the route stage. What was not run: the route stage (about 22 GB), the final stage and
+the sign-off on this global route, so none of these figures has been seen on an extraction. The
+edit stage was not changed, and its counts stand (1,289 cells added, 560 resized, 618 moved).
 
 Open
 ----
 
 - The layout of this global route has not been routed in detail: the route stage needs about
-  22 GB. With the base's wires kept in the band east of the ingress, the detailed route once
-  stalled near 1,400 violations there. Of the nets with a pin in that band (x 180 to 320 um,
-  y 120 to 180 um) this route takes up 7,237 and keeps the base's wires of 8,291, so the stall
-  may come back. Every one of the 10,751 signal nets without a wire has guides, and every clock
-  net keeps its wires.
+  22 GB. It would route 21,748 nets against the 1,480 wires kept from the base and the clock
+  wires.
 - The detours of the full global route of ``9ff5be1`` stand in its sign-off: 1,434 nets at least
   half as long again as in the base, the writeback outputs 689.6 ps late at SS and 283 pins over
   the slew limit.

@@ -88,7 +88,7 @@ eco-top (routed afresh)      9ff5be1   top      groute     n/a        n/a    n/a
 eco-top (routed afresh)      9ff5be1   top      final      -689.6 so  -27330 +6.6 FF so 0     3     n/a
 flat-top (trial)             b81651b   top      groute     +130.4     0      +15.0 FF   0     n/a   n/a
 flat-top (trial)             b81651b   top      final      +96.8      0      +14.4 FF   0     0     n/a, not kept
-eco-top (paths first)        fc6e992   top      groute     +18.3 gr   0      n/a        0     n/a   n/a
+eco-top (paths first)        f3d4726   top      groute     +13.9 gr   0      n/a        0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -217,11 +217,10 @@ The ``eco-top`` rows are the ECO revision on the gated banks' base: its detailed
 base's wires kept, stopped at 1,399 violations, and the route of every signal net afresh, whose
 final row gives the ECO sign-off's slack (``so``) and its output setup total at SS. The
 ``eco-top (paths first)`` row is its global route with the writeback and response paths routed
-first and the untouched nets outside the congested region on the base's wires. Its setup
-(``gr``) is timed on the global route's segments with the fitted layer values and the clock nets
-on the base's extraction. Two repeater nets of the writeback paths run 1.50 and 1.61 times their
-half-perimeter, and no other net is over 1.5 times its reference (run record *ECO revision of the
-top*, *Global route without detours*). The
+first and the untouched nets outside the congested region and the band east of the ingress on
+the base's wires. Its setup (``gr``) is timed on the global route's segments with the fitted
+layer values and the clock nets on the base's extraction, and no net is over 1.5 times its
+reference (run record *ECO revision of the top*, *Global route without detours*). The
 ``flat-top (trial)`` rows are the flow's own reports of a top with a repeater at each tied
 partition output and a 15 ps hold margin, which was not kept (``flat-top.rst``).
 

@@ -71,10 +71,10 @@ Work since the last signed-off build:
   global route stage now routes every signal net afresh (clock wires kept), and the route then
   ends with 3 router markers and none at sign-off. That global route detours 1,434 nets, which is
   where the ECO's timing misses come from. The global route stage now keeps the base's wires
-  outside the region that overflows in its first iteration and routes the writeback and response
-  paths first (runs/eco-top.rst): no overflow, no untouched net detoured, and the writeback
-  outputs +18.3 ps at SS on the global route's estimates (-652.5 ps for the route of every net
-  afresh). Its detailed route and sign-off have not run.
+  outside the region that overflows in its first iteration and the band east of the ingress, and
+  routes the writeback and response paths first (runs/eco-top.rst): no overflow, no net detoured,
+  and the writeback outputs +13.9 ps at SS on the global route's estimates (-652.5 ps for the
+  route of every net afresh). Its detailed route and sign-off have not run.
 - The top-level bench's tests are methods of one class, so the bench builds in about 15 s where
   it took 13 minutes (runs/ci-time.rst).
 - The bank and the ingress are judged on their own unit benches. Every drawn mutant of the
