@@ -11,6 +11,7 @@ set clock_chain_cell BUFx4_ASAP7_75t_L
 set clock_chain_length 16
 set free_register_delay_cell BUFx2_ASAP7_75t_L
 set free_register_delay_step 25.0  ;# ps
+set free_leaf_reach 20.0  ;# um
 set hold_margin 10  ;# ps, for the flat timing inside the partitions
 
 # Global route adjustments by layer. Over the partitions only M6 and M7 are free, and the

@@ -97,6 +97,33 @@ foreach net [tree_nets $port_net] {
     lappend leaves [list $driver $pins]
   }
 }
+# The builder places a leaf of the ungated tree where its branch ends, which may be far from
+# the registers it drives. On the bank's rebuilt views clkbuf_2_1__f_clk_regs stood 100 um from
+# its nine registers, whose clock pins then saw 234 ps of slew at SS at global route. A leaf that
+# drives only registers and stands more than free_leaf_reach from their centre moves there.
+foreach leaf $leaves {
+  lassign $leaf driver pins
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$block findInst [string range $pin 0 end-4]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set sinks [llength [lmap iterm [[[$driver findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? 1 : [continue]}
+  }]]
+  lassign [$driver getLocation] x y
+  set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+  if {$distance > $free_leaf_reach && $sinks == [llength $pins]} {
+    $driver setLocation $centre_x $centre_y
+    puts [format "free leaf %s moved %.1f um to its registers' centre (%.1f, %.1f)" [$driver getName] \
+      $distance [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+  }
+}
+
 top_time
 set target [top_register_mean]
 set count 0
