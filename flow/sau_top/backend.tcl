@@ -12,6 +12,8 @@ set clock_chain_length 16
 set free_register_delay_cell BUFx2_ASAP7_75t_L
 set free_register_delay_step 25.0  ;# ps
 set hold_margin 10  ;# ps, for the flat timing inside the partitions
+set partition_hold_margin 5  ;# ps more, on paths captured at a partition's input pin
+set constant_output_buffer BUFx4_ASAP7_75t_L
 
 # Global route adjustments by layer. Over the partitions only M6 and M7 are free, and the
 # eviction buses fill them.
@@ -95,6 +97,37 @@ proc top_report_partition_clocks {file target} {
   }
   puts $out [format "%-22s %43.1f" "top registers (mean)" $target]
   close $out
+}
+
+# HOLD REPAIR
+# Flat timing read hold 11.2 ps worse than the views at bank 0's input: the ingress's view gives a
+# clock to output 6.9 ps slower than its netlist, and the bank's clock pin sits 4.7 ps later flat.
+# Paths captured at a partition's pins are therefore repaired to the top's margin plus
+# partition_hold_margin, by a hold uncertainty on the partitions' clock pins that only the repair
+# sees. A pin's uncertainty replaces the clock's, so the SDC's values are read and restated.
+proc top_repair_hold {} {
+  global hold_margin partition_hold_margin
+  set file [open $::env(FLOW_SDC)]
+  set text [read $file]
+  close $file
+  foreach check {setup hold} {
+    if {![regexp "set_clock_uncertainty -$check (\[0-9.\]+)" $text -> value]} {
+      utl::error FLW 25 "no $check uncertainty in $::env(FLOW_SDC)"
+    }
+    set uncertainty($check) $value
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  set_clock_uncertainty -setup $uncertainty(setup) $pins
+  set_clock_uncertainty -hold [expr {$uncertainty(hold) + $partition_hold_margin}] $pins
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0} message]} {
+    utl::warn FLW 24 "hold repair stopped: $message"
+  }
+  unset_clock_uncertainty -setup -hold $pins
 }
 
 # REPORTS

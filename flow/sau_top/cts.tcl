@@ -382,9 +382,7 @@ flow_report_corners [flow_report corners_before]
 repair_timing -setup -setup_margin 15 -repair_tns 100
 # With the partitions' placement views the hold buffers can reach the resizer's limit (RSZ-0060).
 # What is left then stands in the reports.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0} message]} {
-  utl::warn FLW 24 "hold repair stopped: $message"
-}
+top_repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

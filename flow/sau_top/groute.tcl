@@ -4,6 +4,39 @@ source flow/sau_top/backend.tcl
 top_open 1
 set_dont_use $dont_use_cells
 
+# CONSTANT PARTITION OUTPUTS
+# A partition output that is tied inside the partition has no arc in its view, so the top sees no
+# slew on its wire. The ingress drives the four banks' unused upd_op[1] that way through a BUFx2,
+# and bank 3's input read 423 ps in flat timing. Each such pin gets the partitions' assumed port
+# driver beside it, which the design-rule repair below then sees.
+# The buffer and its input net need names of their own. With one name for both, the extraction
+# writes the net's nodes as NAME:1, which the SPEF reader takes for pins of the instance, and the
+# net came out of sign-off without parasitics.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set constant_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $constant_output_buffer -location [list $x $y] \
+      -buffer_name constant_output_buffer -net_name constant_output_net
+    lappend constant_outputs $pin
+  }
+}
+puts "constant partition outputs buffered: [llength $constant_outputs]"
+if {[llength $constant_outputs]} {
+  detailed_placement
+}
+
 # GLOBAL ROUTE
 # Signals up to M7, which crosses the banks on M6 and M7 and the ingress on M7. M8 and M9 carry
 # only the supply mesh.
@@ -15,6 +48,32 @@ pin_access
 global_route -congestion_report_file [flow_report congestion] -verbose
 estimate_parasitics -global_routing
 top_report_timing timing_before_repair
+
+# Nets on both sides of each constant output's buffer
+proc constant_output_nets {pins} {
+  set nets {}
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    lappend nets $net
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set buffer [get_cells -of_objects $load]
+      if {[get_property $buffer ref_name] eq $::constant_output_buffer} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+      }
+    }
+  }
+  return $nets
+}
+
+set out [open [flow_report constant_outputs] w]
+foreach net [constant_output_nets $constant_outputs] {
+  puts $out [format "%-28s %3d guides" [get_full_name $net] [llength [[sta::sta_to_db_net $net] getGuides]]]
+}
+close $out
+if {[llength $constant_outputs]} {
+  report_wire_length -net [constant_output_nets $constant_outputs] -global_route \
+    -file [flow_report constant_output_lengths]
+}
 
 # REPAIR ON ROUTED PARASITICS
 # The incremental routes after repair may keep some overflow, which the detailed router then
@@ -39,16 +98,35 @@ foreach {layer resistance capacitance} $repair_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
 estimate_parasitics -global_routing
+
+# The test controls and the constant outputs are constants in the functional SDC, which keeps the
+# repair off their nets, so they are freed for it. The router's overflow passes can detour such a
+# net: scan_en once went round the ingress's west end and read 1.68 ns at the ingress's pin.
+flow_free_test_controls
+if {[llength $constant_outputs]} {
+  unset_case_analysis $constant_outputs
+}
+report_check_types -max_slew -max_capacitance -violators > [flow_report design_before_repair]
 repair_design -slew_margin 20 -cap_margin 20
+report_check_types -max_slew -max_capacitance -violators > [flow_report design_after_repair]
+
+# Worst slew at the loads of each constant output's nets, as the repair left them
+set out [open [flow_report constant_outputs] a]
+foreach net [constant_output_nets $constant_outputs] {
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [expr {max([get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    puts $out [format "%-28s %-40s slew %7.1f ps" [get_full_name $net] [get_full_name $load] $slew]
+  }
+}
+close $out
+flow_restore_constraints
 source $platform/setRC.tcl
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [flow_report congestion_design]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0} message]} {
-  utl::warn FLW 24 "hold repair stopped: $message"
-}
+top_repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [flow_report congestion_timing]
