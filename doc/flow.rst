@@ -780,6 +780,33 @@ together, from BUFx6f to BUFx16f, for the rest. Chain cells past the last tap in
 The SDC is then read again, so the port delays count from the mean, and setup and hold are
 repaired at both corners.
 
+Global route
+~~~~~~~~~~~~
+
+The ingress ties 23 of its outputs low inside itself (each bank's ``upd_op[1]`` and 19 bits of
+``rsp_data``), and its view has no arc for a tied output, so the top sees no arrival and no slew
+on those nets. Before the route, each partition output that has no arrival and drives a load
+gets a BUFx4, the driver that the partitions' SDCs assume at their inputs, beside its pin. The
+buffer and the short net from the pin have names of their own (``constant_output_buffer`` and
+``constant_output_net`` with a number). When both had one name, the extraction wrote the net's
+nodes as ``NAME:1``, which the SPEF reader takes for pins of the instance, and sign-off found the
+23 nets without parasitics.
+
+The SDC holds the test controls and these outputs constant, and the resizer leaves a constant
+net alone. The design-rule repair after the route therefore runs with them freed, and the SDC is
+read again after it. The first global route has taken ``scan_en`` round the ingress in every
+run so far (1.65 to 1.86 ns at the ingress's pin), and without the repair only an incremental
+route that happened to take the net up again put it back.
+
+Hold is repaired at the tree and global route stages with a margin of 10 ps (``hold_margin``),
+and with 5 ps more (``partition_hold_margin``) on paths captured at a partition's input pin.
+Flat timing read such a path 11.2 ps worse than the views, since the ingress's view gives a
+slower clock to output than its netlist and the bank's clock pin sits later flat. A margin of
+15 ps covers that gap with 3.8 ps to spare for the pins where it was not measured. The extra
+5 ps is a hold uncertainty on the partitions' ``clk`` pins, set for the repair and removed
+before the reports. A pin's uncertainty replaces the clock's, so both of the SDC's values are
+read from it and restated. The sign-off's SDC does not change.
+
 Power grid
 ~~~~~~~~~~
 

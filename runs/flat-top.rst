@@ -106,6 +106,93 @@ few microns out from the partition's edge. The scan-enable slew into the ingress
 on ``ddbfd88``) came with this build and was not looked into. The flat checks could not run,
 since the sign-off wrote no SPEF. The trial is not kept; the three misses stay open.
 
+Constant outputs and hold at the partitions' pins
+-------------------------------------------------
+
+The trial's 23 nets did have wires. Its final DEF routes each one on M5 from the ingress's pin to
+the buffer's input 1.1 to 1.4 um away, and its own SPEF gives each a resistance and a
+capacitance. The fault was in the names: ``insert_buffer`` gave the buffer and its input net one
+name (``constant_output7390`` for both), and a node of that net in the SPEF,
+``constant_output7390:9``, reads as pin ``9`` of the instance. The sign-off's reader warned 367
+times (STA-1652, pin not found) and left the 23 nets partly annotated. We extracted the trial's
+routed database again in a session of our own: with the names as they were, reading the SPEF
+back gave the same 367 warnings, and with the 23 nets renamed it gave none.
+
+The trial's design-rule repair did not see those nets either. The SDC holds the constant outputs
+at 0, and the resizer leaves a constant net alone, so bank 3's ``upd_op[1]`` kept 455.9 ps after
+the trial's repair. ``scan_en`` is held at 0 in function as well. In the trial's global route the
+router's overflow passes took it round the ingress's west end and over its north edge (its guides
+reach x = 1.7 um and y = 178.4 um), the ingress's pin read 1.68 ns, and no stage repaired it. The
+hold buffers were not the cause. None stands within 15 um of the pin, and the first global route
+took the same detour with the main branch's scripts and 534 hold buffers on the same inputs
+(1.65 ns before the repair, baseline below). There the incremental route after the repairs
+happened to take the net back to a direct path (182.1 ps), and in the trial it did not.
+
+The global route stage now:
+
+- names the buffer at each constant partition output ``constant_output_buffer`` and its input net
+  ``constant_output_net``, each with a number;
+- frees the test controls and the constant outputs for the design-rule repair, and reads the SDC
+  again after it;
+- repairs hold, as the tree stage does, with the top's 10 ps on every path and 5 ps more on paths
+  captured at a partition's input pin.
+
+The extra 5 ps is a hold uncertainty on the partitions' ``clk`` pins, which the flow sets for the
+repair and removes before its reports, so that the sign-off's SDC does not change. Flat timing
+read the path into bank 0 11.2 ps worse than the views, and the top's 10 ps covers all of that but
+1.2 ps. A margin of 15 ps at the partitions' pins leaves 3.8 ps over the measured gap for the pins
+where no gap was measured (the other banks, the links into the ingress). A pin's uncertainty
+replaces the clock's, so the setup uncertainty is restated with it (the setup slack into bank 0
+rose by exactly 35 ps when only the hold value was given).
+
+Three runs from the main build's placed top (``10_place.odb`` of ``ddbfd88``), with the views of
+the bank and ingress that the trial used, were compared at the global route. The baseline is the
+main branch's tree and global route scripts, and this branch ran at four threads like it. The
+trial ran at eight. SS and FF are the stages' own figures. TT, the bank and ingress pins and the
+worst hold into a partition are read in a session of our own on each database, on global-route
+parasitics, which gives this branch's SS hold as +30.6 ps where its stage read +27.3 ps.
+
+====================================== ================= ================= =================
+figure at the global route             baseline          trial (b81651b)   this branch
+====================================== ================= ================= =================
+hold buffers, tree stage               534               1,968             580
+hold buffers, global route             217               679               309
+design-rule buffers (nets)             2,185 (1,098)     2,161 (1,105)     2,157 (1,090)
+setup WNS, SS / TT / FF (ps)           +124.2 / +337.6   +130.4 / +307.5   +108.6 / +343.8
+                                       / +398.6          / +371.2          / +406.6
+hold WNS, SS / TT / FF (ps)            +30.4 / +17.5     +33.3 / +23.5     +27.3 / +17.0
+                                       / +10.0           / +15.0           / +10.0
+worst hold into a partition, FF (ps)   +14.6 (bank 0)    +15.2 (ingress)   +16.9 (ingress)
+slew misses, end of stage              1                 28                0
+slew misses, repair's estimate         3                 39                0
+capacitance misses                     0                 0                 0
+bank 3 ``upd_op[1]``, SS (ps)          287.6             455.9             102.7
+ingress ``scan_en``, SS (ps)           182.1             1,676.3           154.0
+overflow                               0                 0                 0
+====================================== ================= ================= =================
+
+The figures come from each stage's ``groute_corners.rpt``, ``groute_timing.rpt``,
+``groute_repair_estimates.rpt`` and log. Every constant net from a pin to its buffer has 5 to 7
+guides and 1.7 to 2.9 um of global route, and the nets beyond the buffers have 6 to 38 guides and
+22.8 to 303.2 um (``groute_constant_outputs.rpt``, ``groute_constant_output_lengths.rpt``). The
+buffers stand 1.08 to 1.35 um from the ingress's edge, outside its 1.08 um halo. The repair put a
+repeater on bank 3's ``upd_op[1]`` and found nothing over its limits afterwards. At the end of
+the stage the four banks' ``upd_op[1]`` pins read 23.2, 67.6, 65.5 and 102.7 ps. The first route
+detoured ``scan_en`` again (1.86 ns), and the repair buffered it on that path (154.0 ps).
+
+The worst setup path at SS is now the egress's own, from the read pointer of bank 1's queue to
+``wb_addr[2]``, which reads +147.5 ps in the baseline (whose worst, +124.2 ps, ends at
+``wb_mask[7]`` on the same pointer). None of the new cells is on it. Its wires came out longer in
+this route (the pointer's first buffer drives 27.2 fF against 22.3 fF, the last wire takes
+26.1 ps against 15.8 ps) and the capturing flop's clock arrives 7.7 ps earlier.
+
+The hold buffers cost 138 more than the baseline (889 against 751), against 1,896 more for the
+trial's global 15 ps.
+
+Not run: the detailed route, the repair stage, the final stage, the sign-off and flat timing, so
+neither the parasitics check on the new names nor the flat hold at the partitions' pins is
+measured on a routed layout.
+
 Open
 ----
 
@@ -116,6 +203,8 @@ Open
   its registers line up: 53.2 ps at the tree stage and 56.8 ps at the global route, where the
   skid inputs and ``rsp_valid`` then missed hold by 5.2 ps at SS, 5.6 ps at TT and 4.8 ps at FF.
   It was not routed.
-- A repeater for each constant partition output, placed clear of the partition's edge.
-- A hold margin that covers the flat gap at the partitions' pins without padding the top's own
-  paths, which sit at the margin by the hundred (the egress's scan inputs).
+- The constant outputs' repeaters and the hold margin at the partitions' pins have been run to
+  the global route only. The detailed route, the repair stage, the sign-off's parasitics and
+  electrical checks and flat timing are still to be run on them.
+- The first global route takes ``scan_en`` round the ingress in every run so far. The repair now
+  buffers it, but the detour itself is not understood.

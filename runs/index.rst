@@ -83,6 +83,8 @@ eco-top (routed afresh)      9ff5be1   top      groute     n/a        n/a    n/a
 eco-top (routed afresh)      9ff5be1   top      final      -689.6 so  -27330 +6.6 FF so 0     3     n/a
 flat-top (trial)             b81651b   top      groute     +130.4     0      +15.0 FF   0     n/a   n/a
 flat-top (trial)             b81651b   top      final      +96.8      0      +14.4 FF   0     0     n/a, not kept
+flat-top (baseline)          b96de39   top      groute     +124.2     0      +10.0 FF   0     n/a   n/a
+flat-top (pin margin)        b5941fa   top      groute     +108.6     0      +10.0 FF   0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -209,7 +211,11 @@ The ``eco-top`` rows are the ECO revision on the gated banks' base: its detailed
 base's wires kept, stopped at 1,399 violations, and the route of every signal net afresh, whose
 final row gives the ECO sign-off's slack (``so``) and its output setup total at SS. The
 ``flat-top (trial)`` rows are the flow's own reports of a top with a repeater at each tied
-partition output and a 15 ps hold margin, which was not kept (``flat-top.rst``).
+partition output and a 15 ps hold margin, which was not kept (``flat-top.rst``). The
+``flat-top (baseline)`` and ``flat-top (pin margin)`` rows ran the tree and global route stages
+at four threads on the same placed top and views, with the main branch's scripts and with the
+repeaters renamed, the constants freed for the design-rule repair and 5 ps more hold margin at the
+partitions' pins (``flat-top.rst``).
 
 RTL freeze
 ----------

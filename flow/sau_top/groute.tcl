@@ -100,8 +100,8 @@ foreach {layer resistance capacitance} $repair_layer_rc {
 estimate_parasitics -global_routing
 
 # The test controls and the constant outputs are constants in the functional SDC, which keeps the
-# repair off their nets, so they are freed for it. The router's overflow passes can detour such a
-# net: scan_en once went round the ingress's west end and read 1.68 ns at the ingress's pin.
+# repair off their nets, so they are freed for it. The first global route has taken scan_en round
+# the ingress in every run so far, 1.65 to 1.86 ns at the ingress's pin.
 flow_free_test_controls
 if {[llength $constant_outputs]} {
   unset_case_analysis $constant_outputs
