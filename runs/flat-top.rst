@@ -174,7 +174,8 @@ overflow                               0                 0                 0
 The figures come from each stage's ``groute_corners.rpt``, ``groute_timing.rpt``,
 ``groute_repair_estimates.rpt`` and log. Every constant net from a pin to its buffer has 5 to 7
 guides and 1.7 to 2.9 um of global route, and the nets beyond the buffers have 6 to 38 guides and
-22.8 to 303.2 um (``groute_constant_outputs.rpt``, ``groute_constant_output_lengths.rpt``). The
+22.8 to 303.2 um (``groute_constant_outputs.rpt``, ``groute_constant_output_lengths.rpt``). No
+net of this branch's database shares its name with an instance, where the trial's had 23. The
 buffers stand 1.08 to 1.35 um from the ingress's edge, outside its 1.08 um halo. The repair put a
 repeater on bank 3's ``upd_op[1]`` and found nothing over its limits afterwards. At the end of
 the stage the four banks' ``upd_op[1]`` pins read 23.2, 67.6, 65.5 and 102.7 ps. The first route
