@@ -793,8 +793,9 @@ nodes as ``NAME:1``, which the SPEF reader takes for pins of the instance, and s
 23 nets without parasitics.
 
 The SDC holds the test controls and these outputs constant, and the resizer leaves a constant
-net alone. The design-rule repair after the route therefore runs with them freed, and the SDC is
-read again after it. The first global route has taken ``scan_en`` round the ingress in every
+net alone. The design-rule repair after the route therefore runs with them freed, and they are
+held at 0 again after it. The SDC is not read again there, since that would pick the port delays'
+reference register anew on the route's estimates. The first global route has taken ``scan_en`` round the ingress in every
 run so far (1.65 to 1.86 ns at the ingress's pin), and without the repair only an incremental
 route that happened to take the net up again put it back.
 

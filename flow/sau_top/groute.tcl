@@ -119,7 +119,15 @@ foreach net [constant_output_nets $constant_outputs] {
   }
 }
 close $out
-flow_restore_constraints
+
+# The constants are set again rather than the SDC read again, which would pick the port delays'
+# reference register anew on these estimates.
+foreach port $test_controls {
+  set_case_analysis 0 [get_ports $port]
+}
+if {[llength $constant_outputs]} {
+  set_case_analysis 0 $constant_outputs
+}
 source $platform/setRC.tcl
 global_route -start_incremental
 detailed_placement
