@@ -132,8 +132,8 @@ The global route stage now:
 
 - names the buffer at each constant partition output ``constant_output_buffer`` and its input net
   ``constant_output_net``, each with a number;
-- frees the test controls and the constant outputs for the design-rule repair, and reads the SDC
-  again after it;
+- frees the test controls and the constant outputs for the design-rule repair, and holds them at
+  0 again after it;
 - repairs hold, as the tree stage does, with the top's 10 ps on every path and 5 ps more on paths
   captured at a partition's input pin.
 
@@ -150,19 +150,19 @@ the bank and ingress that the trial used, were compared at the global route. The
 main branch's tree and global route scripts, and this branch ran at four threads like it. The
 trial ran at eight. SS and FF are the stages' own figures. TT, the bank and ingress pins and the
 worst hold into a partition are read in a session of our own on each database, on global-route
-parasitics, which gives this branch's SS hold as +30.6 ps where its stage read +27.3 ps.
+parasitics, and that session gives the stages' SS and FF figures too.
 
 ====================================== ================= ================= =================
-figure at the global route             baseline          trial (b81651b)   this branch
+figure at the global route             baseline          trial (b81651b)   branch (d757c8e)
 ====================================== ================= ================= =================
 hold buffers, tree stage               534               1,968             580
-hold buffers, global route             217               679               309
+hold buffers, global route             217               679               307
 design-rule buffers (nets)             2,185 (1,098)     2,161 (1,105)     2,157 (1,090)
 setup WNS, SS / TT / FF (ps)           +124.2 / +337.6   +130.4 / +307.5   +108.6 / +343.8
-                                       / +398.6          / +371.2          / +406.6
-hold WNS, SS / TT / FF (ps)            +30.4 / +17.5     +33.3 / +23.5     +27.3 / +17.0
+                                       / +398.6          / +371.2          / +408.1
+hold WNS, SS / TT / FF (ps)            +30.4 / +17.5     +33.3 / +23.5     +29.8 / +17.0
                                        / +10.0           / +15.0           / +10.0
-worst hold into a partition, FF (ps)   +14.6 (bank 0)    +15.2 (ingress)   +16.9 (ingress)
+worst hold into a partition, FF (ps)   +14.6 (bank 0)    +15.2 (ingress)   +16.6 (ingress)
 slew misses, end of stage              1                 28                0
 slew misses, repair's estimate         3                 39                0
 capacitance misses                     0                 0                 0
@@ -187,8 +187,14 @@ The worst setup path at SS is now the egress's own, from the read pointer of ban
 this route (the pointer's first buffer drives 27.2 fF against 22.3 fF, the last wire takes
 26.1 ps against 15.8 ps) and the capturing flop's clock arrives 7.7 ps earlier.
 
-The hold buffers cost 138 more than the baseline (889 against 751), against 1,896 more for the
+The hold buffers cost 136 more than the baseline (887 against 751), against 1,896 more for the
 trial's global 15 ps.
+
+A first run of the branch (commit ``b5941fa``) read the SDC again after the design-rule repair
+instead of setting the constants again. That picked another reference register for the port
+delays, and its stage read hold +27.3 ps at SS where a session of our own on its database read
++30.6 ps. It otherwise matched the run above within two hold buffers and 1.5 ps of FF setup,
+with the same guides on the constant nets and no slew miss.
 
 Not run: the detailed route, the repair stage, the final stage, the sign-off and flat timing, so
 neither the parasitics check on the new names nor the flat hold at the partitions' pins is

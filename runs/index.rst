@@ -84,7 +84,7 @@ eco-top (routed afresh)      9ff5be1   top      final      -689.6 so  -27330 +6.
 flat-top (trial)             b81651b   top      groute     +130.4     0      +15.0 FF   0     n/a   n/a
 flat-top (trial)             b81651b   top      final      +96.8      0      +14.4 FF   0     0     n/a, not kept
 flat-top (baseline)          b96de39   top      groute     +124.2     0      +10.0 FF   0     n/a   n/a
-flat-top (pin margin)        b5941fa   top      groute     +108.6     0      +10.0 FF   0     n/a   n/a
+flat-top (pin margin)        d757c8e   top      groute     +108.6     0      +10.0 FF   0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
