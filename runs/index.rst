@@ -90,6 +90,15 @@ flat-top (trial)             b81651b   top      groute     +130.4     0      +15
 flat-top (trial)             b81651b   top      final      +96.8      0      +14.4 FF   0     0     n/a, not kept
 flat-top (baseline)          b96de39   top      groute     +124.2     0      +10.0 FF   0     n/a   n/a
 flat-top (pin margin)        d757c8e   top      groute     +108.6     0      +10.0 FF   0     n/a   n/a
+ingress-skew                 b37d1ca   ingress  cts        -15.2      -48.6  -38.6 SS   n/a   n/a   3,827, 55%
+ingress-skew                 b37d1ca   ingress  groute     -1.5       -1.5   -13.1 SS   0     n/a   3,857, 55%
+ingress-skew (leaves)        cecc4e0   ingress  cts        +1.5       0      -19.2 SS   n/a   n/a   3,826, 55%
+ingress-skew (leaves)        cecc4e0   ingress  groute     0.0        0      -5.5 SS    0     n/a   3,856, 55%
+ingress-skew (late side)     9048790   ingress  cts        +0.4       0      -9.6 SS    n/a   n/a   3,833, 55%
+ingress-skew (late side)     9048790   ingress  groute     0.0        0      -5.6 TT    0     n/a   3,867, 55%
+ingress-skew (lead)          0f4f51f   ingress  cts        +5.0       0      -9.5 SS    n/a   n/a   3,817, 55%
+ingress-skew (lead)          ca8e56d   ingress  groute     -4.4       -8.5   -5.7 SS    0     n/a   3,855, 55%
+ingress-skew (lead)          ca8e56d   ingress  final      +3.2 so    0      -10.5 so   0     0     3,833, 55%
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -100,7 +109,7 @@ after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
-``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst``,
+``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst`` (its last section for ``ingress-skew``),
 ``bank-gating-bench.rst`` (bench cases for the gated register-file clocks, no layout run),
 ``bank-gating.rst``, ``top-gated.rst``, ``flat-top.rst``, ``ci-time.rst`` (the build time of the top-level bench and of CI, no layout
 run). The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
@@ -118,6 +127,13 @@ branch from the pdn stage at four threads; its sign-off passes routing and lvs a
 ``clocks``, on three clock pins at 71.8 ps against 60 ps at TT. The ``far sinks`` rows are the
 same bank rebuilt from the tree stage, whose leaf of the free registers over its slew target at
 the largest size gave up one sink 60 um away to a leaf of its own.
+The ``ingress-skew`` rows narrow the spread of the ingress's clock arrivals at SS at the global
+route from 109.0 ps to 76.6, 67.7 and 56.8 ps, and time hold at TT as well; none of the three
+layouts was routed, since each missed hold on estimates, on ``rsp_valid`` by 13.1 ps or on the
+skid's inputs by 3 to 6 ps. The ``lead`` rows put the skid 35 ps ahead of the registers' mean
+again (59.5 ps at the global route, 57.6 ps routed). That layout was routed because its hold
+misses had setup to spend, but its sign-off (``so``) fails hold on ``in_valid`` into the skid,
+by 10.5 ps at SS and 6.7 ps at FF.
 The ``ingress-hold`` trial ran a changed repair stage on
 the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
 sign-off's routing and DRC checks found (``ingress-eco.rst``). The ``eco-top`` rows' overflow
