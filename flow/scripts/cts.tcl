@@ -83,6 +83,19 @@ proc domain_root {net} {
   }
 }
 
+# A buffer of a leaf's master on the leaf's input net, driving a clock net of its own.
+proc leaf_twin {leaf name net_name} {
+  set block [ord::get_db_block]
+  set twin [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  [$twin findITerm VDD] connect [$block findNet VDD]
+  [$twin findITerm VSS] connect [$block findNet VSS]
+  return [list $twin $net]
+}
+
 # LEAF SLEW
 # The builder sizes its buffers to the Liberty slew limit, while sign-off holds every clock pin
 # to 60 ps at the typical corner. Where a level sets clock_leaf_slew (ps at SS), each buffer
@@ -265,13 +278,7 @@ if {[info exists clock_leaf_slew]} {
         estimate_parasitics -placement
       }
       if {$home eq ""} {
-        set home [odb::dbInst_create $block [$leaf getMaster] clkbuf_far_$split_count]
-        set home_net [odb::dbNet_create $block clknet_far_$split_count]
-        $home_net setSigType CLOCK
-        [$home findITerm A] connect [[$leaf findITerm A] getNet]
-        [$home findITerm Y] connect $home_net
-        [$home findITerm VDD] connect [$block findNet VDD]
-        [$home findITerm VSS] connect [$block findNet VSS]
+        lassign [leaf_twin $leaf clkbuf_far_$split_count clknet_far_$split_count] home home_net
         $home setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
         $home setPlacementStatus PLACED
         foreach iterm $group {
@@ -655,13 +662,7 @@ if {[info exists port_branch_balance] && $port_branch_balance} {
       incr sum_y $y
     }
     set index [llength $leaf_branches]
-    set leaf [odb::dbInst_create $block [$old_leaf getMaster] reset_clkbuf_$index]
-    set net [odb::dbNet_create $block reset_clknet_$index]
-    $net setSigType CLOCK
-    [$leaf findITerm A] connect [[$old_leaf findITerm A] getNet]
-    [$leaf findITerm Y] connect $net
-    [$leaf findITerm VDD] connect [$block findNet VDD]
-    [$leaf findITerm VSS] connect [$block findNet VSS]
+    lassign [leaf_twin $old_leaf reset_clkbuf_$index reset_clknet_$index] leaf net
     foreach clock $clocks {
       $clock disconnect
       $clock connect $net
