@@ -380,4 +380,73 @@ foreach line $mesh_added {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# VT SWAP FOR HOLD ON THE ROUTED LAYOUT
+# The hold repair above times its new cells without wires. On the top rebuilt on the split-leaf
+# bank, two scan paths between free register leaves that it left at +10 ps read -0.5 ps at FF on
+# the extraction after its route. So the routed layout is extracted again in a session of its
+# own, and each cell on a path still short of hold_room at FF takes its twin of the next slower Vt
+# (SL to L, L to R), which keeps its footprint and wires. The swap is undone where a path through
+# the cell then keeps less than setup_room at SS. Clock cells stay.
+set hold_room 1.0
+set setup_room 10.0
+global_connect
+set routed_db $::env(FLOW_DIR)/eco_routed.odb
+set routed_spef $::env(FLOW_DIR)/eco_routed.spef
+write_db $routed_db
+exec env FLOW_IN=$routed_db FLOW_SPEF=$routed_spef openroad -no_init -no_splash -exit \
+  flow/scripts/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $routed_spef
+}
+set hold_swaps {}
+for {set round 1} {$round <= 4} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -slack_max $hold_room] {
+    foreach point [lrange [get_property $path points] 0 end-1] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      dict set cells [get_full_name [$pin instance]] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $cells] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[regexp {_ASAP7_75t_SL$} $master]} {
+      regsub {_SL$} $master {_L} twin
+    } elseif {[regexp {_ASAP7_75t_L$} $master]} {
+      regsub {_L$} $master {_R} twin
+    } else {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal]} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+    replace_cell [get_cells $name] $twin
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set setup [get_property [lindex [find_timing_paths -through $outputs -path_delay max -scenes slow] 0] slack]
+    if {$setup ne "" && $setup < $setup_room} {
+      replace_cell [get_cells $name] $master
+      puts [format "hold vt: %s stays, setup %.1f ps at SS with the twin" $name $setup]
+      continue
+    }
+    dict set hold_swaps $name $master
+    incr count
+  }
+  set worst [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+  puts [format "hold vt: round %d, %d cells to a slower Vt, worst hold %.1f ps at FF" $round $count $worst]
+  if {$count == 0 || $worst >= $hold_room} break
+}
+set out [open [flow_report changes] a]
+puts $out [format "cells to a slower Vt after the route %4d" [dict size $hold_swaps]]
+puts $out "slower vt: [dict keys $hold_swaps]"
+close $out
+file delete $routed_db
+
 flow_save
