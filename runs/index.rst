@@ -99,6 +99,7 @@ ingress-skew (late side)     9048790   ingress  groute     0.0        0      -5.
 ingress-skew (lead)          0f4f51f   ingress  cts        +5.0       0      -9.5 SS    n/a   n/a   3,817, 55%
 ingress-skew (lead)          ca8e56d   ingress  groute     -4.4       -8.5   -5.7 SS    0     n/a   3,855, 55%
 ingress-skew (lead)          ca8e56d   ingress  final      +3.2 so    0      -10.5 so   0     0     3,833, 55%
+eco-top (paths first)        f3d4726   top      groute     +13.9 gr   0      n/a        0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -233,6 +234,11 @@ figures were written, and which is removed.
 The ``eco-top`` rows are the ECO revision on the gated banks' base: its detailed route with the
 base's wires kept, stopped at 1,399 violations, and the route of every signal net afresh, whose
 final row gives the ECO sign-off's slack (``so``) and its output setup total at SS. The
+``eco-top (paths first)`` row is its global route with the writeback and response paths routed
+first and the untouched nets outside the congested region and the band east of the ingress on
+the base's wires. Its setup (``gr``) is timed on the global route's segments with the fitted
+layer values and the clock nets on the base's extraction, and no net is over 1.5 times its
+reference (run record *ECO revision of the top*, *Global route without detours*). The
 ``flat-top (trial)`` rows are the flow's own reports of a top with a repeater at each tied
 partition output and a 15 ps hold margin, which was not kept (``flat-top.rst``). The
 ``flat-top (baseline)`` and ``flat-top (pin margin)`` rows ran the tree and global route stages
