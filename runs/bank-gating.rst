@@ -654,6 +654,11 @@ The sign-off's mutation check passes and names two survivors of its draw: number
 value stuck at 1. Both are the walk start and pseudo-LRU reset mutants that the verification
 plan lists as having no effect at the ports (section *Mutants without an effect at the ports*).
 
+.. image:: img/sau_bank_layout.png
+
+The signed-off bank (``make bank-image``, M2 to M5): the twelve register files in their row at the
+south edge, the logic above them.
+
 Not done
 --------
 

@@ -83,6 +83,11 @@ bank-gating (far sinks)      cf6c761   bank     eco        +7.7       n/a    n/a
 bank-gating (far sinks)      ca02a0e   bank     final      +7.2 so    0      +8.5 FF so 0     4     1,681, 52%
 top-gated                    ddbfd88   top      groute     +124.2     0      +10.0 FF   0     n/a   n/a
 top-gated                    ddbfd88   top      final      +75.6 so   0      +9.9 FF so 0     256   3,493, n/a
+top-split (far leaf)         72747e8   top      groute     +14.1      0      +10.0 FF   0     n/a   n/a, stopped
+top-split                    8f10081   top      cts        +153.1     0      +8.0 FF    n/a   n/a   n/a
+top-split                    8f10081   top      groute     +99.0      0      +10.0 FF   0     n/a   n/a
+top-split                    8f10081   top      final      +77.5 so   0      -0.5 FF so 0     188   n/a
+top-split                    f32181d   top      final      +77.5 so   0      +5.0 FF so 0     188   3,580, n/a
 eco-top (kept wires)         534f645   top      droute     n/a        n/a    n/a        n/a   1,399 n/a, stopped
 eco-top (routed afresh)      9ff5be1   top      groute     n/a        n/a    n/a        0     n/a   n/a
 eco-top (routed afresh)      9ff5be1   top      final      -689.6 so  -27330 +6.6 FF so 0     3     n/a
@@ -112,7 +117,7 @@ Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-f
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
 ``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst`` (its last section for ``ingress-skew``),
 ``bank-gating-bench.rst`` (bench cases for the gated register-file clocks, no layout run),
-``bank-gating.rst``, ``top-gated.rst``, ``flat-top.rst``, ``ci-time.rst`` (the build time of the top-level bench and of CI, no layout
+``bank-gating.rst``, ``top-gated.rst``, ``top-split.rst``, ``flat-top.rst``, ``ci-time.rst`` (the build time of the top-level bench and of CI, no layout
 run). The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
 placed database, whose incremental global route after repair was stopped unconverged. The
 ``ingress-hold (groute)`` and ``ingress-hold (reset budget)`` rows time hold at TT as well, and
@@ -135,6 +140,12 @@ skid's inputs by 3 to 6 ps. The ``lead`` rows put the skid 35 ps ahead of the re
 again (59.5 ps at the global route, 57.6 ps routed). That layout was routed because its hold
 misses had setup to spend, but its sign-off (``so``) fails hold on ``in_valid`` into the skid,
 by 10.5 ps at SS and 6.7 ps at FF.
+The ``top-split`` rows are the top rebuilt on the views of the bank with its split far-sink leaf:
+the first build, stopped in its detailed route, had a free register leaf 130 um from its
+registers; the second moved such leaves at the tree stage and took the repeaters and the
+partition-pin hold margin of ``flat-top.rst``; its repair stage, run again with a Vt swap for hold
+on its own extraction, gives the signed-off layout (``so``, SIGNOFF PASS). The DRC column is the
+router's count, which the sign-off's routing check does not count.
 The ``ingress-hold`` trial ran a changed repair stage on
 the layout of ``a82f116`` and was not merged: its DRC column is the four spacing markers that the
 sign-off's routing and DRC checks found (``ingress-eco.rst``). The ``eco-top`` rows' overflow

@@ -9,15 +9,17 @@ each), `sau_ingress` and `sau_top`.
 
 ![routed top level](runs/img/sau_top_layout.png)
 
-The routed top level on the gated banks (runs/top-gated.rst, the build of commit `ddbfd88`): two
-rows of banks, the ingress at the west end of the band under the north edge, the top's own logic
-east of it, and the eviction buses in the channel between the bank columns. The picture draws M2
-to M7; the partitions show as their outlines with the top's M6 and M7 straps over them. The
-placement is in runs/img/sau_top_place.png.
+The signed-off top level (runs/top-split.rst, the layout of commit `f32181d`): two rows of banks,
+the ingress at the west end of the band under the north edge, the top's own logic east of it,
+and the eviction buses in the channel between the bank columns. The picture draws M2 to M7; the
+partitions show as their outlines with the top's M6 and M7 straps over them. The placement is in
+runs/img/sau_top_place.png.
 
 ## Status
 
-The design is **not signed off**, in either revision.
+The design is **not signed off**. In the base revision each of the three levels gives SIGNOFF
+PASS, but the flat skew across the hierarchy misses its limit; the ECO revision has not yet been
+run on the present base.
 
 The RTL was frozen at commit `8efd024` and changed once since, for a reason that the freeze
 allows: each register file's read and write clock is now gated on its own enable (commit
@@ -28,26 +30,23 @@ top's 310 mW and put the top's static drop at 4.88% against 2.4% (runs/ir-top.rs
 Where the levels of the present RTL stand:
 - `sau_ingress` is **SIGNOFF PASS** (commit `f608731`, runs/ingress-hold.rst): setup +0.8 ps at
   SS, hold +0.5 ps at FF, both thin.
-- `sau_bank` passes every check of its sign-off (run at commit `ca02a0e` with the clock row
-  still pending, which then failed `clocks` only for that stale row; with the row removed
-  `--only clocks` passes; runs/bank-gating.rst). The tree stage hands the far sinks of a leaf
-  that misses its slew target at its largest size to a leaf near them, so the worst clock pin
-  sees 38.0 ps at TT against 60 ps (71.8 ps before). Setup +7.2 ps at SS, hold +8.5 ps at FF,
-  power 32.5 mW at TT, IR drop 0.257%. Its router ended with four markers on one net that its
-  database does not hold, and the sign-off's routing and drc checks pass. The top is being
-  rebuilt on these views.
-- `sau_top`, rebuilt on the views of the bank of `18f0249` (outline 368.32 x 188.73 um), is **SIGNOFF OPEN**: 28 checks
-  pass, IR among them at 1.56% VDD and 1.49% VSS against 2.4% (4.88% and 4.50% before the
-  gated clocks), power 134.4 mW, setup +75.6 ps at SS, hold +9.9 ps at FF (runs/top-gated.rst). `levels` stays open
-  until the top is signed off on the present bank's views.
-- Own checks on that build: scan shift simulation and four-state reset pass; `check_targets`
-  passes every target, the ECO's share of changed cells among them; flat timing misses hold at
-  FF by 1.3 ps at one bank input register and slew at SS on one bank input buffer (423 ps against
-  320 ps); flat skew reads 127.0 ps at SS against 100 ps (rows `flat_timing`, `flat_skew`). The
-  causes are read in runs/flat-top.rst: the slew is on an output that the ingress ties low and
-  whose wire no view times, the hold gap comes from the ingress view's clock-to-output and the
-  bank's clock pin, and the ingress alone spreads its flops over 109 ps at SS.
-- `sau_top_eco` (commit `9ff5be1`, on the same base) is **SIGNOFF FAIL**: 27 checks pass,
+- `sau_bank` is **SIGNOFF PASS** (28 checks, run at commit `348aeb1` on the layout of the flow of
+  `ca02a0e`, runs/bank-gating.rst). The tree stage hands the far sinks of a leaf that misses its
+  slew target at its largest size to a leaf near them, so the worst clock pin sees 38.0 ps at TT
+  against 60 ps (71.8 ps before). Setup +7.2 ps at SS, hold +8.5 ps at FF, power 32.5 mW at TT,
+  IR drop 0.257%. Its router ended with four markers on one net that its database does not hold;
+  the sign-off's routing and drc checks pass.
+- `sau_top` is **SIGNOFF PASS** (29 checks, `levels` and the outline goals among them, run with
+  `--record` at commit `c63bed2` on the layout of the flow of `f32181d`, runs/top-split.rst):
+  setup +77.5 ps at SS, hold +9.6 ps SS, +13.0 ps TT, +5.0 ps FF, IR drop 1.56% VDD and 1.48% VSS,
+  power 134.5 mW, clock pin slew 22.7 ps at TT.
+- Own checks on that build (the sign-off folders of those three runs): flat timing passes (setup
+  +8.6 ps at SS, hold +2.1 ps at FF, no pin over the slew limit), and so do `check_targets`,
+  the scan shift simulation and the four-state reset simulation. Flat skew fails: 125.7 ps at SS,
+  112.0 ps at TT and 107.0 ps at FF against 100 ps (row `flat_skew`). The ingress's flops stand
+  68.4 ps after the top's registers on the routed top, because its clock feed detours through
+  the band, and the ingress alone spreads its flops over 109 ps at SS.
+- `sau_top_eco` (commit `9ff5be1`, on the base of `ddbfd88`, before the present bank) is **SIGNOFF FAIL**: 27 checks pass,
   `frozen` among them (1,289 cells added, 560 resized, 618 moved, 12.5% of the top's cells
   against 20%, the clock tree unchanged), routing, lvs and drc; setup misses by 689.6 ps at SS on
   346 of the 624 writeback outputs, 283 pins are over the slew limit, `levels` fails on the bank
@@ -63,7 +62,7 @@ Work since the last signed-off build:
   give the top all of M7 over the ingress (runs/eco-top.rst). A detailed route trial converged
   to 895 violations in two passes, then stopped on DRT-1231. The edit stage now routes the
   untouched nets that cross new cells again, and the route stage checks pin access first and
-  routes in pieces that save their wires. On the present base its edit stage and global route
+  routes in pieces that save their wires. On the base of `ddbfd88` its edit stage and global route
   ran (commit `2aa2498`): 1,289 cells added, 560 resized, 618 moved (12.5% of the top's 19,688,
   limit 20%), the longest writeback path +33.0 ps against its 590 ps budget on estimates, no
   overflow, and every pin with an access point (runs/eco-top.rst). With the base's wires kept
@@ -84,41 +83,43 @@ Work since the last signed-off build:
   run end to end.
 
 Open (signoff/pending has each row with its figure and cause):
-- The bank's clock pin slew on one leaf (row `sau_bank:clocks`), fixed in the tree but not yet
-  routed clean and signed off, and with it the top's `levels`.
-- Flat hold and slew at two bank inputs and the flat skew at SS (rows `flat_timing`,
-  `flat_skew`).
-- The top's repair stage stops twice on DRT-1231 before its route completes on the retry, and
-  its router ends with 256 markers that the sign-off's routing check does not count
-  (runs/top-gated.rst); the cause is not found.
-- The ECO revision's detours (rows `sau_top_eco:slack`, `sau_top_eco:electrical`,
-  `flat_timing_eco`, `flat_skew_eco`), and its `levels` and `record` rows.
-- One `make signoff` from an empty build folder, `make handoff`, and release 1.0.
+- The flat skew (row `flat_skew`): the ingress's clock feed detours on the routed top, and the
+  ingress's own spread. A branch gives the ingress's skid inputs a hold budget and narrows its
+  spread to 46.9 ps at the global route (runs/ingress-hold.rst); it is not routed.
+- The ECO revision on the present base: its last run (rows `sau_top_eco:*`, `flat_timing_eco`,
+  `flat_skew_eco`) was on the base of `ddbfd88`, and its new global route has not been run on
+  the present base or routed.
+- The top's repair stage stops once on DRT-1231 before its route completes on the retry, and its
+  router ends with 188 markers that the sign-off's routing check does not count
+  (runs/top-split.rst); the cause is not found.
+- The fitted layer values are written twice (flow/sau_top/groute.tcl and eco/layer_rc.tcl), and
+  the Vt swap loops of the bank's and the top's repair stages repeat each other; both are left for
+  the next rebuild of the top, since a change to those files reruns its stages.
+- One `make signoff` from a clean checkout, `make handoff`, and release 1.0.
 
 The figures below are from the sign-off runs of the ingress at `f608731` (runs/ingress-hold.rst),
-the bank at `18f0249` (runs/bank-gating.rst), the top at `ddbfd88` (runs/top-gated.rst) and the
-ECO revision at `9ff5be1` (runs/eco-top.rst), unless a row names another run. `.ci/run` from a fresh clone with an empty HOME passed at commit
-`2f03131` ("10 passed, 0 failed", 5 minutes beside layout runs). Later commits change only
-documentation, the run records and the pending rows.
+the bank at `348aeb1` (runs/bank-gating.rst), the top at `c63bed2` (runs/top-split.rst) and the
+ECO revision at `9ff5be1` (runs/eco-top.rst), unless a row names another run. `.ci/run` from a
+fresh clone with an empty HOME passed at commit `CI_COMMIT` ("10 passed, 0 failed").
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | same RTL | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 | same RTL | bench `test=skewed` (runs/function.rst) |
-| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.2 ps; ingress +0.8 ps; top +75.6 ps; flat +21.9 ps | -689.6 ps at SS on 346 of the 624 writeback outputs and -166.8 ps at 6 inner endpoints (open, detoured nets); flat -701.6 ps (`9ff5be1`) | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst, runs/eco-top.rst |
-| hold at SS and FF (and TT) | met | bank +4.4 ps FF; ingress +5.3 ps SS, +6.1 ps TT, +0.5 ps FF; top +29.2 ps SS, +16.7 ps TT, +9.9 ps FF; flat -1.3 ps FF at one bank input register (open) | +29.4 ps SS, +16.3 ps TT, +6.6 ps FF; flat +1.9 ps FF | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-gated.rst |
-| port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/top-gated.rst, runs/eco-top.rst |
+| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +7.2 ps; ingress +0.8 ps; top +77.5 ps; flat +8.6 ps | -689.6 ps at SS on 346 of the 624 writeback outputs and -166.8 ps at 6 inner endpoints (open, detoured nets); flat -701.6 ps (`9ff5be1`) | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-split.rst, runs/eco-top.rst |
+| hold at SS and FF (and TT) | met | bank +8.5 ps FF; ingress +5.3 ps SS, +6.1 ps TT, +0.5 ps FF; top +9.6 ps SS, +13.0 ps TT, +5.0 ps FF; flat +2.1 ps FF | +29.4 ps SS, +16.3 ps TT, +6.6 ps FF; flat +1.9 ps FF (`9ff5be1`) | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-split.rst |
+| port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off (`c63bed2`) | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/top-split.rst, runs/eco-top.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | the same | constraints/ |
-| utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: bank 50.4% (routed 51.7%), ingress 52.3% (routed 55.2%) | the same partitions | runs/top-gated.rst (`check_targets`) |
+| utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: bank 50.5% (routed 51.8%), ingress 52.3% (routed 55.2%) | the same partitions | runs/top-split.rst (`check_targets`) |
 | top channels | at most 12 um | at most 11.97 um | the same | runs/place-depth12.rst |
-| outline | about 2:1, at most 70,900 um2, aspect 1.8 to 2.2 | 368.32 x 188.73 um, 69,513 um2, 1.95:1 (goals pass) | the same | runs/top-gated.rst |
+| outline | about 2:1, at most 70,900 um2, aspect 1.8 to 2.2 | 368.32 x 188.73 um, 69,513 um2, 1.95:1 (goals pass) | the same | runs/top-split.rst |
 | cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | 1,289 added, 560 resized, 618 moved at the top (12.5% of 19,688, limit 20%), none in the partitions, clock tree unchanged (`frozen`); 21,649 nets rerouted | runs/place-depth12.rst, runs/eco-top.rst |
-| SLVT share | at most 32% | 14.1% of 88,860 logic cells | not run | runs/top-gated.rst |
-| core skew across the hierarchy | at most 100 ps | 127.0 ps SS (open), 99.2 ps TT, 84.3 ps FF | 131.8 ps SS (open), 107.3 ps TT (open), 91.5 ps FF | runs/top-gated.rst, runs/flat-top.rst, runs/eco-top.rst |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.56% VDD, 1.49% VSS; bank 0.338%; ingress 0.20%; sum 1.78% / 1.82% | top 1.56% | runs/top-gated.rst, runs/bank-gating.rst, runs/eco-top.rst |
-| global route overflow | none | none at every level | none, with every signal net routed afresh (was 4,476 markers) | runs/top-gated.rst, runs/eco-top.rst |
+| SLVT share | at most 32% | 13.1% of 89,926 logic cells | not run | runs/top-split.rst (`check_targets`) |
+| core skew across the hierarchy | at most 100 ps | 125.7 ps SS, 112.0 ps TT, 107.0 ps FF (open) | 131.8 ps SS (open), 107.3 ps TT (open), 91.5 ps FF | runs/top-split.rst, runs/flat-top.rst, runs/eco-top.rst |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.56% VDD, 1.48% VSS; bank 0.178% VDD, 0.257% VSS; ingress 0.14% VDD, 0.118% VSS; sum 1.74% per rail | top 1.56% | runs/top-split.rst, runs/bank-gating.rst, runs/eco-top.rst |
+| global route overflow | none | none at every level | none, with every signal net routed afresh (was 4,476 markers) | runs/top-split.rst, runs/eco-top.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.3% branches; mutants pass at every level | same RTL | runs/function.rst, runs/ci-time.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); bank FAIL on two shorts (`18f0249`), and at `6b9598e` FAIL on `clocks` alone after both shorts are fixed; top SIGNOFF OPEN, 28 checks pass and `levels` is open on the bank (layout of `ddbfd88`, run at `1761afb`) | SIGNOFF FAIL, 27 checks pass; slack, electrical, levels and record fail (`9ff5be1`) | runs/ingress-hold.rst, runs/bank-gating.rst, runs/top-gated.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); bank PASS (`348aeb1`); top PASS, 29 checks (`c63bed2`) | SIGNOFF FAIL, 27 checks pass; slack, electrical, levels and record fail (`9ff5be1`) | runs/ingress-hold.rst, runs/bank-gating.rst, runs/top-split.rst, signoff/pending |
 
 The ECO revision's disturbance, from the `frozen` figures of its sign-off at `9ff5be1` against the
 base's databases (runs/eco-top.rst). The partitions serve unchanged in both revisions, and
