@@ -100,7 +100,7 @@ Open (signoff/pending has each row with its figure and cause):
 The figures below are from the sign-off runs of the ingress at `f608731` (runs/ingress-hold.rst),
 the bank at `348aeb1` (runs/bank-gating.rst), the top at `c63bed2` (runs/top-split.rst) and the
 ECO revision at `9ff5be1` (runs/eco-top.rst), unless a row names another run. `.ci/run` from a
-fresh clone with an empty HOME passed at commit `CI_COMMIT` ("10 passed, 0 failed").
+fresh clone with an empty HOME passed at commit `267b325` ("10 passed, 0 failed", 5 minutes beside layout runs); later commits change only documentation and the run records.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
