@@ -162,6 +162,18 @@ SS, the far sink that the bank's tree gives a leaf of its own and that stands 41
 bank's mean, to the ingress's queue slot bits at 597.7 ps, which the ingress's late feed (+68.4
 ps) and its own 109 ps spread put last.
 
+Hand-off views of the base
+--------------------------
+
+``make handoff-base`` in the main build at ``3446fc8`` (14 minutes) reran the bank's and the
+ingress's tree stages, whose stamps held the tree script before its shared leaf procedure, and
+both wrote databases identical to the ones they replaced, so nothing after them ran. It then wrote
+the top's LEF and its Liberty at the three corners from the signed-off final database (two
+minutes) and copied every level's views into ``build/handoff/base/<level>/``: GDS, LEF, Liberty
+and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode, the
+routed database, and the top's pin order. ``make handoff-eco`` was not run, since the ECO
+revision has not been run on this base.
+
 Not done
 --------
 
@@ -169,4 +181,4 @@ Not done
   the channel without the detour was not tried. The ingress's narrower tree is on a branch
   (``runs/ingress-hold.rst``) and not routed with its new hold budget.
 - Why the repair stage's router ends with 188 markers that the sign-off does not count.
-- The ECO revision on this base.
+- The ECO revision on this base, and with it ``make handoff-eco``.

@@ -79,8 +79,9 @@ Work since the last signed-off build:
 - The bank and the ingress are judged on their own unit benches. Every drawn mutant of the
   ingress is caught, and the bank leaves three that no test at the ports can show
   (doc/verification.rst).
-- `make handoff` builds the hand-off views of both revisions (doc/integration.rst); it has not
-  run end to end.
+- `make handoff` builds the hand-off views of both revisions (doc/integration.rst). Its base
+  half ran on the signed-off base at `3446fc8` (runs/top-split.rst); the ECO half waits for the
+  ECO revision on that base.
 
 Open (signoff/pending has each row with its figure and cause):
 - The flat skew (row `flat_skew`): the ingress's clock feed detours on the routed top, and the
