@@ -52,7 +52,7 @@ Where the levels of the present RTL stand:
   346 of the 624 writeback outputs, 283 pins are over the slew limit, `levels` fails on the bank
   and `record` has no row yet (runs/eco-top.rst).
 
-Work since the last signed-off build:
+Other work:
 - The route runs in pieces from one procedure (flow/scripts/route.tcl), which the bank, the
   top's repair stage and the ECO route share. A stage's stamp is written through a file of its
   own, since two make runs on one level once wrote one hash list into each other.
