@@ -105,6 +105,7 @@ ingress-skew (lead)          0f4f51f   ingress  cts        +5.0       0      -9.
 ingress-skew (lead)          ca8e56d   ingress  groute     -4.4       -8.5   -5.7 SS    0     n/a   3,855, 55%
 ingress-skew (lead)          ca8e56d   ingress  final      +3.2 so    0      -10.5 so   0     0     3,833, 55%
 eco-top (paths first)        f3d4726   top      groute     +13.9 gr   0      n/a        0     n/a   n/a
+eco-top (signed-off base)    67f5b1e   top      groute     -5.6 out   n/a    n/a        0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress

@@ -73,7 +73,10 @@ Other work:
   outside the region that overflows in its first iteration and the band east of the ingress, and
   routes the writeback and response paths first (runs/eco-top.rst): no overflow, no net detoured,
   and the writeback outputs +13.9 ps at SS on the global route's estimates (-652.5 ps for the
-  route of every net afresh). Its detailed route and sign-off have not run.
+  route of every net afresh). On the signed-off base (commit `67f5b1e`) the edit stage and this
+  global route give 11.7% of the top's cells changed, no overflow, no net detoured but four
+  repair buffers' nets, and the writeback outputs -5.6 ps at SS on one of 561 endpoints; its
+  detailed route and sign-off have not run.
 - The top-level bench's tests are methods of one class, so the bench builds in about 15 s where
   it took 13 minutes (runs/ci-time.rst).
 - The bank and the ingress are judged on their own unit benches. Every drawn mutant of the
