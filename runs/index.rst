@@ -250,7 +250,8 @@ final row gives the ECO sign-off's slack (``so``) and its output setup total at 
 first and the untouched nets outside the congested region and the band east of the ingress on
 the base's wires. Its setup (``gr``) is timed on the global route's segments with the fitted
 layer values and the clock nets on the base's extraction, and no net is over 1.5 times its
-reference (run record *ECO revision of the top*, *Global route without detours*). The
+reference (run record *ECO revision of the top*, *Global route without detours*). The ``eco-top (signed-off base)`` row is the edit stage and the new global route on the
+signed-off base; its WNS is the worst writeback output on the global route's estimate. The
 ``flat-top (trial)`` rows are the flow's own reports of a top with a repeater at each tied
 partition output and a 15 ps hold margin, which was not kept (``flat-top.rst``). The
 ``flat-top (baseline)`` and ``flat-top (pin margin)`` rows ran the tree and global route stages
