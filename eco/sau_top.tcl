@@ -79,6 +79,32 @@ foreach term $moved_ports {
 }
 puts "buffers: $moved_buffers writeback port buffers moved to y = [expr {double($buffer_y) / $dbu}] um"
 
+# WRITEBACK REGISTER INVERTERS
+# The writeback registers have only QN. Where QN drives the output inverter itself (208 of the
+# 561 outputs), the base places that inverter 65 um (median) towards the base's pins, which now
+# lie the other way. On the signed-off base's global route the worst writeback path lost 148 ps in
+# QN (220 ps slew on 17 fF). Each such inverter moves onto its register, and legalization puts it
+# beside it, so QN drives a short net and the inverter the long one.
+set moved_inverters 0
+foreach term $moved_ports {
+  if {![string match wb_* [$term getName]]} continue
+  set buffer [[lindex [[$term getNet] getITerms] 0] getInst]
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} continue
+  set inverter [$driver getInst]
+  set source [[$inverter findITerm A] getNet]
+  set register [expr {$source eq "NULL" ? "NULL" : [$source getFirstOutput]}]
+  if {$register eq "NULL" || ![regexp {^(SDF|DFF)} [[[$register getInst] getMaster] getName]]} continue
+  set register [$register getInst]
+  lassign [$inverter getLocation] x y
+  lassign [$register getLocation] register_x register_y
+  if {abs($x - $register_x) + abs($y - $register_y) < 10 * $dbu} continue
+  $inverter setLocation $register_x $register_y
+  $inverter setPlacementStatus PLACED
+  incr moved_inverters
+}
+puts "inverters: $moved_inverters writeback register inverters moved onto their registers"
+
 # NETS OPEN TO REPAIR
 # The nets of the moved pins and of every cell on them. Every other net and cell keeps out of the
 # repairs, so that the repairs, which time on estimates, leave the extracted base alone.
