@@ -106,6 +106,8 @@ ingress-skew (lead)          ca8e56d   ingress  groute     -4.4       -8.5   -5.
 ingress-skew (lead)          ca8e56d   ingress  final      +3.2 so    0      -10.5 so   0     0     3,833, 55%
 eco-top (paths first)        f3d4726   top      groute     +13.9 gr   0      n/a        0     n/a   n/a
 eco-top (signed-off base)    67f5b1e   top      groute     -5.6 out   n/a    n/a        0     n/a   n/a
+eco-top (inverters moved)    be8a9a6   top      groute     +8.6 out   n/a    n/a        0     n/a   n/a
+flat-skew (clocks first)     de051bd   top      groute     +48.6      0      +10.1 FF   0     n/a   n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
@@ -119,7 +121,9 @@ Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-f
 ``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst`` (its last section for ``ingress-skew``),
 ``bank-gating-bench.rst`` (bench cases for the gated register-file clocks, no layout run),
 ``bank-gating.rst``, ``top-gated.rst``, ``top-split.rst``, ``flat-top.rst``, ``ci-time.rst`` (the build time of the top-level bench and of CI, no layout
-run). The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
+run), ``flat-skew.rst``. The ``flat-skew (clocks first)`` row is the top's global route stage on a
+branch, run on the signed-off tree stage database with the clock nets routed first; it was not
+routed. The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
 placed database, whose incremental global route after repair was stopped unconverged. The
 ``ingress-hold (groute)`` and ``ingress-hold (reset budget)`` rows time hold at TT as well, and
 give the worst of the three corners. The ``ingress-hold (routed)`` row gives the sign-off's slack

@@ -24,6 +24,7 @@ lassign [flat_open_session] mode corner
 # Clock gates and the macros, which are clocked early on purpose, are not sinks of this figure.
 set earliest {}
 set latest {}
+set by_level {}
 set count 0
 set missing {}
 foreach pin [flat_register_clock_pins] {
@@ -33,6 +34,9 @@ foreach pin [flat_register_clock_pins] {
     continue
   }
   set arrival [flat_ps $arrival]
+  set level top
+  regexp {^(g_bank\[\d\]\.u_bank|u_ingress)/} [get_full_name $pin] -> level
+  dict lappend by_level $level $arrival
   if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
     set earliest [list $arrival [get_full_name $pin]]
   }
@@ -48,6 +52,14 @@ if {!$count || [llength $missing]} {
   flat_result "skew $corner" [expr {$skew <= $skew_limit}] [format \
     "%.1f ps over %d registers (limit %.0f), earliest %.1f ps at %s, latest %.1f ps at %s" \
     $skew $count $skew_limit {*}$earliest {*}$latest]
+}
+
+# Spread by level
+dict for {level arrivals} $by_level {
+  set sorted [lsort -real $arrivals]
+  puts [format "NOTE spread $corner: %-18s %5d registers from %.1f to %.1f ps, mean %.1f ps" $level \
+    [llength $sorted] [lindex $sorted 0] [lindex $sorted end] \
+    [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]]
 }
 
 # MACRO CLOCK PINS
