@@ -26,8 +26,8 @@ Causes
 Four things add up, and each alone nearly uses the limit:
 
 - The ingress alone spreads its registers over 109 ps. Its tree balances its gated and free
-  branches only coarsely, and its skid gates lead on purpose (``runs/ingress-hold.rst``, section
-  Clock arrival spread).
+  branches only coarsely, and its skid gates lead on purpose (run record *Ingress hold before
+  the detailed route*, section *Clock arrival spread*).
 - The ingress's flops stand 25 ps after the top's mean (the partition clock report of the top's
   final stage gives +68.4 ps on the view's insertion). Its clock feed detours through the band on
   the routed top: the leg from the channel between the bank columns to the channel under the
@@ -35,11 +35,11 @@ Four things add up, and each alone nearly uses the limit:
   38 ps of the 104 ps that the route added.
 - Four of the top's registers (``evict_credit[0]``, ``evict_credit[3]``, bank 2's FIFO
   ``write_pointer`` and the lockup latch ``scan_lockup_12_9``) sit at 574.4 ps, 34 ps after the
-  next of the top's. They hang on two ``free_leaf_repeater`` cells that the repair stage adds for slew behind
-  the leaf ``clkbuf_2_0__f_clk_regs``.
+  next of the top's. They hang on two ``free_leaf_repeater`` cells that the repair stage adds
+  for slew behind the leaf ``clkbuf_2_0__f_clk_regs``.
 - Banks 2 and 3 clock their ``s8_source[1]`` at 475.7 and 472.0 ps, 10 to 15 ps ahead of any
   other register, on the far-sink leaf that the bank's tree splits off
-  (``runs/bank-gating.rst``).
+  (run record *The bank with gated register-file clocks*).
 
 Shifting the ingress cannot help on its own: with the other levels spread from 472.0 to 574.5 ps,
 the unit is already over 100 ps without it, and an ingress moved earlier brings its own earliest
@@ -48,12 +48,12 @@ registers under 472 ps.
 Attempts
 --------
 
-- A narrower ingress tree, five rounds on a branch (``runs/ingress-hold.rst``, section Clock
-  arrival spread). Round 4 routed at 57.6 ps but failed hold on ``in_valid`` into the skid at
-  sign-off (-10.5 ps SS). Round 5 gives ``in_valid`` and ``in_data`` a hold budget derived from
+- A narrower ingress tree, five rounds on a branch (run record *Ingress hold before the
+  detailed route*, section *Clock arrival spread*). Round 4 routed at 57.6 ps but failed hold
+  on ``in_valid`` into the skid at sign-off (-10.5 ps SS). Round 5 gives ``in_valid`` and ``in_data`` a hold budget derived from
   the top's path and reads 46.9 ps at the global route.
-- SLVT repeaters on the ingress's feed at the top's repair stage (``runs/top-split.rst``), which
-  took the ingress from +106.9 to +68.4 ps off the top's mean.
+- SLVT repeaters on the ingress's feed at the top's repair stage (run record *The top on the
+  split-leaf bank*), which took the ingress from +106.9 to +68.4 ps off the top's mean.
 - The clock nets routed first at the top's global route (branch ``topfeed``, ``de051bd``), below.
 
 The third attempt ran the top's global route stage on the signed-off tree stage database, at
