@@ -50,8 +50,8 @@ Attempts
 
 - A narrower ingress tree, five rounds on a branch (run record *Ingress hold before the
   detailed route*, section *Clock arrival spread*). Round 4 routed at 57.6 ps but failed hold
-  on ``in_valid`` into the skid at sign-off (-10.5 ps SS). Round 5 gives ``in_valid`` and ``in_data`` a hold budget derived from
-  the top's path and reads 46.9 ps at the global route.
+  on ``in_valid`` into the skid at sign-off (-10.5 ps SS). Round 5 gives ``in_valid`` and
+  ``in_data`` a hold budget derived from the top's path and reads 46.9 ps at the global route.
 - SLVT repeaters on the ingress's feed at the top's repair stage (run record *The top on the
   split-leaf bank*), which took the ingress from +106.9 to +68.4 ps off the top's mean.
 - The clock nets routed first at the top's global route (branch ``topfeed``, ``de051bd``), below.
