@@ -46,18 +46,9 @@ set views [route_view_swap $::env(FLOW_DIR)]
 estimate_parasitics -placement
 pin_access
 
-# FIRST ITERATION
-# The changed nets have no wires since the edit stage. They are routed once without the overflow
-# iterations, against the base's wires of every other net and the clock wires. Where a layer of a
-# routing cell then overflows is the congested region, reported by region and layer.
-set categories [lmap category [$block getMarkerCategories] {$category getName}]
-global_route -allow_congestion -congestion_iterations 0
-set grid [$block getGCellGrid]
-set columns [$grid getGridX]
-set rows [$grid getGridY]
+# REGIONS OF THE REPORT
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match ${ingress_macro}* $master]} {
+  if {[string match ${ingress_macro}* [[$inst getMaster] getName]]} {
     set ingress [$inst getBBox]
   }
 }
@@ -85,156 +76,31 @@ proc region_of {x y} {
   return "channels"
 }
 
-set overflowing {}
-set by_region {}
-foreach level {2 3 4 5 6 7} {
-  set layer [[ord::get_db_tech] findRoutingLayer $level]
-  for {set column 0} {$column < [llength $columns]} {incr column} {
-    for {set row 0} {$row < [llength $rows]} {incr row} {
-      set over [expr {[$grid getUsage $layer $column $row] - [$grid getCapacity $layer $column $row]}]
-      if {$over > 0} {
-        dict set overflowing $level,$column,$row 1
-        set key "[region_of [lindex $columns $column] [lindex $rows $row]]|[$layer getName]"
-        if {![dict exists $by_region $key]} {
-          dict set by_region $key {0 0}
-        }
-        lassign [dict get $by_region $key] tracks cells
-        dict set by_region $key [list [expr {$tracks + $over}] [incr cells]]
-      }
-    }
-  }
-}
-set out [open [flow_report overflow_first] w]
-puts $out [format "%-32s %-5s %10s %8s" region layer "overflow" cells]
-foreach key [lsort [dict keys $by_region]] {
-  lassign [split $key |] region layer
-  puts $out [format "%-32s %-5s %10.0f %8d" $region $layer {*}[dict get $by_region $key]]
-}
-close $out
-puts "congested region: [dict size $overflowing] routing cells overflow by layer"
-foreach category [$block getMarkerCategories] {
-  if {[$category getName] ni $categories} {
-    odb::dbMarkerCategory_destroy $category
-  }
-}
-
-# NETS OF THE REGION
-# An untouched net that keeps a wire on a layer through an overflowing cell of that layer loses
-# it, and so does every net with a wire in the band east of the ingress and the channel under it,
-# where the detailed route stalled near 1,400 violations around the base's wires. With every net
-# routed afresh in one route, the overflow iterations detoured 1,434 nets, most of which the ECO
-# does not touch, and the writeback outputs came out 689.6 ps late at SS.
-proc crosses_region {net} {
-  global overflowing columns rows band
-  lassign $band band_x0 band_y0 band_x1 band_y1
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set box [$shape cget -shape]
-      if {[$box isVia]} continue
-      if {[$box xMin] < $band_x1 && $band_x0 < [$box xMax] && [$box yMin] < $band_y1 && $band_y0 < [$box yMax]} {
-        return 1
-      }
-      set level [[$box getTechLayer] getRoutingLevel]
-      for {set column [expr {max(0, [lsearch -integer -sorted -bisect $columns [$box xMin]])}]} \
-          {$column < [llength $columns] && [lindex $columns $column] < [$box xMax]} {incr column} {
-        for {set row [expr {max(0, [lsearch -integer -sorted -bisect $rows [$box yMin]])}]} \
-            {$row < [llength $rows] && [lindex $rows $row] < [$box yMax]} {incr row} {
-          if {[dict exists $overflowing $level,$column,$row]} {
-            return 1
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[string match ${bank_macro}* [[$inst getMaster] getName]] && (![info exists bank_top] || [$box yMax] > $bank_top)} {
-    set bank_top [$box yMax]
-  }
-}
-set band [list [$ingress xMax] $bank_top [[$block getDieArea] xMax] [$ingress yMax]]
+# ONE ROUTE OF EVERY SIGNAL NET
+# The output chains first and the other nets incrementally around them gave no overflow, but on
+# the signed-off base the detailed route of those guides started with 73,819 violations (shorts
+# on M4 and M6 above all, against 8,467 for the base's own route) and was still near 30,000 after
+# three passes. Every signal net is therefore routed in one global route, as the converging route
+# of the gated banks' base was, and the nets with the least slack (a fifth, more than the 3,729 on
+# the output chains) count as critical, so the router orders them first and weighs their layers'
+# resistance.
 set freed 0
-set kept 0
 set clocks 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getSigType] eq "CLOCK"} {
     incr clocks
-    continue
-  }
-  if {[$net getWire] eq "NULL"} continue
-  if {[crosses_region $net]} {
+  } elseif {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr freed
-  } else {
-    incr kept
   }
 }
 if {!$clocks} {
   utl::error FLW 77 "no clock net in the database, so the tree's wires cannot be kept"
 }
-puts "global route: $freed nets of the congested region lose their wires, $kept keep the base's,\
-  $clocks clock nets keep theirs"
-
-# WRITEBACK AND RESPONSE CHAINS FIRST
-# The nets from each writeback and response output back to its register or partition pin are
-# routed first, alone with the base's wires, with the overflow iterations. Every other net
-# without a wire, changed or of the region, is taken out of the block meanwhile, so that the
-# moved writeback bus takes the shortest free tracks. Every net of this route lies on an output
-# path, so all count as critical, and the layer assignment weighs their resistance. A net with a
-# port stays, since connecting a port again in an incremental route stops the session (ORD-2008).
-set chains {}
-foreach term [$block getBTerms] {
-  if {[$term getIoType] ne "OUTPUT" || ![regexp {^(wb|rsp)_} [$term getName]]} continue
-  set net [$term getNet]
-  while {$net ne "NULL" && ![dict exists $chains [$net getName]]} {
-    dict set chains [$net getName] 1
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} break
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
-  }
-}
-set detached {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] ne "NULL"} continue
-  if {[dict exists $chains [$net getName]] || [llength [$net getBTerms]] || [llength [$net getITerms]] < 2} continue
-  lappend detached [list [$net getName] [$net getSigType] [$net getITerms]]
-  odb::dbNet_destroy $net
-}
-puts "global route: [dict size $chains] nets on output paths first, [llength $detached] after them"
-global_route -allow_congestion -verbose -critical_nets_percentage 100 -resistance_aware \
-  -congestion_report_file [flow_report congestion_chains]
-
-# EVERY OTHER NET AFTER
-# They are connected again and routed incrementally around the chains.
-global_route -start_incremental
-foreach entry $detached {
-  lassign $entry name type iterms
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $type
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -allow_congestion -verbose -resistance_aware -congestion_report_file [flow_report congestion]
+puts "global route: $freed signal nets lose the base's wires, $clocks clock nets keep theirs"
+global_route -allow_congestion -verbose -critical_nets_percentage 20 -resistance_aware \
+  -congestion_report_file [flow_report congestion]
 
 # The segments are kept beside the database, so that the outputs can be timed on this route.
 write_global_route_segments [file rootname $::env(FLOW_OUT)].segments
