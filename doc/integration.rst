@@ -24,9 +24,9 @@ The unit is a rectangle of 368.32 x 188.73 um (69,513 um2, 1.95:1), long edge no
 outline fixed at RTL freeze, 368.32 x 190.62 um from the partitions at 52% utilization and 12 um
 channels, shrank with the rebuilt bank (176 x 49.14 um). The specification's limits hold the
 outline to at most 70,900 um2 and an aspect ratio from 1.8 to 2.2 in both revisions; the top's
-sign-off of the present build passes both (runs/top-gated.rst). Inside, two rows of
-two banks lie under a band that holds the ingress (west) and the top's own logic (east), with a
-12 um strip under the north edge for the pins' escape.
+sign-off of the present build passes both (run record *The top on the split-leaf bank*). Inside,
+two rows of two banks lie under a band that holds the ingress (west) and the top's own logic
+(east), with a 12 um strip under the north edge for the pins' escape.
 
 Clock and reset
 ---------------
@@ -101,8 +101,8 @@ egress register to ``wb_*``       the top's own    706 ps             586 ps
 The top's share is what is left for its wire and repeaters once the port budget is taken, with
 the 35 ps setup uncertainty still to come out of it. So the ingress's budgets cover both
 revisions as long as the top's path between its pins and the ingress's fits in the column for
-its revision, and the flat timing of each revision checks that sum across the boundary. The banks' ports face only the top's own logic and the ingress, which
-the ECO does not move.
+its revision, and the flat timing of each revision checks that sum across the boundary. The
+banks' ports face only the top's own logic and the ingress, which the ECO does not move.
 
 Power
 -----
