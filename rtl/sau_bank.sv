@@ -612,7 +612,7 @@ module sau_bank (
   assign flight_float  = {s11_float, s10_float, s9_float, s8_float, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_n) begin
+    if (rst_n && reset_n && !scan_en) begin
       if (s6_valid && !hold && (s6_allocate || s6_evict)) begin
         for (int k = 0; k < 5; k++) begin
           assert (!(flight_valid[k] && flight_row[k] == {s6_way, s6_addr[8:4]}));

@@ -74,7 +74,7 @@ module sau_bank_evict (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && reset_n) begin
+    if (rst_n && reset_n && !scan_en) begin
       assert (credits <= 2'd2);
       assert (!(reserve && credits == 2'd0));
       assert (!(credit_return && !reserve && credits == 2'd2));

@@ -119,7 +119,7 @@ module sau_bank_input (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && reset_n) begin
+    if (rst_n && reset_n && !scan_en) begin
       assert (!(buffer_load && entry_valid[write_pointer]));
       assert (!(take && !head_valid));
       assert (!(port_valid && port_entry[61]));

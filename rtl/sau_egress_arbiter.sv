@@ -3,6 +3,7 @@ module sau_egress_arbiter (
   input  logic       clk,
   input  logic       partition_rst_n,  // for the checks
   input  logic       rst_n,
+  input  logic       scan_en,          // for the checks
   input  logic [3:0] request,
   input  logic       advance,
   output logic [3:0] grant,
@@ -41,7 +42,7 @@ module sau_egress_arbiter (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (partition_rst_n && rst_n) begin
+    if (partition_rst_n && rst_n && !scan_en) begin
       assert ((grant & (grant - 4'd1)) == 4'b0000);
       assert ((grant & ~request) == 4'b0000);
       assert (!(advance && grant == 4'b0000));

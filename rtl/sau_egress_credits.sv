@@ -5,6 +5,7 @@ module sau_egress_credits #(
   input  logic clk,
   input  logic partition_rst_n,  // for the checks
   input  logic rst_n,
+  input  logic scan_en,          // for the checks
   input  logic wb_credit,
   input  logic send,
   output logic have_credit,
@@ -43,7 +44,7 @@ module sau_egress_credits #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (partition_rst_n && rst_n) begin
+    if (partition_rst_n && rst_n && !scan_en) begin
       assert (count <= FULL_COUNT);
       assert (!(send && count == '0));
       assert (!(credit_returned && !send && count == FULL_COUNT));

@@ -67,7 +67,7 @@ module sau_egress_fifo #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (partition_rst_n && rst_n) begin
+    if (partition_rst_n && rst_n && !scan_en) begin
       assert (!(write_valid && entry_valid[write_pointer]));
       assert (!(pop && !head_valid));
     end

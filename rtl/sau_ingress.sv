@@ -241,6 +241,7 @@ module sau_ingress #(
     .clk            (clk),
     .rst_n          (rst_n),
     .rst_n_q        (rst_n_q),
+    .scan_en        (scan_en),
     .flush_waiting  (flush_waiting),
     .first_fence    (first_fence),
     .queues_empty   (queue_not_empty == 4'd0),

@@ -3,6 +3,7 @@ module sau_ingress_control (
   input  logic clk,
   input  logic rst_n,
   input  logic rst_n_q,
+  input  logic scan_en,  // for the checks
 
   input  logic flush_waiting,
   input  logic first_fence,
@@ -93,7 +94,7 @@ module sau_ingress_control (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && rst_n_q) begin
+    if (rst_n && rst_n_q && !scan_en) begin
       assert (!(flush_waiting == 1'b0 && state != IDLE));
       assert (!(done && state == IDLE));
       assert (!(done && state == DRAIN));

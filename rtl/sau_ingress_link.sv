@@ -67,7 +67,7 @@ module sau_ingress_link (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !scan_en) begin
       assert (credits <= 3'd4);
       assert (!(credits == 3'd4 && credit_in && !pop));
       assert (!(pop && credits == 3'd0 && !credit_in));

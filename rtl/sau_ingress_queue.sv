@@ -125,7 +125,7 @@ module sau_ingress_queue #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && rst_n_q) begin
+    if (rst_n && rst_n_q && !scan_en) begin
       assert (32'(count) + 32'(writes) <= QUEUE_DEPTH);
       assert (!(pop && count == '0));
       assert (tail != '0 && (tail & (tail - 1'b1)) == '0);

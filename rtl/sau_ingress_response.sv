@@ -44,7 +44,7 @@ module sau_ingress_response (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && rst_n_q) begin
+    if (rst_n && rst_n_q && !scan_en) begin
       assert (!(load && rsp_valid));
     end
   end

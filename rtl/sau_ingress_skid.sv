@@ -97,7 +97,7 @@ module sau_ingress_skid (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && rst_n_q) begin
+    if (rst_n && rst_n_q && !scan_en) begin
       assert (!(load[0] && valid[0]));
       assert (!(load[1] && valid[1]));
       assert (!(head_pop && !head_valid));

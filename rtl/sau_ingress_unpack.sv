@@ -188,7 +188,7 @@ module sau_ingress_unpack (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && rst_n_q) begin
+    if (rst_n && rst_n_q && !scan_en) begin
       assert ((take & ~pending) == 4'd0);
     end
   end
