@@ -22,11 +22,9 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
-# Timing views are written with ::timing_view set to 1 and no driver on clk, because the view
-# would count the driver into every arc.
-if {[info exists ::timing_view] && $::timing_view} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-} else {
+# A timing view is written with ::timing_view set to 1 and no port driver, because the view
+# would count a driver into its arcs (the clock port's into every arc).
+if {![info exists ::timing_view] || !$::timing_view} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]

@@ -45,7 +45,11 @@ foreach bit {35 36 37 38 39 40 41 42 43 44 45 46 47 48 49 50 51 62 63} {
 set_case_analysis 0 [get_pins $constant_pins]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view is written with ::timing_view set to 1 and no port driver, because the view
+# would count a driver into its arcs (the clock port's into every arc).
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PARTITION PINS
