@@ -111,6 +111,8 @@ code    name             action
 5       COUNTER_CLEAR    clears counter ``arg[2:0]``, or all eight when ``arg[3]`` is 1. No response.
 ====== ================ =========================================================================
 
+Bits that a packet's code does not use are ignored.
+
 Responses are 64 bits.
 
 =========== ============================================================
@@ -128,18 +130,22 @@ lane while an earlier response has not been taken, and the lanes behind it wait 
 
 Once ``rsp_valid`` is high, it and ``rsp_data`` hold until a cycle with ``rsp_ready`` high,
 in which the response is taken. ``rsp_valid`` never depends on ``rsp_ready`` in the same cycle,
-and the receiver may wait for ``rsp_valid`` before it raises ``rsp_ready``. A new response is
-offered no earlier than the cycle after one is taken. ``rsp_data`` keeps its last value while
-``rsp_valid`` is low.
+and the receiver may wait for ``rsp_valid`` before it raises ``rsp_ready``. The receiver must
+not wait for ``in_ready`` before it raises ``rsp_ready``. ``rsp_valid`` is low for at least one
+cycle after each response is taken. ``rsp_data`` keeps its last value while ``rsp_valid`` is
+low, and is undefined after reset until the first response.
 
 Lanes of one beat
 -----------------
 
 Update lanes and REGION_WRITE of one beat can be taken in one cycle. FLUSH, FENCE,
 COUNTER_READ and COUNTER_CLEAR are taken only when no lane before them in the beat is still
-waiting, and the lanes after them are taken no earlier than the next cycle. ``in_ready`` is a
-register output: it may be low for a cycle after a cycle without ``in_valid`` while the unit is
-stalled, and it is first high at the first edge at which the unit is out of reset.
+waiting, and the lanes after them are taken no earlier than the next cycle.
+
+Once ``in_valid`` is high, ``in_valid`` and ``in_data`` hold until the beat is taken or
+``rst_n`` falls. ``in_ready`` is a register output: it may be low for a cycle after a cycle
+without ``in_valid`` while the unit is stalled, and it is first high at the first edge at which
+the unit is out of reset.
 
 Counters
 --------
@@ -165,7 +171,8 @@ are cleared and lanes after it are counted. The other counters are updated a few
 their events, so a read sees in-flight events or not. After a FLUSH or FENCE response, every
 counter includes every event of the updates ahead of the packet. A COUNTER_CLEAR of counters 1
 to 7 makes the counter zero at the end of its cycle, and an event that is counted in that same
-cycle is lost. A stall cycle is counted only while the unit is out of reset.
+cycle is lost. Stall cycles are counted from the cycle before ``in_ready`` first rises after
+reset.
 
 Region codes and the writeback op
 ---------------------------------
@@ -207,18 +214,20 @@ bank 0 first after reset. While ``wb_valid`` is 0, ``wb_data``, ``wb_mask``, ``w
 ``wb_op`` hold the last sector, and they are undefined after reset until the first sector.
 
 The atomic unit must apply a sector's words with its op: FP32 add for op 0, integer add for
-op 1. It must return one credit for each sector taken, at any later cycle.
+op 1. It must return one credit for each sector taken, at any later cycle, without waiting for
+another sector.
 
 Reset
 -----
 
-``rst_n`` is asynchronous. Its assertion acts at once, because it clears the two-flop
-synchronizer in ``sau_top`` without a clock edge. Its release passes the synchronizer (bypassed
-when ``test_mode`` is 1) and is registered once more in each partition. It must stay low for at
+``rst_n`` is asynchronous. Its assertion clears the two-flop synchronizer in ``sau_top`` at
+once, without a clock edge. Its release passes the synchronizer (bypassed when
+``test_mode`` is 1) and is registered once more in each partition. It must stay low for at
 least 8 rising edges of ``clk``, with ``clk`` running. A shorter pulse is not allowed.
 
-- ``in_ready``, ``rsp_valid`` and ``wb_valid`` are 0 from the first rising edge of ``clk``
-  after ``rst_n`` falls until the unit leaves reset.
+- ``in_ready``, ``rsp_valid`` and ``wb_valid`` are undefined between the first and the second
+  rising edge of ``clk`` after ``rst_n`` falls, and 0 from the second until the unit leaves
+  reset.
 - ``in_ready`` can rise a few cycles after ``rst_n`` rises. Updates taken then wait in the
   steering queues until each bank has cleared its tags (32 cycles) and returned its four
   credits, about 40 cycles after ``rst_n`` rises.
@@ -227,8 +236,9 @@ least 8 rising edges of ``clk``, with ``clk`` running. A shorter pulse is not al
   unit.
 - The writeback link is reset as a pair: the atomic unit takes the same reset, returns no
   credit for a sector taken before the reset, and keeps ``wb_credit`` low while ``rst_n`` is
-  low. The unit ignores ``wb_credit`` while it is in reset. A reset discards every update and
-  sector held in the unit.
+  low. The unit ignores ``wb_credit`` while it is in reset.
+- A reset discards every update, sector and response held in the unit, so a packet taken
+  before it and still unanswered gets no response.
 - Counters, region codes and every tag are cleared by a reset. Data macros keep their
   contents, which are unreadable since every line is invalid.
 
@@ -249,7 +259,7 @@ Every partition output is driven by a register and every input, ``clk`` aside, i
 a register. The flops that drive a ready, valid or credit output take their reset from the
 partition's ``rst_n`` port directly, a cycle ahead of the logic behind them.
 
-``sau_ingress`` (parameter ``QUEUE_DEPTH``, entries per steering queue, default 8):
+``sau_ingress`` (parameter ``QUEUE_DEPTH``, entries per steering queue, default 12):
 
 =================== ===== ====== =================================================
 port                 dir   width  description
