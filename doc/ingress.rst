@@ -87,8 +87,8 @@ waits in the skid. The input stalls only once both skid entries are full.
 Steering queues
 ---------------
 
-Each bank has one queue of ``QUEUE_DEPTH`` slots (8, accepted range 6 to 12). A queue takes up to
-four entries in one cycle.
+Each bank has one queue of ``QUEUE_DEPTH`` slots (12, accepted range 6 to 12). A queue takes up
+to four entries in one cycle.
 
 - Lane j goes to slot tail + rank(j) of the queue of its bank. Ranks are distinct among the
   pending updates to one bank, so two lanes never meet on one slot.
@@ -114,8 +114,8 @@ while ``upd<i>_valid`` is low.
 FLUSH and FENCE
 ---------------
 
-The sequence starts when a FLUSH or FENCE is the first pending lane, so every update before it is
-already in a queue.
+The sequence starts at the edge after a FLUSH or FENCE becomes the first pending lane, so every
+update before it is already in a queue.
 
 1. Drain. We wait for a cycle in which all four queues are empty and no ``upd<i>_valid`` is high.
 2. Request. ``ctl_flush_req`` rises at the next edge, and ``ctl_fence`` is set for a FENCE at the
@@ -191,17 +191,17 @@ Clock gates
 Every register group of 32 bits or more that has an enable is clocked through ``sau_clock_gate``,
 as is the region table.
 
-======================== ======= ======== ===================================================
-group                     bits    count    enable
-======================== ======= ======== ===================================================
-skid entry                257     2        entry load
-unpack register           348     1        beat load
-region table              16      1        REGION_WRITE in a loaded beat, or reset
-queue slot                66      4 x 8    slot write
-port register             66      4        pop
-counter                   32      8        increment, clear or reset
-response register         64      1        response load
-======================== ======= ======== ===================================================
+======================== ======= ===================== ======================================
+group                     bits    count                 enable
+======================== ======= ===================== ======================================
+skid entry                257     2                     entry load
+unpack register           348     1                     beat load
+region table              16      1                     REGION_WRITE in a loaded beat, or reset
+queue slot                66      4 x ``QUEUE_DEPTH``   slot write
+port register             66      4                     pop
+counter                   32      8                     increment, clear or reset
+response register         64      1                     response load
+======================== ======= ===================== ======================================
 
 Checks in the RTL
 -----------------
