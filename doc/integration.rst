@@ -10,8 +10,8 @@ the order of the north-edge pin groups and in the top's port budgets and wiring.
 Neighbours
 ----------
 
-- The network router drives ``in_*`` and takes ``rsp_*``. Both links are valid-ready. The
-  router must expect ``rsp_valid`` to drop for a cycle after a response that it did not take.
+- The network router drives ``in_*`` and takes ``rsp_*``. Both links are valid-ready.
+  ``rsp_valid`` is low for at least one cycle after each response that the router takes.
 - The memory-side atomic unit takes ``wb_*`` and returns ``wb_credit``. It must buffer
   ``WB_CREDITS`` sectors (default 4), apply each sector's masked words with its op (FP32 add
   with the interface's rules for op 0, integer add for op 1), and take the same reset as the
