@@ -144,8 +144,9 @@ fence input registers                        ``logic_rst_n``
 egress entries, output register data         none
 =========================================== ===============================================
 
-The strobes and handshake outputs take the earlier reset, so they are low from the first edge
-after ``rst_n`` falls and stay low in the edge at which the top logic leaves reset. The
+The strobes and handshake outputs take the earlier reset. Its fall can reach them up to a cycle
+late, so they are undefined between the first and the second edge after ``rst_n`` falls, low
+from the second, and stay low in the edge at which the top logic leaves reset. The
 synchronizer lengthens the reset by the two edges of its release and the extra register delays
 it by one more, and every top register clears in one edge, so the top adds nothing to the
 minimum reset length of the interface specification.
