@@ -141,19 +141,19 @@ Reset
 ``rst_n`` is asserted asynchronously and released synchronously. It clears both stages of
 ``sau_sync`` in the top at once, and the synchronizer output rises at the second rising edge of
 ``clk`` after ``rst_n`` rises. The output, or ``rst_n`` itself when ``test_mode`` is 1, drives
-each partition's ``rst_n``, so a partition's reset is low from the instant ``rst_n`` falls.
-Each partition registers it once more and uses the registered copy as a synchronous reset. The
-flops that drive a port's ready, valid or credit take the partition's ``rst_n`` directly, a
-cycle ahead of the logic behind them, so no port accepts or offers a transfer while the logic
-behind it is in reset. The synchronizer's flops are the only ones with an asynchronous clear,
-and they are not scan flops.
+each partition's ``rst_n``, so a partition's reset is low within one cycle of the fall of
+``rst_n``. Each partition registers it once more and uses the registered copy as a synchronous
+reset. The flops that drive a port's ready, valid or credit take the partition's ``rst_n``
+directly, a cycle ahead of the logic behind them, so no port accepts or offers a transfer while
+the logic behind it is in reset. The synchronizer's flops are the only ones with an
+asynchronous clear, and they are not scan flops.
 
 The minimum reset length is 8 rising edges of ``clk`` with ``rst_n`` low. In function the
-partitions' reset stays low for two more edges after ``rst_n`` rises, and the partition register
-delays it by one, so the port flops and the logic of every partition each see at least ten edges
-of reset, which clears every pipeline valid bit, credit count and handshake. The tag walk after
-reset takes 32 cycles and is not part of the reset length: the banks return their credits only
-when it is over.
+partitions' reset can miss the first of them and stays low for two more edges after ``rst_n``
+rises, and the partition register delays it by one, so the port flops and the logic of every
+partition each see at least nine edges of reset, which clears every pipeline valid bit, credit
+count and handshake. The tag walk after reset takes 32 cycles and is not part of the reset
+length: the banks return their credits only when it is over.
 
 Floorplan
 ---------
