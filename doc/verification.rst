@@ -91,11 +91,12 @@ runs the RTL from such a start with ``TB_START=ones`` or ``TB_START=random``.
 
 The bench checks the reset's assertion at the ports: ``in_ready``, ``rsp_valid`` and
 ``wb_valid`` must be 0 from the first rising edge after ``rst_n`` falls until the edge after it
-rises. This check was meant to start at the fourth edge, but its upper bound added one to the
-largest longint, which ``reset_rise`` holds while ``rst_n`` is low, and the sum wrapped, so it
-ran only at the release. The bound is now written without the sum. The top's unit bench checks
-at every reset that ``partition_rst_n`` is low 100 ps after ``rst_n`` falls, with no clock edge
-in between.
+rises. That is one edge earlier than the interface requires, and the simulations meet it
+because they carry no delay on the partitions' reset. This check was meant to start at the
+fourth edge, but its upper bound added one to the largest longint, which ``reset_rise`` holds
+while ``rst_n`` is low, and the sum wrapped, so it ran only at the release. The bound is now
+written without the sum. The top's unit bench checks at every reset that ``partition_rst_n`` is
+low 100 ps after ``rst_n`` falls, with no clock edge in between.
 
 Runs of the reset from a random start, with the present RTL unless the row says otherwise:
 
