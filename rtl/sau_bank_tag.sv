@@ -213,7 +213,7 @@ module sau_bank_tag (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && reset_n && valid) begin
+    if (rst_n && reset_n && !scan_en && valid) begin
       assert ((hit_ways & (hit_ways - 4'd1)) == 4'd0);
       assert (!(conflict && !way_dirty[hit_way]));
     end

@@ -171,6 +171,7 @@ module sau_top #(
     .clk          (clk),
     .rst_n        (partition_rst_n),
     .logic_rst_n  (logic_rst_n),
+    .scan_en      (scan_en),
     .flush_done   (ctl_flush_done),
     .fence        (ctl_fence),
     .bank_empty   (bank_empty),

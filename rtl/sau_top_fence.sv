@@ -3,6 +3,7 @@ module sau_top_fence (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       logic_rst_n,
+  input  logic       scan_en,      // for the checks
   input  logic [3:0] flush_done,
   input  logic       fence,
   input  logic [3:0] bank_empty,
@@ -45,7 +46,7 @@ module sau_top_fence (
   // CHECKS
   // A bank raises its done only with both egress credits back, so its FIFO is empty by then.
   always_ff @(posedge clk) begin
-    if (rst_n && logic_rst_n) begin
+    if (rst_n && logic_rst_n && !scan_en) begin
       assert ((done_seen & ~bank_empty) == 4'b0000);
     end
   end
