@@ -29,14 +29,17 @@ module sau_tb;
   logic [25:0]  wb_addr;
   logic [5:0]   wb_op;
   logic         wb_credit;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
   sau_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (1'b0),
-    .test_mode (1'b0),
-    .scan_in   (16'd0),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
     .scan_out  (scan_out),
     .in_valid  (in_valid),
     .in_data   (in_data),
@@ -157,6 +160,10 @@ module sau_tb;
   longint       reset_rise = 64'h7FFF_FFFF_FFFF_FFFF;
   longint       resets_done = 0;
 
+  // scan shift
+  int           shift_left = 0;
+  longint       shifts_done = 0;
+
   function automatic void error(string text);
     errors++;
     $display("[%0d] ERROR %s", cycle, text);
@@ -179,13 +186,16 @@ module sau_tb;
   // is known in the cycle before the rising edge that completes it.
   always @(negedge clk) begin
     cycle++;
-    drive_reset();
-    check_idle_in_reset();
-    drive_input();
-    watch_responses();
-    watch_writeback();
-    return_credits();
-    if (rst_n) model.tick(in_valid && !in_ready);
+    if (shift_left > 0) drive_shift();
+    if (shift_left == 0) begin
+      drive_reset();
+      check_idle_in_reset();
+      drive_input();
+      watch_responses();
+      watch_writeback();
+      return_credits();
+      if (rst_n) model.tick(in_valid && !in_ready);
+    end
     if (cycle >= trace_from && cycle <= trace_to) begin
       $display("[%0d] trace rst_n %b in %b/%b rsp %b/%b %016h wb %b %07h %04h op %02h credit %b held %0d", cycle,
                rst_n, in_valid, in_ready, rsp_valid, rsp_ready, rsp_data, wb_valid, wb_addr, wb_mask, wb_op,
@@ -223,6 +233,31 @@ module sau_tb;
         reset_rise = cycle;
         resets_done++;
       end
+    end
+  endfunction
+
+  // Every input but rst_n is random while shifting, and no output is read. The last call leaves
+  // shift, and rst_n falls at that same edge, since only a reset brings the unit back to function.
+  function automatic void drive_shift();
+    logic [63:0] bits = rng.next();
+    shift_left--;
+    if (shift_left > 0) begin
+      scan_en = 1'b1;
+      test_mode = 1'b1;
+      scan_in = bits[47:32];
+      in_valid = bits[8];
+      in_data = {rng.next(), rng.next(), rng.next(), rng.next()};
+      rsp_ready = bits[9];
+      wb_credit = bits[10];
+    end else begin
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      scan_in = '0;
+      in_valid = 1'b0;
+      in_taken = 1'b0;
+      rsp_ready = 1'b0;
+      wb_credit = 1'b0;
+      shifts_done++;
     end
   endfunction
 
@@ -362,8 +397,8 @@ module sau_tb;
 
   function automatic void finish_run();
     $display("FIGURE cycles %0d", cycle);
-    $display("run %s: %0d beats, %0d updates, %0d sectors, %0d responses, %0d resets", test_name,
-             beats_taken, updates_taken, sectors_seen, responses_taken, resets_done);
+    $display("run %s: %0d beats, %0d updates, %0d sectors, %0d responses, %0d resets, %0d scan shifts", test_name,
+             beats_taken, updates_taken, sectors_seen, responses_taken, resets_done, shifts_done);
     if (withdrawals > 0) $display("rsp_valid fell %0d times with a response not taken", withdrawals);
     if (errors == 0 && model.errors == 0) begin
       $display("BENCH PASS");
@@ -503,6 +538,17 @@ module sau_tb;
       reset_request = cycles;
       while (rst_n) step();
       if (access) first_access();
+      while (!rst_n) step();
+    endtask
+
+    // The shift starts from whatever the traffic left in flight and ends with a reset of the
+    // minimum length, with the access beat queued for the first cycle after it.
+    task scan_shift(int cycles);
+      end_beat();
+      reset_request = 8;
+      shift_left = cycles + 1;
+      while (shift_left > 0) step();
+      first_access();
       while (!rst_n) step();
     endtask
 
@@ -1841,6 +1887,23 @@ module sau_tb;
         drive_in_reset = 1'b0;
         credit_hold = 1'b0;
         after_reset($sformatf("reset at beat %0d", offset), 1'b0);
+      end
+
+      note("reset: scan shift with rst_n high after traffic, then a reset of the minimum length");
+      for (int round = 0; round < 2; round++) begin
+        int cycles = 200 + rng.below(301);
+        rsp_ready_percent = 70;
+        credit_delay_max = 12;
+        random_traffic(60);
+        step(150 + rng.below(150));
+        rsp_ready_percent = 100;
+        credit_delay_max = 6;
+        note($sformatf("reset: shift for %0d cycles", cycles));
+        scan_shift(cycles);
+        after_reset("reset after shift");
+        random_traffic(40);
+        drain();
+        fence_and_read_counters();
       end
     endtask
 
