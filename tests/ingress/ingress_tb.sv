@@ -33,13 +33,15 @@ module ingress_tb;
   logic [3:0]   evt_conflict;
   logic [3:0]   evt_flush;
   logic         evt_sector;
+  logic         scan_en = 1'b0;
+  logic [3:0]   scan_in = 4'd0;
   logic [3:0]   scan_out;
 
   sau_ingress dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (1'b0),
-    .scan_in       (4'd0),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
     .scan_out      (scan_out),
     .in_valid      (in_valid),
     .in_data       (in_data),
@@ -109,6 +111,7 @@ module ingress_tb;
   bit          source_on;
   bit          in_reset;
   bit          reset_seen;     // rst_n was low at the previous edge
+  bit          shifting;       // scan shift and the reset after it
 
   // bank side
   int          bank_fill [4];
@@ -284,7 +287,10 @@ module ingress_tb;
 
   // SOURCE
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (shifting && rst_n) begin
+      in_valid <= 1'($urandom);
+      in_data  <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    end else if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
       if (in_valid && in_ready) begin
@@ -315,8 +321,8 @@ module ingress_tb;
   // BANK MODELS
   always @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      upd_credit[b] <= 1'b0;
-      if (!rst_n) begin
+      upd_credit[b] <= shifting && rst_n;
+      if (!rst_n || shifting) begin
         continue;
       end
       if (upd_valid[b]) begin
@@ -368,7 +374,9 @@ module ingress_tb;
 
   // TOP MODEL: FLUSH AND FENCE COMPLETION
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (shifting && rst_n) begin
+      ctl_done <= 1'($urandom);
+    end else if (!rst_n) begin
       ctl_done <= 1'b0;
     end else if (ctl_flush_req && !ctl_done) begin
       if (!flush_seen) begin
@@ -411,7 +419,9 @@ module ingress_tb;
 
   // RESPONSE SINK
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (shifting && rst_n) begin
+      rsp_ready <= 1'($urandom);
+    end else if (!rst_n) begin
       rsp_ready <= 1'b0;
     end else begin
       if (rsp_valid && rsp_ready) begin
@@ -437,7 +447,7 @@ module ingress_tb;
     evt_conflict <= 4'd0;
     evt_flush    <= 4'd0;
     evt_sector   <= 1'b0;
-    if (rst_n && test == "counters" && source_on) begin
+    if (rst_n && (shifting || (test == "counters" && source_on))) begin
       evt_hit      <= 4'($urandom);
       evt_miss     <= 4'($urandom);
       evt_capacity <= 4'($urandom);
@@ -448,7 +458,9 @@ module ingress_tb;
   end
 
   always @(posedge clk) begin
-    if (rst_n && reset_seen == 0) begin
+    if (shifting) begin
+      // counted from the reset that ends the shift
+    end else if (rst_n && reset_seen == 0) begin
       model_events[1] += $countones(evt_hit);
       model_events[2] += $countones(evt_miss);
       model_events[3] += $countones(evt_capacity);
@@ -456,7 +468,7 @@ module ingress_tb;
       model_events[5] += $countones(evt_flush);
       model_events[6] += 32'(evt_sector);
     end
-    if (rst_n && in_valid && !in_ready) begin
+    if (rst_n && !shifting && in_valid && !in_ready) begin
       model_events[7]++;
     end
   end
@@ -472,12 +484,28 @@ module ingress_tb;
     reset_seen <= !rst_n;
   end
 
+  // SCAN SHIFT
+  always @(posedge clk) begin
+    scan_in <= (shifting && rst_n) ? 4'($urandom) : 4'd0;
+  end
+
   // SEQUENCES
   task automatic apply_reset(input int length);
     rst_n <= 1'b0;
     repeat (length) @(posedge clk);
     model_reset();
     rst_n <= 1'b1;
+  endtask
+
+  // In the shift every input but rst_n is random and the update credits are held high, while
+  // the models stand still. rst_n falls with scan_en, and the models start again as it rises.
+  task automatic scan_shift(input int length);
+    shifting = 1'b1;
+    scan_en <= 1'b1;
+    repeat (length) @(posedge clk);
+    scan_en <= 1'b0;
+    apply_reset(8);
+    shifting = 1'b0;
   endtask
 
   task automatic wait_idle(input int limit);
@@ -551,6 +579,7 @@ module ingress_tb;
     beats_sent = 0;
     updates_sent = 0;
     source_on = 0;
+    shifting = 0;
     rsp_ready = 0;
     in_valid = 0;
     in_data = '0;
@@ -590,6 +619,24 @@ module ingress_tb;
         source_on = 1;
         wait (beats_sent >= beats);
         wait_idle(8000);
+
+        // scan shift in mid-traffic, then a reset and checked traffic
+        for (int round = 0; round < 2; round++) begin
+          int length;
+          beats_sent = 0;
+          beats = 400;
+          source_on = 1;
+          repeat ($urandom_range(150, 300)) @(posedge clk);
+          source_on = 0;
+          length = $urandom_range(200, 500);
+          $display("cycle %0d: shift for %0d cycles", cycle, length);
+          scan_shift(length);
+          beats_sent = 0;
+          beats = 300;
+          source_on = 1;
+          wait (beats_sent >= beats);
+          wait_idle(8000);
+        end
       end
       "counters": begin
         traffic(300);
