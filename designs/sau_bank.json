@@ -45,7 +45,8 @@
       "+test=reset",
       "+test=gating",
       "+test=fp",
-      "+test=walk"
+      "+test=walk",
+      "+test=workload"
     ],
     "timescale": "1ns/1ps"
   },

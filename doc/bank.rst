@@ -223,11 +223,11 @@ The RTL carries immediate assertions, checked while the registered reset is high
 Unit bench
 ----------
 
-``tests/bank/run.sh`` builds ``tests/bank/sau_bank_tb.sv`` with Verilator and runs seven tests.
+``tests/bank/run.sh`` builds ``tests/bank/sau_bank_tb.sv`` with Verilator and runs eight tests.
 The bench keeps the ingress's credit count and the egress's two entries per bank with random
 credit delays, applies every sector to a memory model, and compares it after the final flush
-with every update applied in order. FP32 operands are small integers, so every partial sum is
-exact, except in ``test=fp``, which compares the bits of each written-back word.
+with every update applied in order. FP32 operands are integers of at most 20 bits, so every
+partial sum is exact, except in ``test=fp``, which compares the bits of each written-back word.
 
 =========== =====================================================================================
 test         content
@@ -246,6 +246,10 @@ fp           two FADD to one word of a line of its own: the corner cases of
              ``tests/cases/fp32_corner_cases.hex``, ties and sticky bits after a carry, with no
              shift and with a one-place shift, and 1 - (1 + 2^-k) for k = 1 to 23 in both signs
 walk         a flush requested 0 to 11 cycles behind a hit to a dirty IADD or FADD word of set 0
+workload     all 128 lines allocated, then 5,000 IADD and FADD hits at one a cycle over every set,
+             way and word. It fails unless every update hits and the 4,600 updates of the steady
+             window retire in as many cycles (``FIGURE workload_updates_per_cycle``). Its activity
+             gives the bank's power
 =========== =====================================================================================
 
 The bench is the bank's sign-off bench (*Verification plan*, *Unit benches*). The top-level

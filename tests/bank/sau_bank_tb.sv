@@ -783,6 +783,77 @@ module sau_bank_tb;
     check_memory("walk");
   endtask
 
+  // SUSTAINED WORKLOAD
+  // Every line of the bank is allocated first, two ways of each set for IADD and two for FADD,
+  // so that every update of the stream behind is a hit. No FADD goes to a word that one of the
+  // four updates ahead of it adds to, because such an update waits for the older sum by design.
+  // FADD operands are integers of 20 bits, so the partial sums stay exact.
+  task automatic test_workload(input int count, input int margin);
+    automatic logic [27:0] recent [$];
+    automatic int          base_hits;
+    automatic int          base_misses;
+    automatic int          first_hits;
+    automatic longint      first;
+    automatic real         rate;
+
+    // allocate every line
+    for (int line = 0; line < 4; line++) begin
+      for (int set = 0; set < 32; set++) begin
+        send(line_word(set, 1200, line, line % 2, set % 16), line + 1, 4'd0);
+      end
+    end
+    drain();
+    if (misses != 128 || hits != 0 || sectors != 0) begin
+      fail($sformatf("workload: %0d misses, %0d hits and %0d sectors to allocate 128 lines",
+                     misses, hits, sectors));
+    end
+
+    // stream of hits
+    base_hits = hits;
+    base_misses = misses;
+    for (int n = 0; n < count; n++) begin
+      automatic logic [27:0] addr;
+      automatic bit          repeated;
+      do begin
+        automatic int line = $urandom_range(3);
+        addr = line_word($urandom_range(31), 1200, line, line % 2, $urandom_range(15));
+        repeated = 1'b0;
+        foreach (recent[i]) begin
+          repeated |= (op_of(addr) == 2'd0 && recent[i] == addr);
+        end
+      end while (repeated);
+      recent.push_back(addr);
+      if (recent.size() > 4) begin
+        void'(recent.pop_front());
+      end
+      send(addr, (op_of(addr) == 2'd0) ? $urandom_range(1 << 20) - (1 << 19) : int'($urandom), 4'd0);
+    end
+
+    // rate over the steady window
+    while (hits - base_hits < margin) begin
+      @(posedge clk);
+    end
+    first = cycle;
+    first_hits = hits;
+    while (hits - base_hits < count - margin) begin
+      @(posedge clk);
+    end
+    rate = real'(hits - first_hits) / real'(cycle - first);
+    $display("workload: %0d updates retired in %0d cycles", hits - first_hits, cycle - first);
+    $display("FIGURE workload_updates_per_cycle %0.3f", rate);
+    if (hits - first_hits != cycle - first) begin
+      fail($sformatf("workload: %0.3f updates retired a cycle, expected 1", rate));
+    end
+
+    drain();
+    if (hits - base_hits != count || misses != base_misses) begin
+      fail($sformatf("workload: %0d hits and %0d misses for a stream of %0d hits",
+                     hits - base_hits, misses - base_misses, count));
+    end
+    flush();
+    check_memory("workload");
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -826,6 +897,9 @@ module sau_bank_tb;
       end
       "walk": begin
         test_walk();
+      end
+      "workload": begin
+        test_workload(5000, 200);
       end
       default: begin
         fail({"unknown test ", test});
