@@ -68,3 +68,8 @@ load_ff = 4.0
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock gate's registers to another's"
+
+# Power and IR drop take their activity from the stream that hits at one update a cycle, the
+# rate that a bank sustains.
+[power]
+workload = "test=workload"

@@ -97,3 +97,8 @@ reason = "lockup latches where a scan chain passes from one clock gate's registe
 what = "constant_output"
 names = ["rsp_data[35]", "rsp_data[36]", "rsp_data[37]", "rsp_data[38]", "rsp_data[39]", "rsp_data[40]", "rsp_data[41]", "rsp_data[42]", "rsp_data[43]", "rsp_data[44]", "rsp_data[45]", "rsp_data[46]", "rsp_data[47]", "rsp_data[48]", "rsp_data[49]", "rsp_data[50]", "rsp_data[51]", "rsp_data[62]", "rsp_data[63]", "upd0_op[1]", "upd1_op[1]", "upd2_op[1]", "upd3_op[1]"]
 reason = "the response format keeps these bits zero, and COUNT leaves the ingress as IADD, so op bit 1 of every update is 0"
+
+# Power and IR drop take their activity from the bank-balanced stream at four updates a cycle,
+# the rate that the unit sustains.
+[power]
+workload = "test=balanced,seed=1"
