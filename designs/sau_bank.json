@@ -46,7 +46,8 @@
       "+test=gating",
       "+test=fp",
       "+test=walk",
-      "+test=workload"
+      "+test=workload",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },

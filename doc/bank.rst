@@ -223,7 +223,7 @@ The RTL carries immediate assertions, checked while the registered reset is high
 Unit bench
 ----------
 
-``tests/bank/run.sh`` builds ``tests/bank/sau_bank_tb.sv`` with Verilator and runs eight tests.
+``tests/bank/run.sh`` builds ``tests/bank/sau_bank_tb.sv`` with Verilator and runs nine tests.
 The bench keeps the ingress's credit count and the egress's two entries per bank with random
 credit delays, applies every sector to a memory model, and compares it after the final flush
 with every update applied in order. FP32 operands are integers of at most 20 bits, so every
@@ -250,6 +250,10 @@ workload     all 128 lines allocated, then 5,000 IADD and FADD hits at one a cyc
              way and word. It fails unless every update hits and the 4,600 updates of the steady
              window retire in as many cycles (``FIGURE workload_updates_per_cycle``). Its activity
              gives the bank's power
+shift        four rounds of random traffic, scan shift for 200 to 500 cycles with random link and
+             scan inputs and every assertion on, an 8-cycle reset and checked random traffic. Even
+             rounds enter shift with a conflict held at the tag stage for an eviction credit and a
+             hit to another set's line at the buffer head, odd rounds with updates in flight
 =========== =====================================================================================
 
 The bench is the bank's sign-off bench (*Verification plan*, *Unit benches*). The top-level

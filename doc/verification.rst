@@ -235,7 +235,7 @@ Unit benches
 
 Short benches under ``tests/`` cover the FP32 adder against generated vectors, the INT32 adder by
 proof, the bank, the ingress and the top's own logic. The bank's bench (``sau_bank_tb``, runs
-``random``, ``stream``, ``directed``, ``reset``, ``gating``, ``fp``, ``walk`` and ``workload``) and the
+``random``, ``stream``, ``directed``, ``reset``, ``gating``, ``fp``, ``walk``, ``workload`` and ``shift``) and the
 ingress's bench (``ingress_tb``, three random seeds, ``balanced``, ``skewed``, two reset seeds, ``counters`` and
 ``stall``) are the sign-off benches of those two levels, so their mutants, netlist runs and
 gate-level runs use them. They build in seconds. The top-level bench, which drives every level's

@@ -18,7 +18,7 @@ verilator --binary --timing --assert -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-
   tests/bank/sau_bank_tb.sv > "$build.log" 2>&1 || { tail -30 "$build.log"; exit 1; }
 
 status=0
-for test in random stream directed reset gating fp walk workload; do
+for test in random stream directed reset gating fp walk workload shift; do
   "$build/sau_bank_tb" +test=$test +verilator+seed+1 > "$build.$test.log" 2>&1 || true
   if grep -q "^BENCH PASS" "$build.$test.log" && ! grep -q "BENCH FAIL\|BENCH ERROR\|Assertion failed\|%Error" "$build.$test.log"; then
     echo "PASS $test"

@@ -5,6 +5,8 @@ module sau_bank_tb;
   // CLOCK AND DUT
   logic         clk = 1'b0;
   logic         rst_n;
+  logic         scan_en;
+  logic [1:0]   scan_in;
   logic         upd_valid;
   logic [27:0]  upd_addr;
   logic [31:0]  upd_operand;
@@ -30,8 +32,8 @@ module sau_bank_tb;
   sau_bank dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .scan_in        (2'b00),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
     .scan_out       (scan_out),
     .upd_valid      (upd_valid),
     .upd_addr       (upd_addr),
@@ -118,6 +120,13 @@ module sau_bank_tb;
       credits       <= 0;
       upd_valid     <= 1'b0;
       credit_pulses <= 0;
+    end else if (scan_en) begin
+      // The ingress's port registers shift along their chains, so the link carries random bits.
+      credits     <= 0;
+      upd_valid   <= 1'($urandom);
+      upd_addr    <= 28'($urandom);
+      upd_operand <= $urandom;
+      upd_op      <= 6'($urandom);
     end else begin
       automatic int next_credits = credits + (upd_credit ? 1 : 0);
       if (upd_credit) begin
@@ -146,6 +155,9 @@ module sau_bank_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       evict_credit <= 1'b0;
+      credit_due.delete();
+    end else if (scan_en) begin
+      evict_credit <= 1'($urandom);
       credit_due.delete();
     end else begin
       evict_credit <= 1'b0;
@@ -194,7 +206,7 @@ module sau_bank_tb;
 
   // EVENTS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !scan_en) begin
       if (evt_hit) begin
         hits++;
         last_hit_cycle = cycle;
@@ -394,7 +406,7 @@ module sau_bank_tb;
   endtask
 
   // TESTS
-  task automatic test_random(input int count);
+  task automatic test_random(input int count, input string label = "random");
     for (int n = 0; n < count; n++) begin
       automatic int tag    = $urandom_range(5);
       automatic int set    = $urandom_range(2);
@@ -413,7 +425,7 @@ module sau_bank_tb;
       end
     end
     flush();
-    check_memory("random");
+    check_memory(label);
   endtask
 
   task automatic test_stream();
@@ -854,6 +866,75 @@ module sau_bank_tb;
     check_memory("workload");
   endtask
 
+  // SCAN SHIFT
+  // Every clock gate is open in shift, while the link and scan inputs take random bits. A reset
+  // follows, then checked traffic. Even rounds enter shift with a conflict held at the tag stage
+  // for an eviction credit and a hit to a line of another set at the head of the buffer. The open
+  // gate loads that hit into the tag stage against the held update's tags, so its line is
+  // allocated a second time and two ways hit.
+  task automatic shift_entry_held();
+    send(address(40, 8, 1), 1, 4'd0);
+    send(address(41, 9, 1), 1, 4'd0);
+    send(address(42, 10, 1), 1, 4'd0);
+    send(address(43, 11, 1), 1, 4'd0);
+    drain();
+    egress_hold = 1'b1;
+    send(address(42, 10, 1), 2, 4'd1);
+    send(address(43, 11, 1), 2, 4'd1);
+    send(address(40, 8, 1), 2, 4'd1);
+    send(address(41, 9, 1), 2, 4'd0);
+    while (queue.size() != 0) begin
+      @(posedge clk);
+    end
+    repeat (10) @(posedge clk);
+    if (hits + misses != sent - 2 || credit_due.size() != 2) begin
+      fail("shift: the conflict is not held at the tag stage with the hit behind it");
+    end
+  endtask
+
+  task automatic shift_entry_random();
+    for (int n = 0; n < 200; n++) begin
+      automatic logic [27:0] addr = address($urandom_range(5), $urandom_range(2), $urandom_range(15));
+      send(addr, (op_of(addr) == 2'd0) ? $urandom_range(16) - 8 : int'($urandom), 4'd0);
+    end
+    while (queue.size() > 20) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_shift(input int rounds);
+    gap_percent = 20;
+    for (int round = 0; round < rounds; round++) begin
+      automatic int length = $urandom_range(200, 500);
+
+      // traffic, then the state that shift starts from
+      test_random(200, "before shift");
+      if (round % 2 == 0) begin
+        shift_entry_held();
+      end else begin
+        shift_entry_random();
+      end
+
+      // shift
+      for (int n = 0; n < length; n++) begin
+        scan_en       <= 1'b1;
+        scan_in       <= 2'($urandom);
+        ctl_flush_req <= 1'($urandom);
+        @(posedge clk);
+      end
+      $display("shift: round %0d, %0d cycles", round, length);
+
+      // reset and checked traffic
+      scan_en       <= 1'b0;
+      scan_in       <= 2'b00;
+      ctl_flush_req <= 1'b0;
+      egress_hold   = 1'b0;
+      reset_bank(8);
+      wait_credits();
+      test_random(200, "after shift");
+    end
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -863,6 +944,8 @@ module sau_bank_tb;
     egress_delay_max = 4;
     egress_hold = 1'b0;
     rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 2'b00;
     upd_valid = 1'b0;
     ctl_flush_req = 1'b0;
     evict_credit = 1'b0;
@@ -900,6 +983,9 @@ module sau_bank_tb;
       end
       "workload": begin
         test_workload(5000, 200);
+      end
+      "shift": begin
+        test_shift(4);
       end
       default: begin
         fail({"unknown test ", test});
