@@ -45,7 +45,9 @@
       "+test=reset",
       "+test=gating",
       "+test=fp",
-      "+test=walk"
+      "+test=walk",
+      "+test=workload",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },
