@@ -206,7 +206,7 @@ plain flip-flops.
 Assertions
 ----------
 
-The RTL carries immediate assertions, checked while the registered reset is high:
+The RTL carries immediate assertions, checked while the registered reset is high and ``scan_en`` is 0:
 
 - the input buffer is never written into a full entry, never read empty, and never receives
   an op other than 0 or 1;

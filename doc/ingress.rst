@@ -206,7 +206,7 @@ response register         64      1                     response load
 Checks in the RTL
 -----------------
 
-The RTL carries immediate assertions, active out of reset.
+The RTL carries immediate assertions, active out of reset while ``scan_en`` is 0.
 
 - A skid entry is never loaded while it holds a beat, and the head is never popped while empty.
 - A lane is taken only while pending.

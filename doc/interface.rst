@@ -250,7 +250,9 @@ unit, synchronizer stages aside, shifts along one of 16 chains from ``scan_in[k]
 ``scan_out[k]``. Chains 0 to 7 lie in the banks (two each, bank b holds 2b and 2b+1),
 8 to 11 in the ingress and 12 to 15 in the top. The chains are stitched in the layout. In
 function ``scan_out`` follows the last flop of each chain and carries no meaning; in the RTL,
-which has no chains, it is 0.
+which has no chains, it is 0. Shift leaves every register in an arbitrary state, so a reset
+must follow it: ``rst_n`` falls no later than ``scan_en`` does, and the outputs carry no meaning
+from the start of shift until the unit leaves that reset.
 
 Partition ports
 ---------------
