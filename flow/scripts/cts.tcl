@@ -374,7 +374,7 @@ proc tree_candidates {net {skip {^(clock_delay|reset_clkbuf|clkbuf_far)_}}} {
 # with earlier_only on an earlier net alone. The best guesses are each timed, and the branch stays
 # where it was unless one of them does better.
 proc move_branch {root_pin sinks target candidates tries earlier_only} {
-  global clock_branch_reach dbu
+  global clock_branch_reach clock_leaf_slew dbu
   set here [mean_arrival $sinks]
   set insertion [expr {$here - [clock_arrival [iterm_pin $root_pin]]}]
   lassign [[$root_pin getInst] getLocation] px py
@@ -394,6 +394,10 @@ proc move_branch {root_pin sinks target candidates tries earlier_only} {
     $root_pin disconnect
     $root_pin connect $net
     estimate_parasitics -placement
+
+    # A branch whose wire slows the leaf that it hangs on past the slew target stays off it, since
+    # the leaf may already be at its largest size.
+    if {[info exists clock_leaf_slew] && [leaf_slew $net] > $clock_leaf_slew} continue
     set error [expr {abs([mean_arrival $sinks] - $target)}]
     if {$error < $best_error} {
       set best $net
