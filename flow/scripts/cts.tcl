@@ -388,16 +388,22 @@ proc move_branch {root_pin sinks target candidates tries earlier_only} {
   }
   set best [$root_pin getNet]
   set best_error [expr {abs($here - $target)}]
-  foreach guess [lrange [lsort -real -index 0 $guesses] 0 [expr {$tries - 1}]] {
+  set timed 0
+  foreach guess [lsort -real -index 0 $guesses] {
+    if {$timed >= $tries} break
     set net [lindex $guess 1]
-    if {$net eq $best} continue
+    if {$net eq $best} {
+      incr timed
+      continue
+    }
     $root_pin disconnect
     $root_pin connect $net
     estimate_parasitics -placement
 
     # A branch whose wire slows the leaf that it hangs on past the slew target stays off it, since
-    # the leaf may already be at its largest size.
+    # the leaf may already be at its largest size. Such a net does not count as a try.
     if {[info exists clock_leaf_slew] && [leaf_slew $net] > $clock_leaf_slew} continue
+    incr timed
     set error [expr {abs([mean_arrival $sinks] - $target)}]
     if {$error < $best_error} {
       set best $net
