@@ -15,20 +15,20 @@ sau_bank,setup_slack_ns,0.005241
 sau_bank,synth_cells,10580
 sau_bank,timed_endpoints,11516
 sau_bank,wire_length_um,124839
-sau_ingress,bench_cycles,17531
+sau_ingress,bench_cycles,2084
 sau_ingress,bench_updates_per_cycle,4
 sau_ingress,cell_area_um2,3826.9
 sau_ingress,core_area_um2,6977.75
 sau_ingress,die_area_um2,7206.3
 sau_ingress,excepted_endpoints,0
 sau_ingress,exceptions,2
-sau_ingress,hold_slack_ns,0.000454
+sau_ingress,hold_slack_ns,0.000964
 sau_ingress,period_ns,1.176
-sau_ingress,power_mw,2.15237
-sau_ingress,setup_slack_ns,0.000808
+sau_ingress,power_mw,7.93556
+sau_ingress,setup_slack_ns,0.00048
 sau_ingress,synth_cells,21291
 sau_ingress,timed_endpoints,19860
-sau_ingress,wire_length_um,219734
+sau_ingress,wire_length_um,219716
 sau_top,bench_cycles,4268
 sau_top,bench_skewed_updates_per_cycle,1.41
 sau_top,bench_updates_per_cycle,4
