@@ -152,7 +152,8 @@ it by one more, and every top register clears in one edge, so the top adds nothi
 minimum reset length of the interface specification.
 
 The assertions of the top logic are enabled by ``partition_rst_n`` and ``logic_rst_n``
-together, so they are off from the start of a simulation until a reset has passed.
+together, while ``scan_en`` is 0, so they are off from the start of a simulation until a reset
+has passed.
 
 Scan
 ----

@@ -80,7 +80,7 @@ Reset from a random start state runs on netlists: the sign-off command runs ever
 ``test=reset`` with its 8-cycle resets included, on the synthesized and the final netlist from
 three random starts and from all ones. The RTL that stays around a netlist in those runs keeps
 its assertions. Each is enabled by the partition's ``rst_n`` and the registered copy of it
-together. From a random start the copy can read as out of reset at the first edge, but the
+together, while ``scan_en`` is 0. From a random start the copy can read as out of reset at the first edge, but the
 partition's ``rst_n`` is already low then, because the synchronizer is cleared asynchronously.
 
 The bench starts ``clk`` at 0 and ``rst_n`` at 1 from their declarations, so a random start of
