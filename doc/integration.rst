@@ -119,5 +119,15 @@ Delivered views
 (``sau_bank``, ``sau_ingress``, ``sau_top``): the routed database, the GDS, the LEF, Liberty at
 the slow, typical and fast corners, the final netlist, SPEF under each corner's name, the SDC of
 both modes, and for the top the pin order. The kit's extraction rules hold one RC model, so the
-three SPEF files of a level are one extraction. The register files have a typical timing view
+three SPEF files of a level are one extraction.
+
+Each delivered SDC is written by ``flow/scripts/handoff_sdc.tcl`` from the level's constraint
+source in ``constraints/`` on its final layout and extraction, with the slow, typical and fast
+corners loaded. It sources no file: every port delay names as its reference pin the clock pin of
+the register that lies nearest the mean clock arrival at all three corners, which the source
+picks when it is read on the layout. The sign-off picks that register one corner at a time, so
+the two can name different registers. The port drivers are part of the file.
+``make handoff-check`` copies the package to a folder outside the checkout and loads each SDC
+there in a fresh timing session with the level's delivered netlist and SPEF, and for the top the
+partitions' delivered Liberty views, at the slow corner. The register files have a typical timing view
 only, so figures that depend on them are estimates.
