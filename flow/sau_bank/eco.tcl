@@ -402,13 +402,30 @@ if {!$route_again} {
 # wire into that strip beside the pins. Where no pin stands there it never found room: the last
 # markers of the bank's route (up to 64 passes) sit in it, at the free ends of the edge and in the
 # gaps between pin groups, where the macro's supply rails reach into the strip. Each stretch of
-# the strip at least pin_edge_gap long with no pin within pin_edge_clearance gets a routing
-# blockage on M4, and the nets at the route's markers are routed afresh.
+# the strip at least pin_edge_gap long with no pin within pin_edge_clearance, and within
+# pin_edge_reach (um) of one of the route's markers, gets a routing blockage on M4 while the nets
+# at the route's markers are routed afresh. The blockages go once the route is done.
 if {$route_again} {
+  # The nets at the detailed route's own last markers lose their wires first, so that their new
+  # route keeps out of the strip.
+  set marker_nets [flow_marker_nets $route_markers]
+  # A marker net also loses its non-default rule: in every pass of the bank's route the clock
+  # root clknet_0_s8_clk, at double width, ran 9 nm into data macro 2's obstruction at its pin
+  # edge, and the sign-off holds a rule net to the LEF's spacing only.
+  foreach net $marker_nets {
+    flow_destroy_wires $net
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      puts "pin edges: [$net getName] loses its non-default rule"
+    }
+  }
+  puts "pin edges: [llength $marker_nets] nets at the route's markers lose their wires: [lmap net $marker_nets {$net getName}]"
+
   set pin_edge_clearance 0.036
+  set pin_edge_reach 1.0
+  set pin_edge_blockages {}
   set pin_edge_gap 0.2
   set m4 [[ord::get_db_tech] findLayer M4]
-  set blockages 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
@@ -460,41 +477,54 @@ if {$route_again} {
       } else {
         utl::error FLW 78 "[$inst getName] is placed [$inst getOrient], not R0 or MY"
       }
-      odb::dbObstruction_create $block $m4 $bx0 [expr {$y + $y0}] $bx1 [expr {$y + $y1}]
-      incr blockages
+      lappend pin_edge_blockages [odb::dbObstruction_create $block $m4 $bx0 [expr {$y + $y0}] $bx1 [expr {$y + $y1}]]
     }
   }
-  puts "pin edges: $blockages blockages on M4"
-
-  # Only the nets at the detailed route's own last markers and the wires that the blockages now
-  # meet are routed afresh. The other markers of a bare check_drc are left to the route below, which
-  # repairs them in place. Ripping their nets as well (92 nets) took a clean route to 890 markers
-  # in ten passes.
-  set markers [flow_report markers]
-  drt::check_drc -output_file $markers
-  set file [open $markers]
-  set blocked {}
-  foreach marker [lrange [split [string map {"violation type:" \x01} [read $file]] \x01] 1 end] {
-    if {[regexp {srcs:[^\n]*obstruction:} $marker]} {
-      append blocked "violation type:$marker"
+  # Only the stretches at the detailed route's own last markers keep their blockage. The router
+  # reads a blockage as metal and rips every wire that it finds beside one, and the database check
+  # does not read blockages, so it cannot tell which stretches hold wires. With a blockage on every
+  # free stretch, the bank's route after one rerouted net went from 5 markers to 112 in ten
+  # passes, most of them wires against blockages, and a rerouted write-data net ended 31 ps over
+  # the slew limit.
+  set reach [expr {round($pin_edge_reach * $dbu)}]
+  set marker_boxes {}
+  set file [open $route_markers]
+  foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]] {
+    lappend marker_boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+  }
+  close $file
+  set kept {}
+  foreach blockage $pin_edge_blockages {
+    set box [$blockage getBBox]
+    set near 0
+    foreach marker $marker_boxes {
+      lassign $marker mx0 my0 mx1 my1
+      if {[$box xMin] <= $mx1 && [$box xMax] >= $mx0 && [$box yMin] <= $my1 && [$box yMax] >= $my0} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      lappend kept $blockage
+    } else {
+      odb::dbObstruction_destroy $blockage
     }
   }
-  close $file
-  set blocked_markers [flow_report markers_blocked]
-  set file [open $blocked_markers w]
-  puts -nonewline $file $blocked
-  close $file
-  set marker_nets [lsort -unique [concat [flow_marker_nets $route_markers] [flow_marker_nets $blocked_markers]]]
-  foreach net $marker_nets {
-    flow_destroy_wires $net
-  }
-  puts "pin edges: [llength $marker_nets] nets at the route's markers or the blockages lose their wires: [lmap net $marker_nets {$net getName}]"
+  puts "pin edges: [llength $kept] of [llength $pin_edge_blockages] blockages on M4 lie at the route's markers and stay"
+  set pin_edge_blockages $kept
 
   # DETAILED ROUTE
   # Each pass visits the whole die (about 3 minutes at four threads), so the router stops after ten
   # (route.tcl).
   global_connect
   flow_detailed_route {9} 0
+
+  # The blockages only steered the route. They are no layout, and sign-off reads them as
+  # obstructions beside the wires, so they go.
+  foreach blockage $pin_edge_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
 }
 set unrouted {}
 foreach net [$block getNets] {
@@ -560,7 +590,41 @@ for {set round 1} {$round <= 4} {incr round} {
   puts [format "vt: round %d, %d cells to SLVT, worst setup %.1f ps at SS" $round $count $worst]
   if {$count == 0 || $worst >= $setup_room} break
 }
+# SLEW ON THE ROUTED LAYOUT
+# The detailed route can lengthen a net past what the repairs at global route allowed for: it ran
+# write_data[10] of data macros 4 and 5 to 351 ps at SS against the SDC's 320 ps, with no pin over
+# at global route. The driver of a net with a pin over the limit less slew_room (ps) at SS takes
+# its SLVT twin, which keeps its footprint and wires (314 ps on that net), unless hold at FF
+# through it then keeps less than hold_room.
+set slew_limit 320.0
+set slew_room 5.0
+set slew_swapped {}
+foreach pin [get_pins -filter "direction == input" *] {
+  if {[get_property $pin slew_max] <= $slew_limit - $slew_room} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set name [get_full_name [$driver instance]]
+  if {[dict exists $slew_swapped $name]} continue
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin
+  if {$twin eq $master || [$inst isFixed] || [is_clock_cell $inst]} {
+    puts [format "slew: %s at %.1f ps, driver %s has no twin to take" [get_full_name $pin] [get_property $pin slew_max] $name]
+    continue
+  }
+  replace_cell [get_cells $name] $twin
+  set hold [get_property [lindex [find_timing_paths -through $driver -path_delay min -scenes fast] 0] slack]
+  if {$hold ne "" && $hold < $hold_room} {
+    replace_cell [get_cells $name] $master
+    puts [format "slew: %s stays, hold %.1f ps at FF with the twin" $name $hold]
+    continue
+  }
+  dict set slew_swapped $name $master
+  puts [format "slew: %s to SLVT, %s now at %.1f ps" $name [get_full_name $pin] [get_property $pin slew_max]]
+}
+
 set out [open [flow_report changes] a]
+puts $out [format "cells to SLVT for slew    %4d" [dict size $slew_swapped]]
 puts $out [format "cells to SLVT after the route %4d" [dict size $late_swapped]]
 puts $out "slvt after the route: [dict keys $late_swapped]"
 close $out
