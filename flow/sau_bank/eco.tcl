@@ -423,6 +423,11 @@ if {$route_again} {
 
   set pin_edge_clearance 0.036
   set pin_edge_reach 1.0
+  # A kept stretch also covers the pin column beside it and pin_edge_outside (um) past the macro's
+  # edge: with the strip alone blocked, the clock root's route still set a via just outside data
+  # macro 2's edge whose M4 reached 9 nm into the macro, beside its supply rail, in every pass.
+  set pin_edge_outside 0.1
+  set pin_edge_outer {}
   set pin_edge_blockages {}
   set pin_edge_gap 0.2
   set m4 [[ord::get_db_tech] findLayer M4]
@@ -468,16 +473,21 @@ if {$route_again} {
     lassign [$inst getLocation] x y
     foreach range $free {
       lassign $range y0 y1
+      set outside [expr {round($pin_edge_outside * $dbu)}]
       if {[$inst getOrient] eq "MY"} {
         set bx0 [expr {$x + $width - $obs_x0}]
         set bx1 [expr {$x + $width - $pin_x1}]
+        set outer [list $bx0 [expr {$x + $width + $outside}]]
       } elseif {[$inst getOrient] eq "R0"} {
         set bx0 [expr {$x + $pin_x1}]
         set bx1 [expr {$x + $obs_x0}]
+        set outer [list [expr {$x - $outside}] $bx1]
       } else {
         utl::error FLW 78 "[$inst getName] is placed [$inst getOrient], not R0 or MY"
       }
-      lappend pin_edge_blockages [odb::dbObstruction_create $block $m4 $bx0 [expr {$y + $y0}] $bx1 [expr {$y + $y1}]]
+      set blockage [odb::dbObstruction_create $block $m4 $bx0 [expr {$y + $y0}] $bx1 [expr {$y + $y1}]]
+      lappend pin_edge_blockages $blockage
+      dict set pin_edge_outer $blockage [list [lindex $outer 0] [expr {$y + $y0}] [lindex $outer 1] [expr {$y + $y1}]]
     }
   }
   # Only the stretches at the detailed route's own last markers keep their blockage. The router
@@ -505,14 +515,31 @@ if {$route_again} {
         break
       }
     }
+    odb::dbObstruction_destroy $blockage
     if {$near} {
-      lappend kept $blockage
-    } else {
-      odb::dbObstruction_destroy $blockage
+      lappend kept [odb::dbObstruction_create $block $m4 {*}[dict get $pin_edge_outer $blockage]]
     }
   }
   puts "pin edges: [llength $kept] of [llength $pin_edge_blockages] blockages on M4 lie at the route's markers and stay"
   set pin_edge_blockages $kept
+
+  # The marker nets also get new guides, from an incremental global route that sees the kept
+  # blockages. With its old guides the clock root was routed the same way in three runs of this
+  # stage, down M5 over data macro 2 to a via in its pin strip whose M4 reached 9 nm into the
+  # macro's obstruction.
+  global_route -start_incremental
+  foreach net $marker_nets {
+    $net clearGuides
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  foreach net $marker_nets {
+    if {![llength [$net getGuides]]} {
+      utl::error FLW 80 "[$net getName] got no guides from the incremental global route"
+    }
+  }
 
   # DETAILED ROUTE
   # Each pass visits the whole die (about 3 minutes at four threads), so the router stops after ten

@@ -449,4 +449,83 @@ puts $out "slower vt: [dict keys $hold_swaps]"
 close $out
 file delete $routed_db
 
+# REPAIRS ON THE ROUTED LAYOUT
+# The route moves wires that the repairs above timed on the droute stage's extraction, clock wires
+# among them. On the top rebuilt on the present bank, the leaf behind clock repeater wire5726
+# arrived 15.5 ps later at FF after this stage's route, and two scan paths into its registers
+# (egress evict_credit[1] and fence done_seen[0]) read -7.0 and -6.7 ps at FF with cells that were
+# RVT already; and the net from repeater wire7785 to wire7784 read 651 ps of slew at SS against
+# 320 ps. So the slew and hold repairs run once more on the routed extraction; the new buffers go
+# into the fill, only the nets of new or moved cells are routed again, and the layout is
+# extracted once more.
+set worst [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+top_repair_hold
+detailed_placement
+check_placement -verbose
+filler_placement $fill_cells
+set routed_moved {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  if {![dict exists $placed [$inst getName]]} {
+    lappend routed_moved $inst
+    continue
+  }
+  lassign [dict get $placed [$inst getName]] old_master x y orient
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  regsub {_ASAP7_75t_(L|R|SL)$} $old_master {} old_footprint
+  if {$footprint ne $old_footprint || [list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    lappend routed_moved $inst
+  }
+}
+set routed_nets {}
+foreach inst $routed_moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set routed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $routed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
+global_route -end_incremental
+if {[llength $routed_moved]} {
+  global_connect
+  flow_detailed_route {10} 0
+  if {![design_is_routed]} {
+    utl::error FLW 56 "nets left unrouted after the repairs on the routed layout"
+  }
+  global_connect
+  write_db $routed_db
+  exec env FLOW_IN=$routed_db FLOW_SPEF=$routed_spef openroad -no_init -no_splash -exit \
+    flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $routed_spef
+  }
+  file delete $routed_db
+}
+set worst_after [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+report_check_types -max_slew -max_capacitance -violators > [flow_report drv_routed]
+set out [open [flow_report changes] a]
+puts $out [format "cells new, resized or moved on the routed layout %4d, nets routed again %4d" \
+  [llength $routed_moved] [dict size $routed_nets]]
+puts $out [format "hold at FF after the route %.1f ps, after the repairs on it %.1f ps" $worst $worst_after]
+close $out
+puts [format "routed repairs: %d cells new, resized or moved, %d nets routed again, hold at FF %.1f ps before, %.1f ps after" \
+  [llength $routed_moved] [dict size $routed_nets] $worst $worst_after]
+
 flow_save
