@@ -3,18 +3,19 @@ sau_bank,bench_credit_after_reset_cycles,33
 sau_bank,bench_fadd_one_word_cycles,175
 sau_bank,bench_iadd_one_word_cycles,203
 sau_bank,bench_iadd_two_words_cycles,203
-sau_bank,cell_area_um2,1672.37
+sau_bank,bench_workload_updates_per_cycle,1
+sau_bank,cell_area_um2,1679.43
 sau_bank,core_area_um2,8405.98
 sau_bank,die_area_um2,8648.64
 sau_bank,excepted_endpoints,0
 sau_bank,exceptions,2
-sau_bank,hold_slack_ns,0.004399
+sau_bank,hold_slack_ns,0.007047
 sau_bank,period_ns,1.176
-sau_bank,power_mw,32.5054
-sau_bank,setup_slack_ns,0.005241
-sau_bank,synth_cells,10580
-sau_bank,timed_endpoints,11516
-sau_bank,wire_length_um,124839
+sau_bank,power_mw,37.7123
+sau_bank,setup_slack_ns,0.005407
+sau_bank,synth_cells,10680
+sau_bank,timed_endpoints,11520
+sau_bank,wire_length_um,129140
 sau_ingress,bench_cycles,2084
 sau_ingress,bench_updates_per_cycle,4
 sau_ingress,cell_area_um2,3826.9

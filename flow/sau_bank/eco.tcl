@@ -523,24 +523,6 @@ if {$route_again} {
   puts "pin edges: [llength $kept] of [llength $pin_edge_blockages] blockages on M4 lie at the route's markers and stay"
   set pin_edge_blockages $kept
 
-  # The marker nets also get new guides, from an incremental global route that sees the kept
-  # blockages. With its old guides the clock root was routed the same way in three runs of this
-  # stage, down M5 over data macro 2 to a via in its pin strip whose M4 reached 9 nm into the
-  # macro's obstruction.
-  global_route -start_incremental
-  foreach net $marker_nets {
-    $net clearGuides
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  foreach net $marker_nets {
-    if {![llength [$net getGuides]]} {
-      utl::error FLW 80 "[$net getName] got no guides from the incremental global route"
-    }
-  }
-
   # DETAILED ROUTE
   # Each pass visits the whole die (about 3 minutes at four threads), so the router stops after ten
   # (route.tcl).
