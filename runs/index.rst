@@ -108,7 +108,19 @@ eco-top (paths first)        f3d4726   top      groute     +13.9 gr   0      n/a
 eco-top (signed-off base)    67f5b1e   top      groute     -5.6 out   n/a    n/a        0     n/a   n/a
 eco-top (inverters moved)    be8a9a6   top      groute     +8.6 out   n/a    n/a        0     n/a   n/a
 flat-skew (clocks first)     de051bd   top      groute     +48.6      0      +10.1 FF   0     n/a   n/a
+rebuild (scan-gated RTL)     4535883   ingress  final      +0.5 so    0      +1.0 FF so 0     0     n/a
+rebuild (scan-gated RTL)     738e6e5   bank     groute     +1.6       0      +10.0 FF   0     n/a   n/a
+rebuild (scan-gated RTL)     2bfe400   bank     final      +5.4 so    0      +7.0 so    0     112   n/a
+rebuild (scan-gated RTL)     738e6e5   top      groute     +122.7     0      +10.0 FF   0     n/a   n/a
+rebuild (scan-gated RTL)     738e6e5   top      final      +76.2      0      -7.0 FF    0     0     n/a
+rebuild (routed repairs)     6c799cc   top      final      +74.8      0      +10.0 FF   0     0     n/a
+rebuild (pinned threads)     2bfe400   ingress  final      +0.9 so    0      +1.5 so    0     0     n/a
+rebuild (detour repeaters)   9d280ec   top      final      +74.6      0      +10.0 FF   0     0     n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
+
+The ``rebuild`` rows are the layouts of the scan-gated RTL (run record *Layout rebuilt on the
+RTL with scan-gated checks*); the bank's final row is its sign-off, whose routing check fails on
+one short, and its DRC count is the router's markers after its repair stage's route.
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
 (``route-first``) and on the routed bank (below). Areas are the placed cell area that the detailed

@@ -54,7 +54,7 @@ Netlists
 --------
 
 Synthesis drops the checks, but ORFS removes the formal cells only after coarse synthesis, so the
-logic that feeds a check can still shape the bank's netlist. We synthesized every level from the
+logic that feeds a check can still shape the bank's netlist. Every level was synthesized from the
 RTL of ``1ffc6d4`` and of ``0b9f169`` with the same settings and four threads:
 
 =========== ============================ ============================ ===================

@@ -23,27 +23,27 @@ sau_ingress,core_area_um2,6977.75
 sau_ingress,die_area_um2,7206.3
 sau_ingress,excepted_endpoints,0
 sau_ingress,exceptions,2
-sau_ingress,hold_slack_ns,0.000964
+sau_ingress,hold_slack_ns,0.001519
 sau_ingress,period_ns,1.176
-sau_ingress,power_mw,7.93556
-sau_ingress,setup_slack_ns,0.00048
+sau_ingress,power_mw,7.93648
+sau_ingress,setup_slack_ns,0.000861
 sau_ingress,synth_cells,21291
 sau_ingress,timed_endpoints,19860
-sau_ingress,wire_length_um,219716
+sau_ingress,wire_length_um,219700
 sau_top,bench_cycles,4268
 sau_top,bench_skewed_updates_per_cycle,1.41
 sau_top,bench_updates_per_cycle,4
-sau_top,cell_area_um2,3580.37
+sau_top,cell_area_um2,3547.8
 sau_top,core_area_um2,68905.1
 sau_top,die_area_um2,69513
 sau_top,die_aspect_ratio,1.95157
 sau_top,excepted_endpoints,6
 sau_top,exceptions,8
-sau_top,hold_slack_ns,0.004952
+sau_top,hold_slack_ns,0.010043
 sau_top,max_delays_ns,1.176
 sau_top,period_ns,1.176
-sau_top,power_mw,134.532
-sau_top,setup_slack_ns,0.077509
+sau_top,power_mw,160.989
+sau_top,setup_slack_ns,0.074585
 sau_top,synth_cells,13799
-sau_top,timed_endpoints,22739
-sau_top,wire_length_um,709425
+sau_top,timed_endpoints,22741
+sau_top,wire_length_um,718214
