@@ -9,121 +9,119 @@ each), `sau_ingress` and `sau_top`.
 
 ![routed top level](runs/img/sau_top_layout.png)
 
-The signed-off top level (runs/top-split.rst, the layout of commit `f32181d`): two rows of banks,
-the ingress at the west end of the band under the north edge, the top's own logic east of it,
+The routed top level (runs/rebuild-scan-checks.rst, the layout of the repair stage of commit
+`9d280ec`): two rows of banks, the ingress at the west end of the band under the north edge, the top's own logic east of it,
 and the eviction buses in the channel between the bank columns. The picture draws M2 to M7; the
 partitions show as their outlines with the top's M6 and M7 straps over them. The placement is in
 runs/img/sau_top_place.png.
 
 ## Status
 
-The design is **not signed off**. In the base revision each of the three levels gives SIGNOFF
-PASS, but the flat skew across the hierarchy misses its limit; the ECO revision has not yet been
-run on the present base.
+The design is **not signed off**. Every level was laid out again on the RTL whose checks are
+enabled only while `scan_en` is 0 (runs/scan-checks.rst, runs/rebuild-scan-checks.rst). In the
+base revision the ingress gives SIGNOFF PASS, and the bank and the top give SIGNOFF OPEN: the
+bank on one short of its clock root at a register file's pin edge, the top on `levels` alone,
+which reads the bank's verdict. The flat skew across the hierarchy misses its limit. The ECO
+revision is being rebuilt on this base and has no sign-off on it yet.
 
-The RTL was frozen at commit `8efd024` and changed once since, for a reason that the freeze
-allows: each register file's read and write clock is now gated on its own enable (commit
-`1912f16`, review items DR11 to DR14 in doc/design_review.rst). The kit's register-file view
-charges its access energy on every clock edge, so the free-running macro clocks drew 286 of the
-top's 310 mW and put the top's static drop at 4.88% against 2.4% (runs/ir-top.rst).
+The RTL was frozen at commit `8efd024` and changed twice since, for reasons that the freeze
+allows: each register file's read and write clock is gated on its own enable (commit `1912f16`,
+review items DR11 to DR14 in doc/design_review.rst), and every check block of the RTL is enabled
+only while `scan_en` is 0 (commits `676ecad` and `0b9f169`), since in scan shift the checks fired
+on registers that hold no function. Synthesis gives the same netlist for the ingress and the top
+on the mended RTL and a bank netlist of another structure, so every level was rebuilt from
+synthesis, and the sign-off's `rtl` check proves each final netlist equal to the RTL.
 
-Where the levels of the present RTL stand:
-- `sau_ingress` is **SIGNOFF PASS** (commit `f608731`, runs/ingress-hold.rst): setup +0.8 ps at
-  SS, hold +0.5 ps at FF, both thin.
-- `sau_bank` is **SIGNOFF PASS** (28 checks, run at commit `348aeb1` on the layout of the flow of
-  `ca02a0e`, runs/bank-gating.rst). The tree stage hands the far sinks of a leaf that misses its
-  slew target at its largest size to a leaf near them, so the worst clock pin sees 38.0 ps at TT
-  against 60 ps (71.8 ps before). Setup +7.2 ps at SS, hold +8.5 ps at FF, power 32.5 mW at TT,
-  IR drop 0.257%. Its router ended with four markers on one net that its database does not hold;
-  the sign-off's routing and drc checks pass.
-- `sau_top` is **SIGNOFF PASS** (29 checks, `levels` and the outline goals among them, run with
-  `--record` at commit `c63bed2` on the layout of the flow of `f32181d`, runs/top-split.rst):
-  setup +77.5 ps at SS, hold +9.6 ps SS, +13.0 ps TT, +5.0 ps FF, IR drop 1.56% VDD and 1.48% VSS,
-  power 134.5 mW, clock pin slew 22.7 ps at TT.
-- Own checks on that build (the sign-off folders of those three runs): flat timing passes (setup
-  +8.6 ps at SS, hold +2.1 ps at FF, no pin over the slew limit), and so do `check_targets`,
-  the scan shift simulation and the four-state reset simulation. Flat skew fails: 125.7 ps at SS,
-  112.0 ps at TT and 107.0 ps at FF against 100 ps (row `flat_skew`). The ingress's flops stand
-  68.4 ps after the top's registers on the routed top, because its clock feed detours through
-  the band, and the ingress alone spreads its flops over 109 ps at SS.
-- `sau_top_eco` (commit `9ff5be1`, on the base of `ddbfd88`, before the present bank) is **SIGNOFF FAIL**: 27 checks pass,
-  `frozen` among them (1,289 cells added, 560 resized, 618 moved, 12.5% of the top's cells
-  against 20%, the clock tree unchanged), routing, lvs and drc; setup misses by 689.6 ps at SS on
-  346 of the 624 writeback outputs, 283 pins are over the slew limit, `levels` fails on the bank
-  and `record` has no row yet (runs/eco-top.rst).
+Where the levels stand (`signoff run --record`, runs/rebuild-scan-checks.rst):
+- `sau_ingress` is **SIGNOFF PASS** (26 checks, the layout that the committed flow builds at
+  `2bfe400`): setup +0.86 ps at SS, hold +1.52 ps, power 7.94 mW on its bench's run at four
+  updates a cycle, IR drop 0.236% VDD and 0.200% VSS. Run again at its pinned thread counts, the
+  ingress did not repeat the layout signed off at `4535883`; the new one was signed off.
+- `sau_bank` is **SIGNOFF OPEN** (26 checks pass, layout of the flow of `2bfe400`): `routing`
+  fails on one short on M4 at (86.393, 32.652) um, where the clock root `clknet_0_s8_clk` drops
+  to a VIA45 whose enclosure reaches 9 nm into data macro 2's obstruction (row
+  `sau_bank:routing`). Setup +5.4 ps at SS, hold +7.0 ps, power 37.71 mW on its bench's stream of
+  hits at one update a cycle (32.0 mW of it the register files), IR drop 0.320% VDD and 0.464%
+  VSS.
+- `sau_top` is **SIGNOFF OPEN** (28 checks pass, `electrical`, `drc` and the outline goals among
+  them; layout of the repair stage of `9d280ec`): `levels` reads the bank's OPEN (row
+  `sau_top:levels`). Setup +74.6 ps at SS, hold +30.7 ps SS, +16.9 ps TT, +10.0 ps FF, power
+  160.99 mW, IR drop 1.813% VDD and 1.717% VSS, clock pin slew 29.8 ps at TT.
+- Own checks on those sign-off folders: flat timing passes in both modes (setup +25.4 ps at SS,
+  hold +2.0 ps at FF, no pin over the slew limit), and so do the scan shift simulation (16
+  chains), the four-state reset simulation and `check_targets` for the base (SLVT 14.5%, IR sum
+  2.13% VDD and 2.18% VSS). Flat skew fails: 154.4 ps at SS and 114.9 ps at TT against 100 ps
+  (97.3 ps at FF, row `flat_skew`). Bank 0's registers stand 78.3 ps after the top's mean on the
+  routed top, where the tree stage left them 3.8 ps after, and the ingress alone spreads its
+  flops over 110 ps at SS. `check_targets` fails on the ECO revision's missing report.
+- `sau_top_eco`: the last sign-off (commit `9ff5be1`, on the base of `ddbfd88`) was SIGNOFF FAIL
+  on slack (-689.6 ps at SS on 346 of the 624 writeback outputs), electrical, levels and record
+  (runs/eco-top.rst). On the present base its edit stage (1,162 cells added, 561 resized, 802
+  moved) and its global route (no overflow after 21 extra iterations, 31 minutes) have run, and
+  its detailed route was running at this commit.
 
 Other work:
+- The hand-off delivers each level's function and shift SDC written flat on its final layout,
+  which loads with the delivered netlist and SPEF alone; on the rebuilt base package the six
+  SDCs pass `make handoff-check` outside the checkout (runs/handoff-sdc.rst). The top's SDCs set
+  their port drivers only outside the view writer, so the ECO revision's views no longer count
+  the clock port's BUFx4 (5.8 ps of clock insertion at SS before, measured on the base layout).
+- Each partition's power and IR drop are judged on a sustained full-rate run of its own bench
+  (runs/power-workload.rst): the ingress's rose from 2.15 to 7.94 mW, the bank's from 32.5 to
+  37.71 mW and the top's from 134.5 to 160.99 mW; every level stays inside its IR share.
+- The top's repair stage puts a repeater at the middle of each routed net that its detailed
+  route detoured past the slew limit (six nets, the worst 349 um long for a 37 by 62 um box and
+  651 ps at SS before).
 - The route runs in pieces from one procedure (flow/scripts/route.tcl), which the bank, the
-  top's repair stage and the ECO route share. A stage's stamp is written through a file of its
-  own, since two make runs on one level once wrote one hash list into each other.
-- The top's M6 straps over the banks are at 5.4 um (runs/ir-top-grid.rst).
-- ECO revision: its port budgets bind (signoff/sau_top_eco.limits.toml, seen to fail with the
-  base SDC), and its global route ends with no overflow through views of the partitions that
-  give the top all of M7 over the ingress (runs/eco-top.rst). A detailed route trial converged
-  to 895 violations in two passes, then stopped on DRT-1231. The edit stage now routes the
-  untouched nets that cross new cells again, and the route stage checks pin access first and
-  routes in pieces that save their wires. On the base of `ddbfd88` its edit stage and global route
-  ran (commit `2aa2498`): 1,289 cells added, 560 resized, 618 moved (12.5% of the top's 19,688,
-  limit 20%), the longest writeback path +33.0 ps against its 590 ps budget on estimates, no
-  overflow, and every pin with an access point (runs/eco-top.rst). With the base's wires kept
-  its detailed route stalled near 1,400 violations in the logic band east of the ingress; the
-  global route stage now routes every signal net afresh (clock wires kept), and the route then
-  ends with 3 router markers and none at sign-off. That global route detours 1,434 nets, which is
-  where the ECO's timing misses come from. The global route stage now keeps the base's wires
-  outside the region that overflows in its first iteration and the band east of the ingress, and
-  routes the writeback and response paths first (runs/eco-top.rst): no overflow, no net detoured,
-  and the writeback outputs +13.9 ps at SS on the global route's estimates (-652.5 ps for the
-  route of every net afresh). On the signed-off base (commit `67f5b1e`) the edit stage and this
-  global route give 11.7% of the top's cells changed, no overflow, no net detoured but four
-  repair buffers' nets, and the writeback outputs -5.6 ps at SS on one of 561 endpoints; its
-  detailed route and sign-off have not run.
-- The top-level bench's tests are methods of one class, so the bench builds in about 15 s where
-  it took 13 minutes (runs/ci-time.rst).
-- The bank and the ingress are judged on their own unit benches. Every drawn mutant of the
-  ingress is caught, and the bank leaves three that no test at the ports can show
+  top's repair stage and the ECO route share.
+- The top-level bench's tests are methods of one class, so the bench builds in about 15 s
+  (runs/ci-time.rst). The bank and the ingress are judged on their own unit benches. Every drawn
+  mutant of the ingress is caught, and the bank leaves three that no test at the ports can show
   (doc/verification.rst).
-- `make handoff` builds the hand-off views of both revisions (doc/integration.rst). Its base
-  half ran on the signed-off base at `3446fc8` (runs/top-split.rst); the ECO half waits for the
-  ECO revision on that base.
 
 Open (signoff/pending has each row with its figure and cause):
-- The flat skew (row `flat_skew`): the ingress's clock feed detours on the routed top, and the
-  ingress's own spread. A branch gives the ingress's skid inputs a hold budget and narrows its
-  spread to 46.9 ps at the global route (runs/ingress-hold.rst); it is not routed.
-- The ECO revision on the present base: its last run (rows `sau_top_eco:*`, `flat_timing_eco`,
-  `flat_skew_eco`) was on the base of `ddbfd88`, and its new global route has not been run on
-  the present base or routed.
-- The top's repair stage stops once on DRT-1231 before its route completes on the retry, and its
-  router ends with 188 markers that the sign-off's routing check does not count
-  (runs/top-split.rst); the cause is not found.
+- The bank's short (row `sau_bank:routing`): the router laid the clock root the same way through
+  every repair tried, and the top stays open on it (row `sau_top:levels`).
+- The flat skew (row `flat_skew`): bank 0's feed on the routed top and the ingress's own spread.
+- The ECO revision on the present base: rows `sau_top_eco:*`, `flat_timing_eco` and
+  `flat_skew_eco` hold its last run, on an older base; its views and SDCs have not been
+  delivered from this base (`make handoff-eco`).
+- The ingress's layout does not repeat exactly at its pinned thread counts; where its rebuild
+  first departs was not found.
+- The top's floorplan to detailed route ran on the first rebuilt bank's views and the ingress's
+  views of `4535883`; its repair and final stages ran on the present ones. The bank's differ in
+  three Liberty values by at most 0.00013 ps and the ingress's LEF is the same. A make from the
+  committed files reruns the top from its floorplan.
 - The fitted layer values are written twice (flow/sau_top/groute.tcl and eco/layer_rc.tcl), and
-  the Vt swap loops of the bank's and the top's repair stages repeat each other; both are left for
-  the next rebuild of the top, since a change to those files reruns its stages.
-- One `make signoff` from a clean checkout, `make handoff`, and release 1.0.
+  the Vt swap and reroute loops of the bank's and the top's repair stages repeat each other; both
+  are left for the next rebuild of the top, since a change to those files reruns its stages.
+- One `make signoff` from a clean checkout, and release 1.0.
 
-The figures below are from the sign-off runs of the ingress at `f608731` (runs/ingress-hold.rst),
-the bank at `348aeb1` (runs/bank-gating.rst), the top at `c63bed2` (runs/top-split.rst) and the
-ECO revision at `9ff5be1` (runs/eco-top.rst), unless a row names another run. `.ci/run` from a
-fresh clone with an empty HOME passed at commit `267b325` ("10 passed, 0 failed", 5 minutes beside layout runs); later commits change only documentation and the run records.
+The base revision's figures below are from the sign-off runs of the rebuilt layouts (ingress
+and bank of the flow of `2bfe400`, top of `9d280ec`, runs/rebuild-scan-checks.rst) and the
+project's own checks on them; the ECO revision's are from its last sign-off at `9ff5be1`, on an
+older base (runs/eco-top.rst), unless a row names another run. `.ci/run` from a fresh clone with
+an empty HOME passed at commit `CIHASH` ("CIRESULT"); later commits change only documentation
+and the run records.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | same RTL | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 | same RTL | bench `test=skewed` (runs/function.rst) |
-| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +7.2 ps; ingress +0.8 ps; top +77.5 ps; flat +8.6 ps | -689.6 ps at SS on 346 of the 624 writeback outputs and -166.8 ps at 6 inner endpoints (open, detoured nets); flat -701.6 ps (`9ff5be1`) | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-split.rst, runs/eco-top.rst |
-| hold at SS and FF (and TT) | met | bank +8.5 ps FF; ingress +5.3 ps SS, +6.1 ps TT, +0.5 ps FF; top +9.6 ps SS, +13.0 ps TT, +5.0 ps FF; flat +2.1 ps FF | +29.4 ps SS, +16.3 ps TT, +6.6 ps FF; flat +1.9 ps FF (`9ff5be1`) | runs/bank-gating.rst, runs/ingress-hold.rst, runs/top-split.rst |
-| port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off (`c63bed2`) | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/top-split.rst, runs/eco-top.rst |
+| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.4 ps; ingress +0.86 ps; top +74.6 ps; flat +25.4 ps | -689.6 ps at SS on 346 of the 624 writeback outputs and -166.8 ps at 6 inner endpoints (open, detoured nets); flat -701.6 ps (`9ff5be1`) | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
+| hold at SS and FF (and TT) | met | bank +7.0 ps; ingress +1.52 ps; top +30.7 ps SS, +16.9 ps TT, +10.0 ps FF; flat +2.0 ps FF | +29.4 ps SS, +16.3 ps TT, +6.6 ps FF; flat +1.9 ps FF (`9ff5be1`) | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
+| port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off (`9d280ec`) | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | the same | constraints/ |
-| utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: bank 50.5% (routed 51.8%), ingress 52.3% (routed 55.2%) | the same partitions | runs/top-split.rst (`check_targets`) |
+| utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: bank 50.6% (routed 51.8%), ingress 52.3% (routed 55.2%) | the same partitions | runs/rebuild-scan-checks.rst (`check_targets`) |
 | top channels | at most 12 um | at most 11.97 um | the same | runs/place-depth12.rst |
-| outline | about 2:1, at most 70,900 um2, aspect 1.8 to 2.2 | 368.32 x 188.73 um, 69,513 um2, 1.95:1 (goals pass) | the same | runs/top-split.rst |
-| cells as placed | about 113,000 | 82,152 standard cells (95,515 with taps), 48 macros | 1,289 added, 560 resized, 618 moved at the top (12.5% of 19,688, limit 20%), none in the partitions, clock tree unchanged (`frozen`); 21,649 nets rerouted | runs/place-depth12.rst, runs/eco-top.rst |
-| SLVT share | at most 32% | 13.1% of 89,926 logic cells | not run | runs/top-split.rst (`check_targets`) |
-| core skew across the hierarchy | at most 100 ps | 125.7 ps SS, 112.0 ps TT, 107.0 ps FF (open) | 131.8 ps SS (open), 107.3 ps TT (open), 91.5 ps FF | runs/top-split.rst, runs/flat-top.rst, runs/eco-top.rst |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.56% VDD, 1.48% VSS; bank 0.178% VDD, 0.257% VSS; ingress 0.14% VDD, 0.118% VSS; sum 1.74% per rail | top 1.56% | runs/top-split.rst, runs/bank-gating.rst, runs/eco-top.rst |
-| global route overflow | none | none at every level | none, with every signal net routed afresh (was 4,476 markers) | runs/top-split.rst, runs/eco-top.rst |
-| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.3% branches; mutants pass at every level | same RTL | runs/function.rst, runs/ci-time.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (`f608731`); bank PASS (`348aeb1`); top PASS, 29 checks (`c63bed2`) | SIGNOFF FAIL, 27 checks pass; slack, electrical, levels and record fail (`9ff5be1`) | runs/ingress-hold.rst, runs/bank-gating.rst, runs/top-split.rst, signoff/pending |
+| outline | about 2:1, at most 70,900 um2, aspect 1.8 to 2.2 | 368.32 x 188.73 um, 69,513 um2, 1.95:1 (goals pass) | the same | runs/rebuild-scan-checks.rst |
+| cells as placed | about 113,000 | 89,521 logic cells without taps and fill (top 19,821, bank 12,048 placed four times, ingress 21,508), 48 macros | 1,289 added, 560 resized, 618 moved at the top (12.5% of 19,688, limit 20%), none in the partitions, clock tree unchanged (`frozen`, `9ff5be1`); 21,649 nets rerouted | runs/rebuild-scan-checks.rst (`check_targets`), runs/eco-top.rst |
+| SLVT share | at most 32% | 14.5% of 89,521 logic cells | not run | runs/rebuild-scan-checks.rst (`check_targets`) |
+| core skew across the hierarchy | at most 100 ps | 154.4 ps SS (open), 114.9 ps TT (open), 97.3 ps FF | 131.8 ps SS (open), 107.3 ps TT (open), 91.5 ps FF (`9ff5be1`) | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.813% VDD, 1.717% VSS; bank 0.320% VDD, 0.464% VSS; ingress 0.236% VDD, 0.200% VSS; sum 2.13% VDD, 2.18% VSS, on each level's sustained workload | top 1.56% (`9ff5be1`, partitions at their random runs) | runs/power-workload.rst, runs/rebuild-scan-checks.rst, runs/eco-top.rst |
+| global route overflow | none | none at every level | none, with every signal net routed afresh | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
+| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.7% branches, 29 of 30 and 19 of 20 mutants; mutants pass at every level | same RTL | runs/rebuild-scan-checks.rst, runs/function.rst |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (26 checks); bank OPEN (routing); top OPEN (levels), 28 checks pass | SIGNOFF FAIL, 27 checks pass; slack, electrical, levels and record fail (`9ff5be1`) | runs/rebuild-scan-checks.rst, signoff/pending |
 
 The ECO revision's disturbance, from the `frozen` figures of its sign-off at `9ff5be1` against the
 base's databases (runs/eco-top.rst). The partitions serve unchanged in both revisions, and
@@ -169,7 +167,12 @@ needs `rumur`, which it installs through apt when it is missing.
 | `make bank-abstract ingress-abstract` | the partitions' views for the top (LEF, and Liberty at each corner in a session of its own) |
 | `make eco-groute`, `make eco-final` | the ECO revision on the base top's final database: edits, global route, detailed route and final stage |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/` |
+| `make handoff-check` | loads each delivered SDC of the hand-off in a fresh timing session outside the checkout, with the delivered netlist and SPEF |
 | `make signoff` | every level of both revisions to GDS from the committed files, `signoff run` on each, and the project's own checks (flat timing and skew of both revisions, targets and IR sum, scan shift simulation, four-state reset) |
 
 Results go to `build/`, which may be a link to a cache folder. Every result is rebuilt from the
 committed files.
+
+Each stage's stamp holds the thread count that it ran at, since a run repeats exactly only at a
+fixed count. Setting `FLOW_THREADS` on make's command line therefore runs every stage of the
+partitions again at that count, and their layouts can come out different.
