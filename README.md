@@ -101,8 +101,8 @@ The base revision's figures below are from the sign-off runs of the rebuilt layo
 and bank of the flow of `2bfe400`, top of `9d280ec`, runs/rebuild-scan-checks.rst) and the
 project's own checks on them; the ECO revision's are from its last sign-off at `9ff5be1`, on an
 older base (runs/eco-top.rst), unless a row names another run. `.ci/run` from a fresh clone with
-an empty HOME passed at commit `CIHASH` ("CIRESULT"); later commits change only documentation
-and the run records.
+an empty HOME passed at commit `0203945` ("10 passed, 0 failed", 6 min 30 s beside layout runs);
+later commits change only documentation and the run records.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
