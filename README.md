@@ -22,7 +22,7 @@ enabled only while `scan_en` is 0 (runs/scan-checks.rst, runs/rebuild-scan-check
 base revision the ingress gives SIGNOFF PASS, and the bank and the top give SIGNOFF OPEN: the
 bank on one short of its clock root at a register file's pin edge, the top on `levels` alone,
 which reads the bank's verdict. The flat skew across the hierarchy misses its limit. The ECO
-revision is being rebuilt on this base and has no sign-off on it yet.
+revision was rebuilt on this base and has no sign-off on it yet.
 
 The RTL was frozen at commit `8efd024` and changed twice since, for reasons that the freeze
 allows: each register file's read and write clock is gated on its own enable (commit `1912f16`,
@@ -56,9 +56,10 @@ Where the levels stand (`signoff run --record`, runs/rebuild-scan-checks.rst):
   flops over 110 ps at SS. `check_targets` fails on the ECO revision's missing report.
 - `sau_top_eco`: the last sign-off (commit `9ff5be1`, on the base of `ddbfd88`) was SIGNOFF FAIL
   on slack (-689.6 ps at SS on 346 of the 624 writeback outputs), electrical, levels and record
-  (runs/eco-top.rst). On the present base its edit stage (1,162 cells added, 561 resized, 802
-  moved) and its global route (no overflow after 21 extra iterations, 31 minutes) have run, and
-  its detailed route was running at this commit.
+  (runs/eco-top.rst). On the present base it was built again (runs/eco-top.rst): 1,162 cells added,
+  561 resized, 802 moved, a global route without overflow, 70 router markers left, and setup
+  -35.3 ps at SS and hold +8.4 ps at FF on its final stage's extraction. Its sign-off on that
+  layout had not ended at this commit.
 
 Other work:
 - The hand-off delivers each level's function and shift SDC written flat on its final layout,
@@ -83,8 +84,9 @@ Open (signoff/pending has each row with its figure and cause):
 - The bank's short (row `sau_bank:routing`): the router laid the clock root the same way through
   every repair tried, and the top stays open on it (row `sau_top:levels`).
 - The flat skew (row `flat_skew`): bank 0's feed on the routed top and the ingress's own spread.
-- The ECO revision on the present base: rows `sau_top_eco:*`, `flat_timing_eco` and
-  `flat_skew_eco` hold its last run, on an older base; its views and SDCs have not been
+- The ECO revision on the present base: its layout misses setup by 35.3 ps at SS on its own
+  extraction and its router left 70 markers; rows `sau_top_eco:*`, `flat_timing_eco` and
+  `flat_skew_eco` hold its last sign-off, on an older base; its views and SDCs have not been
   delivered from this base (`make handoff-eco`).
 - The ingress's layout does not repeat exactly at its pinned thread counts; where its rebuild
   first departs was not found.
