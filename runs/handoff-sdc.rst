@@ -32,8 +32,23 @@ ECO SDC, before the mend        349.68 / 276.38    268.52 / 204.60    220.01 / 1
 
 Before the mend the ECO SDC's views carried the BUFx4 driver on the clock port, 5.8 ps at SS,
 4.1 ps at TT and 2.8 ps at FF; after it they equal the base's. These views were written from the
-base layout, since the ECO revision had not been rebuilt on it; the views of the rebuilt ECO
-revision are below.
+base layout, since the ECO revision had not been rebuilt on it then.
+
+On the ECO revision's own final layout, rebuilt on the present base (run record *ECO revision of
+the top*, section On the rebuilt base), the same script with the ECO's SDC, against the base
+top's delivered views of the same base:
+
+=============================== ================== ================== ==================
+views written with              SS max / min       TT max / min       FF max / min
+=============================== ================== ================== ==================
+base top, base SDC              343.92 / 270.91    264.45 / 200.73    217.16 / 159.49
+ECO top, after the mend         339.03 / 270.93    260.20 / 200.87    213.47 / 159.59
+ECO top, before the mend        344.84 / 276.42    264.30 / 204.77    216.33 / 162.32
+=============================== ================== ================== ==================
+
+Before the mend the ECO's views carry the clock port's driver, 5.5 ps of minimum insertion at
+SS over the base's. After it the minimum insertion is the base's within 0.2 ps, and the maximum
+is 4.9 ps shorter at SS. The cause of that 4.9 ps was not traced.
 
 Delivered SDCs
 --------------
@@ -76,3 +91,9 @@ bank of ``2bfe400``'s and the ingress rebuilt at the pinned thread counts::
     PASS package/base/sau_top/sau_top.func.sdc: core_clk, worst setup slack 74.6 ps at SS
     PASS package/base/sau_top/sau_top.shift.sdc: scan_clk, worst setup slack 4788.9 ps at SS
     6 files, 0 failed
+
+Both packages, after ``make -o build/flow/sau_top/13_droute.odb handoff-eco`` on the ECO
+revision rebuilt on the present base (its top SDCs written flat on its final layout), then
+``make handoff-check``: the six base SDCs as above and the six of the ECO package pass, the ECO
+top's function SDC at -39.5 ps of setup at SS (its layout's miss, row ``sau_top_eco:slack``),
+``12 files, 0 failed``.

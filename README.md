@@ -22,7 +22,7 @@ enabled only while `scan_en` is 0 (runs/scan-checks.rst, runs/rebuild-scan-check
 base revision the ingress gives SIGNOFF PASS, and the bank and the top give SIGNOFF OPEN: the
 bank on one short of its clock root at a register file's pin edge, the top on `levels` alone,
 which reads the bank's verdict. The flat skew across the hierarchy misses its limit. The ECO
-revision was rebuilt on this base and has no sign-off on it yet.
+revision, rebuilt on this base, fails sign-off on shorts of its writeback wires.
 
 The RTL was frozen at commit `8efd024` and changed twice since, for reasons that the freeze
 allows: each register file's read and write clock is gated on its own enable (commit `1912f16`,
@@ -58,8 +58,11 @@ Where the levels stand (`signoff run --record`, runs/rebuild-scan-checks.rst):
   on slack (-689.6 ps at SS on 346 of the 624 writeback outputs), electrical, levels and record
   (runs/eco-top.rst). On the present base it was built again (runs/eco-top.rst): 1,162 cells added,
   561 resized, 802 moved, a global route without overflow, 70 router markers left, and setup
-  -35.3 ps at SS and hold +8.4 ps at FF on its final stage's extraction. Its sign-off on that
-  layout had not ended at this commit.
+  -35.3 ps at SS and hold +8.4 ps at FF on its final stage's extraction. Its sign-off there is
+  **SIGNOFF FAIL** (24 checks pass, `frozen` among them): 5 shorts and 13 M7 spacing faults of
+  writeback wires against the supply straps fail routing, lvs and drc, 26 of 624 writeback
+  outputs miss setup by up to 39.9 ps and 29 pins are over the slew limit. Its views and flat
+  SDCs are delivered, and all 12 SDCs of both packages pass `make handoff-check`.
 
 Other work:
 - The hand-off delivers each level's function and shift SDC written flat on its final layout,
@@ -84,10 +87,9 @@ Open (signoff/pending has each row with its figure and cause):
 - The bank's short (row `sau_bank:routing`): the router laid the clock root the same way through
   every repair tried, and the top stays open on it (row `sau_top:levels`).
 - The flat skew (row `flat_skew`): bank 0's feed on the routed top and the ingress's own spread.
-- The ECO revision on the present base: its layout misses setup by 35.3 ps at SS on its own
-  extraction and its router left 70 markers; rows `sau_top_eco:*`, `flat_timing_eco` and
-  `flat_skew_eco` hold its last sign-off, on an older base; its views and SDCs have not been
-  delivered from this base (`make handoff-eco`).
+- The ECO revision on the present base (rows `sau_top_eco:*`): shorts and spacing faults on
+  the writeback wires, setup and slew misses on the writeback paths; its flat timing and skew
+  were not run on it (rows `flat_timing_eco`, `flat_skew_eco` hold the older base's).
 - The ingress's layout does not repeat exactly at its pinned thread counts; where its rebuild
   first departs was not found.
 - The top's floorplan to detailed route ran on the first rebuilt bank's views and the ingress's
@@ -110,7 +112,7 @@ later commits change only documentation and the run records.
 |---|---|---|---|---|
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | same RTL | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 | same RTL | bench `test=skewed` (runs/function.rst) |
-| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.4 ps; ingress +0.86 ps; top +74.6 ps; flat +25.4 ps | -689.6 ps at SS on 346 of the 624 writeback outputs and -166.8 ps at 6 inner endpoints (open, detoured nets); flat -701.6 ps (`9ff5be1`) | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
+| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.4 ps; ingress +0.86 ps; top +74.6 ps; flat +25.4 ps | -39.9 ps at SS on 26 of the 624 writeback outputs on the rebuilt base (open); -689.6 ps at `9ff5be1` | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
 | hold at SS and FF (and TT) | met | bank +7.0 ps; ingress +1.52 ps; top +30.7 ps SS, +16.9 ps TT, +10.0 ps FF; flat +2.0 ps FF | +29.4 ps SS, +16.3 ps TT, +6.6 ps FF; flat +1.9 ps FF (`9ff5be1`) | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
 | port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off (`9d280ec`) | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | the same | constraints/ |
@@ -123,7 +125,7 @@ later commits change only documentation and the run records.
 | static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.813% VDD, 1.717% VSS; bank 0.320% VDD, 0.464% VSS; ingress 0.236% VDD, 0.200% VSS; sum 2.13% VDD, 2.18% VSS, on each level's sustained workload | top 1.56% (`9ff5be1`, partitions at their random runs) | runs/power-workload.rst, runs/rebuild-scan-checks.rst, runs/eco-top.rst |
 | global route overflow | none | none at every level | none, with every signal net routed afresh | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.7% branches, 29 of 30 and 19 of 20 mutants; mutants pass at every level | same RTL | runs/rebuild-scan-checks.rst, runs/function.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (26 checks); bank OPEN (routing); top OPEN (levels), 28 checks pass | SIGNOFF FAIL, 27 checks pass; slack, electrical, levels and record fail (`9ff5be1`) | runs/rebuild-scan-checks.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (26 checks); bank OPEN (routing); top OPEN (levels), 28 checks pass | SIGNOFF FAIL on the rebuilt base, 24 checks pass; routing, lvs and drc fail, slack, electrical, levels and record open | runs/rebuild-scan-checks.rst, runs/eco-top.rst, signoff/pending |
 
 The ECO revision's disturbance, from the `frozen` figures of its sign-off at `9ff5be1` against the
 base's databases (runs/eco-top.rst). The partitions serve unchanged in both revisions, and
