@@ -26,6 +26,8 @@ cts       ``flow/scripts/cts.tcl``                    clock tree, repair of setu
 groute    ``flow/scripts/groute.tcl``                 global route, repair on its parasitics
 droute    ``flow/scripts/droute.tcl``                 fill, detailed route
 eco       ``flow/scripts/eco.tcl``                    repair on extracted parasitics
+mend      ``flow/sau_bank/mend.tcl`` (bank only)      nets that the repair stage's route ran
+                                                      into a register file, routed again
 final     ``flow/scripts/final.tcl``                  ``final.odb``, DEF, netlist, GDS, SPEF
 ========= =========================================== =========================================
 
@@ -34,8 +36,9 @@ which then replaces the one in ``flow/scripts``. ``make bank-final`` and ``make 
 build a partition to its GDS, and ``make flow-final`` builds every level.
 
 The ingress has no macro stage, so its databases are numbered one lower (``8_place.odb``
-against ``9_place.odb``). The bank and the top bring their own ``eco`` stage. The ECO
-revision is a script on the top's final database (below), not a stage.
+against ``9_place.odb``). The bank and the top bring their own ``eco`` stage, and the bank alone
+has the ``mend`` stage (below). The ECO revision is a script on the top's final database (below),
+not a stage.
 
 Synthesis runs at the slow corner with LVT first and RVT and SLVT allowed, no adder map and
 ``-noabc`` inside ``synth``, so that ABC maps the whole datapath for delay. DFFHQx4 is added to
@@ -61,7 +64,7 @@ Each stage has a target ``<short>-<stage>`` with the short names ``bank``, ``ing
 - ``<short>-check`` runs ``scripts/check_floorplan.tcl`` on the placed database.
 - ``<short>-image`` writes ``build/flow/<level>/placement.png``.
 - ``bank-abstract`` and ``ingress-abstract`` write the views that the top reads.
-- ``eco-edit``, ``eco-groute``, ``eco-route`` and ``eco-final`` build the ECO revision of the
+- ``eco-edit``, ``eco-groute``, ``eco-route``, ``eco-mend`` and ``eco-final`` build the ECO revision of the
   top in ``build/eco/sau_top`` from the base top's final database, ``eco-image`` draws it,
   ``eco-access`` checks its pin access before the detailed route, and ``eco-budget`` and
   ``eco-congestion`` report its track budget and global-route congestion.
@@ -531,6 +534,21 @@ the rails' M1, so it may go in after the route. The bank's LEF view does not cha
 obstructions cover each layer whole and the pins do not move. The record *Closing the routed
 bank by ECO* has the runs.
 
+Nets into a register file
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's ``mend`` stage, ``flow/sau_bank/mend.tcl``, runs between ``eco`` and ``final``. It
+reads the repair stage's router report (``eco_drc.rpt``) and takes every net that a marker there
+names together with a register file. On the bank rebuilt on the scan-gated RTL that is the clock
+root ``clknet_0_s8_clk``: every route of the repair stage set a VIA45 in data macro 2's pin strip
+whose M4 reached 9 nm into the macro's obstruction, whatever the stage tried (a routing blockage
+over the strip, the net without its non-default rule), because its guide led it down the
+macro's east edge out of the crowded clock-buffer strip above the macros. Such a net loses its
+wires and its guides and gets one guide on M1 to M5 across its pins, from one routing cell above
+the register files' row to three routing cells above its highest pin; every other net keeps its
+wires and guides. The detailed router then runs for up to 15 passes and stops early when no
+marker is left. The stage routes nothing when no such net is found.
+
 Repair of the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -570,7 +588,7 @@ ECO revision
 ------------
 
 The ECO revision is a script on the base top's final database (``build/flow/sau_top/final.odb``),
-in four stages that write ``build/eco/sau_top/``. The partitions do not change: every partition
+in five stages that write ``build/eco/sau_top/``. The partitions do not change: every partition
 port is registered, and the ingress's own SDC already holds its input and response links to 15%
 of the period.
 
@@ -581,6 +599,7 @@ eco-edit    ``eco/sau_top.tcl``            pins, port buffers, repairs, fill: ``
 eco-groute  ``eco/sau_top_groute.tcl``     global route of the changed nets: ``2_groute.odb``
 eco-access  ``eco/sau_top_access.tcl``     pin access check: ``access_pins.rpt``
 eco-route   ``eco/sau_top_route.tcl``      detailed route: ``3_route.odb``
+eco-mend    ``eco/sau_top_mend.tcl``       repairs on the routed layout: ``4_mend.odb``
 eco-final   ``flow/sau_top/final.tcl``     ``final.odb``, GDS and SPEF with the ECO's SDC
 =========== ============================== ===============================================
 
@@ -671,7 +690,24 @@ when a kept wire crosses a cell marked ``eco_placed``, or when no cell is marked
 violations are left, five more after the nets at the markers lose their wires. Each call ends
 with a saved database (``route_piece_1.odb`` and so on), and the next starts from its wires, so a
 stop with DRT-1231 costs one call. The pin's net then loses its wires and the call runs again,
-three times at most over the stage. The route ends early once a call leaves no violation. The final stage is the base flow's.
+three times at most over the stage. The route ends early once a call leaves no violation.
+
+The mend stage (``eco/sau_top_mend.tcl``) works on the routed layout. It extracts it in a session
+of its own, keeps the clock tree out of the repairs as the edit stage does, and puts a repeater
+at the middle of the routed path of each net with a pin within 10 ps of the slew limit at SS on a
+route over 100 um (``eco/routed_paths.tcl``, the procedures of the base top's repair stage).
+Slew and capacitance are then repaired with 20% in hand, setup at SS with 10 ps (without gate
+cloning or buffer removal, so that the base's cells stay) and hold with the edit stage's margin.
+Only new and resized cells are legalized. The nets of new, moved and resized cells, the nets at
+the route stage's markers and the untouched nets whose wires cross a placed cell lose their
+wires, and an incremental global route gives them guides. Over the ingress the M7 straps block
+about ten tracks each and the ingress's view blocks M6, so a wire cannot change track there,
+and the writeback pins that stand above a strap's column need a jog north and south of the
+ingress that a guide one routing cell wide leaves no room for. Each net at the markers therefore
+gets, beside its own guides, its guides on M5 to M7 widened by 2 um on M5, M6 and M7. The
+detailed router runs for seven passes, and when markers are left, the nets at them lose their
+wires, get the same widened guides and have seven more passes. The final stage is the base
+flow's.
 
 ``make eco-budget`` writes the track budget of the north band for the ECO's pin order
 (``flow/sau_top/track_budget.py``) and the global router's capacity along the same cuts with the

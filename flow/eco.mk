@@ -1,8 +1,8 @@
 # ECO REVISION
-# The ECO revision of the top is a script on the base top's final database, in four steps: the
-# ECO's edits and repairs, its global route, its detailed route, and the base flow's final stage
-# with the ECO revision's SDC. It writes build/eco/sau_top/. The partitions are the base
-# revision's.
+# The ECO revision of the top is a script on the base top's final database, in five steps: the
+# ECO's edits and repairs, its global route, its detailed route, repairs on the routed layout,
+# and the base flow's final stage with the ECO revision's SDC. It writes build/eco/sau_top/. The
+# partitions are the base revision's.
 ECO_BUILD ?= build/eco
 ECO_DIR := $(ECO_BUILD)/sau_top
 ECO_SDC := constraints/sau_top.eco.func.sdc
@@ -69,16 +69,30 @@ $(ECO_DIR)/3_route.odb: $(ECO_DIR)/stamps/route
 	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/sau_top_route.tcl \
 	  > $(ECO_DIR)/logs/3_route.log 2>&1 || { tail -20 $(ECO_DIR)/logs/3_route.log; exit 1; }
 
-$(ECO_DIR)/stamps/final: $(ECO_DIR)/3_route.odb FORCE_FLOW
+# The route's own markers and what it leaves over the limits are mended on its extraction: detoured
+# nets get repeaters, slew, setup and hold are repaired, and the nets of changed cells and at the
+# markers are routed again.
+$(ECO_DIR)/stamps/mend: $(ECO_DIR)/3_route.odb FORCE_FLOW
+	$(call flow_stamp,$@,eco/sau_top_mend.tcl eco/routed_paths.tcl eco/access.tcl $(FLOW_SCRIPTS)/route.tcl \
+	  $(FLOW_SCRIPTS)/extract.tcl $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl flow/sau_top/settings.tcl \
+	  flow/sau_top/backend.tcl $(ECO_SDC) $(FLOW_SDC_sau_top) $(ECO_DIR)/3_route.odb $(ECO_DIR)/reports/route_drc.rpt \
+	  $(FLOW_ABSTRACTS),$(ECO_THREADS))
+
+$(ECO_DIR)/4_mend.odb: $(ECO_DIR)/stamps/mend
+	$(ECO_RUN) FLOW_STAGE=mend FLOW_IN=$(ECO_DIR)/3_route.odb FLOW_OUT=$@ \
+	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/sau_top_mend.tcl \
+	  > $(ECO_DIR)/logs/4_mend.log 2>&1 || { tail -20 $(ECO_DIR)/logs/4_mend.log; exit 1; }
+
+$(ECO_DIR)/stamps/final: $(ECO_DIR)/4_mend.odb FORCE_FLOW
 	$(call flow_stamp,$@,flow/sau_top/final.tcl $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl flow/sau_top/settings.tcl \
-	  flow/sau_top/backend.tcl $(ECO_SDC) $(FLOW_SDC_sau_top) $(ECO_DIR)/3_route.odb $(FLOW_ABSTRACTS),$(ECO_THREADS))
+	  flow/sau_top/backend.tcl $(ECO_SDC) $(FLOW_SDC_sau_top) $(ECO_DIR)/4_mend.odb $(FLOW_ABSTRACTS),$(ECO_THREADS))
 
-$(ECO_DIR)/4_final.odb: $(ECO_DIR)/stamps/final
-	$(ECO_RUN) FLOW_STAGE=final FLOW_IN=$(ECO_DIR)/3_route.odb FLOW_OUT=$@ \
+$(ECO_DIR)/5_final.odb: $(ECO_DIR)/stamps/final
+	$(ECO_RUN) FLOW_STAGE=final FLOW_IN=$(ECO_DIR)/4_mend.odb FLOW_OUT=$@ \
 	  $(FLOW_OPENROAD) -no_init -no_splash -exit flow/sau_top/final.tcl \
-	  > $(ECO_DIR)/logs/4_final.log 2>&1 || { tail -20 $(ECO_DIR)/logs/4_final.log; exit 1; }
+	  > $(ECO_DIR)/logs/5_final.log 2>&1 || { tail -20 $(ECO_DIR)/logs/5_final.log; exit 1; }
 
-$(ECO_DIR)/layout.png: $(ECO_DIR)/4_final.odb $(FLOW_SCRIPTS)/layout_image.py
+$(ECO_DIR)/layout.png: $(ECO_DIR)/5_final.odb $(FLOW_SCRIPTS)/layout_image.py
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_image.py $(ECO_DIR)/final.gds $@ > $(ECO_DIR)/logs/layout_image.log 2>&1
 
 # CONGESTION AND TRACK BUDGET
@@ -99,13 +113,14 @@ $(ECO_DIR)/reports/route_capacity.rpt: $(ECO_BASE) eco/route_capacity.tcl eco/ro
 	$(ECO_RUN) FLOW_STAGE=capacity FLOW_IN=$(ECO_START) FLOW_OUT=$@ \
 	  $(FLOW_OPENROAD) -no_init -no_splash -exit eco/route_capacity.tcl > $(ECO_DIR)/logs/route_capacity.log 2>&1
 
-.PHONY: eco-edit eco-groute eco-detours eco-access eco-route eco-final eco-image eco-congestion eco-budget
+.PHONY: eco-edit eco-groute eco-detours eco-access eco-route eco-mend eco-final eco-image eco-congestion eco-budget
 eco-edit: $(ECO_DIR)/1_eco.odb
 eco-groute: $(ECO_DIR)/2_groute.odb
 eco-detours: $(ECO_DIR)/reports/detours.rpt $(ECO_DIR)/reports/groute_outputs.rpt
 eco-access: $(ECO_DIR)/reports/access_pins.rpt
 eco-route: $(ECO_DIR)/3_route.odb
-eco-final: $(ECO_DIR)/4_final.odb
+eco-mend: $(ECO_DIR)/4_mend.odb
+eco-final: $(ECO_DIR)/5_final.odb
 eco-image: $(ECO_DIR)/layout.png
 eco-congestion: $(ECO_DIR)/congestion.png
 eco-budget: $(ECO_DIR)/reports/track_budget.rpt $(ECO_DIR)/reports/route_capacity.rpt

@@ -26,7 +26,7 @@ $(1)/sau_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/sau_top_$(corner).lib)
 endef
 
 $(eval $(call handoff_top_views,$(FLOW_BUILD)/sau_top,$(FLOW_FINAL_sau_top),$(FLOW_SDC_sau_top)))
-$(eval $(call handoff_top_views,$(ECO_DIR),$(ECO_DIR)/4_final.odb,$(ECO_SDC)))
+$(eval $(call handoff_top_views,$(ECO_DIR),$(ECO_DIR)/5_final.odb,$(ECO_SDC)))
 
 # DELIVERED CONSTRAINTS
 # Each level's function and shift SDC of each revision, written flat on the final layout by
@@ -49,8 +49,8 @@ endef
 
 $(foreach level,sau_bank sau_ingress sau_top,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(FLOW_BUILD)/$(level),\
   $(FLOW_FINAL_$(level)),$(level),$(mode),constraints/$(level).$(mode).sdc,base))))
-$(eval $(call handoff_sdc,$(ECO_DIR),$(ECO_DIR)/4_final.odb,sau_top,func,$(ECO_SDC),eco))
-$(eval $(call handoff_sdc,$(ECO_DIR),$(ECO_DIR)/4_final.odb,sau_top,shift,constraints/sau_top.shift.sdc,eco))
+$(eval $(call handoff_sdc,$(ECO_DIR),$(ECO_DIR)/5_final.odb,sau_top,func,$(ECO_SDC),eco))
+$(eval $(call handoff_sdc,$(ECO_DIR),$(ECO_DIR)/5_final.odb,sau_top,shift,constraints/sau_top.shift.sdc,eco))
 
 handoff_sdcs = $(foreach mode,func shift,$(1)/$(2).$(mode).sdc)
 
@@ -75,7 +75,7 @@ handoff-base: $(HANDOFF_PARTITION_VIEWS) $(FLOW_FINAL_sau_top) $(FLOW_BUILD)/sau
 	$(call handoff_copy,$(HANDOFF)/base/sau_top,sau_top,$(FLOW_BUILD)/sau_top)
 	cp flow/sau_top/pin_order.base.txt $(HANDOFF)/base/sau_top/pin_order.txt
 
-handoff-eco: $(HANDOFF_PARTITION_VIEWS) $(ECO_DIR)/4_final.odb $(ECO_DIR)/sau_top.lef $(call handoff_sdcs,$(ECO_DIR),sau_top)
+handoff-eco: $(HANDOFF_PARTITION_VIEWS) $(ECO_DIR)/5_final.odb $(ECO_DIR)/sau_top.lef $(call handoff_sdcs,$(ECO_DIR),sau_top)
 	rm -rf $(HANDOFF)/eco
 	$(call handoff_copy,$(HANDOFF)/eco/sau_bank,sau_bank,$(FLOW_BUILD)/sau_bank)
 	$(call handoff_copy,$(HANDOFF)/eco/sau_ingress,sau_ingress,$(FLOW_BUILD)/sau_ingress)
