@@ -160,10 +160,14 @@ proc path_point {path fraction blocks margin} {
 
 # REPEATERS ON DETOURED NETS
 # A signal net with an input pin over slew_limit less slew_room (ps) at SS, on a routed path
-# longer than detour_min (um) to that pin, gets a repeater at the middle of that path, at the
-# nearest point of it that lies block_margin (um) or more off every partition. The repeater takes
-# the loads over that slew and those that lie nearer to it than to the driver. Clock nets and nets
-# marked do-not-touch stay. Returns the number of repeaters.
+# longer than detour_min (um) to that pin, gets a repeater half way along the shortest path from
+# its driver to that pin, at the nearest point of either L-shaped path between them that lies
+# block_margin (um) or more off every partition. The middle of the routed path itself served the
+# base top, but on the ECO revision it lay at the far end of the detour (a repeater at (42.7,
+# 124.5) um for loads at (181, 168) um, 671 ps at the loads after the new route), since both
+# halves are routed again. The repeater takes the loads over that slew and those that lie nearer
+# to it than to the driver. Clock nets and nets marked do-not-touch stay. Returns the number of
+# repeaters.
 proc detour_repeaters {slew_limit slew_room detour_min block_margin repeater} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -196,13 +200,27 @@ proc detour_repeaters {slew_limit slew_room detour_min block_margin repeater} {
     set graph [routed_wire_graph $net]
     set driver_node [nearest_node $graph {*}[iterm_centre $driver]]
     set path [graph_path $graph $driver_node [nearest_node $graph {*}[iterm_centre $load]]]
-    lassign [path_point $path 0.5 $blocks [expr {$block_margin * $dbu}]] point length
+    set length [lindex [path_point $path 0.5 {} 0] 1]
+    lassign [iterm_centre $driver] dx dy
+    lassign [iterm_centre $load] lx ly
+    set point ""
+    set gap 1e18
+    foreach bend [list [list $lx $dy] [list $dx $ly]] {
+      set candidate [lindex [path_point [list [list $dx $dy] $bend [list $lx $ly]] 0.5 $blocks \
+        [expr {$block_margin * $dbu}]] 0]
+      if {$candidate eq ""} continue
+      lassign $candidate cx cy
+      set distance [expr {abs($cx - ($dx + $lx) / 2.0) + abs($cy - ($dy + $ly) / 2.0)}]
+      if {$distance < $gap} {
+        set point $candidate
+        set gap $distance
+      }
+    }
     if {$length < $detour_min * $dbu || $point eq ""} {
       puts [format "detour: %s at %.1f ps, route %.1f um, no repeater" $name $slew [expr {$length / double($dbu)}]]
       continue
     }
     lassign $point px py
-    lassign [iterm_centre $driver] dx dy
     set loads {}
     foreach sink [get_pins -of_objects [get_nets -of_objects $load_pin] -filter "direction == input"] {
       lassign [iterm_centre [sta::sta_to_db_pin $sink]] lx ly
@@ -219,4 +237,33 @@ proc detour_repeaters {slew_limit slew_room detour_min block_margin repeater} {
     incr count
   }
   return $count
+}
+
+# ROUTE VIEWS' LIBERTY
+# Each partition's Liberty view of every corner under its route view's name, read for that corner,
+# as the global route stage (eco/sau_top_groute.tcl) writes them, so that a partition may take its
+# route view (route_views.tcl) in a session that times.
+proc route_view_libs {folder} {
+  global macro_libs
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set masters [[$inst getMaster] getName] 1
+    }
+  }
+  foreach master [dict keys $masters] {
+    foreach corner [flow_corners] {
+      set path [string map [list CORNER $corner] [lsearch -inline -glob $macro_libs */${master}_CORNER.lib]]
+      set source [open $path]
+      set text [read $source]
+      close $source
+      regsub {library\s*\(\s*"?([^)"]+)"?\s*\)} $text {library (\1_route)} text
+      regsub "cell\\s*\\(\\s*\"?${master}\"?\\s*\\)" $text "cell (${master}_route)" text
+      set copy $folder/${master}_route_$corner.lib
+      set sink [open $copy w]
+      puts -nonewline $sink $text
+      close $sink
+      read_liberty -corner $corner $copy
+    }
+  }
 }

@@ -4,6 +4,7 @@ source flow/sau_top/backend.tcl
 source flow/scripts/route.tcl
 source eco/access.tcl
 source eco/routed_paths.tcl
+source eco/route_views.tcl
 
 # MEND ON THE ROUTED LAYOUT
 # The route stage times nothing and may end with markers. On the ECO revision rebuilt on the
@@ -51,7 +52,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
-global_route -start_incremental
 
 # REPAIRS
 # Repeaters on the detoured nets first (routed_paths.tcl), since the resizer buffers a net's
@@ -101,6 +101,7 @@ foreach inst [$block getInsts] {
 # A cell that is new, moved or of another footprint has its nets routed again (a swap to another
 # Vt keeps footprint and wires), and so has every signal net at the route stage's markers. An
 # untouched net whose wire crosses a placed cell on M1 or M2 loses its wire too (access.tcl).
+# Each gets new guides from an incremental global route (below).
 set added 0
 set resized 0
 set placed {}
@@ -138,6 +139,17 @@ foreach net $marker_nets {
 dict for {name cell} [eco_wires_over $placed] {
   dict set changed $name [$block findNet $name]
 }
+
+# GLOBAL ROUTE ON THE ROUTE VIEWS
+# The incremental global route runs with the partitions standing as their route views, as the
+# global route stage does (route_views.tcl): on the partitions' own views the global router gives
+# only five of nine M7 tracks over the ingress, and a first run of this stage on them sent seven
+# writeback port nets of resized port buffers round the ingress (wb_mask[10] 179 um for 59 um,
+# -74.4 ps at SS on the final stage's extraction). The timer needs each route view's Liberty
+# before a partition takes it (routed_paths.tcl).
+route_view_libs $::env(FLOW_DIR)
+set views [route_view_swap $::env(FLOW_DIR)]
+global_route -start_incremental
 foreach net [dict values $changed] {
   flow_destroy_wires $net
   set iterm [lindex [$net getITerms] 0]
@@ -147,6 +159,7 @@ foreach net [dict values $changed] {
   }
 }
 global_route -end_incremental -congestion_report_file [flow_report congestion]
+route_view_restore $views
 
 set out [open [flow_report changes] w]
 puts $out [format "repeaters on detoured nets %6d" $detours]

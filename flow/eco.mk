@@ -73,7 +73,7 @@ $(ECO_DIR)/3_route.odb: $(ECO_DIR)/stamps/route
 # nets get repeaters, slew, setup and hold are repaired, and the nets of changed cells and at the
 # markers are routed again.
 $(ECO_DIR)/stamps/mend: $(ECO_DIR)/3_route.odb FORCE_FLOW
-	$(call flow_stamp,$@,eco/sau_top_mend.tcl eco/routed_paths.tcl eco/access.tcl $(FLOW_SCRIPTS)/route.tcl \
+	$(call flow_stamp,$@,eco/sau_top_mend.tcl eco/routed_paths.tcl eco/access.tcl eco/route_views.tcl $(FLOW_SCRIPTS)/route.tcl \
 	  $(FLOW_SCRIPTS)/extract.tcl $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl flow/sau_top/settings.tcl \
 	  flow/sau_top/backend.tcl $(ECO_SDC) $(FLOW_SDC_sau_top) $(ECO_DIR)/3_route.odb $(ECO_DIR)/reports/route_drc.rpt \
 	  $(FLOW_ABSTRACTS),$(ECO_THREADS))

@@ -42,7 +42,7 @@ FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl
 # Stage i of a level writes <i+1>_<stage>.odb from the database of stage i-1. Every level
 # repairs the routed layout on its extracted parasitics (eco) before the final stage.
 FLOW_BACKEND := cts groute droute eco final
-FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace stitch repair place cts groute droute eco mend final
+FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace stitch repair place cts groute droute eco mend hold final
 FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
 FLOW_STAGES_sau_top := floorplan macros pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
 
@@ -64,6 +64,8 @@ flow_script_final = $(call flow_script_backend,$(1),final)
 flow_script_eco = $(call flow_script_backend,$(1),eco)
 # The bank's nets that its repair stage's route ran into a register file are routed again.
 flow_script_mend = flow/$(1)/mend.tcl
+# Hold on the bank's mended route, by Vt swaps that keep every wire.
+flow_script_hold = flow/$(1)/hold.tcl
 
 # Extra inputs of a stage beyond its script, the previous database and the level's settings. The
 # ingress places its north pins between the top's pins of both revisions.
@@ -78,6 +80,7 @@ flow_extra_final = $(FLOW_SCRIPTS)/corners.tcl $(wildcard flow/$(1)/backend.tcl)
 flow_extra_eco = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(wildcard flow/$(1)/backend.tcl) \
   $(if $(filter sau_top sau_bank,$(1)),$(FLOW_SCRIPTS)/route.tcl)
 flow_extra_mend = $(FLOW_SCRIPTS)/route.tcl $(FLOW_BUILD)/$(1)/reports/eco_drc.rpt
+flow_extra_hold = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl
 # Every stage of the top times the partitions through their views, which the databases don't hold.
 flow_views = $(if $(filter sau_top,$(1)),$(FLOW_ABSTRACTS))
 flow_extra_pins = $(if $(filter sau_top,$(1)),flow/sau_top/pin_order.$(FLOW_REVISION).txt) \
