@@ -28,6 +28,7 @@ droute    ``flow/scripts/droute.tcl``                 fill, detailed route
 eco       ``flow/scripts/eco.tcl``                    repair on extracted parasitics
 mend      ``flow/sau_bank/mend.tcl`` (bank only)      nets that the repair stage's route ran
                                                       into a register file, routed again
+hold      ``flow/sau_bank/hold.tcl`` (bank only)      hold on the mended route by Vt swaps
 final     ``flow/scripts/final.tcl``                  ``final.odb``, DEF, netlist, GDS, SPEF
 ========= =========================================== =========================================
 
@@ -37,7 +38,7 @@ build a partition to its GDS, and ``make flow-final`` builds every level.
 
 The ingress has no macro stage, so its databases are numbered one lower (``8_place.odb``
 against ``9_place.odb``). The bank and the top bring their own ``eco`` stage, and the bank alone
-has the ``mend`` stage (below). The ECO revision is a script on the top's final database (below),
+has the ``mend`` and ``hold`` stages (below). The ECO revision is a script on the top's final database (below),
 not a stage.
 
 Synthesis runs at the slow corner with LVT first and RVT and SLVT allowed, no adder map and
@@ -549,6 +550,12 @@ the register files' row to three routing cells above its highest pin; every othe
 wires and guides. The detailed router then runs for up to 15 passes and stops early when no
 marker is left. The stage routes nothing when no such net is found.
 
+The clock root's new wire clocks the s8 registers later: the s7 to s8 pipeline paths read -2.9 ps
+of hold at FF after the mend. The ``hold`` stage extracts the mended layout in a session of its
+own and gives each cell on a path with less than 2 ps of hold at FF its twin of the next slower
+Vt (SLVT to LVT, LVT to RVT), which keeps footprint and wires, unless a path through it then keeps
+less than 5 ps of setup at SS; clock cells stay. It changes no wire.
+
 Repair of the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -694,13 +701,16 @@ three times at most over the stage. The route ends early once a call leaves no v
 
 The mend stage (``eco/sau_top_mend.tcl``) works on the routed layout. It extracts it in a session
 of its own, keeps the clock tree out of the repairs as the edit stage does, and puts a repeater
-at the middle of the routed path of each net with a pin within 10 ps of the slew limit at SS on a
-route over 100 um (``eco/routed_paths.tcl``, the procedures of the base top's repair stage).
+half way along the shortest path from the driver to each pin within 10 ps of the slew limit at
+SS whose route runs over 100 um, at the point of either L-shaped path nearest the middle that
+lies 2 um off every partition (``eco/routed_paths.tcl``, with the base top's route-graph
+procedures).
 Slew and capacitance are then repaired with 20% in hand, setup at SS with 10 ps (without gate
 cloning or buffer removal, so that the base's cells stay) and hold with the edit stage's margin.
 Only new and resized cells are legalized. The nets of new, moved and resized cells, the nets at
 the route stage's markers and the untouched nets whose wires cross a placed cell lose their
-wires, and an incremental global route gives them guides. Over the ingress the M7 straps block
+wires, and an incremental global route gives them guides, with the partitions standing as their
+route views as in the global route stage. Over the ingress the M7 straps block
 about ten tracks each and the ingress's view blocks M6, so a wire cannot change track there,
 and the writeback pins that stand above a strap's column need a jog north and south of the
 ingress that a guide one routing cell wide leaves no room for. Each net at the markers therefore

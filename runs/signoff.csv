@@ -9,13 +9,13 @@ sau_bank,core_area_um2,8405.98
 sau_bank,die_area_um2,8648.64
 sau_bank,excepted_endpoints,0
 sau_bank,exceptions,2
-sau_bank,hold_slack_ns,0.007047
+sau_bank,hold_slack_ns,0.00292
 sau_bank,period_ns,1.176
-sau_bank,power_mw,37.7123
-sau_bank,setup_slack_ns,0.005407
+sau_bank,power_mw,37.7143
+sau_bank,setup_slack_ns,0.005895
 sau_bank,synth_cells,10680
 sau_bank,timed_endpoints,11520
-sau_bank,wire_length_um,129140
+sau_bank,wire_length_um,129151
 sau_ingress,bench_cycles,2084
 sau_ingress,bench_updates_per_cycle,4
 sau_ingress,cell_area_um2,3826.9
