@@ -714,7 +714,8 @@ route views as in the global route stage. Over the ingress the M7 straps block
 about ten tracks each and the ingress's view blocks M6, so a wire cannot change track there,
 and the writeback pins that stand above a strap's column need a jog north and south of the
 ingress that a guide one routing cell wide leaves no room for. Each net at the markers therefore
-gets, beside its own guides, its guides on M5 to M7 widened by 2 um on M5, M6 and M7. The
+gets, beside its own guides, its guides on M5 to M7 widened by 2 um on M5, M6 and M7, on M5 and
+M6 only off the partitions. The
 detailed router runs for seven passes, and when markers are left, the nets at them lose their
 wires, get the same widened guides and have seven more passes. The final stage is the base
 flow's.

@@ -178,14 +178,45 @@ puts [exec cat [flow_report changes]]
 # wide) leave no room for: with those guides the router left the same writeback nets on the
 # straps or on one track together over the whole ingress, through 12 passes. So each net at the
 # markers gets, beside its own guides, every guide on M5 to M7 widened by guide_margin (um) on
-# M5, M6 and M7, within the die.
+# M5, M6 and M7, within the die. On M5 and M6 the widened guides stop at the partitions' edges:
+# with guides over the ingress on M6, the router laid evict_mask[7] on M6 across the ingress's
+# obstruction and ended with four shorts there.
 set guide_margin 2.0
+proc box_minus {box holes} {
+  set pieces [list $box]
+  foreach hole $holes {
+    lassign $hole hx0 hy0 hx1 hy1
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+        lappend next $piece
+        continue
+      }
+      if {$hx0 > $x0} { lappend next [list $x0 $y0 $hx0 $y1] }
+      if {$hx1 < $x1} { lappend next [list $hx1 $y0 $x1 $y1] }
+      set cx0 [expr {max($x0, $hx0)}]
+      set cx1 [expr {min($x1, $hx1)}]
+      if {$hy0 > $y0} { lappend next [list $cx0 $y0 $cx1 $hy0] }
+      if {$hy1 < $y1} { lappend next [list $cx0 $hy1 $cx1 $y1] }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
 proc widen_guides {nets margin} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set step [expr {round($margin * [$block getDbUnitsPerMicron])}]
   set die [$block getDieArea]
   set layers [lmap name {M5 M6 M7} {$tech findLayer $name}]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   foreach net $nets {
     set boxes {}
     foreach guide [$net getGuides] {
@@ -196,7 +227,10 @@ proc widen_guides {nets margin} {
     }
     foreach box [lsort -unique $boxes] {
       foreach layer $layers {
-        odb::dbGuide_create $net $layer $layer [odb::Rect guide_box {*}$box] 0
+        set pieces [expr {[$layer getName] eq "M7" ? [list $box] : [box_minus $box $partitions]}]
+        foreach piece $pieces {
+          odb::dbGuide_create $net $layer $layer [odb::Rect guide_box {*}$piece] 0
+        }
       }
     }
   }
