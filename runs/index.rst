@@ -116,11 +116,20 @@ rebuild (scan-gated RTL)     738e6e5   top      final      +76.2      0      -7.
 rebuild (routed repairs)     6c799cc   top      final      +74.8      0      +10.0 FF   0     0     n/a
 rebuild (pinned threads)     2bfe400   ingress  final      +0.9 so    0      +1.5 so    0     0     n/a
 rebuild (detour repeaters)   9d280ec   top      final      +74.6      0      +10.0 FF   0     0     n/a
+mend (bank clock root)       f0331aa   bank     mend       +5.9       0      -2.9 so    0     0     n/a
+mend (bank clock root)       c9a1c6b   bank     final      +5.9 so    0      +2.9 so    0     0     n/a
+mend (ECO, second run)       f0331aa   ECO top  final      -78.9 so   -233   +9.5       0     0     n/a
+mend (ECO, third run)        c9a1c6b   ECO top  mend       n/a        n/a    n/a        n/a   4     stopped
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The ``rebuild`` rows are the layouts of the scan-gated RTL (run record *Layout rebuilt on the
 RTL with scan-gated checks*); the bank's final row is its sign-off, whose routing check fails on
 one short, and its DRC count is the router's markers after its repair stage's route.
+The ``mend`` rows are the bank's and the ECO revision's mend stages (run record *Mending the
+bank's clock root and the ECO revision's route*, ``mend.rst``): the bank's ``mend`` row gives
+the setup of the flow's extraction and the hold of the sign-off run that was stopped once its
+slack and routing were in; the ECO's second run's ``so`` figures are from a sign-off limited to
+routing, lvs, slack and electrical, and its hold is the final stage's worst over SS and FF.
 
 The DRC column is the router's own count; sign-off's DRC passed on the routed ingress
 (``route-first``) and on the routed bank (below). Areas are the placed cell area that the detailed
@@ -130,7 +139,7 @@ after eight passes.
 Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-first.rst``,
 ``route-bank.rst``, ``bank-close.rst``, ``ingress-ports.rst``, ``ingress-close.rst``,
 ``repair-stage.rst``, ``route-top.rst``, ``bank-eco.rst``, ``ingress-eco.rst``, ``ir-top.rst``,
-``clean-build.rst``, ``eco-top.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst`` (its last section for ``ingress-skew``),
+``clean-build.rst``, ``eco-top.rst``, ``mend.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst`` (its last section for ``ingress-skew``),
 ``bank-gating-bench.rst`` (bench cases for the gated register-file clocks, no layout run),
 ``bank-gating.rst``, ``top-gated.rst``, ``top-split.rst``, ``flat-top.rst``, ``ci-time.rst`` (the build time of the top-level bench and of CI, no layout
 run), ``flat-skew.rst``. The ``flat-skew (clocks first)`` row is the top's global route stage on a

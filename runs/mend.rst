@@ -85,4 +85,58 @@ stage's ``3_route.odb``:
    end (``mend_repeater_69996`` at (42.7, 124.5) um for loads at (181, 168) um, 299 um of new
    wire, 671 ps).
 3. The incremental global route on the route views, and each repeater half way along the
-   shortest path from driver to load. The figures of this run follow below.
+   shortest path from driver to load (commit ``c9a1c6b``): 29 repeaters, ``repair_design`` 48
+   buffers and 12 resized, setup 41 endpoints to +10.2 ps (80 resized), 18 hold buffers; 95
+   cells added, 64 resized, 564 nets routed again. Router: 5,814, 400, 206, 52, 10, 10, 2; the
+   one net at the markers, ``evict_mask[7]``, then lost its wires and got widened guides, and
+   the second piece went 33, 7, 5, 4, 4, 4 and left four shorts of ``evict_mask[7]`` on M6
+   with VSS and with the ingress's obstruction at (169.2 to 171.6, 140.5) um: its widened M6
+   guide lay over the ingress. The stage stopped with FLW-0081 (a net left unrouted) and wrote no
+   database, 1 hour 27 minutes after it started.
+
+The widened guides now stop at the partitions' edges on M5 and M6 (``8bf6231``). That version
+has not run: a fourth run with the final stage and the sign-off takes about two hours and a
+quarter, beyond this session's landing. The ECO revision's layout in the build folder is the
+second run's, and no sign-off of the ECO revision was recorded.
+
+The top on the mended bank
+--------------------------
+
+The top's sign-off on the mended bank's views first failed ``drc`` and ``lvs`` with "sau_bank is
+not drawn as in its library": its GDS held the bank's GDS of before the mend. Its final stage ran
+again (``make -o build/flow/sau_top/14_eco.odb build/flow/sau_top/15_final.odb``; the repair
+stage stays as built on the bank's earlier views, whose Liberty differs only by the clock root's
+wire). The sign-off of that layout (``-j 6 --record``, ``--out build/signoff/sau_top``, 37
+minutes) passed 28 checks, ``drc``, ``lvs``, ``electrical`` and ``slack`` among them, and failed
+``levels`` only on the pending row that the bank's earlier OPEN had left::
+
+    slack    setup +0.074585 ns, hold +0.030666 ns SS, +0.016933 ns TT, +0.010043 ns FF
+    ir       drop/VDD pass 1.8131 %, drop/VSS pass 1.7167 %
+    power    total pass 161 mW on the run test=workload, mode func, corner TT
+    levels   fail pending/*: nothing fails under the pending row sau_top:levels: remove the row
+
+That run's record was dropped, the row removed, and the top signed off again
+(``-j 13 --record``, ``--out build/signoff/sau_top2``).
+
+The project's own checks on these folders (``make signoff-flat_timing signoff-flat_skew
+signoff-scan_shift_sim signoff-xcheck_reset signoff-check_targets``, the flat checks reading
+``build/signoff/sau_top``):
+
+=================== ==========================================================================
+check               result
+=================== ==========================================================================
+flat timing         PASS: setup +26.0 ps at SS, hold +2.0 ps at FF (bank 0's
+                    ``u_input.port_entry[9]``), no pin over the slew limit, both modes
+flat skew           FAIL: 159.4 ps at SS, 118.1 ps at TT, 100.0 ps at FF; bank 0's registers
+                    at a mean of 612.8 ps at SS against the top's 540.2 ps, the ingress's from
+                    481.4 to 591.5 ps
+scan shift          PASS: 16 chains of sau_top, 1,465 shift cycles
+four-state reset    PASS: 100 cycles checked, 0 unknown
+check_targets       PASS: SLVT 14.5% of 89,521 cells, IR sum 2.13% VDD and 2.18% VSS, the ECO
+                    disturbance 12.7% from the ECO revision's last sign-off report
+=================== ==========================================================================
+
+The hand-off's base package was built again (``make -o build/flow/sau_top/15_final.odb -o
+build/flow/sau_top/14_eco.odb handoff-base``) and ``make handoff-check`` loaded all 12 SDCs of
+both packages outside the checkout, 0 failed (base top function SDC +74.6 ps, bank +5.9 ps at
+SS). The ECO package was not rebuilt.
