@@ -116,7 +116,7 @@ minutes) passed 28 checks, ``drc``, ``lvs``, ``electrical`` and ``slack`` among 
     levels   fail pending/*: nothing fails under the pending row sau_top:levels: remove the row
 
 That run's record was dropped, the row removed, and the top signed off again
-(``-j 13 --record``, ``--out build/signoff/sau_top2``).
+(``-j 13 --record``, ``--out build/signoff/sau_top2``): ``SIGNOFF PASS sau_top: 29 passed``.
 
 The project's own checks on these folders (``make signoff-flat_timing signoff-flat_skew
 signoff-scan_shift_sim signoff-xcheck_reset signoff-check_targets``, the flat checks reading

@@ -42,7 +42,7 @@ sau_top,exceptions,8
 sau_top,hold_slack_ns,0.010043
 sau_top,max_delays_ns,1.176
 sau_top,period_ns,1.176
-sau_top,power_mw,160.989
+sau_top,power_mw,160.997
 sau_top,setup_slack_ns,0.074585
 sau_top,synth_cells,13799
 sau_top,timed_endpoints,22741

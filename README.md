@@ -17,12 +17,10 @@ runs/img/sau_top_place.png.
 
 ## Status
 
-The design is **not signed off**. Every level was laid out again on the RTL whose checks are
-enabled only while `scan_en` is 0 (runs/scan-checks.rst, runs/rebuild-scan-checks.rst). In the
-base revision the ingress gives SIGNOFF PASS, and the bank and the top give SIGNOFF OPEN: the
-bank on one short of its clock root at a register file's pin edge, the top on `levels` alone,
-which reads the bank's verdict. The flat skew across the hierarchy misses its limit. The ECO
-revision, rebuilt on this base, fails sign-off on shorts of its writeback wires.
+The base revision is **signed off**: the ingress, the bank and the top each give SIGNOFF PASS
+(runs/mend.rst, runs/rebuild-scan-checks.rst). The design as a whole is not: the ECO revision is
+open (its new mend stage has not yet completed a run whose layout was signed off), and the
+project's own flat skew check across the hierarchy misses its limit.
 
 The RTL was frozen at commit `8efd024` and changed twice since, for reasons that the freeze
 allows: each register file's read and write clock is gated on its own enable (commit `1912f16`,
@@ -32,47 +30,56 @@ on registers that hold no function. Synthesis gives the same netlist for the ing
 on the mended RTL and a bank netlist of another structure, so every level was rebuilt from
 synthesis, and the sign-off's `rtl` check proves each final netlist equal to the RTL.
 
-Where the levels stand (`signoff run --record`, runs/rebuild-scan-checks.rst):
+Where the levels stand (`signoff run --record` unless said):
 - `sau_ingress` is **SIGNOFF PASS** (26 checks, the layout that the committed flow builds at
-  `2bfe400`): setup +0.86 ps at SS, hold +1.52 ps, power 7.94 mW on its bench's run at four
-  updates a cycle, IR drop 0.236% VDD and 0.200% VSS. Run again at its pinned thread counts, the
-  ingress did not repeat the layout signed off at `4535883`; the new one was signed off.
-- `sau_bank` is **SIGNOFF OPEN** (26 checks pass, layout of the flow of `2bfe400`): `routing`
-  fails on one short on M4 at (86.393, 32.652) um, where the clock root `clknet_0_s8_clk` drops
-  to a VIA45 whose enclosure reaches 9 nm into data macro 2's obstruction (row
-  `sau_bank:routing`). Setup +5.4 ps at SS, hold +7.0 ps, power 37.71 mW on its bench's stream of
-  hits at one update a cycle (32.0 mW of it the register files), IR drop 0.320% VDD and 0.464%
-  VSS.
-- `sau_top` is **SIGNOFF OPEN** (28 checks pass, `electrical`, `drc` and the outline goals among
-  them; layout of the repair stage of `9d280ec`): `levels` reads the bank's OPEN (row
-  `sau_top:levels`). Setup +74.6 ps at SS, hold +30.7 ps SS, +16.9 ps TT, +10.0 ps FF, power
-  160.99 mW, IR drop 1.813% VDD and 1.717% VSS, clock pin slew 29.8 ps at TT.
-- Own checks on those sign-off folders: flat timing passes in both modes (setup +25.4 ps at SS,
-  hold +2.0 ps at FF, no pin over the slew limit), and so do the scan shift simulation (16
-  chains), the four-state reset simulation and `check_targets` for the base (SLVT 14.5%, IR sum
-  2.13% VDD and 2.18% VSS). Flat skew fails: 154.4 ps at SS and 114.9 ps at TT against 100 ps
-  (97.3 ps at FF, row `flat_skew`). Bank 0's registers stand 78.3 ps after the top's mean on the
-  routed top, where the tree stage left them 3.8 ps after, and the ingress alone spreads its
-  flops over 110 ps at SS. `check_targets` fails on the ECO revision's missing report.
-- `sau_top_eco`: the last sign-off (commit `9ff5be1`, on the base of `ddbfd88`) was SIGNOFF FAIL
-  on slack (-689.6 ps at SS on 346 of the 624 writeback outputs), electrical, levels and record
-  (runs/eco-top.rst). On the present base it was built again (runs/eco-top.rst): 1,162 cells added,
-  561 resized, 802 moved, a global route without overflow, 70 router markers left, and setup
-  -35.3 ps at SS and hold +8.4 ps at FF on its final stage's extraction. Its sign-off there is
-  **SIGNOFF FAIL** (24 checks pass, `frozen` among them): 5 shorts and 13 M7 spacing faults of
-  writeback wires against the supply straps fail routing, lvs and drc, 26 of 624 writeback
-  outputs miss setup by up to 39.9 ps and 29 pins are over the slew limit. Its views and flat
-  SDCs are delivered, and all 12 SDCs of both packages pass `make handoff-check`.
+  `2bfe400`; runs/rebuild-scan-checks.rst): setup +0.86 ps at SS, hold +1.52 ps, power 7.94 mW
+  on its bench's run at four updates a cycle, IR drop 0.236% VDD and 0.200% VSS. Run again at
+  its pinned thread counts, the ingress did not repeat the layout signed off at `4535883`; the
+  new one was signed off.
+- `sau_bank` is **SIGNOFF PASS** (27 checks; the layout of the flow of `c9a1c6b`, with its new
+  `mend` and `hold` stages; runs/mend.rst): the clock root that ran into data macro 2's pin strip
+  is routed again on a guide above the macro row, and 14 Vt swaps restore the hold that its new
+  wire took from the s7 to s8 paths. Setup +5.9 ps at SS, hold +2.9 ps at FF (+21.0 ps SS, +15.4
+  ps TT), power 37.71 mW on its bench's stream of hits at one update a cycle (32.0 mW of it the
+  register files), IR drop 0.321% VDD and 0.464% VSS.
+- `sau_top` is **SIGNOFF PASS** (29 checks; layout of the repair stage of `9d280ec`, its final stage
+  run again on the mended bank's views and GDS; runs/mend.rst): setup +74.6 ps at SS, hold
+  +30.7 ps SS, +16.9 ps TT, +10.0 ps FF, power 161.0 mW, IR drop 1.813% VDD and 1.717% VSS;
+  `electrical`, `drc`, `lvs` and the outline goals pass. Its first run on the mended bank
+  (`--out build/signoff/sau_top`) passed every check but `levels`, which failed only because
+  the pending row for the bank's earlier OPEN still stood; the row went and the top was signed
+  off again (`--out build/signoff/sau_top2`, SIGNOFF PASS).
+- Own checks on those sign-off folders (this session's bank and top runs): flat timing passes
+  in both modes (setup +26.0 ps at SS, hold +2.0 ps at FF, no pin over the slew limit). Flat skew
+  fails: 159.4 ps at SS and 118.1 ps at TT against 100 ps (100.0 ps at FF, row `flat_skew`).
+  Bank 0's registers stand 72.6 ps after the top's mean at SS (its clock feed is lengthened by
+  the top's route), and the ingress alone spreads its flops over 110 ps. The scan shift
+  simulation (16 chains) and the four-state reset simulation pass on these layouts.
+  `check_targets` passes: SLVT 14.5% of 89,521 cells, IR sum 2.13% VDD and 2.18% VSS, and the
+  ECO disturbance 12.7% of the top's cells (read from the ECO revision's sign-off report of the
+  route stage's layout, the last one it has).
+- `sau_top_eco`: the ECO revision rebuilt on the present base (runs/eco-top.rst) ended its route
+  with 70 markers; its sign-off there was SIGNOFF FAIL on shorts of writeback wires against the
+  supply straps, setup -39.9 ps on 26 writeback outputs and 29 slew misses. A `mend` stage now
+  repairs the routed layout (runs/mend.rst). Its second run (`f0331aa`) routed to 0 markers, and a
+  sign-off of that layout limited to `routing`, `lvs`, `slack` and `electrical` (not a sign-off,
+  not recorded) passed routing and lvs but read setup -78.9 ps on 9 of 624 writeback outputs and
+  11 pins over the slew limit: seven port nets went round the ingress on the incremental global
+  route, and repeaters at the middle of detoured routes stood at the detours' far ends. The third
+  run (`c9a1c6b`, route views and repeaters on the shortest path) stopped with four shorts of
+  `evict_mask[7]` over the ingress on M6, where its widened guide lay; the guides now stop at the
+  partitions (`8bf6231`), and that version has not run. The ECO hand-off package was not rebuilt
+  and still holds the route stage's layout and the bank before its mend.
 
 Other work:
 - The hand-off delivers each level's function and shift SDC written flat on its final layout,
-  which loads with the delivered netlist and SPEF alone; on the rebuilt base package the six
-  SDCs pass `make handoff-check` outside the checkout (runs/handoff-sdc.rst). The top's SDCs set
-  their port drivers only outside the view writer, so the ECO revision's views no longer count
-  the clock port's BUFx4 (5.8 ps of clock insertion at SS before, measured on the base layout).
+  which loads with the delivered netlist and SPEF alone. The base package was rebuilt on the
+  mended bank (`make handoff-base`), and `make handoff-check` loads all 12 SDCs of both packages
+  outside the checkout, 0 failed (runs/handoff-sdc.rst). The top's SDCs set their port drivers
+  only outside the view writer, so the ECO revision's views no longer count the clock port's
+  BUFx4 (5.8 ps of clock insertion at SS before, measured on the base layout).
 - Each partition's power and IR drop are judged on a sustained full-rate run of its own bench
-  (runs/power-workload.rst): the ingress's rose from 2.15 to 7.94 mW, the bank's from 32.5 to
-  37.71 mW and the top's from 134.5 to 160.99 mW; every level stays inside its IR share.
+  (runs/power-workload.rst).
 - The top's repair stage puts a repeater at the middle of each routed net that its detailed
   route detoured past the slew limit (six nets, the worst 349 um long for a 37 by 62 um box and
   651 ps at SS before).
@@ -84,48 +91,50 @@ Other work:
   (doc/verification.rst).
 
 Open (signoff/pending has each row with its figure and cause):
-- The bank's short (row `sau_bank:routing`): the router laid the clock root the same way through
-  every repair tried, and the top stays open on it (row `sau_top:levels`).
 - The flat skew (row `flat_skew`): bank 0's feed on the routed top and the ingress's own spread.
-- The ECO revision on the present base (rows `sau_top_eco:*`): shorts and spacing faults on
-  the writeback wires, setup and slew misses on the writeback paths; its flat timing and skew
-  were not run on it (rows `flat_timing_eco`, `flat_skew_eco` hold the older base's).
+- The ECO revision (rows `sau_top_eco:*`): a run of the present mend stage, its final stage and
+  sign-off, its flat timing and skew (rows `flat_timing_eco`, `flat_skew_eco` hold the older
+  base's) and its hand-off package.
 - The ingress's layout does not repeat exactly at its pinned thread counts; where its rebuild
   first departs was not found.
 - The top's floorplan to detailed route ran on the first rebuilt bank's views and the ingress's
-  views of `4535883`; its repair and final stages ran on the present ones. The bank's differ in
-  three Liberty values by at most 0.00013 ps and the ingress's LEF is the same. A make from the
-  committed files reruns the top from its floorplan.
-- The fitted layer values are written twice (flow/sau_top/groute.tcl and eco/layer_rc.tcl), and
-  the Vt swap and reroute loops of the bank's and the top's repair stages repeat each other; both
-  are left for the next rebuild of the top, since a change to those files reruns its stages.
+  views of `4535883`; its repair stage ran on the bank's views before the bank's mend, and its
+  final stage again on the mended bank's views and GDS (`make -o` on the repair stage). The
+  mended bank's LEF is the same and its Liberty changes only by the clock root's wire. A make
+  from the committed files reruns the top from its floorplan.
+- Repeated code: the fitted layer values are written twice (flow/sau_top/groute.tcl and
+  eco/layer_rc.tcl); the Vt swap and reroute loops of the bank's and the top's repair stages
+  repeat each other; the ECO mend's route-graph procedures and the bank's hold Vt swap copy the
+  top's repair stage (flow/sau_top/eco.tcl), and its route views' Liberty copies the ECO global
+  route stage's. They are left so, since a change to those files reruns their stages.
 - One `make signoff` from a clean checkout, and release 1.0.
 
-The base revision's figures below are from the sign-off runs of the rebuilt layouts (ingress
-and bank of the flow of `2bfe400`, top of `9d280ec`, runs/rebuild-scan-checks.rst) and the
-project's own checks on them; the ECO revision's are from its last sign-off at `9ff5be1`, on an
-older base (runs/eco-top.rst), unless a row names another run. `.ci/run` from a fresh clone with
-an empty HOME passed at commit `0203945` ("10 passed, 0 failed", 6 min 30 s beside layout runs);
-later commits change only documentation and the run records.
+The base revision's figures below are from the sign-off runs of the ingress (flow of `2bfe400`,
+runs/rebuild-scan-checks.rst), the mended bank (flow of `c9a1c6b`) and the top on it (repair
+stage of `9d280ec`, final stage again on the mended bank), runs/mend.rst, and the project's own
+checks on them; the ECO revision's are from its last sign-off at `9ff5be1`, on an older base
+(runs/eco-top.rst), unless a row names another run. `.ci/run` from a fresh clone with an empty
+HOME passed at commit `8bf6231` ("10 passed, 0 failed", beside layout runs); later commits change
+only documentation, the run records and signoff/pending.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
 | sustained rate, bank-balanced stream that hits | at least 4.0 updates a cycle | 4.00 | same RTL | bench `test=workload` (runs/function.rst) |
 | rate on a skewed stream (70% to one bank) | follows `QUEUE_DEPTH` | 1.41 at depth 8 and 12 | same RTL | bench `test=skewed` (runs/function.rst) |
-| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.4 ps; ingress +0.86 ps; top +74.6 ps; flat +25.4 ps | -39.9 ps at SS on 26 of the 624 writeback outputs on the rebuilt base (open); -689.6 ps at `9ff5be1` | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
-| hold at SS and FF (and TT) | met | bank +7.0 ps; ingress +1.52 ps; top +30.7 ps SS, +16.9 ps TT, +10.0 ps FF; flat +2.0 ps FF | +29.4 ps SS, +16.3 ps TT, +6.6 ps FF; flat +1.9 ps FF (`9ff5be1`) | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
-| port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off (`9d280ec`) | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
+| core clock, 1.176 ns at SS (0.63 V, 100 C), routed | setup met | bank +5.9 ps; ingress +0.86 ps; top +74.6 ps; flat +26.0 ps | -39.9 ps at SS on 26 of the 624 writeback outputs on the rebuilt base before its mend stage, -78.9 ps on 9 after the mend's second run (limited run, runs/mend.rst) (open); -689.6 ps at `9ff5be1` | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
+| hold at SS and FF (and TT) | met | bank +2.9 ps FF; ingress +1.52 ps; top +30.7 ps SS, +16.9 ps TT, +10.0 ps FF; flat +2.0 ps FF | +29.4 ps SS, +16.3 ps TT, +6.6 ps FF; flat +1.9 ps FF (`9ff5be1`) | runs/mend.rst, runs/rebuild-scan-checks.rst, runs/eco-top.rst |
+| port budgets | 470 / 420 ps base; 610, 590, 530 ps ECO | met in the top's sign-off on the mended bank | the ECO's `sdc` check passes with its budgets, fails with the base SDC | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
 | setup / hold uncertainty, OCV | 35 / 8 ps, 5%, 10% on macros | in the SDC | the same | constraints/ |
 | utilization of bank and ingress | 52% | judged on the placed database, 50 to 54%: bank 50.6% (routed 51.8%), ingress 52.3% (routed 55.2%) | the same partitions | runs/rebuild-scan-checks.rst (`check_targets`) |
 | top channels | at most 12 um | at most 11.97 um | the same | runs/place-depth12.rst |
 | outline | about 2:1, at most 70,900 um2, aspect 1.8 to 2.2 | 368.32 x 188.73 um, 69,513 um2, 1.95:1 (goals pass) | the same | runs/rebuild-scan-checks.rst |
 | cells as placed | about 113,000 | 89,521 logic cells without taps and fill (top 19,821, bank 12,048 placed four times, ingress 21,508), 48 macros | 1,289 added, 560 resized, 618 moved at the top (12.5% of 19,688, limit 20%), none in the partitions, clock tree unchanged (`frozen`, `9ff5be1`); 21,649 nets rerouted | runs/rebuild-scan-checks.rst (`check_targets`), runs/eco-top.rst |
 | SLVT share | at most 32% | 14.5% of 89,521 logic cells | not run | runs/rebuild-scan-checks.rst (`check_targets`) |
-| core skew across the hierarchy | at most 100 ps | 154.4 ps SS (open), 114.9 ps TT (open), 97.3 ps FF | 131.8 ps SS (open), 107.3 ps TT (open), 91.5 ps FF (`9ff5be1`) | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
-| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.813% VDD, 1.717% VSS; bank 0.320% VDD, 0.464% VSS; ingress 0.236% VDD, 0.200% VSS; sum 2.13% VDD, 2.18% VSS, on each level's sustained workload | top 1.56% (`9ff5be1`, partitions at their random runs) | runs/power-workload.rst, runs/rebuild-scan-checks.rst, runs/eco-top.rst |
+| core skew across the hierarchy | at most 100 ps | 159.4 ps SS (open), 118.1 ps TT (open), 100.0 ps FF | 131.8 ps SS (open), 107.3 ps TT (open), 91.5 ps FF (`9ff5be1`) | runs/mend.rst, runs/eco-top.rst |
+| static IR drop | 3% per rail (2.4% top, 0.6% partition) | top 1.813% VDD, 1.717% VSS; bank 0.321% VDD, 0.464% VSS; ingress 0.236% VDD, 0.200% VSS; sum 2.13% VDD, 2.18% VSS, on each level's sustained workload | top 1.56% (`9ff5be1`, partitions at their random runs) | runs/power-workload.rst, runs/rebuild-scan-checks.rst, runs/eco-top.rst |
 | global route overflow | none | none at every level | none, with every signal net routed afresh | runs/rebuild-scan-checks.rst, runs/eco-top.rst |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | top 99.7% lines, 99.7% branches, 29 of 30 and 19 of 20 mutants; mutants pass at every level | same RTL | runs/rebuild-scan-checks.rst, runs/function.rst |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (26 checks); bank OPEN (routing); top OPEN (levels), 28 checks pass | SIGNOFF FAIL on the rebuilt base, 24 checks pass; routing, lvs and drc fail, slack, electrical, levels and record open | runs/rebuild-scan-checks.rst, runs/eco-top.rst, signoff/pending |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | ingress PASS (26 checks); bank PASS (27 checks); top PASS (29 checks) | SIGNOFF FAIL on the rebuilt base before its mend stage, 24 checks pass; the mend stage's layout not signed off | runs/mend.rst, runs/rebuild-scan-checks.rst, runs/eco-top.rst, signoff/pending |
 
 The ECO revision's disturbance, from the `frozen` figures of its sign-off at `9ff5be1` against the
 base's databases (runs/eco-top.rst). The partitions serve unchanged in both revisions, and
@@ -169,7 +178,7 @@ needs `rumur`, which it installs through apt when it is missing.
 | `make flow-check` | the floorplan and scan check on every placed level |
 | `make flow-final` | every level to its routed database and GDS; `make bank-final` and so on for one level |
 | `make bank-abstract ingress-abstract` | the partitions' views for the top (LEF, and Liberty at each corner in a session of its own) |
-| `make eco-groute`, `make eco-final` | the ECO revision on the base top's final database: edits, global route, detailed route and final stage |
+| `make eco-groute`, `make eco-mend`, `make eco-final` | the ECO revision on the base top's final database: edits, global route, detailed route, repairs on the routed layout and final stage |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/` |
 | `make handoff-check` | loads each delivered SDC of the hand-off in a fresh timing session outside the checkout, with the delivered netlist and SPEF |
 | `make signoff` | every level of both revisions to GDS from the committed files, `signoff run` on each, and the project's own checks (flat timing and skew of both revisions, targets and IR sum, scan shift simulation, four-state reset) |
