@@ -204,6 +204,10 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(foreach level,sau_bank sau_ingress,$(eval $(call flow_abstract,$(level))))
 
+# The bank's mend stage reads the repair stage's route report, which that stage writes.
+$(FLOW_BUILD)/sau_bank/reports/eco_drc.rpt: $(call flow_database,sau_bank,eco)
+	@test -f $@ || { echo "$@ missing after the repair stage"; exit 1; }
+
 # The top's pin order files are committed. This rewrites them from their script.
 .PHONY: top-pin-order
 top-pin-order:
