@@ -29,24 +29,59 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# INGRESS FEED IN SLVT
-# On the routed layout the ingress's feed arrives 46 ps later than the tree stage timed it, since
-# one leg detours over 120 um through the band, and the ingress's flops stand 51 ps after the
-# top's registers. That costs hold on every link into the ingress and puts core skew over its
-# limit in flat timing. Its repeaters take their SLVT twins, which keep footprint and wires.
-set feed_cells {}
-set pin [get_pins u_ingress/clk]
-while {1} {
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  if {$driver eq "" || ![string match partition_feed_* [get_full_name [$driver instance]]]} break
-  lappend feed_cells [get_full_name [$driver instance]]
-  set pin [lindex [get_pins -of_objects [$driver instance] -filter "direction == input"] 0]
+# PARTITION FEEDS BY VT
+# The tree stage balances each partition's flops (clock pin arrival plus its view's insertion) to
+# the top's registers on placement estimates, and the routed wires move them. Each partition's
+# feed repeaters therefore take together the Vt, of SLVT, LVT and RVT, that brings its flops
+# nearest the top's register mean on this extraction. A twin keeps the footprint and the wires.
+proc feed_cells_of {pin_name} {
+  set cells {}
+  set pin [get_pins $pin_name]
+  while {1} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq "" || ![string match partition_feed_* [get_full_name [$driver instance]]]} break
+    lappend cells [get_full_name [$driver instance]]
+    set pin [lindex [get_pins -of_objects [$driver instance] -filter "direction == input"] 0]
+  }
+  return $cells
 }
-foreach name $feed_cells {
-  set master [get_property [get_cells $name] ref_name]
-  regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin
-  replace_cell [get_cells $name] $twin
-  puts "feed: $name from $master to $twin"
+
+proc feed_offset {pin_name insertion} {
+  return [expr {[top_clock_arrival $pin_name] + $insertion - [top_register_mean]}]
+}
+
+set feed_cells {}
+foreach entry [top_partition_clocks] {
+  lassign $entry name pin master arrival insertion
+  set cells [feed_cells_of $pin]
+  if {![llength $cells]} {
+    utl::error FLW 92 "no feed repeaters found before $pin"
+  }
+  lappend feed_cells {*}$cells
+  set masters [lmap cell $cells {get_property [get_cells $cell] ref_name}]
+  set best_vt ""
+  set best_offset [feed_offset $pin $insertion]
+  set start_offset $best_offset
+  foreach vt {SL L R} {
+    foreach cell $cells master $masters {
+      regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" twin
+      replace_cell [get_cells $cell] $twin
+    }
+    set offset [feed_offset $pin $insertion]
+    if {abs($offset) < abs($best_offset)} {
+      set best_vt $vt
+      set best_offset $offset
+    }
+  }
+  foreach cell $cells master $masters {
+    set twin $master
+    if {$best_vt ne ""} {
+      regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$best_vt" twin
+    }
+    replace_cell [get_cells $cell] $twin
+  }
+  puts [format "feed: %-22s %d repeaters %s, flops %+.1f ps off the top's mean, %+.1f ps before" $name \
+    [llength $cells] [expr {$best_vt eq "" ? "kept" : "to $best_vt"}] $best_offset $start_offset]
 }
 
 # RESET SYNCHRONIZER IN SHIFT

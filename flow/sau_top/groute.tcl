@@ -45,8 +45,105 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_report_file [flow_report congestion] -verbose
+
+# CLOCK NETS FIRST
+# Routed together with the signals, the partitions' clock feeds took detours round the crowded
+# channels: on the top rebuilt on the mended bank, bank 0's flops stood 72.6 ps after the top's
+# registers in flat timing at SS, where the tree stage had them 3.8 ps after on its estimates,
+# and the ingress's feed leg from the bank columns' channel to the ingress ran 173 um for a hop of
+# 57 um. So the clock nets are routed first, alone: every other signal net gives up its pins for
+# that route and takes them back in an incremental route, which keeps the clock nets' routes. The
+# global router leaves out a net it did not see at the start, so the nets stay in the database
+# and only their pins leave them.
+proc top_route_clocks_first {report} {
+  set block [ord::get_db_block]
+  # Pins of a dont_touch instance or net cannot leave their nets, so the marks are lifted for
+  # the two routes.
+  set touched [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+  foreach inst $touched {
+    $inst setDoNotTouch 0
+  }
+  set saved {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    if {[llength $iterms] + [llength $bterms] < 2} continue
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    lappend saved [list $net $iterms $bterms $touch]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    foreach bterm $bterms {
+      $bterm disconnect
+    }
+  }
+  global_route -verbose
+  global_route -start_incremental
+  foreach entry $saved {
+    lassign $entry net iterms bterms touch
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach bterm $bterms {
+      $bterm connect $net
+    }
+    $net setDoNotTouch $touch
+  }
+  foreach inst $touched {
+    $inst setDoNotTouch 1
+  }
+  global_route -end_incremental -congestion_report_file $report -verbose
+  puts "clock nets routed first; [llength $saved] signal nets routed after them"
+}
+
+# Each partition feed net's global route length against the distance between its pins, in um.
+proc top_report_feed_routes {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names [lsort -dictionary [lmap net [$block getNets] {
+    expr {[string match partition_feed_net_* [$net getName]] ? [$net getName] : [continue]}}]]
+  if {![llength $names]} {
+    utl::error FLW 90 "no partition feed nets to report"
+  }
+  set lengths_file $file.lengths
+  report_wire_length -net [get_nets $names] -global_route -file $lengths_file
+  set lengths {}
+  set in [open $lengths_file]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^grt: (\S+) ([0-9.]+) } $line -> net length]} {
+      dict set lengths $net $length
+    }
+  }
+  close $in
+  file delete $lengths_file
+  set out [open $file w]
+  puts $out [format "%-28s %10s %10s %7s" net "route (um)" "pins (um)" ratio]
+  foreach name $names {
+    if {![dict exists $lengths $name]} {
+      utl::error FLW 91 "no global route length for $name"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set length [dict get $lengths $name]
+    puts $out [format "%-28s %10.1f %10.1f %7.2f" $name $length $span \
+      [expr {$span > 0 ? $length / $span : 0.0}]]
+  }
+  close $out
+}
+
+top_route_clocks_first [flow_report congestion]
+top_report_feed_routes [flow_report feed_routes]
 estimate_parasitics -global_routing
+top_report_partition_clocks [flow_report partition_clocks_routed] [top_register_mean]
 top_report_timing timing_before_repair
 
 # Nets on both sides of each constant output's buffer
