@@ -44,7 +44,7 @@ FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl
 FLOW_BACKEND := cts groute droute eco final
 FLOW_STAGES_sau_bank := floorplan macros pins pdn scan gplace stitch repair place cts groute droute eco mend hold final
 FLOW_STAGES_sau_ingress := floorplan pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
-FLOW_STAGES_sau_top := floorplan macros pins pdn scan gplace stitch repair place $(FLOW_BACKEND)
+FLOW_STAGES_sau_top := floorplan macros pins pdn scan gplace stitch repair place cts groute droute eco feed final
 
 flow_script_floorplan = $(firstword $(wildcard flow/$(1)/floorplan.tcl) $(FLOW_SCRIPTS)/floorplan.tcl)
 flow_script_macros = flow/$(1)/macros.tcl
@@ -66,6 +66,9 @@ flow_script_eco = $(call flow_script_backend,$(1),eco)
 flow_script_mend = flow/$(1)/mend.tcl
 # Hold on the bank's mended route, by Vt swaps that keep every wire.
 flow_script_hold = flow/$(1)/hold.tcl
+# The top's partition feeds take their Vt again on the repaired route, within the slack at the
+# partitions' pins, by Vt swaps that keep every wire.
+flow_script_feed = flow/$(1)/feed.tcl
 
 # Extra inputs of a stage beyond its script, the previous database and the level's settings. The
 # ingress places its north pins between the top's pins of both revisions.
@@ -81,6 +84,7 @@ flow_extra_eco = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(wildc
   $(if $(filter sau_top sau_bank,$(1)),$(FLOW_SCRIPTS)/route.tcl)
 flow_extra_mend = $(FLOW_SCRIPTS)/route.tcl $(FLOW_BUILD)/$(1)/reports/eco_drc.rpt
 flow_extra_hold = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl
+flow_extra_feed = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl flow/$(1)/backend.tcl
 # Every stage of the top times the partitions through their views, which the databases don't hold.
 flow_views = $(if $(filter sau_top,$(1)),$(FLOW_ABSTRACTS))
 flow_extra_pins = $(if $(filter sau_top,$(1)),flow/sau_top/pin_order.$(FLOW_REVISION).txt) \
