@@ -29,6 +29,8 @@ eco       ``flow/scripts/eco.tcl``                    repair on extracted parasi
 mend      ``flow/sau_bank/mend.tcl`` (bank only)      nets that the repair stage's route ran
                                                       into a register file, routed again
 hold      ``flow/sau_bank/hold.tcl`` (bank only)      hold on the mended route by Vt swaps
+feed      ``flow/sau_top/feed.tcl`` (top only)        each partition's clock feed Vt on the
+                                                      repaired route, by Vt swaps
 final     ``flow/scripts/final.tcl``                  ``final.odb``, DEF, netlist, GDS, SPEF
 ========= =========================================== =========================================
 
@@ -37,8 +39,8 @@ which then replaces the one in ``flow/scripts``. ``make bank-final`` and ``make 
 build a partition to its GDS, and ``make flow-final`` builds every level.
 
 The ingress has no macro stage, so its databases are numbered one lower (``8_place.odb``
-against ``9_place.odb``). The bank and the top bring their own ``eco`` stage, and the bank alone
-has the ``mend`` and ``hold`` stages (below). The ECO revision is a script on the top's final database (below),
+against ``9_place.odb``). The bank and the top bring their own ``eco`` stage, the bank alone
+has the ``mend`` and ``hold`` stages and the top alone the ``feed`` stage (below). The ECO revision is a script on the top's final database (below),
 not a stage.
 
 Synthesis runs at the slow corner with LVT first and RVT and SLVT allowed, no adder map and
@@ -563,11 +565,10 @@ The top's ``eco`` stage, ``flow/sau_top/eco.tcl``, extracts the routed top in a 
 own, as the partitions' stages do, and times it on that SPEF with the partitions' views. It then
 makes these changes:
 
-- The repeaters of the ingress's clock feed take their SLVT twins, which keep footprint and
-  wires. The tree stage sizes the feeds on placement estimates, and one leg of the ingress's
-  feed detoured over 120 um through the band once routed, so the ingress's flops stood 51 ps
-  after the top's registers. That cost hold on the links into the ingress and put the flat core
-  skew over its limit (``runs/route-top.rst``).
+- Each partition's feed repeaters take together the Vt, of SLVT, LVT and RVT, that brings its
+  flops (pin arrival plus the view's ``max_clock_tree_path``) nearest the top's register mean on
+  the detailed route's extraction. A twin keeps footprint and wires. The tree stage balances the
+  feeds on placement estimates, and the routed wires move them.
 - Two delay cells (HB4xp67, about 70 ps at SS and 35 ps at FF each) go in front of the reset
   synchronizer's reset pins. In shift the tester releases rst_n in step with scan_clk, which
   broke their removal check by up to 50.7 ps. The flow times function only, where that path has
@@ -590,6 +591,21 @@ The fill is taken out for the repair and placed again. Cells that moved, changed
 are new have their nets' wires destroyed and are routed again through the incremental global
 route. The detailed router then works on the whole die for at most ten passes, and a net whose
 pin has no access point (DRT-1231) loses its wires and the route starts again.
+
+Feed Vt on the repaired route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair stage chooses the feeds' Vt before its own repairs and route, and without regard to
+the paths at the partitions' pins: on the rebuilt top it put the ingress's feed in SLVT, which
+took the ingress's clock pin 34 ps earlier and left the path from ``scan_in[10]`` into the
+ingress 31.5 ps short of setup at SS. The ``feed`` stage extracts the repaired layout in a
+session of its own and tries for each partition its feed repeaters in SLVT, LVT and RVT and in
+mixes of two neighbouring Vts, the repeaters nearest the pin in the faster one. It keeps the
+choice nearest the top's mean among those whose worst setup slack at the partition's signal
+pins is 0 or more (or as high as any choice gives) and whose worst hold slack there is at least
+``hold_margin`` or what the repair stage left. It changes no wire. The slack it reads is the
+views'; flat timing read the scan input path into the ingress about 40 ps worse than the view
+on the rebuilt top, which the stage does not allow for (signoff/pending, row ``flat_timing``).
 
 ECO revision
 ------------
@@ -843,6 +859,8 @@ stage    script                          result
 cts      ``flow/sau_top/cts.tcl``        tree, partition clock buffers, setup and hold repair
 groute   ``flow/sau_top/groute.tcl``     global route on M2 to M7, repair on its parasitics
 droute   ``flow/sau_top/droute.tcl``     detailed route on M2 to M7, decap and filler cells
+eco      ``flow/sau_top/eco.tcl``        repair on the extracted route (below)
+feed     ``flow/sau_top/feed.tcl``       each partition's feed Vt within its pins' slack
 final    ``flow/sau_top/final.tcl``      extraction, reports, ``final.odb``, DEF, netlist,
                                          SDC and ``final.gds``
 ======== =============================== ==================================================
@@ -875,6 +893,17 @@ repaired at both corners.
 
 Global route
 ~~~~~~~~~~~~
+
+The clock nets are routed first and alone: every other signal net gives up its pins for that
+route, takes them back, and is routed after it in an incremental route, which keeps the clock
+nets' routes. Routed together with the signals, the feeds took detours round the crowded
+channels (the ingress's leg 173 um for a hop of 57 um), and bank 0's flops stood 72.6 ps after
+the top's registers in flat timing at SS where the tree stage had put them 3.8 ps after. The
+stage reports each feed net's route against the distance between its pins (``feed_routes``) and
+each partition's flops against the registers' mean on the route's estimates
+(``partition_clocks_routed``). The signal nets routed after the clocks are longer: on the
+rebuilt top the design-rule repair then added 2,435 buffers (run record *The base rebuilt, with
+the top's clock nets routed first*).
 
 The ingress ties 23 of its outputs low inside itself (each bank's ``upd_op[1]`` and 19 bits of
 ``rsp_data``), and its view has no arc for a tied output, so the top sees no arrival and no slew

@@ -120,11 +120,23 @@ mend (bank clock root)       f0331aa   bank     mend       +5.9       0      -2.
 mend (bank clock root)       c9a1c6b   bank     final      +5.9 so    0      +2.9 so    0     0     n/a
 mend (ECO, second run)       f0331aa   ECO top  final      -78.9 so   -233   +9.5       0     0     n/a
 mend (ECO, third run)        c9a1c6b   ECO top  mend       n/a        n/a    n/a        n/a   4     stopped
+clock-first (lost build)     2bfe400   ingress  final      +0.9 so    0      +1.5 so    0     0     n/a
+clock-first (lost build)     c9a1c6b   bank     final      +5.9 so    0      +2.9 so    0     0     n/a
+clock-first                  f391002   top      cts        n/a        n/a    n/a        n/a   n/a   n/a, early views
+clock-first                  f391002   top      groute     +19.3      0      +10.0 FF   0     n/a   n/a, early views
+clock-first                  f391002   top      droute     n/a        n/a    n/a        n/a   1     n/a, early views
+clock-first (repair stage)   f391002   top      final      -31.5      -31.5  +6.7 FF    0     0     n/a
+clock-first (feed stage)     b7b9a18   top      final      +13.4 so   0      +9.8 FF so 0     0     n/a
 ============================ ========= ======== ========== ========== ====== ========== ===== ===== =================
 
 The ``rebuild`` rows are the layouts of the scan-gated RTL (run record *Layout rebuilt on the
 RTL with scan-gated checks*); the bank's final row is its sign-off, whose routing check fails on
 one short, and its DRC count is the router's markers after its repair stage's route.
+The ``clock-first`` rows are the base built again after the build folder was lost (run record
+*The base rebuilt, with the top's clock nets routed first*, ``clock-first.rst``): the partitions'
+rows are their sign-offs, whose recorded figures equal the earlier ones; the top's cts to droute
+rows ran on bank views written from the bank's detailed route database, the repair and feed
+stages on the final views, and the feed stage's row is the top's sign-off (``so``).
 The ``mend`` rows are the bank's and the ECO revision's mend stages (run record *Mending the
 bank's clock root and the ECO revision's route*, ``mend.rst``): the bank's ``mend`` row gives
 the setup of the flow's extraction and the hold of the sign-off run that was stopped once its
@@ -142,7 +154,7 @@ Records: ``place-trial.rst``, ``place-depth12.rst``, ``function.rst``, ``route-f
 ``clean-build.rst``, ``eco-top.rst``, ``mend.rst``, ``ir-top-grid.rst``, ``ingress-hold.rst`` (its last section for ``ingress-skew``),
 ``bank-gating-bench.rst`` (bench cases for the gated register-file clocks, no layout run),
 ``bank-gating.rst``, ``top-gated.rst``, ``top-split.rst``, ``flat-top.rst``, ``ci-time.rst`` (the build time of the top-level bench and of CI, no layout
-run), ``flat-skew.rst``. The ``flat-skew (clocks first)`` row is the top's global route stage on a
+run), ``flat-skew.rst``, ``clock-first.rst``. The ``flat-skew (clocks first)`` row is the top's global route stage on a
 branch, run on the signed-off tree stage database with the clock nets routed first; it was not
 routed. The ``bank-gating (52% placed)`` rows are the bank sized for 52% on the
 placed database, whose incremental global route after repair was stopped unconverged. The

@@ -33,17 +33,17 @@ sau_ingress,wire_length_um,219700
 sau_top,bench_cycles,4268
 sau_top,bench_skewed_updates_per_cycle,1.41
 sau_top,bench_updates_per_cycle,4
-sau_top,cell_area_um2,3547.8
+sau_top,cell_area_um2,3613.29
 sau_top,core_area_um2,68905.1
 sau_top,die_area_um2,69513
 sau_top,die_aspect_ratio,1.95157
 sau_top,excepted_endpoints,6
 sau_top,exceptions,8
-sau_top,hold_slack_ns,0.010043
+sau_top,hold_slack_ns,0.009845
 sau_top,max_delays_ns,1.176
 sau_top,period_ns,1.176
-sau_top,power_mw,160.997
-sau_top,setup_slack_ns,0.074585
+sau_top,power_mw,160.919
+sau_top,setup_slack_ns,0.013367
 sau_top,synth_cells,13799
-sau_top,timed_endpoints,22741
-sau_top,wire_length_um,718214
+sau_top,timed_endpoints,22745
+sau_top,wire_length_um,725057
