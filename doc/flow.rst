@@ -604,8 +604,9 @@ mixes of two neighbouring Vts, the repeaters nearest the pin in the faster one. 
 choice nearest the top's mean among those whose worst setup slack at the partition's signal
 pins is 0 or more (or as high as any choice gives) and whose worst hold slack there is at least
 ``hold_margin`` or what the repair stage left. It changes no wire. The slack it reads is the
-views'; flat timing read the scan input path into the ingress about 40 ps worse than the view
-on the rebuilt top, which the stage does not allow for (signoff/pending, row ``flat_timing``).
+views': on the rebuilt top flat timing read the scan input path into the ingress at -36.4 ps,
+where the stage read +3.1 ps through the ingress's view, which the stage does not allow for
+(signoff/pending, row ``flat_timing``).
 
 ECO revision
 ------------

@@ -167,24 +167,41 @@ the top's in flat timing where the feed stage, which counts the view's latest in
 (318.2 ps), put them 24.4 ps after.
 
 The flat setup miss ends at ``u_ingress/g_bank[2].u_queue.g_slot[9].slot_bits[16]$_DFF_P_/SI``,
-the first flop of the ingress's scan chain behind its pin ``scan_in[2]``, on the path from the
-port ``scan_in[10]`` through four repeaters of the top (the last, ``wire9143``, 146 ps at SS into
-131.6 ps of slew at the pin). On the ingress's timing view the flow read the ingress's pins at
-+3.1 ps of setup with the feed that the feed stage chose, and the top's sign-off, timed through
-the same view, passes: flat timing reads this path about 40 ps worse than the view does. The
-earlier base's flat timing passed with the ingress's feed in SLVT, its clock pin about 26 ps
-later in flat timing and this route shorter. The shift-mode hold miss is the removal check of
-``u_reset.u_sync.first_stage$_DFF_PN0_/RESETN`` from ``rst_n`` through the two delay cells ahead
-of the synchronizer, -0.1 ps at FF. Neither is mended: the path report of the flat session was
-not kept and was not read beyond the summary lines above.
+the first flop of the ingress's scan chain behind its pin ``scan_in[2]``. The path, read in a
+session of the flat check at SS in function mode (``report_checks``, one path)::
+
+    input external delay 470.0 ps on a bank 1 register clocked at 511.2 ps  ->   981.2
+    scan_in[10] and four top repeaters (wire9306, wire1443, wire9144, wire9143)   1369.7
+    u_ingress: hold3732, hold3522, hold3733, scan_in_2__buffer, hold3734,
+               hold3523, hold3735 (six hold buffers and the input buffer)         1656.0
+    capture: ingress clock pin 200.3 ps (clock_chain_1, partition_feed_4_0 to 4_4),
+             flop 493.0 ps, uncertainty -35.0, setup -14.5                    ->  1619.5
+    slack -36.4 ps
+
+Inside the ingress the path carries six hold buffers, 186 ps, between its pin and the flop; the
+top's four repeaters take 367 ps, the last 146.2 ps into 131.6 ps of slew at the pin. The capture
+clock reaches the ingress's pin at 200.3 ps early (the SDC's 5% derate); the feed stage's offset
+figures count the late arrival, 226.5 ps. On the flow's extraction the feed stage read the
+ingress's pins at +3.1 ps of setup through the ingress's timing view, and the top's sign-off,
+also timed through the view, passes; flat timing reads the path at -36.4 ps. The gap lies in
+the view's setup arc of ``scan_in[2]`` against the ingress's own path to that flop, which was not
+read further. The earlier base's flat timing passed with the ingress's feed in SLVT.
+
+The shift-mode miss is the removal check of ``u_reset.u_sync.first_stage$_DFF_PN0_/RESETN``
+from ``rst_n`` through the two delay cells ahead of the synchronizer, -0.1 ps at FF. The flat
+session counts the input delay of ``rst_n`` from a bank 1 register clocked at 270.3 ps at FF
+(``u_evict.evict_data[425]``), the register nearest the mean of the flat design, where the
+top's own timing counts it from one of the top's registers. Neither miss is mended.
 
 What is left
 ------------
 
 - Flat skew at SS needs the ingress's narrower tree (run record *Core skew across the
   hierarchy*), with the ingress rebuilt and signed off, and the top built again on it.
-- Flat timing: the feed stage chooses on the view's slack; the view reads the scan input path
-  into the ingress about 40 ps better than flat timing, which the choice did not allow for, and
-  the route of ``scan_in[10]`` to the ingress is long. The reset synchronizer's shift hold needs
-  its own look.
+- Flat timing: the feed stage chooses on the views' slack, which reads the scan input path into
+  the ingress about 40 ps better than flat timing does; why the ingress's view gives that arc
+  was not found. Of the ingress's feed choices only all-RVT (46 ps later than now) would bring
+  that path near +10 ps flat on this arithmetic, and it would put the flat skew near 134 ps at
+  SS; neither was run. The reset synchronizer's shift hold misses by 0.1 ps on the flat check's
+  reference register.
 - The ECO revision is to be built again on this base.

@@ -88,8 +88,9 @@ Other work:
 
 Open (signoff/pending has each row with its figure and cause):
 - The flat skew at SS (row `flat_skew`): the ingress's own clock spread.
-- The flat timing (row `flat_timing`): the scan input path into the ingress, about 40 ps worse
-  flat than on the ingress's timing view, and the reset synchronizer's shift hold.
+- The flat timing (row `flat_timing`): the scan input path into the ingress, which the
+  ingress's timing view reads about 40 ps better than flat timing (cause not found), and the
+  reset synchronizer's shift hold, 0.1 ps short on the flat check's reference register.
 - The ECO revision (rows `sau_top_eco:*`, `flat_timing_eco`, `flat_skew_eco`, `check_targets`):
   to be built again on this base, its mend stage run, signed off, its flat checks run, its
   disturbance counts read from the signed-off layout and its hand-off package built.
@@ -107,9 +108,8 @@ Open (signoff/pending has each row with its figure and cause):
 The base revision's figures below are from this build's sign-off runs and the project's own
 checks on them (runs/clock-first.rst); the ECO revision's are from its last sign-off at
 `9ff5be1`, on an older base (runs/eco-top.rst), unless a row names another run. `.ci/run` from a
-fresh clone with an empty HOME passed at commit `f391002` ("10 passed, 0 failed", 6 min 54 s);
-the later commits change the top's flow (the feed stage), documentation, run records, layout
-pictures and signoff/pending.
+fresh clone with an empty HOME passed at commit `1d6b785` ("10 passed, 0 failed", 6 min 8 s);
+the later commits change only documentation, the run record and signoff/pending.
 
 | target | specification | base revision, measured | ECO revision | run |
 |---|---|---|---|---|
