@@ -183,9 +183,13 @@ top's four repeaters take 367 ps, the last 146.2 ps into 131.6 ps of slew at the
 clock reaches the ingress's pin at 200.3 ps early (the SDC's 5% derate); the feed stage's offset
 figures count the late arrival, 226.5 ps. On the flow's extraction the feed stage read the
 ingress's pins at +3.1 ps of setup through the ingress's timing view, and the top's sign-off,
-also timed through the view, passes; flat timing reads the path at -36.4 ps. The gap lies in
-the view's setup arc of ``scan_in[2]`` against the ingress's own path to that flop, which was not
-read further. The earlier base's flat timing passed with the ingress's feed in SLVT.
+also timed through the view, passes; flat timing reads the path at -36.4 ps. The likely cause of the
+gap: the ingress's view is written with no port driver and its constraint arcs are scalar
+(``scan_in[2]`` setup -92.85 ps falling, -110.32 ps rising), so they assume a sharp edge at the
+pin, while the top's last repeater delivers 131.6 ps of slew there and the ingress's first cell
+on the path, the hold buffer ``hold3732`` (BUFx2), takes 104.0 ps at that slew in flat timing.
+That cell's delay at a sharp edge was not read, so the share of the gap that it takes is not
+known. The earlier base's flat timing passed with the ingress's feed in SLVT.
 
 The shift-mode miss is the removal check of ``u_reset.u_sync.first_stage$_DFF_PN0_/RESETN``
 from ``rst_n`` through the two delay cells ahead of the synchronizer, -0.1 ps at FF. The flat
@@ -199,8 +203,9 @@ What is left
 - Flat skew at SS needs the ingress's narrower tree (run record *Core skew across the
   hierarchy*), with the ingress rebuilt and signed off, and the top built again on it.
 - Flat timing: the feed stage chooses on the views' slack, which reads the scan input path into
-  the ingress about 40 ps better than flat timing does; why the ingress's view gives that arc
-  was not found. Of the ingress's feed choices only all-RVT (46 ps later than now) would bring
+  the ingress about 40 ps better than flat timing does, most likely because the view's scalar
+  arc assumes a sharp edge at the pin where the top's wire gives 131.6 ps of slew. The top's
+  repair does not hold a partition input's slew to what its view assumes. Of the ingress's feed choices only all-RVT (46 ps later than now) would bring
   that path near +10 ps flat on this arithmetic, and it would put the flat skew near 134 ps at
   SS; neither was run. The reset synchronizer's shift hold misses by 0.1 ps on the flat check's
   reference register.

@@ -89,7 +89,8 @@ Other work:
 Open (signoff/pending has each row with its figure and cause):
 - The flat skew at SS (row `flat_skew`): the ingress's own clock spread.
 - The flat timing (row `flat_timing`): the scan input path into the ingress, which the
-  ingress's timing view reads about 40 ps better than flat timing (cause not found), and the
+  ingress's timing view reads about 40 ps better than flat timing (most likely the view's scalar
+  arc, which assumes a sharp edge at the pin, against 131.6 ps of slew from the top's wire), and the
   reset synchronizer's shift hold, 0.1 ps short on the flat check's reference register.
 - The ECO revision (rows `sau_top_eco:*`, `flat_timing_eco`, `flat_skew_eco`, `check_targets`):
   to be built again on this base, its mend stage run, signed off, its flat checks run, its
