@@ -30,7 +30,10 @@ sau_bank    SIGNOFF PASS, 27 checks: setup +5.895 ps at SS, hold +2.92 ps at FF,
             37.714 mW, wire 129,150 um (the flow of ``c9a1c6b``)
 =========== ============================================================================
 
-Equal figures do not prove equal layouts; no database of the earlier builds was left to compare.
+The pictures of both partitions drawn again from this build's placed databases and final GDS
+(``make`` of their ``placement.png`` and ``layout.png``) are byte for byte the committed ones in
+runs/img. Equal figures and pictures do not prove equal layouts; no database of the earlier
+builds was left to compare.
 
 Top: floorplan to detailed route on early bank views
 ----------------------------------------------------

@@ -96,7 +96,8 @@ Open (signoff/pending has each row with its figure and cause):
   to be built again on this base, its mend stage run, signed off, its flat checks run, its
   disturbance counts read from the signed-off layout and its hand-off package built.
 - Whether the ingress's layout repeats exactly at its pinned thread counts: this build gave the
-  same recorded figures as the sign-off at `2bfe400`, and an earlier one did not.
+  same recorded figures and layout pictures as the sign-off at `2bfe400`, and an earlier one did
+  not.
 - The top's floorplan to detailed route ran on early bank views (above).
 - Repeated code: the fitted layer values are written twice (flow/sau_top/groute.tcl and
   eco/layer_rc.tcl); the Vt swap and reroute loops of the bank's and the top's repair stages
