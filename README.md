@@ -17,7 +17,7 @@ runs/img/sau_top_place.png.
 ## Status
 
 The base revision passes sign-off at every level: the ingress, the bank and the top each give
-SIGNOFF PASS on the layouts that the committed flow builds (runs/clock-first.rst). The design as
+SIGNOFF PASS on the layouts of this build (runs/clock-first.rst). The design as
 a whole is not signed off: the ECO revision has no layout on this base, and two of the project's
 own checks across the hierarchy miss, flat skew at SS and flat timing.
 
